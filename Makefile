@@ -1,0 +1,78 @@
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := test
+
+BUILD ?= build
+PYTHON ?= python3
+TOP := darter_top
+LPF := constraints/darter.lpf
+SPEED ?= 8
+SEED ?= 1
+RELEASE_SEEDS := 1 2 3 4
+
+RTL_PKG := rtl/darter_pkg.sv
+RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+PRIMS := $(sort $(wildcard sim/prims/*.v))
+UNIT_BENCHES := $(sort $(wildcard tb/*/run.sh))
+
+# Stage folders are named by the content of their inputs and the tool
+# versions, so a fresh checkout reuses a result only when nothing changed.
+hash = $(shell (cat $(1); $(2)) | sha256sum | cut -c1-16)
+SYNTH_KEY := $(call hash,$(RTL) flow/synth.sh flow/unit_utilization.py,yosys -V)
+SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
+NETLIST := $(SYNTH_DIR)/$(TOP).json
+PNR_KEY := $(call hash,$(LPF) flow/pnr.sh,echo $(SYNTH_KEY) $(SPEED); nextpnr-ecp5 --version 2>&1)
+PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
+
+.PHONY: test test-model test-units test-top lint synth pnr pnr-smoke release units clean ci
+
+# TESTS
+test: lint test-model test-units test-top
+
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+test-units:
+	@test -n "$(UNIT_BENCHES)" || { echo "no unit benches found"; exit 1; }
+	@for bench in $(UNIT_BENCHES); do echo "== $$bench"; bash $$bench; done
+
+test-top:
+	bash tb/top/run.sh $(BUILD)/tb_top
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --timing -Isim/prims flow/lint.vlt $(RTL) $(PRIMS) --top-module $(TOP) 2>&1 | tee $(BUILD)/lint.log
+	$(PYTHON) flow/check_lint.py $(BUILD)/lint.log
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST):
+	bash flow/synth.sh $(SYNTH_DIR) $(TOP) $(RTL)
+	@cat $(SYNTH_DIR)/units.txt
+
+units:
+	bash flow/units.sh $(BUILD)/units
+
+# PLACE AND ROUTE
+# Every seed's run is recorded whatever its outcome. The verdict is taken
+# from the reports, so a release shows all four seeds.
+pnr: $(PNR_DIR)/s$(SEED)/report.txt
+	$(PYTHON) flow/pnr_report.py --verdict $(PNR_DIR)/s$(SEED)
+
+$(PNR_DIR)/s%/report.txt: $(NETLIST)
+	bash flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)/s$* $* $(SPEED)
+	$(PYTHON) flow/pnr_report.py $(PNR_DIR)/s$* > $@.tmp
+	mv $@.tmp $@
+
+# Packing check for CI: the same flow allowed to miss timing, and reported as such.
+pnr-smoke: $(NETLIST)
+	bash flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)/smoke $(SEED) $(SPEED) --timing-allow-fail
+	$(PYTHON) flow/pnr_report.py --packed $(PNR_DIR)/smoke
+
+release: test $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s)/report.txt)
+	$(PYTHON) flow/release_summary.py --committed $(SEED) $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s))
+
+ci: test synth pnr-smoke
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,61 @@
+"""Small PNG of a placed design, one colour per top-level instance."""
+import json
+import re
+import struct
+import sys
+import zlib
+
+PALETTE = [
+    (230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 130, 48), (145, 30, 180),
+    (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212), (0, 128, 128), (220, 190, 255),
+    (170, 110, 40), (255, 250, 200), (128, 0, 0), (170, 255, 195), (128, 128, 0), (255, 215, 180),
+]
+BEL = re.compile(r"X(\d+)/Y(\d+)/(\S+)")
+SCALE = 4
+
+
+def write_png(path, pixels, width, height):
+    raw = b"".join(b"\x00" + bytes(v for px in row for v in px) for row in pixels)
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
+def main():
+    routed, png = sys.argv[1], sys.argv[2]
+    design = json.load(open(routed))
+    top = next(m for m in design["modules"].values() if m.get("attributes", {}).get("top") or len(design["modules"]) == 1)
+    cells = top["cells"]
+    placed = []
+    heads = {}
+    for name, cell in cells.items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        match = BEL.match(bel) if bel else None
+        if not match:
+            continue
+        head = re.sub(r"\[\d+\]$", "", name.split(".", 1)[0]) if "." in name else ""
+        heads[head] = heads.get(head, 0) + 1
+        placed.append((int(match.group(1)), int(match.group(2)), head))
+    if not placed:
+        sys.exit("no placed cells in the netlist")
+    units = sorted(h for h, n in heads.items() if h and n >= 20)
+    colour = {u: PALETTE[i % len(PALETTE)] for i, u in enumerate(units)}
+    width = (max(x for x, _, _ in placed) + 2) * SCALE
+    height = (max(y for _, y, _ in placed) + 2) * SCALE
+    pixels = [[(24, 24, 24)] * width for _ in range(height)]
+    for x, y, head in placed:
+        rgb = colour.get(head, (110, 110, 110))
+        for dy in range(SCALE - 1):
+            for dx in range(SCALE - 1):
+                pixels[y * SCALE + dy][x * SCALE + dx] = rgb
+    write_png(png, pixels, width, height)
+    for unit in units:
+        print(f"{unit}: rgb{colour[unit]} {heads[unit]} cells")
+
+
+if __name__ == "__main__":
+    main()

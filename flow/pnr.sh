@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+set -uo pipefail
+json=$1
+lpf=$2
+out=$3
+seed=$4
+speed=$5
+shift 5
+
+rm -rf "$out"
+mkdir -p "$out"
+start=$(date +%s)
+nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
+  --json "$json" --lpf "$lpf" --seed "$seed" \
+  --placer static --router router2 \
+  --report "$out/report.json" --textcfg "$out/darter.config" \
+  --placed-svg "$out/placed.svg" --write "$out/routed.json" \
+  -l "$out/pnr.log" -q "$@"
+echo $? > "$out/nextpnr.status"
+echo $(( $(date +%s) - start )) > "$out/seconds"
+
+if [ -s "$out/darter.config" ]; then
+  ecppack --compress "$out/darter.config" "$out/darter.bit"
+  echo $? > "$out/ecppack.status"
+fi
+exit 0
