@@ -1,0 +1,310 @@
+Output link framer
+------------------
+
+The framer has a front end in proc and a back end in link gear, joined by the
+link FIFO (``cdc_fifo``, 16 words of 50 bits). The front end stores each
+sector's bin words in a cell FIFO, picks complete cells round-robin, adds the
+header and CRC words and streams each cell into the link FIFO at one word per
+proc cycle. The back end gathers words into 240-bit groups, inserts alignment
+and idle groups, and shifts each group out over 12 gear cycles as five 4-bit
+nibbles per cycle into the ODDRX2F cells. The cell format and the pins are in
+the interface note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``link``
+     - all
+     - ``link_core`` and the five lane ODDRX2F
+   * - ``link_core``
+     - proc, link gear
+     - front end, link FIFO, back end, the link reset and toggle
+       synchronizers
+   * - ``link_front``
+     - proc
+     - cell RAM, write slots, cell entries, arbiter, output queue, cells in
+       flight, proc counters
+   * - ``link_crc``
+     - none
+     - CRC-32 of one 48-bit word, as a parity table
+   * - ``link_back``
+     - link gear
+     - group assembly, alignment timer, shift register, sent and cut toggles
+
+Front end
+^^^^^^^^^
+
+The cell RAM is 512 x 48 bits, 128 words per sector (the last quarter is
+unused). It has one write port, so the sectors write in fixed turns, one
+cycle in three each. That gives a sector 16 bits per proc cycle against the
+9.6 that an equalizer needs at one bin in five cycles.
+
+Each sector has a write pointer, a commit pointer at the end of its last
+complete cell and a read pointer. A cell becomes visible to the arbiter only
+when its 48th word is written, through a two-entry list that holds the
+header, cell index and last flag of each complete cell. Dropping an open cell
+moves the write pointer back to the commit pointer. The free-space flag is
+registered and keeps one word in hand, so 127 words are usable.
+
+The arbiter takes a complete cell from the next sector in turn, sends the
+header word, reads the 48 words from the RAM (two cycles of latency, the EBR
+output is registered once more in the fabric) and sends the CRC word. A
+four-word queue sits between the RAM and the link FIFO, and the arbiter
+sustains one word per proc cycle while the link FIFO takes them. The CRC runs
+one cycle behind the queue on a registered copy of each word.
+
+Each word in the link FIFO carries start-of-cell and end-of-cell flags. A
+cell is in flight from the cycle its last word enters the link FIFO until the
+back end reports it sent or cut. The back end toggles a sent bit 16 gear
+cycles after loading the last group of a cell, when that group has left the
+ODDRX2F, and a cut bit when it cuts a cell. Both toggles reach proc through
+a three-stage ``cdc_sync``. The front end keeps the sectors of up to four
+cells in flight, counts ``cnt_sent`` for the sector at the head on a sent
+toggle and drops the head on a cut toggle. It takes no new cell while the
+cells in flight and those whose last word waits in the queue number four, so
+the list never overflows. In normal operation no more than two are in flight.
+
+Back end
+^^^^^^^^
+
+The back end gathers five words in the first ten beats of a group, chooses
+the next group in beat 10 and loads the 240-bit shift register at the end of
+beat 11. A cell group is sent only when all five words are present.
+
+- Outside a cell, only a word with the start flag can begin a group, so the
+  tail of a cut cell is read and discarded.
+- A word with the start flag always restarts the group. After a proc reset
+  clears the link FIFO, the head of a cell that had not yet started on the
+  wire is therefore replaced by the next cell and never sent in front of it.
+- In a cell, a group that is not complete at beat 10, or that begins with a
+  start flag, cuts the cell. The link sends idle in its place, ``cnt_cut``
+  counts it and the partial words are discarded.
+
+The front end writes a cell at one word per proc cycle (0.83 words per gear
+cycle) and the back end takes five words per 12 gear cycles, so once the
+first group of a cell is complete the following groups are always complete in
+time. A cut happens only when a proc reset clears the link FIFO inside a
+cell, and the bench fails if a cut is counted at any other event.
+
+Link budget
+^^^^^^^^^^^
+
+The link carries 5 x 537.6 Mb/s, which is 307,200 bits or 1,280 groups per
+symbol period of 114.29 us. With the three sectors in step, each period
+brings 84 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits per symbol period
+     - Now
+     - With noise variance
+   * - Payload (bins)
+     - 193,536 (63.0%)
+     - 258,048 (84.0%)
+   * - Header and CRC words, 84 cells x 96 bits
+     - 8,064 (2.6%)
+     - 8,064 (2.6%)
+   * - Padding to whole groups
+     - 0
+     - 16,128 (5.3%)
+   * - Alignment, 2 groups per 1,024
+     - 600 (0.2%)
+     - 600 (0.2%)
+   * - Idle
+     - 105,000 (34.2%)
+     - 24,360 (7.9%)
+   * - Link busy with cells and alignment
+     - 65.8%, 75.2 us
+     - 92.1%, 105.2 us
+
+With the noise-variance field a cell carries 16 more words (48 bins x 2
+layers x 8 bits), so it has 66 words and is padded to 14 groups. Headers, CRC,
+padding and alignment then take 8.1% and fit in the 16% left beside the 84%
+payload, with 7.9% idle. A 96-bin cell (130 words, exactly 26 groups) would
+remove the padding and bring the busy share to 85.5%, at the cost of cell
+FIFOs twice as deep. That choice belongs to the noise-variance work.
+
+Sizes and latency
+^^^^^^^^^^^^^^^^^
+
+Three equalizers in step emit 28.8 bits per proc cycle at one bin in five
+cycles, against 24 that the link drains. At 112 MHz the cell FIFOs therefore
+fill, and back-pressure stretches the equalizers from their own 7,680 cycles
+(68.6 us) to the link's 75.2 us (8,420 cycles). That is inside the 10,240
+cycles that the latency budget allows for equalization with link pacing. At
+89.6 MHz the equalizers' own 85.7 us is the longer time and the link does not
+slow them. With the noise-variance field the link takes 105.2 us per period,
+14 us more than the 91 us that budget term gives at 112 MHz. The total stays
+far inside 457 us (about 207 us instead of 193 us), but the budget term must
+be raised in that work.
+
+A cell FIFO holds two complete cells (96 words) and part of a third, so the
+arbiter always has a whole cell of a busy sector while its equalizer fills
+the next. Because a cell is sent only when complete, the link FIFO never
+starves inside a cell in normal operation. More depth would not carry more
+data, since the link is the bottleneck during the burst, and would only add
+latency. The link FIFO is 16 words, enough to cover the pointer synchronizers
+in both directions (about four cycles each way) while the front end writes
+one word per cycle.
+
+The latency that the framer adds to a symbol runs from the last bin word
+entering its cell FIFO to the last bit of its last cell leaving the pins. In
+the worst case the sector has one complete cell ahead of the last one, and
+each of its two cells waits for one cell of each other sector, so at most
+seven cells (one already on the wire) and a burst of alignment groups go
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Time
+   * - 7 cells of 10 groups (0.893 us each)
+     - 6.25 us
+   * - Link FIFO, queue and group stage, 25 words
+     - 0.45 us
+   * - One alignment burst of 2 groups
+     - 0.18 us
+   * - Total, against 10 us budgeted
+     - 6.9 us
+
+The bench measured at most 5.6 us from a cell's completion to its last bit.
+
+Resets
+^^^^^^
+
+Every crossing FIFO is cleared as one unit from either side's reset, so a
+reset of one side never replays stale words or overwrites unread ones. The
+framer adds the cell-level rules given in the interface note. The link gear
+reset reaches proc through ``reset_sync`` on the proc clock, which stretches
+a short pulse, and then ``cdc_sync``. While proc sees it (``link_down``), the
+front end empties its output queue, drops the cell it is writing, clears the
+cells in flight and drops complete cells from the cell FIFOs, one every two
+cycles, all counted in ``cnt_drop_link``. When the reset ends, the link FIFO
+has been cleared and the back end discards words until the next start flag.
+
+A reset clears the sent and cut toggles on its own side, which can make a
+false edge. The toggles cross with three stages and the link reset with two,
+so the false edge of a gear reset reaches the arbiter no earlier than
+``link_down``, which wins in that cycle and clears the cells in flight. A
+toggle edge that arrives with nothing in flight is ignored, which covers the
+false edge after a proc reset. The sent toggle is issued only after the cell
+has left the pins, so a link reset can count a delivered cell as dropped (if
+it falls within a few proc cycles after the toggle) but never counts a lost
+cell as sent.
+
+A proc reset clears the proc counters, so the cells it loses inside proc are
+not counted. Only the cell it cuts on the wire is, in ``cnt_cut`` in link
+gear.
+
+Hand-over rules
+^^^^^^^^^^^^^^^
+
+The hand-over of cells under resets depends on these timing facts of the
+RTL, and each is a rule that later changes must keep:
+
+- The back end never starves inside a cell unless a proc reset has cleared
+  the link FIFO under it, because the arbiter writes a whole cell at one
+  word per proc cycle. Without this, a starved cell is counted once as cut
+  and again as dropped by a later link reset.
+- The sent or cut toggle of the cell that was on the wire at a proc reset
+  reaches proc before a new cell is handed over (about 20 cycles against at
+  least 150 to refill a cell). Without this, the toggle would pop a new cell
+  from the list of cells in flight.
+- The false toggle edge of a gear reset reaches proc no earlier than
+  ``link_down`` (three stages against two).
+- Proc sees a gear reset before the link FIFO opens again after it, because
+  the FIFO reopens only after its clear handshake crosses both ways.
+
+Two faults were fixed in the RTL. A full list of cells in flight
+could overflow when a cell's last word was still in the queue as the next
+cell was taken, so the queue's cells now count as in flight. A start word now
+restarts the group being gathered, so the head of a cell that a proc reset
+cleared cannot be sent in front of the next cell (the bench has a case for
+this, and it fails when the restart is removed).
+
+Not modelled: the second and third sectors and the arbitration between them,
+alignment groups, the sector soft reset, ``link_enable``, and the inside of
+``cdc_fifo``.
+
+Resources and timing
+^^^^^^^^^^^^^^^^^^^^
+
+Yosys 0.69 ``synth_ecp5`` of ``link`` and nextpnr-ecp5 0.11 out of context
+(``link_core``, because the ODDRX2F cells need real pads) on the 85k,
+CABGA381, speed 8, with targets of 150 MHz (proc) and 180 MHz (link gear):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - LUT4
+     - 1,845
+   * - CCU2C
+     - 140
+   * - Flip-flops
+     - 1,614
+   * - DPR16X4 (link FIFO, output queue, cells in flight)
+     - 27
+   * - EBR (DP16KD)
+     - 2
+   * - MULT18X18D
+     - 0
+   * - Fmax proc, seeds 1, 2, 3
+     - 169.3, 172.5, 171.8 MHz
+   * - Fmax link gear, seeds 1, 2, 3
+     - 197.1, 191.5, 214.9 MHz
+
+The unit budget is 1,800 LUTs and 2 EBR. The worst routed crossing in each
+direction, on all three seeds, is a Gray pointer or an acknowledge toggle into
+the first stage of its synchronizer, at most 1.18 ns against the 7.44 ns gear
+and 8.93 ns proc periods.
+
+Verification
+^^^^^^^^^^^^
+
+``model/link.py`` builds cells from each sector's symbols, arbitrates them,
+serializes groups to lane bits with the forwarded clock and parses lane bits
+back to cells and symbols. ``tests/model/test_link.py`` covers the CRC check
+value, the cell layout, round-robin order, a round trip of three sectors, a
+lock at any bit offset, lane skew, a corrupted bit, relock after a phase
+change, the periodic alignment and the budget above.
+
+``tb/link/run.sh`` runs the Verilator bench: three streams with random gaps,
+back-pressure from the framer, a soft reset of each sector inside an open
+cell, a link gear reset of 24 and of 2 cycles, a proc reset inside a cell and
+another just as a cell ends (so that the back end holds only the head of the
+next cell), a full-rate phase with the sectors in step, a 6 us pause of
+``link_enable`` and a symbol that ends inside a cell followed by three bin
+words with no header, all in mid-traffic. The bench samples the lanes on both
+edges of a forwarded clock built as in the top level, and ``tb/link/check.py``
+parses them with the model. It fails on any duplicated, stale, corrupted or
+out-of-order cell, on a cell lost after recovery, on any loss that the
+counters do not account for reset by reset, on a mismatch between ``cnt_sent``
+and the cells received, on a latency over 10 us, and unless the lanes up to
+the first reset equal the model's stream bit for bit. Verilator line coverage
+of the bench is 195 of 198 points in ``link_front`` (the missed ones are a
+link reset in the single header cycle) and every run-time point in
+``link_back``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+   * - Model tests
+     - ``python3 -m pytest tests/model/test_link.py``
+   * - Bench, optional output folder and seed
+     - ``tb/link/run.sh [OUT [SEED]]``
+   * - Synthesis and place and route, three seeds
+     - ``tb/link/ooc.sh``
+
+Not covered: the bench does not run the ODDRX2F model against the device's
+real gearing, does not drift the clocks against each other (proc and link
+gear are fixed at 112 and 134.4 MHz), and has no four-state run (Icarus does
+not accept the packed parameter arrays and structure literals of the RTL).

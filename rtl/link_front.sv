@@ -1,0 +1,401 @@
+// Link framer front end: sector cell FIFOs, round-robin cell arbiter and CRC.
+module link_front
+  import darter_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic [NSECTOR-1:0]      sector_rst,
+  input  logic                    link_enable,
+  input  logic                    link_down,         // link gear reset seen in proc
+
+  input  logic [NSECTOR-1:0]      eq_valid,
+  output logic [NSECTOR-1:0]      eq_ready,
+  input  logic [NSECTOR-1:0]      eq_first,
+  input  logic [NSECTOR-1:0]      eq_last,
+  input  logic [NSECTOR-1:0][31:0] eq_header,
+  input  logic [NSECTOR-1:0][47:0] eq_data,
+
+  output logic                    out_valid,
+  input  logic                    out_ready,
+  output logic [49:0]             out_data,          // sop, eop, word
+
+  input  logic                    ack_toggle,        // cell left the pins, synchronized
+  input  logic                    cut_toggle,        // cell cut on the wire, synchronized
+
+  output logic [NSECTOR-1:0][31:0] cnt_sent,
+  output logic [NSECTOR-1:0][15:0] cnt_drop_sector,
+  output logic [15:0]             cnt_drop_format,
+  output logic [15:0]             cnt_drop_link
+);
+
+  localparam int CELL_BINS   = 48;
+  localparam int SECTOR_LOG2 = 7;                    // 128 words per sector
+  localparam int SECTOR_SIZE = 1 << SECTOR_LOG2;
+  localparam logic [7:0] START_CODE = 8'hD3;
+  localparam logic [1:0] FORMAT     = 2'd0;
+
+  typedef struct packed {
+    logic [31:0] header;
+    logic [4:0]  cell_index;
+    logic        last;
+  } cell_entry_t;
+
+  // WRITE SLOT
+  // The RAM has one write port, so each sector owns every third cycle. That
+  // is 16 bits per cycle per sector against the 9.6 that an equalizer needs.
+  logic [1:0] slot;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) slot <= '0;
+    else     slot <= slot == 2'd2 ? 2'd0 : slot + 2'd1;
+
+  // CELL RAM
+  logic [47:0] cell_ram [4 * SECTOR_SIZE];
+  logic        ram_we;
+  logic [8:0]  ram_waddr, ram_raddr;
+  logic [47:0] ram_wdata, ram_rdata, ram_q;
+  logic        ram_re;
+
+  // The EBR output is slow, so it is registered once more in the fabric.
+  always_ff @(posedge clk) begin
+    if (ram_we) cell_ram[ram_waddr] <= ram_wdata;
+    if (ram_re) ram_rdata <= cell_ram[ram_raddr];
+    ram_q <= ram_rdata;
+  end
+
+  // SECTOR WRITE SIDE
+  logic [NSECTOR-1:0][7:0]  wr_ptr, commit_ptr, rd_ptr;
+  logic [NSECTOR-1:0][5:0]  word_count;
+  logic [NSECTOR-1:0][4:0]  cell_index;
+  logic [NSECTOR-1:0]       in_symbol;
+  logic [NSECTOR-1:0][31:0] header_reg;
+
+  cell_entry_t              entry_mem [NSECTOR][2];
+  logic [NSECTOR-1:0]       entry_wr, entry_rd;
+  logic [NSECTOR-1:0][1:0]  entry_count;
+  logic [NSECTOR-1:0]       entry_push, entry_pop;
+
+  logic [NSECTOR-1:0]       accept;
+
+  // The space flag is a cycle old, so it keeps one word in hand.
+  logic [NSECTOR-1:0] space;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) space <= '0;
+    else
+      for (int s = 0; s < NSECTOR; s++)
+        space[s] <= wr_ptr[s] - rd_ptr[s] < 8'(SECTOR_SIZE - 1);
+
+  always_comb
+    for (int s = 0; s < NSECTOR; s++) begin
+      eq_ready[s] = !rst && !sector_rst[s] && slot == 2'(s) && space[s] && entry_count[s] != 2'd2;
+      accept[s]   = eq_valid[s] && eq_ready[s];
+    end
+
+  assign ram_we    = accept[slot] && !eq_first[slot] && in_symbol[slot];
+  assign ram_waddr = {slot, wr_ptr[slot][SECTOR_LOG2-1:0]};
+  assign ram_wdata = eq_data[slot];
+
+  always_comb
+    for (int s = 0; s < NSECTOR; s++)
+      entry_push[s] = accept[s] && !eq_first[s] && in_symbol[s] && word_count[s] == 6'(CELL_BINS - 1);
+
+  logic [NSECTOR-1:0] format_error;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      wr_ptr          <= '0;
+      commit_ptr      <= '0;
+      word_count      <= '0;
+      cell_index      <= '0;
+      in_symbol       <= '0;
+      header_reg      <= '0;
+      cnt_drop_sector <= '0;
+      format_error    <= '0;
+    end else begin
+      format_error <= '0;
+      for (int s = 0; s < NSECTOR; s++) begin
+        if (sector_rst[s]) begin
+          // soft reset drops the open cell
+          if (word_count[s] != '0) cnt_drop_sector[s] <= cnt_drop_sector[s] + 1'b1;
+          wr_ptr[s]     <= commit_ptr[s];
+          word_count[s] <= '0;
+          in_symbol[s]  <= 1'b0;
+        end else if (accept[s] && eq_first[s]) begin
+          if (word_count[s] != '0) format_error[s] <= 1'b1;
+          wr_ptr[s]     <= commit_ptr[s];
+          word_count[s] <= '0;
+          cell_index[s] <= '0;
+          in_symbol[s]  <= 1'b1;
+          header_reg[s] <= eq_header[s];
+        end else if (accept[s] && !in_symbol[s]) begin
+          format_error[s] <= 1'b1;
+        end else if (accept[s]) begin
+          if (word_count[s] == 6'(CELL_BINS - 1)) begin
+            wr_ptr[s]     <= wr_ptr[s] + 1'b1;
+            commit_ptr[s] <= wr_ptr[s] + 1'b1;
+            word_count[s] <= '0;
+            cell_index[s] <= cell_index[s] + 1'b1;
+            if (eq_last[s]) in_symbol[s] <= 1'b0;
+          end else if (eq_last[s]) begin
+            // symbol ended inside a cell
+            format_error[s] <= 1'b1;
+            wr_ptr[s]       <= commit_ptr[s];
+            word_count[s]   <= '0;
+            in_symbol[s]    <= 1'b0;
+          end else begin
+            wr_ptr[s]     <= wr_ptr[s] + 1'b1;
+            word_count[s] <= word_count[s] + 1'b1;
+          end
+        end
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) cnt_drop_format <= '0;
+    else     cnt_drop_format <= cnt_drop_format + 16'(format_error[0]) + 16'(format_error[1])
+                                + 16'(format_error[2]);
+
+  // CELL ENTRIES
+  always_ff @(posedge clk)
+    for (int s = 0; s < NSECTOR; s++)
+      if (entry_push[s])
+        entry_mem[s][entry_wr[s]] <= '{header: header_reg[s], cell_index: cell_index[s], last: eq_last[s]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      entry_wr    <= '0;
+      entry_rd    <= '0;
+      entry_count <= '0;
+    end else
+      for (int s = 0; s < NSECTOR; s++) begin
+        if (entry_push[s]) entry_wr[s] <= !entry_wr[s];
+        if (entry_pop[s])  entry_rd[s] <= !entry_rd[s];
+        entry_count[s] <= entry_count[s] + 2'(entry_push[s]) - 2'(entry_pop[s]);
+      end
+
+  // ARBITER
+  typedef enum logic [1:0] {S_PICK, S_HEAD, S_DATA, S_CRC} wr_state_t;
+  wr_state_t   state;
+  logic [1:0]  last_served, pick, cur;
+  logic        pick_valid;
+  cell_entry_t cur_entry;
+  logic [5:0]  issued;
+  logic [7:0]  cell_end;
+  logic [31:0] crc;
+  logic [1:0]  ram_pending;                          // reads in the two-stage pipe
+  logic        crc_feed_valid;
+  logic [47:0] crc_feed;
+
+  // The choice is registered and void on the cycle after a pop, so a stale
+  // choice never takes the same cell twice.
+  logic       pick_next_valid;
+  logic [1:0] pick_next;
+
+  always_comb begin
+    pick_next_valid = 1'b0;
+    pick_next       = '0;
+    for (int step = 2; step >= 0; step--) begin
+      int sector;
+      sector = (int'(last_served) + 1 + step) % NSECTOR;
+      if (entry_count[sector] != '0) begin
+        pick_next_valid = 1'b1;
+        pick_next       = 2'(sector);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pick_valid <= 1'b0;
+      pick       <= '0;
+    end else begin
+      pick_valid <= pick_next_valid && entry_pop == '0;
+      pick       <= pick_next;
+    end
+
+  // OUTPUT QUEUE
+  // Four words of slack between the RAM read and the crossing FIFO, so the
+  // arbiter streams one word per cycle while the FIFO takes them.
+  logic [51:0] queue [4];                            // sector, sop, eop, word
+  logic [1:0]  queue_wr, queue_rd;
+  logic [2:0]  queue_count;
+  logic [1:0]  queue_cells;                          // last words waiting in the queue
+  logic        handed;                               // last word of a cell enters the FIFO
+  logic        queue_push, queue_pop, queue_room;
+  logic [51:0] queue_in;
+
+  logic [31:0]        crc_next;
+  logic [47:0]        head_word;
+
+  assign queue_room = queue_count + 3'(ram_pending[0]) + 3'(ram_pending[1]) < 3'd4;
+  assign head_word  = {START_CODE, cur_entry.header, cur_entry.cell_index, cur_entry.last, FORMAT};
+
+  // CRC
+  // The CRC runs one cycle behind the queue on a registered copy of each word.
+  // The register is preset when a cell is taken, ahead of its header.
+  link_crc u_crc (.crc_in(crc), .data(crc_feed), .crc_out(crc_next));
+
+  always_ff @(posedge clk) begin
+    crc_feed <= queue_in[47:0];
+    if (state == S_PICK)     crc <= 32'hFFFF_FFFF;
+    else if (crc_feed_valid) crc <= crc_next;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) crc_feed_valid <= 1'b0;
+    else     crc_feed_valid <= queue_push && !queue_in[48];
+
+  // TAKE OR DROP A CELL
+  // Cells whose last word still waits in the queue count as in flight, so
+  // the list of cells in flight never overflows.
+  logic [2:0] inflight_count;
+  logic       inflight_room, cell_taken, cell_dropped, cell_aborted;
+
+  assign inflight_room = inflight_count + 3'(queue_cells) < 3'd4;
+  assign cell_taken    = state == S_PICK && pick_valid;
+  assign cell_dropped  = cell_taken && (link_down || !link_enable);
+  assign cell_aborted  = state != S_PICK && link_down;
+
+  always_comb begin
+    entry_pop  = '0;
+    queue_push = 1'b0;
+    queue_in   = '0;
+    ram_re     = 1'b0;
+    ram_raddr  = {cur, rd_ptr[cur][SECTOR_LOG2-1:0]};
+    if (cell_taken && (cell_dropped || inflight_room))
+      entry_pop[pick] = 1'b1;
+    if (!link_down) begin
+      if (state == S_HEAD && queue_room) begin
+        queue_push = 1'b1;
+        queue_in   = {cur, 2'b10, head_word};
+      end else if (ram_pending[1]) begin
+        queue_push = 1'b1;
+        queue_in   = {cur, 2'b00, ram_q};
+      end else if (state == S_CRC && ram_pending == '0 && !crc_feed_valid && queue_room) begin
+        queue_push = 1'b1;
+        queue_in   = {cur, 2'b01, 16'h0000, crc};
+      end
+      ram_re = state == S_DATA && queue_room;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state         <= S_PICK;
+      last_served   <= 2'd2;
+      cur           <= '0;
+      issued        <= '0;
+      ram_pending   <= '0;
+      rd_ptr        <= '0;
+      cnt_drop_link <= '0;
+    end else begin
+      ram_pending <= {ram_pending[0], ram_re};
+
+      // cells lost because the link is down or disabled
+      cnt_drop_link <= cnt_drop_link + 16'(cell_dropped) + 16'(cell_aborted)
+                       + (link_down ? 16'(inflight_count) + 16'(queue_cells) : 16'd0);
+
+      case (state)
+        S_PICK:
+          if (cell_dropped) begin
+            rd_ptr[pick] <= rd_ptr[pick] + 8'(CELL_BINS);
+            last_served  <= pick;
+          end else if (cell_taken && inflight_room) begin
+            cur         <= pick;
+            cur_entry   <= entry_mem[pick][entry_rd[pick]];
+            cell_end    <= rd_ptr[pick] + 8'(CELL_BINS);
+            last_served <= pick;
+            state       <= S_HEAD;
+          end
+        S_HEAD:
+          if (link_down) begin
+            rd_ptr[cur] <= cell_end;
+            state       <= S_PICK;
+          end else if (queue_room) begin
+            issued <= '0;
+            state  <= S_DATA;
+          end
+        default:
+          if (link_down) begin
+            rd_ptr[cur] <= cell_end;
+            ram_pending <= '0;
+            state       <= S_PICK;
+          end else begin
+            if (ram_re) begin
+              rd_ptr[cur] <= rd_ptr[cur] + 1'b1;
+              issued      <= issued + 1'b1;
+              if (issued == 6'(CELL_BINS - 1)) state <= S_CRC;
+            end
+            if (state == S_CRC && ram_pending == '0 && !crc_feed_valid && queue_room) state <= S_PICK;
+          end
+      endcase
+    end
+
+  assign queue_pop = out_valid && out_ready;
+  assign out_valid = queue_count != '0 && !link_down;
+  assign out_data  = queue[queue_rd][49:0];
+
+  always_ff @(posedge clk)
+    if (queue_push) queue[queue_wr] <= queue_in;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      queue_wr    <= '0;
+      queue_rd    <= '0;
+      queue_count <= '0;
+      queue_cells <= '0;
+    end else if (link_down) begin
+      queue_wr    <= '0;
+      queue_rd    <= '0;
+      queue_count <= '0;
+      queue_cells <= '0;
+    end else begin
+      if (queue_push) queue_wr <= queue_wr + 1'b1;
+      if (queue_pop)  queue_rd <= queue_rd + 1'b1;
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      queue_cells <= queue_cells + 2'(queue_push && queue_in[48]) - 2'(handed);
+    end
+
+  // CELLS IN FLIGHT
+  // A cell is in flight from the cycle its last word enters the crossing FIFO
+  // until the back end reports it sent or cut. A link reset loses them all.
+  logic [1:0] inflight [4];
+  logic [1:0] inflight_wr, inflight_rd;
+  logic       ack_prev, cut_prev, ack_event, cut_event;
+
+  assign handed    = queue_pop && queue[queue_rd][48];
+  assign ack_event = ack_toggle != ack_prev;
+  assign cut_event = cut_toggle != cut_prev;
+
+  always_ff @(posedge clk)
+    if (handed) inflight[inflight_wr] <= queue[queue_rd][51:50];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      inflight_wr    <= '0;
+      inflight_rd    <= '0;
+      inflight_count <= '0;
+      ack_prev       <= 1'b0;
+      cut_prev       <= 1'b0;
+      cnt_sent       <= '0;
+    end else begin
+      ack_prev <= ack_toggle;
+      cut_prev <= cut_toggle;
+      if (link_down) begin
+        inflight_wr    <= '0;
+        inflight_rd    <= '0;
+        inflight_count <= '0;
+      end else begin
+        // acks that find nothing in flight belong to cells lost to a reset
+        if ((ack_event || cut_event) && inflight_count != '0) begin
+          if (ack_event) cnt_sent[inflight[inflight_rd]] <= cnt_sent[inflight[inflight_rd]] + 1'b1;
+          inflight_rd <= inflight_rd + 1'b1;
+        end
+        if (handed) inflight_wr <= inflight_wr + 1'b1;
+        inflight_count <= inflight_count + 3'(handed)
+                          - 3'((ack_event || cut_event) && inflight_count != '0);
+      end
+    end
+
+endmodule
