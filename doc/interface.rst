@@ -12,6 +12,8 @@ numbered 0 and 1 in the same way.
 
 .. include:: interface/pins.rst
 
+.. include:: interface/converter.rst
+
 Air format and bin numbering
 ----------------------------
 
@@ -192,6 +194,10 @@ ahead of a T1.
      - N latched for this frame, so the next T1 is expected at
        ``sync_seq`` + N + 2
 
+A sync message takes effect at the boundary into symbol ``sync_seq`` + 4 when
+it arrives before the last sample of symbol ``sync_seq`` + 3 is accepted. The
+timing unit also reports ``locked`` and ``synced`` as status levels.
+
 Estimator to tracking unit
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -238,13 +244,15 @@ tracking unit grants.
        hands over the store; held while ``est_req`` is high
    * - ``est_addr``
      - 11
-     - used index u
+     - used index u of a write
    * - ``est_we``, ``est_wdata``
      - 1, 108
      - write of one H word
-   * - ``est_re``, ``est_rdata``
-     - 1, 108
-     - read, data two cycles after ``est_re``
+   * - ``est_re``, ``est_raddr``, ``est_rdata``
+     - 1, 11, 108
+     - read of used index ``est_raddr``, data two cycles after ``est_re``.
+       The read port is separate from the write port, and a read and a
+       write of different bins can share a cycle.
    * - ``est_done``
      - 1
      - one cycle, with ``est_req`` dropping: the final H of every used bin is

@@ -1,0 +1,296 @@
+Timing, frequency and prefix removal
+====================================
+
+Each sector has one timing unit (``rtl/timing.sv``) in the proc domain. It
+reads the sector's sample FIFO, finds the symbol timing and the fractional
+carrier offset from the cyclic prefix, derotates both antennas and writes the
+2,048 useful samples of every symbol to the transform engines. The bit-exact
+model is ``model/timing.py`` (``TimingModel``), and ``fixed=False`` runs the
+same algorithm in floating point.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``
+     - 1, 1
+     - proc clock and proc reset (asserted asynchronously)
+   * - ``soft_rst``
+     - 1
+     - sector soft reset, synchronous to ``clk``
+   * - ``rd_valid``, ``rd_ready``, ``rd_data``
+     - 1, 1, 48
+     - read side of the sample FIFO, {i0, q0, i1, q1}, s12 each
+   * - ``sync_valid``, ``sync_seq``, ``sync_n``
+     - 1, 8, 6
+     - frame position from the estimator (doc/interface.rst)
+   * - ``ts_*``
+     - 66
+     - stream to the engines (doc/interface.rst)
+   * - ``locked``
+     - 1
+     - tracking, every period's window is emitted
+   * - ``synced``
+     - 1
+     - a sync message has taken effect since lock
+
+The parameter ``SECTOR`` fills the sector field of ``ts_tag``.
+
+Schedule
+--------
+
+The unit takes one sample pair at most every three cycles and holds
+``rd_ready`` low otherwise. Every pipeline stage keeps its value for three
+cycles, so each of the four multipliers forms one complex product per sample
+from three partial products (k1 = c(a+b), k2 = a(d-c), k3 = b(c+d)). Once per
+symbol period, at the search end, input is held for about 160 cycles while the
+angle of the correlation peak is computed by a CORDIC that shifts one bit per
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Cycles per symbol period
+     - Cycles used
+     - Load
+   * - 112 MHz
+     - 12,800
+     - 2,560 x 3 + 158 = 7,838
+     - 61%
+   * - 89.6 MHz
+     - 10,240
+     - 7,838
+     - 77%
+
+A converter 5 ppm fast delivers 0.013 more samples per symbol period (0.04
+cycles), so the load stays under the 80% that every schedule must meet at
+89.6 MHz. The output word of a sample appears 13 cycles after the sample is
+taken, with its tag and first flag.
+
+Correlator
+----------
+
+The sliding prefix correlation is
+
+  P(n) = sum over m = n-511 .. n of q(m),
+  q(m) = round((r0(m) r0*(m-2048) + r1(m) r1*(m-2048)) / 4)
+
+where r is the input rounded to 9 bits per part (round half up, saturated).
+The line holds two things in five EBR:
+
+- r(n - 2048) comes from a 2,048 x 36 line of r (four EBR), written one cycle
+  after it is read at the same address.
+- The term that leaves the sum, r(n-512) r*(n-2560), is q(n - 512), read from
+  a 512 x 36 line of past q values (one EBR in 512 x 36 mode). Because the
+  same rounded value is added and later subtracted, the sum never drifts.
+
+q is forced to zero for the first 2,048 samples after reset and the
+subtraction is off for the first 2,560, because the lines hold stale data.
+The peak metric is max(|Re P|, |Im P|) + min(|Re P|, |Im P|) / 2, and a peak
+is the first sample that holds the maximum of a search.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Format
+   * - r
+     - s9 per part, input / 8
+   * - q
+     - s18 per part
+   * - P
+     - s27 per part
+   * - metric
+     - 27 bits unsigned
+   * - peak angle
+     - s16, 2^-16 turn, 16-step CORDIC with a 20-bit angle
+   * - carrier estimate ``f_track``
+     - s16, 2^-16 bin
+   * - oscillator phase and increment
+     - 32 bits, 2^-32 turn, increment = ``f_track`` x 32
+   * - rotator
+     - s16, 32,767 full scale, 1,024 phase steps per turn
+   * - output
+     - s13, round(x e^(-j phase) / 2^15)
+
+The rotator's phase step of 2 pi / 1024 leaves a phase error of 1.8 mrad rms,
+which is -55 dB against the signal, and it sits in LUTs because the five EBR
+are taken by the lines.
+
+Acquisition
+-----------
+
+After reset the unit searches the 2,560 values P(2559) to P(5118), counted in
+samples since reset, for the peak. The peak marks the last sample of a
+symbol, so the unit starts a period of 2,560 samples there, with the peak at
+position 127 (BACKOFF - 1 with BACKOFF = 128). Positions 512 to 2559 of every
+period are the FFT window, so the window starts 128 samples before the
+useful part as the peak places it. The angle of P at the peak
+gives the carrier offset, which is loaded into the oscillator at once.
+
+The unit then waits for the end of the current period and emits every
+following period's window. The first symbol is therefore out at most
+5,119 + 2,560 + 512 samples after reset, 3.2 symbol periods (366 us). After a
+loss of lock the search starts on the next sample, because the correlation
+keeps running, and the first symbol follows within 2.2 periods.
+
+Window and channel position
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The window of 2,048 samples is free of interference from the neighbouring
+symbols when it starts no earlier than the end of the last path's prefix and
+no later than the start of the first path's useful part. On a channel whose
+peak falls c samples after the first path, the first path sits 128 - c samples
+into the window. As long as the peak is within 128 samples of the first path,
+a delay spread of up to 384 + c samples is covered. In the estimator's delay domain the
+channel appears at taps 128 - c to 128 - c + spread, about 105 to 211 for
+Pedestrian B. Its smoothing window (taps -128 to 383) covers that.
+
+Tracking
+--------
+
+While locked, the peak is searched over the 2,560 samples from position 1407
+of one period to position 1406 of the next, so the expected position 127 sits
+in the middle. Positions before the boundary count as p - 2560, and the error
+e = position - 127 runs from -1,280 to 1,279. At each search end:
+
+- The sign of e is added to a vote sum and a vote count.
+- ``f_track`` moves by round(d / 16), where d is the angle at the peak less
+  ``f_track``, wrapped to s16. The result saturates at +-0.5 bin.
+- Four consecutive periods with |e| >= 96 mark the lock as lost.
+
+The window and the oscillator frequency change only at the boundary into an
+expected T1, and only after a sync message has taken effect. There the window
+steps by one sample when the votes since the last update lean one way by more
+than half the count (2 x sum > count steps later, 2 x sum < -count steps
+earlier), the vote counters clear, and the oscillator takes ``f_track``. A
+later step drops one more prefix sample, and an earlier one drops one fewer.
+Between lock and the first sync the window and frequency found at
+acquisition are held, so the first training pair after lock is usable.
+
+A +-5 ppm offset moves the timing by one sample in 78 symbols, at most 0.61
+sample in a frame of 48 symbols, which the pilots remove downstream. On a flat
+channel at 30 dB the vote loop keeps the window within 1.6 samples of its
+first position relative to the drifting signal. On Pedestrian B the peak
+position moves by up to about 15 samples from symbol to symbol, so a single
+vote carries little weight. We estimate that the window can then lag the
+drift by about 5 samples before it steps, which the 128-sample backoff
+absorbs. The model test on that channel checks only that every window stays
+free of interference.
+
+Oscillator phase
+^^^^^^^^^^^^^^^^
+
+The oscillator phase advances on every sample taken, including the prefix,
+the dropped samples and acquisition, and is never reset except by a reset. A
+new increment applies from the first sample after the last window sample of
+the symbol before T1. The common phase of each symbol is therefore fixed by
+the input alone, and the tracking unit removes it with the pilots.
+
+Sync messages
+-------------
+
+A message is recorded when ``sync_valid`` is high while ``locked`` is high. A
+new message replaces an older one. A boundary is the acceptance of the last
+window sample of a symbol, after which the symbol count is s'. At each
+boundary a recorded message with ``sync_seq`` = s:
+
+- takes effect when s' = s + 4,
+- is kept when s' - s is 1, 2 or 3 (mod 256),
+- is dropped otherwise.
+
+A message counts as recorded before a boundary when ``sync_valid`` is high in
+a cycle before the one in which that last window sample is taken. Since T2
+ends at the boundary into s + 2, the estimator has two symbol periods of input
+after T2 to report. A message that takes effect sets ``synced`` and expects T1
+at s + k(N + 2), from k = 1 when N + 2 >= 4 and from k = 2 otherwise. Later
+messages re-anchor the frame the same way. The model's ``sync(seq, n)``
+follows the same rule, with "recorded" meaning called between two ``feed``
+calls.
+
+Loss of lock
+------------
+
+The unit drops lock when four consecutive tracked periods have a peak error
+of 96 samples or more, or when 256 symbol periods pass without a sync message
+taking effect. The decision is made at the search end and acted on at the next
+boundary, so the symbol in progress is completed. The unit then clears
+``locked`` and ``synced``, drops any recorded message and starts acquisition.
+The symbol count keeps counting emitted symbols and is cleared only by a
+reset.
+
+After a converter outage the sector is held in reset, and the unit starts from
+acquisition when the reset is released. It emits symbols within 3.2 periods,
+the next complete training pair follows within one frame (48 periods), and
+the estimator reports it within two more, so the sector resumes within about
+53 periods (6.1 ms) of the release, inside the two-frame limit of 10.97 ms.
+
+Resets
+------
+
+``rst`` and ``soft_rst`` each clear the control state, the correlation sum and
+every pipeline valid. ``rd_ready`` is low while either is asserted, and a
+sample can be taken in the first cycle after the reset ends. A symbol that was
+being emitted stops short of 2,048 samples, and the engines drop it. The
+lines keep their stale contents, which the start-up gating ignores.
+
+Resources and timing
+--------------------
+
+Out-of-context results of one unit, Yosys ``synth_ecp5`` and
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context``, 150 MHz
+target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Budget
+   * - LUT4 + 2 x CCU2C
+     - 1,966 + 1,272 = 3,238
+     - 2,600
+   * - TRELLIS_COMB after packing
+     - 3,560
+     -
+   * - Flip-flops
+     - 2,365
+     -
+   * - EBR
+     - 5
+     - 5
+   * - MULT18X18D
+     - 4
+     - 4 (plan 6)
+   * - Fmax, seeds 1, 2 and 3
+     - 167.6, 167.4 and 171.4 MHz
+     - 150 MHz
+
+The LUT count is a quarter over the budget. The largest parts are the
+pre-adders and recombining adders of the four complex multipliers (about 480),
+the CORDIC (about 630), the rotator table (about 280 LUT4 and its muxes) and
+the metric and sums.
+
+Verification
+------------
+
+- ``python3 -m pytest tests/model/test_timing.py`` checks the model:
+  acquisition on Pedestrian B with the first path 1,337 samples late and
+  carrier offsets of +-0.45 bin, the carrier residue, +-5 ppm drift with
+  every step on a T1 boundary, loss of lock and reacquisition, the sync
+  timeout, and the float reference.
+- ``tb/timing/run.sh`` runs the RTL in Verilator against the model, bit for
+  bit, on four cases with valid gaps (60%, 100%, 35% and 80% offered). They
+  cover sync messages at random times up to the last allowed sample, late
+  messages that are dropped, window steps both ways, a loss of lock on a
+  timing jump and one on the sync timeout, and a soft reset and a proc reset
+  in mid-symbol, each with a sample offered in the first cycle after it. With
+  samples always offered the bench also fails if a symbol period takes more
+  than 8,192 cycles (7,838 were measured).
+- ``tb/timing/synth.sh`` gives the figures above.

@@ -1,0 +1,584 @@
+// Symbol timing, carrier offset and prefix removal of one sector.
+module timing
+  import darter_pkg::*;
+#(
+  parameter logic [1:0] SECTOR = 2'd0
+) (
+  input  logic        clk,
+  input  logic        rst,                // proc reset
+  input  logic        soft_rst,           // sector soft reset, synchronous to clk
+
+  // sample FIFO read side
+  input  logic        rd_valid,
+  output logic        rd_ready,
+  input  logic [47:0] rd_data,            // i0, q0, i1, q1
+
+  // frame position from the estimator
+  input  logic        sync_valid,
+  input  logic [7:0]  sync_seq,
+  input  logic [5:0]  sync_n,
+
+  // to the transform engines
+  output logic        ts_valid,
+  output logic        ts_first,
+  output logic [12:0] ts_i0,
+  output logic [12:0] ts_q0,
+  output logic [12:0] ts_i1,
+  output logic [12:0] ts_q1,
+  output sym_tag_t    ts_tag,
+
+  // status
+  output logic        locked,
+  output logic        synced
+);
+
+  localparam int BACKOFF      = 128;
+  localparam int SEARCH_END   = 1406;
+  localparam int EXPECTED     = BACKOFF - 1;
+  localparam int LOSS_ERROR   = 96;
+  localparam int LOSS_COUNT   = 4;
+  localparam int NOSYNC_LIMIT = 256;
+  localparam int SYNC_DELAY   = 4;
+
+  typedef enum logic [1:0] {ACQ, WAIT, TRACK} mode_t;
+
+  // PIPELINE VALIDS
+  // A sample is taken at most once every three cycles, so every stage below
+  // holds its value for three cycles and each multiplier serves one complex
+  // product per sample. The control state moves one cycle after the take.
+  logic        take;
+  logic [15:1] v;
+  logic        hold;
+  logic        settle;                    // state changed in the last cycle
+  logic        sync_recent;
+  logic        sync_accept;
+
+  assign rd_ready = !rst && !soft_rst && !hold && !settle && !v[1] && !v[2];
+  assign take     = rd_valid && rd_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)           v <= '0;
+    else if (soft_rst) v <= '0;
+    else               v <= {v[14:1], take};
+  end
+
+  // CONTROL STATE
+  mode_t              mode;
+  logic [12:0]        acq_left;
+  logic [11:0]        p;
+  logic [7:0]         seq;
+  logic [31:0]        phase, increment;
+  logic signed [15:0] f_track;
+  logic signed [10:0] vote_sum;
+  logic [9:0]         vote_count;
+  logic [2:0]         bad;
+  logic               lost_pending;
+  logic [8:0]         nosync;
+  logic [7:0]         next_t1;
+  logic [6:0]         frame_len;
+  logic               pend_valid;
+  logic [7:0]         pend_seq;
+  logic [5:0]         pend_n;
+  logic [11:0]        fill;
+  logic [10:0]        address;
+
+  // per-sample control word
+  typedef struct packed {
+    logic        window;
+    logic        first;
+    logic [7:0]  seq;
+    logic        add_valid;
+    logic        sub_valid;
+    logic        search;
+    logic        search_end;
+    logic [11:0] position;
+    logic [10:0] address;
+  } ctl_t;
+
+  ctl_t ctl0, ctl1, ctl2, ctl3, ctl4;
+
+  // BOUNDARY DECISIONS
+  // Two register stages from the state, used one cycle after the take. Takes
+  // are at least three cycles apart, and a take is held off for one cycle
+  // after a sync message or a search result changes the state, so these
+  // always see the state left by the previous sample.
+  logic       boundary;
+  logic [7:0] seq_next, t1_eff, t1_seq, next_t1_step;
+  logic [6:0] frame_eff;
+  logic       sync_effect, sync_drop, is_t1;
+  logic signed [1:0] step;
+
+  always_ff @(posedge clk) begin
+    logic [7:0] distance;
+    logic [7:0] frame_step;
+    boundary    <= mode != ACQ && p == 12'd2559;
+    seq_next    <= seq + 8'd1;
+    distance    = seq - pend_seq;
+    sync_effect <= pend_valid && distance == 8'(SYNC_DELAY - 1);
+    sync_drop   <= pend_valid && distance >= 8'(SYNC_DELAY);
+    frame_eff   <= 7'(pend_n) + 7'd2;
+    frame_step  = pend_n >= 6'd2 ? 8'(pend_n) + 8'd2 : {1'b0, pend_n, 1'b0} + 8'd4;
+    t1_eff      <= pend_seq + frame_step;
+    if (12'(vote_sum) + 12'(vote_sum) > $signed({2'b0, vote_count}))
+      step <= 2'sd1;
+    else if (12'(vote_sum) + 12'(vote_sum) < -$signed({2'b0, vote_count}))
+      step <= -2'sd1;
+    else
+      step <= 2'sd0;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [7:0] target;
+    target       = sync_effect ? t1_eff : next_t1;
+    t1_seq       <= target;
+    is_t1        <= (synced || sync_effect) && seq_next == target;
+    next_t1_step <= target + 8'(sync_effect ? frame_eff : frame_len);
+  end
+
+  // SEARCH RESULT
+  // Four cycles after the angle, one adder deep each.
+  logic               cordic_done;
+  logic signed [15:0] theta, theta_held, freq_diff, freq_next;
+  logic signed [16:0] freq_sum;
+  logic [11:0]        best_position, lock_position;
+  logic signed [12:0] peak_position, peak_error;
+  logic [2:0]         bad_next;
+  logic               lost;
+  logic [4:1]         finish;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)           finish <= '0;
+    else if (soft_rst) finish <= '0;
+    else               finish <= {finish[3:1], cordic_done};
+  end
+
+  always_comb begin
+    if (best_position == 12'hFFF)
+      peak_position = -13'sd1;
+    else if (best_position > 12'(SEARCH_END))
+      peak_position = $signed({1'b0, best_position}) - 13'sd2560;
+    else
+      peak_position = $signed({1'b0, best_position});
+  end
+
+  always_ff @(posedge clk) begin
+    if (cordic_done) theta_held <= theta;
+    if (finish[1]) begin
+      freq_diff     <= theta_held - f_track;
+      peak_error    <= peak_position - 13'(EXPECTED);
+      lock_position <= best_position + 12'(BACKOFF) >= 12'd2560 ? best_position + 12'(BACKOFF) - 12'd2560
+                                                                 : best_position + 12'(BACKOFF);
+    end
+    if (finish[2]) begin
+      freq_sum <= 17'(f_track) + ((17'(freq_diff) + 17'sd8) >>> 4);
+      bad_next <= (peak_error >= 13'(LOSS_ERROR) || peak_error <= -13'(LOSS_ERROR)) ? bad + 3'd1 : 3'd0;
+    end
+    if (finish[3])
+      freq_next <= freq_sum > 17'sd32767 ? 16'sd32767 : freq_sum < -17'sd32768 ? -16'sd32768 : 16'(freq_sum);
+  end
+
+  assign lost = bad_next >= 3'(LOSS_COUNT) || nosync >= 9'(NOSYNC_LIMIT);
+
+  // CONTROL
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mode       <= ACQ;
+      acq_left   <= 13'd5118;
+      p          <= '0;
+      seq        <= '0;
+      phase      <= '0;
+      increment  <= '0;
+      f_track    <= '0;
+      vote_sum   <= '0;
+      vote_count <= '0;
+      bad        <= '0;
+      nosync     <= '0;
+      lost_pending <= 1'b0;
+      synced     <= 1'b0;
+      next_t1    <= '0;
+      frame_len  <= '0;
+      pend_valid <= 1'b0;
+      pend_seq   <= '0;
+      pend_n     <= '0;
+      fill       <= '0;
+      address    <= '0;
+      hold       <= 1'b0;
+      ctl0       <= '0;
+    end else if (soft_rst) begin
+      mode       <= ACQ;
+      acq_left   <= 13'd5118;
+      p          <= '0;
+      seq        <= '0;
+      phase      <= '0;
+      increment  <= '0;
+      f_track    <= '0;
+      vote_sum   <= '0;
+      vote_count <= '0;
+      bad        <= '0;
+      nosync     <= '0;
+      lost_pending <= 1'b0;
+      synced     <= 1'b0;
+      next_t1    <= '0;
+      frame_len  <= '0;
+      pend_valid <= 1'b0;
+      pend_seq   <= '0;
+      pend_n     <= '0;
+      fill       <= '0;
+      address    <= '0;
+      hold       <= 1'b0;
+      ctl0       <= '0;
+    end else begin
+      // sync messages, recorded while tracking
+      if (sync_accept) begin
+        pend_valid <= 1'b1;
+        pend_seq   <= sync_seq;
+        pend_n     <= sync_n;
+      end
+
+      if (v[1]) begin
+        ctl0.window     <= mode == TRACK && p >= 12'd512 && p <= 12'd2559;
+        ctl0.first      <= mode == TRACK && p == 12'd512;
+        ctl0.seq        <= seq;
+        ctl0.add_valid  <= fill >= 12'd2048;
+        ctl0.sub_valid  <= fill >= 12'd2560;
+        ctl0.search     <= mode == ACQ ? acq_left <= 13'd2559 :
+                           mode == WAIT ? p > 12'(SEARCH_END) : !lost_pending;
+        ctl0.search_end <= mode == ACQ ? acq_left == 13'd0 :
+                           mode == TRACK && p == 12'(SEARCH_END);
+        ctl0.position   <= mode == ACQ ? acq_left[11:0] : p;
+        ctl0.address    <= address;
+        address         <= address + 11'd1;
+        if (fill != 12'd2560) fill <= fill + 12'd1;
+        phase           <= phase + increment;
+
+        if (mode == ACQ ? acq_left == 13'd0 : mode == TRACK && p == 12'(SEARCH_END))
+          hold <= 1'b1;
+
+        if (mode == ACQ) begin
+          acq_left <= acq_left - 13'd1;
+        end else if (!boundary) begin
+          p <= p + 12'd1;
+        end else if (mode == WAIT) begin
+          mode <= TRACK;
+          p    <= '0;
+        end else if (lost_pending) begin
+          seq          <= seq_next;
+          nosync       <= nosync == 9'd511 ? nosync : nosync + 9'd1;
+          mode         <= ACQ;
+          acq_left     <= 13'd2559;
+          synced       <= 1'b0;
+          pend_valid   <= 1'b0;
+          lost_pending <= 1'b0;
+        end else begin
+          seq    <= seq_next;
+          nosync <= nosync == 9'd511 ? nosync : nosync + 9'd1;
+          if (sync_effect) begin
+            synced    <= 1'b1;
+            frame_len <= frame_eff;
+            nosync    <= '0;
+          end
+          // a message recorded after the decisions were formed is kept
+          if ((sync_effect || sync_drop) && !sync_accept && !sync_recent)
+            pend_valid <= 1'b0;
+          if (is_t1) begin
+            increment  <= 32'(f_track) << 5;
+            vote_sum   <= '0;
+            vote_count <= '0;
+            next_t1    <= next_t1_step;
+            p          <= 12'(-step);
+          end else begin
+            next_t1    <= t1_seq;
+            p          <= '0;
+          end
+        end
+      end
+
+      // search end, after the angle of the peak is known
+      if (finish[4]) begin
+        hold <= 1'b0;
+        if (mode == ACQ) begin
+          mode       <= WAIT;
+          p          <= lock_position;
+          f_track    <= theta_held;
+          increment  <= 32'(theta_held) << 5;
+          vote_sum   <= '0;
+          vote_count <= '0;
+          bad        <= '0;
+          nosync     <= '0;
+          synced     <= 1'b0;
+          pend_valid <= 1'b0;
+        end else begin
+          f_track    <= freq_next;
+          if (peak_error > 0 && vote_sum != 11'sd1023)
+            vote_sum <= vote_sum + 11'sd1;
+          else if (peak_error < 0 && vote_sum != -11'sd1023)
+            vote_sum <= vote_sum - 11'sd1;
+          if (vote_count != 10'd1023)
+            vote_count <= vote_count + 10'd1;
+          bad        <= bad_next;
+          lost_pending <= lost;
+        end
+      end
+    end
+  end
+
+  // The cycle after the first boundary's sample is taken counts as locked,
+  // because the sample is then behind any message that arrives.
+  assign locked      = mode == TRACK || (mode == WAIT && v[1] && boundary);
+  assign sync_accept = sync_valid && locked;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      settle      <= 1'b0;
+      sync_recent <= 1'b0;
+    end else if (soft_rst) begin
+      settle      <= 1'b0;
+      sync_recent <= 1'b0;
+    end else begin
+      settle      <= sync_accept || finish[4];
+      sync_recent <= sync_accept;
+    end
+  end
+
+  // CONTROL WORD DELAYS
+  always_ff @(posedge clk) begin
+    if (v[4])  ctl1 <= ctl0;
+    if (v[7])  ctl2 <= ctl1;
+    if (v[10]) ctl3 <= ctl2;
+    if (v[13]) ctl4 <= ctl3;
+  end
+
+  // INPUT
+  logic signed [11:0] x_i0, x_q0, x_i1, x_q1;
+
+  always_ff @(posedge clk) begin
+    if (take) {x_i0, x_q0, x_i1, x_q1} <= rd_data;
+  end
+
+  // CORRELATOR DELAY LINES
+  // r(n - 2048) comes from the 2,048-deep line of 9-bit samples, and the term
+  // that leaves the 512-sample sum, r(n - 512) r*(n - 2560), is the product
+  // stored 512 samples earlier. Each line is read once and written once per
+  // sample, in different cycles.
+  function automatic logic signed [8:0] quantize(input logic signed [11:0] value);
+    logic signed [12:0] rounded;
+    rounded = 13'(value) + 13'sd4;
+    return $signed(rounded[12:3]) > 10'sd255 ? 9'sd255 : 9'($signed(rounded[12:3]));
+  endfunction
+
+  logic [35:0] sample_line [0:2047];
+  logic [35:0] product_line [0:511];
+  logic [35:0] current, delayed, delayed_held, leaving, leaving_held;
+
+  always_ff @(posedge clk) begin
+    if (v[1]) begin
+      current <= {quantize(x_i0), quantize(x_q0), quantize(x_i1), quantize(x_q1)};
+      delayed <= sample_line[address];
+    end
+    if (v[2]) begin
+      sample_line[ctl0.address] <= current;
+      delayed_held <= delayed;
+    end
+  end
+
+  // CORRELATION PRODUCTS
+  // current times the conjugate of delayed, per antenna. The EBR outputs are
+  // registered once more before any logic, because their clock-to-output
+  // delay is over half the cycle.
+  logic signed [20:0] corr_re0, corr_im0, corr_re1, corr_im1;
+
+  timing_cmul #(.AW(9), .CW(10)) corr0 (
+    .clk, .rst, .load(v[3]),
+    .a(current[35:27]), .b(current[26:18]),
+    .c(10'($signed(delayed_held[35:27]))), .d(-10'($signed(delayed_held[26:18]))),
+    .re(corr_re0), .im(corr_im0)
+  );
+
+  timing_cmul #(.AW(9), .CW(10)) corr1 (
+    .clk, .rst, .load(v[3]),
+    .a(current[17:9]), .b(current[8:0]),
+    .c(10'($signed(delayed_held[17:9]))), .d(-10'($signed(delayed_held[8:0]))),
+    .re(corr_re1), .im(corr_im1)
+  );
+
+  // SLIDING SUM
+  logic signed [17:0] term_re, term_im;
+  logic signed [26:0] sum_re, sum_im;
+  logic signed [21:0] pair_re, pair_im;
+
+  assign pair_re = 22'(corr_re0) + 22'(corr_re1) + 22'sd2;
+  assign pair_im = 22'(corr_im0) + 22'(corr_im1) + 22'sd2;
+
+  always_ff @(posedge clk) begin
+    if (v[8]) leaving <= product_line[ctl2.address[8:0]];
+    if (v[9]) begin
+      term_re      <= ctl2.add_valid ? 18'(pair_re >>> 2) : '0;
+      term_im      <= ctl2.add_valid ? 18'(pair_im >>> 2) : '0;
+      leaving_held <= leaving;
+    end
+    if (v[10]) product_line[ctl2.address[8:0]] <= {term_re, term_im};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sum_re <= '0;
+      sum_im <= '0;
+    end else if (soft_rst) begin
+      sum_re <= '0;
+      sum_im <= '0;
+    end else if (v[10]) begin
+      sum_re <= sum_re + 27'(term_re) - (ctl2.sub_valid ? 27'($signed(leaving_held[35:18])) : 27'sd0);
+      sum_im <= sum_im + 27'(term_im) - (ctl2.sub_valid ? 27'($signed(leaving_held[17:0])) : 27'sd0);
+    end
+  end
+
+  // METRIC
+  // max(|re|, |im|) + min(|re|, |im|) / 2
+  logic [25:0]        abs_re, abs_im, larger, smaller;
+  logic [26:0]        metric;
+  logic signed [26:0] peak_re, peak_im, held_re, held_im;
+
+  always_ff @(posedge clk) begin
+    if (v[11]) begin
+      abs_re <= 26'(sum_re < 0 ? -sum_re : sum_re);
+      abs_im <= 26'(sum_im < 0 ? -sum_im : sum_im);
+    end
+    if (v[12]) begin
+      larger  <= abs_re > abs_im ? abs_re : abs_im;
+      smaller <= abs_re > abs_im ? abs_im : abs_re;
+    end
+    if (v[13]) begin
+      metric  <= 27'(larger) + 27'(smaller >> 1);
+      held_re <= sum_re;
+      held_im <= sum_im;
+    end
+  end
+
+  // PEAK SEARCH
+  logic        best_valid;
+  logic [26:0] best_metric;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      best_valid <= 1'b0;
+    end else if (soft_rst || cordic_done) begin
+      best_valid <= 1'b0;
+    end else if (v[14] && ctl4.search && (!best_valid || metric > best_metric)) begin
+      best_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v[14] && ctl4.search && (!best_valid || metric > best_metric)) begin
+      best_metric   <= metric;
+      best_position <= ctl4.position;
+      peak_re       <= held_re;
+      peak_im       <= held_im;
+    end
+  end
+
+  timing_cordic cordic (
+    .clk, .rst, .clear(soft_rst),
+    .start(v[15] && ctl4.search_end),
+    .x_in(peak_re), .y_in(peak_im),
+    .done(cordic_done), .angle(theta)
+  );
+
+  // OSCILLATOR
+  // The phase advances on every sample, prefix included, so the common phase
+  // of a symbol depends only on the input.
+  logic [9:0]         nco_index;
+  logic [8:0]         table_address;
+  logic [14:0]        table_value, table_cos, table_sin;
+  logic signed [11:0] early_i0, early_q0, early_i1, early_q1;
+  logic signed [11:0] rot_i0, rot_q0, rot_i1, rot_q1;
+  logic signed [15:0] rot_cos, rot_sin_neg;
+  logic [1:0]         quadrant;
+
+  always_ff @(posedge clk) begin
+    if (v[1]) begin
+      nco_index <= 10'((phase + 32'h0020_0000) >> 22);
+      {early_i0, early_q0, early_i1, early_q1} <= {x_i0, x_q0, x_i1, x_q1};
+    end
+    if (v[3]) {rot_i0, rot_q0, rot_i1, rot_q1} <= {early_i0, early_q0, early_i1, early_q1};
+  end
+
+  // cos from entry k in cycle 2, sin from entry 256 - k in cycle 3
+  always_ff @(posedge clk) begin
+    logic [9:0] index;
+    index = 10'((phase + 32'h0020_0000) >> 22);
+    if (v[1]) table_address <= {1'b0, index[7:0]};
+    if (v[2]) table_address <= 9'd256 - {1'b0, nco_index[7:0]};
+  end
+
+  timing_sincos table_rom (.clk, .addr(table_address), .value(table_value));
+
+  always_ff @(posedge clk) begin
+    if (v[3]) table_cos <= table_value;
+    if (v[4]) begin
+      table_sin <= table_value;
+      quadrant  <= nco_index[9:8];
+    end
+  end
+
+  // quadrant, then the conjugate rotator cos - j sin
+  logic signed [15:0] cos_a, cos_b;
+  assign cos_a = 16'(table_cos);
+  assign cos_b = 16'(table_sin);
+
+  always_ff @(posedge clk) begin
+    if (v[5]) begin
+      case (quadrant)
+        2'd0: begin rot_cos <=  cos_a; rot_sin_neg <= -cos_b; end
+        2'd1: begin rot_cos <= -cos_b; rot_sin_neg <= -cos_a; end
+        2'd2: begin rot_cos <= -cos_a; rot_sin_neg <=  cos_b; end
+        default: begin rot_cos <= cos_b; rot_sin_neg <= cos_a; end
+      endcase
+    end
+  end
+
+  // DEROTATION
+  logic signed [29:0] rot_re0, rot_im0, rot_re1, rot_im1;
+
+  timing_cmul #(.AW(12), .CW(16)) derotate0 (
+    .clk, .rst, .load(v[6]),
+    .a(rot_i0), .b(rot_q0), .c(rot_cos), .d(rot_sin_neg),
+    .re(rot_re0), .im(rot_im0)
+  );
+
+  timing_cmul #(.AW(12), .CW(16)) derotate1 (
+    .clk, .rst, .load(v[6]),
+    .a(rot_i1), .b(rot_q1), .c(rot_cos), .d(rot_sin_neg),
+    .re(rot_re1), .im(rot_im1)
+  );
+
+  // OUTPUT
+  // Round to s13. The rotator has a gain of at most sqrt(2) on s12, so the
+  // result never needs saturation.
+  function automatic logic [12:0] scale(input logic signed [29:0] value);
+    logic [15:0] rounded;
+    rounded = value[29:14] + 16'd1;
+    return rounded[13:1];
+  endfunction
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ts_valid <= 1'b0;
+      ts_first <= 1'b0;
+    end else begin
+      ts_valid <= v[12] && ctl3.window && !soft_rst;
+      ts_first <= v[12] && ctl3.first && !soft_rst;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v[12]) begin
+      ts_i0  <= scale(rot_re0);
+      ts_q0  <= scale(rot_im0);
+      ts_i1  <= scale(rot_re1);
+      ts_q1  <= scale(rot_im1);
+      ts_tag <= '{sector: SECTOR, seq: ctl3.seq};
+    end
+  end
+
+endmodule

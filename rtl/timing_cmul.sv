@@ -1,0 +1,78 @@
+// Complex product on one multiplier, three partial products per operand set.
+module timing_cmul #(
+  parameter int AW = 12,                  // a, b
+  parameter int CW = 16                   // c, d
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  load,     // at most once every three cycles
+  input  logic signed [AW-1:0]  a,
+  input  logic signed [AW-1:0]  b,
+  input  logic signed [CW-1:0]  c,
+  input  logic signed [CW-1:0]  d,
+  output logic signed [AW+CW+1:0] re,     // a c - b d, five cycles after load
+  output logic signed [AW+CW+1:0] im      // a d + b c
+);
+
+  localparam int PW = AW + CW + 1;
+
+  // PARTIAL PRODUCT OPERANDS
+  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d), re = k1 - k3, im = k1 + k2
+  logic signed [CW-1:0] k1_c;
+  logic signed [AW:0]   k1_ab;
+  logic signed [AW-1:0] k2_a, k3_b;
+  logic signed [CW:0]   k2_dc, k3_cd;
+  logic [3:0]           stage;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      k1_c  <= c;
+      k1_ab <= {a[AW-1], a} + {b[AW-1], b};
+      k2_a  <= a;
+      k2_dc <= {d[CW-1], d} - {c[CW-1], c};
+      k3_b  <= b;
+      k3_cd <= {c[CW-1], c} + {d[CW-1], d};
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) stage <= '0;
+    else     stage <= {stage[2:0], load};
+  end
+
+  // MULTIPLIER
+  logic signed [CW:0]   op_x;
+  logic signed [AW:0]   op_y;
+  logic signed [PW-1:0] product, first, second;
+
+  always_ff @(posedge clk) begin
+    if (stage[0]) begin
+      op_x <= {k1_c[CW-1], k1_c};
+      op_y <= k1_ab;
+    end else if (stage[1]) begin
+      op_x <= k2_dc;
+      op_y <= {k2_a[AW-1], k2_a};
+    end else if (stage[2]) begin
+      op_x <= k3_cd;
+      op_y <= {k3_b[AW-1], k3_b};
+    end
+    product <= PW'(op_x * op_y);
+    if (stage[2]) first <= product;
+    if (stage[3]) second <= product;
+  end
+
+  // RECOMBINE
+  logic done;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) done <= 1'b0;
+    else     done <= stage[3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (done) begin
+      re <= (PW+1)'(first) - (PW+1)'(product);
+      im <= (PW+1)'(first) + (PW+1)'(second);
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+#!/bin/sh
+# Timing unit against its model, bit for bit.
+set -e
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+OUT=$ROOT/build/timing/tb
+mkdir -p "$OUT"
+cd "$ROOT"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_timing \
+  -Mdir "$OUT/obj" -o tb_timing \
+  rtl/darter_pkg.sv rtl/timing_sincos.sv rtl/timing_cmul.sv rtl/timing_cordic.sv rtl/timing.sv \
+  tb/timing/tb_timing.sv > "$OUT/build.log" 2>&1 || { cat "$OUT/build.log"; exit 1; }
+
+status=0
+for run in "1 60" "2 100" "3 35" "4 80"; do
+  set -- $run
+  CASE=$OUT/seed$1
+  mkdir -p "$CASE"
+  rm -f "$CASE/actual.txt"
+  python3 tb/timing/bench.py gen "$CASE" "$1"
+  timeout 600 "$OUT/obj/tb_timing" +dir="$CASE" +rate="$2" +verilator+seed+"$1" || { echo "FAIL seed $1: simulation"; status=1; continue; }
+  python3 tb/timing/bench.py check "$CASE" || status=1
+done
+exit $status

@@ -1,0 +1,270 @@
+import re
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+from model import air
+from model import timing
+from model.timing import TimingModel
+
+ROOT = Path(__file__).resolve().parents[2]
+
+# OFDM WAVEFORM
+# Pedestrian B tap delays (ITU-R M.1225 channel models) at 22.4 MS/s and powers in dB
+PED_B_DELAYS = np.array([0, 200, 800, 1200, 2300, 3700]) * 1e-9 * air.BASEBAND_RATE
+PED_B_POWERS = np.array([0.0, -0.9, -4.9, -8.0, -7.8, -23.9])
+
+
+def symbol_bins(kind, rng):
+    """Transmit bins (2, NFFT) of a training or data symbol."""
+    bins = np.zeros((2, air.NFFT), complex)
+    index = air.FFT_INDEX_OF_USED
+    p = air.P / np.sqrt(2)
+    if kind == "t1":
+        bins[0, index] = p
+        bins[1, index] = p
+    elif kind == "t2":
+        bins[0, index] = p
+        bins[1, index] = -p
+    else:
+        qpsk = (rng.choice([-1, 1], (2, air.NUSED)) + 1j * rng.choice([-1, 1], (2, air.NUSED))) / 2
+        bins[:, index] = qpsk
+        p0, p1 = air.pilot_values()
+        bins[0, air.FFT_INDEX_OF_USED[air.PILOT_USED]] = p0 / np.sqrt(2)
+        bins[1, air.FFT_INDEX_OF_USED[air.PILOT_USED]] = p1 / np.sqrt(2)
+    return bins
+
+
+def transmit(frames, n_data, seed, lead=3):
+    """Baseband of both transmit antennas (2, n) and the kind of each symbol."""
+    rng = np.random.default_rng(seed)
+    kinds = ["data"] * lead
+    for _ in range(frames):
+        kinds += ["t1", "t2"] + ["data"] * n_data
+    symbols = []
+    bins = []
+    for kind in kinds:
+        b = symbol_bins(kind, rng)
+        bins.append(b)
+        t = np.fft.ifft(b, axis=1) * np.sqrt(air.NFFT)
+        symbols.append(np.concatenate([t[:, -air.NCP:], t], axis=1))
+    return np.concatenate(symbols, axis=1), kinds, bins
+
+
+def fractional_delay(x, times, half=16):
+    """Windowed-sinc interpolation of the rows of x at fractional indices times."""
+    base = np.floor(times).astype(np.int64)
+    frac = times - base
+    out = np.zeros((x.shape[0], len(times)), complex)
+    padded = np.pad(x, ((0, 0), (half, half + 1)))
+    for k in range(-half + 1, half + 1):
+        arg = k - frac
+        h = np.sinc(arg) * np.cos(np.pi * arg / (2 * half)) ** 2
+        out += padded[:, base + k + half] * h
+    return out
+
+
+def channel(tx, delay=0.0, ppm=0.0, cfo=0.0, snr_db=40.0, multipath=True, seed=1, level=300.0):
+    """Received s12 samples (n, 2) and the receive index of each transmit sample."""
+    rng = np.random.default_rng(seed)
+    count = tx.shape[1]
+    rx = np.zeros((2, count), complex)
+    if multipath:
+        gains = 10 ** (PED_B_POWERS / 20) / np.sqrt(np.sum(10 ** (PED_B_POWERS / 10)))
+        taps = np.arange(-16, 112)
+        size = 1 << int(np.ceil(np.log2(count + len(taps))))
+        spectrum = np.fft.fft(tx, size, axis=1)
+        for rx_ant in range(2):
+            for tx_ant in range(2):
+                g = gains * (rng.normal(size=6) + 1j * rng.normal(size=6)) / np.sqrt(2)
+                arg = taps[None, :] - PED_B_DELAYS[:, None]
+                h = (g[:, None] * np.sinc(arg) * np.cos(np.pi * np.clip(arg, -16, 16) / 32) ** 2).sum(0)
+                y = np.fft.ifft(spectrum[tx_ant] * np.fft.fft(h, size))
+                rx[rx_ant] += y[-taps[0]:-taps[0] + count]
+    else:
+        rx = tx.copy()
+    # receive sample n sees transmit time (n - delay)(1 + ppm), so a positive ppm is a slow converter
+    times = (np.arange(int(count * (1 - ppm * 1e-6)) - 64) - delay) * (1 + ppm * 1e-6)
+    times = np.clip(times, -64, count - 1)
+    y = fractional_delay(rx, times)
+    n = np.arange(y.shape[1])
+    y = y * np.exp(2j * np.pi * cfo * n / air.NFFT)
+    power = np.mean(np.abs(y) ** 2)
+    y += np.sqrt(power / 2 * 10 ** (-snr_db / 10)) * (rng.normal(size=y.shape) + 1j * rng.normal(size=y.shape))
+    y *= level / np.sqrt(power / 2)
+    y = np.clip(np.round(y.real), -2048, 2047) + 1j * np.clip(np.round(y.imag), -2048, 2047)
+    return y.T
+
+
+def useful_start(k, delay, ppm):
+    """Receive index of the first useful sample of transmit symbol k on the first path."""
+    t = k * air.NSYM + air.NCP
+    return t / (1 + ppm * 1e-6) + delay
+
+
+def run(model, rx, kinds, n_data, lead, delay, ppm, sync=True):
+    """Feed one symbol period at a time and act as the estimator. Returns symbols and tx index."""
+    out = []
+    tx_of_seq = {}
+    for begin in range(0, len(rx), air.NSYM):
+        for seq, x in model.feed(rx[begin:begin + air.NSYM]):
+            start = model.starts[seq]
+            k = int(np.argmin([abs(useful_start(j, delay, ppm) - timing.BACKOFF - start)
+                               for j in range(len(kinds))]))
+            tx_of_seq[seq] = k
+            out.append((seq, x, k, start))
+            if sync and kinds[k] == "t2" and tx_of_seq.get((seq - 1) & 255) == k - 1:
+                model.sync((seq - 1) & 255, n_data)
+    return out
+
+
+# TESTS
+def test_cos_table_matches_rtl():
+    text = (ROOT / "rtl" / "timing_sincos.sv").read_text()
+    entries = {int(a): int(b) for a, b in re.findall(r"cos_table\[(\d+)\]\s*=\s*15'd(\d+);", text)}
+    assert len(entries) == 257
+    assert all(entries[k] == timing.COS_TABLE[k] for k in range(257))
+
+
+def test_cordic_angle():
+    rng = np.random.default_rng(3)
+    for _ in range(200):
+        v = (rng.integers(-2 ** 26, 2 ** 26) + 1j * rng.integers(-2 ** 26, 2 ** 26))
+        if abs(v) < 1e4:
+            continue
+        expected = np.angle(v) / (2 * np.pi) * 2 ** 16
+        got = timing.cordic_angle(v.real, v.imag)
+        assert abs(((got - expected) + 32768) % 65536 - 32768) <= 2
+
+
+@pytest.mark.parametrize("cfo", [0.45, -0.45])
+def test_acquisition_multipath_late_first_path(cfo):
+    n_data, lead, delay = 6, 3, 1337.4
+    tx, kinds, _ = transmit(4, n_data, seed=5, lead=lead)
+    rx = channel(tx, delay=delay, cfo=cfo, snr_db=30, seed=7)
+    model = TimingModel(0)
+    out = run(model, rx, kinds, n_data, lead, delay, 0.0)
+    names = [e[1] for e in model.events]
+    assert names.count("lock") == 1 and "unlock" not in names
+    assert out[0][3] < 3 * air.NSYM + air.NCP
+    assert [seq for seq, *_ in out] == list(range(len(out)))
+    # window free of intersymbol interference: after the last path's prefix ends,
+    # and not after the first path's useful part starts
+    for seq, x, k, start in out:
+        lead_in = useful_start(k, delay, 0.0) - start
+        assert PED_B_DELAYS[-1] + 8 <= air.NCP - lead_in and lead_in >= 8
+        assert abs(lead_in - timing.BACKOFF) < 48
+    assert abs(model.f_track / 65536 - cfo) < 0.005
+
+
+@pytest.mark.parametrize("cfo", [0.45, -0.45])
+def test_carrier_residue(cfo):
+    n_data, lead, delay = 4, 2, 500.0
+    tx, kinds, bins = transmit(4, n_data, seed=11, lead=lead)
+    rx = channel(tx, delay=delay, cfo=cfo, snr_db=30, multipath=False, seed=2)
+    model = TimingModel(1)
+    out = run(model, rx, kinds, n_data, lead, delay, 0.0)
+    # common phase of each symbol against its transmit bins
+    used = air.FFT_INDEX_OF_USED
+    phases = []
+    for seq, x, k, start in out:
+        y = np.fft.fft(x, axis=1)[:, used]
+        ramp = np.exp(2j * np.pi * air.BIN_OF_USED * (useful_start(k, delay, 0.0) - start) / air.NFFT)
+        phases.append(np.angle(np.sum(y * np.conj(bins[k][:, used]) * ramp)))
+    steps = np.angle(np.exp(1j * np.diff(phases)))
+    residue = steps / (2 * np.pi) * air.NFFT / air.NSYM
+    assert np.max(np.abs(residue)) < 0.003
+
+
+@pytest.mark.parametrize("ppm", [5.0, -5.0])
+def test_drift_tracked_and_steps_before_t1(ppm):
+    n_data, lead, delay = 8, 2, 700.0
+    tx, kinds, _ = transmit(32, n_data, seed=21, lead=lead)
+    rx = channel(tx, delay=delay, ppm=ppm, cfo=0.2, snr_db=30, multipath=False, seed=4)
+    model = TimingModel(2)
+    out = run(model, rx, kinds, n_data, lead, delay, ppm)
+    names = [e[1] for e in model.events]
+    assert "unlock" not in names and names.count("sync") >= 30
+    # every update lands on the boundary into a T1
+    boundary_kind = {}
+    for seq, x, k, start in out:
+        boundary_kind[start - air.NCP] = kinds[k]
+    updates = [(e[0], e[2]) for e in model.events if e[1] == "update"]
+    assert len(updates) >= 30
+    for sample, (seq, step, _) in updates:
+        following = [s for s in boundary_kind if s >= sample]
+        assert boundary_kind[min(following)] == "t1"
+    # the window moves only into a T1, by one sample, against the drift
+    lead_in = [useful_start(k, delay, ppm) - start for seq, x, k, start in out]
+    moves = np.diff(lead_in)
+    kind = [kinds[k] for seq, x, k, start in out][1:]
+    for move, name in zip(moves, kind):
+        if name != "t1":
+            assert abs(move + air.NSYM * ppm * 1e-6 / (1 + ppm * 1e-6)) < 1e-6
+        else:
+            assert abs(move) < 1.1
+    steps = [step for sample, (seq, step, _) in updates if step]
+    assert len(steps) >= 3 and all(step == -np.sign(ppm) for step in steps)
+    assert np.max(np.abs(np.array(lead_in) - lead_in[0])) < 1.6
+
+
+def test_multipath_windows_stay_clear():
+    n_data, lead, delay = 10, 2, 900.0
+    tx, kinds, _ = transmit(12, n_data, seed=22, lead=lead)
+    rx = channel(tx, delay=delay, ppm=-5.0, cfo=-0.1, snr_db=30, seed=6)
+    model = TimingModel(0)
+    out = run(model, rx, kinds, n_data, lead, delay, -5.0)
+    assert "unlock" not in [e[1] for e in model.events]
+    lead_in = np.array([useful_start(k, delay, -5.0) - start for seq, x, k, start in out])
+    assert np.all(lead_in >= 8) and np.all(air.NCP - lead_in >= PED_B_DELAYS[-1] + 8)
+    for sample, name, value in model.events:
+        if name == "update":
+            following = [start for seq, x, k, start in out if start > sample]
+            k = [k for seq, x, k, start in out if start == min(following)][0]
+            assert kinds[k] == "t1"
+
+
+@pytest.mark.parametrize("multipath", [False, True])
+def test_float_reference_agrees(multipath):
+    n_data, lead, delay = 4, 2, 301.0
+    tx, kinds, _ = transmit(2, n_data, seed=8, lead=lead)
+    rx = channel(tx, delay=delay, cfo=-0.3, snr_db=30, multipath=multipath, seed=9)
+    fixed = TimingModel(0, fixed=True)
+    ref = TimingModel(0, fixed=False)
+    a = {s[3]: s[1] for s in run(fixed, rx, kinds, n_data, lead, delay, 0.0)}
+    b = {s[3]: s[1] for s in run(ref, rx, kinds, n_data, lead, delay, 0.0)}
+    # quantization may move a peak on a multipath plateau, so only a flat channel
+    # must give the same windows
+    same = sorted(set(a) & set(b))
+    assert len(same) >= (len(b) if not multipath else len(b) // 2)
+    for start in same:
+        error = np.mean(np.abs(a[start] - b[start]) ** 2) / np.mean(np.abs(b[start]) ** 2)
+        assert 10 * np.log10(error) < -45
+
+
+def test_loss_of_lock_and_reacquire():
+    n_data, lead = 4, 2
+    tx, kinds, _ = transmit(4, n_data, seed=13, lead=lead)
+    rx = channel(tx, delay=100.0, snr_db=30, seed=3)
+    # the transmitter jumps by 1000 samples after 12 symbols
+    cut = 12 * air.NSYM
+    rx = np.concatenate([rx[:cut], rx[cut + 1000:]])
+    model = TimingModel(0)
+    for begin in range(0, len(rx), air.NSYM):
+        model.feed(rx[begin:begin + air.NSYM])
+    names = [e[1] for e in model.events]
+    assert names.count("lock") == 2 and names.count("unlock") == 1
+    unlock = [e for e in model.events if e[1] == "unlock"][0]
+    assert unlock[2] == "error" and unlock[0] < cut + 6 * air.NSYM
+
+
+def test_no_sync_times_out():
+    tx, kinds, _ = transmit(1, 300, seed=14, lead=0)
+    rx = channel(tx, delay=10.0, multipath=False, snr_db=30, seed=3)
+    model = TimingModel(0)
+    for begin in range(0, len(rx), air.NSYM):
+        model.feed(rx[begin:begin + air.NSYM])
+    unlock = [e for e in model.events if e[1] == "unlock"]
+    assert unlock and unlock[0][2] == "nosync"
+    assert "update" not in [e[1] for e in model.events]
