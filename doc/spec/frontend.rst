@@ -1,0 +1,391 @@
+Converter front end
+-------------------
+
+Each dual converter has one capture unit (``capture``) and two mixers and
+decimators (``ddc``), all in the converter's own clock domains. The capture
+unit turns the four lanes into one 12-bit sample per channel per word cycle.
+Each decimator moves its antenna's IF image to baseband and decimates it to
+22.4 MS/s complex. The pair of decimator outputs is written into the sector's
+sample FIFO, which crosses to proc.
+
+Capture
+^^^^^^^
+
+The DCO enters the bank edge clock through ECLKSYNCB and is divided by 2 in a
+CLKDIVF to form the gear clock (134.4 MHz). Every lane has an IDDRX2F, which
+delivers four bits per gear cycle. The frame clock pad drives the primary
+clock network and is the word clock (89.6 MHz).
+
+Twelve bits of a lane arrive in three gear cycles and form two words. Each
+lane keeps its last 13 bits, and a word is taken out of this history on two
+of every three gear cycles at an offset of 0 to 5 bits (the trained
+boundary).
+All four lanes use one offset, so the lane-to-lane skew must stay well inside
+a bit, as the input budget in the interface note assumes. The two 12-bit
+samples of a word go into the gearbox FIFO (``cdc_fifo``, 16 x 24 bits) from
+gear to word. The word side starts reading four cycles after the first word
+arrives and then takes one word per cycle. The two clocks come from one
+source, so the FIFO level stays where it started. If the FIFO runs empty the
+word side stops and waits for a new fill, so ``cap_valid`` is low for a few
+cycles.
+
+Word boundary
+^^^^^^^^^^^^^
+
+The plan was to capture the frame clock in its own IDDRX2F and take the
+word boundary from its 111000 pattern, while the same pad drives the word
+clock network. We tried this on a small placed design in bank 7 (DCO on
+PCLKT7_1, G3, and FCO on PCLKT7_0, F2, both LVDS), which
+``tb/frontend/place.sh`` repeats. nextpnr-ecp5 0.11 stops at packing with
+"IDDRX2F D input must be connected only to a top level input", so one pad
+cannot drive both with the installed tools.
+
+We therefore use the fall-back. The frame clock only drives the word clock,
+and the boundary is trained on the converter's user test pattern, set over
+the configuration bus. The training rule and the handshake with the capture
+sequencer (``train_req``, ``aligned``) are in the interface note. The pattern
+gives lane words 111000, which match at exactly one of the six offsets. A
+mismatch moves the offset by one bit and skips the two words still in the
+pipeline, so a search takes at most 34 words (0.4 µs) once the converter
+sends the pattern.
+
+Slip detection
+^^^^^^^^^^^^^^
+
+A lost or extra DCO cycle moves every lane by two bits while the clocks keep
+running. Without the frame clock pattern in the gear domain we detect it from
+the phase of the word clock against the gear clock. A toggle flop on the
+word clock is synchronized into the gear domain, and the gear cycle (mod 3)
+of its rising and falling edges forms a signature. The word clock runs at
+exactly 2/3 of the gear clock, so the signature is constant, and a lost or
+extra DCO cycle shifts the gear clock by half a cycle, which always changes
+the signature.
+
+- The reference signature is taken when 16 toggle periods in a row agree
+  after ``aligned`` rises.
+- A slip is declared when 8 periods in a row differ from the reference, or
+  when no toggle edge arrives for 7 gear cycles (word clock stopped).
+- On a slip the unit stops writing at once, drops ``aligned``, raises
+  ``train_req`` and increments ``realign_count_gray``. The sequencer sets the
+  test pattern again and the unit retrains.
+
+In simulation a lost DCO cycle lets 15 or 16 wrong sample pairs through
+before the writes stop. The unit is aligned again 1.8 µs after it drops
+``aligned``, of which 1.5 µs is the configuration bus delay that the
+testbench assumes.
+
+The signature cannot tell a real slip from the word clock edge drifting
+across a gear clock edge, which the clock network delays can do over
+temperature. Such a drift causes one needless retraining. It never leaves
+the boundary wrong, because realignment always goes through training.
+
+Resets
+^^^^^^
+
+The gear and word domains of a converter are normally reset together, but
+each can be reset alone.
+
+- Gear reset alone. The training state, the slip monitor and the write side
+  of the gearbox FIFO clear. ``aligned`` drops and ``train_req`` rises, so the
+  unit retrains. The gearbox FIFO is cleared as one unit, which loses the
+  words in it (up to 16), and the word side stops until new words arrive.
+  The decimators keep their state.
+- Word reset alone. The word side, both decimators and the read side of the
+  gearbox FIFO clear, and the FIFO is cleared as one unit. The unit stays
+  aligned and needs no training. In simulation the samples resume 38 words
+  after the reset.
+
+No sample leaves in the first cycle after either reset, because the gearbox
+FIFO is still clearing. The toggle that the slip monitor watches has no
+reset, so a word reset alone is not mistaken for a stopped word clock.
+
+Clock control
+^^^^^^^^^^^^^
+
+``eclk_stop`` and ``div_rst`` come from the clock sequencer as held levels.
+The edge clock is started in this order: ``eclk_stop`` and ``div_rst`` high,
+``div_rst`` low, ``eclk_stop`` low, then the gear and word resets released.
+The divider is released while the edge clock is stopped, so it starts in a
+known phase. ``div_rst`` also resets the IDDRX2F cells. The capture is
+centred by the converter, so no DDRDLL or delay cell is used and there is no
+DLL code to freeze. With ``EDGE_BRIDGE`` set the DCO passes through an
+ECLKBRIDGECS (both inputs on the DCO, select low) before the ECLKSYNCB.
+
+Mixer and decimator
+^^^^^^^^^^^^^^^^^^^
+
+The 156.8 MHz IF lies in the fourth Nyquist zone of 89.6 MS/s, so it
+appears at 22.4 MHz (fs/4) with its spectrum inverted. The mixer multiplies
+sample n by j^n, which shifts the inverted image by +fs/4 and so puts an IF
+tone at 156.8 MHz + f at baseband +f. The other sideband lands at fs/2 - f
+and is removed by the filter. Because I is zero on odd samples and Q on even
+ones, the mix needs no multiplier.
+
+Two halfband stages follow, each decimating by 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Rate in
+     - Taps
+     - Coefficients
+     - Form
+   * - 1
+     - 89.6 MS/s
+     - 11
+     - 9, 0, -58, 0, 305, 512, 305, 0, -58, 0, 9 over 1024
+     - shift-add; I takes only the centre tap
+   * - 2
+     - 44.8 MS/s
+     - 23
+     - centre 65536, pairs 41280, -12274, 5850, -2890, 1300, -498 over 2^17
+       (innermost first)
+     - three MULT18X18D, symmetric pairs pre-added
+
+Stage 2 computes 12 products per output (six pairs each for I and Q), so
+three multipliers work for four word cycles: I pairs 0 to 2, I pairs 3 to 5,
+Q pairs 0 to 2, Q pairs 3 to 5. Both stages have unity gain at DC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (baseband frequency)
+     - Response of the chain
+   * - used band, ±8.4 MHz
+     - +0.032 dB to -0.009 dB
+   * - 14 to 30.8 MHz, folds onto the used band (noise)
+     - below -51.0 dB
+   * - 36.4 to 44.8 MHz, the signal's own image
+     - below -63.3 dB
+   * - 11.2 MHz (output Nyquist)
+     - -6.1 dB
+
+The image band carries the full signal, so its -63 dB is what counts against
+the -30 dB noise of a 256-QAM link at 30 dB SNR. The fold bands only carry
+converter noise and whatever the IF filter leaves outside the channel, and
+-51 dB keeps their share far below the channel noise.
+
+Output r of the decimator is produced after input sample 4r + 3, counting
+from the first valid sample after reset. The group delay is 27 input samples,
+so output r is the baseband at input sample 4r - 24. All delay lines are
+cleared by reset. The strobe ``out_valid`` comes every fourth word cycle in
+steady state, and only valid inputs advance the mixer phase and the filters.
+
+Arithmetic and levels
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Format
+     - Rule
+   * - stage 1 output
+     - s15, magnitude at most 11,904
+     - sum over 1024 scaled by 8, rounded half up (add 64, shift right 7)
+   * - stage 2 pre-add, coefficient
+     - s16, s18
+     -
+   * - stage 2 accumulator
+     - s34
+     - exact
+   * - output I and Q
+     - s12
+     - accumulator shifted right 19, rounded half up, saturated to
+       -2048 and 2047
+
+A real IF tone of amplitude a gives a complex baseband tone of amplitude a,
+which is a gain of 2 on the kept sideband. At the converter's nominal 400 LSB
+rms the output is 400 LSB rms on each of I and Q (566 LSB rms complex). The
+output then has the same 14 dB of headroom as the converter, so a signal that
+does not clip the converter does not saturate the decimator. The fixed-point
+output differs from the float reference by less than 0.75 LSB (0.64 LSB is
+the largest seen over 200,000 random samples).
+
+Sample FIFO
+^^^^^^^^^^^
+
+The sample FIFO of each sector (16 x 48 bits, ``{i0, q0, i1, q1}``) is
+written once per four word cycles (44.6 ns) and read by the timing unit in at
+most 3 proc cycles per pair, 33.5 ns at 89.6 MHz and 26.8 ns at 112 MHz. The
+reader is faster than the writer even with the converter 5 ppm fast, so the
+level does not build up. What it must hold is the pointer latency: the writer
+sees a freed entry at most 3 word cycles plus 1 proc cycle after the read,
+which is less than one write interval, so the occupancy seen by the writer
+never exceeds 2. A depth of 16 leaves 13 entries, so the timing unit can stop
+reading for up to 13 write intervals (580 ns, 52 cycles at 89.6 MHz) without
+a drop. A full FIFO drops the pair and the top level counts it.
+
+Crossings
+^^^^^^^^^
+
+Every clock crossing uses ``cdc_sync`` (a two-flop synchronizer, flops named
+``stage_meta`` and ``stage_sync``), ``reset_sync`` (asynchronous assertion,
+release on the second edge of its clock, flops ``rst_meta`` and
+``rst_sync``) or ``cdc_fifo``.
+
+``cdc_fifo`` is a Gray-pointer FIFO whose two sides are cleared as one unit.
+Resetting one side alone is unsafe in the usual design. In a 64-word FIFO
+with the write pointer at 100 and the read pointer at 90, a reader reset alone
+makes the reader see 38 words and send 28 old ones again, and a writer reset
+alone overwrites unread slots. Clearing the running side asynchronously is
+also unsafe, because its pointer and full flag would change at an arbitrary
+time before its clock edge. The FIFO therefore works as follows.
+
+- A reset clears only the local control state of its own side, and that
+  asynchronously, so a side whose clock has stopped still clears and closes
+  its port. The pointer that the other side reads is not reset.
+- The writer's reset sets ``wr_clear`` and the reader's reset sets
+  ``rd_req``. Both are single flops read through synchronizers.
+- On ``rd_req`` the writer closes its port and raises ``wr_clear``. On
+  ``wr_clear`` the reader closes its port, zeroes its pointer on its own clock
+  and raises ``rd_ack``.
+- On ``rd_ack`` the writer zeroes its pointer on its own clock and drops
+  ``wr_clear`` one cycle later. The reader then drops ``rd_ack`` and opens one
+  cycle after that, empty. The writer opens when it sees ``rd_ack`` low.
+
+A pointer therefore jumps to zero only on its own clock and only while the
+other side has its port closed and ignores the synchronized pointer, so no
+torn pointer is ever used. The writer never opens before the reader has
+reported itself cleared and empty. Words in the FIFO at a clear are lost.
+A clear always comes from a reset, which the host or the reset sequencer
+knows of, and the producer counts the words offered while ``wr_ready`` is
+low.
+
+After the later of the two reset releases the writer opens within
+(4S + 5) Tw + (2S + 4) Tr, where S = 2 is the synchronizer depth and Tw, Tr
+the clock periods: 13 Tw + 8 Tr. That is 186 ns for the gearbox FIFO and
+217 ns for the sample FIFO at 112 MHz. The port of the running side closes
+within S + 1 of its own cycles after the other side's reset is asserted, and
+the port of a side in reset is closed at once. A write in the first cycle
+after a reset is refused.
+
+If one side's clock stops while that side is in reset, the running side
+closes and stays closed. The writer then refuses words and the producer
+counts them, and the reader shows no data. Neither waits on anything else,
+so the logic around the running side carries on. There is no timeout,
+because reopening without the other side's acknowledgement could read a
+pointer that has not been cleared. When the clock returns and its reset is
+released, the handshake completes within the bound above. If a clock stops
+without a reset, the FIFO holds its content and resumes where it stopped.
+
+Resources and timing
+^^^^^^^^^^^^^^^^^^^^
+
+``tb/frontend/place.sh`` synthesizes each unit with Yosys ``synth_ecp5`` and
+places one capture unit with two decimators on real bank 7 pins (DCO on G3,
+FCO on F2, lanes on A2, C1, D2 and F4, all LVDS). The capture unit cannot be
+run out of context, because its IDDRX2F cells need pads. The LPF constrains
+the DCO port to 268.8 MHz, the gear clock net to 180 MHz and the FCO port
+(the word clock) to 120 MHz, about a third above the gear and word rates. The
+decimator alone is also run out of context at 150 MHz. LUTs below count LUT4
+cells plus two per CCU2C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUTs
+     - LUT RAM
+     - MULT18X18D
+     - EBR
+     - FFs
+   * - capture
+     - 279
+     - 6 DPR16X4
+     - 0
+     - 0
+     - 261
+   * - ddc (each)
+     - 937
+     - 0
+     - 3
+     - 0
+     - 1,086
+   * - capture and two ddc, synthesized together
+     - 2,152
+     - 6 DPR16X4
+     - 6
+     - 0
+     - 2,432
+
+That is 1,076 LUTs and 3 multipliers per antenna, against a budget of 1,100
+and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - gear
+     - 180 MHz
+     - 196.6 MHz
+     - 227.1 MHz
+     - 234.1 MHz
+   * - word
+     - 120 MHz
+     - 158.9 MHz
+     - 155.3 MHz
+     - 151.7 MHz
+   * - ddc alone, out of context
+     - 150 MHz
+     - 162.8 MHz
+     -
+     -
+
+The paths between the gear and word clocks, which are the synchronizer
+inputs only, have routed delays of 0.96 to 1.15 ns against the 7.44 ns gear
+period. The same script packs a variant with the FCO pad also on an IDDRX2F
+and fails if nextpnr accepts it, so the training choice is revisited when the
+tools change.
+
+Limits
+^^^^^^
+
+- The capture never aligns until someone serves ``train_req``. The capture
+  sequencer that sets the converter's test mode is not built yet, so the
+  host must do it through the configuration bus, or a top-level bench must
+  switch its converter model to the pattern as ``tb_frontend`` does.
+- All four lanes share one word offset, so the lane-to-lane skew must stay
+  inside the input budget.
+- A converter that loses its bit clock but keeps its frame clock freezes the
+  gear domain with ``aligned`` still high. The word side then delivers no
+  samples, but neither the capture unit nor the frame-clock monitor reports
+  it. A gear clock activity monitor in the ctrl domain would.
+- The IDDRX2F model assumes that Q0 is the earliest bit of the four. If the
+  device orders them the other way, training finds no match and the unit
+  stays unaligned, which a first board test shows at once.
+
+Verification
+^^^^^^^^^^^^
+
+``tb/frontend/run.sh`` runs all of the following and exits non-zero on any
+failure.
+
+- Model tests (``tests/model/test_converter.py``, ``tests/model/test_ddc.py``):
+  serializer and ideal capture round trip, bit order, a tone at the IF landing
+  at the right baseband frequency and sign, gain, passband and alias bands,
+  fixed against float, output alignment and saturation.
+- FIFO bench at three clock ratios: each side reset alone in traffic, short
+  and overlapping resets, a write and a read in the first cycle after a
+  release, each clock stopped during its reset, and both latency bounds. An
+  Icarus run of the same bench checks that no port is unknown once reset has
+  acted.
+  Every word carries a sequence number, and the bench fails on a duplicated,
+  stale or lost word that no clear explains.
+- Decimator bench against ``model/ddc.py``, bit for bit, with 0, 25 and 70%
+  idle input cycles.
+- Front-end bench: the converter pins are driven bit by bit from
+  ``model/converter.py`` with the DCO 100 ppm slow, 100 ppm fast, or
+  wandering by up to ±100 ppm, a lost DCO cycle at the start and in the middle
+  of a word, an extra DCO cycle, and the gear and the word domain each reset
+  alone in traffic. The captured pairs must match the stimulus in one run
+  before the event and one after it, and both decimator outputs must match
+  the model bit for bit (from rest again after a word reset).
+- Planted faults, each of which must make its bench fail: two FIFO reset
+  faults, the slip monitor disarmed, a stage-2 coefficient off by one and a
+  conjugated mixer.

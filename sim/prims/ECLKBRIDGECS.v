@@ -1,0 +1,11 @@
+// Behavioural model of the ECP5 edge clock bridge: a clock multiplexer.
+module ECLKBRIDGECS (
+  input  CLK0,
+  input  CLK1,
+  input  SEL,
+  output ECSOUT
+);
+
+  assign ECSOUT = SEL ? CLK1 : CLK0;
+
+endmodule
