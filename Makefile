@@ -10,15 +10,15 @@ SPEED ?= 8
 SEED ?= 1
 RELEASE_SEEDS := 1 2 3 4
 
-RTL_PKG := rtl/darter_pkg.sv
-RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+RTL_PKGS := $(sort $(shell grep -l "^package" rtl/*.sv))
+RTL := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(wildcard rtl/*.sv)))
 PRIMS := $(sort $(wildcard sim/prims/*.v))
 UNIT_BENCHES := $(sort $(wildcard tb/*/run.sh))
 
 # Stage folders are named by the content of their inputs and the tool
 # versions, so a fresh checkout reuses a result only when nothing changed.
 hash = $(shell (cat $(1); $(2)) | sha256sum | cut -c1-16)
-SYNTH_KEY := $(call hash,$(RTL) flow/synth.sh flow/unit_utilization.py,yosys -V)
+SYNTH_KEY := $(call hash,$(RTL) $(PRIMS) flow/synth.sh flow/unit_utilization.py,yosys -V)
 SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY := $(call hash,$(LPF) flow/pnr.sh,echo $(SYNTH_KEY) $(SPEED); nextpnr-ecp5 --version 2>&1)

@@ -4,9 +4,14 @@ out=$1
 top=$2
 shift 2
 
+# The ECP5 primitive models are read as black boxes, so synth_ecp5 maps
+# them to the device cells of the same name.
+prims=$(ls sim/prims/*.v)
+blackboxes=$(for f in $prims; do printf -- "--blackboxed-module %s " "$(basename "$f" .v)"; done)
+
 mkdir -p "$out"
 yosys -q -l "$out/synth.log" -p "
-read_slang --top $top $*
+read_slang $prims $* --top $top $blackboxes
 synth_ecp5 -top $top -json $out/$top.json
 tee -q -o $out/stat.txt stat
 "

@@ -1,0 +1,218 @@
+Host port
+---------
+
+The host reaches the register file over a quad-SPI port on the top banks.
+The port runs on the ctrl clock (44.8 MHz) and oversamples ``qspi_sck``, so
+SCK is limited to 5 MHz (the budget is in the specification). Every
+transaction is SPI mode 0: the host drives a nibble on ``qspi_io[3:0]``
+while SCK is low and both sides sample on the rising edge, most significant
+nibble first.
+
+Transactions
+^^^^^^^^^^^^
+
+A transaction starts when ``qspi_cs_n`` falls and ends when it rises. All
+phases use the four data lines. Addresses count 32-bit words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Code
+     - Phases after the command byte
+   * - Write
+     - 0x02
+     - 16-bit address, then 32-bit words, each written to the next address
+   * - Read
+     - 0x0B
+     - 16-bit address, 2 dummy SCK cycles, then per word an 8-bit status and
+       32-bit data, from consecutive addresses
+   * - Status
+     - 0x05
+     - 2 dummy SCK cycles, then the 8-bit status, repeated
+
+The host releases the data lines after the last address nibble (or after the
+command byte of a status read). The port drives them from the falling edge
+that ends the second dummy cycle until ``qspi_cs_n`` rises. A word of a write
+takes effect on the rising edge of its last nibble. A burst may be cut at any
+nibble, and only complete words are written. An unknown command is ignored to
+the end of its transaction, as is a transaction that was already open when a
+ctrl reset ended.
+
+Status byte
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``BUSY``
+     - the logic behind this address is in reset, or its last transfer has
+       not finished; read data is zero
+   * - 1
+     - ``UNMAPPED``
+     - no register at this address; read data is zero. In the status
+       command, an unmapped access since the last status command
+   * - 2
+     - ``REFUSED``
+     - a write since the last status command was dropped, because it was
+       busy or unmapped
+   * - 7:3
+     - zero
+     - always zero from a running port
+
+The status command clears ``REFUSED`` and ``UNMAPPED``. While the ctrl domain
+is in reset the port does not drive the data lines, and the pull-ups make
+every status read as 0xFF. A host treats any status with bits 7:3 set as
+"port not answering" and retries.
+
+Registers
+^^^^^^^^^
+
+Sector k (0 to 2) has its registers at 0x10 × (k + 1). Fields not listed read
+as zero and ignore writes. The reset column gives the domain whose reset
+returns the field to its default. Fields on the power-on reset keep their
+value through a ctrl reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x44524551
+     - none
+   * - 0x01
+     - ``VERSION``
+     - R
+     - 0x00010000
+     - none
+   * - 0x02
+     - ``INT_STATUS``
+     - R, write 1 to clear
+     - 2:0 converter clock lost, 5:3 converter clock restored,
+       6 configuration bus transfer done
+     - ctrl
+   * - 0x03
+     - ``INT_ENABLE``
+     - RW
+     - 6:0, one bit per ``INT_STATUS`` bit; ``host_irq_n`` is low while any
+       enabled bit is set
+     - ctrl
+   * - 0x04
+     - ``CLOCK_STATUS``
+     - R
+     - 0 proc PLL locked, 1 link PLL locked, 4:2 converter clock good,
+       10:8 converter domain in reset, 11 proc in reset, 12 link in reset
+     - none
+   * - 0x05
+     - ``DOMAIN_RESET``
+     - W
+     - 0 ctrl, 1 proc, 2 link gear, 6:4 converter k; writing 1 resets that
+       domain for 16 ctrl cycles
+     - none
+   * - 0x06
+     - ``LINK_CONTROL``
+     - RW
+     - 0 link enable (default 1)
+     - power-on
+   * - 0x07
+     - ``LINK_STATUS``
+     - R
+     - 31:16 cells dropped on the link side, 15:0 cells dropped for a bad
+       format; free-running counts
+     - proc
+   * - 0x08
+     - ``CFG_COMMAND``
+     - RW
+     - 31:30 converter (3 selects none), 29 read, 20:8 register address,
+       7:0 write data; a write starts a transfer
+     - ctrl
+   * - 0x09
+     - ``CFG_STATUS``
+     - R
+     - 31 host command pending or running, 30 the running transfer is the
+       capture sequencer's, 7:0 data of the last host read
+     - ctrl
+   * - 0x0A, 0x0B
+     - ``TRAIN_ENTER_0``, ``TRAIN_ENTER_1``
+     - RW
+     - 31 entry enabled, 29 read, 20:8 register address, 7:0 data; sent in
+       order to a converter whose capture unit asks for training
+     - power-on
+   * - 0x0C, 0x0D
+     - ``TRAIN_EXIT_0``, ``TRAIN_EXIT_1``
+     - RW
+     - same format; sent in order once the capture unit is aligned
+     - power-on
+   * - base + 0
+     - ``SECTOR_CONTROL``
+     - RW
+     - 0 enable (default 1), 5:4 modulation (default 0, QPSK),
+       13:8 data symbols per frame N (default 46)
+     - power-on
+   * - base + 1
+     - ``SECTOR_RESET``
+     - RW
+     - 0 soft reset of the sector's processing
+     - power-on
+   * - base + 2
+     - ``SAMPLE_DROPS``
+     - R
+     - 15:0 samples dropped at the sector's sample FIFO, free-running
+     - converter k
+   * - base + 3
+     - ``SECTOR_STATUS``
+     - R
+     - 31 timing locked, 30 frame synchronized, 15:0 symbols dropped by the
+       link for this sector
+     - sector
+   * - base + 4
+     - ``CAPTURE_STATUS``
+     - R
+     - 31 capture aligned, 30 converter set to its test pattern by the
+       capture sequencer, 7:0 word slips seen since the converter's last
+       reset
+     - converter k
+
+A disabled sector is held in its soft reset. Counters are never cleared, and
+the host takes differences modulo 2^16.
+
+Busy rules
+^^^^^^^^^^
+
+- ``SECTOR_CONTROL`` and ``LINK_CONTROL`` always read from their ctrl-side
+  copy, which is the live setting. A write is refused (``BUSY``) while proc
+  is in reset or while the previous transfer of that register is in flight.
+- ``SECTOR_STATUS`` is busy while the sector is in reset, by proc, its soft
+  reset, its enable bit or the loss of its converter clock. ``LINK_STATUS``
+  is busy while proc is in reset. ``SAMPLE_DROPS`` and ``CAPTURE_STATUS`` are
+  busy while converter k's domains are in reset.
+- A ``CFG_COMMAND`` write is refused while the previous host command is still
+  pending.
+- Every other register answers whenever the port itself runs.
+
+Requests that meet
+^^^^^^^^^^^^^^^^^^
+
+- A hardware event and a host clear of the same ``INT_STATUS`` bit in the same
+  cycle leave the bit set, so no event is lost.
+- The estimator latches N and the modulation at each T1. A ``SECTOR_CONTROL``
+  write applies from the first T1 that is latched after the word reaches
+  proc, which is at most 0.2 µs after the rising SCK edge of its last nibble.
+  Both fields move in one transfer, so a frame never pairs an old N with a new
+  modulation. A write that lands during a frame leaves that frame unchanged.
+- A ctrl reset during a configuration transfer does not stop it. The holding
+  registers and their handshakes run on the power-on reset, so the transfer
+  completes, and the readback after the reset is the new value.
+- The configuration bus serves the capture sequencer first when both ask in
+  the same cycle, and a running transfer is never cut. A host command that
+  loses waits with ``CFG_STATUS`` bit 31 set and starts when the bus is free.

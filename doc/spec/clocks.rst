@@ -1,0 +1,255 @@
+Clocks and resets
+-----------------
+
+Clocks
+^^^^^^
+
+The ctrl clock is the 44.8 MHz board reference itself, so the reset
+sequencer, the clock monitors and the host port run before either PLL locks.
+Two EHXPLLL take the same reference. The converter clocks come from the
+converters and are built in the capture units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - MHz
+     - Source
+     - Net
+   * - ctrl
+     - 44.8
+     - ``ref_clk`` pad (URC_GPLL1T_IN)
+     - ``ref_clk``
+   * - proc
+     - 112
+     - processing PLL, CLKOP
+     - ``proc_clk``
+   * - link bit
+     - 268.8
+     - link PLL CLKOP through ECLKSYNCB
+     - ``link_bit_clk``
+   * - link forwarded clock
+     - 268.8
+     - link PLL CLKOS (90 degrees) through ECLKSYNCB
+     - ``link_bit90_clk``
+   * - link gear
+     - 134.4
+     - CLKDIVF ÷2 of the link bit clock
+     - ``link_gear_clk``
+   * - bit k
+     - 268.8
+     - ``adcK_dco`` through ECLKSYNCB, in the capture unit
+     - ``adcK_dco`` (pad)
+   * - gear k
+     - 134.4
+     - CLKDIVF ÷2 of bit k, in the capture unit
+     - ``gear_clk[k]``
+   * - word k
+     - 89.6
+     - ``adcK_fco`` on the primary clock network
+     - ``adcK_fco`` (pad)
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - CLKI_DIV
+     - CLKFB_DIV
+     - Phase detector
+     - VCO
+     - Outputs
+   * - processing
+     - 2
+     - 5
+     - 22.4 MHz
+     - 448 MHz
+     - CLKOP ÷4 = 112 MHz
+   * - link
+     - 1
+     - 6
+     - 44.8 MHz
+     - 537.6 MHz
+     - CLKOP ÷2 = 268.8 MHz, CLKOS ÷2 with phase 1 + 4/8 VCO cycles
+       (90 degrees) = 268.8 MHz
+
+Both PLLs feed back from CLKOP. The constraints file gives a frequency for
+every clock in the table, on the pad for the three converter clocks and the
+reference, on the net otherwise.
+
+Edge clocks and dividers
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The device has two CLKDIVF on each side, and CLKDIVF n can only take edge
+clock n (ECLK0 or ECLK1) of a bank on its side. The image needs all four:
+converters 0 and 1 on the left, converter 2 and the link on the right. So on
+each side one divider must run from ECLK1. nextpnr-ecp5 0.11 gives an edge
+clock the lowest free index of its bank, and places a CLKDIVF by that index,
+so two dividers on one side collide on CLKDIV0 unless something steers the
+index. We steer it in two ways, and pack-only runs confirm both.
+
+- Right side: the forwarded link clock has its own edge clock
+  (``link_bit90_clk``), and its ODDRX2F (``forward_clock`` in the top level)
+  is packed before the link's data lanes, because the packer visits cells in
+  name order. It takes bank 2 ECLK0, the data lanes take ECLK1, and the link
+  divider becomes CLKDIV1. Converter 2 keeps bank 3 ECLK0 and CLKDIV0. A
+  rename that puts a data-lane ODDRX2F ahead of ``forward_clock`` breaks the
+  pack, which then fails with a routing error on CLKDIV0.
+- Left side: the packer gives ECLK1 to an edge clock that enters its
+  ECLKSYNCB through an ECLKBRIDGECS on the left. Converter 1's capture unit is
+  built with ``EDGE_BRIDGE`` set, which passes its DCO through such a bridge
+  (both inputs on the DCO, select low), so converter 1 takes bank 6 ECLK1 and
+  CLKDIV1,
+  and converter 0 keeps bank 7 ECLK0 and CLKDIV0. The bridge adds insertion
+  delay to converter 1's bit clock that the other converters do not have,
+  and the capture unit's bit alignment must absorb it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pack-only case
+     - Result
+   * - converter 0 and link divider
+     - packs, bank 7 ECLK0
+   * - converter 2 and link divider, one edge clock each in banks 2 and 3
+     - fails, both on CLKDIV0
+   * - converters 0 and 1, bridge on converter 1
+     - packs, bank 6 ECLK1
+   * - all four dividers, bridge on converter 1, separate forwarded clock
+     - packs, places and routes (reduced top level)
+   * - full top level without the bridge
+     - fails, banks 7 and 6 both on CLKDIV0
+
+Resets
+^^^^^^
+
+The board reset (``reset_n``) is synchronized to the ctrl clock and is the
+power-on reset. It also resets both PLLs. Every other reset is asserted
+asynchronously and released on its own clock by ``reset_sync``, except the
+sector soft resets, which are synchronous levels in proc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Released on
+   * - power-on (``por_rst``)
+     - ``reset_n``
+     - ctrl
+   * - ctrl (``ctrl_rst``)
+     - power-on, ``DOMAIN_RESET`` bit 0
+     - ctrl
+   * - proc (``proc_rst``)
+     - power-on, processing PLL not locked, ``DOMAIN_RESET`` bit 1
+     - proc
+   * - sector k (``sector_rst[k]``)
+     - ``SECTOR_RESET``, sector disabled, converter k clock down
+     - proc, synchronous
+   * - link gear (``link_rst``)
+     - power-on, link PLL not locked or its clock start not finished,
+       ``DOMAIN_RESET`` bit 2
+     - link gear
+   * - word k, gear k
+     - power-on, converter k clock down or restarting,
+       ``DOMAIN_RESET`` bit 4 + k
+     - word k, gear k
+
+A host-requested domain reset lasts 16 ctrl cycles. The sequencer, the
+clock monitors, the clock-control outputs (ECLKSYNCB stop, CLKDIVF reset,
+DDRDLL freeze, which has no user while the capture units have no DDRDLL), the host reset pulses, the configuration holding registers
+and their handshakes all run on the power-on reset, so a ctrl reset leaves
+every data path and edge clock running.
+
+A reset of one domain alone does the following.
+
+- ctrl. The host port, the register file (interrupt state, counters' ctrl
+  copies) and the configuration bus restart. Configuration readback comes
+  from the holding registers, which keep the live setting.
+- proc. All sectors restart acquisition and the link sends idle. The
+  configuration registers in proc return to their defaults and are sent
+  again from the ctrl copies as soon as proc runs.
+- Sector k. Timing, estimator and tracking of sector k restart acquisition.
+  Other sectors are not affected.
+- link gear. The link resends its alignment pattern, then idle.
+- Word k and gear k. Capture and decimation of sector k stop. The sample
+  FIFO of sector k is cleared as one unit, and nothing else changes.
+
+Power-up
+^^^^^^^^
+
+After ``reset_n`` rises, the ctrl domain runs two reference cycles later. The
+processing PLL's lock releases proc. The link clock starts in this order once
+the link PLL locks: both link ECLKSYNCB stopped and the divider in reset for
+8 ctrl cycles, the divider released, 8 cycles later the edge clocks started,
+and 8 cycles after that the link gear domain is released. Each converter
+comes up through the restart sequence below once its clock has been present
+for 100 µs.
+
+Clock monitors and restart
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each converter word clock drives a 5-bit counter in its own domain, reset
+only by the power-on reset. Its top bit toggles every 16 word cycles
+(0.18 µs) and reaches the ctrl domain through a two-flop synchronizer. A
+clock is lost when no toggle arrives for 256 ctrl cycles (5.7 µs), so loss is
+seen within 6.1 µs. The sequencer then asserts word k, gear k and sector k
+resets, and raises ``INT_STATUS`` bit k.
+
+When toggles have arrived without a gap of 256 cycles for 4,480 ctrl cycles
+(100 µs), the sequencer restarts the edge clock in 8-cycle steps: freeze the
+DDRDLL, stop the ECLKSYNCB, reset the CLKDIVF, release the CLKDIVF, start the
+ECLKSYNCB, release the freeze. It then releases word k and gear k, raises
+``INT_STATUS`` bit 3 + k and drops sector k's reset. The capture unit
+realigns its lanes after its reset, and the sector reacquires on the next
+training pair. A loss during the restart returns the sequence to its start.
+
+The monitor watches the frame clock only. A converter that loses its bit
+clock but keeps its frame clock is not detected by the monitor, and is seen
+as lane errors by the capture unit.
+
+Clock crossings in the control blocks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Mechanism
+   * - ctrl
+     - proc
+     - sector control, link control
+     - ``cdc_handshake``
+   * - proc
+     - ctrl
+     - sector status, link status
+     - ``cdc_handshake``, repeat mode
+   * - word k
+     - ctrl
+     - sample drop count
+     - ``cdc_handshake``, repeat mode
+   * - word k
+     - ctrl
+     - monitor toggle
+     - ``cdc_sync``
+   * - gear k
+     - ctrl
+     - training request, aligned, Gray-coded slip count
+     - ``cdc_sync``
+   * - PLLs
+     - ctrl
+     - lock
+     - ``cdc_sync``
+   * - ctrl
+     - proc, link gear, word k, gear k
+     - domain resets
+     - ``reset_sync``
+   * - ctrl
+     - proc
+     - sector resets
+     - ``cdc_sync``
+   * - pads
+     - ctrl
+     - SCK, CS_n, host data
+     - ``cdc_sync``

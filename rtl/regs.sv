@@ -1,0 +1,307 @@
+// Register file of the host port, with the configuration handshakes to proc.
+module regs
+  import darter_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,               // ctrl reset
+  input  logic        por_rst,           // power-on reset, ctrl clock
+
+  // host bus
+  input  logic        bus_read,
+  input  logic        bus_write,
+  input  logic [15:0] bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic [31:0] bus_rdata,
+  output logic        bus_busy,
+  output logic        bus_unmapped,
+
+  // configuration in proc
+  input  logic        proc_clk,
+  input  logic        proc_rst,
+  output logic [NSECTOR-1:0]       sector_enable,
+  output logic [NSECTOR-1:0][1:0]  sector_modulation,
+  output logic [NSECTOR-1:0][5:0]  sector_symbols,
+  output logic        link_enable,
+
+  // status from proc and the converter word domains
+  input  logic [NSECTOR-1:0][31:0] sector_status,
+  input  logic [31:0]              link_status,
+  input  logic [NSECTOR-1:0]       word_clk,
+  input  logic [NSECTOR-1:0]       word_rst,
+  input  logic [NSECTOR-1:0][15:0] sample_drops,
+
+  // reset control, ctrl clock
+  output logic [NSECTOR-1:0]       soft_reset,        // power-on reset only
+  output logic [6:0]               reset_request,     // one cycle: ctrl, proc, link, -, converter 0..2
+  input  logic                     proc_lock,
+  input  logic                     link_lock,
+  input  logic                     proc_in_reset,
+  input  logic                     link_in_reset,
+  input  logic [NSECTOR-1:0]       sector_in_reset,
+  input  logic [NSECTOR-1:0]       converter_in_reset,
+  input  logic [NSECTOR-1:0]       clock_good,
+  input  logic [NSECTOR-1:0]       clock_lost,        // one cycle
+  input  logic [NSECTOR-1:0]       clock_restored,    // one cycle
+
+  // configuration bus master
+  output logic        cfg_command_valid,
+  output logic [31:0] cfg_command,
+  input  logic        cfg_command_ready,
+  input  logic        cfg_pending,
+  input  logic        cfg_owner_sequencer,
+  input  logic [7:0]  cfg_read_data,
+  input  logic        cfg_done,           // one cycle, host transfer finished
+
+  // capture training
+  output logic [1:0][31:0]         training_enter,    // power-on reset only
+  output logic [1:0][31:0]         training_exit,
+  input  logic [NSECTOR-1:0]       training,
+  input  logic [NSECTOR-1:0]       capture_aligned,   // gear domains
+  input  logic [NSECTOR-1:0][7:0]  capture_realign_gray,
+
+  output logic        host_irq
+);
+
+  localparam logic [31:0] IDENTIFICATION = 32'h4452_4551;
+  localparam logic [31:0] VERSION        = 32'h0001_0000;
+  localparam logic [13:0] SECTOR_DEFAULT = {6'd46, 2'b00, MOD_QPSK, 3'b000, 1'b1};
+
+  // ADDRESS DECODE
+  logic       global_block, sector_block;
+  logic [1:0] sector;
+  logic [3:0] offset;
+
+  assign global_block = bus_addr[15:4] == 12'h000;
+  assign sector       = 2'(bus_addr[5:4] - 2'd1);
+  assign sector_block = bus_addr[15:6] == 10'h000 && bus_addr[5:4] != 2'd0;
+  assign offset       = bus_addr[3:0];
+
+  // SECTOR CONFIGURATION
+  // The holding registers and their transfers sit on the power-on reset, so a
+  // ctrl reset neither loses a transfer in flight nor changes the readback.
+  logic [NSECTOR-1:0]       sector_load, sector_ready, sector_busy;
+  logic [NSECTOR-1:0][13:0] sector_held, sector_live;
+
+  for (genvar k = 0; k < NSECTOR; k++) begin : g_sector
+    assign sector_load[k] = bus_write && sector_block && sector == 2'(k) && offset == 4'h0 && !sector_busy[k];
+
+    cdc_handshake #(.WIDTH(14), .DEFAULT(SECTOR_DEFAULT)) config_transfer (
+      .src_clk(clk), .src_rst(por_rst),
+      .src_load(sector_load[k]), .src_ready(sector_ready[k]),
+      .src_data(bus_wdata[13:0]), .src_held(sector_held[k]), .src_busy(sector_busy[k]),
+      .dst_clk(proc_clk), .dst_rst(proc_rst),
+      .dst_valid(), .dst_data(sector_live[k])
+    );
+
+    assign sector_enable[k]     = sector_live[k][0];
+    assign sector_modulation[k] = sector_live[k][5:4];
+    assign sector_symbols[k]    = sector_live[k][13:8];
+  end
+
+  // LINK CONFIGURATION
+  logic link_load, link_ready, link_busy, link_held;
+
+  assign link_load = bus_write && global_block && offset == 4'h6 && !link_busy;
+
+  cdc_handshake #(.WIDTH(1), .DEFAULT(1'b1)) link_transfer (
+    .src_clk(clk), .src_rst(por_rst),
+    .src_load(link_load), .src_ready(link_ready),
+    .src_data(bus_wdata[0]), .src_held(link_held), .src_busy(link_busy),
+    .dst_clk(proc_clk), .dst_rst(proc_rst),
+    .dst_valid(), .dst_data(link_enable)
+  );
+
+  // SOFT RESETS
+  // A disabled sector is held in its soft reset.
+  logic [NSECTOR-1:0] soft_reset_bit;
+
+  always_ff @(posedge clk or posedge por_rst)
+    if (por_rst) soft_reset_bit <= '0;
+    else
+      for (int k = 0; k < NSECTOR; k++)
+        if (bus_write && sector_block && sector == 2'(k) && offset == 4'h1)
+          soft_reset_bit[k] <= bus_wdata[0];
+
+  for (genvar k = 0; k < NSECTOR; k++) begin : g_soft_reset
+    assign soft_reset[k] = soft_reset_bit[k] || !sector_held[k][0];
+  end
+
+  // STATUS FROM OTHER DOMAINS
+  logic [NSECTOR-1:0][31:0] sector_status_copy;
+  logic [NSECTOR-1:0][15:0] sample_drops_copy;
+  logic [31:0]              link_status_copy;
+  logic [NSECTOR-1:0]       status_busy, drops_busy;
+  logic                     link_status_busy;
+
+  for (genvar k = 0; k < NSECTOR; k++) begin : g_status
+    cdc_handshake #(.WIDTH(32), .REPEAT(1'b1)) status_transfer (
+      .src_clk(proc_clk), .src_rst(proc_rst),
+      .src_load(1'b0), .src_ready(), .src_data(sector_status[k]), .src_held(), .src_busy(),
+      .dst_clk(clk), .dst_rst(rst),
+      .dst_valid(), .dst_data(sector_status_copy[k])
+    );
+
+    cdc_handshake #(.WIDTH(16), .REPEAT(1'b1)) drops_transfer (
+      .src_clk(word_clk[k]), .src_rst(word_rst[k]),
+      .src_load(1'b0), .src_ready(), .src_data(sample_drops[k]), .src_held(), .src_busy(),
+      .dst_clk(clk), .dst_rst(rst),
+      .dst_valid(), .dst_data(sample_drops_copy[k])
+    );
+
+    assign status_busy[k] = sector_in_reset[k];
+    assign drops_busy[k]  = converter_in_reset[k];
+  end
+
+  cdc_handshake #(.WIDTH(32), .REPEAT(1'b1)) link_status_transfer (
+    .src_clk(proc_clk), .src_rst(proc_rst),
+    .src_load(1'b0), .src_ready(), .src_data(link_status), .src_held(), .src_busy(),
+    .dst_clk(clk), .dst_rst(rst),
+    .dst_valid(), .dst_data(link_status_copy)
+  );
+
+  assign link_status_busy = proc_in_reset;
+
+  // CAPTURE TRAINING
+  // The training commands are configuration, so they sit on the power-on
+  // reset like the other settings.
+  always_ff @(posedge clk or posedge por_rst)
+    if (por_rst) begin
+      training_enter <= '0;
+      training_exit  <= '0;
+    end else if (bus_write && global_block) begin
+      if (offset == 4'hA) training_enter[0] <= bus_wdata;
+      if (offset == 4'hB) training_enter[1] <= bus_wdata;
+      if (offset == 4'hC) training_exit[0]  <= bus_wdata;
+      if (offset == 4'hD) training_exit[1]  <= bus_wdata;
+    end
+
+  // The realign count is Gray-coded at its source, so a plain synchronizer
+  // takes it.
+  logic [NSECTOR-1:0]      aligned_sync;
+  logic [NSECTOR-1:0][7:0] realign_gray_sync, realign_count;
+
+  cdc_sync #(.WIDTH(NSECTOR * 9)) sync_capture (
+    .clk(clk), .rst(rst),
+    .d({capture_aligned, capture_realign_gray}),
+    .q({aligned_sync, realign_gray_sync})
+  );
+
+  for (genvar k = 0; k < NSECTOR; k++) begin : g_realign
+    for (genvar b = 0; b < 8; b++) begin : g_bit
+      assign realign_count[k][b] = ^realign_gray_sync[k][7:b];
+    end
+  end
+
+  // INTERRUPTS
+  // A hardware event in the same cycle as a host clear leaves its bit set.
+  logic [7:0] interrupt_status, interrupt_enable, interrupt_event, interrupt_clear;
+
+  assign interrupt_event = {1'b0, cfg_done, clock_restored, clock_lost};
+  assign interrupt_clear = bus_write && global_block && offset == 4'h2 ? bus_wdata[7:0] : 8'h00;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      interrupt_status <= '0;
+      interrupt_enable <= '0;
+      host_irq         <= 1'b0;
+    end else begin
+      interrupt_status <= (interrupt_status & ~interrupt_clear) | interrupt_event;
+      if (bus_write && global_block && offset == 4'h3) interrupt_enable <= bus_wdata[7:0];
+      host_irq <= |(interrupt_status & interrupt_enable);
+    end
+
+  // DOMAIN RESETS AND CONFIGURATION BUS
+  logic cfg_write;
+
+  assign cfg_write = bus_write && global_block && offset == 4'h8;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reset_request     <= '0;
+      cfg_command_valid <= 1'b0;
+      cfg_command       <= '0;
+    end else begin
+      reset_request <= bus_write && global_block && offset == 4'h5 ? bus_wdata[6:0] : '0;
+      if (cfg_write && !cfg_command_valid) begin
+        cfg_command_valid <= 1'b1;
+        cfg_command       <= bus_wdata;
+      end else if (cfg_command_ready) begin
+        cfg_command_valid <= 1'b0;
+      end
+    end
+
+  // READBACK
+  logic [31:0] read_value;
+  logic        read_busy, write_busy, unmapped;
+
+  always_comb begin
+    read_value = '0;
+    read_busy  = 1'b0;
+    write_busy = 1'b0;
+    unmapped   = 1'b0;
+    if (global_block) begin
+      unique case (offset)
+        4'h0: read_value = IDENTIFICATION;
+        4'h1: read_value = VERSION;
+        4'h2: read_value = {24'b0, interrupt_status};
+        4'h3: read_value = {24'b0, interrupt_enable};
+        4'h4: read_value = {19'b0, link_in_reset, proc_in_reset, converter_in_reset,
+                            3'b0, clock_good, link_lock, proc_lock};
+        4'h5: read_value = '0;
+        4'h6: begin
+          read_value = {31'b0, link_held};
+          write_busy = link_busy;
+        end
+        4'h7: begin
+          read_value = link_status_copy;
+          read_busy  = link_status_busy;
+        end
+        4'h8: begin
+          read_value = cfg_command;
+          write_busy = cfg_command_valid;
+        end
+        4'h9: read_value = {cfg_pending, cfg_owner_sequencer, 22'b0, cfg_read_data};
+        4'hA: read_value = training_enter[0];
+        4'hB: read_value = training_enter[1];
+        4'hC: read_value = training_exit[0];
+        4'hD: read_value = training_exit[1];
+        default: unmapped = 1'b1;
+      endcase
+    end else if (sector_block) begin
+      unique case (offset)
+        4'h0: begin
+          read_value = {18'b0, sector_held[sector]};
+          write_busy = sector_busy[sector];
+        end
+        4'h1: read_value = {31'b0, soft_reset_bit[sector]};
+        4'h2: begin
+          read_value = {16'b0, sample_drops_copy[sector]};
+          read_busy  = drops_busy[sector];
+        end
+        4'h3: begin
+          read_value = sector_status_copy[sector];
+          read_busy  = status_busy[sector];
+        end
+        4'h4: begin
+          read_value = {aligned_sync[sector], training[sector], 22'b0, realign_count[sector]};
+          read_busy  = drops_busy[sector];
+        end
+        default: unmapped = 1'b1;
+      endcase
+    end else begin
+      unmapped = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bus_rdata    <= '0;
+      bus_busy     <= 1'b0;
+      bus_unmapped <= 1'b0;
+    end else begin
+      bus_rdata    <= read_value;
+      bus_busy     <= bus_read ? read_busy : write_busy;
+      bus_unmapped <= unmapped;
+    end
+
+endmodule
