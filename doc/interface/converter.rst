@@ -128,3 +128,79 @@ from a converter data sheet or the board layout.
 
 Drift of the converter clock does not enter the budget, because the DCO and
 the data come from the same clock.
+
+Converter configuration registers
+---------------------------------
+
+The three converters share ``cfg_sclk`` and ``cfg_sdio`` and each has its own
+select (``cfg_cs_n[k]`` for converter k). A frame is 24 bits, MSB first: the
+read flag, two zero bits, a 13-bit register address and 8 data bits. SCLK idles
+low and the converter samples SDIO on its rising edge. A write takes effect on
+the 24th rising edge, so a frame cut short by ``cfg_cs_n`` rising is ignored.
+In a read the converter drives the data bits from the falling edge that ends
+the 16th bit and releases SDIO when ``cfg_cs_n`` rises.
+
+The register map below is the project's assumption. It is not taken from a
+converter data sheet, and the sequencer's register constants
+(``rtl/capture_seq.sv``) and the converter model
+(``sim/models/converter_cfg.sv``) must be changed together once the part's
+map is known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+     - Power-on
+   * - 0x001
+     - ``CHIP_ID``
+     - R
+     - identifier (0x5A in the model)
+     -
+   * - 0x00D
+     - ``TEST_MODE``
+     - RW, shadowed
+     - 3:0 output test mode: 0x0 normal samples, 0x8 user pattern
+     - 0x00
+   * - 0x019
+     - ``USER_PATTERN_LOW``
+     - RW, shadowed
+     - 7:4 pattern bits 3:0, 3:0 zero
+     - 0x00
+   * - 0x01A
+     - ``USER_PATTERN_HIGH``
+     - RW, shadowed
+     - 7:0 pattern bits 11:4
+     - 0x00
+   * - 0x0FF
+     - ``TRANSFER``
+     - W
+     - 0 copies every shadowed register to the active setting; reads as zero
+     - 0x00
+
+The 12-bit pattern is left-justified in the 16 bits of the two pattern
+registers. A write to a shadowed register changes nothing at the lanes until
+``TRANSFER`` is written with bit 0 set, so test mode and pattern always change
+together. Reading a shadowed register returns the value last written. In user
+pattern mode the converter sends the active pattern as every sample of both
+channels.
+
+The capture sequencer sends two fixed sequences to a converter. Each ends on
+``TRANSFER``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Writes, in order (address: data)
+   * - Enter training
+     - 0x019: 0x80, 0x01A: 0xE3, 0x00D: 0x08, 0x0FF: 0x01
+   * - Leave training
+     - 0x00D: 0x00, 0x0FF: 0x01
+
+Every write of both sequences can be repeated without effect, which the
+sequencer relies on when a ctrl reset cuts one of its frames. The output mode
+of the lanes (two lanes per channel, MSB first, two's complement) is set by
+the host through ``CFG_COMMAND``. The sequencer does not touch it.

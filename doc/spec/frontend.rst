@@ -389,3 +389,224 @@ failure.
 - Planted faults, each of which must make its bench fail: two FIFO reset
   faults, the slip monitor disarmed, a stage-2 coefficient off by one and a
   conjugated mixer.
+
+Capture training
+^^^^^^^^^^^^^^^^
+
+The capture sequencer (``capture_seq``) puts each converter into its user
+test pattern while the converter's capture unit trains, and returns it to
+normal output once the unit is aligned. It runs in the ctrl domain on the
+power-on reset only, so a ctrl reset never restarts a converter's training.
+It follows ``train_req`` and ``aligned`` of the three capture units through
+one ``cdc_sync`` and ``converter_in_reset`` from the reset sequencer, and
+issues its writes through the sequencer port of ``cfg_bus``. The writes and
+the register map are in the interface note.
+
+Each converter has its own state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Action
+     - Leaves when
+   * - Down
+     - nothing
+     - the converter's domains are out of reset (to Command, first entry
+       write)
+   * - Command
+     - asks for its next write
+     - the fourth entry write is done (to Wait), or the second exit write is
+       done (to Ready)
+   * - Wait
+     - pattern on, waits for ``aligned``
+     - ``aligned`` is high (to Settle), or 4,096 ctrl cycles (91 µs) pass
+       without it (to Command, first entry write)
+   * - Settle
+     - counts 256 ctrl cycles (5.7 µs)
+     - ``aligned`` drops (back to Wait), or the count ends (to Command, first
+       exit write)
+   * - Ready
+     - normal output
+     - ``train_req`` is high (to Command, first entry write)
+
+The capture unit finds the boundary within 0.4 µs of the pattern, so the
+91 µs limit in Wait only acts when the converter missed its entry writes,
+for instance after a power glitch of its own. The writes are then sent again.
+
+The settle time is there because the capture unit takes the reference for
+its slip monitor over the first 16 toggle periods after aligning and may drop
+``aligned`` within about 0.5 µs if the signature does not hold. The converter
+then still sends the pattern, and the unit retrains without another write.
+
+A converter whose domains are put in reset goes to Down once any transfer of
+its own on the bus has finished. When it returns it gets the full entry
+sequence whatever its ``train_req`` shows, because its clock loss may have
+come with a loss of its settings, and the sequencer cannot tell which mode it
+is in. A power-on reset starts every converter from Down for the same reason.
+
+Arbitration and resets
+""""""""""""""""""""""
+
+The sequencer has one write in flight at a time. When the bus port is free
+it serves the next converter with a write to send, counting round-robin from
+the converter served last, so three converters in training take turns one
+write each. Between two of its own transfers the sequencer leaves its port
+idle for two cycles, and a waiting host command is started there. The host
+is therefore never held off for more than one sequencer transfer, and the
+sequencer for more than one host transfer.
+
+``cfg_bus`` runs on the ctrl reset. The sequencer takes that reset as
+``bus_rst``, keeps its port closed while it is high and sends the write that
+was in flight again, in the first cycle after the reset ends. The converter
+ignores the cut frame (or takes the repeated write a second time, which
+changes nothing). The training state, the status outputs and the settle count
+carry on through the ctrl reset.
+
+Status
+""""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Width per converter
+     - Meaning
+   * - ``training``
+     - 1
+     - from the first entry write until the last exit write is done
+   * - ``trained``
+     - 1
+     - the converter is back in normal output with its capture aligned
+   * - ``retrain_count``
+     - 8
+     - trainings started after the first completed one since power-on,
+       wrapping; slips and converter resets both count
+
+Training time
+"""""""""""""
+
+A transfer holds the bus for 197 ctrl cycles: one cycle to start, 48 SCLK half
+periods of 4 cycles and a 4-cycle gap. The sequencer starts one every 199
+cycles when nothing else is waiting. The worst case for the time from
+``train_req`` to ``aligned`` is three converters asking at once while the host
+keeps a command waiting all the time.
+
+- The last converter's fourth entry write is the 12th sequencer transfer.
+- One host transfer can go ahead of each of them, 12 in all.
+- 12 × 199 + 12 × 197 = 4,752 ctrl cycles, which is 106.1 µs.
+- The synchronizer, the search of at most 34 words (0.4 µs) and the return
+  synchronizer add less than 0.6 µs.
+
+The time to ``aligned`` is therefore at most 107 µs, and without host traffic
+at most 54 µs. Normal output follows after the settle time (5.7 µs) and two
+exit writes per converter, which take turns with the other converters' exit
+writes and the host: at most 6 × 199 + 6 × 197 cycles (53.0 µs). Normal
+output is back within 166 µs of ``train_req``.
+
+After a clock loss the sector must resume within two frames (10.97 ms). The
+clock is first present for 100 µs and the edge clock restart takes about
+1 µs, so normal samples return within 0.27 ms of the clock's return. That
+leaves more than 10.7 ms, almost two full frames (5.49 ms each), for the
+sector to see its next training pair and form its estimate.
+
+Converter model
+"""""""""""""""
+
+``sim/models/converter_cfg.sv`` models one converter's configuration port
+with the register map of the interface note. A testbench instantiates one
+per converter on the shared SCLK and SDIO and resolves SDIO itself, with a
+pull-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``rst``
+     - in
+     - converter power-on, clears every register
+   * - ``sclk``, ``cs_n``, ``sdio_in``
+     - in
+     - the bus as seen at the converter's pins
+   * - ``sdio_out``, ``sdio_oe``
+     - out
+     - read data and its enable
+   * - ``pattern_mode``, ``pattern``
+     - out
+     - the active test mode is the user pattern, and the 12-bit pattern
+   * - ``test_mode``
+     - out
+     - the active ``TEST_MODE`` value
+   * - ``write_count``, ``read_count``, ``update_count``
+     - out
+     - complete write and read frames, and ``TRANSFER`` writes with bit 0 set
+   * - ``cut_count``, ``error_count``
+     - out
+     - frames ended before the 24th bit, and frames that break the format
+       (SCLK high at select, nonzero bits after the read flag, more than 24
+       bits)
+
+The lane driver sends ``pattern`` on both channels while ``pattern_mode`` is
+high.
+
+Verification of the sequencer
+"""""""""""""""""""""""""""""
+
+``tb/sequencer/run.sh`` runs ``capture_seq`` with ``cfg_bus``, three converter
+models and a stand-in for each capture unit, which aligns 51 gear cycles
+after the converter starts sending 0xE38, keeps its alignment when the
+converter returns to normal output and drops it on a slip or a converter
+reset. The script exits non-zero on any failure. It covers:
+
+- power-on with three converters at once, and three slips at once, each with
+  12 transfers in strict rotation and the bound above (54.2 µs in the
+  bench);
+- a host command in the same cycle as a sequencer command (the sequencer goes
+  first, the host command stays pending and completes with the right read
+  data), and a slip during a host transfer (not cut);
+- three slips under continuous host reads (bound 107.0 µs in the bench);
+- a ctrl reset in the middle of a sequencer transfer and one during the
+  settle time, a slip during the settle time, a reset of one converter during
+  training, a power-on reset during training and one with the converters
+  running, whose first writes meet the end of the bus reset;
+- a sequencer write accepted in the first cycle after a ctrl reset ends;
+- a converter that loses its entry writes, which must get them again after
+  91 µs;
+- on every return to normal output, that the capture is aligned and that the
+  exit began only after 256 cycles of alignment;
+- no SDIO contention and no format error over the whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - train_req to aligned
+     - train_req to normal output
+   * - three slips at once
+     - 53.5 µs
+     - 79.8 µs
+   * - three slips at once, host reading all the time
+     - 103.5 µs
+     - 155.9 µs
+
+The same bench runs in Icarus, four-state, and the script then plants four
+faults in copies of the sources and requires the bench to fail on each: no
+repeat of a transfer cut by a ctrl reset, fixed-priority arbitration, a
+settle time of two cycles, and a nonzero bit after the read flag in the
+``cfg_bus`` frame.
+
+Synthesized alone with ``synth_ecp5``, ``capture_seq`` takes 245 LUT4 and 33
+CCU2C (311 LUTs) and 108 flip-flops.
+
+The following are not covered yet.
+
+- The register map is assumed, and nothing reads a converter register back
+  to confirm a write.
+- The stand-in capture switches on the pattern at once. A converter that
+  needs time after ``TRANSFER`` only delays ``aligned``. A converter that
+  never sends the pattern is sent the entry writes every 91 µs, with
+  ``training`` set and no interrupt.
+- The real capture unit is not in the bench, so its search time and its slip
+  monitor after alignment are taken from the capture bench.
