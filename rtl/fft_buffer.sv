@@ -1,0 +1,222 @@
+// Input buffer of one engine stream, 3,072 samples with symbol admission.
+module fft_buffer
+  import darter_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   sector_rst,     // registered by the engine
+
+  // WRITE SIDE
+  input  logic                   wr_valid,
+  input  logic                   wr_first,
+  input  logic signed [12:0]     wr_i,
+  input  logic signed [12:0]     wr_q,
+  input  sym_tag_t               wr_tag,
+
+  // READ SIDE
+  output logic                   ready,          // a complete symbol waits
+  output sym_tag_t               ready_tag,
+  input  logic                   start,          // first read of that symbol
+  input  logic                   read,
+  output logic [26:0]            read_data,      // two cycles after read: marker, I, Q
+
+  // MONITORS
+  output logic                   overflow,       // a symbol was dropped because the buffer was full
+  output logic                   dropped,        // a waiting symbol was cleared by a sector reset
+  output logic [11:0]            high_water
+);
+
+  localparam int DEPTH   = 3072;
+  localparam int SYMBOL  = NFFT;
+
+  function automatic logic [11:0] next_address(input logic [11:0] address);
+    return (address == 12'(DEPTH - 1)) ? '0 : address + 1'b1;
+  endfunction
+
+  // STORAGE
+  // Two arrays of 2,048 and 1,024 words map to five block RAMs, where one
+  // 3,072-word array would take six.
+  logic [26:0] bank_low  [2048];
+  logic [26:0] bank_high [1024];
+  logic [26:0] low_data, high_data;
+  logic        high_select;
+
+  logic        write;
+  logic [11:0] write_address;
+  logic [26:0] write_data;
+  logic [11:0] read_address;
+
+  always_ff @(posedge clk) begin
+    if (write && !write_address[11])
+      bank_low[write_address[10:0]] <= write_data;
+    if (write && write_address[11])
+      bank_high[write_address[9:0]] <= write_data;
+  end
+
+  // Both banks are registered again in logic before the select, because
+  // block RAM clock-to-out leaves too little of the cycle for the mux.
+  logic [26:0] low_data_d, high_data_d;
+  logic        high_select_d;
+
+  always_ff @(posedge clk) begin
+    low_data      <= bank_low[read_address[10:0]];
+    high_data     <= bank_high[read_address[9:0]];
+    high_select   <= read_address[11];
+    low_data_d    <= low_data;
+    high_data_d   <= high_data;
+    high_select_d <= high_select;
+  end
+
+  assign read_data = high_select_d ? high_data_d : low_data_d;
+
+  // WRITE CONTROL
+  // A symbol is written from its first sample on. If the buffer fills before
+  // the symbol is complete, its samples are taken back and the rest of it is
+  // ignored, so the buffer only ever holds whole symbols for the reader. A
+  // first sample that arrives while a symbol is still open breaks the
+  // interface rule. Both symbols are dropped, counted as one overflow.
+  logic        writing;
+  logic [11:0] symbol_start;
+  logic [11:0] write_pointer;
+  logic [10:0] write_count;
+  logic [12:0] used;
+  sym_tag_t    write_tag;
+  logic        rollback;
+  logic        full;
+  logic        reading;
+  logic [11:0] read_pointer;
+  logic [10:0] read_count;
+  logic        consume;
+  logic        complete;
+
+  assign consume  = read && (reading || start) && !sector_rst;
+
+  always_comb begin
+    write         = 1'b0;
+    rollback      = 1'b0;
+    write_address = write_pointer;
+    write_data    = {wr_first, wr_i, wr_q};
+    if (wr_valid && !sector_rst) begin
+      if (wr_first) begin
+        rollback = writing;
+        write    = !full && !writing;
+      end else if (writing) begin
+        write    = !full;
+        rollback = full;
+      end
+    end
+  end
+
+  assign complete = write && !wr_first && write_count == 11'(SYMBOL - 1);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      writing       <= 1'b0;
+      symbol_start  <= '0;
+      write_pointer <= '0;
+      write_count   <= '0;
+      write_tag     <= '0;
+      overflow      <= 1'b0;
+    end else if (sector_rst) begin
+      writing       <= 1'b0;
+      symbol_start  <= '0;
+      write_pointer <= '0;
+      write_count   <= '0;
+      overflow      <= 1'b0;
+    end else begin
+      overflow <= 1'b0;
+      if (wr_valid && wr_first) begin
+        if (write) begin
+          writing       <= 1'b1;
+          symbol_start  <= write_address;
+          write_pointer <= next_address(write_address);
+          write_count   <= 11'd1;
+          write_tag     <= wr_tag;
+        end else begin
+          writing  <= 1'b0;
+          overflow <= 1'b1;
+          if (writing)
+            write_pointer <= symbol_start;
+        end
+      end else if (rollback) begin
+        writing       <= 1'b0;
+        write_pointer <= symbol_start;
+        overflow      <= 1'b1;
+      end else if (write) begin
+        write_pointer <= next_address(write_pointer);
+        write_count   <= write_count + 1'b1;
+        if (complete)
+          writing <= 1'b0;
+      end
+    end
+  end
+
+  // READ CONTROL
+  assign read_address = read_pointer;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ready        <= 1'b0;
+      ready_tag    <= '0;
+      reading      <= 1'b0;
+      read_pointer <= '0;
+      read_count   <= '0;
+      dropped      <= 1'b0;
+    end else if (sector_rst) begin
+      ready        <= 1'b0;
+      reading      <= 1'b0;
+      read_pointer <= '0;
+      read_count   <= '0;
+      dropped      <= ready;
+    end else begin
+      dropped <= 1'b0;
+      if (complete) begin
+        ready     <= 1'b1;
+        ready_tag <= write_tag;
+      end else if (start) begin
+        ready <= 1'b0;
+      end
+      if (consume) begin
+        read_pointer <= next_address(read_pointer);
+        read_count   <= read_count + 1'b1;
+        reading      <= read_count != 11'(SYMBOL - 1);
+      end
+    end
+  end
+
+  // OCCUPANCY
+  // One adder serves both updates. A take-back subtracts the open symbol and
+  // the word read on the same cycle, with the read folded into the carry.
+  // Nothing is written on a take-back cycle.
+  logic [12:0] used_step;
+  logic        used_carry;
+
+  always_comb begin
+    if (rollback) begin
+      used_step  = ~13'(write_count);
+      used_carry = !consume;
+    end else begin
+      used_step  = (write && !consume) ? 13'd1 : (consume && !write) ? '1 : '0;
+      used_carry = 1'b0;
+    end
+  end
+
+  // full is taken from the last cycle's count and so can be one word early
+  // after a read, never late.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      used       <= '0;
+      full       <= 1'b0;
+      high_water <= '0;
+    end else begin
+      full <= !sector_rst && used >= 13'(DEPTH - 1);
+      if (sector_rst)
+        used <= '0;
+      else
+        used <= used + used_step + 13'(used_carry);
+      if (used > 13'(high_water))
+        high_water <= used[11:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,312 @@
+// Transform engine serving three antenna streams through one pipelined core.
+module fft_engine
+  import darter_pkg::*;
+#(
+  parameter int COUNT_WIDTH = 16
+) (
+  input  logic                                    clk,
+  input  logic                                    rst,
+
+  // STREAMS FROM THE TIMING UNITS
+  input  logic [NSTREAM-1:0]                      ts_valid,
+  input  logic [NSTREAM-1:0]                      ts_first,
+  input  logic [NSTREAM-1:0][12:0]                ts_i,
+  input  logic [NSTREAM-1:0][12:0]                ts_q,
+  input  sym_tag_t [NSTREAM-1:0]                  ts_tag,
+  input  logic [NSTREAM-1:0]                      sector_rst,
+
+  // BINS
+  output logic                                    bin_valid,
+  output logic                                    bin_first,
+  output logic                                    bin_last,
+  output logic [10:0]                             bin_index,
+  output logic signed [17:0]                      bin_i,
+  output logic signed [17:0]                      bin_q,
+  output sym_tag_t                                bin_tag,
+  output logic [1:0]                              bin_stream,
+
+  // MONITORS
+  output logic [NSTREAM-1:0][COUNT_WIDTH-1:0]     overflow_count,
+  output logic [NSTREAM-1:0][COUNT_WIDTH-1:0]     drop_count,
+  output logic [NSTREAM-1:0][11:0]                high_water,
+  output logic                                    frame_error     // sticky, core framing lost
+);
+
+  localparam int SLOTS = 4;
+
+  // INPUT REGISTERS
+  logic [NSTREAM-1:0]       wr_valid, wr_first, stream_rst;
+  logic [NSTREAM-1:0][12:0] wr_i, wr_q;
+  sym_tag_t [NSTREAM-1:0]   wr_tag;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wr_valid   <= '0;
+      stream_rst <= '1;
+    end else begin
+      wr_valid   <= ts_valid;
+      stream_rst <= sector_rst;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_first <= ts_first;
+    wr_i     <= ts_i;
+    wr_q     <= ts_q;
+    wr_tag   <= ts_tag;
+  end
+
+  // STREAM BUFFERS
+  logic [NSTREAM-1:0]       ready, start, read, overflow, dropped;
+  sym_tag_t [NSTREAM-1:0]   ready_tag;
+  logic [NSTREAM-1:0][26:0] read_data;
+
+  for (genvar s = 0; s < NSTREAM; s++) begin : g_buffer
+    fft_buffer u_buffer (
+      .clk        (clk),
+      .rst        (rst),
+      .sector_rst (stream_rst[s]),
+      .wr_valid   (wr_valid[s]),
+      .wr_first   (wr_first[s]),
+      .wr_i       (wr_i[s]),
+      .wr_q       (wr_q[s]),
+      .wr_tag     (wr_tag[s]),
+      .ready      (ready[s]),
+      .ready_tag  (ready_tag[s]),
+      .start      (start[s]),
+      .read       (read[s]),
+      .read_data  (read_data[s]),
+      .overflow   (overflow[s]),
+      .dropped    (dropped[s]),
+      .high_water (high_water[s])
+    );
+  end
+
+  // ROUND-ROBIN FEED
+  // The next stream is chosen one cycle ahead from registered state, so a
+  // transform starts on the cycle after the previous one's last read. A
+  // stream whose reset arrives in that cycle is still fed, with its slot
+  // marked dead from the start, because the core frames by count.
+  logic        feeding;
+  logic [10:0] feed_count;
+  logic [1:0]  feed_stream;
+  logic [1:0]  last_stream;
+  logic [1:0]  slot;
+  logic        pick_valid, next_valid;
+  logic [1:0]  pick, next_stream;
+  logic        begin_feed;
+  logic [NSTREAM-1:0] eligible;
+
+  assign eligible = ready & ~stream_rst;
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick       = '0;
+    for (int step = NSTREAM; step >= 1; step--) begin
+      automatic logic [1:0] candidate = 2'((int'(last_stream) + step) % NSTREAM);
+      if (eligible[candidate] && !(begin_feed && candidate == next_stream)) begin
+        pick_valid = 1'b1;
+        pick       = candidate;
+      end
+    end
+  end
+
+  assign begin_feed = !feeding && next_valid;
+
+  // The read and start strobes of the next cycle are registered here, off
+  // the buffer occupancy path. They equal feeding or begin_feed one cycle on.
+  logic       feeding_next;
+  logic [1:0] stream_next;
+
+  assign feeding_next = feeding ? feed_count != '1 : next_valid;
+  assign stream_next  = feeding ? feed_stream : next_stream;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      feeding     <= 1'b0;
+      feed_count  <= '0;
+      feed_stream <= '0;
+      last_stream <= 2'(NSTREAM - 1);
+      slot        <= '0;
+      next_valid  <= 1'b0;
+      next_stream <= '0;
+      start       <= '0;
+      read        <= '0;
+    end else begin
+      next_valid  <= pick_valid;
+      next_stream <= pick;
+      for (int s = 0; s < NSTREAM; s++) begin
+        start[s] <= !feeding_next && pick_valid && pick == 2'(s);
+        read[s]  <= (feeding_next && stream_next == 2'(s)) || (!feeding_next && pick_valid && pick == 2'(s));
+      end
+      if (feeding) begin
+        feed_count <= feed_count + 1'b1;
+        if (feed_count == '1)
+          feeding <= 1'b0;
+      end else if (next_valid) begin
+        feeding     <= 1'b1;
+        feed_count  <= 11'd1;
+        feed_stream <= next_stream;
+        last_stream <= next_stream;
+        slot        <= slot + 1'b1;
+      end
+    end
+  end
+
+  // CORE INPUT
+  // Buffer data arrives two cycles after the read, the stream select adds one.
+  localparam int USER_WIDTH = 2 + 2 + $bits(sym_tag_t);
+
+  logic [2:0]             pipe_valid, pipe_first;
+  logic [1:0][1:0]        pipe_stream;
+  logic [1:0][USER_WIDTH-1:0] pipe_user;
+  logic                   core_valid, core_first;
+  logic [USER_WIDTH-1:0]  core_user;
+  logic signed [12:0]     core_i, core_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      pipe_valid <= '0;
+    else
+      pipe_valid <= {pipe_valid[1:0], |read};
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_first  <= {pipe_first[1:0], |start};
+    pipe_stream <= {pipe_stream[0], feeding ? feed_stream : next_stream};
+    pipe_user   <= {pipe_user[0], {slot, next_stream, ready_tag[next_stream]}};
+    core_i      <= read_data[pipe_stream[1]][25:13];
+    core_q      <= read_data[pipe_stream[1]][12:0];
+    core_user   <= pipe_user[1];
+  end
+
+  assign core_valid = pipe_valid[2];
+  assign core_first = pipe_first[2];
+
+  // CORE
+  logic                  out_valid, out_first, out_last, in_error;
+  logic [10:0]           out_index;
+  logic signed [17:0]    out_i, out_q;
+  logic [USER_WIDTH-1:0] out_user;
+
+  fft_core #(
+    .IN_WIDTH   (13),
+    .WIDTH      (18),
+    .OUT_WIDTH  (18),
+    .SHIFTS     (11'b100_1000_0000),
+    .OUT_SHIFT  (0),
+    .USER_WIDTH (USER_WIDTH)
+  ) u_core (
+    .clk         (clk),
+    .rst         (rst),
+    .in_valid    (core_valid),
+    .in_first    (core_first),
+    .in_inverse  (1'b0),
+    .in_user     (core_user),
+    .in_i        (core_i),
+    .in_q        (core_q),
+    .in_error    (in_error),
+    .out_valid   (out_valid),
+    .out_first   (out_first),
+    .out_last    (out_last),
+    .out_index   (out_index),
+    .out_i       (out_i),
+    .out_q       (out_q),
+    .out_inverse (),
+    .out_user    (out_user)
+  );
+
+  // TRANSFORMS IN FLIGHT
+  // Every transform holds a slot from its first read to its last bin. A
+  // sector reset marks its stream's slots, and their bins are not sent.
+  logic [SLOTS-1:0]      slot_active, slot_killed;
+  logic [SLOTS-1:0][1:0] slot_stream;
+  logic [1:0]            out_slot, out_stream;
+  sym_tag_t              out_tag;
+  logic                  out_dead;
+
+  assign {out_slot, out_stream, out_tag} = out_user;
+  assign out_dead = slot_killed[out_slot] || stream_rst[out_stream];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_active <= '0;
+      slot_killed <= '0;
+      slot_stream <= '0;
+    end else begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if (slot_active[k] && stream_rst[slot_stream[k]])
+          slot_killed[k] <= 1'b1;
+      end
+      if (out_valid && out_last)
+        slot_active[out_slot] <= 1'b0;
+      if (begin_feed) begin
+        slot_active[slot] <= 1'b1;
+        slot_killed[slot] <= stream_rst[next_stream];
+        slot_stream[slot] <= next_stream;
+      end
+    end
+  end
+
+  // BIN OUTPUT
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bin_valid <= 1'b0;
+      bin_first <= 1'b0;
+      bin_last  <= 1'b0;
+    end else begin
+      bin_valid <= out_valid && !out_dead;
+      bin_first <= out_valid && !out_dead && out_first;
+      bin_last  <= out_valid && !out_dead && out_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bin_index  <= out_index;
+    bin_i      <= out_i;
+    bin_q      <= out_q;
+    bin_tag    <= out_tag;
+    bin_stream <= out_stream;
+  end
+
+  // COUNTERS
+  // Drop events are registered before they are added, off the slot logic path.
+  function automatic logic [COUNT_WIDTH-1:0] saturating_add(input logic [COUNT_WIDTH-1:0] count,
+                                                            input logic [2:0] step);
+    logic [COUNT_WIDTH:0] sum;
+    sum = {1'b0, count} + (COUNT_WIDTH+1)'(step);
+    return sum[COUNT_WIDTH] ? '1 : sum[COUNT_WIDTH-1:0];
+  endfunction
+
+  logic [NSTREAM-1:0][2:0] kills, kills_r;
+  logic [NSTREAM-1:0]      dropped_r;
+
+  always_comb begin
+    kills = '0;
+    for (int k = 0; k < SLOTS; k++)
+      if (slot_active[k] && !slot_killed[k] && stream_rst[slot_stream[k]])
+        kills[slot_stream[k]] = kills[slot_stream[k]] + 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      kills_r        <= '0;
+      dropped_r      <= '0;
+      overflow_count <= '0;
+      drop_count     <= '0;
+      frame_error    <= 1'b0;
+    end else begin
+      kills_r   <= kills;
+      dropped_r <= dropped;
+      for (int s = 0; s < NSTREAM; s++) begin
+        if (overflow[s] && overflow_count[s] != '1)
+          overflow_count[s] <= overflow_count[s] + 1'b1;
+        if (dropped_r[s] || kills_r[s] != '0)
+          drop_count[s] <= saturating_add(drop_count[s], 3'(kills_r[s]) + 3'(dropped_r[s]));
+      end
+      if (in_error)
+        frame_error <= 1'b1;
+    end
+  end
+
+endmodule

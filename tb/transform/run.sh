@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Bit-exact benches of the transform core and engine against model/fft.py.
+set -euo pipefail
+
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+OUT=${OUT:-$ROOT/build/transform/tb}
+TB=$ROOT/tb/transform
+RTL=$ROOT/rtl
+mkdir -p "$OUT"
+cd "$OUT"
+
+for tool in verilator python3; do
+  command -v $tool > /dev/null || { echo "run.sh: $tool not found"; exit 1; }
+done
+
+VFLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style -O2"
+CORE="$RTL/fft_core.sv $RTL/fft_stage.sv $RTL/fft_twiddle.sv"
+
+# corrupt one value of a response and expect the checker to refuse it
+refuses() {
+  awk 'NR == 3000 { $NF = $NF + 1 } { print }' "$2" > bad_response.txt
+  if "${@:3}" bad_response.txt > /dev/null; then
+    echo "run.sh: $1 checker accepted a corrupted response"
+    exit 1
+  fi
+}
+
+# TWIDDLE BLOCKS
+for size in 8 32 128 512 2048; do
+  verilator $VFLAGS --top tb_twiddle -GSIZE=$size -Mdir obj_twiddle_$size -o tb_twiddle \
+    $TB/tb_twiddle.sv $RTL/fft_twiddle.sv > twiddle_$size.build.log 2>&1
+  python3 $TB/check_twiddle.py $size twiddle_$size.stim -
+  ./obj_twiddle_$size/tb_twiddle +stim=twiddle_$size.stim +resp=twiddle_$size.resp > /dev/null
+  python3 $TB/check_twiddle.py $size twiddle_$size.stim twiddle_$size.resp
+done
+refuses twiddle twiddle_2048.resp python3 $TB/check_twiddle.py 2048 twiddle_2048.stim
+
+# CORE
+verilator $VFLAGS --top tb_core -Mdir obj_core -o tb_core $TB/tb_core.sv $CORE > core.build.log 2>&1
+python3 $TB/check_core.py engine core.stim -
+./obj_core/tb_core +stim=core.stim +resp=core.resp | grep '^tb_core'
+python3 $TB/check_core.py engine - core.resp
+refuses core core.resp python3 $TB/check_core.py engine -
+
+verilator $VFLAGS --top tb_core -GIN_WIDTH=16 -GOUT_WIDTH=16 "-GSHIFTS=11'b101_0101_0101" -GOUT_SHIFT=1 \
+  -Mdir obj_core_wide -o tb_core $TB/tb_core.sv $CORE > core_wide.build.log 2>&1
+python3 $TB/check_core.py wide core_wide.stim -
+./obj_core_wide/tb_core +stim=core_wide.stim +resp=core_wide.resp | grep '^tb_core'
+python3 $TB/check_core.py wide - core_wide.resp
+
+# ENGINE
+verilator $VFLAGS --top tb_engine -Mdir obj_engine -o tb_engine $RTL/darter_pkg.sv $TB/tb_engine.sv \
+  $RTL/fft_engine.sv $RTL/fft_buffer.sv $CORE > engine.build.log 2>&1
+python3 $TB/check_engine.py engine.stim -
+./obj_engine/tb_engine +stim=engine.stim +resp=engine.resp > /dev/null
+python3 $TB/check_engine.py engine.stim engine.resp
+refuses engine engine.resp python3 $TB/check_engine.py engine.stim
+
+echo "run.sh: all transform benches match the model"

@@ -1,0 +1,48 @@
+// Stimulus-file bench for one fft_twiddle block.
+module tb_twiddle #(
+  parameter int SIZE = 8
+);
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic in_valid, out_valid;
+  logic signed [17:0] in_i, in_q, out_i, out_q;
+
+  fft_twiddle #(.SIZE(SIZE), .WIDTH(18), .SATURATE(1'b1)) dut (.*);
+
+  always #5 clk = ~clk;
+
+  int    stim, resp, code, v, si, sq;
+  string stim_name, resp_name;
+
+  initial begin
+    if (!$value$plusargs("stim=%s", stim_name) || !$value$plusargs("resp=%s", resp_name))
+      $fatal(1, "need +stim= and +resp=");
+    stim = $fopen(stim_name, "r");
+    resp = $fopen(resp_name, "w");
+    if (stim == 0 || resp == 0)
+      $fatal(1, "cannot open stimulus or response file");
+    {in_valid, in_i, in_q} = '0;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    @(posedge clk);
+    while (!$feof(stim)) begin
+      code = $fscanf(stim, "%d %d %d\n", v, si, sq);
+      if (code != 3)
+        break;
+      in_valid <= v[0];
+      in_i     <= si[17:0];
+      in_q     <= sq[17:0];
+      @(posedge clk);
+    end
+    in_valid <= 1'b0;
+    repeat (20) @(posedge clk);
+    $fclose(resp);
+    $finish;
+  end
+
+  always @(posedge clk)
+    if (out_valid)
+      $fdisplay(resp, "%0d %0d", out_i, out_q);
+
+endmodule
