@@ -6,7 +6,7 @@ shift 2
 
 # The ECP5 primitive models are read as black boxes, so synth_ecp5 maps
 # them to the device cells of the same name.
-prims=$(ls sim/prims/*.v)
+prims=$(ls sim/prims/*.v | tr "\n" " ")
 blackboxes=$(for f in $prims; do printf -- "--blackboxed-module %s " "$(basename "$f" .v)"; done)
 
 mkdir -p "$out"
