@@ -1,1 +1,45 @@
 `verilator_config
+
+// Behavioural models of device primitives, replaced by the vendor cells in synthesis
+lint_off -file "*sim/prims/*"
+lint_off -rule ZERODLY -file "*sim/prims/*"
+
+// Package constants that name codes and sizes whether or not the RTL uses them
+lint_off -rule UNUSEDPARAM -file "*rtl/darter_pkg.sv"
+
+// PLL outputs and feedback options that the clock plan does not use
+lint_off -rule PINCONNECTEMPTY -file "*rtl/clocks.sv" -match "*'CLKOS*'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/clocks.sv" -match "*'INTLOCK'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/clocks.sv" -match "*'REFCLK'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/clocks.sv" -match "*'CLKINTFB'"
+
+// Bit 3 of the domain reset request is reserved
+lint_off -rule UNUSEDSIGNAL -file "*rtl/reset_ctrl.sv" -match "*'pulse_active'?3?"
+
+// Engine monitors read by the benches, not by the register file
+lint_off -rule PINCONNECTEMPTY -file "*rtl/darter_top.sv" -match "*'high_water'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/darter_top.sv" -match "*'frame_error'"
+
+// The capture is centred by the converter, so no DDRDLL code is frozen
+lint_off -rule UNUSEDSIGNAL -file "*rtl/darter_top.sv" -match "*'conv_dll_freeze'"
+
+// A disabled sector is held in its soft reset, so no proc unit reads the enable
+lint_off -rule UNUSEDSIGNAL -file "*rtl/darter_top.sv" -match "*'sector_enable'"
+
+// Both decimators of a sector run in step, so antenna 0's valid stands for both
+lint_off -rule UNUSEDSIGNAL -file "*rtl/darter_top.sv" -match "*'ddc_valid1'"
+
+// The capture sequencer only writes, so its read data has no load
+lint_off -rule PINCONNECTEMPTY -file "*rtl/host_top.sv" -match "*'sequencer_read_data'"
+
+// One-way handshakes: configuration words need no landing strobe, status words no source flags
+lint_off -rule PINCONNECTEMPTY -file "*rtl/regs.sv" -match "*'src_ready'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/regs.sv" -match "*'src_held'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/regs.sv" -match "*'src_busy'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/regs.sv" -match "*'dst_valid'"
+
+// Bits 28:21 of a configuration command are reserved
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cfg_bus.sv" -match "*'command'?28:21?"
+
+// The ctrl reset also closes the bus ports as a level, taken from its synchronizer's output flop
+lint_off -rule SYNCASYNCNET -file "*rtl/reset_sync.sv" -match "*'darter_top.reset_control.sync_ctrl.rst_sync'"

@@ -45,13 +45,18 @@ module cfg_bus #(
   // ARBITRATION
   // The sequencer wins when both ask in the same cycle. The loser's command
   // stays pending, and a running transfer is never cut.
-  logic start_sequencer, start_host;
+  // Both ports are closed while rst is high, because the state register reads
+  // IDLE during reset and would otherwise take a command it then loses. rst
+  // leaves a reset synchronizer, so the gate adds no asynchronous path, and a
+  // command is still accepted in the first cycle after release.
+  logic start_sequencer, start_host, accepting;
 
   logic [31:0] command;
 
+  assign accepting       = !rst && state == IDLE;
   assign command         = sequencer_valid ? sequencer_command : host_command;
-  assign start_sequencer = state == IDLE && sequencer_valid;
-  assign start_host      = state == IDLE && !sequencer_valid && host_valid;
+  assign start_sequencer = accepting && sequencer_valid;
+  assign start_host      = accepting && !sequencer_valid && host_valid;
   assign sequencer_ready = start_sequencer;
   assign host_ready      = start_host;
   assign pending         = host_valid || (state != IDLE && !owner_sequencer);

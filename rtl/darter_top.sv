@@ -78,6 +78,11 @@ module darter_top
   logic [NSECTOR-1:0]       train_req, capture_aligned;
   logic [NSECTOR-1:0][7:0]  capture_realign_gray;
 
+  logic [NSECTOR-1:0][31:0]           cells_sent;
+  logic [NSECTOR-1:0][NANT-1:0][15:0] transform_drops, transform_overflows;
+  logic [NSECTOR-1:0][15:0]           store_overruns;
+  logic [15:0]                        link_cuts;
+
   assign qspi_io    = qspi_io_oe ? qspi_io_out : 4'bz;
   assign cfg_sdio   = cfg_sdio_oe ? cfg_sdio_out : 1'bz;
   assign host_irq_n = !host_irq;
@@ -89,6 +94,8 @@ module darter_top
     .proc_clk, .proc_rst, .sector_enable, .sector_modulation, .sector_symbols, .link_enable,
     .sector_status, .link_status,
     .word_clk, .word_rst, .sample_drops,
+    .cells_sent, .transform_drops, .transform_overflows, .store_overruns,
+    .link_gear_clk, .link_rst, .link_cuts,
     .soft_reset, .reset_request, .proc_lock(proc_locked), .link_lock(link_locked),
     .proc_in_reset, .link_in_reset, .sector_in_reset, .converter_in_reset,
     .clock_good, .clock_lost, .clock_restored,
@@ -183,6 +190,7 @@ module darter_top
   logic [NENGINE-1:0][17:0]              bin_i, bin_q;
   sym_tag_t [NENGINE-1:0]                bin_tag;
   logic [NENGINE-1:0][1:0]               bin_stream;
+  logic [NENGINE-1:0][NSTREAM-1:0][15:0] engine_overflows, engine_drops;
 
   for (genvar k = 0; k < NSECTOR; k++) begin : g_stream_sector
     for (genvar a = 0; a < NANT; a++) begin : g_stream_antenna
@@ -207,7 +215,7 @@ module darter_top
       .bin_valid(bin_valid[e]), .bin_first(bin_first[e]), .bin_last(bin_last[e]),
       .bin_index(bin_index[e]), .bin_i(bin_i[e]), .bin_q(bin_q[e]), .bin_tag(bin_tag[e]),
       .bin_stream(bin_stream[e]),
-      .overflow_count(), .drop_count(), .high_water(), .frame_error()
+      .overflow_count(engine_overflows[e]), .drop_count(engine_drops[e]), .high_water(), .frame_error()
     );
   end
 
@@ -258,7 +266,7 @@ module darter_top
       .est_re, .est_rdata, .est_done,
       .eq_valid(eq_valid[k]), .eq_ready(eq_ready[k]), .eq_first(eq_first[k]), .eq_last(eq_last[k]),
       .eq_header(eq_header[k]), .eq_data(eq_data[k]),
-      .overrun_count()
+      .overrun_count(store_overruns[k])
     );
   end
 
@@ -269,9 +277,9 @@ module darter_top
   link link_unit (
     .clk_proc(proc_clk), .rst_proc(proc_rst), .sector_rst, .link_enable,
     .eq_valid, .eq_ready, .eq_first, .eq_last, .eq_header, .eq_data,
-    .cnt_sent(), .cnt_drop_sector(link_sector_drops), .cnt_drop_format(link_format_drops),
+    .cnt_sent(cells_sent), .cnt_drop_sector(link_sector_drops), .cnt_drop_format(link_format_drops),
     .cnt_drop_link(link_side_drops),
-    .clk_gear(link_gear_clk), .rst_gear(link_rst), .clk_edge(link_bit_clk), .cnt_cut(),
+    .clk_gear(link_gear_clk), .rst_gear(link_rst), .clk_edge(link_bit_clk), .cnt_cut(link_cuts),
     .link_lane(link_d)
   );
 
@@ -289,6 +297,11 @@ module darter_top
 
   for (genvar k = 0; k < NSECTOR; k++) begin : g_status
     assign sector_status[k] = {timing_locked[k], timing_synced[k], 14'b0, link_sector_drops[k]};
+
+    for (genvar a = 0; a < NANT; a++) begin : g_antenna
+      assign transform_drops[k][a]     = engine_drops[engine_of(k, a)][stream_of(k, a)];
+      assign transform_overflows[k][a] = engine_overflows[engine_of(k, a)][stream_of(k, a)];
+    end
   end
 
 endmodule

@@ -34,6 +34,15 @@ module host_top
   input  logic [NSECTOR-1:0]       word_rst,
   input  logic [NSECTOR-1:0][15:0] sample_drops,
 
+  // counters in proc and the link gear domain
+  input  logic [NSECTOR-1:0][31:0]           cells_sent,
+  input  logic [NSECTOR-1:0][NANT-1:0][15:0] transform_drops,
+  input  logic [NSECTOR-1:0][NANT-1:0][15:0] transform_overflows,
+  input  logic [NSECTOR-1:0][15:0]           store_overruns,
+  input  logic                               link_gear_clk,
+  input  logic                               link_rst,
+  input  logic [15:0]                        link_cuts,
+
   // reset control
   output logic [NSECTOR-1:0]       soft_reset,
   output logic [6:0]               reset_request,
@@ -61,10 +70,11 @@ module host_top
   logic [31:0] cfg_command;
   logic [7:0]  cfg_read_data;
 
-  logic             sequencer_valid, sequencer_ready, sequencer_done;
-  logic [31:0]      sequencer_command;
-  logic [1:0][31:0] training_enter, training_exit;
-  logic [NSECTOR-1:0] training;
+  logic        sequencer_valid, sequencer_ready, sequencer_done;
+  logic [31:0] sequencer_command;
+
+  logic [NSECTOR-1:0]      training, training_done;
+  logic [NSECTOR-1:0][7:0] retrain_count;
 
   host_spi host (
     .clk, .rst,
@@ -77,21 +87,24 @@ module host_top
     .bus_read, .bus_write, .bus_addr, .bus_wdata, .bus_rdata, .bus_busy, .bus_unmapped,
     .proc_clk, .proc_rst, .sector_enable, .sector_modulation, .sector_symbols, .link_enable,
     .sector_status, .link_status, .word_clk, .word_rst, .sample_drops,
+    .cells_sent, .transform_drops, .transform_overflows, .store_overruns,
+    .link_gear_clk, .link_rst, .link_cuts,
     .soft_reset, .reset_request, .proc_lock, .link_lock,
     .proc_in_reset, .link_in_reset, .sector_in_reset, .converter_in_reset,
     .clock_good, .clock_lost, .clock_restored,
     .cfg_command_valid, .cfg_command, .cfg_command_ready, .cfg_pending, .cfg_owner_sequencer,
     .cfg_read_data, .cfg_done,
-    .training_enter, .training_exit, .training, .capture_aligned, .capture_realign_gray,
+    .training, .trained(training_done), .retrain_count, .capture_aligned, .capture_realign_gray,
     .host_irq
   );
 
-  host_training capture_sequencer (
-    .clk, .rst,
-    .train_req, .converter_in_reset,
-    .enter_commands(training_enter), .exit_commands(training_exit),
+  // The sequencer keeps its training state through a ctrl reset and takes
+  // that reset only to close its bus port.
+  capture_seq capture_sequencer (
+    .clk, .rst(por_rst), .bus_rst(rst),
+    .train_req, .aligned(capture_aligned), .converter_in_reset,
     .sequencer_valid, .sequencer_command, .sequencer_ready, .sequencer_done,
-    .training
+    .training, .trained(training_done), .retrain_count
   );
 
   cfg_bus configuration_bus (

@@ -30,6 +30,15 @@ module regs
   input  logic [NSECTOR-1:0]       word_rst,
   input  logic [NSECTOR-1:0][15:0] sample_drops,
 
+  // counters from proc and the link gear domain
+  input  logic [NSECTOR-1:0][31:0]           cells_sent,
+  input  logic [NSECTOR-1:0][NANT-1:0][15:0] transform_drops,
+  input  logic [NSECTOR-1:0][NANT-1:0][15:0] transform_overflows,
+  input  logic [NSECTOR-1:0][15:0]           store_overruns,      // cleared by the sector reset
+  input  logic                               link_gear_clk,
+  input  logic                               link_rst,
+  input  logic [15:0]                        link_cuts,
+
   // reset control, ctrl clock
   output logic [NSECTOR-1:0]       soft_reset,        // power-on reset only
   output logic [6:0]               reset_request,     // one cycle: ctrl, proc, link, -, converter 0..2
@@ -53,9 +62,9 @@ module regs
   input  logic        cfg_done,           // one cycle, host transfer finished
 
   // capture training
-  output logic [1:0][31:0]         training_enter,    // power-on reset only
-  output logic [1:0][31:0]         training_exit,
-  input  logic [NSECTOR-1:0]       training,
+  input  logic [NSECTOR-1:0]       training,          // power-on reset only
+  input  logic [NSECTOR-1:0]       trained,
+  input  logic [NSECTOR-1:0][7:0]  retrain_count,
   input  logic [NSECTOR-1:0]       capture_aligned,   // gear domains
   input  logic [NSECTOR-1:0][7:0]  capture_realign_gray,
 
@@ -79,7 +88,7 @@ module regs
   // SECTOR CONFIGURATION
   // The holding registers and their transfers sit on the power-on reset, so a
   // ctrl reset neither loses a transfer in flight nor changes the readback.
-  logic [NSECTOR-1:0]       sector_load, sector_ready, sector_busy;
+  logic [NSECTOR-1:0]       sector_load, sector_busy;
   logic [NSECTOR-1:0][13:0] sector_held, sector_live;
 
   for (genvar k = 0; k < NSECTOR; k++) begin : g_sector
@@ -87,7 +96,7 @@ module regs
 
     cdc_handshake #(.WIDTH(14), .DEFAULT(SECTOR_DEFAULT)) config_transfer (
       .src_clk(clk), .src_rst(por_rst),
-      .src_load(sector_load[k]), .src_ready(sector_ready[k]),
+      .src_load(sector_load[k]), .src_ready(),
       .src_data(bus_wdata[13:0]), .src_held(sector_held[k]), .src_busy(sector_busy[k]),
       .dst_clk(proc_clk), .dst_rst(proc_rst),
       .dst_valid(), .dst_data(sector_live[k])
@@ -99,13 +108,13 @@ module regs
   end
 
   // LINK CONFIGURATION
-  logic link_load, link_ready, link_busy, link_held;
+  logic link_load, link_busy, link_held;
 
   assign link_load = bus_write && global_block && offset == 4'h6 && !link_busy;
 
   cdc_handshake #(.WIDTH(1), .DEFAULT(1'b1)) link_transfer (
     .src_clk(clk), .src_rst(por_rst),
-    .src_load(link_load), .src_ready(link_ready),
+    .src_load(link_load), .src_ready(),
     .src_data(bus_wdata[0]), .src_held(link_held), .src_busy(link_busy),
     .dst_clk(proc_clk), .dst_rst(proc_rst),
     .dst_valid(), .dst_data(link_enable)
@@ -127,54 +136,89 @@ module regs
   end
 
   // STATUS FROM OTHER DOMAINS
-  logic [NSECTOR-1:0][31:0] sector_status_copy;
-  logic [NSECTOR-1:0][15:0] sample_drops_copy;
-  logic [31:0]              link_status_copy;
-  logic [NSECTOR-1:0]       status_busy, drops_busy;
-  logic                     link_status_busy;
+  // Every status word crosses on a repeating handshake. A copy is answered
+  // only once a word has landed since its source last left reset, so a read
+  // never returns a value from before that reset or the ctrl default.
+  localparam int COUNTER_BITS = 32 + 4 * 16 + 16;
+
+  logic [NSECTOR-1:0][31:0]             sector_status_copy;
+  logic [NSECTOR-1:0][15:0]             sample_drops_copy;
+  logic [NSECTOR-1:0][COUNTER_BITS-1:0] counters_copy;
+  logic [31:0]                          link_status_copy;
+  logic [15:0]                          link_cuts_copy;
+  logic [NSECTOR-1:0]                   status_landed, drops_landed, counters_landed;
+  logic                                 link_status_landed, link_cuts_landed;
 
   for (genvar k = 0; k < NSECTOR; k++) begin : g_status
     cdc_handshake #(.WIDTH(32), .REPEAT(1'b1)) status_transfer (
       .src_clk(proc_clk), .src_rst(proc_rst),
       .src_load(1'b0), .src_ready(), .src_data(sector_status[k]), .src_held(), .src_busy(),
       .dst_clk(clk), .dst_rst(rst),
-      .dst_valid(), .dst_data(sector_status_copy[k])
+      .dst_valid(status_landed[k]), .dst_data(sector_status_copy[k])
     );
 
     cdc_handshake #(.WIDTH(16), .REPEAT(1'b1)) drops_transfer (
       .src_clk(word_clk[k]), .src_rst(word_rst[k]),
       .src_load(1'b0), .src_ready(), .src_data(sample_drops[k]), .src_held(), .src_busy(),
       .dst_clk(clk), .dst_rst(rst),
-      .dst_valid(), .dst_data(sample_drops_copy[k])
+      .dst_valid(drops_landed[k]), .dst_data(sample_drops_copy[k])
     );
 
-    assign status_busy[k] = sector_in_reset[k];
-    assign drops_busy[k]  = converter_in_reset[k];
+    // One transfer carries all of a sector's proc counters, so they are
+    // sampled in the same proc cycle.
+    cdc_handshake #(.WIDTH(COUNTER_BITS), .REPEAT(1'b1)) counters_transfer (
+      .src_clk(proc_clk), .src_rst(proc_rst),
+      .src_load(1'b0), .src_ready(),
+      .src_data({store_overruns[k], transform_overflows[k], transform_drops[k], cells_sent[k]}),
+      .src_held(), .src_busy(),
+      .dst_clk(clk), .dst_rst(rst),
+      .dst_valid(counters_landed[k]), .dst_data(counters_copy[k])
+    );
   end
 
   cdc_handshake #(.WIDTH(32), .REPEAT(1'b1)) link_status_transfer (
     .src_clk(proc_clk), .src_rst(proc_rst),
     .src_load(1'b0), .src_ready(), .src_data(link_status), .src_held(), .src_busy(),
     .dst_clk(clk), .dst_rst(rst),
-    .dst_valid(), .dst_data(link_status_copy)
+    .dst_valid(link_status_landed), .dst_data(link_status_copy)
   );
 
-  assign link_status_busy = proc_in_reset;
+  cdc_handshake #(.WIDTH(16), .REPEAT(1'b1)) link_cuts_transfer (
+    .src_clk(link_gear_clk), .src_rst(link_rst),
+    .src_load(1'b0), .src_ready(), .src_data(link_cuts), .src_held(), .src_busy(),
+    .dst_clk(clk), .dst_rst(rst),
+    .dst_valid(link_cuts_landed), .dst_data(link_cuts_copy)
+  );
 
-  // CAPTURE TRAINING
-  // The training commands are configuration, so they sit on the power-on
-  // reset like the other settings.
-  always_ff @(posedge clk or posedge por_rst)
-    if (por_rst) begin
-      training_enter <= '0;
-      training_exit  <= '0;
-    end else if (bus_write && global_block) begin
-      if (offset == 4'hA) training_enter[0] <= bus_wdata;
-      if (offset == 4'hB) training_enter[1] <= bus_wdata;
-      if (offset == 4'hC) training_exit[0]  <= bus_wdata;
-      if (offset == 4'hD) training_exit[1]  <= bus_wdata;
+  // copies landed since the last reset of their source
+  logic [NSECTOR-1:0] status_fresh, drops_fresh, counters_fresh, overruns_fresh;
+  logic               link_status_fresh, link_cuts_fresh;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      status_fresh      <= '0;
+      drops_fresh       <= '0;
+      counters_fresh    <= '0;
+      overruns_fresh    <= '0;
+      link_status_fresh <= 1'b0;
+      link_cuts_fresh   <= 1'b0;
+    end else begin
+      status_fresh      <= ~sector_in_reset & (status_fresh | status_landed);
+      drops_fresh       <= ~converter_in_reset & (drops_fresh | drops_landed);
+      counters_fresh    <= {NSECTOR{!proc_in_reset}} & (counters_fresh | counters_landed);
+      overruns_fresh    <= ~sector_in_reset & (overruns_fresh | counters_landed);
+      link_status_fresh <= !proc_in_reset && (link_status_fresh || link_status_landed);
+      link_cuts_fresh   <= !link_in_reset && (link_cuts_fresh || link_cuts_landed);
     end
 
+  logic [NSECTOR-1:0][31:0] sent_copy, transform_drops_copy, transform_overflows_copy;
+  logic [NSECTOR-1:0][15:0] overruns_copy;
+
+  for (genvar k = 0; k < NSECTOR; k++) begin : g_counters
+    assign {overruns_copy[k], transform_overflows_copy[k], transform_drops_copy[k], sent_copy[k]} = counters_copy[k];
+  end
+
+  // CAPTURE ALIGNMENT
   // The realign count is Gray-coded at its source, so a plain synchronizer
   // takes it.
   logic [NSECTOR-1:0]      aligned_sync;
@@ -254,17 +298,17 @@ module regs
         end
         4'h7: begin
           read_value = link_status_copy;
-          read_busy  = link_status_busy;
+          read_busy  = !link_status_fresh;
         end
         4'h8: begin
           read_value = cfg_command;
           write_busy = cfg_command_valid;
         end
         4'h9: read_value = {cfg_pending, cfg_owner_sequencer, 22'b0, cfg_read_data};
-        4'hA: read_value = training_enter[0];
-        4'hB: read_value = training_enter[1];
-        4'hC: read_value = training_exit[0];
-        4'hD: read_value = training_exit[1];
+        4'hA: begin
+          read_value = {16'b0, link_cuts_copy};
+          read_busy  = !link_cuts_fresh;
+        end
         default: unmapped = 1'b1;
       endcase
     end else if (sector_block) begin
@@ -276,15 +320,32 @@ module regs
         4'h1: read_value = {31'b0, soft_reset_bit[sector]};
         4'h2: begin
           read_value = {16'b0, sample_drops_copy[sector]};
-          read_busy  = drops_busy[sector];
+          read_busy  = !drops_fresh[sector];
         end
         4'h3: begin
           read_value = sector_status_copy[sector];
-          read_busy  = status_busy[sector];
+          read_busy  = !status_fresh[sector];
         end
         4'h4: begin
-          read_value = {aligned_sync[sector], training[sector], 22'b0, realign_count[sector]};
-          read_busy  = drops_busy[sector];
+          read_value = {aligned_sync[sector], training[sector], trained[sector], 13'b0,
+                        retrain_count[sector], realign_count[sector]};
+          read_busy  = converter_in_reset[sector];
+        end
+        4'h5: begin
+          read_value = sent_copy[sector];
+          read_busy  = !counters_fresh[sector];
+        end
+        4'h6: begin
+          read_value = transform_drops_copy[sector];
+          read_busy  = !counters_fresh[sector];
+        end
+        4'h7: begin
+          read_value = transform_overflows_copy[sector];
+          read_busy  = !counters_fresh[sector];
+        end
+        4'h8: begin
+          read_value = {16'b0, overruns_copy[sector]};
+          read_busy  = !overruns_fresh[sector];
         end
         default: unmapped = 1'b1;
       endcase

@@ -142,17 +142,12 @@ value through a ctrl reset.
      - 31 host command pending or running, 30 the running transfer is the
        capture sequencer's, 7:0 data of the last host read
      - ctrl
-   * - 0x0A, 0x0B
-     - ``TRAIN_ENTER_0``, ``TRAIN_ENTER_1``
-     - RW
-     - 31 entry enabled, 29 read, 20:8 register address, 7:0 data; sent in
-       order to a converter whose capture unit asks for training
-     - power-on
-   * - 0x0C, 0x0D
-     - ``TRAIN_EXIT_0``, ``TRAIN_EXIT_1``
-     - RW
-     - same format; sent in order once the capture unit is aligned
-     - power-on
+   * - 0x0A
+     - ``LINK_CUTS``
+     - R
+     - 15:0 cells cut on the wire because the link FIFO emptied inside a
+       cell, wrapping
+     - link gear
    * - base + 0
      - ``SECTOR_CONTROL``
      - RW
@@ -178,13 +173,40 @@ value through a ctrl reset.
    * - base + 4
      - ``CAPTURE_STATUS``
      - R
-     - 31 capture aligned, 30 converter set to its test pattern by the
-       capture sequencer, 7:0 word slips seen since the converter's last
+     - 31 capture aligned, 30 training (from the first entry write until the
+       last exit write is done), 29 trained (normal output with the capture
+       aligned), 15:8 trainings started after the first completed one since
+       power-on, wrapping, 7:0 word slips seen since the converter's last
        reset
-     - converter k
+     - 31 and 7:0 converter k, 30:8 power-on
+   * - base + 5
+     - ``CELLS_SENT``
+     - R
+     - 31:0 cells of the sector that have left the pins, wrapping
+     - proc
+   * - base + 6
+     - ``TRANSFORM_DROPS``
+     - R
+     - 31:16 antenna 1, 15:0 antenna 0: symbols that the transform engine
+       dropped or stopped because of a sector reset, saturating
+     - proc
+   * - base + 7
+     - ``TRANSFORM_OVERFLOWS``
+     - R
+     - 31:16 antenna 1, 15:0 antenna 0: symbols that the transform engine
+       dropped because its input buffer was full, saturating
+     - proc
+   * - base + 8
+     - ``STORE_OVERRUNS``
+     - R
+     - 15:0 symbols that the tracking unit dropped because both symbol-store
+       slots were busy, wrapping
+     - sector
 
-A disabled sector is held in its soft reset. Counters are never cleared, and
-the host takes differences modulo 2^16.
+A disabled sector is held in its soft reset. The host never clears a counter.
+It takes differences of a wrapping counter modulo 2 to the power of the field
+width, and a saturating counter stays at 0xFFFF until its domain is reset.
+A status copy is at most about 0.5 µs old.
 
 Busy rules
 ^^^^^^^^^^
@@ -192,10 +214,30 @@ Busy rules
 - ``SECTOR_CONTROL`` and ``LINK_CONTROL`` always read from their ctrl-side
   copy, which is the live setting. A write is refused (``BUSY``) while proc
   is in reset or while the previous transfer of that register is in flight.
-- ``SECTOR_STATUS`` is busy while the sector is in reset, by proc, its soft
-  reset, its enable bit or the loss of its converter clock. ``LINK_STATUS``
-  is busy while proc is in reset. ``SAMPLE_DROPS`` and ``CAPTURE_STATUS`` are
-  busy while converter k's domains are in reset.
+- A register copied from another domain is busy while the domain that
+  clears it is in reset. It stays busy after that reset until a word taken
+  from the running source has landed in ctrl, so a read never returns a value
+  from before the reset. A ctrl reset clears every copy and has the same
+  effect. The word lands within about 0.5 µs once the source runs, and a
+  source whose clock starts late keeps the register busy until it runs.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Register
+       - Busy while in reset
+     * - ``LINK_STATUS``, ``CELLS_SENT``, ``TRANSFORM_DROPS``,
+         ``TRANSFORM_OVERFLOWS``
+       - proc
+     * - ``SECTOR_STATUS``, ``STORE_OVERRUNS``
+       - the sector, by proc, its soft reset, its enable bit or the loss of
+         its converter clock
+     * - ``SAMPLE_DROPS``
+       - converter k's domains
+     * - ``LINK_CUTS``
+       - link gear
+
+- ``CAPTURE_STATUS`` is busy while converter k's domains are in reset.
 - A ``CFG_COMMAND`` write is refused while the previous host command is still
   pending.
 - Every other register answers whenever the port itself runs.
@@ -216,3 +258,7 @@ Requests that meet
 - The configuration bus serves the capture sequencer first when both ask in
   the same cycle, and a running transfer is never cut. A host command that
   loses waits with ``CFG_STATUS`` bit 31 set and starts when the bus is free.
+- A ctrl reset cuts a configuration transfer on the wire, and the converter
+  ignores the short frame. A host command is lost with the reset. A write of
+  the capture sequencer is sent again, starting in the first cycle after the
+  reset ends, and the sequencer's state carries on.

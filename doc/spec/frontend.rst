@@ -70,9 +70,11 @@ the signature.
   test pattern again and the unit retrains.
 
 In simulation a lost DCO cycle lets 15 or 16 wrong sample pairs through
-before the writes stop. The unit is aligned again 1.8 µs after it drops
-``aligned``, of which 1.5 µs is the configuration bus delay that the
-testbench assumes.
+before the writes stop. In the front-end bench the unit is aligned again
+1.8 µs after it drops ``aligned``, of which 1.5 µs is the pattern delay that
+its converter model assumes. With the capture sequencer the four entry
+writes take 17.8 µs on an idle bus, so a single slip is realigned after
+about 18.3 µs (section "Training time" below gives the worst case).
 
 The signature cannot tell a real slip from the word clock edge drifting
 across a gear clock edge, which the clock network delays can do over
@@ -346,10 +348,12 @@ tools change.
 Limits
 ^^^^^^
 
-- The capture never aligns until someone serves ``train_req``. The capture
-  sequencer that sets the converter's test mode is not built yet, so the
-  host must do it through the configuration bus, or a top-level bench must
-  switch its converter model to the pattern as ``tb_frontend`` does.
+- The capture aligns only on the converter's test pattern. The capture
+  sequencer sets it through the configuration bus with the assumed register
+  map of the interface note, so the sequencer and the converter model must
+  change together once the part's map is known. A top-level bench whose
+  converter model has no configuration port switches the model to the
+  pattern from ``train_req`` itself, as ``tb_frontend`` does.
 - All four lanes share one word offset, so the lane-to-lane skew must stay
   inside the input budget.
 - A converter that loses its bit clock but keeps its frame clock freezes the

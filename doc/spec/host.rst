@@ -3,7 +3,7 @@ Host port and registers
 
 The host port (``host_spi``), the register file (``regs``), the converter
 configuration bus master (``cfg_bus``) and the capture sequencer
-(``host_training``) sit in the ctrl domain, which runs directly on the
+(``capture_seq``) sit in the ctrl domain, which runs directly on the
 44.8 MHz board reference. ``host_top`` groups them.
 
 SPI slave
@@ -84,10 +84,42 @@ default for about ten of its cycles after a proc reset and then the live
 setting. A word is never read back from a destination domain, because a
 converter domain whose clock has stopped could not answer.
 
-Status words from proc and from the converter word domains cross the other
-way on the same handshake in repeat mode. The source sends its current value
-whenever the previous transfer is complete, so the ctrl copy is at most
-about 0.5 µs old.
+Status words and counters cross the other way on the same handshake in
+repeat mode. The source sends its current value whenever the previous
+transfer is complete, so the ctrl copy is at most about 0.5 µs old. Every
+counter is a register in its own domain, and the handshake copies it from
+the held word, so no counter needs a Gray code. Each sector's proc counters
+travel in one 112-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Source domain and reset
+     - Width
+   * - ``SECTOR_STATUS`` of each sector, ``LINK_STATUS``
+     - proc
+     - 32
+   * - ``SAMPLE_DROPS`` of each sector
+     - converter word k
+     - 16
+   * - ``CELLS_SENT``, ``TRANSFORM_DROPS``, ``TRANSFORM_OVERFLOWS`` and
+       ``STORE_OVERRUNS`` of each sector
+     - proc (the overrun count also clears with the sector reset)
+     - 112
+   * - ``LINK_CUTS``
+     - link gear
+     - 16
+
+The ctrl side keeps a fresh flag for each copy. The flag clears while the
+source's reset is reported in ctrl (``proc_in_reset``, ``sector_in_reset``,
+``converter_in_reset`` or ``link_in_reset``) and sets when a word lands
+after that, and the register reads busy while its flag is clear. The flag
+is needed because the reset sequencer reports the end of a reset before the
+source domain's own synchronizer has released it, and a word in the copy at
+that moment is from before the reset. The engine counters map to the sector
+registers through the engine and stream of each sector antenna, which the top
+level resolves.
 
 Configuration bus
 ^^^^^^^^^^^^^^^^^
@@ -105,23 +137,52 @@ transfer is never cut, and the losing command stays pending until the bus is
 free. The master runs on the ctrl reset, so a ctrl reset cuts a transfer in
 progress and the converter sees CS_n rise early, which it ignores.
 
+Both ready outputs are gated with the reset. The state register reads idle
+while the reset is held, so an ungated port would accept a command and then
+lose it. The reset comes from a synchronizer flop in ctrl, so the gate adds
+no asynchronous path, and a command offered in the first cycle after the
+reset ends is accepted.
+
 Capture sequencer
 ^^^^^^^^^^^^^^^^^
 
-A capture unit raises ``train_req`` while it looks for the word boundary,
-and the converter must send its test pattern during that time. The capture
-sequencer (``host_training``) follows the three ``train_req`` levels through
-a synchronizer. When a converter asks for training and has not been set to
-its pattern, the sequencer sends the enabled ``TRAIN_ENTER`` commands to it,
-in order, and marks it as training. When the request drops it sends the
-``TRAIN_EXIT`` commands. Converters are served round-robin, one transfer at a
-time. The converter register map belongs to the converter part, so the
-commands are registers that the host loads once after power-up, and an entry
-with bit 31 clear is skipped. A converter whose domains are reset loses its
-training mark, because a converter that lost its clock may also have lost its
-settings, so it is set to its pattern again when its capture unit asks.
+The capture sequencer (``capture_seq``) writes the converter's user test
+pattern while a capture unit trains and returns the converter to normal
+output once the unit is aligned. Its writes follow the converter register
+map of the interface note (section "Converter configuration registers"), so
+the host loads nothing. The states, the bus timing and the sequencer's own
+bench are in the front-end specification (section "Capture training").
 
-The sequencer runs on the ctrl reset and its commands on the power-on reset.
-After a ctrl reset it starts with no converter marked and sends the entry
-commands again to every converter still asking for training, which a
-converter accepts as a repeat of its current setting.
+In ``host_top`` the sequencer runs on the power-on reset and takes the ctrl
+reset as ``bus_rst``, which only closes its bus port. A ctrl reset therefore
+leaves every converter's training state as it was, and a write cut by the
+reset is sent again in the first cycle after it. The sequencer's
+``training``, ``trained`` and ``retrain_count`` outputs appear in
+``CAPTURE_STATUS``.
+
+Verification
+^^^^^^^^^^^^
+
+``tb/host/run.sh`` runs ``host_spi``, ``regs``, ``cfg_bus``, ``capture_seq``
+and ``reset_ctrl`` together under a quad-SPI host model, on Verilator and
+again on Icarus, and exits non-zero on any failure. Status and counter
+sources in the bench stand in for proc, the converter word domains and the
+link gear domain. It covers:
+
+- power-on training of the three converters, with the exact write sequence
+  on converter 2, and a retraining with a host command waiting behind it;
+- every register's default and readback, and each counter register against
+  its source;
+- busy answers during a sector soft reset, a proc reset, a link reset and a
+  converter clock loss, and the first access after each;
+- a proc reset whose release is held back by a stopped proc clock, during
+  which the counters must read busy;
+- a ctrl reset alone, in the middle of a configuration transfer, with the
+  live settings kept;
+- a ``cfg_bus`` instance with its own reset and both ports always asking,
+  which must accept nothing while in reset, accept in the first cycle after
+  it and close at once when the reset is asserted in mid-transfer.
+
+Three planted faults must each make the bench fail: the ``cfg_bus`` ports
+left open in reset, the counter fresh flag dropped, and ``LINK_CUTS`` never
+busy.

@@ -65,34 +65,42 @@ module tb_host;
   logic [31:0]      cfg_command;
   logic [7:0]       cfg_read_data;
   logic             host_irq;
-  logic [1:0][31:0] training_enter, training_exit;
-  logic [2:0]       training;
+  logic [2:0]       training, training_done;
+  logic [2:0][7:0]  retrain_count;
   logic [2:0]       train_req = '0, capture_aligned = '1;
   logic [2:0][7:0]  capture_realign_gray = '0;
   logic             sequencer_valid, sequencer_ready, sequencer_done;
   logic [31:0]      sequencer_command;
+  logic [2:0][31:0]      cells_sent;
+  logic [2:0][1:0][15:0] transform_drops, transform_overflows;
+  logic [2:0][15:0]      store_overruns;
+  logic [15:0]           link_cuts;
 
   regs registers (
     .clk(ctrl_clk), .rst(ctrl_rst), .por_rst,
     .bus_read, .bus_write, .bus_addr, .bus_wdata, .bus_rdata, .bus_busy, .bus_unmapped,
     .proc_clk, .proc_rst, .sector_enable, .sector_modulation, .sector_symbols, .link_enable,
     .sector_status, .link_status(32'hCAFE_0001), .word_clk, .word_rst, .sample_drops,
+    .cells_sent, .transform_drops, .transform_overflows, .store_overruns,
+    .link_gear_clk(proc_clk), .link_rst, .link_cuts,
     .soft_reset, .reset_request, .proc_lock(proc_locked), .link_lock(link_locked),
     .proc_in_reset, .link_in_reset, .sector_in_reset, .converter_in_reset,
     .clock_good, .clock_lost, .clock_restored,
     .cfg_command_valid, .cfg_command, .cfg_command_ready, .cfg_pending, .cfg_owner_sequencer,
     .cfg_read_data, .cfg_done,
-    .training_enter, .training_exit, .training, .capture_aligned, .capture_realign_gray,
+    .training, .trained(training_done), .retrain_count, .capture_aligned, .capture_realign_gray,
     .host_irq
   );
 
-  host_training capture_sequencer (
-    .clk(ctrl_clk), .rst(ctrl_rst),
-    .train_req, .converter_in_reset,
-    .enter_commands(training_enter), .exit_commands(training_exit),
+  capture_seq capture_sequencer (
+    .clk(ctrl_clk), .rst(por_rst), .bus_rst(ctrl_rst),
+    .train_req, .aligned(capture_aligned), .converter_in_reset,
     .sequencer_valid, .sequencer_command, .sequencer_ready, .sequencer_done,
-    .training
+    .training, .trained(training_done), .retrain_count
   );
+
+  // STATUS AND COUNTER SOURCES
+  logic [9:0]            overrun_tick;
 
   for (genvar k = 0; k < 3; k++) begin : g_sources
     always_ff @(posedge proc_clk or posedge sector_rst[k])
@@ -101,7 +109,29 @@ module tb_host;
     always_ff @(posedge word_clk[k] or posedge word_rst[k])
       if (word_rst[k]) sample_drops[k] <= 16'(k);
       else             sample_drops[k] <= sample_drops[k];
+
+    always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) cells_sent[k] <= '0;
+      else          cells_sent[k] <= cells_sent[k] + 1;
+
+    always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst)                   store_overruns[k] <= '0;
+      else if (sector_rst[k])         store_overruns[k] <= '0;
+      else if (overrun_tick == '1)    store_overruns[k] <= store_overruns[k] + 1;
+
+    for (genvar a = 0; a < 2; a++) begin : g_antenna
+      assign transform_drops[k][a]     = 16'(16'hD000 + 16 * k + a);
+      assign transform_overflows[k][a] = 16'(16'hF000 + 16 * k + a);
+    end
   end
+
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) overrun_tick <= '0;
+    else          overrun_tick <= overrun_tick + 1;
+
+  always_ff @(posedge proc_clk or posedge link_rst)
+    if (link_rst) link_cuts <= '0;
+    else          link_cuts <= 16'h00C7;
 
   logic       cfg_sclk, cfg_sdio_out, cfg_sdio_oe;
   logic [2:0] cfg_cs_n;
@@ -117,6 +147,29 @@ module tb_host;
     .cfg_sclk, .cfg_cs_n, .cfg_sdio_out, .cfg_sdio_oe,
     .cfg_sdio_in(cfg_sdio_oe ? cfg_sdio_out : converter_sdio)
   );
+
+  // CONFIGURATION BUS WITH ITS OWN RESET
+  // Both ports ask all the time, so a port that opens during reset is seen.
+  logic       closed_rst = 0, closed_host_ready, closed_sequencer_ready;
+  logic       closed_sclk, closed_sdio_out, closed_sdio_oe;
+  logic [2:0] closed_cs_n;
+  logic       closed_accepted = 0;
+
+  cfg_bus closed_bus (
+    .clk(ctrl_clk), .rst(closed_rst),
+    .host_valid(1'b1), .host_command({2'd1, 1'b0, 8'h00, 13'h0030, 8'h11}), .host_ready(closed_host_ready),
+    .host_done(), .host_read_data(),
+    .sequencer_valid(1'b1), .sequencer_command({2'd0, 1'b0, 8'h00, 13'h0031, 8'h22}),
+    .sequencer_ready(closed_sequencer_ready), .sequencer_done(), .sequencer_read_data(),
+    .pending(), .owner_sequencer(),
+    .cfg_sclk(closed_sclk), .cfg_cs_n(closed_cs_n), .cfg_sdio_out(closed_sdio_out), .cfg_sdio_oe(closed_sdio_oe),
+    .cfg_sdio_in(1'b1)
+  );
+
+  initial #1 closed_rst = 1;
+
+  always @(posedge ctrl_clk)
+    if (closed_rst && (closed_host_ready || closed_sequencer_ready || closed_cs_n != 3'b111)) closed_accepted = 1;
 
   // CONVERTER SERIAL PORT MODEL
   logic [23:0] converter_frame;
@@ -219,7 +272,19 @@ module tb_host;
 
   localparam logic [15:0] ID = 16'h0000, INT_STATUS = 16'h0002, INT_ENABLE = 16'h0003,
                           CLOCK_STATUS = 16'h0004, DOMAIN_RESET = 16'h0005, LINK_CONTROL = 16'h0006,
-                          LINK_STATUS = 16'h0007, CFG_COMMAND = 16'h0008, CFG_STATUS = 16'h0009;
+                          LINK_STATUS = 16'h0007, CFG_COMMAND = 16'h0008, CFG_STATUS = 16'h0009,
+                          LINK_CUTS = 16'h000A;
+  localparam int SECTOR_CONTROL = 0, SECTOR_RESET = 1, SAMPLE_DROPS = 2, SECTOR_STATUS = 3,
+                 CAPTURE_STATUS = 4, CELLS_SENT = 5, TRANSFORM_DROPS = 6, TRANSFORM_OVERFLOWS = 7,
+                 STORE_OVERRUNS = 8;
+
+  // converter writes of the capture sequencer
+  function automatic logic [23:0] frame_of(input logic [12:0] address, input logic [7:0] value);
+    return {1'b0, 2'b00, address, value};
+  endfunction
+
+  localparam logic [23:0] ENTER_LOW = 24'h0019_80, ENTER_HIGH = 24'h001A_E3, ENTER_MODE = 24'h000D_08,
+                          EXIT_MODE = 24'h000D_00, UPDATE = 24'h00FF_01;
 
   function automatic logic [15:0] sector_reg(input int k, input int offset);
     return 16'(16'h10 * (k + 1) + offset);
@@ -232,15 +297,43 @@ module tb_host;
   // SEQUENCE
   initial begin
     #1000;
+    frames.delete();
     reset_n = 1;
     #2000;
     check((^{qspi_io_oe, host_irq, cfg_sclk, cfg_cs_n, cfg_sdio_oe, ctrl_rst, proc_rst, link_rst,
                        word_rst, gear_rst, sector_rst, clock_good, conv_eclk_stop, conv_div_rst,
-                       link_eclk_stop, link_div_rst, soft_reset, reset_request}) !== 1'bx,
+                       link_eclk_stop, link_div_rst, soft_reset, reset_request,
+                       sequencer_valid, training, training_done}) !== 1'bx,
           "no unknown control output after reset");
+
+    // configuration bus closed in reset, open in the first cycle after it
+    check(!closed_accepted && closed_cs_n == 3'b111, "configuration bus takes no command while in reset");
+    @(negedge ctrl_clk);
+    closed_rst = 0;
+    #1;
+    check(closed_sequencer_ready && !closed_host_ready, "configuration bus accepts in the first cycle after reset");
+    @(negedge ctrl_clk);
+    check(closed_cs_n == 3'b110 && !closed_sequencer_ready, "configuration bus transfer starts after reset");
+    #500;
+    closed_rst = 1;
+    #1;
+    check(!closed_sequencer_ready && !closed_host_ready && closed_cs_n == 3'b111,
+          "configuration bus closes as its reset is asserted");
+    closed_accepted = 0;
+    #500;
+    check(!closed_accepted, "configuration bus stays closed through a reset in mid-transfer");
+
     proc_lock = 1;
     link_lock = 1;
     wait (clock_good == 3'b111);
+
+    // power-on training of every converter
+    wait (training_done == 3'b111);
+    #1;
+    check(frames.size() == 6 && frames[0] == ENTER_LOW && frames[1] == ENTER_HIGH && frames[2] == ENTER_MODE
+          && frames[3] == UPDATE && frames[4] == EXIT_MODE && frames[5] == UPDATE,
+          $sformatf("power-on training writes to converter 2 (%0d frames)", frames.size()));
+    check(retrain_count == '0 && training == 3'b000, "power-on training counts no retraining");
     #2000;
 
     // identification and defaults
@@ -267,6 +360,10 @@ module tb_host;
     check(status == 8'h01 && data == 0, "sector 0 status busy in soft reset");
     spi_read(sector_reg(2, 3), status, data);
     check(status == 8'h00, "sector 2 status answers during sector 0 reset");
+    spi_read(sector_reg(0, STORE_OVERRUNS), status, data);
+    check(status == 8'h01 && data == 0, "sector 0 store overruns busy in soft reset");
+    spi_read(sector_reg(0, CELLS_SENT), status, data);
+    check(status == 8'h00, "sector 0 cells sent answers in soft reset");
 
     // first access after the soft reset ends
     fork
@@ -278,6 +375,8 @@ module tb_host;
     join
     spi_read(sector_reg(0, 3), status, data);
     check(status == 8'h00 && data[31:28] == 4'h5, "sector 0 status answers after soft reset");
+    spi_read(sector_reg(0, STORE_OVERRUNS), status, data);
+    check(status == 8'h00 && data <= 1, $sformatf("sector 0 store overruns cleared by the soft reset (%0d)", data));
 
     // busy while proc is in reset: configuration write refused, readback unchanged
     proc_lock = 0;
@@ -304,6 +403,47 @@ module tb_host;
       check(data == 32'h0000_1431 && sector_symbols[1] == 6'd20, "write after proc reset refused");
     check(sector_symbols[1] == 6'(data[13:8]) && sector_modulation[1] == data[5:4], "proc matches readback after proc reset");
     live_setting = data;
+
+    // counters cross from proc and the link gear domain
+    spi_read(sector_reg(1, CELLS_SENT), status, data);
+    check(status == 8'h00 && data > 32'd1000, $sformatf("cells sent crosses from proc (%0d)", data));
+    spi_read(sector_reg(2, TRANSFORM_DROPS), status, data);
+    check(status == 8'h00 && data == 32'hD021_D020, "transform drops of sector 2, both antennas");
+    spi_read(sector_reg(0, TRANSFORM_OVERFLOWS), status, data);
+    check(status == 8'h00 && data == 32'hF001_F000, "transform overflows of sector 0, both antennas");
+    spi_read(sector_reg(2, STORE_OVERRUNS), status, data);
+    check(status == 8'h00 && data > 0 && data < 32'h1_0000, $sformatf("store overruns of sector 2 (%0d)", data));
+    spi_read(LINK_CUTS, status, data);
+    check(status == 8'h00 && data == 32'h0000_00C7, "link cuts cross from the link gear domain");
+
+    // counters busy until proc has left reset and sent a fresh word
+    proc_lock = 0;
+    wait (proc_in_reset);
+    spi_read(sector_reg(1, CELLS_SENT), status, data);
+    check(status == 8'h01 && data == 0, "cells sent busy while proc is in reset");
+    proc_clock_run = 0;
+    proc_lock      = 1;
+    wait (!proc_in_reset);
+    @(posedge ctrl_clk);
+    spi_read(sector_reg(1, CELLS_SENT), status, data);
+    check(status == 8'h01 && data == 0, "cells sent busy while the stopped proc clock holds its reset");
+    spi_read(sector_reg(1, STORE_OVERRUNS), status, data);
+    check(status == 8'h01, "store overruns busy while the stopped proc clock holds its reset");
+    proc_clock_run = 1;
+    #1000;
+    spi_read(sector_reg(1, CELLS_SENT), status, data);
+    check(status == 8'h00 && data < 32'd1000, $sformatf("cells sent restarts after proc reset (%0d)", data));
+
+    // link cut count busy while the link is in reset
+    link_lock = 0;
+    wait (link_in_reset);
+    spi_read(LINK_CUTS, status, data);
+    check(status == 8'h01 && data == 0, "link cuts busy while the link is in reset");
+    link_lock = 1;
+    wait (!link_in_reset);
+    @(posedge ctrl_clk);
+    spi_read(LINK_CUTS, status, data);
+    check(status == 8'h00 && data == 32'h0000_00C7, "link cuts answer after the link reset");
 
     // ctrl reset alone, then an access in its first cycle
     spi_write(INT_ENABLE, 32'h3F);
@@ -365,31 +505,40 @@ module tb_host;
     spi_read(CFG_STATUS, status, data);
     check(status == 8'h00 && data[7:0] == 8'h5A && !data[31], "configuration bus read data");
 
-    // capture training on converter 2, with a host command waiting behind it
-    spi_write(16'h000A, {1'b1, 10'b0, 13'h000D, 8'h08});
-    spi_write(16'h000B, 32'h0);
-    spi_write(16'h000C, {1'b1, 10'b0, 13'h000D, 8'h00});
-    spi_write(16'h000D, {1'b1, 10'b0, 13'h00FF, 8'h01});
+    // retraining of converter 2, with a host command waiting behind it
+    wait (training_done == 3'b111);
+    #1000;
     frames.delete();
     train_req[2]       = 1;
     capture_aligned[2] = 0;
-    wait (sequencer_valid);
+    wait (sequencer_valid && sequencer_command[31:30] == 2'd2);
     spi_write(CFG_COMMAND, {2'd2, 1'b0, 8'h00, 13'h0021, 8'h3C});
-    wait (training[2]);
-    check(frames.size() >= 1 && frames[0] == {1'b0, 2'b00, 13'h000D, 8'h08}, "training enters test pattern");
-    spi_read(sector_reg(2, 4), status, data);
-    check(status == 8'h00 && data[30] && !data[31], "capture status shows training");
-    #20000;
-    check(frames.size() == 2 && frames[1] == {1'b0, 2'b00, 13'h0021, 8'h3C}, "host command runs after the sequencer");
+    check(training[2] && !training_done[2], "retraining starts on request");
+    #40000;
+    check(frames.size() == 5, $sformatf("four entry writes and one host write (%0d frames)", frames.size()));
+    begin
+      logic [23:0] entries [$];
+      int          host_frames;
+      host_frames = 0;
+      foreach (frames[n])
+        if (frames[n] == frame_of(13'h0021, 8'h3C)) host_frames++;
+        else                                       entries.push_back(frames[n]);
+      check(host_frames == 1 && entries.size() == 4 && entries[0] == ENTER_LOW && entries[1] == ENTER_HIGH
+            && entries[2] == ENTER_MODE && entries[3] == UPDATE, "entry writes in order, host write between them");
+      check(frames[0] == ENTER_LOW, "the sequencer goes ahead of the waiting host write");
+    end
+    spi_read(sector_reg(2, CAPTURE_STATUS), status, data);
+    check(status == 8'h00 && data[30] && !data[29] && !data[31] && data[15:8] == 8'd1,
+          $sformatf("capture status shows training, retrain count 1 (%08h)", data));
     train_req[2]            = 0;
     capture_aligned[2]      = 1;
     capture_realign_gray[2] = 8'b0000_0011;
-    wait (!training[2]);
-    #20000;
-    check(frames.size() == 4 && frames[2] == {1'b0, 2'b00, 13'h000D, 8'h00} && frames[3] == {1'b0, 2'b00, 13'h00FF, 8'h01},
-          "training exit commands");
-    spi_read(sector_reg(2, 4), status, data);
-    check(status == 8'h00 && data[31] && !data[30] && data[7:0] == 8'd2, "capture status aligned, realign count 2");
+    wait (training_done[2]);
+    #1000;
+    check(frames.size() == 7 && frames[5] == EXIT_MODE && frames[6] == UPDATE, "exit writes once aligned");
+    spi_read(sector_reg(2, CAPTURE_STATUS), status, data);
+    check(status == 8'h00 && data[31] && !data[30] && data[29] && data[15:8] == 8'd1 && data[7:0] == 8'd2,
+          $sformatf("capture status aligned and trained, retrain count 1, realign count 2 (%08h)", data));
 
     // converter 1 clock lost and restored
     spi_write(INT_ENABLE, 32'h3F);
@@ -402,7 +551,9 @@ module tb_host;
     check(status == 8'h01, "sample drop counter busy while converter 1 is down");
     word_clock_run[1] = 1;
     wait (clock_good[1]);
-    #1000;
+    wait (training_done[1]);
+    spi_read(sector_reg(1, CAPTURE_STATUS), status, data);
+    check(status == 8'h00 && data[29] && data[15:8] == 8'd1, $sformatf("converter 1 retrained after its clock returned (%08h)", data));
     spi_read(INT_STATUS, status, data);
     check(data[1] && data[4], "clock lost and restored flags");
     spi_write(INT_STATUS, 32'h3F);
