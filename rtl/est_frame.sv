@@ -1,0 +1,192 @@
+// Training pair detection, frame tracking and symbol classification.
+module est_frame import darter_pkg::*; #(
+  parameter logic [1:0] SECTOR = 2'd0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [5:0]  cfg_n,
+  input  logic [1:0]  cfg_mod,
+
+  input  logic        done0,
+  input  logic [7:0]  done0_seq,
+  input  logic        done0_training,
+  input  logic [2:0]  done0_shift,
+  input  logic        done1,
+  input  logic [7:0]  done1_seq,
+  input  logic        done1_training,
+  input  logic [2:0]  done1_shift,
+
+  output logic        sync_valid,
+  output logic [7:0]  sync_seq,
+  output logic [5:0]  sync_n,
+
+  output logic        cls_valid,
+  output logic [7:0]  cls_seq,
+  output logic        cls_data,
+  output sym_header_t cls_header,
+
+  output logic        start_t1,             // the symbol just classified may be a T1
+  output logic        start_t2,             // it completes the pair with the last T1
+  output logic [5:0]  start_shift           // {antenna 1, antenna 0} input shifts
+);
+
+  // ANTENNA PAIRING
+  logic       pend0, pend1;
+  logic [7:0] pend0_seq, pend1_seq;
+  logic       pend0_training, pend1_training;
+  logic [2:0] pend0_shift, pend1_shift;
+
+  logic       sym_valid;
+  logic [7:0] sym_seq;
+  logic       sym_training;
+  logic [5:0] sym_shift;
+
+  always_comb begin
+    sym_valid    = 1'b0;
+    sym_seq      = done0_seq;
+    sym_training = 1'b0;
+    sym_shift    = {done1_shift, done0_shift};
+    if (done0 && done1 && done0_seq == done1_seq) begin
+      sym_valid    = 1'b1;
+      sym_training = done0_training && done1_training;
+    end else if (done0 && !done1 && pend1 && pend1_seq == done0_seq) begin
+      sym_valid    = 1'b1;
+      sym_training = done0_training && pend1_training;
+      sym_shift    = {pend1_shift, done0_shift};
+    end else if (done1 && !done0 && pend0 && pend0_seq == done1_seq) begin
+      sym_valid    = 1'b1;
+      sym_seq      = done1_seq;
+      sym_training = pend0_training && done1_training;
+      sym_shift    = {done1_shift, pend0_shift};
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pend0 <= 1'b0;
+      pend1 <= 1'b0;
+    end else if (sym_valid) begin
+      pend0 <= 1'b0;
+      pend1 <= 1'b0;
+    end else begin
+      if (done0) pend0 <= 1'b1;
+      if (done1) pend1 <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done0) begin
+      pend0_seq      <= done0_seq;
+      pend0_training <= done0_training;
+      pend0_shift    <= done0_shift;
+    end
+    if (done1) begin
+      pend1_seq      <= done1_seq;
+      pend1_training <= done1_training;
+      pend1_shift    <= done1_shift;
+    end
+  end
+
+  // paired symbol, registered before classification
+  logic       cur_valid;
+  logic [7:0] cur_seq;
+  logic       cur_training;
+  logic [5:0] cur_shift;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) cur_valid <= 1'b0;
+    else     cur_valid <= sym_valid;
+
+  always_ff @(posedge clk) begin
+    cur_seq      <= sym_seq;
+    cur_training <= sym_training;
+    cur_shift    <= sym_shift;
+  end
+
+  // FRAME STATE
+  logic        locked;
+  logic [7:0]  t1_seq;
+  logic [5:0]  frame_n;
+  logic [1:0]  frame_mod;
+  logic [13:0] frame;
+  logic        cand_valid;
+  logic [7:0]  cand_seq;
+  logic [5:0]  cand_n;
+  logic [1:0]  cand_mod;
+
+  logic [7:0]  index;
+  logic        is_data;
+  logic        keep_lock;
+  logic        pair;
+
+  assign index     = cur_seq - t1_seq;
+  assign is_data   = locked && index >= 8'd2 && index <= {2'b00, frame_n} + 8'd1;
+  assign keep_lock = (index == {2'b00, frame_n} + 8'd2 && cur_training)
+                  || (index == {2'b00, frame_n} + 8'd3 && cur_training && cand_valid);
+  assign pair      = cand_valid && cur_training && cur_seq == cand_seq + 8'd1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      locked     <= 1'b0;
+      t1_seq     <= '0;
+      frame_n    <= '0;
+      frame_mod  <= '0;
+      frame      <= '1;
+      cand_valid <= 1'b0;
+      cand_seq   <= '0;
+      cand_n     <= '0;
+      cand_mod   <= '0;
+      sync_valid <= 1'b0;
+      cls_valid  <= 1'b0;
+      start_t1   <= 1'b0;
+      start_t2   <= 1'b0;
+    end else begin
+      sync_valid <= 1'b0;
+      cls_valid  <= 1'b0;
+      start_t1   <= 1'b0;
+      start_t2   <= 1'b0;
+      if (cur_valid) begin
+        cls_valid <= 1'b1;
+        if (!is_data) begin
+          if (pair) begin
+            locked     <= 1'b1;
+            t1_seq     <= cand_seq;
+            frame_n    <= cand_n;
+            frame_mod  <= cand_mod;
+            frame      <= frame + 1'b1;
+            cand_valid <= 1'b0;
+            sync_valid <= 1'b1;
+            start_t2   <= 1'b1;
+          end else begin
+            if (locked && !keep_lock)
+              locked <= 1'b0;
+            cand_valid <= cur_training;
+            cand_seq   <= cur_seq;
+            cand_n     <= cfg_n;
+            cand_mod   <= cfg_mod;
+            start_t1   <= cur_training;
+          end
+        end
+      end
+    end
+  end
+
+  // OUTPUT WORDS
+  always_ff @(posedge clk) begin
+    if (cur_valid) begin
+      cls_seq    <= cur_seq;
+      cls_data   <= is_data;
+      start_shift <= cur_shift;
+      cls_header <= '0;
+      if (is_data)
+        cls_header <= '{sector: SECTOR, modulation: frame_mod, symbol: index[5:0],
+                        frame: frame, status: 8'd0};
+      if (pair) begin
+        sync_seq <= cand_seq;
+        sync_n   <= cand_n;
+      end
+    end
+  end
+
+endmodule
