@@ -24,7 +24,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY := $(call hash,$(LPF) flow/pnr.sh,echo $(SYNTH_KEY) $(SPEED); nextpnr-ecp5 --version 2>&1)
 PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
 
-.PHONY: test test-model test-units test-top lint synth pnr pnr-smoke release units clean ci
+.PHONY: test test-model test-units test-top lint synth pnr pnr-smoke release units clean ci mutants
 
 # TESTS
 test: lint test-model test-units test-top
@@ -72,7 +72,11 @@ pnr-smoke: $(NETLIST)
 release: test $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s)/report.txt)
 	$(PYTHON) flow/release_summary.py --committed $(SEED) $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s))
 
-ci: test synth pnr-smoke
+# Planted faults of tests/cases/mutants.csv, each run on a copy of the tree.
+mutants:
+	$(PYTHON) flow/mutants.py run --work $(abspath $(BUILD))/mutants --jobs 3
+
+ci: test mutants synth pnr-smoke
 
 clean:
 	rm -rf $(BUILD)/*

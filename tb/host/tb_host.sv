@@ -259,6 +259,26 @@ module tb_host;
     spi_end();
   endtask
 
+  task automatic spi_write_pair(input logic [15:0] address, input logic [31:0] first, input logic [31:0] second);
+    spi_begin();
+    send_nibble(4'h0); send_nibble(4'h2);
+    for (int n = 3; n >= 0; n--) send_nibble(address[4*n +: 4]);
+    for (int n = 7; n >= 0; n--) send_nibble(first[4*n +: 4]);
+    for (int n = 7; n >= 0; n--) send_nibble(second[4*n +: 4]);
+    spi_end();
+  endtask
+
+  task automatic spi_read_pair(input logic [15:0] address, output logic [39:0] first, output logic [39:0] second);
+    spi_begin();
+    send_nibble(4'h0); send_nibble(4'hB);
+    for (int n = 3; n >= 0; n--) send_nibble(address[4*n +: 4]);
+    host_io_oe = 0;
+    send_nibble(4'hF); send_nibble(4'hF);
+    receive(10, first);
+    receive(10, second);
+    spi_end();
+  endtask
+
   task automatic spi_status(output logic [7:0] status);
     logic [39:0] value;
     spi_begin();
@@ -339,6 +359,20 @@ module tb_host;
     // identification and defaults
     spi_read(ID, status, data);
     check(status == 8'h00 && data == 32'h4452_4551, "read identification");
+
+    // bursts step to the next address
+    begin
+      logic [39:0] first, second;
+      logic [31:0] enable_before;
+      spi_read(INT_ENABLE, status, enable_before);
+      spi_write_pair(INT_STATUS, 32'h0, 32'h0000_0055);
+      spi_read(INT_ENABLE, status, data);
+      check(status == 8'h00 && data == 32'h0000_0055, "write burst reaches the next address");
+      spi_read_pair(ID, first, second);
+      spi_read(16'h0001, status, data);
+      check(first == {8'h00, 32'h4452_4551} && second == {status, data}, "read burst returns consecutive addresses");
+      spi_write(INT_ENABLE, enable_before);
+    end
     spi_read(sector_reg(1, 0), status, data);
     check(status == 8'h00 && data == 32'h0000_2E01, "sector 1 control default");
     check(sector_symbols[1] == 6'd46 && sector_enable[1], "sector 1 default in proc");
