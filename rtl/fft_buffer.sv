@@ -35,9 +35,11 @@ module fft_buffer
 
   // STORAGE
   // Two arrays of 2,048 and 1,024 words map to five block RAMs, where one
-  // 3,072-word array would take six.
-  logic [26:0] bank_low  [2048];
-  logic [26:0] bank_high [1024];
+  // 3,072-word array would take six. A word that is read while it is written
+  // is never consumed, because the buffer never holds more than DEPTH - 1
+  // words, so the banks are marked no_rw_check to keep collision logic out.
+  (* no_rw_check *) logic [26:0] bank_low  [2048];
+  (* no_rw_check *) logic [26:0] bank_high [1024];
   logic [26:0] low_data, high_data;
   logic        high_select;
 

@@ -41,7 +41,7 @@ module fft_core #(
   assign frame_start = in_valid && in_pos == '0;
   assign inverse_now = frame_start ? in_inverse : frame_inverse;
 
-  logic                    node_valid [NODES] /* verilator split_var */;
+  logic                    node_early [NODES] /* verilator split_var */;  // a sample on the next cycle
   logic signed [WIDTH-1:0] node_i     [NODES] /* verilator split_var */;
   logic signed [WIDTH-1:0] node_q     [NODES] /* verilator split_var */;
 
@@ -49,10 +49,8 @@ module fft_core #(
     if (rst) begin
       in_pos        <= '0;
       frame_inverse <= 1'b0;
-      node_valid[0] <= 1'b0;
       in_error      <= 1'b0;
     end else begin
-      node_valid[0] <= in_valid;
       in_error      <= in_valid && (in_first != (in_pos == '0));
       if (in_valid)
         in_pos <= in_pos + 1'b1;
@@ -60,6 +58,8 @@ module fft_core #(
         frame_inverse <= in_inverse;
     end
   end
+
+  assign node_early[0] = in_valid;
 
   always_ff @(posedge clk) begin
     node_i[0] <= WIDTH'(inverse_now ? in_q : in_i);
@@ -78,7 +78,7 @@ module fft_core #(
     for (int s = 0; s < LOG2N; s++) begin
       bound = SHIFTS[s] ? bound + 1.0 : 2.0 * bound;
       if (bound > top) begin
-        overflow_plan[s] = !SHIFTS[s];
+        overflow_plan[s] = 1'b1;
         bound = top + 1.0;
       end
       if (s % 2 == 1 && s < LOG2N - 1)
@@ -93,8 +93,11 @@ module fft_core #(
   localparam logic [2*LOG2N-1:0] OVERFLOW = overflow_plan();
 
   // STAGES
-  // The -j after an even stage is applied at the input of the odd stage that
-  // follows it.
+  // Every block passes on a valid one cycle ahead of its data, so that a
+  // stage can read its delay line before the sample arrives. The -j after an
+  // even stage is applied in the butterfly of the odd stage that follows it.
+  // A twiddle registers its output only where the next stage has no input
+  // register of its own (distributed RAM lines, span 4 to 64).
   for (genvar s = 0; s < LOG2N; s++) begin : g_stage
     localparam bit ROTATE = s % 2 == 1;
 
@@ -108,30 +111,31 @@ module fft_core #(
     ) u_stage (
       .clk       (clk),
       .rst       (rst),
-      .in_valid  (node_valid[2*s]),
+      .in_early  (node_early[2*s]),
       .in_i      (node_i[2*s]),
       .in_q      (node_q[2*s]),
-      .out_valid (node_valid[2*s+1]),
+      .out_early (node_early[2*s+1]),
       .out_i     (node_i[2*s+1]),
       .out_q     (node_q[2*s+1])
     );
 
     if (s == LOG2N - 1 || s % 2 == 0) begin : g_through
-      assign node_valid[2*s+2] = node_valid[2*s+1];
+      assign node_early[2*s+2] = node_early[2*s+1];
       assign node_i[2*s+2]     = node_i[2*s+1];
       assign node_q[2*s+2]     = node_q[2*s+1];
     end else begin : g_twiddle
       fft_twiddle #(
         .SIZE     (1 << (LOG2N + 1 - s)),
         .WIDTH    (WIDTH),
-        .SATURATE (OVERFLOW[LOG2N+s])
+        .SATURATE (OVERFLOW[LOG2N+s]),
+        .REGISTER ((1 << (LOG2N - 2 - s)) >= 4 && (1 << (LOG2N - 2 - s)) < 128)
       ) u_twiddle (
         .clk       (clk),
         .rst       (rst),
-        .in_valid  (node_valid[2*s+1]),
+        .in_early  (node_early[2*s+1]),
         .in_i      (node_i[2*s+1]),
         .in_q      (node_q[2*s+1]),
-        .out_valid (node_valid[2*s+2]),
+        .out_early (node_early[2*s+2]),
         .out_i     (node_i[2*s+2]),
         .out_q     (node_q[2*s+2])
       );
@@ -145,9 +149,10 @@ module fft_core #(
   logic [2:0]          side_write;
   logic [2:0]          side_read;
   logic [LOG2N-1:0]    out_pos;
+  logic                last_valid;
   logic                last_bin;
 
-  assign last_bin = node_valid[NODES-1] && out_pos == '1;
+  assign last_bin = last_valid && out_pos == '1;
 
   always_ff @(posedge clk) begin
     if (frame_start)
@@ -159,12 +164,14 @@ module fft_core #(
       side_write <= '0;
       side_read  <= '0;
       out_pos    <= '0;
+      last_valid <= 1'b0;
     end else begin
+      last_valid <= node_early[NODES-1];
       if (frame_start)
         side_write <= side_write + 1'b1;
       if (last_bin)
         side_read <= side_read + 1'b1;
-      if (node_valid[NODES-1])
+      if (last_valid)
         out_pos <= out_pos + 1'b1;
     end
   end
@@ -203,8 +210,8 @@ module fft_core #(
       out_first <= 1'b0;
       out_last  <= 1'b0;
     end else begin
-      out_valid <= node_valid[NODES-1];
-      out_first <= node_valid[NODES-1] && out_pos == '0;
+      out_valid <= last_valid;
+      out_first <= last_valid && out_pos == '0;
       out_last  <= last_bin;
     end
   end

@@ -110,7 +110,7 @@ bit-exact to the RTL. The inverse swaps I and Q at the input and again at the
 output, so its rounding is not the mirror image of the forward transform.
 
 For a transform whose samples arrive on consecutive cycles, the first bin
-leaves 2,110 cycles after the first sample enters and the last bin 2,110 cycles
+leaves 2,087 cycles after the first sample enters and the last bin 2,087 cycles
 after the last sample. At most three transforms are in the pipeline at once.
 
 Pipeline
@@ -119,8 +119,8 @@ Pipeline
 Stage s is a radix-2 butterfly with a delay line of span 2^(10-s). The pairs
 of stages (0, 1), (2, 3), (4, 5), (6, 7) and (8, 9) form radix-2^2 groups. The
 first butterfly of a group is followed by a multiplication by -j on the last
-quarter of each block, which the second butterfly takes at its input, and the
-second butterfly by a general twiddle. Stage 10 has no twiddle.
+quarter of each block, which the second butterfly folds into its own adders,
+and the second butterfly by a general twiddle. Stage 10 has no twiddle.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ second butterfly by a general twiddle. Stage 10 has no twiddle.
      - W_N'^(n3 (k1 + 2 k2)), N' = 2,048, 512, 128, 32
    * - 9
      - 2
-     - registers
+     - distributed RAM
      - W_8^(n3 (k1 + 2 k2)) by shift and add
    * - 10
      - 1
@@ -148,27 +148,96 @@ second butterfly by a general twiddle. Stage 10 has no twiddle.
 
 Here k1 and k2 are the top two bits of the position in the block of N' and n3
 the rest. Every table entry is round(65536 cos) and round(-65536 sin). The
-2,048-point table holds a quarter wave, 512 entries in one block RAM. The 512,
-128 and 32-point tables are logic and hold one octant plus its end point, and
-the rest of the quarter is read mirrored. The quadrant is applied by swapping
-and negating. The W_8 block rotates the sample by -j first where the exponent
-is 2 or 3, so only W_8^1 needs a product, and it uses 46341 = round(65536 /
-sqrt 2), the value a table would hold. Every twiddle therefore matches the
-model's table multiply bit for bit.
+2,048-point table holds a quarter wave, 512 entries in one block RAM. The 512
+and 128-point tables are logic and hold one octant plus its end point, and the
+rest of the quarter is read mirrored. The quadrant is applied by swapping and
+negating. The 32-point table is logic and holds the three values the product
+needs for each of its 32 exponents, so it needs no mirror, quadrant or adders.
+The W_8 block rotates the sample by -j first where the exponent is 2 or 3, so
+only W_8^1 needs a product, and it uses 46341 = round(65536 / sqrt 2), the
+value a table would hold. A sample without a product goes through the same
+adders as 65536 u and rounds back to u exactly. Every twiddle therefore
+matches the model's table multiply bit for bit.
+
+A table twiddle takes three multipliers. With W = c + jd and the sample a + jb,
+it forms k1 = c(a + b), k2 = a(d - c) and k3 = b(c + d), so that the real part
+is k1 - k3 and the imaginary part k1 + k2. The table sums c + d and d - c stay
+below 2^17 in magnitude and fit the 18-bit multiplier port. At a ``WIDTH`` of
+18 the data sum a + b needs 19 bits, so we drop its low bit before the
+multiplier, double k1 and add c back with the rounding half wherever that bit
+was set. All three forms are exact integer identities, so the core output is
+unchanged from a four-multiplier product and the model needs no change. The
+model test checks the identity on random and extreme values of both widths.
+
+The table pipeline runs ahead of the data. Its registers hold the twiddles of
+the next four samples (one for the 32-point table), advance only when a
+sample is taken, and start from W^0 at reset, which is correct because the
+first quarter of every block has exponent 0. The block RAM table stores bit
+16 of the cosine inverted, so that W^0 reads as zero and the RAM output
+register can use its own reset. The sample therefore meets its twiddle
+without a data delay line.
+
+Every stage and twiddle passes on a valid one cycle ahead of its data, so
+that the next stage can read its delay line on the cycle before the sample
+arrives. The read data and the sample then meet with at most one register on
+the sample side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Stages
+     - Read
+     - Sample register
+     - Write visible after the input
+   * - block RAM
+     - 0 to 3
+     - one cycle early, two registers
+     - one
+     - 2 cycles
+   * - distributed RAM
+     - 4, 6, 8
+     - one cycle early, one register
+     - none
+     - 1 cycle
+   * - distributed RAM, rotating
+     - 5, 7
+     - on arrival, one register
+     - one
+     - 3 cycles
+   * - distributed RAM, rotating
+     - 9
+     - on arrival, one register
+     - one
+     - 2 cycles
+
+The difference, or a first-half sample, is written from the butterfly. A
+rotating stage on distributed RAM keeps its sample register, because the
+saturation test of -MIN, which the -j takes up as a carry, does not fit in the
+butterfly cycle, and stages 5 and 7 also register the write data for the same
+reason. Stage 9 cannot, because its write must be visible within its span of
+2. The twiddles of 512, 128 and 32 points register their output, because the
+distributed RAM stage that follows uses its input directly. The 2,048-point
+and W_8 twiddles and the span-1 stage leave their output unregistered for a
+block that registers it.
 
 A stage holds the bottom outputs of its last block until they are pushed out.
 They leave on every cycle that brings no second-half input, which is what lets
-the core drain with the input idle. The lines with a span of 4 or more are
-read through two registers and written four cycles after their input, which
-is safe because no address is read again within its span. The span-2 stage
-reads registers one cycle ahead of its butterfly, and the span-1 stage sends
-the sum of each pair one cycle after the pair's second sample and the
+the core drain with the input idle. No address is read again within its span
+of the input that wrote it, and for the same reason a read and a write never
+meet on one address when the read data is used. The lines and the engine input
+buffers carry the ``no_rw_check`` attribute, which keeps the collision bypass
+logic that Yosys would otherwise add out of them. The span-1 stage sends the
+sum of each pair on the cycle after the pair's second sample and the
 difference on the next cycle.
 
 Saturation logic is built only where the largest possible input can reach full
 scale. For the engine widths that leaves out stages 0 to 3, the first twiddle
 and the first two rotations. The result is the same as with saturation
-everywhere.
+everywhere. A halving stage needs it too once its input can reach full scale,
+because MAX - MIN rounds half up to MAX + 1. We found that case with the
+estimator widths on a full-scale input, where the core had wrapped it to MIN
+while the model saturates to MAX.
 
 Precision
 """""""""
@@ -213,7 +282,8 @@ the used bins (worst of 20 symbols), and 69.0 dB against the exact DFT. The
 256-QAM budget at 30 dB SNR needs the transform 20 dB below the channel noise,
 so 50 dB is the requirement and the margin is 19 dB. The model test runs
 symbols at nominal level and 6 dB and 9 dB above it, with no saturation
-anywhere in the pipeline.
+anywhere in the pipeline. The resource reduction described below left the
+model unchanged, so these figures still hold.
 
 Transform engine
 ^^^^^^^^^^^^^^^^
@@ -352,52 +422,127 @@ which moves no mark by a whole sample.
 
 From a symbol's last sample to its last bin the worst case is 1 input
 register, 2 cycles of choice, 4,096 cycles of wait, 2,048 of reading, 3 of
-buffer and select, 2,110 through the core and 1 output register, in all about
-8,261 cycles, and the bench measures 8,260. That is 73.8 us at 112 MHz and
-92.2 us at 89.6 MHz. The first stream of a group takes about 4,165 cycles.
+buffer and select, 2,087 through the core and 1 output register, in all about
+8,238 cycles, and the bench measures 8,237. That is 73.6 us at 112 MHz and
+91.9 us at 89.6 MHz. The first stream of a group takes about 4,142 cycles.
 
 Resources
 """""""""
 
 Yosys 0.69 ``synth_ecp5`` and nextpnr-ecp5 0.11 out of context on the
-LFE5U-85F, CABGA381, speed grade 8, with a 150 MHz target.
+LFE5U-85F, CABGA381, speed grade 8, with a 150 MHz target. LUT slots are the
+``TRELLIS_COMB`` count after packing. The first version is the core before
+the resource reduction, built with the same tools and settings. The estimator
+widths are an 18-bit input and ``SHIFTS`` of ``11'b110_1010_1010``, and that
+core was synthesized only.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
+     - Version
      - LUT4
      - CCU2C
+     - LUT slots
+     - Flip-flops
      - Distributed RAM (16x4)
      - EBR
      - MULT18X18D
      - Fmax, seeds 1 and 2
    * - ``fft_core``
+     - first
      - 3,583
      - 1,044
+     - 6,617
+     - 5,111
      - 82
      - 6
      - 16
      - 159.6 MHz, 159.8 MHz
+   * - ``fft_core``
+     - reduced
+     - 3,063
+     - 1,182
+     - 6,459
+     - 3,532
+     - 91
+     - 6
+     - 12
+     - 157.8 MHz, 169.0 MHz
+   * - ``fft_core``, estimator widths
+     - first
+     - 4,061
+     - 1,068
+     -
+     - 5,158
+     - 83
+     - 6
+     - 16
+     -
+   * - ``fft_core``, estimator widths
+     - reduced
+     - 3,505
+     - 1,321
+     -
+     - 3,568
+     - 92
+     - 6
+     - 12
+     -
    * - ``fft_engine``
+     - first
      - 4,056
      - 1,230
+     - 7,592
+     - 6,224
      - 85
      - 21
      - 16
      - 159.8 MHz, 157.3 MHz
+   * - ``fft_engine``
+     - reduced
+     - 3,654
+     - 1,368
+     - 7,552
+     - 4,441
+     - 94
+     - 21
+     - 12
+     - 163.3 MHz, 163.2 MHz
 
-Counting a CCU2C as two LUTs, the core is 5,671 LUTs and the engine 6,516,
-which is 18% above the estimate of 5,500 per engine. Most of it is the eleven
-butterflies and five twiddle blocks at 18 bits, and each input buffer adds
-about 330 for its pointers, occupancy and read select. The block RAM is 5 for
-the delay lines (span 1,024 takes 2), 1 for the twiddle table and 15 for the
-input buffers (2,048 x 27 in three and 1,024 x 27 in two per stream). The
-multipliers are the four complex products of the twiddle blocks.
+The block RAM is 5 for the delay lines (span 1,024 takes 2), 1 for the twiddle
+table and 15 for the input buffers (2,048 x 27 in three and 1,024 x 27 in two
+per stream). The multipliers are the three-multiplier products of the four
+table twiddles. Most of the logic is the eleven butterflies and five twiddle
+blocks at 18 bits, and each input buffer adds about 200 LUT4 and 43 CCU2C for
+its pointers, occupancy and read select.
 
-Every critical path reported starts at a block RAM output, whose clock-to-out
-is 4.26 ns, and ends at the fabric register behind it. That is why every
-block RAM read in these units is registered twice before any logic.
+Per core, the flip-flops fell by 31% and the multipliers by 4, while the LUT
+slots fell by only 2%. The flip-flops came from these
+changes:
+
+- The twiddle table runs ahead of the data, which removes the three-stage data
+  delay in every table twiddle.
+- Each delay line is read one cycle early, which removes one sample register
+  from every stage except the rotating ones on distributed RAM, and in most
+  stages the write goes straight from the butterfly.
+- ``no_rw_check`` on the lines and the engine buffers removes the bypass
+  registers and multiplexers that Yosys had added for read and write
+  collisions that cannot occur.
+- The span-2 line moved from registers to distributed RAM.
+- The W_8 block passes samples without a product through its adders instead
+  of beside them, and the 32-point twiddle reads its three product values from
+  one table.
+- Twiddles and the span-1 stage leave their outputs unregistered where the
+  next block registers its input.
+
+The three-multiplier product costs CCU2C for the pre-adders and for the
+wider rounding adder, which is why the CCU2C count rose while LUT4 fell.
+
+The critical path of the core runs from a fabric register through a
+multiplier into its product register (3.46 ns of logic). Block RAM reads are
+still registered twice before any logic, because the block RAM clock-to-out
+is 4.26 ns.
 
 Verification
 """"""""""""
@@ -406,18 +551,22 @@ Verification
 ``numpy.fft`` in both directions, the bit-reversed order, exact results on an
 impulse and a constant, the SQNR bound of 60 dB on nominal OFDM symbols, the
 absence of saturation up to 9 dB above nominal, saturation counting on a
-full-scale input and the refusal of bad input.
+full-scale input, the refusal of bad input, and the three-multiplier twiddle
+identity at 17 and 18 bits.
 
 ``tb/transform/run.sh`` builds three Verilator benches and compares each with
 the model bit for bit. It exits non-zero on any difference, and it also feeds
 each checker one corrupted response, which must be refused.
 
 - ``tb_twiddle``: the twiddle blocks of every size on random data, exact
-  rounding ties of the W_8 path and full-scale inputs.
+  rounding ties of the W_8 path and full-scale inputs, each with the output
+  register that the core gives it.
 - ``tb_core``: ten transforms at nominal and full scale, a full-scale constant
   and a tone, forward and inverse mixed, back to back, with random gaps inside
   transforms and long idle gaps between them. It runs again with 16-bit input
-  and output, a shift on every other stage and an output shift of 1.
+  and output, a shift on every other stage and an output shift of 1, and a
+  third time with the estimator's widths and shifts, where the full-scale
+  inputs saturate ahead of every rotation and in the halving stages.
 - ``tb_engine``: 70 symbols on three streams: in step at 5 and at 4 cycles per
   sample (the latter with a converter 5 ppm fast), a sector reset during a
   transform and another while a symbol waits, resets 1 to 5 cycles after a

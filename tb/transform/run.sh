@@ -27,7 +27,8 @@ refuses() {
 
 # TWIDDLE BLOCKS
 for size in 8 32 128 512 2048; do
-  verilator $VFLAGS --top tb_twiddle -GSIZE=$size -Mdir obj_twiddle_$size -o tb_twiddle \
+  register=$([ $size -ge 32 ] && [ $size -le 512 ] && echo 1 || echo 0)
+  verilator $VFLAGS --top tb_twiddle -GSIZE=$size -GREGISTER=$register -Mdir obj_twiddle_$size -o tb_twiddle \
     $TB/tb_twiddle.sv $RTL/fft_twiddle.sv > twiddle_$size.build.log 2>&1
   python3 $TB/check_twiddle.py $size twiddle_$size.stim -
   ./obj_twiddle_$size/tb_twiddle +stim=twiddle_$size.stim +resp=twiddle_$size.resp > /dev/null
@@ -47,6 +48,13 @@ verilator $VFLAGS --top tb_core -GIN_WIDTH=16 -GOUT_WIDTH=16 "-GSHIFTS=11'b101_0
 python3 $TB/check_core.py wide core_wide.stim -
 ./obj_core_wide/tb_core +stim=core_wide.stim +resp=core_wide.resp | grep '^tb_core'
 python3 $TB/check_core.py wide - core_wide.resp
+
+verilator $VFLAGS --top tb_core -GIN_WIDTH=18 -GOUT_WIDTH=18 "-GSHIFTS=11'b110_1010_1010" \
+  -Mdir obj_core_estimator -o tb_core $TB/tb_core.sv $CORE > core_estimator.build.log 2>&1
+python3 $TB/check_core.py estimator core_estimator.stim -
+./obj_core_estimator/tb_core +stim=core_estimator.stim +resp=core_estimator.resp | grep '^tb_core'
+python3 $TB/check_core.py estimator - core_estimator.resp
+refuses core core_estimator.resp python3 $TB/check_core.py estimator -
 
 # ENGINE
 verilator $VFLAGS --top tb_engine -Mdir obj_engine -o tb_engine $RTL/darter_pkg.sv $TB/tb_engine.sv \

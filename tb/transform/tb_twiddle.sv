@@ -1,14 +1,22 @@
 // Stimulus-file bench for one fft_twiddle block.
 module tb_twiddle #(
-  parameter int SIZE = 8
+  parameter int SIZE     = 8,
+  parameter bit REGISTER = 1'b0
 );
 
   logic clk = 1'b0;
   logic rst = 1'b1;
-  logic in_valid, out_valid;
-  logic signed [17:0] in_i, in_q, out_i, out_q;
+  logic in_early, out_early, out_valid;
+  logic signed [17:0] in_i, in_q, out_i, out_q, next_i, next_q;
 
-  fft_twiddle #(.SIZE(SIZE), .WIDTH(18), .SATURATE(1'b1)) dut (.*);
+  fft_twiddle #(.SIZE(SIZE), .WIDTH(18), .SATURATE(1'b1), .REGISTER(REGISTER)) dut (.*);
+
+  // the sample follows its early valid by one cycle
+  always @(posedge clk) begin
+    in_i      <= next_i;
+    in_q      <= next_q;
+    out_valid <= out_early;
+  end
 
   always #5 clk = ~clk;
 
@@ -22,7 +30,7 @@ module tb_twiddle #(
     resp = $fopen(resp_name, "w");
     if (stim == 0 || resp == 0)
       $fatal(1, "cannot open stimulus or response file");
-    {in_valid, in_i, in_q} = '0;
+    {in_early, next_i, next_q, out_valid} = '0;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     @(posedge clk);
@@ -30,12 +38,12 @@ module tb_twiddle #(
       code = $fscanf(stim, "%d %d %d\n", v, si, sq);
       if (code != 3)
         break;
-      in_valid <= v[0];
-      in_i     <= si[17:0];
-      in_q     <= sq[17:0];
+      in_early <= v[0];
+      next_i   <= si[17:0];
+      next_q   <= sq[17:0];
       @(posedge clk);
     end
-    in_valid <= 1'b0;
+    in_early <= 1'b0;
     repeat (20) @(posedge clk);
     $fclose(resp);
     $finish;

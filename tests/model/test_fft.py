@@ -2,6 +2,7 @@ import numpy as np
 import pytest
 
 from model import air, fft
+from model.fixed import round_shift
 
 RNG = np.random.default_rng(2048)
 
@@ -123,3 +124,30 @@ def test_twiddle_table_mirrors_about_the_octant(size):
     r = np.arange(quarter // 2 + 1, quarter)
     assert np.array_equal(c[r], -s[quarter - r])
     assert np.array_equal(s[r], -c[quarter - r])
+
+
+@pytest.mark.parametrize('width', [17, 18])
+def test_three_product_twiddle_is_exact(width):
+    # the RTL forms each twiddle product from three multiplies, dropping the low
+    # bit of a + b at 18 bits and adding w_i back with the rounding half
+    top = 1 << (width - 1)
+    a = np.concatenate([RNG.integers(-top, top, 6000), [-top, -top, top - 1, top - 1, -top, 0]])
+    b = np.concatenate([RNG.integers(-top, top, 6000), [-top, top - 1, top - 1, -top, -top, -1]])
+    for stage in (1, 3, 5, 7):
+        wr, wi = fft.twiddles(stage)
+        pick = RNG.integers(0, fft.NFFT, len(a))
+        c, d = wr[pick], wi[pick]
+        assert np.all(np.abs(c + d) < 1 << 17) and np.all(np.abs(d - c) < 1 << 17)
+        s = a + b
+        if width + 1 > 18:
+            half, odd = s >> 1, s & 1
+            assert half.min() >= -(1 << 17) and half.max() < 1 << 17
+            k1 = 2 * (c * half)
+        else:
+            odd = np.zeros_like(s)
+            k1 = c * s
+        bias = odd * c + (1 << (fft.TWIDDLE_FRAC - 1))
+        re = (k1 - b * (c + d) + bias) >> fft.TWIDDLE_FRAC
+        im = (k1 + a * (d - c) + bias) >> fft.TWIDDLE_FRAC
+        assert np.array_equal(re, round_shift(a * c - b * d, fft.TWIDDLE_FRAC))
+        assert np.array_equal(im, round_shift(a * d + b * c, fft.TWIDDLE_FRAC))
