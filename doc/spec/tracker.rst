@@ -1,0 +1,406 @@
+Tracking, inversion and equalizer
+---------------------------------
+
+Each sector has one tracking unit. It stores every symbol that leaves the
+engines, keeps the ones the estimator classifies as data, and equalizes them
+with a per-bin 2x2 zero-forcing inverse W of the channel H. Before each symbol
+it measures the common phase and the timing slope on the 192 pilots, and after
+slicing it updates H from its own decisions and forms a new W, so the channel
+is tracked through the frame. The model is ``model/tracker.py``
+(``TrackerModel``, fixed and float), and the RTL is ``rtl/tracker.sv`` with the
+sub-modules ``trk_datapath``, ``trk_cmul``, ``trk_mult``, ``trk_cordic`` and the
+generated table package ``trk_tables`` (``python3 -m model.tracker
+rtl/trk_tables.sv``).
+
+Ports
+^^^^^
+
+The bin, classification, H store and equalized-symbol ports follow the
+interface note. The unit adds the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``sector_rst``
+     - 1
+     - sector soft reset from a ``proc`` register, same effect as ``rst``
+   * - ``bin0_*``, ``bin1_*``
+     - as ``bin_*``
+     - bins of antenna 0 and antenna 1
+   * - ``overrun_count``
+     - 16
+     - symbols dropped because both store slots were busy, wraps
+   * - ``MU_SHIFT``
+     - parameter
+     - LMS step 2^-MU_SHIFT, 3 in the product
+
+Operation per data symbol
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The datapath takes one bin every four cycles (a slot) through a pipeline of 36
+slots (X0 to X35). A data symbol makes three passes over the stores.
+
+- Pilot pass. The 192 pilots are read in the order m = 0, 96, 1, 97 and so on.
+  Each is rotated by the phase predicted from the previous symbol, and its
+  correlation c_m with H p (p the pilot values of both layers) is summed into
+  A. Each pair adds c_(m+96) conj(c_m) into B.
+- Fit. A shift-and-add CORDIC gives the angles of A and B. The residual phase
+  is the angle of A, the residual slope is the angle of B over 769 bins (pilot
+  m + 96 is 769 bins above pilot m, across DC). Both are added to the running
+  phase and slope of the frame.
+- Main pass. The header word goes out first, then the 1,536 bins in ascending
+  used index. Every bin is rotated by the phase at its bin k, equalized
+  (s = W y), sliced, and used to update its H (pilots with their known values),
+  and a new W is formed from the updated H. Data bins go to the output FIFO.
+
+The pilot pair spans half the band. A slope from adjacent pilots is scaled by
+96 to reach the band edge, and in the model it cost 3 dB of EVM on
+Pedestrian B.
+
+The running phase and slope restart at zero when a new estimate is in use, so
+H stays anchored to the training estimate and the pilots only measure what
+changed since the previous symbol. A residual that stays small keeps the fit
+close to linear, and the unweighted centre of the pilots sits at k = 0.5.
+
+Formats
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Format
+     - Scale
+   * - y, rotated y
+     - s18 I and Q
+     - transform output
+   * - y in mantissa units
+     - s18
+     - y * 2^(2 - e), e the bin's H exponent
+   * - H entry (store)
+     - s13 mantissa, 4-bit exponent e per bin
+     - interface H word, H = m 2^e
+   * - W entry (store)
+     - s13 mantissa, 4-bit exponent f per bin
+     - W of the mantissas, M^-1 = w 2^-(f + 11)
+   * - equalized value
+     - s12
+     - 1024 per unit-power point
+   * - decision value
+     - s16, level times C
+     - C = round(2^14 / sqrt(2(M - 1)/3)), 11585 for QPSK down to 1257 for 256-QAM
+   * - phase, slope
+     - 24 bits
+     - 2^24 per turn, sine table indexed by the top 12 bits
+   * - sine table
+     - 1,024 entries, 17 bits unsigned
+     - 2^16 sin(2 pi (i + 0.5) / 4096), two EBR (one per read)
+
+The W word has the layout of the H word: w00 real in the top 13 bits, w11
+imaginary above the 4-bit f. Because W is the inverse of the mantissa matrix M,
+the H exponent cancels and the equalizer works on y in mantissa units:
+s = (w y_m) 2^-(f + 3), rounded and saturated to s12.
+
+Every rounding is half up (add half an LSB, shift right). Where a rounding is
+followed by a saturation, the RTL shifts first and adds the rounding bit as a
+short increment, and where a sum of products is rounded, the half LSB rides on
+the first product. Both give the model's result exactly.
+
+Update and inverse
+^^^^^^^^^^^^^^^^^^
+
+- Slicer. Each part v of s gives the level 2 floor(v K / 2^20) + 1, clipped to
+  the constellation, with K = round(2^20 sqrt(2(M - 1)/3) / 2048).
+- Error. e = y_m - round(M d 2^-12), saturated to s18 (d in decision values).
+  The symbol-domain slicer error for the later noise-variance field is
+  s - d / 16 per layer. The decision d is in the stage X9 registers and s in
+  X7, so the field needs s carried two stages, a subtraction, a square and a
+  per-bin store there.
+- LMS. M += round(e conj(d) 2^-(16 + MU_SHIFT)) for all four entries.
+- Block exponent. If a new mantissa leaves s13, all eight are halved and e
+  rises by one (saturated at 15). If all eight fit in s11 and e > 0, they are
+  doubled and e falls by one. One step per symbol is enough because H moves
+  slowly.
+- Determinant. det = m00 m11 - m01 m10 is shifted to 17 bits (dm, shift sh).
+- Reciprocal. q = |dm|^2 lies in [2^30, 2^33] and is shifted to 17 bits (qh)
+  with its leading one on top. The next six bits index a 64-entry seed
+  r0 = round(2^22 / (64 + i + 0.5)), and one Newton step,
+  r1 = r0 floor((2^33 - qh r0) 2^-16) 2^-16, gives about 16 correct bits.
+- Adjugate. P = adj(M) round(conj(dm) r1 2^-16) is normalized to s13 with the
+  exponent f = bits(q) + sh - bits(P).
+
+A bin whose f would be negative has a condition number above about 2^12. Its W
+is set to zero and the header reports it, so such a bin gives a zero symbol
+rather than a saturated one. A singular bin (det = 0) is treated the same way.
+
+Pipeline and multipliers
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Six complex multipliers (four MULT18X18D each) run one operation per cycle, so
+each serves four operations per slot. The operands of a unit are selected by
+the slot phase, and results land three cycles later in the next stage's
+registers. A stage may read such a late result only when it loads the stage
+after it. The W tail (X34) shares one pair of shifters over the four phases,
+so the last pair of W mantissas is ready on phase 1 of X35 and W is written on
+phase 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Phase 0 and 1
+     - Phase 2 and 3
+   * - rotation
+     - y0 and y1 times the phasor (X1)
+     - Newton steps qh r0 (X22) and r0 e2 (X24)
+   * - zero forcing
+     - w00 y0, w01 y1; pilots y conj(H p)
+     - w10 y0, w11 y1
+   * - error
+     - m00 d0, m01 d1; pilots the slope term
+     - m10 d0, m11 d1
+   * - update
+     - e0 conj(d0), e0 conj(d1)
+     - e1 conj(d0), e1 conj(d1)
+   * - determinant
+     - m00 m11, m01 m10 (X16)
+     - |dm|^2 (X19), r1 conj(dm) (X26)
+   * - adjugate
+     - a00 g, a01 g
+     - a10 g, a11 g
+
+One more MULT18X18D forms the slicer products for the four parts of s.
+
+Every multiplier is inferred in ``trk_mult`` with registered operands and
+product. Yosys does not move these registers into the ECP5 DSP block, and the
+routing between them and the block is the longest path of the unit (see
+Resources).
+
+Symbol store and classification
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The store has two slots of 1,536 bins per antenna (s18 I and Q, 12 EBR). A
+slot moves through free, filling, full, data and busy.
+
+- ``bin_first`` on a port joins the slot that is filling with the same
+  sequence number, or takes a free slot. With none free the transform is
+  dropped, the symbol is counted once in ``overrun_count`` and the overrun
+  flag is raised. The other antenna's transform of that symbol is refused too,
+  without a second count.
+- ``bin_first`` on a port that was filling a slot abandons that slot.
+- A slot is full when both ports saw ``bin_last``. The classification of its
+  sequence number makes it a data slot, or frees it. The classification must
+  come at least one cycle after the later ``bin_last``, and one that finds the
+  symbol incomplete frees the slot.
+- The pass control takes the older eligible data slot (by sequence number),
+  reads it through the three passes and frees it when the last W is written.
+
+Guard and DC bins are never written. The two ports may write on the same cycle
+and into the same slot. The bin ports and the classification are registered
+on entry, and every slot decision reads the registered slot state.
+
+Each store is built from 512-deep banks (slot times three plus u[10:9] selects
+the bank of the symbol store). The bank outputs are registered before the bank
+multiplexer, because a block RAM's output delay leaves no time for a
+multiplexer in the same cycle. A read reaches the datapath three cycles after
+its address.
+
+Grant and frames
+^^^^^^^^^^^^^^^^
+
+A data slot carries the epoch in which it was classified, and the epoch
+toggles when ``est_req`` rises. W belongs to one epoch. The unit raises
+``est_gnt`` only when it is idle and no data slot of the previous epoch is
+left, so every data symbol of the previous frame has been equalized and its H
+reads are over. While granted, the estimator owns both H ports and W is
+invalid. H is then read at ``est_addr`` on every cycle, so ``est_rdata``
+follows the address by two cycles whether or not ``est_re`` is high. After ``est_done`` the inversion pass reads every H and writes W, the
+phase and slope restart at zero, and data slots of the new epoch become
+eligible. If ``est_req`` rises while W was never valid, old data slots are
+freed at the grant.
+
+The estimator must not raise ``est_req`` before it has classified the last data
+symbol of the previous frame. An assertion (not synthesized) fails if
+``est_we`` is seen while a data symbol's passes are running.
+
+Output and header
+^^^^^^^^^^^^^^^^^
+
+Equalized words go through a 16-entry FIFO. A bin is issued only when the FIFO
+and the words already in the pipeline leave room, so back-pressure on
+``eq_ready`` only spaces the issue and never stops the pipeline. The header is
+``cls_header`` with these status bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - overrun
+     - a transform was dropped since the previous header
+   * - 1
+     - W clamped
+     - the W in use has at least one zeroed bin
+   * - 2
+     - clipped
+     - a value of the previous data symbol was saturated to s12
+   * - 3
+     - new estimate
+     - first data symbol after an inversion pass
+   * - 7 to 4
+     - zero
+     -
+
+Resets
+^^^^^^
+
+``rst`` or ``sector_rst`` clears the slots, the pass control, the pipeline
+valid bits, the output FIFO and the grant. The stores keep their contents, but
+W is marked invalid, so data symbols wait until the next estimate has been
+inverted. A symbol in equalization is lost, and the link sees its cell cut
+short. While either reset is high no bin, classification or store write is
+taken, ``est_gnt`` is low and ``eq_valid`` is low. The first bin after
+``sector_rst`` falls is taken, because the unit's reset is the OR of the two
+register outputs and ends with the edge that ends ``sector_rst``.
+
+Schedule
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - pilot pass, 192 slots and 13 to finish the sums
+     - 820
+   * - two CORDIC angles (two cycles per step), scaling, phase update
+     - about 110
+   * - main pass, 1,536 slots and 36 to drain
+     - 6,288
+   * - total without back-pressure, measured in the bench
+     - 7,216 (56% of a symbol at 112 MHz, 70% at 89.6 MHz)
+
+With the three sectors in step the link takes 24 bits per cycle at 112 MHz,
+8 per sector, so a symbol's 1,345 words of 48 bits need 8,070 cycles and the
+main pass stretches to that. The whole symbol then takes about 9,000 cycles,
+inside the 10,240 that the latency budget allows for equalization with link
+pacing. At 89.6 MHz the link gives 10 bits per cycle per sector and the unit is
+not paced. The bench at 20% ``eq_ready`` measured 7,920 cycles.
+
+The inversion pass issues one bin per slot, 6,144 cycles plus 36 slots, which
+is twice the two cycles per bin in the budgets. With the estimator's ``est_done``
+10,401 cycles after the later ``bin_last`` of T2, W is ready about 16,700
+cycles after T2, within the two-period deadline at both clocks (65% of 25,600
+at 112 MHz, 82% of 20,480 at 89.6 MHz). At 89.6 MHz the first data symbol
+waits about 3,000 cycles longer than the latency budget assumes.
+
+Model
+^^^^^
+
+``TrackerModel(sector, fixed=True)`` has ``set_h``, ``push`` and ``classify``
+as the chain uses them. ``set_h`` takes the 1,536 H words (the estimator
+model's ``words``), a (mantissa, exponent) pair, or complex values, which it
+quantizes itself. ``classify`` returns ``(header, data)`` per data symbol with
+data (1344, 2) in s12 integers (fixed) or unquantized values on the same scale
+(float). ``pilot_correction`` and ``tracking`` switch off the fit and the
+update for tests.
+
+Results
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - EVM fixed against float, 256-QAM, 30 dB, 3 channels x 8 symbols
+     - Pedestrian B 0.000 dB, Vehicular A -0.003 dB (limit 0.5 dB)
+   * - tracking, 16-QAM, 10 Hz Doppler, median error of symbols 37 to 46
+     - -20.5 dB tracked, -9.6 dB untracked
+   * - RTL against model, 2 frames x 3 data symbols, random ``eq_ready``
+     - 8,070 words equal, at 20%, 50% and 100% ready
+   * - RTL against model, sector reset during a symbol, then an overrun
+     - 8,516 words equal, 899 lost to the reset, one overrun reported
+
+EVM is taken over all values with both models' outputs clipped to the s12
+range. Zero forcing on these channels is heavy-tailed (half the error power in
+the worst 1% of bins), so the absolute EVM is poor (-15 to -20 dB), and the
+comparison is fixed against float on identical inputs.
+
+Verification
+^^^^^^^^^^^^
+
+- ``python3 -m pytest tests/model/test_tracker.py`` checks the H word, the
+  inverse, the EVM gap, the pilot correction of a carrier residue and a
+  5 ppm sample-clock offset (and that the same case fails without it), the
+  decision-directed tracking, a near-singular and a singular bin, the store
+  overrun, and that ``rtl/trk_tables.sv`` matches the model.
+- ``tb/tracker/run.sh`` runs the Verilator bench against the model with random
+  back-pressure and a late second antenna. A second stimulus resets the sector
+  while a symbol is being equalized, starts the next transform on the first
+  cycle after the reset, and ends with a symbol dropped for lack of a slot,
+  whose overrun must appear in the next header. Finally the estimator writes
+  without a grant and the assertion must fire.
+- ``tb/tracker/synth.sh`` synthesizes one unit and places it out of context.
+
+Resources
+^^^^^^^^^
+
+One unit, synthesized with ``synth_ecp5`` and placed out of context by
+``tb/tracker/synth.sh`` (nextpnr-ecp5, 85k, CABGA381, speed 8, seed 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Budget
+     - Synthesized
+   * - LUT4 (plus CCU2C carry cells)
+     - 3,400
+     - 9,500 (plus 1,401 CCU2C)
+   * - flip-flops
+     -
+     - 14,485
+   * - EBR
+     - 30
+     - 32 (12 symbol store, 9 H, 9 W, 2 sine table)
+   * - MULT18X18D
+     - 14
+     - 25 (six complex units and the slicer)
+   * - Fmax out of context
+     - 150 MHz
+     - 134.6 MHz
+
+The worst routed path at 134.6 MHz is the slicer's clamp, from the latched
+modulation through two short carry chains into the level registers. Runs of
+earlier versions of this design were limited by the capture of |dm|^2 into the
+reciprocal seed lookup and by the hops between fabric registers and the DSP
+blocks (118 to 130 MHz). Instantiating MULT18X18D with its own registers gave
+126 MHz on one seed, but the unit then needs a MULT18X18D model in
+``sim/prims``, which the gate-level flow also takes from ``sim/gate``, so we
+kept the inferred form.
+
+The logic is about three times the budget. Most of it is normalization and
+rounding (variable shifts of W, y and the determinant, leading-one detectors,
+saturations) and the operand multiplexers of the shared multipliers. The
+multiplier count follows from four cycles per bin: the rotation, zero-forcing,
+error, update, determinant and adjugate work fills 96 real multiplier slots per
+bin, plus four for the slicer.
+
+Limits
+^^^^^^
+
+- The inversion pass takes four cycles per bin, not two.
+- LUTs, multipliers and Fmax miss their targets (see Resources). The sine
+  table takes two EBR where one true dual-port block would do.
+- A transform cut short (``bin_first`` without the previous ``bin_last``) and
+  a reset of ``rst`` alone are not in the bench.
+- A slot freed on a cycle is allocated from the next one, so a ``bin_first``
+  on the very cycle a classification frees the last slot is an overrun. The
+  estimator classifies within 64 cycles of ``bin_last``, thousands of cycles
+  before the next transform, so this does not happen in operation.

@@ -1,0 +1,883 @@
+// Per-bin pipeline of the tracking unit: rotation, zero forcing, slicing, LMS update and 2x2 inversion.
+module trk_datapath
+  import trk_tables::*;
+#(
+  parameter int MU_SHIFT = 3
+) (
+  input  logic                clk,
+  input  logic                rst,
+  output logic [1:0]          phase,          // a bin enters on every phase 3
+
+  // issue
+  input  logic                issue_valid,
+  input  logic [1:0]          issue_mode,
+  input  logic [10:0]         issue_used,
+  input  logic [2:0]          issue_code,     // pilot signs
+  input  logic                issue_odd,      // second pilot of a slope pair
+  input  logic [23:0]         issue_theta,
+  input  logic [1:0]          modulation,
+  output logic [10:0]         read_used,
+
+  // store words, registered reads of read_used
+  input  logic [35:0]         y0_word,
+  input  logic [35:0]         y1_word,
+  input  logic [107:0]        h_word,
+  input  logic [107:0]        w_word,
+
+  // store writes
+  output logic                h_we,
+  output logic [10:0]         h_waddr,
+  output logic [107:0]        h_wdata,
+  output logic                w_we,
+  output logic [10:0]         w_waddr,
+  output logic [107:0]        w_wdata,
+
+  // equalized values
+  output logic                out_valid,      // the bin in X7 is a data word, taken on phase 3
+  output logic                out_last,
+  output logic [47:0]         out_data,
+  output logic                out_clip,
+  output logic                w_clamp,
+
+  // pilot fit
+  input  logic                fit_clear,
+  output logic signed [47:0]  sum_re,
+  output logic signed [47:0]  sum_im,
+  output logic signed [47:0]  slope_re,
+  output logic signed [47:0]  slope_im,
+  output logic                busy
+);
+
+  localparam logic [1:0] MODE_MAIN  = 2'd0;
+  localparam logic [1:0] MODE_PILOT = 2'd1;
+  localparam logic [1:0] MODE_INV   = 2'd2;
+  localparam int LAST = 35;
+  localparam int UPDATE_SHIFT = 16 + MU_SHIFT;
+  localparam logic [17:0] PILOT_LEVEL = 18'd11585;
+
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  mode;
+    logic [10:0] used;
+    logic [2:0]  code;
+    logic        data;
+    logic        odd;
+    logic        last;
+  } meta_t;
+
+  typedef logic signed [17:0] s18_t;
+
+  // ROUNDING HELPERS
+  // a value fits N bits when its bits from N - 1 up are all equal
+  function automatic logic signed [17:0] sat18(input logic signed [47:0] x);
+    if (&x[47:17] || ~|x[47:17]) return x[17:0];
+    return x[47] ? -18'sd131072 : 18'sd131071;
+  endfunction
+
+  function automatic logic signed [17:0] sym18(input logic signed [47:0] x);
+    if ((&x[47:17] && |x[16:0]) || ~|x[47:17]) return x[17:0];
+    return x[47] ? -18'sd131071 : 18'sd131071;
+  endfunction
+
+  function automatic logic signed [12:0] sat13(input logic signed [47:0] x);
+    if (&x[47:12] || ~|x[47:12]) return x[12:0];
+    return x[47] ? -13'sd4096 : 13'sd4095;
+  endfunction
+
+  function automatic logic signed [11:0] sat12(input logic signed [47:0] x);
+    if (&x[47:11] || ~|x[47:11]) return x[11:0];
+    return x[47] ? -12'sd2048 : 12'sd2047;
+  endfunction
+
+  // round half up by 2^shift and saturate, with a short increment in place of a wide adder
+  function automatic logic signed [17:0] round_sat18(input logic signed [47:0] x, input int shift);
+    logic signed [47:0] high;
+    high = x >>> shift;
+    if (!(&high[47:17] || ~|high[47:17])) return high[47] ? -18'sd131072 : 18'sd131071;
+    if (high[17:0] == 18'h1ffff) return 18'sd131071;
+    return high[17:0] + 18'(x[shift - 1]);
+  endfunction
+
+  function automatic logic signed [12:0] round_sat13(input logic signed [47:0] x);
+    logic signed [47:0] high;
+    high = x >>> 1;
+    if (!(&high[47:12] || ~|high[47:12])) return high[47] ? -13'sd4096 : 13'sd4095;
+    if (high[12:0] == 13'h0fff) return 13'sd4095;
+    return high[12:0] + 13'(x[0]);
+  endfunction
+
+  // bit length in two levels: within bytes, then the highest non-zero byte
+  function automatic logic [3:0] byte_bits(input logic [7:0] v);
+    logic [3:0] n;
+    n = 0;
+    for (int b = 0; b < 8; b++)
+      if (v[b]) n = 4'(b + 1);
+    return n;
+  endfunction
+
+  function automatic logic [5:0] bits_of(input logic [47:0] x);
+    logic [5:0] nonzero, top;
+    logic [5:0] n;
+    for (int g = 0; g < 6; g++) nonzero[g] = |x[8 * g +: 8];
+    for (int g = 0; g < 6; g++) top[g] = nonzero[g] && ~|(nonzero >> (g + 1));
+    n = 0;
+    for (int g = 0; g < 6; g++)
+      n |= top[g] ? 6'(8 * g) + 6'(byte_bits(x[8 * g +: 8])) : 6'd0;
+    return n;
+  endfunction
+
+  function automatic logic [47:0] magnitude(input logic signed [47:0] x);
+    return x[47] ? ~x : x;
+  endfunction
+
+  function automatic logic signed [12:0] mant(input logic [107:0] word, input int n);
+    return word[4 + 13 * (7 - n) +: 13];
+  endfunction
+
+  // SLOT PHASE
+  logic adv;
+
+  // adv is a register because it enables most of the pipeline
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      phase <= '0;
+      adv   <= 1'b0;
+    end else begin
+      phase <= phase + 2'd1;
+      adv   <= phase == 2'd2;
+    end
+
+  // METADATA PIPE
+  meta_t meta [0:LAST];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int i = 0; i <= LAST; i++) meta[i] <= '0;
+    end else if (adv) begin
+      meta[0] <= '{valid: issue_valid, mode: issue_mode, used: issue_used, code: issue_code,
+                   data: issue_used[2:0] != 3'd4, odd: issue_odd, last: issue_used == 11'd1535};
+      for (int i = 1; i <= LAST; i++) meta[i] <= meta[i - 1];
+    end
+
+  always_comb begin
+    busy = 1'b0;
+    for (int i = 0; i <= LAST; i++) busy |= meta[i].valid;
+  end
+
+  // X0 ISSUE AND SINE TABLE
+  logic [23:0] theta0;
+  logic [16:0] sine_a, sine_b, sine_a_q, sine_b_q;
+  s18_t        cos1, nsin1;
+
+  always_ff @(posedge clk) begin
+    if (adv) theta0 <= issue_theta;
+    sine_a   <= sine_value(theta0[21:12]);
+    sine_b   <= sine_value(~theta0[21:12]);
+    sine_a_q <= sine_a;
+    sine_b_q <= sine_b;
+  end
+
+  assign read_used = meta[0].used;
+
+  // X1 STORE WORDS
+  logic [35:0]        y0_1, y1_1;
+  logic signed [12:0] hm [1:13][8];          // stored H of the bin
+  logic [3:0]         he [1:13];
+  logic signed [12:0] wm [1:4][8];           // stored W of the bin
+  logic [3:0]         we [1:4];
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      y0_1      <= y0_word;
+      y1_1      <= y1_word;
+      for (int n = 0; n < 8; n++) begin
+        hm[1][n] <= mant(h_word, n);
+        wm[1][n] <= mant(w_word, n);
+      end
+      he[1]     <= h_word[3:0];
+      we[1]     <= w_word[3:0];
+      // cos and -sin of the phase, one negation at most
+      case (theta0[23:22])
+        2'd0: begin cos1 <= s18_t'(sine_b_q);  nsin1 <= -s18_t'(sine_a_q); end
+        2'd1: begin cos1 <= -s18_t'(sine_a_q); nsin1 <= -s18_t'(sine_b_q); end
+        2'd2: begin cos1 <= -s18_t'(sine_b_q); nsin1 <= s18_t'(sine_a_q);  end
+        default: begin cos1 <= s18_t'(sine_a_q); nsin1 <= s18_t'(sine_b_q); end
+      endcase
+      for (int i = 2; i <= 13; i++) begin
+        hm[i] <= hm[i - 1];
+        he[i] <= he[i - 1];
+      end
+      for (int i = 2; i <= 4; i++) begin
+        wm[i] <= wm[i - 1];
+        we[i] <= we[i - 1];
+      end
+    end
+
+
+  // ROTATION AND NEWTON UNIT
+  // Phases 0 and 1 rotate the bin in X1, phases 2 and 3 run the reciprocal
+  // Newton step for the bins in X22 and X24.
+  s18_t rot_ar, rot_ai, rot_br, rot_bi;
+  logic signed [36:0] rot_pr, rot_pi;
+  logic [16:0] qh_22, r0_22, r0_24;
+  logic signed [17:0] e2_24;
+
+  always_comb begin
+    rot_ar = '0; rot_ai = '0; rot_br = '0; rot_bi = '0;
+    case (phase)
+      2'd0: begin rot_ar = y0_1[35:18]; rot_ai = y0_1[17:0]; rot_br = cos1; rot_bi = nsin1; end
+      2'd1: begin rot_ar = y1_1[35:18]; rot_ai = y1_1[17:0]; rot_br = cos1; rot_bi = nsin1; end
+      2'd2: begin rot_ar = s18_t'(qh_22); rot_br = s18_t'(r0_22); end
+      default: begin rot_ar = s18_t'(r0_24); rot_br = e2_24; end
+    endcase
+  end
+
+  trk_cmul rot_unit (.clk, .a_re(rot_ar), .a_im(rot_ai), .b_re(rot_br), .b_im(rot_bi),
+                     .p_re(rot_pr), .p_im(rot_pi));
+
+  // X2 ROTATED BIN
+  s18_t yr_2 [2], yi_2 [2];
+  logic signed [36:0] newton_p_23, newton_r_25;
+
+  always_ff @(posedge clk) begin
+    case (phase)
+      2'd3: begin
+        yr_2[0] <= round_sat18(48'(rot_pr), 16);
+        yi_2[0] <= round_sat18(48'(rot_pi), 16);
+      end
+      2'd0: begin
+        yr_2[1] <= round_sat18(48'(rot_pr), 16);
+        yi_2[1] <= round_sat18(48'(rot_pi), 16);
+      end
+      2'd1: newton_p_23 <= rot_pr;
+      default: newton_r_25 <= rot_pr;
+    endcase
+  end
+
+  // X3 MANTISSA UNITS, FIRST HALF OF THE ROUNDED SHIFT
+  // floor(y 2^(3 - e)) as one right shift of y * 8
+  logic signed [20:0] tr_3 [2], ti_3 [2];
+
+  always_ff @(posedge clk)
+    if (adv)
+      for (int r = 0; r < 2; r++) begin
+        tr_3[r] <= signed'({yr_2[r], 3'b000}) >>> he[2];
+        ti_3[r] <= signed'({yi_2[r], 3'b000}) >>> he[2];
+      end
+
+  // X4 MANTISSA-UNIT BIN AND H p
+  s18_t ymr [4:11][2], ymi [4:11][2];
+  logic signed [17:0] hpr_4 [2], hpi_4 [2];
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      for (int r = 0; r < 2; r++) begin
+        ymr[4][r] <= round_sat18(48'(tr_3[r]), 1);
+        ymi[4][r] <= round_sat18(48'(ti_3[r]), 1);
+      end
+      for (int i = 5; i <= 11; i++) begin
+        ymr[i] <= ymr[i - 1];
+        ymi[i] <= ymi[i - 1];
+      end
+    end
+
+  // H p in three steps: negated entries, each layer times P, the layer sum
+  logic signed [15:0] lpr_3 [2][2], lpi_3 [2][2];
+  logic signed [13:0] hneg_2 [8];
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      for (int n = 0; n < 8; n++) hneg_2[n] <= -14'(hm[1][n]);
+      for (int r = 0; r < 2; r++)
+        for (int c = 0; c < 2; c++) begin
+          logic signed [15:0] ar, ai, nr, ni;
+          logic pr, pi;
+          ar = 16'(hm[2][4 * r + 2 * c]);
+          ai = 16'(hm[2][4 * r + 2 * c + 1]);
+          nr = 16'(hneg_2[4 * r + 2 * c]);
+          ni = 16'(hneg_2[4 * r + 2 * c + 1]);
+          // signs of P for this layer, one adder per part
+          pr = meta[2].code[0] ^ (c == 1 && meta[2].code[2]);
+          pi = meta[2].code[1] ^ (c == 1 && meta[2].code[2]);
+          lpr_3[r][c] <= (pr ? nr : ar) + (pi ? ai : ni);
+          lpi_3[r][c] <= (pi ? nr : ar) + (pr ? ni : ai);
+        end
+      for (int r = 0; r < 2; r++) begin
+        hpr_4[r] <= 18'(lpr_3[r][0]) + 18'(lpr_3[r][1]);
+        hpi_4[r] <= 18'(lpi_3[r][0]) + 18'(lpi_3[r][1]);
+      end
+    end
+
+  // ZERO-FORCING UNIT
+  s18_t zf_ar, zf_ai, zf_br, zf_bi;
+  logic signed [36:0] zf_pr, zf_pi;
+
+  always_comb begin
+    zf_ar = '0; zf_ai = '0; zf_br = '0; zf_bi = '0;
+    if (meta[4].mode == MODE_PILOT) begin
+      if (!phase[1]) begin
+        zf_ar = ymr[4][phase[0]];
+        zf_ai = ymi[4][phase[0]];
+        zf_br = hpr_4[phase[0]];
+        zf_bi = -hpi_4[phase[0]];
+      end
+    end else begin
+      case (phase)
+        2'd0: begin zf_ar = 18'(wm[4][0]); zf_ai = 18'(wm[4][1]); end
+        2'd1: begin zf_ar = 18'(wm[4][2]); zf_ai = 18'(wm[4][3]); end
+        2'd2: begin zf_ar = 18'(wm[4][4]); zf_ai = 18'(wm[4][5]); end
+        default: begin zf_ar = 18'(wm[4][6]); zf_ai = 18'(wm[4][7]); end
+      endcase
+      zf_br = ymr[4][phase[0]];
+      zf_bi = ymi[4][phase[0]];
+    end
+  end
+
+  trk_cmul zf_unit (.clk, .a_re(zf_ar), .a_im(zf_ai), .b_re(zf_br), .b_im(zf_bi),
+                    .p_re(zf_pr), .p_im(zf_pi));
+
+  // X5 ZERO-FORCING SUMS
+  // The first product of each row carries the rounding half LSB of the
+  // output shift, so X7 needs no adder.
+  logic signed [32:0] hold_r_5, hold_i_5, accr_5 [2], acci_5 [2];
+  logic [4:0]  amount_4, amount_5;
+  logic [32:0] half_4, half_5;
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      amount_4 <= meta[3].mode == MODE_PILOT ? 5'd13 : 5'(we[3]) + 5'd3;
+      half_4   <= meta[3].mode == MODE_PILOT ? 33'd1 << 12 : 33'd1 << (5'(we[3]) + 5'd2);
+    end
+
+  always_ff @(posedge clk) begin
+    if (adv) begin
+      amount_5 <= amount_4;
+      half_5   <= half_4;
+    end
+    case (phase)
+      2'd3: begin hold_r_5 <= 33'(zf_pr) + half_4; hold_i_5 <= 33'(zf_pi) + half_4; end
+      2'd0: begin accr_5[0] <= hold_r_5 + 33'(zf_pr); acci_5[0] <= hold_i_5 + 33'(zf_pi); end
+      2'd1: begin hold_r_5 <= 33'(zf_pr) + half_5; hold_i_5 <= 33'(zf_pi) + half_5; end
+      default: begin accr_5[1] <= hold_r_5 + 33'(zf_pr); acci_5[1] <= hold_i_5 + 33'(zf_pi); end
+    endcase
+  end
+
+  // X6 ROUNDED VALUES
+  logic signed [32:0] tr_6 [2], ti_6 [2];
+
+  always_ff @(posedge clk)
+    if (adv)
+      for (int r = 0; r < 2; r++) begin
+        tr_6[r] <= accr_5[r] >>> amount_5;
+        ti_6[r] <= acci_5[r] >>> amount_5;
+      end
+
+  // X7 EQUALIZED VALUES
+  logic signed [11:0] sr_7 [2], si_7 [2];
+  s18_t cqr [7:9], cqi [7:9];
+  logic clip_7;
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      logic clip;
+      clip = 1'b0;
+      for (int r = 0; r < 2; r++) begin
+        sr_7[r] <= sat12(48'(tr_6[r]));
+        si_7[r] <= sat12(48'(ti_6[r]));
+        clip |= !(&tr_6[r][32:11] || ~|tr_6[r][32:11]) || !(&ti_6[r][32:11] || ~|ti_6[r][32:11]);
+      end
+      clip_7 <= clip;
+      cqr[7] <= sym18(48'(tr_6[0]));
+      cqi[7] <= sym18(48'(ti_6[0]));
+      cqr[8] <= cqr[7];
+      cqi[8] <= cqi[7];
+      cqr[9] <= cqr[8];
+      cqi[9] <= cqi[8];
+    end
+
+  assign out_valid = meta[7].valid && meta[7].mode == MODE_MAIN && meta[7].data;
+  assign out_last  = meta[7].last;
+  assign out_data  = {sr_7[0], si_7[0], sr_7[1], si_7[1]};
+  assign out_clip  = out_valid && clip_7;     // qualified by phase 3 in the unit
+
+  // SLICER
+  logic signed [11:0] slice_a;
+  logic signed [17:0] slice_k;
+  logic signed [29:0] slice_q;
+  logic [4:0] level_8 [4];
+
+  function automatic logic [4:0] level_of(input logic signed [29:0] t, input logic [1:0] mod);
+    logic signed [11:0] l;
+    logic signed [11:0] top;
+    l = 12'((t >>> 20) * 2 + 1);
+    top = 12'((1 << (mod + 1)) - 1);
+    if (l > top) l = top;
+    if (l < -top) l = -top;
+    return l[4:0];
+  endfunction
+
+  always_ff @(posedge clk)
+    case (modulation)
+      2'd0: slice_k <= 18'sd724;
+      2'd1: slice_k <= 18'sd1619;
+      2'd2: slice_k <= 18'sd3318;
+      default: slice_k <= 18'sd6676;
+    endcase
+
+  logic signed [35:0] slice_m;
+
+  always_comb
+    case (phase)
+      2'd0: slice_a = sr_7[0];
+      2'd1: slice_a = si_7[0];
+      2'd2: slice_a = sr_7[1];
+      default: slice_a = si_7[1];
+    endcase
+
+  trk_mult slice_mult (.clk, .a(18'(slice_a)), .b(slice_k), .p(slice_m));
+
+  always_ff @(posedge clk) begin
+    slice_q <= 30'(slice_m);
+    case (phase)
+      2'd3: level_8[0] <= level_of(slice_q, modulation);
+      2'd0: level_8[1] <= level_of(slice_q, modulation);
+      2'd1: level_8[2] <= level_of(slice_q, modulation);
+      default: level_8[3] <= level_of(slice_q, modulation);
+    endcase
+  end
+
+  // X9 DECISIONS
+  s18_t dr [9:12][2], di [9:12][2];
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      for (int c = 0; c < 2; c++) begin
+        if (meta[8].mode != MODE_MAIN) begin
+          dr[9][c] <= '0;
+          di[9][c] <= '0;
+        end else if (meta[8].data) begin
+          dr[9][c] <= s18_t'(signed'(level_value(modulation, level_8[2 * c])));
+          di[9][c] <= s18_t'(signed'(level_value(modulation, level_8[2 * c + 1])));
+        end else begin
+          logic negate;
+          negate = c == 1 && meta[8].code[2];
+          dr[9][c] <= (meta[8].code[0] ^ negate) ? -PILOT_LEVEL : PILOT_LEVEL;
+          di[9][c] <= (meta[8].code[1] ^ negate) ? -PILOT_LEVEL : PILOT_LEVEL;
+        end
+      end
+      for (int i = 10; i <= 12; i++) begin
+        dr[i] <= dr[i - 1];
+        di[i] <= di[i - 1];
+      end
+    end
+
+  // ERROR UNIT
+  // Pilot pass: phase 0 forms the slope term of the pilot pair.
+  s18_t err_ar, err_ai, err_br, err_bi;
+  logic signed [36:0] err_pr, err_pi;
+  s18_t prev_cqr, prev_cqi;
+
+  always_ff @(posedge clk)
+    if (adv && meta[9].valid && meta[9].mode == MODE_PILOT) begin
+      prev_cqr <= cqr[9];
+      prev_cqi <= cqi[9];
+    end
+
+  always_comb begin
+    err_ar = '0; err_ai = '0; err_br = '0; err_bi = '0;
+    if (meta[9].mode == MODE_PILOT) begin
+      if (phase == 2'd0) begin
+        err_ar = cqr[9]; err_ai = cqi[9]; err_br = prev_cqr; err_bi = -prev_cqi;
+      end
+    end else begin
+      case (phase)
+        2'd0: begin err_ar = 18'(hm[9][0]); err_ai = 18'(hm[9][1]); end
+        2'd1: begin err_ar = 18'(hm[9][2]); err_ai = 18'(hm[9][3]); end
+        2'd2: begin err_ar = 18'(hm[9][4]); err_ai = 18'(hm[9][5]); end
+        default: begin err_ar = 18'(hm[9][6]); err_ai = 18'(hm[9][7]); end
+      endcase
+      err_br = dr[9][phase[0]];
+      err_bi = di[9][phase[0]];
+    end
+  end
+
+  trk_cmul err_unit (.clk, .a_re(err_ar), .a_im(err_ai), .b_re(err_br), .b_im(err_bi),
+                     .p_re(err_pr), .p_im(err_pi));
+
+  // X10 H d
+  // The rounding half LSB of H d rides on the first product of each row.
+  logic signed [37:0] hold_r_10, hold_i_10, hdr_10 [2], hdi_10 [2];
+  logic [37:0] half_9, half_10;
+
+  assign half_9  = meta[9].mode == MODE_PILOT ? '0 : 38'd2048;
+  assign half_10 = meta[10].mode == MODE_PILOT ? '0 : 38'd2048;
+
+  always_ff @(posedge clk)
+    case (phase)
+      2'd3: begin hold_r_10 <= 38'(err_pr) + half_9; hold_i_10 <= 38'(err_pi) + half_9; end
+      2'd0: begin hdr_10[0] <= hold_r_10 + 38'(err_pr); hdi_10[0] <= hold_i_10 + 38'(err_pi); end
+      2'd1: begin hold_r_10 <= 38'(err_pr) + half_10; hold_i_10 <= 38'(err_pi) + half_10; end
+      default: begin hdr_10[1] <= hold_r_10 + 38'(err_pr); hdi_10[1] <= hold_i_10 + 38'(err_pi); end
+    endcase
+
+  // PILOT FIT ACCUMULATORS
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sum_re <= '0; sum_im <= '0; slope_re <= '0; slope_im <= '0;
+    end else if (fit_clear) begin
+      sum_re <= '0; sum_im <= '0; slope_re <= '0; slope_im <= '0;
+    end else if (adv) begin
+      if (meta[7].valid && meta[7].mode == MODE_PILOT) begin
+        sum_re <= 48'(26'(sum_re) + 26'(cqr[7]));
+        sum_im <= 48'(26'(sum_im) + 26'(cqi[7]));
+      end
+      if (meta[10].valid && meta[10].mode == MODE_PILOT && meta[10].odd) begin
+        slope_re <= 48'(44'(slope_re) + 44'(hdr_10[0]));
+        slope_im <= 48'(44'(slope_im) + 44'(hdi_10[0]));
+      end
+    end
+
+  // X11 ERROR, X12 SATURATED ERROR
+  logic signed [26:0] dr_11 [2], di_11 [2];
+  s18_t er_12 [2], ei_12 [2];
+
+  always_ff @(posedge clk)
+    if (adv)
+      for (int r = 0; r < 2; r++) begin
+        dr_11[r] <= 27'(ymr[10][r]) - 27'(hdr_10[r] >>> 12);
+        di_11[r] <= 27'(ymi[10][r]) - 27'(hdi_10[r] >>> 12);
+        er_12[r] <= sat18(48'(dr_11[r]));
+        ei_12[r] <= sat18(48'(di_11[r]));
+      end
+
+  // UPDATE UNIT
+  s18_t upd_ar, upd_ai, upd_br, upd_bi;
+  logic signed [36:0] upd_pr, upd_pi;
+
+  always_comb begin
+    upd_ar = er_12[phase[1]];
+    upd_ai = ei_12[phase[1]];
+    upd_br = dr[12][phase[0]];
+    upd_bi = -di[12][phase[0]];
+  end
+
+  trk_cmul upd_unit (.clk, .a_re(upd_ar), .a_im(upd_ai), .b_re(upd_br), .b_im(upd_bi),
+                     .p_re(upd_pr), .p_im(upd_pi));
+
+  // X13 LMS STEPS
+  logic signed [17:0] step_13 [8];
+
+  function automatic logic signed [17:0] step_of(input logic signed [36:0] p);
+    logic signed [36:0] t;
+    t = (p + (37'sd1 <<< (UPDATE_SHIFT - 1))) >>> UPDATE_SHIFT;
+    return t[17:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    step_13[2 * ((phase + 1) % 4)]     <= step_of(upd_pr);
+    step_13[2 * ((phase + 1) % 4) + 1] <= step_of(upd_pi);
+  end
+
+  // X14 UPDATED MANTISSAS, X15 RENORMALIZE TEST, X16 NEW H
+  // |step| < 2^14, so a new mantissa fits 16 bits.
+  logic signed [15:0] n_14 [8], n_15 [8];
+  logic [3:0] exp_14, exp_15;
+  logic grow_15, shrink_15;
+  logic signed [12:0] mn [16:28][8];
+  logic [3:0] expn [16:28];
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      for (int n = 0; n < 8; n++)
+        n_14[n] <= 16'(hm[13][n]) + 16'(step_13[n]);
+      exp_14 <= he[13];
+
+      begin
+        logic big, modest;
+        big = 1'b0;
+        modest = 1'b1;
+        for (int n = 0; n < 8; n++) begin
+          big    |= !(&n_14[n][15:12] || ~|n_14[n][15:12]);
+          modest &= &n_14[n][15:10] || ~|n_14[n][15:10];
+        end
+        grow_15   <= meta[14].mode == MODE_MAIN && big && exp_14 != 4'd15;
+        shrink_15 <= meta[14].mode == MODE_MAIN && modest && exp_14 != 4'd0;
+        n_15      <= n_14;
+        exp_15    <= exp_14;
+      end
+
+      // only a halved mantissa can still be out of range
+      for (int n = 0; n < 8; n++)
+        if (grow_15)
+          mn[16][n] <= round_sat13(48'(n_15[n]));
+        else if (shrink_15)
+          mn[16][n] <= {n_15[n][11:0], 1'b0};
+        else
+          mn[16][n] <= sat13(48'(n_15[n]));
+      expn[16] <= grow_15 ? exp_15 + 4'd1 : shrink_15 ? exp_15 - 4'd1 : exp_15;
+
+      for (int i = 17; i <= 28; i++) begin
+        mn[i]   <= mn[i - 1];
+        expn[i] <= expn[i - 1];
+      end
+    end
+
+  always_comb begin
+    h_wdata = '0;
+    for (int n = 0; n < 8; n++) h_wdata[4 + 13 * (7 - n) +: 13] = mn[16][n];
+    h_wdata[3:0] = expn[16];
+  end
+
+  assign h_we    = phase == 2'd0 && meta[16].valid && meta[16].mode == MODE_MAIN;
+  assign h_waddr = meta[16].used;
+
+  // DETERMINANT UNIT
+  // Phases 0 and 1 form the determinant of X16, phase 2 the squared
+  // magnitude for X19 and phase 3 the reciprocal product for X26.
+  s18_t det_ar, det_ai, det_br, det_bi;
+  logic signed [36:0] det_pr, det_pi;
+  logic signed [16:0] dmr [19:26], dmi [19:26];
+  logic [17:0] r1_26;
+
+  always_comb begin
+    det_ar = '0; det_ai = '0; det_br = '0; det_bi = '0;
+    case (phase)
+      2'd0: begin det_ar = 18'(mn[16][0]); det_ai = 18'(mn[16][1]); det_br = 18'(mn[16][6]); det_bi = 18'(mn[16][7]); end
+      2'd1: begin det_ar = 18'(mn[16][2]); det_ai = 18'(mn[16][3]); det_br = 18'(mn[16][4]); det_bi = 18'(mn[16][5]); end
+      2'd2: begin det_ar = 18'(dmr[19]); det_ai = 18'(dmi[19]); det_br = 18'(dmr[19]); det_bi = -18'(dmi[19]); end
+      default: begin det_ar = s18_t'(r1_26); det_br = 18'(dmr[26]); det_bi = -18'(dmi[26]); end
+    endcase
+  end
+
+  trk_cmul det_unit (.clk, .a_re(det_ar), .a_im(det_ai), .b_re(det_br), .b_im(det_bi),
+                     .p_re(det_pr), .p_im(det_pi));
+
+  // X17 DETERMINANT, X20 SQUARED MAGNITUDE, X27 RECIPROCAL PRODUCT
+  logic signed [36:0] hold_r_17, hold_i_17, detr_17, deti_17;
+  logic signed [36:0] q_20, gr_27, gi_27;
+
+  always_ff @(posedge clk)
+    case (phase)
+      2'd3: begin hold_r_17 <= det_pr; hold_i_17 <= det_pi; end
+      2'd0: begin detr_17 <= hold_r_17 - det_pr; deti_17 <= hold_i_17 - det_pi; end
+      2'd1: q_20 <= det_pr;
+      default: begin gr_27 <= det_pr; gi_27 <= det_pi; end
+    endcase
+
+  // X18 DETERMINANT SIZE, X19 17-BIT DETERMINANT
+  // The determinant is complete on phase 0 of X17, so its size is formed in
+  // steps on phases 1 and 2 and selected at the end of the slot.
+  logic signed [36:0] detr_18, deti_18;
+  logic [5:0] det_bits_18;
+  logic signed [6:0] shift [19:30];
+  logic [31:0] det_fold;
+  logic [3:0]  det_nonzero;
+  logic [5:0]  det_size_by_byte [4];
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd1) det_fold <= 32'(magnitude(48'(detr_17)) | magnitude(48'(deti_17)));
+    if (phase == 2'd2)
+      for (int g = 0; g < 4; g++) begin
+        det_nonzero[g]      <= |det_fold[8 * g +: 8];
+        det_size_by_byte[g] <= 6'(8 * g) + 6'(byte_bits(det_fold[8 * g +: 8]));
+      end
+  end
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      detr_18     <= detr_17;
+      deti_18     <= deti_17;
+      begin
+        logic [5:0] n;
+        n = 0;
+        for (int g = 0; g < 4; g++)
+          if (det_nonzero[g] && ~|(det_nonzero >> (g + 1))) n |= det_size_by_byte[g];
+        det_bits_18 <= n;
+      end
+
+      // floor(det 2^(16 - bits)) as one right shift of det * 2^16
+      shift[19] <= 7'(det_bits_18) - 7'sd16;
+      dmr[19]   <= 17'(signed'({detr_18[28:0], 16'd0}) >>> det_bits_18);
+      dmi[19]   <= 17'(signed'({deti_18[28:0], 16'd0}) >>> det_bits_18);
+
+      for (int i = 20; i <= 30; i++) shift[i] <= shift[i - 1];
+      for (int i = 20; i <= 26; i++) begin
+        dmr[i] <= dmr[i - 1];
+        dmi[i] <= dmi[i - 1];
+      end
+    end
+
+  // X21 SIZE OF |dm|^2, X22 SEED
+  logic [35:0] q_21;
+  logic [5:0]  qbits [21:30];
+  logic        singular [21:32];
+  logic [16:0] r0_21, r0_23;
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      q_21        <= 36'(q_20);
+      qbits[21]   <= q_20[33] ? 6'd34 : q_20[32] ? 6'd33 : q_20[31] ? 6'd32 : q_20[30] ? 6'd31 : 6'd0;
+      singular[21] <= q_20 == '0;
+
+      // seed index: the six bits below the leading one, which is bit 30 to 33
+      if (q_20[33])      r0_21 <= {1'b0, inv_seed(q_20[32:27])};
+      else if (q_20[32]) r0_21 <= {1'b0, inv_seed(q_20[31:26])};
+      else if (q_20[31]) r0_21 <= {1'b0, inv_seed(q_20[30:25])};
+      else               r0_21 <= {1'b0, inv_seed(q_20[29:24])};
+
+      begin
+        logic [35:0] qn;
+        case (qbits[21])
+          6'd31:   qn = q_21 << 2;
+          6'd32:   qn = q_21 << 1;
+          6'd33:   qn = q_21;
+          6'd34:   qn = q_21 >> 1;
+          default: qn = '0;
+        endcase
+        qh_22 <= qn[32:16];
+        r0_22 <= r0_21;
+      end
+
+      r0_23 <= r0_22;
+      e2_24 <= 18'(((36'd1 << 33) - 36'(newton_p_23)) >> 16);
+      r0_24 <= r0_23;
+      r1_26 <= 18'(newton_r_25 >>> 16);
+
+      for (int i = 22; i <= 30; i++) qbits[i] <= qbits[i - 1];
+      for (int i = 22; i <= 32; i++) singular[i] <= singular[i - 1];
+    end
+
+  // X28 ROUNDED RECIPROCAL OF THE DETERMINANT
+  s18_t gqr_28, gqi_28;
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      gqr_28 <= round_sat18(48'(gr_27), 16);
+      gqi_28 <= round_sat18(48'(gi_27), 16);
+    end
+
+  // ADJUGATE UNIT
+  s18_t adj_ar, adj_ai;
+  logic signed [36:0] adj_pr, adj_pi;
+
+  always_comb
+    case (phase)
+      2'd0: begin adj_ar = 18'(mn[28][6]);  adj_ai = 18'(mn[28][7]);  end
+      2'd1: begin adj_ar = -18'(mn[28][2]); adj_ai = -18'(mn[28][3]); end
+      2'd2: begin adj_ar = -18'(mn[28][4]); adj_ai = -18'(mn[28][5]); end
+      default: begin adj_ar = 18'(mn[28][0]); adj_ai = 18'(mn[28][1]); end
+    endcase
+
+  trk_cmul adj_unit (.clk, .a_re(adj_ar), .a_im(adj_ai), .b_re(gqr_28), .b_im(gqi_28),
+                     .p_re(adj_pr), .p_im(adj_pi));
+
+  // X29 UNSCALED INVERSE
+  logic signed [36:0] pr_29 [4], pi_29 [4];
+
+  always_ff @(posedge clk) begin
+    pr_29[(phase + 1) % 4] <= adj_pr;
+    pi_29[(phase + 1) % 4] <= adj_pi;
+  end
+
+  // X30 FOLDED MAGNITUDE, X31 BYTE SIZES, X32 SIZE, X33 EXPONENT
+  logic signed [31:0] pr_w [30:34][4], pi_w [30:34][4];
+  logic [47:0] fold_30;
+  logic [5:0]  nonzero_31;
+  logic [5:0]  size_by_byte [6];
+  logic signed [7:0] size_low_by_byte [6];
+  logic [5:0]  size_32;
+  logic signed [7:0] base [31:32], base_low [31:32], size_low_32;
+  logic [3:0]  wexp [33:35];
+  logic [5:0]  amount_33;
+  logic clamp [33:35];
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      for (int n = 0; n < 4; n++) begin
+        pr_w[30][n] <= 32'(pr_29[n]);
+        pi_w[30][n] <= 32'(pi_29[n]);
+      end
+      for (int i = 31; i <= 34; i++) begin
+        pr_w[i] <= pr_w[i - 1];
+        pi_w[i] <= pi_w[i - 1];
+      end
+
+      begin
+        logic [47:0] f;
+        f = '0;
+        for (int n = 0; n < 4; n++) f |= magnitude(48'(pr_29[n])) | magnitude(48'(pi_29[n]));
+        fold_30 <= f;
+      end
+
+      for (int g = 0; g < 6; g++) begin
+        nonzero_31[g]   <= |fold_30[8 * g +: 8];
+        size_by_byte[g]     <= 6'(8 * g) + 6'(byte_bits(fold_30[8 * g +: 8]));
+        size_low_by_byte[g] <= 8'(8 * g - 13) + 8'(byte_bits(fold_30[8 * g +: 8]));
+      end
+      base[31]     <= 8'(qbits[30]) + 8'(shift[30]);
+      base_low[31] <= 8'(qbits[30]) + 8'(shift[30]) - 8'sd28;
+
+      // the in-range shift bits(q) + sh - 12 - f is just size - 12
+      begin
+        logic [5:0] n;
+        logic [7:0] low;
+        n = 0;
+        low = 8'(-13);
+        for (int g = 0; g < 6; g++)
+          if (nonzero_31[g] && ~|(nonzero_31 >> (g + 1))) begin
+            n |= size_by_byte[g];
+            low = size_low_by_byte[g];
+          end
+        size_32     <= n;
+        size_low_32 <= low;
+      end
+      base[32]     <= base[31];
+      base_low[32] <= base_low[31];
+
+      begin
+        logic signed [7:0] raw, amount;
+        raw = base[32] - 8'(size_32);
+        amount = raw > 8'sd15 ? base_low[32] : size_low_32;
+        wexp[33]  <= raw > 8'sd15 ? 4'd15 : 4'(raw);
+        amount_33 <= 6'(amount);
+        clamp[33] <= raw < 0 || singular[32] || amount < 0;
+      end
+
+      wexp[34]  <= wexp[33];
+      clamp[34] <= clamp[33];
+      wexp[35]  <= clamp[34] ? 4'd0 : wexp[34];
+      clamp[35] <= clamp[34];
+    end
+
+  // X34 W MANTISSAS
+  // One pair of parts per phase through a shared shifter, so the last pair
+  // lands on phase 1 of X35 and W is written on phase 2.
+  logic [5:0] amount_34, amount_d;
+  logic signed [31:0] chosen [2], shifted [2];
+  logic signed [12:0] wm_35 [8];
+  logic [1:0] pair_d, pair_dd;
+
+  always_ff @(posedge clk) begin
+    if (adv) amount_34 <= amount_33;
+    chosen[0]  <= pr_w[34][phase];
+    chosen[1]  <= pi_w[34][phase];
+    amount_d   <= amount_34;
+    pair_d     <= phase;
+    shifted[0] <= chosen[0] >>> amount_d;
+    shifted[1] <= chosen[1] >>> amount_d;
+    pair_dd    <= pair_d;
+    wm_35[2 * pair_dd]     <= round_sat13(48'(shifted[0]));
+    wm_35[2 * pair_dd + 1] <= round_sat13(48'(shifted[1]));
+  end
+
+  always_comb begin
+    w_wdata = '0;
+    for (int n = 0; n < 8; n++) w_wdata[4 + 13 * (7 - n) +: 13] = clamp[35] ? '0 : wm_35[n];
+    w_wdata[3:0] = wexp[35];
+  end
+
+  assign w_we    = phase == 2'd2 && meta[35].valid && meta[35].mode != MODE_PILOT;
+  assign w_waddr = meta[35].used;
+  assign w_clamp = w_we && clamp[35];
+
+endmodule

@@ -1,0 +1,160 @@
+import argparse
+
+import numpy as np
+
+from model import air, channel, tracker, tx
+
+SPACING = 10000             # cycles from one symbol's first bin to the next
+
+
+def frame_case(rng, profile, modulation, n_data, seed, cfo_bins, sco_ppm):
+    link = channel.Channel(profile, 30.0, seed)
+    gain = 7400.0 / np.sqrt(2.0)
+    k = air.BIN_OF_USED
+    noise = 7400.0 / np.sqrt(1000.0)
+
+    def drift(n):
+        turns = cfo_bins * n * air.NSYM / air.NFFT + sco_ppm * 1e-6 * n * air.NSYM * k / air.NFFT
+        return np.exp(2j * np.pi * turns)
+
+    seconds = air.NSYM / air.BASEBAND_RATE
+    h_est = gain * link.frequency_response(0.5 * seconds) * drift(0.5)[:, None, None]
+    h_est = h_est + noise / 3 * (rng.standard_normal(h_est.shape) + 1j * rng.standard_normal(h_est.shape))
+    mantissa, exponent = tracker.quantize_h(h_est)
+
+    # a near-singular and a singular bin
+    mantissa[201, :, 1] = mantissa[201, :, 0] + 1
+    mantissa[202] = 0
+
+    points = tx.random_points(rng, modulation, n_data)
+    used = tx.data_bins(points)
+    symbols = []
+    for n in range(n_data + 2):
+        if n < 2:
+            y = gain * rng.standard_normal((air.NUSED, 2)) * (1 + 1j) / 2
+        else:
+            h = gain * link.frequency_response(n * seconds) * drift(n)[:, None, None]
+            y = np.einsum("kba,ka->kb", h, used[n - 2])
+            y = y + noise * (rng.standard_normal(y.shape) + 1j * rng.standard_normal(y.shape)) / np.sqrt(2)
+        bins = np.zeros((2, air.NFFT), dtype=complex)
+        bins[:, air.FFT_INDEX_OF_USED] = y.T
+        bins[:, 0] = 55 + 13j                   # DC and guard content is never stored
+        bins[:, 1000] = -77 + 5j
+        bins = np.clip(np.rint(bins.real), -131072, 131071) + 1j * np.clip(np.rint(bins.imag), -131072, 131071)
+        symbols.append(bins)
+    return (mantissa, exponent), symbols, tx.modulation_code(modulation)
+
+
+def hex18(v):
+    return f"{int(v) & 0x3FFFF:05x}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stimulus", required=True)
+    parser.add_argument("--expected", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--frames", type=int, default=2)
+    parser.add_argument("--data", type=int, default=3)
+    parser.add_argument("--reset", action="store_true", help="sector reset during the first frame's last symbol")
+    parser.add_argument("--overrun", action="store_true", help="three data symbols back to back at the end")
+    args = parser.parse_args()
+
+    rng = np.random.default_rng(args.seed)
+    model = tracker.TrackerModel(args.seed % 3, fixed=True)
+    cases = [("pedb", "qam256", 0.003, 3.0), ("veha", "qam16", -0.002, -4.0), ("pedb", "qpsk", 0.0, 0.0),
+             ("veha", "qam64", 0.001, 5.0)]
+    expected = []
+    seq = 0
+    with open(args.stimulus, "w") as out:
+        for frame in range(args.frames):
+            profile, modulation, cfo, sco = cases[frame % len(cases)]
+            h, symbols, code = frame_case(rng, profile, modulation, args.data, args.seed * 10 + frame, cfo, sco)
+            for n, bins in enumerate(symbols):
+                out.write(f"S {seq}\n")
+                for index in range(air.NFFT):
+                    out.write(" ".join(hex18(v) for v in (bins[0, index].real, bins[0, index].imag,
+                                                           bins[1, index].real, bins[1, index].imag)) + "\n")
+                model.push(seq, bins[0], bins[1])
+                if n < 2:
+                    out.write(f"C {seq} 0 00000000\n")
+                    model.classify(seq, False, 0)
+                else:
+                    header = ((args.seed % 3) << 30) | (code << 28) | (n << 22) | (frame << 8)
+                    out.write(f"C {seq} 1 {header:08x}\n")
+                    expected.extend(model.classify(seq, True, header))
+                if n == 1:
+                    # the estimate of this frame, during its T2
+                    out.write("E\n")
+                    for u in range(air.NUSED):
+                        out.write(f"{tracker.pack_h_word(h[0][u], h[1][u]):027x}\n")
+                    model.set_h(h)
+                # the next frame's training follows the last data symbol closely, so its
+                # estimate request meets a symbol still in equalization
+                close = (n == len(symbols) - 1 and frame < args.frames - 1) or (n == 0 and frame > 0)
+                if args.reset and frame == 0 and n == len(symbols) - 1:
+                    # reset while the symbol is in equalization; its words are lost
+                    out.write("W 3000\nR\n")
+                    expected.append(None)
+                    model = tracker.TrackerModel(args.seed % 3, fixed=True)
+                    # the next transform starts on the first cycle after the reset
+                elif close:
+                    out.write("W 100\n")
+                else:
+                    out.write(f"W {SPACING}\n")
+                seq = (seq + 1) % 256
+
+        if args.overrun:
+            # the third symbol finds one slot in equalization and one waiting
+            profile, modulation, cfo, sco = cases[(args.frames - 1) % len(cases)]
+            _, symbols, code = frame_case(rng, profile, modulation, 3, args.seed * 10 + 99, cfo, sco)
+            for n, bins in enumerate(symbols[2:5]):
+                header = ((args.seed % 3) << 30) | (code << 28) | ((args.data + 2 + n) << 22) | ((args.frames - 1) << 8)
+                out.write(f"S {seq}\n")
+                for index in range(air.NFFT):
+                    out.write(" ".join(hex18(v) for v in (bins[0, index].real, bins[0, index].imag,
+                                                           bins[1, index].real, bins[1, index].imag)) + "\n")
+                out.write(f"C {seq} 1 {header:08x}\n")
+                if n == 0:
+                    model.push(seq, bins[0], bins[1])
+                    expected.extend(model.classify(seq, True, header))
+                elif n == 1:
+                    model.push(seq, bins[0], bins[1])
+                    waiting = (seq, header)
+                else:
+                    # dropped while the second still waits, so the second's header reports it
+                    model.overrun = True
+                    model.overruns += 1
+                    expected.extend(model.classify(*waiting[:1], True, waiting[1]))
+                seq = (seq + 1) % 256
+            # a fourth symbol carries the overrun flag in its header
+            out.write(f"W {SPACING}\n")
+            bins = symbols[3]
+            header = ((args.seed % 3) << 30) | (code << 28) | ((args.data + 5) << 22) | ((args.frames - 1) << 8)
+            out.write(f"S {seq}\n")
+            for index in range(air.NFFT):
+                out.write(" ".join(hex18(v) for v in (bins[0, index].real, bins[0, index].imag,
+                                                       bins[1, index].real, bins[1, index].imag)) + "\n")
+            out.write(f"C {seq} 1 {header:08x}\n")
+            model.push(seq, bins[0], bins[1])
+            expected.extend(model.classify(seq, True, header))
+            out.write(f"W {SPACING}\n")
+        out.write("Q\n")
+
+    with open(args.expected, "w") as out:
+        for item in expected:
+            if item is None:
+                out.write("R\n")
+                continue
+            header, data = item
+            out.write(f"1 0 {header & 0xFFFFFFFF:012x}\n")
+            for i, (a, b) in enumerate(data):
+                word = 0
+                for part in (a.real, a.imag, b.real, b.imag):
+                    word = (word << 12) | (int(part) & 0xFFF)
+                out.write(f"0 {int(i == air.NDATA - 1)} {word:012x}\n")
+    print(f"{sum(item is not None for item in expected)} symbols expected")
+
+
+if __name__ == "__main__":
+    main()

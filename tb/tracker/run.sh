@@ -1,0 +1,40 @@
+#!/bin/bash
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+out=build/tracker/tb
+mkdir -p "$out"
+
+PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus.txt" --expected "$out/expected.txt" --seed 1 --frames 2 --data 3
+PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_reset.txt" --expected "$out/expected_reset.txt" \
+  --seed 2 --frames 2 --data 2 --reset --overrun
+
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+  --top-module tb_tracker -Mdir "$out/obj" -o tb_tracker \
+  rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_datapath.sv rtl/tracker.sv \
+  tb/tracker/tb_tracker.sv > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
+
+run() {
+  "$out/obj/tb_tracker" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" "$@"
+}
+
+# comparison runs: random back-pressure, antenna 1 late
+run +ready=50 +lag=0 | tee "$out/run_ready50.log"
+run +ready=20 +lag=700 | tee "$out/run_ready20.log"
+run +ready=100 +lag=3 | tee "$out/run_ready100.log"
+
+# sector reset in mid-symbol, bins on the first cycle after it, then a store overrun
+"$out/obj/tb_tracker" +stimulus="$out/stimulus_reset.txt" +expected="$out/expected_reset.txt" \
+  +ready=50 +overruns=1 | tee "$out/run_reset.log"
+
+# the estimator writing without a grant must trip the R10 assertion
+if run +ready=50 +bad_grant=1 > "$out/run_bad_grant.log" 2>&1; then
+  echo "FAIL: write without grant was not caught"
+  exit 1
+fi
+if ! grep -q "H written by the estimator" "$out/run_bad_grant.log"; then
+  echo "FAIL: bad-grant run failed for another reason"
+  tail -5 "$out/run_bad_grant.log"
+  exit 1
+fi
+echo "R10 assertion caught the write without grant"
+echo "tracker bench PASS"

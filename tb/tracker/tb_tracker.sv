@@ -1,0 +1,253 @@
+// Bench for the tracking unit against the stream written by gen.py.
+`timescale 1ns / 1ps
+
+module tb_tracker;
+  import darter_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic sector_rst = 1'b0;
+
+  always #4.464 clk = !clk;
+
+  // DUT PORTS
+  logic         bin_valid [2], bin_first [2], bin_last [2];
+  logic [10:0]  bin_index [2];
+  logic [17:0]  bin_i [2], bin_q [2];
+  sym_tag_t     bin_tag [2];
+  logic         cls_valid = 1'b0, cls_data = 1'b0;
+  logic [7:0]   cls_seq = '0;
+  logic [31:0]  cls_header = '0;
+  logic         est_req = 1'b0, est_gnt, est_we = 1'b0, est_re = 1'b0, est_done = 1'b0;
+  logic [10:0]  est_addr = '0;
+  logic [107:0] est_wdata = '0, est_rdata;
+  logic         eq_valid, eq_ready, eq_first, eq_last;
+  logic [31:0]  eq_header;
+  logic [47:0]  eq_data;
+  logic [15:0]  overrun_count;
+
+  tracker dut (
+    .clk, .rst, .sector_rst,
+    .bin0_valid(bin_valid[0]), .bin0_first(bin_first[0]), .bin0_last(bin_last[0]), .bin0_index(bin_index[0]),
+    .bin0_i(bin_i[0]), .bin0_q(bin_q[0]), .bin0_tag(bin_tag[0]),
+    .bin1_valid(bin_valid[1]), .bin1_first(bin_first[1]), .bin1_last(bin_last[1]), .bin1_index(bin_index[1]),
+    .bin1_i(bin_i[1]), .bin1_q(bin_q[1]), .bin1_tag(bin_tag[1]),
+    .cls_valid, .cls_seq, .cls_data, .cls_header,
+    .est_req, .est_gnt, .est_addr, .est_we, .est_wdata, .est_re, .est_rdata, .est_done,
+    .eq_valid, .eq_ready, .eq_first, .eq_last, .eq_header, .eq_data, .overrun_count
+  );
+
+  // SETTINGS
+  int ready_percent = 50;
+  int lag = 0;
+  int bad_grant = 0;
+  int overruns = 0;
+  int dropped = 0;
+  string stimulus_file, expected_file;
+
+  // STIMULUS STORE FOR ONE SYMBOL
+  logic [17:0] sym_i0 [2048], sym_q0 [2048], sym_i1 [2048], sym_q1 [2048];
+
+  function automatic logic [10:0] bit_reverse(input logic [10:0] n);
+    for (int b = 0; b < 11; b++) bit_reverse[b] = n[10 - b];
+  endfunction
+
+  task automatic drive_port(input int a, input int seq, input int delay);
+    repeat (delay) @(posedge clk);
+    for (int n = 0; n < 2048; n++) begin
+      logic [10:0] index;
+      index = bit_reverse(11'(n));
+      bin_valid[a] <= 1'b1;
+      bin_first[a] <= n == 0;
+      bin_last[a]  <= n == 2047;
+      bin_index[a] <= index;
+      bin_i[a]     <= a == 0 ? sym_i0[index] : sym_i1[index];
+      bin_q[a]     <= a == 0 ? sym_q0[index] : sym_q1[index];
+      bin_tag[a]   <= '{sector: 2'd0, seq: 8'(seq)};
+      @(posedge clk);
+    end
+    bin_valid[a] <= 1'b0;
+    bin_first[a] <= 1'b0;
+    bin_last[a]  <= 1'b0;
+  endtask
+
+  // LINK SIDE
+  logic [31:0] lfsr = 32'h1234_5678;
+  int          errors = 0;
+  int          words = 0;
+  int          expected_count = 0;
+  logic [49:0] expected_words [$];
+
+  always @(posedge clk) begin
+    lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    eq_ready <= (lfsr[15:0] % 100) < ready_percent;
+  end
+
+  localparam logic [49:0] MARK = '1;
+
+  always @(posedge clk)
+    if (eq_valid && eq_ready) begin
+      logic [49:0] got, want;
+      got = {eq_first, eq_last, eq_first ? {16'd0, eq_header} : eq_data};
+      if (expected_words.size() == 0) begin
+        $display("ERROR: unexpected word %h", got);
+        errors++;
+      end else begin
+        want = expected_words.pop_front();
+        if (got !== want) begin
+          if (errors < 10) $display("ERROR: word %0d got %h expected %h", words, got, want);
+          errors++;
+        end
+      end
+      words++;
+    end
+
+  // R10 CHECK
+  // The unit's own assertion stops the run; this counts the same event for the summary.
+  int r10_events = 0;
+  always @(posedge clk)
+    if (est_we && dut.h_busy) r10_events++;
+
+  // PASS LENGTHS
+  int pass_start = 0;
+  int pass_cycles = 0;
+  int pass_count = 0;
+  int pass_max = 0;
+
+  always @(posedge clk) begin
+    pass_cycles++;
+    if (dut.pass == dut.PILOT_ISSUE && dut.position == 0 && dut.adv) pass_start = pass_cycles;
+    if (dut.pass == dut.MAIN_DRAIN && dut.adv && !dut.busy) begin
+      pass_count++;
+      if (pass_cycles - pass_start > pass_max) pass_max = pass_cycles - pass_start;
+    end
+  end
+
+  // COMMANDS
+  initial begin
+    int fd, count, seq, data;
+    string command;
+    logic [31:0] header;
+    logic [107:0] word;
+    logic [49:0] line_word;
+    int first, last;
+    logic [47:0] value;
+
+    if (!$value$plusargs("stimulus=%s", stimulus_file)) $fatal(1, "no +stimulus");
+    if (!$value$plusargs("expected=%s", expected_file)) $fatal(1, "no +expected");
+    void'($value$plusargs("ready=%d", ready_percent));
+    void'($value$plusargs("lag=%d", lag));
+    void'($value$plusargs("bad_grant=%d", bad_grant));
+    void'($value$plusargs("overruns=%d", overruns));
+
+    fd = $fopen(expected_file, "r");
+    if (fd == 0) $fatal(1, "cannot open %s", expected_file);
+    while (!$feof(fd)) begin
+      string line;
+      if ($fgets(line, fd) == 0) break;
+      if (line.len() < 2) continue;
+      if (line[0] == "R") begin
+        expected_words.push_back(MARK);
+      end else if ($sscanf(line, "%d %d %h", first, last, value) == 3) begin
+        expected_words.push_back({1'(first), 1'(last), value});
+        expected_count++;
+      end else begin
+        $fatal(1, "bad expected line %s", line);
+      end
+    end
+    $fclose(fd);
+
+    for (int a = 0; a < 2; a++) begin
+      bin_valid[a] = 1'b0; bin_first[a] = 1'b0; bin_last[a] = 1'b0;
+      bin_index[a] = '0; bin_i[a] = '0; bin_q[a] = '0; bin_tag[a] = '0;
+    end
+    repeat (5) @(posedge clk);
+    rst <= 1'b0;
+    repeat (5) @(posedge clk);
+
+    fd = $fopen(stimulus_file, "r");
+    if (fd == 0) $fatal(1, "cannot open %s", stimulus_file);
+    forever begin
+      count = $fscanf(fd, "%s", command);
+      if (count != 1) $fatal(1, "stimulus ends without Q");
+      if (command == "Q") break;
+      case (command)
+        "S": begin
+          void'($fscanf(fd, "%d", seq));
+          for (int n = 0; n < 2048; n++)
+            if ($fscanf(fd, "%h %h %h %h", sym_i0[n], sym_q0[n], sym_i1[n], sym_q1[n]) != 4)
+              $fatal(1, "short symbol %0d", seq);
+          fork
+            drive_port(0, seq, 0);
+            drive_port(1, seq, lag);
+          join
+          repeat (64) @(posedge clk);
+        end
+        "C": begin
+          void'($fscanf(fd, "%d %d %h", seq, data, header));
+          cls_valid  <= 1'b1;
+          cls_seq    <= 8'(seq);
+          cls_data   <= 1'(data);
+          cls_header <= header;
+          @(posedge clk);
+          cls_valid <= 1'b0;
+        end
+        "E": begin
+          est_req <= 1'b1;
+          @(posedge clk);
+          if (!bad_grant)
+            while (!est_gnt) @(posedge clk);
+          for (int u = 0; u < 1536; u++) begin
+            if ($fscanf(fd, "%h", word) != 1) $fatal(1, "short estimate");
+            est_we    <= 1'b1;
+            est_addr  <= 11'(u);
+            est_wdata <= word;
+            @(posedge clk);
+          end
+          est_we   <= 1'b0;
+          est_req  <= 1'b0;
+          est_done <= 1'b1;
+          @(posedge clk);
+          est_done <= 1'b0;
+        end
+        "W": begin
+          void'($fscanf(fd, "%d", count));
+          repeat (count) @(posedge clk);
+        end
+        "R": begin
+          // words of symbols equalized before the reset are lost
+          sector_rst <= 1'b1;
+          repeat (3) @(posedge clk);
+          while (expected_words.size() > 0 && expected_words[0] != MARK) begin
+            void'(expected_words.pop_front());
+            dropped++;
+          end
+          if (expected_words.size() == 0) $fatal(1, "reset without a mark");
+          void'(expected_words.pop_front());
+          sector_rst <= 1'b0;
+        end
+        default: $fatal(1, "bad command %s", command);
+      endcase
+    end
+    $fclose(fd);
+
+    // drain
+    for (int t = 0; t < 200000 && expected_words.size() > 0; t++) @(posedge clk);
+    repeat (100) @(posedge clk);
+
+    $display("words %0d of %0d, lost to reset %0d, errors %0d, overruns %0d, R10 events %0d",
+             words, expected_count, dropped, errors, overrun_count, r10_events);
+    $display("%0d symbols, longest from pilot pass to last W write %0d cycles", pass_count, pass_max);
+    if (errors != 0 || words + dropped != expected_count || expected_words.size() != 0
+        || overrun_count != 16'(overruns))
+      $fatal(1, "FAIL");
+    $display("PASS");
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $fatal(1, "time-out");
+  end
+
+endmodule

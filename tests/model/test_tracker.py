@@ -1,0 +1,211 @@
+import pathlib
+
+import numpy as np
+import pytest
+
+from model import air, channel, tracker, tx
+
+SYMBOL_SECONDS = air.NSYM / air.BASEBAND_RATE
+Y_RMS = 7400.0              # bin level for a 400 LSB rms converter input
+
+
+# FREQUENCY-DOMAIN SECTOR
+def sector_symbols(profile="pedb", modulation="qam256", n_data=12, seed=1, snr_db=30.0,
+                   cfo_bins=0.0, sco_ppm=0.0, doppler_hz=channel.DOPPLER_HZ, estimate_db=9.0):
+    """Data symbols through a 2x2 channel, as natural-order integer bins.
+
+    Carrier and sample-clock offsets appear as a common phase and a phase slope
+    that grow from symbol to symbol. The estimate handed to the tracker is the
+    channel at training time plus noise estimate_db below the receiver noise.
+    """
+    rng = np.random.default_rng(seed)
+    link = channel.Channel(profile, snr_db, seed, doppler_hz=doppler_hz)
+    gain = Y_RMS / np.sqrt(2.0)
+    code = tx.modulation_code(modulation)
+    points = tx.random_points(rng, modulation, n_data)
+    used = tx.data_bins(points)
+    k = air.BIN_OF_USED
+    noise_var = Y_RMS ** 2 / 10 ** (snr_db / 10)
+
+    def drift(n):
+        turns = cfo_bins * n * air.NSYM / air.NFFT + sco_ppm * 1e-6 * n * air.NSYM * k / air.NFFT
+        return np.exp(2j * np.pi * turns)
+
+    train = 0.5
+    h_train = gain * link.frequency_response(train * SYMBOL_SECONDS) * drift(train)[:, None, None]
+    est_noise = (rng.standard_normal(h_train.shape) + 1j * rng.standard_normal(h_train.shape))
+    h_est = h_train + est_noise * np.sqrt(noise_var / 2 / 10 ** (estimate_db / 10))
+
+    symbols = []
+    for n in range(n_data):
+        t = 2 + n
+        h = gain * link.frequency_response(t * SYMBOL_SECONDS) * drift(t)[:, None, None]
+        y = np.einsum("kba,ka->kb", h, used[n])
+        y = y + (rng.standard_normal(y.shape) + 1j * rng.standard_normal(y.shape)) * np.sqrt(noise_var / 2)
+        bins = np.zeros((2, air.NFFT), dtype=complex)
+        bins[:, air.FFT_INDEX_OF_USED] = y.T
+        bins = np.clip(np.rint(bins.real), -131072, 131071) + 1j * np.clip(np.rint(bins.imag), -131072, 131071)
+        symbols.append(bins)
+    header = (0 << 30) | (code << 28) | (12 << 8)
+    return tracker.quantize_h(h_est), symbols, points, header
+
+
+def run(model, h, symbols, header):
+    model.set_h(h)
+    out = []
+    for n, bins in enumerate(symbols):
+        model.push(n, bins[0], bins[1])
+        out.extend(model.classify(n, True, header | ((n + 2) << 22)))
+    return out
+
+
+def evm_db(out, points, skip=0):
+    """Error power over all values, both models clipped to the s12 output range."""
+    values = np.stack([data for _, data in out])[skip:]
+    values = (np.clip(values.real, -2048, 2047) + 1j * np.clip(values.imag, -2048, 2047)) / 1024.0
+    error = values - points[skip:]
+    return 10 * np.log10(np.mean(np.abs(error) ** 2))
+
+
+# FORMATS
+def test_h_word_round_trip():
+    rng = np.random.default_rng(5)
+    mantissa = rng.integers(-4096, 4096, (2, 2)) + 1j * rng.integers(-4096, 4096, (2, 2))
+    word = tracker.pack_h_word(mantissa, 11)
+    assert word < 1 << 108
+    back, exponent = tracker.unpack_h_word(word)
+    assert exponent == 11
+    assert np.array_equal(back, mantissa)
+    assert (word >> 95) & 0x1FFF == int(mantissa[0, 0].real) & 0x1FFF
+
+
+def test_inverse_accuracy():
+    rng = np.random.default_rng(7)
+    m = rng.integers(-4000, 4000, (500, 2, 2)) + 1j * rng.integers(-4000, 4000, (500, 2, 2))
+    wr, wi, f, clamp = tracker.invert(m.real.astype(np.int64), m.imag.astype(np.int64))
+    w = (wr + 1j * wi) * 2.0 ** -(f + 11)[:, None, None]
+    product = np.einsum("kab,kbc->kac", w, m)
+    good = ~clamp
+    assert good.sum() > 450
+    error = np.abs(product[good] - np.eye(2)).max(axis=(1, 2))
+    cond = np.linalg.cond(m[good])
+    assert np.all(error < 2e-3 * cond)
+
+
+# EVM AGAINST THE FLOAT REFERENCE
+@pytest.mark.parametrize("profile", ["pedb", "veha"])
+def test_evm_fixed_within_half_db(profile):
+    fixed_db, float_db = [], []
+    for seed in (1, 2, 3):
+        h, symbols, points, header = sector_symbols(profile, "qam256", n_data=8, seed=seed,
+                                                    cfo_bins=0.002, sco_ppm=2.0)
+        fixed_db.append(evm_db(run(tracker.TrackerModel(0, fixed=True), h, symbols, header), points))
+        float_db.append(evm_db(run(tracker.TrackerModel(0, fixed=False), h, symbols, header), points))
+    gap = 10 * np.log10(np.mean(10 ** (np.array(fixed_db) / 10)) / np.mean(10 ** (np.array(float_db) / 10)))
+    assert abs(gap) < 0.5, (fixed_db, float_db)
+
+
+# PILOT CORRECTION (R5)
+def offset_case(correction):
+    h, symbols, points, header = sector_symbols("veha", "qam64", n_data=16, seed=11,
+                                                cfo_bins=0.01, sco_ppm=5.0)
+    model = tracker.TrackerModel(0, fixed=True, pilot_correction=correction)
+    return evm_db(run(model, h, symbols, header), points, skip=8)
+
+
+def test_pilot_correction_removes_offsets():
+    h, symbols, points, header = sector_symbols("veha", "qam64", n_data=16, seed=11)
+    clean = evm_db(run(tracker.TrackerModel(0, fixed=True), h, symbols, header), points, skip=8)
+    corrected = offset_case(True)
+    assert corrected < clean + 1.0, (corrected, clean)
+
+
+def test_offsets_break_equalizer_without_correction():
+    assert offset_case(False) > -15.0
+
+
+# DECISION-DIRECTED TRACKING
+def tracking_case(tracking):
+    """Median error of the last ten symbols of a 46-symbol frame, 10 Hz Doppler."""
+    h, symbols, points, header = sector_symbols("pedb", "qam16", n_data=46, seed=3, doppler_hz=10.0)
+    model = tracker.TrackerModel(0, fixed=True, tracking=tracking)
+    values = np.stack([data for _, data in run(model, h, symbols, header)])[-10:] / 1024.0
+    return 10 * np.log10(np.median(np.abs(values - points[-10:]) ** 2))
+
+
+def test_tracking_follows_slow_channel():
+    assert tracking_case(True) < -19.0
+
+
+def test_channel_drift_without_tracking_degrades():
+    assert tracking_case(False) > tracking_case(True) + 6.0
+
+
+# NEAR-SINGULAR BIN
+def test_near_singular_bin_saturates_cleanly():
+    h, symbols, points, header = sector_symbols("pedb", "qpsk", n_data=3, seed=31)
+    mantissa, exponent = h
+    mantissa = mantissa.copy()
+    for u in (101, 102):
+        mantissa[u, :, 1] = mantissa[u, :, 0] + 1                  # rank one plus one LSB
+    mantissa[103] = 0                                               # exactly singular
+    model = tracker.TrackerModel(0, fixed=True)
+    out = run(model, (mantissa, exponent), symbols, header)
+    assert len(out) == 3
+    for hdr, data in out:
+        for part in (data.real, data.imag):
+            assert np.all((part >= -2048) & (part <= 2047))
+        assert hdr & tracker.HEADER_W_CLAMP
+    good = np.ones(air.NDATA, bool)
+    data_index = {u: i for i, u in enumerate(air.DATA_USED)}
+    for u in (101, 102, 103):
+        good[data_index[u]] = False
+
+    # bins are independent apart from the pilot fit, so the others are untouched
+    reference = run(tracker.TrackerModel(0, fixed=True), h, symbols, header)
+    for (_, data), (_, expected) in zip(out, reference):
+        assert np.array_equal(data[good], expected[good])
+
+
+# STORE AND HEADER
+def test_overrun_drops_and_flags():
+    h, symbols, points, header = sector_symbols("flat", "qpsk", n_data=3, seed=41)
+    model = tracker.TrackerModel(0, fixed=True)
+    model.set_h(h)
+    for n in range(3):
+        model.push(n, symbols[n][0], symbols[n][1])
+    assert model.overruns == 1
+    assert model.classify(2, True, header) == []
+    hdr, _ = model.classify(0, True, header)[0]
+    assert hdr & tracker.HEADER_OVERRUN
+    assert hdr & tracker.HEADER_NEW_H
+    hdr, _ = model.classify(1, True, header)[0]
+    assert not hdr & (tracker.HEADER_OVERRUN | tracker.HEADER_NEW_H)
+
+
+def test_non_data_symbol_frees_slot():
+    h, symbols, points, header = sector_symbols("flat", "qpsk", n_data=3, seed=42)
+    model = tracker.TrackerModel(0, fixed=True)
+    model.set_h(h)
+    model.push(0, symbols[0][0], symbols[0][1])
+    assert model.classify(0, False, 0) == []
+    model.push(1, symbols[1][0], symbols[1][1])
+    model.push(2, symbols[2][0], symbols[2][1])
+    assert model.overruns == 0
+
+
+def test_words_and_pairs_agree():
+    h, symbols, points, header = sector_symbols("veha", "qam64", n_data=2, seed=51)
+    words = [tracker.pack_h_word(h[0][u], h[1][u]) for u in range(air.NUSED)]
+    a = run(tracker.TrackerModel(0, fixed=True), h, symbols, header)
+    b = run(tracker.TrackerModel(0, fixed=True), words, symbols, header)
+    for (ha, da), (hb, db) in zip(a, b):
+        assert ha == hb and np.array_equal(da, db)
+
+
+def test_rtl_tables_match_model(tmp_path):
+    path = tmp_path / "trk_tables.sv"
+    tracker.write_rtl_tables(path)
+    committed_path = pathlib.Path(__file__).resolve().parents[2] / "rtl" / "trk_tables.sv"
+    with open(path) as fresh, open(committed_path) as committed:
+        assert fresh.read() == committed.read()
