@@ -10,12 +10,14 @@ from model import air, fft
 from model.fixed import round_shift, saturate
 
 # LS SCALING
-INV_SQRT2 = 92682                       # round(2^17 / sqrt 2)
-INV_SQRT2_SHIFT = 17
+# The LS buffer holds u = Y conj(P), which is sqrt 2 times the H scale. The
+# 1/sqrt 2 is applied once, by the multiplier at the inverse pass input.
+INV_SQRT2 = 46341                       # round(2^16 / sqrt 2)
+INV_SQRT2_SHIFT = 16
 LS_BITS = 18
 
 # TRAINING DETECTION
-DEAD_ZONE = 16                          # |component| below this quantizes to 0
+DEAD_ZONE = 23                          # |component| of u below this quantizes to 0
 THRESHOLD = 640                         # |Cr| + |Ci| of 767 neighbour pairs
 
 # SMOOTHING
@@ -25,7 +27,6 @@ BIAS_FIRST = 640                        # used bins with their own bias entry
 BIAS_BINS = 256
 EDGE_RAW = 16                           # outer used bins per edge kept raw
 BRIDGE_LEN = 512                        # guard bins 769..1279 plus one
-STEP_SHIFT = 16
 
 # TRANSFORM CORE
 # One core instance runs both passes with the same static stage shifts. The
@@ -62,10 +63,10 @@ def parts(z):
 
 # SMOOTHSTEP TABLE
 def smoothstep_q17():
-    """3t^2 - 2t^3 at t = j/512 for j = 1..511, Q17, as the RTL's difference engine."""
+    """(3t^2 - 2t^3) / sqrt 2 at t = j/512 for j = 1..511, Q17, as the RTL's difference engine."""
     j = np.arange(1, BRIDGE_LEN, dtype=np.int64)
-    f = 1536 * j * j - 2 * j * j * j
-    return (f + 512) >> 10
+    f = 2 * INV_SQRT2 * (1536 * j * j - 2 * j * j * j)
+    return (f + (1 << 26)) >> 27
 
 
 SMOOTHSTEP = smoothstep_q17()
@@ -121,20 +122,26 @@ def format_h(h):
 
 # LS
 def ls_product(y, fixed):
-    """Y conj(P) / sqrt 2 on the used bins, y natural order (2048,)."""
+    """u = Y conj(P) on the used bins, y natural order (2048,), in the LS scale."""
     used = np.asarray(y)[FFT_OF_USED]
     if not fixed:
-        return used * np.conj(air.P) / np.sqrt(2.0)
+        return used * np.conj(air.P)
     yr, yi = parts(used)
-    ar = yr * INV_SQRT2
-    ai = yi * INV_SQRT2
-    zr = saturate(round_shift(P_RE * ar + P_IM * ai, INV_SQRT2_SHIFT), LS_BITS)
-    zi = saturate(round_shift(P_RE * ai - P_IM * ar, INV_SQRT2_SHIFT), LS_BITS)
+    zr = saturate(P_RE * yr + P_IM * yi, LS_BITS)
+    zi = saturate(P_RE * yi - P_IM * yr, LS_BITS)
     return cint(zr, zi)
 
 
+def to_h_scale(u, fixed):
+    """LS product to the H scale, rounded as the RTL does for the raw edge bins."""
+    if not fixed:
+        return u / np.sqrt(2.0)
+    ur, ui = parts(u)
+    return cint(round_shift(ur * INV_SQRT2, INV_SQRT2_SHIFT), round_shift(ui * INV_SQRT2, INV_SQRT2_SHIFT))
+
+
 def training_metric(z):
-    """|Cr| + |Ci| of sign-quantized neighbour products, z on the used bins."""
+    """|Cr| + |Ci| of sign-quantized neighbour products, z the LS product u on the used bins."""
     def quant(x):
         return np.where(x >= DEAD_ZONE, 1, np.where(x <= -DEAD_ZONE, -1, 0))
 
@@ -165,26 +172,33 @@ def transform(x, inverse, fixed):
     return fft.to_natural(y)
 
 
-def _fill(z, fixed):
-    """Core input in natural order: LS on the used bins, DC and guard filled."""
+def _fill(u, fixed, shift=0):
+    """Core input in natural order: u on the used bins, DC and guard filled, in the H scale.
+
+    In fixed mode every value is the product with 1/sqrt 2 (or the bridge
+    product plus the scaled z(1535)), rounded once by 16 + shift bits.
+    """
     x = np.zeros(NFFT, dtype=complex)
-    x[FFT_OF_USED] = z
-    if fixed:
-        zr, zi = parts(z)
-        dc_re = round_shift(zr[767] + zr[768], 1)
-        dc_im = round_shift(zi[767] + zi[768], 1)
-        x[0] = dc_re + 1j * dc_im
-        a_re, a_im = zr[NUSED - 1], zi[NUSED - 1]
-        d_re = (zr[0] - a_re) >> 1
-        d_im = (zi[0] - a_im) >> 1
-        g_re = saturate(a_re + round_shift(d_re * SMOOTHSTEP, STEP_SHIFT), LS_BITS)
-        g_im = saturate(a_im + round_shift(d_im * SMOOTHSTEP, STEP_SHIFT), LS_BITS)
-        x[769:1280] = cint(g_re, g_im)
-    else:
+    if not fixed:
+        z = u / np.sqrt(2.0)
+        x[FFT_OF_USED] = z
         x[0] = 0.5 * (z[767] + z[768])
         a, b = z[NUSED - 1], z[0]
-        s = SMOOTHSTEP / float(1 << 17)
-        x[769:1280] = a + (b - a) * s
+        t = np.arange(1, BRIDGE_LEN) / float(BRIDGE_LEN)
+        x[769:1280] = a + (b - a) * (3 * t * t - 2 * t * t * t)
+        return x
+    ur, ui = parts(u)
+    total = INV_SQRT2_SHIFT + shift
+    x[FFT_OF_USED] = cint(round_shift(ur * INV_SQRT2, total), round_shift(ui * INV_SQRT2, total))
+    dc_re = round_shift(ur[767] + ur[768], 1)
+    dc_im = round_shift(ui[767] + ui[768], 1)
+    x[0] = cint(round_shift(dc_re * INV_SQRT2, total), round_shift(dc_im * INV_SQRT2, total))
+    a = to_h_scale(u[NUSED - 1:], True)[0]
+    d_re = (ur[0] - ur[NUSED - 1]) >> 1
+    d_im = (ui[0] - ui[NUSED - 1]) >> 1
+    g_re = round_shift((int(a.real) << INV_SQRT2_SHIFT) + d_re * SMOOTHSTEP, total)
+    g_im = round_shift((int(a.imag) << INV_SQRT2_SHIFT) + d_im * SMOOTHSTEP, total)
+    x[769:1280] = cint(g_re, g_im)
     return x
 
 
@@ -245,14 +259,10 @@ def bias_table():
 BIAS = bias_table()
 
 
-def smooth(z, fixed):
-    """Smoothed estimate on the used bins from one antenna's LS product z."""
-    x = _fill(z, fixed)
-    if fixed:
-        zr, zi = parts(z)
-        shift = preshift(zr, zi)
-        xr, xi = parts(x)
-        x = cint(round_shift(xr, shift), round_shift(xi, shift))
+def smooth(u, fixed):
+    """Smoothed estimate on the used bins, H scale, from one antenna's LS product u."""
+    shift = preshift(*parts(u)) if fixed else 0
+    x = _fill(u, fixed, shift)
     taps = transform(x, True, fixed)
     taps = np.where(WINDOW, taps, 0)
     s = transform(taps, False, fixed)[FFT_OF_USED]
@@ -261,17 +271,17 @@ def smooth(z, fixed):
         br, bi = parts(BIAS)
         final = 2 * sum(CORE_SHIFTS) + shift - NBITS - 1
         s = cint(saturate(((sr << 1) - br) << final, LS_BITS), saturate(((si << 1) - bi) << final, LS_BITS))
-    return np.where(EDGE, z, s)
+    return np.where(EDGE, to_h_scale(u, fixed), s)
 
 
 def combine(s1, s2, fixed):
-    """h_i0 = (S1 + S2) / 2 and h_i1 = (S1 - S2) / 2 for one receive antenna."""
+    """h_i0 = (S1 + S2) / 2 rounded half up and h_i1 = (S1 - S2) / 2 rounded down."""
     if not fixed:
         return 0.5 * (s1 + s2), 0.5 * (s1 - s2)
     r1, i1 = parts(s1)
     r2, i2 = parts(s2)
-    h0 = cint(saturate(round_shift(r1 + r2, 1), LS_BITS), saturate(round_shift(i1 + i2, 1), LS_BITS))
-    h1 = cint(saturate(round_shift(r1 - r2, 1), LS_BITS), saturate(round_shift(i1 - i2, 1), LS_BITS))
+    h0 = cint(round_shift(r1 + r2, 1), round_shift(i1 + i2, 1))
+    h1 = cint((r1 - r2) >> 1, (i1 - i2) >> 1)
     return h0, h1
 
 
@@ -288,10 +298,10 @@ def estimate_pair(y1, y2, fixed=True, smoothing=True):
     for rx in range(2):
         z1 = ls_product(y1[rx], fixed)
         z2 = ls_product(y2[rx], fixed)
-        raw[:, rx, 0] = 0.5 * (z1 + z2)
-        raw[:, rx, 1] = 0.5 * (z1 - z2)
-        s1 = smooth(z1, fixed) if smoothing else z1
-        s2 = smooth(z2, fixed) if smoothing else z2
+        raw[:, rx, 0] = 0.5 * (z1 + z2) / np.sqrt(2.0)
+        raw[:, rx, 1] = 0.5 * (z1 - z2) / np.sqrt(2.0)
+        s1 = smooth(z1, fixed) if smoothing else to_h_scale(z1, fixed)
+        s2 = smooth(z2, fixed) if smoothing else to_h_scale(z2, fixed)
         out[:, rx, 0], out[:, rx, 1] = combine(s1, s2, fixed)
     if fixed:
         words, out = format_h(out)
@@ -371,8 +381,8 @@ class EstimatorModel:
     def _estimate(self, z1, z2):
         h = np.empty((NUSED, 2, 2), dtype=complex)
         for rx in range(2):
-            s1 = smooth(z1[rx], self.fixed) if self.smoothing else z1[rx]
-            s2 = smooth(z2[rx], self.fixed) if self.smoothing else z2[rx]
+            s1 = smooth(z1[rx], self.fixed) if self.smoothing else to_h_scale(z1[rx], self.fixed)
+            s2 = smooth(z2[rx], self.fixed) if self.smoothing else to_h_scale(z2[rx], self.fixed)
             h[:, rx, 0], h[:, rx, 1] = combine(s1, s2, self.fixed)
         if self.fixed:
             self.words, h = format_h(h)

@@ -40,24 +40,25 @@ LS product
 ^^^^^^^^^^
 
 For a used bin u with training value P(u) = +-1 +-j the estimator forms
-z = Y conj(P) / sqrt 2. With both layers sending P/sqrt 2 in T1, z1 = h_i0 +
-h_i1 in the H scale, and with P/sqrt 2 and -P/sqrt 2 in T2, z2 = h_i0 - h_i1.
-Each bin component is multiplied by 92682 (2^17/sqrt 2), the products are
-added or subtracted by the signs of P, rounded half up by 17 bits and
-saturated to s18. The product of each antenna is written into its own LS
-buffer (1,536 x 36 bits) at address u.
+u = Y conj(P), which needs only sums, differences and sign changes. It is
+sqrt 2 times the H scale: with both layers sending P/sqrt 2 in T1,
+z1 = u1/sqrt 2 = h_i0 + h_i1, and with P/sqrt 2 and -P/sqrt 2 in T2,
+z2 = h_i0 - h_i1. The product is saturated to s18 and written into the
+antenna's LS buffer (1,536 x 36 bits) at address u. The factor 1/sqrt 2 is
+applied once, at the inverse pass input, so the capture needs no multiplier.
 
 Training detection
 ^^^^^^^^^^^^^^^^^^
 
 A training symbol gives a product that changes slowly from bin to bin, a data
 symbol does not. The metric uses the 767 pairs of adjacent used bins (2m, 2m+1).
-Both components of z are quantized to -1, 0 or +1 with a dead zone of 16 LSB,
-and C = sum q(z_2m+1) conj(q(z_2m)) is accumulated. In bit-reversed order the
+Both components of u are quantized to -1, 0 or +1 with a dead zone of 23 LSB
+(16.3 LSB in the H scale), and C = sum q(u_2m+1) conj(q(u_2m)) is
+accumulated. In bit-reversed order the
 odd bin of a pair arrives in the second half of the transform, so its
 neighbour is read back from the LS buffer.
 
-A symbol is training-like when |Re C| + |Im C| >= 640 on both antennas. The
+A symbol is training-like when ``|Re C| + |Im C| >= 640`` on both antennas. The
 largest value is 2 x 767 = 1,534. Pedestrian B and Vehicular A training at
 30 dB SNR gives about 1,500, and a data symbol gives a random sum well under
 100, so the threshold sits clear of both. Silence
@@ -68,7 +69,7 @@ Frame authority
 
 Each antenna reports its symbol count, its training flag and its peak LS
 component at the end of its transform. A symbol is classified on the cycle
-both antennas have reported the same count. The bench measures 11 cycles
+both antennas have reported the same count. The bench measures 9 cycles
 from the later ``bin_last``, against the 64 allowed.
 
 .. list-table::
@@ -116,8 +117,9 @@ bin. For each antenna the input of the inverse pass is, in natural order:
 - the LS product on the used bins,
 - DC as the rounded mean of bins -1 and +1,
 - a bridge over the 511 guard bins from z at k = +768 to z at k = -768 along
-  the smoothstep 3t^2 - 2t^3 (t = j/512). The RTL generates the step by
-  third differences, so the guard needs two multipliers and no table.
+  the smoothstep 3t^2 - 2t^3 (t = j/512). The RTL generates the step, scaled
+  by 1/sqrt 2, by exact third differences in 45 bits, so the guard needs no
+  table and no multiplier of its own.
 
 Without the bridge the window sees a step at each band edge and at DC. The
 flat noiseless channel then comes out about 40% low at the edges and 22% off
@@ -133,13 +135,33 @@ Fixed point
 
 One ``fft_core`` instance (18-bit input, internal and output width) runs both
 passes. The inverse pass uses the core's I and Q swap. The stage shifts are
-static, so both passes halve after stages 1, 3, 5, 7, 9 and 10, and the scale
-is closed as follows:
+static, so both passes halve after stages 1, 3, 5, 7, 9 and 10. One
+multiplier pair forms the inverse pass input, rounded once by 16 + s bits:
 
-- The inverse input is shifted right by s = clip(b - 13, 0, 4) with rounding,
-  where b is the signed bit length of the symbol's peak LS component on that
-  antenna. This keeps a flat channel at four times the nominal level clear of
-  saturation.
+.. list-table::
+   :header-rows: 1
+
+   * - Bins
+     - Multiplier operands
+     - Added before rounding
+   * - used
+     - u, 46341 (2^16/sqrt 2)
+     -
+   * - DC
+     - round((u(-1) + u(+1))/2), 46341
+     -
+   * - guard j = 1 to 511
+     - d = (u(-768) - u(+768)) >> 1, S(j)
+     - z(+768) x 2^16
+
+Here S(j) = round(92682 (1536 j^2 - 2 j^3) / 2^27) and z(+768) is the used
+product rounded by 16 bits alone, which is also the value kept for the raw
+edge bins. The scale is closed as follows:
+
+- The input shift is s = clip(b - 13, 0, 4) with rounding, where b is the
+  signed bit length of the symbol's peak LS component on that antenna. The
+  input then stays below 2^11.5, which keeps a flat channel at ten times the
+  nominal level clear of saturation in the core.
 - The forward output is multiplied by 2^(1 + s), since 2 x 6 - 11 = 1.
 - Each halving stage rounds half up, which adds a quarter LSB on average to
   every element fed by a nonzero input. The offset that reaches the forward
@@ -147,31 +169,58 @@ is closed as follows:
   magnify it by up to 32. The model computes the expected offset of both
   passes once, and the RTL subtracts it in half-LSB units (a table for used
   bins 640 to 895 and one constant elsewhere, ``est_bias_rom``).
+- The pair is combined per bin as h_i0 = (S1 + S2)/2 rounded half up and
+  h_i1 = (S1 - S2)/2 rounded down. Both round by a quarter LSB on average and
+  neither can overflow s18.
 
-Measured on the model over 100 Pedestrian B channels at 30 dB SNR and a level
-of 3,000 LSB per entry:
+Measured on the model over 100 channels at 30 dB SNR and a level of 3,000
+LSB per entry, with the figures of the previous revision (1/sqrt 2 in the
+capture, 17-bit rounding of the LS product) beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Float
+     - Fixed, previous
      - Fixed
-   * - Raw LS error
+   * - Raw LS error, Pedestrian B
      - -30.0 dB
      - -30.0 dB
-   * - Smoothed error
+     - -30.0 dB
+   * - Smoothed error, Pedestrian B
+     - -35.8 dB
      - -35.7 dB
      - -35.7 dB
    * - Worst bin outside the raw edges, smoothed against raw
      - -4.8 dB
      - -4.8 dB
-   * - Fixed against float, levels 300 to 10,000 LSB
+     - -4.7 dB
+   * - Fixed against float, Pedestrian B
      -
-     - -47 to -58 dB
+     - -57.5 dB
+     - -55.3 dB
+   * - Fixed against float, Vehicular A
+     -
+     - -58.1 dB
+     - -55.8 dB
+   * - Fixed against float, 300 and 1,000 LSB
+     -
+     - -46.8 dB, -57.1 dB
+     - -46.8 dB, -54.5 dB
+   * - Fixed against float, 10,000 and 20,000 LSB
+     -
+     - -57.9 dB, not run
+     - -55.2 dB, -59.2 dB
 
-Vehicular A gives the same figures within 0.1 dB. At 30,000 LSB (ten times
-nominal) the fixed chain still beats raw LS on every bin, by at least 1.2 dB.
+The fixed chain is about 2 dB further from float than before at the nominal
+level, because the input shift now leaves more headroom in the core, and it
+still beats raw LS on every bin up to 20,000 LSB (six and a half times
+nominal). The LS buffer holds u at the width that used to hold u/sqrt 2, so
+it clips 3 dB earlier than before. At 30,000 LSB the LS products of the
+strongest bins clip and the worst bin is 5.7 dB worse than raw, where the
+previous revision still beat raw everywhere. The EVM check of
+``tests/model/test_evm.py`` passes unchanged at the nominal level.
 
 Store writes
 ^^^^^^^^^^^^
@@ -180,23 +229,25 @@ The estimator raises ``est_req`` when it classifies a T1 candidate and holds it
 until ``est_done``. If the candidate's pair is not found the request stays up
 and the next candidate reuses it. Nothing is written before ``est_gnt``. The
 four forward passes write the store as scratch, by read-modify-write through
-the separate read port.
+the separate read port. The read of a bin is issued as the core delivers it,
+so its data meets the finished S three cycles later.
 
 .. list-table::
    :header-rows: 1
 
    * - Pass
-     - Word written at u (108 bits)
+     - Word written at u (108 bits, three 36-bit fields)
    * - T1, antenna 0
-     - S1_0, zero, zero (36 bits each)
+     - S1_0, unused, unused
    * - T1, antenna 1
-     - S1_0, S1_1, zero
+     - S1_0, unused, S1_1
    * - T2, antenna 0
-     - h00, h01, S1_1 with h = (S1 +- S2) / 2 rounded, s18
+     - S1_1, h00, h01
    * - T2, antenna 1
      - final H word
 
-The final word takes the exponent e = max(0, b - 13) from the largest signed
+The top field always holds the S1 that the next pass combines with. The
+final word takes the exponent e = max(0, b - 13) from the largest signed
 bit length b among its eight s18 components, and each mantissa is the
 component shifted right by e with rounding, saturated to 13 bits.
 ``est_done`` follows the last write by one cycle, with ``est_req`` falling.
@@ -204,18 +255,19 @@ component shifted right by e with rounding, saturated to 13 bits.
 Schedule and deadline
 ^^^^^^^^^^^^^^^^^^^^^
 
-A job is a pre-read of 8 cycles, the two inverse passes back to back, and the
-two forward passes, which start when the first inverse output is complete and
-the store is granted. With the core's latency of about 2,100 cycles a job takes
-about 10,410 cycles, and we measured ``est_done`` 10,413 cycles after the later
-``bin_last`` of T2 in simulation. The T1 job starts when T1 is classified and
-runs into T2's period. The T2 job starts when T2 is classified and the T1 job
-is complete.
+A job is, for each antenna, a pre-read of 8 cycles and its inverse pass,
+then the two forward passes, which start when the antenna's inverse output is
+complete and the store is granted. With the core's latency of about 2,100
+cycles a job takes about 10,400 cycles, and we measured ``est_done`` 10,362
+cycles after the later ``bin_last`` of T2 in simulation with the current core.
+The T1 job starts when T1 is classified and runs into T2's period. The T2 job
+starts when T2 is classified and the T1 job is complete. The raw edge values
+of both symbols share one 64-entry RAM because of that order.
 
 We take t = 0 at T2's last sample. T2's bins are complete at E2 and T1's at
 E1 - P, where P is the symbol period and E1 and E2 lie between the engine's
 load and drain time and its worst case of 8,550 cycles. The T2 job starts at
-max(E2, E1 - P + 10,410).
+max(E2, E1 - P + 10,362).
 
 .. list-table::
    :header-rows: 1
@@ -227,23 +279,23 @@ max(E2, E1 - P + 10,410).
      - 12,800
      - 10,240
    * - Latest end of the T1 job, E1 = 8,550
-     - 6,160
-     - 8,720
+     - 6,112
+     - 8,672
    * - Latest start of the T2 job
      - 8,560
-     - 8,720
+     - 8,672
    * - ``est_done``
-     - 18,970
-     - 19,130
+     - 18,922
+     - 19,034
    * - Inversion in the tracking unit
      - 3,072
      - 3,072
    * - New estimate in use
-     - 22,042
-     - 22,202
+     - 21,994
+     - 22,106
    * - Deadline (two symbol periods)
      - 25,600 (86%)
-     - 20,480, missed by 1,722
+     - 20,480, missed by 1,626
 
 The grade-7 deadline is not met. The T2 job cannot start before both antennas'
 bins of T2 are complete, because the inverse pass takes natural order. Feeding
@@ -260,15 +312,87 @@ The LS buffers hold one symbol. Each job reads them for about 4,100 cycles
 after it starts, and the next symbol's bins must not arrive before that. At
 112 MHz the next bins come at least 6,400 cycles later. At 89.6 MHz the gap
 can fall to about 3,900 cycles when one transform waits the full 4,300 cycles
-and the next does not, and the T2 job can start up to 170 cycles late, so the
+and the next does not, and the T2 job can start up to 130 cycles late, so the
 first data symbol can overwrite the end of the T2 LS. This is a known issue
 of the grade-7 schedule.
 
 Resources
 ^^^^^^^^^
 
-Yosys 0.69 (``synth_ecp5``) on the estimator of one sector, with the core
-synthesized alone for the split:
+The estimator's own logic is everything outside its ``fft_core`` instance. We
+count it by synthesizing the unit with a registered stand-in for the core
+(``tb/estimator/core_stub.sv``, 9 LUT4, 6 CCU2C and 67 flip-flops, which are
+subtracted below) and place and route it out of context on the LFE5U-85F,
+CABGA381, grade 8, at 150 MHz with seed 1. The tools are Yosys 0.69
+(``synth_ecp5``) and nextpnr-ecp5 0.11, and ``tb/estimator/synth.sh`` makes
+both runs. The previous revision was measured the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own logic
+     - Previous
+     - Now
+     - Change
+   * - LUT4
+     - 3,970
+     - 2,521
+     -
+   * - CCU2C
+     - 925
+     - 514
+     -
+   * - LUT4 + 2 x CCU2C
+     - 5,820
+     - 3,549
+     - -39%
+   * - Flip-flops
+     - 4,620
+     - 2,266
+     - -51%
+   * - MULT18X18D
+     - 6
+     - 2
+     -
+   * - EBR
+     - 9
+     - 9
+     -
+   * - Distributed RAM (16x4)
+     - 72
+     - 36
+     -
+   * - LUT slots after packing (with the stand-in)
+     - 6,747
+     - 4,056
+     - -40%
+   * - Fmax, own paths
+     - 142.4 MHz
+     - 158.2 MHz
+     -
+
+The savings come from the following changes:
+
+- The capture stores u = Y conj(P) and the 1/sqrt 2 moves to the inverse
+  pass input, where one multiplier pair also forms the guard bridge. The four
+  capture multipliers and the two bridge multipliers are gone.
+- The store read is issued when the core delivers a bin, so the result no
+  longer waits in a four-stage delay line for its read data. The combine,
+  the exponent and the mantissa each take one stage, with the exponent found
+  by range tests instead of a priority encoder.
+- The scratch layout puts the S1 to combine always in the top field, so the
+  combine needs no operand select.
+- Range tests, saturation and the mantissa rounding are bit logic beside or
+  after a single carry chain. The LS buffers, the window buffer and the edge
+  RAM are marked ``no_rw_check``, because no address is read and written on
+  the same cycle, which removes the collision bypass logic that Yosys adds
+  otherwise.
+- The raw edge values of T1 and T2 share one 64-entry RAM.
+
+The worst own path on seed 1 runs from the paired symbol count to the
+candidate registers in ``est_frame``. An earlier netlist of this revision
+reached 156.7 MHz on seed 2. The whole unit with the core of the working
+tree:
 
 .. list-table::
    :header-rows: 1
@@ -279,38 +403,25 @@ synthesized alone for the split:
      - EBR
      - MULT18X18D
      - FF
+     - Fmax
    * - Budget per sector
      - 3,200
      -
      - 8
      - 6 to 9
      -
-   * - ``fft_core`` (18-bit, 6 shifts)
-     - 3,430
-     - 1,436
-     - 6
-     - 12
-     - 3,803
+     -
    * - Estimator in all
-     - 7,001
-     - 2,371
+     - 5,684
+     - 1,835
      - 15
-     - 18
-     - 8,423
+     - 14
+     - 5,834
+     - 144.7 MHz
 
-nextpnr-ecp5 0.11 out of context (85k, CABGA381, grade 8, seed 1) reaches
-141.5 MHz against the 150 MHz unit target. The worst path lies inside the core
-(stage 3 delay-line write data, 2.75 ns logic and 4.32 ns routing), so every
-path of the estimator's own logic is faster than 141.5 MHz on this run. We did
-not check separately whether they all reach 150 MHz.
-
-The core alone exceeds the unit's multiplier and LUT budget. The estimator's
-own logic uses about 3,570 LUT4 and 935 carry cells, 6 multipliers (four for
-1/sqrt 2, two for the bridge) and 9 EBR (two LS buffers of 3, the window buffer
-of 2 and the training sequence). The offset table and the edge values sit in
-LUTs. Most of the own logic goes to the pipelined rescaling and H word
-formatting at one bin per cycle, and about 4,600 flip-flops to the pipeline
-registers of 108- and 144-bit words.
+The worst path of the whole unit lies inside the core (stage 3 delay-line
+write data, 2.71 ns logic and 4.20 ns routing). The core still exceeds the
+unit's multiplier and LUT budget on its own.
 
 Verification
 ^^^^^^^^^^^^
@@ -319,17 +430,21 @@ Verification
   metric on both profiles and on silence, framing, loss and re-acquisition,
   count wrap, the bridge recurrence, the flat channel, that the smoothed
   estimate is no worse than raw LS on any bin over both profiles in float and
-  fixed point, fixed against float, the offset model against the core, and
-  that ``rtl/est_bias_rom.sv`` matches the model.
-- ``tb/estimator/run.sh`` drives model bins into the RTL on Verilator in four
+  fixed point, fixed against float on Pedestrian B and on a flat channel at
+  3,000 and 20,000 LSB, the offset model against the core, and that
+  ``rtl/est_bias_rom.sv`` matches the model.
+- ``tb/estimator/run.sh`` drives model bins into the RTL on Verilator in six
   runs: antennas one after the other, both on the same cycles with the grant
-  held back 3,000 cycles, and two runs where a sector reset cuts a transform
-  short (a data symbol of a lost frame, and a T2 while the T1 job runs). A
-  store model checks that nothing is accessed without the grant, the bench
-  checks every classification against the 64-cycle limit, and every sync,
-  classification and H word is compared with the model bit for bit.
-- ``tb/estimator/synth.sh`` synthesizes the unit and places and routes it out
-  of context at 150 MHz.
+  held back 3,000 cycles, two runs where a sector reset cuts a transform
+  short (a data symbol of a lost frame, and a T2 while the T1 job runs), one
+  at 60,000 LSB, where the LS products, the input shift and the H exponent
+  saturate, and one at 150 LSB. A store model checks that nothing is accessed
+  without the grant, the bench checks every classification against the
+  64-cycle limit, and every sync, classification and H word is compared with
+  the model bit for bit.
+- ``tb/estimator/synth.sh`` synthesizes the unit, whole and with the core
+  stand-in, and places and routes both out of context at 150 MHz.
 
 The bench does not yet exercise a grant held past the T1 job, one antenna's
-transform lost alone, or the 89.6 MHz symbol period.
+transform lost alone, or the 89.6 MHz symbol period. Only seed 1 was placed
+and routed on the final netlist.

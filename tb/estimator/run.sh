@@ -2,7 +2,7 @@
 # Estimator testbench against the bit-exact model, both port orders.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/estimator/tb
+out=${BUILD:-$root/build/estimator}/tb
 mkdir -p "$out"
 cd "$root"
 
@@ -14,12 +14,14 @@ verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-UNUSED -O2 \
   --top-module tb_estimator -Mdir "$out/obj" -o tb_estimator \
   -y rtl rtl/darter_pkg.sv rtl/estimator.sv tb/estimator/tb_estimator.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
-# port order, grant delay and the symbol cut by a sector reset (-1 for none)
+# port order, grant delay, the symbol cut by a sector reset (-1 for none) and
+# the channel level; 60000 drives the LS products and the H word into
+# saturation
 status=0
-for mode in "0 0 -1" "1 3000 -1" "0 0 17" "1 0 5"; do
+for mode in "0 0 -1 3000" "1 3000 -1 3000" "0 0 17 3000" "1 0 5 3000" "1 0 -1 60000" "0 0 -1 150"; do
   set -- $mode
-  label="simultaneous=$1 grant=$2 reset_at=$3"
-  python3 tb/estimator/gen.py --out "$out" --seed "${SEED:-1}" --reset-at "$3"
+  label="simultaneous=$1 grant=$2 reset_at=$3 level=$4"
+  python3 tb/estimator/gen.py --out "$out" --seed "${SEED:-1}" --reset-at "$3" --level "$4"
   "$out/obj/tb_estimator" +dir="$out" +simultaneous="$1" +grant="$2" > "$out/sim.log" 2>&1 \
     || { tail "$out/sim.log"; status=1; continue; }
   grep -q "^errors 0$" "$out/sim.log" || { grep ERROR "$out/sim.log" | head; status=1; }

@@ -139,15 +139,17 @@ def test_sequence_wraps():
 
 # SMOOTHING
 def test_bridge_recurrence():
-    f, d1, d2 = 0, 1534, 3060
+    # third differences of 92682 (1536 j^2 - 2 j^3), as the RTL steps them
+    f, d1, d2 = 0, 1534 * 92682, 3060 * 92682
     steps = []
     for _ in range(511):
         f += d1
         d1 += d2
-        d2 -= 12
-        steps.append((f + 512) >> 10)
+        d2 -= 12 * 92682
+        steps.append((f + (1 << 26)) >> 27)
     assert np.array_equal(steps, estimator.SMOOTHSTEP)
-    assert estimator.SMOOTHSTEP.max() < (1 << 17)
+    assert estimator.SMOOTHSTEP.max() < 92682
+    assert abs(estimator.SMOOTHSTEP[255] - 92682 // 2) <= 1
 
 
 def test_flat_channel_without_noise():
@@ -211,6 +213,20 @@ def test_fixed_follows_float():
     _, smooth_float = estimator.estimate_pair(t1, t2, fixed=False)
     _, smooth_fixed = estimator.estimate_pair(t1, t2, fixed=True)
     ratio = np.sum(np.abs(smooth_fixed - smooth_float) ** 2) / np.sum(np.abs(h) ** 2)
+    assert 10 * np.log10(ratio) < -45.0
+
+
+@pytest.mark.parametrize("level", [3000.0, 20000.0])
+def test_fixed_follows_float_on_flat_channel(level):
+    # a flat channel puts the whole inverse pass into one tap, the core's worst case
+    rng = np.random.default_rng(4)
+    h = np.zeros((air.NUSED, 2, 2), dtype=complex)
+    h[:, 0, 0] = h[:, 1, 1] = level
+    h[:, 0, 1] = h[:, 1, 0] = level * (0.5 + 0.5j)
+    t1, t2 = training(rng, h, noise=False)
+    _, smooth_float = estimator.estimate_pair(t1, t2, fixed=False)
+    _, smooth_fixed = estimator.estimate_pair(t1, t2, fixed=True)
+    ratio = np.sum(np.abs(smooth_fixed - smooth_float) ** 2) / np.sum(np.abs(smooth_float) ** 2)
     assert 10 * np.log10(ratio) < -45.0
 
 
