@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone, by
-working concrete cases through it. A second review of the plan added the cases
-marked S. Each row gives the failing case, its severity, the fix taken and the
-test or run that covers it. A row whose test does not exist yet says so.
+working concrete cases through it. Rows R1 to R10 come from that review. A
+second reading of the plan added rows S1 to S5. Each row gives the failing
+case, its severity, the fix taken and the test or run that covers it. Where
+the covering test does not exist yet, or exists but does not pass, the row
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -20,65 +22,123 @@ test or run that covers it. A row whose test does not exist yet says so.
        36 multipliers per sector (200 on the device against 156), and the
        schedule counted one pipeline latency where the chain has two.
      - high
-     - One pipeline per sector. T1 is smoothed during T2's period, T2 as its
-       bins leave the engines, and the tracking unit forms W at up to 2 cycles
-       per bin.
-     - not yet built
+     - One transform core per estimator. T1 is smoothed during T2's period,
+       T2 as its bins leave the engines, and the tracking unit inverts H after
+       ``est_done``.
+     - ``tb/estimator/run.sh`` measures ``est_done`` after T2. The estimate is
+       in use 22,042 cycles after T2's last sample at 112 MHz (86% of 25,600).
+       At 89.6 MHz it is 22,202 against 20,480, which misses (grade-7 work).
+       The top-level measurement with the three sectors in step is in
+       ``tb/top`` (see the verification note for its state).
    * - R2
      - With DC and the guard bins at zero, the delay-domain window leaks. A
        flat channel gets 22% error beside DC and about 40% at the band edges,
        worse than raw least squares.
      - high
-     - DC is filled from its neighbours and the band edges are continued into
-       the guard with a taper before the inverse transform. Raw estimates are
-       kept on outer bins where smoothing is still worse.
-     - not yet built
+     - DC is filled from its two neighbours and the guard band is bridged
+       between the band edges before the inverse transform. The 16 outer
+       bins of each edge keep the raw estimate.
+     - ``tests/model/test_estimate_error.py`` fails if any bin is worse than
+       raw over both profiles at 30 dB, in float and fixed point, and fails on
+       a naive smoother at bins +-1 and +-768.
    * - R3
      - Resetting one side of a Gray-pointer FIFO alone replays stale words (a
        reader reset with W = 100, R = 90 re-sends 28 old cells).
      - high
-     - Every crossing FIFO is reset as one unit, and the writer waits for the
-       reader to report empty.
-     - not yet built
+     - ``cdc_fifo`` clears as one unit through a request-acknowledge
+       handshake, and the writer reopens only after both sides are clear.
+     - ``tb/frontend/run_fifo.sh`` (each side reset alone in traffic, a clock
+       stopped in reset), ``tb/link/run.sh`` (proc, link gear and sector
+       resets in mid-traffic, no duplicated or stale cell).
    * - R4
      - Schedules sized for 112 MHz use 100% of a symbol at 89.6 MHz, so a
        converter 2 ppm fast overflows the sample FIFO.
      - medium
-     - Every schedule fits 80% of a symbol at 89.6 MHz.
-     - not yet built
+     - Every schedule fits 80% of a symbol at 89.6 MHz: timing unit 7,838
+       cycles, engines 6,145, tracking unit 7,216 of 8,192.
+     - Cycle counts in the unit benches. The top-level run at an 89.6 MHz
+       processing clock with converters 5 ppm off is not built.
    * - R5
      - H and W held data bins only, but the pilot fit needs H on the pilots.
      - medium
      - H and W are 1,536 deep.
-     - not yet built
+     - ``tests/model/test_tracker.py::test_pilot_correction_removes_offsets``
+       and its failing counterpart without correction.
    * - R6
      - The sliding prefix correlation needs r[n-2560], which a 2,048-deep line
        cannot supply.
      - medium
-     - A 2,560-deep line with 9-bit components.
-     - not yet built
+     - The leaving term is replayed from a 512-deep line of stored products.
+     - ``tests/model/test_timing.py::test_acquisition_multipath_late_first_path``
+       and ``tb/timing/run.sh`` (bit-exact on multipath cases).
    * - R7
      - A ctrl reset alone restarted every converter and returned the registers
        to defaults while the data paths kept their settings.
      - medium
-     - Sequencer, monitors and clock controls are on the power-on reset only,
-       and the register file is reloaded from the live configuration.
-     - not yet built
+     - Sequencer, monitors, clock controls and the configuration holding
+       registers are on the power-on reset only. The register file reads back
+       the ctrl-side copies.
+     - ``tb/host/run.sh`` (ctrl reset leaves the converter clocks up, readback
+       matches proc). The top-level ctrl reset in mid-traffic is not run.
    * - R8
      - The block RAM reserve did not cover the later noise-variance store.
      - medium
-     - Recounted to 176 now and 182 with the later field, ceiling 180 for the
-       first release.
-     - not yet built
+     - Recounted in the plan to 176 now and 182 with the later field, ceiling
+       180 for the first release.
+     - Not met: synthesis uses 200 EBR of 208 (listed in the known issues).
    * - R9
      - Three equalizers in step emit more than the link drains, so small cell
        FIFOs overflow.
      - medium
-     - The link back-pressures the equalizers and arbitrates per cell.
-     - not yet built
+     - The link back-pressures the tracking units per word and arbitrates
+       round robin per cell.
+     - ``tb/link/run.sh`` full-rate phase with the sectors in step. The
+       top-level case is in ``tb/top``.
    * - R10
      - The estimator can write H while the tracking unit still reads it for
        the previous frame's last data symbol.
      - medium
-     - The first write of a frame waits for the tracking unit's grant.
-     - not yet built
+     - The tracking unit grants the H store only after the last data symbol
+       of the previous frame, and asserts that no entry is written while it
+       is read.
+     - The assertion in ``rtl/tracker.sv``, checked in ``tb/tracker/run.sh``
+       and ``tb/unit_tracker/run.sh``.
+   * - S1
+     - The smoothing bias near DC and the band edges is shared by a float
+       reference of the same algorithm, so the 0.5 dB comparison cannot see
+       it.
+     - high
+     - As R2. The float reference uses the corrected smoothing, and the EVM
+       statistic reports the 99th-percentile bin as well as the mean.
+     - As R2, and ``model/evm.py`` per-bin figures in ``runs/evm.md``.
+   * - S2
+     - A window step between T1 and T2 rotates S2 against S1 and mixes the
+       layers for a whole frame.
+     - high
+     - Once synced, the timing unit moves its window and oscillator only at
+       the boundary before an expected T1.
+     - ``tests/model/test_timing.py::test_drift_tracked_and_steps_before_t1``
+       at +-5 ppm, and ``tb/timing/run.sh`` bit-exact.
+   * - S3
+     - An asynchronous FIFO clear changes the pointer and full flag of the
+       running side at an arbitrary time before its clock edge.
+     - high
+     - The reset request reaches the running side through a synchronizer,
+       which closes its port and clears synchronously. Only the side in
+       reset is cleared asynchronously.
+     - ``tb/frontend/run_fifo.sh``.
+   * - S4
+     - A converter clock dropout shorter than the monitor's detection time
+       shifts every lane word by two bits and the sector never recovers.
+     - high
+     - The capture compares the word clock's phase with the gear clock's and
+       retrains on any slip, through the capture sequencer.
+     - ``tb/frontend/run.sh`` (a lost and an extra DCO cycle, start and
+       middle of a word) and ``tb/sequencer/run.sh``.
+   * - S5
+     - A ctrl reset during a configuration transfer corrupts the live setting,
+       which the register file then reloads as valid.
+     - medium
+     - Holding registers and their handshakes sit on the power-on reset, so a
+       started transfer finishes, and readback uses the ctrl-side copies.
+     - ``tb/host/run.sh`` (transfer in flight finishes across a ctrl reset).
