@@ -6,12 +6,14 @@ floating point: no 9-bit quantization, exact |P| and angle, exact rotator.
 
 Rules shared with rtl/timing.sv, in samples of the sector's input:
 
-* P(n) is the sum over the last 512 samples of q(m), the rounded sum over
-  both antennas of r(m) r*(m-2048) with r the 9-bit copy of the input.
+* P(n) is the sum over the last 512 samples of q(m), the sum over both
+  antennas of r(m) r*(m-2048) divided by 4 and rounded half down, with r the
+  9-bit copy of the input.
   q(m) is zero for the first 2,048 samples after reset.
 * Acquisition searches 2,560 consecutive P(n) (n = 2559 to 5118 after reset,
   or the 2,560 samples after a loss of lock) for the first maximum of the
-  metric max(|Re|,|Im|) + min(|Re|,|Im|)/2. The peak is placed at position
+  metric max(|Re|,|Im|) + min(|Re|,|Im|)/2, where |x| of a negative x is
+  its ones' complement. The peak is placed at position
   BACKOFF - 1 of a 2,560-sample period, so the window (positions 512 to 2559)
   starts BACKOFF samples inside the prefix. The first symbol is emitted from
   the first full period after lock.
@@ -56,8 +58,8 @@ ACQ_END = 2 * NSYM - 2      # last searched sample after reset
 
 ACQ, WAIT, TRACK = 0, 1, 2
 
-# NCO quarter-wave table, s16 scale
-COS_TABLE = np.round(32767 * np.cos(2 * np.pi * np.arange(257) / 1024)).astype(np.int64)
+# NCO quarter-wave table at the midpoints of 512 phase steps per turn, s16 scale
+COS_TABLE = np.round(32767 * np.cos(2 * np.pi * (np.arange(128) + 0.5) / 512)).astype(np.int64)
 
 # CORDIC arctangents in 2^-20 turn
 CORDIC_STEPS = 16
@@ -72,9 +74,10 @@ def quantize9(v):
 def cordic_angle(re, im):
     """Angle of (re, im) in 2^-16 turn, s16, bit-exact to the RTL."""
     x, y = int(re), int(im)
-    z = 0
+    z = 8
     if x < 0:
-        x, y, z = -x, -y, 1 << 19
+        # half a turn by the ones' complement, as in the RTL
+        x, y, z = ~x, ~y, (1 << 19) + 8
     for i in range(CORDIC_STEPS):
         xs, ys = x >> i, y >> i
         if y >= 0:
@@ -82,19 +85,24 @@ def cordic_angle(re, im):
         else:
             x, y, z = x - ys, y + xs, z - ATAN_TABLE[i]
     z &= (1 << 20) - 1
-    return int(wrap((z + 8) >> 4, 16))
+    return int(wrap(z >> 4, 16))
 
 
 def rotator(phase):
-    """cos and sin of a 32-bit phase (array), s16."""
-    index = ((phase + (1 << 21)) >> 22) & 1023
-    quadrant = index >> 8
-    k = index & 255
-    a = COS_TABLE[k]
-    b = COS_TABLE[256 - k]
-    cos = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [a, -b, -a], b)
-    sin = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [b, a, -b], -a)
-    return cos, sin
+    """cos and -sin of a 32-bit phase (array), s16, as the RTL forms them.
+
+    The phase is truncated to 512 steps and the table holds each step's
+    midpoint. A negative value is the ones' complement of the entry.
+    """
+    index = (phase >> 23) & 511
+    quadrant = index >> 7
+    k = index & 127
+    odd = (quadrant & 1) == 1
+    first = np.where(odd, COS_TABLE[127 - k], COS_TABLE[k])
+    second = np.where(odd, COS_TABLE[k], COS_TABLE[127 - k])
+    cos = np.where((quadrant == 1) | (quadrant == 2), ~first, first)
+    sin_neg = np.where(quadrant < 2, ~second, second)
+    return cos, sin_neg
 
 
 class TimingModel:
@@ -157,8 +165,9 @@ class TimingModel:
         old = np.where((index >= NFFT)[:, None], self.r[np.maximum(index - NFFT - self.base, 0)], 0)
         product = (r * np.conj(old)).sum(axis=1)
         if self.fixed:
-            product = round_shift(np.rint(product.real).astype(np.int64), 2) \
-                + 1j * round_shift(np.rint(product.imag).astype(np.int64), 2)
+            # divide by 4, rounding half down
+            product = ((np.rint(product.real).astype(np.int64) + 1) >> 2) \
+                + 1j * ((np.rint(product.imag).astype(np.int64) + 1) >> 2)
         self.q = np.concatenate([self.q, product])
 
         leaving = np.where(index >= NSYM, self.q[np.maximum(index - NCP - self.base, 0)], 0)
@@ -166,7 +175,9 @@ class TimingModel:
         P = start + np.cumsum(product - leaving)
         self.P = np.concatenate([self.P, P])
         if self.fixed:
-            a, b = np.abs(P.real), np.abs(P.imag)
+            # ones' complement magnitudes, as in the RTL
+            re, im = P.real.astype(np.int64), P.imag.astype(np.int64)
+            a, b = np.where(re < 0, ~re, re), np.where(im < 0, ~im, im)
             metric = np.maximum(a, b) + (np.minimum(a, b).astype(np.int64) >> 1)
         else:
             metric = np.abs(P)
@@ -195,11 +206,11 @@ class TimingModel:
             x = self.x[start - self.base:start - self.base + count]
             if self.fixed:
                 phase = (self.phase + self.increment * np.arange(count, dtype=np.int64)) & 0xFFFFFFFF
-                cos, sin = rotator(phase)
-                cos, sin = cos[:, None], sin[:, None]
+                cos, sin_neg = rotator(phase)
+                cos, sin_neg = cos[:, None], sin_neg[:, None]
                 a, b = x.real.astype(np.int64), x.imag.astype(np.int64)
-                re = saturate(round_shift(a * cos + b * sin, 15), 13)
-                im = saturate(round_shift(b * cos - a * sin, 15), 13)
+                re = saturate(round_shift(a * cos - b * sin_neg, 15), 13)
+                im = saturate(round_shift(b * cos + a * sin_neg, 15), 13)
                 y = re + 1j * im
             else:
                 phase = self.phase + self.increment * np.arange(count)

@@ -63,13 +63,16 @@ module ddc (
     end
 
   // STAGE 1 FILTER
-  // Taps 9, -58, 305 over 1024 in shift-add form. I takes only the centre tap.
-  logic signed [13:0] pre0, pre1, pre2;
-  logic signed [12:0] centre_even;
-  logic signed [21:0] sum1;
+  // Taps 9, -58, 305 over 1024 in shift-add form, two-input adds only, one
+  // level per register. I takes only the centre tap. The rounding constant
+  // 64 rides in as the carry into 5 p2 + 1, so 305 p2 + 64 needs no extra add.
+  logic signed [13:0] pre0, pre1, pre2, pre1_b, pre1_c, pre1_d;
+  logic signed [12:0] centre_even, centre_b, centre_c, centre_d;
+  logic signed [17:0] five_p2;              // 5 p2 + 1
+  logic signed [18:0] fifteen_p2, nine_p0, seven_p1;
+  logic signed [21:0] high_part, low_part, sum1;
   logic signed [14:0] u_i, u_q;             // magnitude at most 11904
-  logic signed [12:0] centre_i_d;
-  logic go_d1, go_d2, odd_d1, odd_d2;
+  logic [4:1] go_d, odd_d;
 
   always_ff @(posedge clk) begin
     if (stage1_go) begin
@@ -78,29 +81,36 @@ module ddc (
       pre2        <= 14'(q_line[2]) + 14'(q_line[3]);
       centre_even <= i_line[2];
     end
-    if (go_d1) begin
-      sum1 <= (22'(pre0) <<< 3) + 22'(pre0)
-            - (22'(pre1) <<< 6) + (22'(pre1) <<< 3) - (22'(pre1) <<< 1)
-            + (22'(pre2) <<< 8) + (22'(pre2) <<< 5) + (22'(pre2) <<< 4) + 22'(pre2);
-      centre_i_d <= centre_even;
-    end
-    if (go_d2) begin
-      u_q <= 15'((sum1 + 22'sd64) >>> 7);
-      u_i <= 15'(centre_i_d) <<< 2;
+
+    five_p2    <= 18'((19'($signed({pre2, 3'b001})) + 19'($signed({pre2, 1'b1}))) >>> 1);
+    fifteen_p2 <= (19'(pre2) <<< 4) - 19'(pre2);
+    nine_p0    <= (19'(pre0) <<< 3) + 19'(pre0);
+    seven_p1   <= (19'(pre1) <<< 3) - 19'(pre1);
+    pre1_b     <= pre1;
+    centre_b   <= centre_even;
+
+    high_part  <= (22'(five_p2) <<< 6) - 22'(fifteen_p2);
+    low_part   <= 22'(nine_p0) - (22'(seven_p1) <<< 3);
+    pre1_c     <= pre1_b;
+    centre_c   <= centre_b;
+
+    sum1       <= high_part + low_part;
+    pre1_d     <= pre1_c;
+    centre_d   <= centre_c;
+
+    if (go_d[4]) begin
+      u_q <= 15'((sum1 - (22'(pre1_d) <<< 1)) >>> 7);
+      u_i <= 15'(centre_d) <<< 2;
     end
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      go_d1  <= 1'b0;
-      go_d2  <= 1'b0;
-      odd_d1 <= 1'b0;
-      odd_d2 <= 1'b0;
+      go_d  <= '0;
+      odd_d <= '0;
     end else begin
-      go_d1  <= stage1_go;
-      go_d2  <= go_d1;
-      odd_d1 <= stage1_odd;
-      odd_d2 <= odd_d1;
+      go_d  <= {go_d[3:1], stage1_go};
+      odd_d <= {odd_d[3:1], stage1_odd};
     end
 
   logic u_valid, u_odd;
@@ -110,8 +120,8 @@ module ddc (
       u_valid <= 1'b0;
       u_odd   <= 1'b0;
     end else begin
-      u_valid <= go_d2;
-      u_odd   <= odd_d2;
+      u_valid <= go_d[4];
+      u_odd   <= odd_d[4];
     end
 
   // STAGE 2 DELAY LINES
@@ -151,8 +161,8 @@ module ddc (
   // Three multipliers over four cycles: I pairs 0-2, I pairs 3-5, Q pairs 0-2,
   // Q pairs 3-5. The pair line holds still for the four cycles because the
   // next odd stage-1 output needs four more input samples.
-  logic       mac_run, run_p, run_m, run_s;
-  logic [1:0] mac_step, step_p, step_m, step_s;
+  logic       mac_run, run_p, run_m, run_s, run_a, run_b;
+  logic [1:0] mac_step, step_p, step_m, step_s, step_a, step_b;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -171,9 +181,13 @@ module ddc (
       run_p  <= 1'b0;
       run_m  <= 1'b0;
       run_s  <= 1'b0;
+      run_a  <= 1'b0;
+      run_b  <= 1'b0;
       step_p <= 2'd0;
       step_m <= 2'd0;
       step_s <= 2'd0;
+      step_a <= 2'd0;
+      step_b <= 2'd0;
     end else begin
       run_p  <= mac_run;
       step_p <= mac_step;
@@ -181,10 +195,16 @@ module ddc (
       step_m <= step_p;
       run_s  <= run_m;
       step_s <= step_m;
+      run_a  <= run_s;
+      step_a <= step_s;
+      run_b  <= run_a;
+      step_b <= step_a;
     end
 
-  // pre-add and coefficient select
-  logic signed [14:0] inner [3], outer [3];
+  // operand select, pre-add and coefficient select
+  // The selected operands are registered before the pre-add, which lets the
+  // four-way selects map into fewer LUTs.
+  logic signed [14:0] inner [3], outer [3], inner_held [3], outer_held [3];
   logic signed [15:0] pa [3];
   logic signed [17:0] coef [3];
 
@@ -209,17 +229,22 @@ module ddc (
         end
       endcase
 
-  always_ff @(posedge clk)
-    if (mac_run) begin
-      for (int k = 0; k < 3; k++) pa[k] <= 16'(inner[k]) + 16'(outer[k]);
-      coef[0] <= mac_step[0] ? C3 : C0;
-      coef[1] <= mac_step[0] ? C4 : C1;
-      coef[2] <= mac_step[0] ? C5 : C2;
+  always_ff @(posedge clk) begin
+    inner_held <= inner;
+    outer_held <= outer;
+    if (run_p) begin
+      for (int k = 0; k < 3; k++) pa[k] <= 16'(inner_held[k]) + 16'(outer_held[k]);
+      coef[0] <= step_p[0] ? C3 : C0;
+      coef[1] <= step_p[0] ? C4 : C1;
+      coef[2] <= step_p[0] ? C5 : C2;
     end
+  end
 
   // The centre sample follows the products down the pipeline, because the
-  // next output's schedule starts before this one's accumulation ends.
-  logic signed [14:0] centre_i, centre_q, centre_s_i, centre_s_q;
+  // next output's schedule starts before this one's accumulation ends. The
+  // output rounding constant 2^18 is added to it as 4 at bit 16.
+  logic signed [14:0] centre_i, centre_q, centre_s_i, centre_s_q, centre_t_i, centre_t_q;
+  logic signed [15:0] centre_round;
 
   always_ff @(posedge clk) begin
     if (u_valid && u_odd) begin
@@ -230,15 +255,23 @@ module ddc (
       centre_s_i <= centre_i;
       centre_s_q <= centre_q;
     end
+    if (run_s && step_s == 2'd0) begin
+      centre_t_i <= centre_s_i;
+      centre_t_q <= centre_s_q;
+    end
+    centre_round <= 16'(step_a[1] ? centre_t_q : centre_t_i) + 16'sd4;
   end
 
-  // multiply
+  // multiply and sum, one two-input add per register
   logic signed [33:0] prod [3];
+  logic signed [33:0] prod_pair, prod_last;
   logic signed [33:0] sum3;                       // |result| < 2^32
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) prod[k] <= pa[k] * coef[k];
-    sum3 <= prod[0] + prod[1] + prod[2];
+    prod_pair <= prod[0] + prod[1];
+    prod_last <= prod[2];
+    sum3      <= prod_pair + prod_last;
   end
 
   // ACCUMULATE, ROUND, SATURATE
@@ -249,9 +282,9 @@ module ddc (
   logic               result_valid, result_q;
 
   always_ff @(posedge clk) begin
-    if (run_s && !step_s[0])
-      acc <= sum3 + (34'(step_s[1] ? centre_s_q : centre_s_i) <<< 16);
-    if (run_s && step_s[0])
+    if (run_b && !step_b[0])
+      acc <= sum3 + (34'(centre_round) <<< 16);
+    if (run_b && step_b[0])
       result <= acc + sum3;
   end
 
@@ -260,11 +293,11 @@ module ddc (
       result_valid <= 1'b0;
       result_q     <= 1'b0;
     end else begin
-      result_valid <= run_s && step_s[0];
-      result_q     <= step_s[1];
+      result_valid <= run_b && step_b[0];
+      result_q     <= step_b[1];
     end
 
-  assign rounded = 15'((result + 34'sd262144) >>> 19);
+  assign rounded = 15'(result >>> 19);
 
   function automatic logic signed [11:0] sat12(input logic signed [14:0] v);
     if (v > 15'sd2047) return 12'sd2047;

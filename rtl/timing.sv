@@ -42,6 +42,14 @@ module timing
 
   typedef enum logic [1:0] {ACQ, WAIT, TRACK} mode_t;
 
+  // CLEAR
+  // The proc reset is already released synchronously, so the pipeline and the
+  // control state clear on the clock edge with the soft reset. This keeps both
+  // resets on the flip-flops' own set/reset input. Only the output valids
+  // clear asynchronously.
+  logic clear;
+  assign clear = rst || soft_rst;
+
   // PIPELINE VALIDS
   // A sample is taken at most once every three cycles, so every stage below
   // holds its value for three cycles and each multiplier serves one complex
@@ -56,10 +64,9 @@ module timing
   assign rd_ready = !rst && !soft_rst && !hold && !settle && !v[1] && !v[2];
   assign take     = rd_valid && rd_ready;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)           v <= '0;
-    else if (soft_rst) v <= '0;
-    else               v <= {v[14:1], take};
+  always_ff @(posedge clk) begin
+    if (clear) v <= '0;
+    else       v <= {v[14:1], take};
   end
 
   // CONTROL STATE
@@ -146,10 +153,9 @@ module timing
   logic               lost;
   logic [4:1]         finish;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)           finish <= '0;
-    else if (soft_rst) finish <= '0;
-    else               finish <= {finish[3:1], cordic_done};
+  always_ff @(posedge clk) begin
+    if (clear) finish <= '0;
+    else       finish <= {finish[3:1], cordic_done};
   end
 
   always_comb begin
@@ -180,31 +186,8 @@ module timing
   assign lost = bad_next >= 3'(LOSS_COUNT) || nosync >= 9'(NOSYNC_LIMIT);
 
   // CONTROL
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      mode       <= ACQ;
-      acq_left   <= 13'd5118;
-      p          <= '0;
-      seq        <= '0;
-      phase      <= '0;
-      increment  <= '0;
-      f_track    <= '0;
-      vote_sum   <= '0;
-      vote_count <= '0;
-      bad        <= '0;
-      nosync     <= '0;
-      lost_pending <= 1'b0;
-      synced     <= 1'b0;
-      next_t1    <= '0;
-      frame_len  <= '0;
-      pend_valid <= 1'b0;
-      pend_seq   <= '0;
-      pend_n     <= '0;
-      fill       <= '0;
-      address    <= '0;
-      hold       <= 1'b0;
-      ctl0       <= '0;
-    end else if (soft_rst) begin
+  always_ff @(posedge clk) begin
+    if (clear) begin
       mode       <= ACQ;
       acq_left   <= 13'd5118;
       p          <= '0;
@@ -327,11 +310,8 @@ module timing
   assign locked      = mode == TRACK || (mode == WAIT && v[1] && boundary);
   assign sync_accept = sync_valid && locked;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      settle      <= 1'b0;
-      sync_recent <= 1'b0;
-    end else if (soft_rst) begin
+  always_ff @(posedge clk) begin
+    if (clear) begin
       settle      <= 1'b0;
       sync_recent <= 1'b0;
     end else begin
@@ -382,66 +362,108 @@ module timing
   end
 
   // CORRELATION PRODUCTS
-  // current times the conjugate of delayed, per antenna. The EBR outputs are
-  // registered once more before any logic, because their clock-to-output
-  // delay is over half the cycle.
-  logic signed [20:0] corr_re0, corr_im0, corr_re1, corr_im1;
+  // current (a + jb) times the conjugate of delayed (c - je), summed over both
+  // antennas. Each antenna has one multiplier that forms three partial
+  // products, k1 = c (a + b), k2 = a (c + e) and k3 = b (c - e), so that
+  // re = k1 - k3 and im = k1 - k2. The two antennas' partial products are
+  // added first, so one adder serves all three.
+  // The EBR outputs are registered once more before any logic, because their
+  // clock-to-output delay is over half the cycle.
+  logic signed [8:0]  corr_a [2], corr_b [2];
+  logic signed [9:0]  corr_c [2], corr_e [2];
+  logic signed [10:0] op_x [2], k2_x [2], k3_x [2];
+  logic signed [9:0]  op_y [2], k2_y [2], k3_y [2];
+  logic signed [19:0] corr_product [2];
+  logic signed [20:0] corr_sum, corr_first, corr_second;
+  logic signed [21:0] corr_re, corr_im;
 
-  timing_cmul #(.AW(9), .CW(10)) corr0 (
-    .clk, .rst, .load(v[3]),
-    .a(current[35:27]), .b(current[26:18]),
-    .c(10'($signed(delayed_held[35:27]))), .d(-10'($signed(delayed_held[26:18]))),
-    .re(corr_re0), .im(corr_im0)
-  );
-
-  timing_cmul #(.AW(9), .CW(10)) corr1 (
-    .clk, .rst, .load(v[3]),
-    .a(current[17:9]), .b(current[8:0]),
-    .c(10'($signed(delayed_held[17:9]))), .d(-10'($signed(delayed_held[8:0]))),
-    .re(corr_re1), .im(corr_im1)
-  );
-
-  // SLIDING SUM
-  logic signed [17:0] term_re, term_im;
-  logic signed [26:0] sum_re, sum_im;
-  logic signed [21:0] pair_re, pair_im;
-
-  assign pair_re = 22'(corr_re0) + 22'(corr_re1) + 22'sd2;
-  assign pair_im = 22'(corr_im0) + 22'(corr_im1) + 22'sd2;
+  assign corr_a = '{$signed(current[35:27]), $signed(current[17:9])};
+  assign corr_b = '{$signed(current[26:18]), $signed(current[8:0])};
+  assign corr_c = '{10'($signed(delayed_held[35:27])), 10'($signed(delayed_held[17:9]))};
+  assign corr_e = '{10'($signed(delayed_held[26:18])), 10'($signed(delayed_held[8:0]))};
 
   always_ff @(posedge clk) begin
-    if (v[8]) leaving <= product_line[ctl2.address[8:0]];
+    for (int k = 0; k < 2; k++) begin
+      if (v[3]) begin
+        op_x[k] <= 11'(corr_c[k]);
+        op_y[k] <= 10'(corr_a[k]) + 10'(corr_b[k]);
+        k2_x[k] <= 11'(corr_c[k]) + 11'(corr_e[k]);
+        k2_y[k] <= 10'(corr_a[k]);
+        k3_x[k] <= 11'(corr_c[k]) - 11'(corr_e[k]);
+        k3_y[k] <= 10'(corr_b[k]);
+      end else if (v[4]) begin
+        op_x[k] <= k2_x[k];
+        op_y[k] <= k2_y[k];
+      end else if (v[5]) begin
+        op_x[k] <= k3_x[k];
+        op_y[k] <= k3_y[k];
+      end
+      corr_product[k] <= 20'(op_x[k] * op_y[k]);
+    end
+  end
+
+  // k1 sums in cycle 5, k2 in 6, k3 in 7. The k1 sum takes a carry in, which
+  // rounds q half down.
+  logic signed [21:0] corr_carry;
+
+  assign corr_carry = {corr_product[0], 1'b1} + {corr_product[1], v[5]};
+
+  always_ff @(posedge clk) begin
+    corr_sum <= corr_carry[21:1];
+    if (v[6]) corr_first  <= corr_sum;
+    if (v[7]) corr_second <= corr_sum;
+    if (v[8]) begin
+      corr_re <= 22'(corr_first) - 22'(corr_sum);
+      corr_im <= 22'(corr_first) - 22'(corr_second);
+    end
+  end
+
+  // SLIDING SUM
+  // The entering and leaving terms are combined before the 27-bit add.
+  logic signed [17:0] term_re, term_im;
+  logic signed [18:0] change_re, change_im;
+  logic signed [26:0] sum_re, sum_im;
+  logic signed [17:0] enter_re, enter_im, leave_re, leave_im;
+
+  assign enter_re = ctl2.add_valid ? 18'(corr_re >>> 2) : '0;
+  assign enter_im = ctl2.add_valid ? 18'(corr_im >>> 2) : '0;
+  assign leave_re = ctl2.sub_valid ? $signed(leaving_held[35:18]) : '0;
+  assign leave_im = ctl2.sub_valid ? $signed(leaving_held[17:0]) : '0;
+
+  // The leaving term is read a cycle early, long after its own write, so that
+  // it is registered once more before the subtraction.
+  always_ff @(posedge clk) begin
+    if (v[7]) leaving <= product_line[ctl1.address[8:0]];
+    if (v[8]) leaving_held <= leaving;
     if (v[9]) begin
-      term_re      <= ctl2.add_valid ? 18'(pair_re >>> 2) : '0;
-      term_im      <= ctl2.add_valid ? 18'(pair_im >>> 2) : '0;
-      leaving_held <= leaving;
+      term_re   <= enter_re;
+      term_im   <= enter_im;
+      change_re <= 19'(enter_re) - 19'(leave_re);
+      change_im <= 19'(enter_im) - 19'(leave_im);
     end
     if (v[10]) product_line[ctl2.address[8:0]] <= {term_re, term_im};
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      sum_re <= '0;
-      sum_im <= '0;
-    end else if (soft_rst) begin
+  always_ff @(posedge clk) begin
+    if (clear) begin
       sum_re <= '0;
       sum_im <= '0;
     end else if (v[10]) begin
-      sum_re <= sum_re + 27'(term_re) - (ctl2.sub_valid ? 27'($signed(leaving_held[35:18])) : 27'sd0);
-      sum_im <= sum_im + 27'(term_im) - (ctl2.sub_valid ? 27'($signed(leaving_held[17:0])) : 27'sd0);
+      sum_re <= sum_re + 27'(change_re);
+      sum_im <= sum_im + 27'(change_im);
     end
   end
 
   // METRIC
-  // max(|re|, |im|) + min(|re|, |im|) / 2
+  // max(|re|, |im|) + min(|re|, |im|) / 2, with the ones' complement as |x|
   logic [25:0]        abs_re, abs_im, larger, smaller;
   logic [26:0]        metric;
   logic signed [26:0] peak_re, peak_im, held_re, held_im;
 
   always_ff @(posedge clk) begin
     if (v[11]) begin
-      abs_re <= 26'(sum_re < 0 ? -sum_re : sum_re);
-      abs_im <= 26'(sum_im < 0 ? -sum_im : sum_im);
+      abs_re <= 26'(sum_re ^ {27{sum_re[26]}});
+      abs_im <= 26'(sum_im ^ {27{sum_im[26]}});
     end
     if (v[12]) begin
       larger  <= abs_re > abs_im ? abs_re : abs_im;
@@ -458,10 +480,8 @@ module timing
   logic        best_valid;
   logic [26:0] best_metric;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      best_valid <= 1'b0;
-    end else if (soft_rst || cordic_done) begin
+  always_ff @(posedge clk) begin
+    if (clear || cordic_done) begin
       best_valid <= 1'b0;
     end else if (v[14] && ctl4.search && (!best_valid || metric > best_metric)) begin
       best_valid <= 1'b1;
@@ -478,7 +498,7 @@ module timing
   end
 
   timing_cordic cordic (
-    .clk, .rst, .clear(soft_rst),
+    .clk, .clear,
     .start(v[15] && ctl4.search_end),
     .x_in(peak_re), .y_in(peak_im),
     .done(cordic_done), .angle(theta)
@@ -486,10 +506,13 @@ module timing
 
   // OSCILLATOR
   // The phase advances on every sample, prefix included, so the common phase
-  // of a symbol depends only on the input.
-  logic [9:0]         nco_index;
-  logic [8:0]         table_address;
-  logic [14:0]        table_value, table_cos, table_sin;
+  // of a symbol depends only on the input. The table holds the midpoints of
+  // its 128 steps per quarter, so the phase is truncated, the mirrored entry
+  // is found by inverting the address, and odd quadrants swap the two reads.
+  // A negated rotator value is the ones' complement of the entry.
+  logic [8:0]         nco_index;
+  logic [6:0]         table_address;
+  logic [14:0]        table_value, table_first, table_second;
   logic signed [11:0] early_i0, early_q0, early_i1, early_q1;
   logic signed [11:0] rot_i0, rot_q0, rot_i1, rot_q1;
   logic signed [15:0] rot_cos, rot_sin_neg;
@@ -497,43 +520,33 @@ module timing
 
   always_ff @(posedge clk) begin
     if (v[1]) begin
-      nco_index <= 10'((phase + 32'h0020_0000) >> 22);
+      nco_index <= phase[31:23];
       {early_i0, early_q0, early_i1, early_q1} <= {x_i0, x_q0, x_i1, x_q1};
     end
     if (v[3]) {rot_i0, rot_q0, rot_i1, rot_q1} <= {early_i0, early_q0, early_i1, early_q1};
   end
 
-  // cos from entry k in cycle 2, sin from entry 256 - k in cycle 3
+  // cos magnitude in cycle 2, sin magnitude in cycle 3
   always_ff @(posedge clk) begin
-    logic [9:0] index;
-    index = 10'((phase + 32'h0020_0000) >> 22);
-    if (v[1]) table_address <= {1'b0, index[7:0]};
-    if (v[2]) table_address <= 9'd256 - {1'b0, nco_index[7:0]};
+    if (v[1]) table_address <= phase[29:23] ^ {7{phase[30]}};
+    if (v[2]) table_address <= nco_index[6:0] ^ {7{!nco_index[7]}};
   end
 
   timing_sincos table_rom (.clk, .addr(table_address), .value(table_value));
 
   always_ff @(posedge clk) begin
-    if (v[3]) table_cos <= table_value;
+    if (v[3]) table_first <= table_value;
     if (v[4]) begin
-      table_sin <= table_value;
-      quadrant  <= nco_index[9:8];
+      table_second <= table_value;
+      quadrant     <= nco_index[8:7];
     end
   end
 
-  // quadrant, then the conjugate rotator cos - j sin
-  logic signed [15:0] cos_a, cos_b;
-  assign cos_a = 16'(table_cos);
-  assign cos_b = 16'(table_sin);
-
+  // conjugate rotator cos - j sin
   always_ff @(posedge clk) begin
     if (v[5]) begin
-      case (quadrant)
-        2'd0: begin rot_cos <=  cos_a; rot_sin_neg <= -cos_b; end
-        2'd1: begin rot_cos <= -cos_b; rot_sin_neg <= -cos_a; end
-        2'd2: begin rot_cos <= -cos_a; rot_sin_neg <=  cos_b; end
-        default: begin rot_cos <= cos_b; rot_sin_neg <= cos_a; end
-      endcase
+      rot_cos     <= {1'b0, table_first} ^ {16{quadrant[1] ^ quadrant[0]}};
+      rot_sin_neg <= {1'b0, table_second} ^ {16{!quadrant[1]}};
     end
   end
 
@@ -553,14 +566,8 @@ module timing
   );
 
   // OUTPUT
-  // Round to s13. The rotator has a gain of at most sqrt(2) on s12, so the
-  // result never needs saturation.
-  function automatic logic [12:0] scale(input logic signed [29:0] value);
-    logic [15:0] rounded;
-    rounded = value[29:14] + 16'd1;
-    return rounded[13:1];
-  endfunction
-
+  // The rotator carries the rounding constant, so s13 is a plain bit slice.
+  // Its gain is at most sqrt(2) on s12, so the result never needs saturation.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ts_valid <= 1'b0;
@@ -573,10 +580,10 @@ module timing
 
   always_ff @(posedge clk) begin
     if (v[12]) begin
-      ts_i0  <= scale(rot_re0);
-      ts_q0  <= scale(rot_im0);
-      ts_i1  <= scale(rot_re1);
-      ts_q1  <= scale(rot_im1);
+      ts_i0  <= rot_re0[27:15];
+      ts_q0  <= rot_im0[27:15];
+      ts_i1  <= rot_re1[27:15];
+      ts_q1  <= rot_im1[27:15];
       ts_tag <= '{sector: SECTOR, seq: ctl3.seq};
     end
   end

@@ -1,7 +1,8 @@
 // Complex product on one multiplier, three partial products per operand set.
 module timing_cmul #(
   parameter int AW = 12,                  // a, b
-  parameter int CW = 16                   // c, d
+  parameter int CW = 16,                  // c, d
+  parameter int ROUND = 15                // re and im carry 2^(ROUND - 1)
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -10,8 +11,8 @@ module timing_cmul #(
   input  logic signed [AW-1:0]  b,
   input  logic signed [CW-1:0]  c,
   input  logic signed [CW-1:0]  d,
-  output logic signed [AW+CW+1:0] re,     // a c - b d, five cycles after load
-  output logic signed [AW+CW+1:0] im      // a d + b c
+  output logic signed [AW+CW+1:0] re,     // a c - b d + 2^(ROUND - 1), five cycles after load
+  output logic signed [AW+CW+1:0] im      // a d + b c + 2^(ROUND - 1)
 );
 
   localparam int PW = AW + CW + 1;
@@ -57,11 +58,12 @@ module timing_cmul #(
       op_y <= {k3_b[AW-1], k3_b};
     end
     product <= PW'(op_x * op_y);
-    if (stage[2]) first <= product;
+    if (stage[2]) first <= {product[PW-1:ROUND-1] + 1'b1, product[ROUND-2:0]};
     if (stage[3]) second <= product;
   end
 
   // RECOMBINE
+  // The rounding constant enters with k1, which both outputs share.
   logic done;
   always_ff @(posedge clk or posedge rst) begin
     if (rst) done <= 1'b0;

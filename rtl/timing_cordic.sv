@@ -1,7 +1,6 @@
 // Angle of the correlation peak by iterative CORDIC vectoring.
 module timing_cordic (
   input  logic               clk,
-  input  logic               rst,
   input  logic               clear,      // synchronous
   input  logic               start,
   input  logic signed [26:0] x_in,
@@ -34,83 +33,89 @@ module timing_cordic (
     endcase
   endfunction
 
-  logic signed [29:0] x, y, x_shift, y_shift, x_next, y_next;
+  typedef enum logic [1:0] {IDLE, COPY, SHIFT, ADD} state_t;
+
+  state_t             state;
+  logic signed [29:0] x, y, x_shift, y_shift;
   logic [19:0]        z;
   logic [3:0]         step, remaining;
-  logic               busy, shifting;
+  logic               y_negative;
+
+  assign y_negative = y[29];
 
   // CONTROL
-  // Step i shifts the copies right one bit per cycle, i cycles in all, then
-  // adds. The 136 cycles this takes replace two barrel shifters. The shift
-  // select is a flip-flop, because it drives 60 multiplexers.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      busy      <= 1'b0;
-      shifting  <= 1'b0;
-      step      <= '0;
-      remaining <= '0;
-      done      <= 1'b0;
-    end else if (clear) begin
-      busy      <= 1'b0;
-      shifting  <= 1'b0;
+  // Step i copies x and y into the shift registers, shifts them right one bit
+  // per cycle for i cycles, then adds. The copies are complemented when they
+  // are to be subtracted, and the adders take the missing 1 as a carry in, so
+  // no adder needs an inverter and each shift register has only two sources.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      state     <= IDLE;
       step      <= '0;
       remaining <= '0;
       done      <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
-        busy      <= 1'b1;
-        shifting  <= 1'b0;
-        step      <= '0;
-      end else if (busy && shifting) begin
-        remaining <= remaining - 4'd1;
-        if (remaining == 4'd1) shifting <= 1'b0;
-      end else if (busy) begin
-        step <= step + 4'd1;
-        if (step == 4'(STEPS - 1)) begin
-          busy <= 1'b0;
-          done <= 1'b1;
-        end else begin
-          remaining <= step + 4'd1;
-          shifting  <= 1'b1;
-        end
+        state <= COPY;
+        step  <= '0;
+      end else begin
+        case (state)
+          COPY: begin
+            remaining <= step;
+            state     <= step == 4'd0 ? ADD : SHIFT;
+          end
+          SHIFT: begin
+            remaining <= remaining - 4'd1;
+            if (remaining == 4'd1) state <= ADD;
+          end
+          ADD: begin
+            step <= step + 4'd1;
+            if (step == 4'(STEPS - 1)) begin
+              state <= IDLE;
+              done  <= 1'b1;
+            end else begin
+              state <= COPY;
+            end
+          end
+          default: ;
+        endcase
       end
     end
   end
 
   // DATAPATH
-  assign x_next = !y[29] ? x + y_shift : x - y_shift;
-  assign y_next = !y[29] ? y - x_shift : y + x_shift;
+  // A negative x is turned by half a turn with the ones' complement.
+  logic               x_flip;
+  logic signed [30:0] x_sum, y_sum;
+  logic [20:0]        z_sum;
+
+  assign x_flip = x_in[26];
+  assign x_sum  = {x, 1'b1} + {y_shift, y_negative};
+  assign y_sum  = {y, 1'b1} + {x_shift, !y_negative};
+  assign z_sum  = {z, 1'b1} + {y_negative ? ~atan_step(step) : atan_step(step), y_negative};
 
   always_ff @(posedge clk) begin
     if (start) begin
-      if (x_in < 0) begin
-        x       <= -30'(x_in);
-        y       <= -30'(y_in);
-        x_shift <= -30'(x_in);
-        y_shift <= -30'(y_in);
-        z       <= 20'h80000;
-      end else begin
-        x       <= 30'(x_in);
-        y       <= 30'(y_in);
-        x_shift <= 30'(x_in);
-        y_shift <= 30'(y_in);
-        z       <= '0;
-      end
-    end else if (busy && shifting) begin
+      x <= 30'(x_in) ^ {30{x_flip}};
+      y <= 30'(y_in) ^ {30{x_flip}};
+      z <= x_flip ? 20'h80008 : 20'd8;
+    end else if (state == ADD) begin
+      x <= x_sum[30:1];
+      y <= y_sum[30:1];
+      z <= z_sum[20:1];
+    end
+
+    if (state == COPY) begin
+      x_shift <= x ^ {30{!y_negative}};
+      y_shift <= y ^ {30{y_negative}};
+    end else if (state == SHIFT) begin
       x_shift <= x_shift >>> 1;
       y_shift <= y_shift >>> 1;
-    end else if (busy) begin
-      x       <= x_next;
-      y       <= y_next;
-      x_shift <= x_next;
-      y_shift <= y_next;
-      z       <= !y[29] ? z + atan_step(step) : z - atan_step(step);
     end
   end
 
-  logic [19:0] rounded;
-  assign rounded = z + 20'd8;
-  assign angle   = rounded[19:4];
+  // z starts at 8, which rounds the angle to 16 bits
+  assign angle = z[19:4];
 
 endmodule

@@ -47,10 +47,9 @@ Schedule
 The unit takes one sample pair at most every three cycles and holds
 ``rd_ready`` low otherwise. Every pipeline stage keeps its value for three
 cycles, so each of the four multipliers forms one complex product per sample
-from three partial products (k1 = c(a+b), k2 = a(d-c), k3 = b(c+d)). Once per
-symbol period, at the search end, input is held for about 160 cycles while the
-angle of the correlation peak is computed by a CORDIC that shifts one bit per
-cycle.
+from three partial products. Once per symbol period, at the search end, input
+is held for 174 cycles while the angle of the correlation peak is computed by
+a CORDIC that shifts one bit per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -61,11 +60,11 @@ cycle.
      - Load
    * - 112 MHz
      - 12,800
-     - 2,560 x 3 + 158 = 7,838
+     - 2,560 x 3 + 174 = 7,854
      - 61%
    * - 89.6 MHz
      - 10,240
-     - 7,838
+     - 7,854
      - 77%
 
 A converter 5 ppm fast delivers 0.013 more samples per symbol period (0.04
@@ -79,9 +78,14 @@ Correlator
 The sliding prefix correlation is
 
   P(n) = sum over m = n-511 .. n of q(m),
-  q(m) = round((r0(m) r0*(m-2048) + r1(m) r1*(m-2048)) / 4)
+  q(m) = floor((r0(m) r0*(m-2048) + r1(m) r1*(m-2048) + 1) / 4)
 
 where r is the input rounded to 9 bits per part (round half up, saturated).
+Each antenna's multiplier forms k1 = c(a+b), k2 = a(c+e) and k3 = b(c-e) for
+(a + jb)(c - je), and the two antennas' partial products are added before they
+are combined (re = k1 - k3, im = k1 - k2). The +1 in q is the carry into the
+k1 sum. It rounds half down, which has the same 1/8 LSB bias as rounding half
+up and saves an adder.
 The line holds two things in five EBR:
 
 - r(n - 2048) comes from a 2,048 x 36 line of r (four EBR), written one cycle
@@ -92,7 +96,8 @@ The line holds two things in five EBR:
 
 q is forced to zero for the first 2,048 samples after reset and the
 subtraction is off for the first 2,560, because the lines hold stale data.
-The peak metric is max(|Re P|, |Im P|) + min(|Re P|, |Im P|) / 2, and a peak
+The peak metric is max(|Re P|, |Im P|) + min(|Re P|, |Im P|) / 2, where the
+magnitude of a negative part is taken as its ones' complement (-x - 1). A peak
 is the first sample that holds the maximum of a search.
 
 .. list-table::
@@ -109,19 +114,25 @@ is the first sample that holds the maximum of a search.
    * - metric
      - 27 bits unsigned
    * - peak angle
-     - s16, 2^-16 turn, 16-step CORDIC with a 20-bit angle
+     - s16, 2^-16 turn, 16-step CORDIC with a 20-bit angle, a negative
+       real part turned by half a turn with the ones' complement
    * - carrier estimate ``f_track``
      - s16, 2^-16 bin
    * - oscillator phase and increment
      - 32 bits, 2^-32 turn, increment = ``f_track`` x 32
    * - rotator
-     - s16, 32,767 full scale, 1,024 phase steps per turn
+     - s16, 32,767 full scale, 512 phase steps per turn
    * - output
-     - s13, round(x e^(-j phase) / 2^15)
+     - s13, round(x e^(-j phase) / 2^15), round half up
 
-The rotator's phase step of 2 pi / 1024 leaves a phase error of 1.8 mrad rms,
-which is -55 dB against the signal, and it sits in LUTs because the five EBR
-are taken by the lines.
+The rotator takes the top nine bits of the phase and uses the midpoint of
+that step, so the quarter-wave table has 128 entries, cos(2 pi (k + 1/2) / 512).
+The sine is read from the mirrored entry (the address inverted), odd
+quadrants swap the two reads, and a negative value is the ones' complement of
+the entry. The phase step of 2 pi / 512 leaves a phase error of 3.5 mrad rms,
+which is -49 dB against the signal and adds about 0.05 dB to the noise of a
+256-QAM link at 30 dB SNR. The table sits in LUTs because the five EBR are
+taken by the lines.
 
 Acquisition
 -----------
@@ -236,7 +247,11 @@ Resets
 
 ``rst`` and ``soft_rst`` each clear the control state, the correlation sum and
 every pipeline valid. ``rd_ready`` is low while either is asserted, and a
-sample can be taken in the first cycle after the reset ends. A symbol that was
+sample can be taken in the first cycle after the reset ends. ``ts_valid`` and
+``ts_first`` clear asynchronously on ``rst``. The rest of the unit clears on
+the clock edge for either reset, so that both use the flip-flops' own
+set/reset input instead of a LUT per bit. This is safe because ``rst`` is held
+for several cycles and the proc clock runs through it. A symbol that was
 being emitted stops short of 2,048 samples, and the engines drop it. The
 lines keep their stale contents, which the start-up gating ignores.
 
@@ -245,37 +260,66 @@ Resources and timing
 
 Out-of-context results of one unit, Yosys ``synth_ecp5`` and
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context``, 150 MHz
-target:
+target. The first column is the unit before the area changes listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Result
+     - Before
+     - After
      - Budget
    * - LUT4 + 2 x CCU2C
      - 1,966 + 1,272 = 3,238
+     - 1,273 + 948 = 2,221
      - 2,600
    * - TRELLIS_COMB after packing
      - 3,560
+     - 2,475
      -
    * - Flip-flops
      - 2,365
+     - 2,301
      -
    * - EBR
      - 5
      - 5
+     - 5
    * - MULT18X18D
+     - 4
      - 4
      - 4 (plan 6)
    * - Fmax, seeds 1, 2 and 3
      - 167.6, 167.4 and 171.4 MHz
+     - 162.2, 165.3 and 165.2 MHz
      - 150 MHz
+   * - Cycles per symbol period
+     - 7,838
+     - 7,854
+     - 8,192
 
-The LUT count is a quarter over the budget. The largest parts are the
-pre-adders and recombining adders of the four complex multipliers (about 480),
-the CORDIC (about 630), the rotator table (about 280 LUT4 and its muxes) and
-the metric and sums.
+The LUT count is 31% below the earlier figure and within the budget. The
+changes were these:
+
+- The CORDIC complements its shifted copies instead of its adder inputs and
+  takes the missing 1 as a carry in, turns a negative x by the ones'
+  complement and starts the angle at the rounding constant. It fell from
+  about 630 to 268 LUTs, at the cost of one copy cycle per step (16 cycles
+  per symbol period).
+- The rotator table went from 257 to 128 entries (512 phase steps at their
+  midpoints), and the quadrant logic became address inversion and a ones'
+  complement. The table fell from about 280 to 117 LUTs.
+- Both resets act on the flip-flops' own set/reset input (about 190 LUTs).
+- The correlator adds the two antennas' partial products before combining
+  them and no longer negates the delayed sample's imaginary part. The sliding
+  sum adds the difference of the entering and leaving terms, and the rotator
+  rounding constant enters with k1. Every add has two inputs, because Yosys
+  maps a sum of three or more operands into LUT-based compressors.
+
+The largest parts are now the two derotating multipliers with their
+pre-adders and recombining adders (187 LUTs for one synthesized alone, and the
+second shares its coefficient side), the CORDIC (268), the rotator table
+(117), the metric and sums, and the control.
 
 Verification
 ------------
@@ -292,5 +336,5 @@ Verification
   timing jump and one on the sync timeout, and a soft reset and a proc reset
   in mid-symbol, each with a sample offered in the first cycle after it. With
   samples always offered the bench also fails if a symbol period takes more
-  than 8,192 cycles (7,838 were measured).
+  than 8,192 cycles (7,854 were measured).
 - ``tb/timing/synth.sh`` gives the figures above.

@@ -123,8 +123,8 @@ def run(model, rx, kinds, n_data, lead, delay, ppm, sync=True):
 def test_cos_table_matches_rtl():
     text = (ROOT / "rtl" / "timing_sincos.sv").read_text()
     entries = {int(a): int(b) for a, b in re.findall(r"cos_table\[(\d+)\]\s*=\s*15'd(\d+);", text)}
-    assert len(entries) == 257
-    assert all(entries[k] == timing.COS_TABLE[k] for k in range(257))
+    assert len(entries) == 128
+    assert all(entries[k] == timing.COS_TABLE[k] for k in range(128))
 
 
 def test_cordic_angle():
