@@ -13,7 +13,7 @@ RELEASE_SEEDS := 1 2 3 4
 RTL_PKGS := $(sort $(shell grep -l "^package" rtl/*.sv))
 RTL := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(wildcard rtl/*.sv)))
 PRIMS := $(sort $(wildcard sim/prims/*.v))
-UNIT_BENCHES := $(sort $(wildcard tb/*/run.sh))
+UNIT_BENCHES := $(filter-out tb/top/run.sh,$(sort $(wildcard tb/*/run.sh)))
 
 # Stage folders are named by the content of their inputs and the tool
 # versions, so a fresh checkout reuses a result only when nothing changed.

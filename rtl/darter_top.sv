@@ -154,7 +154,7 @@ module darter_top
 
     // Both decimators run in step from one valid, so antenna 1's valid is
     // the same cycle as antenna 0's.
-    cdc_fifo #(.WIDTH(48), .DEPTH_LOG2(4)) sample_fifo (
+    cdc_fifo #(.WIDTH(48), .DEPTH_LOG2(6)) sample_fifo (
       .wr_clk(word_clk[k]), .wr_rst(word_rst[k]),
       .wr_valid(ddc_valid0), .wr_ready(fifo_ready), .wr_data({ddc_i0, ddc_q0, ddc_i1, ddc_q1}),
       .rd_clk(proc_clk), .rd_rst(proc_rst),
@@ -254,7 +254,6 @@ module darter_top
       .est_req, .est_gnt, .est_addr, .est_we, .est_wdata, .est_re, .est_raddr, .est_rdata, .est_done
     );
 
-    // The H store has one address, shared by the estimator's reads and writes.
     tracker tracker_unit (
       .clk(proc_clk), .rst(proc_rst), .sector_rst(sector_rst[k]),
       .bin0_valid, .bin0_first(bin_first[E0]), .bin0_last(bin_last[E0]), .bin0_index(bin_index[E0]),
@@ -262,8 +261,8 @@ module darter_top
       .bin1_valid, .bin1_first(bin_first[E1]), .bin1_last(bin_last[E1]), .bin1_index(bin_index[E1]),
       .bin1_i(bin_i[E1]), .bin1_q(bin_q[E1]), .bin1_tag(bin_tag[E1]),
       .cls_valid, .cls_seq, .cls_data, .cls_header,
-      .est_req, .est_gnt, .est_addr(est_we ? est_addr : est_raddr), .est_we, .est_wdata,
-      .est_re, .est_rdata, .est_done,
+      .est_req, .est_gnt, .est_addr, .est_we, .est_wdata,
+      .est_re, .est_raddr, .est_rdata, .est_done,
       .eq_valid(eq_valid[k]), .eq_ready(eq_ready[k]), .eq_first(eq_first[k]), .eq_last(eq_last[k]),
       .eq_header(eq_header[k]), .eq_data(eq_data[k]),
       .overrun_count(store_overruns[k])

@@ -149,6 +149,18 @@ Stage 2 computes 12 products per output (six pairs each for I and Q), so
 three multipliers work for four word cycles: I pairs 0 to 2, I pairs 3 to 5,
 Q pairs 0 to 2, Q pairs 3 to 5. Both stages have unity gain at DC.
 
+Every add in the decimator has two inputs and a register after it, because
+Yosys maps a sum of three or more operands into LUT-based compressors. Stage 1
+forms 9 p0 - 58 p1 + 305 p2 (p the pre-added pairs) in four register levels
+from 5 p2 + 1, 15 p2, 9 p0 and 7 p1, and its rounding constant 64 enters as
+the carry into 5 p2 + 1. Stage 2 adds its three products in two levels, and
+the output rounding constant 2^18 is added to the centre sample (4 at bit
+16). The operands that each multiplier selects from the pair line are
+registered before the pre-add, which maps the four-way selects into fewer
+LUTs. None of this changes the arithmetic. It adds four word cycles of latency,
+so ``out_valid`` rises 17 cycles after the input sample that completes an
+output is presented (13 before).
+
 .. list-table::
    :header-rows: 1
 
@@ -208,15 +220,18 @@ the largest seen over 200,000 random samples).
 Sample FIFO
 ^^^^^^^^^^^
 
-The sample FIFO of each sector (16 x 48 bits, ``{i0, q0, i1, q1}``) is
+The sample FIFO of each sector (64 x 48 bits, ``{i0, q0, i1, q1}``) is
 written once per four word cycles (44.6 ns) and read by the timing unit in at
 most 3 proc cycles per pair, 33.5 ns at 89.6 MHz and 26.8 ns at 112 MHz. The
-reader is faster than the writer even with the converter 5 ppm fast, so the
-level does not build up. What it must hold is the pointer latency: the writer
-sees a freed entry at most 3 word cycles plus 1 proc cycle after the read,
-which is less than one write interval, so the occupancy seen by the writer
-never exceeds 2. A depth of 16 leaves 13 entries, so the timing unit can stop
-reading for up to 13 write intervals (580 ns, 52 cycles at 89.6 MHz) without
+reader is faster than the writer on average, but it stops reading for about
+160 proc cycles at the end of every peak search, as the timing unit's
+schedule states. That is 1.79 us at 89.6 MHz, or 41 write intervals with the
+converter 5 ppm fast. The writer sees a freed entry at most 3 word cycles plus
+1 proc cycle after the read, so up to 2 more entries look occupied. A depth of
+64 therefore leaves 21 entries of margin. A depth of 16 was too small and
+dropped 345 to 405 pairs per sector in the top-level testbench. The FIFO sits
+in distributed RAM, so the depth costs no block RAM. The timing unit can stop
+reading for up to 62 write intervals (2.76 us) without
 a drop. A full FIFO drops the pair and the top level counts it.
 
 Crossings
@@ -282,7 +297,8 @@ run out of context, because its IDDRX2F cells need pads. The LPF constrains
 the DCO port to 268.8 MHz, the gear clock net to 180 MHz and the FCO port
 (the word clock) to 120 MHz, about a third above the gear and word rates. The
 decimator alone is also run out of context at 150 MHz. LUTs below count LUT4
-cells plus two per CCU2C.
+cells plus two per CCU2C. The decimator's earlier figures, before the two-input
+adds and the registered operand selects, are given for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -299,21 +315,35 @@ cells plus two per CCU2C.
      - 0
      - 0
      - 261
-   * - ddc (each)
-     - 937
+   * - ddc (each), before
+     - 681 + 256 = 937
      - 0
      - 3
      - 0
      - 1,086
-   * - capture and two ddc, synthesized together
+   * - ddc (each)
+     - 336 + 400 = 736
+     - 0
+     - 3
+     - 0
+     - 1,485
+   * - capture and two ddc, synthesized together, before
      - 2,152
      - 6 DPR16X4
      - 6
      - 0
      - 2,432
+   * - capture and two ddc, synthesized together
+     - 886 + 830 = 1,716
+     - 6 DPR16X4
+     - 6
+     - 0
+     - 3,230
 
-That is 1,076 LUTs and 3 multipliers per antenna, against a budget of 1,100
-and 3.
+That is 858 LUTs and 3 multipliers per antenna, against a budget of 1,100
+and 3. The decimator is 21% smaller than before, and it has 399 more
+flip-flops in its pipeline registers. Most of the remaining LUT4 cells are the
+four-way operand selects of stage 2 (about 250).
 
 .. list-table::
    :header-rows: 1
@@ -325,22 +355,26 @@ and 3.
      - Seed 3
    * - gear
      - 180 MHz
-     - 196.6 MHz
-     - 227.1 MHz
-     - 234.1 MHz
+     - 260.7 MHz
+     - 248.6 MHz
+     - 252.2 MHz
    * - word
      - 120 MHz
-     - 158.9 MHz
-     - 155.3 MHz
-     - 151.7 MHz
+     - 172.4 MHz
+     - 171.2 MHz
+     - 176.9 MHz
    * - ddc alone, out of context
      - 150 MHz
-     - 162.8 MHz
+     - 182.6 MHz
      -
      -
 
+``place.sh`` runs the decimator alone with nextpnr's default seed and reports
+177.2 MHz. Before the change the word clock reached 158.9, 155.3 and 151.7 MHz and the
+decimator alone 162.8 MHz.
+
 The paths between the gear and word clocks, which are the synchronizer
-inputs only, have routed delays of 0.96 to 1.15 ns against the 7.44 ns gear
+inputs only, have routed delays of 0.91 to 1.13 ns against the 7.44 ns gear
 period. The same script packs a variant with the FCO pad also on an IDDRX2F
 and fails if nextpnr accepts it, so the training choice is revisited when the
 tools change.
