@@ -1,0 +1,408 @@
+Verification
+============
+
+The image is verified against the bit-exact model in ``model/``. The
+top-level testbench drives the converter pins bit by bit, configures the
+image over the host port and decodes the link pins, so it checks the design
+only where the interface note defines it. Two unit benches check the
+transform engine and the tracking unit against their models. They are
+written from the specification and are separate from the benches in
+``tb/transform`` and ``tb/tracker``. Every bench prints one line per check
+and a summary ``N passed, M failed``, and its script exits non-zero unless
+that line shows no failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it runs
+   * - ``tb/top/run.sh OUT_DIR [CASE ...]``
+     - bench models, then the top-level bench on each case
+   * - ``tb/top/run_bfm.sh OUT_DIR``
+     - the link decoder and converter model against ``model/link.py`` and
+       ``model/converter.py``
+   * - ``tb/top/coverage.sh OUT_DIR THRESHOLD [CASE ...]``
+     - the top-level bench built with ``--coverage-line``, line coverage per
+       RTL file, fails below the threshold in percent
+   * - ``tb/unit_fft/run.sh [OUT_DIR]``
+     - transform engine against ``model/fft.py``
+   * - ``tb/unit_tracker/run.sh [OUT_DIR]``
+     - tracking unit against ``model/tracker.py``
+
+Top-level testbench
+-------------------
+
+``tb/top/tb_top.sv`` instantiates ``darter_top`` with the primitive models of
+``sim/prims`` and runs on Verilator (``--binary --timing --assert``, time
+precision 1 fs so that the converter clocks can drift by fractions of a ppm).
+
+Stimulus
+^^^^^^^^
+
+- The 44.8 MHz reference runs from time zero and ``reset_n`` is released
+  after 2 us.
+- The host model (quad-SPI, mode 0, SCK at 4 MHz) polls ``CLOCK_STATUS``
+  until both PLLs are locked and proc and the link are out of reset, reads
+  ``ID``, writes ``SECTOR_CONTROL`` of each sector (enable, modulation and N
+  from the case), checks the status command and reads every setting back.
+- Each converter model (``tb/top/adc_bfm.sv``) drives its four lanes, DCO and
+  FCO per half bit from the converter file of the case. Its bit clock has its
+  own offset and a slow sinusoidal drift on top: +30 +-12 ppm (period
+  310 us), -45 +-20 ppm (470 us) and +12 +-8 ppm (230 us). It decodes the
+  write frames of its configuration port with the register map of the
+  interface note and sends the user pattern while the active test mode is
+  0x8, so the capture sequencer trains it over the configuration bus. For an
+  RTL tree without an instance of ``capture_seq``, ``run.sh`` passes
+  ``+train_probe`` and the model instead follows the capture unit's
+  ``train_req`` 1.5 us after it changes, which is the configuration delay
+  that the front-end bench assumes.
+- The link decoder (``tb/top/link_decoder.sv``) samples the five lanes on
+  both edges of ``link_clk``, locks on two alignment groups in a row (up to
+  8 bits of lane skew), follows a later alignment at another phase, parses
+  cells, checks the trailing zeros and the CRC-32/MPEG-2, and rebuilds each
+  sector's symbols from the headers.
+
+The capture passes the pattern pairs that arrive between ``aligned`` and the
+return to normal output on to the decimators, as the interface note says. The
+model chain must therefore see the same pairs ahead of the converter file,
+or no output can match. ``run.sh`` runs the bench once to alignment
+(``+align_only``), which reports the number of pattern pairs per converter
+(2,359 to 2,367 with the capture sequencer, 138 with ``+train_probe``), and
+then runs ``tb/top/case.py expect``, which runs the model chain on the file
+with that many pattern pairs in front. The full run checks that the number
+is the same. The expected files written by ``model/stimulus.py`` assume no
+pattern pairs, so they differ from these in every value.
+
+Checks
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - host port
+     - status 00 on every access, ``ID`` 0x44524551, settings read back
+   * - capture
+     - the pairs into each decimator are the pattern pairs, then the file in
+       order with none lost or changed, and the converter was asked for the
+       pattern once
+   * - symbols
+     - every expected symbol of every sector arrives in order with its header
+       and all 1,344 bin words bit for bit. A symbol is identified by sector,
+       modulation, index and frame, and its status bits are compared as part
+       of the symbol
+   * - link
+     - no cell with a bad CRC, no unknown group, no cell that is not the next
+       one of its sector, one alignment lock
+   * - H store port
+     - a read under the grant returns, two cycles after ``est_re``, the word
+       the estimator last wrote to that bin in the same grant
+   * - R1
+     - T2's last sample at the pins to the rising ``w_valid`` of the tracking
+       unit, every frame, at most two symbol periods (228.6 us)
+   * - latency
+     - each symbol's last sample at the pins to the last bit of its last cell
+       at the link pins, at most four symbol periods (457.1 us)
+   * - R9
+     - ``LINK_STATUS`` zero and the drop field of every ``SECTOR_STATUS``
+       zero at the end, read over the host port
+   * - sample FIFO
+     - ``SAMPLE_DROPS`` of every sector zero at the end
+   * - R10
+     - the tracking unit's assertion is compiled in (``run.sh`` looks for its
+       message in the generated model) and does not fire, and a bench
+       monitor counts ``est_we`` while ``h_busy``
+   * - R7 (option ``+ctrl_reset_us``)
+     - a ctrl reset through ``DOMAIN_RESET`` in mid-traffic, after which every
+       ``SECTOR_CONTROL`` reads back its setting and every other check still
+       holds
+   * - R3 (option ``+link_reset_cells``)
+     - a link gear reset through ``DOMAIN_RESET`` once the decoder has taken
+       the given number of cells, so in the middle of a burst. The decoder
+       must align a second time, no cell may come twice or out of order, at
+       most one cell may be cut, and every symbol must arrive, whole and bit
+       for bit or with cells missing. The cells missing from symbols that
+       arrived in part must equal the link-side drop count of
+       ``LINK_STATUS`` or fall short of it by at most 2 (the interface note
+       allows a cell just sent to be counted as dropped). A reset drops cells
+       for a few microseconds, so a symbol with no cell at all fails
+
+The last sample of a symbol is taken from the uplink model as converter
+sample ceil(4 (p + 2047 (1 + sco))) + 3, where p is the baseband position of
+the symbol's useful part, and no later than the last sample of the file. Its
+time at the pins is the end of that word as the converter model sent it.
+
+Cases
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - ``in_step_pedb_qam256``
+     - 256-QAM, Pedestrian B, N = 2, three frames, the three sectors in step
+   * - ``short_qpsk``
+     - QPSK on sectors A and B, 16-QAM on C, N = 3 or 2, sectors offset
+   * - ``short_pedb_qam256``
+     - 256-QAM, Pedestrian B, N = 2 or 3, sectors offset by up to 1,913
+       samples
+   * - ``short_qpsk+ctrl_reset_us=900``
+     - ``short_qpsk`` with a ctrl reset at 900 us
+   * - ``in_step``, ``product_n46``
+     - mixed profiles and modulations in step, and N = 46 in step (not in the
+       default list)
+
+A short case simulates about 2.3 ms and takes 1 to 3 minutes on one core,
+depending on the load. ``run.sh`` runs two cases at a time (``TOP_JOBS``).
+
+Bench models
+^^^^^^^^^^^^
+
+``tb/top/run_bfm.sh`` checks the bench models before they judge the design.
+The decoder reads a lane stream that ``model/link.py`` serialized from random
+symbols of three sectors with idle groups between the cells, and must rebuild
+every symbol. The same stream with one bit inverted inside a cell must give
+a CRC failure and a failed symbol, and a stream with one cell left out must
+give one missing cell where gaps are allowed and a failed symbol where not. The converter model is sampled on every
+bit clock edge and ``model/converter.py`` recovers the words, which must be
+pattern words and then the file, once with ``+train_probe`` and once with the
+test mode written over the configuration port (with a cut frame in between
+that must change nothing). The measured clock must span its offset and
+drift, and a file with one sample changed must be refused.
+
+Unit benches
+------------
+
+Transform engine
+^^^^^^^^^^^^^^^^
+
+``tb/unit_fft`` drives one ``fft_engine`` with three streams in step, as the
+timing units of two sectors write them at 112 MHz. Every symbol is 2,048
+samples after a 512-sample gap, one sample per 5-cycle slot at a random cycle
+of the slot, and the last sample of all three streams falls on one cycle. The
+samples are Gaussian at the nominal 566 LSB rms, some symbols at twice that.
+When stream 2's transform of symbol 2 has sent 700 bins the bench raises that
+stream's sector reset for 40 cycles and mutes the stream until its next first
+sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - bins
+     - index and value of every bin against ``model/fft.py``, in output
+       order, ``bin_first`` and ``bin_last`` in place, tag and stream constant
+   * - completeness
+     - every symbol written in full and not reset is transformed in full
+   * - sector reset
+     - the stopped transform sends no bin later than two cycles after the
+       reset, has no ``bin_last``, and ``drop_count`` counts it on its stream
+       alone
+   * - schedule
+     - last sample to last bin at most 8,261 cycles
+   * - buffer
+     - high-water mark at most 2,356 (2,355 plus one for the slot jitter), no
+       overflow, no framing error
+
+Tracking unit
+^^^^^^^^^^^^^
+
+``tb/unit_tracker`` drives one ``tracker`` as the engines, the estimator and
+the link would, one transform per symbol period of 12,800 cycles. The second
+antenna starts up to 3,000 cycles after the first. Each classification comes
+1 to 60 cycles after the later ``bin_last``. The estimator side takes the
+grant, writes random scratch words, reads every eighth back, writes the final
+H and raises ``est_done``. While the final H goes in, the word written eight
+bins earlier is read back on the same cycles, as the interface allows. Every
+driver changes its signals after a falling edge, because Verilator runs a
+non-blocking assignment in an initial block as a blocking one. The channel is a smooth random 2x2 channel per
+bin at 32 dB SNR, 16-QAM, and the data symbols carry a carrier residue of
+0.004 bin per symbol period and an 8 ppm sample-clock offset, both growing
+from the training on. ``eq_ready`` is random at 100, 20, 50 and 70%.
+
+Two frames run normally. In the third the estimator holds the grant while
+three data symbols arrive, so two wait for W and the third finds no free
+slot. The model sees the same order of store events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - output
+     - every header and bin word against ``model/tracker.py``, ``eq_first``
+       and ``eq_last`` in place
+   * - hold
+     - an offered word does not change or go away until it is taken
+   * - H store
+     - scratch and final words read back two cycles after ``est_re``
+   * - grant
+     - ``est_gnt`` is not high two cycles after ``est_req`` fell
+   * - overrun
+     - ``overrun_count`` is 1 after the one symbol dropped
+   * - R5
+     - the generator stops unless the model's worst symbol EVM is below
+       -20 dB with pilot correction and at least 6 dB worse without it
+       (-32.3 dB and -16.9 dB), so a bit-exact output shows that the RTL
+       removes both offsets
+
+Results
+-------
+
+The RTL changed while these runs were made, so the figures belong to the
+tree of their run. A diagnostic build, made only to see past the first
+fault, compiles a copy of the RTL in ``build/`` whose ``darter_top.sv`` has a
+64-deep sample FIFO. It is not part of any script, and its figures only show
+what the rest of the chain does once the sample FIFO holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``tb/top/run_bfm.sh build/tb/bfm``
+     - pass: 168 cells rebuilt, the inverted bit, the missing cell and the
+       changed sample caught, both test-mode paths
+   * - ``tb/unit_fft/run.sh``
+     - pass, 7 checks: bins bit for bit, reset stop after 702 bins, worst
+       latency 8,237 cycles, high-water mark 2,356 on the third stream
+   * - ``tb/unit_tracker/run.sh``
+     - pass, 6 checks: all 10 symbols bit for bit with random back-pressure
+       and both offsets, including the two held while the grant was held,
+       5,184 H reads under the grant (1,536 per frame on cycles shared with a
+       write), one overrun counted, and a corrupted value refused
+   * - ``tb/top/run.sh build/tb/top``
+     - fail on every case, 27 to 30 checks pass and 10 fail per case, all
+       from the sample FIFO drops. The four default cases took 4 minutes two
+       at a time and 8 minutes one at a time, and the five with the R3 case
+       6.4 minutes two at a time, on a loaded machine
+   * - ``tb/top/coverage.sh build/tb/coverage 90 short_qpsk in_step_pedb_qam256``
+     - 92.6% of 3,386 line points (pass), from failing runs. Below 80%:
+       ``est_prbs`` 31%, ``fft_core`` 75%, ``capture_monitor`` 77%,
+       ``capture_seq`` 78%, ``timing_cordic`` 78%. Files whose lines carry
+       no coverage point in Verilator (``reset_sync``, ``link_crc`` and the
+       wrappers) are listed as none and left out of the total
+   * - diagnostic build, ``in_step_pedb_qam256`` and ``short_qpsk``
+     - pass, 37 of 37 checks each: every symbol bit for bit
+   * - diagnostic build, ``product_n46`` and
+       ``in_step_pedb_qam256+link_reset_cells=150``, on a later tree
+     - every check passes except the symbols, whose values differ from the
+       model in a few LSBs from the first symbol on (34 and 35 checks pass,
+       3 fail). Several units were changing at the time
+
+Top-level figures with the three sectors in step at 112 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - RTL in the tree, ``in_step_pedb_qam256``
+     - Diagnostic build
+   * - sample FIFO drops per sector
+     - 345 to 360
+     - 0
+   * - estimator H reads correct
+     - all (6,144 to 9,216)
+     - all (13,824)
+   * - R1, worst frame
+     - 650 us, and frames without W
+     - 213.5 us (93% of 228.6 us), ``product_n46``
+   * - latency, worst symbol
+     - symbols lost
+     - 174.4 us over 414 symbols, ``product_n46``. The first data symbol of
+       a frame takes 161 to 175 us and the others 127 to 139 us
+   * - R9 drop counters
+     - zero
+     - zero with N = 46, 11,592 cells
+   * - R10
+     - no H write during a data symbol
+     - no H write during a data symbol
+   * - R7 readback after a ctrl reset
+     - pass
+     -
+   * - R3 link gear reset after 150 cells
+     - 3 cells missing, 3 counted, second lock seen. The case fails on the
+       symbols lost to the FIFO drops
+     - 3 cells missing, 3 counted, one cut cell, second lock seen
+   * - capture, link framing, host port
+     - pass
+     - pass
+
+Faults found
+^^^^^^^^^^^^
+
+- The timing unit holds its input for about 160 cycles at each search end
+  (timing specification, schedule), but the sample FIFO of 16 words covers
+  only 13 write intervals, 52 cycles at 89.6 MHz (front-end specification,
+  sample FIFO). The FIFO drops about 19 pairs per symbol period in every
+  sector, and the sectors lose their symbol timing. The two figures
+  contradict each other. With a 64-deep FIFO the same tree passed every
+  check on two cases.
+- The tree first had one H store address at the tracking unit, and the top
+  level chose the write address whenever ``est_we`` was high, against the
+  separate read port of the interface note. The estimator reads and writes
+  in the same cycle on about 6,100 cycles per frame. The tracking unit now
+  has ``est_raddr``, and every read under the grant returns the word written.
+- R1 has 7% margin at 112 MHz (213.5 us measured). The tracking
+  specification counts W ready (16,700 cycles) from T2's last bin, but R1
+  counts from T2's last sample at the pins, which adds the engine's wait and
+  latency with the sectors in step (8,261 cycles in the transform
+  specification). The sum, 24,961 cycles, is 223 us at 112 MHz and 279 us at
+  89.6 MHz, above the 228.6 us deadline.
+- ``tb/top/compare_stages.py`` compares a stage dump (``+dump``) of sector 0
+  with the model. On the diagnostic build the timing output matched the
+  model for all 17 symbols of ``short_qpsk``.
+- The expected files of ``model/stimulus.py`` assume that the decimators
+  start with the first sample of the converter file, which the capture does
+  not do (see the stimulus section).
+
+Review faults
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Covered by
+     - State
+   * - R1
+     - top level, three sectors in step, 112 MHz
+     - fails in the tree, 213.5 us in the diagnostic build
+   * - R3
+     - top level, ``+link_reset_cells``, link gear reset only
+     - passes in the diagnostic build, proc and converter resets not
+       covered
+   * - R4
+     - not covered: the processing clock cannot be set to 89.6 MHz from the
+       bench
+     - open
+   * - R5
+     - ``tb/unit_tracker``
+     - passes
+   * - R7
+     - top level, ``+ctrl_reset_us``
+     - readback passes, the symbol checks fail for the reasons above
+   * - R9
+     - top level, drop counters over the host port, three sectors in step,
+       N = 46 in ``product_n46``
+     - counters zero in both builds
+   * - R10
+     - top level, assertion compiled in and a bench monitor
+     - does not fire
+
+Not covered
+-----------
+
+- Resets of proc, of a sector or of a converter domain, lane errors, clock
+  loss and return. Their outcome depends on when the sector reacquires, which
+  the model chain does not predict, so they need a different reference.
+- ``product_n46`` is not in the default list, because it takes about 17 ms
+  of simulated time and 6 minutes.
+- R1 and the latency bound at 89.6 MHz.
+- ``link_enable`` low.
+- Quad-SPI bursts, register reads during traffic other than those above,
+  configuration-bus reads and the interrupt.
+- The converter model does not answer configuration reads.

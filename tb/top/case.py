@@ -1,0 +1,109 @@
+"""Inputs and expected link output of a top-level case, from the bit-exact model chain.
+
+prepare writes the converter files and the reference points of each sector.
+expect runs the chain on what the decimators see, which is the file preceded
+by the training pattern pairs that the capture delivers after it aligns.
+"""
+import argparse
+import json
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+
+from model import air, chain, converter, link, stimulus  # noqa: E402
+
+MODULATION = {"qpsk": 0, "qam16": 1, "qam64": 2, "qam256": 3}
+PATTERN = int(converter.to_signed12(np.array([converter.TRAIN_PATTERN]))[0])
+
+
+def last_sample(uplink, symbol, sco_ppm):
+    """Converter sample index of the last useful sample of a sent symbol, within the file."""
+    end = uplink.positions[symbol] + (air.NFFT - 1) * (1.0 + sco_ppm * 1e-6)
+    return min(int(np.ceil(4 * end)) + 3, len(uplink.converter) - 1)
+
+
+def prepare(case_path, folder):
+    case = stimulus.load_case(case_path)
+    links = stimulus.uplinks(case)
+    arguments = []
+    points = {}
+    for k, (uplink, settings) in enumerate(zip(links, case["sectors"])):
+        samples = uplink.converter
+        if tuple(samples[0]) == (PATTERN, PATTERN):
+            print(f"converter {k}: first sample equals the training pattern", file=sys.stderr)
+            return 1
+        np.save(folder / f"conv{k}.npy", samples)
+        codes = [((int(a) & 0xFFF) << 12) | (int(b) & 0xFFF) for a, b in samples]
+        (folder / f"conv{k}.hex").write_text("".join(f"{c:06x}\n" for c in codes))
+        arguments += [f"+conv{k}={folder / f'conv{k}.hex'}", f"+nconv{k}={len(samples)}"]
+
+        kinds = uplink.sent.kinds
+        t2 = [s for s, kind in enumerate(kinds) if kind == "T2"]
+        data = [s for s, kind in enumerate(kinds) if kind == "data"]
+        points[k] = {"t2": [last_sample(uplink, s, settings["sco_ppm"]) for s in t2],
+                     "data": [last_sample(uplink, s, settings["sco_ppm"]) for s in data]}
+        (folder / f"t2_{k}.hex").write_text("".join(f"{v:08x}\n" for v in points[k]["t2"]))
+        arguments += [f"+t2_{k}={folder / f't2_{k}.hex'}", f"+nt2_{k}={len(t2)}"]
+
+        control = (settings["n"] << 8) | (MODULATION[settings["modulation"]] << 4) | 1
+        arguments.append(f"+control{k}={control:08x}")
+
+    (folder / "points.json").write_text(json.dumps(points) + "\n")
+    (folder / "case.json").write_text(json.dumps(case) + "\n")
+    (folder / "inputs.args").write_text("\n".join(arguments) + "\n")
+    return 0
+
+
+def expect(folder, prefixes):
+    case = json.loads((folder / "case.json").read_text())
+    points = json.loads((folder / "points.json").read_text())
+    arguments = []
+    for k, settings in enumerate(case["sectors"]):
+        samples = np.load(folder / f"conv{k}.npy")
+        lead = np.full((prefixes[k], 2), PATTERN, dtype=np.int64)
+        receiver = chain.SectorChain(k, settings["n"], settings["modulation"], fixed=True)
+        receiver.run(np.concatenate([lead, samples]))
+        if receiver.standins:
+            print(f"sector {k}: no bit-exact model of {', '.join(receiver.standins)}", file=sys.stderr)
+            return 1
+        codes = receiver.codes
+        sent = case["frames"] * settings["n"]
+        if len(codes) != sent:
+            print(f"sector {k}: the model equalized {len(codes)} of {sent} data symbols", file=sys.stderr)
+            return 1
+
+        words = []
+        latency_points = []
+        data_points = points[str(k)]["data"]
+        for header, values in codes:
+            words.append(int(header) & 0xFFFFFFFF)
+            words.extend(link.symbol_words(values))
+            fields = link.header_fields(int(header))
+            latency_points.append(data_points[fields["frame"] * settings["n"] + fields["symbol"] - 2])
+        (folder / f"exp{k}.hex").write_text("".join(f"{w:012x}\n" for w in words))
+        (folder / f"lat{k}.hex").write_text("".join(f"{v:08x}\n" for v in latency_points))
+        arguments += [f"+exp{k}={folder / f'exp{k}.hex'}", f"+nsym{k}={len(codes)}",
+                      f"+lat{k}={folder / f'lat{k}.hex'}", f"+prefix{k}={prefixes[k]}"]
+    (folder / "expect.args").write_text("\n".join(arguments) + "\n")
+    return 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("step", choices=["prepare", "expect"])
+    parser.add_argument("folder")
+    parser.add_argument("--case")
+    parser.add_argument("--prefix", type=int, nargs=3)
+    args = parser.parse_args(argv)
+    folder = Path(args.folder).resolve()
+    folder.mkdir(parents=True, exist_ok=True)
+    if args.step == "prepare":
+        return prepare(args.case, folder)
+    return expect(folder, args.prefix)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

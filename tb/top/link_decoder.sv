@@ -1,0 +1,308 @@
+// Decoder side of the output link: lane capture, alignment, cell parsing and symbol check.
+`timescale 1ps / 1fs
+module link_decoder #(
+  parameter int MAX_SKEW  = 8,
+  parameter int MAX_WORDS = 1 << 18
+) (
+  input logic       link_clk,
+  input logic [4:0] link_d
+);
+
+  localparam logic [43:0] ALIGN_SYNC = 44'hB38F0E5AC6D;
+  localparam logic [47:0] IDLE_WORD  = 48'hF0F0F0F0F0F0;
+  localparam int          NDATA      = 1344;
+
+  // EXPECTED SYMBOLS
+  // exp<k>.hex holds per symbol its header, then its 1344 bin words.
+  logic [47:0] expected [3][MAX_WORDS];
+  int          expected_symbols [3];
+  longint      symbol_done_ps [3][MAX_WORDS / (NDATA + 1)];
+
+  // RESULTS
+  int cells_good = 0;
+  int cells_bad = 0;                         // CRC or tail errors
+  int cells_unexpected = 0;                  // good CRC, but not the next cell of its sector
+  int unknown_groups = 0;
+  int align_groups = 0;
+  int idle_groups = 0;
+  int locks = 0;
+  int symbols_matched [3] = '{0, 0, 0};
+  int symbols_failed [3] = '{0, 0, 0};
+  int next_symbol [3] = '{0, 0, 0};
+  int next_cell [3] = '{0, 0, 0};
+  bit symbol_bad [3] = '{0, 0, 0};
+  bit symbol_gap [3] = '{0, 0, 0};
+  int cells_in_symbol [3] = '{0, 0, 0};
+  int symbols_incomplete [3] = '{0, 0, 0};
+  int missing_cells = 0;                     // in symbols of which some cells arrived
+  int symbols_absent = 0;                    // symbols of which no cell arrived
+  int duplicate_cells = 0;
+  bit allow_gaps = 0;                        // resets may drop cells, which are then counted as missing
+  int first_errors = 0;
+
+  initial begin
+    string path;
+    allow_gaps = $test$plusargs("allow_gaps") || $test$plusargs("link_reset_cells");
+    for (int k = 0; k < 3; k++) begin
+      expected_symbols[k] = 0;
+      if ($value$plusargs($sformatf("exp%0d=%%s", k), path)) begin
+        $readmemh(path, expected[k]);
+        void'($value$plusargs($sformatf("nsym%0d=%%d", k), expected_symbols[k]));
+      end
+    end
+  end
+
+  function automatic bit all_done();
+    for (int k = 0; k < 3; k++)
+      if (symbols_matched[k] + symbols_failed[k] + symbols_incomplete[k] < expected_symbols[k]) return 0;
+    return 1;
+  endfunction
+
+  // CRC-32/MPEG-2
+  function automatic logic [31:0] crc_word(logic [31:0] crc, logic [47:0] word);
+    for (int b = 47; b >= 0; b--) begin
+      logic top = crc[31] ^ word[b];
+      crc = crc << 1;
+      if (top) crc ^= 32'h04C11DB7;
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [47:0] align_pattern(int lane);
+    return {ALIGN_SYNC, 4'(lane)};
+  endfunction
+
+  // LANE CAPTURE
+  // Every lane is sampled on both edges of the forwarded clock.
+  longint   bit_count = 0;
+  logic [47:0] history [5];
+  longint   last_hit [5] = '{-1000, -1000, -1000, -1000, -1000};
+  longint   prev_hit [5] = '{-1000, -1000, -1000, -1000, -1000};
+  bit       locked = 0;
+  longint   phase [5];                       // bit count at which each lane's group ends
+  logic [47:0] chunks [5][8];               // 48-bit lane words waiting for the other lanes
+  int          chunk_in [5] = '{0, 0, 0, 0, 0};
+  int          chunk_out = 0;
+
+  // GROUP PARSER
+  logic [47:0] words [5];                    // group being parsed
+  logic [47:0] cell_words [50];
+  int          cell_groups = 0;              // groups of the open cell taken so far
+
+  task automatic report_error(string text);
+    if (first_errors < 20) $display("%.3f us: link: %s", $realtime / 1.0e6, text);
+    first_errors++;
+  endtask
+
+  task automatic check_cell();
+    logic [31:0] crc = 32'hFFFFFFFF;
+    logic [31:0] header;
+    int sector, index, s, base;
+    bit last;
+    for (int w = 0; w < 49; w++) crc = crc_word(crc, cell_words[w]);
+    if (cell_words[49][47:32] != 16'h0 || cell_words[49][31:0] != crc) begin
+      cells_bad++;
+      report_error($sformatf("cell with bad CRC (header %012h)", cell_words[0]));
+      return;
+    end
+    cells_good++;
+    header = cell_words[0][39:8];
+    sector = header[31:30];
+    index  = cell_words[0][7:3];
+    last   = cell_words[0][2];
+    if (sector > 2) begin
+      cells_unexpected++;
+      report_error($sformatf("cell of sector %0d", sector));
+      return;
+    end
+
+    // A symbol is identified by its sector, modulation, index and frame. A
+    // header that names a later symbol closes the ones before it.
+    s = next_symbol[sector];
+    while (s < expected_symbols[sector] && expected[sector][s * (NDATA + 1)][31:8] != header[31:8]) begin
+      close_symbol(sector, s);
+      s++;
+    end
+    next_symbol[sector] = s;
+    if (s >= expected_symbols[sector]) begin
+      cells_unexpected++;
+      report_error($sformatf("sector %0d: unexpected cell, header %08h cell %0d", sector, header, index));
+      return;
+    end
+    if (header[7:0] != expected[sector][s * (NDATA + 1)][7:0]) begin
+      if (!symbol_bad[sector])
+        report_error($sformatf("sector %0d symbol %0d: header %08h, expected %08h", sector, s, header,
+                               expected[sector][s * (NDATA + 1)][31:0]));
+      symbol_bad[sector] = 1;
+    end
+
+    // cells of a symbol arrive in order, never twice
+    if (index < next_cell[sector] || index > 27) begin
+      duplicate_cells++;
+      report_error($sformatf("sector %0d symbol %0d: cell %0d again or out of order (cell %0d due)", sector, s, index,
+                             next_cell[sector]));
+      return;
+    end
+    if (index > next_cell[sector] || last != (index == 27)) begin
+      if (!allow_gaps || last != (index == 27)) begin
+        report_error($sformatf("sector %0d symbol %0d: cell %0d (last %0d) where cell %0d was due",
+                               sector, s, index, last, next_cell[sector]));
+        symbol_bad[sector] = 1;
+      end
+      symbol_gap[sector] = 1;
+    end
+    base = s * (NDATA + 1) + 1 + index * 48;
+    for (int n = 0; n < 48; n++)
+      if (index < 28 && cell_words[1 + n] != expected[sector][base + n]) begin
+        if (!symbol_bad[sector])
+          report_error($sformatf("sector %0d symbol %0d bin word %0d: %012h, expected %012h",
+                                 sector, s, index * 48 + n, cell_words[1 + n], expected[sector][base + n]));
+        symbol_bad[sector] = 1;
+      end
+    next_cell[sector] = index + 1;
+    cells_in_symbol[sector]++;
+    if (index == 27) begin
+      symbol_done_ps[sector][s] = longint'($realtime);
+      close_symbol(sector, s);
+      next_symbol[sector] = s + 1;
+    end
+  endtask
+
+  // A symbol that lost cells is incomplete where resets may drop cells, and failed otherwise.
+  task automatic close_symbol(int sector, int s);
+    int missing;
+    missing = 28 - cells_in_symbol[sector];
+    if (cells_in_symbol[sector] > 0) missing_cells += missing;
+    else symbols_absent++;
+    // a reset drops cells for a few microseconds, never a whole symbol
+    if (symbol_bad[sector] || (missing > 0 && !allow_gaps) || missing == 28) begin
+      if (missing > 0)
+        report_error($sformatf("sector %0d: symbol %0d (header %08h) lost %0d cells", sector, s,
+                               expected[sector][s * (NDATA + 1)][31:0], missing));
+      symbols_failed[sector]++;
+    end else if (missing > 0) begin
+      symbols_incomplete[sector]++;
+    end else begin
+      symbols_matched[sector]++;
+    end
+    next_cell[sector] = 0;
+    cells_in_symbol[sector] = 0;
+    symbol_bad[sector] = 0;
+    symbol_gap[sector] = 0;
+  endtask
+
+  // symbols never reached by the end of the run
+  task automatic close_all();
+    for (int k = 0; k < 3; k++)
+      for (int s = next_symbol[k]; s < expected_symbols[k]; s++) begin
+        close_symbol(k, s);
+        next_symbol[k] = s + 1;
+      end
+  endtask
+
+  task automatic take_group();
+    if (cell_groups > 0) begin
+      for (int w = 0; w < 5; w++) cell_words[cell_groups * 5 + w] = words[w];
+      cell_groups++;
+      if (cell_groups == 10) begin
+        cell_groups = 0;
+        check_cell();
+      end
+      return;
+    end
+    if (words[0] == IDLE_WORD && words[1] == IDLE_WORD && words[2] == IDLE_WORD
+        && words[3] == IDLE_WORD && words[4] == IDLE_WORD) begin
+      idle_groups++;
+    end else if (words[0] == 48'hBBBBB3333388 && words[1] == 48'h888FFFFF0000
+                 && words[2] == 48'h0EEEEE55555A && words[3] == 48'hAAAACCCCC666
+                 && words[4] == 48'h66DDDDD01234) begin
+      align_groups++;
+    end else if (words[0][47:40] == 8'hD3 && words[0][1:0] == 2'd0) begin
+      for (int w = 0; w < 5; w++) cell_words[w] = words[w];
+      cell_groups = 1;
+    end else begin
+      unknown_groups++;
+      report_error($sformatf("unknown group %012h %012h", words[0], words[1]));
+    end
+  endtask
+
+  // lane l carries group bits 20p + 4l .. 20p + 4l + 3 in beat p
+  task automatic assemble();
+    logic [239:0] group;
+    logic [47:0]  lane_bits;
+    for (int l = 0; l < 5; l++) begin
+      lane_bits = chunks[l][chunk_out % 8];
+      for (int n = 0; n < 48; n++)
+        group[239 - ((n / 4) * 20 + l * 4 + n % 4)] = lane_bits[47 - n];
+    end
+    chunk_out++;
+    for (int w = 0; w < 5; w++) words[w] = group[239 - 48 * w -: 48];
+    take_group();
+  endtask
+
+  // optional lane dump for model/link.py, one line of five bits per sample
+  int dump_file = 0;
+
+  initial begin
+    string path;
+    if ($value$plusargs("linkdump=%s", path)) dump_file = $fopen(path, "w");
+  end
+
+  always @(posedge link_clk or negedge link_clk) begin
+    bit     all_hit;
+    bit     same_phase;
+    longint base;
+    bit_count++;
+    if (dump_file != 0) $fwrite(dump_file, "%05b\n", link_d);
+    for (int l = 0; l < 5; l++) begin
+      history[l] = {history[l][46:0], link_d[l]};
+      if (history[l] === align_pattern(l)) begin
+        prev_hit[l] = last_hit[l];
+        last_hit[l] = bit_count;
+      end
+    end
+
+    // lock when every lane has shown its pattern twice, one group apart, within the skew
+    all_hit = 1;
+    for (int l = 0; l < 5; l++)
+      if (last_hit[l] < bit_count - MAX_SKEW || prev_hit[l] != last_hit[l] - 48) all_hit = 0;
+    if (all_hit) begin
+      base = last_hit[0];
+      for (int l = 1; l < 5; l++)
+        if (last_hit[l] > base + MAX_SKEW || last_hit[l] < base - MAX_SKEW) all_hit = 0;
+    end
+    if (all_hit) begin
+      same_phase = locked;
+      for (int l = 0; l < 5; l++)
+        if (((last_hit[l] - phase[l]) % 48) != 0) same_phase = 0;
+      if (!same_phase) begin
+        locked = 1;
+        locks++;
+        if (cell_groups != 0) begin
+          cells_bad++;
+          report_error("cell cut by a new alignment");
+        end
+        cell_groups = 0;
+        chunk_out = 0;
+        for (int l = 0; l < 5; l++) begin
+          phase[l] = last_hit[l];
+          chunk_in[l] = 0;
+        end
+        // the two groups that made the lock are alignment groups already seen
+        align_groups += 2;
+      end
+    end
+
+    if (locked)
+      for (int l = 0; l < 5; l++)
+        if (bit_count > phase[l] && ((bit_count - phase[l]) % 48) == 0) begin
+          chunks[l][chunk_in[l] % 8] = history[l];
+          chunk_in[l]++;
+        end
+
+    while (locked && chunk_in[0] > chunk_out && chunk_in[1] > chunk_out && chunk_in[2] > chunk_out
+           && chunk_in[3] > chunk_out && chunk_in[4] > chunk_out)
+      assemble();
+  end
+
+endmodule

@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# The body is a function so that bash has read all of it before it runs.
+# One case: inputs, the alignment run, the model chain, the full run.
+run_case() {
+  local entry=$1 dir=$2
+  local name=${entry%%+*}
+  local options=()
+  [ "$entry" = "$name" ] || IFS=' ' read -r -a options <<< "$(echo "+${entry#*+}" | sed 's/+/ +/g')"
+  local case_file="$root/tests/cases/$name.json"
+  echo "== $entry"
+  [ -f "$case_file" ] || { echo "FAIL: $case_file not found"; return 1; }
+
+  (cd "$root" && python3 tb/top/case.py prepare "$dir" --case "$case_file") \
+    || { echo "FAIL: $entry: inputs"; return 1; }
+
+  # A first run to alignment fixes the pattern pairs that the capture passes
+  # to the decimators ahead of the file. The model chain then runs on the same input.
+  timeout 600 "$obj/tb_top" +align_only "${training[@]}" $(cat "$dir/inputs.args") > "$dir/align.log" 2>&1 || true
+  local prefix
+  mapfile -t prefix < <(awk '$1 == "PREFIX" { print $3 }' "$dir/align.log")
+  if [ ${#prefix[@]} -ne 3 ]; then
+    tail -20 "$dir/align.log"; echo "FAIL: $entry: converters did not align"; return 1
+  fi
+  (cd "$root" && python3 tb/top/case.py expect "$dir" --prefix "${prefix[@]}") \
+    || { echo "FAIL: $entry: expected output"; return 1; }
+
+  local code=0
+  timeout 1800 "$obj/tb_top" "${training[@]}" $(cat "$dir/inputs.args") $(cat "$dir/expect.args") "${options[@]}" \
+    +verilator+coverage+file+"$dir/coverage.dat" > "$dir/sim.log" 2>&1 || code=$?
+  grep -E "^(PASS|FAIL)|^sector . latency|passed, .* failed" "$dir/sim.log" || true
+  local summary
+  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$dir/sim.log" | tail -1 || true)
+  if [ $code -ne 0 ] || [ -z "$summary" ] || ! [[ "$summary" =~ \ 0\ failed$ ]] \
+     || grep -qE "%Error|Assertion failed" "$dir/sim.log"; then
+    grep -E "%Error|Assertion" "$dir/sim.log" | head -5 || true
+    echo "FAIL: $entry (exit $code)"
+    return 1
+  fi
+  echo "PASS: $entry"
+}
+
+main() {
+  set -euo pipefail
+  root=$(cd "$(dirname "$0")/../.." && pwd)
+  out=$(realpath -m "${1:-$root/build/tb/top}")
+  shift || true
+  cases=("$@")
+  [ ${#cases[@]} -gt 0 ] || cases=(in_step_pedb_qam256 short_qpsk short_pedb_qam256 short_qpsk+ctrl_reset_us=900)
+  obj="$out/${TOP_OBJ:-obj}"
+  mkdir -p "$out"
+
+  for tool in verilator python3 timeout; do
+    command -v "$tool" > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
+  done
+
+  # BENCH MODELS
+  # The link decoder and the converter model are checked against model/link.py
+  # and model/converter.py before they judge the design.
+  bash "$root/tb/top/run_bfm.sh" "$out/bfm" || { echo "FAIL: bench models"; exit 1; }
+
+  # BUILD
+  # Primitives come from sim/prims, and any other cell the RTL instantiates
+  # (MULT18X18D) from its model in sim/gate.
+  rtl=("$root/rtl/darter_pkg.sv")
+  for file in "$root"/rtl/*.sv; do
+    [ "$file" = "$root/rtl/darter_pkg.sv" ] || rtl+=("$file")
+  done
+  verilator --binary --timing --assert -O2 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN ${TOP_VERILATOR_FLAGS:-} \
+    --top-module tb_top -Mdir "$obj" -o tb_top -j 4 \
+    -y "$root/sim/prims" -y "$root/sim/gate" "${rtl[@]}" "$root"/sim/prims/*.v \
+    "$root/tb/top/adc_bfm.sv" "$root/tb/top/link_decoder.sv" "$root/tb/top/tb_top.sv" \
+    > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: build"; exit 1; }
+
+  # The R10 assertion of the tracking unit must be in the model that runs.
+  grep -rqs "H written by the estimator" "$obj" || { echo "FAIL: R10 assertion not compiled in"; exit 1; }
+
+  # Without a capture sequencer in the RTL, the converter models take their
+  # test mode from the capture units' train_req instead of the configuration bus.
+  training=()
+  grep -qE "^\s*capture_seq\s" "$root"/rtl/*.sv || training=(+train_probe)
+
+  # A case may carry bench options after its name, as in short_qpsk+ctrl_reset_us=900.
+  # Cases run TOP_JOBS at a time (2 unless set), each into its own folder.
+  parallel=${TOP_JOBS:-2}
+  dirs=()
+  pids=()
+  for entry in "${cases[@]}"; do
+    dir="$out/$(echo "$entry" | tr '+=' '__')"
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    dirs+=("$dir")
+    while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do sleep 1; done
+    run_case "$entry" "$dir" > "$dir/case.log" 2>&1 &
+    pids+=($!)
+  done
+
+  status=0
+  for n in "${!pids[@]}"; do
+    wait "${pids[$n]}" || status=1
+    cat "${dirs[$n]}/case.log"
+  done
+  return $status
+}
+
+main "$@"
+exit $?
