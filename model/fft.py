@@ -14,10 +14,10 @@ TWIDDLE_FRAC = 16                   # 1.0 is 65536, so W^0 is exact
 
 # ENGINE SETTINGS
 ENGINE_IN_WIDTH = 13
-ENGINE_WIDTH = 18
+ENGINE_WIDTH = 16
 ENGINE_OUT_WIDTH = 18
-ENGINE_SHIFTS = (0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 1)   # halve after stages 7 and 10
-ENGINE_OUT_SHIFT = 0
+ENGINE_SHIFTS = (0, 0, 0, 1, 0, 1, 0, 1, 0, 0, 0)   # halve after stages 3, 5 and 7
+ENGINE_OUT_SHIFT = -1                                # back to the DFT sum divided by 4
 
 
 # STAGE PLAN
@@ -162,15 +162,16 @@ def _float_core(x, shifts, out_shift):
 
 
 def core(x, inverse=False, fixed=True, in_width=ENGINE_IN_WIDTH, width=ENGINE_WIDTH,
-         out_width=ENGINE_OUT_WIDTH, shifts=ENGINE_SHIFTS, out_shift=ENGINE_OUT_SHIFT, stats=None):
+         out_width=ENGINE_OUT_WIDTH, shifts=ENGINE_SHIFTS, out_shift=0, stats=None):
     """One transform of the core, output in the core's bit-reversed order.
 
     x: 2,048 complex samples in natural order. With fixed=True the parts must be
     integers that fit in_width bits, and the result has exact integer parts. The
     forward result is sum x[n] W^{nk} / 2^(sum(shifts) + out_shift), the inverse
-    the same sum with W^{-nk}. The inverse swaps I and Q at the input and at the
-    output, exactly as the RTL does, so its rounding differs from a conjugated
-    table. A dict passed as stats collects the number of saturated values at
+    the same sum with W^{-nk}. A negative out_shift shifts left. The defaults are
+    the engine's widths and shifts without its output shift, which engine()
+    adds. The inverse swaps I and Q at the input and at the output, exactly as
+    the RTL does, so its rounding differs from a conjugated table. A dict passed as stats collects the number of saturated values at
     each point of the fixed pipeline.
     """
     x = np.asarray(x)
@@ -198,13 +199,18 @@ def core(x, inverse=False, fixed=True, in_width=ENGINE_IN_WIDTH, width=ENGINE_WI
     return y
 
 
+def engine(x, inverse=False, fixed=True, stats=None):
+    """One transform in the engine's settings, the DFT sum divided by 4, bit-reversed order."""
+    return core(x, inverse=inverse, fixed=fixed, out_shift=ENGINE_OUT_SHIFT, stats=stats)
+
+
 def engine_bins(samples, fixed=True):
     """s18 bins of one symbol as the engine emits them (bit-reversed order).
 
     samples: 2,048 s13 samples (complex, integer parts). Returns (index, bins)
     where index is bin_index of each output word.
     """
-    return output_index(), core(samples, inverse=False, fixed=fixed)
+    return output_index(), engine(samples, fixed=fixed)
 
 
 def sqnr_db(fixed_out, float_out, mask=None):

@@ -18,6 +18,7 @@ module fft_buffer
   output sym_tag_t               ready_tag,
   input  logic                   start,          // first read of that symbol
   input  logic                   read,
+  input  logic                   read_last,      // the engine's last read of a symbol, shared
   output logic [26:0]            read_data,      // two cycles after read: marker, I, Q
 
   // MONITORS
@@ -29,8 +30,11 @@ module fft_buffer
   localparam int DEPTH   = 3072;
   localparam int SYMBOL  = NFFT;
 
+  // Only DEPTH - 1 = 12'hBFF steps to 12'hC00, so the wrap clears the two top bits.
   function automatic logic [11:0] next_address(input logic [11:0] address);
-    return (address == 12'(DEPTH - 1)) ? '0 : address + 1'b1;
+    logic [11:0] sum;
+    sum = address + 1'b1;
+    return {sum[11] & !sum[10], sum[10] & !sum[11], sum[9:0]};
   endfunction
 
   // STORAGE
@@ -87,27 +91,34 @@ module fft_buffer
   logic        full;
   logic        reading;
   logic [11:0] read_pointer;
-  logic [10:0] read_count;
   logic        consume;
   logic        complete;
 
-  assign consume  = read && (reading || start) && !sector_rst;
+  // The requests leave out sector_rst, which clears every register they feed,
+  // to keep that high-fanout net off the occupancy adder.
+  logic        write_request, rollback_request, consume_request;
+
+  assign consume_request = read && (reading || start);
+  assign consume         = consume_request && !sector_rst;
 
   always_comb begin
-    write         = 1'b0;
-    rollback      = 1'b0;
-    write_address = write_pointer;
-    write_data    = {wr_first, wr_i, wr_q};
-    if (wr_valid && !sector_rst) begin
+    write_request    = 1'b0;
+    rollback_request = 1'b0;
+    if (wr_valid) begin
       if (wr_first) begin
-        rollback = writing;
-        write    = !full && !writing;
+        rollback_request = writing;
+        write_request    = !full && !writing;
       end else if (writing) begin
-        write    = !full;
-        rollback = full;
+        write_request    = !full;
+        rollback_request = full;
       end
     end
   end
+
+  assign write         = write_request && !sector_rst;
+  assign rollback      = rollback_request && !sector_rst;
+  assign write_address = write_pointer;
+  assign write_data    = {wr_first, wr_i, wr_q};
 
   assign complete = write && !wr_first && write_count == 11'(SYMBOL - 1);
 
@@ -162,13 +173,11 @@ module fft_buffer
       ready_tag    <= '0;
       reading      <= 1'b0;
       read_pointer <= '0;
-      read_count   <= '0;
       dropped      <= 1'b0;
     end else if (sector_rst) begin
       ready        <= 1'b0;
       reading      <= 1'b0;
       read_pointer <= '0;
-      read_count   <= '0;
       dropped      <= ready;
     end else begin
       dropped <= 1'b0;
@@ -180,8 +189,7 @@ module fft_buffer
       end
       if (consume) begin
         read_pointer <= next_address(read_pointer);
-        read_count   <= read_count + 1'b1;
-        reading      <= read_count != 11'(SYMBOL - 1);
+        reading      <= !read_last;
       end
     end
   end
@@ -194,11 +202,11 @@ module fft_buffer
   logic        used_carry;
 
   always_comb begin
-    if (rollback) begin
+    if (rollback_request) begin
       used_step  = ~13'(write_count);
-      used_carry = !consume;
+      used_carry = !consume_request;
     end else begin
-      used_step  = (write && !consume) ? 13'd1 : (consume && !write) ? '1 : '0;
+      used_step  = (write_request && !consume_request) ? 13'd1 : (consume_request && !write_request) ? '1 : '0;
       used_carry = 1'b0;
     end
   end

@@ -4,8 +4,9 @@ module fft_core #(
   parameter int          WIDTH      = 18,
   parameter int          OUT_WIDTH  = 18,
   parameter logic [10:0] SHIFTS     = 11'b100_1000_0000,  // bit s halves the output of stage s
-  parameter int          OUT_SHIFT  = 0,
-  parameter int          USER_WIDTH = 1
+  parameter int          OUT_SHIFT  = 0,                  // negative shifts left
+  parameter int          USER_WIDTH = 1,
+  parameter logic [10:0] LATE_WRITES = '0                 // bit s registers the line write of stage s
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -107,7 +108,8 @@ module fft_core #(
       .SHIFT           (SHIFTS[s]),
       .SATURATE        (OVERFLOW[s]),
       .ROTATE          (ROTATE),
-      .ROTATE_SATURATE (ROTATE ? OVERFLOW[LOG2N+s-1] : 1'b0)
+      .ROTATE_SATURATE (ROTATE ? OVERFLOW[LOG2N+s-1] : 1'b0),
+      .LATE_WRITE      (LATE_WRITES[s])
     ) u_stage (
       .clk       (clk),
       .rst       (rst),
@@ -185,7 +187,7 @@ module fft_core #(
     if (OUT_SHIFT > 0)
       wide = ((WIDTH+OUT_WIDTH+1)'(x >>> (OUT_SHIFT > 0 ? OUT_SHIFT - 1 : 0)) + 1) >>> 1;
     else
-      wide = (WIDTH+OUT_WIDTH+1)'(x);
+      wide = (WIDTH+OUT_WIDTH+1)'(x) <<< (OUT_SHIFT < 0 ? -OUT_SHIFT : 0);
     if (wide[WIDTH+OUT_WIDTH:OUT_WIDTH-1] != '0 && wide[WIDTH+OUT_WIDTH:OUT_WIDTH-1] != '1)
       return wide[WIDTH+OUT_WIDTH] ? OUT_MIN : OUT_MAX;
     return wide[OUT_WIDTH-1:0];

@@ -58,6 +58,7 @@ module fft_engine
 
   // STREAM BUFFERS
   logic [NSTREAM-1:0]       ready, start, read, overflow, dropped;
+  logic                     read_last;
   sym_tag_t [NSTREAM-1:0]   ready_tag;
   logic [NSTREAM-1:0][26:0] read_data;
 
@@ -75,6 +76,7 @@ module fft_engine
       .ready_tag  (ready_tag[s]),
       .start      (start[s]),
       .read       (read[s]),
+      .read_last  (read_last),
       .read_data  (read_data[s]),
       .overflow   (overflow[s]),
       .dropped    (dropped[s]),
@@ -112,6 +114,7 @@ module fft_engine
   end
 
   assign begin_feed = !feeding && next_valid;
+  assign read_last  = feeding && feed_count == '1;
 
   // The read and start strobes of the next cycle are registered here, off
   // the buffer occupancy path. They equal feeding or begin_feed one cycle on.
@@ -191,11 +194,14 @@ module fft_engine
 
   fft_core #(
     .IN_WIDTH   (13),
-    .WIDTH      (18),
+    .WIDTH      (16),
     .OUT_WIDTH  (18),
-    .SHIFTS     (11'b100_1000_0000),
-    .OUT_SHIFT  (0),
-    .USER_WIDTH (USER_WIDTH)
+    .SHIFTS     (11'b000_1010_1000),
+    .OUT_SHIFT  (-1),
+    .USER_WIDTH (USER_WIDTH),
+    // The halving of stage 3 adds a second carry chain ahead of the block
+    // RAM data input, so that stage registers its write.
+    .LATE_WRITES (11'b000_0000_1000)
   ) u_core (
     .clk         (clk),
     .rst         (rst),

@@ -5,7 +5,8 @@ module fft_stage #(
   parameter bit  SHIFT = 1'b0,
   parameter bit  SATURATE = 1'b1,            // clear only where overflow is impossible
   parameter bit  ROTATE = 1'b0,              // -j on the last quarter of each input block
-  parameter bit  ROTATE_SATURATE = 1'b1
+  parameter bit  ROTATE_SATURATE = 1'b1,
+  parameter bit  LATE_WRITE = 1'b0           // register the line write of a block RAM stage
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -243,14 +244,16 @@ module fft_stage #(
       // A rotating stage on distributed RAM registers its write, because the
       // saturated difference reaches the RAM write data too late otherwise.
       // The span-2 stage cannot, because its write must be visible two cycles
-      // after the input, and its small line leaves enough time.
+      // after the input, and its small line leaves enough time. A block RAM
+      // stage registers its write when LATE_WRITE asks for it, which its span
+      // always allows.
       logic               write_en;
       logic [2*WIDTH-1:0] write_data;
 
       assign write_en   = late_second || late_first;
       assign write_data = late_second ? {scale(diff_i), scale(diff_q)} : {new_i, new_q};
 
-      if (EARLY || SPAN < 4) begin : g_write_now
+      if ((EARLY && !LATE_WRITE) || SPAN < 4) begin : g_write_now
         always_ff @(posedge clk)
           if (write_en)
             line[late_addr] <= write_data;

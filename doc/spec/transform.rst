@@ -27,20 +27,23 @@ is no ready in either direction and the consumer must take every valid bin.
      - 13
      - input I and Q, signed, at most ``WIDTH``
    * - ``WIDTH``
-     - 18
+     - 16
      - internal I and Q after every stage, at most 18 (multiplier width)
    * - ``OUT_WIDTH``
      - 18
      - output I and Q, signed
    * - ``SHIFTS``
-     - ``11'b100_1000_0000``
+     - ``11'b000_1010_1000``
      - bit s halves the butterfly output of stage s (stage 0 has span 1,024)
    * - ``OUT_SHIFT``
-     - 0
-     - right shift ahead of the output saturation
+     - -1
+     - right shift ahead of the output saturation, a negative value shifts left
    * - ``USER_WIDTH``
      - 14
      - per-transform sideband carried from input to output
+   * - ``LATE_WRITES``
+     - ``11'b000_0000_1000``
+     - bit s registers the line write of block RAM stage s
 
 .. list-table::
    :header-rows: 1
@@ -105,9 +108,12 @@ The forward transform gives
 and the inverse the same sum with exp(+j ...), also without the 1/N. Every
 stage rounds half up and saturates to ``WIDTH``, the twiddle products round
 half up by 16 bits and saturate, and the output rounds and saturates to
-``OUT_WIDTH``. ``core()`` in ``model/fft.py`` gives every step and is
-bit-exact to the RTL. The inverse swaps I and Q at the input and again at the
-output, so its rounding is not the mirror image of the forward transform.
+``OUT_WIDTH``. A negative ``OUT_SHIFT`` shifts left instead, so that a core
+that halves more often inside than its output scale allows can still deliver
+that scale. ``core()`` in ``model/fft.py`` gives every step and is bit-exact
+to the RTL, and ``engine()`` applies the engine's parameters. The inverse
+swaps I and Q at the input and again at the output, so its rounding is not
+the mirror image of the forward transform.
 
 For a transform whose samples arrive on consecutive cycles, the first bin
 leaves 2,087 cycles after the first sample enters and the last bin 2,087 cycles
@@ -165,9 +171,11 @@ is k1 - k3 and the imaginary part k1 + k2. The table sums c + d and d - c stay
 below 2^17 in magnitude and fit the 18-bit multiplier port. At a ``WIDTH`` of
 18 the data sum a + b needs 19 bits, so we drop its low bit before the
 multiplier, double k1 and add c back with the rounding half wherever that bit
-was set. All three forms are exact integer identities, so the core output is
+was set. At the engine's 16 bits the sum fits and k1 is formed directly.
+All three forms are exact integer identities, so the core output is
 unchanged from a four-multiplier product and the model needs no change. The
-model test checks the identity on random and extreme values of both widths.
+model test checks the identity on random and extreme values at 16, 17 and 18
+bits.
 
 The table pipeline runs ahead of the data. Its registers hold the twiddles of
 the next four samples (one for the 32-point table), advance only when a
@@ -211,6 +219,11 @@ the sample side.
      - one
      - 2 cycles
 
+A block RAM stage named in ``LATE_WRITES`` registers its write, which is then
+visible after 3 cycles, far inside its span. The engine does this for stage
+3, because its halving puts a second carry chain in front of the RAM data
+input. The estimator leaves the parameter at zero.
+
 The difference, or a first-half sample, is written from the butterfly. A
 rotating stage on distributed RAM keeps its sample register, because the
 saturation test of -MIN, which the -j takes up as a carry, does not fit in the
@@ -232,8 +245,8 @@ sum of each pair on the cycle after the pair's second sample and the
 difference on the next cycle.
 
 Saturation logic is built only where the largest possible input can reach full
-scale. For the engine widths that leaves out stages 0 to 3, the first twiddle
-and the first two rotations. The result is the same as with saturation
+scale. For the engine widths that leaves out stages 0 and 1, the first
+twiddle and the first rotation. The result is the same as with saturation
 everywhere. A halving stage needs it too once its input can reach full scale,
 because MAX - MIN rounds half up to MAX + 1. We found that case with the
 estimator widths on a full-scale input, where the core had wrapped it to MIN
@@ -242,48 +255,93 @@ while the model saturates to MAX.
 Precision
 """""""""
 
-The engine widths were chosen from the model. Every point keeps at least 26
-dB between the rms of a nominal OFDM symbol and full scale, and at least 17 dB
-above the largest value seen. The s13 input itself clips 7 dB above nominal,
-so the input clips before any stage can saturate.
+The engine carries 16 bits inside the core. The 13-bit input grows by one bit
+in each of stages 0 to 2 without any loss, and stages 3, 5 and 7 halve, so
+the LSB first gets coarser where the signal has grown to about 1,600 LSB rms
+per part. The bins come out of stage 10 at the DFT sum divided by 8 and are
+shifted left by one into the s18 output, so the output LSB is always zero.
+A halving adds a second carry chain behind the butterfly, so it was kept off
+stages 4, 6 and 8, which take the twiddle output directly (a halving on stage
+4 reached only 147 MHz on one seed). Stages 5 and 7 already register their
+line write, and stage 3 registers it through ``LATE_WRITES``, because its
+chain otherwise ends at the block RAM data input at 141 MHz.
+
+Headroom was checked on 300 symbols at 1,600 LSB rms, 9 dB above nominal,
+where the s13 input itself already clips. The table gives one symbol at the
+nominal 566 LSB rms and the largest part over the 300 symbols. The smallest
+margin is 5.8 dB, after stage 9.
 
 .. list-table::
    :header-rows: 1
 
    * - After stage
-     - rms per part (LSB)
-     - largest part seen (LSB)
-     - peak headroom to 2^17
+     - rms per part, nominal (LSB)
+     - largest part, nominal (LSB)
+     - largest part, +9 dB (LSB)
+     - headroom to 2^15 at +9 dB
    * - 0
      - 566
-     - 1,836
-     - 37 dB
+     - 2,141
+     - 7,611
+     - 12.7 dB
    * - 3
-     - 1,601
-     - 5,924
-     - 27 dB
+     - 800
+     - 2,981
+     - 11,500
+     - 9.1 dB
    * - 6
-     - 4,528
-     - 15,349
-     - 19 dB
+     - 1,132
+     - 4,254
+     - 15,639
+     - 6.4 dB
    * - 9
-     - 6,404
-     - 17,066
-     - 18 dB
-   * - 10 (bins)
-     - 4,528
-     - 8,536
-     - 24 dB
+     - 1,601
+     - 5,403
+     - 16,718
+     - 5.8 dB
+   * - 10 (bins, before the left shift)
+     - 2,264
+     - 4,257
+     - 12,362
+     - 8.5 dB
 
-The figures are one symbol of 256-QAM on the 1,536 used bins at the nominal
-566 LSB rms complex input. Quantization noise of the core against the
-floating-point reference of the same algorithm is 69.1 dB below the signal on
-the used bins (worst of 20 symbols), and 69.0 dB against the exact DFT. The
-256-QAM budget at 30 dB SNR needs the transform 20 dB below the channel noise,
-so 50 dB is the requirement and the margin is 19 dB. The model test runs
-symbols at nominal level and 6 dB and 9 dB above it, with no saturation
-anywhere in the pipeline. The resource reduction described below left the
-model unchanged, so these figures still hold.
+Quantization noise of the engine against the floating-point reference of the
+same algorithm is 59.8 dB below the signal on the used bins (worst of 20
+nominal 256-QAM symbols), and the same against the exact DFT. The 256-QAM
+budget at 30 dB SNR needs the transform 20 dB below the channel noise, so 50
+dB is the requirement and the margin is 9.8 dB. The first version of the
+engine, at 18 bits with halving after stages 7 and 10, reached 69.1 dB.
+
+We also tried these settings before choosing the one above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WIDTH``
+     - Halving stages
+     - SQNR
+     - Smallest headroom at +9 dB
+     - Outcome
+   * - 15
+     - 3, 5, 7, 9
+     - 58.5 dB
+     - 1.0 dB
+     - 44 LUT slots below 16 bits, 138 MHz, dropped
+   * - 16
+     - 4, 7, 9
+     - 64.3 dB
+     - 0.4 dB
+     - too little headroom after stage 6, 147.0 MHz on seed 2
+   * - 16
+     - 4, 6, 8
+     - 62.8 dB
+     - 3.1 dB
+     - not placed, halves on the same direct stages
+   * - 16
+     - 3, 5, 7
+     - 59.8 dB
+     - 5.8 dB
+     - chosen
 
 Transform engine
 ^^^^^^^^^^^^^^^^
@@ -369,6 +427,11 @@ many. The buffers are separate memories with separate pointers, so an
 overflow never touches another stream. A first marker that arrives while a
 symbol is still open breaks the interface rule. Both symbols are dropped and
 counted as one overflow.
+
+The engine asserts ``read_last`` on the 2,048th read of every transform, and
+the three buffers share it, so no buffer counts its own reads. The write and
+read pointers step from 3,071 to 0 by clearing their two top bits, because
+only 3,071 + 1 = 3,072 has both set.
 
 Sector reset
 """"""""""""
@@ -509,13 +572,24 @@ core was synthesized only.
      - 21
      - 12
      - 163.3 MHz, 163.2 MHz
+   * - ``fft_engine``
+     - narrow
+     - 3,493
+     - 1,251
+     - 7,101
+     - 3,949
+     - 84
+     - 21
+     - 12
+     - 163.7 MHz, 162.4 MHz
 
 The block RAM is 5 for the delay lines (span 1,024 takes 2), 1 for the twiddle
 table and 15 for the input buffers (2,048 x 27 in three and 1,024 x 27 in two
 per stream). The multipliers are the three-multiplier products of the four
 table twiddles. Most of the logic is the eleven butterflies and five twiddle
-blocks at 18 bits, and each input buffer adds about 200 LUT4 and 43 CCU2C for
-its pointers, occupancy and read select.
+blocks, and each input buffer adds about 176 LUT4 and 37 CCU2C for its
+pointers, occupancy and read select (hierarchical synthesis of the narrow
+engine).
 
 Per core, the flip-flops fell by 31% and the multipliers by 4, while the LUT
 slots fell by only 2%. The flip-flops came from these
@@ -542,31 +616,59 @@ wider rounding adder, which is why the CCU2C count rose while LUT4 fell.
 The critical path of the core runs from a fabric register through a
 multiplier into its product register (3.46 ns of logic). Block RAM reads are
 still registered twice before any logic, because the block RAM clock-to-out
-is 4.26 ns.
+is 4.26 ns. In the narrow engine the critical path on seed 1 runs from the
+line register of stage 7 through its butterfly and halving into its
+registered write (2.21 ns of logic, 3.90 ns of routing).
+
+The narrow version is the 16-bit engine of the Precision section with the
+shared ``read_last``, the cheaper pointer wrap and the occupancy step taken
+without ``sector_rst`` in the buffers. It takes 451 LUT slots (6.0%) fewer
+than the reduced engine at the same block RAM and multipliers, which falls
+well short of the 15% cut that was aimed for. The figures behind that are
+these:
+
+- Going from 18 to 16 bits saved about 350 slots. Each bit of ``WIDTH`` is
+  worth about 170 slots, but at 16 bits stages 2 and 3 and the rotation after
+  stage 2 need saturation logic that the 18-bit core could leave out.
+- A 15-bit core saved only 44 slots more and reached 138 MHz.
+- The buffer changes saved about 110 slots over three streams. Taking the
+  occupancy step without ``sector_rst`` also moved that high-fanout net off
+  the 13-bit adder, which had limited one seed to 148 MHz.
+- The registered write of stage 3 costs 40 flip-flops and 16 LUT slots and
+  lifts the engine from 141 MHz to 159 MHz.
+- The twiddle blocks hold about 2,200 of the engine's LUT slots (hierarchical
+  count), mostly the logic tables of the 512, 128 and 32-point twiddles, the
+  carry chains of the three-multiplier products and the shift-and-add W_8
+  block. They depend little on ``WIDTH``.
+
+The core alone was not synthesized again in the engine widths.
 
 Verification
 """"""""""""
 
 ``python3 -m pytest tests/model/test_fft.py`` checks the float model against
 ``numpy.fft`` in both directions, the bit-reversed order, exact results on an
-impulse and a constant, the SQNR bound of 60 dB on nominal OFDM symbols, the
+impulse and a constant, the SQNR bound of 55 dB on nominal OFDM symbols, the
 absence of saturation up to 9 dB above nominal, saturation counting on a
-full-scale input, the refusal of bad input, and the three-multiplier twiddle
-identity at 17 and 18 bits.
+full-scale input, the engine's left shift and overall scale, the zero default
+output shift that the estimator relies on, the refusal of bad input, and the
+three-multiplier twiddle identity at 16, 17 and 18 bits.
 
 ``tb/transform/run.sh`` builds three Verilator benches and compares each with
 the model bit for bit. It exits non-zero on any difference, and it also feeds
 each checker one corrupted response, which must be refused.
 
-- ``tb_twiddle``: the twiddle blocks of every size on random data, exact
-  rounding ties of the W_8 path and full-scale inputs, each with the output
-  register that the core gives it.
-- ``tb_core``: ten transforms at nominal and full scale, a full-scale constant
-  and a tone, forward and inverse mixed, back to back, with random gaps inside
-  transforms and long idle gaps between them. It runs again with 16-bit input
-  and output, a shift on every other stage and an output shift of 1, and a
-  third time with the estimator's widths and shifts, where the full-scale
-  inputs saturate ahead of every rotation and in the halving stages.
+- ``tb_twiddle``: the twiddle blocks of every size at 16 and 18 bits on random
+  data, exact rounding ties of the W_8 path and full-scale inputs, each with
+  the output register that the core gives it.
+- ``tb_core``: ten transforms in the engine widths at nominal and full
+  scale, a full-scale constant and a tone, forward and inverse mixed, back to
+  back, with random gaps inside transforms and long idle gaps between them.
+  It runs again with 16-bit input and output at 18 bits inside, a shift on
+  every other stage, an output shift of 1 and registered writes in all four
+  block RAM stages, and a third time with the estimator's widths and shifts,
+  where the full-scale inputs saturate ahead of every rotation and in the
+  halving stages.
 - ``tb_engine``: 70 symbols on three streams: in step at 5 and at 4 cycles per
   sample (the latter with a converter 5 ppm fast), a sector reset during a
   transform and another while a symbol waits, resets 1 to 5 cycles after a

@@ -10,9 +10,11 @@ from model import fft  # noqa: E402
 # engine widths, a set like the estimator's, and the estimator's own, which
 # saturates ahead of every rotation
 CONFIGS = {
-    'engine': dict(in_width=13, out_width=18, shifts=fft.ENGINE_SHIFTS, out_shift=0),
-    'wide': dict(in_width=16, out_width=16, shifts=(1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1), out_shift=1),
-    'estimator': dict(in_width=18, out_width=18, shifts=(0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 1), out_shift=0),
+    'engine': dict(in_width=fft.ENGINE_IN_WIDTH, width=fft.ENGINE_WIDTH, out_width=fft.ENGINE_OUT_WIDTH,
+                   shifts=fft.ENGINE_SHIFTS, out_shift=fft.ENGINE_OUT_SHIFT),
+    'wide': dict(in_width=16, width=18, out_width=16, shifts=(1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1), out_shift=1),
+    'estimator': dict(in_width=18, width=18, out_width=18, shifts=(0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 1),
+                      out_shift=0),
 }
 
 

@@ -7,7 +7,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
 from model import fft  # noqa: E402
 from model.fixed import round_shift, saturate  # noqa: E402
 
-WIDTH = 18
+WIDTH = int(sys.argv[1])
 TOP = 1 << (WIDTH - 1)
 
 
@@ -17,6 +17,7 @@ def samples(size, rng):
     q = rng.integers(-TOP, TOP, count)
     # exact rounding ties of 46341 u, and the extremes
     for k, u in enumerate((32768, -32768, 98304, -98304, 163840, -163840)):
+        u = int(np.clip(u, -TOP, TOP - 1))
         i[8 * k:8 * k + 8] = u // 2
         q[8 * k:8 * k + 8] = u - u // 2
         i[100 + 8 * k:108 + 8 * k] = -(u // 2)
@@ -37,7 +38,7 @@ def expected(size, i, q):
 
 
 def main():
-    size, stim, resp = int(sys.argv[1]), sys.argv[2], sys.argv[3]
+    size, stim, resp = int(sys.argv[2]), sys.argv[3], sys.argv[4]
     rng = np.random.default_rng(size)
     i, q = samples(size, rng)
     if resp == '-':
@@ -49,10 +50,10 @@ def main():
     got = np.loadtxt(resp, dtype=np.int64, ndmin=2)
     re, im = expected(size, i, q)
     if got.shape != (len(i), 2):
-        print(f'check_twiddle {size}: expected {len(i)} outputs, got {got.shape[0]}')
+        print(f'check_twiddle {WIDTH} {size}: expected {len(i)} outputs, got {got.shape[0]}')
         return 1
     bad = np.flatnonzero((got[:, 0] != re) | (got[:, 1] != im))
-    print(f'check_twiddle {size}: {len(i)} products, {len(bad)} differ')
+    print(f'check_twiddle {WIDTH} {size}: {len(i)} products, {len(bad)} differ')
     return 1 if len(bad) else 0
 
 

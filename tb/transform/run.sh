@@ -26,15 +26,19 @@ refuses() {
 }
 
 # TWIDDLE BLOCKS
-for size in 8 32 128 512 2048; do
-  register=$([ $size -ge 32 ] && [ $size -le 512 ] && echo 1 || echo 0)
-  verilator $VFLAGS --top tb_twiddle -GSIZE=$size -GREGISTER=$register -Mdir obj_twiddle_$size -o tb_twiddle \
-    $TB/tb_twiddle.sv $RTL/fft_twiddle.sv > twiddle_$size.build.log 2>&1
-  python3 $TB/check_twiddle.py $size twiddle_$size.stim -
-  ./obj_twiddle_$size/tb_twiddle +stim=twiddle_$size.stim +resp=twiddle_$size.resp > /dev/null
-  python3 $TB/check_twiddle.py $size twiddle_$size.stim twiddle_$size.resp
+# engine width 16, estimator width 18
+for width in 16 18; do
+  for size in 8 32 128 512 2048; do
+    register=$([ $size -ge 32 ] && [ $size -le 512 ] && echo 1 || echo 0)
+    name=twiddle_${width}_$size
+    verilator $VFLAGS --top tb_twiddle -GSIZE=$size -GWIDTH=$width -GREGISTER=$register -Mdir obj_$name -o tb_twiddle \
+      $TB/tb_twiddle.sv $RTL/fft_twiddle.sv > $name.build.log 2>&1
+    python3 $TB/check_twiddle.py $width $size $name.stim -
+    ./obj_$name/tb_twiddle +stim=$name.stim +resp=$name.resp > /dev/null
+    python3 $TB/check_twiddle.py $width $size $name.stim $name.resp
+  done
+  refuses twiddle twiddle_${width}_2048.resp python3 $TB/check_twiddle.py $width 2048 twiddle_${width}_2048.stim
 done
-refuses twiddle twiddle_2048.resp python3 $TB/check_twiddle.py 2048 twiddle_2048.stim
 
 # CORE
 verilator $VFLAGS --top tb_core -Mdir obj_core -o tb_core $TB/tb_core.sv $CORE > core.build.log 2>&1
@@ -43,13 +47,15 @@ python3 $TB/check_core.py engine core.stim -
 python3 $TB/check_core.py engine - core.resp
 refuses core core.resp python3 $TB/check_core.py engine -
 
-verilator $VFLAGS --top tb_core -GIN_WIDTH=16 -GOUT_WIDTH=16 "-GSHIFTS=11'b101_0101_0101" -GOUT_SHIFT=1 \
+verilator $VFLAGS --top tb_core -GIN_WIDTH=16 -GWIDTH=18 -GOUT_WIDTH=16 "-GSHIFTS=11'b101_0101_0101" -GOUT_SHIFT=1 \
+  "-GLATE_WRITES=11'b000_0000_1111" \
   -Mdir obj_core_wide -o tb_core $TB/tb_core.sv $CORE > core_wide.build.log 2>&1
 python3 $TB/check_core.py wide core_wide.stim -
 ./obj_core_wide/tb_core +stim=core_wide.stim +resp=core_wide.resp | grep '^tb_core'
 python3 $TB/check_core.py wide - core_wide.resp
 
-verilator $VFLAGS --top tb_core -GIN_WIDTH=18 -GOUT_WIDTH=18 "-GSHIFTS=11'b110_1010_1010" \
+verilator $VFLAGS --top tb_core -GIN_WIDTH=18 -GWIDTH=18 -GOUT_WIDTH=18 "-GSHIFTS=11'b110_1010_1010" -GOUT_SHIFT=0 \
+  "-GLATE_WRITES=11'b000_0000_0000" \
   -Mdir obj_core_estimator -o tb_core $TB/tb_core.sv $CORE > core_estimator.build.log 2>&1
 python3 $TB/check_core.py estimator core_estimator.stim -
 ./obj_core_estimator/tb_core +stim=core_estimator.stim +resp=core_estimator.resp | grep '^tb_core'

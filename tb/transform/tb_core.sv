@@ -1,9 +1,11 @@
 // Stimulus-file bench for fft_core.
 module tb_core #(
   parameter int          IN_WIDTH  = 13,
+  parameter int          WIDTH     = 16,
   parameter int          OUT_WIDTH = 18,
-  parameter logic [10:0] SHIFTS    = 11'b100_1000_0000,
-  parameter int          OUT_SHIFT = 0
+  parameter logic [10:0] SHIFTS    = 11'b000_1010_1000,
+  parameter int          OUT_SHIFT = -1,
+  parameter logic [10:0] LATE_WRITES = 11'b000_0000_1000
 );
 
   logic clk = 1'b0;
@@ -19,10 +21,12 @@ module tb_core #(
 
   fft_core #(
     .IN_WIDTH   (IN_WIDTH),
+    .WIDTH      (WIDTH),
     .OUT_WIDTH  (OUT_WIDTH),
     .SHIFTS     (SHIFTS),
     .OUT_SHIFT  (OUT_SHIFT),
-    .USER_WIDTH (4)
+    .USER_WIDTH (4),
+    .LATE_WRITES (LATE_WRITES)
   ) dut (.*);
 
   always #5 clk = ~clk;

@@ -1,15 +1,16 @@
 // Stimulus-file bench for one fft_twiddle block.
 module tb_twiddle #(
   parameter int SIZE     = 8,
+  parameter int WIDTH    = 18,
   parameter bit REGISTER = 1'b0
 );
 
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic in_early, out_early, out_valid;
-  logic signed [17:0] in_i, in_q, out_i, out_q, next_i, next_q;
+  logic signed [WIDTH-1:0] in_i, in_q, out_i, out_q, next_i, next_q;
 
-  fft_twiddle #(.SIZE(SIZE), .WIDTH(18), .SATURATE(1'b1), .REGISTER(REGISTER)) dut (.*);
+  fft_twiddle #(.SIZE(SIZE), .WIDTH(WIDTH), .SATURATE(1'b1), .REGISTER(REGISTER)) dut (.*);
 
   // the sample follows its early valid by one cycle
   always @(posedge clk) begin
@@ -39,8 +40,8 @@ module tb_twiddle #(
       if (code != 3)
         break;
       in_early <= v[0];
-      next_i   <= si[17:0];
-      next_q   <= sq[17:0];
+      next_i   <= si[WIDTH-1:0];
+      next_q   <= sq[WIDTH-1:0];
       @(posedge clk);
     end
     in_early <= 1'b0;
