@@ -36,10 +36,11 @@ module tracker
   // H store port of the estimator
   input  logic         est_req,
   output logic         est_gnt,
-  input  logic [10:0]  est_addr,
+  input  logic [10:0]  est_addr,          // write address
   input  logic         est_we,
   input  logic [107:0] est_wdata,
   input  logic         est_re,
+  input  logic [10:0]  est_raddr,
   output logic [107:0] est_rdata,
   input  logic         est_done,
 
@@ -75,47 +76,51 @@ module tracker
   endfunction
 
   // STORES
-  // Each store is built from 512-deep banks whose outputs are registered
-  // before the bank multiplexer, because a block RAM output has no time left
-  // for a multiplexer in the same cycle.
+  // The H and W stores are built from 512-deep banks and the symbol store
+  // from 1,024-deep ones. Bank outputs are registered before the bank
+  // multiplexer, because a block RAM output has no time left for a
+  // multiplexer in the same cycle.
   logic         sw_valid [2];
-  logic [11:0]  sw_addr [2];                 // bank in 11:9, slot times three plus u[10:9]
+  logic [11:0]  sw_addr [2];                 // slot times 1,536 plus u, bank in 11:10
   logic [35:0]  sw_data [2];
 
-  logic [10:0]  read_used;
+  logic [10:0]  read_used, h_read_used, w_read_used;
   logic         read_slot;
-  logic [35:0]  y0_q, y1_q;
-  logic [107:0] h_q, w_q;
+  logic [35:0]  y0_word, y1_word;
+  logic [107:0] h_word, w_word;
   logic         h_we, w_we;
   logic [10:0]  h_waddr, w_waddr;
   logic [107:0] h_wdata, w_wdata;
 
-  logic [2:0]   sym_bank, sym_bank_d;
-  logic [35:0]  sym0_out [6], sym1_out [6];
+  logic [11:0]  sym_raddr;
+  logic [1:0]   sym_bank, sym_bank_d, sym_bank_q;
+  logic [35:0]  sym0_out [3], sym1_out [3];
 
-  assign sym_bank = read_slot ? 3'd3 + 3'(read_used[10:9]) : 3'(read_used[10:9]);
+  assign sym_raddr = 12'(read_used) + (read_slot ? 12'd1536 : 12'd0);
+  assign sym_bank  = sym_raddr[11:10];
 
-  for (genvar b = 0; b < 6; b++) begin : g_sym
-    logic [35:0] bank0 [512];
-    logic [35:0] bank1 [512];
+  for (genvar b = 0; b < 3; b++) begin : g_sym
+    logic [35:0] bank0 [1024];
+    logic [35:0] bank1 [1024];
     logic [35:0] word0, word1;
 
     always_ff @(posedge clk) begin
-      if (sw_valid[0] && sw_addr[0][11:9] == 3'(b)) bank0[sw_addr[0][8:0]] <= sw_data[0];
-      if (sw_valid[1] && sw_addr[1][11:9] == 3'(b)) bank1[sw_addr[1][8:0]] <= sw_data[1];
-      word0 <= bank0[read_used[8:0]];
-      word1 <= bank1[read_used[8:0]];
+      if (sw_valid[0] && sw_addr[0][11:10] == 2'(b)) bank0[sw_addr[0][9:0]] <= sw_data[0];
+      if (sw_valid[1] && sw_addr[1][11:10] == 2'(b)) bank1[sw_addr[1][9:0]] <= sw_data[1];
+      word0 <= bank0[sym_raddr[9:0]];
+      word1 <= bank1[sym_raddr[9:0]];
       sym0_out[b] <= word0;
       sym1_out[b] <= word1;
     end
   end
 
-  // The estimator owns both H ports while granted.
-  logic [1:0]   h_bank, h_bank_d;
+  // The estimator owns both H ports while granted, and its read and write
+  // addresses are separate because it reads one bin while writing another.
+  logic [1:0]   h_bank, h_bank_d, w_bank, w_bank_d;
   logic [10:0]  h_raddr;
   logic [107:0] h_out [3], w_out [3];
 
-  assign h_raddr = est_gnt ? est_addr : read_used;
+  assign h_raddr = est_gnt ? est_raddr : h_read_used;
 
   for (genvar b = 0; b < 3; b++) begin : g_hw
     logic [107:0] hbank [512];
@@ -127,7 +132,7 @@ module tracker
         hbank[est_gnt ? est_addr[8:0] : h_waddr[8:0]] <= est_gnt ? est_wdata : h_wdata;
       if (w_we && w_waddr[10:9] == 2'(b)) wbank[w_waddr[8:0]] <= w_wdata;
       hword <= hbank[h_raddr[8:0]];
-      wword <= wbank[read_used[8:0]];
+      wword <= wbank[w_read_used[8:0]];
       h_out[b] <= hword;
       w_out[b] <= wword;
     end
@@ -136,21 +141,24 @@ module tracker
   // bank selects follow the data: address cycle, RAM register, output register
   always_ff @(posedge clk) begin
     sym_bank_d <= sym_bank;
+    sym_bank_q <= sym_bank_d;
     h_bank     <= h_raddr[10:9];
     h_bank_d   <= h_bank;
+    w_bank     <= w_read_used[10:9];
+    w_bank_d   <= w_bank;
   end
 
-  logic [2:0] sym_bank_q;
-
+  // The datapath takes each word on a known phase, so the multiplexers feed
+  // its registers directly. The symbol words are taken only at the end of
+  // the slot, so they get one more register to relieve the block RAM path.
   always_ff @(posedge clk) begin
-    sym_bank_q <= sym_bank_d;
-    y0_q <= sym0_out[sym_bank_q];
-    y1_q <= sym1_out[sym_bank_q];
-    h_q  <= h_out[h_bank_d];
-    w_q  <= w_out[h_bank_d];
+    y0_word <= sym0_out[sym_bank_q];
+    y1_word <= sym1_out[sym_bank_q];
   end
 
-  assign est_rdata = h_out[h_bank_d];
+  assign h_word    = h_out[h_bank_d];
+  assign w_word    = w_out[w_bank_d];
+  assign est_rdata = h_word;
 
   // SYMBOL SLOTS
   typedef enum logic [2:0] {SLOT_FREE, SLOT_FILL, SLOT_FULL, SLOT_DATA, SLOT_BUSY} slot_state_t;
@@ -273,7 +281,7 @@ module tracker
         end
 
         sw_valid[a] <= bv[a] && active && !bu[a][11];
-        sw_addr[a]  <= {slot ? 3'd3 + 3'(bu[a][10:9]) : 3'(bu[a][10:9]), bu[a][8:0]};
+        sw_addr[a]  <= 12'(bu[a][10:0]) + (slot ? 12'd1536 : 12'd0);
         sw_data[a]  <= bd[a];
 
         port_active[a] <= active && !(bv[a] && bl[a]);
@@ -375,7 +383,7 @@ module tracker
   trk_datapath #(.MU_SHIFT(MU_SHIFT)) datapath (
     .clk, .rst(unit_rst), .phase,
     .issue_valid, .issue_mode, .issue_used, .issue_code, .issue_odd, .issue_theta, .modulation,
-    .read_used, .y0_word(y0_q), .y1_word(y1_q), .h_word(h_q), .w_word(w_q),
+    .read_used, .h_read_used, .w_read_used, .y0_word, .y1_word, .h_word, .w_word,
     .h_we, .h_waddr, .h_wdata, .w_we, .w_waddr, .w_wdata,
     .out_valid, .out_last, .out_data, .out_clip, .w_clamp(w_clamp_pulse),
     .fit_clear, .sum_re, .sum_im, .slope_re, .slope_im, .busy
@@ -421,7 +429,7 @@ module tracker
   // PASS CONTROL
   typedef enum logic [3:0] {
     IDLE, PILOT_ISSUE, PILOT_DRAIN, FIT_SUM, FIT_SLOPE, SCALE_PARTS, SCALE_SUM, FIT_APPLY,
-    FIT_SETTLE, HEADER, MAIN_ISSUE, MAIN_DRAIN, INV_ISSUE, INV_DRAIN
+    FIT_SETTLE, HEADER, MAIN_ISSUE, MAIN_DRAIN, INV_ISSUE, INV_DRAIN, RESTART
   } pass_t;
 
   pass_t       pass;
@@ -684,8 +692,16 @@ module tracker
             w_epoch    <= cur_epoch;
             phase_sum  <= '0;
             slope      <= '0;
-            pass       <= IDLE;
+            drain      <= '0;
+            pass       <= RESTART;
           end
+
+        // A symbol already waiting is taken on the next IDLE cycle, so the
+        // start phases must first settle from the cleared phase and slope.
+        RESTART: begin
+          drain <= drain + 5'd1;
+          if (drain == 5'd3) pass <= IDLE;
+        end
 
         default: pass <= IDLE;
       endcase

@@ -17,8 +17,10 @@ module trk_datapath
   input  logic [23:0]         issue_theta,
   input  logic [1:0]          modulation,
   output logic [10:0]         read_used,
+  output logic [10:0]         h_read_used,
+  output logic [10:0]         w_read_used,
 
-  // store words, registered reads of read_used
+  // store words, H and W two cycles and y three cycles after their addresses
   input  logic [35:0]         y0_word,
   input  logic [35:0]         y1_word,
   input  logic [107:0]        h_word,
@@ -159,6 +161,25 @@ module trk_datapath
       for (int i = 1; i <= LAST; i++) meta[i] <= meta[i - 1];
     end
 
+  // USED INDEX AT LATER STAGES
+  // Main and inversion passes issue every used index once in ascending
+  // order, so the index at a stage is the count of such bins that have left
+  // it. This replaces carrying 11 bits through every stage. Pilot bins are
+  // not counted and read nothing beyond X0 that is used.
+  localparam int TAPS = 6;
+  localparam int TAP_STAGE [TAPS] = '{3, 8, 12, 16, 26, 35};
+
+  logic [10:0] tap_used [TAPS];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int t = 0; t < TAPS; t++) tap_used[t] <= '0;
+    end else if (adv) begin
+      for (int t = 0; t < TAPS; t++)
+        if (meta[TAP_STAGE[t]].valid && meta[TAP_STAGE[t]].mode != MODE_PILOT)
+          tap_used[t] <= tap_used[t] == 11'd1535 ? '0 : tap_used[t] + 11'd1;
+    end
+
   always_comb begin
     busy = 1'b0;
     for (int i = 0; i <= LAST; i++) busy |= meta[i].valid;
@@ -177,25 +198,40 @@ module trk_datapath
     sine_b_q <= sine_b;
   end
 
-  assign read_used = meta[0].used;
+  // STORE READS
+  // The H store is read four times per slot rather than carrying its words
+  // down the pipeline. Phase 1 reads the bin of X0, phase 2 that of X8,
+  // phase 3 that of X12 and phase 0 that of X27, whose H was rewritten at
+  // X16. A word arrives two cycles after its address, so the X8 and X12
+  // reads land on phases 0 and 1 of the next slot.
+  assign read_used   = meta[0].used;
+  assign w_read_used = tap_used[0];
+
+  // The address is registered for the phase that follows, so the store
+  // address comes from a flip-flop. The phase 0 address is the bin that
+  // enters X27 on that cycle.
+  always_ff @(posedge clk)
+    case (phase)
+      2'd0: h_read_used <= meta[0].used;
+      2'd1: h_read_used <= tap_used[1];
+      2'd2: h_read_used <= tap_used[2];
+      default: h_read_used <= tap_used[4];
+    endcase
 
   // X1 STORE WORDS
   logic [35:0]        y0_1, y1_1;
-  logic signed [12:0] hm [1:13][8];          // stored H of the bin
-  logic [3:0]         he [1:13];
-  logic signed [12:0] wm [1:4][8];           // stored W of the bin
-  logic [3:0]         we [1:4];
+  logic signed [12:0] hm_1 [8];
+  logic [3:0]         he_1, he_2;
 
   always_ff @(posedge clk)
     if (adv) begin
       y0_1      <= y0_word;
       y1_1      <= y1_word;
       for (int n = 0; n < 8; n++) begin
-        hm[1][n] <= mant(h_word, n);
-        wm[1][n] <= mant(w_word, n);
+        hm_1[n] <= mant(h_word, n);
       end
-      he[1]     <= h_word[3:0];
-      we[1]     <= w_word[3:0];
+      he_1      <= h_word[3:0];
+      he_2      <= he_1;
       // cos and -sin of the phase, one negation at most
       case (theta0[23:22])
         2'd0: begin cos1 <= s18_t'(sine_b_q);  nsin1 <= -s18_t'(sine_a_q); end
@@ -203,15 +239,28 @@ module trk_datapath
         2'd2: begin cos1 <= -s18_t'(sine_b_q); nsin1 <= s18_t'(sine_a_q);  end
         default: begin cos1 <= s18_t'(sine_a_q); nsin1 <= s18_t'(sine_b_q); end
       endcase
-      for (int i = 2; i <= 13; i++) begin
-        hm[i] <= hm[i - 1];
-        he[i] <= he[i - 1];
-      end
-      for (int i = 2; i <= 4; i++) begin
-        wm[i] <= wm[i - 1];
-        we[i] <= we[i - 1];
-      end
     end
+
+  // LATER READS OF H AND W
+  // X9 takes parts 0 and 1 straight from the store word on phase 0.
+  logic signed [12:0] hm_9 [2:7], hm_13 [8], mn_27 [8], mn_28 [8];
+  logic [3:0]         he_13;
+  logic signed [12:0] wm_4 [8];
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0)
+      for (int n = 2; n < 8; n++) hm_9[n] <= mant(h_word, n);
+    if (phase == 2'd1) begin
+      for (int n = 0; n < 8; n++) hm_13[n] <= mant(h_word, n);
+      he_13 <= h_word[3:0];
+    end
+    if (phase == 2'd2)
+      for (int n = 0; n < 8; n++) mn_27[n] <= mant(h_word, n);
+    if (adv) begin
+      mn_28 <= mn_27;
+      for (int n = 0; n < 8; n++) wm_4[n] <= mant(w_word, n);
+    end
+  end
 
 
   // ROTATION AND NEWTON UNIT
@@ -261,51 +310,52 @@ module trk_datapath
   always_ff @(posedge clk)
     if (adv)
       for (int r = 0; r < 2; r++) begin
-        tr_3[r] <= signed'({yr_2[r], 3'b000}) >>> he[2];
-        ti_3[r] <= signed'({yi_2[r], 3'b000}) >>> he[2];
+        tr_3[r] <= signed'({yr_2[r], 3'b000}) >>> he_2;
+        ti_3[r] <= signed'({yi_2[r], 3'b000}) >>> he_2;
       end
 
   // X4 MANTISSA-UNIT BIN AND H p
-  s18_t ymr [4:11][2], ymi [4:11][2];
+  s18_t ymr [2], ymi [2];                    // X4
+  s18_t ymr_10 [2], ymi_10 [2];
   logic signed [17:0] hpr_4 [2], hpi_4 [2];
 
   always_ff @(posedge clk)
     if (adv) begin
       for (int r = 0; r < 2; r++) begin
-        ymr[4][r] <= round_sat18(48'(tr_3[r]), 1);
-        ymi[4][r] <= round_sat18(48'(ti_3[r]), 1);
-      end
-      for (int i = 5; i <= 11; i++) begin
-        ymr[i] <= ymr[i - 1];
-        ymi[i] <= ymi[i - 1];
+        ymr[r] <= round_sat18(48'(tr_3[r]), 1);
+        ymi[r] <= round_sat18(48'(ti_3[r]), 1);
       end
     end
 
-  // H p in three steps: negated entries, each layer times P, the layer sum
-  logic signed [15:0] lpr_3 [2][2], lpi_3 [2][2];
-  logic signed [13:0] hneg_2 [8];
+  trk_delay #(.WIDTH(72), .DELAY(6)) ym_delay (
+    .clk, .rst, .enable(adv), .d({ymr[0], ymr[1], ymi[0], ymi[1]}),
+    .q({ymr_10[0], ymr_10[1], ymi_10[0], ymi_10[1]})
+  );
+
+  // H p: each layer times P, the layer sum, a spare stage
+  logic signed [15:0] lpr_2 [2][2], lpi_2 [2][2];
+  logic signed [17:0] hpr_3 [2], hpi_3 [2];
 
   always_ff @(posedge clk)
     if (adv) begin
-      for (int n = 0; n < 8; n++) hneg_2[n] <= -14'(hm[1][n]);
       for (int r = 0; r < 2; r++)
         for (int c = 0; c < 2; c++) begin
-          logic signed [15:0] ar, ai, nr, ni;
+          logic signed [15:0] ar, ai;
           logic pr, pi;
-          ar = 16'(hm[2][4 * r + 2 * c]);
-          ai = 16'(hm[2][4 * r + 2 * c + 1]);
-          nr = 16'(hneg_2[4 * r + 2 * c]);
-          ni = 16'(hneg_2[4 * r + 2 * c + 1]);
-          // signs of P for this layer, one adder per part
-          pr = meta[2].code[0] ^ (c == 1 && meta[2].code[2]);
-          pi = meta[2].code[1] ^ (c == 1 && meta[2].code[2]);
-          lpr_3[r][c] <= (pr ? nr : ar) + (pi ? ai : ni);
-          lpi_3[r][c] <= (pi ? nr : ar) + (pr ? ni : ai);
+          ar = 16'(hm_1[4 * r + 2 * c]);
+          ai = 16'(hm_1[4 * r + 2 * c + 1]);
+          // signs of P for this layer
+          pr = meta[1].code[0] ^ (c == 1 && meta[1].code[2]);
+          pi = meta[1].code[1] ^ (c == 1 && meta[1].code[2]);
+          lpr_2[r][c] <= (pr ? -ar : ar) + (pi ? ai : -ai);
+          lpi_2[r][c] <= (pi ? -ar : ar) + (pr ? -ai : ai);
         end
       for (int r = 0; r < 2; r++) begin
-        hpr_4[r] <= 18'(lpr_3[r][0]) + 18'(lpr_3[r][1]);
-        hpi_4[r] <= 18'(lpi_3[r][0]) + 18'(lpi_3[r][1]);
+        hpr_3[r] <= 18'(lpr_2[r][0]) + 18'(lpr_2[r][1]);
+        hpi_3[r] <= 18'(lpi_2[r][0]) + 18'(lpi_2[r][1]);
       end
+      hpr_4 <= hpr_3;
+      hpi_4 <= hpi_3;
     end
 
   // ZERO-FORCING UNIT
@@ -316,20 +366,20 @@ module trk_datapath
     zf_ar = '0; zf_ai = '0; zf_br = '0; zf_bi = '0;
     if (meta[4].mode == MODE_PILOT) begin
       if (!phase[1]) begin
-        zf_ar = ymr[4][phase[0]];
-        zf_ai = ymi[4][phase[0]];
+        zf_ar = ymr[phase[0]];
+        zf_ai = ymi[phase[0]];
         zf_br = hpr_4[phase[0]];
         zf_bi = -hpi_4[phase[0]];
       end
     end else begin
       case (phase)
-        2'd0: begin zf_ar = 18'(wm[4][0]); zf_ai = 18'(wm[4][1]); end
-        2'd1: begin zf_ar = 18'(wm[4][2]); zf_ai = 18'(wm[4][3]); end
-        2'd2: begin zf_ar = 18'(wm[4][4]); zf_ai = 18'(wm[4][5]); end
-        default: begin zf_ar = 18'(wm[4][6]); zf_ai = 18'(wm[4][7]); end
+        2'd0: begin zf_ar = 18'(wm_4[0]); zf_ai = 18'(wm_4[1]); end
+        2'd1: begin zf_ar = 18'(wm_4[2]); zf_ai = 18'(wm_4[3]); end
+        2'd2: begin zf_ar = 18'(wm_4[4]); zf_ai = 18'(wm_4[5]); end
+        default: begin zf_ar = 18'(wm_4[6]); zf_ai = 18'(wm_4[7]); end
       endcase
-      zf_br = ymr[4][phase[0]];
-      zf_bi = ymi[4][phase[0]];
+      zf_br = ymr[phase[0]];
+      zf_bi = ymi[phase[0]];
     end
   end
 
@@ -345,8 +395,8 @@ module trk_datapath
 
   always_ff @(posedge clk)
     if (adv) begin
-      amount_4 <= meta[3].mode == MODE_PILOT ? 5'd13 : 5'(we[3]) + 5'd3;
-      half_4   <= meta[3].mode == MODE_PILOT ? 33'd1 << 12 : 33'd1 << (5'(we[3]) + 5'd2);
+      amount_4 <= meta[3].mode == MODE_PILOT ? 5'd13 : 5'(w_word[3:0]) + 5'd3;
+      half_4   <= meta[3].mode == MODE_PILOT ? 33'd1 << 12 : 33'd1 << (5'(w_word[3:0]) + 5'd2);
     end
 
   always_ff @(posedge clk) begin
@@ -403,17 +453,19 @@ module trk_datapath
   // SLICER
   logic signed [11:0] slice_a;
   logic signed [17:0] slice_k;
-  logic signed [29:0] slice_q;
-  logic [4:0] level_8 [4];
+  logic [3:0]  slice_q;
+  logic        slice_over, slice_under;
+  logic [4:0]  level_8 [4];
 
-  function automatic logic [4:0] level_of(input logic signed [29:0] t, input logic [1:0] mod);
-    logic signed [11:0] l;
-    logic signed [11:0] top;
-    l = 12'((t >>> 20) * 2 + 1);
-    top = 12'((1 << (mod + 1)) - 1);
-    if (l > top) l = top;
-    if (l < -top) l = -top;
-    return l[4:0];
+  // The level 2q + 1 of q = floor(v K / 2^20) is clipped to +-(2^(m+1) - 1).
+  // The clip tests are registered with q, so the level is only a multiplexer.
+  function automatic logic [4:0] level_of(input logic [3:0] q, input logic over, input logic under,
+                                          input logic [1:0] mod);
+    logic [4:0] top;
+    top = 5'((1 << (mod + 1)) - 1);
+    if (over) return top;
+    if (under) return -top;
+    return {q, 1'b1};
   endfunction
 
   always_ff @(posedge clk)
@@ -437,39 +489,43 @@ module trk_datapath
   trk_mult slice_mult (.clk, .a(18'(slice_a)), .b(slice_k), .p(slice_m));
 
   always_ff @(posedge clk) begin
-    slice_q <= 30'(slice_m);
+    slice_q     <= slice_m[23:20];
+    slice_over  <= signed'(slice_m[29:20]) >= (10'sd1 <<< modulation);
+    slice_under <= signed'(slice_m[29:20]) < -(10'sd1 <<< modulation);
     case (phase)
-      2'd3: level_8[0] <= level_of(slice_q, modulation);
-      2'd0: level_8[1] <= level_of(slice_q, modulation);
-      2'd1: level_8[2] <= level_of(slice_q, modulation);
-      default: level_8[3] <= level_of(slice_q, modulation);
+      2'd3: level_8[0] <= level_of(slice_q, slice_over, slice_under, modulation);
+      2'd0: level_8[1] <= level_of(slice_q, slice_over, slice_under, modulation);
+      2'd1: level_8[2] <= level_of(slice_q, slice_over, slice_under, modulation);
+      default: level_8[3] <= level_of(slice_q, slice_over, slice_under, modulation);
     endcase
   end
 
   // X9 DECISIONS
-  s18_t dr [9:12][2], di [9:12][2];
+  s18_t dr [2], di [2];                      // X9
+  s18_t dr_12 [2], di_12 [2];
 
   always_ff @(posedge clk)
     if (adv) begin
       for (int c = 0; c < 2; c++) begin
         if (meta[8].mode != MODE_MAIN) begin
-          dr[9][c] <= '0;
-          di[9][c] <= '0;
+          dr[c] <= '0;
+          di[c] <= '0;
         end else if (meta[8].data) begin
-          dr[9][c] <= s18_t'(signed'(level_value(modulation, level_8[2 * c])));
-          di[9][c] <= s18_t'(signed'(level_value(modulation, level_8[2 * c + 1])));
+          dr[c] <= s18_t'(signed'(level_value(modulation, level_8[2 * c])));
+          di[c] <= s18_t'(signed'(level_value(modulation, level_8[2 * c + 1])));
         end else begin
           logic negate;
           negate = c == 1 && meta[8].code[2];
-          dr[9][c] <= (meta[8].code[0] ^ negate) ? -PILOT_LEVEL : PILOT_LEVEL;
-          di[9][c] <= (meta[8].code[1] ^ negate) ? -PILOT_LEVEL : PILOT_LEVEL;
+          dr[c] <= (meta[8].code[0] ^ negate) ? -PILOT_LEVEL : PILOT_LEVEL;
+          di[c] <= (meta[8].code[1] ^ negate) ? -PILOT_LEVEL : PILOT_LEVEL;
         end
       end
-      for (int i = 10; i <= 12; i++) begin
-        dr[i] <= dr[i - 1];
-        di[i] <= di[i - 1];
-      end
     end
+
+  trk_delay #(.WIDTH(72), .DELAY(3)) decision_delay (
+    .clk, .rst, .enable(adv), .d({dr[0], dr[1], di[0], di[1]}),
+    .q({dr_12[0], dr_12[1], di_12[0], di_12[1]})
+  );
 
   // ERROR UNIT
   // Pilot pass: phase 0 forms the slope term of the pilot pair.
@@ -491,13 +547,13 @@ module trk_datapath
       end
     end else begin
       case (phase)
-        2'd0: begin err_ar = 18'(hm[9][0]); err_ai = 18'(hm[9][1]); end
-        2'd1: begin err_ar = 18'(hm[9][2]); err_ai = 18'(hm[9][3]); end
-        2'd2: begin err_ar = 18'(hm[9][4]); err_ai = 18'(hm[9][5]); end
-        default: begin err_ar = 18'(hm[9][6]); err_ai = 18'(hm[9][7]); end
+        2'd0: begin err_ar = 18'(mant(h_word, 0)); err_ai = 18'(mant(h_word, 1)); end
+        2'd1: begin err_ar = 18'(hm_9[2]); err_ai = 18'(hm_9[3]); end
+        2'd2: begin err_ar = 18'(hm_9[4]); err_ai = 18'(hm_9[5]); end
+        default: begin err_ar = 18'(hm_9[6]); err_ai = 18'(hm_9[7]); end
       endcase
-      err_br = dr[9][phase[0]];
-      err_bi = di[9][phase[0]];
+      err_br = dr[phase[0]];
+      err_bi = di[phase[0]];
     end
   end
 
@@ -544,8 +600,8 @@ module trk_datapath
   always_ff @(posedge clk)
     if (adv)
       for (int r = 0; r < 2; r++) begin
-        dr_11[r] <= 27'(ymr[10][r]) - 27'(hdr_10[r] >>> 12);
-        di_11[r] <= 27'(ymi[10][r]) - 27'(hdi_10[r] >>> 12);
+        dr_11[r] <= 27'(ymr_10[r]) - 27'(hdr_10[r] >>> 12);
+        di_11[r] <= 27'(ymi_10[r]) - 27'(hdi_10[r] >>> 12);
         er_12[r] <= sat18(48'(dr_11[r]));
         ei_12[r] <= sat18(48'(di_11[r]));
       end
@@ -557,8 +613,8 @@ module trk_datapath
   always_comb begin
     upd_ar = er_12[phase[1]];
     upd_ai = ei_12[phase[1]];
-    upd_br = dr[12][phase[0]];
-    upd_bi = -di[12][phase[0]];
+    upd_br = dr_12[phase[0]];
+    upd_bi = -di_12[phase[0]];
   end
 
   trk_cmul upd_unit (.clk, .a_re(upd_ar), .a_im(upd_ai), .b_re(upd_br), .b_im(upd_bi),
@@ -583,14 +639,14 @@ module trk_datapath
   logic signed [15:0] n_14 [8], n_15 [8];
   logic [3:0] exp_14, exp_15;
   logic grow_15, shrink_15;
-  logic signed [12:0] mn [16:28][8];
-  logic [3:0] expn [16:28];
+  logic signed [12:0] mn [8];
+  logic [3:0] expn;
 
   always_ff @(posedge clk)
     if (adv) begin
       for (int n = 0; n < 8; n++)
-        n_14[n] <= 16'(hm[13][n]) + 16'(step_13[n]);
-      exp_14 <= he[13];
+        n_14[n] <= 16'(hm_13[n]) + 16'(step_13[n]);
+      exp_14 <= he_13;
 
       begin
         logic big, modest;
@@ -609,43 +665,38 @@ module trk_datapath
       // only a halved mantissa can still be out of range
       for (int n = 0; n < 8; n++)
         if (grow_15)
-          mn[16][n] <= round_sat13(48'(n_15[n]));
+          mn[n] <= round_sat13(48'(n_15[n]));
         else if (shrink_15)
-          mn[16][n] <= {n_15[n][11:0], 1'b0};
+          mn[n] <= {n_15[n][11:0], 1'b0};
         else
-          mn[16][n] <= sat13(48'(n_15[n]));
-      expn[16] <= grow_15 ? exp_15 + 4'd1 : shrink_15 ? exp_15 - 4'd1 : exp_15;
-
-      for (int i = 17; i <= 28; i++) begin
-        mn[i]   <= mn[i - 1];
-        expn[i] <= expn[i - 1];
-      end
+          mn[n] <= sat13(48'(n_15[n]));
+      expn <= grow_15 ? exp_15 + 4'd1 : shrink_15 ? exp_15 - 4'd1 : exp_15;
     end
 
   always_comb begin
     h_wdata = '0;
-    for (int n = 0; n < 8; n++) h_wdata[4 + 13 * (7 - n) +: 13] = mn[16][n];
-    h_wdata[3:0] = expn[16];
+    for (int n = 0; n < 8; n++) h_wdata[4 + 13 * (7 - n) +: 13] = mn[n];
+    h_wdata[3:0] = expn;
   end
 
   assign h_we    = phase == 2'd0 && meta[16].valid && meta[16].mode == MODE_MAIN;
-  assign h_waddr = meta[16].used;
+  assign h_waddr = tap_used[3];
 
   // DETERMINANT UNIT
   // Phases 0 and 1 form the determinant of X16, phase 2 the squared
   // magnitude for X19 and phase 3 the reciprocal product for X26.
   s18_t det_ar, det_ai, det_br, det_bi;
   logic signed [36:0] det_pr, det_pi;
-  logic signed [16:0] dmr [19:26], dmi [19:26];
+  logic signed [16:0] dmr_19, dmi_19, dmr_26, dmi_26;
   logic [17:0] r1_26;
 
   always_comb begin
     det_ar = '0; det_ai = '0; det_br = '0; det_bi = '0;
     case (phase)
-      2'd0: begin det_ar = 18'(mn[16][0]); det_ai = 18'(mn[16][1]); det_br = 18'(mn[16][6]); det_bi = 18'(mn[16][7]); end
-      2'd1: begin det_ar = 18'(mn[16][2]); det_ai = 18'(mn[16][3]); det_br = 18'(mn[16][4]); det_bi = 18'(mn[16][5]); end
-      2'd2: begin det_ar = 18'(dmr[19]); det_ai = 18'(dmi[19]); det_br = 18'(dmr[19]); det_bi = -18'(dmi[19]); end
-      default: begin det_ar = s18_t'(r1_26); det_br = 18'(dmr[26]); det_bi = -18'(dmi[26]); end
+      2'd0: begin det_ar = 18'(mn[0]); det_ai = 18'(mn[1]); det_br = 18'(mn[6]); det_bi = 18'(mn[7]); end
+      2'd1: begin det_ar = 18'(mn[2]); det_ai = 18'(mn[3]); det_br = 18'(mn[4]); det_bi = 18'(mn[5]); end
+      2'd2: begin det_ar = 18'(dmr_19); det_ai = 18'(dmi_19); det_br = 18'(dmr_19); det_bi = -18'(dmi_19); end
+      default: begin det_ar = s18_t'(r1_26); det_br = 18'(dmr_26); det_bi = -18'(dmi_26); end
     endcase
   end
 
@@ -669,7 +720,7 @@ module trk_datapath
   // steps on phases 1 and 2 and selected at the end of the slot.
   logic signed [36:0] detr_18, deti_18;
   logic [5:0] det_bits_18;
-  logic signed [6:0] shift [19:30];
+  logic signed [6:0] shift [19:21];
   logic [31:0] det_fold;
   logic [3:0]  det_nonzero;
   logic [5:0]  det_size_by_byte [4];
@@ -697,37 +748,47 @@ module trk_datapath
 
       // floor(det 2^(16 - bits)) as one right shift of det * 2^16
       shift[19] <= 7'(det_bits_18) - 7'sd16;
-      dmr[19]   <= 17'(signed'({detr_18[28:0], 16'd0}) >>> det_bits_18);
-      dmi[19]   <= 17'(signed'({deti_18[28:0], 16'd0}) >>> det_bits_18);
+      dmr_19    <= 17'(signed'({detr_18[28:0], 16'd0}) >>> det_bits_18);
+      dmi_19    <= 17'(signed'({deti_18[28:0], 16'd0}) >>> det_bits_18);
 
-      for (int i = 20; i <= 30; i++) shift[i] <= shift[i - 1];
-      for (int i = 20; i <= 26; i++) begin
-        dmr[i] <= dmr[i - 1];
-        dmi[i] <= dmi[i - 1];
-      end
+      for (int i = 20; i <= 21; i++) shift[i] <= shift[i - 1];
     end
 
+  trk_delay #(.WIDTH(34), .DELAY(7)) determinant_delay (
+    .clk, .rst, .enable(adv), .d({dmr_19, dmi_19}), .q({dmr_26, dmi_26})
+  );
+
   // X21 SIZE OF |dm|^2, X22 SEED
+  // The seed index (the six bits below the leading one, which is bit 30 to
+  // 33) is registered on phase 2, between the capture of |dm|^2 on phase 1
+  // and the end of the slot, to keep the table lookup off that path.
+  logic [5:0]  seed_index;
+
+  always_ff @(posedge clk)
+    if (phase == 2'd2) begin
+      if (q_20[33])      seed_index <= q_20[32:27];
+      else if (q_20[32]) seed_index <= q_20[31:26];
+      else if (q_20[31]) seed_index <= q_20[30:25];
+      else               seed_index <= q_20[29:24];
+    end
+
   logic [35:0] q_21;
-  logic [5:0]  qbits [21:30];
-  logic        singular [21:32];
+  logic [5:0]  qbits_21;
+  logic        singular_21, singular_32;
+  logic signed [7:0] base_22, base_30;      // bits(q) + sh
   logic [16:0] r0_21, r0_23;
 
   always_ff @(posedge clk)
     if (adv) begin
       q_21        <= 36'(q_20);
-      qbits[21]   <= q_20[33] ? 6'd34 : q_20[32] ? 6'd33 : q_20[31] ? 6'd32 : q_20[30] ? 6'd31 : 6'd0;
-      singular[21] <= q_20 == '0;
+      qbits_21    <= q_20[33] ? 6'd34 : q_20[32] ? 6'd33 : q_20[31] ? 6'd32 : q_20[30] ? 6'd31 : 6'd0;
+      singular_21 <= q_20 == '0;
 
-      // seed index: the six bits below the leading one, which is bit 30 to 33
-      if (q_20[33])      r0_21 <= {1'b0, inv_seed(q_20[32:27])};
-      else if (q_20[32]) r0_21 <= {1'b0, inv_seed(q_20[31:26])};
-      else if (q_20[31]) r0_21 <= {1'b0, inv_seed(q_20[30:25])};
-      else               r0_21 <= {1'b0, inv_seed(q_20[29:24])};
+      r0_21       <= {1'b0, inv_seed(seed_index)};
 
       begin
         logic [35:0] qn;
-        case (qbits[21])
+        case (qbits_21)
           6'd31:   qn = q_21 << 2;
           6'd32:   qn = q_21 << 1;
           6'd33:   qn = q_21;
@@ -743,9 +804,11 @@ module trk_datapath
       r0_24 <= r0_23;
       r1_26 <= 18'(newton_r_25 >>> 16);
 
-      for (int i = 22; i <= 30; i++) qbits[i] <= qbits[i - 1];
-      for (int i = 22; i <= 32; i++) singular[i] <= singular[i - 1];
+      base_22 <= 8'(qbits_21) + 8'(shift[21]);
     end
+
+  trk_delay #(.WIDTH(8), .DELAY(8)) base_delay (.clk, .rst, .enable(adv), .d(base_22), .q(base_30));
+  trk_delay #(.WIDTH(1), .DELAY(11)) singular_delay (.clk, .rst, .enable(adv), .d(singular_21), .q(singular_32));
 
   // X28 ROUNDED RECIPROCAL OF THE DETERMINANT
   s18_t gqr_28, gqi_28;
@@ -762,25 +825,43 @@ module trk_datapath
 
   always_comb
     case (phase)
-      2'd0: begin adj_ar = 18'(mn[28][6]);  adj_ai = 18'(mn[28][7]);  end
-      2'd1: begin adj_ar = -18'(mn[28][2]); adj_ai = -18'(mn[28][3]); end
-      2'd2: begin adj_ar = -18'(mn[28][4]); adj_ai = -18'(mn[28][5]); end
-      default: begin adj_ar = 18'(mn[28][0]); adj_ai = 18'(mn[28][1]); end
+      2'd0: begin adj_ar = 18'(mn_28[6]);  adj_ai = 18'(mn_28[7]);  end
+      2'd1: begin adj_ar = -18'(mn_28[2]); adj_ai = -18'(mn_28[3]); end
+      2'd2: begin adj_ar = -18'(mn_28[4]); adj_ai = -18'(mn_28[5]); end
+      default: begin adj_ar = 18'(mn_28[0]); adj_ai = 18'(mn_28[1]); end
     endcase
 
   trk_cmul adj_unit (.clk, .a_re(adj_ar), .a_im(adj_ai), .b_re(gqr_28), .b_im(gqi_28),
                      .p_re(adj_pr), .p_im(adj_pi));
 
-  // X29 UNSCALED INVERSE
-  logic signed [36:0] pr_29 [4], pi_29 [4];
+  // X29 FOLD OF THE UNSCALED INVERSE
+  // Pair 0 of a bin arrives on phase 3 and starts a new fold, and the fold
+  // is complete when X30 is loaded.
+  logic [47:0] fold_29;
 
-  always_ff @(posedge clk) begin
-    pr_29[(phase + 1) % 4] <= adj_pr;
-    pi_29[(phase + 1) % 4] <= adj_pi;
-  end
+  always_ff @(posedge clk)
+    fold_29 <= (phase == 2'd3 ? '0 : fold_29) | magnitude(48'(adj_pr)) | magnitude(48'(adj_pi));
+
+  // UNSCALED INVERSE RING
+  // Each pair is written into distributed RAM as it leaves the adjugate
+  // unit and read back five slots later in X34. Pair 0 arrives on the last
+  // phase of X28, so it is written under the next slot's index.
+  logic [63:0] inverse_ring [32];
+  logic [2:0]  inverse_head, inverse_tail;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      inverse_head <= '0;
+      inverse_tail <= 3'(-5);
+    end else if (adv) begin
+      inverse_head <= inverse_head + 3'd1;
+      inverse_tail <= inverse_tail + 3'd1;
+    end
+
+  always_ff @(posedge clk)
+    inverse_ring[{inverse_head + 3'(adv), 2'(phase + 2'd1)}] <= {adj_pr[31:0], adj_pi[31:0]};
 
   // X30 FOLDED MAGNITUDE, X31 BYTE SIZES, X32 SIZE, X33 EXPONENT
-  logic signed [31:0] pr_w [30:34][4], pi_w [30:34][4];
   logic [47:0] fold_30;
   logic [5:0]  nonzero_31;
   logic [5:0]  size_by_byte [6];
@@ -793,29 +874,15 @@ module trk_datapath
 
   always_ff @(posedge clk)
     if (adv) begin
-      for (int n = 0; n < 4; n++) begin
-        pr_w[30][n] <= 32'(pr_29[n]);
-        pi_w[30][n] <= 32'(pi_29[n]);
-      end
-      for (int i = 31; i <= 34; i++) begin
-        pr_w[i] <= pr_w[i - 1];
-        pi_w[i] <= pi_w[i - 1];
-      end
-
-      begin
-        logic [47:0] f;
-        f = '0;
-        for (int n = 0; n < 4; n++) f |= magnitude(48'(pr_29[n])) | magnitude(48'(pi_29[n]));
-        fold_30 <= f;
-      end
+      fold_30 <= fold_29;
 
       for (int g = 0; g < 6; g++) begin
         nonzero_31[g]   <= |fold_30[8 * g +: 8];
         size_by_byte[g]     <= 6'(8 * g) + 6'(byte_bits(fold_30[8 * g +: 8]));
         size_low_by_byte[g] <= 8'(8 * g - 13) + 8'(byte_bits(fold_30[8 * g +: 8]));
       end
-      base[31]     <= 8'(qbits[30]) + 8'(shift[30]);
-      base_low[31] <= 8'(qbits[30]) + 8'(shift[30]) - 8'sd28;
+      base[31]     <= base_30;
+      base_low[31] <= base_30 - 8'sd28;
 
       // the in-range shift bits(q) + sh - 12 - f is just size - 12
       begin
@@ -840,7 +907,7 @@ module trk_datapath
         amount = raw > 8'sd15 ? base_low[32] : size_low_32;
         wexp[33]  <= raw > 8'sd15 ? 4'd15 : 4'(raw);
         amount_33 <= 6'(amount);
-        clamp[33] <= raw < 0 || singular[32] || amount < 0;
+        clamp[33] <= raw < 0 || singular_32 || amount < 0;
       end
 
       wexp[34]  <= wexp[33];
@@ -859,8 +926,8 @@ module trk_datapath
 
   always_ff @(posedge clk) begin
     if (adv) amount_34 <= amount_33;
-    chosen[0]  <= pr_w[34][phase];
-    chosen[1]  <= pi_w[34][phase];
+    chosen[0]  <= inverse_ring[{inverse_tail, phase}][63:32];
+    chosen[1]  <= inverse_ring[{inverse_tail, phase}][31:0];
     amount_d   <= amount_34;
     pair_d     <= phase;
     shifted[0] <= chosen[0] >>> amount_d;
@@ -877,7 +944,7 @@ module trk_datapath
   end
 
   assign w_we    = phase == 2'd2 && meta[35].valid && meta[35].mode != MODE_PILOT;
-  assign w_waddr = meta[35].used;
+  assign w_waddr = tap_used[5];
   assign w_clamp = w_we && clamp[35];
 
 endmodule

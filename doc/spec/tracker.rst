@@ -8,8 +8,8 @@ it measures the common phase and the timing slope on the 192 pilots, and after
 slicing it updates H from its own decisions and forms a new W, so the channel
 is tracked through the frame. The model is ``model/tracker.py``
 (``TrackerModel``, fixed and float), and the RTL is ``rtl/tracker.sv`` with the
-sub-modules ``trk_datapath``, ``trk_cmul``, ``trk_mult``, ``trk_cordic`` and the
-generated table package ``trk_tables`` (``python3 -m model.tracker
+sub-modules ``trk_datapath``, ``trk_cmul``, ``trk_mult``, ``trk_cordic``,
+``trk_delay`` and the generated table package ``trk_tables`` (``python3 -m model.tracker
 rtl/trk_tables.sv``).
 
 Ports
@@ -179,6 +179,48 @@ product. Yosys does not move these registers into the ECP5 DSP block, and the
 routing between them and the block is the longest path of the unit (see
 Resources).
 
+The slicer registers floor(v K / 2^20) together with its two clip tests
+(q >= 2^m and q < -2^m for the modulation m), so the level register behind it
+is loaded through a multiplexer only.
+
+Stored words are not carried down the pipeline. The H store's read port is
+idle for three of the four cycles of a slot, so it is read once per phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase of the read
+     - Bin at
+     - Word lands
+     - Used by
+   * - 1
+     - X0
+     - phase 3 of the same slot
+     - rotation exponent and H p (X1 to X3)
+   * - 2
+     - X8
+     - phase 0 of X9, then held
+     - error unit, H d
+   * - 3
+     - X12
+     - phase 1 of X13
+     - LMS update
+   * - 0
+     - X27
+     - phase 2 of X27, then held through X28
+     - adjugate, from the H written at X16
+
+The W store is read once, for the bin in X3. Note that the X27 read returns
+the updated H, so the inverse is formed from exactly the word that was
+written. The read address is registered a cycle ahead, so the store address
+comes from a flip-flop. The used index at X3, X8, X12, X16, X26 and X35 is not
+carried either. Main and inversion passes issue every index once and in order, so each
+of these stages counts the main and inversion bins that leave it, wrapping at
+1,536. The rest of the long delays (y in mantissa units to X10, the decisions
+to X12, the 17-bit determinant to X26 and the unscaled inverse from X29 to
+X34) sit in distributed RAM (``trk_delay``, a 16-word ring per delay, and a
+32-word ring for the four pairs of the inverse).
+
 Symbol store and classification
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -202,11 +244,15 @@ Guard and DC bins are never written. The two ports may write on the same cycle
 and into the same slot. The bin ports and the classification are registered
 on entry, and every slot decision reads the registered slot state.
 
-Each store is built from 512-deep banks (slot times three plus u[10:9] selects
-the bank of the symbol store). The bank outputs are registered before the bank
-multiplexer, because a block RAM's output delay leaves no time for a
-multiplexer in the same cycle. A read reaches the datapath three cycles after
-its address.
+The H and W stores are built from 512-deep banks (u[10:9] selects the bank).
+The symbol store of each antenna is three 1,024-deep banks of 36 bits (two EBR
+each), addressed by slot times 1,536 plus u. The bank outputs are registered
+before the bank multiplexer, because a block RAM's output delay leaves no time
+for a multiplexer in the same cycle. The H and W multiplexers feed the
+datapath's registers directly, which take a word on a known phase, so an H or
+W read reaches the datapath two cycles after its address (the same as
+``est_rdata``). The symbol words have one more register and arrive after three
+cycles, still inside the slot of their address.
 
 Grant and frames
 ^^^^^^^^^^^^^^^^
@@ -216,11 +262,16 @@ toggles when ``est_req`` rises. W belongs to one epoch. The unit raises
 ``est_gnt`` only when it is idle and no data slot of the previous epoch is
 left, so every data symbol of the previous frame has been equalized and its H
 reads are over. While granted, the estimator owns both H ports and W is
-invalid. H is then read at ``est_addr`` on every cycle, so ``est_rdata``
-follows the address by two cycles whether or not ``est_re`` is high. After ``est_done`` the inversion pass reads every H and writes W, the
-phase and slope restart at zero, and data slots of the new epoch become
-eligible. If ``est_req`` rises while W was never valid, old data slots are
-freed at the grant.
+invalid. H is then written at ``est_addr`` and read at ``est_raddr`` on every
+cycle, so ``est_rdata`` follows ``est_raddr`` by two cycles whether or not
+``est_re`` is high. A read and a write of different bins may share a cycle,
+which the estimator's read-modify-write needs. After ``est_done`` the
+inversion pass reads every H and writes W, and the phase and slope restart at
+zero. Data slots of the new epoch become eligible four cycles later, because
+a symbol that waited through the grant is taken on the first idle cycle and
+its start phases are registered from the cleared phase and slope. If
+``est_req`` rises while W was never valid, old data slots are freed at the
+grant.
 
 The estimator must not raise ``est_req`` before it has classified the last data
 symbol of the previous frame. An assertion (not synthesized) fails if
@@ -322,8 +373,9 @@ Results
      - Pedestrian B 0.000 dB, Vehicular A -0.003 dB (limit 0.5 dB)
    * - tracking, 16-QAM, 10 Hz Doppler, median error of symbols 37 to 46
      - -20.5 dB tracked, -9.6 dB untracked
-   * - RTL against model, 2 frames x 3 data symbols, random ``eq_ready``
-     - 8,070 words equal, at 20%, 50% and 100% ready
+   * - RTL against model, 2 frames x 3 data symbols and a late frame of 2,
+       random ``eq_ready``
+     - 10,760 words equal, at 20%, 50% and 100% ready
    * - RTL against model, sector reset during a symbol, then an overrun
      - 8,516 words equal, 899 lost to the reset, one overrun reported
 
@@ -341,63 +393,111 @@ Verification
   decision-directed tracking, a near-singular and a singular bin, the store
   overrun, and that ``rtl/trk_tables.sv`` matches the model.
 - ``tb/tracker/run.sh`` runs the Verilator bench against the model with random
-  back-pressure and a late second antenna. A second stimulus resets the sector
-  while a symbol is being equalized, starts the next transform on the first
+  back-pressure and a late second antenna. While the estimator writes H it
+  also reads the bin written four cycles earlier through ``est_raddr``, and
+  every such read must return the written word. The last frame's two data
+  symbols arrive and are classified while the estimator holds the grant, so
+  the first is taken on the cycles right after the inversion pass. A second
+  stimulus resets the sector while a symbol is being equalized, starts the next transform on the first
   cycle after the reset, and ends with a symbol dropped for lack of a slot,
   whose overrun must appear in the next header. Finally the estimator writes
   without a grant and the assertion must fire.
 - ``tb/tracker/synth.sh`` synthesizes one unit and places it out of context.
+  Both scripts take an output folder as their argument.
 
 Resources
 ^^^^^^^^^
 
 One unit, synthesized with ``synth_ecp5`` and placed out of context by
-``tb/tracker/synth.sh`` (nextpnr-ecp5, 85k, CABGA381, speed 8, seed 1).
+``tb/tracker/synth.sh`` (nextpnr-ecp5, 85k, CABGA381, speed 8, seed 1). The
+first column is the unit before the store re-reads, with the ``est_raddr``
+port already added.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
      - Budget
-     - Synthesized
-   * - LUT4 (plus CCU2C carry cells)
+     - Before
+     - Now
+   * - LUT4
      - 3,400
-     - 9,500 (plus 1,401 CCU2C)
+     - 9,608
+     - 8,873
+   * - CCU2C carry cells
+     -
+     - 1,401
+     - 1,435
+   * - LUT4 + 2 CCU2C
+     -
+     - 12,410
+     - 11,743
    * - flip-flops
      -
-     - 14,485
+     - 14,486
+     - 8,722
+   * - TRELLIS_DPR16X4
+     -
+     - 13
+     - 93
    * - EBR
      - 30
+     - 32
      - 32 (12 symbol store, 9 H, 9 W, 2 sine table)
    * - MULT18X18D
      - 14
+     - 25
      - 25 (six complex units and the slicer)
    * - Fmax out of context
      - 150 MHz
-     - 134.6 MHz
+     - 126.9 MHz
+     - 138.6 MHz
 
-The worst routed path at 134.6 MHz is the slicer's clamp, from the latched
-modulation through two short carry chains into the level registers. Runs of
-earlier versions of this design were limited by the capture of |dm|^2 into the
-reciprocal seed lookup and by the hops between fabric registers and the DSP
-blocks (118 to 130 MHz). Instantiating MULT18X18D with its own registers gave
-126 MHz on one seed, but the unit then needs a MULT18X18D model in
-``sim/prims``, which the gate-level flow also takes from ``sim/gate``, so we
-kept the inferred form.
+Most of the flip-flops went with the stored words that were carried down the
+pipeline: 13 stages of H mantissas, 13 of the new H, four of W and five of
+the unscaled inverse, 104 to 256 bits each. The rest came from the used index
+in every stage, the y and decision delays, and the symbol store's six output
+registers per antenna, which are now three.
+
+Of the 8,722 that are left, about 1,700 are the operand, product and sum
+registers of the 25 multipliers, and about 1,000 are the bank output registers
+of the stores. Yosys does not move either kind into the hard block (its EBR
+mapping always sets NOREG, and it has no DSP register packing for ECP5).
+Instantiating MULT18X18D with its input and output registers would remove
+about 1,500, but the top-level lint and synthesis scripts read only
+``sim/prims`` and would need the ``sim/gate`` model or a black box for the
+cell.
+
+The worst routed path before the change ran from a multiplier's fabric operand
+register through the DSP block into its fabric product register (126.9 MHz).
+We then moved the H read address into a register, registered the slicer's
+clip tests and the reciprocal seed index a cycle early, and gave the symbol
+words one register after the bank multiplexer (they are taken only at the end
+of the slot). The worst path is again the multiplier hop: 0.40 ns from the
+operand register, 3.07 ns through the block and 3.75 ns of routing in all.
+Seed 2 gives 138.5 MHz.
+Without the symbol word register the same seed gave 142.4 MHz, limited by a
+symbol store block RAM output (4.26 ns clock to output) routed 2.46 ns to its
+bank register, and seed 2 gave 136.9 MHz on the multiplier hop. Closing
+150 MHz needs the multiplier and block RAM registers inside the hard blocks,
+which the inferred form cannot express.
 
 The logic is about three times the budget. Most of it is normalization and
 rounding (variable shifts of W, y and the determinant, leading-one detectors,
 saturations) and the operand multiplexers of the shared multipliers. The
 multiplier count follows from four cycles per bin: the rotation, zero-forcing,
 error, update, determinant and adjugate work fills 96 real multiplier slots per
-bin, plus four for the slicer.
+bin, plus four for the slicer. Three-multiplier complex products fit only
+where both operands are 17 bits or narrower (H times a decision), and the
+other units have an 18-bit operand on both sides.
 
 Limits
 ^^^^^^
 
 - The inversion pass takes four cycles per bin, not two.
-- LUTs, multipliers and Fmax miss their targets (see Resources). The sine
-  table takes two EBR where one true dual-port block would do.
+- LUTs, flip-flops, multipliers and Fmax miss their targets (see
+  Resources). The sine table takes two EBR where one true dual-port block
+  would do.
 - A transform cut short (``bin_first`` without the previous ``bin_last``) and
   a reset of ``rst`` alone are not in the bench.
 - A slot freed on a cycle is allocated from the next one, so a ``bin_first``

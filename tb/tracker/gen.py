@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--data", type=int, default=3)
     parser.add_argument("--reset", action="store_true", help="sector reset during the first frame's last symbol")
     parser.add_argument("--overrun", action="store_true", help="three data symbols back to back at the end")
+    parser.add_argument("--late", action="store_true",
+                        help="a last frame whose two data symbols arrive while the estimate is granted")
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
@@ -103,6 +105,39 @@ def main():
                 else:
                     out.write(f"W {SPACING}\n")
                 seq = (seq + 1) % 256
+
+        if args.late:
+            # Both data symbols wait in the store through the grant, so the first
+            # is taken as soon as the inversion pass ends. The model classifies
+            # them after its new estimate, in the same order.
+            frame = args.frames
+            profile, modulation, cfo, sco = cases[frame % len(cases)]
+            h, symbols, code = frame_case(rng, profile, modulation, 2, args.seed * 10 + frame, cfo, sco)
+            held = []
+            for n, bins in enumerate(symbols):
+                if n == 2:
+                    out.write("G\n")
+                out.write(f"S {seq}\n")
+                for index in range(air.NFFT):
+                    out.write(" ".join(hex18(v) for v in (bins[0, index].real, bins[0, index].imag,
+                                                           bins[1, index].real, bins[1, index].imag)) + "\n")
+                model.push(seq, bins[0], bins[1])
+                if n < 2:
+                    out.write(f"C {seq} 0 00000000\n")
+                    model.classify(seq, False, 0)
+                    out.write(f"W {SPACING}\n")
+                else:
+                    header = ((args.seed % 3) << 30) | (code << 28) | (n << 22) | (frame << 8)
+                    out.write(f"C {seq} 1 {header:08x}\nW 100\n")
+                    held.append((seq, header))
+                seq = (seq + 1) % 256
+            out.write("D\n")
+            for u in range(air.NUSED):
+                out.write(f"{tracker.pack_h_word(h[0][u], h[1][u]):027x}\n")
+            model.set_h(h)
+            for held_seq, header in held:
+                expected.extend(model.classify(held_seq, True, header))
+            out.write(f"W {SPACING}\n")
 
         if args.overrun:
             # the third symbol finds one slot in equalization and one waiting

@@ -19,7 +19,7 @@ module tb_tracker;
   logic [7:0]   cls_seq = '0;
   logic [31:0]  cls_header = '0;
   logic         est_req = 1'b0, est_gnt, est_we = 1'b0, est_re = 1'b0, est_done = 1'b0;
-  logic [10:0]  est_addr = '0;
+  logic [10:0]  est_addr = '0, est_raddr = '0;
   logic [107:0] est_wdata = '0, est_rdata;
   logic         eq_valid, eq_ready, eq_first, eq_last;
   logic [31:0]  eq_header;
@@ -33,7 +33,7 @@ module tb_tracker;
     .bin1_valid(bin_valid[1]), .bin1_first(bin_first[1]), .bin1_last(bin_last[1]), .bin1_index(bin_index[1]),
     .bin1_i(bin_i[1]), .bin1_q(bin_q[1]), .bin1_tag(bin_tag[1]),
     .cls_valid, .cls_seq, .cls_data, .cls_header,
-    .est_req, .est_gnt, .est_addr, .est_we, .est_wdata, .est_re, .est_rdata, .est_done,
+    .est_req, .est_gnt, .est_addr, .est_we, .est_wdata, .est_re, .est_raddr, .est_rdata, .est_done,
     .eq_valid, .eq_ready, .eq_first, .eq_last, .eq_header, .eq_data, .overrun_count
   );
 
@@ -108,6 +108,31 @@ module tb_tracker;
   always @(posedge clk)
     if (est_we && dut.h_busy) r10_events++;
 
+  // ESTIMATOR READ-BACK
+  // Each write is joined by a read of the bin written four cycles earlier, as
+  // in the estimator's read-modify-write.
+  logic [107:0] est_written [1536];
+  logic [1:0]   est_read_valid = '0;
+  logic [10:0]  est_read_addr [2];
+  int           est_reads = 0;
+  int           est_read_errors = 0;
+
+  always @(posedge clk) begin
+    est_read_valid   <= {est_read_valid[0], est_re && est_gnt};
+    est_read_addr[0] <= est_raddr;
+    est_read_addr[1] <= est_read_addr[0];
+    if (est_we && est_gnt) est_written[est_addr] <= est_wdata;
+    if (est_read_valid[1]) begin
+      est_reads++;
+      if (est_rdata !== est_written[est_read_addr[1]]) begin
+        if (est_read_errors < 5)
+          $display("ERROR: H read of bin %0d got %h expected %h", est_read_addr[1], est_rdata,
+                   est_written[est_read_addr[1]]);
+        est_read_errors++;
+      end
+    end
+  end
+
   // PASS LENGTHS
   int pass_start = 0;
   int pass_cycles = 0;
@@ -122,6 +147,33 @@ module tb_tracker;
       if (pass_cycles - pass_start > pass_max) pass_max = pass_cycles - pass_start;
     end
   end
+
+  // ESTIMATOR SIDE
+  task automatic take_grant();
+    est_req <= 1'b1;
+    @(posedge clk);
+    if (!bad_grant)
+      while (!est_gnt) @(posedge clk);
+  endtask
+
+  task automatic write_estimate(input int fd);
+    logic [107:0] word;
+    for (int u = 0; u < 1536; u++) begin
+      if ($fscanf(fd, "%h", word) != 1) $fatal(1, "short estimate");
+      est_we    <= 1'b1;
+      est_addr  <= 11'(u);
+      est_wdata <= word;
+      est_re    <= u >= 4;
+      est_raddr <= 11'(u - 4);
+      @(posedge clk);
+    end
+    est_we   <= 1'b0;
+    est_re   <= 1'b0;
+    est_req  <= 1'b0;
+    est_done <= 1'b1;
+    @(posedge clk);
+    est_done <= 1'b0;
+  endtask
 
   // COMMANDS
   initial begin
@@ -193,23 +245,11 @@ module tb_tracker;
           cls_valid <= 1'b0;
         end
         "E": begin
-          est_req <= 1'b1;
-          @(posedge clk);
-          if (!bad_grant)
-            while (!est_gnt) @(posedge clk);
-          for (int u = 0; u < 1536; u++) begin
-            if ($fscanf(fd, "%h", word) != 1) $fatal(1, "short estimate");
-            est_we    <= 1'b1;
-            est_addr  <= 11'(u);
-            est_wdata <= word;
-            @(posedge clk);
-          end
-          est_we   <= 1'b0;
-          est_req  <= 1'b0;
-          est_done <= 1'b1;
-          @(posedge clk);
-          est_done <= 1'b0;
+          take_grant();
+          write_estimate(fd);
         end
+        "G": take_grant();
+        "D": write_estimate(fd);
         "W": begin
           void'($fscanf(fd, "%d", count));
           repeat (count) @(posedge clk);
@@ -238,7 +278,9 @@ module tb_tracker;
     $display("words %0d of %0d, lost to reset %0d, errors %0d, overruns %0d, R10 events %0d",
              words, expected_count, dropped, errors, overrun_count, r10_events);
     $display("%0d symbols, longest from pilot pass to last W write %0d cycles", pass_count, pass_max);
-    if (errors != 0 || words + dropped != expected_count || expected_words.size() != 0
+    $display("H reads during writes %0d, errors %0d", est_reads, est_read_errors);
+    if (errors != 0 || est_read_errors != 0 || (bad_grant == 0 && est_reads == 0)
+        || words + dropped != expected_count || expected_words.size() != 0
         || overrun_count != 16'(overruns))
       $fatal(1, "FAIL");
     $display("PASS");
