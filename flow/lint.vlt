@@ -43,3 +43,34 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/cfg_bus.sv" -match "*'command'?28:21?"
 
 // The ctrl reset also closes the bus ports as a level, taken from its synchronizer's output flop
 lint_off -rule SYNCASYNCNET -file "*rtl/reset_sync.sv" -match "*'darter_top.reset_control.sync_ctrl.rst_sync'"
+
+// The engines run forward transforms only, so the core's inverse flag has no load
+lint_off -rule PINCONNECTEMPTY -file "*rtl/fft_engine.sv" -match "*'out_inverse'"
+
+// Low bits dropped by rounding and high bits known to be sign copies are left unread
+lint_off -rule UNUSEDSIGNAL -file "*rtl/timing.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/timing_cordic.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/trk_datapath.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/trk_cordic.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/fft_twiddle.sv"
+
+// A tracking unit serves one sector, so the tag's sector bits are not read
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker.sv" -match "*'bin?_tag'?9:8?"
+
+// H is read on every cycle of the grant, so the estimator's read enable has no use
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker.sv" -match "*'est_re'"
+
+// The datapath's step phase is brought out for the benches
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker.sv" -match "*'phase'"
+
+// Mode codes name every pass, including the one selected by default
+lint_off -rule UNUSEDPARAM -file "*rtl/trk_datapath.sv" -match "*'MODE_INV'"
+
+// Reported for stages whose delay line is one register, where the branch that reads them is not built
+lint_off -rule UNUSEDPARAM -file "*rtl/fft_stage.sv" -match "*'STYLE'"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/fft_stage.sv" -match "*'pos_addr'"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/fft_stage.sv" -match "*'emit_addr'"
+
+// Resets leave reset_sync synchronously, so a synchronous clear from the same net is safe
+lint_off -rule SYNCASYNCNET -file "*rtl/tracker.sv" -match "*tracker_unit.unit_rst'"
+lint_off -rule SYNCASYNCNET -file "*rtl/reset_sync.sv" -match "*'darter_top.reset_control.sync_proc.rst_sync'"
