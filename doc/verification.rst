@@ -252,109 +252,69 @@ slot. The model sees the same order of store events.
 Results
 -------
 
-The RTL changed while these runs were made, so the figures belong to the
-tree of their run. A diagnostic build, made only to see past the first
-fault, compiles a copy of the RTL in ``build/`` whose ``darter_top.sv`` has a
-64-deep sample FIFO. It is not part of any script, and its figures only show
-what the rest of the chain does once the sample FIFO holds.
+The figures below come from the RTL at commit c106983, run with
+``tb/top/run.sh build/lead/top1`` (the four default cases, two at a time) and
+``tb/top/coverage.sh build/lead/cov 90``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks
+     - R1 worst, T2 last sample to W ready
+     - Latency worst, last sample to last bin on the link
+   * - ``in_step_pedb_qam256``
+     - 37 passed, 0 failed, 6 symbols per sector bit for bit
+     - 213.0 us (limit 228.6 us)
+     - 174.6 us over 18 symbols (limit 457.1 us)
+   * - ``short_qpsk``
+     - 37 passed, 0 failed
+     - 210.5 us
+     - 160.8 us over 24 symbols
+   * - ``short_pedb_qam256``
+     - 37 passed, 0 failed
+     - 210.5 us
+     - 162.5 us over 21 symbols
+   * - ``short_qpsk+ctrl_reset_us=900``
+     - 40 passed, 0 failed, register readback after the ctrl reset matches
+     - 210.5 us
+     - 160.8 us over 24 symbols
+
+In every case the sample drop counters, the link drop counters and the
+store overrun counters read zero over the host port, the estimator's 13,824
+H reads per sector return the word written, and no H write falls in a data
+symbol's reads. The first data symbol of a frame takes 161 to 175 us and the
+others 127 to 139 us. Line coverage of the RTL by ``short_qpsk`` is 92.6% of
+3,391 line points. Files whose lines carry no Verilator coverage point
+(``reset_sync``, ``link_crc`` and the wrappers) are left out of the total.
 
 .. list-table::
    :header-rows: 1
 
    * - Command
-     - Result
-   * - ``tb/top/run_bfm.sh build/tb/bfm``
-     - pass: 168 cells rebuilt, the inverted bit, the missing cell and the
-       changed sample caught, both test-mode paths
+     - Result at c106983
+   * - ``tb/top/run_bfm.sh``
+     - pass: cells rebuilt, an inverted bit, a missing cell and a changed
+       sample caught
    * - ``tb/unit_fft/run.sh``
-     - pass, 7 checks: bins bit for bit, reset stop after 702 bins, worst
-       latency 8,237 cycles, high-water mark 2,356 on the third stream
+     - pass, 7 checks: bins bit for bit, worst latency 8,237 cycles,
+       high-water mark 2,356
    * - ``tb/unit_tracker/run.sh``
-     - pass, 6 checks: all 10 symbols bit for bit with random back-pressure
-       and both offsets, including the two held while the grant was held,
-       5,184 H reads under the grant (1,536 per frame on cycles shared with a
-       write), one overrun counted, and a corrupted value refused
-   * - ``tb/top/run.sh build/tb/top``
-     - fail on every case, 27 to 30 checks pass and 10 fail per case, all
-       from the sample FIFO drops. The four default cases took 4 minutes two
-       at a time and 8 minutes one at a time, and the five with the R3 case
-       6.4 minutes two at a time, on a loaded machine
-   * - ``tb/top/coverage.sh build/tb/coverage 90 short_qpsk in_step_pedb_qam256``
-     - 92.6% of 3,386 line points (pass), from failing runs. Below 80%:
-       ``est_prbs`` 31%, ``fft_core`` 75%, ``capture_monitor`` 77%,
-       ``capture_seq`` 78%, ``timing_cordic`` 78%. Files whose lines carry
-       no coverage point in Verilator (``reset_sync``, ``link_crc`` and the
-       wrappers) are listed as none and left out of the total
-   * - diagnostic build, ``in_step_pedb_qam256`` and ``short_qpsk``
-     - pass, 37 of 37 checks each: every symbol bit for bit
-   * - diagnostic build, ``product_n46`` and
-       ``in_step_pedb_qam256+link_reset_cells=150``, on a later tree
-     - every check passes except the symbols, whose values differ from the
-       model in a few LSBs from the first symbol on (34 and 35 checks pass,
-       3 fail). Several units were changing at the time
-
-Top-level figures with the three sectors in step at 112 MHz:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - RTL in the tree, ``in_step_pedb_qam256``
-     - Diagnostic build
-   * - sample FIFO drops per sector
-     - 345 to 360
-     - 0
-   * - estimator H reads correct
-     - all (6,144 to 9,216)
-     - all (13,824)
-   * - R1, worst frame
-     - 650 us, and frames without W
-     - 213.5 us (93% of 228.6 us), ``product_n46``
-   * - latency, worst symbol
-     - symbols lost
-     - 174.4 us over 414 symbols, ``product_n46``. The first data symbol of
-       a frame takes 161 to 175 us and the others 127 to 139 us
-   * - R9 drop counters
-     - zero
-     - zero with N = 46, 11,592 cells
-   * - R10
-     - no H write during a data symbol
-     - no H write during a data symbol
-   * - R7 readback after a ctrl reset
-     - pass
-     -
-   * - R3 link gear reset after 150 cells
-     - 3 cells missing, 3 counted, second lock seen. The case fails on the
-       symbols lost to the FIFO drops
-     - 3 cells missing, 3 counted, one cut cell, second lock seen
-   * - capture, link framing, host port
-     - pass
-     - pass
+     - pass, 6 checks: all symbols bit for bit with random back-pressure and
+       both offsets, including those held while the grant was held
 
 Faults found
 ^^^^^^^^^^^^
 
-- The timing unit holds its input for about 160 cycles at each search end
-  (timing specification, schedule), but the sample FIFO of 16 words covers
-  only 13 write intervals, 52 cycles at 89.6 MHz (front-end specification,
-  sample FIFO). The FIFO drops about 19 pairs per symbol period in every
-  sector, and the sectors lose their symbol timing. The two figures
-  contradict each other. With a 64-deep FIFO the same tree passed every
-  check on two cases.
-- The tree first had one H store address at the tracking unit, and the top
-  level chose the write address whenever ``est_we`` was high, against the
-  separate read port of the interface note. The estimator reads and writes
-  in the same cycle on about 6,100 cycles per frame. The tracking unit now
-  has ``est_raddr``, and every read under the grant returns the word written.
-- R1 has 7% margin at 112 MHz (213.5 us measured). The tracking
-  specification counts W ready (16,700 cycles) from T2's last bin, but R1
-  counts from T2's last sample at the pins, which adds the engine's wait and
-  latency with the sectors in step (8,261 cycles in the transform
-  specification). The sum, 24,961 cycles, is 223 us at 112 MHz and 279 us at
-  89.6 MHz, above the 228.6 us deadline.
-- ``tb/top/compare_stages.py`` compares a stage dump (``+dump``) of sector 0
-  with the model. On the diagnostic build the timing output matched the
-  model for all 17 symbols of ``short_qpsk``.
+- The timing unit holds its input for about 160 cycles at each search end,
+  but the sample FIFO of 16 words covered only 52 cycles at 89.6 MHz. Every
+  sector dropped 345 to 405 pairs and lost its symbol timing. The FIFO is now
+  64 deep and the drop counters read zero.
+- The tracking unit had one H store address, and the top level chose the
+  write address whenever ``est_we`` was high, against the separate read port
+  of the interface note. The tracking unit now has ``est_raddr``.
+- R1 has 7% margin at 112 MHz (213.0 us measured). At 89.6 MHz the same
+  cycle counts give about 279 us, above the 228.6 us deadline.
 - The expected files of ``model/stimulus.py`` assume that the decimators
   start with the first sample of the converter file, which the capture does
   not do (see the stimulus section).
@@ -370,10 +330,11 @@ Review faults
      - State
    * - R1
      - top level, three sectors in step, 112 MHz
-     - fails in the tree, 213.5 us in the diagnostic build
+     - passes, 213.0 us worst
    * - R3
      - top level, ``+link_reset_cells``, link gear reset only
-     - passes in the diagnostic build, proc and converter resets not
+     - the case exists (``+link_reset_cells``) but is not in the default
+       list and was not rerun at c106983, proc and converter resets not
        covered
    * - R4
      - not covered: the processing clock cannot be set to 89.6 MHz from the
@@ -384,11 +345,11 @@ Review faults
      - passes
    * - R7
      - top level, ``+ctrl_reset_us``
-     - readback passes, the symbol checks fail for the reasons above
+     - passes, every symbol bit for bit around a ctrl reset at 900 us
    * - R9
      - top level, drop counters over the host port, three sectors in step,
        N = 46 in ``product_n46``
-     - counters zero in both builds
+     - counters zero in every default case (``product_n46`` not rerun)
    * - R10
      - top level, assertion compiled in and a bench monitor
      - does not fire
@@ -403,6 +364,7 @@ Not covered
   of simulated time and 6 minutes.
 - R1 and the latency bound at 89.6 MHz.
 - ``link_enable`` low.
-- Quad-SPI bursts, register reads during traffic other than those above,
+- Quad-SPI bursts at the top level (the host bench covers them), register
+  reads during traffic other than those above,
   configuration-bus reads and the interrupt.
 - The converter model does not answer configuration reads.

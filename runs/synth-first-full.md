@@ -39,7 +39,7 @@ An area pass on each unit, in order of size:
   five cores);
 - estimator: its own logic from 6 to 2 multipliers, 4,620 to 2,266
   flip-flops and 5,820 to 3,549 LUTs;
-- tracking unit, timing unit, decimator and engines: in progress.
+- tracking unit, timing unit, decimator and engines: see `runs/synth-full.md`.
 
 ## Not checked
 

@@ -1,0 +1,134 @@
+# darter-eq
+
+darter-eq is the SystemVerilog image of a three-sector, 2x2 OFDM hub receiver
+on a Lattice LFE5U-85F in the CABGA381 package. Each sector's dual 12-bit
+converter samples a 156.8 MHz IF at 89.6 MS/s. Per sector the image captures
+the LVDS lanes, mixes and decimates to 22.4 MS/s, recovers symbol timing and
+carrier frequency, and transforms on one of two shared 2,048-point engines.
+It estimates each bin's 2x2 channel from two training symbols, smooths the
+estimate in the delay domain, inverts it, equalizes every data symbol with
+pilot and decision-directed tracking, and sends the equalized values of all
+three sectors to the decoder board on one five-lane LVDS link.
+
+The documents are in `doc/`: the specification (`doc/specification.rst` with
+one section per unit in `doc/spec/`), the interface note (`doc/interface.rst`),
+the pin and bank plan (`doc/pins.rst`), the design review table
+(`doc/design_review.rst`) and the test plan (`doc/verification.rst`,
+`doc/verification_gate.rst`). Run records are in `runs/`.
+
+## Status
+
+Figures below come from the RTL at commit `c106983` unless a line names another.
+
+Met:
+
+- RTL bit-exact with the model on short frames at the top level. The
+  top-level testbench drives the converter lanes bit by bit with drifting
+  clocks, configures the image over quad-SPI, decodes the link and compares
+  every sector's symbols with the bit-exact model chain: 256-QAM Pedestrian B
+  with the three sectors in step, QPSK, and a ctrl reset in mid-traffic, all
+  bit for bit (`tb/top/run.sh`).
+- 256-QAM EVM at 30 dB SNR, fixed point against float: within 0.1 dB under
+  Pedestrian B and Vehicular A, against the 0.5 dB limit (`runs/evm.md`).
+- Latency: worst 174.6 us from a symbol's last sample at the pins to its last
+  bin on the link, against 457 us (top-level bench, three sectors in step).
+- Training estimate in use 213.0 us after T2's last sample at the pins at
+  112 MHz, against two symbol periods (228.6 us), three sectors in step.
+- No cell dropped with the three sectors in step (R9), no H write while a
+  data symbol reads H (R10).
+- Line coverage of the RTL by the top-level bench: 92.6% (target 90%).
+- Every port has its pin and I/O standard, checked against the Trellis
+  database (`tests/model/test_pins.py`).
+- Lint clean under the waivers of `flow/lint.vlt`, each with its reason.
+- Planted faults: all six rows of `tests/cases/mutants.csv` are caught.
+
+Open (details in the known issues):
+
+- The image does not fit the device, so no full placement, timing closure or
+  bitstream exists yet, and the pinout is not frozen (KI-FIT).
+- Grade 7 and the noise-variance field are not started.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the CI test command: lint, model tests, unit benches, top-level bench, planted faults, full synthesis, pack check |
+| `make test` | lint, model tests, unit benches and the top-level bench |
+| `make test-model` | `pytest tests/model` |
+| `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/` |
+| `make units` | out-of-context synthesis and timing of each processing unit |
+| `make pnr SEED=n` | place, route and pack one seed, with the timing verdict |
+| `make release` | tests and place and route on seeds 1 to 4, committed seed 1 |
+| `make mutants` | every active planted fault, each on a copy of the tree |
+| `bash tb/top/coverage.sh OUT 90` | line coverage of the top-level bench |
+| `python3 -m model.evm ...` | EVM runs (exact commands in `runs/evm.md`) |
+
+`.ci/run` installs pytest and numpy when missing, checks that the tools are on
+the path and runs `make ci`. Build results go under `build/`, which is meant
+to be a link to a folder outside the checkout. Every stage folder is named by
+a hash of its inputs and the tool versions, so a stage is redone when the
+content of its inputs changes.
+
+## Resources
+
+Out-of-context synthesis and timing of each unit, speed grade 8, 150 MHz
+target for the processing units (LUTs are LUT4 + 2 x CCU2C).
+
+| Unit | Instances | LUTs each | FF each | EBR each | MULT18 each | Fmax MHz |
+|---|---|---|---|---|---|---|
+| Decimator | 6 | 736 | 1,485 | 0 | 3 | 182.6 |
+| Timing unit | 3 | 2,221 | 2,301 | 5 | 4 | 162.2 |
+| Transform engine | 2 | 5,995 | 3,949 | 21 | 12 | 160.3 |
+| Estimator | 3 | 9,354 | 5,834 | 15 | 14 | 144.7 |
+| Tracking unit | 3 | 11,743 | 8,722 | 32 | 25 | 138.6 |
+| Link | 1 | 2,013 | 1,614 | 2 | 0 | 169.3 proc, 191.5 link gear |
+
+Whole image after `nextpnr-ecp5 --pack-only` (`runs/synth-full.md`):
+TRELLIS_COMB 101,379 of 83,640 (121%), TRELLIS_FF 70,623 (84%), DP16KD 206
+of 208, MULT18X18D 171 of 156.
+
+## Known issues
+
+- **KI-FIT: the image does not fit the LFE5U-85F.** After the area passes it
+  needs 101,379 LUT slots of 83,640 and 171 multipliers of 156 at pack. The
+  tracking unit and the estimator are three to four times their estimates in
+  the requirements. Five area passes were made (transform core, estimator,
+  tracking unit flip-flops, timing unit and decimator, engine width), which
+  took the image from 110,678 to 101,379 LUT slots and from 93,260 to 70,623
+  flip-flops, but not under the device. Because of this, no full place and
+  route has run: timing closure on grade 8 (every clock, hold, four seeds),
+  the bitstream, the routed crossing delays, the placement picture and the
+  frozen pinout are all missing. CI reports the overflow as this issue
+  instead of packing (`flow/fit_check.py`).
+- **KI-EBR:** 206 block RAMs against the release ceiling of 180 (review row
+  R8) and the device's 208.
+- **KI-UNIT-FMAX:** out of context the tracking unit reaches 138.6 MHz and the
+  estimator 144.7 MHz (limited inside its transform core), below the 150 MHz
+  that leaves a third of margin over 112 MHz.
+- **KI-R1-GRADE7:** at a 89.6 MHz processing clock the estimate is in use
+  22,202 cycles after T2 against 20,480. The inverse pass waits for T2's bins
+  in natural order. Grade 7 work.
+- **KI-INVERT:** the tracking unit inverts H at 4 cycles per bin, not the
+  planned 2. It still meets the deadline at 112 MHz.
+- **KI-TOP-RESETS:** the top-level bench covers a ctrl reset in mid-traffic
+  but not yet proc, sector, link gear or converter domain resets alone, lane
+  errors, converter clock loss and return, or a run at an 89.6 MHz processing
+  clock with converters 5 ppm off (R4). Those are covered only in unit
+  benches.
+- **KI-TIMING-LOOP:** the timing unit steps on the sign of each symbol's peak
+  error, so on Pedestrian B the window can lag the drift by a few samples, and
+  with no signal-quality check it locks on noise until its sync timeout.
+- **KI-4STATE:** Icarus four-state runs cover the host port, the crossing FIFO
+  and the capture sequencer. See `doc/verification_gate.rst` for the
+  netlist-level runs and what they leave out.
+- **KI-CI-TIME:** `make ci` takes longer than the 20 minutes it aims at,
+  because full synthesis alone takes about 10 minutes on this machine.
+- **KI-FCO:** nextpnr refuses an FCO pad that drives both an IDDRX2F and the
+  word clock, so the word boundary is trained on the converter test pattern
+  through an assumed converter register map, and the pattern pairs that
+  arrive before the converter returns to normal output reach the decimators.
+- **KI-DOPPLER:** the channel model uses a 2 Hz Doppler spread. At 4 Hz the
+  decision-directed tracking falls behind within a 46-symbol frame.
+- **KI-EVM-ABS:** absolute 256-QAM EVM at 30 dB is about -17.6 dB pooled,
+  because zero forcing on 2x2 Rayleigh bins is heavy-tailed. The requirement
+  sets only the fixed-to-float difference.

@@ -1,0 +1,46 @@
+# Full synthesis after the area passes
+
+The whole `darter_top` was synthesized again at commit c106983, after the
+area passes on the transform core, the estimator, the tracking unit, the
+timing unit, the decimator and the engine width, with `make synth` and then
+`nextpnr-ecp5 --pack-only` against `constraints/darter.lpf`. The same RTL
+passed the top-level testbench bit for bit.
+
+```
+Info: 	              DP16KD:     206/    208    99%
+Info: 	          MULT18X18D:     171/    156   109%
+Info: 	          TRELLIS_FF:   70623/  83640    84%
+Info: 	        TRELLIS_COMB:  101379/  83640   121%
+```
+
+| Resource | First synthesis (303228c) | This run (c106983) | Device |
+|---|---|---|---|
+| TRELLIS_COMB | 107,113 | 101,379 | 83,640 |
+| TRELLIS_FF | 86,530 | 70,623 | 83,640 |
+| DP16KD | 200 | 206 | 208 |
+| MULT18X18D | 171 | 171 | 156 |
+| LUT4 | 65,796 | 59,252 | |
+| CCU2C | 15,235 | 15,058 | |
+| TRELLIS_DPR16X4 | 692 | 876 | |
+
+Flip-flops now fit. LUT slots are 21% over and multipliers 10% over, so the
+image still does not fit, and no placement was attempted.
+
+## Cause
+
+The tracking unit (three instances, 11,743 LUTs and 25 multipliers each out
+of context) and the estimator (three, 9,354 LUTs and 14 multipliers each, of
+which its transform core is about 6,000 LUTs and 12 multipliers) make up
+about 63,000 of the LUT slots. Both carry the per-bin 2x2 arithmetic on
+every bin at one bin per 4 cycles or faster, and the estimator holds a full
+2,048-point pipeline per sector.
+
+The flip-flop savings of the tracking unit moved long delays into
+distributed RAM, which costs LUT slots, so part of that pass did not help
+the binding resource. Block RAM rose from 200 to 206 when the tracking
+unit's symbol store moved to 1,024-deep banks.
+
+## Not checked
+
+No placement, routing or timing of the whole image. The per-unit figures in
+the README are out of context.
