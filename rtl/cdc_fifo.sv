@@ -21,7 +21,7 @@ module cdc_fifo #(
     return binary ^ (binary >> 1);
   endfunction
 
-  logic [WIDTH-1:0] mem [2**ADDR_BITS];
+  (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [2**ADDR_BITS];  // keeps the block RAM for the stores
 
   // Pointers exported to the other side have no asynchronous reset. They
   // jump to zero only on a clock edge of their own side, and only while the
