@@ -32,9 +32,14 @@ test: lint test-model test-units test-top
 test-model:
 	$(PYTHON) -m pytest -q tests/model
 
-test-units:
+BENCH_TARGETS := $(patsubst tb/%/run.sh,bench-%,$(UNIT_BENCHES))
+
+test-units: $(BENCH_TARGETS)
 	@test -n "$(UNIT_BENCHES)" || { echo "no unit benches found"; exit 1; }
-	@for bench in $(UNIT_BENCHES); do echo "== $$bench"; bash $$bench; done
+
+bench-%:
+	bash tb/$*/run.sh > $(BUILD)/bench-$*.log 2>&1 || { tail -40 $(BUILD)/bench-$*.log; exit 1; }
+	@tail -1 $(BUILD)/bench-$*.log
 
 test-top:
 	bash tb/top/run.sh $(BUILD)/tb_top
