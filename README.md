@@ -28,7 +28,7 @@ Met:
   every sector's symbols with the bit-exact model chain: 256-QAM Pedestrian B
   with the three sectors in step, QPSK, and a ctrl reset in mid-traffic, all
   bit for bit (`tb/top/run.sh`).
-- 256-QAM EVM at 30 dB SNR, fixed point against float: within 0.1 dB under
+- 256-QAM EVM at 30 dB SNR, fixed point against float: within 0.08 dB under
   Pedestrian B and Vehicular A, against the 0.5 dB limit (`runs/evm.md`).
 - Latency: worst 174.6 us from a symbol's last sample at the pins to its last
   bin on the link, against 457 us (top-level bench, three sectors in step).

@@ -83,6 +83,36 @@ at 256-QAM. We have not traced the cause. The per-bin ratio is spread both
 ways, and the pooled gain comes from the tail, so it may come from the
 limited range of the fixed W on near-singular bins.
 
+## Runs on the current chain
+
+After the area passes changed the arithmetic of the timing unit, the
+decimator, the engines and the estimator, the main runs were repeated on the
+model code of commit c106983 (chain digest `170a61365c3f`, no stand-in). The
+runs printed commit 7aed82d or fb1b0d4, which differ from c106983 only in
+the flow, the documents and the crossing FIFO's RAM style.
+
+```
+OPENBLAS_NUM_THREADS=1 python3 -m model.evm --profile pedb --modulation qam256 --seeds 1-200 --frames 1 --n 46 --json build/lead/evm/main_pedb.json
+OPENBLAS_NUM_THREADS=1 python3 -m model.evm --profile veha --modulation qam256 --seeds 1-200 --frames 1 --n 46 --json build/lead/evm/main_veha.json
+OPENBLAS_NUM_THREADS=1 python3 -m model.evm --profile pedb --modulation qpsk --seeds 1-60 --frames 1 --n 46 --json build/lead/evm/qpsk_pedb.json
+OPENBLAS_NUM_THREADS=1 python3 -m model.evm --profile pedb --modulation qam64 --seeds 1-60 --frames 1 --n 46 --json build/lead/evm/qam64_pedb.json
+OPENBLAS_NUM_THREADS=1 python3 -m model.evm --profile pedb --modulation qam256 --seeds 1-60 --frames 1 --n 46 --cfo 0.45 --sco 5 --json build/lead/evm/offsets_pedb.json
+```
+
+| Run | Seeds | Fixed EVM (dB) | Float EVM (dB) | Spread | Fixed - float (spread) | p99 bin, fixed | Bins worse by 1 dB | Implementation error | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| Ped B, 256-QAM | 200 | -17.61 | -17.55 | 0.14 | -0.063 (0.020) | -6.36 | 3.40% | -30.3 | pass |
+| Veh A, 256-QAM | 200 | -17.71 | -17.64 | 0.18 | -0.074 (0.019) | -6.33 | 3.10% | -30.8 | pass |
+| Ped B, QPSK | 60 | -18.63 | -18.51 | 0.30 | -0.114 (0.050) | -7.24 | 0.02% | -31.1 | pass |
+| Ped B, 64-QAM | 60 | -18.19 | -18.14 | 0.26 | -0.048 (0.019) | -6.72 | 0.72% | -31.7 | pass |
+| Ped B, 256-QAM, +0.45 bin, +5 ppm | 60 | -17.70 | -17.70 | 0.25 | -0.006 (0.013) | -6.70 | 5.01% | -29.6 | pass |
+
+The 16-QAM, Doppler and Vehicular A offset runs were not repeated on this
+chain. The share of bins more than 1 dB worse in fixed point rose from about
+2.5% to 3 to 5% at 256-QAM, which matches the estimator's lower precision
+after its area pass (about -55 dB from float instead of -58 dB); the pooled
+figures are unchanged within their spreads.
+
 ## Doppler and the tracking
 
 The first runs used 4 Hz Doppler, and under it the error grew through the
