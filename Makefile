@@ -13,7 +13,7 @@ RELEASE_SEEDS := 1 2 3 4
 RTL_PKGS := $(sort $(shell grep -l "^package" rtl/*.sv))
 RTL := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(wildcard rtl/*.sv)))
 PRIMS := $(sort $(wildcard sim/prims/*.v))
-UNIT_BENCHES := $(filter-out tb/top/run.sh,$(sort $(wildcard tb/*/run.sh)))
+UNIT_BENCHES := $(filter-out tb/top/run.sh tb/xcheck/run.sh,$(sort $(wildcard tb/*/run.sh)))
 
 # Stage folders are named by the content of their inputs and the tool
 # versions, so a fresh checkout reuses a result only when nothing changed.
@@ -24,7 +24,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY := $(call hash,$(LPF) flow/pnr.sh,echo $(SYNTH_KEY) $(SPEED); nextpnr-ecp5 --version 2>&1)
 PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
 
-.PHONY: test test-model test-units test-top lint synth pnr pnr-smoke release units clean ci mutants
+.PHONY: test test-model test-units test-top lint synth pnr pnr-smoke release units clean ci mutants gate gate-top xcheck coverage
 
 # TESTS
 test: lint test-model test-units test-top
@@ -82,7 +82,22 @@ pnr-smoke: $(NETLIST)
 	  $(PYTHON) flow/fit_check.py --known $(PNR_DIR)/pack/pack.log; \
 	fi
 
-release: test $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s)/report.txt)
+# GATE LEVEL AND FOUR-STATE RUNS
+gate:
+	bash tb/gate/cells.sh $(BUILD)/gate/cells
+	bash flow/gate_sim.sh link $(BUILD)/gate/link
+	bash flow/gate_sim.sh engine $(BUILD)/gate/engine
+
+gate-top:
+	bash flow/gate_sim.sh top $(BUILD)/gate/top
+
+xcheck: gate-top
+	bash tb/xcheck/run.sh $(BUILD)/gate/xcheck
+
+coverage:
+	bash tb/top/coverage.sh $(BUILD)/coverage 90
+
+release: test coverage gate xcheck $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s)/report.txt)
 	$(PYTHON) flow/release_summary.py --committed $(SEED) $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s))
 
 # Planted faults of tests/cases/mutants.csv, each run on a copy of the tree.

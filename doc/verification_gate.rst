@@ -1,0 +1,260 @@
+Gate level and four-state runs
+==============================
+
+The release checks ask for the smoke test to pass on the synthesized netlist
+and for a short four-state run to show no unknown control output after reset.
+Both runs use the netlist that ``synth_ecp5`` writes for the top level or for
+one unit, flattened and written out as Verilog. The ECP5 cells in it are
+simulated with behavioural models of our own in ``sim/gate``. The clock and
+I/O primitives that the RTL instantiates (EHXPLLL, ECLKSYNCB, ECLKBRIDGECS,
+CLKDIVF, IDDRX2F, ODDRX2F) keep their RTL models from ``sim/prims``, so the
+RTL and gate-level runs see the same clocks and pads.
+
+Cell models
+-----------
+
+The models were written from the documented behaviour of the primitives and
+then checked against the way ``synth_ecp5`` instantiates them. A model stops
+the simulation with an error when it is given a setting it does not model,
+so an unsupported cell never passes silently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Modelled
+     - Not modelled
+   * - ``LUT4``
+     - output ``INIT[{D,C,B,A}]``, as a select tree so that an unknown input
+       the function ignores leaves the output known
+     -
+   * - ``PFUMX``, ``L6MUX21``
+     - ``Z = C0 ? ALUT : BLUT`` and ``Z = SD ? D1 : D0``
+     -
+   * - ``CCU2C``
+     - per half, the LUT4 of ``INITn`` is the propagate term and the LUT2 of
+       ``INITn[3:0]`` on A and B the generate term, and the sum is propagate
+       XOR carry in
+     - ``INJECT1_n = "YES"``
+   * - ``TRELLIS_FF``
+     - ``CEMUX``, ``CLKMUX``, ``LSRMUX``, ``SRMODE`` (``LSR_OVER_CE`` and
+       ``ASYNC``) and ``REGSET``, with the ``REGSET`` value at power-up
+     - ``LSRMODE = "PRLD"``, the GSR net
+   * - ``TRELLIS_DPR16X4``
+     - clocked write with ``WCKMUX`` and ``WREMUX``, asynchronous read,
+       ``INITVAL`` word i in bits 4i+3 to 4i
+     -
+   * - ``DP16KD``
+     - widths 1, 2, 4, 9, 18 and 36 (port A writes and port B reads),
+       ``WRITEMODE``, ``REGMODE``, ``RESETMODE``, ``CSDECODE``, ``CLKnMUX``,
+       ``INITVAL``
+     - pin inversions other than those of the clocks
+   * - ``MULT18X18D``
+     - signed and unsigned operands from ``SIGNEDA`` and ``SIGNEDB``, the
+       A, B, C, pipeline and output registers on any of CLK0 to CLK3
+     - ``MULT_BYPASS``, ``SOURCEB_MODE`` other than ``B_SHIFT``, cascade
+       match
+   * - ``$_TBUF_``
+     - the tristate buffer that synthesis leaves at the bidirectional pads
+     -
+
+Some rules of the models are worth stating, because the netlists depend on
+them:
+
+- Block RAM contents are held as 1,024 rows of two 9-bit bytes.
+  ``INITVAL_nn`` holds rows 16nn to 16nn+15, each in the low 18 bits of a
+  20-bit field. Words of 9 bits and wider take consecutive bits, while words
+  of 1, 2 and 4 bits use only the low 8 bits of each byte.
+- At 18 and 36 bits the low address pins (``AD0`` to ``AD3``) are the byte
+  enables. Synthesis maps a 512 x 36 memory to a ``DP16KD`` with both widths
+  at 36, the write data on ``DIA`` and ``DIB`` and the read data on ``DOA``
+  and ``DOB``. ``PDPW16KD`` itself never appears, so it has no model.
+- A read on one port in the same edge as a write to that address on the other
+  port returns the old contents.
+- A synchronous read reset also blocks the write of its own port in that
+  cycle, which is what the synthesis library assumes. No test covers this
+  case, because synthesis put the read reset of ``cell_bram`` on a port that
+  only reads.
+- The multiplier's clock, enable and reset pins are left unconnected when
+  its registers are not used, which is how ``synth_ecp5`` writes it.
+- ``ALU54B``, ``TRELLIS_IO``, ``DCCA`` and the DQS delay cells do not occur.
+  Synthesis infers no ALU54B, nextpnr inserts the I/O cells, and the top
+  level instantiates neither a DCCA nor a delay cell.
+
+Each model is tested in isolation by ``tb/gate/cells.sh``. Six small designs
+in ``tb/gate/cells`` are synthesized, and the RTL and its netlist run side by
+side in Icarus on random stimulus for 20,000 cycles of one clock, with a
+second, unrelated clock for the dual-port RAMs. The 128 result bits are
+compared after every edge of both clocks. A bit that the RTL leaves unknown
+is skipped, and an unknown gate-level bit against a known RTL bit counts as
+a mismatch. The script also fails when a design's netlist lacks the cells
+it is meant to exercise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Cells exercised
+     - Result
+   * - ``cell_logic``
+     - LUT4, PFUMX, L6MUX21, TRELLIS_FF with asynchronous and synchronous
+       set and reset, clock enable, falling-edge clock, power-up values
+     - pass, 0 mismatches
+   * - ``cell_carry``
+     - CCU2C in adders, subtractors, signed and unsigned comparators,
+       counters
+     - pass, 0 mismatches
+   * - ``cell_lutram``
+     - TRELLIS_DPR16X4, rising and falling write clocks
+     - pass, 0 mismatches
+   * - ``cell_bram``
+     - DP16KD at 1, 2, 4, 9, 18 and 36 bits, byte enables, two clocks, all
+       three write modes, synchronous read reset
+     - pass, 0 mismatches
+   * - ``cell_rom``
+     - DP16KD tables at every width, which checks the ``INITVAL`` layout and
+       the address bit mapping
+     - pass, 0 mismatches
+   * - ``cell_mult``
+     - MULT18X18D, signed, unsigned and mixed products, a 24 x 20 product
+       over several multipliers
+     - pass, 0 mismatches
+
+The checks were seen to fail on bad models. A LUT4 with the roles of A and D
+swapped gave 2,136,352 mismatching bits in ``cell_carry``, and a DP16KD that
+packed the 1, 2 and 4-bit words without skipping the ninth bit gave 116,202
+in ``cell_rom``. ``GATE_MODELS`` points the scripts at another model folder
+for such runs.
+
+Gate-level smoke runs
+---------------------
+
+``flow/gate_sim.sh UNIT`` synthesizes a unit or the top level, writes its
+netlist and runs a bench on the netlist in place of the RTL, in Verilator.
+Nets that the bench probes inside the design are kept through synthesis and
+reached by their flattened names. The keep attribute can block some merging,
+so these netlists may differ slightly from the release netlist in size, but
+not in function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bench
+     - Pass criterion
+     - Result
+   * - ``link``
+     - ``tb/link/tb_link.sv``, seed 1
+     - the bench's own checker on the lane file, and the lane file equal bit
+       for bit to the RTL run with the same seed
+     - pass, 270,985 lane samples equal to the RTL run
+   * - ``engine`` (``fft_engine``)
+     - ``tb/transform/tb_engine.sv``
+     - ``check_engine.py`` against the model, bit for bit
+     - pass, 70 symbols, 0 failures
+   * - ``top`` (``darter_top``)
+     - ``tb/gate/tb_top_smoke.sv``
+     - ten checks, listed below
+     - pass, 10 of 10 checks, 126 us simulated
+
+The top-level bench in ``tb/top`` reads nets inside generate blocks, which a
+flattened netlist does not have, so the top level has its own smoke bench.
+It drives the 44.8 MHz reference and three converters that send their test
+pattern from 1.5, 2.2 and 2.9 us, releases ``reset_n`` at 2 us and checks:
+
+- both PLLs locked and proc and link out of reset (``CLOCK_STATUS``)
+- ``ID`` over the quad-SPI port
+- a write and read-back of ``INT_ENABLE`` and of ``SECTOR_CONTROL`` of sector 0
+- the alignment word of its own lane on every link lane, sampled on both
+  edges of the forwarded clock, and at least eight idle words on every lane
+- the converter clocks good and the converter domains out of reset
+- every capture unit aligned (``CAPTURE_STATUS`` bit 31)
+
+The same bench passes on the RTL in Verilator. The netlist of the whole top
+level has about 190,000 cells. Its Verilator model takes about 22 minutes to
+build with the C++ compiled at ``-O0`` (over an hour at the default ``-Os``)
+and about 3 minutes to run the 126 us of the bench.
+
+Four-state run
+--------------
+
+``tb/xcheck/run.sh`` runs the top-level smoke bench in Icarus on the top-level
+netlist, compiled with ``GATE_X_INIT``. Every flip-flop, every multiplier
+register and every RAM output latch then powers up unknown. A distributed RAM
+keeps its ``INITVAL``, which synthesis leaves unknown for a RAM without
+contents. A block RAM whose ``INITVAL`` is all zero is taken as a RAM without
+contents and powers up unknown, and the ROM tables keep their values. The RTL
+cannot be run instead, because Icarus stops at these constructs (the first
+errors it reports, so the list may not be complete):
+
+- named assignment patterns for packed structs (``est_frame.sv``,
+  ``link_front.sv``, ``timing.sv``)
+- a variable declared ``automatic`` inside a loop (``fft_engine.sv``)
+- a packed array parameter (``link_crc.sv``)
+- two package imports in a module header (``tracker.sv``)
+
+Reset is released at 2 us. From 20 us after that, every signal below is
+sampled every 1,999 ps, so that the samples drift across every clock phase,
+until the run stops at 70 us. Any unknown or floating sample fails the run.
+The netlist of the full top level takes Icarus about 53 minutes to compile,
+and it simulates about 1.3 us per minute, so the window is kept short. The
+PLLs lock at 3.5 us, proc and link leave reset before 8 us, and the converter
+domains are still held in reset when the run stops, so their handshakes are
+checked at their reset values only.
+
+- the top-level outputs: ``link_clk``, ``link_d``, ``host_irq_n``,
+  ``cfg_sclk``, ``cfg_cs_n``, and ``qspi_io`` and ``cfg_sdio`` as the board's
+  pull-ups resolve them
+- the output enables of the two bidirectional pins and the interrupt before
+  its inverter
+- the handshakes between units: capture valid, decimator valid, sample FIFO
+  valid and ready, ``ts_valid``, ``ts_first``, ``sync_valid``,
+  ``bin_valid``, ``bin_first``, ``bin_last``, the estimator's classification
+  valid, its H store request, grant, write, read and done, and ``eq_valid``,
+  ``eq_ready``, ``eq_first``, ``eq_last``
+- the domain resets: power-on, ctrl, proc, link, sector, word and gear
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window
+     - Samples
+     - Unknown signals
+   * - ``SETTLE_US=20``, ``STOP_US=70``
+     - 22 to 70 us
+     - 24,012 of each of 117 signals
+     - ``eq_first``, ``eq_last`` (bus of the three sectors)
+
+In the same run the bench's host port and link checks (``CLOCK_STATUS``,
+``ID``, both register read-backs, the alignment and idle words) pass with
+every flip-flop and RAM starting unknown.
+
+The run fails on ``eq_first`` and ``eq_last`` of the tracking units, which
+are unknown at every sample. Both are read straight from the tracker's
+output FIFO storage, which has no reset, so they stay unknown until the first
+equalized word is written, while ``eq_valid`` is low. A run with the window
+opened at reset release (``SETTLE_US=0``, stopped at 12 us) shows the same
+two nets and no other. On the device the storage powers up at zero, so the
+link never sees an unknown value, but the check as stated is not met until
+the tracker gates both flags with ``eq_valid`` or clears its storage.
+
+The monitor itself was checked on a small stand-in design with one toggling
+and one unknown net, where it fails, and without the unknown net, where it
+passes.
+
+What was not run
+----------------
+
+- The four-state run stops at 70 us, before the converter domains leave
+  reset, and no symbol reaches the link in it or in the smoke run. The
+  top-level bench of ``tb/top`` with its symbol traffic was not run at gate
+  level.
+- The top-level netlist of these runs was synthesized from the RTL as it
+  stood at the start of the work. ``flow/gate_sim.sh`` synthesizes again
+  whenever an input is newer than its netlist.
+- ``INJECT1_n = "YES"``, ``LSRMODE = "PRLD"`` and the multiplier's registers
+  are modelled or rejected but never produced by synthesis, so no test covers
+  them.
+- No timing is simulated. The netlists carry no delays, and the
+  synchronizers are checked by the clock crossing report, not here.

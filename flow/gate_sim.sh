@@ -1,0 +1,148 @@
+#!/usr/bin/env bash
+# Usage: flow/gate_sim.sh UNIT [OUT_DIR [synth]]    UNIT is link, engine or top
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+unit=${1:?unit}
+out=$(realpath -m "${2:-$root/build/gatelevel/$unit}")
+stop=${3:-}
+models=${GATE_MODELS:-$root/sim/gate}
+mkdir -p "$out"
+cd "$root"
+
+for tool in yosys verilator python3; do
+  command -v "$tool" > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
+done
+
+# UNITS
+# rtl is what synthesis reads, bench_rtl what the bench itself instantiates.
+prims=""
+bench_rtl=""
+kept=""
+cflags=""
+case $unit in
+  link)
+    top=link
+    rtl="rtl/darter_pkg.sv rtl/cdc_sync.sv rtl/reset_sync.sv rtl/cdc_fifo.sv $(ls rtl/link*.sv)"
+    prims="ODDRX2F"
+    bench=tb/link/tb_link.sv
+    bench_top=tb_link
+    bench_rtl="rtl/darter_pkg.sv rtl/reset_sync.sv"
+    ;;
+  engine)
+    top=fft_engine
+    rtl="rtl/darter_pkg.sv $(ls rtl/fft_*.sv)"
+    bench=tb/transform/tb_engine.sv
+    bench_top=tb_engine
+    bench_rtl="rtl/darter_pkg.sv"
+    ;;
+  top)
+    top=darter_top
+    rtl="rtl/darter_pkg.sv $(ls rtl/*.sv | grep -v darter_pkg.sv | tr '\n' ' ')"
+    prims="CLKDIVF ECLKBRIDGECS ECLKSYNCB EHXPLLL IDDRX2F ODDRX2F"
+    bench=tb/gate/tb_top_smoke.sv
+    bench_top=tb_top_smoke
+    bench_rtl="rtl/darter_pkg.sv"
+    # The C++ of the whole netlist takes over an hour to build at -Os.
+    cflags="-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0"
+    # handshakes between units and the domain resets, for the four-state run
+    kept=$(cat tb/xcheck/nets.txt)
+    ;;
+  *)
+    echo "FAIL: unknown unit $unit"; exit 1 ;;
+esac
+
+rtl=$(echo $rtl)
+prim_files=""
+blackbox=""
+for prim in $prims; do
+  prim_files="$prim_files sim/prims/$prim.v"
+  blackbox="$blackbox --blackboxed-module $prim"
+done
+
+# PROBES
+# Nets that the bench reads inside the design are kept through synthesis and
+# reached by their flattened names, which are escaped identifiers.
+probes=$(grep -oE "\bdut(\.[A-Za-z_][A-Za-z0-9_]*){2,}" "$bench" | sed 's/^dut\.//' | sort -u || true)
+keep=""
+count=0
+for probe in $probes; do
+  keep="$keep w:$probe"
+  count=$((count + 1))
+done
+keep_commands=""
+[ -z "$keep" ] || keep_commands="setattr -set keep 1 $keep; select -assert-count $count $keep;"
+for net in $kept; do
+  keep_commands="$keep_commands setattr -set keep 1 w:$net; select -assert-min 1 w:$net;"
+done
+
+# SYNTHESIS
+# A netlist newer than every input is used again.
+netlist=$out/${top}_gate.v
+if [ -f "$netlist" ] && [ -z "$(find $rtl $prim_files "$bench" flow/gate_sim.sh tb/xcheck/nets.txt -newer "$netlist" | head -1)" ]; then
+  echo "== netlist of $top is up to date"
+else
+  echo "== synthesis of $top"
+  start=$SECONDS
+  yosys -q -l "$out/synth.log" -p "
+    read_slang $rtl $prim_files --top $top $blackbox
+    hierarchy -top $top
+    flatten
+    $keep_commands
+    synth_ecp5 -top $top
+    tee -q -o $out/stat.txt stat
+    write_verilog -noattr $out/${top}_gate.v
+  " > /dev/null 2>&1 || { tail -20 "$out/synth.log"; echo "FAIL: synthesis"; exit 1; }
+  echo "synthesis took $((SECONDS - start)) s"
+fi
+grep -E "^\s+[0-9]+\s+[A-Z\$][A-Za-z0-9_\$]+$" "$out/stat.txt" | awk '{ printf " %s %s", $2, $1 } END { print "" }'
+
+# Every cell type in the netlist needs a model.
+for cell in $(grep -oE "^\s+[0-9]+\s+[A-Z\$][A-Za-z0-9_\$]+$" "$out/stat.txt" | awk '{ print $2 }'); do
+  file=$cell
+  [ "$cell" != '$_TBUF_' ] || file=TBUF
+  [ -f "$models/$file.v" ] || [ -f "sim/prims/$file.v" ] || { echo "FAIL: no model of $cell"; exit 1; }
+done
+
+[ "$stop" != synth ] || exit 0
+
+cp "$bench" "$out/bench.sv"
+for probe in $probes; do
+  sed -i "s/\bdut\.$probe\b/dut.\\\\$probe /g" "$out/bench.sv"
+done
+
+# BUILD
+echo "== build of the gate-level bench"
+start=$SECONDS
+verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+  --top-module "$bench_top" -Mdir "$out/obj" -o "$bench_top" -j 4 $cflags \
+  $bench_rtl "$out/${top}_gate.v" "$models"/*.v $prim_files "$out/bench.sv" \
+  > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: build"; exit 1; }
+echo "build took $((SECONDS - start)) s"
+
+# RUN AND CHECK
+echo "== run"
+start=$SECONDS
+case $unit in
+  link)
+    "$out/obj/tb_link" +out="$out" +seed=1 > "$out/sim.log" 2>&1 \
+      || { tail -20 "$out/sim.log"; echo "FAIL: simulation"; exit 1; }
+    python3 tb/link/check.py "$out"
+    # The RTL bench on the same seed must give the same lane bits.
+    bash tb/link/run.sh "$out/rtl" 1 > "$out/rtl.log" 2>&1 || { tail -5 "$out/rtl.log"; echo "FAIL: RTL bench"; exit 1; }
+    cmp "$out/lanes.txt" "$out/rtl/lanes.txt" || { echo "FAIL: lanes differ from the RTL run"; exit 1; }
+    echo "lanes.txt identical to the RTL run, $(wc -l < "$out/lanes.txt") samples"
+    ;;
+  engine)
+    (cd "$out" && python3 "$root/tb/transform/check_engine.py" engine.stim -)
+    (cd "$out" && "$out/obj/tb_engine" +stim=engine.stim +resp=engine.resp > sim.log 2>&1) \
+      || { tail -20 "$out/sim.log"; echo "FAIL: simulation"; exit 1; }
+    (cd "$out" && python3 "$root/tb/transform/check_engine.py" engine.stim engine.resp)
+    ;;
+  top)
+    "$out/obj/tb_top_smoke" > "$out/sim.log" 2>&1 || true
+    grep -E "^(PASS|FAIL|CHECK)|passed, " "$out/sim.log" || true
+    grep -qx "PASS" "$out/sim.log" || { echo "FAIL: top-level smoke"; exit 1; }
+    ;;
+esac
+echo "run took $((SECONDS - start)) s"
+echo "PASS: $unit at gate level"
