@@ -76,9 +76,11 @@ for net in $kept; do
 done
 
 # SYNTHESIS
-# A netlist newer than every input is used again.
+# A netlist is used again only when the content of every input and the
+# Yosys version are unchanged, whatever the file dates.
 netlist=$out/${top}_gate.v
-if [ -f "$netlist" ] && [ -z "$(find $rtl $prim_files "$bench" flow/gate_sim.sh tb/xcheck/nets.txt -newer "$netlist" | head -1)" ]; then
+key=$( (cat $rtl $prim_files "$bench" flow/gate_sim.sh tb/xcheck/nets.txt; yosys -V) | sha256sum | cut -c1-16)
+if [ -f "$netlist" ] && [ "$(cat "$out/netlist.key" 2>/dev/null)" = "$key" ]; then
   echo "== netlist of $top is up to date"
 else
   echo "== synthesis of $top"
@@ -92,6 +94,7 @@ else
     tee -q -o $out/stat.txt stat
     write_verilog -noattr $out/${top}_gate.v
   " > /dev/null 2>&1 || { tail -20 "$out/synth.log"; echo "FAIL: synthesis"; exit 1; }
+  echo "$key" > "$out/netlist.key"
   echo "synthesis took $((SECONDS - start)) s"
 fi
 grep -E "^\s+[0-9]+\s+[A-Z\$][A-Za-z0-9_\$]+$" "$out/stat.txt" | awk '{ printf " %s %s", $2, $1 } END { print "" }'

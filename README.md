@@ -41,6 +41,9 @@ Met:
   database (`tests/model/test_pins.py`).
 - Lint clean under the waivers of `flow/lint.vlt`, each with its reason.
 - Planted faults: all six rows of `tests/cases/mutants.csv` are caught.
+- Gate-level smoke runs of the synthesized netlist pass for the link, the
+  transform engine and the whole top level (`make gate`, `make gate-top`).
+- `make ci` passed from a fresh clone in 15 min 51 s on this machine.
 
 Open (details in the known issues):
 
@@ -100,8 +103,9 @@ of 208, MULT18X18D 171 of 156.
   the bitstream, the routed crossing delays, the placement picture and the
   frozen pinout are all missing. CI reports the overflow as this issue
   instead of packing (`flow/fit_check.py`).
-- **KI-EBR:** 206 block RAMs against the release ceiling of 180 (review row
-  R8) and the device's 208.
+- **KI-EBR:** 200 block RAMs by the per-store count in the specification
+  (206 in the synthesis of c106983, before the crossing FIFOs were held in
+  distributed RAM), against the release ceiling of 180 (review row R8).
 - **KI-UNIT-FMAX:** out of context the tracking unit reaches 138.6 MHz and the
   estimator 144.7 MHz (limited inside its transform core), below the 150 MHz
   that leaves a third of margin over 112 MHz.
@@ -118,11 +122,23 @@ of 208, MULT18X18D 171 of 156.
 - **KI-TIMING-LOOP:** the timing unit steps on the sign of each symbol's peak
   error, so on Pedestrian B the window can lag the drift by a few samples, and
   with no signal-quality check it locks on noise until its sync timeout.
-- **KI-4STATE:** Icarus four-state runs cover the host port, the crossing FIFO
-  and the capture sequencer. See `doc/verification_gate.rst` for the
-  netlist-level runs and what they leave out.
-- **KI-CI-TIME:** `make ci` takes longer than the 20 minutes it aims at,
-  because full synthesis alone takes about 10 minutes on this machine.
+- **KI-4STATE:** the four-state run of the synthesized netlist (Icarus,
+  every flip-flop and RAM unknown at power-up) finds the tracking units'
+  `eq_first` and `eq_last` unknown after reset, because they are read from
+  output FIFO storage that has no reset while `eq_valid` is low. 115 of the
+  117 monitored signals are known. The run also stops before the converter
+  domains leave reset, and Icarus cannot read several RTL files, so it runs
+  on the netlist (`doc/verification_gate.rst`).
+- **KI-CLOCK-MON:** the converter clock monitor watches the frame clock only.
+  A lost bit clock with the frame clock still running freezes that
+  converter's gear domain with `aligned` high, and nothing reports it.
+- **KI-LINK-COUNT:** a cell that leaves within a few cycles before a link
+  gear reset can be counted as dropped although it was delivered, and a proc
+  reset clears the proc-side counters, so cells lost inside proc at that
+  moment are not counted. A lost cell is never counted as sent.
+- **KI-EST-FRAMES:** the frame number counts training pairs found since
+  reset, not frames, and if a pair is not found the estimator holds the H
+  store request until the next pair completes.
 - **KI-FCO:** nextpnr refuses an FCO pad that drives both an IDDRX2F and the
   word clock, so the word boundary is trained on the converter test pattern
   through an assumed converter register map, and the pattern pairs that
