@@ -54,7 +54,7 @@ says so.
      - Schedules sized for 112 MHz use 100% of a symbol at 89.6 MHz, so a
        converter 2 ppm fast overflows the sample FIFO.
      - medium
-     - Every schedule fits 80% of a symbol at 89.6 MHz: timing unit 7,838
+     - Every schedule fits 80% of a symbol at 89.6 MHz: timing unit 7,854
        cycles, engines 6,145, tracking unit 7,216 of 8,192.
      - Cycle counts in the unit benches. The top-level run at an 89.6 MHz
        processing clock with converters 5 ppm off is not built.
