@@ -100,8 +100,8 @@ module tracker
   assign sym_bank  = sym_raddr[11:10];
 
   for (genvar b = 0; b < 3; b++) begin : g_sym
-    logic [35:0] bank0 [1024];
-    logic [35:0] bank1 [1024];
+    (* no_rw_check *) logic [35:0] bank0 [1024];
+    (* no_rw_check *) logic [35:0] bank1 [1024];
     logic [35:0] word0, word1;
 
     always_ff @(posedge clk) begin
@@ -123,8 +123,8 @@ module tracker
   assign h_raddr = est_gnt ? est_raddr : h_read_used;
 
   for (genvar b = 0; b < 3; b++) begin : g_hw
-    logic [107:0] hbank [512];
-    logic [107:0] wbank [512];
+    (* no_rw_check *) logic [107:0] hbank [512];
+    (* no_rw_check *) logic [107:0] wbank [512];
     logic [107:0] hword, wword;
 
     always_ff @(posedge clk) begin
@@ -308,6 +308,14 @@ module tracker
         end
         slot_done[s] <= done;
 
+        // Header and epoch are taken on every classification of the slot.
+        // They matter only when it becomes a data slot, and the load enable
+        // stays off the state decode.
+        if (hit) begin
+          slot_header[s] <= ch;
+          slot_epoch[s]  <= cur_epoch;
+        end
+
         // each state has its own events, so they are decoded in parallel
         case (slot_state[s])
           SLOT_FREE:
@@ -318,9 +326,7 @@ module tracker
           SLOT_FILL:
             if (hit) begin
               if (cd && slot_done[s] == 2'b11) begin
-                slot_state[s]  <= SLOT_DATA;
-                slot_header[s] <= ch;
-                slot_epoch[s]  <= cur_epoch;
+                slot_state[s] <= SLOT_DATA;
               end else begin
                 slot_state[s] <= SLOT_FREE;
               end
@@ -332,9 +338,7 @@ module tracker
           SLOT_FULL:
             if (hit) begin
               if (cd) begin
-                slot_state[s]  <= SLOT_DATA;
-                slot_header[s] <= ch;
-                slot_epoch[s]  <= cur_epoch;
+                slot_state[s] <= SLOT_DATA;
               end else begin
                 slot_state[s] <= SLOT_FREE;
               end
@@ -421,8 +425,10 @@ module tracker
     end
 
   assign eq_valid  = fifo_count != 0;
-  assign eq_first  = fifo[fifo_rd][49];
-  assign eq_last   = fifo[fifo_rd][48];
+  // The FIFO storage has no reset, so the framing flags are gated to stay
+  // known while the FIFO is empty.
+  assign eq_first  = eq_valid && fifo[fifo_rd][49];
+  assign eq_last   = eq_valid && fifo[fifo_rd][48];
   assign eq_data   = fifo[fifo_rd][47:0];
   assign eq_header = fifo[fifo_rd][31:0];
 
@@ -442,19 +448,28 @@ module tracker
   logic        w_valid, w_epoch, est_req_q;
   logic        clip_acc, clamp_acc, clip_flag, clamp_flag, new_h;
   logic        old_pending, h_busy;
-  logic        eligible [2];
+  logic        eligible [2], older0;
 
   always_comb begin
     old_pending = 1'b0;
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 2; s++)
       old_pending |= (slot_state[s] == SLOT_DATA || slot_state[s] == SLOT_BUSY) && slot_epoch[s] != cur_epoch;
-      eligible[s] = slot_state[s] == SLOT_DATA && slot_epoch[s] == w_epoch && w_valid;
-    end
   end
 
-  // slot 0 is older when slot 1's seq is ahead by less than half the count
-  logic older0;
-  assign older0 = 8'(slot_seq[1] - slot_seq[0]) < 8'd128;
+  // Eligibility and age are registered to keep the slot decode off the
+  // enables of the pass registers, so a slot is taken one cycle after it
+  // qualifies. A stale value is harmless: a take leaves IDLE for thousands of
+  // cycles, and the grant that clears w_valid also blocks the take.
+  // Slot 0 is older when slot 1's seq is ahead by less than half the count.
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
+      eligible <= '{1'b0, 1'b0};
+      older0   <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++)
+        eligible[s] <= slot_state[s] == SLOT_DATA && slot_epoch[s] == w_epoch && w_valid;
+      older0 <= 8'(slot_seq[1] - slot_seq[0]) < 8'd128;
+    end
 
   assign take_valid = pass == IDLE && !est_gnt && (eligible[0] || eligible[1]);
   assign take_slot  = eligible[0] && eligible[1] ? !older0 : eligible[1];
@@ -472,7 +487,7 @@ module tracker
     issue_valid = 1'b0;
     issue_mode  = MODE_MAIN;
     issue_used  = position;
-    issue_code  = pilot_code(8'(position[10:3]));
+    issue_code  = pilot_code(pass == PILOT_ISSUE ? pilot_m : 8'(position[10:3]));
     issue_odd   = 1'b0;
     issue_theta = theta;
     case (pass)
@@ -480,7 +495,6 @@ module tracker
         issue_valid = 1'b1;
         issue_mode  = MODE_PILOT;
         issue_used  = {pilot_m, 3'd4};
-        issue_code  = pilot_code(pilot_m);
         issue_odd   = position[0];
         issue_theta = position[0] ? theta_pair : theta;
       end

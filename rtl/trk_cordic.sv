@@ -17,9 +17,16 @@ module trk_cordic
 
   state_t state;
   logic signed [43:0] x, y;              // the slope sum needs 44 bits
-  logic signed [25:0] xr, yr, xs, ys, xn, yn;
-  logic [23:0] turn, turn_neg;
+  logic signed [25:0] xr, yr, xs, ys;
+  logic [23:0] turn;
   logic [4:0] step;
+
+  // a + b or a - b on one carry chain, the carry-in riding on an extra low bit
+  function automatic logic [25:0] add_sub(input logic [25:0] a, input logic [25:0] b, input logic subtract);
+    logic [26:0] t;
+    t = {a, 1'b1} + {b ^ {26{subtract}}, subtract};
+    return t[26:1];
+  endfunction
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -31,10 +38,7 @@ module trk_cordic
       yr    <= '0;
       xs    <= '0;
       ys    <= '0;
-      xn    <= '0;
-      yn    <= '0;
-      turn     <= '0;
-      turn_neg <= '0;
+      turn  <= '0;
       step  <= '0;
       angle <= '0;
     end else begin
@@ -68,19 +72,16 @@ module trk_cordic
 
         // shifts and adds on alternate cycles
         SHIFT: begin
-          xs       <= xr >>> step;
-          ys       <= yr >>> step;
-          xn       <= -(xr >>> step);
-          yn       <= -(yr >>> step);
-          turn     <= atan_step(step);
-          turn_neg <= -atan_step(step);
-          state    <= ROTATE;
+          xs    <= xr >>> step;
+          ys    <= yr >>> step;
+          turn  <= atan_step(step);
+          state <= ROTATE;
         end
 
         ROTATE: begin
-          xr    <= xr + (yr[25] ? yn : ys);
-          yr    <= yr + (yr[25] ? xs : xn);
-          angle <= angle + (yr[25] ? turn_neg : turn);
+          xr    <= add_sub(xr, ys, yr[25]);
+          yr    <= add_sub(yr, xs, !yr[25]);
+          angle <= 24'(add_sub(26'(angle), 26'(turn), yr[25]));
           step  <= step + 5'd1;
           state <= SHIFT;
           if (step == 5'(ITERATIONS - 1)) begin

@@ -108,6 +108,13 @@ module trk_datapath
     return high[12:0] + 13'(x[0]);
   endfunction
 
+  // x or -x on one carry chain, the carry-in riding on an extra low bit
+  function automatic logic signed [17:0] negate_if(input logic signed [17:0] x, input logic negate);
+    logic [18:0] t;
+    t = {x ^ {18{negate}}, 1'b1} + 19'(negate);
+    return t[18:1];
+  endfunction
+
   // bit length in two levels: within bytes, then the highest non-zero byte
   function automatic logic [3:0] byte_bits(input logic [7:0] v);
     logic [3:0] n;
@@ -232,13 +239,9 @@ module trk_datapath
       end
       he_1      <= h_word[3:0];
       he_2      <= he_1;
-      // cos and -sin of the phase, one negation at most
-      case (theta0[23:22])
-        2'd0: begin cos1 <= s18_t'(sine_b_q);  nsin1 <= -s18_t'(sine_a_q); end
-        2'd1: begin cos1 <= -s18_t'(sine_a_q); nsin1 <= -s18_t'(sine_b_q); end
-        2'd2: begin cos1 <= -s18_t'(sine_b_q); nsin1 <= s18_t'(sine_a_q);  end
-        default: begin cos1 <= s18_t'(sine_a_q); nsin1 <= s18_t'(sine_b_q); end
-      endcase
+      // cos and -sin of the phase by quadrant: (b, -a), (-a, -b), (-b, a), (a, b)
+      cos1  <= negate_if({1'b0, theta0[22] ? sine_a_q : sine_b_q}, ^theta0[23:22]);
+      nsin1 <= negate_if({1'b0, theta0[22] ? sine_b_q : sine_a_q}, !theta0[23]);
     end
 
   // LATER READS OF H AND W
@@ -304,72 +307,107 @@ module trk_datapath
   end
 
   // X3 MANTISSA UNITS, FIRST HALF OF THE ROUNDED SHIFT
-  // floor(y 2^(3 - e)) as one right shift of y * 8
+  // floor(y 2^(3 - e)) as one right shift of y * 8. Row 0 is shifted on
+  // phase 0 and row 1 at the end of the slot, because row 1 of X2 is only
+  // complete from phase 1. X4 shares its rounding the same way.
   logic signed [20:0] tr_3 [2], ti_3 [2];
+  logic signed [20:0] shift_tr, shift_ti, held_tr, held_ti;
 
-  always_ff @(posedge clk)
-    if (adv)
-      for (int r = 0; r < 2; r++) begin
-        tr_3[r] <= signed'({yr_2[r], 3'b000}) >>> he_2;
-        ti_3[r] <= signed'({yi_2[r], 3'b000}) >>> he_2;
-      end
+  assign shift_tr = signed'({yr_2[phase[1]], 3'b000}) >>> he_2;
+  assign shift_ti = signed'({yi_2[phase[1]], 3'b000}) >>> he_2;
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      held_tr <= shift_tr;
+      held_ti <= shift_ti;
+    end
+    if (adv) begin
+      tr_3 <= '{held_tr, shift_tr};
+      ti_3 <= '{held_ti, shift_ti};
+    end
+  end
 
   // X4 MANTISSA-UNIT BIN AND H p
   s18_t ymr [2], ymi [2];                    // X4
   s18_t ymr_10 [2], ymi_10 [2];
-  logic signed [17:0] hpr_4 [2], hpi_4 [2];
+  logic signed [17:0] hpr_4 [2], nhpi_4 [2];     // H p and -Im(H p)
 
-  always_ff @(posedge clk)
-    if (adv) begin
-      for (int r = 0; r < 2; r++) begin
-        ymr[r] <= round_sat18(48'(tr_3[r]), 1);
-        ymi[r] <= round_sat18(48'(ti_3[r]), 1);
-      end
+  s18_t round_ymr, round_ymi, held_ymr, held_ymi;
+
+  assign round_ymr = round_sat18(48'(tr_3[phase[1]]), 1);
+  assign round_ymi = round_sat18(48'(ti_3[phase[1]]), 1);
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      held_ymr <= round_ymr;
+      held_ymi <= round_ymi;
     end
+    if (adv) begin
+      ymr <= '{held_ymr, round_ymr};
+      ymi <= '{held_ymi, round_ymi};
+    end
+  end
 
   trk_delay #(.WIDTH(72), .DELAY(6)) ym_delay (
     .clk, .rst, .enable(adv), .d({ymr[0], ymr[1], ymi[0], ymi[1]}),
     .q({ymr_10[0], ymr_10[1], ymi_10[0], ymi_10[1]})
   );
 
-  // H p: each layer times P, the layer sum, a spare stage
-  logic signed [15:0] lpr_2 [2][2], lpi_2 [2][2];
-  logic signed [17:0] hpr_3 [2], hpi_3 [2];
+  // H p
+  // Layer 1 carries the pilot P times +-1, so H p = P (H_r0 +- H_r1). With
+  // u = H_r0 +- H_r1, P u is one of +-(u_re - u_im) and +-(u_re + u_im).
+  logic signed [13:0] ur_2 [2], ui_2 [2];
+  logic signed [14:0] sum_3 [2], diff_3 [2];
+
+  function automatic logic signed [14:0] add_sub(input logic signed [13:0] a, input logic signed [13:0] b,
+                                                 input logic subtract);
+    logic [15:0] t;
+    t = {a[13], a, 1'b1} + {{b[13], b} ^ {15{subtract}}, subtract};
+    return t[15:1];
+  endfunction
 
   always_ff @(posedge clk)
     if (adv) begin
-      for (int r = 0; r < 2; r++)
-        for (int c = 0; c < 2; c++) begin
-          logic signed [15:0] ar, ai;
-          logic pr, pi;
-          ar = 16'(hm_1[4 * r + 2 * c]);
-          ai = 16'(hm_1[4 * r + 2 * c + 1]);
-          // signs of P for this layer
-          pr = meta[1].code[0] ^ (c == 1 && meta[1].code[2]);
-          pi = meta[1].code[1] ^ (c == 1 && meta[1].code[2]);
-          lpr_2[r][c] <= (pr ? -ar : ar) + (pi ? ai : -ai);
-          lpi_2[r][c] <= (pi ? -ar : ar) + (pr ? -ai : ai);
-        end
       for (int r = 0; r < 2; r++) begin
-        hpr_3[r] <= 18'(lpr_2[r][0]) + 18'(lpr_2[r][1]);
-        hpi_3[r] <= 18'(lpi_2[r][0]) + 18'(lpi_2[r][1]);
+        ur_2[r] <= 14'(add_sub(hm_1[4 * r], hm_1[4 * r + 2], meta[1].code[2]));
+        ui_2[r] <= 14'(add_sub(hm_1[4 * r + 1], hm_1[4 * r + 3], meta[1].code[2]));
+        sum_3[r]  <= add_sub(ur_2[r], ui_2[r], 1'b0);
+        diff_3[r] <= add_sub(ur_2[r], ui_2[r], 1'b1);
+        // P = +-1 +-j: (diff, sum), (-sum, diff), (sum, -diff), (-diff, -sum),
+        // kept conjugated for the correlation
+        hpr_4[r]  <= negate_if(18'(^meta[3].code[1:0] ? sum_3[r] : diff_3[r]), meta[3].code[0]);
+        nhpi_4[r] <= negate_if(18'(^meta[3].code[1:0] ? diff_3[r] : sum_3[r]), !meta[3].code[1]);
       end
-      hpr_4 <= hpr_3;
-      hpi_4 <= hpi_3;
     end
 
   // ZERO-FORCING UNIT
+  // In the pilot pass phase 2 forms the slope term c_(m+96) conj(c_m) of the
+  // pair in X9, which lands on phase 1 of X10. The main pass never has a
+  // bin in X4 while a pilot is in X9, because the fit lies between them.
   s18_t zf_ar, zf_ai, zf_br, zf_bi;
   logic signed [36:0] zf_pr, zf_pi;
+  s18_t cqr [7:9], cqi [7:9], prev_cqr, prev_cqi;
+  logic signed [36:0] pair_r_10, pair_i_10;
+
+  always_ff @(posedge clk)
+    if (adv && meta[9].valid && meta[9].mode == MODE_PILOT) begin
+      prev_cqr <= cqr[9];
+      prev_cqi <= cqi[9];
+    end
 
   always_comb begin
     zf_ar = '0; zf_ai = '0; zf_br = '0; zf_bi = '0;
-    if (meta[4].mode == MODE_PILOT) begin
+    if (phase == 2'd2 && meta[9].valid && meta[9].mode == MODE_PILOT) begin
+      zf_ar = cqr[9];
+      zf_ai = cqi[9];
+      zf_br = prev_cqr;
+      zf_bi = -prev_cqi;
+    end else if (meta[4].mode == MODE_PILOT) begin
       if (!phase[1]) begin
         zf_ar = ymr[phase[0]];
         zf_ai = ymi[phase[0]];
         zf_br = hpr_4[phase[0]];
-        zf_bi = -hpi_4[phase[0]];
+        zf_bi = nhpi_4[phase[0]];
       end
     end else begin
       case (phase)
@@ -390,12 +428,12 @@ module trk_datapath
   // The first product of each row carries the rounding half LSB of the
   // output shift, so X7 needs no adder.
   logic signed [32:0] hold_r_5, hold_i_5, accr_5 [2], acci_5 [2];
-  logic [4:0]  amount_4, amount_5;
+  logic [3:0]  amount_4, amount_5;          // output shift less 3
   logic [32:0] half_4, half_5;
 
   always_ff @(posedge clk)
     if (adv) begin
-      amount_4 <= meta[3].mode == MODE_PILOT ? 5'd13 : 5'(w_word[3:0]) + 5'd3;
+      amount_4 <= meta[3].mode == MODE_PILOT ? 4'd10 : w_word[3:0];
       half_4   <= meta[3].mode == MODE_PILOT ? 33'd1 << 12 : 33'd1 << (5'(w_word[3:0]) + 5'd2);
     end
 
@@ -412,19 +450,36 @@ module trk_datapath
     endcase
   end
 
-  // X6 ROUNDED VALUES
-  logic signed [32:0] tr_6 [2], ti_6 [2];
-
   always_ff @(posedge clk)
-    if (adv)
-      for (int r = 0; r < 2; r++) begin
-        tr_6[r] <= accr_5[r] >>> amount_5;
-        ti_6[r] <= acci_5[r] >>> amount_5;
-      end
+    if (phase == 2'd1) begin
+      pair_r_10 <= zf_pr;
+      pair_i_10 <= zf_pi;
+    end
+
+  // X6 ROUNDED VALUES
+  // One pair of shifters serves both rows, row 0 on phase 1 and row 1 on
+  // phase 3, each as soon as its sum is complete.
+  logic signed [32:0] tr_6 [2], ti_6 [2];
+  logic signed [29:0] shift_r, shift_i, held_r, held_i;
+
+  assign shift_r = 30'(accr_5[phase[1]] >>> 3) >>> amount_5;
+  assign shift_i = 30'(acci_5[phase[1]] >>> 3) >>> amount_5;
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd1) begin
+      held_r <= shift_r;
+      held_i <= shift_i;
+    end
+    if (adv) begin
+      tr_6[0] <= 33'(held_r);
+      ti_6[0] <= 33'(held_i);
+      tr_6[1] <= 33'(shift_r);
+      ti_6[1] <= 33'(shift_i);
+    end
+  end
 
   // X7 EQUALIZED VALUES
   logic signed [11:0] sr_7 [2], si_7 [2];
-  s18_t cqr [7:9], cqi [7:9];
   logic clip_7;
 
   always_ff @(posedge clk)
@@ -455,10 +510,11 @@ module trk_datapath
   logic signed [17:0] slice_k;
   logic [3:0]  slice_q;
   logic        slice_over, slice_under;
-  logic [4:0]  level_8 [4];
+  logic signed [16:0] value_8 [4];
 
   // The level 2q + 1 of q = floor(v K / 2^20) is clipped to +-(2^(m+1) - 1).
-  // The clip tests are registered with q, so the level is only a multiplexer.
+  // The clip tests are registered with q, and one shared table turns each
+  // level into its decision value as it is stored.
   function automatic logic [4:0] level_of(input logic [3:0] q, input logic over, input logic under,
                                           input logic [1:0] mod);
     logic [4:0] top;
@@ -492,12 +548,7 @@ module trk_datapath
     slice_q     <= slice_m[23:20];
     slice_over  <= signed'(slice_m[29:20]) >= (10'sd1 <<< modulation);
     slice_under <= signed'(slice_m[29:20]) < -(10'sd1 <<< modulation);
-    case (phase)
-      2'd3: level_8[0] <= level_of(slice_q, slice_over, slice_under, modulation);
-      2'd0: level_8[1] <= level_of(slice_q, slice_over, slice_under, modulation);
-      2'd1: level_8[2] <= level_of(slice_q, slice_over, slice_under, modulation);
-      default: level_8[3] <= level_of(slice_q, slice_over, slice_under, modulation);
-    endcase
+    value_8[2'(phase + 2'd1)] <= signed'(level_value(modulation, level_of(slice_q, slice_over, slice_under, modulation)));
   end
 
   // X9 DECISIONS
@@ -511,8 +562,8 @@ module trk_datapath
           dr[c] <= '0;
           di[c] <= '0;
         end else if (meta[8].data) begin
-          dr[c] <= s18_t'(signed'(level_value(modulation, level_8[2 * c])));
-          di[c] <= s18_t'(signed'(level_value(modulation, level_8[2 * c + 1])));
+          dr[c] <= 18'(value_8[2 * c]);
+          di[c] <= 18'(value_8[2 * c + 1]);
         end else begin
           logic negate;
           negate = c == 1 && meta[8].code[2];
@@ -528,51 +579,32 @@ module trk_datapath
   );
 
   // ERROR UNIT
-  // Pilot pass: phase 0 forms the slope term of the pilot pair.
+  // H mantissas and decisions are both below 2^15, so three multipliers do.
   s18_t err_ar, err_ai, err_br, err_bi;
   logic signed [36:0] err_pr, err_pi;
-  s18_t prev_cqr, prev_cqi;
-
-  always_ff @(posedge clk)
-    if (adv && meta[9].valid && meta[9].mode == MODE_PILOT) begin
-      prev_cqr <= cqr[9];
-      prev_cqi <= cqi[9];
-    end
 
   always_comb begin
-    err_ar = '0; err_ai = '0; err_br = '0; err_bi = '0;
-    if (meta[9].mode == MODE_PILOT) begin
-      if (phase == 2'd0) begin
-        err_ar = cqr[9]; err_ai = cqi[9]; err_br = prev_cqr; err_bi = -prev_cqi;
-      end
-    end else begin
-      case (phase)
-        2'd0: begin err_ar = 18'(mant(h_word, 0)); err_ai = 18'(mant(h_word, 1)); end
-        2'd1: begin err_ar = 18'(hm_9[2]); err_ai = 18'(hm_9[3]); end
-        2'd2: begin err_ar = 18'(hm_9[4]); err_ai = 18'(hm_9[5]); end
-        default: begin err_ar = 18'(hm_9[6]); err_ai = 18'(hm_9[7]); end
-      endcase
-      err_br = dr[phase[0]];
-      err_bi = di[phase[0]];
-    end
+    case (phase)
+      2'd0: begin err_ar = 18'(mant(h_word, 0)); err_ai = 18'(mant(h_word, 1)); end
+      2'd1: begin err_ar = 18'(hm_9[2]); err_ai = 18'(hm_9[3]); end
+      2'd2: begin err_ar = 18'(hm_9[4]); err_ai = 18'(hm_9[5]); end
+      default: begin err_ar = 18'(hm_9[6]); err_ai = 18'(hm_9[7]); end
+    endcase
+    err_br = dr[phase[0]];
+    err_bi = di[phase[0]];
   end
 
-  trk_cmul err_unit (.clk, .a_re(err_ar), .a_im(err_ai), .b_re(err_br), .b_im(err_bi),
-                     .p_re(err_pr), .p_im(err_pi));
+  trk_cmul #(.NARROW(1'b1)) err_unit (.clk, .a_re(err_ar), .a_im(err_ai), .b_re(err_br), .b_im(err_bi),
+                                      .p_re(err_pr), .p_im(err_pi));
 
   // X10 H d
   // The rounding half LSB of H d rides on the first product of each row.
   logic signed [37:0] hold_r_10, hold_i_10, hdr_10 [2], hdi_10 [2];
-  logic [37:0] half_9, half_10;
-
-  assign half_9  = meta[9].mode == MODE_PILOT ? '0 : 38'd2048;
-  assign half_10 = meta[10].mode == MODE_PILOT ? '0 : 38'd2048;
 
   always_ff @(posedge clk)
     case (phase)
-      2'd3: begin hold_r_10 <= 38'(err_pr) + half_9; hold_i_10 <= 38'(err_pi) + half_9; end
+      2'd3, 2'd1: begin hold_r_10 <= 38'(err_pr) + 38'sd2048; hold_i_10 <= 38'(err_pi) + 38'sd2048; end
       2'd0: begin hdr_10[0] <= hold_r_10 + 38'(err_pr); hdi_10[0] <= hold_i_10 + 38'(err_pi); end
-      2'd1: begin hold_r_10 <= 38'(err_pr) + half_10; hold_i_10 <= 38'(err_pi) + half_10; end
       default: begin hdr_10[1] <= hold_r_10 + 38'(err_pr); hdi_10[1] <= hold_i_10 + 38'(err_pi); end
     endcase
 
@@ -588,8 +620,8 @@ module trk_datapath
         sum_im <= 48'(26'(sum_im) + 26'(cqi[7]));
       end
       if (meta[10].valid && meta[10].mode == MODE_PILOT && meta[10].odd) begin
-        slope_re <= 48'(44'(slope_re) + 44'(hdr_10[0]));
-        slope_im <= 48'(44'(slope_im) + 44'(hdi_10[0]));
+        slope_re <= 48'(44'(slope_re) + 44'(pair_r_10));
+        slope_im <= 48'(44'(slope_im) + 44'(pair_i_10));
       end
     end
 
@@ -623,10 +655,11 @@ module trk_datapath
   // X13 LMS STEPS
   logic signed [17:0] step_13 [8];
 
+  // round half up as the shifted value plus the bit below it
   function automatic logic signed [17:0] step_of(input logic signed [36:0] p);
     logic signed [36:0] t;
-    t = (p + (37'sd1 <<< (UPDATE_SHIFT - 1))) >>> UPDATE_SHIFT;
-    return t[17:0];
+    t = p >>> UPDATE_SHIFT;
+    return t[17:0] + 18'(p[UPDATE_SHIFT - 1]);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -684,7 +717,10 @@ module trk_datapath
 
   // DETERMINANT UNIT
   // Phases 0 and 1 form the determinant of X16, phase 2 the squared
-  // magnitude for X19 and phase 3 the reciprocal product for X26.
+  // magnitude for X19 and phase 3 the reciprocal product for X26. The last
+  // two take their results from the cross products, so no operand is negated.
+  // Mantissas, dm (below 2^16) and r1 (below 2^17, alone in its operand)
+  // keep every sum of parts in 18 bits, so three multipliers do.
   s18_t det_ar, det_ai, det_br, det_bi;
   logic signed [36:0] det_pr, det_pi;
   logic signed [16:0] dmr_19, dmi_19, dmr_26, dmi_26;
@@ -695,12 +731,12 @@ module trk_datapath
     case (phase)
       2'd0: begin det_ar = 18'(mn[0]); det_ai = 18'(mn[1]); det_br = 18'(mn[6]); det_bi = 18'(mn[7]); end
       2'd1: begin det_ar = 18'(mn[2]); det_ai = 18'(mn[3]); det_br = 18'(mn[4]); det_bi = 18'(mn[5]); end
-      2'd2: begin det_ar = 18'(dmr_19); det_ai = 18'(dmi_19); det_br = 18'(dmr_19); det_bi = -18'(dmi_19); end
-      default: begin det_ar = s18_t'(r1_26); det_br = 18'(dmr_26); det_bi = -18'(dmi_26); end
+      2'd2: begin det_ar = 18'(dmr_19); det_ai = 18'(dmi_19); det_br = 18'(dmi_19); det_bi = 18'(dmr_19); end
+      default: begin det_ai = s18_t'(r1_26); det_br = 18'(dmr_26); det_bi = 18'(dmi_26); end
     endcase
   end
 
-  trk_cmul det_unit (.clk, .a_re(det_ar), .a_im(det_ai), .b_re(det_br), .b_im(det_bi),
+  trk_cmul #(.NARROW(1'b1)) det_unit (.clk, .a_re(det_ar), .a_im(det_ai), .b_re(det_br), .b_im(det_bi),
                      .p_re(det_pr), .p_im(det_pi));
 
   // X17 DETERMINANT, X20 SQUARED MAGNITUDE, X27 RECIPROCAL PRODUCT
@@ -711,8 +747,8 @@ module trk_datapath
     case (phase)
       2'd3: begin hold_r_17 <= det_pr; hold_i_17 <= det_pi; end
       2'd0: begin detr_17 <= hold_r_17 - det_pr; deti_17 <= hold_i_17 - det_pi; end
-      2'd1: q_20 <= det_pr;
-      default: begin gr_27 <= det_pr; gi_27 <= det_pi; end
+      2'd1: q_20 <= det_pi;
+      default: begin gr_27 <= det_pi; gi_27 <= det_pr; end
     endcase
 
   // X18 DETERMINANT SIZE, X19 17-BIT DETERMINANT
@@ -823,13 +859,18 @@ module trk_datapath
   s18_t adj_ar, adj_ai;
   logic signed [36:0] adj_pr, adj_pi;
 
-  always_comb
+  // m11, -m01, -m10, m00 on phases 0 to 3, one negation per part
+  always_comb begin
+    logic signed [12:0] part_re, part_im;
     case (phase)
-      2'd0: begin adj_ar = 18'(mn_28[6]);  adj_ai = 18'(mn_28[7]);  end
-      2'd1: begin adj_ar = -18'(mn_28[2]); adj_ai = -18'(mn_28[3]); end
-      2'd2: begin adj_ar = -18'(mn_28[4]); adj_ai = -18'(mn_28[5]); end
-      default: begin adj_ar = 18'(mn_28[0]); adj_ai = 18'(mn_28[1]); end
+      2'd0: begin part_re = mn_28[6]; part_im = mn_28[7]; end
+      2'd1: begin part_re = mn_28[2]; part_im = mn_28[3]; end
+      2'd2: begin part_re = mn_28[4]; part_im = mn_28[5]; end
+      default: begin part_re = mn_28[0]; part_im = mn_28[1]; end
     endcase
+    adj_ar = negate_if(18'(part_re), ^phase);
+    adj_ai = negate_if(18'(part_im), ^phase);
+  end
 
   trk_cmul adj_unit (.clk, .a_re(adj_ar), .a_im(adj_ai), .b_re(gqr_28), .b_im(gqi_28),
                      .p_re(adj_pr), .p_im(adj_pi));

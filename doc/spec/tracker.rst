@@ -139,8 +139,8 @@ rather than a saturated one. A singular bin (det = 0) is treated the same way.
 Pipeline and multipliers
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Six complex multipliers (four MULT18X18D each) run one operation per cycle, so
-each serves four operations per slot. The operands of a unit are selected by
+Six complex multipliers run one operation per cycle, so each serves four
+operations per slot. The operands of a unit are selected by
 the slot phase, and results land three cycles later in the next stage's
 registers. A stage may read such a late result only when it loads the stage
 after it. The W tail (X34) shares one pair of shifters over the four phases,
@@ -158,9 +158,9 @@ phase 2.
      - Newton steps qh r0 (X22) and r0 e2 (X24)
    * - zero forcing
      - w00 y0, w01 y1; pilots y conj(H p)
-     - w10 y0, w11 y1
+     - w10 y0, w11 y1; pilots the slope term on phase 2 (X9)
    * - error
-     - m00 d0, m01 d1; pilots the slope term
+     - m00 d0, m01 d1
      - m10 d0, m11 d1
    * - update
      - e0 conj(d0), e0 conj(d1)
@@ -172,7 +172,19 @@ phase 2.
      - a00 g, a01 g
      - a10 g, a11 g
 
-One more MULT18X18D forms the slicer products for the four parts of s.
+The error and determinant units use three MULT18X18D, forming
+b_re (a_re + a_im), a_re (b_im - b_re) and a_im (b_re + b_im), with the sums
+ahead of the operand registers. This is exact only while every such sum fits
+18 bits. The H mantissas, the decisions (below 2^15), dm (below 2^16) and r1
+(below 2^17, paired with a zero part) all qualify, while y, the phasor, the
+error and g do not. The pilot slope term, an 18-bit product on both sides,
+therefore moved from the error unit to the idle phase 2 of the zero-forcing
+unit in the pilot pass. Its result is taken on phase 1 of X10. No main or
+inversion bin is in X4 while a pilot is in X9, because the fit lies between
+the passes. The |dm|^2 and r1 conj(dm) steps take their results from the
+cross products (a = dm, b = (dmi, dmr), and a = (0, r1)), so neither operand
+is negated. The other four units use four MULT18X18D each, and one more forms
+the slicer products for the four parts of s, 23 in all.
 
 Every multiplier is inferred in ``trk_mult`` with registered operands and
 product. Yosys does not move these registers into the ECP5 DSP block, and the
@@ -180,8 +192,9 @@ routing between them and the block is the longest path of the unit (see
 Resources).
 
 The slicer registers floor(v K / 2^20) together with its two clip tests
-(q >= 2^m and q < -2^m for the modulation m), so the level register behind it
-is loaded through a multiplexer only.
+(q >= 2^m and q < -2^m for the modulation m). One shared table then turns the
+clipped level into its decision value as it is stored, once per phase,
+instead of four tables at X9.
 
 Stored words are not carried down the pipeline. The H store's read port is
 idle for three of the four cycles of a slot, so it is read once per phase.
@@ -239,6 +252,8 @@ slot moves through free, filling, full, data and busy.
   symbol incomplete frees the slot.
 - The pass control takes the older eligible data slot (by sequence number),
   reads it through the three passes and frees it when the last W is written.
+  Eligibility and age are registered, so a slot is taken one cycle after it
+  qualifies.
 
 Guard and DC bins are never written. The two ports may write on the same cycle
 and into the same slot. The bin ports and the classification are registered
@@ -253,6 +268,14 @@ datapath's registers directly, which take a word on a known phase, so an H or
 W read reaches the datapath two cycles after its address (the same as
 ``est_rdata``). The symbol words have one more register and arrive after three
 cycles, still inside the slot of their address.
+
+The banks are marked ``no_rw_check``, so Yosys builds them without collision
+logic (a delayed write and a bypass multiplexer per bit). A read and a write
+of the same address on one cycle give an undefined read word. In the
+datapath this happens only when the stages between the writer and the reader
+hold no bins, and the read word is then discarded. The symbol store writes
+only a filling slot and, during a pass, reads only the busy one. The
+estimator must not read the bin it writes on the same cycle.
 
 Grant and frames
 ^^^^^^^^^^^^^^^^
@@ -341,7 +364,7 @@ With the three sectors in step the link takes 24 bits per cycle at 112 MHz,
 main pass stretches to that. The whole symbol then takes about 9,000 cycles,
 inside the 10,240 that the latency budget allows for equalization with link
 pacing. At 89.6 MHz the link gives 10 bits per cycle per sector and the unit is
-not paced. The bench at 20% ``eq_ready`` measured 7,920 cycles.
+not paced. The bench at 20% ``eq_ready`` measured 8,108 cycles.
 
 The inversion pass issues one bin per slot, 6,144 cycles plus 36 slots, which
 is twice the two cycles per bin in the budgets. With the estimator's ``est_done``
@@ -409,9 +432,8 @@ Resources
 ^^^^^^^^^
 
 One unit, synthesized with ``synth_ecp5`` and placed out of context by
-``tb/tracker/synth.sh`` (nextpnr-ecp5, 85k, CABGA381, speed 8, seed 1). The
-first column is the unit before the store re-reads, with the ``est_raddr``
-port already added.
+``tb/tracker/synth.sh`` (nextpnr-ecp5, 85k, CABGA381, speed 8). The counts
+are from the Yosys statistics. LUT slots are LUT4 plus two per CCU2C.
 
 .. list-table::
    :header-rows: 1
@@ -422,23 +444,23 @@ port already added.
      - Now
    * - LUT4
      - 3,400
-     - 9,608
      - 8,873
+     - 6,627
    * - CCU2C carry cells
      -
-     - 1,401
      - 1,435
+     - 1,313
    * - LUT4 + 2 CCU2C
      -
-     - 12,410
      - 11,743
+     - 9,253 (-21.2%)
    * - flip-flops
      -
-     - 14,486
      - 8,722
+     - 8,152
    * - TRELLIS_DPR16X4
      -
-     - 13
+     - 93
      - 93
    * - EBR
      - 30
@@ -447,56 +469,107 @@ port already added.
    * - MULT18X18D
      - 14
      - 25
-     - 25 (six complex units and the slicer)
-   * - Fmax out of context
+     - 23 (two units of three, four of four, the slicer)
+   * - Fmax out of context, seed 1 and seed 2
      - 150 MHz
-     - 126.9 MHz
-     - 138.6 MHz
+     - 138.6 and 138.5 MHz
+     - 148.2 and 137.2 MHz
 
-Most of the flip-flops went with the stored words that were carried down the
-pipeline: 13 stages of H mantissas, 13 of the new H, four of W and five of
-the unscaled inverse, 104 to 256 bits each. The rest came from the used index
-in every stage, the y and decision delays, and the symbol store's six output
-registers per antenna, which are now three.
+Each step was checked against the model with ``tb/tracker/run.sh`` before the
+next one, and the LUT slots below are from Yosys after the step.
 
-Of the 8,722 that are left, about 1,700 are the operand, product and sum
-registers of the 25 multipliers, and about 1,000 are the bank output registers
-of the stores. Yosys does not move either kind into the hard block (its EBR
-mapping always sets NOREG, and it has no DSP register packing for ECP5).
-Instantiating MULT18X18D with its input and output registers would remove
-about 1,500, but the top-level lint and synthesis scripts read only
-``sim/prims`` and would need the ``sim/gate`` model or a black box for the
-cell.
+.. list-table::
+   :header-rows: 1
 
-The worst routed path before the change ran from a multiplier's fabric operand
-register through the DSP block into its fabric product register (126.9 MHz).
-We then moved the H read address into a register, registered the slicer's
-clip tests and the reciprocal seed index a cycle early, and gave the symbol
-words one register after the bank multiplexer (they are taken only at the end
-of the slot). The worst path is again the multiplier hop: 0.40 ns from the
-operand register, 3.07 ns through the block and 3.75 ns of routing in all.
-Seed 2 gives 138.5 MHz.
-Without the symbol word register the same seed gave 142.4 MHz, limited by a
-symbol store block RAM output (4.26 ns clock to output) routed 2.46 ns to its
-bank register, and seed 2 gave 136.9 MHz on the multiplier hop. Closing
-150 MHz needs the multiplier and block RAM registers inside the hard blocks,
-which the inferred form cannot express.
+   * - Change
+     - LUT slots
+     - MULT18X18D
+   * - starting point
+     - 11,743
+     - 25
+   * - stores marked ``no_rw_check`` (no write delay and bypass, 638 fewer
+       flip-flops)
+     - 10,920
+     - 25
+   * - one decision table shared by the four parts
+     - 10,649
+     - 25
+   * - H p as P (H_r0 +- H_r1), conditional negation on one carry chain
+     - 10,382
+     - 25
+   * - determinant steps without negated operands, one X6 shifter pair for
+       both rows with the constant part of the shift taken first, one pilot
+       sign table
+     - 9,874
+     - 25
+   * - CORDIC steps as add or subtract on one chain, phasor with one negation
+       per part
+     - 9,527
+     - 25
+   * - X3 shifter and X4 rounding shared by the two rows
+     - 9,329
+     - 25
+   * - error unit with three multipliers, slope term in the zero-forcing unit
+     - 9,276
+     - 24
+   * - determinant unit with three multipliers
+     - 9,384
+     - 23
+   * - adjugate with one negation per part, LMS rounding as an increment,
+       H p stored conjugated
+     - 9,236
+     - 23
+   * - registered slot eligibility, slot header loaded on every
+       classification (timing only)
+     - 9,253
+     - 23
 
-The logic is about three times the budget. Most of it is normalization and
-rounding (variable shifts of W, y and the determinant, leading-one detectors,
-saturations) and the operand multiplexers of the shared multipliers. The
-multiplier count follows from four cycles per bin: the rotation, zero-forcing,
-error, update, determinant and adjugate work fills 96 real multiplier slots per
-bin, plus four for the slicer. Three-multiplier complex products fit only
-where both operands are 17 bits or narrower (H times a decision), and the
-other units have an 18-bit operand on both sides.
+The three-multiplier units cost their pre-adders in LUT slots. The
+determinant unit added 108 slots to save one multiplier, because the
+multiplier is the scarcer resource at the top level.
+
+The bank output registers (about 1,000 flip-flops) and the operand, product
+and sum registers of the 23 multipliers stay in the fabric. Yosys does not
+move them into the hard blocks (its EBR mapping always sets NOREG, and it has
+no DSP register packing for ECP5). Instantiating MULT18X18D with its own
+registers would need the ``sim/gate`` model or a black box in the top-level
+lint and synthesis scripts.
+
+With the datapath smaller, the worst paths moved to control logic whose
+routing dominates (5 to 6.5 ns of 6.8 to 8 ns), and the result depends
+strongly on placement. Seed 1 ends at the CORDIC state decode into the
+enables of its angle register. Seed 2 runs from the modulation register of
+the pass control through the slicer clip tests and the shared decision table
+(7.29 ns, 5.80 ns of it routing). Intermediate netlists of this pass gave
+112 to 148 MHz over seeds 1 to 4, so the figures above are single placements
+and not a margin. The slot decode paths into the pass register enables
+limited the earlier netlists (down to 112.2 MHz), so the slot eligibility is
+registered and the slot header is loaded on every classification. Neither
+seed has them as its worst path now. A local copy of the modulation at the
+slicer gave 132.4 and 131.5 MHz and was not kept.
+
+The LUT4 count is still about twice its budget. Most of it is normalization
+and rounding (variable shifts of W, y and the determinant, leading-one
+detectors, saturations), the store bank multiplexers and the operand
+multiplexers of the shared multipliers. At four cycles per bin the rotation,
+zero-forcing, error, update, determinant and adjugate work fills 96 real
+multiplier slots, plus four for the slicer. The remaining four-multiplier
+units have an 18-bit operand on both sides (y, the phasor, the error and g),
+so the sums of a three-multiplier product would need 19 bits. Reaching 20
+multipliers needs a fifth cycle per bin, which the requirement allows (7,680
+cycles per data symbol). The two Newton products (17 bits by 17 bits) would
+then move to the fifth phase of the three-multiplier units, and the four
+adjugate products to the freed phases of the rotation and zero-forcing
+units, which removes the adjugate unit and leaves 19.
 
 Limits
 ^^^^^^
 
 - The inversion pass takes four cycles per bin, not two.
 - LUTs, flip-flops, multipliers and Fmax miss their targets (see
-  Resources). The sine table takes two EBR where one true dual-port block
+  Resources). The stores rely on reads and writes of the same address on one
+  cycle being discarded, which the Verilator benches do not model (they read
+  the old word). The sine table takes two EBR where one true dual-port block
   would do.
 - A transform cut short (``bin_first`` without the previous ``bin_last``) and
   a reset of ``rst`` alone are not in the bench.
