@@ -8,7 +8,7 @@ feeding an IDDRX2F (`tb/frontend/place.sh`, its FCO variant). nextpnr-ecp5
 0.11 stops in packing:
 
 ```
-ERROR: IDDRX2F 'u_capture.u_fco_lane...' D input must be connected only to a top level input
+ERROR: IDDRX2F 'u_capture.u_fco_lane.u_iddr' D input must be connected only to a top level input
 ```
 
 The pad cannot drive both, so we took the fall-back. The FCO pad drives only
