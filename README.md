@@ -75,15 +75,16 @@ content of its inputs changes.
 ## Resources
 
 Out-of-context synthesis and timing of each unit, speed grade 8, 150 MHz
-target for the processing units (LUTs are LUT4 + 2 x CCU2C).
+target for the processing units, seed 1 (LUTs are LUT4 + 2 x CCU2C;
+`runs/units-ooc.md`).
 
 | Unit | Instances | LUTs each | FF each | EBR each | MULT18 each | Fmax MHz |
 |---|---|---|---|---|---|---|
-| Decimator | 6 | 736 | 1,485 | 0 | 3 | 182.6 |
-| Timing unit | 3 | 2,221 | 2,301 | 5 | 4 | 162.2 |
-| Transform engine | 2 | 5,995 | 3,949 | 21 | 12 | 160.3 |
-| Estimator | 3 | 9,354 | 5,834 | 15 | 14 | 144.7 |
-| Tracking unit | 3 | 11,743 | 8,722 | 32 | 25 | 138.6 |
+| Decimator | 6 | 736 | 1,485 | 0 | 3 | 179 |
+| Timing unit | 3 | 2,221 | 2,301 | 5 | 4 | 165 |
+| Transform engine | 2 | 5,995 | 3,949 | 21 | 12 | 162 |
+| Estimator | 3 | 9,335 | 5,834 | 15 | 14 | 141 |
+| Tracking unit | 3 | 9,300 | 8,152 | 32 | 23 | 137 |
 | Link | 1 | 2,013 | 1,614 | 2 | 0 | 169.3 proc, 191.5 link gear |
 
 Whole image after `nextpnr-ecp5 --pack-only` (`runs/synth-full.md`):
@@ -106,9 +107,14 @@ of 208, MULT18X18D 171 of 156.
 - **KI-EBR:** 200 block RAMs by the per-store count in the specification
   (206 in the synthesis of c106983, before the crossing FIFOs were held in
   distributed RAM), against the release ceiling of 180 (review row R8).
-- **KI-UNIT-FMAX:** out of context the tracking unit reaches 138.6 MHz and the
-  estimator 144.7 MHz (limited inside its transform core), below the 150 MHz
-  that leaves a third of margin over 112 MHz.
+- **KI-UNIT-FMAX:** out of context the tracking unit reaches 137 MHz and the
+  estimator 141 MHz (limited inside its transform core) on seed 1, below the
+  150 MHz that leaves a third of margin over 112 MHz.
+- **KI-NO-RW-CHECK:** the tracking unit's stores, the estimator's buffers and
+  the transform delay lines are marked `no_rw_check`, so a read and a write
+  of one address on one cycle would return an undefined word in hardware.
+  The schedules exclude it by reasoning, and no assertion checks it, and
+  Verilator returns the old word, so the benches cannot see a violation.
 - **KI-R1-GRADE7:** at a 89.6 MHz processing clock the estimate is in use
   22,202 cycles after T2 against 20,480. The inverse pass waits for T2's bins
   in natural order. Grade 7 work.

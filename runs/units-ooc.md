@@ -1,0 +1,32 @@
+# Units out of context
+
+Each processing unit was synthesized alone and placed and routed out of
+context on the LFE5U-85F, speed grade 8, with a 150 MHz target, seed 1 and
+the static placer (`make units`, which runs `flow/units.sh`). The tracking
+unit row is from the same commands rerun at f95399d, after its last area
+pass. The other rows were run on the tree of commit 617c4a2, whose RTL of those
+units is that of c106983. The capture unit and the link need their
+I/O cells on pins, so their figures come from their own placed runs
+(`tb/frontend/place.sh`, `tb/link/ooc.sh`).
+
+```
+unit             LUT4    CCU2C       FF    EBR  MULT18 Fmax MHz by clock
+ddc               336      200     1485      0       3 clk 179
+timing           1273      474     2301      5       4 clk 165
+fft_engine       3493     1251     3949     21      12 clk 162
+estimator        5665     1835     5834     15      14 clk 141
+tracker          6674     1313     8152     32      23 clk 137
+host_top         1297       44     1771      0       0 link_gear_clk 479, word_clk[2] 460, word_clk[1] 414, word_clk[0] 462, proc_clk 322, clk 173
+reset_ctrl        303       63      202      0       0 link_gear_clk 1406, word_clk[2] 484, gear_clk[2] 1416, word_clk[1] 504, gear_clk[1] 1412, proc_clk 1029, word_clk[0] 522, gear_clk[0] 1418, clk 265
+```
+
+The estimator and the tracking unit miss the 150 MHz target, which leaves a
+third of margin over the 112 MHz processing clock. In the estimator the
+worst path is inside its transform core (a stage-3 delay-line write). In the
+tracking unit the worst paths are control logic dominated by routing, and
+its figure moved between 112 and 148 MHz over builds and seeds during the
+area passes, so one seed says little. Every critical path of the engines
+starts at a block RAM output (4.26 ns clock to output).
+
+Not checked: seeds other than 1 for this table, and any timing inside the
+whole device, which does not fit yet.
