@@ -18,7 +18,7 @@ the pin and bank plan (`doc/pins.rst`), the design review table
 
 ## Status
 
-Figures below come from the RTL at commit `c106983` unless a line names another.
+Figures below come from commit `f95399d` (the CI run of that commit) unless a line names another.
 
 Met:
 
@@ -36,14 +36,15 @@ Met:
   112 MHz, against two symbol periods (228.6 us), three sectors in step.
 - No cell dropped with the three sectors in step (R9), no H write while a
   data symbol reads H (R10).
-- Line coverage of the RTL by the top-level bench: 92.6% (target 90%).
+- Line coverage of the RTL by the top-level bench: 92.6% (target 90%), at
+  c106983.
 - Every port has its pin and I/O standard, checked against the Trellis
   database (`tests/model/test_pins.py`).
 - Lint clean under the waivers of `flow/lint.vlt`, each with its reason.
 - Planted faults: all six rows of `tests/cases/mutants.csv` are caught.
 - Gate-level smoke runs of the synthesized netlist pass for the link, the
   transform engine and the whole top level (`make gate`, `make gate-top`).
-- `make ci` passed from a fresh clone in 15 min 51 s on this machine.
+- `make ci` passed from a fresh clone in 9 min 42 s on this machine.
 
 Open (details in the known issues):
 
@@ -88,25 +89,24 @@ target for the processing units, seed 1 (LUTs are LUT4 + 2 x CCU2C;
 | Link | 1 | 2,013 | 1,614 | 2 | 0 | 169.3 proc, 191.5 link gear |
 
 Whole image after `nextpnr-ecp5 --pack-only` (`runs/synth-full.md`):
-TRELLIS_COMB 101,379 of 83,640 (121%), TRELLIS_FF 70,623 (84%), DP16KD 206
-of 208, MULT18X18D 171 of 156.
+TRELLIS_COMB 94,968 of 83,640 (114%), TRELLIS_FF 69,251 (83%), DP16KD 200
+of 208, MULT18X18D 165 of 156.
 
 ## Known issues
 
 - **KI-FIT: the image does not fit the LFE5U-85F.** After the area passes it
-  needs 101,379 LUT slots of 83,640 and 171 multipliers of 156 at pack. The
+  needs 94,968 LUT slots of 83,640 and 165 multipliers of 156 at pack. The
   tracking unit and the estimator are three to four times their estimates in
-  the requirements. Five area passes were made (transform core, estimator,
-  tracking unit flip-flops, timing unit and decimator, engine width), which
-  took the image from 110,678 to 101,379 LUT slots and from 93,260 to 70,623
-  flip-flops, but not under the device. Because of this, no full place and
+  the requirements. Six area passes were made (transform core, estimator,
+  tracking unit flip-flops, timing unit and decimator, engine width, tracking
+  unit LUTs and multipliers), which took the image from 110,678 to 94,968
+  LUT slots and from 93,260 to 69,251 flip-flops, but not under the device. Because of this, no full place and
   route has run: timing closure on grade 8 (every clock, hold, four seeds),
   the bitstream, the routed crossing delays, the placement picture and the
   frozen pinout are all missing. CI reports the overflow as this issue
   instead of packing (`flow/fit_check.py`).
-- **KI-EBR:** 200 block RAMs by the per-store count in the specification
-  (206 in the synthesis of c106983, before the crossing FIFOs were held in
-  distributed RAM), against the release ceiling of 180 (review row R8).
+- **KI-EBR:** 200 block RAMs against the release ceiling of 180 (review row
+  R8).
 - **KI-UNIT-FMAX:** out of context the tracking unit reaches 137 MHz and the
   estimator 141 MHz (limited inside its transform core) on seed 1, below the
   150 MHz that leaves a third of margin over 112 MHz.

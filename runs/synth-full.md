@@ -44,3 +44,28 @@ unit's symbol store moved to 1,024-deep banks.
 
 No placement, routing or timing of the whole image. The per-unit figures in
 the README are out of context.
+
+## After the last tracking-unit pass
+
+The CI run of commit f95399d (`make ci` from a fresh clone, 9 min 42 s)
+synthesized the image again after the tracking unit's LUT and multiplier
+pass and the crossing FIFOs' move to distributed RAM.
+
+```
+DP16KD             200 /    208   96.2%
+MULT18X18D         165 /    156  105.8%  OVER
+TRELLIS_FF       69251 /  83640   82.8%
+TRELLIS_COMB     94968 /  83640  113.5%  OVER
+TRELLIS_RAMW      1020 /  10455    9.8%
+fit_check: KNOWN ISSUE KI-FIT, the image does not fit, so place, route and bitstream packing were not run
+```
+
+| Resource | c106983 | f95399d | Device |
+|---|---|---|---|
+| TRELLIS_COMB | 101,379 | 94,968 | 83,640 |
+| TRELLIS_FF | 70,623 | 69,251 | 83,640 |
+| DP16KD | 206 | 200 | 208 |
+| MULT18X18D | 171 | 165 | 156 |
+
+About 11,300 LUT slots and 9 multipliers remain to be found, plus routing
+margin, before a placement can be tried.
