@@ -42,8 +42,10 @@ Met:
   database (`tests/model/test_pins.py`).
 - Lint clean under the waivers of `flow/lint.vlt`, each with its reason.
 - Planted faults: all six rows of `tests/cases/mutants.csv` are caught.
-- Gate-level smoke runs of the synthesized netlist pass for the link, the
-  transform engine and the whole top level (`make gate`, `make gate-top`).
+- Gate-level smoke runs of the synthesized netlist pass for the link (rerun
+  at 617c4a2), and passed for the transform engine and the whole top level
+  on the RTL of earlier in the day (the top on the RTL before the area
+  passes), which were not rerun since (`make gate`, `make gate-top`).
 - `make ci` passed from a fresh clone in 9 min 42 s on this machine.
 
 Open (details in the known issues):
@@ -62,9 +64,11 @@ Open (details in the known issues):
 | `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/` |
 | `make units` | out-of-context synthesis and timing of each processing unit |
 | `make pnr SEED=n` | place, route and pack one seed, with the timing verdict |
-| `make release` | tests and place and route on seeds 1 to 4, committed seed 1 |
+| `make release` | tests, coverage, gate-level and four-state runs, and place and route on seeds 1 to 4, committed seed 1 |
+| `make gate`, `make gate-top` | cell-model checks and gate-level smoke runs of the link, an engine and the whole top |
+| `make xcheck` | four-state run of the top-level netlist in Icarus (about 1 h 45 min) |
+| `make coverage` | line coverage of the top-level bench, failing below 90% |
 | `make mutants` | every active planted fault, each on a copy of the tree |
-| `bash tb/top/coverage.sh OUT 90` | line coverage of the top-level bench |
 | `python3 -m model.evm ...` | EVM runs (exact commands in `runs/evm.md`) |
 
 `.ci/run` installs pytest and numpy when missing, checks that the tools are on
