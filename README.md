@@ -36,16 +36,16 @@ Met:
   112 MHz, against two symbol periods (228.6 us), three sectors in step.
 - No cell dropped with the three sectors in step (R9), no H write while a
   data symbol reads H (R10).
-- Line coverage of the RTL by the top-level bench: 92.6% (target 90%), at
-  c106983.
+- Line coverage of the RTL by the top-level bench: 92.7% of 3,400 line
+  points (target 90%, `make coverage`).
 - Every port has its pin and I/O standard, checked against the Trellis
   database (`tests/model/test_pins.py`).
 - Lint clean under the waivers of `flow/lint.vlt`, each with its reason.
 - Planted faults: all six rows of `tests/cases/mutants.csv` are caught.
-- Gate-level smoke runs of the synthesized netlist pass for the link (rerun
-  at 617c4a2), and passed for the transform engine and the whole top level
-  on the RTL of earlier in the day (the top on the RTL before the area
-  passes), which were not rerun since (`make gate`, `make gate-top`).
+- Gate-level: the cell models match their RTL, and the link and an engine
+  pass their benches on the synthesized netlist (`make gate`).
+  The whole-top gate-level smoke run (`make gate-top`) last passed on the
+  RTL before the area passes and was not rerun since.
 - `make ci` passed from a fresh clone in 9 min 42 s on this machine.
 
 Open (details in the known issues):
