@@ -132,13 +132,15 @@ of 208, MULT18X18D 165 of 156.
 - **KI-TIMING-LOOP:** the timing unit steps on the sign of each symbol's peak
   error, so on Pedestrian B the window can lag the drift by a few samples, and
   with no signal-quality check it locks on noise until its sync timeout.
-- **KI-4STATE:** the four-state run of the synthesized netlist (Icarus,
-  every flip-flop and RAM unknown at power-up) finds the tracking units'
-  `eq_first` and `eq_last` unknown after reset, because they are read from
-  output FIFO storage that has no reset while `eq_valid` is low. 115 of the
-  117 monitored signals are known. The run also stops before the converter
-  domains leave reset, and Icarus cannot read several RTL files, so it runs
-  on the netlist (`doc/verification_gate.rst`).
+- **KI-4STATE:** the last four-state run of the synthesized netlist (Icarus,
+  every flip-flop and RAM unknown at power-up), made before f95399d, found the
+  tracking units' `eq_first` and `eq_last` unknown after reset, because they
+  were read from output FIFO storage that has no reset while `eq_valid` is
+  low. 115 of the 117 monitored signals were known. Both flags are gated with
+  `eq_valid` since f95399d, but `make xcheck` (about 1 h 45 min) was not run
+  again, so the fix is unconfirmed at gate level. The run also stops before
+  the converter domains leave reset, and Icarus cannot read several RTL files,
+  so it runs on the netlist (`doc/verification_gate.rst`).
 - **KI-CLOCK-MON:** the converter clock monitor watches the frame clock only.
   A lost bit clock with the frame clock still running freezes that
   converter's gear domain with `aligned` high, and nothing reports it.
