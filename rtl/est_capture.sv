@@ -16,9 +16,9 @@ module est_capture import darter_pkg::*; #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [10:0]        prbs_addr,
-  input  logic [1:0]         prbs_sign,     // one cycle after prbs_addr
+  input  logic [1:0]         prbs_sign,     // two cycles after prbs_addr
 
-  // read port for the smoothing pass, data two cycles later
+  // read port for the smoothing pass by bin, data two cycles later
   input  logic               rd_smooth,
   input  logic [10:0]        rd_addr,
   output logic [35:0]        rd_data,
@@ -29,17 +29,22 @@ module est_capture import darter_pkg::*; #(
   output logic [2:0]         done_shift
 );
 
-  // range tests as bit logic, to keep them off the carry chains
-  function automatic logic low_band(input logic [10:0] n);  // n <= 768
-    return !n[10] && (n[9:8] != 2'b11 || n[7:0] == 8'd0);
-  endfunction
-
-  function automatic logic [10:0] used_of(input logic [10:0] n);
-    return low_band(n) ? n + 11'd767 : n - 11'd1280;
-  endfunction
-
+  // The LS buffer is addressed by bin, not by used index, so that no address
+  // needs an adder. Bins 1 to 511 go to bank 0, bins 1536 to 2047 to bank 1,
+  // and bins 512 to 767 and 1280 to 1535 share bank 2. Bin 768 would collide
+  // with bin 1280 there, so it takes the free word 0 of bank 0.
   function automatic logic is_used(input logic [10:0] n);
-    return (n != 0) && (low_band(n) || (n[10] && n[9:8] != 2'b00));
+    return n[10:9] == 2'b00 ? n[8:0] != '0
+         : n[10:9] == 2'b01 ? !n[8] || n[7:0] == '0
+         : n[10:9] == 2'b10 ? n[8] : 1'b1;
+  endfunction
+
+  function automatic logic [1:0] bank_of(input logic [10:8] n);
+    return n[10:9] == 2'b11 ? 2'd1 : n[10:9] == 2'b00 || n == 3'b011 ? 2'd0 : 2'd2;
+  endfunction
+
+  function automatic logic [8:0] word_of(input logic [10:0] n);
+    return {n[8] && n[10:9] != 2'b01, n[7:0]};
   endfunction
 
   // -1, 0 or +1 with a dead zone of 23 LSB
@@ -51,59 +56,81 @@ module est_capture import darter_pkg::*; #(
     return 2'sd0;
   endfunction
 
-  // The engine registers its bins, so they are used here without another
-  // input register.
-  assign prbs_addr = used_of(bin_index);
+  // The engine registers its bins, so they address the sign table directly.
+  assign prbs_addr = bin_index;
 
   // INPUT
+  // two stages, in step with the training signs
+  logic               s0_valid, s0_first, s0_last, s0_used, s0_pair;
+  logic [10:0]        s0_bin;
+  logic signed [17:0] s0_i, s0_q;
   logic               s1_valid, s1_first, s1_last, s1_used, s1_pair;
-  logic [10:0]        s1_addr;
+  logic [10:0]        s1_bin;
   logic signed [17:0] s1_i, s1_q;
   logic [7:0]         seq_hold;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) s1_valid <= 1'b0;
-    else     s1_valid <= bin_valid;
+    if (rst) begin
+      s0_valid <= 1'b0;
+      s1_valid <= 1'b0;
+    end else begin
+      s0_valid <= bin_valid;
+      s1_valid <= s0_valid;
+    end
 
   always_ff @(posedge clk) begin
-    s1_first     <= bin_first;
-    s1_last      <= bin_last;
-    s1_used      <= is_used(bin_index);
-    s1_pair      <= bin_index[0] && is_used(bin_index) && is_used({bin_index[10:1], 1'b0});
-    s1_addr      <= used_of(bin_index);
-    s1_i         <= bin_i;
-    s1_q         <= bin_q;
+    s0_first <= bin_first;
+    s0_last  <= bin_last;
+    s0_used  <= is_used(bin_index);
+    s0_pair  <= bin_index[0] && is_used(bin_index) && is_used({bin_index[10:1], 1'b0});
+    s0_bin   <= bin_index;
+    s0_i     <= bin_i;
+    s0_q     <= bin_q;
     if (bin_valid && bin_last)
       seq_hold <= bin_tag.seq;
+
+    s1_first <= s0_first;
+    s1_last  <= s0_last;
+    s1_used  <= s0_used;
+    s1_pair  <= s0_pair;
+    s1_bin   <= s0_bin;
+    s1_i     <= s0_i;
+    s1_q     <= s0_q;
   end
 
   // CONJUGATE TRAINING PRODUCT
   // u = y conj(p) = pr (yr + c yi) + j pr (yi - c yr) with c = pr pi, in two
-  // stages because one carry chain cannot take both signs. The saturation of
-  // pr times the s19 sum is decided from the sum itself, beside the chain.
-  function automatic logic signed [17:0] signed_sat(input logic signed [18:0] x, input logic negate);
-    logic signed [18:0] flipped;
-    logic               zero, high, low;
-    flipped = x ^ {19{negate}};
-    zero    = x[16:0] == '0;
-    high    = negate ? x[18] && (!x[17] || zero) : !x[18] && x[17];
-    low     = negate ? !x[18] && x[17] && !zero : x[18] && !x[17];
-    if (high)
-      return 18'sd131071;
-    if (low)
-      return -18'sd131072;
-    return 18'(flipped + 19'(negate));
+  // stages because one carry chain cannot take both signs. The sign pr is
+  // applied in 20 bits, so that -2^18 turns positive before the saturation.
+  // Each stage puts both of its values on one carry chain. The bit between
+  // them has both inputs set to the carry in of the upper value, which passes
+  // it on and stops the carry of the lower one.
+  function automatic logic signed [17:0] saturate(input logic signed [19:0] v);
+    if (v[19:17] != {3{v[19]}})
+      return v[19] ? -18'sd131072 : 18'sd131071;
+    return v[17:0];
   endfunction
 
   logic               mixed;
   logic               s2_valid, s2_first, s2_last, s2_used, s2_pair, s2_negate;
-  logic [10:0]        s2_addr;
+  logic [10:0]        s2_bin;
   logic signed [18:0] s2_part_i, s2_part_q;
+  logic signed [18:0] addend_i, addend_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [38:0]        parts;                // bit 19 separates the values
+  logic [40:0]        signed_parts;         // bit 20 separates the values
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               s3_valid, s3_first, s3_last, s3_used, s3_pair;
-  logic [10:0]        s3_addr;
+  logic [10:0]        s3_bin;
   logic signed [17:0] s3_zi, s3_zq;
 
   assign mixed = prbs_sign[1] ^ prbs_sign[0];
+
+  assign addend_i     = 19'(s1_i) ^ {19{!mixed}};
+  assign addend_q     = 19'(s1_q) ^ {19{mixed}};
+  assign parts        = {19'(s1_q), !mixed, 19'(s1_i)} + {addend_i, !mixed, addend_q} + 39'(mixed);
+  assign signed_parts = {20'(s2_part_q) ^ {20{s2_negate}}, s2_negate, 20'(s2_part_i) ^ {20{s2_negate}}}
+                      + {20'd0, s2_negate, 20'd0} + 41'(s2_negate);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -119,33 +146,33 @@ module est_capture import darter_pkg::*; #(
     s2_last   <= s1_last;
     s2_used   <= s1_used;
     s2_pair   <= s1_pair;
-    s2_addr   <= s1_addr;
+    s2_bin    <= s1_bin;
     s2_negate <= prbs_sign[1];
-    s2_part_i <= mixed ? 19'(s1_i) - 19'(s1_q) : 19'(s1_i) + 19'(s1_q);
-    s2_part_q <= mixed ? 19'(s1_q) + 19'(s1_i) : 19'(s1_q) - 19'(s1_i);
+    s2_part_i <= parts[18:0];
+    s2_part_q <= parts[38:20];
 
     s3_first  <= s2_first;
     s3_last   <= s2_last;
     s3_used   <= s2_used;
     s3_pair   <= s2_pair;
-    s3_addr   <= s2_addr;
-    s3_zi     <= signed_sat(s2_part_i, s2_negate);
-    s3_zq     <= signed_sat(s2_part_q, s2_negate);
+    s3_bin    <= s2_bin;
+    s3_zi     <= saturate(signed_parts[19:0]);
+    s3_zq     <= saturate(signed_parts[40:21]);
   end
 
   // LS BUFFER
-  // Three banks of 512 words, each read into its own register before the bank
-  // select, to keep the block RAM output delay out of the select logic. A read
-  // returns two cycles after its address, from the select. The bins of a
-  // symbol never read and write one address on the same cycle, so the RAM
-  // needs no collision bypass. The neighbour of an odd bin is an
-  // even bin, which the bit-reversed order delivers in the first half.
-  logic [10:0] read_addr;
+  // Three banks of 512 words. Each bank is read into its own register, which
+  // is cleared unless its bank was addressed, so the bank select is an OR and
+  // the block RAM output delay stays out of it. A read returns two cycles
+  // after its bin. The bins of a symbol never read and write one address on
+  // the same cycle, so the RAM needs no collision bypass. The neighbour of an
+  // odd bin is the even bin below it, which the bit-reversed order delivers
+  // in the first half.
+  logic [10:0] read_bin;
   logic [35:0] bank_q [3];
-  logic [1:0]  bank_sel, bank_sel_q;
+  logic [1:0]  bank_sel;
 
-  // an odd bin's neighbour sits at the next lower used index
-  assign read_addr = rd_smooth ? rd_addr : s1_addr - 11'd1;
+  assign read_bin = rd_smooth ? rd_addr : {s1_bin[10:1], 1'b0};
 
   for (genvar b = 0; b < 3; b++) begin : g_bank
     (* no_rw_check *)
@@ -153,22 +180,21 @@ module est_capture import darter_pkg::*; #(
     logic [35:0] bank_data;
 
     always_ff @(posedge clk)
-      if (s3_valid && s3_used && s3_addr[10:9] == 2'(b))
-        ls_ram[s3_addr[8:0]] <= {s3_zi, s3_zq};
+      if (s3_valid && s3_used && bank_of(s3_bin[10:8]) == 2'(b))
+        ls_ram[word_of(s3_bin)] <= {s3_zi, s3_zq};
 
     always_ff @(posedge clk) begin
-      bank_data <= ls_ram[read_addr[8:0]];
-      bank_q[b] <= bank_data;
+      bank_data <= ls_ram[word_of(read_bin)];
+      bank_q[b] <= bank_sel == 2'(b) ? bank_data : '0;
     end
   end
 
   logic signed [1:0] nb_qi, nb_qq;           // quantized neighbour for the metric
 
-  assign rd_data = bank_q[bank_sel_q];
+  assign rd_data = bank_q[0] | bank_q[1] | bank_q[2];
 
   always_ff @(posedge clk) begin
-    bank_sel   <= read_addr[10:9];
-    bank_sel_q <= bank_sel;
+    bank_sel   <= bank_of(read_bin[10:8]);
     nb_qi      <= quant($signed(rd_data[35:18]));
     nb_qq      <= quant($signed(rd_data[17:0]));
   end
@@ -219,22 +245,26 @@ module est_capture import darter_pkg::*; #(
     s4_qq    <= quant(s3_zq);
   end
 
-  // products of -1, 0 and +1 as sign logic, to keep them out of the multipliers
-  function automatic logic signed [1:0] tri_mul(input logic signed [1:0] a, input logic signed [1:0] b);
-    if (a == 2'sd0 || b == 2'sd0)
-      return 2'sd0;
-    return (a[1] ^ b[1]) ? -2'sd1 : 2'sd1;
+  // The sums Cr + Ci and Cr - Ci are accumulated instead of Cr and Ci,
+  // because |Cr| + |Ci| is the larger of their magnitudes. With the
+  // neighbour (c, d) turned by 45 degrees to e = c - d and f = c + d, a term
+  // is a e + b f or a f - b e, products of -1, 0 and +1 with -2 to 2.
+  function automatic logic signed [2:0] sign_mul(input logic signed [1:0] a, input logic signed [2:0] x);
+    return a == 2'sd0 ? 3'sd0 : a[1] ? -x : x;
   endfunction
 
-  logic signed [2:0]  term_r, term_i;
+  logic signed [2:0]  nb_e, nb_f;
+  logic signed [2:0]  term_plus, term_minus;        // Cr + Ci and Cr - Ci terms
   logic               s5_valid, s5_first, s5_last;
-  logic signed [2:0]  s5_term_r, s5_term_i;
-  logic signed [11:0] acc_r, acc_i;
+  logic signed [2:0]  s5_term_plus, s5_term_minus;
+  logic signed [11:0] acc_plus, acc_minus;
   logic               s6_last;
 
   always_comb begin
-    term_r = s4_pair ? 3'(tri_mul(s4_qi, nb_qi)) + 3'(tri_mul(s4_qq, nb_qq)) : 3'sd0;
-    term_i = s4_pair ? 3'(tri_mul(s4_qq, nb_qi)) - 3'(tri_mul(s4_qi, nb_qq)) : 3'sd0;
+    nb_e       = 3'(nb_qi) - 3'(nb_qq);
+    nb_f       = 3'(nb_qi) + 3'(nb_qq);
+    term_plus  = s4_pair ? sign_mul(s4_qi, nb_e) + sign_mul(s4_qq, nb_f) : 3'sd0;
+    term_minus = s4_pair ? sign_mul(s4_qi, nb_f) - sign_mul(s4_qq, nb_e) : 3'sd0;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -242,33 +272,42 @@ module est_capture import darter_pkg::*; #(
     else     s5_valid <= s4_valid;
 
   always_ff @(posedge clk) begin
-    s5_first  <= s4_first;
-    s5_last   <= s4_last;
-    s5_term_r <= term_r;
-    s5_term_i <= term_i;
+    s5_first      <= s4_first;
+    s5_last       <= s4_last;
+    s5_term_plus  <= term_plus;
+    s5_term_minus <= term_minus;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      acc_r   <= '0;
-      acc_i   <= '0;
-      s6_last <= 1'b0;
+      acc_plus  <= '0;
+      acc_minus <= '0;
+      s6_last   <= 1'b0;
     end else begin
       s6_last <= s5_valid && s5_last;
       if (s5_valid) begin
-        acc_r <= (s5_first ? 12'sd0 : acc_r) + 12'(s5_term_r);
-        acc_i <= (s5_first ? 12'sd0 : acc_i) + 12'(s5_term_i);
+        acc_plus  <= (s5_first ? 12'sd0 : acc_plus) + 12'(s5_term_plus);
+        acc_minus <= (s5_first ? 12'sd0 : acc_minus) + 12'(s5_term_minus);
       end
     end
   end
 
   // DECISION
-  logic [11:0] abs_r, abs_i;
-  logic [11:0] s7_abs_r, s7_abs_i;
-  logic        s7_last;
+  function automatic logic at_least(input logic [10:0] x, input int k);
+    logic r;
+    r = 1'b1;
+    for (int b = 0; b < 11; b++)
+      r = k[b] ? x[b] && r : x[b] || r;
+    return r;
+  endfunction
 
-  assign abs_r = acc_r[11] ? 12'(-acc_r) : 12'(acc_r);
-  assign abs_i = acc_i[11] ? 12'(-acc_i) : 12'(acc_i);
+  // |x| >= THRESHOLD, with ~x = |x| - 1 when x is negative
+  function automatic logic exceeds(input logic signed [11:0] x);
+    return x[11] ? at_least(~x[10:0], THRESHOLD - 1) : at_least(x[10:0], THRESHOLD);
+  endfunction
+
+  logic s7_exceeds;
+  logic s7_last;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -281,10 +320,9 @@ module est_capture import darter_pkg::*; #(
   end
 
   always_ff @(posedge clk) begin
-    s7_abs_r      <= abs_r;
-    s7_abs_i      <= abs_i;
+    s7_exceeds    <= exceeds(acc_plus) || exceeds(acc_minus);
     done_seq      <= seq_hold;
-    done_training <= (13'(s7_abs_r) + 13'(s7_abs_i)) >= 13'(THRESHOLD);
+    done_training <= s7_exceeds;
     done_shift    <= shift_hold;
   end
 

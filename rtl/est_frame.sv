@@ -105,36 +105,42 @@ module est_frame import darter_pkg::*; #(
   end
 
   // FRAME STATE
+  // While locked, ref_seq holds T1's count and ref_end that count plus N, so
+  // the symbol index and the index less N each take one subtraction. While
+  // searching, ref_seq follows the candidate's count. A candidate seen while
+  // locked is always the expected T1 at index N + 2, so a pair is found at
+  // index N + 3 when locked and at the next count when not.
   logic        locked;
-  logic [7:0]  t1_seq;
-  logic [5:0]  frame_n;
+  logic [7:0]  ref_seq, ref_end;
   logic [1:0]  frame_mod;
   logic [13:0] frame;
   logic        cand_valid;
-  logic [7:0]  cand_seq;
+  logic [7:0]  cand_seq, cand_end;
   logic [5:0]  cand_n;
   logic [1:0]  cand_mod;
 
-  logic [7:0]  index;
+  logic [7:0]  index, past;                 // index in the frame, index - N
   logic        is_data;
   logic        keep_lock;
   logic        pair;
 
-  assign index     = cur_seq - t1_seq;
-  assign is_data   = locked && index >= 8'd2 && index <= {2'b00, frame_n} + 8'd1;
-  assign keep_lock = (index == {2'b00, frame_n} + 8'd2 && cur_training)
-                  || (index == {2'b00, frame_n} + 8'd3 && cur_training && cand_valid);
-  assign pair      = cand_valid && cur_training && cur_seq == cand_seq + 8'd1;
+  assign index     = cur_seq - ref_seq;
+  assign past      = cur_seq - ref_end;
+  assign is_data   = locked && index[7:1] != '0 && (index[7:6] == '0 || index == 8'd64)
+                  && (past[7] || past[7:1] == '0);
+  assign keep_lock = past == 8'd2 && cur_training;
+  assign pair      = cand_valid && cur_training && (locked ? past == 8'd3 : index == 8'd1);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       locked     <= 1'b0;
-      t1_seq     <= '0;
-      frame_n    <= '0;
+      ref_seq    <= '0;
+      ref_end    <= '0;
       frame_mod  <= '0;
       frame      <= '1;
       cand_valid <= 1'b0;
       cand_seq   <= '0;
+      cand_end   <= '0;
       cand_n     <= '0;
       cand_mod   <= '0;
       sync_valid <= 1'b0;
@@ -151,18 +157,21 @@ module est_frame import darter_pkg::*; #(
         if (!is_data) begin
           if (pair) begin
             locked     <= 1'b1;
-            t1_seq     <= cand_seq;
-            frame_n    <= cand_n;
+            ref_seq    <= cand_seq;
+            ref_end    <= cand_end;
             frame_mod  <= cand_mod;
             frame      <= frame + 1'b1;
             cand_valid <= 1'b0;
             sync_valid <= 1'b1;
             start_t2   <= 1'b1;
           end else begin
-            if (locked && !keep_lock)
-              locked <= 1'b0;
+            if (!(locked && keep_lock)) begin
+              locked  <= 1'b0;
+              ref_seq <= cur_seq;
+            end
             cand_valid <= cur_training;
             cand_seq   <= cur_seq;
+            cand_end   <= cur_seq + {2'b00, cfg_n};
             cand_n     <= cfg_n;
             cand_mod   <= cfg_mod;
             start_t1   <= cur_training;

@@ -7,7 +7,7 @@ module est_smooth (
   input  logic          start_t2,
   input  logic [5:0]    start_shift,
 
-  // LS buffers of both antennas, data two cycles after the address
+  // LS buffers of both antennas by bin, data two cycles after the address
   output logic [1:0]    ls_smooth,
   output logic [10:0]   ls_addr,
   input  logic [35:0]   ls_data0,
@@ -33,10 +33,6 @@ module est_smooth (
     return !n[10] && (n[9:8] != 2'b11 || n[7:0] == 8'd0);
   endfunction
 
-  function automatic logic [10:0] used_of(input logic [10:0] n);
-    return low_band(n) ? n + 11'd767 : n - 11'd1280;
-  endfunction
-
   function automatic logic is_used(input logic [10:0] n);
     return (n != 0) && (low_band(n) || (n[10] && n[9:8] != 2'b00));
   endfunction
@@ -44,6 +40,16 @@ module est_smooth (
   // used bins 0 to 15 and 1520 to 1535 keep the raw value
   function automatic logic is_edge(input logic [6:0] u_top);
     return u_top == 7'h00 || u_top == 7'h5F;
+  endfunction
+
+  // the same bins by bin, 753 to 768 and 1280 to 1295
+  function automatic logic is_edge_bin(input logic [10:0] n);
+    return n[10:4] == 7'h50 || (n[10:4] == 7'h2F && n[3:0] != '0) || n == 11'd768;
+  endfunction
+
+  // taps -128 to 383 by bin, kept at bin modulo 512
+  function automatic logic in_window(input logic [10:7] n);
+    return (n[10:9] == 2'b00 && n[8:7] != 2'b11) || n == 4'b1111;
   endfunction
 
   // JOB CONTROL
@@ -169,55 +175,13 @@ module est_smooth (
     end
   end
 
-  // EDGE VALUES
-  // Pre-read u(768), u(767), u(1535) and u(0) of the antenna about to run.
-  // DC is the rounded mean of the first two and d is half the step from
-  // u(1535) to u(0), which the second read of each pair completes.
-  logic [10:0] pre_addr;
-  logic [1:0]  pre_slot, pre_issue_slot;
-  logic        pre_read, pre_issue;
-  s18_t        pre_i, pre_q;
-  s18_t        dc_i, dc_q, d_i, d_q;
-
-  always_comb begin
-    case (pre_count[1:0])
-      2'd0:    pre_addr = 11'd768;
-      2'd1:    pre_addr = 11'd767;
-      2'd2:    pre_addr = 11'd1535;
-      default: pre_addr = 11'd0;
-    endcase
-  end
-
-  assign {pre_i, pre_q} = ant ? ls_data1 : ls_data0;
-
-  // LS reads return two cycles after the address
-  always_ff @(posedge clk) begin
-    pre_issue      <= state == PRE && !pre_count[2];
-    pre_issue_slot <= pre_count[1:0];
-    pre_read       <= pre_issue;
-    pre_slot       <= pre_issue_slot;
-    if (pre_read) begin
-      case (pre_slot)
-        2'd0, 2'd2: begin
-          d_i <= pre_i;
-          d_q <= pre_q;
-        end
-        2'd1: begin
-          dc_i <= 18'((19'(d_i) + 19'(pre_i) + 19'sd1) >>> 1);
-          dc_q <= 18'((19'(d_q) + 19'(pre_q) + 19'sd1) >>> 1);
-        end
-        default: begin
-          d_i <= 18'((19'(pre_i) - 19'(d_i)) >>> 1);
-          d_q <= 18'((19'(pre_q) - 19'(d_q)) >>> 1);
-        end
-      endcase
-    end
-  end
-
   // INVERSE PASS INPUT
   // Used bins and DC are multiplied by 2^16/sqrt 2. Guard bin j takes d times
   // the scaled smoothstep, plus the scaled u(1535) from the stream. Both are
-  // rounded once, by 16 bits plus the input shift.
+  // rounded once, by 16 bits plus the input shift s. One carry chain adds the
+  // product from bit 15 on, 2^s for the rounding and in the guard twice the
+  // anchor. The anchor's own sum holds the last two, and its rounding is
+  // completed by the carry in, because 2 round(p / 2) = p + (p & 1).
   localparam logic signed [17:0] INV_SQRT2 = 18'sd46341;
 
   logic        f1_valid, f2_valid, f3_valid, f4_valid, f5_valid;
@@ -228,35 +192,31 @@ module est_smooth (
   logic        f1_anchor, f2_anchor, f3_anchor, f4_anchor;
   logic        f3_guard;
   logic [4:0]  f1_edge_index, f2_edge_index, f3_edge_index, f4_edge_index;
-  logic [10:0] f0_used;
-  logic signed [44:0] step_f, step_next;    // 92682 (1536 j^2 - 2 j^3)
-  logic signed [36:0] step_d1;
-  logic signed [29:0] step_d2;
-  s18_t        step2;
+  logic [41:0] step_f;                      // 46341 (768 j^2 - j^3) + 2^24
+  logic [33:0] step_d1;
+  logic signed [27:0] step_d2;
+  logic [10:0] pre_addr;
   s18_t        ls2_i, ls2_q;
+  s18_t        aux_i, aux_q;                // DC, then d
   s18_t        mul_i, mul_q, mul_b;
   logic [2:0]  f3_shift, f4_shift;
   logic signed [35:0] prod_i, prod_q;
   logic signed [19:0] edge_round_i, edge_round_q;
-  s18_t        edge_i, edge_q, anchor_i, anchor_q;
-  logic signed [19:0] sum_hi_i, sum_hi_q;
-  logic signed [35:0] sum_i, sum_q;
-  logic signed [18:0] f5_i, f5_q;
+  s18_t        edge_i, edge_q;
+  logic signed [19:0] base_i, base_q;       // 2^s, or the anchor sum in the guard
+  logic        base_odd_i, base_odd_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [42:0]        sums;                 // bit 21 separates the sums
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [20:0] sum_i, sum_q;
+  logic signed [19:0] f5_i, f5_q;           // sum >> 1, 3 or 5
+  logic        f5_half;                     // one more bit to shift
   s18_t        in_i, in_q;
   logic        in_valid, in_first, in_inverse;
   logic [3:0]  in_user;
 
-  // used index of pos, kept as a counter to keep the adder off the LS address
-  always_ff @(posedge clk)
-    if (state == PRE)
-      f0_used <= 11'd767;
-    else if (state == INV)
-      f0_used <= f0_used + (pos == 11'd1279 ? 11'd2 : 11'd1);
-
-  assign step_next = step_f + 45'(step_d1);
-
   always_comb begin
-    ls_addr   = state == PRE ? pre_addr : f0_used;
+    ls_addr   = state == PRE ? pre_addr : pos;
     ls_smooth = 2'b00;
     if (state == PRE || state == INV)
       ls_smooth = ant ? 2'b10 : 2'b01;
@@ -278,27 +238,26 @@ module est_smooth (
     end
   end
 
-  assign {ls2_i, ls2_q} = f2_ant ? ls_data1 : ls_data0;
-
   always_ff @(posedge clk) begin
     f1_first      <= pos == 11'd0;
     f1_ant        <= ant;
     f1_kind       <= pos == 11'd0 ? 2'd1 : is_used(pos) ? 2'd0 : 2'd2;
     f1_anchor     <= pos == 11'd768;
-    f1_edge       <= is_used(pos) && is_edge(f0_used[10:4]);
-    f1_edge_index <= {f0_used[10], f0_used[3:0]};
+    f1_edge       <= is_edge_bin(pos);
+    f1_edge_index <= {pos[10], pos[3:0]};
 
-    // smoothstep by third differences, exact in 45 bits
-    if (pos == 11'd768) begin
-      step_f  <= 45'sd0;
-      step_d1 <= 37'sd142174188;
-      step_d2 <= 30'sd283606920;
-    end else if (pos != 11'd0 && !is_used(pos)) begin
-      step_f  <= step_next;
-      step_d1 <= step_d1 + 37'(step_d2);
-      step_d2 <= step_d2 - 30'sd1112184;
+    // Smoothstep by exact third differences on a quarter of 92682 (1536 j^2 -
+    // 2 j^3). With the offset of 2^24 the top 17 bits are S(j) rounded, so no
+    // adder rounds.
+    if (f1_anchor) begin
+      step_f  <= 42'd16777216;
+      step_d1 <= 34'd35543547;
+      step_d2 <= 28'sd70901730;
+    end else if (f1_kind == 2'd2) begin
+      step_f  <= step_f + 42'(step_d1);
+      step_d1 <= step_d1 + 34'(step_d2);
+      step_d2 <= step_d2 - 28'sd278046;
     end
-    step2 <= 18'((step_f[44:26] + 19'd1) >> 1);
 
     f2_first      <= f1_first;
     f2_ant        <= f1_ant;
@@ -316,12 +275,9 @@ module est_smooth (
     f3_edge_index <= f2_edge_index;
     f3_shift      <= job_sym ? (f2_ant ? shift_t2[5:3] : shift_t2[2:0])
                              : (f2_ant ? shift_t1[5:3] : shift_t1[2:0]);
-    case (f2_kind)
-      2'd0:    begin mul_i <= ls2_i; mul_q <= ls2_q; end
-      2'd1:    begin mul_i <= dc_i;  mul_q <= dc_q;  end
-      default: begin mul_i <= d_i;   mul_q <= d_q;   end
-    endcase
-    mul_b <= f2_kind == 2'd2 ? step2 : INV_SQRT2;
+    mul_i <= f2_kind == 2'd0 ? ls2_i : aux_i;
+    mul_q <= f2_kind == 2'd0 ? ls2_q : aux_q;
+    mul_b <= f2_kind == 2'd2 ? $signed({1'b0, step_f[41:25]}) : INV_SQRT2;
 
     f4_first      <= f3_first;
     f4_ant        <= f3_ant;
@@ -332,32 +288,105 @@ module est_smooth (
     prod_i        <= mul_i * mul_b;
     prod_q        <= mul_q * mul_b;
 
-    // The anchor z(1535) is ready for the first guard bin and is zero outside
-    // the guard, so the sum below needs no gate.
+    // the anchor sum is ready for the first guard bin
     if (f4_anchor) begin
-      anchor_i <= edge_i;
-      anchor_q <= edge_q;
+      base_i     <= 20'(sum_i);
+      base_q     <= 20'(sum_q);
+      base_odd_i <= prod_i[15];
+      base_odd_q <= prod_q[15];
     end else if (!f3_guard) begin
-      anchor_i <= '0;
-      anchor_q <= '0;
+      base_i     <= 20'sd1 <<< f3_shift;
+      base_q     <= 20'sd1 <<< f3_shift;
+      base_odd_i <= 1'b0;
+      base_odd_q <= 1'b0;
     end
 
-    // round to one bit below the LSB after the input shift
+    // shift by 1 + s in two steps, the second at the core input
     f5_first <= f4_first;
     f5_ant   <= f4_ant;
-    f5_i     <= 19'(sum_i >>> (5'd15 + 5'(f4_shift)));
-    f5_q     <= 19'(sum_q >>> (5'd15 + 5'(f4_shift)));
+    f5_half  <= f4_shift[0];
+    if (!f4_valid) begin
+      f5_i <= '0;
+      f5_q <= '0;
+    end else begin
+      case (f4_shift[2:1])
+        2'd0:    begin f5_i <= 20'(sum_i >>> 1); f5_q <= 20'(sum_q >>> 1); end
+        2'd1:    begin f5_i <= 20'(sum_i >>> 3); f5_q <= 20'(sum_q >>> 3); end
+        default: begin f5_i <= 20'(sum_i >>> 5); f5_q <= 20'(sum_q >>> 5); end
+      endcase
+    end
   end
 
-  // used bins scaled to the H scale, for the raw edges and the anchor
+  // Both sums share one carry chain. The bit between them has both inputs
+  // set to the carry in of the upper sum, which passes it on and stops the
+  // carry of the lower one.
+  assign sums  = {21'(prod_q >>> 15), base_odd_q, 21'(prod_i >>> 15)}
+               + {21'(base_q), base_odd_q, 21'(base_i)} + 43'(base_odd_i);
+  assign sum_i = sums[20:0];
+  assign sum_q = sums[42:22];
+
+  // used bins scaled to the H scale, for the raw edges
   assign edge_round_i = 20'(prod_i >>> 15) + 20'sd1;
   assign edge_round_q = 20'(prod_q >>> 15) + 20'sd1;
   assign edge_i       = 18'(edge_round_i >>> 1);
   assign edge_q       = 18'(edge_round_q >>> 1);
-  assign sum_hi_i     = 20'(prod_i >>> 16) + 20'(anchor_i);
-  assign sum_hi_q     = 20'(prod_q >>> 16) + 20'(anchor_q);
-  assign sum_i        = {sum_hi_i[19:0], prod_i[15:0]};
-  assign sum_q        = {sum_hi_q[19:0], prod_q[15:0]};
+
+  // EDGE VALUES
+  // Pre-read u(1535), u(0), u(768) and u(767) of the antenna about to run, at
+  // bins 768, 1280, 1 and 2047. The second read of each pair completes d, half
+  // the step from u(1535) to u(0), and then DC, the rounded mean of the other
+  // two. The first read is held inverted for the difference, so that one
+  // carry chain each forms both. DC waits in the multiplier's second source
+  // for the first bin of the pass, and d takes its place after it.
+  logic [1:0]  pre_slot, pre_issue_slot;
+  logic        pre_read, pre_issue;
+  s18_t        held_i, held_q, d_i, d_q;
+  logic signed [18:0] pre_sum_i, pre_sum_q;
+
+  always_comb begin
+    case (pre_count[1:0])
+      2'd0:    pre_addr = 11'd768;
+      2'd1:    pre_addr = 11'd1280;
+      2'd2:    pre_addr = 11'd1;
+      default: pre_addr = 11'd2047;
+    endcase
+  end
+
+  // The antenna reaches f2_ant before the first pre-read returns.
+  assign {ls2_i, ls2_q} = f2_ant ? ls_data1 : ls_data0;
+  assign pre_sum_i      = 19'(ls2_i) + 19'(held_i) + 19'sd1;
+  assign pre_sum_q      = 19'(ls2_q) + 19'(held_q) + 19'sd1;
+
+  // LS reads return two cycles after the address
+  always_ff @(posedge clk) begin
+    pre_issue      <= state == PRE && !pre_count[2];
+    pre_issue_slot <= pre_count[1:0];
+    pre_read       <= pre_issue;
+    pre_slot       <= pre_issue_slot;
+    if (pre_read) begin
+      case (pre_slot)
+        2'd0: begin
+          held_i <= ~ls2_i;
+          held_q <= ~ls2_q;
+        end
+        2'd1: begin
+          d_i <= 18'(pre_sum_i >>> 1);
+          d_q <= 18'(pre_sum_q >>> 1);
+        end
+        2'd2: begin
+          held_i <= ls2_i;
+          held_q <= ls2_q;
+        end
+        default: begin
+          aux_i <= 18'(pre_sum_i >>> 1);
+          aux_q <= 18'(pre_sum_q >>> 1);
+        end
+      endcase
+    end else if (f2_valid && f2_kind == 2'd1) begin
+      aux_i <= d_i;
+      aux_q <= d_q;
+    end
+  end
 
   // EDGE RAM
   // Raw LS values of the outer bins in the H scale, by antenna. A T2 job
@@ -376,17 +405,15 @@ module est_smooth (
     edge_rdata <= edge_ram[edge_raddr];
 
   // FORWARD PASS INPUT
-  // Taps -128 to 383 of each antenna sit in the window buffer at tap + 128.
-  // The forward pass of an antenna reads only taps that are complete.
+  // Taps -128 to 383 of each antenna sit in the window buffer at their bin
+  // modulo 512. The forward pass of an antenna reads only taps that are
+  // complete.
   (* no_rw_check *)
   logic [35:0] window_ram [1024];
-  logic [10:0] w0_tap;
   logic        w1_valid, w1_first, w1_inside, w1_ant;
   logic [35:0] w1_data;
-  logic        w2_valid, w2_first, w2_inside, w2_ant;
-  logic [35:0] w2_data;
-
-  assign w0_tap = pos + 11'd128;
+  logic        w2_valid, w2_first, w2_ant;
+  logic [35:0] w2_data;                     // zero outside the window and when idle
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -399,16 +426,17 @@ module est_smooth (
 
   always_ff @(posedge clk) begin
     w1_first  <= pos == 11'd0;
-    w1_inside <= w0_tap < 11'd512;
+    w1_inside <= in_window(pos[10:7]);
     w1_ant    <= ant;
-    w1_data   <= window_ram[{ant, w0_tap[8:0]}];
+    w1_data   <= window_ram[{ant, pos[8:0]}];
     w2_first  <= w1_first;
-    w2_inside <= w1_inside;
     w2_ant    <= w1_ant;
-    w2_data   <= w1_data;
+    w2_data   <= w1_valid && w1_inside ? w1_data : '0;
   end
 
   // CORE INPUT
+  // The inverse and forward inputs never overlap and each is zero when idle,
+  // so the data need no select.
   always_ff @(posedge clk or posedge rst)
     if (rst) in_valid <= 1'b0;
     else     in_valid <= f5_valid || w2_valid;
@@ -418,15 +446,13 @@ module est_smooth (
       in_first   <= f5_first;
       in_inverse <= 1'b1;
       in_user    <= {job_id, job_sym, f5_ant};
-      in_i       <= 18'((f5_i + 19'sd1) >>> 1);
-      in_q       <= 18'((f5_q + 19'sd1) >>> 1);
     end else begin
       in_first   <= w2_first;
       in_inverse <= 1'b0;
       in_user    <= {job_id, job_sym, w2_ant};
-      in_i       <= w2_inside ? $signed(w2_data[35:18]) : 18'sd0;
-      in_q       <= w2_inside ? $signed(w2_data[17:0]) : 18'sd0;
     end
+    in_i <= 18'(f5_half ? f5_i >>> 1 : f5_i) | $signed(w2_data[35:18]);
+    in_q <= 18'(f5_half ? f5_q >>> 1 : f5_q) | $signed(w2_data[17:0]);
   end
 
   logic        out_valid, out_last, out_inverse;
@@ -466,14 +492,12 @@ module est_smooth (
 
   // CORE OUTPUT
   logic        out_current;
-  logic [10:0] out_tap;
 
   assign out_current = out_valid && out_user[3:2] == job_id;
-  assign out_tap     = out_index + 11'd128;
 
   always_ff @(posedge clk)
-    if (out_current && out_inverse && out_tap < 11'd512)
-      window_ram[{out_user[0], out_tap[8:0]}] <= {out_i, out_q};
+    if (out_current && out_inverse && in_window(out_index[10:7]))
+      window_ram[{out_user[0], out_index[8:0]}] <= {out_i, out_q};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -490,6 +514,7 @@ module est_smooth (
   // meets the result at the fourth.
   logic        o1_valid, o1_last;
   logic [1:0]  o1_mode;                     // {training symbol, antenna}
+  logic [4:0]  o1_edge_index, o2_edge_index;
   logic [10:0] o1_used;
   s18_t        o1_i, o1_q;
   logic [2:0]  o1_shift;
@@ -517,11 +542,13 @@ module est_smooth (
   assign o1_used = est_raddr;
 
   always_ff @(posedge clk) begin
-    est_raddr <= used_of(out_index);
-    o1_mode   <= out_user[1:0];
-    o1_i      <= out_i;
-    o1_q      <= out_q;
-    o1_shift  <= out_shift;
+    // n - 1280 is n + 768 modulo 2048, so one adder serves both bands
+    est_raddr     <= out_index + 11'd767 + 11'(!low_band(out_index));
+    o1_mode       <= out_user[1:0];
+    o1_edge_index <= {out_index[10], out_index[3:0]};
+    o1_i          <= out_i;
+    o1_q          <= out_q;
+    o1_shift      <= out_shift;
   end
 
   // offset table and edge RAM, both read from registered addresses
@@ -542,21 +569,20 @@ module est_smooth (
   logic        o3_valid, o3_last, o3_edge;
   logic [1:0]  o3_mode;
   logic [10:0] o3_used;
-  logic [2:0]  o3_shift;
-  logic signed [19:0] o3_wide_i, o3_wide_q;
-  logic               o3_over_i, o3_over_q;
+  logic [1:0]  o3_fine;
+  s18_t        o3_part_i, o3_part_q;        // shifted by 0 or 2
+  logic        o3_sign_i, o3_sign_q;
+  logic        o3_force_i, o3_force_q;      // saturated or raw edge
   logic signed [19:0] wide_i, wide_q;
-  s18_t        o3_big_i, o3_big_q;
+  s18_t        fine_i, fine_q;
   logic        o4_valid, o4_last;
   logic [1:0]  o4_mode;
   logic [10:0] o4_used;
   s18_t        o4_i, o4_q;
 
-  assign edge_raddr = {o2_mode[0], o2_used[10], o2_used[3:0]};
+  assign edge_raddr = {o2_mode[0], o2_edge_index};
   assign wide_i     = (20'(o2_i) <<< 1) - 20'(bias_i);
   assign wide_q     = (20'(o2_q) <<< 1) - 20'(bias_q);
-  assign o3_big_i   = 18'(o3_wide_i <<< o3_shift);
-  assign o3_big_q   = 18'(o3_wide_q <<< o3_shift);
 
   // the left shift by s saturates when the value needs more than 18 - s bits
   function automatic logic over(input logic [6:0] top, input logic [2:0] shift);
@@ -588,35 +614,48 @@ module est_smooth (
   end
 
   always_ff @(posedge clk) begin
-    o2_used  <= o1_used;
-    o2_mode  <= o1_mode;
-    o2_edge  <= is_edge(o1_used[10:4]);
-    o2_shift <= o1_shift;
-    o2_i     <= o1_i;
-    o2_q     <= o1_q;
+    o2_used       <= o1_used;
+    o2_mode       <= o1_mode;
+    o2_edge_index <= o1_edge_index;
+    o2_edge       <= is_edge(o1_used[10:4]);
+    o2_shift      <= o1_shift;
+    o2_i          <= o1_i;
+    o2_q          <= o1_q;
 
-    o3_used   <= o2_used;
-    o3_mode   <= o2_mode;
-    o3_edge   <= o2_edge;
-    o3_shift  <= o2_shift;
-    o3_wide_i <= wide_i;
-    o3_wide_q <= wide_q;
-    o3_over_i <= over(wide_i[19:13], o2_shift);
-    o3_over_q <= over(wide_q[19:13], o2_shift);
+    // the left shift by s in two steps, coarse by 0 or 2 and fine by 0 to 2
+    o3_used    <= o2_used;
+    o3_mode    <= o2_mode;
+    o3_edge    <= o2_edge;
+    o3_fine    <= o2_shift >= 3'd3 ? 2'(o2_shift - 3'd2) : 2'(o2_shift);
+    o3_part_i  <= o2_shift >= 3'd3 ? 18'(wide_i <<< 2) : 18'(wide_i);
+    o3_part_q  <= o2_shift >= 3'd3 ? 18'(wide_q <<< 2) : 18'(wide_q);
+    o3_sign_i  <= wide_i[19];
+    o3_sign_q  <= wide_q[19];
+    o3_force_i <= o2_edge || over(wide_i[19:13], o2_shift);
+    o3_force_q <= o2_edge || over(wide_q[19:13], o2_shift);
 
     o4_used <= o3_used;
     o4_mode <= o3_mode;
-    o4_i    <= o3_edge ? $signed(edge_rdata[35:18])
-             : o3_over_i ? {o3_wide_i[19], {17{~o3_wide_i[19]}}} : o3_big_i;
-    o4_q    <= o3_edge ? $signed(edge_rdata[17:0])
-             : o3_over_q ? {o3_wide_q[19], {17{~o3_wide_q[19]}}} : o3_big_q;
+    o4_i    <= !o3_force_i ? fine_i
+             : o3_edge ? $signed(edge_rdata[35:18]) : {o3_sign_i, {17{~o3_sign_i}}};
+    o4_q    <= !o3_force_q ? fine_q
+             : o3_edge ? $signed(edge_rdata[17:0]) : {o3_sign_q, {17{~o3_sign_q}}};
+  end
+
+  always_comb begin
+    case (o3_fine)
+      2'd0:    begin fine_i = o3_part_i;        fine_q = o3_part_q;        end
+      2'd1:    begin fine_i = o3_part_i <<< 1;  fine_q = o3_part_q <<< 1;  end
+      default: begin fine_i = o3_part_i <<< 2;  fine_q = o3_part_q <<< 2;  end
+    endcase
   end
 
   // STORE WRITER
   // Scratch words hold three 36-bit fields. T1 antenna 0 writes S1_0 into the
-  // top field, T1 antenna 1 adds S1_1 in the bottom one, T2 antenna 0 writes
-  // {S1_1, h00, h01} and T2 antenna 1 the final word. The top field is always
-  // the S1 that the next T2 pass combines with.
+  // bottom field, T1 antenna 1 moves it to the top and writes S1_1 into the
+  // bottom, T2 antenna 0 writes {S1_1, h00, h01} and T2 antenna 1 the final
+  // word. Every pass thus copies the bottom field it reads to the top, and the
+  // top field holds the S1 that a T2 pass combines with.
   logic [107:0] rdata;
 
   always_ff @(posedge clk)
@@ -657,65 +696,101 @@ module est_smooth (
     h_addr            <= o4_used;
     h_final           <= o4_mode == 2'b11;
     h_word[143:108]   <= rdata[71:36];
-    case (o4_mode)
-      2'b00:   h_word[107:72] <= {o4_i, o4_q};
-      2'b01:   h_word[107:72] <= rdata[107:72];
-      default: h_word[107:72] <= rdata[35:0];
-    endcase
+    h_word[107:72]    <= rdata[35:0];
     h_word[71:36]     <= {add_i, add_q};
-    h_word[35:0]      <= o4_mode == 2'b01 ? {o4_i, o4_q} : {sub_i, sub_q};
+    h_word[35:0]      <= o4_mode[1] ? {sub_i, sub_q} : {o4_i, o4_q};
   end
 
   // H WORD FORMAT
-  // The exponent is the number of bits above 13 that the widest of the
-  // eight components needs, 0 to 5.
-  function automatic logic wider(input logic [17:0] x, input int bits);
-    logic [17:0] top;
-    top = x >> (bits - 1);
-    return !(top == '0 || top == (18'h3FFFF >> (bits - 1)));
-  endfunction
-
-  logic [5:1]   needs;
-  logic         e_valid, e_last, e_final;
+  // The exponent e is the number of bits above 13 that the widest of the
+  // eight components needs, 0 to 5. Each component then fits in 13 + e bits,
+  // so its sign is the top bit of the shifted value and only 12 bits and the
+  // rounding bit need a shift. That shift is split into a coarse one by 0 or
+  // 3 and a fine one by 0 to 2, registered in between, because three-input
+  // selects map to two LUTs and wider ones to four.
+  logic [16:12] spread;                     // some component differs from its sign here
+  logic [5:1]   needs;                      // e is at least the index
+  logic         e_valid, e_last, e_final, e_coarse;
   logic [10:0]  e_addr;
   logic [143:0] e_word;
   logic [2:0]   e_exp;
+  logic [1:0]   e_fine;
 
   always_comb begin
-    needs = '0;
+    spread = '0;
     for (int k = 0; k < 8; k++)
-      for (int b = 1; b <= 5; b++)
-        needs[b] = needs[b] | wider(h_word[143 - 18*k -: 18], 12 + b);
+      for (int b = 12; b <= 16; b++)
+        spread[b] = spread[b] | (h_word[126 - 18*k + b] ^ h_word[143 - 18*k]);
+    needs[5] = spread[16];
+    needs[4] = |spread[16:15];
+    needs[3] = |spread[16:14];
+    needs[2] = |spread[16:13];
+    needs[1] = |spread[16:12];
+  end
+
+  always_ff @(posedge clk) begin
+    e_addr   <= h_addr;
+    e_word   <= h_word;
+    e_final  <= h_final;
+    e_coarse <= h_final && needs[3];
+    e_exp    <= needs[5] ? 3'd5 : needs[4] ? 3'd4 : needs[3] ? 3'd3 : needs[2] ? 3'd2 : needs[1] ? 3'd1 : 3'd0;
+    e_fine   <= needs[3] ? (needs[5] ? 2'd2 : needs[4] ? 2'd1 : 2'd0)
+                         : (needs[2] ? 2'd2 : needs[1] ? 2'd1 : 2'd0);
+  end
+
+  // coarse shift, final words only, keeping the rounding bit below
+  logic         f_valid, f_last, f_final;
+  logic [10:0]  f_addr;
+  logic [143:0] f_word;
+  logic [7:0]   f_low;
+  logic [2:0]   f_exp;
+  logic [1:0]   f_fine;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      logic [17:0] x;
+      x = e_word[143 - 18*k -: 18];
+      f_word[143 - 18*k -: 18] <= e_coarse ? {x[17:14], x[16:3]} : x;
+      f_low[7 - k]             <= e_coarse && x[2];
+    end
+    f_addr  <= e_addr;
+    f_final <= e_final;
+    f_exp   <= e_exp;
+    f_fine  <= e_fine;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       e_valid <= 1'b0;
       e_last  <= 1'b0;
+      f_valid <= 1'b0;
+      f_last  <= 1'b0;
     end else begin
       e_valid <= h_valid;
       e_last  <= h_last;
+      f_valid <= e_valid;
+      f_last  <= e_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    e_addr  <= h_addr;
-    e_word  <= h_word;
-    e_final <= h_final;
-    e_exp   <= needs[5] ? 3'd5 : needs[4] ? 3'd4 : needs[3] ? 3'd3 : needs[2] ? 3'd2 : needs[1] ? 3'd1 : 3'd0;
-  end
-
-  // Mantissa: shift to one bit below the LSB and round. The exponent leaves
-  // 14 bits, so only +4095.5 carries out, and that result is set to +4095.
+  // Mantissa: fine shift to one bit below the LSB and round. Only +4095.5
+  // carries out, and that result is set to +4095.
   logic [103:0] mantissas;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      logic [13:0] half;
-      logic [12:0] rounded;
-      half    = 14'($signed({e_word[143 - 18*k -: 18], 1'b0}) >>> e_exp);
-      rounded = half[13:1] + 13'(half[0]);
-      mantissas[103 - 13*k -: 13] = !half[13] && rounded[12] ? 13'h0FFF : rounded;
+      logic        sign;
+      logic [14:0] half;                    // twice the value after the coarse shift
+      logic [12:0] low, rounded;
+      sign = f_word[143 - 18*k];
+      half = {f_word[139 - 18*k -: 14], f_low[7 - k]};
+      case (f_fine)
+        2'd0:    low = half[12:0];
+        2'd1:    low = half[13:1];
+        default: low = half[14:2];
+      endcase
+      rounded = {sign, low[12:1]} + 13'(low[0]);
+      mantissas[103 - 13*k -: 13] = !sign && rounded[12] ? 13'h0FFF : rounded;
     end
   end
 
@@ -726,15 +801,23 @@ module est_smooth (
       finish   <= 1'b0;
       est_done <= 1'b0;
     end else begin
-      est_we   <= e_valid;
-      finish   <= e_last;
+      est_we   <= f_valid;
+      finish   <= f_last;
       est_done <= finish;
     end
   end
 
   always_ff @(posedge clk) begin
-    est_addr  <= e_addr;
-    est_wdata <= e_final ? {mantissas, 1'b0, e_exp} : e_word[107:0];
+    est_addr  <= f_addr;
+    est_wdata <= f_final ? {mantissas, 1'b0, f_exp} : f_word[107:0];
   end
+
+`ifndef SYNTHESIS
+  // the core input ORs the two passes, so neither may carry data while the other runs
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (!(f5_valid && w2_valid) && (f5_valid || (f5_i == '0 && f5_q == '0)) && (w2_valid || w2_data == '0))
+        else $error("est_smooth: inverse and forward pass inputs overlap");
+`endif
 
 endmodule

@@ -44,8 +44,32 @@ u = Y conj(P), which needs only sums, differences and sign changes. It is
 sqrt 2 times the H scale: with both layers sending P/sqrt 2 in T1,
 z1 = u1/sqrt 2 = h_i0 + h_i1, and with P/sqrt 2 and -P/sqrt 2 in T2,
 z2 = h_i0 - h_i1. The product is saturated to s18 and written into the
-antenna's LS buffer (1,536 x 36 bits) at address u. The factor 1/sqrt 2 is
-applied once, at the inverse pass input, so the capture needs no multiplier.
+antenna's LS buffer (1,536 x 36 bits). The factor 1/sqrt 2 is applied once,
+at the inverse pass input, so the capture needs no multiplier.
+
+The LS buffer and the training sequence table are addressed by bin rather than
+by used index, so that no address needs an adder. The buffer has three banks
+of 512 words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Bins
+     - Word
+   * - 0
+     - 1 to 511, and 768
+     - bin modulo 512, and 0 for bin 768
+   * - 1
+     - 1536 to 2047
+     - bin modulo 512
+   * - 2
+     - 512 to 767 and 1280 to 1535
+     - bin modulo 512
+
+Bin 768 would share word 256 of bank 2 with bin 1280, so it takes the free
+word 0 of bank 0. Each bank is read into its own register, which is cleared
+unless that bank was addressed, so the bank select is an OR.
 
 Training detection
 ^^^^^^^^^^^^^^^^^^
@@ -62,14 +86,16 @@ A symbol is training-like when ``|Re C| + |Im C| >= 640`` on both antennas. The
 largest value is 2 x 767 = 1,534. Pedestrian B and Vehicular A training at
 30 dB SNR gives about 1,500, and a data symbol gives a random sum well under
 100, so the threshold sits clear of both. Silence
-quantizes to zero and never passes.
+quantizes to zero and never passes. The RTL accumulates Re C + Im C and
+Re C - Im C instead of Re C and Im C, because ``|Re C| + |Im C|`` is the larger
+of their magnitudes, and compares each with the threshold without an adder.
 
 Frame authority
 ^^^^^^^^^^^^^^^
 
 Each antenna reports its symbol count, its training flag and its peak LS
 component at the end of its transform. A symbol is classified on the cycle
-both antennas have reported the same count. The bench measures 9 cycles
+both antennas have reported the same count. The bench measures 10 cycles
 from the later ``bin_last``, against the 64 allowed.
 
 .. list-table::
@@ -118,7 +144,7 @@ bin. For each antenna the input of the inverse pass is, in natural order:
 - DC as the rounded mean of bins -1 and +1,
 - a bridge over the 511 guard bins from z at k = +768 to z at k = -768 along
   the smoothstep 3t^2 - 2t^3 (t = j/512). The RTL generates the step, scaled
-  by 1/sqrt 2, by exact third differences in 45 bits, so the guard needs no
+  by 1/sqrt 2, by exact third differences in 42 bits, so the guard needs no
   table and no multiplier of its own.
 
 Without the bridge the window sees a step at each band edge and at DC. The
@@ -128,7 +154,9 @@ beside DC. With it the float chain reproduces the flat channel to 0.02%.
 The window keeps delay taps -128 to 383 (512 taps, rectangular), which holds
 the Pedestrian B spread of 83 taps with the 32-tap timing backoff and a wide
 margin. The 16 outermost used bins of each edge keep the raw LS value, because
-the noisy band-edge value that anchors the bridge leaks into them.
+the noisy band-edge value that anchors the bridge leaks into them. The window
+buffer holds each tap at its bin modulo 512, which keeps the two ranges of
+bins apart without an adder.
 
 Fixed point
 ^^^^^^^^^^^
@@ -156,7 +184,15 @@ multiplier pair forms the inverse pass input, rounded once by 16 + s bits:
 
 Here S(j) = round(92682 (1536 j^2 - 2 j^3) / 2^27) and z(+768) is the used
 product rounded by 16 bits alone, which is also the value kept for the raw
-edge bins. The scale is closed as follows:
+edge bins. The third differences run on a quarter of 92682 (1536 j^2 - 2 j^3)
+plus 2^24, whose top 17 bits are S(j) already rounded.
+
+One carry chain adds, for both components at once, the product from bit 15 on,
+2^s for the rounding and, in the guard, twice z(+768). The sum of the bin at
+k = +768 holds the last two already, so it is kept for the guard, and its
+rounding to z(+768) is completed by the carry in, because
+2 round(p/2) = p + (p mod 2). The shift by 1 + s is then split into a shift by
+1, 3 or 5 and one by 0 or 1 at the core input. The scale is closed as follows:
 
 - The input shift is s = clip(b - 13, 0, 4) with rounding, where b is the
   signed bit length of the symbol's peak LS component on that antenna. The
@@ -238,7 +274,7 @@ so its data meets the finished S three cycles later.
    * - Pass
      - Word written at u (108 bits, three 36-bit fields)
    * - T1, antenna 0
-     - S1_0, unused, unused
+     - unused, unused, S1_0
    * - T1, antenna 1
      - S1_0, unused, S1_1
    * - T2, antenna 0
@@ -246,11 +282,14 @@ so its data meets the finished S three cycles later.
    * - T2, antenna 1
      - final H word
 
-The top field always holds the S1 that the next pass combines with. The
-final word takes the exponent e = max(0, b - 13) from the largest signed
+Every pass copies the bottom field it reads to the top field, so the top
+field holds the S1 that a T2 pass combines with and no field needs a select.
+The final word takes the exponent e = max(0, b - 13) from the largest signed
 bit length b among its eight s18 components, and each mantissa is the
-component shifted right by e with rounding, saturated to 13 bits.
-``est_done`` follows the last write by one cycle, with ``est_req`` falling.
+component shifted right by e with rounding, saturated to 13 bits. Each
+component then fits in 13 + e bits, so only 12 bits and the rounding bit are
+shifted, by 0 or 3 in one stage and by 0 to 2 in the next. ``est_done``
+follows the last write by one cycle, with ``est_req`` falling.
 
 Schedule and deadline
 ^^^^^^^^^^^^^^^^^^^^^
@@ -258,7 +297,7 @@ Schedule and deadline
 A job is, for each antenna, a pre-read of 8 cycles and its inverse pass,
 then the two forward passes, which start when the antenna's inverse output is
 complete and the store is granted. With the core's latency of about 2,100
-cycles a job takes about 10,400 cycles, and we measured ``est_done`` 10,362
+cycles a job takes about 10,400 cycles, and we measured ``est_done`` 10,364
 cycles after the later ``bin_last`` of T2 in simulation with the current core.
 The T1 job starts when T1 is classified and runs into T2's period. The T2 job
 starts when T2 is classified and the T1 job is complete. The raw edge values
@@ -267,7 +306,7 @@ of both symbols share one 64-entry RAM because of that order.
 We take t = 0 at T2's last sample. T2's bins are complete at E2 and T1's at
 E1 - P, where P is the symbol period and E1 and E2 lie between the engine's
 load and drain time and its worst case of 8,550 cycles. The T2 job starts at
-max(E2, E1 - P + 10,362).
+max(E2, E1 - P + 10,364).
 
 .. list-table::
    :header-rows: 1
@@ -279,23 +318,23 @@ max(E2, E1 - P + 10,362).
      - 12,800
      - 10,240
    * - Latest end of the T1 job, E1 = 8,550
-     - 6,112
-     - 8,672
+     - 6,114
+     - 8,674
    * - Latest start of the T2 job
      - 8,560
-     - 8,672
+     - 8,674
    * - ``est_done``
-     - 18,922
-     - 19,034
+     - 18,924
+     - 19,038
    * - Inversion in the tracking unit
      - 3,072
      - 3,072
    * - New estimate in use
-     - 21,994
-     - 22,106
+     - 21,996
+     - 22,110
    * - Deadline (two symbol periods)
      - 25,600 (86%)
-     - 20,480, missed by 1,626
+     - 20,480, missed by 1,630
 
 The grade-7 deadline is not met. The T2 job cannot start before both antennas'
 bins of T2 are complete, because the inverse pass takes natural order. Feeding
@@ -335,23 +374,23 @@ both runs. The previous revision was measured the same way.
      - Now
      - Change
    * - LUT4
-     - 3,970
      - 2,521
+     - 2,023
      -
    * - CCU2C
-     - 925
      - 514
+     - 367
      -
    * - LUT4 + 2 x CCU2C
-     - 5,820
      - 3,549
-     - -39%
+     - 2,757
+     - -22%
    * - Flip-flops
-     - 4,620
      - 2,266
-     - -51%
+     - 2,523
+     - +11%
    * - MULT18X18D
-     - 6
+     - 2
      - 2
      -
    * - EBR
@@ -359,40 +398,59 @@ both runs. The previous revision was measured the same way.
      - 9
      -
    * - Distributed RAM (16x4)
-     - 72
+     - 36
      - 36
      -
    * - LUT slots after packing (with the stand-in)
-     - 6,747
      - 4,056
-     - -40%
+     - 3,144
+     - -22%
    * - Fmax, own paths
-     - 142.4 MHz
      - 158.2 MHz
+     - 156.3 MHz
      -
+
+The LUT slots are read from ``nextpnr-ecp5 --pack-only`` on the stand-in
+netlist. Every carry chain costs about four slots beyond its CCU2C. On seeds 2
+and 3 the stand-in build reached 152.0 and 148.1 MHz before and 160.4 and
+160.3 MHz now. With ``--placer static`` it reached 148.9 and 160.2 MHz before
+and 172.5 and 170.0 MHz now on seeds 1 and 2.
 
 The savings come from the following changes:
 
-- The capture stores u = Y conj(P) and the 1/sqrt 2 moves to the inverse
-  pass input, where one multiplier pair also forms the guard bridge. The four
-  capture multipliers and the two bridge multipliers are gone.
-- The store read is issued when the core delivers a bin, so the result no
-  longer waits in a four-stage delay line for its read data. The combine,
-  the exponent and the mantissa each take one stage, with the exponent found
-  by range tests instead of a priority encoder.
-- The scratch layout puts the S1 to combine always in the top field, so the
-  combine needs no operand select.
-- Range tests, saturation and the mantissa rounding are bit logic beside or
-  after a single carry chain. The LS buffers, the window buffer and the edge
-  RAM are marked ``no_rw_check``, because no address is read and written on
-  the same cycle, which removes the collision bypass logic that Yosys adds
-  otherwise.
-- The raw edge values of T1 and T2 share one 64-entry RAM.
+- The LS buffers, the training sequence table and the window buffer are
+  addressed by bin. The used-index counter of the inverse pass, the
+  neighbour address and the tap offsets need no adder, and the LS bank
+  select is an OR of bank registers that are cleared when not addressed.
+- The frame state keeps T1's count and that count plus N. The symbol index
+  and the index less N then take one subtraction each, and every range test
+  on them is bit logic. This also shortens the previous worst own path.
+- The training metric accumulates Re C + Im C and Re C - Im C and compares
+  them with the threshold in bit logic, without absolute values or a sum.
+- The training signs are registered twice, to keep the block RAM output
+  delay off the product. Each stage of the product then puts both
+  components on one carry chain, and the sign is applied before the
+  saturation.
+- The smoothstep runs on a quarter of its Q27 value with a rounding offset
+  (42 bits instead of 45, and no rounding adder). DC and d share one carry
+  chain per component. The rounding constant and the guard's anchor go into
+  the one carry chain that adds the product, so the second rounding adder is
+  gone, and both components share that chain.
+- The input shift, the output shift and the exponent shift are each split
+  into a select of two or three inputs before a register and another after
+  it, because Yosys maps a three-way select to two LUTs but a four-way one
+  to four.
+- The scratch words copy the bottom field to the top in every pass, which
+  removes the field select of the store writer.
+- The inverse and forward inputs of the core are zero when idle and are
+  combined by an OR.
 
-The worst own path on seed 1 runs from the paired symbol count to the
-candidate registers in ``est_frame``. An earlier netlist of this revision
-reached 156.7 MHz on seed 2. The whole unit with the core of the working
-tree:
+The added register stages delay the classification by 1 cycle and
+``est_done`` by 2, and account for most of the added flip-flops. The worst
+own path on seed 1 now runs from an LS buffer block RAM output to its bank
+register, with 4.26 ns from the clock to the output and 2.14 ns of routing.
+The previous revision has this path in the same form. The whole unit with
+the core of the working tree:
 
 .. list-table::
    :header-rows: 1
@@ -412,15 +470,15 @@ tree:
      -
      -
    * - Estimator in all
-     - 5,684
-     - 1,835
+     - 5,177
+     - 1,688
      - 15
      - 14
-     - 5,834
-     - 144.7 MHz
+     - 6,091
+     - 143.1 MHz
 
 The worst path of the whole unit lies inside the core (stage 3 delay-line
-write data, 2.71 ns logic and 4.20 ns routing). The core still exceeds the
+write data, 2.75 ns logic and 4.24 ns routing). The core still exceeds the
 unit's multiplier and LUT budget on its own.
 
 Verification
@@ -446,5 +504,7 @@ Verification
   stand-in, and places and routes both out of context at 150 MHz.
 
 The bench does not yet exercise a grant held past the T1 job, one antenna's
-transform lost alone, or the 89.6 MHz symbol period. Only seed 1 was placed
-and routed on the final netlist.
+transform lost alone, or the 89.6 MHz symbol period, and no stimulus puts the
+training metric near its threshold. The stand-in build was placed and routed
+on seeds 1 to 3 with the default placer and on seeds 1 and 2 with the static
+one, and the whole unit on seed 1 only.
