@@ -814,8 +814,14 @@ module est_smooth (
 
 `ifndef SYNTHESIS
   // the core input ORs the two passes, so neither may carry data while the other runs
+  logic checking;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) checking <= 1'b0;
+    else     checking <= 1'b1;
+
   always_ff @(posedge clk)
-    if (!rst)
+    if (checking)
       assert (!(f5_valid && w2_valid) && (f5_valid || (f5_i == '0 && f5_q == '0)) && (w2_valid || w2_data == '0))
         else $error("est_smooth: inverse and forward pass inputs overlap");
 `endif
