@@ -97,8 +97,8 @@ module fft_core #(
   // Every block passes on a valid one cycle ahead of its data, so that a
   // stage can read its delay line before the sample arrives. The -j after an
   // even stage is applied in the butterfly of the odd stage that follows it.
-  // A twiddle registers its output only where the next stage has no input
-  // register of its own (distributed RAM lines, span 4 to 64).
+  // Every stage registers its input sample, so no twiddle registers its
+  // output.
   for (genvar s = 0; s < LOG2N; s++) begin : g_stage
     localparam bit ROTATE = s % 2 == 1;
 
@@ -130,7 +130,7 @@ module fft_core #(
         .SIZE     (1 << (LOG2N + 1 - s)),
         .WIDTH    (WIDTH),
         .SATURATE (OVERFLOW[LOG2N+s]),
-        .REGISTER ((1 << (LOG2N - 2 - s)) >= 4 && (1 << (LOG2N - 2 - s)) < 128)
+        .REGISTER (1'b0)
       ) u_twiddle (
         .clk       (clk),
         .rst       (rst),

@@ -38,12 +38,20 @@ module fft_stage #(
     return x[WIDTH-1:0];
   endfunction
 
-  function automatic logic signed [WIDTH:0] add(input logic signed [WIDTH-1:0] a, input logic signed [WIDTH-1:0] b);
-    return {a[WIDTH-1], a} + {b[WIDTH-1], b};
+  // A halved sum always fits, because (a + b + 1) / 2 lies between MIN and MAX
+  // for any two samples, so it is rounded without a saturation test.
+  function automatic logic signed [WIDTH-1:0] half(input logic signed [WIDTH:0] x);
+    logic signed [WIDTH+1:0] rounded;
+    rounded = $signed({x[WIDTH], x}) + 1;
+    return WIDTH'(rounded >>> 1);
   endfunction
 
-  function automatic logic signed [WIDTH:0] sub(input logic signed [WIDTH-1:0] a, input logic signed [WIDTH-1:0] b);
-    return {a[WIDTH-1], a} - {b[WIDTH-1], b};
+  // (a + b + 1) / 2 on one carry chain
+  function automatic logic signed [WIDTH-1:0] half_sum(input logic signed [WIDTH-1:0] a,
+                                                      input logic signed [WIDTH-1:0] b);
+    logic signed [WIDTH+1:0] wide;
+    wide = {a[WIDTH-1], a, 1'b1} + {b[WIDTH-1], b, 1'b1};
+    return WIDTH'(wide >>> 2);
   endfunction
 
   // a + b + carry and a - b - borrow, each on one carry chain
@@ -84,48 +92,65 @@ module fft_stage #(
   assign pos_addr  = (LOG2SPAN > 0) ? pos[ADDR_W-1:0] : '0;
   assign emit_addr = (LOG2SPAN > 0) ? emit[ADDR_W-1:0] : '0;
 
+  // Counters of up to six bits take fewer LUTs without a carry chain.
+  localparam bit SHORT = LOG2SPAN + 2 <= 6;
+
+  function automatic logic [LOG2SPAN+1:0] increment(input logic [LOG2SPAN+1:0] x);
+    logic carry;
+    carry = 1'b1;
+    for (int b = 0; b < LOG2SPAN + 2; b++) begin
+      increment[b] = x[b] ^ carry;
+      carry        = carry & x[b];
+    end
+  endfunction
+
+  logic [LOG2SPAN+1:0] pos_next;
+  logic [LOG2SPAN:0]   emit_next;
+
+  assign pos_next  = SHORT ? increment(pos) : pos + 1'b1;
+  assign emit_next = SHORT ? (LOG2SPAN+1)'(increment((LOG2SPAN+2)'(emit))) : emit + 1'b1;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pos  <= '0;
       emit <= (LOG2SPAN + 1)'(SPAN);
     end else begin
       if (step)
-        pos <= pos + 1'b1;
+        pos <= pos_next;
       if (second && pos[LOG2SPAN:0] == '1)
         emit <= '0;
       else if (take_old)
-        emit <= emit + 1'b1;
+        emit <= emit_next;
     end
   end
 
   generate
     if (SPAN >= 2) begin : g_ram
       // DELAY LINE IN RAM
-      // The line is read on the cycle before its sample arrives. Block RAM
-      // data is registered twice and the sample once to meet it, distributed
-      // RAM data once and the sample not at all. A rotating stage on
-      // distributed RAM instead reads when the sample arrives and registers
-      // it once, because the -j saturation test on the sample would not fit
-      // in the butterfly cycle. The difference or the new sample is written
-      // from the butterfly, so a write is visible at most three cycles after
-      // its input, and within two in the span-2 stage. An address is read
-      // again no sooner than SPAN cycles after that input, and for the same
-      // reason a read and a write never meet on one address when the read
-      // matters, so the line is marked no_rw_check to keep collision logic
-      // out of it.
+      // The line is read on the cycle before its sample arrives, and its data
+      // is registered twice while the sample is registered once to meet it. A
+      // rotating stage on distributed RAM instead reads when the sample
+      // arrives and registers its data once. The difference or the new sample
+      // is written from the butterfly, so a write is visible at most three
+      // cycles after its input, and within two in the span-2 stage.
+      // An address is read again no sooner than SPAN cycles after that input,
+      // and for the same reason a read and a write never meet on one address
+      // when the read matters, so the line is marked no_rw_check to keep
+      // collision logic out of it.
       localparam bit    BLOCK = SPAN >= 128;
       localparam bit    EARLY = BLOCK || !ROTATE;
       localparam string STYLE = BLOCK ? "block" : "distributed";
 
-      (* ram_style = STYLE, no_rw_check *) logic [2*WIDTH-1:0] line [SPAN];
       logic [2*WIDTH-1:0]      read_data;
+      logic [ADDR_W-1:0]       read_addr;
+      logic                    line_write;
+      logic [ADDR_W-1:0]       line_addr;
+      logic [2*WIDTH-1:0]      line_data;
       logic                    c1_second, c1_old, c1_first;
       logic [ADDR_W-1:0]       c1_addr;
       logic [2*WIDTH-1:0]      old_data;         // line word at the butterfly
       logic                    late_second, late_old, late_first;
       logic [ADDR_W-1:0]       late_addr;
-      logic signed [WIDTH-1:0] new_i, new_q;     // sample at the butterfly, -j folded in
-      logic                    new_carry;
 
       if (EARLY) begin : g_ahead
         assign step = in_early;
@@ -141,8 +166,38 @@ module fft_stage #(
         assign step = in_valid;
       end
 
-      always_ff @(posedge clk)
-        read_data <= line[second ? pos_addr : emit_addr];
+      assign read_addr = second ? pos_addr : emit_addr;
+
+      if (BLOCK || SPAN <= 32 || !EARLY) begin : g_line
+        (* ram_style = STYLE, no_rw_check *) logic [2*WIDTH-1:0] line [SPAN];
+
+        always_ff @(posedge clk) begin
+          read_data <= line[read_addr];
+          if (line_write)
+            line[line_addr] <= line_data;
+        end
+      end else begin : g_halves
+        // A line of four distributed RAM banks is read as two halves into
+        // registers of their own and selected ahead of the second data
+        // register. Read as one, its multiplexer is mapped as a six-input
+        // function of four LUTs per bit, where three will do.
+        (* ram_style = "distributed", no_rw_check *) logic [2*WIDTH-1:0] low [SPAN/2];
+        (* ram_style = "distributed", no_rw_check *) logic [2*WIDTH-1:0] high [SPAN/2];
+        logic [2*WIDTH-1:0] low_data, high_data;
+        logic               high_select;
+
+        always_ff @(posedge clk) begin
+          low_data    <= low[read_addr[ADDR_W-2:0]];
+          high_data   <= high[read_addr[ADDR_W-2:0]];
+          high_select <= read_addr[ADDR_W-1];
+          if (line_write && !line_addr[ADDR_W-1])
+            low[line_addr[ADDR_W-2:0]] <= line_data;
+          if (line_write && line_addr[ADDR_W-1])
+            high[line_addr[ADDR_W-2:0]] <= line_data;
+        end
+
+        assign read_data = high_select ? high_data : low_data;
+      end
 
       always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -159,42 +214,7 @@ module fft_stage #(
       always_ff @(posedge clk)
         c1_addr <= pos_addr;
 
-      // -J FOLDED INTO THE BUTTERFLY
-      // A rotated sample (in_q, -in_i) is held as (in_q, ~in_i) with a carry
-      // of 1, and the Q adders add or subtract it with that carry. A
-      // saturated -MIN is MAX = -MIN - 1, so the carry is dropped for it.
-      if (BLOCK || ROTATE) begin : g_sample
-        logic                    turn;
-        logic signed [WIDTH-1:0] d_i, d_q;
-        logic                    d_carry;
-
-        if (EARLY) begin : g_turn_ahead
-          logic rotate_d;
-
-          always_ff @(posedge clk)
-            rotate_d <= rotate;
-
-          assign turn = rotate_d;
-        end else begin : g_turn_now
-          assign turn = rotate;
-        end
-
-        always_ff @(posedge clk) begin
-          d_i     <= turn ? in_q : in_i;
-          d_q     <= turn ? ~in_i : in_q;
-          d_carry <= turn && !(ROTATE_SATURATE && in_i == MIN);
-        end
-
-        assign new_i     = d_i;
-        assign new_q     = d_q;
-        assign new_carry = d_carry;
-      end else begin : g_direct
-        assign new_i     = in_i;
-        assign new_q     = in_q;
-        assign new_carry = rotate;               // never set without ROTATE
-      end
-
-      if (BLOCK) begin : g_late
+      if (EARLY) begin : g_late
         logic [2*WIDTH-1:0] read_data_d;
         logic               c2_second, c2_old, c2_first;
         logic [ADDR_W-1:0]  c2_addr;
@@ -229,34 +249,122 @@ module fft_stage #(
         assign late_addr   = c1_addr;
       end
 
+      // -J ON THE SAMPLE
+      // A rotated sample (in_q, -in_i) is taken as (in_q, ~in_i) with a carry
+      // of 1, and the Q adders add or subtract it with that carry. A
+      // saturated -MIN is MAX = -MIN - 1, so the carry is dropped for it.
+      logic                    turn;
+      logic signed [WIDTH-1:0] sample_i, sample_q;
+      logic                    sample_carry;
+
+      if (EARLY) begin : g_turn_ahead
+        logic rotate_d;
+
+        always_ff @(posedge clk)
+          rotate_d <= rotate;
+
+        assign turn = rotate_d;
+      end else begin : g_turn_now
+        assign turn = rotate;
+      end
+
+      assign sample_i     = turn ? in_q : in_i;
+      assign sample_q     = turn ? ~in_i : in_q;
+      assign sample_carry = turn && !(ROTATE_SATURATE && in_i == MIN);
+
       // BUTTERFLY
       logic signed [WIDTH-1:0] a_i, a_q;
-      logic signed [WIDTH:0]   sum_i, sum_q, diff_i, diff_q;
+      logic [2*WIDTH-1:0]      out_data;
+      logic [2*WIDTH-1:0]      write_data;
 
-      assign a_i    = old_data[2*WIDTH-1:WIDTH];
-      assign a_q    = old_data[WIDTH-1:0];
-      assign sum_i  = add(a_i, new_i);
-      assign diff_i = sub(a_i, new_i);
-      assign sum_q  = add_carry(a_q, new_q, new_carry);
-      assign diff_q = sub_borrow(a_q, new_q, new_carry);
+      assign a_i = old_data[2*WIDTH-1:WIDTH];
+      assign a_q = old_data[WIDTH-1:0];
+
+      if (SHIFT) begin : g_halve
+        logic signed [WIDTH-1:0] new_i, new_q;
+        logic                    new_carry;
+        logic signed [WIDTH:0]   sum_q, diff_i, diff_q;
+
+        always_ff @(posedge clk) begin
+          new_i     <= sample_i;
+          new_q     <= sample_q;
+          new_carry <= sample_carry;
+        end
+
+        // The difference takes the extended form, which keeps its rounding
+        // adder apart. Merged into one sum of three terms it costs more.
+        assign sum_q  = add_carry(a_q, new_q, new_carry);
+        assign diff_i = sub_borrow(a_i, new_i, 1'b0);
+        assign diff_q = sub_borrow(a_q, new_q, new_carry);
+
+        assign out_data   = late_second ? {half_sum(a_i, new_i), half(sum_q)} : old_data;
+        assign write_data = late_second ? {scale(diff_i), scale(diff_q)} : {new_i, new_q};
+      end else begin : g_whole
+        // ADDERS WITHOUT MULTIPLEXERS
+        // The sample is held inverted for a second-half input and as is
+        // otherwise, so the difference adder passes a first-half sample
+        // through when its line operand is zero. A second copy is forced to
+        // all ones outside the second half by its register's own set, so the
+        // sum adder, which takes it inverted, passes the line word through.
+        logic                    next_second;            // late_second of the next cycle
+        logic signed [WIDTH-1:0] turned_i, turned_q, addend_i, addend_q, next_i, next_q;
+        logic                    diff_carry, sum_borrow;
+        logic signed [WIDTH-1:0] line_i, line_q;        // line operand of the difference
+        logic signed [WIDTH:0]   sum_i, sum_q, diff_i, diff_q;
+
+        assign next_second = EARLY ? c1_second : second;
+        assign next_i      = sample_i ^ {WIDTH{next_second}};
+        assign next_q      = sample_q ^ {WIDTH{next_second}};
+
+        always_ff @(posedge clk) begin
+          turned_i   <= next_i;
+          turned_q   <= next_q;
+          addend_i   <= next_second ? next_i : '1;
+          addend_q   <= next_second ? next_q : '1;
+          diff_carry <= next_second ^ sample_carry;
+          sum_borrow <= !(next_second && sample_carry);
+        end
+
+        assign sum_i    = sub_borrow(a_i, addend_i, 1'b1);
+        assign sum_q    = sub_borrow(a_q, addend_q, sum_borrow);
+        assign diff_i   = add_carry(line_i, turned_i, late_second);
+        assign diff_q   = add_carry(line_q, turned_q, diff_carry);
+        assign out_data = {scale(sum_i), scale(sum_q)};
+
+        // The second line data register has a copy cleared outside the
+        // second half.
+        if (EARLY) begin : g_pass
+          logic [2*WIDTH-1:0] read_gated;
+
+          always_ff @(posedge clk)
+            read_gated <= next_second ? read_data : '0;
+
+          assign {line_i, line_q} = read_gated;
+          assign write_data       = {scale(diff_i), scale(diff_q)};
+        end else begin : g_select
+          assign {line_i, line_q} = old_data;
+          assign write_data       = late_second ? {scale(diff_i), scale(diff_q)} : {turned_i, turned_q};
+        end
+      end
 
       // LINE WRITE
       // A rotating stage on distributed RAM registers its write, because the
       // saturated difference reaches the RAM write data too late otherwise.
       // The span-2 stage cannot, because its write must be visible two cycles
       // after the input, and its small line leaves enough time. A block RAM
-      // stage registers its write when LATE_WRITE asks for it, which its span
-      // always allows.
-      logic               write_en;
-      logic [2*WIDTH-1:0] write_data;
+      // stage registers its write when LATE_WRITE asks for it, and always
+      // when it halves, because the rounding adds a second carry chain in
+      // front of the RAM data input. Its span always allows this.
+      localparam bit REGISTER_WRITE = !EARLY || LATE_WRITE || (BLOCK && SHIFT);
 
-      assign write_en   = late_second || late_first;
-      assign write_data = late_second ? {scale(diff_i), scale(diff_q)} : {new_i, new_q};
+      logic write_en;
 
-      if ((EARLY && !LATE_WRITE) || SPAN < 4) begin : g_write_now
-        always_ff @(posedge clk)
-          if (write_en)
-            line[late_addr] <= write_data;
+      assign write_en = late_second || late_first;
+
+      if (!REGISTER_WRITE || SPAN < 4) begin : g_write_now
+        assign line_write = write_en;
+        assign line_addr  = late_addr;
+        assign line_data  = write_data;
       end else begin : g_write_late
         logic               write_en_d;
         logic [ADDR_W-1:0]  write_addr_d;
@@ -271,22 +379,17 @@ module fft_stage #(
         always_ff @(posedge clk) begin
           write_addr_d <= late_addr;
           write_data_d <= write_data;
-          if (write_en_d)
-            line[write_addr_d] <= write_data_d;
         end
+
+        assign line_write = write_en_d;
+        assign line_addr  = write_addr_d;
+        assign line_data  = write_data_d;
       end
 
       assign out_early = late_second || late_old;
 
-      always_ff @(posedge clk) begin
-        if (late_second) begin
-          out_i <= scale(sum_i);
-          out_q <= scale(sum_q);
-        end else begin
-          out_i <= a_i;
-          out_q <= a_q;
-        end
-      end
+      always_ff @(posedge clk)
+        {out_i, out_q} <= out_data;
     end else begin : g_pair
       // INPUT ROTATION
       // The -j of the radix-2^2 pair is taken here, on second-half inputs only.
@@ -304,41 +407,46 @@ module fft_stage #(
       assign rot_q = !rotate ? in_q : (ROTATE_SATURATE && in_i == MIN) ? MAX : -in_i;
 
       // PAIRS
-      // The sum leaves on the cycle after the second sample of a pair and
-      // the difference on the next cycle, before the next pair can
-      // complete. The first sample is read straight from its hold register,
-      // which no input can change before the sum is taken. The output is
-      // left unregistered, because the core registers it.
-      logic signed [WIDTH-1:0] held_i, held_q, b_i, b_q, diff_i, diff_q;
-      logic                    ready_pair, pending;
+      // The first sample of a pair waits in its hold register and moves on
+      // with the second sample. One adder per part forms the sum on the next
+      // cycle and the difference on the cycle after, from the second sample
+      // as is and then inverted with a carry, and registers it. The next
+      // pair's second sample can arrive no earlier than on the difference
+      // cycle. The output is scaled from that register and left
+      // unregistered, because the core registers it.
+      logic signed [WIDTH-1:0] held_i, held_q, first_i, first_q, addend_i, addend_q;
+      logic signed [WIDTH:0]   total_i, total_q;
+      logic                    ready_pair, summing;
 
       always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
           ready_pair <= 1'b0;
-          pending    <= 1'b0;
+          summing    <= 1'b0;
         end else begin
           ready_pair <= second;
-          pending    <= ready_pair;
+          summing    <= ready_pair;
         end
       end
 
-      assign out_early = second || ready_pair;
+      assign out_early = ready_pair || summing;
 
       always_ff @(posedge clk) begin
         if (in_valid && !second) begin
           held_i <= in_i;
           held_q <= in_q;
         end
-        b_i <= rot_i;
-        b_q <= rot_q;
-        if (ready_pair) begin
-          diff_i <= scale(sub(held_i, b_i));
-          diff_q <= scale(sub(held_q, b_q));
+        if (second) begin
+          first_i <= held_i;
+          first_q <= held_q;
         end
+        addend_i <= second ? rot_i : ~addend_i;
+        addend_q <= second ? rot_q : ~addend_q;
+        total_i  <= add_carry(first_i, addend_i, summing);
+        total_q  <= add_carry(first_q, addend_q, summing);
       end
 
-      assign out_i = pending ? diff_i : scale(add(held_i, b_i));
-      assign out_q = pending ? diff_q : scale(add(held_q, b_q));
+      assign out_i = scale(total_i);
+      assign out_q = scale(total_q);
     end
   endgenerate
 

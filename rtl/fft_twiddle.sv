@@ -38,14 +38,10 @@ module fft_twiddle #(
   endfunction
 
   // TABLES
-  // Entries are round(65536 cos) and round(-65536 sin). The block RAM
-  // table holds a quarter wave, the 512 and 128-point logic tables only the
-  // first octant and its end point, and the rest of the quarter is read
-  // mirrored.
-  localparam int OCTANT = QUARTER / 2;
-
+  // Entries are round(65536 cos) and round(-65536 sin). The 2,048-point
+  // block RAM table and the 128-point logic table hold a quarter wave, the
+  // 512-point block RAM table every exponent.
   typedef logic [2*TW-1:0] table_t [QUARTER];
-  typedef logic [2*TW-1:0] octant_t [OCTANT+1];
 
   // Bit 16 of the cosine is stored inverted, so that W^0 reads as zero
   // and the block RAM output register can be reset to it.
@@ -65,12 +61,7 @@ module fft_twiddle #(
       make_table[r] = entry(r) ^ FLIP;
   endfunction
 
-  function automatic octant_t make_octant();
-    for (int r = 0; r <= OCTANT; r++)
-      make_octant[r] = entry(r);
-  endfunction
-
-  // The smallest tables hold every exponent as the three values the product
+  // The 32-point table holds every exponent as the three values the product
   // takes: w_i, w_i + w_q and w_q - w_i.
   typedef logic [3*TW-1:0] full_t [SIZE];
 
@@ -88,9 +79,25 @@ module fft_twiddle #(
     end
   endfunction
 
+  // The 512-point table holds w_i and w_q - w_i of every exponent, XORed
+  // with the W^0 word so that W^0 reads as zero, as in the quarter table.
+  typedef logic [2*TW-1:0] whole_t [SIZE];
+
+  localparam logic [2*TW-1:0] ORIGIN = {TW'(1 << FRAC), -TW'(1 << FRAC)};
+
+  function automatic whole_t make_whole();
+    full_t                full;
+    logic signed [TW-1:0] w_i, w_sum, w_diff;
+    full = make_full();
+    for (int m = 0; m < SIZE; m++) begin
+      {w_i, w_sum, w_diff} = full[m];
+      make_whole[m] = {w_i, w_diff} ^ ORIGIN;
+    end
+  endfunction
+
   localparam table_t  TABLE        = make_table();
-  localparam octant_t OCTANT_TABLE = make_octant();
   localparam full_t   FULL_TABLE   = make_full();
+  localparam whole_t  WHOLE_TABLE  = make_whole();
 
   logic in_valid;
 
@@ -130,12 +137,15 @@ module fft_twiddle #(
   generate
     if (SIZE > 8) begin : g_rom
       // TWIDDLE PREFETCH
-      // The table pipeline runs four samples ahead of the product (one for a
-      // full table) and moves only when a sample is taken, so no data delay
-      // line is needed. The first quarter of every block has exponent 0,
-      // which lets every register of the pipeline start from W^0 at reset.
+      // The table pipeline runs five samples ahead of the product (four for
+      // the 512-point table, two for the 32-point table) and moves only when
+      // a sample is taken, so no data delay line is needed. The first quarter
+      // of every block has exponent 0, which lets every register of the
+      // pipeline start from W^0 at reset. Its last register only copies the
+      // one before, so that it can be placed next to the multipliers.
       localparam bit FULL  = SIZE <= 32;
-      localparam int AHEAD = FULL ? 1 : 4;
+      localparam bit WHOLE = SIZE == 512;
+      localparam int AHEAD = FULL ? 2 : WHOLE ? 4 : 5;
 
       logic                advance;
       logic [LOG2SIZE-1:0] pos;
@@ -158,6 +168,19 @@ module fft_twiddle #(
       end
 
       logic signed [TW-1:0] w_real, w_sum, w_diff; // w_i, w_i + w_q, w_q - w_i
+      logic signed [TW-1:0] m_real, m_sum, m_diff; // the same, at the multipliers
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+          m_real <= TW'(1 << FRAC);
+          m_sum  <= TW'(1 << FRAC);
+          m_diff <= -TW'(1 << FRAC);
+        end else if (advance) begin
+          m_real <= w_real;
+          m_sum  <= w_sum;
+          m_diff <= w_diff;
+        end
+      end
 
       if (FULL) begin : g_full
         (* rom_style = "logic" *) logic [3*TW-1:0] rom [SIZE];
@@ -169,9 +192,39 @@ module fft_twiddle #(
           else if (advance)
             {w_real, w_sum, w_diff} <= rom[exponent];
         end
+      end else if (WHOLE) begin : g_whole
+        // The table is read into a second register because block RAM
+        // clock-to-out leaves no time for the adder.
+        (* rom_style = "block" *) logic [2*TW-1:0] rom [SIZE];
+        initial for (int m = 0; m < SIZE; m++) rom[m] = WHOLE_TABLE[m];
+
+        logic [2*TW-1:0]      rom_data, rom_data_d;
+        logic signed [TW-1:0] w_i, w_q_i;           // w_i and w_q - w_i
+
+        always_ff @(posedge clk or posedge rst) begin
+          if (rst)
+            rom_data <= '0;
+          else if (advance)
+            rom_data <= rom[exponent];
+        end
+
+        assign {w_i, w_q_i} = rom_data_d;
+
+        always_ff @(posedge clk or posedge rst) begin
+          if (rst) begin
+            rom_data_d <= ORIGIN;
+            w_real     <= TW'(1 << FRAC);
+            w_sum      <= TW'(1 << FRAC);
+            w_diff     <= -TW'(1 << FRAC);
+          end else if (advance) begin
+            rom_data_d <= rom_data ^ ORIGIN;
+            w_real     <= w_i;
+            w_sum      <= (w_i <<< 1) + w_q_i;
+            w_diff     <= w_q_i;
+          end
+        end
       end else begin : g_quarter
         logic [2*TW-1:0] rom_data_d;
-        logic            mirror2;
         logic [1:0]      quadrant1, quadrant2;
 
         if (QUARTER >= 512) begin : g_block
@@ -200,44 +253,36 @@ module fft_twiddle #(
               rom_data_d <= rom_data ^ FLIP;
             end
           end
-
-          assign mirror2 = 1'b0;
         end else begin : g_logic
-          // cos r = -s(QUARTER - r) and -sin r = -c(QUARTER - r) above the octant
-          (* rom_style = "logic" *) logic [2*TW-1:0] rom [OCTANT+1];
-          initial for (int r = 0; r <= OCTANT; r++) rom[r] = OCTANT_TABLE[r];
+          (* rom_style = "logic" *) logic [2*TW-1:0] rom [QUARTER];
+          initial for (int r = 0; r < QUARTER; r++) rom[r] = TABLE[r] ^ FLIP;
 
-          logic [LOG2SIZE-3:0] index, address;
-          logic                mirror1;
-
-          assign index = exponent[LOG2SIZE-3:0];
+          logic [LOG2SIZE-3:0] address;
 
           always_ff @(posedge clk or posedge rst) begin
             if (rst) begin
-              mirror1    <= 1'b0;
               address    <= '0;
               quadrant1  <= '0;
-              mirror2    <= 1'b0;
               quadrant2  <= '0;
-              rom_data_d <= OCTANT_TABLE[0];
+              rom_data_d <= TABLE[0] ^ FLIP;
             end else if (advance) begin
-              mirror1    <= index > (LOG2SIZE-2)'(OCTANT);
-              address    <= (index > (LOG2SIZE-2)'(OCTANT)) ? (LOG2SIZE-2)'(QUARTER - int'(index)) : index;
+              address    <= exponent[LOG2SIZE-3:0];
               quadrant1  <= exponent[LOG2SIZE-1:LOG2SIZE-2];
-              mirror2    <= mirror1;
               quadrant2  <= quadrant1;
               rom_data_d <= rom[address];
             end
           end
         end
 
-        // mirror, then (-j)^quadrant on the table value
+        // (-j)^quadrant on the table value
         logic signed [TW-1:0] c1, s1;
         logic signed [TW-1:0] w_i, w_q;             // W = w_i + j w_q, one sample ahead
 
         assign c1 = rom_data_d[2*TW-1:TW];
         assign s1 = rom_data_d[TW-1:0];
 
+        // The exponent n3 (k1 + 2 k2) stays below 3 QUARTER, so quadrant 3
+        // never occurs.
         always_ff @(posedge clk or posedge rst) begin
           if (rst) begin
             w_i    <= TW'(1 << FRAC);
@@ -246,15 +291,10 @@ module fft_twiddle #(
             w_sum  <= TW'(1 << FRAC);
             w_diff <= -TW'(1 << FRAC);
           end else if (advance) begin
-            case ({mirror2, quadrant2})
-              3'b000:  begin w_i <= c1;  w_q <= s1;  end
-              3'b001:  begin w_i <= s1;  w_q <= -c1; end
-              3'b010:  begin w_i <= -c1; w_q <= -s1; end
-              3'b011:  begin w_i <= -s1; w_q <= c1;  end
-              3'b100:  begin w_i <= -s1; w_q <= -c1; end
-              3'b101:  begin w_i <= -c1; w_q <= s1;  end
-              3'b110:  begin w_i <= s1;  w_q <= c1;  end
-              default: begin w_i <= c1;  w_q <= -s1; end
+            case (quadrant2)
+              2'd0:    begin w_i <= c1;  w_q <= s1;  end
+              2'd1:    begin w_i <= s1;  w_q <= -c1; end
+              default: begin w_i <= -c1; w_q <= -s1; end
             endcase
             w_real <= w_i;
             w_sum  <= w_i + w_q;
@@ -265,20 +305,22 @@ module fft_twiddle #(
 
       // COMPLEX PRODUCT
       // Three products: re = w_i (a + b) - b (w_i + w_q) and
-      // im = w_i (a + b) + a (w_q - w_i). At 18 bits the sum a + b takes 19,
-      // so its low bit is dropped ahead of the multiplier and w_i is added
-      // back with the rounding half wherever that bit was set. The result is
-      // exact.
+      // im = w_i (a + b) + a (w_q - w_i). The rounding half is added to the
+      // shared term w_i (a + b) on a cycle of its own, so each part takes a
+      // single adder after it. At 18 bits the sum a + b takes 19, so its low
+      // bit is dropped ahead of the multiplier and w_i is added back wherever
+      // that bit was set. The result is exact. Both parts stay below
+      // 2^(WIDTH + 16) in magnitude, because |w_i| + |w_q| < 2^17, so they
+      // are formed in WIDTH + 17 bits.
       localparam bit WIDE = WIDTH + 1 > TW;
-      localparam int PW   = WIDTH + TW + 1;
+      localparam int PW   = WIDTH + TW - 1;
 
-      logic                    valid1, valid2;
-      logic signed [WIDTH-1:0] a1, b1;
-      logic signed [WIDTH:0]   sum1;
+      logic                       valid1, valid2;
+      logic signed [WIDTH-1:0]    a1, b1;
+      logic signed [WIDTH:0]      sum1;
       logic signed [WIDTH+TW-1:0] k1, k2, k3;
-      logic signed [TW-1:0]    odd2;
-      logic signed [TW:0]      bias3;
-      logic signed [PW-1:0]    re3, im3;
+      logic signed [TW:0]         bias2;         // rounding half, plus w_i for an odd a + b
+      logic signed [PW-1:0]       shared3, k2_3, k3_3, re, im;
 
       assign advance = valid1;
 
@@ -296,30 +338,45 @@ module fft_twiddle #(
         a1   <= in_i;
         b1   <= in_q;
         sum1 <= (WIDTH+1)'(in_i) + (WIDTH+1)'(in_q);
-
-        k2 <= a1 * w_diff;
-        k3 <= b1 * w_sum;
-        if (WIDE) begin
-          k1   <= w_real * $signed(sum1[WIDTH:1]);
-          odd2 <= sum1[0] ? w_real : '0;
-        end else begin
-          k1   <= w_real * sum1;
-          odd2 <= '0;
-        end
-
-        if (WIDE) begin
-          re3 <= (PW'(k1) <<< 1) - PW'(k3);
-          im3 <= (PW'(k1) <<< 1) + PW'(k2);
-        end else begin
-          re3 <= PW'(k1) - PW'(k3);
-          im3 <= PW'(k1) + PW'(k2);
-        end
-        bias3 <= (TW+1)'(odd2) + (TW+1)'(1 << (FRAC - 1));
+        k2   <= a1 * m_diff;
+        k3   <= b1 * m_sum;
       end
 
+      // w_i plus the rounding half is formed a sample ahead from a register
+      // of its own, which keeps the multiplier input register free to sit
+      // next to the multiplier.
+      if (WIDE) begin : g_odd
+        logic signed [TW:0] m_bias;
+
+        always_ff @(posedge clk or posedge rst)
+          if (rst)
+            m_bias <= (TW+1)'((1 << FRAC) + (1 << (FRAC - 1)));
+          else if (advance)
+            m_bias <= (TW+1)'(w_real) + (TW+1)'(1 << (FRAC - 1));
+
+        always_ff @(posedge clk) begin
+          k1    <= m_real * $signed(sum1[WIDTH:1]);
+          bias2 <= sum1[0] ? m_bias : (TW+1)'(1 << (FRAC - 1));
+        end
+      end else begin : g_even
+        always_ff @(posedge clk)
+          k1 <= m_real * sum1;
+
+        assign bias2 = (TW+1)'(1 << (FRAC - 1));
+      end
+
+      always_ff @(posedge clk) begin
+        shared3 <= (WIDE ? PW'(k1) <<< 1 : PW'(k1)) + PW'(bias2);
+        k2_3    <= PW'(k2);
+        k3_3    <= PW'(k3);
+      end
+
+      assign re = shared3 - k3_3;
+      assign im = shared3 + k2_3;
+
       assign result_early = valid2;
-      assign result_i     = clamp(RW'((re3 + PW'(bias3)) >>> FRAC));
-      assign result_q     = clamp(RW'((im3 + PW'(bias3)) >>> FRAC));
+      assign result_i     = clamp(RW'(re >>> FRAC));
+      assign result_q     = clamp(RW'(im >>> FRAC));
     end else begin : g_const
       // W8 BY SHIFT AND ADD
       // W8^2 and W8^3 are -j times W8^0 and W8^1, so the sample is rotated
@@ -328,88 +385,89 @@ module fft_twiddle #(
       // this path matches a table multiply bit for bit.
       localparam int UW = WIDTH + 2;
 
+      // The exponent is n3 (k1 + 2 k2) with a single bit n3.
       logic [LOG2SIZE-1:0] pos;
-      logic [LOG2SIZE-1:0] exponent;
-      logic [1:0]          step;
+      logic [1:0]          exponent;
 
-      assign step = {pos[LOG2SIZE-2], pos[LOG2SIZE-1]};
-
-      always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-          pos      <= '0;
-          exponent <= '0;
-        end else if (in_valid) begin
+      always_ff @(posedge clk or posedge rst)
+        if (rst)
+          pos <= '0;
+        else if (in_valid)
           pos <= pos + 1'b1;
-          if (pos[LOG2SIZE-3:0] == '1)
-            exponent <= '0;
-          else
-            exponent <= exponent + LOG2SIZE'(step);
-        end
-      end
 
-      logic                     product1, product2;
-      logic signed [WIDTH:0]    r1_i, r1_q;
-      logic signed [UW-1:0]     sum2, diff2;
-      logic signed [UW+2:0]     five_s, five_d;
-      logic signed [UW+3:0]     eleven_s, eleven_d;
-      logic signed [WIDTH+TW:0] scaled_s, scaled_d;
-      logic signed [RW-1:0]     rounded_s, rounded_d;
-      logic [3:0]               valid_pipe;
+      assign exponent = pos[0] ? {pos[1], pos[2]} : 2'b00;
 
-      // 46341 u = 11 u 2^12 + 5 u 2^8 + 5 u, with the zero low bits left out of the adders
-      function automatic logic signed [WIDTH+TW:0] combine(input logic signed [UW+3:0] eleven,
+      logic                  product1;
+      logic signed [WIDTH:0] r1_i, r1_q, r1_i_p, r1_q_p; // _p copies are zero without a product
+      logic signed [UW-1:0]  sum2, diff2, sum2_p, diff2_p;
+      logic signed [UW+2:0]  five_s, five_d;
+      logic signed [UW+3:0]  eleven_s, eleven_d;
+      logic signed [UW+3:0]  scaled_s, scaled_d;
+      logic [2:0]            valid_pipe;
+      logic signed [WIDTH:0] turned_i, turned_q;
+      logic signed [UW-1:0]  sum1, diff1;
+      logic signed [UW+2:0]  five1_s, five1_d;
+
+      // (11 u + 1/2) or (16 u + 1/2) in units of 2^-4, from 5 u or 0
+      function automatic logic signed [UW+3:0] eleven_term(input logic signed [UW-1:0] u,
                                                           input logic signed [UW+2:0] five);
-        logic signed [UW+2:0]  low_high;
-        logic signed [UW+10:0] low;
-        logic signed [UW+3:0]  high;
-        low_high = five + (five >>> 8);
-        low      = {low_high, five[7:0]};
-        high     = eleven + (UW+4)'(low >>> 12);
-        return (WIDTH+TW+1)'($signed({high, low[11:0]}));
+        return $signed({u, 4'b1000}) - (UW+4)'(five);
+      endfunction
+
+      // 46341 u + 2^15 = (11 u + 1/2) 2^12 + 5 u 2^8 + 5 u, taken by 2^12.
+      // The low bits of 5 u 2^8 + 5 u are dropped, which cannot change the
+      // rounded result.
+      function automatic logic signed [UW+3:0] combine(input logic signed [UW+3:0] eleven,
+                                                      input logic signed [UW+2:0] five);
+        logic signed [UW+2:0] low;
+        low = five + (five >>> 8);
+        return eleven + (UW+4)'(low >>> 4);
       endfunction
 
       // PASS-THROUGH IN THE PRODUCT PATH
       // A sample without a product goes through the same registers as
       // 65536 u = 16 u 2^12, and rounds back to u exactly, so no delay line
-      // runs beside the product.
+      // runs beside the product. The rounding half enters as the 1/2 in the
+      // eleven term. The operands that only a product takes are cleared by
+      // the reset of their registers.
+      assign turned_i = exponent[1] ? (WIDTH+1)'(in_q) : (WIDTH+1)'(in_i);
+      assign turned_q = exponent[1] ? -(WIDTH+1)'(in_i) : (WIDTH+1)'(in_q);
+      assign sum1     = UW'(r1_i) + UW'(r1_q_p);
+      assign diff1    = UW'(r1_q) - UW'(r1_i_p);
+      assign five1_s  = ((UW+3)'(sum2_p) <<< 2) + (UW+3)'(sum2_p);
+      assign five1_d  = ((UW+3)'(diff2_p) <<< 2) + (UW+3)'(diff2_p);
+
       always_ff @(posedge clk) begin
         product1 <= exponent[0];
-        r1_i     <= exponent[1] ? (WIDTH+1)'(in_q) : (WIDTH+1)'(in_i);
-        r1_q     <= exponent[1] ? -(WIDTH+1)'(in_i) : (WIDTH+1)'(in_q);
+        r1_i     <= turned_i;
+        r1_q     <= turned_q;
+        r1_i_p   <= exponent[0] ? turned_i : '0;
+        r1_q_p   <= exponent[0] ? turned_q : '0;
 
-        product2 <= product1;
-        sum2     <= UW'(r1_i) + (product1 ? UW'(r1_q) : '0);
-        diff2    <= UW'(r1_q) - (product1 ? UW'(r1_i) : '0);
+        sum2     <= sum1;
+        diff2    <= diff1;
+        sum2_p   <= product1 ? sum1 : '0;
+        diff2_p  <= product1 ? diff1 : '0;
 
-        if (product2) begin
-          five_s   <= ((UW+3)'(sum2) <<< 2) + (UW+3)'(sum2);
-          five_d   <= ((UW+3)'(diff2) <<< 2) + (UW+3)'(diff2);
-          eleven_s <= ((UW+4)'(sum2) <<< 3) + ((UW+4)'(sum2) <<< 1) + (UW+4)'(sum2);
-          eleven_d <= ((UW+4)'(diff2) <<< 3) + ((UW+4)'(diff2) <<< 1) + (UW+4)'(diff2);
-        end else begin
-          five_s   <= '0;
-          five_d   <= '0;
-          eleven_s <= (UW+4)'(sum2) <<< 4;
-          eleven_d <= (UW+4)'(diff2) <<< 4;
-        end
+        five_s   <= five1_s;
+        five_d   <= five1_d;
+        eleven_s <= eleven_term(sum2, five1_s);
+        eleven_d <= eleven_term(diff2, five1_d);
 
         scaled_s <= combine(eleven_s, five_s);
         scaled_d <= combine(eleven_d, five_d);
-
-        rounded_s <= round_half_up(scaled_s);
-        rounded_d <= round_half_up(scaled_d);
       end
 
-      assign result_i = clamp(rounded_s);
-      assign result_q = clamp(rounded_d);
+      assign result_i = clamp(RW'(scaled_s >>> 4));
+      assign result_q = clamp(RW'(scaled_d >>> 4));
 
       always_ff @(posedge clk or posedge rst)
         if (rst)
           valid_pipe <= '0;
         else
-          valid_pipe <= {valid_pipe[2:0], in_valid};
+          valid_pipe <= {valid_pipe[1:0], in_valid};
 
-      assign result_early = valid_pipe[3];
+      assign result_early = valid_pipe[2];
     end
   endgenerate
 

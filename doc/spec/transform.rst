@@ -154,41 +154,54 @@ and the second butterfly by a general twiddle. Stage 10 has no twiddle.
 
 Here k1 and k2 are the top two bits of the position in the block of N' and n3
 the rest. Every table entry is round(65536 cos) and round(-65536 sin). The
-2,048-point table holds a quarter wave, 512 entries in one block RAM. The 512
-and 128-point tables are logic and hold one octant plus its end point, and the
-rest of the quarter is read mirrored. The quadrant is applied by swapping and
-negating. The 32-point table is logic and holds the three values the product
-needs for each of its 32 exponents, so it needs no mirror, quadrant or adders.
-The W_8 block rotates the sample by -j first where the exponent is 2 or 3, so
-only W_8^1 needs a product, and it uses 46341 = round(65536 / sqrt 2), the
-value a table would hold. A sample without a product goes through the same
-adders as 65536 u and rounds back to u exactly. Every twiddle therefore
-matches the model's table multiply bit for bit.
+2,048-point table holds a quarter wave, 512 entries in one block RAM, and the
+128-point table a quarter wave of 32 entries in logic. Both apply the quadrant
+by swapping and negating, and quadrant 3 never occurs, because n3 (k1 + 2 k2)
+stays below three quarters of N'. The 512-point table holds w_i and w_q - w_i
+for each of its 512 exponents in a block RAM of its own, so it needs no
+quadrant logic and a single adder for w_i + w_q. The 32-point table is logic
+and holds the three values the product needs for each of its 32 exponents, so
+it needs no quadrant or adders. The W_8 block rotates the sample by -j first
+where the exponent is 2 or 3, so only W_8^1 needs a product, and it uses
+46341 = round(65536 / sqrt 2), the value a table would hold. It forms
+46341 u + 2^15 as (11 u + 1/2) 2^12 + 5 u 2^8 + 5 u, which carries the
+rounding half in from the start, and drops the low bits that cannot reach the
+rounded result. A sample without a product goes through the same adders as
+65536 u and rounds back to u exactly. Every twiddle therefore matches the
+model's table multiply bit for bit.
 
 A table twiddle takes three multipliers. With W = c + jd and the sample a + jb,
 it forms k1 = c(a + b), k2 = a(d - c) and k3 = b(c + d), so that the real part
 is k1 - k3 and the imaginary part k1 + k2. The table sums c + d and d - c stay
-below 2^17 in magnitude and fit the 18-bit multiplier port. At a ``WIDTH`` of
-18 the data sum a + b needs 19 bits, so we drop its low bit before the
-multiplier, double k1 and add c back with the rounding half wherever that bit
-was set. At the engine's 16 bits the sum fits and k1 is formed directly.
+below 2^17 in magnitude and fit the 18-bit multiplier port, and both parts stay
+below 2^(``WIDTH`` + 16), so they are formed in ``WIDTH`` + 17 bits. The
+rounding half is added to k1 on a cycle of its own, so that each part takes a
+single adder after it. At a ``WIDTH`` of 18 the data sum a + b needs 19 bits,
+so we drop its low bit before the multiplier, double k1 and add c back with
+the rounding half wherever that bit was set. At the engine's 16 bits the sum
+fits and k1 is formed directly.
 All three forms are exact integer identities, so the core output is
 unchanged from a four-multiplier product and the model needs no change. The
 model test checks the identity on random and extreme values at 16, 17 and 18
 bits.
 
 The table pipeline runs ahead of the data. Its registers hold the twiddles of
-the next four samples (one for the 32-point table), advance only when a
-sample is taken, and start from W^0 at reset, which is correct because the
-first quarter of every block has exponent 0. The block RAM table stores bit
-16 of the cosine inverted, so that W^0 reads as zero and the RAM output
-register can use its own reset. The sample therefore meets its twiddle
+the next five samples (four for the 512-point table, two for the 32-point
+table), advance only when a sample is taken, and start from W^0 at reset,
+which is correct because the first quarter of every block has exponent 0. The
+last of them only copies the one before, so that it can be placed next to the
+multipliers, whose input routing is otherwise the critical path. At a ``WIDTH``
+of 18, c plus the rounding half is kept beside it in a register of its own, so
+that the copy drives nothing but the multiplier. The
+2,048-point table stores bit 16 of the cosine inverted, and the 512-point table
+stores its words XORed with the W^0 word, so that W^0 reads as zero and the RAM
+output register can use its own reset. The sample therefore meets its twiddle
 without a data delay line.
 
 Every stage and twiddle passes on a valid one cycle ahead of its data, so
 that the next stage can read its delay line on the cycle before the sample
-arrives. The read data and the sample then meet with at most one register on
-the sample side.
+arrives. Every stage registers its sample once, so no twiddle registers its
+output.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +218,9 @@ the sample side.
      - 2 cycles
    * - distributed RAM
      - 4, 6, 8
-     - one cycle early, one register
-     - none
-     - 1 cycle
+     - one cycle early, two registers
+     - one
+     - 2 cycles
    * - distributed RAM, rotating
      - 5, 7
      - on arrival, one register
@@ -220,19 +233,33 @@ the sample side.
      - 2 cycles
 
 A block RAM stage named in ``LATE_WRITES`` registers its write, which is then
-visible after 3 cycles, far inside its span. The engine does this for stage
-3, because its halving puts a second carry chain in front of the RAM data
-input. The estimator leaves the parameter at zero.
+visible after 3 cycles, far inside its span. A halving block RAM stage always
+does, because the rounding puts a second carry chain in front of the RAM data
+input. The engine names stage 3, which halves anyway, and the estimator leaves
+the parameter at zero.
 
-The difference, or a first-half sample, is written from the butterfly. A
-rotating stage on distributed RAM keeps its sample register, because the
-saturation test of -MIN, which the -j takes up as a carry, does not fit in the
-butterfly cycle, and stages 5 and 7 also register the write data for the same
-reason. Stage 9 cannot, because its write must be visible within its span of
-2. The twiddles of 512, 128 and 32 points register their output, because the
-distributed RAM stage that follows uses its input directly. The 2,048-point
-and W_8 twiddles and the span-1 stage leave their output unregistered for a
-block that registers it.
+The difference, or a first-half sample, is written from the butterfly. The
+rotating stages on distributed RAM read when the sample arrives, and stages 5
+and 7 also register the write data, because the saturated difference reaches
+the RAM data input too late otherwise. Stage 9 cannot, because its write must
+be visible within its span of 2. Stage 4 reads its line of four distributed RAM
+banks as two halves into registers of their own and selects between them ahead
+of the second data register, because the read multiplexer of four banks maps to
+four LUTs per bit where this takes three. The span-1 stage leaves its output
+unregistered for the core's output register.
+
+A stage that does not halve builds its butterfly without multiplexers behind
+the adders. Its sample is registered inverted for a second-half input and as
+is otherwise, and a copy of that register is set to all ones outside the
+second half. The sum adder takes the copy inverted, so it passes the line word
+through on every other cycle, and with the line read one cycle early the
+difference adder takes a copy of the line word cleared outside the second half,
+so it passes a first-half sample through to the write. Only the saturation is
+left behind each adder. A halving stage keeps the multiplexers, because a line
+word leaves unhalved. It rounds the I sum on the sum's own carry chain by
+extending both operands with a low bit of 1, and leaves saturation out of both
+halved sums, because (a + b + 1) / 2 always fits. The Q sum, which already
+takes the -j carry, keeps a separate rounding adder, and so do the differences.
 
 A stage holds the bottom outputs of its last block until they are pushed out.
 They leave on every cycle that brings no second-half input, which is what lets
@@ -241,8 +268,11 @@ of the input that wrote it, and for the same reason a read and a write never
 meet on one address when the read data is used. The lines and the engine input
 buffers carry the ``no_rw_check`` attribute, which keeps the collision bypass
 logic that Yosys would otherwise add out of them. The span-1 stage sends the
-sum of each pair on the cycle after the pair's second sample and the
-difference on the next cycle.
+sum of each pair two cycles after the pair's second sample and the difference
+on the next cycle. Both come from one registered adder per part, which takes the
+second sample as is and then inverted with a carry, and are scaled behind that
+register. The W_8 block in front of it is one register shorter, so the core
+latency is unchanged.
 
 Saturation logic is built only where the largest possible input can reach full
 scale. For the engine widths that leaves out stages 0 and 1, the first
@@ -496,8 +526,10 @@ Yosys 0.69 ``synth_ecp5`` and nextpnr-ecp5 0.11 out of context on the
 LFE5U-85F, CABGA381, speed grade 8, with a 150 MHz target. LUT slots are the
 ``TRELLIS_COMB`` count after packing. The first version is the core before
 the resource reduction, built with the same tools and settings. The estimator
-widths are an 18-bit input and ``SHIFTS`` of ``11'b110_1010_1010``, and that
-core was synthesized only.
+widths are an 18-bit input and ``SHIFTS`` of ``11'b110_1010_1010``, and the
+first core in those widths was synthesized only. The rows of the reduced core
+in the engine and estimator widths were run at commit 848b9dd, the same
+commands as the small version.
 
 .. list-table::
    :header-rows: 1
@@ -542,16 +574,56 @@ core was synthesized only.
      - 6
      - 16
      -
+   * - ``fft_core``
+     - small
+     - 1,888
+     - 1,022
+     - 4,900
+     - 4,561
+     - 91
+     - 7
+     - 12
+     - 170.2 MHz, 172.5 MHz
+   * - ``fft_core``, engine widths
+     - reduced
+     - 2,965
+     - 1,083
+     - 6,137
+     - 3,090
+     - 84
+     - 6
+     - 12
+     - 160.5 MHz, 174.4 MHz
+   * - ``fft_core``, engine widths
+     - small
+     - 1,910
+     - 959
+     - 4,770
+     - 4,108
+     - 84
+     - 7
+     - 12
+     - 172.7 MHz, 174.8 MHz
    * - ``fft_core``, estimator widths
      - reduced
      - 3,505
      - 1,321
-     -
+     - 7,233
      - 3,568
      - 92
      - 6
      - 12
-     -
+     - 157.4 MHz, 161.9 MHz
+   * - ``fft_core``, estimator widths
+     - small
+     - 2,264
+     - 1,150
+     - 5,586
+     - 4,470
+     - 92
+     - 7
+     - 12
+     - 164.1 MHz, 164.9 MHz
    * - ``fft_engine``
      - first
      - 4,056
@@ -582,10 +654,20 @@ core was synthesized only.
      - 21
      - 12
      - 163.7 MHz, 162.4 MHz
+   * - ``fft_engine``
+     - small
+     - 2,509
+     - 1,127
+     - 5,805
+     - 4,967
+     - 84
+     - 22
+     - 12
+     - 155.7 MHz, 163.2 MHz
 
 The block RAM is 5 for the delay lines (span 1,024 takes 2), 1 for the twiddle
-table and 15 for the input buffers (2,048 x 27 in three and 1,024 x 27 in two
-per stream). The multipliers are the three-multiplier products of the four
+table (2 in the small core, which holds the 512-point table as well) and 15 for
+the input buffers (2,048 x 27 in three and 1,024 x 27 in two per stream). The multipliers are the three-multiplier products of the four
 table twiddles. Most of the logic is the eleven butterflies and five twiddle
 blocks, and each input buffer adds about 176 LUT4 and 37 CCU2C for its
 pointers, occupancy and read select (hierarchical synthesis of the narrow
@@ -641,7 +723,73 @@ these:
   carry chains of the three-multiplier products and the shift-and-add W_8
   block. They depend little on ``WIDTH``.
 
-The core alone was not synthesized again in the engine widths.
+The small version cuts the LUT slots of the core by 22% in the engine widths
+(6,137 to 4,770), by 23% in the estimator widths (7,233 to 5,586) and by 24% in
+the first widths, where the reduced core rebuilt at commit 848b9dd takes 3,076
+LUT4 and 6,472 LUT slots. It needs one more block RAM, the same twelve
+multipliers and about 1,000 more flip-flops, for the register copies that
+replace multiplexers, the second line data register and the sample register of
+stages 4, 6 and 8, the coefficient copies next to the multipliers and the
+registered writes of the halving block RAM stages. The small engine, built as
+``flow/units.sh`` builds a unit, takes 1,296 LUT slots (18%) fewer than the
+narrow engine, which gives the same counts when rebuilt at commit 848b9dd.
+The steps were measured in this order, as LUT slots saved in the
+engine widths and, in parentheses, in the estimator widths:
+
+- Butterflies without multiplexers, a sample register in every stage and the
+  halved I sum on one carry chain: 443 (221).
+- The 512-point table in block RAM: 396 (413). This is the block RAM added.
+  Reading it from the 2,048-point table RAM instead is not possible, because
+  that table is 36 bits wide and its one read already takes both RAM ports.
+- The rounding half added once to the shared product term, and both parts
+  formed in ``WIDTH`` + 17 bits: 115 (609).
+- The 128-point quarter table in place of the octant table, the quadrant case
+  without quadrant 3 and the W_8 block with its rounding half carried in:
+  164 (155).
+- The W_8 operands cleared by the reset of their registers, and its adders
+  kept apart where Yosys had merged them into a sum of three terms built from
+  LUTs: 127 (141).
+- Stage 4 read as two halves, and counters of up to six bits built without a
+  carry chain: 19 (17).
+- The span-1 stage on one adder per part, and the halving differences in the
+  extended form, which keeps their rounding adder apart in the same way:
+  104 (166).
+
+The coefficient copies and the registered writes cost no LUT slots. Yosys maps
+the logic behind the carry chains against the longest path of the unit, so a
+change that shortens that path can cost LUTs elsewhere. Registering the span-1
+adder cost 74 LUT slots in the estimator widths, all in the write data of the
+halving stages, and none in the engine widths.
+
+In the small core the critical paths in the engine and first widths still run
+from a fabric register through a multiplier into its product register, with
+3.46 ns of logic and routing that moves with the placement. Against the reduced
+core, seed 1 gains 12 MHz in both widths and seed 2 gains 0.4 MHz in the engine
+widths and 3.5 MHz in the first widths. In the estimator widths the span-2
+line write of stage 9 limits both seeds (about 2.4 ns of logic and 3.6 ns of
+routing). The halving block RAM stages, whose write limited the estimator, now
+register it.
+
+In the units the multiplier paths still set the limit, because the placer
+leaves their registers far from the multiplier sites. The small engine reaches
+155.7 MHz and 163.2 MHz, against 161.9 MHz and 158.9 MHz for the narrow engine
+rebuilt at commit 848b9dd. The estimator with the small core reaches 151.8 MHz
+and 146.9 MHz, against 148.9 MHz and 147.6 MHz (``tb/estimator/synth.sh``,
+and the same run on seed 2).
+
+The figures of the small core come from these commands, with the parameters
+of each row given as ``-G`` options to ``read_slang`` (none for the first
+widths)::
+
+   yosys -p "read_slang rtl/fft_core.sv rtl/fft_stage.sv rtl/fft_twiddle.sv --top fft_core \
+     -G IN_WIDTH=13 -G WIDTH=16 -G OUT_WIDTH=18 -G SHIFTS=11'b00010101000 -G OUT_SHIFT=-1 \
+     -G USER_WIDTH=14 -G LATE_WRITES=11'b00000001000; synth_ecp5 -top fft_core -json core.json; stat"
+   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json core.json --pack-only
+   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json core.json \
+     --freq 150 --seed 1 --placer static --timing-allow-fail
+
+The estimator widths use ``-G IN_WIDTH=18 -G WIDTH=18 -G OUT_WIDTH=18
+-G SHIFTS=11'b11010101010 -G OUT_SHIFT=0 -G USER_WIDTH=4``.
 
 Verification
 """"""""""""
@@ -659,8 +807,8 @@ the model bit for bit. It exits non-zero on any difference, and it also feeds
 each checker one corrupted response, which must be refused.
 
 - ``tb_twiddle``: the twiddle blocks of every size at 16 and 18 bits on random
-  data, exact rounding ties of the W_8 path and full-scale inputs, each with
-  the output register that the core gives it.
+  data, exact rounding ties of the W_8 path and full-scale inputs, the 32 to
+  512-point blocks with an output register, which the core no longer uses.
 - ``tb_core``: ten transforms in the engine widths at nominal and full
   scale, a full-scale constant and a tone, forward and inverse mixed, back to
   back, with random gaps inside transforms and long idle gaps between them.
