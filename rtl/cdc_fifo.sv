@@ -21,8 +21,6 @@ module cdc_fifo #(
     return binary ^ (binary >> 1);
   endfunction
 
-  (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [2**ADDR_BITS];  // keeps the block RAM for the stores
-
   // Pointers exported to the other side have no asynchronous reset. They
   // jump to zero only on a clock edge of their own side, and only while the
   // other side has closed its port, so a reset never shows a torn pointer.
@@ -91,9 +89,6 @@ module cdc_fifo #(
       wr_gray <= to_gray(wr_bin + 1'b1);
     end
 
-  always_ff @(posedge wr_clk)
-    if (wr_push) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
-
   // READ SIDE
   typedef enum logic [1:0] {R_RESET, R_CLEAR, R_SETTLE, R_RUN} rd_state_t;
   rd_state_t rd_state;
@@ -156,7 +151,34 @@ module cdc_fifo #(
       rd_gray <= to_gray(rd_bin + 1'b1);
     end
 
-  always_ff @(posedge rd_clk)
-    if (rd_load) rd_data <= mem[rd_bin[ADDR_BITS-1:0]];
+  // STORAGE
+  // A FIFO of 64 words or more keeps up to 36 bits of each word in one block
+  // RAM (512 x 36) and the rest in distributed RAM. At that depth distributed
+  // RAM needs four banks and a read multiplexer, which cost the 48-bit sample
+  // FIFO more than 300 LUTs. Smaller FIFOs stay in distributed RAM to keep the
+  // block RAM for the stores. Both parts are read on the read clock into
+  // rd_data, so the timing is the same.
+  localparam int BLOCK_BITS = ADDR_BITS < 6 ? 0 : WIDTH < 36 ? WIDTH : 36;
+  localparam int LUT_BITS   = WIDTH - BLOCK_BITS;
+
+  if (BLOCK_BITS > 0) begin : g_block
+    (* ram_style = "block" *) logic [BLOCK_BITS-1:0] mem [2**ADDR_BITS];
+
+    always_ff @(posedge wr_clk)
+      if (wr_push) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data[WIDTH-1 -: BLOCK_BITS];
+
+    always_ff @(posedge rd_clk)
+      if (rd_load) rd_data[WIDTH-1 -: BLOCK_BITS] <= mem[rd_bin[ADDR_BITS-1:0]];
+  end
+
+  if (LUT_BITS > 0) begin : g_lut
+    (* ram_style = "distributed" *) logic [LUT_BITS-1:0] mem [2**ADDR_BITS];
+
+    always_ff @(posedge wr_clk)
+      if (wr_push) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data[LUT_BITS-1:0];
+
+    always_ff @(posedge rd_clk)
+      if (rd_load) rd_data[LUT_BITS-1:0] <= mem[rd_bin[ADDR_BITS-1:0]];
+  end
 
 endmodule

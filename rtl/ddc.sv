@@ -299,9 +299,10 @@ module ddc (
 
   assign rounded = 15'(result >>> 19);
 
+  // The range checks look at the top four bits, so they need no carry chain.
   function automatic logic signed [11:0] sat12(input logic signed [14:0] v);
-    if (v > 15'sd2047) return 12'sd2047;
-    if (v < -15'sd2048) return -12'sd2048;
+    if (!v[14] && v[13:11] != 3'b000) return 12'sd2047;
+    if (v[14] && v[13:11] != 3'b111) return -12'sd2048;
     return v[11:0];
   endfunction
 

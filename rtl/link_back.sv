@@ -38,16 +38,22 @@ module link_back (
   localparam logic [239:0] IDLE_GROUP  = {5{IDLE_WORD}};
 
   // PHASE
+  // The beat flags are decoded a cycle ahead, because they gate the stage
+  // writes, whose enables fan out to 240 flip-flops.
   logic [3:0] phase;
   logic       group_end, group_decide;
 
-  assign group_end    = phase == 4'(GROUP_BEATS - 1);
-  assign group_decide = phase == 4'(GROUP_BEATS - 2);
-
   // The first group after reset loads on the first cycle, an alignment group.
   always_ff @(posedge clk or posedge rst)
-    if (rst) phase <= 4'(GROUP_BEATS - 1);
-    else     phase <= group_end ? '0 : phase + 1'b1;
+    if (rst) begin
+      phase        <= 4'(GROUP_BEATS - 1);
+      group_end    <= 1'b1;
+      group_decide <= 1'b0;
+    end else begin
+      phase        <= group_end ? '0 : phase + 1'b1;
+      group_end    <= phase == 4'(GROUP_BEATS - 2);
+      group_decide <= phase == 4'(GROUP_BEATS - 3);
+    end
 
   // GROUP ASSEMBLY
   // Words are gathered five at a time in the first ten beats, and the next
@@ -152,16 +158,29 @@ module link_back (
     end
 
   // SHIFT OUT
+  // The idle group is loaded as the flops' synchronous set and reset, which
+  // leaves one LUT per bit for the other three sources.
   always_ff @(posedge clk)
-    if (!group_end)      shift <= {shift[219:0], 20'h0};
-    else if (load_stage) shift <= stage;
-    else if (load_align) shift <= ALIGN_GROUP;
-    else                 shift <= IDLE_GROUP;
+    if (group_end && !load_stage && !load_align) shift <= IDLE_GROUP;
+    else if (!group_end)                         shift <= {shift[219:0], 20'h0};
+    else if (load_stage)                         shift <= stage;
+    else                                         shift <= ALIGN_GROUP;
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < 5; lane++)
       lane_bits[lane] <= {shift[236 - 4 * lane], shift[237 - 4 * lane],
                           shift[238 - 4 * lane], shift[239 - 4 * lane]};
+
+  // Counters of a few bits step in logic, which packs into fewer LUTs than
+  // a carry chain with its feed-in cell.
+  function automatic logic [15:0] count_down(input logic [15:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      count_down[k] = value[k] ^ borrow;
+      borrow        = borrow && !value[k];
+    end
+  endfunction
 
   // SENT ACK
   // The toggle moves only once the last group of a cell has left the pins,
@@ -175,7 +194,7 @@ module link_back (
     end else if (group_end && load_stage && stage_eop) begin
       ack_wait <= 5'(ACK_DELAY);
     end else if (ack_wait != '0) begin
-      ack_wait <= ack_wait - 1'b1;
+      ack_wait <= 5'(count_down(16'(ack_wait)));
       if (ack_wait == 5'd1) ack_toggle <= !ack_toggle;
     end
 

@@ -50,7 +50,11 @@ module link_front
     else     slot <= slot == 2'd2 ? 2'd0 : slot + 2'd1;
 
   // CELL RAM
-  logic [47:0] cell_ram [4 * SECTOR_SIZE];
+  // The RAM is marked no_rw_check, which drops the collision bypass. A read is
+  // of a committed cell and a write is of the open cell of its sector, and the
+  // space flag keeps the two within 127 words of each other, so they never
+  // share an address.
+  (* no_rw_check *) logic [47:0] cell_ram [4 * SECTOR_SIZE];
   logic        ram_we;
   logic [8:0]  ram_waddr, ram_raddr;
   logic [47:0] ram_wdata, ram_rdata, ram_q;
@@ -62,6 +66,17 @@ module link_front
     if (ram_re) ram_rdata <= cell_ram[ram_raddr];
     ram_q <= ram_rdata;
   end
+
+  // Counters of a few bits step in logic, which packs into fewer LUTs than
+  // a carry chain with its feed-in cell.
+  function automatic logic [15:0] count_up(input logic [15:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      count_up[k] = value[k] ^ carry;
+      carry       = carry && value[k];
+    end
+  endfunction
 
   // SECTOR WRITE SIDE
   logic [NSECTOR-1:0][7:0]  wr_ptr, commit_ptr, rd_ptr;
@@ -77,14 +92,20 @@ module link_front
 
   logic [NSECTOR-1:0]       accept;
 
-  // The space flag is a cycle old, so it keeps one word in hand.
-  logic [NSECTOR-1:0] space;
+  // The space flag is a cycle old, so it keeps one word in hand. The limit
+  // of 127 words is tested on the bits of the difference, which saves a carry
+  // chain for the compare.
+  logic [NSECTOR-1:0]      space;
+  logic [NSECTOR-1:0][7:0] used;
+
+  always_comb
+    for (int s = 0; s < NSECTOR; s++) used[s] = wr_ptr[s] - rd_ptr[s];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) space <= '0;
     else
       for (int s = 0; s < NSECTOR; s++)
-        space[s] <= wr_ptr[s] - rd_ptr[s] < 8'(SECTOR_SIZE - 1);
+        space[s] <= !used[s][7] && !(&used[s][6:0]);
 
   always_comb
     for (int s = 0; s < NSECTOR; s++) begin
@@ -101,6 +122,12 @@ module link_front
       entry_push[s] = accept[s] && !eq_first[s] && in_symbol[s] && word_count[s] == 6'(CELL_BINS - 1);
 
   logic [NSECTOR-1:0] format_error;
+  logic [1:0]         format_errors;
+
+  // The count of errors is formed first, so that one adder serves the
+  // counter. A sum of several operands would map to LUT compressors.
+  assign format_errors = {format_error[0] && format_error[1] || format_error[0] && format_error[2]
+                          || format_error[1] && format_error[2], ^format_error};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -135,7 +162,7 @@ module link_front
             wr_ptr[s]     <= wr_ptr[s] + 1'b1;
             commit_ptr[s] <= wr_ptr[s] + 1'b1;
             word_count[s] <= '0;
-            cell_index[s] <= cell_index[s] + 1'b1;
+            cell_index[s] <= 5'(count_up(16'(cell_index[s])));
             if (eq_last[s]) in_symbol[s] <= 1'b0;
           end else if (eq_last[s]) begin
             // symbol ended inside a cell
@@ -145,7 +172,7 @@ module link_front
             in_symbol[s]    <= 1'b0;
           end else begin
             wr_ptr[s]     <= wr_ptr[s] + 1'b1;
-            word_count[s] <= word_count[s] + 1'b1;
+            word_count[s] <= 6'(count_up(16'(word_count[s])));
           end
         end
       end
@@ -153,8 +180,7 @@ module link_front
 
   always_ff @(posedge clk or posedge rst)
     if (rst) cnt_drop_format <= '0;
-    else     cnt_drop_format <= cnt_drop_format + 16'(format_error[0]) + 16'(format_error[1])
-                                + 16'(format_error[2]);
+    else     cnt_drop_format <= cnt_drop_format + 16'(format_errors);
 
   // CELL ENTRIES
   always_ff @(posedge clk)
@@ -228,7 +254,10 @@ module link_front
   logic [31:0]        crc_next;
   logic [47:0]        head_word;
 
-  assign queue_room = queue_count + 3'(ram_pending[0]) + 3'(ram_pending[1]) < 3'd4;
+  // queue_count + ram_pending[0] + ram_pending[1] < 4 in three bits, as the
+  // carry into bit 2, which keeps the small sum off a carry chain
+  assign queue_room = queue_count[2] ==
+                      (queue_count[1] && (queue_count[0] ? ram_pending != '0 : ram_pending == 2'b11));
   assign head_word  = {START_CODE, cur_entry.header, cur_entry.cell_index, cur_entry.last, FORMAT};
 
   // CRC
@@ -252,10 +281,23 @@ module link_front
   logic [2:0] inflight_count;
   logic       inflight_room, cell_taken, cell_dropped, cell_aborted;
 
-  assign inflight_room = inflight_count + 3'(queue_cells) < 3'd4;
+  // inflight_count + queue_cells < 4 in three bits, written the same way
+  assign inflight_room = inflight_count[2] ==
+                         (inflight_count[1] && queue_cells[1] ||
+                          (inflight_count[1] || queue_cells[1]) && inflight_count[0] && queue_cells[0]);
   assign cell_taken    = state == S_PICK && pick_valid;
   assign cell_dropped  = cell_taken && (link_down || !link_enable);
   assign cell_aborted  = state != S_PICK && link_down;
+
+  // cells lost this cycle, the taken or the current one and those in flight
+  // (a cell is dropped only in S_PICK and aborted only outside it)
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] lost_in_flight;               // bit 0 only makes the carry in
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0] link_losses;
+
+  assign lost_in_flight = {1'b0, inflight_count, 1'b1} + {2'b0, queue_cells, cell_dropped || cell_aborted};
+  assign link_losses    = link_down ? lost_in_flight[4:1] : 4'(cell_dropped);
 
   always_comb begin
     entry_pop  = '0;
@@ -293,8 +335,7 @@ module link_front
       ram_pending <= {ram_pending[0], ram_re};
 
       // cells lost because the link is down or disabled
-      cnt_drop_link <= cnt_drop_link + 16'(cell_dropped) + 16'(cell_aborted)
-                       + (link_down ? 16'(inflight_count) + 16'(queue_cells) : 16'd0);
+      cnt_drop_link <= cnt_drop_link + 16'(link_losses);
 
       case (state)
         S_PICK:
@@ -324,7 +365,7 @@ module link_front
           end else begin
             if (ram_re) begin
               rd_ptr[cur] <= rd_ptr[cur] + 1'b1;
-              issued      <= issued + 1'b1;
+              issued      <= 6'(count_up(16'(issued)));
               if (issued == 6'(CELL_BINS - 1)) state <= S_CRC;
             end
             if (state == S_CRC && ram_pending == '0 && !crc_feed_valid && queue_room) state <= S_PICK;

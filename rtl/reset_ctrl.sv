@@ -51,6 +51,26 @@ module reset_ctrl
   output logic [NSECTOR-1:0] clock_restored    // one cycle
 );
 
+  // Counters of a few bits step in logic, which packs into fewer LUTs than
+  // a carry chain with its feed-in cell.
+  function automatic logic [15:0] count_up(input logic [15:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      count_up[k] = value[k] ^ carry;
+      carry       = carry && value[k];
+    end
+  endfunction
+
+  function automatic logic [15:0] count_down(input logic [15:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      count_down[k] = value[k] ^ borrow;
+      borrow        = borrow && !value[k];
+    end
+  endfunction
+
   // POWER-ON AND CTRL RESETS
   // Everything in this module runs on the power-on reset, so that a ctrl reset
   // leaves the monitors, the sequencer and the clock controls untouched.
@@ -65,7 +85,7 @@ module reset_ctrl
     always_ff @(posedge clk or posedge por_rst)
       if (por_rst) remaining <= '0;
       else if (reset_request[r]) remaining <= PULSE_CYCLES[$bits(remaining)-1:0];
-      else if (remaining != '0) remaining <= remaining - 1'b1;
+      else if (remaining != '0) remaining <= $bits(remaining)'(count_down(16'(remaining)));
 
     assign pulse_active[r] = remaining != '0;
   end
@@ -103,7 +123,7 @@ module reset_ctrl
       link_eclk_stop <= 1'b1;
       link_div_rst   <= 1'b1;
     end else begin
-      link_timer <= link_timer + 1'b1;
+      link_timer <= $bits(link_timer)'(count_up(16'(link_timer)));
       unique case (link_state)
         L_WAIT_LOCK: begin
           link_eclk_stop <= 1'b1;
@@ -158,7 +178,7 @@ module reset_ctrl
 
     always_ff @(posedge word_clk[k] or posedge monitor_rst)
       if (monitor_rst) monitor_count <= '0;
-      else             monitor_count <= monitor_count + 1'b1;
+      else             monitor_count <= 5'(count_up(16'(monitor_count)));
 
     cdc_sync #(.WIDTH(1)) sync_toggle (.clk(clk), .rst(por_rst), .d(monitor_count[4]), .q(toggle_sync));
 

@@ -42,6 +42,17 @@ module timing
 
   typedef enum logic [1:0] {ACQ, WAIT, TRACK} mode_t;
 
+  // Compares against a constant are spelled out bit by bit, because Yosys
+  // gives every relational operator a carry chain of its own. Signed operands
+  // are passed in offset binary (sign bit inverted).
+  function automatic logic at_least(input logic [12:0] value, input logic [12:0] bound);
+    logic result;
+    result = 1'b1;
+    for (int k = 0; k < 13; k++)
+      result = bound[k] ? value[k] && result : value[k] || result;
+    return result;
+  endfunction
+
   // CLEAR
   // The proc reset is already released synchronously, so the pipeline and the
   // control state clear on the clock edge with the soft reset. This keeps both
@@ -71,10 +82,12 @@ module timing
 
   // CONTROL STATE
   mode_t              mode;
+  logic [12:0]        count;                // samples left in ACQ, else the symbol position
   logic [12:0]        acq_left;
   logic [11:0]        p;
   logic [7:0]         seq;
-  logic [31:0]        phase, increment;
+  logic [31:5]        phase;                // low bits stay zero
+  logic signed [15:0] increment;
   logic signed [15:0] f_track;
   logic signed [10:0] vote_sum;
   logic [9:0]         vote_count;
@@ -86,8 +99,13 @@ module timing
   logic               pend_valid;
   logic [7:0]         pend_seq;
   logic [5:0]         pend_n;
-  logic [11:0]        fill;
+  logic               line_full, product_full;   // 2,048 and 2,560 samples since the clear
   logic [10:0]        address;
+
+  // The two counts are never live together, so they share one register and
+  // one adder. The top bit is left over in WAIT and TRACK.
+  assign acq_left = count;
+  assign p        = count[11:0];
 
   // per-sample control word
   typedef struct packed {
@@ -114,6 +132,7 @@ module timing
   logic [6:0] frame_eff;
   logic       sync_effect, sync_drop, is_t1;
   logic signed [1:0] step;
+  logic [12:0]       vote_margin;          // bit 0 only makes the carry in
 
   always_ff @(posedge clk) begin
     logic [7:0] distance;
@@ -122,17 +141,18 @@ module timing
     seq_next    <= seq + 8'd1;
     distance    = seq - pend_seq;
     sync_effect <= pend_valid && distance == 8'(SYNC_DELAY - 1);
-    sync_drop   <= pend_valid && distance >= 8'(SYNC_DELAY);
+    sync_drop   <= pend_valid && at_least(13'(distance), 13'(SYNC_DELAY));
     frame_eff   <= 7'(pend_n) + 7'd2;
-    frame_step  = pend_n >= 6'd2 ? 8'(pend_n) + 8'd2 : {1'b0, pend_n, 1'b0} + 8'd4;
+    frame_step  = at_least(13'(pend_n), 13'd2) ? 8'(pend_n) + 8'd2 : {1'b0, pend_n, 1'b0} + 8'd4;
     t1_eff      <= pend_seq + frame_step;
-    if (12'(vote_sum) + 12'(vote_sum) > $signed({2'b0, vote_count}))
-      step <= 2'sd1;
-    else if (12'(vote_sum) + 12'(vote_sum) < -$signed({2'b0, vote_count}))
-      step <= -2'sd1;
-    else
-      step <= 2'sd0;
+    // The vote moves the position when 2 |vote_sum| > vote_count, which is
+    // |vote_sum| > vote_count / 2 rounded down. One adder forms |vote_sum|
+    // - vote_count / 2 - 1 from the ones' complement and the sign as carry in.
+    if (vote_margin[12]) step <= 2'sd0;
+    else                 step <= vote_sum[10] ? -2'sd1 : 2'sd1;
   end
+
+  assign vote_margin = {2'b0, vote_sum[9:0] ^ {10{vote_sum[10]}}, 1'b1} + {3'b111, ~vote_count[9:1], vote_sum[10]};
 
   always_ff @(posedge clk) begin
     logic [7:0] target;
@@ -147,6 +167,7 @@ module timing
   logic               cordic_done;
   logic signed [15:0] theta, theta_held, freq_diff, freq_next;
   logic signed [16:0] freq_sum;
+  logic signed [17:0] freq_carry;
   logic [11:0]        best_position, lock_position;
   logic signed [12:0] peak_position, peak_error;
   logic [2:0]         bad_next;
@@ -161,23 +182,29 @@ module timing
   always_comb begin
     if (best_position == 12'hFFF)
       peak_position = -13'sd1;
-    else if (best_position > 12'(SEARCH_END))
+    else if (at_least(13'(best_position), 13'(SEARCH_END + 1)))
       peak_position = $signed({1'b0, best_position}) - 13'sd2560;
     else
       peak_position = $signed({1'b0, best_position});
   end
+
+  // f_track + ((freq_diff + 8) >>> 4), the rounding bit as the carry in
+  assign freq_carry = {17'(f_track), 1'b1} + {17'($signed(freq_diff[15:4])), freq_diff[3]};
 
   always_ff @(posedge clk) begin
     if (cordic_done) theta_held <= theta;
     if (finish[1]) begin
       freq_diff     <= theta_held - f_track;
       peak_error    <= peak_position - 13'(EXPECTED);
-      lock_position <= best_position + 12'(BACKOFF) >= 12'd2560 ? best_position + 12'(BACKOFF) - 12'd2560
-                                                                 : best_position + 12'(BACKOFF);
+      // the sum wraps at 12 bits, as it does for the position 0xFFF
+      lock_position <= at_least(13'(best_position), 13'(2560 - BACKOFF)) &&
+                       !at_least(13'(best_position), 13'(4096 - BACKOFF)) ? best_position + 12'(BACKOFF) - 12'd2560
+                                                                          : best_position + 12'(BACKOFF);
     end
     if (finish[2]) begin
-      freq_sum <= 17'(f_track) + ((17'(freq_diff) + 17'sd8) >>> 4);
-      bad_next <= (peak_error >= 13'(LOSS_ERROR) || peak_error <= -13'(LOSS_ERROR)) ? bad + 3'd1 : 3'd0;
+      freq_sum <= freq_carry[17:1];
+      bad_next <= at_least(peak_error ^ 13'h1000, 13'(LOSS_ERROR) ^ 13'h1000) ||
+                  !at_least(peak_error ^ 13'h1000, 13'(1 - LOSS_ERROR) ^ 13'h1000) ? bad + 3'd1 : 3'd0;
     end
     if (finish[3])
       freq_next <= freq_sum > 17'sd32767 ? 16'sd32767 : freq_sum < -17'sd32768 ? -16'sd32768 : 16'(freq_sum);
@@ -189,8 +216,7 @@ module timing
   always_ff @(posedge clk) begin
     if (clear) begin
       mode       <= ACQ;
-      acq_left   <= 13'd5118;
-      p          <= '0;
+      count      <= 13'd5118;
       seq        <= '0;
       phase      <= '0;
       increment  <= '0;
@@ -206,7 +232,8 @@ module timing
       pend_valid <= 1'b0;
       pend_seq   <= '0;
       pend_n     <= '0;
-      fill       <= '0;
+      line_full  <= 1'b0;
+      product_full <= 1'b0;
       address    <= '0;
       hold       <= 1'b0;
       ctl0       <= '0;
@@ -219,36 +246,35 @@ module timing
       end
 
       if (v[1]) begin
-        ctl0.window     <= mode == TRACK && p >= 12'd512 && p <= 12'd2559;
+        ctl0.window     <= mode == TRACK && at_least(13'(p), 13'd512) && !at_least(13'(p), 13'd2560);
         ctl0.first      <= mode == TRACK && p == 12'd512;
         ctl0.seq        <= seq;
-        ctl0.add_valid  <= fill >= 12'd2048;
-        ctl0.sub_valid  <= fill >= 12'd2560;
-        ctl0.search     <= mode == ACQ ? acq_left <= 13'd2559 :
-                           mode == WAIT ? p > 12'(SEARCH_END) : !lost_pending;
+        ctl0.add_valid  <= line_full;
+        ctl0.sub_valid  <= product_full;
+        ctl0.search     <= mode == ACQ ? !at_least(acq_left, 13'd2560) :
+                           mode == WAIT ? at_least(13'(p), 13'(SEARCH_END + 1)) : !lost_pending;
         ctl0.search_end <= mode == ACQ ? acq_left == 13'd0 :
                            mode == TRACK && p == 12'(SEARCH_END);
-        ctl0.position   <= mode == ACQ ? acq_left[11:0] : p;
+        ctl0.position   <= p;
         ctl0.address    <= address;
         address         <= address + 11'd1;
-        if (fill != 12'd2560) fill <= fill + 12'd1;
-        phase           <= phase + increment;
+        if (address == 11'd2047) line_full <= 1'b1;
+        if (line_full && address == 11'd511) product_full <= 1'b1;
+        phase           <= phase + 27'(increment);
 
         if (mode == ACQ ? acq_left == 13'd0 : mode == TRACK && p == 12'(SEARCH_END))
           hold <= 1'b1;
 
-        if (mode == ACQ) begin
-          acq_left <= acq_left - 13'd1;
-        end else if (!boundary) begin
-          p <= p + 12'd1;
+        if (mode == ACQ || !boundary) begin
+          count <= count + (mode == ACQ ? 13'h1FFF : 13'd1);
         end else if (mode == WAIT) begin
-          mode <= TRACK;
-          p    <= '0;
+          mode  <= TRACK;
+          count <= '0;
         end else if (lost_pending) begin
           seq          <= seq_next;
           nosync       <= nosync == 9'd511 ? nosync : nosync + 9'd1;
           mode         <= ACQ;
-          acq_left     <= 13'd2559;
+          count        <= 13'd2559;
           synced       <= 1'b0;
           pend_valid   <= 1'b0;
           lost_pending <= 1'b0;
@@ -264,14 +290,14 @@ module timing
           if ((sync_effect || sync_drop) && !sync_accept && !sync_recent)
             pend_valid <= 1'b0;
           if (is_t1) begin
-            increment  <= 32'(f_track) << 5;
+            increment  <= f_track;
             vote_sum   <= '0;
             vote_count <= '0;
             next_t1    <= next_t1_step;
-            p          <= 12'(-step);
+            count      <= 13'(12'(-step));
           end else begin
             next_t1    <= t1_seq;
-            p          <= '0;
+            count      <= '0;
           end
         end
       end
@@ -281,9 +307,9 @@ module timing
         hold <= 1'b0;
         if (mode == ACQ) begin
           mode       <= WAIT;
-          p          <= lock_position;
+          count      <= 13'(lock_position);
           f_track    <= theta_held;
-          increment  <= 32'(theta_held) << 5;
+          increment  <= theta_held;
           vote_sum   <= '0;
           vote_count <= '0;
           bad        <= '0;
@@ -292,10 +318,9 @@ module timing
           pend_valid <= 1'b0;
         end else begin
           f_track    <= freq_next;
-          if (peak_error > 0 && vote_sum != 11'sd1023)
-            vote_sum <= vote_sum + 11'sd1;
-          else if (peak_error < 0 && vote_sum != -11'sd1023)
-            vote_sum <= vote_sum - 11'sd1;
+          // one adder moves the vote either way, up to 1023 from zero
+          if (peak_error != '0 && vote_sum != (peak_error[12] ? -11'sd1023 : 11'sd1023))
+            vote_sum <= vote_sum + (peak_error[12] ? -11'sd1 : 11'sd1);
           if (vote_count != 10'd1023)
             vote_count <= vote_count + 10'd1;
           bad        <= bad_next;
@@ -340,14 +365,28 @@ module timing
   // that leaves the 512-sample sum, r(n - 512) r*(n - 2560), is the product
   // stored 512 samples earlier. Each line is read once and written once per
   // sample, in different cycles.
+
+  // (value + 4) >>> 3, saturated at 255. The increment is spelled out as
+  // logic, which is smaller than a carry chain and its compare.
   function automatic logic signed [8:0] quantize(input logic signed [11:0] value);
-    logic signed [12:0] rounded;
-    rounded = 13'(value) + 13'sd4;
-    return $signed(rounded[12:3]) > 10'sd255 ? 9'sd255 : 9'($signed(rounded[12:3]));
+    logic [8:0] sum;
+    logic       carry;
+    if (!value[11] && &value[10:2]) return 9'sd255;
+    carry = value[2];
+    for (int k = 0; k < 9; k++) begin
+      sum[k] = value[k + 3] ^ carry;
+      carry  = carry && value[k + 3];
+    end
+    return $signed(sum);
   endfunction
 
-  logic [35:0] sample_line [0:2047];
-  logic [35:0] product_line [0:511];
+  // Both lines are marked no_rw_check, which drops the collision bypass. The
+  // sample line is read on v[1] and written on v[2], which never meet. The
+  // product line is read on v[7] and written on v[10], which meet when takes
+  // are three cycles apart, but the read is then one sample ahead of the write
+  // and so one address further on.
+  (* no_rw_check *) logic [35:0] sample_line [0:2047];
+  (* no_rw_check *) logic [35:0] product_line [0:511];
   logic [35:0] current, delayed, delayed_held, leaving, leaving_held;
 
   always_ff @(posedge clk) begin

@@ -157,9 +157,11 @@ the carry into 5 p2 + 1. Stage 2 adds its three products in two levels, and
 the output rounding constant 2^18 is added to the centre sample (4 at bit
 16). The operands that each multiplier selects from the pair line are
 registered before the pre-add, which maps the four-way selects into fewer
-LUTs. None of this changes the arithmetic. It adds four word cycles of latency,
-so ``out_valid`` rises 17 cycles after the input sample that completes an
-output is presented (13 before).
+LUTs. The output saturation tests the top four bits of the rounded sum
+instead of comparing it, which saves two carry chains. None of this changes
+the arithmetic. It adds four word cycles of latency, so ``out_valid`` rises
+17 cycles after the input sample that completes an output is presented (13
+before).
 
 .. list-table::
    :header-rows: 1
@@ -229,10 +231,18 @@ schedule states. That is 1.79 us at 89.6 MHz, or 41 write intervals with the
 converter 5 ppm fast. The writer sees a freed entry at most 3 word cycles plus
 1 proc cycle after the read, so up to 2 more entries look occupied. A depth of
 64 therefore leaves 21 entries of margin. A depth of 16 was too small and
-dropped 345 to 405 pairs per sector in the top-level testbench. The FIFO sits
-in distributed RAM, so the depth costs no block RAM. The timing unit can stop
-reading for up to 62 write intervals (2.76 us) without
-a drop. A full FIFO drops the pair and the top level counts it.
+dropped 345 to 405 pairs per sector in the top-level testbench. The timing
+unit can stop reading for up to 62 write intervals (2.76 us) without a drop.
+A full FIFO drops the pair and the top level counts it.
+
+The FIFO keeps 36 bits of each entry in one EBR (512 x 36, of which 64
+entries are used) and the other 12 bits in distributed RAM. All 48 bits in
+distributed RAM took 519 LUT slots after packing (48 DPR16X4 at six slots
+each and a 4:1 read multiplexer), and the split takes 193 and one EBR, so
+the three sectors use three EBR to save about 980 LUT slots. Both parts are
+read on the proc clock into the same output register, so the FIFO behaves
+exactly as before. ``cdc_fifo`` makes this split for every FIFO of 64 entries
+or more, and the gearbox and link FIFOs (16 entries) stay in distributed RAM.
 
 Crossings
 ^^^^^^^^^
@@ -310,7 +320,7 @@ adds and the registered operand selects, are given for comparison.
      - EBR
      - FFs
    * - capture
-     - 279
+     - 256 + 20 = 276
      - 6 DPR16X4
      - 0
      - 0
@@ -321,8 +331,14 @@ adds and the registered operand selects, are given for comparison.
      - 3
      - 0
      - 1,086
-   * - ddc (each)
+   * - ddc (each), first pass
      - 336 + 400 = 736
+     - 0
+     - 3
+     - 0
+     - 1,485
+   * - ddc (each)
+     - 316 + 386 = 702
      - 0
      - 3
      - 0
@@ -333,16 +349,24 @@ adds and the registered operand selects, are given for comparison.
      - 6
      - 0
      - 2,432
-   * - capture and two ddc, synthesized together
+   * - capture and two ddc, synthesized together, first pass
      - 886 + 830 = 1,716
      - 6 DPR16X4
      - 6
      - 0
      - 3,230
+   * - capture and two ddc, synthesized together
+     - 899 + 784 = 1,683
+     - 6 DPR16X4
+     - 6
+     - 0
+     - 3,230
 
-That is 858 LUTs and 3 multipliers per antenna, against a budget of 1,100
-and 3. The decimator is 21% smaller than before, and it has 399 more
-flip-flops in its pipeline registers. Most of the remaining LUT4 cells are the
+That is 842 LUTs and 3 multipliers per antenna, against a budget of 1,100
+and 3. The first pass made the decimator 21% smaller and gave it 399 more
+flip-flops in its pipeline registers. The second pass replaced the two
+saturation compares, which takes one decimator from 822 to 784 TRELLIS_COMB
+after ``nextpnr-ecp5 --pack-only``. Most of the remaining LUT4 cells are the
 four-way operand selects of stage 2 (about 250).
 
 .. list-table::
@@ -353,31 +377,47 @@ four-way operand selects of stage 2 (about 250).
      - Seed 1
      - Seed 2
      - Seed 3
-   * - gear
+   * - gear, first pass
      - 180 MHz
      - 260.7 MHz
      - 248.6 MHz
      - 252.2 MHz
-   * - word
+   * - gear
+     - 180 MHz
+     - 245.7 MHz
+     - 243.3 MHz
+     -
+   * - word, first pass
      - 120 MHz
      - 172.4 MHz
      - 171.2 MHz
      - 176.9 MHz
-   * - ddc alone, out of context
+   * - word
+     - 120 MHz
+     - 169.8 MHz
+     - 175.3 MHz
+     -
+   * - ddc alone, out of context, first pass
      - 150 MHz
      - 182.6 MHz
      -
      -
+   * - ddc alone, out of context, ``--placer static``
+     - 150 MHz
+     - 181.8 MHz
+     - 177.0 MHz
+     -
 
 ``place.sh`` runs the decimator alone with nextpnr's default seed and reports
-177.2 MHz. Before the change the word clock reached 158.9, 155.3 and 151.7 MHz and the
-decimator alone 162.8 MHz.
+179.1 MHz (177.2 MHz after the first pass). Before the first pass the word
+clock reached 158.9, 155.3 and 151.7 MHz and the decimator alone 162.8 MHz.
+The second pass was placed with ``bash tb/frontend/place.sh 1 2``.
 
 The paths between the gear and word clocks, which are the synchronizer
 inputs only, have routed delays of 0.91 to 1.13 ns against the 7.44 ns gear
-period. The same script packs a variant with the FCO pad also on an IDDRX2F
-and fails if nextpnr accepts it, so the training choice is revisited when the
-tools change.
+period (0.94 to 1.15 ns after the second pass). The same script packs a
+variant with the FCO pad also on an IDDRX2F and fails if nextpnr accepts it,
+so the training choice is revisited when the tools change.
 
 Limits
 ^^^^^^

@@ -29,7 +29,8 @@ the interface note.
        flight, proc counters
    * - ``link_crc``
      - none
-     - CRC-32 of one 48-bit word, as a parity table
+     - CRC-32 of one 48-bit word, as a parity table on the state folded
+       into the top 32 data bits
    * - ``link_back``
      - link gear
      - group assembly, alignment timer, shift register, sent and cut toggles
@@ -55,6 +56,12 @@ output is registered once more in the fabric) and sends the CRC word. A
 four-word queue sits between the RAM and the link FIFO, and the arbiter
 sustains one word per proc cycle while the link FIFO takes them. The CRC runs
 one cycle behind the queue on a registered copy of each word.
+
+The cell RAM is marked ``no_rw_check``, which removes the collision bypass of
+its read port. A read is always of a committed cell and a write of the open
+cell of the same or another sector, and the free-space flag keeps a sector's
+write pointer within 127 words of its read pointer, so the two never share an
+address.
 
 Each word in the link FIFO carries start-of-cell and end-of-cell flags. A
 cell is in flight from the cycle its last word enters the link FIFO until the
@@ -236,34 +243,69 @@ Resources and timing
 
 Yosys 0.69 ``synth_ecp5`` of ``link`` and nextpnr-ecp5 0.11 out of context
 (``link_core``, because the ODDRX2F cells need real pads) on the 85k,
-CABGA381, speed 8, with targets of 150 MHz (proc) and 180 MHz (link gear):
+CABGA381, speed 8, with targets of 150 MHz (proc) and 180 MHz (link gear)
+and the nextpnr options of ``tb/link/ooc.sh``. TRELLIS_COMB is read from
+``nextpnr-ecp5 --pack-only`` of ``link_core``. The second column is the unit
+after the area pass described below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Result
-   * - LUT4
-     - 1,845
+     - Before
+     - After
+   * - LUT4 (``link``)
+     - 1,733
+     - 1,406
    * - CCU2C
      - 140
+     - 101
+   * - TRELLIS_COMB after packing (``link_core``)
+     - 2,371
+     - 1,834
    * - Flip-flops
      - 1,614
+     - 1,509
    * - DPR16X4 (link FIFO, output queue, cells in flight)
+     - 27
      - 27
    * - EBR (DP16KD)
      - 2
+     - 2
    * - MULT18X18D
      - 0
-   * - Fmax proc, seeds 1, 2, 3
-     - 169.3, 172.5, 171.8 MHz
-   * - Fmax link gear, seeds 1, 2, 3
-     - 197.1, 191.5, 214.9 MHz
+     - 0
+   * - Fmax proc
+     - 169.3, 172.5, 171.8 MHz (seeds 1 to 3)
+     - 172.2, 172.0 MHz (seeds 1 and 2)
+   * - Fmax link gear
+     - 197.1, 191.5, 214.9 MHz (seeds 1 to 3)
+     - 193.7, 204.7 MHz (seeds 1 and 2)
 
-The unit budget is 1,800 LUTs and 2 EBR. The worst routed crossing in each
-direction, on all three seeds, is a Gray pointer or an acknowledge toggle into
-the first stage of its synchronizer, at most 1.18 ns against the 7.44 ns gear
-and 8.93 ns proc periods.
+The pass keeps every output on the same cycle:
+
+- The CRC state and the top 32 data bits meet the same taps, so they are
+  XORed first and the parity table acts on 48 bits instead of 80.
+- The cell RAM lost its collision bypass (``no_rw_check``, above).
+- The idle group is loaded through the shift register flops' synchronous set
+  and reset, which leaves one LUT per bit for the shift, the stage and the
+  alignment group. The group flags are decoded a cycle ahead, because they
+  gate the stage writes.
+- The lost-cell and format-error counts are summed before the 16-bit
+  counters, and the space, queue and in-flight limits are tested on bits
+  instead of through compare chains. Pointers and counters of six bits or
+  fewer step in logic.
+
+After the pass the proc limit is the sent-cell counter (seed 1) or the cell
+RAM write address (seed 2), and the gear limit is the stage write enable,
+all with 3.5 to 4.5 ns of routing. The Fmax before the pass is from the
+earlier runs of ``tb/link/ooc.sh``, and the same flow gives 171.3 MHz (proc)
+and 202.4 MHz (gear) for it on seed 1 with the present tools.
+
+The unit budget is 1,800 LUTs and 2 EBR. In the runs before the pass, the
+worst routed crossing in each direction, on all three seeds, was a Gray
+pointer or an acknowledge toggle into the first stage of its synchronizer, at
+most 1.18 ns against the 7.44 ns gear and 8.93 ns proc periods.
 
 Verification
 ^^^^^^^^^^^^

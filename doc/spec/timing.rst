@@ -119,7 +119,8 @@ is the first sample that holds the maximum of a search.
    * - carrier estimate ``f_track``
      - s16, 2^-16 bin
    * - oscillator phase and increment
-     - 32 bits, 2^-32 turn, increment = ``f_track`` x 32
+     - 32 bits, 2^-32 turn, increment = ``f_track`` x 32 (the five low bits
+       are zero and are not stored)
    * - rotator
      - s16, 32,767 full scale, 512 phase steps per turn
    * - output
@@ -260,46 +261,59 @@ Resources and timing
 
 Out-of-context results of one unit, Yosys ``synth_ecp5`` and
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context``, 150 MHz
-target. The first column is the unit before the area changes listed below.
+target. The first column is the unit before the first area pass, the second
+after it, the third after the second pass. TRELLIS_COMB is read from
+``nextpnr-ecp5 --pack-only``. The Fmax of the second pass is from
+``--placer static`` with seeds 1 and 2.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Before
-     - After
+     - First pass
+     - Second pass
      - Budget
    * - LUT4 + 2 x CCU2C
      - 1,966 + 1,272 = 3,238
      - 1,273 + 948 = 2,221
+     - 1,151 + 780 = 1,931
      - 2,600
    * - TRELLIS_COMB after packing
      - 3,560
      - 2,475
+     - 2,117
      -
    * - Flip-flops
      - 2,365
      - 2,301
+     - 2,090
      -
    * - EBR
+     - 5
      - 5
      - 5
      - 5
    * - MULT18X18D
      - 4
      - 4
+     - 4
      - 4 (plan 6)
-   * - Fmax, seeds 1, 2 and 3
-     - 167.6, 167.4 and 171.4 MHz
-     - 162.2, 165.3 and 165.2 MHz
+   * - Fmax
+     - 167.6, 167.4 and 171.4 MHz (seeds 1 to 3)
+     - 162.2, 165.3 and 165.2 MHz (seeds 1 to 3)
+     - 156.6 and 172.2 MHz (seeds 1 and 2)
      - 150 MHz
    * - Cycles per symbol period
      - 7,838
      - 7,854
+     - 7,854
      - 8,192
 
-The LUT count is 31% below the earlier figure and within the budget. The
-changes were these:
+After the second pass, seed 1 is limited by a derotating multiplier, from its
+operand register to its product register with 2.9 ns of routing.
+
+The changes of the first pass were these:
 
 - The CORDIC complements its shifted copies instead of its adder inputs and
   takes the missing 1 as a carry in, turns a negative x by the ones'
@@ -316,10 +330,31 @@ changes were these:
   rounding constant enters with k1. Every add has two inputs, because Yosys
   maps a sum of three or more operands into LUT-based compressors.
 
+The second pass changed no arithmetic and no schedule:
+
+- Yosys gives every relational operator its own carry chain, and nextpnr adds
+  a feed-in cell to each chain. Compares against constants (the search window,
+  the loss threshold, the prefix window, the lock wrap) are therefore written
+  bit by bit, and so are the rounding increment and the saturation of the
+  9-bit quantizer.
+- Both correlator lines are marked ``no_rw_check``, which removes the
+  collision bypass of the two block RAM read ports (about 70 LUTs). The
+  sample line is read and written in different cycles. The product line's
+  read and write meet when takes are three cycles apart, but the read then
+  belongs to the next sample and its address is one further on.
+- The acquisition count and the symbol position are never live in the same
+  mode, so they share one register and one adder.
+- The fill count became two flags (2,048 and 2,560 samples since the clear),
+  the vote moves up or down through one adder, the rounding of the frequency
+  update is the carry into its adder, and the phase and its increment no
+  longer store the five low bits, which are always zero.
+- The position step at T1 compares |vote_sum| with half the vote count in one
+  adder (the ones' complement of a negative vote and its sign as the carry
+  in) instead of two compares of twice the vote against the count.
+
 The largest parts are now the two derotating multipliers with their
-pre-adders and recombining adders (187 LUTs for one synthesized alone, and the
-second shares its coefficient side), the CORDIC (268), the rotator table
-(117), the metric and sums, and the control.
+pre-adders and recombining adders, the CORDIC, the rotator table (about 120
+LUTs), the metric and sums, and the control.
 
 Verification
 ------------
