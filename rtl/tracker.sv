@@ -93,10 +93,11 @@ module tracker
   logic [107:0] h_wdata, w_wdata;
 
   logic [11:0]  sym_raddr;
-  logic [1:0]   sym_bank, sym_bank_d, sym_bank_q;
+  logic [1:0]   sym_bank, sym_bank_d;
   logic [35:0]  sym0_out [3], sym1_out [3];
 
-  assign sym_raddr = 12'(read_used) + (read_slot ? 12'd1536 : 12'd0);
+  // slot 1 starts at 1,536, so only the bank bits see the slot
+  assign sym_raddr = {read_slot ? 3'(read_used[10:9]) + 3'd3 : 3'(read_used[10:9]), read_used[8:0]};
   assign sym_bank  = sym_raddr[11:10];
 
   for (genvar b = 0; b < 3; b++) begin : g_sym
@@ -109,14 +110,14 @@ module tracker
       if (sw_valid[1] && sw_addr[1][11:10] == 2'(b)) bank1[sw_addr[1][9:0]] <= sw_data[1];
       word0 <= bank0[sym_raddr[9:0]];
       word1 <= bank1[sym_raddr[9:0]];
-      sym0_out[b] <= word0;
-      sym1_out[b] <= word1;
+      sym0_out[b] <= sym_bank_d == 2'(b) ? word0 : '0;
+      sym1_out[b] <= sym_bank_d == 2'(b) ? word1 : '0;
     end
   end
 
   // The estimator owns both H ports while granted, and its read and write
   // addresses are separate because it reads one bin while writing another.
-  logic [1:0]   h_bank, h_bank_d, w_bank, w_bank_d;
+  logic [1:0]   h_bank, w_bank;
   logic [10:0]  h_raddr;
   logic [107:0] h_out [3], w_out [3];
 
@@ -133,31 +134,30 @@ module tracker
       if (w_we && w_waddr[10:9] == 2'(b)) wbank[w_waddr[8:0]] <= w_wdata;
       hword <= hbank[h_raddr[8:0]];
       wword <= wbank[w_read_used[8:0]];
-      h_out[b] <= hword;
-      w_out[b] <= wword;
+      h_out[b] <= h_bank == 2'(b) ? hword : '0;
+      w_out[b] <= w_bank == 2'(b) ? wword : '0;
     end
   end
 
-  // bank selects follow the data: address cycle, RAM register, output register
+  // Bank selects follow the data from the address cycle to the RAM register.
+  // A bank output register that is not selected is cleared through its
+  // synchronous reset, so the bank multiplexer is an OR.
   always_ff @(posedge clk) begin
     sym_bank_d <= sym_bank;
-    sym_bank_q <= sym_bank_d;
     h_bank     <= h_raddr[10:9];
-    h_bank_d   <= h_bank;
     w_bank     <= w_read_used[10:9];
-    w_bank_d   <= w_bank;
   end
 
-  // The datapath takes each word on a known phase, so the multiplexers feed
+  // The datapath takes each word on a known phase, so the H and W words feed
   // its registers directly. The symbol words are taken only at the end of
   // the slot, so they get one more register to relieve the block RAM path.
   always_ff @(posedge clk) begin
-    y0_word <= sym0_out[sym_bank_q];
-    y1_word <= sym1_out[sym_bank_q];
+    y0_word <= sym0_out[0] | sym0_out[1] | sym0_out[2];
+    y1_word <= sym1_out[0] | sym1_out[1] | sym1_out[2];
   end
 
-  assign h_word    = h_out[h_bank_d];
-  assign w_word    = w_out[w_bank_d];
+  assign h_word    = h_out[0] | h_out[1] | h_out[2];
+  assign w_word    = w_out[0] | w_out[1] | w_out[2];
   assign est_rdata = h_word;
 
   // SYMBOL SLOTS
@@ -281,7 +281,7 @@ module tracker
         end
 
         sw_valid[a] <= bv[a] && active && !bu[a][11];
-        sw_addr[a]  <= 12'(bu[a][10:0]) + (slot ? 12'd1536 : 12'd0);
+        sw_addr[a]  <= {slot ? 3'(bu[a][10:9]) + 3'd3 : 3'(bu[a][10:9]), bu[a][8:0]};
         sw_data[a]  <= bd[a];
 
         port_active[a] <= active && !(bv[a] && bl[a]);
@@ -441,7 +441,7 @@ module tracker
   pass_t       pass;
   logic [10:0] position;
   logic [4:0]  drain;
-  logic [23:0] phase_sum, slope, theta, theta_pair, span;
+  logic [23:0] phase_sum, slope, theta, theta_pair;
   logic [23:0] sum_angle;
   logic        busy_slot;
   logic [31:0] header, header_status;
@@ -520,14 +520,21 @@ module tracker
 
   // start phases, settled a few cycles after phase_sum or slope changes
   logic [23:0] slope_768, slope_769, pilot_start, main_start;
-  logic signed [35:0] scale_high, scale_low;
+  logic signed [35:0] scale_11, scale_1364;
 
   always_ff @(posedge clk) begin
     slope_768   <= (slope << 9) + (slope << 8);
     slope_769   <= slope_768 + slope;
-    pilot_start <= phase_sum - slope_768 + (slope << 2);
     main_start  <= phase_sum - slope_768;
+    pilot_start <= main_start + (slope << 2);
   end
+
+  // slope plus round(span 2^-20), the rounding bit riding on an extra low bit
+  function automatic logic [23:0] add_span(input logic [23:0] slope_in, input logic signed [35:0] span);
+    logic [24:0] t;
+    t = {slope_in, 1'b1} + {24'(span >>> 20), span[19]};
+    return 24'(t >> 1);
+  endfunction
 
   assign cordic_x = pass == FIT_SUM ? sum_re : slope_re;
   assign cordic_y = pass == FIT_SUM ? sum_im : slope_im;
@@ -541,7 +548,6 @@ module tracker
       slope         <= '0;
       theta         <= '0;
       theta_pair    <= '0;
-      span          <= '0;
       sum_angle     <= '0;
       busy_slot     <= 1'b0;
       header        <= '0;
@@ -637,22 +643,21 @@ module tracker
         FIT_SLOPE:
           if (cordic_done) pass <= SCALE_PARTS;
 
-        // span times 2^20 / 769, as shifts: 1364 = 1024 + 256 + 64 + 16 + 4
+        // span times 2^20 / 769, as shifts: 1364 = 4 x 11 x 31
         SCALE_PARTS: begin
-          scale_high <= (36'(signed'(cordic_angle)) <<< 10) + (36'(signed'(cordic_angle)) <<< 8);
-          scale_low  <= (36'(signed'(cordic_angle)) <<< 6) + (36'(signed'(cordic_angle)) <<< 4)
-                        + (36'(signed'(cordic_angle)) <<< 2);
-          pass       <= SCALE_SUM;
+          scale_11 <= (36'(signed'(cordic_angle)) <<< 3) + (36'(signed'(cordic_angle)) <<< 1)
+                      + 36'(signed'(cordic_angle));
+          pass     <= SCALE_SUM;
         end
 
         SCALE_SUM: begin
-          span <= 24'((scale_high + scale_low + 36'sd524288) >>> 20);
-          pass <= FIT_APPLY;
+          scale_1364 <= (scale_11 <<< 7) - (scale_11 <<< 2);
+          pass       <= FIT_APPLY;
         end
 
         FIT_APPLY: begin
           phase_sum <= phase_sum + sum_angle;
-          slope     <= slope + span;
+          slope     <= add_span(slope, scale_1364);
           drain     <= '0;
           pass      <= FIT_SETTLE;
         end

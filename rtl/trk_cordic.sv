@@ -51,24 +51,27 @@ module trk_cordic
             state <= SCALE;
           end
 
-        // operands below 2^22 first, then the half turn for x < 0
-        SCALE:
+        // Operands below 2^22 first, then the half turn for x < 0. The start
+        // values are loaded on every scaling cycle, and only the last load
+        // counts, so the range test drives just the shift and the state.
+        SCALE: begin
+          if (x < 0) begin
+            xr    <= -26'(x);
+            yr    <= -26'(y);
+            angle <= 24'h800000;
+          end else begin
+            xr    <= 26'(x);
+            yr    <= 26'(y);
+            angle <= '0;
+          end
+          step <= '0;
           if (!(&x[43:22] || ~|x[43:22]) || !(&y[43:22] || ~|y[43:22])) begin
             x <= x >>> 1;
             y <= y >>> 1;
           end else begin
-            if (x < 0) begin
-              xr    <= -26'(x);
-              yr    <= -26'(y);
-              angle <= 24'h800000;
-            end else begin
-              xr    <= 26'(x);
-              yr    <= 26'(y);
-              angle <= '0;
-            end
-            step  <= '0;
             state <= SHIFT;
           end
+        end
 
         // shifts and adds on alternate cycles
         SHIFT: begin

@@ -169,12 +169,13 @@ module trk_datapath
     end
 
   // USED INDEX AT LATER STAGES
-  // Main and inversion passes issue every used index once in ascending
-  // order, so the index at a stage is the count of such bins that have left
-  // it. This replaces carrying 11 bits through every stage. Pilot bins are
-  // not counted and read nothing beyond X0 that is used.
-  localparam int TAPS = 6;
-  localparam int TAP_STAGE [TAPS] = '{3, 8, 12, 16, 26, 35};
+  // The index rides with the metadata up to X16. Main and inversion passes
+  // issue every used index once in ascending order, so the index at X26 and
+  // X35 is the count of such bins that have left the stage, which saves
+  // carrying 11 bits through 19 more stages. Pilot bins are not counted and
+  // read nothing beyond X0 that is used.
+  localparam int TAPS = 2;
+  localparam int TAP_STAGE [TAPS] = '{26, 35};
 
   logic [10:0] tap_used [TAPS];
 
@@ -212,7 +213,7 @@ module trk_datapath
   // X16. A word arrives two cycles after its address, so the X8 and X12
   // reads land on phases 0 and 1 of the next slot.
   assign read_used   = meta[0].used;
-  assign w_read_used = tap_used[0];
+  assign w_read_used = meta[3].used;
 
   // The address is registered for the phase that follows, so the store
   // address comes from a flip-flop. The phase 0 address is the bin that
@@ -220,9 +221,9 @@ module trk_datapath
   always_ff @(posedge clk)
     case (phase)
       2'd0: h_read_used <= meta[0].used;
-      2'd1: h_read_used <= tap_used[1];
-      2'd2: h_read_used <= tap_used[2];
-      default: h_read_used <= tap_used[4];
+      2'd1: h_read_used <= meta[8].used;
+      2'd2: h_read_used <= meta[12].used;
+      default: h_read_used <= tap_used[0];
     endcase
 
   // X1 STORE WORDS
@@ -245,10 +246,11 @@ module trk_datapath
     end
 
   // LATER READS OF H AND W
-  // X9 takes parts 0 and 1 straight from the store word on phase 0.
+  // X9 takes parts 0 and 1 straight from the store word on phase 0, and so
+  // does the zero-forcing b operand in X4.
   logic signed [12:0] hm_9 [2:7], hm_13 [8], mn_27 [8], mn_28 [8];
   logic [3:0]         he_13;
-  logic signed [12:0] wm_4 [8];
+  logic signed [12:0] wm_4 [2:7];
 
   always_ff @(posedge clk) begin
     if (phase == 2'd0)
@@ -261,14 +263,17 @@ module trk_datapath
       for (int n = 0; n < 8; n++) mn_27[n] <= mant(h_word, n);
     if (adv) begin
       mn_28 <= mn_27;
-      for (int n = 0; n < 8; n++) wm_4[n] <= mant(w_word, n);
+      for (int n = 2; n < 8; n++) wm_4[n] <= mant(w_word, n);
     end
   end
 
 
   // ROTATION AND NEWTON UNIT
   // Phases 0 and 1 rotate the bin in X1, phases 2 and 3 run the reciprocal
-  // Newton step for the bins in X22 and X24.
+  // Newton step for the bins in X22 and X24. y takes the 19-bit sum of parts,
+  // and |cos| + |sin| stays below 2^17. A Newton factor goes on b as an
+  // imaginary part, so its product is the imaginary result and no sum of
+  // parts leaves 18 bits.
   s18_t rot_ar, rot_ai, rot_br, rot_bi;
   logic signed [36:0] rot_pr, rot_pi;
   logic [16:0] qh_22, r0_22, r0_24;
@@ -279,13 +284,13 @@ module trk_datapath
     case (phase)
       2'd0: begin rot_ar = y0_1[35:18]; rot_ai = y0_1[17:0]; rot_br = cos1; rot_bi = nsin1; end
       2'd1: begin rot_ar = y1_1[35:18]; rot_ai = y1_1[17:0]; rot_br = cos1; rot_bi = nsin1; end
-      2'd2: begin rot_ar = s18_t'(qh_22); rot_br = s18_t'(r0_22); end
-      default: begin rot_ar = s18_t'(r0_24); rot_br = e2_24; end
+      2'd2: begin rot_ar = s18_t'(qh_22); rot_bi = s18_t'(r0_22); end
+      default: begin rot_ar = s18_t'(r0_24); rot_bi = e2_24; end
     endcase
   end
 
-  trk_cmul rot_unit (.clk, .a_re(rot_ar), .a_im(rot_ai), .b_re(rot_br), .b_im(rot_bi),
-                     .p_re(rot_pr), .p_im(rot_pi));
+  trk_cmul #(.WIDE(1'b1)) rot_unit (.clk, .a_re(rot_ar), .a_im(rot_ai), .b_re(rot_br), .b_im(rot_bi),
+                                    .p_re(rot_pr), .p_im(rot_pi));
 
   // X2 ROTATED BIN
   s18_t yr_2 [2], yi_2 [2];
@@ -301,8 +306,8 @@ module trk_datapath
         yr_2[1] <= round_sat18(48'(rot_pr), 16);
         yi_2[1] <= round_sat18(48'(rot_pi), 16);
       end
-      2'd1: newton_p_23 <= rot_pr;
-      default: newton_r_25 <= rot_pr;
+      2'd1: newton_p_23 <= rot_pi;
+      default: newton_r_25 <= rot_pi;
     endcase
   end
 
@@ -348,7 +353,7 @@ module trk_datapath
     end
   end
 
-  trk_delay #(.WIDTH(72), .DELAY(6)) ym_delay (
+  trk_delay #(.WIDTH(72), .DELAY(6), .RAM(1'b1)) ym_delay (
     .clk, .rst, .enable(adv), .d({ymr[0], ymr[1], ymi[0], ymi[1]}),
     .q({ymr_10[0], ymr_10[1], ymi_10[0], ymi_10[1]})
   );
@@ -358,6 +363,7 @@ module trk_datapath
   // u = H_r0 +- H_r1, P u is one of +-(u_re - u_im) and +-(u_re + u_im).
   logic signed [13:0] ur_2 [2], ui_2 [2];
   logic signed [14:0] sum_3 [2], diff_3 [2];
+  s18_t               hpr_3 [2], nhpi_3 [2];
 
   function automatic logic signed [14:0] add_sub(input logic signed [13:0] a, input logic signed [13:0] b,
                                                  input logic subtract);
@@ -366,6 +372,14 @@ module trk_datapath
     return t[15:1];
   endfunction
 
+  // P = +-1 +-j: (diff, sum), (-sum, diff), (sum, -diff), (-diff, -sum),
+  // kept conjugated for the correlation
+  always_comb
+    for (int r = 0; r < 2; r++) begin
+      hpr_3[r]  = negate_if(18'(^meta[3].code[1:0] ? sum_3[r] : diff_3[r]), meta[3].code[0]);
+      nhpi_3[r] = negate_if(18'(^meta[3].code[1:0] ? diff_3[r] : sum_3[r]), !meta[3].code[1]);
+    end
+
   always_ff @(posedge clk)
     if (adv) begin
       for (int r = 0; r < 2; r++) begin
@@ -373,63 +387,78 @@ module trk_datapath
         ui_2[r] <= 14'(add_sub(hm_1[4 * r + 1], hm_1[4 * r + 3], meta[1].code[2]));
         sum_3[r]  <= add_sub(ur_2[r], ui_2[r], 1'b0);
         diff_3[r] <= add_sub(ur_2[r], ui_2[r], 1'b1);
-        // P = +-1 +-j: (diff, sum), (-sum, diff), (sum, -diff), (-diff, -sum),
-        // kept conjugated for the correlation
-        hpr_4[r]  <= negate_if(18'(^meta[3].code[1:0] ? sum_3[r] : diff_3[r]), meta[3].code[0]);
-        nhpi_4[r] <= negate_if(18'(^meta[3].code[1:0] ? diff_3[r] : sum_3[r]), !meta[3].code[1]);
+        hpr_4[r]  <= hpr_3[r];
+        nhpi_4[r] <= nhpi_3[r];
       end
     end
 
   // ZERO-FORCING UNIT
-  // In the pilot pass phase 2 forms the slope term c_(m+96) conj(c_m) of the
-  // pair in X9, which lands on phase 1 of X10. The main pass never has a
-  // bin in X4 while a pilot is in X9, because the fit lies between them.
+  // y takes the 19-bit sum of parts, so W, H p and the earlier pilot go on
+  // b. In the pilot pass phases 2 and 3 form the slope term
+  // c_(m+96) conj(c_m) of the pair in X9 as c_(m+96) c_m,re and
+  // c_(m+96) (-j c_m,im), which land on phases 1 and 2 of X10. The
+  // symmetric limit of c keeps both within 18 bits. The main pass never has
+  // a bin in X4 while a pilot is in X9, because the fit lies between them.
+  // Products for a stage without a pilot are not used.
   s18_t zf_ar, zf_ai, zf_br, zf_bi;
   logic signed [36:0] zf_pr, zf_pi;
-  s18_t cqr [7:9], cqi [7:9], prev_cqr, prev_cqi;
-  logic signed [36:0] pair_r_10, pair_i_10;
+  s18_t cqr [7:9], cqi [7:9], prev_cqr, prev_ncqi;
+  logic [2:0] zf_select;                     // pilot in X4 or X9, phase
 
   always_ff @(posedge clk)
     if (adv && meta[9].valid && meta[9].mode == MODE_PILOT) begin
-      prev_cqr <= cqr[9];
-      prev_cqi <= cqi[9];
+      prev_cqr  <= cqr[9];
+      prev_ncqi <= -cqi[9];
+    end
+
+  // The a select is registered a cycle ahead, and so is b itself, so the
+  // sums of b parts start from flip-flops. On phase 3, b for phase 0 comes
+  // from the W word and H p that X4 loads on the same edge.
+  s18_t zf_br_next, zf_bi_next;
+
+  function automatic logic pilot_pass(input meta_t early, input meta_t late);
+    return early.mode == MODE_PILOT || (late.valid && late.mode == MODE_PILOT);
+  endfunction
+
+  always_ff @(posedge clk)
+    zf_select <= {adv ? pilot_pass(meta[3], meta[8]) : pilot_pass(meta[4], meta[9]), phase + 2'd1};
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      if (pilot_pass(meta[3], meta[8])) begin
+        zf_br_next <= hpr_3[0];
+        zf_bi_next <= nhpi_3[0];
+      end else begin
+        zf_br_next <= 18'(mant(w_word, 0));
+        zf_bi_next <= 18'(mant(w_word, 1));
+      end
+    end else begin
+      case ({zf_select[2], 2'(phase + 2'd1)})
+        3'd1: begin zf_br_next <= 18'(wm_4[2]); zf_bi_next <= 18'(wm_4[3]); end
+        3'd2: begin zf_br_next <= 18'(wm_4[4]); zf_bi_next <= 18'(wm_4[5]); end
+        3'd3: begin zf_br_next <= 18'(wm_4[6]); zf_bi_next <= 18'(wm_4[7]); end
+        3'd5: begin zf_br_next <= hpr_4[1]; zf_bi_next <= nhpi_4[1]; end
+        3'd6: begin zf_br_next <= prev_cqr; zf_bi_next <= '0; end
+        default: begin zf_br_next <= '0; zf_bi_next <= prev_ncqi; end
+      endcase
     end
 
   always_comb begin
-    zf_ar = '0; zf_ai = '0; zf_br = '0; zf_bi = '0;
-    if (phase == 2'd2 && meta[9].valid && meta[9].mode == MODE_PILOT) begin
-      zf_ar = cqr[9];
-      zf_ai = cqi[9];
-      zf_br = prev_cqr;
-      zf_bi = -prev_cqi;
-    end else if (meta[4].mode == MODE_PILOT) begin
-      if (!phase[1]) begin
-        zf_ar = ymr[phase[0]];
-        zf_ai = ymi[phase[0]];
-        zf_br = hpr_4[phase[0]];
-        zf_bi = nhpi_4[phase[0]];
-      end
-    end else begin
-      case (phase)
-        2'd0: begin zf_ar = 18'(wm_4[0]); zf_ai = 18'(wm_4[1]); end
-        2'd1: begin zf_ar = 18'(wm_4[2]); zf_ai = 18'(wm_4[3]); end
-        2'd2: begin zf_ar = 18'(wm_4[4]); zf_ai = 18'(wm_4[5]); end
-        default: begin zf_ar = 18'(wm_4[6]); zf_ai = 18'(wm_4[7]); end
-      endcase
-      zf_br = ymr[phase[0]];
-      zf_bi = ymi[phase[0]];
-    end
+    zf_ar = zf_select[2:1] == 2'b11 ? cqr[9] : ymr[zf_select[0]];
+    zf_ai = zf_select[2:1] == 2'b11 ? cqi[9] : ymi[zf_select[0]];
+    zf_br = zf_br_next;
+    zf_bi = zf_bi_next;
   end
 
-  trk_cmul zf_unit (.clk, .a_re(zf_ar), .a_im(zf_ai), .b_re(zf_br), .b_im(zf_bi),
-                    .p_re(zf_pr), .p_im(zf_pi));
+  trk_cmul #(.WIDE(1'b1)) zf_unit (.clk, .a_re(zf_ar), .a_im(zf_ai), .b_re(zf_br), .b_im(zf_bi),
+                                   .p_re(zf_pr), .p_im(zf_pi));
 
   // X5 ZERO-FORCING SUMS
   // The first product of each row carries the rounding half LSB of the
   // output shift, so X7 needs no adder.
   logic signed [32:0] hold_r_5, hold_i_5, accr_5 [2], acci_5 [2];
   logic [3:0]  amount_4, amount_5;          // output shift less 3
-  logic [32:0] half_4, half_5;
+  logic [32:0] half_4, half;
 
   always_ff @(posedge clk)
     if (adv) begin
@@ -437,24 +466,17 @@ module trk_datapath
       half_4   <= meta[3].mode == MODE_PILOT ? 33'd1 << 12 : 33'd1 << (5'(w_word[3:0]) + 5'd2);
     end
 
+  // The first products of the two rows land on phase 3 of X4 and phase 1
+  // of X5, so the half is held from phase 2 of X4 and one adder serves both.
   always_ff @(posedge clk) begin
-    if (adv) begin
-      amount_5 <= amount_4;
-      half_5   <= half_4;
-    end
+    if (adv) amount_5 <= amount_4;
+    if (phase == 2'd2) half <= half_4;
     case (phase)
-      2'd3: begin hold_r_5 <= 33'(zf_pr) + half_4; hold_i_5 <= 33'(zf_pi) + half_4; end
+      2'd3, 2'd1: begin hold_r_5 <= 33'(zf_pr) + half; hold_i_5 <= 33'(zf_pi) + half; end
       2'd0: begin accr_5[0] <= hold_r_5 + 33'(zf_pr); acci_5[0] <= hold_i_5 + 33'(zf_pi); end
-      2'd1: begin hold_r_5 <= 33'(zf_pr) + half_5; hold_i_5 <= 33'(zf_pi) + half_5; end
       default: begin accr_5[1] <= hold_r_5 + 33'(zf_pr); acci_5[1] <= hold_i_5 + 33'(zf_pi); end
     endcase
   end
-
-  always_ff @(posedge clk)
-    if (phase == 2'd1) begin
-      pair_r_10 <= zf_pr;
-      pair_i_10 <= zf_pi;
-    end
 
   // X6 ROUNDED VALUES
   // One pair of shifters serves both rows, row 0 on phase 1 and row 1 on
@@ -594,16 +616,16 @@ module trk_datapath
     err_bi = di[phase[0]];
   end
 
-  trk_cmul #(.NARROW(1'b1)) err_unit (.clk, .a_re(err_ar), .a_im(err_ai), .b_re(err_br), .b_im(err_bi),
-                                      .p_re(err_pr), .p_im(err_pi));
+  trk_cmul err_unit (.clk, .a_re(err_ar), .a_im(err_ai), .b_re(err_br), .b_im(err_bi),
+                     .p_re(err_pr), .p_im(err_pi));
 
   // X10 H d
-  // The rounding half LSB of H d rides on the first product of each row.
-  logic signed [37:0] hold_r_10, hold_i_10, hdr_10 [2], hdi_10 [2];
+  logic signed [36:0] hold_r_10, hold_i_10;
+  logic signed [37:0] hdr_10 [2], hdi_10 [2];
 
   always_ff @(posedge clk)
     case (phase)
-      2'd3, 2'd1: begin hold_r_10 <= 38'(err_pr) + 38'sd2048; hold_i_10 <= 38'(err_pi) + 38'sd2048; end
+      2'd3, 2'd1: begin hold_r_10 <= err_pr; hold_i_10 <= err_pi; end
       2'd0: begin hdr_10[0] <= hold_r_10 + 38'(err_pr); hdi_10[0] <= hold_i_10 + 38'(err_pi); end
       default: begin hdr_10[1] <= hold_r_10 + 38'(err_pr); hdi_10[1] <= hold_i_10 + 38'(err_pi); end
     endcase
@@ -614,31 +636,41 @@ module trk_datapath
       sum_re <= '0; sum_im <= '0; slope_re <= '0; slope_im <= '0;
     end else if (fit_clear) begin
       sum_re <= '0; sum_im <= '0; slope_re <= '0; slope_im <= '0;
-    end else if (adv) begin
-      if (meta[7].valid && meta[7].mode == MODE_PILOT) begin
+    end else begin
+      if (adv && meta[7].valid && meta[7].mode == MODE_PILOT) begin
         sum_re <= 48'(26'(sum_re) + 26'(cqr[7]));
         sum_im <= 48'(26'(sum_im) + 26'(cqi[7]));
       end
-      if (meta[10].valid && meta[10].mode == MODE_PILOT && meta[10].odd) begin
-        slope_re <= 48'(44'(slope_re) + 44'(pair_r_10));
-        slope_im <= 48'(44'(slope_im) + 44'(pair_i_10));
+      // both halves of the slope term, on phases 1 and 2 of X10
+      if (^phase && meta[10].valid && meta[10].mode == MODE_PILOT && meta[10].odd) begin
+        slope_re <= 48'(44'(slope_re) + 44'(zf_pr));
+        slope_im <= 48'(44'(slope_im) + 44'(zf_pi));
       end
     end
 
   // X11 ERROR, X12 SATURATED ERROR
+  // y - round(H d 2^-12) as y - floor(H d 2^-12) - bit 11, the last term
+  // riding on an extra low bit of the subtraction.
   logic signed [26:0] dr_11 [2], di_11 [2];
   s18_t er_12 [2], ei_12 [2];
+
+  function automatic logic signed [26:0] error_of(input logic signed [17:0] y, input logic signed [37:0] hd);
+    logic [27:0] t;
+    t = {27'(y), 1'b0} - {27'(hd >>> 12), hd[11]};
+    return t[27:1];
+  endfunction
 
   always_ff @(posedge clk)
     if (adv)
       for (int r = 0; r < 2; r++) begin
-        dr_11[r] <= 27'(ymr_10[r]) - 27'(hdr_10[r] >>> 12);
-        di_11[r] <= 27'(ymi_10[r]) - 27'(hdi_10[r] >>> 12);
+        dr_11[r] <= error_of(ymr_10[r], hdr_10[r]);
+        di_11[r] <= error_of(ymi_10[r], hdi_10[r]);
         er_12[r] <= sat18(48'(dr_11[r]));
         ei_12[r] <= sat18(48'(di_11[r]));
       end
 
   // UPDATE UNIT
+  // e conj(d), with the error taking the 19-bit sum of parts
   s18_t upd_ar, upd_ai, upd_br, upd_bi;
   logic signed [36:0] upd_pr, upd_pi;
 
@@ -646,25 +678,23 @@ module trk_datapath
     upd_ar = er_12[phase[1]];
     upd_ai = ei_12[phase[1]];
     upd_br = dr_12[phase[0]];
-    upd_bi = -di_12[phase[0]];
+    upd_bi = di_12[phase[0]];
   end
 
-  trk_cmul upd_unit (.clk, .a_re(upd_ar), .a_im(upd_ai), .b_re(upd_br), .b_im(upd_bi),
-                     .p_re(upd_pr), .p_im(upd_pi));
+  trk_cmul #(.WIDE(1'b1), .CONJ(1'b1)) upd_unit (.clk, .a_re(upd_ar), .a_im(upd_ai), .b_re(upd_br),
+                                                 .b_im(upd_bi), .p_re(upd_pr), .p_im(upd_pi));
 
   // X13 LMS STEPS
-  logic signed [17:0] step_13 [8];
-
-  // round half up as the shifted value plus the bit below it
-  function automatic logic signed [17:0] step_of(input logic signed [36:0] p);
-    logic signed [36:0] t;
-    t = p >>> UPDATE_SHIFT;
-    return t[17:0] + 18'(p[UPDATE_SHIFT - 1]);
-  endfunction
+  // A step is kept as its shifted value and the rounding bit below it, and
+  // the bit is added as the mantissa is updated.
+  logic signed [15:0] step_13 [8];
+  logic [7:0]         step_round_13;
 
   always_ff @(posedge clk) begin
-    step_13[2 * ((phase + 1) % 4)]     <= step_of(upd_pr);
-    step_13[2 * ((phase + 1) % 4) + 1] <= step_of(upd_pi);
+    step_13[2 * ((phase + 1) % 4)]           <= 16'(upd_pr >>> UPDATE_SHIFT);
+    step_13[2 * ((phase + 1) % 4) + 1]       <= 16'(upd_pi >>> UPDATE_SHIFT);
+    step_round_13[2 * ((phase + 1) % 4)]     <= upd_pr[UPDATE_SHIFT - 1];
+    step_round_13[2 * ((phase + 1) % 4) + 1] <= upd_pi[UPDATE_SHIFT - 1];
   end
 
   // X14 UPDATED MANTISSAS, X15 RENORMALIZE TEST, X16 NEW H
@@ -677,8 +707,11 @@ module trk_datapath
 
   always_ff @(posedge clk)
     if (adv) begin
-      for (int n = 0; n < 8; n++)
-        n_14[n] <= 16'(hm_13[n]) + 16'(step_13[n]);
+      for (int n = 0; n < 8; n++) begin
+        logic [16:0] t;
+        t = {16'(hm_13[n]), 1'b1} + {step_13[n], step_round_13[n]};
+        n_14[n] <= t[16:1];
+      end
       exp_14 <= he_13;
 
       begin
@@ -695,16 +728,33 @@ module trk_datapath
         exp_15    <= exp_14;
       end
 
-      // only a halved mantissa can still be out of range
-      for (int n = 0; n < 8; n++)
-        if (grow_15)
-          mn[n] <= round_sat13(48'(n_15[n]));
-        else if (shrink_15)
-          mn[n] <= {n_15[n][11:0], 1'b0};
-        else
-          mn[n] <= sat13(48'(n_15[n]));
       expn <= grow_15 ? exp_15 + 4'd1 : shrink_15 ? exp_15 - 4'd1 : exp_15;
     end
+
+  // One pair of mantissas per phase, pair k on phase k of X15. The H write
+  // (phase 0) and the determinant unit (phases 0 and 1) still read the
+  // previous bin's pairs, because each pair is replaced only after its last
+  // read. Only a halved mantissa can still be out of range.
+  function automatic logic signed [12:0] new_mantissa(input logic signed [15:0] n, input logic grow,
+                                                      input logic shrink);
+    if (grow) return round_sat13(48'(n));
+    if (shrink) return {n[11:0], 1'b0};
+    return sat13(48'(n));
+  endfunction
+
+  // Each pair is selected a cycle ahead, pair 0 straight from X14, so the
+  // multiplexer stays off the rounding path. The write select is a local
+  // copy of the phase, off the phase register's large fanout.
+  logic signed [15:0] pair_n [2];
+  logic [1:0] pair_phase;
+
+  always_ff @(posedge clk) begin
+    if (adv) pair_n <= '{n_14[0], n_14[1]};
+    else     pair_n <= '{n_15[{2'(phase + 2'd1), 1'b0}], n_15[{2'(phase + 2'd1), 1'b1}]};
+    pair_phase <= phase + 2'd1;
+    mn[2 * pair_phase]     <= new_mantissa(pair_n[0], grow_15, shrink_15);
+    mn[2 * pair_phase + 1] <= new_mantissa(pair_n[1], grow_15, shrink_15);
+  end
 
   always_comb begin
     h_wdata = '0;
@@ -713,7 +763,7 @@ module trk_datapath
   end
 
   assign h_we    = phase == 2'd0 && meta[16].valid && meta[16].mode == MODE_MAIN;
-  assign h_waddr = tap_used[3];
+  assign h_waddr = meta[16].used;
 
   // DETERMINANT UNIT
   // Phases 0 and 1 form the determinant of X16, phase 2 the squared
@@ -736,7 +786,7 @@ module trk_datapath
     endcase
   end
 
-  trk_cmul #(.NARROW(1'b1)) det_unit (.clk, .a_re(det_ar), .a_im(det_ai), .b_re(det_br), .b_im(det_bi),
+  trk_cmul det_unit (.clk, .a_re(det_ar), .a_im(det_ai), .b_re(det_br), .b_im(det_bi),
                      .p_re(det_pr), .p_im(det_pi));
 
   // X17 DETERMINANT, X20 SQUARED MAGNITUDE, X27 RECIPROCAL PRODUCT
@@ -770,6 +820,30 @@ module trk_datapath
       end
   end
 
+  // floor(det 2^(16 - bits)) as one right shift of det * 2^16, large steps
+  // first. The s13 mantissas keep bits below 28. One shifter serves both
+  // parts, the real part on phase 1 and the imaginary part at the end of the
+  // slot. The part select is a register of its own, which follows phase[1]
+  // without the phase register's fanout.
+  logic signed [44:0] det_wide;
+  logic signed [31:0] det_by16;
+  logic signed [19:0] det_by4;
+  logic signed [16:0] det_shifted, held_dmr;
+  logic               det_imag;
+
+  always_ff @(posedge clk)
+    det_imag <= adv ? 1'b0 : phase == 2'd1 ? 1'b1 : det_imag;
+
+  always_comb begin
+    det_wide    = {(det_imag ? deti_18[28:0] : detr_18[28:0]), 16'd0};
+    det_by16    = det_bits_18[4] ? 32'(det_wide >>> 16) : 32'(det_wide);
+    det_by4     = 20'(det_by16 >>> {det_bits_18[3:2], 2'b00});
+    det_shifted = 17'(det_by4 >>> det_bits_18[1:0]);
+  end
+
+  always_ff @(posedge clk)
+    if (phase == 2'd1) held_dmr <= det_shifted;
+
   always_ff @(posedge clk)
     if (adv) begin
       detr_18     <= detr_17;
@@ -782,10 +856,9 @@ module trk_datapath
         det_bits_18 <= n;
       end
 
-      // floor(det 2^(16 - bits)) as one right shift of det * 2^16
       shift[19] <= 7'(det_bits_18) - 7'sd16;
-      dmr_19    <= 17'(signed'({detr_18[28:0], 16'd0}) >>> det_bits_18);
-      dmi_19    <= 17'(signed'({deti_18[28:0], 16'd0}) >>> det_bits_18);
+      dmr_19    <= held_dmr;
+      dmi_19    <= det_shifted;
 
       for (int i = 20; i <= 21; i++) shift[i] <= shift[i - 1];
     end
@@ -856,24 +929,25 @@ module trk_datapath
     end
 
   // ADJUGATE UNIT
-  s18_t adj_ar, adj_ai;
+  // m11, -m01, -m10, m00 on phases 0 to 3. The sign goes on g, which takes
+  // the 19-bit sum of parts. |g| stays below 2^17 because |dm| and r1 do,
+  // so -g never overflows.
+  s18_t adj_ar, adj_ai, adj_br, adj_bi;
   logic signed [36:0] adj_pr, adj_pi;
 
-  // m11, -m01, -m10, m00 on phases 0 to 3, one negation per part
   always_comb begin
-    logic signed [12:0] part_re, part_im;
     case (phase)
-      2'd0: begin part_re = mn_28[6]; part_im = mn_28[7]; end
-      2'd1: begin part_re = mn_28[2]; part_im = mn_28[3]; end
-      2'd2: begin part_re = mn_28[4]; part_im = mn_28[5]; end
-      default: begin part_re = mn_28[0]; part_im = mn_28[1]; end
+      2'd0: begin adj_br = 18'(mn_28[6]); adj_bi = 18'(mn_28[7]); end
+      2'd1: begin adj_br = 18'(mn_28[2]); adj_bi = 18'(mn_28[3]); end
+      2'd2: begin adj_br = 18'(mn_28[4]); adj_bi = 18'(mn_28[5]); end
+      default: begin adj_br = 18'(mn_28[0]); adj_bi = 18'(mn_28[1]); end
     endcase
-    adj_ar = negate_if(18'(part_re), ^phase);
-    adj_ai = negate_if(18'(part_im), ^phase);
+    adj_ar = negate_if(gqr_28, ^phase);
+    adj_ai = negate_if(gqi_28, ^phase);
   end
 
-  trk_cmul adj_unit (.clk, .a_re(adj_ar), .a_im(adj_ai), .b_re(gqr_28), .b_im(gqi_28),
-                     .p_re(adj_pr), .p_im(adj_pi));
+  trk_cmul #(.WIDE(1'b1)) adj_unit (.clk, .a_re(adj_ar), .a_im(adj_ai), .b_re(adj_br), .b_im(adj_bi),
+                                    .p_re(adj_pr), .p_im(adj_pi));
 
   // X29 FOLD OF THE UNSCALED INVERSE
   // Pair 0 of a bin arrives on phase 3 and starts a new fold, and the fold
@@ -910,7 +984,7 @@ module trk_datapath
   logic [5:0]  size_32;
   logic signed [7:0] base [31:32], base_low [31:32], size_low_32;
   logic [3:0]  wexp [33:35];
-  logic [5:0]  amount_33;
+  logic [4:0]  amount_33;                   // below 19 unless clamped
   logic clamp [33:35];
 
   always_ff @(posedge clk)
@@ -947,7 +1021,7 @@ module trk_datapath
         raw = base[32] - 8'(size_32);
         amount = raw > 8'sd15 ? base_low[32] : size_low_32;
         wexp[33]  <= raw > 8'sd15 ? 4'd15 : 4'(raw);
-        amount_33 <= 6'(amount);
+        amount_33 <= 5'(amount);
         clamp[33] <= raw < 0 || singular_32 || amount < 0;
       end
 
@@ -959,9 +1033,21 @@ module trk_datapath
 
   // X34 W MANTISSAS
   // One pair of parts per phase through a shared shifter, so the last pair
-  // lands on phase 1 of X35 and W is written on phase 2.
-  logic [5:0] amount_34, amount_d;
-  logic signed [31:0] chosen [2], shifted [2];
+  // lands on phase 1 of X35 and W is written on phase 2. Unless the bin is
+  // clamped, the amount is at least bits - 13 of its largest part, so a
+  // shifted part fits 14 bits and only those are formed. The large steps
+  // come first, so each step forms only the bits the later ones need.
+  function automatic logic signed [13:0] w_shift(input logic signed [31:0] x, input logic [4:0] amount);
+    logic signed [28:0] by16;
+    logic signed [16:0] by4;
+    by16 = amount[4] ? 29'(x >>> 16) : 29'(x);
+    by4  = 17'(by16 >>> {amount[3:2], 2'b00});
+    return 14'(by4 >>> amount[1:0]);
+  endfunction
+
+  logic [4:0] amount_34, amount_d;
+  logic signed [31:0] chosen [2];
+  logic signed [13:0] shifted [2];
   logic signed [12:0] wm_35 [8];
   logic [1:0] pair_d, pair_dd;
 
@@ -971,8 +1057,8 @@ module trk_datapath
     chosen[1]  <= inverse_ring[{inverse_tail, phase}][31:0];
     amount_d   <= amount_34;
     pair_d     <= phase;
-    shifted[0] <= chosen[0] >>> amount_d;
-    shifted[1] <= chosen[1] >>> amount_d;
+    shifted[0] <= w_shift(chosen[0], amount_d);
+    shifted[1] <= w_shift(chosen[1], amount_d);
     pair_dd    <= pair_d;
     wm_35[2 * pair_dd]     <= round_sat13(48'(shifted[0]));
     wm_35[2 * pair_dd + 1] <= round_sat13(48'(shifted[1]));
@@ -985,7 +1071,7 @@ module trk_datapath
   end
 
   assign w_we    = phase == 2'd2 && meta[35].valid && meta[35].mode != MODE_PILOT;
-  assign w_waddr = tap_used[5];
+  assign w_waddr = tap_used[1];
   assign w_clamp = w_we && clamp[35];
 
 endmodule

@@ -107,7 +107,10 @@ s = (w y_m) 2^-(f + 3), rounded and saturated to s12.
 Every rounding is half up (add half an LSB, shift right). Where a rounding is
 followed by a saturation, the RTL shifts first and adds the rounding bit as a
 short increment, and where a sum of products is rounded, the half LSB rides on
-the first product. Both give the model's result exactly.
+the first product. Where the rounded value goes straight into an addition (the
+error, the LMS update and the scaled slope span), the rounding bit rides on an
+extra low bit of that adder instead. All of these give the model's result
+exactly.
 
 Update and inverse
 ^^^^^^^^^^^^^^^^^^
@@ -145,7 +148,11 @@ the slot phase, and results land three cycles later in the next stage's
 registers. A stage may read such a late result only when it loads the stage
 after it. The W tail (X34) shares one pair of shifters over the four phases,
 so the last pair of W mantissas is ready on phase 1 of X35 and W is written on
-phase 2.
+phase 2. The renormalized H mantissas are formed in the same way, pair k on
+phase k of X15. A pair is replaced only after the H write (phase 0) and the
+determinant unit (phases 0 and 1) of X16 have read the previous bin's pair.
+The determinant is scaled to 17 bits by one shifter, the real part on phase 1
+of X18 and the imaginary part at the end of the slot.
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +164,8 @@ phase 2.
      - y0 and y1 times the phasor (X1)
      - Newton steps qh r0 (X22) and r0 e2 (X24)
    * - zero forcing
-     - w00 y0, w01 y1; pilots y conj(H p)
-     - w10 y0, w11 y1; pilots the slope term on phase 2 (X9)
+     - y0 w00, y1 w01; pilots y conj(H p)
+     - y0 w10, y1 w11; pilots the slope term in two halves (X9)
    * - error
      - m00 d0, m01 d1
      - m10 d0, m11 d1
@@ -172,19 +179,35 @@ phase 2.
      - a00 g, a01 g
      - a10 g, a11 g
 
-The error and determinant units use three MULT18X18D, forming
-b_re (a_re + a_im), a_re (b_im - b_re) and a_im (b_re + b_im), with the sums
-ahead of the operand registers. This is exact only while every such sum fits
-18 bits. The H mantissas, the decisions (below 2^15), dm (below 2^16) and r1
-(below 2^17, paired with a zero part) all qualify, while y, the phasor, the
-error and g do not. The pilot slope term, an 18-bit product on both sides,
-therefore moved from the error unit to the idle phase 2 of the zero-forcing
-unit in the pilot pass. Its result is taken on phase 1 of X10. No main or
-inversion bin is in X4 while a pilot is in X9, because the fit lies between
-the passes. The |dm|^2 and r1 conj(dm) steps take their results from the
-cross products (a = dm, b = (dmi, dmr), and a = (0, r1)), so neither operand
-is negated. The other four units use four MULT18X18D each, and one more forms
-the slicer products for the four parts of s, 23 in all.
+Every unit uses three MULT18X18D, forming b_re (a_re + a_im), a_re (b_im -
+b_re) and a_im (b_re + b_im), with the sums ahead of the operand registers.
+The update multiplies by conj(d), so both sums of b change sign and the
+a_re product is subtracted, and no decision is negated. The sums of b parts
+must fit 18 bits. The error and determinant units keep the sum of a parts in
+18 bits too, because the H mantissas, the decisions (below 2^15), dm (below
+2^16) and r1 (below 2^17, paired with a zero part) all qualify.
+
+In the other four units the a operand is a full 18-bit value (y, y in
+mantissa units, the error and g), so its sum s takes 19 bits. The
+MULT18X18D takes h = floor(s / 2), and the odd part (s - 2h) b_re is added to
+the doubled product together with the output sums. This keeps the carry chain
+that a 19-bit operand needs out of the multiplier's cycle. The b operands stay
+within 18 bits for their sums: the phasor (the magnitudes of cos and sin add
+up to less than 2^17), W, H p, the decisions and the adjugate entries. The
+sign of an adjugate entry is put on g, whose parts stay below 2^17 in
+magnitude because dm stays within 2^16 and r1 below 2^17. The Newton factors
+r0 and e2 go on b as imaginary parts, so their products are the imaginary
+results.
+
+The pilot slope term c_(m+96) conj(c_m) has full 18-bit parts on both sides.
+The zero-forcing unit forms it on the idle phases 2 and 3 of the pilot pass,
+as c_(m+96) c_m,re and c_(m+96) (-j c_m,im), with c_(m+96) as a. The symmetric
+limit of c keeps -c_m,im within 18 bits. Both halves are added into the slope
+sum, on phases 1 and 2 of X10. No main or inversion bin is in X4 while a pilot
+is in X9, because the fit lies between the passes. The |dm|^2 and r1 conj(dm)
+steps take their results from the cross products (a = dm, b = (dmi, dmr), and
+a = (0, r1)), so neither operand is negated. One more MULT18X18D forms the
+slicer products for the four parts of s, 19 in all.
 
 Every multiplier is inferred in ``trk_mult`` with registered operands and
 product. Yosys does not move these registers into the ECP5 DSP block, and the
@@ -226,13 +249,16 @@ idle for three of the four cycles of a slot, so it is read once per phase.
 The W store is read once, for the bin in X3. Note that the X27 read returns
 the updated H, so the inverse is formed from exactly the word that was
 written. The read address is registered a cycle ahead, so the store address
-comes from a flip-flop. The used index at X3, X8, X12, X16, X26 and X35 is not
-carried either. Main and inversion passes issue every index once and in order, so each
-of these stages counts the main and inversion bins that leave it, wrapping at
-1,536. The rest of the long delays (y in mantissa units to X10, the decisions
-to X12, the 17-bit determinant to X26 and the unscaled inverse from X29 to
-X34) sit in distributed RAM (``trk_delay``, a 16-word ring per delay, and a
-32-word ring for the four pairs of the inverse).
+comes from a flip-flop. The used index rides with the bin's metadata up to
+the H write in X16 and is not carried further. Main and inversion passes issue
+every index once and in order, so X26 and X35 count the main and inversion
+bins that leave them, wrapping at 1,536. The two widest long delays (y in
+mantissa units to X10 and the unscaled inverse from X29 to X34) sit in
+distributed RAM (``trk_delay`` with a 16-word ring, and a 32-word ring for the
+four pairs of the inverse). The decisions to X12, the 17-bit determinant to
+X26, the exponent base and the singular flag are shift registers of
+flip-flops, because a distributed RAM word costs a LUT per bit and the
+flip-flops are the cheaper resource.
 
 Symbol store and classification
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -263,7 +289,9 @@ The H and W stores are built from 512-deep banks (u[10:9] selects the bank).
 The symbol store of each antenna is three 1,024-deep banks of 36 bits (two EBR
 each), addressed by slot times 1,536 plus u. The bank outputs are registered
 before the bank multiplexer, because a block RAM's output delay leaves no time
-for a multiplexer in the same cycle. The H and W multiplexers feed the
+for a multiplexer in the same cycle. A bank output register whose bank was not
+addressed is cleared through its synchronous reset, so the multiplexer is an
+OR of the three registers. The H and W multiplexers feed the
 datapath's registers directly, which take a word on a known phase, so an H or
 W read reaches the datapath two cycles after its address (the same as
 ``est_rdata``). The symbol words have one more register and arrive after three
@@ -432,135 +460,183 @@ Resources
 ^^^^^^^^^
 
 One unit, synthesized with ``synth_ecp5`` and placed out of context by
-``tb/tracker/synth.sh`` (nextpnr-ecp5, 85k, CABGA381, speed 8). The counts
-are from the Yosys statistics. LUT slots are LUT4 plus two per CCU2C.
+``tb/tracker/synth.sh`` (nextpnr-ecp5, 85k, CABGA381, speed 8, heap placer).
+LUT4, CCU2C and flip-flops are from the Yosys statistics. LUT slots at pack
+are the TRELLIS_COMB count of ``nextpnr-ecp5 --85k --package CABGA381 --speed
+8 --json tracker.json --pack-only``, which adds four per TRELLIS_DPR16X4 and
+the feed-in cells of the carry chains to LUT4 plus two per CCU2C. The
+starting point of the second pass was rebuilt with the tools installed now.
+It gives 6,674 LUT4 and 124.0 and 125.5 MHz on seeds 1 and 2, where the first
+pass recorded 6,627 LUT4 and 148.2 and 137.2 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
      - Budget
-     - Before
+     - First pass, rebuilt
      - Now
    * - LUT4
      - 3,400
-     - 8,873
-     - 6,627
+     - 6,674
+     - 5,599
    * - CCU2C carry cells
      -
-     - 1,435
      - 1,313
+     - 1,338
    * - LUT4 + 2 CCU2C
      -
-     - 11,743
-     - 9,253 (-21.2%)
-   * - flip-flops
-     -
-     - 8,722
-     - 8,152
+     - 9,300
+     - 8,275
    * - TRELLIS_DPR16X4
      -
      - 93
-     - 93
+     - 63
+   * - LUT slots at pack (TRELLIS_COMB)
+     -
+     - 10,368
+     - 9,155 (-11.7%)
+   * - flip-flops
+     -
+     - 8,152
+     - 8,715
    * - EBR
      - 30
      - 32
      - 32 (12 symbol store, 9 H, 9 W, 2 sine table)
    * - MULT18X18D
      - 14
-     - 25
-     - 23 (two units of three, four of four, the slicer)
-   * - Fmax out of context, seed 1 and seed 2
+     - 23
+     - 19 (six units of three, the slicer)
+   * - Fmax out of context, seeds 1, 2 and 3
      - 150 MHz
-     - 138.6 and 138.5 MHz
-     - 148.2 and 137.2 MHz
+     - 124.0, 125.5 and 147.4 MHz
+     - 145.7, 139.9 and 136.7 MHz
 
-Each step was checked against the model with ``tb/tracker/run.sh`` before the
-next one, and the LUT slots below are from Yosys after the step.
+Each step of the second pass was checked against the model with
+``tb/tracker/run.sh`` before the next one. The counts are after the step.
 
 .. list-table::
    :header-rows: 1
 
    * - Change
-     - LUT slots
+     - LUT4 + 2 CCU2C
+     - LUT slots at pack
      - MULT18X18D
    * - starting point
-     - 11,743
-     - 25
-   * - stores marked ``no_rw_check`` (no write delay and bypass, 638 fewer
+     - 9,300
+     - 10,368
+     - 23
+   * - bank output registers cleared by their synchronous reset, bank
+       multiplexers as ORs
+     - 8,999
+     - 10,067
+     - 23
+   * - decision, determinant, exponent base and singular delays in
+       flip-flops (484 more flip-flops)
+     - 9,014
+     - 9,902
+     - 23
+   * - one X5 half adder for both rows, rounding bits of H d and of the LMS
+       step on the low bit of the next adder
+     - 8,869
+     - 9,733
+     - 23
+   * - update (times conj(d)) and adjugate (sign on g) with three
+       multipliers
+     - 9,083
+     - 9,983
+     - 21
+   * - zero forcing with three multipliers, slope term in two halves
+     - 9,160
+     - 10,080
+     - 20
+   * - new H mantissas one pair per phase
+     - 8,739
+     - 9,635
+     - 20
+   * - W shifter of 14 output bits, one determinant shifter for both parts
+     - 8,507
+     - 9,403
+     - 20
+   * - shifters with the large steps first, 5-bit W shift
+     - 8,343
+     - 9,239
+     - 20
+   * - odd part of a 19-bit sum added with the outputs (timing)
+     - 8,404
+     - 9,288
+     - 20
+   * - rotation with three multipliers, Newton factors as imaginary parts
+     - 8,436
+     - 9,336
+     - 19
+   * - used index carried to X16, counters only at X26 and X35 (132 more
        flip-flops)
-     - 10,920
-     - 25
-   * - one decision table shared by the four parts
-     - 10,649
-     - 25
-   * - H p as P (H_r0 +- H_r1), conditional negation on one carry chain
-     - 10,382
-     - 25
-   * - determinant steps without negated operands, one X6 shifter pair for
-       both rows with the constant part of the shift taken first, one pilot
-       sign table
-     - 9,874
-     - 25
-   * - CORDIC steps as add or subtract on one chain, phasor with one negation
-       per part
-     - 9,527
-     - 25
-   * - X3 shifter and X4 rounding shared by the two rows
-     - 9,329
-     - 25
-   * - error unit with three multipliers, slope term in the zero-forcing unit
+     - 8,359
+     - 9,243
+     - 19
+   * - mantissa pair selected a cycle ahead (timing)
+     - 8,392
      - 9,276
-     - 24
-   * - determinant unit with three multipliers
-     - 9,384
-     - 23
-   * - adjugate with one negation per part, LMS rounding as an increment,
-       H p stored conjugated
-     - 9,236
-     - 23
-   * - registered slot eligibility, slot header loaded on every
-       classification (timing only)
-     - 9,253
-     - 23
+     - 19
+   * - span scaling as 4 x 11 x 31 with its rounding bit on the slope adder,
+       pilot start from the main start
+     - 8,267
+     - 9,147
+     - 19
+   * - CORDIC start values loaded on every scaling cycle, slot offset on the
+       bank bits only, zero-forcing operand select registered (timing)
+     - 8,281
+     - 9,161
+     - 19
+   * - zero-forcing b operand registered a cycle ahead, own part select for
+       the determinant shifter (timing)
+     - 8,275
+     - 9,155
+     - 19
 
-The three-multiplier units cost their pre-adders in LUT slots. The
-determinant unit added 108 slots to save one multiplier, because the
-multiplier is the scarcer resource at the top level.
+A unit with a full 18-bit a operand costs about 50 to 125 LUT slots at pack
+for its 19-bit sum, the sums of b and the odd-part adder. Yosys maps a 19 by
+18 product to one MULT18X18D with a carry chain of about 20 CCU2C behind it in
+the same cycle, and both seeds then ended in that chain (7.7 ns). Adding the
+odd part with the outputs keeps the same area and takes the chain out of the
+multiplier's cycle. Changes made for timing alone moved the pack count by up
+to 50 either way, because ABC maps the rest of the logic differently.
+
+The first pass took the unit from 11,743 to 9,253 LUT slots (LUT4 + 2 CCU2C)
+and from 25 to 23 multipliers. Its main steps were the ``no_rw_check``
+stores, one decision table for the four parts, H p as P (H_r0 +- H_r1),
+shared shifters and roundings for the two rows, add-or-subtract CORDIC steps,
+and the error and determinant units with three multipliers.
 
 The bank output registers (about 1,000 flip-flops) and the operand, product
-and sum registers of the 23 multipliers stay in the fabric. Yosys does not
+and sum registers of the 19 multipliers stay in the fabric. Yosys does not
 move them into the hard blocks (its EBR mapping always sets NOREG, and it has
 no DSP register packing for ECP5). Instantiating MULT18X18D with its own
 registers would need the ``sim/gate`` model or a black box in the top-level
 lint and synthesis scripts.
 
-With the datapath smaller, the worst paths moved to control logic whose
-routing dominates (5 to 6.5 ns of 6.8 to 8 ns), and the result depends
-strongly on placement. Seed 1 ends at the CORDIC state decode into the
-enables of its angle register. Seed 2 runs from the modulation register of
-the pass control through the slicer clip tests and the shared decision table
-(7.29 ns, 5.80 ns of it routing). Intermediate netlists of this pass gave
-112 to 148 MHz over seeds 1 to 4, so the figures above are single placements
-and not a margin. The slot decode paths into the pass register enables
-limited the earlier netlists (down to 112.2 MHz), so the slot eligibility is
-registered and the slot header is loaded on every classification. Neither
-seed has them as its worst path now. A local copy of the modulation at the
-slicer gave 132.4 and 131.5 MHz and was not kept.
+The worst paths are dominated by routing (3.4 to 5.3 ns of 6.9 to 7.3 ns),
+and the result depends strongly on placement. Seed 1 ends in a multiplier of
+the rotation unit, between its operand and product registers, and seeds 2
+and 3 in the slot decode of the symbol store. Intermediate netlists of this
+pass gave 119 to 146 MHz over the same seeds, so the figures are single
+placements and not a margin. Their other worst paths were the zero-forcing
+operand select, the determinant shifter's part select, the renormalization
+of a mantissa pair in X15, the slicer into the decision table and the CORDIC
+state decode into its register enables. The b operand of the zero-forcing
+unit is therefore registered a cycle ahead, the determinant shifter has its
+own part select, the CORDIC start values are loaded on every scaling cycle,
+and the slot offset of a symbol store address changes only the bank bits.
 
-The LUT4 count is still about twice its budget. Most of it is normalization
-and rounding (variable shifts of W, y and the determinant, leading-one
-detectors, saturations), the store bank multiplexers and the operand
-multiplexers of the shared multipliers. At four cycles per bin the rotation,
-zero-forcing, error, update, determinant and adjugate work fills 96 real
-multiplier slots, plus four for the slicer. The remaining four-multiplier
-units have an 18-bit operand on both sides (y, the phasor, the error and g),
-so the sums of a three-multiplier product would need 19 bits. Reaching 20
-multipliers needs a fifth cycle per bin, which the requirement allows (7,680
-cycles per data symbol). The two Newton products (17 bits by 17 bits) would
-then move to the fifth phase of the three-multiplier units, and the four
-adjugate products to the freed phases of the rotation and zero-forcing
-units, which removes the adjugate unit and leaves 19.
+The LUT4 count is still well above its budget. Most of it is normalization and
+rounding (variable shifts of W, y and the determinant, leading-one detectors,
+saturations), the operand multiplexers of the shared multipliers and the
+CORDIC. About 860 LUT4 and 140 CCU2C feed the CORDIC registers, although it
+works for only about 100 cycles per symbol. A bin needs 20 complex products of
+three real products each, six real products for the reciprocal and four for
+the slicer, 70 in all, so four cycles per bin need at least 18 multipliers.
 
 Limits
 ^^^^^^
