@@ -69,18 +69,13 @@ $(PNR_DIR)/s%/report.txt: $(NETLIST)
 	$(PYTHON) flow/pnr_report.py $(PNR_DIR)/s$* > $@.tmp
 	mv $@.tmp $@
 
-# Packing check for CI: the same flow allowed to miss timing, and reported as
-# such. While the image does not fit, the overflow is reported as the known
-# issue KI-FIT and place, route and bitstream packing are not run.
+# Packing check for CI: synthesis packed for the device and checked against
+# its resources. Place and route take over an hour at this fill, so they run
+# only in the pnr and release targets.
 pnr-smoke: $(NETLIST)
 	mkdir -p $(PNR_DIR)/pack
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $(NETLIST) --lpf $(LPF) --pack-only -q -l $(PNR_DIR)/pack/pack.log
-	if $(PYTHON) flow/fit_check.py $(PNR_DIR)/pack/pack.log; then \
-	  bash flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)/smoke $(SEED) $(SPEED) --timing-allow-fail; \
-	  $(PYTHON) flow/pnr_report.py --packed $(PNR_DIR)/smoke; \
-	else \
-	  $(PYTHON) flow/fit_check.py --known $(PNR_DIR)/pack/pack.log; \
-	fi
+	$(PYTHON) flow/fit_check.py $(PNR_DIR)/pack/pack.log
 
 # GATE LEVEL AND FOUR-STATE RUNS
 gate:

@@ -1,8 +1,4 @@
-"""Device utilization after nextpnr packing; exit 1 if any resource is over 100%.
-
-With --known, an overflow passes only while the README's known-issues list
-carries the entry marked KI-FIT, and the overflow is printed as that issue.
-"""
+"""Device utilization after nextpnr packing; exit 1 if any resource is over 100%."""
 import argparse
 import re
 import sys
@@ -12,7 +8,6 @@ LINE = re.compile(r"^Info:\s+(\S+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("log")
-parser.add_argument("--known", action="store_true")
 args = parser.parse_args()
 
 text = Path(args.log).read_text(errors="replace")
@@ -27,13 +22,7 @@ over = [(kind, used, total) for kind, used, total in rows if used > total]
 for kind, used, total in rows:
     if used:
         print(f"{kind:14s} {used:7d} / {total:6d} {100 * used / total:6.1f}%{'  OVER' if used > total else ''}")
-if not over:
-    print("fit_check: the image fits the device")
-    sys.exit(0)
-if args.known:
-    readme = Path("README.md").read_text() if Path("README.md").exists() else ""
-    if "KI-FIT" in readme:
-        print("fit_check: KNOWN ISSUE KI-FIT, the image does not fit, so place, route and bitstream packing were not run")
-        sys.exit(0)
-print("fit_check: the image does not fit the device")
-sys.exit(1)
+if over:
+    print("fit_check: the image does not fit the device")
+    sys.exit(1)
+print("fit_check: the image fits the device")

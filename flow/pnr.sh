@@ -12,7 +12,7 @@ mkdir -p "$out"
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
   --json "$json" --lpf "$lpf" --seed "$seed" \
-  --placer static --router router2 \
+  --placer static --router router1 \
   --report "$out/report.json" --textcfg "$out/darter.config" \
   --placed-svg "$out/placed.svg" --write "$out/routed.json" \
   -l "$out/pnr.log" -q "$@"

@@ -73,18 +73,18 @@ Block RAM
      - 3,072 x 27
      - 5
      - 30
-   * - Engine delay lines and twiddle table
+   * - Engine delay lines and twiddle tables
      - engine
      - 2
-     - five for the longest delay spans, one for the twiddle table
-     - 6
-     - 12
+     - five for the longest delay spans, one each for the 2,048 and 512-point tables
+     - 7
+     - 14
    * - Estimator core, LS buffers, window buffer, training table
      - sector
      - 3
-     - core 6, LS 2 x 3, window 2, table 1
-     - 15
-     - 45
+     - core 7, LS 2 x 3, window 2, table 1
+     - 16
+     - 48
    * - Symbol store
      - sector
      - 3
@@ -109,16 +109,22 @@ Block RAM
      - 512 x 48
      - 2
      - 2
+   * - Sample FIFOs, 36 of 48 bits
+     - converter
+     - 3
+     - 64 x 36 (512 x 36 block)
+     - 1
+     - 3
    * - Total
      -
      -
      -
      -
-     - 200
+     - 208
 
-The total exceeds the 180 of the release ceiling, which is listed in the
-known issues. The crossing FIFOs, including the 64-deep sample FIFOs, are in
-distributed RAM.
+The total fills the device and exceeds the 180 of the release ceiling, which
+is listed in the known issues. The other crossing FIFOs, and the low 12 bits
+of each sample FIFO, are in distributed RAM.
 
 Multipliers
 ^^^^^^^^^^^
@@ -148,14 +154,14 @@ Multipliers
      - 42
    * - Tracking unit
      - 3
-     - 25
-     - 75
+     - 19
+     - 57
    * - Total
      -
      -
-     - 171
+     - 153
 
-The device has 156, so the image does not fit yet (known issue KI-FIT).
+The device has 156.
 
 Latency and estimate deadline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

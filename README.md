@@ -18,7 +18,8 @@ the pin and bank plan (`doc/pins.rst`), the design review table
 
 ## Status
 
-Figures below come from commit `f95399d` (the CI run of that commit) unless a line names another.
+Figures below come from commit `9e791b9` (the `make ci` run of that commit)
+unless a line names another.
 
 Met:
 
@@ -29,15 +30,16 @@ Met:
   with the three sectors in step, QPSK, and a ctrl reset in mid-traffic, all
   bit for bit (`tb/top/run.sh`).
 - 256-QAM EVM at 30 dB SNR, fixed point against float: within 0.08 dB under
-  Pedestrian B and Vehicular A, against the 0.5 dB limit (`runs/evm.md`).
+  Pedestrian B and Vehicular A, against the 0.5 dB limit (`runs/evm.md`,
+  model code of c106983, which is unchanged since).
 - Latency: worst 174.6 us from a symbol's last sample at the pins to its last
   bin on the link, against 457 us (top-level bench, three sectors in step).
-- Training estimate in use 213.0 us after T2's last sample at the pins at
+- Training estimate in use 213.1 us after T2's last sample at the pins at
   112 MHz, against two symbol periods (228.6 us), three sectors in step.
 - No cell dropped with the three sectors in step (R9), no H write while a
   data symbol reads H (R10).
 - Line coverage of the RTL by the top-level bench: 92.7% of 3,400 line
-  points (target 90%, `make coverage`).
+  points at f95399d (target 90%, `make coverage`).
 - Every port has its pin and I/O standard, checked against the Trellis
   database (`tests/model/test_pins.py`).
 - Lint clean under the waivers of `flow/lint.vlt`, each with its reason.
@@ -46,12 +48,15 @@ Met:
   pass their benches on the synthesized netlist (`make gate`).
   The whole-top gate-level smoke run (`make gate-top`) last passed on the
   RTL before the area passes and was not rerun since.
-- `make ci` passed from a fresh clone in 9 min 42 s on this machine.
+- `make ci` passed from a fresh clone in 9 min 42 s on this machine at
+  f95399d. At 9e791b9 it passed in the working tree.
 
 Open (details in the known issues):
 
-- The image does not fit the device, so no full placement, timing closure or
-  bitstream exists yet, and the pinout is not frozen (KI-FIT).
+- The image fits the device at pack: TRELLIS_COMB 79,613 of 83,640 (95%),
+  TRELLIS_FF 75,399 (90%), DP16KD 208 of 208, MULT18X18D 153 of 156
+  (`runs/synth-full.md`). No routed placement of it exists yet, so timing
+  closure, the bitstream and the frozen pinout are open (KI-FIT).
 - Grade 7 and the noise-variance field are not started.
 
 ## Commands
@@ -92,31 +97,30 @@ target for the processing units, seed 1 (LUTs are LUT4 + 2 x CCU2C;
 | Tracking unit | 3 | 9,300 | 8,152 | 32 | 23 | 137 |
 | Link | 1 | 2,013 | 1,614 | 2 | 0 | 169.3 proc, 191.5 link gear |
 
-Whole image after `nextpnr-ecp5 --pack-only` (`runs/synth-full.md`):
-TRELLIS_COMB 94,968 of 83,640 (114%), TRELLIS_FF 69,251 (83%), DP16KD 200
-of 208, MULT18X18D 165 of 156.
+Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
+(`runs/synth-full.md`): TRELLIS_COMB 79,613 of 83,640 (95%), TRELLIS_FF
+75,399 (90%), DP16KD 208 of 208, MULT18X18D 153 of 156.
 
 ## Known issues
 
-- **KI-FIT: the image does not fit the LFE5U-85F.** After the area passes it
-  needs 94,968 LUT slots of 83,640 and 165 multipliers of 156 at pack. The
-  tracking unit and the estimator are three to four times their estimates in
-  the requirements. Six area passes were made (transform core, estimator,
-  tracking unit flip-flops, timing unit and decimator, engine width, tracking
-  unit LUTs and multipliers), which took the image from 110,678 to 94,968
-  LUT slots and from 93,260 to 69,251 flip-flops, but not under the device. Because of this, no full place and
-  route has run: timing closure on grade 8 (every clock, hold, four seeds),
-  the bitstream, the routed crossing delays, the placement picture and the
-  frozen pinout are all missing. CI reports the overflow as this issue
-  instead of packing (`flow/fit_check.py`).
-- **KI-EBR:** 200 block RAMs against the release ceiling of 180 (review row
-  R8).
+- **KI-FIT: no routed image yet.** The image fits the LFE5U-85F at pack
+  since 9e791b9 (95% of LUT slots, every block RAM, 153 of 156
+  multipliers), after seven area passes that took it from 110,678 LUT slots
+  and 171 multipliers. It has not been placed and routed to the end, so
+  timing closure on grade 8 (every clock, hold, four seeds), the bitstream,
+  the routed crossing delays, the placement picture and the frozen pinout
+  are all missing. On a reduced trial netlist at 88% of LUT slots, router2
+  diverged and router1 needed more than 45 minutes (`runs/pnr-trial.md`),
+  and the placement estimates put `proc_clk` near 60 MHz.
+- **KI-EBR:** 208 block RAMs, the whole device, against the release
+  ceiling of 180 (review row R8).
 - **KI-UNIT-FMAX:** out of context the tracking unit reaches 137 MHz and the
   estimator 141 MHz (limited inside its transform core) on seed 1, below the
   150 MHz that leaves a third of margin over 112 MHz.
-- **KI-NO-RW-CHECK:** the tracking unit's stores, the estimator's buffers and
-  the transform delay lines are marked `no_rw_check`, so a read and a write
-  of one address on one cycle would return an undefined word in hardware.
+- **KI-NO-RW-CHECK:** the tracking unit's stores, the estimator's buffers,
+  the transform delay lines, the timing unit's two correlator lines and the
+  link's cell RAM are marked `no_rw_check`, so a read and a write of one
+  address on one cycle would return an undefined word in hardware.
   The schedules exclude it by reasoning, and no assertion checks it, and
   Verilator returns the old word, so the benches cannot see a violation.
 - **KI-R1-GRADE7:** at a 89.6 MHz processing clock the estimate is in use

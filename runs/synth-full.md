@@ -69,3 +69,64 @@ fit_check: KNOWN ISSUE KI-FIT, the image does not fit, so place, route and bitst
 
 About 11,300 LUT slots and 9 multipliers remain to be found, plus routing
 margin, before a placement can be tried.
+
+## After the fifth area round
+
+A further pass on every unit, each checked bit for bit against the model by
+its own bench and by the top-level bench, brought the image inside the
+device. The numbers are from `make ci` on commit 9e791b9 (synthesis, then
+`nextpnr-ecp5 --pack-only` and `flow/fit_check.py`).
+
+```
+Info:     Total LUT4s:     73998/83640    88%
+Info:         logic LUTs:  42498/83640    50%
+Info:         carry LUTs:  26568/83640    31%
+Info: 	              DP16KD:     208/    208   100%
+Info: 	          MULT18X18D:     153/    156    98%
+Info: 	          TRELLIS_FF:   75399/  83640    90%
+Info: 	        TRELLIS_COMB:   79613/  83640    95%
+fit_check: the image fits the device
+```
+
+| Resource | f95399d | 9e791b9 | Device |
+|---|---|---|---|
+| TRELLIS_COMB | 94,968 | 79,613 | 83,640 |
+| TRELLIS_FF | 69,251 | 75,399 | 83,640 |
+| DP16KD | 200 | 208 | 208 |
+| MULT18X18D | 165 | 153 | 156 |
+
+The saving per unit, LUT slots at pack out of context, from each unit's own
+run:
+
+| Unit | Instances | Before | After |
+|---|---|---|---|
+| Transform core, engine widths | 2 | 6,137 | 4,770 |
+| Transform core, estimator widths | 3 | 7,233 | 5,586 |
+| Estimator, own logic | 3 | 4,056 | 3,144 |
+| Tracking unit | 3 | 10,368 | 9,155 |
+| Decimator, timing unit, link, capture, host, resets and FIFOs | 1 set | 19,117 | 16,243 |
+
+The changes that carried most of it:
+
+- Every carry chain costs about four LUT slots more than its bits, because
+  nextpnr adds a feed-in cell to each of them (1,641 chains before this
+  round). Constant compares and counters of up to six bits became plain
+  logic in every unit.
+- The transform butterflies lost their operand multiplexers, the twiddle
+  rounding moved into the shared product term, and the 512-point twiddle
+  table moved to block RAM.
+- The tracking unit makes every complex product on three multipliers, which
+  took it from 23 to 19. An 18-bit operand gives a 19-bit pre-add sum, which
+  is split into a half for the multiplier and an odd part added after it.
+- Store bank multiplexers became ORs of bank output registers that are
+  cleared when their bank is not addressed.
+
+The flip-flops rose by 6,100, mostly registers placed ahead of the
+multipliers and block RAM, and the block RAM is now full (the 512-point
+twiddle tables and the sample FIFOs). Synthesis options were tried on the
+same RTL at f95399d without effect: `-abc2` and `-noabc9` gave the same
+netlist, `-nowidelut` 1,016 more LUT slots, and `-dff` 869 fewer at a
+synthesis time of 57 minutes instead of 9, so none was kept.
+
+Not checked in this record: placement and timing of this netlist, which are
+in `runs/pnr-grade8.md`.
