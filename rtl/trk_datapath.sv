@@ -1074,4 +1074,110 @@ module trk_datapath
   assign w_waddr = tap_used[1];
   assign w_clamp = w_we && clamp[35];
 
+`ifndef SYNTHESIS
+  // RANGE CHECKS
+  // Several operand widths above rest on bounds of the formats. Each bound
+  // is checked on the cycles whose result is used.
+  logic checking;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) checking <= 1'b0;
+    else     checking <= 1'b1;
+
+  function automatic logic fits(input logic signed [47:0] x, input int n);
+    return x >= -(48'sd1 <<< (n - 1)) && x < (48'sd1 <<< (n - 1));
+  endfunction
+
+  function automatic logic signed [47:0] absolute(input logic signed [47:0] x);
+    return x < 0 ? -x : x;
+  endfunction
+
+  // The sums of parts as trk_cmul forms them. A 19-bit sum of a parts
+  // reaches its multiplier as the half floor(s / 2).
+  function automatic logic sums_fit(input s18_t a_re, input s18_t a_im, input s18_t b_re, input s18_t b_im,
+                                    input logic wide, input logic conj);
+    logic signed [47:0] a_sum, b_for_re, b_for_im;
+    a_sum    = 48'(a_re) + 48'(a_im);
+    b_for_re = conj ? 48'(b_re) + 48'(b_im) : 48'(b_im) - 48'(b_re);
+    b_for_im = conj ? 48'(b_re) - 48'(b_im) : 48'(b_re) + 48'(b_im);
+    return fits(wide ? a_sum >>> 1 : a_sum, 18) && fits(b_for_re, 18) && fits(b_for_im, 18);
+  endfunction
+
+  // main and inversion bins, whose H or W is written
+  function automatic logic stored(input meta_t m);
+    return m.valid && m.mode != MODE_PILOT;
+  endfunction
+
+  logic rot_used, zf_used, err_used, upd_used, det_used, adj_used, w_shift_used;
+
+  always_comb begin
+    case (phase)
+      2'd0, 2'd1: rot_used = meta[1].valid && meta[1].mode != MODE_INV;
+      2'd2:       rot_used = stored(meta[22]);
+      default:    rot_used = stored(meta[24]);
+    endcase
+    zf_used = (meta[4].valid && (meta[4].mode == MODE_MAIN || (meta[4].mode == MODE_PILOT && !phase[1])))
+              || (phase[1] && meta[9].valid && meta[9].mode == MODE_PILOT && meta[9].odd);
+    err_used = stored(meta[9]);
+    upd_used = stored(meta[12]);
+    case (phase)
+      2'd0, 2'd1: det_used = stored(meta[16]);
+      2'd2:       det_used = stored(meta[19]);
+      default:    det_used = stored(meta[26]);
+    endcase
+    adj_used = stored(meta[28]);
+    // pair 3 of a bin is shifted on phase 0 of X35
+    w_shift_used = phase == 2'd0 ? stored(meta[35]) && !clamp[35] : stored(meta[34]) && !clamp[34];
+  end
+
+  always_ff @(posedge clk)
+    if (checking) begin
+      // adjugate factor
+      if (adv && stored(meta[27]))
+        assert (absolute((48'(gr_27) + 48'sd32768) >>> 16) < 48'sd131072
+                && absolute((48'(gi_27) + 48'sd32768) >>> 16) < 48'sd131072)
+          else $error("trk_datapath: adjugate factor g reaches 2^17");
+
+      // phasor
+      if (!phase[1] && rot_used)
+        assert (absolute(48'(cos1)) + absolute(48'(nsin1)) < 48'sd131072)
+          else $error("trk_datapath: |cos| + |sin| of the phasor reaches 2^17 (theta %0d)", theta0);
+
+      // pilot correlation
+      if (adv && meta[9].valid && meta[9].mode == MODE_PILOT)
+        assert (absolute(48'(cqr[9])) < 48'sd131072 && absolute(48'(cqi[9])) < 48'sd131072)
+          else $error("trk_datapath: pilot correlation outside its symmetric limit 2^17 - 1 (used %0d)", meta[9].used);
+
+      // determinant
+      if (adv && stored(meta[18]))
+        assert (magnitude(48'(detr_18)) < 48'sd134217728 && magnitude(48'(deti_18)) < 48'sd134217728)
+          else $error("trk_datapath: determinant has more than 27 bits");
+
+      // W shifter
+      if (w_shift_used)
+        assert (amount_d < 5'd19 && fits(48'(chosen[0]) >>> amount_d, 14) && fits(48'(chosen[1]) >>> amount_d, 14))
+          else $error("trk_datapath: W shift %0d not below 19 or a shifted part leaves 14 bits", amount_d);
+
+      // sums of parts at the multiplier ports
+      if (rot_used)
+        assert (sums_fit(rot_ar, rot_ai, rot_br, rot_bi, 1'b1, 1'b0))
+          else $error("trk_datapath: a sum of parts of the rotation unit leaves its 18-bit multiplier port");
+      if (zf_used)
+        assert (sums_fit(zf_ar, zf_ai, zf_br, zf_bi, 1'b1, 1'b0))
+          else $error("trk_datapath: a sum of parts of the zero-forcing unit leaves its 18-bit multiplier port");
+      if (err_used)
+        assert (sums_fit(err_ar, err_ai, err_br, err_bi, 1'b0, 1'b0))
+          else $error("trk_datapath: a sum of parts of the error unit leaves its 18-bit multiplier port");
+      if (upd_used)
+        assert (sums_fit(upd_ar, upd_ai, upd_br, upd_bi, 1'b1, 1'b1))
+          else $error("trk_datapath: a sum of parts of the update unit leaves its 18-bit multiplier port");
+      if (det_used)
+        assert (sums_fit(det_ar, det_ai, det_br, det_bi, 1'b0, 1'b0))
+          else $error("trk_datapath: a sum of parts of the determinant unit leaves its 18-bit multiplier port");
+      if (adj_used)
+        assert (sums_fit(adj_ar, adj_ai, adj_br, adj_bi, 1'b1, 1'b0))
+          else $error("trk_datapath: a sum of parts of the adjugate unit leaves its 18-bit multiplier port");
+    end
+`endif
+
 endmodule

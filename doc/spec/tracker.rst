@@ -455,6 +455,13 @@ Verification
   without a grant and the assertion must fire.
 - ``tb/tracker/synth.sh`` synthesizes one unit and places it out of context.
   Both scripts take an output folder as their argument.
+- Assertions in ``trk_datapath`` (not synthesized) check the bounds that the
+  operand widths rely on, each on the cycles whose result is used: |g| < 2^17,
+  |cos| + |sin| < 2^17, the symmetric limit of c, a W shift below 19 with
+  shifted parts of 14 bits unless the bin is clamped, a determinant of at most
+  27 bits and every sum of parts at a multiplier port, and every run of
+  ``tb/tracker/run.sh``, ``tb/unit_tracker/run.sh`` and ``tb/top/run.sh``
+  evaluates them.
 
 Resources
 ^^^^^^^^^
