@@ -38,8 +38,8 @@ Met:
   112 MHz, against two symbol periods (228.6 us), three sectors in step.
 - No cell dropped with the three sectors in step (R9), no H write while a
   data symbol reads H (R10).
-- Line coverage of the RTL by the top-level bench: 92.7% of 3,400 line
-  points at f95399d (target 90%, `make coverage`).
+- Line coverage of the RTL by the top-level bench: 92.6% of 3,575 line
+  points (target 90%, `make coverage`).
 - Every port has its pin and I/O standard, checked against the Trellis
   database (`tests/model/test_pins.py`).
 - Lint clean under the waivers of `flow/lint.vlt`, each with its reason.
@@ -84,18 +84,18 @@ content of its inputs changes.
 
 ## Resources
 
-Out-of-context synthesis and timing of each unit, speed grade 8, 150 MHz
-target for the processing units, seed 1 (LUTs are LUT4 + 2 x CCU2C;
-`runs/units-ooc.md`).
+Out-of-context synthesis and timing of each unit at 9e791b9, speed grade 8,
+150 MHz target for the processing units, seed 1 (LUTs are LUT4 + 2 x CCU2C;
+`make units`, `runs/units-ooc.md`).
 
 | Unit | Instances | LUTs each | FF each | EBR each | MULT18 each | Fmax MHz |
 |---|---|---|---|---|---|---|
-| Decimator | 6 | 736 | 1,485 | 0 | 3 | 179 |
-| Timing unit | 3 | 2,221 | 2,301 | 5 | 4 | 165 |
-| Transform engine | 2 | 5,995 | 3,949 | 21 | 12 | 162 |
-| Estimator | 3 | 9,335 | 5,834 | 15 | 14 | 141 |
-| Tracking unit | 3 | 9,300 | 8,152 | 32 | 23 | 137 |
-| Link | 1 | 2,013 | 1,614 | 2 | 0 | 169.3 proc, 191.5 link gear |
+| Decimator | 6 | 702 | 1,485 | 0 | 3 | 182 |
+| Timing unit | 3 | 1,931 | 2,090 | 5 | 4 | 157 |
+| Transform engine | 2 | 4,763 | 4,967 | 22 | 12 | 156 |
+| Estimator | 3 | 7,146 | 6,993 | 16 | 14 | 149 |
+| Tracking unit | 3 | 8,275 | 8,715 | 32 | 19 | 146 |
+| Link | 1 | 1,606 | 1,509 | 2 | 0 | 172.2 proc, 193.7 link gear |
 
 Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
 (`runs/synth-full.md`): TRELLIS_COMB 79,613 of 83,640 (95%), TRELLIS_FF
@@ -114,9 +114,10 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   and the placement estimates put `proc_clk` near 60 MHz.
 - **KI-EBR:** 208 block RAMs, the whole device, against the release
   ceiling of 180 (review row R8).
-- **KI-UNIT-FMAX:** out of context the tracking unit reaches 137 MHz and the
-  estimator 141 MHz (limited inside its transform core) on seed 1, below the
-  150 MHz that leaves a third of margin over 112 MHz.
+- **KI-UNIT-FMAX:** out of context on seed 1 the tracking unit reaches
+  146 MHz and the estimator 149 MHz, below the 150 MHz that leaves a third
+  of margin over 112 MHz. Both moved by 10 to 20 MHz between seeds and
+  between functionally equal netlists during the area passes.
 - **KI-NO-RW-CHECK:** the tracking unit's stores, the estimator's buffers,
   the transform delay lines, the timing unit's two correlator lines and the
   link's cell RAM are marked `no_rw_check`, so a read and a write of one

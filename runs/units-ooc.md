@@ -30,3 +30,33 @@ starts at a block RAM output (4.26 ns clock to output).
 
 Not checked: seeds other than 1 for this table, and any timing inside the
 whole device, which does not fit yet.
+
+## After the fifth area round
+
+`make units` rerun on the tree of commit f0e2c2e, whose RTL is that of
+9e791b9, seed 1, static placer.
+
+```
+unit             LUT4    CCU2C       FF    EBR  MULT18 Fmax MHz by clock
+ddc               316      193     1485      0       3 clk 182
+timing           1151      390     2090      5       4 clk 157
+fft_engine       2509     1127     4967     22      12 clk 156
+estimator        4112     1517     6993     16      14 clk 149
+tracker          5599     1338     8715     32      19 clk 146
+host_top         1297       44     1771      0       0 link_gear_clk 479, word_clk[2] 460, word_clk[1] 414, word_clk[0] 462, proc_clk 322, clk 173
+reset_ctrl        333       36      202      0       0 link_gear_clk 1282, word_clk[2] 633, gear_clk[2] 1418, word_clk[1] 607, gear_clk[1] 1406, proc_clk 873, word_clk[0] 544, gear_clk[0] 1418, clk 271
+```
+
+| Unit | LUT4 + 2 CCU2C before | after | MULT18 before | after | Fmax before | after |
+|---|---|---|---|---|---|---|
+| ddc | 736 | 702 | 3 | 3 | 179 | 182 |
+| timing | 2,221 | 1,931 | 4 | 4 | 165 | 157 |
+| fft_engine | 5,995 | 4,763 | 12 | 12 | 162 | 156 |
+| estimator | 9,335 | 7,146 | 14 | 14 | 141 | 149 |
+| tracker | 9,300 | 8,275 | 23 | 19 | 137 | 146 |
+
+The estimator and the tracking unit are still below 150 MHz on this seed.
+The transform engine's worst paths run from registers into the multipliers,
+which sit in the fabric because Yosys does not pack them. The timing unit's
+worst path is its derotation multiplier, mostly routing. Only seed 1 was run
+for this table.
