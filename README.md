@@ -109,9 +109,13 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   and 171 multipliers. It has not been placed and routed to the end, so
   timing closure on grade 8 (every clock, hold, four seeds), the bitstream,
   the routed crossing delays, the placement picture and the frozen pinout
-  are all missing. On a reduced trial netlist at 88% of LUT slots, router2
-  diverged and router1 needed more than 45 minutes (`runs/pnr-trial.md`),
-  and the placement estimates put `proc_clk` near 60 MHz.
+  are all missing. At this fill the HeAP placer finds no legal slice for
+  its last cells, and the static placer's legalization of 83,295 cells had
+  not finished after 25 minutes on four seeds (`runs/pnr-grade8.md`). On a
+  reduced trial netlist at 88% of LUT slots, router2 diverged and router1
+  needed more than an hour (`runs/pnr-trial.md`), and the placement
+  estimates put `proc_clk` near 60 MHz. A routable image needs markedly
+  fewer LUT slots and flip-flops than the area passes have reached.
 - **KI-EBR:** 208 block RAMs, the whole device, against the release
   ceiling of 180 (review row R8).
 - **KI-UNIT-FMAX:** out of context on seed 1 the tracking unit reaches
