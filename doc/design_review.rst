@@ -85,7 +85,8 @@ says so.
      - medium
      - Recounted in the plan to 176 now and 182 with the later field, ceiling
        180 for the first release.
-     - Not met: synthesis uses 200 EBR of 208 (listed in the known issues).
+     - Not met: synthesis uses all 208 EBR at 9e791b9, and the
+       noise-variance store has no room (listed in the known issues).
    * - R9
      - Three equalizers in step emit more than the link drains, so small cell
        FIFOs overflow.

@@ -181,12 +181,12 @@ sectors in step at 112 MHz.
      - 174.6 us
    * - Last sample of T2 at the pins to W ready for that frame
      - 228.6 us (two symbol periods)
-     - 213.0 us
+     - 213.1 us
 
 A first data symbol of a frame takes 161 to 175 us, because it waits for W,
 and later data symbols 127 to 139 us. Counting cycles, the estimate path is
 the engine wait and drain (up to 8,237 cycles), the estimator's T2 job
-(10,362 cycles) and the tracking unit's inversion (about 6,200 cycles at 4
+(10,364 cycles) and the tracking unit's inversion (about 6,200 cycles at 4
 cycles per bin). At 89.6 MHz the same counts give about 279 us, which misses
 the deadline. That is grade-7 work.
 
