@@ -221,23 +221,28 @@ checked at their reset values only.
      - Window
      - Samples
      - Unknown signals
-   * - ``SETTLE_US=20``, ``STOP_US=70``
+   * - ``SETTLE_US=20``, ``STOP_US=70``, RTL before f95399d
      - 22 to 70 us
      - 24,012 of each of 117 signals
      - ``eq_first``, ``eq_last`` (bus of the three sectors)
+   * - ``SETTLE_US=20``, ``STOP_US=70``, RTL of commit 9c78427
+     - 22 to 70 us
+     - 24,012 of each of 117 signals
+     - none
 
-In the same run the bench's host port and link checks (``CLOCK_STATUS``,
+In both runs the bench's host port and link checks (``CLOCK_STATUS``,
 ``ID``, both register read-backs, the alignment and idle words) pass with
 every flip-flop and RAM starting unknown.
 
-The run fails on ``eq_first`` and ``eq_last`` of the tracking units, which
-are unknown at every sample. Both are read straight from the tracker's
-output FIFO storage, which has no reset, so they stay unknown until the first
-equalized word is written, while ``eq_valid`` is low. A run with the window
-opened at reset release (``SETTLE_US=0``, stopped at 12 us) shows the same
-two nets and no other. On the device the storage powers up at zero, so the
-link never sees an unknown value, but the check as stated is not met until
-the tracker gates both flags with ``eq_valid`` or clears its storage.
+The first run failed on ``eq_first`` and ``eq_last`` of the tracking units,
+which were unknown at every sample. Both were read straight from the
+tracker's output FIFO storage, which has no reset, so they stayed unknown
+until the first equalized word was written, while ``eq_valid`` was low. The
+tracker now gates both flags with ``eq_valid``, and the second run
+(``make xcheck`` on 9c78427, whose RTL is that of f95399d) found no unknown
+sample. The area round after it changed the tracking unit, the estimator,
+the transform core and the front end, and the run was not repeated on that
+RTL.
 
 The monitor itself was checked on a small stand-in design with one toggling
 and one unknown net, where it fails, and without the unknown net, where it
@@ -250,9 +255,9 @@ What was not run
   reset, and no symbol reaches the link in it or in the smoke run. The
   top-level bench of ``tb/top`` with its symbol traffic was not run at gate
   level.
-- The top-level netlist of these runs was synthesized from the RTL as it
-  stood at the start of the work. ``flow/gate_sim.sh`` synthesizes again
-  whenever an input is newer than its netlist.
+- The top-level netlist of these runs was synthesized from the RTL of the
+  commit named in the table. ``flow/gate_sim.sh`` synthesizes again whenever
+  the content of an input changes.
 - ``INJECT1_n = "YES"``, ``LSRMODE = "PRLD"`` and the multiplier's registers
   are modelled or rejected but never produced by synthesis, so no test covers
   them.

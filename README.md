@@ -141,15 +141,14 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
 - **KI-TIMING-LOOP:** the timing unit steps on the sign of each symbol's peak
   error, so on Pedestrian B the window can lag the drift by a few samples, and
   with no signal-quality check it locks on noise until its sync timeout.
-- **KI-4STATE:** the last four-state run of the synthesized netlist (Icarus,
-  every flip-flop and RAM unknown at power-up), made before f95399d, found the
-  tracking units' `eq_first` and `eq_last` unknown after reset, because they
-  were read from output FIFO storage that has no reset while `eq_valid` is
-  low. 115 of the 117 monitored signals were known. Both flags are gated with
-  `eq_valid` since f95399d, but `make xcheck` (about 1 h 45 min) was not run
-  again, so the fix is unconfirmed at gate level. The run also stops before
-  the converter domains leave reset, and Icarus cannot read several RTL files,
-  so it runs on the netlist (`doc/verification_gate.rst`).
+- **KI-4STATE:** the four-state run of the synthesized netlist (Icarus,
+  every flip-flop and RAM unknown at power-up) shows all 117 monitored
+  signals known from 22 to 70 us on the RTL of 9c78427 (that of f95399d),
+  after the tracking units' `eq_first` and `eq_last` were gated with
+  `eq_valid`. It was not repeated after the area round of 9e791b9. The run
+  also stops before the converter domains leave reset, and Icarus cannot
+  read several RTL files, so it runs on the netlist
+  (`doc/verification_gate.rst`).
 - **KI-CLOCK-MON:** the converter clock monitor watches the frame clock only.
   A lost bit clock with the frame clock still running freezes that
   converter's gear domain with `aligned` high, and nothing reports it.
