@@ -18,7 +18,7 @@ Info: 	        TRELLIS_COMB:   79613/  83640    95%
 |---|---|---|
 | static | 1 to 4 | analytical placement done in 12 minutes, then `Strict legalising 83295 cells` still running after 25 minutes |
 | heap | 1, 2 | stopped at once: `Unable to find legal placement for cell 'cfg_cs_n_TRELLIS_FF_Q_DI_LUT4_Z_2' of type 'TRELLIS_COMB' after 10001 attempts` (seed 2 names a tracking-unit flip-flop); `--placer-heap-cell-placement-timeout 1000000` gave the same message |
-| sa | 1, 2 | random initial placement still filling after 5 minutes |
+| sa | 1, 2 | random initial placement stalled at 106,500 and 105,000 of 156,195 cells for more than ten minutes; stopped |
 
 ## Cause
 
