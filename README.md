@@ -163,6 +163,13 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   word clock, so the word boundary is trained on the converter test pattern
   through an assumed converter register map, and the pattern pairs that
   arrive before the converter returns to normal output reach the decimators.
+- **KI-BENCH-GAPS:** the training metric was rewritten to compare
+  |Re C| + |Im C| with 640 without an adder, and no bench stimulus puts the
+  metric near 640, so the edge of that test is checked only by reasoning.
+  The twiddle bench (`tb/transform`) still tests the 32 to 512-point twiddle
+  blocks with a registered output, which the core no longer uses; those
+  blocks are covered in their unregistered form only inside the core and
+  engine benches.
 - **KI-DOPPLER:** the channel model uses a 2 Hz Doppler spread. At 4 Hz the
   decision-directed tracking falls behind within a 46-symbol frame.
 - **KI-EVM-ABS:** absolute 256-QAM EVM at 30 dB is about -17.6 dB pooled,
