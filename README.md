@@ -48,8 +48,8 @@ Met:
   pass their benches on the synthesized netlist (`make gate`).
   The whole-top gate-level smoke run (`make gate-top`) last passed on the
   RTL before the area passes and was not rerun since.
-- `make ci` passed from a fresh clone in 9 min 42 s on this machine at
-  f95399d. At 9e791b9 it passed in the working tree.
+- `.ci/run` (`make ci`) passed from a fresh clone with an empty HOME in
+  15 min 1 s at 3e36f63, on this machine while four placements ran beside it.
 
 Open (details in the known issues):
 
