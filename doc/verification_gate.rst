@@ -171,7 +171,8 @@ pattern from 1.5, 2.2 and 2.9 us, releases ``reset_n`` at 2 us and checks:
 - every capture unit aligned (``CAPTURE_STATUS`` bit 31)
 
 The same bench passes on the RTL in Verilator. The netlist of the whole top
-level has about 190,000 cells. Its Verilator model takes about 22 minutes to
+level has about 190,000 cells. All three rows were last run on the RTL of
+fc88bce (``make gate``, ``make gate-top``). Its Verilator model takes about 22 minutes to
 build with the C++ compiled at ``-O0`` (over an hour at the default ``-Os``)
 and about 3 minutes to run the 126 us of the bench.
 

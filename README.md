@@ -44,10 +44,10 @@ Met:
   database (`tests/model/test_pins.py`).
 - Lint clean under the waivers of `flow/lint.vlt`, each with its reason.
 - Planted faults: all six rows of `tests/cases/mutants.csv` are caught.
-- Gate-level: the cell models match their RTL, and the link and an engine
-  pass their benches on the synthesized netlist (`make gate`).
-  The whole-top gate-level smoke run (`make gate-top`) last passed on the
-  RTL before the area passes and was not rerun since.
+- Gate-level: the cell models match their RTL, the link and an engine pass
+  their benches on the synthesized netlist (`make gate`), and the whole-top
+  smoke run passes on the netlist of the image (`make gate-top`), all on the
+  RTL of fc88bce, which later commits leave unchanged.
 - `.ci/run` (`make ci`) passed from a fresh clone with an empty HOME in
   15 min 1 s at 3e36f63, on this machine while four placements ran beside it.
 
