@@ -18,7 +18,7 @@ Info: 	        TRELLIS_COMB:   74243/  83640    88%
 |---|---|---|---|---|
 | 1 | static | 783 s | router2 | overuse fell to 19,808 wires at iteration 11, then rose every iteration to 44,352 at 19; stopped |
 | 2 | heap | 630 s | router2 | overuse 27,000 to 30,000 from iteration 6 to 10, 45,454 at 15; stopped |
-| 3 | static | 873 s | router1 | arcs left in the queue fell from 134,886 to 62,664 over 45 minutes |
+| 3 | static | 873 s | router1 | routed in 6,703 s (1 h 52 min) |
 
 The router2 congestion map (`--router2-heatmap`, run 2, iteration 8) puts
 the overused wires on the general H02, V02, H06 and V06 tracks, spread over
@@ -26,7 +26,46 @@ the nets of the two remaining sectors' estimators and tracking units, not on
 a few clock or reset nets. Router2 did not converge on either placement,
 while router1 kept reducing its queue, so `flow/pnr.sh` now uses router1.
 
-The placement estimates after run 1 already missed 112 MHz for `proc_clk`
-(62.3 MHz) and 89.6 MHz for the three converter word clocks (56 to 77 MHz).
-No critical path is printed before routing, so their cause is taken from the
-routed runs of the whole image (`runs/pnr-grade8.md`).
+Run 3 finished routing, with no hold violation. It shows what limits the
+timing once the logic is spread over the device. `flow/pnr_report.py` on its
+log:
+
+```
+clock                                    Fmax MHz  target MHz  verdict
+$glbnet$adc0_fco$TRELLIS_IO_IN              107.43       89.61  PASS
+$glbnet$adc1_fco$TRELLIS_IO_IN               99.30       89.61  PASS
+$glbnet$adc2_fco$TRELLIS_IO_IN               78.86       89.61  FAIL
+$glbnet$gear_clk[0]                         172.74      134.41  PASS
+$glbnet$gear_clk[1]                         106.76      134.41  FAIL
+$glbnet$gear_clk[2]                         222.22      134.41  PASS
+$glbnet$link_gear_clk                       173.07      134.41  PASS
+$glbnet$proc_clk                             91.58      112.01  FAIL
+$glbnet$ref_clk$TRELLIS_IO_IN               144.95       44.80  PASS
+hold violations after routing: 0
+```
+
+The three failing paths are all mostly routing:
+
+- `proc_clk`, 10.92 ns (9.02 ns routing): a sector reset leaves its
+  synchronizer in `reset_control` at (91,83) and crosses the device to the
+  transform engine at (88,27), where it passes seven LUT levels of the
+  engine's stream kill logic into a buffer's `dropped` flag. The reset needs
+  a register at the engine, and the kill logic fewer levels.
+- `adc2_fco` (the converter C word clock), 12.68 ns (9.22 ns routing): the
+  mixer's coefficient register at (98,56) drives a MULT18X18D placed at
+  (9,34), on the far side of the device, and the product returns to (71,60).
+  With the multipliers nearly all in use, the decimator's multiplier landed
+  far from its logic. Registers inside the multiplier block, or a placement
+  region per converter, would shorten both hops.
+- `gear_clk[1]`, 9.37 ns (8.61 ns routing): the capture's `aligned` flag at
+  (7,93) feeds a LUT placed at (46,45) whose output returns to an enable at
+  (11,88), so one shared LUT pulls the path across the device.
+
+The picture (`runs/pnr-trial-placement.png`, one colour per top-level
+instance, the two kept sectors in yellow, the engines in red, the front ends
+in green, the host in blue and the link in orange) shows the sector logic
+filling most of the upper two thirds and the front ends spread along the
+bottom.
+
+Not checked: any other seed, and the other commands of the release (the
+bitstream was not written, because this run did not pass `--textcfg`).
