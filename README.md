@@ -111,10 +111,12 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   the routed crossing delays, the placement picture and the frozen pinout
   are all missing. At this fill the HeAP placer finds no legal slice for
   its last cells, and the static placer's legalization of 83,295 cells had
-  not finished after 25 minutes on four seeds (`runs/pnr-grade8.md`). On a
-  reduced trial netlist at 88% of LUT slots, router2 diverged and router1
-  needed more than an hour (`runs/pnr-trial.md`), and the placement
-  estimates put `proc_clk` near 60 MHz. A routable image needs markedly
+  not finished after 25 minutes on four seeds (`runs/pnr-grade8.md`). A
+  reduced trial netlist at 88% of LUT slots (sector C's estimator and
+  tracking unit removed) routed with router1 in 1 h 52 min, after router2
+  diverged on it, and reached 91.6 MHz on `proc_clk`, 78.9 MHz on converter
+  C's word clock and 106.8 MHz on gear clock 1, each limited by one
+  cross-device route (`runs/pnr-trial.md`). A routable image needs markedly
   fewer LUT slots and flip-flops than the area passes have reached.
 - **KI-EBR:** 208 block RAMs, the whole device, against the release
   ceiling of 180 (review row R8).
