@@ -111,7 +111,7 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   the routed crossing delays, the placement picture and the frozen pinout
   are all missing. At this fill the HeAP placer finds no legal slice for
   its last cells, and the static placer's legalization of 83,295 cells had
-  not finished after 25 minutes on four seeds (`runs/pnr-grade8.md`). A
+  not finished after 90 minutes on four seeds (`runs/pnr-grade8.md`). A
   reduced trial netlist at 88% of LUT slots (sector C's estimator and
   tracking unit removed) routed with router1 in 1 h 52 min, after router2
   diverged on it, and reached 91.6 MHz on `proc_clk`, 78.9 MHz on converter

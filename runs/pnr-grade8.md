@@ -16,7 +16,7 @@ Info: 	        TRELLIS_COMB:   79613/  83640    95%
 
 | Placer | Seeds | Outcome |
 |---|---|---|
-| static | 1 to 4 | analytical placement done in 12 minutes, then `Strict legalising 83295 cells` still running after 25 minutes |
+| static | 1 to 4 | analytical placement done in 12 minutes, then `Strict legalising 83295 cells` still running after 90 minutes, with no further output |
 | heap | 1, 2 | stopped at once: `Unable to find legal placement for cell 'cfg_cs_n_TRELLIS_FF_Q_DI_LUT4_Z_2' of type 'TRELLIS_COMB' after 10001 attempts` (seed 2 names a tracking-unit flip-flop); `--placer-heap-cell-placement-timeout 1000000` gave the same message |
 | sa | 1, 2 | random initial placement stalled at 106,500 and 105,000 of 156,195 cells for more than ten minutes; stopped |
 
@@ -27,8 +27,8 @@ flip-flops and every block RAM in use, the placers find no legal slice for
 the last cells quickly or at all. Slices take two LUTs and two flip-flops
 that share their clock, set/reset and enable, and the netlist has 1,527
 such control sets. The reduced trial of `runs/pnr-trial.md`, at 88% of the
-LUT slots and 66% of the flip-flops, placed in 13 minutes but was hard to
-route. A routable image needs the LUT slots and the flip-flops well below
+LUT slots and 66% of the flip-flops, placed in 15 minutes and took router1
+nearly two hours. A routable image needs the LUT slots and the flip-flops well below
 this fill, which the area passes so far have not reached.
 
 ## Not checked
