@@ -27,7 +27,7 @@ flip-flops and every block RAM in use, the placers find no legal slice for
 the last cells quickly or at all. Slices take two LUTs and two flip-flops
 that share their clock, set/reset and enable, and the netlist has 1,527
 such control sets. The reduced trial of `runs/pnr-trial.md`, at 88% of the
-LUT slots and 66% of the flip-flops, placed in 15 minutes and took router1
+LUT slots and 66% of the flip-flops, placed in about 25 minutes and took router1
 nearly two hours. A routable image needs the LUT slots and the flip-flops well below
 this fill, which the area passes so far have not reached.
 
