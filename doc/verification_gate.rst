@@ -230,8 +230,12 @@ checked at their reset values only.
      - 22 to 70 us
      - 24,012 of each of 117 signals
      - none
+   * - ``SETTLE_US=20``, ``STOP_US=70``, RTL of commit fc88bce
+     - 22 to 70 us
+     - 24,012 of each of 117 signals
+     - none
 
-In both runs the bench's host port and link checks (``CLOCK_STATUS``,
+In every run the bench's host port and link checks (``CLOCK_STATUS``,
 ``ID``, both register read-backs, the alignment and idle words) pass with
 every flip-flop and RAM starting unknown.
 
@@ -241,9 +245,8 @@ tracker's output FIFO storage, which has no reset, so they stayed unknown
 until the first equalized word was written, while ``eq_valid`` was low. The
 tracker now gates both flags with ``eq_valid``, and the second run
 (``make xcheck`` on 9c78427, whose RTL is that of f95399d) found no unknown
-sample. The area round after it changed the tracking unit, the estimator,
-the transform core and the front end, and the run was not repeated on that
-RTL.
+sample. The third run repeats it on the RTL after the area round of the
+tracking unit, the estimator, the transform core and the front end.
 
 The monitor itself was checked on a small stand-in design with one toggling
 and one unknown net, where it fails, and without the unknown net, where it

@@ -47,7 +47,9 @@ Met:
 - Gate-level: the cell models match their RTL, the link and an engine pass
   their benches on the synthesized netlist (`make gate`), and the whole-top
   smoke run passes on the netlist of the image (`make gate-top`), all on the
-  RTL of fc88bce, which later commits leave unchanged.
+  RTL of fc88bce, which later commits leave unchanged. The four-state run
+  of that netlist (`make xcheck`) finds none of its 117 monitored control
+  signals unknown after reset.
 - `.ci/run` (`make ci`) passed from a fresh clone with an empty HOME in
   15 min 1 s at 3e36f63, on this machine while four placements ran beside it.
 
@@ -145,11 +147,10 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   with no signal-quality check it locks on noise until its sync timeout.
 - **KI-4STATE:** the four-state run of the synthesized netlist (Icarus,
   every flip-flop and RAM unknown at power-up) shows all 117 monitored
-  signals known from 22 to 70 us on the RTL of 9c78427 (that of f95399d),
-  after the tracking units' `eq_first` and `eq_last` were gated with
-  `eq_valid`. It was not repeated after the area round of 9e791b9. The run
-  also stops before the converter domains leave reset, and Icarus cannot
-  read several RTL files, so it runs on the netlist
+  signals known from 22 to 70 us on the RTL of fc88bce, but it stops before
+  the converter domains leave reset, so the capture, decimator and later
+  units are not seen leaving reset with unknown state. Icarus cannot read
+  several RTL files, so it runs on the netlist
   (`doc/verification_gate.rst`).
 - **KI-CLOCK-MON:** the converter clock monitor watches the frame clock only.
   A lost bit clock with the frame clock still running freezes that
