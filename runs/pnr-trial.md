@@ -69,3 +69,36 @@ bottom.
 
 Not checked: any other seed, and the other commands of the release (the
 bitstream was not written, because this run did not pass `--textcfg`).
+
+## Second trial on the RTL of fc88bce
+
+The same reduction (sector C's estimator and tracking unit removed) was made
+of the RTL after the area round and run through `flow/pnr.sh` unchanged
+(static placer, router1, seed 1), with `--timing-allow-fail` added because it
+is not the image. It packed at 62,114 LUT slots (74%), 59,952 flip-flops
+(71%), 160 block RAMs and 120 multipliers, placed, routed in 3,543 s and
+packed its bitstream (not kept). `flow/pnr_report.py` on it:
+
+```
+run : nextpnr exit 0, 4685 s, bitstream packed
+$glbnet$adc0_fco$TRELLIS_IO_IN               90.39       89.61  PASS
+$glbnet$adc1_fco$TRELLIS_IO_IN              119.85       89.61  PASS
+$glbnet$adc2_fco$TRELLIS_IO_IN               90.59       89.61  PASS
+$glbnet$gear_clk[0]                         167.22      134.41  PASS
+$glbnet$gear_clk[1]                         173.43      134.41  PASS
+$glbnet$gear_clk[2]                         166.58      134.41  PASS
+$glbnet$link_gear_clk                       165.89      134.41  PASS
+$glbnet$proc_clk                             78.25      112.01  FAIL
+$glbnet$ref_clk$TRELLIS_IO_IN               163.29       44.80  PASS
+hold violations after routing: 0
+```
+
+Every clock but `proc_clk` meets its target on this seed, the word clocks
+by less than 1 MHz on converters A and C. The `proc_clk` path is 12.78 ns,
+11.11 ns of it routing: the synchronized `proc_rst` leaves `reset_control`
+at (120,6), enters a LUT of the timing unit's `clear` at (81,57), a LUT of
+the tracking unit's output FIFO pop at (109,21) and the tracking unit's pass
+logic at (94,65). Synthesis merged the reset into the enable logic of units
+on opposite sides of the device, so the synchronous use of `proc_rst` needs
+a registered copy in each unit. Placement picture:
+`runs/pnr-trial2-placement.png`. Only seed 1 was run.
