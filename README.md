@@ -118,8 +118,12 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   tracking unit removed) routed with router1 in 1 h 52 min, after router2
   diverged on it, and reached 91.6 MHz on `proc_clk`, 78.9 MHz on converter
   C's word clock and 106.8 MHz on gear clock 1, each limited by one
-  cross-device route (`runs/pnr-trial.md`). A routable image needs markedly
-  fewer LUT slots and flip-flops than the area passes have reached.
+  cross-device route (`runs/pnr-trial.md`). The same reduction of the
+  area-round RTL (74% of LUT slots) routed in 59 minutes and met every clock
+  but `proc_clk`, which reached 78.3 MHz, limited by the synchronized
+  `proc_rst` feeding enable logic of units across the device. A routable
+  image needs markedly fewer LUT slots and flip-flops than the area passes
+  have reached.
 - **KI-EBR:** 208 block RAMs, the whole device, against the release
   ceiling of 180 (review row R8).
 - **KI-UNIT-FMAX:** out of context on seed 1 the tracking unit reaches
