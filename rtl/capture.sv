@@ -88,17 +88,6 @@ module capture #(
                  && {lane_word[2], lane_word[3]} == TRAIN_PATTERN;
   end
 
-  // Counters of a few bits step in logic, which packs into fewer LUTs than
-  // a carry chain with its feed-in cell.
-  function automatic logic [15:0] count_up(input logic [15:0] value);
-    logic carry;
-    carry = 1'b1;
-    for (int k = 0; k < 16; k++) begin
-      count_up[k] = value[k] ^ carry;
-      carry       = carry && value[k];
-    end
-  endfunction
-
   // TRAINING
   // Each mismatch moves the boundary one bit. The two strobes after a move
   // are still in the pipeline with the old boundary, so they are skipped.
@@ -125,7 +114,7 @@ module capture #(
         skip <= skip - 2'd1;
       end else if (pattern_seen) begin
         if (match_count == 5'(LOCK_WORDS - 1)) aligned <= 1'b1;
-        else match_count <= 5'(count_up(16'(match_count)));
+        else match_count <= 5'(darter_pkg::count_up(16'(match_count)));
       end else begin
         match_count <= 5'd0;
         skip        <= 2'd2;

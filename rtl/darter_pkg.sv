@@ -47,4 +47,36 @@ package darter_pkg;
     return (2 * sector + antenna) % NSTREAM;
   endfunction
 
+  // Counters of a few bits step in logic, which packs into fewer LUTs than
+  // a carry chain with its feed-in cell.
+  function automatic logic [15:0] count_up(input logic [15:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      count_up[k] = value[k] ^ carry;
+      carry       = carry && value[k];
+    end
+  endfunction
+
+  function automatic logic [15:0] count_down(input logic [15:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      count_down[k] = value[k] ^ borrow;
+      borrow        = borrow && !value[k];
+    end
+  endfunction
+
+  // Compares against a constant are spelled out bit by bit, because Yosys
+  // gives every relational operator a carry chain of its own. The compare is
+  // unsigned, so signed operands are passed in offset binary (sign bit
+  // inverted).
+  function automatic logic at_least(input logic [15:0] value, input logic [15:0] bound);
+    logic result;
+    result = 1'b1;
+    for (int k = 0; k < 16; k++)
+      result = bound[k] ? value[k] && result : value[k] || result;
+    return result;
+  endfunction
+
 endpackage

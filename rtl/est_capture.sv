@@ -293,17 +293,9 @@ module est_capture import darter_pkg::*; #(
   end
 
   // DECISION
-  function automatic logic at_least(input logic [10:0] x, input int k);
-    logic r;
-    r = 1'b1;
-    for (int b = 0; b < 11; b++)
-      r = k[b] ? x[b] && r : x[b] || r;
-    return r;
-  endfunction
-
   // |x| >= THRESHOLD, with ~x = |x| - 1 when x is negative
   function automatic logic exceeds(input logic signed [11:0] x);
-    return x[11] ? at_least(~x[10:0], THRESHOLD - 1) : at_least(x[10:0], THRESHOLD);
+    return x[11] ? at_least({5'b0, ~x[10:0]}, 16'(THRESHOLD - 1)) : at_least({5'b0, x[10:0]}, 16'(THRESHOLD));
   endfunction
 
   logic s7_exceeds;

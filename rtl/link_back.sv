@@ -171,17 +171,6 @@ module link_back (
       lane_bits[lane] <= {shift[236 - 4 * lane], shift[237 - 4 * lane],
                           shift[238 - 4 * lane], shift[239 - 4 * lane]};
 
-  // Counters of a few bits step in logic, which packs into fewer LUTs than
-  // a carry chain with its feed-in cell.
-  function automatic logic [15:0] count_down(input logic [15:0] value);
-    logic borrow;
-    borrow = 1'b1;
-    for (int k = 0; k < 16; k++) begin
-      count_down[k] = value[k] ^ borrow;
-      borrow        = borrow && !value[k];
-    end
-  endfunction
-
   // SENT ACK
   // The toggle moves only once the last group of a cell has left the pins,
   // so a link reset that cuts a cell always finds it still in flight.
@@ -194,7 +183,7 @@ module link_back (
     end else if (group_end && load_stage && stage_eop) begin
       ack_wait <= 5'(ACK_DELAY);
     end else if (ack_wait != '0) begin
-      ack_wait <= 5'(count_down(16'(ack_wait)));
+      ack_wait <= 5'(darter_pkg::count_down(16'(ack_wait)));
       if (ack_wait == 5'd1) ack_toggle <= !ack_toggle;
     end
 

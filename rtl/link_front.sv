@@ -67,17 +67,6 @@ module link_front
     ram_q <= ram_rdata;
   end
 
-  // Counters of a few bits step in logic, which packs into fewer LUTs than
-  // a carry chain with its feed-in cell.
-  function automatic logic [15:0] count_up(input logic [15:0] value);
-    logic carry;
-    carry = 1'b1;
-    for (int k = 0; k < 16; k++) begin
-      count_up[k] = value[k] ^ carry;
-      carry       = carry && value[k];
-    end
-  endfunction
-
   // SECTOR WRITE SIDE
   logic [NSECTOR-1:0][7:0]  wr_ptr, commit_ptr, rd_ptr;
   logic [NSECTOR-1:0][5:0]  word_count;

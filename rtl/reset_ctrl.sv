@@ -51,26 +51,6 @@ module reset_ctrl
   output logic [NSECTOR-1:0] clock_restored    // one cycle
 );
 
-  // Counters of a few bits step in logic, which packs into fewer LUTs than
-  // a carry chain with its feed-in cell.
-  function automatic logic [15:0] count_up(input logic [15:0] value);
-    logic carry;
-    carry = 1'b1;
-    for (int k = 0; k < 16; k++) begin
-      count_up[k] = value[k] ^ carry;
-      carry       = carry && value[k];
-    end
-  endfunction
-
-  function automatic logic [15:0] count_down(input logic [15:0] value);
-    logic borrow;
-    borrow = 1'b1;
-    for (int k = 0; k < 16; k++) begin
-      count_down[k] = value[k] ^ borrow;
-      borrow        = borrow && !value[k];
-    end
-  endfunction
-
   // POWER-ON AND CTRL RESETS
   // Everything in this module runs on the power-on reset, so that a ctrl reset
   // leaves the monitors, the sequencer and the clock controls untouched.

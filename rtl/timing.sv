@@ -42,17 +42,6 @@ module timing
 
   typedef enum logic [1:0] {ACQ, WAIT, TRACK} mode_t;
 
-  // Compares against a constant are spelled out bit by bit, because Yosys
-  // gives every relational operator a carry chain of its own. Signed operands
-  // are passed in offset binary (sign bit inverted).
-  function automatic logic at_least(input logic [12:0] value, input logic [12:0] bound);
-    logic result;
-    result = 1'b1;
-    for (int k = 0; k < 13; k++)
-      result = bound[k] ? value[k] && result : value[k] || result;
-    return result;
-  endfunction
-
   // CLEAR
   // The proc reset is already released synchronously, so the pipeline and the
   // control state clear on the clock edge with the soft reset. This keeps both
@@ -141,9 +130,9 @@ module timing
     seq_next    <= seq + 8'd1;
     distance    = seq - pend_seq;
     sync_effect <= pend_valid && distance == 8'(SYNC_DELAY - 1);
-    sync_drop   <= pend_valid && at_least(13'(distance), 13'(SYNC_DELAY));
+    sync_drop   <= pend_valid && at_least(16'(distance), 16'(SYNC_DELAY));
     frame_eff   <= 7'(pend_n) + 7'd2;
-    frame_step  = at_least(13'(pend_n), 13'd2) ? 8'(pend_n) + 8'd2 : {1'b0, pend_n, 1'b0} + 8'd4;
+    frame_step  = at_least(16'(pend_n), 16'd2) ? 8'(pend_n) + 8'd2 : {1'b0, pend_n, 1'b0} + 8'd4;
     t1_eff      <= pend_seq + frame_step;
     // The vote moves the position when 2 |vote_sum| > vote_count, which is
     // |vote_sum| > vote_count / 2 rounded down. One adder forms |vote_sum|
@@ -182,7 +171,7 @@ module timing
   always_comb begin
     if (best_position == 12'hFFF)
       peak_position = -13'sd1;
-    else if (at_least(13'(best_position), 13'(SEARCH_END + 1)))
+    else if (at_least(16'(best_position), 16'(SEARCH_END + 1)))
       peak_position = $signed({1'b0, best_position}) - 13'sd2560;
     else
       peak_position = $signed({1'b0, best_position});
@@ -197,14 +186,14 @@ module timing
       freq_diff     <= theta_held - f_track;
       peak_error    <= peak_position - 13'(EXPECTED);
       // the sum wraps at 12 bits, as it does for the position 0xFFF
-      lock_position <= at_least(13'(best_position), 13'(2560 - BACKOFF)) &&
-                       !at_least(13'(best_position), 13'(4096 - BACKOFF)) ? best_position + 12'(BACKOFF) - 12'd2560
+      lock_position <= at_least(16'(best_position), 16'(2560 - BACKOFF)) &&
+                       !at_least(16'(best_position), 16'(4096 - BACKOFF)) ? best_position + 12'(BACKOFF) - 12'd2560
                                                                           : best_position + 12'(BACKOFF);
     end
     if (finish[2]) begin
       freq_sum <= freq_carry[17:1];
-      bad_next <= at_least(peak_error ^ 13'h1000, 13'(LOSS_ERROR) ^ 13'h1000) ||
-                  !at_least(peak_error ^ 13'h1000, 13'(1 - LOSS_ERROR) ^ 13'h1000) ? bad + 3'd1 : 3'd0;
+      bad_next <= at_least({3'b0, peak_error ^ 13'h1000}, {3'b0, 13'(LOSS_ERROR) ^ 13'h1000}) ||
+                  !at_least({3'b0, peak_error ^ 13'h1000}, {3'b0, 13'(1 - LOSS_ERROR) ^ 13'h1000}) ? bad + 3'd1 : 3'd0;
     end
     if (finish[3])
       freq_next <= freq_sum > 17'sd32767 ? 16'sd32767 : freq_sum < -17'sd32768 ? -16'sd32768 : 16'(freq_sum);
@@ -246,13 +235,13 @@ module timing
       end
 
       if (v[1]) begin
-        ctl0.window     <= mode == TRACK && at_least(13'(p), 13'd512) && !at_least(13'(p), 13'd2560);
+        ctl0.window     <= mode == TRACK && at_least(16'(p), 16'd512) && !at_least(16'(p), 16'd2560);
         ctl0.first      <= mode == TRACK && p == 12'd512;
         ctl0.seq        <= seq;
         ctl0.add_valid  <= line_full;
         ctl0.sub_valid  <= product_full;
-        ctl0.search     <= mode == ACQ ? !at_least(acq_left, 13'd2560) :
-                           mode == WAIT ? at_least(13'(p), 13'(SEARCH_END + 1)) : !lost_pending;
+        ctl0.search     <= mode == ACQ ? !at_least(16'(acq_left), 16'd2560) :
+                           mode == WAIT ? at_least(16'(p), 16'(SEARCH_END + 1)) : !lost_pending;
         ctl0.search_end <= mode == ACQ ? acq_left == 13'd0 :
                            mode == TRACK && p == 12'(SEARCH_END);
         ctl0.position   <= p;

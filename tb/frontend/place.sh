@@ -7,7 +7,7 @@ mkdir -p $out
 seeds=${*:-1 2 3}
 prims="sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v sim/prims/IDDRX2F.v sim/prims/ECLKBRIDGECS.v"
 blackbox="--blackboxed-module ECLKSYNCB --blackboxed-module CLKDIVF --blackboxed-module IDDRX2F --blackboxed-module ECLKBRIDGECS"
-rtl="rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/capture_lane.sv rtl/capture_monitor.sv rtl/capture.sv"
+rtl="rtl/darter_pkg.sv rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/capture_lane.sv rtl/capture_monitor.sv rtl/capture.sv"
 
 # PINS AND CLOCKS
 # Bank 7 pairs from the Trellis iodb: DCO and FCO on the two PCLK pairs, lanes on true legs.
@@ -74,7 +74,7 @@ sed 's/assign word_clk = fco;/assign word_clk = fco;\n  logic [5:0] fco_word;\n 
   rtl/capture.sv >$out/capture_fco.sv
 sed 's/^  always_ff @(posedge gear_clk) check\[1\] <= ^realign_count_gray;/  always_ff @(posedge gear_clk) check[1] <= ^{realign_count_gray, u_capture.fco_word};/' \
   tb/frontend/place_top.sv >$out/place_fco.sv
-yosys -q -l $out/synth_fco.log -p "read_slang $prims rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/capture_lane.sv rtl/capture_monitor.sv $out/capture_fco.sv rtl/ddc.sv $out/place_fco.sv --top place_top $blackbox;
+yosys -q -l $out/synth_fco.log -p "read_slang $prims rtl/darter_pkg.sv rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/capture_lane.sv rtl/capture_monitor.sv $out/capture_fco.sv rtl/ddc.sv $out/place_fco.sv --top place_top $blackbox;
   synth_ecp5 -top place_top -json $out/place_fco.json"
 grep -q IDDRX2F $out/place_fco.json
 if nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $out/place_fco.json --lpf $out/place.lpf --pack-only \

@@ -12,7 +12,7 @@ verilator --binary --timing --timescale 1ps/1fs -Wno-fatal -Mdir $out/obj --top-
   -GDATA_FILE="\"$out/rows.hex\"" -GPATTERN_FILE="\"$out/pattern.hex\"" \
   -GCAP_FILE="\"$out/cap.txt\"" -GDDC_FILE="\"$out/ddc.txt\"" \
   -GWORDS=$words "$@" \
-  rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/capture_lane.sv rtl/capture_monitor.sv \
+  rtl/darter_pkg.sv rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/capture_lane.sv rtl/capture_monitor.sv \
   ${CAPTURE_RTL:-rtl/capture.sv} ${DDC_RTL:-rtl/ddc.sv} \
   sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v sim/prims/IDDRX2F.v tb/frontend/tb_frontend.sv \
   >$out/build.log 2>&1 || { cat $out/build.log; exit 1; }
