@@ -18,19 +18,22 @@ UNIT_BENCHES := $(filter-out tb/top/run.sh tb/xcheck/run.sh,$(sort $(wildcard tb
 # Stage folders are named by the content of their inputs and the tool
 # versions, so a fresh checkout reuses a result only when nothing changed.
 hash = $(shell (cat $(1); $(2)) | sha256sum | cut -c1-16)
-SYNTH_KEY := $(call hash,$(RTL) $(PRIMS) flow/synth.sh flow/unit_utilization.py,yosys -V)
+SYNTH_KEY := $(call hash,$(RTL) $(PRIMS) flow/synth.sh flow/chain_ends.py flow/unit_utilization.py,yosys -V)
 SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY := $(call hash,$(LPF) flow/pnr.sh,echo $(SYNTH_KEY) $(SPEED); nextpnr-ecp5 --version 2>&1)
 PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
 
-.PHONY: test test-model test-units test-top lint synth pnr pnr-smoke release units clean ci mutants gate gate-top xcheck coverage
+.PHONY: test test-model test-flow test-units test-top lint synth pnr pnr-smoke release units clean ci mutants gate gate-top xcheck coverage
 
 # TESTS
-test: lint test-model test-units test-top
+test: lint test-model test-flow test-units test-top
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
+
+test-flow:
+	$(PYTHON) -m pytest -q tests/flow
 
 BENCH_TARGETS := $(patsubst tb/%/run.sh,bench-%,$(UNIT_BENCHES))
 

@@ -79,7 +79,7 @@ done
 # A netlist is used again only when the content of every input and the
 # Yosys version are unchanged, whatever the file dates.
 netlist=$out/${top}_gate.v
-key=$( (cat $rtl $prim_files "$bench" flow/gate_sim.sh tb/xcheck/nets.txt; yosys -V) | sha256sum | cut -c1-16)
+key=$( (cat $rtl $prim_files "$bench" flow/gate_sim.sh flow/chain_ends.py tb/xcheck/nets.txt; yosys -V) | sha256sum | cut -c1-16)
 if [ -f "$netlist" ] && [ "$(cat "$out/netlist.key" 2>/dev/null)" = "$key" ]; then
   echo "== netlist of $top is up to date"
 else
@@ -90,10 +90,14 @@ else
     hierarchy -top $top
     flatten
     $keep_commands
-    synth_ecp5 -top $top
+    synth_ecp5 -top $top -json $out/${top}_raw.json
     tee -q -o $out/stat.txt stat
-    write_verilog -noattr $out/${top}_gate.v
   " > /dev/null 2>&1 || { tail -20 "$out/synth.log"; echo "FAIL: synthesis"; exit 1; }
+  # the carry chains are rewritten as for place and route
+  python3 flow/chain_ends.py --simulation --top "$top" "$out/${top}_raw.json" "$out/${top}_chains.json" > "$out/chains.txt" \
+    || { cat "$out/chains.txt"; echo "FAIL: chain_ends"; exit 1; }
+  yosys -q -l "$out/write.log" -p "read_json $out/${top}_chains.json; write_verilog -noattr $out/${top}_gate.v" > /dev/null 2>&1 \
+    || { tail -20 "$out/write.log"; echo "FAIL: netlist write"; exit 1; }
   echo "$key" > "$out/netlist.key"
   echo "synthesis took $((SECONDS - start)) s"
 fi

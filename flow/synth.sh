@@ -12,7 +12,10 @@ blackboxes=$(for f in $prims; do printf -- "--blackboxed-module %s " "$(basename
 mkdir -p "$out"
 yosys -q -l "$out/synth.log" -p "
 read_slang $prims $* --top $top $blackboxes
-synth_ecp5 -top $top -json $out/$top.json
+synth_ecp5 -top $top -json $out/$top.raw.json
 tee -q -o $out/stat.txt stat
 "
+
+# The carry chains' ends are rewritten so that nextpnr adds no feed cells.
+python3 flow/chain_ends.py "$out/$top.raw.json" "$out/$top.json" --top "$top" --report "$out/chains.txt"
 python3 flow/unit_utilization.py "$out/$top.json" > "$out/units.txt"

@@ -16,11 +16,13 @@ module CCU2C #(
   // Each half is a LUT4 giving the propagate term and, from the low four
   // bits of its INIT, a LUT2 of A and B giving the generate term. Only the
   // INJECT1 setting that synthesis writes is modelled.
+`ifndef YOSYS
   initial
     if (INJECT1_0 != "NO" || INJECT1_1 != "NO") begin
       $display("ERROR: CCU2C %m: INJECT1_0=%0s INJECT1_1=%0s is not modelled", INJECT1_0, INJECT1_1);
       $finish(1);
     end
+`endif
 
   wire propagate0, propagate1, generate0, generate1, carry0;
 

@@ -20,6 +20,7 @@ module TRELLIS_FF #(
   localparam SET_VALUE = REGSET == "SET" ? 1'b1 : 1'b0;
 
   // PARAMETER CHECK
+`ifndef YOSYS
   initial
     if (!(CEMUX == "CE" || CEMUX == "INV" || CEMUX == "1" || CEMUX == "0") ||
         !(CLKMUX == "CLK" || CLKMUX == "INV") || !(LSRMUX == "LSR" || LSRMUX == "INV") ||
@@ -29,6 +30,7 @@ module TRELLIS_FF #(
                CEMUX, CLKMUX, LSRMUX, SRMODE, REGSET, LSRMODE, REGMODE);
       $finish(1);
     end
+`endif
 
   // Configuration loads every flip-flop with its set or reset value. GSR has
   // no net in these netlists, so the GSR setting has no effect here.
