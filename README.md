@@ -65,10 +65,11 @@ Open (details in the known issues):
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: lint, model tests, unit benches, top-level bench, planted faults, full synthesis, pack check |
-| `make test` | lint, model tests, unit benches and the top-level bench |
+| `make ci` | the CI test command: lint, model tests, flow tests, unit benches, top-level bench, planted faults, full synthesis, pack check |
+| `make test` | lint, model tests, flow tests, unit benches and the top-level bench |
 | `make test-model` | `pytest tests/model` |
-| `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/` |
+| `make test-flow` | `pytest tests/flow`: the carry-chain rewrite proven on a small case |
+| `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/`, then the carry-chain rewrite of `flow/chain_ends.py` |
 | `make units` | out-of-context synthesis and timing of each processing unit |
 | `make pnr SEED=n` | place, route and pack one seed, with the timing verdict |
 | `make release` | tests, coverage, gate-level and four-state runs, and place and route on seeds 1 to 4, committed seed 1 |

@@ -130,3 +130,42 @@ synthesis time of 57 minutes instead of 9, so none was kept.
 
 Not checked in this record: placement and timing of this netlist, which are
 in `runs/pnr-grade8.md`.
+
+## Carry-chain ends
+
+nextpnr-ecp5 0.11.1 places a feed-in CCU2C ahead of every carry chain whose
+carry input is connected, which Yosys does with a constant, and a pass-out
+CCU2C behind every chain whose last carry output is connected, which Yosys
+does even when nothing reads it. Both cost two LUT slots. In the netlist of
+ad82a1f (synthesis key `e0adb523990ec040`) 1,370 of the 1,402 chains start
+on a constant and 1,384 end on an unread carry, which accounts for nearly
+all of the 5,615 LUT slots that packing added on top of the LUT4s.
+
+`flow/chain_ends.py` now runs at the end of `flow/synth.sh`. It disconnects
+the unread carry outputs, and it turns the first half of each chain with a
+constant carry input into the generator of that carry: the half's
+propagate term is forced to 0 and its generate term becomes bit 0's carry
+out, so the hardware carry arriving from the neighbouring slice is ignored.
+Where bit 0's sum is read, it moves to a LUT4 of its own (512 chains). Each
+rewritten half is compared with the original for every input value before
+the netlist is written, and `flow/chain_equiv.py` proves a rewritten
+netlist equivalent to the original with Yosys, cutting the netlist at every
+cell other than LUT4 and CCU2C. `tests/flow` runs that proof on
+`tests/cases/chain_ends.sv`, checks that the rewrite saves LUT slots, and
+shows both the built-in check and the proof failing on a wrong carry. The
+gate-level runs (`make gate`) now simulate the rewritten netlist, and the
+link and engine benches pass on it (link lanes identical to the RTL run,
+engine bit-exact).
+
+Pack counts of the same synthesis, before and after the rewrite
+(`nextpnr-ecp5 --pack-only`, grade 8):
+
+| Resource | Before | After | Device |
+|---|---|---|---|
+| TRELLIS_COMB | 79,768 | 74,772 | 83,640 |
+| TRELLIS_FF | 75,399 | 75,399 | 83,640 |
+| DP16KD | 208 | 208 | 208 |
+| MULT18X18D | 153 | 153 | 156 |
+
+The out-of-context unit runs (`make units`) do not use the rewrite, so the
+unit figures in `runs/units-ooc.md` still carry the feed cells.
