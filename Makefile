@@ -24,7 +24,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY := $(call hash,$(LPF) flow/pnr.sh,echo $(SYNTH_KEY) $(SPEED); nextpnr-ecp5 --version 2>&1)
 PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
 
-.PHONY: test test-model test-flow test-units test-top lint synth pnr pnr-smoke release units clean ci mutants gate gate-top xcheck coverage
+.PHONY: test test-model test-flow test-units test-top lint synth chain-equiv pnr pnr-smoke release units clean ci mutants gate gate-top xcheck coverage
 
 # TESTS
 test: lint test-model test-flow test-units test-top
@@ -57,6 +57,11 @@ synth: $(NETLIST)
 $(NETLIST):
 	bash flow/synth.sh $(SYNTH_DIR) $(TOP) $(RTL)
 	@cat $(SYNTH_DIR)/units.txt
+
+# Proof that the carry-chain rewrite kept the netlist's function, about an
+# hour and 8 GB for the whole image.
+chain-equiv: $(NETLIST)
+	$(PYTHON) flow/chain_equiv.py $(SYNTH_DIR)/$(TOP).raw.json $(NETLIST) --top $(TOP) --work $(SYNTH_DIR)/equiv
 
 units:
 	bash flow/units.sh $(BUILD)/units
@@ -95,7 +100,7 @@ xcheck: gate-top
 coverage:
 	bash tb/top/coverage.sh $(BUILD)/coverage 90
 
-release: test coverage gate xcheck $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s)/report.txt)
+release: test coverage gate xcheck chain-equiv $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s)/report.txt)
 	$(PYTHON) flow/release_summary.py --committed $(SEED) $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s))
 
 # Planted faults of tests/cases/mutants.csv, each run on a copy of the tree.

@@ -70,6 +70,7 @@ Open (details in the known issues):
 | `make test-model` | `pytest tests/model` |
 | `make test-flow` | `pytest tests/flow`: the carry-chain rewrite proven on a small case |
 | `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/`, then the carry-chain rewrite of `flow/chain_ends.py` |
+| `make chain-equiv` | Yosys proof that the rewritten netlist equals the synthesized one (about an hour) |
 | `make units` | out-of-context synthesis and timing of each processing unit |
 | `make pnr SEED=n` | place, route and pack one seed, with the timing verdict |
 | `make release` | tests, coverage, gate-level and four-state runs, and place and route on seeds 1 to 4, committed seed 1 |

@@ -167,5 +167,16 @@ Pack counts of the same synthesis, before and after the rewrite
 | DP16KD | 208 | 208 | 208 |
 | MULT18X18D | 153 | 153 | 156 |
 
+`flow/chain_equiv.py` on the whole netlist (now `make chain-equiv`, part
+of `make release`) proved all 578,443 compared signals of the rewritten
+netlist of synthesis key `51a22a7b3c681d45` (commit dd2fbe0, RTL of ad82a1f)
+equal to the original in 63 minutes, with 7.5 GB of memory:
+
+```
+Found 578443 $equiv cells in equiv:
+  Of those cells 578443 are proven and 0 are unproven.
+  Equivalence successfully proven!
+```
+
 The out-of-context unit runs (`make units`) do not use the rewrite, so the
 unit figures in `runs/units-ooc.md` still carry the feed cells.
