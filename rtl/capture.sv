@@ -91,6 +91,9 @@ module capture #(
   // TRAINING
   // Each mismatch moves the boundary one bit. The two strobes after a move
   // are still in the pipeline with the old boundary, so they are skipped.
+  // train_req is a register of its own rather than the inverse of aligned,
+  // because an inverter shared by the host's synchronizer and the training
+  // enables was placed between the two, far from the pins.
   logic [4:0] match_count;
   logic [1:0] skip;
   logic       slip;
@@ -102,10 +105,12 @@ module capture #(
       match_count   <= 5'd0;
       skip          <= 2'd0;
       aligned       <= 1'b0;
+      train_req     <= 1'b1;
       realign_count <= 8'd0;
     end else if (aligned) begin
       if (slip) begin
         aligned       <= 1'b0;
+        train_req     <= 1'b1;
         match_count   <= 5'd0;
         realign_count <= realign_count + 8'd1;
       end
@@ -113,8 +118,12 @@ module capture #(
       if (skip != 2'd0) begin
         skip <= skip - 2'd1;
       end else if (pattern_seen) begin
-        if (match_count == 5'(LOCK_WORDS - 1)) aligned <= 1'b1;
-        else match_count <= 5'(darter_pkg::count_up(16'(match_count)));
+        if (match_count == 5'(LOCK_WORDS - 1)) begin
+          aligned   <= 1'b1;
+          train_req <= 1'b0;
+        end else begin
+          match_count <= 5'(darter_pkg::count_up(16'(match_count)));
+        end
       end else begin
         match_count <= 5'd0;
         skip        <= 2'd2;
@@ -122,7 +131,6 @@ module capture #(
       end
     end
 
-  assign train_req          = !aligned;
   assign realign_count_gray = realign_count ^ (realign_count >> 1);
 
   // SLIP MONITOR

@@ -62,6 +62,24 @@ module darter_top
     .sector_in_reset, .converter_in_reset, .clock_good, .clock_lost, .clock_restored
   );
 
+  // PROC RESET COPIES
+  // Every proc unit below takes its own copy of proc_rst and of the sector
+  // resets it uses, one synchronizer stage after them. Each copy drives a
+  // single unit, so it is placed with that unit instead of the reset
+  // controller reaching across the device. keep stops Yosys merging the
+  // copies back into one flip-flop.
+  logic                     link_proc_rst;
+  logic [NSECTOR-1:0]       link_sector_rst;
+
+  (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) begin
+      link_proc_rst   <= 1'b1;
+      link_sector_rst <= '0;
+    end else begin
+      link_proc_rst   <= 1'b0;
+      link_sector_rst <= sector_rst;
+    end
+
   // HOST PORT
   logic [3:0] qspi_io_out;
   logic       qspi_io_oe;
@@ -128,6 +146,16 @@ module darter_top
     logic                     fifo_ready;
     logic                     fifo_valid, timing_ready;
     logic [47:0]              fifo_data;
+    logic                     timing_rst, timing_sector_rst;
+
+    (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) begin
+        timing_rst        <= 1'b1;
+        timing_sector_rst <= 1'b0;
+      end else begin
+        timing_rst        <= 1'b0;
+        timing_sector_rst <= sector_rst[k];
+      end
 
     // Converter 1 takes its bit clock through the left edge clock bridge, so
     // the packer gives it bank 6 ECLK1 and CLKDIV1 next to converter 0.
@@ -157,7 +185,7 @@ module darter_top
     cdc_fifo #(.WIDTH(48), .DEPTH_LOG2(6)) sample_fifo (
       .wr_clk(word_clk[k]), .wr_rst(word_rst[k]),
       .wr_valid(ddc_valid0), .wr_ready(fifo_ready), .wr_data({ddc_i0, ddc_q0, ddc_i1, ddc_q1}),
-      .rd_clk(proc_clk), .rd_rst(proc_rst),
+      .rd_clk(proc_clk), .rd_rst(timing_rst),
       .rd_valid(fifo_valid), .rd_ready(timing_ready), .rd_data(fifo_data)
     );
 
@@ -170,7 +198,7 @@ module darter_top
     assign sample_drops[k] = drop_count;
 
     timing #(.SECTOR(2'(k))) timing_unit (
-      .clk(proc_clk), .rst(proc_rst), .soft_rst(sector_rst[k]),
+      .clk(proc_clk), .rst(timing_rst), .soft_rst(timing_sector_rst),
       .rd_valid(fifo_valid), .rd_ready(timing_ready), .rd_data(fifo_data),
       .sync_valid(sync_valid[k]), .sync_seq(sync_seq[k]), .sync_n(sync_n[k]),
       .ts_valid(ts_valid[k]), .ts_first(ts_first[k]),
@@ -181,7 +209,7 @@ module darter_top
 
   // TRANSFORM ENGINES
   // Engine 0 serves A0 A1 B0 and engine 1 serves B1 C0 C1.
-  logic [NENGINE-1:0][NSTREAM-1:0]       engine_ts_valid, engine_ts_first, engine_sector_rst;
+  logic [NENGINE-1:0][NSTREAM-1:0]       engine_ts_valid, engine_ts_first, engine_sector_request;
   logic [NENGINE-1:0][NSTREAM-1:0][12:0] engine_ts_i, engine_ts_q;
   sym_tag_t [NENGINE-1:0][NSTREAM-1:0]   engine_ts_tag;
 
@@ -197,21 +225,33 @@ module darter_top
       localparam int E = engine_of(k, a);
       localparam int S = stream_of(k, a);
 
-      assign engine_ts_valid[E][S]   = ts_valid[k];
-      assign engine_ts_first[E][S]   = ts_first[k];
-      assign engine_ts_i[E][S]       = a == 0 ? ts_i0[k] : ts_i1[k];
-      assign engine_ts_q[E][S]       = a == 0 ? ts_q0[k] : ts_q1[k];
-      assign engine_ts_tag[E][S]     = ts_tag[k];
-      assign engine_sector_rst[E][S] = sector_rst[k];
+      assign engine_ts_valid[E][S]       = ts_valid[k];
+      assign engine_ts_first[E][S]       = ts_first[k];
+      assign engine_ts_i[E][S]           = a == 0 ? ts_i0[k] : ts_i1[k];
+      assign engine_ts_q[E][S]           = a == 0 ? ts_q0[k] : ts_q1[k];
+      assign engine_ts_tag[E][S]         = ts_tag[k];
+      assign engine_sector_request[E][S] = sector_rst[k];
     end
   end
 
   for (genvar e = 0; e < NENGINE; e++) begin : g_engine
+    logic               engine_rst;
+    logic [NSTREAM-1:0] engine_sector_rst;
+
+    (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) begin
+        engine_rst        <= 1'b1;
+        engine_sector_rst <= '0;
+      end else begin
+        engine_rst        <= 1'b0;
+        engine_sector_rst <= engine_sector_request[e];
+      end
+
     fft_engine engine (
-      .clk(proc_clk), .rst(proc_rst),
+      .clk(proc_clk), .rst(engine_rst),
       .ts_valid(engine_ts_valid[e]), .ts_first(engine_ts_first[e]),
       .ts_i(engine_ts_i[e]), .ts_q(engine_ts_q[e]), .ts_tag(engine_ts_tag[e]),
-      .sector_rst(engine_sector_rst[e]),
+      .sector_rst(engine_sector_rst),
       .bin_valid(bin_valid[e]), .bin_first(bin_first[e]), .bin_last(bin_last[e]),
       .bin_index(bin_index[e]), .bin_i(bin_i[e]), .bin_q(bin_q[e]), .bin_tag(bin_tag[e]),
       .bin_stream(bin_stream[e]),
@@ -241,9 +281,28 @@ module darter_top
     logic               est_req, est_gnt, est_we, est_re, est_done;
     logic [10:0]        est_addr, est_raddr;
     logic [107:0]       est_wdata, est_rdata;
+    logic               estimator_rst, estimator_sector_rst, tracker_rst, tracker_sector_rst;
+
+    (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) begin
+        estimator_rst        <= 1'b1;
+        estimator_sector_rst <= 1'b0;
+      end else begin
+        estimator_rst        <= 1'b0;
+        estimator_sector_rst <= sector_rst[k];
+      end
+
+    (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) begin
+        tracker_rst        <= 1'b1;
+        tracker_sector_rst <= 1'b0;
+      end else begin
+        tracker_rst        <= 1'b0;
+        tracker_sector_rst <= sector_rst[k];
+      end
 
     estimator #(.SECTOR(2'(k))) estimator_unit (
-      .clk(proc_clk), .rst(proc_rst), .soft_rst(sector_rst[k]),
+      .clk(proc_clk), .rst(estimator_rst), .soft_rst(estimator_sector_rst),
       .cfg_n(sector_symbols[k]), .cfg_mod(sector_modulation[k]),
       .bin0_valid, .bin0_first(bin_first[E0]), .bin0_last(bin_last[E0]), .bin0_index(bin_index[E0]),
       .bin0_i(bin_i[E0]), .bin0_q(bin_q[E0]), .bin0_tag(bin_tag[E0]),
@@ -255,7 +314,7 @@ module darter_top
     );
 
     tracker tracker_unit (
-      .clk(proc_clk), .rst(proc_rst), .sector_rst(sector_rst[k]),
+      .clk(proc_clk), .rst(tracker_rst), .sector_rst(tracker_sector_rst),
       .bin0_valid, .bin0_first(bin_first[E0]), .bin0_last(bin_last[E0]), .bin0_index(bin_index[E0]),
       .bin0_i(bin_i[E0]), .bin0_q(bin_q[E0]), .bin0_tag(bin_tag[E0]),
       .bin1_valid, .bin1_first(bin_first[E1]), .bin1_last(bin_last[E1]), .bin1_index(bin_index[E1]),
@@ -274,7 +333,7 @@ module darter_top
   logic [15:0]              link_format_drops, link_side_drops;
 
   link link_unit (
-    .clk_proc(proc_clk), .rst_proc(proc_rst), .sector_rst, .link_enable,
+    .clk_proc(proc_clk), .rst_proc(link_proc_rst), .sector_rst(link_sector_rst), .link_enable,
     .eq_valid, .eq_ready, .eq_first, .eq_last, .eq_header, .eq_data,
     .cnt_sent(cells_sent), .cnt_drop_sector(link_sector_drops), .cnt_drop_format(link_format_drops),
     .cnt_drop_link(link_side_drops),

@@ -87,19 +87,17 @@ module fft_buffer
   logic [10:0] write_count;
   logic [12:0] used;
   sym_tag_t    write_tag;
-  logic        rollback;
   logic        full;
   logic        reading;
   logic [11:0] read_pointer;
-  logic        consume;
   logic        complete;
 
   // The requests leave out sector_rst, which clears every register they feed,
-  // to keep that high-fanout net off the occupancy adder.
+  // to keep that high-fanout net off the occupancy adder and the pointer
+  // updates. Only the block RAM write is gated by it.
   logic        write_request, rollback_request, consume_request;
 
   assign consume_request = read && (reading || start);
-  assign consume         = consume_request && !sector_rst;
 
   always_comb begin
     write_request    = 1'b0;
@@ -116,11 +114,10 @@ module fft_buffer
   end
 
   assign write         = write_request && !sector_rst;
-  assign rollback      = rollback_request && !sector_rst;
   assign write_address = write_pointer;
   assign write_data    = {wr_first, wr_i, wr_q};
 
-  assign complete = write && !wr_first && write_count == 11'(SYMBOL - 1);
+  assign complete = write_request && !wr_first && write_count == 11'(SYMBOL - 1);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -139,7 +136,7 @@ module fft_buffer
     end else begin
       overflow <= 1'b0;
       if (wr_valid && wr_first) begin
-        if (write) begin
+        if (write_request) begin
           writing       <= 1'b1;
           symbol_start  <= write_address;
           write_pointer <= next_address(write_address);
@@ -151,11 +148,11 @@ module fft_buffer
           if (writing)
             write_pointer <= symbol_start;
         end
-      end else if (rollback) begin
+      end else if (rollback_request) begin
         writing       <= 1'b0;
         write_pointer <= symbol_start;
         overflow      <= 1'b1;
-      end else if (write) begin
+      end else if (write_request) begin
         write_pointer <= next_address(write_pointer);
         write_count   <= write_count + 1'b1;
         if (complete)
@@ -187,7 +184,7 @@ module fft_buffer
       end else if (start) begin
         ready <= 1'b0;
       end
-      if (consume) begin
+      if (consume_request) begin
         read_pointer <= next_address(read_pointer);
         reading      <= !read_last;
       end

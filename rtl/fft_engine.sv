@@ -284,26 +284,35 @@ module fft_engine
     return sum[COUNT_WIDTH] ? '1 : sum[COUNT_WIDTH-1:0];
   endfunction
 
-  logic [NSTREAM-1:0][2:0] kills, kills_r;
-  logic [NSTREAM-1:0]      dropped_r;
+  // The live slots of each stream and its reset are registered apart and
+  // joined after the registers, so the sector reset reaches no LUT before
+  // them.
+  logic [NSTREAM-1:0][2:0] live, live_r, kills_r;
+  logic [NSTREAM-1:0]      kill_rst_r, dropped_r;
 
   always_comb begin
-    kills = '0;
+    live = '0;
     for (int k = 0; k < SLOTS; k++)
-      if (slot_active[k] && !slot_killed[k] && stream_rst[slot_stream[k]])
-        kills[slot_stream[k]] = kills[slot_stream[k]] + 1'b1;
+      if (slot_active[k] && !slot_killed[k])
+        live[slot_stream[k]] = live[slot_stream[k]] + 1'b1;
   end
+
+  always_comb
+    for (int s = 0; s < NSTREAM; s++)
+      kills_r[s] = kill_rst_r[s] ? live_r[s] : '0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      kills_r        <= '0;
+      live_r         <= '0;
+      kill_rst_r     <= '0;
       dropped_r      <= '0;
       overflow_count <= '0;
       drop_count     <= '0;
       frame_error    <= 1'b0;
     end else begin
-      kills_r   <= kills;
-      dropped_r <= dropped;
+      live_r     <= live;
+      kill_rst_r <= stream_rst;
+      dropped_r  <= dropped;
       for (int s = 0; s < NSTREAM; s++) begin
         if (overflow[s] && overflow_count[s] != '1)
           overflow_count[s] <= overflow_count[s] + 1'b1;

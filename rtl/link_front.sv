@@ -98,7 +98,7 @@ module link_front
 
   always_comb
     for (int s = 0; s < NSECTOR; s++) begin
-      eq_ready[s] = !rst && !sector_rst[s] && slot == 2'(s) && space[s] && entry_count[s] != 2'd2;
+      eq_ready[s] = !sector_rst[s] && slot == 2'(s) && space[s] && entry_count[s] != 2'd2;
       accept[s]   = eq_valid[s] && eq_ready[s];
     end
 

@@ -149,9 +149,19 @@ module regs
   logic [NSECTOR-1:0]                   status_landed, drops_landed, counters_landed;
   logic                                 link_status_landed, link_cuts_landed;
 
+  // The proc sides of the status transfers take a registered copy of the
+  // proc reset, placed with their hold registers, and keep stops Yosys
+  // merging it with the other units' copies. The configuration transfers keep
+  // proc_rst, because their source side synchronizes it as data.
+  logic status_proc_rst;
+
+  (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) status_proc_rst <= 1'b1;
+    else          status_proc_rst <= 1'b0;
+
   for (genvar k = 0; k < NSECTOR; k++) begin : g_status
     cdc_handshake #(.WIDTH(32), .REPEAT(1'b1)) status_transfer (
-      .src_clk(proc_clk), .src_rst(proc_rst),
+      .src_clk(proc_clk), .src_rst(status_proc_rst),
       .src_load(1'b0), .src_ready(), .src_data(sector_status[k]), .src_held(), .src_busy(),
       .dst_clk(clk), .dst_rst(rst),
       .dst_valid(status_landed[k]), .dst_data(sector_status_copy[k])
@@ -167,7 +177,7 @@ module regs
     // One transfer carries all of a sector's proc counters, so they are
     // sampled in the same proc cycle.
     cdc_handshake #(.WIDTH(COUNTER_BITS), .REPEAT(1'b1)) counters_transfer (
-      .src_clk(proc_clk), .src_rst(proc_rst),
+      .src_clk(proc_clk), .src_rst(status_proc_rst),
       .src_load(1'b0), .src_ready(),
       .src_data({store_overruns[k], transform_overflows[k], transform_drops[k], cells_sent[k]}),
       .src_held(), .src_busy(),
@@ -177,7 +187,7 @@ module regs
   end
 
   cdc_handshake #(.WIDTH(32), .REPEAT(1'b1)) link_status_transfer (
-    .src_clk(proc_clk), .src_rst(proc_rst),
+    .src_clk(proc_clk), .src_rst(status_proc_rst),
     .src_load(1'b0), .src_ready(), .src_data(link_status), .src_held(), .src_busy(),
     .dst_clk(clk), .dst_rst(rst),
     .dst_valid(link_status_landed), .dst_data(link_status_copy)

@@ -154,6 +154,20 @@ sector soft resets, which are synchronous levels in proc.
        ``DOMAIN_RESET`` bit 4 + k
      - word k, gear k
 
+In proc, every unit takes its own registered copy of ``proc_rst`` and of the
+sector resets it uses. The copies are made in the top level at the inputs of
+the timing units (with the read sides of their sample FIFOs), the engines, the
+estimators, the tracking units and the link. Each copy is one more register
+stage on the proc clock, set asynchronously by ``proc_rst``, and drives a
+single unit, so it is placed with that unit, and the reset controller no
+longer drives the units' enable logic across the device. The copies carry
+``keep``, because Yosys would otherwise merge registers that have the same
+input. A proc or sector reset therefore takes effect in the units one proc
+cycle after ``proc_rst`` or ``sector_rst[k]``, at both ends. The proc sides of
+the host's status transfers take a copy of their own in the register file.
+The configuration transfers and the reset controller's sector synchronizers
+keep ``proc_rst``.
+
 A host-requested domain reset lasts 16 ctrl cycles. The sequencer, the
 clock monitors, the clock-control outputs (ECLKSYNCB stop, CLKDIVF reset,
 DDRDLL freeze, which has no user while the capture units have no DDRDLL), the host reset pulses, the configuration holding registers

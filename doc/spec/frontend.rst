@@ -47,7 +47,10 @@ sequencer (``train_req``, ``aligned``) are in the interface note. The pattern
 gives lane words 111000, which match at exactly one of the six offsets. A
 mismatch moves the offset by one bit and skips the two words still in the
 pipeline, so a search takes at most 34 words (0.4 µs) once the converter
-sends the pattern.
+sends the pattern. ``train_req`` is a flip-flop of its own, loaded with the
+inverse of ``aligned`` on the same edges, rather than an inverter after
+``aligned``. An inverter there served both the host's synchronizer and the
+training enables, and was placed between the two, far from the pins.
 
 Slip detection
 ^^^^^^^^^^^^^^

@@ -476,6 +476,17 @@ is asserted, and ``drop_count`` counts it. The consumer then sees the transform 
 cycle in which its stream is chosen costs one idle transform time (2,048
 cycles) on that engine.
 
+The registered stream reset reaches the drop counter through no LUT. The
+transforms in flight of each stream are counted from the slot registers, and
+that count and the stream reset are registered apart and combined after the
+registers. The buffers leave ``sector_rst`` out of their pointer and state
+updates, which it overrides anyway, and gate only the block RAM write with it.
+In the out-of-context netlist the buffers' write and read control (with
+``dropped``) are one LUT from the stream reset register on the data input and
+two on the enable, where they were three (two on the read control's data
+input), and the drop counter none, where it was six. The round-robin choice is
+still six levels away.
+
 Schedule
 """"""""
 
@@ -529,7 +540,10 @@ the resource reduction, built with the same tools and settings. The estimator
 widths are an 18-bit input and ``SHIFTS`` of ``11'b110_1010_1010``, and the
 first core in those widths was synthesized only. The rows of the reduced core
 in the engine and estimator widths were run at commit 848b9dd, the same
-commands as the small version.
+commands as the small version. The row of the engine with the reset paths of
+the sector reset section was run with the commands of ``flow/units.sh`` on
+seeds 1 and 2, and its LUT slots come from ``nextpnr-ecp5 --out-of-context
+--pack-only``.
 
 .. list-table::
    :header-rows: 1
@@ -664,6 +678,16 @@ commands as the small version.
      - 22
      - 12
      - 155.7 MHz, 163.2 MHz
+   * - ``fft_engine``
+     - small, reset paths
+     - 2,521
+     - 1,127
+     - 5,817
+     - 4,970
+     - 84
+     - 22
+     - 12
+     - 165.3 MHz, 168.5 MHz
 
 The block RAM is 5 for the delay lines (span 1,024 takes 2), 1 for the twiddle
 table (2 in the small core, which holds the 512-point table as well) and 15 for
