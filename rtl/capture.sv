@@ -131,7 +131,11 @@ module capture #(
       end
     end
 
-  assign realign_count_gray = realign_count ^ (realign_count >> 1);
+  // The Gray count crosses to the ctrl domain, so it is a register of its own
+  // and never shows the glitches of the XOR of a count that is changing.
+  always_ff @(posedge gear_clk or posedge gear_rst)
+    if (gear_rst) realign_count_gray <= 8'd0;
+    else          realign_count_gray <= realign_count ^ (realign_count >> 1);
 
   // SLIP MONITOR
   // The toggle has no reset, so that a word reset alone does not look like a
