@@ -30,7 +30,7 @@ case $unit in
     ;;
   engine)
     top=fft_engine
-    rtl="rtl/darter_pkg.sv $(ls rtl/fft_*.sv)"
+    rtl="rtl/darter_pkg.sv rtl/dsp_mult.sv $(ls rtl/fft_*.sv)"
     bench=tb/transform/tb_engine.sv
     bench_top=tb_engine
     bench_rtl="rtl/darter_pkg.sv"

@@ -232,12 +232,15 @@ module ddc (
   always_ff @(posedge clk) begin
     inner_held <= inner;
     outer_held <= outer;
-    if (run_p) begin
-      for (int k = 0; k < 3; k++) pa[k] <= 16'(inner_held[k]) + 16'(outer_held[k]);
-      coef[0] <= step_p[0] ? C3 : C0;
-      coef[1] <= step_p[0] ? C4 : C1;
-      coef[2] <= step_p[0] ? C5 : C2;
-    end
+  end
+
+  // The pre-add and coefficient registers are the operand registers of the
+  // multipliers below, loaded while run_p is set.
+  always_comb begin
+    for (int k = 0; k < 3; k++) pa[k] = 16'(inner_held[k]) + 16'(outer_held[k]);
+    coef[0] = step_p[0] ? C3 : C0;
+    coef[1] = step_p[0] ? C4 : C1;
+    coef[2] = step_p[0] ? C5 : C2;
   end
 
   // The centre sample follows the products down the pipeline, because the
@@ -267,8 +270,11 @@ module ddc (
   logic signed [33:0] prod_pair, prod_last;
   logic signed [33:0] sum3;                       // |result| < 2^32
 
+  for (genvar k = 0; k < 3; k++) begin : g_mult
+    dsp_mult #(.A_WIDTH(16), .P_WIDTH(34)) mult (.clk, .enable(run_p), .a(pa[k]), .b(coef[k]), .p(prod[k]));
+  end
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) prod[k] <= pa[k] * coef[k];
     prod_pair <= prod[0] + prod[1];
     prod_last <= prod[2];
     sum3      <= prod_pair + prod_last;

@@ -198,7 +198,7 @@ module est_smooth (
   logic [10:0] pre_addr;
   s18_t        ls2_i, ls2_q;
   s18_t        aux_i, aux_q;                // DC, then d
-  s18_t        mul_i, mul_q, mul_b;
+  s18_t        mul_i, mul_q, mul_b;         // ahead of the multiplier registers
   logic [2:0]  f3_shift, f4_shift;
   logic signed [35:0] prod_i, prod_q;
   logic signed [19:0] edge_round_i, edge_round_q;
@@ -275,9 +275,6 @@ module est_smooth (
     f3_edge_index <= f2_edge_index;
     f3_shift      <= job_sym ? (f2_ant ? shift_t2[5:3] : shift_t2[2:0])
                              : (f2_ant ? shift_t1[5:3] : shift_t1[2:0]);
-    mul_i <= f2_kind == 2'd0 ? ls2_i : aux_i;
-    mul_q <= f2_kind == 2'd0 ? ls2_q : aux_q;
-    mul_b <= f2_kind == 2'd2 ? $signed({1'b0, step_f[41:25]}) : INV_SQRT2;
 
     f4_first      <= f3_first;
     f4_ant        <= f3_ant;
@@ -285,8 +282,6 @@ module est_smooth (
     f4_edge       <= f3_edge;
     f4_edge_index <= f3_edge_index;
     f4_shift      <= f3_shift;
-    prod_i        <= mul_i * mul_b;
-    prod_q        <= mul_q * mul_b;
 
     // the anchor sum is ready for the first guard bin
     if (f4_anchor) begin
@@ -316,6 +311,16 @@ module est_smooth (
       endcase
     end
   end
+
+  // MULTIPLIERS
+  // The operand registers and the product registers are those of the two
+  // MULT18X18D, and mul_b is loaded into both.
+  assign mul_i = f2_kind == 2'd0 ? ls2_i : aux_i;
+  assign mul_q = f2_kind == 2'd0 ? ls2_q : aux_q;
+  assign mul_b = f2_kind == 2'd2 ? $signed({1'b0, step_f[41:25]}) : INV_SQRT2;
+
+  dsp_mult mult_i (.clk, .enable(1'b1), .a(mul_i), .b(mul_b), .p(prod_i));
+  dsp_mult mult_q (.clk, .enable(1'b1), .a(mul_q), .b(mul_b), .p(prod_q));
 
   // Both sums share one carry chain. The bit between them has both inputs
   // set to the carry in of the upper sum, which passes it on and stops the

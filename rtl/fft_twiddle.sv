@@ -338,9 +338,19 @@ module fft_twiddle #(
         a1   <= in_i;
         b1   <= in_q;
         sum1 <= (WIDTH+1)'(in_i) + (WIDTH+1)'(in_q);
-        k2   <= a1 * m_diff;
-        k3   <= b1 * m_sum;
       end
+
+      // The product registers are those of the MULT18X18D, and the operand
+      // registers stay in the fabric. The twiddle registers reset to W^0,
+      // which the cell cannot do, and nextpnr times a cell with one registered
+      // operand as if it had none.
+      dsp_mult #(.A_WIDTH(WIDTH), .P_WIDTH(WIDTH + TW), .REGISTER_A(1'b0), .REGISTER_B(1'b0)) mult_k2 (
+        .clk, .enable(1'b1), .a(a1), .b(m_diff), .p(k2)
+      );
+
+      dsp_mult #(.A_WIDTH(WIDTH), .P_WIDTH(WIDTH + TW), .REGISTER_A(1'b0), .REGISTER_B(1'b0)) mult_k3 (
+        .clk, .enable(1'b1), .a(b1), .b(m_sum), .p(k3)
+      );
 
       // w_i plus the rounding half is formed a sample ahead from a register
       // of its own, which keeps the multiplier input register free to sit
@@ -354,13 +364,16 @@ module fft_twiddle #(
           else if (advance)
             m_bias <= (TW+1)'(w_real) + (TW+1)'(1 << (FRAC - 1));
 
-        always_ff @(posedge clk) begin
-          k1    <= m_real * $signed(sum1[WIDTH:1]);
-          bias2 <= sum1[0] ? m_bias : (TW+1)'(1 << (FRAC - 1));
-        end
-      end else begin : g_even
+        dsp_mult #(.A_WIDTH(WIDTH), .P_WIDTH(WIDTH + TW), .REGISTER_A(1'b0), .REGISTER_B(1'b0)) mult_k1 (
+          .clk, .enable(1'b1), .a($signed(sum1[WIDTH:1])), .b(m_real), .p(k1)
+        );
+
         always_ff @(posedge clk)
-          k1 <= m_real * sum1;
+          bias2 <= sum1[0] ? m_bias : (TW+1)'(1 << (FRAC - 1));
+      end else begin : g_even
+        dsp_mult #(.A_WIDTH(WIDTH + 1), .P_WIDTH(WIDTH + TW), .REGISTER_A(1'b0), .REGISTER_B(1'b0)) mult_k1 (
+          .clk, .enable(1'b1), .a(sum1), .b(m_real), .p(k1)
+        );
 
         assign bias2 = (TW+1)'(1 << (FRAC - 1));
       end

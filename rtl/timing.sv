@@ -410,24 +410,34 @@ module timing
   assign corr_c = '{10'($signed(delayed_held[35:27])), 10'($signed(delayed_held[17:9]))};
   assign corr_e = '{10'($signed(delayed_held[26:18])), 10'($signed(delayed_held[8:0]))};
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
+  always_ff @(posedge clk)
+    for (int k = 0; k < 2; k++)
       if (v[3]) begin
-        op_x[k] <= 11'(corr_c[k]);
-        op_y[k] <= 10'(corr_a[k]) + 10'(corr_b[k]);
         k2_x[k] <= 11'(corr_c[k]) + 11'(corr_e[k]);
         k2_y[k] <= 10'(corr_a[k]);
         k3_x[k] <= 11'(corr_c[k]) - 11'(corr_e[k]);
         k3_y[k] <= 10'(corr_b[k]);
-      end else if (v[4]) begin
-        op_x[k] <= k2_x[k];
-        op_y[k] <= k2_y[k];
-      end else if (v[5]) begin
-        op_x[k] <= k3_x[k];
-        op_y[k] <= k3_y[k];
       end
-      corr_product[k] <= 20'(op_x[k] * op_y[k]);
-    end
+
+  // The operand registers are those of the MULT18X18D, loaded in cycles 3
+  // to 5.
+  always_comb
+    for (int k = 0; k < 2; k++)
+      if (v[3]) begin
+        op_x[k] = 11'(corr_c[k]);
+        op_y[k] = 10'(corr_a[k]) + 10'(corr_b[k]);
+      end else if (v[4]) begin
+        op_x[k] = k2_x[k];
+        op_y[k] = k2_y[k];
+      end else begin
+        op_x[k] = k3_x[k];
+        op_y[k] = k3_y[k];
+      end
+
+  for (genvar k = 0; k < 2; k++) begin : g_corr_mult
+    dsp_mult #(.A_WIDTH(11), .B_WIDTH(10), .P_WIDTH(20)) mult (
+      .clk, .enable(|v[5:3]), .a(op_x[k]), .b(op_y[k]), .p(corr_product[k])
+    );
   end
 
   // k1 sums in cycle 5, k2 in 6, k3 in 7. The k1 sum takes a carry in, which

@@ -42,22 +42,30 @@ module timing_cmul #(
   end
 
   // MULTIPLIER
+  // The operand registers are those of the MULT18X18D, loaded on the three
+  // stages and held between them.
   logic signed [CW:0]   op_x;
   logic signed [AW:0]   op_y;
   logic signed [PW-1:0] product, first, second;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (stage[0]) begin
-      op_x <= {k1_c[CW-1], k1_c};
-      op_y <= k1_ab;
+      op_x = {k1_c[CW-1], k1_c};
+      op_y = k1_ab;
     end else if (stage[1]) begin
-      op_x <= k2_dc;
-      op_y <= {k2_a[AW-1], k2_a};
-    end else if (stage[2]) begin
-      op_x <= k3_cd;
-      op_y <= {k3_b[AW-1], k3_b};
+      op_x = k2_dc;
+      op_y = {k2_a[AW-1], k2_a};
+    end else begin
+      op_x = k3_cd;
+      op_y = {k3_b[AW-1], k3_b};
     end
-    product <= PW'(op_x * op_y);
+  end
+
+  dsp_mult #(.A_WIDTH(CW + 1), .B_WIDTH(AW + 1), .P_WIDTH(PW)) mult (
+    .clk, .enable(|stage[2:0]), .a(op_x), .b(op_y), .p(product)
+  );
+
+  always_ff @(posedge clk) begin
     if (stage[2]) first <= {product[PW-1:ROUND-1] + 1'b1, product[ROUND-2:0]};
     if (stage[3]) second <= product;
   end

@@ -373,42 +373,52 @@ both runs. The previous revision was measured the same way.
      - Previous
      - Now
      - Change
+     - Multiplier registers in MULT18X18D
    * - LUT4
      - 2,521
      - 2,023
      -
+     - 2,030
    * - CCU2C
      - 514
      - 367
      -
+     - 367
    * - LUT4 + 2 x CCU2C
      - 3,549
      - 2,757
      - -22%
+     - 2,764
    * - Flip-flops
      - 2,266
      - 2,523
      - +11%
+     - 2,428
    * - MULT18X18D
      - 2
      - 2
      -
+     - 2
    * - EBR
      - 9
      - 9
      -
+     - 9
    * - Distributed RAM (16x4)
      - 36
      - 36
      -
+     - 36
    * - LUT slots after packing (with the stand-in)
      - 4,056
      - 3,144
      - -22%
+     - 3,151
    * - Fmax, own paths
      - 158.2 MHz
      - 156.3 MHz
      -
+     - 164.6 MHz
 
 The LUT slots are read from ``nextpnr-ecp5 --pack-only`` on the stand-in
 netlist. Every carry chain costs about four slots beyond its CCU2C. On seeds 2
@@ -476,6 +486,13 @@ the core of the working tree:
      - 14
      - 6,091
      - 143.1 MHz
+   * - Estimator in all, multiplier registers in MULT18X18D
+     - 4,156
+     - 1,517
+     - 16
+     - 14
+     - 6,482
+     - 152.9 MHz
 
 The worst path of the whole unit lies inside the core (stage 3 delay-line
 write data, 2.75 ns logic and 4.24 ns routing). The core still exceeds the

@@ -346,6 +346,12 @@ adds and the registered operand selects, are given for comparison.
      - 3
      - 0
      - 1,485
+   * - ddc (each), multiplier registers in MULT18X18D
+     - 316 + 386 = 702
+     - 0
+     - 3
+     - 0
+     - 1,333
    * - capture and two ddc, synthesized together, before
      - 2,152
      - 6 DPR16X4
@@ -409,6 +415,12 @@ four-way operand selects of stage 2 (about 250).
      - 150 MHz
      - 181.8 MHz
      - 177.0 MHz
+     -
+   * - ddc alone, out of context, ``--placer static``, multiplier registers
+       in MULT18X18D
+     - 150 MHz
+     - 267.3 MHz
+     - 272.6 MHz
      -
 
 ``place.sh`` runs the decimator alone with nextpnr's default seed and reports

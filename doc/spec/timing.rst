@@ -273,23 +273,28 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - Before
      - First pass
      - Second pass
+     - Multiplier registers in MULT18X18D
      - Budget
    * - LUT4 + 2 x CCU2C
      - 1,966 + 1,272 = 3,238
      - 1,273 + 948 = 2,221
      - 1,151 + 780 = 1,931
+     - 1,169 + 780 = 1,949
      - 2,600
    * - TRELLIS_COMB after packing
      - 3,560
      - 2,475
      - 2,117
+     - 2,135
      -
    * - Flip-flops
      - 2,365
      - 2,301
      - 2,090
+     - 1,911
      -
    * - EBR
+     - 5
      - 5
      - 5
      - 5
@@ -298,14 +303,17 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 4
      - 4
      - 4
+     - 4
      - 4 (plan 6)
    * - Fmax
      - 167.6, 167.4 and 171.4 MHz (seeds 1 to 3)
      - 162.2, 165.3 and 165.2 MHz (seeds 1 to 3)
      - 156.6 and 172.2 MHz (seeds 1 and 2)
+     - 189.5 and 174.6 MHz (seeds 1 and 2)
      - 150 MHz
    * - Cycles per symbol period
      - 7,838
+     - 7,854
      - 7,854
      - 7,854
      - 8,192

@@ -688,6 +688,16 @@ seeds 1 and 2, and its LUT slots come from ``nextpnr-ecp5 --out-of-context
      - 22
      - 12
      - 165.3 MHz, 168.5 MHz
+   * - ``fft_engine``
+     - small, product registers in MULT18X18D
+     - 2,497
+     - 1,127
+     - 5,793
+     - 4,574
+     - 84
+     - 22
+     - 12
+     - 164.3 MHz, 165.4 MHz
 
 The block RAM is 5 for the delay lines (span 1,024 takes 2), 1 for the twiddle
 table (2 in the small core, which holds the 512-point table as well) and 15 for

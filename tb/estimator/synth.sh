@@ -20,7 +20,7 @@ grep "Max frequency for clock" "$out/pnr.log" | tail -1
 
 # own logic, the core replaced by tb/estimator/core_stub.sv
 own="rtl/darter_pkg.sv rtl/est_prbs.sv rtl/est_bias_rom.sv rtl/est_capture.sv rtl/est_frame.sv \
-  rtl/est_smooth.sv rtl/estimator.sv tb/estimator/core_stub.sv"
+  rtl/est_smooth.sv rtl/dsp_mult.sv rtl/estimator.sv tb/estimator/core_stub.sv"
 yosys -q -l "$out/own_yosys.log" -p "read_slang $own --top estimator; \
   synth_ecp5 -top estimator -json $out/own.json; tee -o $out/own_stat.txt stat"
 grep -E "LUT4|CCU2C|DP16KD|MULT18X18D|TRELLIS_FF|DPR16X4" "$out/own_stat.txt"

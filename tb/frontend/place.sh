@@ -37,11 +37,11 @@ FREQUENCY PORT "fco" 120 MHZ;
 LPF
 
 # SYNTHESIS
-yosys -q -l $out/synth.log -p "read_slang $prims $rtl rtl/ddc.sv tb/frontend/place_top.sv --top place_top $blackbox;
+yosys -q -l $out/synth.log -p "read_slang $prims $rtl rtl/dsp_mult.sv rtl/ddc.sv tb/frontend/place_top.sv --top place_top $blackbox;
   synth_ecp5 -top place_top -json $out/place_top.json; tee -o $out/stat.txt stat"
 yosys -q -l $out/synth_capture.log -p "read_slang $prims $rtl --top capture $blackbox;
   synth_ecp5 -top capture -json $out/capture.json; tee -o $out/stat_capture.txt stat"
-yosys -q -l $out/synth_ddc.log -p "read_slang rtl/ddc.sv --top ddc;
+yosys -q -l $out/synth_ddc.log -p "read_slang rtl/dsp_mult.sv rtl/ddc.sv --top ddc;
   synth_ecp5 -top ddc -json $out/ddc.json; tee -o $out/stat_ddc.txt stat"
 for unit in stat stat_capture stat_ddc; do
   echo "$unit: $(grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|MULT18X18D|DP16KD|PDPW16KD)$' $out/$unit.txt | tr -s ' ' | tr '\n' ',')"
@@ -74,7 +74,7 @@ sed 's/assign word_clk = fco;/assign word_clk = fco;\n  logic [5:0] fco_word;\n 
   rtl/capture.sv >$out/capture_fco.sv
 sed 's/^  always_ff @(posedge gear_clk) check\[1\] <= ^realign_count_gray;/  always_ff @(posedge gear_clk) check[1] <= ^{realign_count_gray, u_capture.fco_word};/' \
   tb/frontend/place_top.sv >$out/place_fco.sv
-yosys -q -l $out/synth_fco.log -p "read_slang $prims rtl/darter_pkg.sv rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/capture_lane.sv rtl/capture_monitor.sv $out/capture_fco.sv rtl/ddc.sv $out/place_fco.sv --top place_top $blackbox;
+yosys -q -l $out/synth_fco.log -p "read_slang $prims rtl/darter_pkg.sv rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/capture_lane.sv rtl/capture_monitor.sv $out/capture_fco.sv rtl/dsp_mult.sv rtl/ddc.sv $out/place_fco.sv --top place_top $blackbox;
   synth_ecp5 -top place_top -json $out/place_fco.json"
 grep -q IDDRX2F $out/place_fco.json
 if nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $out/place_fco.json --lpf $out/place.lpf --pack-only \

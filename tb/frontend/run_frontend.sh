@@ -13,7 +13,7 @@ verilator --binary --timing --timescale 1ps/1fs -Wno-fatal -Mdir $out/obj --top-
   -GCAP_FILE="\"$out/cap.txt\"" -GDDC_FILE="\"$out/ddc.txt\"" \
   -GWORDS=$words "$@" \
   rtl/darter_pkg.sv rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/capture_lane.sv rtl/capture_monitor.sv \
-  ${CAPTURE_RTL:-rtl/capture.sv} ${DDC_RTL:-rtl/ddc.sv} \
+  ${CAPTURE_RTL:-rtl/capture.sv} rtl/dsp_mult.sv ${DDC_RTL:-rtl/ddc.sv} \
   sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v sim/prims/IDDRX2F.v tb/frontend/tb_frontend.sv \
   >$out/build.log 2>&1 || { cat $out/build.log; exit 1; }
 $out/obj/Vtb_frontend | tee $out/sim.log | grep -v '^-'

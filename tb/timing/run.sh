@@ -8,7 +8,7 @@ cd "$ROOT"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_timing \
   -Mdir "$OUT/obj" -o tb_timing \
-  rtl/darter_pkg.sv rtl/timing_sincos.sv rtl/timing_cmul.sv rtl/timing_cordic.sv rtl/timing.sv \
+  rtl/darter_pkg.sv rtl/timing_sincos.sv rtl/dsp_mult.sv rtl/timing_cmul.sv rtl/timing_cordic.sv rtl/timing.sv \
   tb/timing/tb_timing.sv > "$OUT/build.log" 2>&1 || { cat "$OUT/build.log"; exit 1; }
 
 status=0

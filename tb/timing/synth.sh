@@ -8,7 +8,7 @@ SEEDS=${SEEDS:-1 2 3}
 mkdir -p "$OUT"
 cd "$ROOT"
 
-yosys -q -l "$OUT/yosys.log" -p "read_slang rtl/darter_pkg.sv rtl/timing_sincos.sv rtl/timing_cmul.sv rtl/timing_cordic.sv rtl/timing.sv --top timing; synth_ecp5 -top timing -json $OUT/timing.json; tee -q -o $OUT/stat.txt stat"
+yosys -q -l "$OUT/yosys.log" -p "read_slang rtl/darter_pkg.sv rtl/timing_sincos.sv rtl/dsp_mult.sv rtl/timing_cmul.sv rtl/timing_cordic.sv rtl/timing.sv --top timing; synth_ecp5 -top timing -json $OUT/timing.json; tee -q -o $OUT/stat.txt stat"
 grep -E "LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|PFUMX|L6MUX21" "$OUT/stat.txt"
 
 status=0

@@ -14,7 +14,7 @@ for tool in verilator python3; do
 done
 
 VFLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style -O2"
-CORE="$RTL/fft_core.sv $RTL/fft_stage.sv $RTL/fft_twiddle.sv"
+CORE="$RTL/fft_core.sv $RTL/fft_stage.sv $RTL/fft_twiddle.sv $RTL/dsp_mult.sv"
 
 # corrupt one value of a response and expect the checker to refuse it
 refuses() {
@@ -32,7 +32,7 @@ for width in 16 18; do
     register=$([ $size -ge 32 ] && [ $size -le 512 ] && echo 1 || echo 0)
     name=twiddle_${width}_$size
     verilator $VFLAGS --top tb_twiddle -GSIZE=$size -GWIDTH=$width -GREGISTER=$register -Mdir obj_$name -o tb_twiddle \
-      $TB/tb_twiddle.sv $RTL/fft_twiddle.sv > $name.build.log 2>&1
+      $TB/tb_twiddle.sv $RTL/fft_twiddle.sv $RTL/dsp_mult.sv > $name.build.log 2>&1
     python3 $TB/check_twiddle.py $width $size $name.stim -
     ./obj_$name/tb_twiddle +stim=$name.stim +resp=$name.resp > /dev/null
     python3 $TB/check_twiddle.py $width $size $name.stim $name.resp
