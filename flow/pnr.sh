@@ -5,14 +5,23 @@ lpf=$2
 out=$3
 seed=$4
 speed=$5
-shift 5
+placer=$6
+shift 6
+
+# HeAP gives up on a cell after a fixed number of attempts, which the last
+# cells of a full device exceed, so the limit is lifted.
+case $placer in
+  static) placer_options="--placer static" ;;
+  heap)   placer_options="--placer heap --placer-heap-cell-placement-timeout 0" ;;
+  *)      echo "pnr.sh: unknown placer $placer" >&2; exit 2 ;;
+esac
 
 rm -rf "$out"
 mkdir -p "$out"
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
   --json "$json" --lpf "$lpf" --seed "$seed" \
-  --placer static --router router1 \
+  $placer_options --router router1 \
   --report "$out/report.json" --textcfg "$out/darter.config" \
   --placed-svg "$out/placed.svg" --write "$out/routed.json" \
   -l "$out/pnr.log" -q "$@"

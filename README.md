@@ -72,7 +72,7 @@ Open (details in the known issues):
 | `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/`, then the carry-chain rewrite of `flow/chain_ends.py` |
 | `make chain-equiv` | Yosys proof that the rewritten netlist equals the synthesized one (about an hour) |
 | `make units` | out-of-context synthesis and timing of each processing unit |
-| `make pnr SEED=n` | place, route and pack one seed, with the timing verdict |
+| `make pnr SEED=n [PLACER=heap]` | place, route and pack one seed (static placer unless told), with the timing verdict |
 | `make release` | tests, coverage, gate-level and four-state runs, and place and route on seeds 1 to 4, committed seed 1 |
 | `make gate`, `make gate-top` | cell-model checks and gate-level smoke runs of the link, an engine and the whole top |
 | `make xcheck` | four-state run of the top-level netlist in Icarus (about 1 h 45 min) |
