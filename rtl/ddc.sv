@@ -126,17 +126,13 @@ module ddc (
 
   // STAGE 2 DELAY LINES
   logic signed [14:0] pair_i [12], pair_q [12];   // odd stage-1 outputs
-  logic signed [14:0] mid_i [6], mid_q [6];       // even stage-1 outputs
+  logic signed [14:0] mid_i, mid_q;               // even stage-1 output, six back
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int k = 0; k < 12; k++) begin
         pair_i[k] <= '0;
         pair_q[k] <= '0;
-      end
-      for (int k = 0; k < 6; k++) begin
-        mid_i[k] <= '0;
-        mid_q[k] <= '0;
       end
     end else begin
       if (u_valid && u_odd) begin
@@ -147,15 +143,30 @@ module ddc (
           pair_q[k] <= pair_q[k-1];
         end
       end
-      if (u_valid && !u_odd) begin
-        mid_i[0] <= u_i;
-        mid_q[0] <= u_q;
-        for (int k = 1; k < 6; k++) begin
-          mid_i[k] <= mid_i[k-1];
-          mid_q[k] <= mid_q[k-1];
-        end
-      end
     end
+
+  // The even outputs are read only six entries on, so they wait in a
+  // distributed RAM ring whose pointer counts modulo 6. Until six entries
+  // have been written after reset the centre register takes zero, as from
+  // the cleared line, through its own reset, so no RAM word that reset did
+  // not clear is ever used.
+  logic [29:0] mid_ring [6];
+  logic [2:0]  mid_head;
+  logic        mid_full;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      mid_head <= '0;
+      mid_full <= 1'b0;
+    end else if (u_valid && !u_odd) begin
+      mid_head <= mid_head == 3'd5 ? '0 : mid_head + 3'd1;
+      if (mid_head == 3'd5) mid_full <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (u_valid && !u_odd) mid_ring[mid_head] <= {u_i, u_q};
+
+  assign {mid_i, mid_q} = mid_ring[mid_head];
 
   // STAGE 2 SCHEDULE
   // Three multipliers over four cycles: I pairs 0-2, I pairs 3-5, Q pairs 0-2,
@@ -251,8 +262,8 @@ module ddc (
 
   always_ff @(posedge clk) begin
     if (u_valid && u_odd) begin
-      centre_i <= mid_i[5];
-      centre_q <= mid_q[5];
+      centre_i <= mid_full ? mid_i : '0;
+      centre_q <= mid_full ? mid_q : '0;
     end
     if (run_m && step_m == 2'd0) begin
       centre_s_i <= centre_i;

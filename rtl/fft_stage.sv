@@ -168,7 +168,7 @@ module fft_stage #(
 
       assign read_addr = second ? pos_addr : emit_addr;
 
-      if (BLOCK || SPAN <= 32 || !EARLY) begin : g_line
+      if (BLOCK || !EARLY) begin : g_line
         (* ram_style = STYLE, no_rw_check *) logic [2*WIDTH-1:0] line [SPAN];
 
         always_ff @(posedge clk) begin
@@ -176,27 +176,40 @@ module fft_stage #(
           if (line_write)
             line[line_addr] <= line_data;
         end
-      end else begin : g_halves
-        // A line of four distributed RAM banks is read as two halves into
-        // registers of their own and selected ahead of the second data
-        // register. Read as one, its multiplexer is mapped as a six-input
-        // function of four LUTs per bit, where three will do.
-        (* ram_style = "distributed", no_rw_check *) logic [2*WIDTH-1:0] low [SPAN/2];
-        (* ram_style = "distributed", no_rw_check *) logic [2*WIDTH-1:0] high [SPAN/2];
-        logic [2*WIDTH-1:0] low_data, high_data;
-        logic               high_select;
+      end else begin : g_late_read
+        // A distributed line that reads ahead registers its address instead
+        // of its data and is read on the next cycle, straight into the data
+        // registers that follow. The word is that of a registered read,
+        // because a read and a write never meet on one address when the read
+        // matters. A line of four banks is read as two halves and selected,
+        // which takes three LUTs per bit, where one read of the whole line
+        // takes four.
+        logic [ADDR_W-1:0] read_addr_d;
 
-        always_ff @(posedge clk) begin
-          low_data    <= low[read_addr[ADDR_W-2:0]];
-          high_data   <= high[read_addr[ADDR_W-2:0]];
-          high_select <= read_addr[ADDR_W-1];
-          if (line_write && !line_addr[ADDR_W-1])
-            low[line_addr[ADDR_W-2:0]] <= line_data;
-          if (line_write && line_addr[ADDR_W-1])
-            high[line_addr[ADDR_W-2:0]] <= line_data;
+        always_ff @(posedge clk)
+          read_addr_d <= read_addr;
+
+        if (SPAN <= 32) begin : g_whole_line
+          (* ram_style = "distributed", no_rw_check *) logic [2*WIDTH-1:0] line [SPAN];
+
+          always_ff @(posedge clk)
+            if (line_write)
+              line[line_addr] <= line_data;
+
+          assign read_data = line[read_addr_d];
+        end else begin : g_halves
+          (* ram_style = "distributed", no_rw_check *) logic [2*WIDTH-1:0] low [SPAN/2];
+          (* ram_style = "distributed", no_rw_check *) logic [2*WIDTH-1:0] high [SPAN/2];
+
+          always_ff @(posedge clk) begin
+            if (line_write && !line_addr[ADDR_W-1])
+              low[line_addr[ADDR_W-2:0]] <= line_data;
+            if (line_write && line_addr[ADDR_W-1])
+              high[line_addr[ADDR_W-2:0]] <= line_data;
+          end
+
+          assign read_data = read_addr_d[ADDR_W-1] ? high[read_addr_d[ADDR_W-2:0]] : low[read_addr_d[ADDR_W-2:0]];
         end
-
-        assign read_data = high_select ? high_data : low_data;
       end
 
       always_ff @(posedge clk or posedge rst) begin

@@ -20,7 +20,7 @@ module trk_datapath
   output logic [10:0]         h_read_used,
   output logic [10:0]         w_read_used,
 
-  // store words, H and W two cycles and y three cycles after their addresses
+  // store words, two cycles after their addresses
   input  logic [35:0]         y0_word,
   input  logic [35:0]         y1_word,
   input  logic [107:0]        h_word,
@@ -248,7 +248,7 @@ module trk_datapath
   // LATER READS OF H AND W
   // X9 takes parts 0 and 1 straight from the store word on phase 0, and so
   // does the zero-forcing b operand in X4.
-  logic signed [12:0] hm_9 [2:7], hm_13 [8], mn_27 [8], mn_28 [8];
+  logic signed [12:0] hm_9 [2:7], hm_13 [8], mn_27 [8], mn_28 [2];
   logic [3:0]         he_13;
   logic signed [12:0] wm_4 [2:7];
 
@@ -262,7 +262,7 @@ module trk_datapath
     if (phase == 2'd2)
       for (int n = 0; n < 8; n++) mn_27[n] <= mant(h_word, n);
     if (adv) begin
-      mn_28 <= mn_27;
+      mn_28 <= mn_27[0:1];
       for (int n = 2; n < 8; n++) wm_4[n] <= mant(w_word, n);
     end
   end
@@ -863,7 +863,7 @@ module trk_datapath
       for (int i = 20; i <= 21; i++) shift[i] <= shift[i - 1];
     end
 
-  trk_delay #(.WIDTH(34), .DELAY(7)) determinant_delay (
+  trk_delay #(.WIDTH(34), .DELAY(7), .RAM(1'b1)) determinant_delay (
     .clk, .rst, .enable(adv), .d({dmr_19, dmi_19}), .q({dmr_26, dmi_26})
   );
 
@@ -916,7 +916,7 @@ module trk_datapath
       base_22 <= 8'(qbits_21) + 8'(shift[21]);
     end
 
-  trk_delay #(.WIDTH(8), .DELAY(8)) base_delay (.clk, .rst, .enable(adv), .d(base_22), .q(base_30));
+  trk_delay #(.WIDTH(8), .DELAY(8), .RAM(1'b1)) base_delay (.clk, .rst, .enable(adv), .d(base_22), .q(base_30));
   trk_delay #(.WIDTH(1), .DELAY(11)) singular_delay (.clk, .rst, .enable(adv), .d(singular_21), .q(singular_32));
 
   // X28 ROUNDED RECIPROCAL OF THE DETERMINANT
@@ -931,15 +931,17 @@ module trk_datapath
   // ADJUGATE UNIT
   // m11, -m01, -m10, m00 on phases 0 to 3. The sign goes on g, which takes
   // the 19-bit sum of parts. |g| stays below 2^17 because |dm| and r1 do,
-  // so -g never overflows.
+  // so -g never overflows. The X27 read is loaded on phase 2 and so still
+  // holds the bin of X28 on phases 0 to 2. Only m00, taken on phase 3, is
+  // copied at the end of the slot.
   s18_t adj_ar, adj_ai, adj_br, adj_bi;
   logic signed [36:0] adj_pr, adj_pi;
 
   always_comb begin
     case (phase)
-      2'd0: begin adj_br = 18'(mn_28[6]); adj_bi = 18'(mn_28[7]); end
-      2'd1: begin adj_br = 18'(mn_28[2]); adj_bi = 18'(mn_28[3]); end
-      2'd2: begin adj_br = 18'(mn_28[4]); adj_bi = 18'(mn_28[5]); end
+      2'd0: begin adj_br = 18'(mn_27[6]); adj_bi = 18'(mn_27[7]); end
+      2'd1: begin adj_br = 18'(mn_27[2]); adj_bi = 18'(mn_27[3]); end
+      2'd2: begin adj_br = 18'(mn_27[4]); adj_bi = 18'(mn_27[5]); end
       default: begin adj_br = 18'(mn_28[0]); adj_bi = 18'(mn_28[1]); end
     endcase
     adj_ar = negate_if(gqr_28, ^phase);

@@ -1,7 +1,7 @@
 // Delay of a word by a fixed number of enabled cycles, in flip-flops or distributed RAM.
 module trk_delay #(
   parameter int WIDTH = 8,
-  parameter int DELAY = 4,                   // 1 to 16
+  parameter int DELAY = 4,                   // 1 to 16, 1 to 15 in RAM
   parameter bit RAM   = 1'b0                 // 16-word ring in distributed RAM
 ) (
   input  logic             clk,
@@ -12,24 +12,31 @@ module trk_delay #(
 );
 
   if (RAM) begin : g_ring
-    logic [WIDTH-1:0] ring [16];
-    logic [3:0]       head, tail;
+    localparam logic [3:0] REST = 4'd15;
 
-    // The read pointer runs DELAY entries behind the write pointer, so the
-    // output equals the last stage of a shift register of DELAY words.
+    logic [WIDTH-1:0] ring [16];
+    logic [3:0]       head;
+    logic             full;
+
+    // The pointer counts modulo DELAY, so a word is read back just before
+    // it is overwritten and word 15 keeps its power-up zero. Until DELAY
+    // words have been written after reset the read rests on word 15, which
+    // gives the zeros of a cleared shift register.
+    initial for (int i = 0; i < 16; i++) ring[i] = '0;
+
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         head <= '0;
-        tail <= 4'(-DELAY);
+        full <= 1'b0;
       end else if (enable) begin
-        head <= head + 4'd1;
-        tail <= tail + 4'd1;
+        head <= head == 4'(DELAY - 1) ? '0 : head + 4'd1;
+        if (head == 4'(DELAY - 1)) full <= 1'b1;
       end
 
     always_ff @(posedge clk)
       if (enable) ring[head] <= d;
 
-    assign q = ring[tail];
+    assign q = ring[full ? head : REST];
   end else begin : g_shift
     // Flip-flops take no LUTs, where the RAM takes one per bit of width.
     logic [WIDTH-1:0] stage [DELAY];

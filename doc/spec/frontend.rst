@@ -188,7 +188,11 @@ converter noise and whatever the IF filter leaves outside the channel, and
 Output r of the decimator is produced after input sample 4r + 3, counting
 from the first valid sample after reset. The group delay is 27 input samples,
 so output r is the baseband at input sample 4r - 24. All delay lines are
-cleared by reset. The strobe ``out_valid`` comes every fourth word cycle in
+cleared by reset. The six-deep line of even stage-1 outputs, of which only the
+last entry is read, is a ring in distributed RAM whose pointer counts modulo 6.
+Until six entries have been written after reset, the register that takes the
+centre sample from it is cleared through its own reset instead, as if it read
+the cleared line. The strobe ``out_valid`` comes every fourth word cycle in
 steady state, and only valid inputs advance the mixer phase and the filters.
 
 Arithmetic and levels
@@ -340,7 +344,7 @@ adds and the registered operand selects, are given for comparison.
      - 3
      - 0
      - 1,485
-   * - ddc (each)
+   * - ddc (each), second pass
      - 316 + 386 = 702
      - 0
      - 3
@@ -352,6 +356,18 @@ adds and the registered operand selects, are given for comparison.
      - 3
      - 0
      - 1,333
+   * - ddc (each), even-output line in distributed RAM, without the multiplier registers
+     - 321 + 386 = 707
+     - 7 DPR16X4
+     - 3
+     - 0
+     - 1,321
+   * - ddc (each), both
+     - 321 + 386 = 707
+     - 7 DPR16X4
+     - 3
+     - 0
+     - 1,169
    * - capture and two ddc, synthesized together, before
      - 2,152
      - 6 DPR16X4
@@ -364,7 +380,7 @@ adds and the registered operand selects, are given for comparison.
      - 6
      - 0
      - 3,230
-   * - capture and two ddc, synthesized together
+   * - capture and two ddc, synthesized together, second pass
      - 899 + 784 = 1,683
      - 6 DPR16X4
      - 6
@@ -376,7 +392,13 @@ and 3. The first pass made the decimator 21% smaller and gave it 399 more
 flip-flops in its pipeline registers. The second pass replaced the two
 saturation compares, which takes one decimator from 822 to 784 TRELLIS_COMB
 after ``nextpnr-ecp5 --pack-only``. Most of the remaining LUT4 cells are the
-four-way operand selects of stage 2 (about 250).
+four-way operand selects of stage 2 (about 250). The ring of even stage-1
+outputs then took the decimator from 1,485 to 1,321 flip-flops and from 784 to
+831 TRELLIS_COMB, with 7 DPR16X4 for its 28 bits that are not constant. Out of
+context at 150 MHz (seed 1, static placer, as ``flow/units.sh`` runs it) the
+decimator reaches 174.6 MHz, against 181.8 MHz before. Both placements end in
+the same path, from a pre-add register through a MULT18X18D into its product
+register, and differ by 0.23 ns of routing.
 
 .. list-table::
    :header-rows: 1

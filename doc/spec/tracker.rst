@@ -252,13 +252,18 @@ written. The read address is registered a cycle ahead, so the store address
 comes from a flip-flop. The used index rides with the bin's metadata up to
 the H write in X16 and is not carried further. Main and inversion passes issue
 every index once and in order, so X26 and X35 count the main and inversion
-bins that leave them, wrapping at 1,536. The two widest long delays (y in
-mantissa units to X10 and the unscaled inverse from X29 to X34) sit in
-distributed RAM (``trk_delay`` with a 16-word ring, and a 32-word ring for the
-four pairs of the inverse). The decisions to X12, the 17-bit determinant to
-X26, the exponent base and the singular flag are shift registers of
-flip-flops, because a distributed RAM word costs a LUT per bit and the
-flip-flops are the cheaper resource.
+bins that leave them, wrapping at 1,536. The long delays of y in mantissa
+units to X10, of the 17-bit determinant to X26 and of the exponent base to X30
+sit in distributed RAM (``trk_delay`` with a 16-word ring), and so does the
+unscaled inverse from X29 to X34 (a 32-word ring for its four pairs). A
+``trk_delay`` ring counts its pointer modulo the delay and never writes word
+15, which keeps its power-up zero. Until the delay has filled after reset the
+ring reads word 15, so its output is exactly that of a cleared shift register.
+The decisions to X12 and the singular flag stay in flip-flops, because a
+distributed RAM word costs a LUT per bit and these delays are too short or too
+narrow to pay for it. The X27 read of H is loaded on phase 2 and still holds
+the bin of X28 on phases 0 to 2, so only m00, which the adjugate unit takes on
+phase 3, is copied at the end of X27.
 
 Symbol store and classification
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -287,15 +292,16 @@ on entry, and every slot decision reads the registered slot state.
 
 The H and W stores are built from 512-deep banks (u[10:9] selects the bank).
 The symbol store of each antenna is three 1,024-deep banks of 36 bits (two EBR
-each), addressed by slot times 1,536 plus u. The bank outputs are registered
-before the bank multiplexer, because a block RAM's output delay leaves no time
-for a multiplexer in the same cycle. A bank output register whose bank was not
-addressed is cleared through its synchronous reset, so the multiplexer is an
-OR of the three registers. The H and W multiplexers feed the
-datapath's registers directly, which take a word on a known phase, so an H or
-W read reaches the datapath two cycles after its address (the same as
-``est_rdata``). The symbol words have one more register and arrive after three
-cycles, still inside the slot of their address.
+each), addressed by slot times 1,536 plus u. A bank that is not addressed
+clears its read register through the block RAM's own synchronous reset, so the
+bank multiplexer is an OR of the three RAM outputs. The OR is registered once
+in logic, because a block RAM's output delay leaves time for one LUT and no
+wider multiplexer. The H and W registers feed the datapath's registers, which
+take a word on a known phase, so an H or W read reaches the datapath two cycles
+after its address (the same as ``est_rdata``). The symbol words arrive after two
+cycles as well and are taken at the end of the slot. Their address holds for
+the whole slot and the busy slot is never written, so the word taken is the
+one read a cycle earlier.
 
 The banks are marked ``no_rw_check``, so Yosys builds them without collision
 logic (a delayed write and a bypass multiplexer per bit). A read and a write
@@ -482,43 +488,53 @@ pass recorded 6,627 LUT4 and 148.2 and 137.2 MHz.
    * - Resource
      - Budget
      - First pass, rebuilt
+     - Second pass
      - Now
    * - LUT4
      - 3,400
      - 6,674
      - 5,599
+     - 5,574
    * - CCU2C carry cells
      -
      - 1,313
+     - 1,338
      - 1,338
    * - LUT4 + 2 CCU2C
      -
      - 9,300
      - 8,275
+     - 8,250
    * - TRELLIS_DPR16X4
      -
      - 93
      - 63
+     - 74
    * - LUT slots at pack (TRELLIS_COMB)
      -
      - 10,368
      - 9,155 (-11.7%)
+     - 9,196
    * - flip-flops
      -
      - 8,152
      - 8,715
+     - 7,688
    * - EBR
      - 30
      - 32
      - 32 (12 symbol store, 9 H, 9 W, 2 sine table)
+     - 32
    * - MULT18X18D
      - 14
      - 23
      - 19 (six units of three, the slicer)
+     - 19
    * - Fmax out of context, seeds 1, 2 and 3
      - 150 MHz
      - 124.0, 125.5 and 147.4 MHz
      - 145.7, 139.9 and 136.7 MHz
+     - see below
 
 Each step of the second pass was checked against the model with
 ``tb/tracker/run.sh`` before the next one. The counts are after the step.
@@ -603,6 +619,49 @@ Each step of the second pass was checked against the model with
      - 9,155
      - 19
 
+The flip-flop pass then took the unit from 8,715 to 7,688 flip-flops for 41
+more LUT slots at pack, with every output unchanged in value and cycle. Its
+figures come from the commands of ``flow/units.sh`` run on the tracker alone
+(``read_slang`` of every RTL file, ``synth_ecp5`` and ``--pack-only``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flip-flops
+     - LUT4 + 2 CCU2C
+     - LUT slots at pack
+   * - second pass
+     - 8,715
+     - 8,275
+     - 9,155
+   * - determinant and exponent base delays in ``trk_delay`` rings, which read
+       zero until filled
+     - 8,420
+     - 8,327
+     - 9,273
+   * - banks cleared by the block RAM reset, one register per ORed word
+     - 7,838
+     - 8,238
+     - 9,184
+   * - only m00 of the X27 read copied at the end of the slot
+     - 7,760
+     - 8,254
+     - 9,200
+   * - symbol words registered once
+     - 7,688
+     - 8,250
+     - 9,196
+
+Out of context at 150 MHz with the heap placer, the flip-flop pass reaches
+141.2 and 146.2 MHz on seeds 1 and 2, where the second pass gives 145.7 MHz on
+seed 1 from the same synthesis commands. The worst path on seed 1 runs from
+the phase register through the adjugate sign into the sum of a parts, and on
+seed 2 in the multipliers as before. With the static placer the second pass
+reaches 146.4 MHz on seed 1, but the placer did not settle the distributed RAM
+of the flip-flop pass within 20 minutes (40% of the RAM cells still
+overlapping), so that run was stopped.
+
 A unit with a full 18-bit a operand costs about 50 to 125 LUT slots at pack
 for its 19-bit sum, the sums of b and the odd-part adder. Yosys maps a 19 by
 18 product to one MULT18X18D with a carry chain of about 20 CCU2C behind it in
@@ -617,12 +676,11 @@ stores, one decision table for the four parts, H p as P (H_r0 +- H_r1),
 shared shifters and roundings for the two rows, add-or-subtract CORDIC steps,
 and the error and determinant units with three multipliers.
 
-The bank output registers (about 1,000 flip-flops) and the operand, product
-and sum registers of the 19 multipliers stay in the fabric. Yosys does not
-move them into the hard blocks (its EBR mapping always sets NOREG, and it has
-no DSP register packing for ECP5). Instantiating MULT18X18D with its own
-registers would need the ``sim/gate`` model or a black box in the top-level
-lint and synthesis scripts.
+The operand, product and sum registers of the 19 multipliers stay in the
+fabric. Yosys does not move them into the hard blocks (its EBR mapping always
+sets NOREG, and it has no DSP register packing for ECP5). Instantiating
+MULT18X18D with its own registers would need the ``sim/gate`` model or a black
+box in the top-level lint and synthesis scripts.
 
 The worst paths are dominated by routing (3.4 to 5.3 ns of 6.9 to 7.3 ns),
 and the result depends strongly on placement. Seed 1 ends in a multiplier of

@@ -218,7 +218,7 @@ output.
      - 2 cycles
    * - distributed RAM
      - 4, 6, 8
-     - one cycle early, two registers
+     - one cycle early from a registered address, one register
      - one
      - 2 cycles
    * - distributed RAM, rotating
@@ -242,11 +242,14 @@ The difference, or a first-half sample, is written from the butterfly. The
 rotating stages on distributed RAM read when the sample arrives, and stages 5
 and 7 also register the write data, because the saturated difference reaches
 the RAM data input too late otherwise. Stage 9 cannot, because its write must
-be visible within its span of 2. Stage 4 reads its line of four distributed RAM
-banks as two halves into registers of their own and selects between them ahead
-of the second data register, because the read multiplexer of four banks maps to
-four LUTs per bit where this takes three. The span-1 stage leaves its output
-unregistered for the core's output register.
+be visible within its span of 2. Stages 4, 6 and 8 register the early read
+address and read their distributed RAM on the next cycle straight into the
+data registers. This gives the word of a registered read, because a read and a
+write never meet on one address when the read matters, and it saves a data
+register of 2 x ``WIDTH`` bits per stage. Stage 4 reads its line of four banks
+as two halves and selects between them, because the read multiplexer of four
+banks maps to four LUTs per bit where this takes three. The span-1 stage leaves
+its output unregistered for the core's output register.
 
 A stage that does not halve builds its butterfly without multiplexers behind
 the adders. Its sample is registered inverted for a second-half input and as
@@ -462,6 +465,11 @@ The engine asserts ``read_last`` on the 2,048th read of every transform, and
 the three buffers share it, so no buffer counts its own reads. The write and
 read pointers step from 3,071 to 0 by clearing their two top bits, because
 only 3,071 + 1 = 3,072 has both set.
+
+A buffer is built from two arrays of 2,048 and 1,024 words, in five block
+RAMs. The array that is not addressed clears its read register through the
+block RAM's synchronous reset, and the OR of the two is registered once in
+logic, so a read word reaches the core two cycles after its address.
 
 Sector reset
 """"""""""""
@@ -824,6 +832,40 @@ widths)::
 
 The estimator widths use ``-G IN_WIDTH=18 -G WIDTH=18 -G OUT_WIDTH=18
 -G SHIFTS=11'b11010101010 -G OUT_SHIFT=0 -G USER_WIDTH=4``.
+
+Flip-flops were then cut in two places with no change in any output. The
+distributed RAM stages 4, 6 and 8 read from a registered address into their
+data registers, and each engine buffer ORs its two arrays, cleared by the
+block RAM reset, into one register. The units were built as ``flow/units.sh``
+builds them (Yosys, ``--pack-only`` for the LUT slots, and seed 1 with the
+static placer at 150 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - LUT slots
+     - Fmax, seed 1
+   * - ``fft_engine``, before
+     - 4,967
+     - 5,805
+     - 155.7 MHz
+   * - ``fft_engine``
+     - 4,766
+     - 5,854
+     - 166.9 MHz
+   * - ``estimator``, before
+     - 6,993
+     - 8,547
+     - 141.8 MHz
+   * - ``estimator``
+     - 6,860
+     - 8,539
+     - 147.2 MHz
+
+The engine saves 84 flip-flops in its three buffers and 117 in its core, and
+the estimator's core saves 133.
 
 Verification
 """"""""""""
