@@ -180,3 +180,33 @@ Found 578443 $equiv cells in equiv:
 
 The out-of-context unit runs (`make units`) do not use the rewrite, so the
 unit figures in `runs/units-ooc.md` still carry the feed cells.
+
+## After the reset, multiplier-register and flip-flop passes
+
+Commit 80199b5 (synthesis key `030fd216c53835de`), `make synth` and then
+`make pnr-smoke`:
+
+```
+Info:     Total LUT4s:     75113/83640    89%
+Info:         logic LUTs:  43163/83640    51%
+Info:         carry LUTs:  26568/83640    31%
+Info:           RAM LUTs:   3588/10455    34%
+Info: 	              DP16KD:     208/    208   100%
+Info: 	          MULT18X18D:     153/    156    98%
+Info: 	          TRELLIS_FF:   66833/  83640    79%
+Info: 	        TRELLIS_COMB:   75220/  83640    89%
+```
+
+| Resource | ad82a1f, rewritten | 80199b5 | Device |
+|---|---|---|---|
+| TRELLIS_COMB | 74,772 | 75,220 | 83,640 |
+| TRELLIS_FF | 75,399 | 66,833 | 83,640 |
+| DP16KD | 208 | 208 | 208 |
+| MULT18X18D | 153 | 153 | 156 |
+
+The flip-flops fell by 8,566: 3,768 from the operand and product registers
+now inside the MULT18X18D blocks of the decimators, timing units, estimators
+and transform cores (`rtl/dsp_mult.sv`), and 4,866 from the tracking unit's
+store outputs, exact distributed-RAM delays, the transform stages' early
+address registers and the decimator's even-output ring, less 44 for the
+per-unit reset copies. The LUT slots rose by 448, mostly for the RAM delays.
