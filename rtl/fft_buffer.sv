@@ -45,6 +45,7 @@ module fft_buffer
   (* no_rw_check *) logic [26:0] bank_low  [2048];
   (* no_rw_check *) logic [26:0] bank_high [1024];
   logic [26:0] low_data, high_data;
+  logic        high_select;
 
   logic        write;
   logic [11:0] write_address;
@@ -58,19 +59,21 @@ module fft_buffer
       bank_high[write_address[9:0]] <= write_data;
   end
 
-  // The bank that is not addressed clears its read register through the
-  // block RAM's synchronous reset, so the select is an OR. The OR is
-  // registered in logic, because block RAM clock-to-out leaves time for one
-  // LUT and no more.
-  logic [26:0] banks_data;
+  // Both banks are registered again in logic before the select, because
+  // block RAM clock-to-out leaves too little of the cycle for the mux.
+  logic [26:0] low_data_d, high_data_d;
+  logic        high_select_d;
 
   always_ff @(posedge clk) begin
-    low_data   <= read_address[11] ? '0 : bank_low[read_address[10:0]];
-    high_data  <= read_address[11] ? bank_high[read_address[9:0]] : '0;
-    banks_data <= low_data | high_data;
+    low_data      <= bank_low[read_address[10:0]];
+    high_data     <= bank_high[read_address[9:0]];
+    high_select   <= read_address[11];
+    low_data_d    <= low_data;
+    high_data_d   <= high_data;
+    high_select_d <= high_select;
   end
 
-  assign read_data = banks_data;
+  assign read_data = high_select_d ? high_data_d : low_data_d;
 
   // WRITE CONTROL
   // A symbol is written from its first sample on. If the buffer fills before

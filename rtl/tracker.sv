@@ -77,10 +77,9 @@ module tracker
 
   // STORES
   // The H and W stores are built from 512-deep banks and the symbol store
-  // from 1,024-deep ones. A bank that is not addressed clears its read
-  // register through the block RAM's own synchronous reset, so the bank
-  // multiplexer is an OR, and the ORed word is registered once. A block RAM
-  // output has time for that one LUT but not for a wider multiplexer.
+  // from 1,024-deep ones. Bank outputs are registered before the bank
+  // multiplexer, because a block RAM output has no time left for a
+  // multiplexer in the same cycle.
   logic         sw_valid [2];
   logic [11:0]  sw_addr [2];                 // slot times 1,536 plus u, bank in 11:10
   logic [35:0]  sw_data [2];
@@ -94,8 +93,8 @@ module tracker
   logic [107:0] h_wdata, w_wdata;
 
   logic [11:0]  sym_raddr;
-  logic [1:0]   sym_bank;
-  logic [35:0]  word0 [3], word1 [3];
+  logic [1:0]   sym_bank, sym_bank_d;
+  logic [35:0]  sym0_out [3], sym1_out [3];
 
   // slot 1 starts at 1,536, so only the bank bits see the slot
   assign sym_raddr = {read_slot ? 3'(read_used[10:9]) + 3'd3 : 3'(read_used[10:9]), read_used[8:0]};
@@ -104,54 +103,61 @@ module tracker
   for (genvar b = 0; b < 3; b++) begin : g_sym
     (* no_rw_check *) logic [35:0] bank0 [1024];
     (* no_rw_check *) logic [35:0] bank1 [1024];
-    logic [35:0] read0, read1;
+    logic [35:0] word0, word1;
 
     always_ff @(posedge clk) begin
       if (sw_valid[0] && sw_addr[0][11:10] == 2'(b)) bank0[sw_addr[0][9:0]] <= sw_data[0];
       if (sw_valid[1] && sw_addr[1][11:10] == 2'(b)) bank1[sw_addr[1][9:0]] <= sw_data[1];
-      read0 <= sym_bank == 2'(b) ? bank0[sym_raddr[9:0]] : '0;
-      read1 <= sym_bank == 2'(b) ? bank1[sym_raddr[9:0]] : '0;
+      word0 <= bank0[sym_raddr[9:0]];
+      word1 <= bank1[sym_raddr[9:0]];
+      sym0_out[b] <= sym_bank_d == 2'(b) ? word0 : '0;
+      sym1_out[b] <= sym_bank_d == 2'(b) ? word1 : '0;
     end
-
-    assign word0[b] = read0;
-    assign word1[b] = read1;
   end
 
   // The estimator owns both H ports while granted, and its read and write
   // addresses are separate because it reads one bin while writing another.
+  logic [1:0]   h_bank, w_bank;
   logic [10:0]  h_raddr;
-  logic [107:0] hword [3], wword [3];
+  logic [107:0] h_out [3], w_out [3];
 
   assign h_raddr = est_gnt ? est_raddr : h_read_used;
 
   for (genvar b = 0; b < 3; b++) begin : g_hw
     (* no_rw_check *) logic [107:0] hbank [512];
     (* no_rw_check *) logic [107:0] wbank [512];
-    logic [107:0] hread, wread;
+    logic [107:0] hword, wword;
 
     always_ff @(posedge clk) begin
       if (est_gnt ? est_we && est_addr[10:9] == 2'(b) : h_we && h_waddr[10:9] == 2'(b))
         hbank[est_gnt ? est_addr[8:0] : h_waddr[8:0]] <= est_gnt ? est_wdata : h_wdata;
       if (w_we && w_waddr[10:9] == 2'(b)) wbank[w_waddr[8:0]] <= w_wdata;
-      hread <= h_raddr[10:9] == 2'(b) ? hbank[h_raddr[8:0]] : '0;
-      wread <= w_read_used[10:9] == 2'(b) ? wbank[w_read_used[8:0]] : '0;
+      hword <= hbank[h_raddr[8:0]];
+      wword <= wbank[w_read_used[8:0]];
+      h_out[b] <= h_bank == 2'(b) ? hword : '0;
+      w_out[b] <= w_bank == 2'(b) ? wword : '0;
     end
-
-    assign hword[b] = hread;
-    assign wword[b] = wread;
   end
 
-  // The datapath takes each word on a known phase, so the words feed its
-  // registers directly. The symbol address holds for the whole slot and the
-  // busy slot is never written, so the symbol words are ready a cycle before
-  // the end of the slot, where they are taken.
+  // Bank selects follow the data from the address cycle to the RAM register.
+  // A bank output register that is not selected is cleared through its
+  // synchronous reset, so the bank multiplexer is an OR.
   always_ff @(posedge clk) begin
-    y0_word <= word0[0] | word0[1] | word0[2];
-    y1_word <= word1[0] | word1[1] | word1[2];
-    h_word  <= hword[0] | hword[1] | hword[2];
-    w_word  <= wword[0] | wword[1] | wword[2];
+    sym_bank_d <= sym_bank;
+    h_bank     <= h_raddr[10:9];
+    w_bank     <= w_read_used[10:9];
   end
 
+  // The datapath takes each word on a known phase, so the H and W words feed
+  // its registers directly. The symbol words are taken only at the end of
+  // the slot, so they get one more register to relieve the block RAM path.
+  always_ff @(posedge clk) begin
+    y0_word <= sym0_out[0] | sym0_out[1] | sym0_out[2];
+    y1_word <= sym1_out[0] | sym1_out[1] | sym1_out[2];
+  end
+
+  assign h_word    = h_out[0] | h_out[1] | h_out[2];
+  assign w_word    = w_out[0] | w_out[1] | w_out[2];
   assign est_rdata = h_word;
 
   // SYMBOL SLOTS

@@ -292,16 +292,22 @@ on entry, and every slot decision reads the registered slot state.
 
 The H and W stores are built from 512-deep banks (u[10:9] selects the bank).
 The symbol store of each antenna is three 1,024-deep banks of 36 bits (two EBR
-each), addressed by slot times 1,536 plus u. A bank that is not addressed
-clears its read register through the block RAM's own synchronous reset, so the
-bank multiplexer is an OR of the three RAM outputs. The OR is registered once
-in logic, because a block RAM's output delay leaves time for one LUT and no
-wider multiplexer. The H and W registers feed the datapath's registers, which
-take a word on a known phase, so an H or W read reaches the datapath two cycles
-after its address (the same as ``est_rdata``). The symbol words arrive after two
-cycles as well and are taken at the end of the slot. Their address holds for
-the whole slot and the busy slot is never written, so the word taken is the
-one read a cycle earlier.
+each), addressed by slot times 1,536 plus u. The bank outputs are registered
+before the bank multiplexer, because a block RAM's output delay leaves no time
+for a multiplexer in the same cycle. A bank output register whose bank was not
+addressed is cleared through its synchronous reset, so the multiplexer is an
+OR of the three registers. The H and W multiplexers feed the
+datapath's registers directly, which take a word on a known phase, so an H or
+W read reaches the datapath two cycles after its address (the same as
+``est_rdata``). The symbol words have one more register and arrive after three
+cycles, still inside the slot of their address.
+
+The store banks keep their output registers in logic. With the banks cleared
+through the block RAM's own reset instead, an OR after the RAMs and one register
+for each word, the unit needs 654 fewer flip-flops, but the static placer of the
+whole image then left 17% of its RAM group overlapping after more than 2,000
+iterations (every block RAM of the device is in use). With the registers in
+logic the same image reaches legalization after about 800 iterations.
 
 The banks are marked ``no_rw_check``, so Yosys builds them without collision
 logic (a delayed write and a bypass multiplexer per bit). A read and a write
@@ -494,7 +500,7 @@ pass recorded 6,627 LUT4 and 148.2 and 137.2 MHz.
      - 3,400
      - 6,674
      - 5,599
-     - 5,574
+     - 5,630
    * - CCU2C carry cells
      -
      - 1,313
@@ -504,7 +510,7 @@ pass recorded 6,627 LUT4 and 148.2 and 137.2 MHz.
      -
      - 9,300
      - 8,275
-     - 8,250
+     - 8,306
    * - TRELLIS_DPR16X4
      -
      - 93
@@ -514,12 +520,12 @@ pass recorded 6,627 LUT4 and 148.2 and 137.2 MHz.
      -
      - 10,368
      - 9,155 (-11.7%)
-     - 9,196
+     - 9,252
    * - flip-flops
      -
      - 8,152
      - 8,715
-     - 7,688
+     - 8,342
    * - EBR
      - 30
      - 32
@@ -534,7 +540,7 @@ pass recorded 6,627 LUT4 and 148.2 and 137.2 MHz.
      - 150 MHz
      - 124.0, 125.5 and 147.4 MHz
      - 145.7, 139.9 and 136.7 MHz
-     - see below
+     - not run
 
 Each step of the second pass was checked against the model with
 ``tb/tracker/run.sh`` before the next one. The counts are after the step.
@@ -620,7 +626,8 @@ Each step of the second pass was checked against the model with
      - 19
 
 The flip-flop pass then took the unit from 8,715 to 7,688 flip-flops for 41
-more LUT slots at pack, with every output unchanged in value and cycle. Its
+more LUT slots at pack, with every output unchanged in value and cycle, and
+two of its steps were then taken back (below), which leaves 8,342. Its
 figures come from the commands of ``flow/units.sh`` run on the tracker alone
 (``read_slang`` of every RTL file, ``synth_ecp5`` and ``--pack-only``).
 
@@ -652,15 +659,21 @@ figures come from the commands of ``flow/units.sh`` run on the tracker alone
      - 7,688
      - 8,250
      - 9,196
+   * - bank clearing and the single symbol register taken back
+     - 8,342
+     - 8,306
+     - 9,252
 
-Out of context at 150 MHz with the heap placer, the flip-flop pass reaches
-141.2 and 146.2 MHz on seeds 1 and 2, where the second pass gives 145.7 MHz on
+Out of context at 150 MHz with the heap placer, the flip-flop pass at 7,688
+flip-flops reached 141.2 and 146.2 MHz on seeds 1 and 2, where the second pass gives 145.7 MHz on
 seed 1 from the same synthesis commands. The worst path on seed 1 runs from
 the phase register through the adjugate sign into the sum of a parts, and on
 seed 2 in the multipliers as before. With the static placer the second pass
-reaches 146.4 MHz on seed 1, but the placer did not settle the distributed RAM
-of the flip-flop pass within 20 minutes (40% of the RAM cells still
-overlapping), so that run was stopped.
+reaches 146.4 MHz on seed 1, but the placer did not settle the flip-flop pass
+within 20 minutes (40% of its RAM group still overlapping), so that run was
+stopped. The same happened in the whole image, and the block RAMs with their
+clearing resets were the cause (see the symbol store above). The unit as it
+stands, 8,342 flip-flops, has not been timed out of context.
 
 A unit with a full 18-bit a operand costs about 50 to 125 LUT slots at pack
 for its 19-bit sum, the sums of b and the odd-part adder. Yosys maps a 19 by

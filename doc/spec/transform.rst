@@ -467,9 +467,11 @@ read pointers step from 3,071 to 0 by clearing their two top bits, because
 only 3,071 + 1 = 3,072 has both set.
 
 A buffer is built from two arrays of 2,048 and 1,024 words, in five block
-RAMs. The array that is not addressed clears its read register through the
-block RAM's synchronous reset, and the OR of the two is registered once in
-logic, so a read word reaches the core two cycles after its address.
+RAMs, each read into a register in logic before the two are selected. Clearing
+the array that is not addressed through the block RAM's own reset and
+registering the OR once would save 84 flip-flops per engine, but with every
+block RAM of the device in use the static placer then does not legalize the
+block RAMs of the whole image (see the tracking unit's symbol store).
 
 Sector reset
 """"""""""""
@@ -833,10 +835,11 @@ widths)::
 The estimator widths use ``-G IN_WIDTH=18 -G WIDTH=18 -G OUT_WIDTH=18
 -G SHIFTS=11'b11010101010 -G OUT_SHIFT=0 -G USER_WIDTH=4``.
 
-Flip-flops were then cut in two places with no change in any output. The
-distributed RAM stages 4, 6 and 8 read from a registered address into their
-data registers, and each engine buffer ORs its two arrays, cleared by the
-block RAM reset, into one register. The units were built as ``flow/units.sh``
+Flip-flops were then cut with no change in any output. The distributed RAM
+stages 4, 6 and 8 read from a registered address into their data registers.
+The engine buffers were also changed to OR their two arrays, cleared by the
+block RAM reset, into one register, which was taken back for placement (see
+the input buffers). The units were built as ``flow/units.sh``
 builds them (Yosys, ``--pack-only`` for the LUT slots, and seed 1 with the
 static placer at 150 MHz).
 
@@ -851,10 +854,14 @@ static placer at 150 MHz).
      - 4,967
      - 5,805
      - 155.7 MHz
-   * - ``fft_engine``
+   * - ``fft_engine``, both changes
      - 4,766
      - 5,854
      - 166.9 MHz
+   * - ``fft_engine``, buffers taken back, with the multiplier registers and reset paths
+     - 4,460
+     - 5,790
+     - not run
    * - ``estimator``, before
      - 6,993
      - 8,547
@@ -864,8 +871,8 @@ static placer at 150 MHz).
      - 8,539
      - 147.2 MHz
 
-The engine saves 84 flip-flops in its three buffers and 117 in its core, and
-the estimator's core saves 133.
+The engine saved 84 flip-flops in its three buffers, now taken back, and 117
+in its core, and the estimator's core saves 133.
 
 Verification
 """"""""""""
