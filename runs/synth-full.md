@@ -210,3 +210,9 @@ and transform cores (`rtl/dsp_mult.sv`), and 4,866 from the tracking unit's
 store outputs, exact distributed-RAM delays, the transform stages' early
 address registers and the decimator's even-output ring, less 44 for the
 per-unit reset copies. The LUT slots rose by 448, mostly for the RAM delays.
+
+The block RAM clearing of the tracking unit's store and the engine buffers
+was then taken back (commit 177fd90, synthesis key `0e20f379d153580c`),
+because the static placer could not legalize the block RAMs with it. The
+image packs at TRELLIS_FF 68,963 (82%) and TRELLIS_COMB 75,247 (89%), with
+208 DP16KD and 153 MULT18X18D.
