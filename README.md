@@ -18,8 +18,9 @@ the pin and bank plan (`doc/pins.rst`), the design review table
 
 ## Status
 
-Figures below come from commit `9e791b9` (the `make ci` run of that commit)
-unless a line names another.
+Figures below come from the RTL of commit `177fd90` (the last RTL change;
+later commits change documents and records only) unless a line names
+another commit.
 
 Met:
 
@@ -38,25 +39,25 @@ Met:
   112 MHz, against two symbol periods (228.6 us), three sectors in step.
 - No cell dropped with the three sectors in step (R9), no H write while a
   data symbol reads H (R10).
-- Line coverage of the RTL by the top-level bench: 92.6% of 3,575 line
+- Line coverage of the RTL by the top-level bench: 92.9% of 3,629 line
   points (target 90%, `make coverage`).
 - Every port has its pin and I/O standard, checked against the Trellis
   database (`tests/model/test_pins.py`).
 - Lint clean under the waivers of `flow/lint.vlt`, each with its reason.
-- Planted faults: all six rows of `tests/cases/mutants.csv` are caught.
-- Gate-level: the cell models match their RTL, the link and an engine pass
-  their benches on the synthesized netlist (`make gate`), and the whole-top
-  smoke run passes on the netlist of the image (`make gate-top`), all on the
-  RTL of fc88bce, which later commits leave unchanged. The four-state run
-  of that netlist (`make xcheck`) finds none of its 117 monitored control
-  signals unknown after reset.
-- `.ci/run` (`make ci`) passed from a fresh clone with an empty HOME in
-  15 min 1 s at 3e36f63, on this machine while four placements ran beside it.
+- Planted faults: all six rows of `tests/cases/mutants.csv` are caught (run
+  on 80199b5, whose RTL differs from 177fd90 only in the tracking unit's
+  store and the engine buffers, where no fault is planted).
+- Gate-level: the cell models match their RTL, and the link and an engine
+  pass their benches on the synthesized netlist with its carry chains
+  rewritten and its multiplier registers inside MULT18X18D (`make gate`).
+- The carry-chain rewrite of the synthesized netlist is proven equivalent to
+  the original by Yosys on the whole image (`make chain-equiv`, on the
+  netlist of dd2fbe0) and on a test case in CI (`make test-flow`).
 
 Open (details in the known issues):
 
-- The image fits the device at pack: TRELLIS_COMB 79,613 of 83,640 (95%),
-  TRELLIS_FF 75,399 (90%), DP16KD 208 of 208, MULT18X18D 153 of 156
+- The image fits the device at pack: TRELLIS_COMB 75,247 of 83,640 (89%),
+  TRELLIS_FF 68,963 (82%), DP16KD 208 of 208, MULT18X18D 153 of 156
   (`runs/synth-full.md`). No routed placement of it exists yet, so timing
   closure, the bitstream and the frozen pinout are open (KI-FIT).
 - Grade 7 and the noise-variance field are not started.
@@ -107,37 +108,44 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
 
 ## Known issues
 
-- **KI-FIT: no routed image yet.** The image fits the LFE5U-85F at pack
-  since 9e791b9 (95% of LUT slots, every block RAM, 153 of 156
-  multipliers), after seven area passes that took it from 110,678 LUT slots
-  and 171 multipliers. It has not been placed and routed to the end, so
+- **KI-FIT: no routed image yet.** The image packs at 89% of the LUT slots
+  and 82% of the flip-flops (commit 177fd90), with every block RAM and 153 of
+  156 multipliers in use, after area passes that took it from 110,678 LUT
+  slots and 171 multipliers, a post-synthesis rewrite of the carry chains'
+  ends (4,996 LUT slots that nextpnr spent on feed cells) and flip-flop
+  passes (75,399 to 68,963). It has not been placed and routed to the end, so
   timing closure on grade 8 (every clock, hold, four seeds), the bitstream,
   the routed crossing delays, the placement picture and the frozen pinout
-  are all missing. At this fill the HeAP placer finds no legal slice for
-  its last cells, and the static placer's legalization of 83,295 cells had
-  not finished after 90 minutes on four seeds (`runs/pnr-grade8.md`). A
-  reduced trial netlist at 88% of LUT slots (sector C's estimator and
-  tracking unit removed) routed with router1 in 1 h 52 min, after router2
-  diverged on it, and reached 91.6 MHz on `proc_clk`, 78.9 MHz on converter
-  C's word clock and 106.8 MHz on gear clock 1, each limited by one
-  cross-device route (`runs/pnr-trial.md`). The same reduction of the
-  area-round RTL (74% of LUT slots) routed in 59 minutes and met every clock
-  but `proc_clk`, which reached 78.3 MHz, limited by the synchronized
-  `proc_rst` feeding enable logic of units across the device. A routable
-  image needs markedly fewer LUT slots and flip-flops than the area passes
-  have reached.
+  are all missing. Every placer run on the whole image so far either stayed
+  in its strict legalization for hours or, with the block RAMs cleared
+  through their resets, never finished its analytical phase
+  (`runs/pnr-grade8.md`). Reduced trial netlists (sector C's estimator and
+  tracking unit removed) placed and routed: at 88% of the LUT slots and 66%
+  of the flip-flops they reached 91.6 MHz on `proc_clk`, 78.9 MHz on
+  converter C's word clock and 106.8 MHz on gear clock 1, and at 74% every
+  clock but `proc_clk` (78.3 MHz, limited by the synchronized `proc_rst`),
+  each limited by cross-device routes (`runs/pnr-trial.md`). The reset, the
+  engine kill logic and the decimator multipliers behind those paths have
+  since been changed, which no routed run has measured.
 - **KI-EBR:** 208 block RAMs, the whole device, against the release
   ceiling of 180 (review row R8).
-- **KI-UNIT-FMAX:** out of context on seed 1 the tracking unit reaches
-  146 MHz and the estimator 149 MHz, below the 150 MHz that leaves a third
-  of margin over 112 MHz. Both moved by 10 to 20 MHz between seeds and
-  between functionally equal netlists during the area passes.
+- **KI-UNIT-FMAX:** out of context on seed 1 the tracking unit reached
+  146 MHz before the flip-flop pass and 141.2 and 146.2 MHz (heap placer,
+  seeds 1 and 2) with all of it, and the unit as it stands (two steps taken
+  back) has not been timed. The estimator reached 151.8 and 153.6 MHz with the
+  multiplier registers and 147.2 MHz with the flip-flop pass alone; both
+  together have not been timed. 150 MHz leaves a third of margin over
+  112 MHz. Figures moved by 10 to 20 MHz between seeds and between
+  functionally equal netlists during the area passes.
 - **KI-NO-RW-CHECK:** the tracking unit's stores, the estimator's buffers,
   the transform delay lines, the timing unit's two correlator lines and the
   link's cell RAM are marked `no_rw_check`, so a read and a write of one
   address on one cycle would return an undefined word in hardware.
   The schedules exclude it by reasoning, and no assertion checks it, and
   Verilator returns the old word, so the benches cannot see a violation.
+  The transform stages 4, 6 and 8 now read their distributed RAM from a
+  registered address on the next cycle, which gives the word of a registered
+  read only under the same rule.
 - **KI-R1-GRADE7:** at a 89.6 MHz processing clock the estimate is in use
   22,202 cycles after T2 against 20,480. The inverse pass waits for T2's bins
   in natural order. Grade 7 work.
@@ -179,6 +187,21 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   blocks with a registered output, which the core no longer uses; those
   blocks are covered in their unregistered form only inside the core and
   engine benches.
+- **KI-EQ-READY:** the link's `eq_ready` still reaches the tracking unit's
+  output FIFO pop without a register, so that path crosses between the two
+  units in one cycle. Removing it changes the interface between them.
+- **KI-DSP-MODEL:** `rtl/dsp_mult.sv` instantiates MULT18X18D only under
+  `SYNTHESIS`, so the RTL benches run its behavioural branch. The primitive
+  branch is checked by `tb/dsp` and the gate-level engine bench against the
+  project's own cell model `sim/gate/MULT18X18D.v`, which was written from the
+  cell's documented registers and has not been compared with hardware. The
+  tracking unit keeps its multiplier registers in the fabric, because inside
+  the cell they cost 7 to 17 MHz out of context.
+- **KI-CHAIN-ENDS:** the carry-chain rewrite relies on the CCU2C behaviour
+  that Yosys and the project's cell model describe (a half with its propagate
+  term at 0 gives its generate term as carry out, whatever the carry in), on
+  which nextpnr's own feed-in cell relies too. It is proven on the netlist,
+  not on a device. The out-of-context unit runs do not use it.
 - **KI-DOPPLER:** the channel model uses a 2 Hz Doppler spread. At 4 Hz the
   decision-directed tracking falls behind within a 46-symbol frame.
 - **KI-EVM-ABS:** absolute 256-QAM EVM at 30 dB is about -17.6 dB pooled,
