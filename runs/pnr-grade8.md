@@ -35,3 +35,31 @@ this fill, which the area passes so far have not reached.
 
 No run reached routing, so there is no timing, hold, crossing delay,
 placement picture or bitstream of the whole image.
+
+## Second round
+
+Every run below used `nextpnr-ecp5` 0.11.1 on the LFE5U-85F, CABGA381,
+grade 8, with `constraints/darter.lpf` (112 MHz on `proc_clk` and the other
+clocks as constrained there) and router1, through `flow/pnr.sh` or the same
+command line with only the placer options changed. HeAP ran with
+`--placer-heap-cell-placement-timeout 0`, which lifts the attempt limit that
+stopped it in the first round.
+
+| Netlist | COMB | FF | Placer, seeds | Outcome |
+|---|---|---|---|---|
+| ad82a1f, unread carry outputs disconnected only | 92% | 90% | heap 1, 2 (2 with `--placer-heap-beta 0.95`), 3; static 1 | heap still in its first legalization, static in `Strict legalising 83323 cells` after 40 minutes; stopped for the netlist below |
+| ad82a1f with the carry-chain rewrite (`51a22a7b3c681d45`) | 89% | 90% | heap 1, 2 (beta 0.95); static 1 | after 2 h 15 min heap was still in its first legalization and static in `Strict legalising 83839 cells`; stopped |
+| 80199b5 (`030fd216c53835de`) | 89% | 79% | static 1, 2; heap 1, 2 | static never left its analytical phase: after more than 2,200 iterations its RAM group still overlapped by 17.3% (COMB 10%, FF 4%); heap still in its first legalization after 40 minutes; stopped |
+
+The block RAM overlap was traced with four variants of 80199b5, each
+synthesized and placed with the static placer on seed 1:
+
+| Variant | FF | RAM group overlap |
+|---|---|---|
+| determinant and base delays of the tracking unit in flip-flops | 67,709 | 18.8% after 1,220 iterations |
+| decimator even-output line in flip-flops | 67,817 | 17.3% after 1,230 iterations |
+| both | 68,693 | 18.8% after 1,228 iterations |
+| block RAM clearing of the tracking unit's store and the engine buffers taken back | 68,963 | 0.0%, `Strict legalising 78181 cells` after 785 iterations |
+
+The distributed RAM was not the cause. The bank outputs cleared through the
+DP16KD resets were, and they were taken back in 177fd90.
