@@ -50,6 +50,9 @@ Met:
 - Gate-level: the cell models match their RTL, and the link and an engine
   pass their benches on the synthesized netlist with its carry chains
   rewritten and its multiplier registers inside MULT18X18D (`make gate`).
+- `.ci/run` (`make ci`) passed from a fresh clone at ad3b5cf with an empty
+  HOME and only the system paths, in 9 min 7 s on this machine while five
+  placements ran beside it.
 - The carry-chain rewrite of the synthesized netlist is proven equivalent to
   the original by Yosys on the whole image (`make chain-equiv`, on the
   netlist of dd2fbe0) and on a test case in CI (`make test-flow`).
