@@ -318,8 +318,10 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 7,854
      - 8,192
 
-After the second pass, seed 1 is limited by a derotating multiplier, from its
-operand register to its product register with 2.9 ns of routing.
+After the second pass, seed 1 was limited by a derotating multiplier, from its
+operand register to its product register with 2.9 ns of routing. Those
+registers are now inside the MULT18X18D (last column), and the limiting path
+of that build was not recorded.
 
 The changes of the first pass were these:
 
