@@ -50,6 +50,9 @@ Met:
 - Gate-level: the cell models match their RTL, and the link and an engine
   pass their benches on the synthesized netlist with its carry chains
   rewritten and its multiplier registers inside MULT18X18D (`make gate`).
+  The whole-top smoke run passes on the netlist of the image (`make
+  gate-top`, 10 checks), and its four-state run (`make xcheck`) finds none of
+  its 117 monitored control signals unknown from 22 to 70 us.
 - `.ci/run` (`make ci`) passed from a fresh clone at ad3b5cf with an empty
   HOME and only the system paths, in 9 min 7 s on this machine while five
   placements ran beside it.
@@ -164,9 +167,12 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   with no signal-quality check it locks on noise until its sync timeout.
 - **KI-4STATE:** the four-state run of the synthesized netlist (Icarus,
   every flip-flop and RAM unknown at power-up) shows all 117 monitored
-  signals known from 22 to 70 us on the RTL of fc88bce, but it stops before
+  signals known from 22 to 70 us (again on the RTL of 177fd90), but it stops before
   the converter domains leave reset, so the capture, decimator and later
-  units are not seen leaving reset with unknown state. Icarus cannot read
+  units are not seen leaving reset with unknown state. The tracking unit's
+  RAM delays read a never-written word until they fill, which the model
+  treats as unknown although configuration loads it with zero, so a longer
+  run would show those outputs unknown after reset. Icarus cannot read
   several RTL files, so it runs on the netlist
   (`doc/verification_gate.rst`).
 - **KI-CLOCK-MON:** the converter clock monitor watches the frame clock only.
