@@ -249,6 +249,28 @@ slot. The model sees the same order of store events.
        (-32.3 dB and -16.9 dB), so a bit-exact output shows that the RTL
        removes both offsets
 
+Multiplier cell
+^^^^^^^^^^^^^^^
+
+``tb/dsp/run.sh`` synthesizes ``dsp_mult`` for each of the seven parameter
+sets the RTL uses, checks that the netlist is one MULT18X18D and nothing else,
+and compares it, simulated with ``sim/gate/MULT18X18D.v``, with the
+behavioural branch on every cycle. The operands are random with corner
+values, a window of most negative times most negative, and random enable
+phases. The bench fails with the product register removed or on the wrong
+clock enable.
+
+Netlist rewrite
+---------------
+
+``tests/flow`` (``make test-flow``) synthesizes ``tests/cases/chain_ends.sv``,
+a set of adders, subtractors and compares of odd and even widths, rewrites its
+carry chains with ``flow/chain_ends.py`` and proves the result equal to the
+synthesized netlist with ``flow/chain_equiv.py``. It also checks that the
+rewrite saves LUT slots at pack, and that both the pass's own check and the
+proof fail when a rewritten carry is wrong. ``make chain-equiv`` runs the
+same proof on the whole image, which takes about an hour.
+
 Results
 -------
 
