@@ -1,4 +1,4 @@
-"""Small PNG of a placed design, one colour per top-level instance."""
+"""Small PNG of a placed design, one colour per top-level instance, or its density from the placement SVG."""
 import json
 import re
 import struct
@@ -25,7 +25,39 @@ def write_png(path, pixels, width, height):
         out.write(chunk(b"IEND", b""))
 
 
+USED = re.compile(r'<rect x="([\d.]+)" y="([\d.]+)"[^>]*fill="#FF8080"')
+TILE = 50.0
+
+
+def main_svg(svg, png):
+    """Density of used bels per tile from nextpnr's --placed-svg, which names no cells."""
+    counts = {}
+    with open(svg) as f:
+        for line in f:
+            match = USED.search(line)
+            if match:
+                key = (int(float(match.group(1)) // TILE), int(float(match.group(2)) // TILE))
+                counts[key] = counts.get(key, 0) + 1
+    if not counts:
+        sys.exit("no used bels in the picture")
+    full = max(counts.values())
+    width = (max(x for x, _ in counts) + 2) * SCALE
+    height = (max(y for _, y in counts) + 2) * SCALE
+    pixels = [[(24, 24, 24)] * width for _ in range(height)]
+    for (x, y), n in counts.items():
+        level = n / full
+        rgb = (int(60 + 195 * level), int(60 + 60 * (1 - level)), 60)
+        for dy in range(SCALE - 1):
+            for dx in range(SCALE - 1):
+                pixels[y * SCALE + dy][x * SCALE + dx] = rgb
+    write_png(png, pixels, width, height)
+    print(f"{len(counts)} tiles with used bels, at most {full} per tile")
+
+
 def main():
+    if sys.argv[1] == "--svg":
+        main_svg(sys.argv[2], sys.argv[3])
+        return
     routed, png = sys.argv[1], sys.argv[2]
     design = json.load(open(routed))
     top = next(m for m in design["modules"].values() if m.get("attributes", {}).get("top") or len(design["modules"]) == 1)

@@ -102,3 +102,29 @@ logic at (94,65). Synthesis merged the reset into the enable logic of units
 on opposite sides of the device, so the synchronous use of `proc_rst` needs
 a registered copy in each unit. Placement picture:
 `runs/pnr-trial2-placement.png`. Only seed 1 was run.
+
+## Third trial on the RTL of 177fd90
+
+The same reduction (sector C's estimator and tracking unit removed) of the
+RTL after this round's reset, multiplier-register, flip-flop and carry-chain
+changes was synthesized with `flow/synth.sh` (so with the carry-chain
+rewrite) and run through `flow/pnr.sh` with the static placer, seed 1, and
+`--timing-allow-fail`. It packed at 58,704 LUT slots (70%), 54,527
+flip-flops (65%), 160 block RAMs and 120 multipliers, and was placed within
+about 15 minutes of starting. The placer's estimate after placement, before
+routing, was 63.8 MHz on `proc_clk`, 83.4 and 85.7 MHz on gear clocks 1 and
+2 and 88.1 MHz on converter C's word clock, with the other clocks above
+their targets. These are estimates from the placer's delay model, not routed
+figures.
+
+Router1 had not finished when the session ended: after 49 minutes and
+625,000 iterations about 10,000 wires were still overused, and the last
+thousand iterations took almost three minutes. The second trial, at 74% of
+the LUT slots, had routed in 59 minutes, so this netlist is harder to route
+at a lower fill. The cause was not found. No bitstream, routed timing or
+critical path exists for this trial.
+
+Placement density (`runs/pnr-trial4-placement.png`, made by
+`flow/placement_png.py --svg` from nextpnr's `--placed-svg`, which names no
+cells, so the picture shows used bels per tile, red for full):
+the placer spread the logic evenly over the whole device.
