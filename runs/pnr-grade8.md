@@ -63,3 +63,21 @@ synthesized and placed with the static placer on seed 1:
 
 The distributed RAM was not the cause. The bank outputs cleared through the
 DP16KD resets were, and they were taken back in 177fd90.
+
+The image of 177fd90 (synthesis key `0e20f379d153580c`, 89% of the LUT slots,
+82% of the flip-flops) was then placed with `make pnr SEED=1..3` (static) and
+`make pnr SEED=1..2 PLACER=heap`:
+
+| Placer | Seeds | State when the session ended (22:42) |
+|---|---|---|
+| static | 1, 2, 3 | block RAMs and multipliers legalized (`Strict legalising 443 cells`), then `Strict legalising 78181 cells` for 2 h 05 min, 1 h 56 min and 1 h 55 min, with no further output |
+| heap | 1, 2 | in the first legalization of the main analytical placer for 1 h 41 min |
+
+None of these reached routing, so this round also leaves no timing, hold,
+crossing delay, placement picture or bitstream of the whole image. The
+reduced trial of the same RTL at 70% of the LUT slots and 65% of the
+flip-flops legalized in minutes (`runs/pnr-trial.md`).
+
+## Not checked in the second round
+
+Seeds beyond those listed, `--placer sa`, and any floorplan constraint.
