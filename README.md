@@ -132,7 +132,12 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   clock but `proc_clk` (78.3 MHz, limited by the synchronized `proc_rst`),
   each limited by cross-device routes (`runs/pnr-trial.md`). The reset, the
   engine kill logic and the decimator multipliers behind those paths have
-  since been changed, which no routed run has measured.
+  since been changed, which no routed run has measured: the same reduction
+  of the RTL of 177fd90 (70% of the LUT slots, 65% of the flip-flops) placed
+  in minutes, but router1 still had about 10,000 overused wires after 49
+  minutes when the session ended, for a reason not found. At least 5,000
+  fewer LUT slots, or placement help such as per-sector regions, look needed
+  before the whole image legalizes.
 - **KI-EBR:** 208 block RAMs, the whole device, against the release
   ceiling of 180 (review row R8).
 - **KI-UNIT-FMAX:** out of context on seed 1 the tracking unit reached
