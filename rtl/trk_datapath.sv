@@ -20,7 +20,7 @@ module trk_datapath
   output logic [10:0]         h_read_used,
   output logic [10:0]         w_read_used,
 
-  // store words, two cycles after their addresses
+  // store words, H and W two cycles and y three cycles after their addresses
   input  logic [35:0]         y0_word,
   input  logic [35:0]         y1_word,
   input  logic [107:0]        h_word,

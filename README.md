@@ -18,9 +18,9 @@ the pin and bank plan (`doc/pins.rst`), the design review table
 
 ## Status
 
-Figures below come from the RTL of commit `177fd90` (the last RTL change;
-later commits change documents and records only) unless a line names
-another commit.
+Figures below come from the RTL of commit `177fd90` (the last functional RTL
+change; later commits change documents, records and one RTL comment) unless a
+line names another commit.
 
 Met:
 
