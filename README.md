@@ -140,14 +140,16 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   before the whole image legalizes.
 - **KI-EBR:** 208 block RAMs, the whole device, against the release
   ceiling of 180 (review row R8).
-- **KI-UNIT-FMAX:** out of context on seed 1 the tracking unit reached
-  146 MHz before the flip-flop pass and 141.2 and 146.2 MHz (heap placer,
-  seeds 1 and 2) with all of it, and the unit as it stands (two steps taken
-  back) has not been timed. The estimator reached 151.8 and 153.6 MHz with the
-  multiplier registers and 147.2 MHz with the flip-flop pass alone; both
-  together have not been timed. 150 MHz leaves a third of margin over
-  112 MHz. Figures moved by 10 to 20 MHz between seeds and between
-  functionally equal netlists during the area passes.
+- **KI-UNIT-FMAX:** out of context at 150 MHz, seed 1, on the RTL of
+  177fd90 the estimator reaches 153.4 MHz (static placer) and the tracking
+  unit 131.3 MHz (heap placer), below the 150 MHz that leaves a third of
+  margin over 112 MHz. The tracking unit's worst path runs through the
+  slicer's overflow logic with 6.1 of its 7.6 ns in routing; it reached
+  145.7 MHz on the same seed before the flip-flop pass, and figures moved by
+  10 to 20 MHz between seeds and between functionally equal netlists during
+  the area passes. The static placer does not settle the tracking unit alone
+  (its RAM group still 34% overlapping after 7,700 iterations), so that run
+  was stopped, and only seed 1 was run.
 - **KI-NO-RW-CHECK:** the tracking unit's stores, the estimator's buffers,
   the transform delay lines, the timing unit's two correlator lines and the
   link's cell RAM are marked `no_rw_check`, so a read and a write of one

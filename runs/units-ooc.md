@@ -60,3 +60,19 @@ The transform engine's worst paths run from registers into the multipliers,
 which sit in the fabric because Yosys does not pack them. The timing unit's
 worst path is its derotation multiplier, mostly routing. Only seed 1 was run
 for this table.
+
+## After the reset, multiplier-register and flip-flop passes
+
+The estimator and the tracking unit were synthesized alone from the RTL of
+177fd90 (the `flow/units.sh` commands, without the carry-chain rewrite) and
+placed out of context at 150 MHz, seed 1.
+
+| Unit | LUT4 | CCU2C | FF | EBR | MULT18 | Placer | Fmax |
+|---|---|---|---|---|---|---|---|
+| estimator | 4,150 | 1,517 | 6,349 | 16 | 14 | static | 153.4 MHz |
+| tracker | 5,630 | 1,338 | 8,342 | 32 | 19 | heap | 131.3 MHz |
+
+The static placer did not settle the tracking unit: after 7,700 iterations
+its RAM group still overlapped by 34.4%, and the run was stopped. On the
+heap placer its worst path runs from a register of the slicer's operand
+into the overflow logic (7.6 ns, 6.1 ns of it routing). Only seed 1 was run.
