@@ -74,5 +74,5 @@ placed out of context at 150 MHz, seed 1.
 
 The static placer did not settle the tracking unit: after 7,700 iterations
 its RAM group still overlapped by 34.4%, and the run was stopped. On the
-heap placer its worst path runs from a register of the slicer's operand
-into the overflow logic (7.6 ns, 6.1 ns of it routing). Only seed 1 was run.
+heap placer its worst path runs from a register of the unit
+through the slicer's overflow logic (7.6 ns, 6.1 ns of it routing). Only seed 1 was run.
