@@ -117,14 +117,40 @@ routing, was 63.8 MHz on `proc_clk`, 83.4 and 85.7 MHz on gear clocks 1 and
 their targets. These are estimates from the placer's delay model, not routed
 figures.
 
-Router1 had not finished when the session ended: after 49 minutes and
-625,000 iterations about 10,000 wires were still overused, and the last
-thousand iterations took almost three minutes. The second trial, at 74% of
-the LUT slots, had routed in 59 minutes, so this netlist is harder to route
-at a lower fill. The cause was not found. No bitstream, routed timing or
-critical path exists for this trial.
+Router1 finished after 4,573 s in all (placement, then about 75 minutes of
+routing, the last thousand iterations up to three minutes each) and the
+bitstream packed (not kept). `flow/pnr_report.py` on it:
 
-Placement density (`runs/pnr-trial4-placement.png`, made by
-`flow/placement_png.py --svg` from nextpnr's `--placed-svg`, which names no
-cells, so the picture shows used bels per tile, red for full):
-the placer spread the logic evenly over the whole device.
+```
+run s1: nextpnr exit 0, 4573 s, bitstream packed
+$glbnet$adc0_fco$TRELLIS_IO_IN              157.48       89.61  PASS
+$glbnet$adc1_fco$TRELLIS_IO_IN              145.84       89.61  PASS
+$glbnet$adc2_fco$TRELLIS_IO_IN              125.14       89.61  PASS
+$glbnet$gear_clk[0]                         195.54      134.41  PASS
+$glbnet$gear_clk[1]                         118.16      134.41  FAIL
+$glbnet$gear_clk[2]                         125.02      134.41  FAIL
+$glbnet$link_gear_clk                       175.56      134.41  PASS
+$glbnet$proc_clk                             87.05      112.01  FAIL
+$glbnet$ref_clk$TRELLIS_IO_IN               129.99       44.80  PASS
+hold violations after routing: 0
+```
+
+Against the second trial, the word clocks now pass with margin (converter
+C 90.6 -> 125.1 MHz, its decimator's multiplier registers now inside the
+cell) and `proc_clk` rose from 78.3 to 87.1 MHz, still failing. The
+`proc_clk` path is 11.49 ns, 8.03 ns of it routing, and no longer a reset:
+a register of sector B's tracking unit (adjugate unit, `b_re_q`) at (18,38)
+feeds a MULT18X18D at (87,34), whose unregistered product returns to
+(27,67). The tracking unit keeps its multiplier registers in the fabric
+(KI-DSP-MODEL), and with most multipliers in use its cells land far from its
+logic. Gear clocks 1 and 2 fail by 16 and 9 MHz; their paths were not read.
+
+Placement (`runs/pnr-trial4-placement.png`, `flow/placement_png.py` on the
+routed netlist, one colour per top-level instance: the two kept sectors in
+yellow, the engines in red, the front ends in green, the host in blue and
+the link in orange): the sectors fill most of the device and the engines
+sit along the right edge and in patches across it.
+
+Only seed 1 was run. The `--svg` mode of `flow/placement_png.py`, added
+while the route was running, draws used bels per tile from nextpnr's
+`--placed-svg` for runs that never finish.
