@@ -132,10 +132,11 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   clock but `proc_clk` (78.3 MHz, limited by the synchronized `proc_rst`),
   each limited by cross-device routes (`runs/pnr-trial.md`). The reset, the
   engine kill logic and the decimator multipliers behind those paths have
-  since been changed, which no routed run has measured: the same reduction
-  of the RTL of 177fd90 (70% of the LUT slots, 65% of the flip-flops) placed
-  in minutes, but router1 still had about 10,000 overused wires after 49
-  minutes when the session ended, for a reason not found. At least 5,000
+  since been changed: the same reduction of the RTL of 177fd90 (70% of the
+  LUT slots, 65% of the flip-flops) routed in 76 minutes with every word clock
+  passing, `proc_clk` at 87.1 MHz (a tracking-unit multiplier placed across
+  the device) and gear clocks 1 and 2 at 118.2 and 125.0 MHz against 134.4,
+  no hold violation. At least 5,000
   fewer LUT slots, or placement help such as per-sector regions, look needed
   before the whole image legalizes.
 - **KI-EBR:** 208 block RAMs, the whole device, against the release

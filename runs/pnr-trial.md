@@ -117,8 +117,8 @@ routing, was 63.8 MHz on `proc_clk`, 83.4 and 85.7 MHz on gear clocks 1 and
 their targets. These are estimates from the placer's delay model, not routed
 figures.
 
-Router1 finished after 4,573 s in all (placement, then about 75 minutes of
-routing, the last thousand iterations up to three minutes each) and the
+Router1 finished after 4,573 s in all (placement and
+routing, about 70 minutes, the last thousand iterations up to three minutes each) and the
 bitstream packed (not kept). `flow/pnr_report.py` on it:
 
 ```
@@ -149,7 +149,7 @@ Placement (`runs/pnr-trial4-placement.png`, `flow/placement_png.py` on the
 routed netlist, one colour per top-level instance: the two kept sectors in
 yellow, the engines in red, the front ends in green, the host in blue and
 the link in orange): the sectors fill most of the device and the engines
-sit along the right edge and in patches across it.
+sit along the top and right edges and in patches across it.
 
 Only seed 1 was run. The `--svg` mode of `flow/placement_png.py`, added
 while the route was running, draws used bels per tile from nextpnr's
