@@ -133,7 +133,7 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   each limited by cross-device routes (`runs/pnr-trial.md`). The reset, the
   engine kill logic and the decimator multipliers behind those paths have
   since been changed: the same reduction of the RTL of 177fd90 (70% of the
-  LUT slots, 65% of the flip-flops) routed in 76 minutes with every word clock
+  LUT slots, 65% of the flip-flops) placed and routed in 76 minutes with every word clock
   passing, `proc_clk` at 87.1 MHz (a tracking-unit multiplier placed across
   the device) and gear clocks 1 and 2 at 118.2 and 125.0 MHz against 134.4,
   no hold violation. At least 5,000
