@@ -68,7 +68,7 @@ The image of 177fd90 (synthesis key `0e20f379d153580c`, 89% of the LUT slots,
 82% of the flip-flops) was then placed with `make pnr SEED=1..3` (static) and
 `make pnr SEED=1..2 PLACER=heap`:
 
-| Placer | Seeds | State when the session ended (22:42) |
+| Placer | Seeds | State when the runs were stopped |
 |---|---|---|
 | static | 1, 2, 3 | block RAMs and multipliers legalized (`Strict legalising 443 cells`), then `Strict legalising 78181 cells` for 2 h 05 min, 1 h 56 min and 1 h 55 min, with no further output |
 | heap | 1, 2 | in the first legalization of the main analytical placer for 1 h 41 min |
