@@ -38,6 +38,21 @@ def param_int(value):
     return int(value, 2)
 
 
+def wire_unread_outputs(module):
+    """Puts every output bit left as "x" on a wire of its own, which Yosys and a Verilog netlist need."""
+    cells = module["cells"]
+    bits = [b for cell in cells.values() for sig in cell["connections"].values() for b in sig if isinstance(b, int)]
+    bits += [b for port in module["ports"].values() for b in port["bits"] if isinstance(b, int)]
+    fresh = max(bits, default=1) + 1
+    for cell in cells.values():
+        for port, sig in cell["connections"].items():
+            if cell["port_directions"][port] == "output":
+                for i, b in enumerate(sig):
+                    if b == "x":
+                        sig[i] = fresh
+                        fresh += 1
+
+
 def rewrite_head(cell, carry_in):
     """New INIT0 and sum-of-bit-0 table for a chain head, or None."""
     conn = cell["connections"]
@@ -161,13 +176,7 @@ def main():
     cells.update(new_cells)
 
     if args.simulation:
-        fresh = max([b for cell in cells.values() for sig in cell["connections"].values()
-                     for b in sig if isinstance(b, int)], default=1) + 1
-        for cell in cells.values():
-            for port, sig in cell["connections"].items():
-                if cell["port_directions"][port] == "output" and sig == ["x"]:
-                    cell["connections"][port] = [fresh]
-                    fresh += 1
+        wire_unread_outputs(module)
     with open(args.netlist_out, "w") as f:
         json.dump(design, f)
 

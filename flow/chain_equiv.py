@@ -13,6 +13,8 @@ import subprocess
 import sys
 import tempfile
 
+from chain_ends import wire_unread_outputs
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MODELS = ["sim/gate/CCU2C.v", "sim/gate/LUT4.v"]
 KEPT = ("LUT4", "CCU2C")
@@ -23,20 +25,12 @@ def cut(path, top, out, name):
         design = json.load(f)
     module = design["modules"][top]
     cells = module["cells"]
-    bits = [b for cell in cells.values() for sig in cell["connections"].values() for b in sig if isinstance(b, int)]
-    bits += [b for port in module["ports"].values() for b in port["bits"] if isinstance(b, int)]
-    fresh = max(bits, default=1) + 1
+    wire_unread_outputs(module)
 
     ports = dict(module["ports"])
     for cell_name in sorted(cells):
         cell = cells[cell_name]
         if cell["type"] in KEPT:
-            for port, sig in cell["connections"].items():
-                if cell["port_directions"][port] == "output":
-                    for i, b in enumerate(sig):
-                        if b == "x":
-                            sig[i] = fresh
-                            fresh += 1
             continue
         for port, sig in sorted(cell["connections"].items()):
             label = f"{cell_name}.{port}"
@@ -52,7 +46,6 @@ def cut(path, top, out, name):
         if port["direction"] == "inout":
             port["direction"] = "output"
     module["ports"] = ports
-    module["netnames"] = {n: v for n, v in module["netnames"].items()}
     with open(out, "w") as f:
         json.dump({"creator": design.get("creator", ""), "modules": {name: module}}, f)
 
