@@ -1,4 +1,6 @@
 // Signed 18x18 multiplier with registered operands and product, two cycles.
+// The three registers are those of the MULT18X18D (dsp_mult), which holds
+// 72 flip-flops per multiplier out of the fabric.
 module trk_mult (
   input  logic               clk,
   input  logic signed [17:0] a,
@@ -6,12 +8,6 @@ module trk_mult (
   output logic signed [35:0] p
 );
 
-  logic signed [17:0] a_q, b_q;
-
-  always_ff @(posedge clk) begin
-    a_q <= a;
-    b_q <= b;
-    p   <= a_q * b_q;
-  end
+  dsp_mult #(.A_WIDTH(18), .B_WIDTH(18), .P_WIDTH(36)) mult (.clk, .enable(1'b1), .a, .b, .p);
 
 endmodule

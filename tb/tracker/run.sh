@@ -10,7 +10,7 @@ PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_reset.txt" --ex
 
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_tracker -Mdir "$out/obj" -o tb_tracker \
-  rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_datapath.sv rtl/tracker.sv \
+  rtl/darter_pkg.sv rtl/trk_tables.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_datapath.sv rtl/tracker.sv \
   tb/tracker/tb_tracker.sv > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
 run() {

@@ -9,7 +9,7 @@ done
 
 verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_tracker \
   -Mdir "$out/obj" -o tb_tracker \
-  -y "$root/sim/prims" -y "$root/sim/gate" "$root/rtl/darter_pkg.sv" "$root/rtl/trk_tables.sv" \
+  -y "$root/sim/prims" -y "$root/sim/gate" "$root/rtl/darter_pkg.sv" "$root/rtl/trk_tables.sv" "$root/rtl/dsp_mult.sv" \
   $(ls "$root"/rtl/trk_*.sv | grep -v trk_tables.sv) "$root/rtl/tracker.sv" "$root/tb/unit_tracker/tb_tracker.sv" \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: build"; exit 1; }
 
