@@ -76,12 +76,10 @@ module tracker
   endfunction
 
   // STORES
-  // The H and W stores are built from 512-deep banks and the symbol store
-  // from 1,024-deep ones. Bank outputs are registered before the bank
-  // multiplexer, because a block RAM output has no time left for a
-  // multiplexer in the same cycle.
+  // Every store is a low part of 2^n words and a high part of half as many,
+  // read through the output registers of its block RAMs (trk_store).
   logic         sw_valid [2];
-  logic [11:0]  sw_addr [2];                 // slot times 1,536 plus u, bank in 11:10
+  logic [11:0]  sw_addr [2];                 // slot times 1,536 plus u
   logic [35:0]  sw_data [2];
 
   logic [10:0]  read_used, h_read_used, w_read_used;
@@ -93,71 +91,35 @@ module tracker
   logic [107:0] h_wdata, w_wdata;
 
   logic [11:0]  sym_raddr;
-  logic [1:0]   sym_bank, sym_bank_d;
-  logic [35:0]  sym0_out [3], sym1_out [3];
 
   // slot 1 starts at 1,536, so only the bank bits see the slot
   assign sym_raddr = {read_slot ? 3'(read_used[10:9]) + 3'd3 : 3'(read_used[10:9]), read_used[8:0]};
-  assign sym_bank  = sym_raddr[11:10];
 
-  for (genvar b = 0; b < 3; b++) begin : g_sym
-    (* no_rw_check *) logic [35:0] bank0 [1024];
-    (* no_rw_check *) logic [35:0] bank1 [1024];
-    logic [35:0] word0, word1;
+  trk_store #(.WIDTH(36), .LOW_BITS(11)) sym0_store (
+    .clk, .we(sw_valid[0]), .waddr(sw_addr[0]), .wdata(sw_data[0]), .raddr(sym_raddr), .rdata(y0_word)
+  );
 
-    always_ff @(posedge clk) begin
-      if (sw_valid[0] && sw_addr[0][11:10] == 2'(b)) bank0[sw_addr[0][9:0]] <= sw_data[0];
-      if (sw_valid[1] && sw_addr[1][11:10] == 2'(b)) bank1[sw_addr[1][9:0]] <= sw_data[1];
-      word0 <= bank0[sym_raddr[9:0]];
-      word1 <= bank1[sym_raddr[9:0]];
-      sym0_out[b] <= sym_bank_d == 2'(b) ? word0 : '0;
-      sym1_out[b] <= sym_bank_d == 2'(b) ? word1 : '0;
-    end
-  end
+  trk_store #(.WIDTH(36), .LOW_BITS(11)) sym1_store (
+    .clk, .we(sw_valid[1]), .waddr(sw_addr[1]), .wdata(sw_data[1]), .raddr(sym_raddr), .rdata(y1_word)
+  );
 
   // The estimator owns both H ports while granted, and its read and write
   // addresses are separate because it reads one bin while writing another.
-  logic [1:0]   h_bank, w_bank;
-  logic [10:0]  h_raddr;
-  logic [107:0] h_out [3], w_out [3];
+  logic [10:0] h_raddr;
 
   assign h_raddr = est_gnt ? est_raddr : h_read_used;
 
-  for (genvar b = 0; b < 3; b++) begin : g_hw
-    (* no_rw_check *) logic [107:0] hbank [512];
-    (* no_rw_check *) logic [107:0] wbank [512];
-    logic [107:0] hword, wword;
+  trk_store #(.WIDTH(108), .LOW_BITS(10)) h_store (
+    .clk, .we(est_gnt ? est_we : h_we), .waddr(est_gnt ? est_addr : h_waddr), .wdata(est_gnt ? est_wdata : h_wdata),
+    .raddr(h_raddr), .rdata(h_word)
+  );
 
-    always_ff @(posedge clk) begin
-      if (est_gnt ? est_we && est_addr[10:9] == 2'(b) : h_we && h_waddr[10:9] == 2'(b))
-        hbank[est_gnt ? est_addr[8:0] : h_waddr[8:0]] <= est_gnt ? est_wdata : h_wdata;
-      if (w_we && w_waddr[10:9] == 2'(b)) wbank[w_waddr[8:0]] <= w_wdata;
-      hword <= hbank[h_raddr[8:0]];
-      wword <= wbank[w_read_used[8:0]];
-      h_out[b] <= h_bank == 2'(b) ? hword : '0;
-      w_out[b] <= w_bank == 2'(b) ? wword : '0;
-    end
-  end
+  trk_store #(.WIDTH(108), .LOW_BITS(10)) w_store (
+    .clk, .we(w_we), .waddr(w_waddr), .wdata(w_wdata), .raddr(w_read_used), .rdata(w_word)
+  );
 
-  // Bank selects follow the data from the address cycle to the RAM register.
-  // A bank output register that is not selected is cleared through its
-  // synchronous reset, so the bank multiplexer is an OR.
-  always_ff @(posedge clk) begin
-    sym_bank_d <= sym_bank;
-    h_bank     <= h_raddr[10:9];
-    w_bank     <= w_read_used[10:9];
-  end
-
-  // The datapath takes each word on a known phase, so the H and W words feed
-  // its registers directly. The symbol words are taken only at the end of
-  // the slot, so they get one more register to relieve the block RAM path.
-  always_ff @(posedge clk) begin
-    y0_word <= sym0_out[0] | sym0_out[1] | sym0_out[2];
-    y1_word <= sym1_out[0] | sym1_out[1] | sym1_out[2];
-  end
-
-  assign h_word    = h_out[0] | h_out[1] | h_out[2];
-  assign w_word    = w_out[0] | w_out[1] | w_out[2];
+  // The datapath takes each word on a known phase, so the store words feed
+  // its registers directly.
   assign est_rdata = h_word;
 
   // SYMBOL SLOTS
@@ -743,3 +705,167 @@ module tracker
 `endif
 
 endmodule
+
+// Store of one write and one read port, read two cycles after the address.
+/* verilator lint_off DECLFILENAME */
+module trk_store #(
+  parameter int WIDTH    = 36,               // a multiple of 36
+  parameter int LOW_BITS = 10                // 10 or 11
+) (
+  input  logic                clk,
+  input  logic                we,
+  input  logic [LOW_BITS:0]   waddr,
+  input  logic [WIDTH-1:0]    wdata,
+  input  logic [LOW_BITS:0]   raddr,
+  output logic [WIDTH-1:0]    rdata
+);
+  /* verilator lint_on DECLFILENAME */
+
+  localparam int HIGH_BITS = LOW_BITS - 1;
+
+  // Words from 2^LOW_BITS up sit in the high part, which holds half as many.
+  // A write above its last word is dropped, and a read there returns an
+  // alias, which no user of the stores reads.
+  logic             low_we, high_we, high_1, high_2;
+  logic [WIDTH-1:0] low_q, high_q;
+
+  assign low_we  = we && !waddr[LOW_BITS];
+  assign high_we = we && waddr[LOW_BITS] && !waddr[HIGH_BITS];
+
+  always_ff @(posedge clk) begin
+    high_1 <= raddr[LOW_BITS];
+    high_2 <= high_1;
+  end
+
+  assign rdata = high_2 ? high_q : low_q;
+
+`ifdef SYNTHESIS
+  // BLOCK RAMS
+  // One block RAM per slice of the word, so the port widths follow the
+  // depths: 1,024 x 18 and 512 x 36, or 2,048 x 9 and 1,024 x 18.
+  localparam int LOW_WIDTH  = LOW_BITS == 10 ? 18 : 9;
+  localparam int HIGH_WIDTH = 2 * LOW_WIDTH;
+
+  for (genvar s = 0; s < WIDTH / LOW_WIDTH; s++) begin : g_low
+    trk_bram #(.WIDTH(LOW_WIDTH)) bram (
+      .clk, .we(low_we), .waddr(waddr[LOW_BITS-1:0]), .wdata(wdata[LOW_WIDTH * s +: LOW_WIDTH]),
+      .raddr(raddr[LOW_BITS-1:0]), .rdata(low_q[LOW_WIDTH * s +: LOW_WIDTH])
+    );
+  end
+
+  for (genvar s = 0; s < WIDTH / HIGH_WIDTH; s++) begin : g_high
+    trk_bram #(.WIDTH(HIGH_WIDTH)) bram (
+      .clk, .we(high_we), .waddr(waddr[HIGH_BITS-1:0]), .wdata(wdata[HIGH_WIDTH * s +: HIGH_WIDTH]),
+      .raddr(raddr[HIGH_BITS-1:0]), .rdata(high_q[HIGH_WIDTH * s +: HIGH_WIDTH])
+    );
+  end
+`else
+  // BEHAVIOURAL MODEL
+  (* no_rw_check *) logic [WIDTH-1:0] low [2 ** LOW_BITS];
+  (* no_rw_check *) logic [WIDTH-1:0] high [2 ** HIGH_BITS];
+  logic [WIDTH-1:0] low_word, high_word;
+
+  always_ff @(posedge clk) begin
+    if (low_we) low[waddr[LOW_BITS-1:0]] <= wdata;
+    if (high_we) high[waddr[HIGH_BITS-1:0]] <= wdata;
+    low_word  <= low[raddr[LOW_BITS-1:0]];
+    high_word <= high[raddr[HIGH_BITS-1:0]];
+    low_q     <= low_word;
+    high_q    <= high_word;
+  end
+`endif
+
+endmodule
+
+`ifdef SYNTHESIS
+// Block RAM with its read word in the output register, port A writing and port B reading.
+module trk_bram #(
+  parameter  int WIDTH = 18,                 // 9, 18 or 36
+  localparam int LOW   = WIDTH == 36 ? 5 : WIDTH == 18 ? 4 : 3
+) (
+  input  logic             clk,
+  input  logic             we,
+  input  logic [13-LOW:0]  waddr,
+  input  logic [WIDTH-1:0] wdata,
+  input  logic [13-LOW:0]  raddr,
+  output logic [WIDTH-1:0] rdata
+);
+
+  // The address bits below the word address are the byte enables of a
+  // write at 18 and 36 bits and unused at 9. A 36-bit read leaves half its
+  // word on the DOA pins, so both ports select the output register to keep
+  // that half registered whichever port's setting the device applies.
+  logic [13:0] port_a, port_b;
+  logic [35:0] data_in, data_out;
+
+  assign port_a  = {waddr, (LOW)'(WIDTH == 36 ? {4{we}} : WIDTH == 18 ? {2{we}} : 3'b000)};
+  assign port_b  = {raddr, (LOW)'(0)};
+  assign data_in = 36'(wdata);
+  assign rdata   = WIDTH == 36 ? data_out[WIDTH-1:0] : data_out[18 +: WIDTH];
+
+  DP16KD #(
+    .DATA_WIDTH_A        (WIDTH),
+    .DATA_WIDTH_B        (WIDTH),
+    .REGMODE_A           (WIDTH == 36 ? "OUTREG" : "NOREG"),
+    .REGMODE_B           ("OUTREG"),
+    .RESETMODE           ("SYNC"),
+    .ASYNC_RESET_RELEASE ("SYNC"),
+    .CSDECODE_A          ("0b000"),
+    .CSDECODE_B          ("0b000"),
+    .WRITEMODE_A         ("NORMAL"),
+    .WRITEMODE_B         ("NORMAL"),
+    .GSR                 ("DISABLED")
+  ) ram (
+    .DIA0 (data_in[0]),  .DIA1 (data_in[1]),  .DIA2 (data_in[2]),  .DIA3 (data_in[3]),  .DIA4 (data_in[4]),
+    .DIA5 (data_in[5]),  .DIA6 (data_in[6]),  .DIA7 (data_in[7]),  .DIA8 (data_in[8]),  .DIA9 (data_in[9]),
+    .DIA10(data_in[10]), .DIA11(data_in[11]), .DIA12(data_in[12]), .DIA13(data_in[13]), .DIA14(data_in[14]),
+    .DIA15(data_in[15]), .DIA16(data_in[16]), .DIA17(data_in[17]),
+    .DIB0 (data_in[18]), .DIB1 (data_in[19]), .DIB2 (data_in[20]), .DIB3 (data_in[21]), .DIB4 (data_in[22]),
+    .DIB5 (data_in[23]), .DIB6 (data_in[24]), .DIB7 (data_in[25]), .DIB8 (data_in[26]), .DIB9 (data_in[27]),
+    .DIB10(data_in[28]), .DIB11(data_in[29]), .DIB12(data_in[30]), .DIB13(data_in[31]), .DIB14(data_in[32]),
+    .DIB15(data_in[33]), .DIB16(data_in[34]), .DIB17(data_in[35]),
+    .ADA0 (port_a[0]),  .ADA1 (port_a[1]),  .ADA2 (port_a[2]),  .ADA3 (port_a[3]),  .ADA4 (port_a[4]),
+    .ADA5 (port_a[5]),  .ADA6 (port_a[6]),  .ADA7 (port_a[7]),  .ADA8 (port_a[8]),  .ADA9 (port_a[9]),
+    .ADA10(port_a[10]), .ADA11(port_a[11]), .ADA12(port_a[12]), .ADA13(port_a[13]),
+    .ADB0 (port_b[0]),  .ADB1 (port_b[1]),  .ADB2 (port_b[2]),  .ADB3 (port_b[3]),  .ADB4 (port_b[4]),
+    .ADB5 (port_b[5]),  .ADB6 (port_b[6]),  .ADB7 (port_b[7]),  .ADB8 (port_b[8]),  .ADB9 (port_b[9]),
+    .ADB10(port_b[10]), .ADB11(port_b[11]), .ADB12(port_b[12]), .ADB13(port_b[13]),
+    .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(we), .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0), .RSTA(1'b0),
+    .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0), .RSTB(1'b0),
+    .DOA0 (data_out[0]),  .DOA1 (data_out[1]),  .DOA2 (data_out[2]),  .DOA3 (data_out[3]),  .DOA4 (data_out[4]),
+    .DOA5 (data_out[5]),  .DOA6 (data_out[6]),  .DOA7 (data_out[7]),  .DOA8 (data_out[8]),  .DOA9 (data_out[9]),
+    .DOA10(data_out[10]), .DOA11(data_out[11]), .DOA12(data_out[12]), .DOA13(data_out[13]), .DOA14(data_out[14]),
+    .DOA15(data_out[15]), .DOA16(data_out[16]), .DOA17(data_out[17]),
+    .DOB0 (data_out[18]), .DOB1 (data_out[19]), .DOB2 (data_out[20]), .DOB3 (data_out[21]), .DOB4 (data_out[22]),
+    .DOB5 (data_out[23]), .DOB6 (data_out[24]), .DOB7 (data_out[25]), .DOB8 (data_out[26]), .DOB9 (data_out[27]),
+    .DOB10(data_out[28]), .DOB11(data_out[29]), .DOB12(data_out[30]), .DOB13(data_out[31]), .DOB14(data_out[32]),
+    .DOB15(data_out[33]), .DOB16(data_out[34]), .DOB17(data_out[35])
+  );
+
+endmodule
+// Black box of the device cell for read_slang, which synth_ecp5 replaces with its own.
+(* blackbox *)
+module DP16KD #(
+  parameter integer DATA_WIDTH_A        = 18,
+  parameter integer DATA_WIDTH_B        = 18,
+  parameter         REGMODE_A           = "NOREG",
+  parameter         REGMODE_B           = "NOREG",
+  parameter         RESETMODE           = "SYNC",
+  parameter         ASYNC_RESET_RELEASE = "SYNC",
+  parameter         CSDECODE_A          = "0b000",
+  parameter         CSDECODE_B          = "0b000",
+  parameter         WRITEMODE_A         = "NORMAL",
+  parameter         WRITEMODE_B         = "NORMAL",
+  parameter         GSR                 = "ENABLED"
+) (
+  input  DIA0, DIA1, DIA2, DIA3, DIA4, DIA5, DIA6, DIA7, DIA8, DIA9, DIA10, DIA11, DIA12, DIA13, DIA14, DIA15, DIA16, DIA17,
+  input  ADA0, ADA1, ADA2, ADA3, ADA4, ADA5, ADA6, ADA7, ADA8, ADA9, ADA10, ADA11, ADA12, ADA13,
+  input  CEA, OCEA, CLKA, WEA, CSA0, CSA1, CSA2, RSTA,
+  output DOA0, DOA1, DOA2, DOA3, DOA4, DOA5, DOA6, DOA7, DOA8, DOA9, DOA10, DOA11, DOA12, DOA13, DOA14, DOA15, DOA16, DOA17,
+  input  DIB0, DIB1, DIB2, DIB3, DIB4, DIB5, DIB6, DIB7, DIB8, DIB9, DIB10, DIB11, DIB12, DIB13, DIB14, DIB15, DIB16, DIB17,
+  input  ADB0, ADB1, ADB2, ADB3, ADB4, ADB5, ADB6, ADB7, ADB8, ADB9, ADB10, ADB11, ADB12, ADB13,
+  input  CEB, OCEB, CLKB, WEB, CSB0, CSB1, CSB2, RSTB,
+  output DOB0, DOB1, DOB2, DOB3, DOB4, DOB5, DOB6, DOB7, DOB8, DOB9, DOB10, DOB11, DOB12, DOB13, DOB14, DOB15, DOB16, DOB17
+);
+endmodule
+`endif

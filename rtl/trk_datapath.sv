@@ -20,7 +20,7 @@ module trk_datapath
   output logic [10:0]         h_read_used,
   output logic [10:0]         w_read_used,
 
-  // store words, H and W two cycles and y three cycles after their addresses
+  // store words, two cycles after their addresses
   input  logic [35:0]         y0_word,
   input  logic [35:0]         y1_word,
   input  logic [107:0]        h_word,
@@ -157,6 +157,9 @@ module trk_datapath
     end
 
   // METADATA PIPE
+  // From X17 on the valid bit marks only main and inversion bins, which
+  // saves the mode there. Pilots leave the pipeline long before busy is
+  // read at the end of a main or inversion pass.
   meta_t meta [0:LAST];
 
   always_ff @(posedge clk or posedge rst)
@@ -166,10 +169,12 @@ module trk_datapath
       meta[0] <= '{valid: issue_valid, mode: issue_mode, used: issue_used, code: issue_code,
                    data: issue_used[2:0] != 3'd4, odd: issue_odd, last: issue_used == 11'd1535};
       for (int i = 1; i <= LAST; i++) meta[i] <= meta[i - 1];
+      meta[17].valid <= meta[16].valid && meta[16].mode != MODE_PILOT;
     end
 
   // USED INDEX AT LATER STAGES
-  // The index rides with the metadata up to X16. Main and inversion passes
+  // The index rides with the metadata up to X3 and in a ring of distributed
+  // RAM up to X16 (see the store reads). Main and inversion passes
   // issue every used index once in ascending order, so the index at X26 and
   // X35 is the count of such bins that have left the stage, which saves
   // carrying 11 bits through 19 more stages. Pilot bins are not counted and
@@ -184,7 +189,7 @@ module trk_datapath
       for (int t = 0; t < TAPS; t++) tap_used[t] <= '0;
     end else if (adv) begin
       for (int t = 0; t < TAPS; t++)
-        if (meta[TAP_STAGE[t]].valid && meta[TAP_STAGE[t]].mode != MODE_PILOT)
+        if (meta[TAP_STAGE[t]].valid)
           tap_used[t] <= tap_used[t] == 11'd1535 ? '0 : tap_used[t] + 11'd1;
     end
 
@@ -208,37 +213,67 @@ module trk_datapath
 
   // STORE READS
   // The H store is read four times per slot rather than carrying its words
-  // down the pipeline. Phase 1 reads the bin of X0, phase 2 that of X8,
-  // phase 3 that of X12 and phase 0 that of X27, whose H was rewritten at
-  // X16. A word arrives two cycles after its address, so the X8 and X12
-  // reads land on phases 0 and 1 of the next slot.
+  // down the pipeline. Phase 0 reads the bin of X27, whose H was rewritten
+  // at X16, phase 1 that of X8, phase 2 that of X0 and phase 3 that of X12.
+  // A word arrives two cycles after its address from the block RAM output
+  // registers, whose path nextpnr times as that of an unregistered read, so
+  // every word is taken into a register before use. The X0 and X12 reads
+  // land on phases 0 and 1 of the next slot.
   assign read_used   = meta[0].used;
   assign w_read_used = meta[3].used;
+
+  // Beyond X3 the index is kept in a 16-word ring of distributed RAM,
+  // written as a bin leaves X3 and read for X8 on phase 0, for X12 on
+  // phase 2 and for X15 on phase 3, the last for the H write address of
+  // X16. The ring read address is registered a cycle ahead. Words of slots
+  // without a bin are never used.
+  logic [10:0] used_ring [16];
+  logic [10:0] ring_used;
+  logic [3:0]  used_head, used_tap;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) used_head <= '0;
+    else if (adv) used_head <= used_head + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (adv) used_ring[used_head] <= meta[3].used;
+    case (phase)
+      2'd3: used_tap <= used_head + 4'd12;
+      2'd2: used_tap <= used_head - 4'd12;
+      default: used_tap <= used_head - 4'd9;
+    endcase
+  end
+
+  assign ring_used = used_ring[used_tap];
 
   // The address is registered for the phase that follows, so the store
   // address comes from a flip-flop. The phase 0 address is the bin that
   // enters X27 on that cycle.
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     case (phase)
-      2'd0: h_read_used <= meta[0].used;
-      2'd1: h_read_used <= meta[8].used;
-      2'd2: h_read_used <= meta[12].used;
-      default: h_read_used <= tap_used[0];
+      2'd1: h_read_used <= meta[0].used;
+      2'd3: h_read_used <= tap_used[0];
+      default: h_read_used <= ring_used;
     endcase
+    if (adv) h_waddr <= ring_used;
+  end
 
   // X1 STORE WORDS
+  // The H word of X0 lands on phase 0 of X1.
   logic [35:0]        y0_1, y1_1;
   logic signed [12:0] hm_1 [8];
   logic [3:0]         he_1, he_2;
 
   always_ff @(posedge clk)
+    if (phase == 2'd0) begin
+      for (int n = 0; n < 8; n++) hm_1[n] <= mant(h_word, n);
+      he_1 <= h_word[3:0];
+    end
+
+  always_ff @(posedge clk)
     if (adv) begin
       y0_1      <= y0_word;
       y1_1      <= y1_word;
-      for (int n = 0; n < 8; n++) begin
-        hm_1[n] <= mant(h_word, n);
-      end
-      he_1      <= h_word[3:0];
       he_2      <= he_1;
       // cos and -sin of the phase by quadrant: (b, -a), (-a, -b), (-b, a), (a, b)
       cos1  <= negate_if({1'b0, theta0[22] ? sine_a_q : sine_b_q}, ^theta0[23:22]);
@@ -246,15 +281,11 @@ module trk_datapath
     end
 
   // LATER READS OF H AND W
-  // X9 takes parts 0 and 1 straight from the store word on phase 0, and so
-  // does the zero-forcing b operand in X4.
-  logic signed [12:0] hm_9 [2:7], hm_13 [8], mn_27 [8], mn_28 [2];
+  logic signed [12:0] hm_9 [8], hm_13 [8], mn_27 [8], mn_28 [2];
   logic [3:0]         he_13;
   logic signed [12:0] wm_4 [2:7];
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0)
-      for (int n = 2; n < 8; n++) hm_9[n] <= mant(h_word, n);
     if (phase == 2'd1) begin
       for (int n = 0; n < 8; n++) hm_13[n] <= mant(h_word, n);
       he_13 <= h_word[3:0];
@@ -262,6 +293,7 @@ module trk_datapath
     if (phase == 2'd2)
       for (int n = 0; n < 8; n++) mn_27[n] <= mant(h_word, n);
     if (adv) begin
+      for (int n = 0; n < 8; n++) hm_9[n] <= mant(h_word, n);
       mn_28 <= mn_27[0:1];
       for (int n = 2; n < 8; n++) wm_4[n] <= mant(w_word, n);
     end
@@ -314,8 +346,10 @@ module trk_datapath
   // X3 MANTISSA UNITS, FIRST HALF OF THE ROUNDED SHIFT
   // floor(y 2^(3 - e)) as one right shift of y * 8. Row 0 is shifted on
   // phase 0 and row 1 at the end of the slot, because row 1 of X2 is only
-  // complete from phase 1. X4 shares its rounding the same way.
-  logic signed [20:0] tr_3 [2], ti_3 [2];
+  // complete from phase 1. X4 shares its rounding the same way, and takes
+  // row 0 on phase 0 of X3 straight from the held shift, which the next bin
+  // replaces on that same edge.
+  logic signed [20:0] tr_3, ti_3;            // row 1
   logic signed [20:0] shift_tr, shift_ti, held_tr, held_ti;
 
   assign shift_tr = signed'({yr_2[phase[1]], 3'b000}) >>> he_2;
@@ -327,8 +361,8 @@ module trk_datapath
       held_ti <= shift_ti;
     end
     if (adv) begin
-      tr_3 <= '{held_tr, shift_tr};
-      ti_3 <= '{held_ti, shift_ti};
+      tr_3 <= shift_tr;
+      ti_3 <= shift_ti;
     end
   end
 
@@ -339,8 +373,8 @@ module trk_datapath
 
   s18_t round_ymr, round_ymi, held_ymr, held_ymi;
 
-  assign round_ymr = round_sat18(48'(tr_3[phase[1]]), 1);
-  assign round_ymi = round_sat18(48'(ti_3[phase[1]]), 1);
+  assign round_ymr = round_sat18(48'(phase[1] ? tr_3 : held_tr), 1);
+  assign round_ymi = round_sat18(48'(phase[1] ? ti_3 : held_ti), 1);
 
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
@@ -395,20 +429,20 @@ module trk_datapath
   // ZERO-FORCING UNIT
   // y takes the 19-bit sum of parts, so W, H p and the earlier pilot go on
   // b. In the pilot pass phases 2 and 3 form the slope term
-  // c_(m+96) conj(c_m) of the pair in X9 as c_(m+96) c_m,re and
-  // c_(m+96) (-j c_m,im), which land on phases 1 and 2 of X10. The
+  // c_(m+96) conj(c_m) of the pair in X7 as c_(m+96) c_m,re and
+  // c_(m+96) (-j c_m,im), which land on phases 1 and 2 of X8. The
   // symmetric limit of c keeps both within 18 bits. The main pass never has
-  // a bin in X4 while a pilot is in X9, because the fit lies between them.
+  // a bin in X4 while a pilot is in X7, because the fit lies between them.
   // Products for a stage without a pilot are not used.
   s18_t zf_ar, zf_ai, zf_br, zf_bi;
   logic signed [36:0] zf_pr, zf_pi;
-  s18_t cqr [7:9], cqi [7:9], prev_cqr, prev_ncqi;
-  logic [2:0] zf_select;                     // pilot in X4 or X9, phase
+  s18_t cqr_7, cqi_7, prev_cqr, prev_ncqi;
+  logic [2:0] zf_select;                     // pilot in X4 or X7, phase
 
   always_ff @(posedge clk)
-    if (adv && meta[9].valid && meta[9].mode == MODE_PILOT) begin
-      prev_cqr  <= cqr[9];
-      prev_ncqi <= -cqi[9];
+    if (adv && meta[7].valid && meta[7].mode == MODE_PILOT) begin
+      prev_cqr  <= cqr_7;
+      prev_ncqi <= -cqi_7;
     end
 
   // The a select is registered a cycle ahead, and so is b itself, so the
@@ -421,11 +455,11 @@ module trk_datapath
   endfunction
 
   always_ff @(posedge clk)
-    zf_select <= {adv ? pilot_pass(meta[3], meta[8]) : pilot_pass(meta[4], meta[9]), phase + 2'd1};
+    zf_select <= {adv ? pilot_pass(meta[3], meta[6]) : pilot_pass(meta[4], meta[7]), phase + 2'd1};
 
   always_ff @(posedge clk)
     if (adv) begin
-      if (pilot_pass(meta[3], meta[8])) begin
+      if (pilot_pass(meta[3], meta[6])) begin
         zf_br_next <= hpr_3[0];
         zf_bi_next <= nhpi_3[0];
       end else begin
@@ -444,8 +478,8 @@ module trk_datapath
     end
 
   always_comb begin
-    zf_ar = zf_select[2:1] == 2'b11 ? cqr[9] : ymr[zf_select[0]];
-    zf_ai = zf_select[2:1] == 2'b11 ? cqi[9] : ymi[zf_select[0]];
+    zf_ar = zf_select[2:1] == 2'b11 ? cqr_7 : ymr[zf_select[0]];
+    zf_ai = zf_select[2:1] == 2'b11 ? cqi_7 : ymi[zf_select[0]];
     zf_br = zf_br_next;
     zf_bi = zf_bi_next;
   end
@@ -458,19 +492,16 @@ module trk_datapath
   // output shift, so X7 needs no adder.
   logic signed [32:0] hold_r_5, hold_i_5, accr_5 [2], acci_5 [2];
   logic [3:0]  amount_4, amount_5;          // output shift less 3
-  logic [32:0] half_4, half;
+  logic [32:0] half;
 
   always_ff @(posedge clk)
-    if (adv) begin
-      amount_4 <= meta[3].mode == MODE_PILOT ? 4'd10 : w_word[3:0];
-      half_4   <= meta[3].mode == MODE_PILOT ? 33'd1 << 12 : 33'd1 << (5'(w_word[3:0]) + 5'd2);
-    end
+    if (adv) amount_4 <= meta[3].mode == MODE_PILOT ? 4'd10 : w_word[3:0];
 
   // The first products of the two rows land on phase 3 of X4 and phase 1
   // of X5, so the half is held from phase 2 of X4 and one adder serves both.
   always_ff @(posedge clk) begin
     if (adv) amount_5 <= amount_4;
-    if (phase == 2'd2) half <= half_4;
+    if (phase == 2'd2) half <= 33'd1 << (5'(amount_4) + 5'd2);
     case (phase)
       2'd3, 2'd1: begin hold_r_5 <= 33'(zf_pr) + half; hold_i_5 <= 33'(zf_pi) + half; end
       2'd0: begin accr_5[0] <= hold_r_5 + 33'(zf_pr); acci_5[0] <= hold_i_5 + 33'(zf_pi); end
@@ -514,12 +545,8 @@ module trk_datapath
         clip |= !(&tr_6[r][32:11] || ~|tr_6[r][32:11]) || !(&ti_6[r][32:11] || ~|ti_6[r][32:11]);
       end
       clip_7 <= clip;
-      cqr[7] <= sym18(48'(tr_6[0]));
-      cqi[7] <= sym18(48'(ti_6[0]));
-      cqr[8] <= cqr[7];
-      cqi[8] <= cqi[7];
-      cqr[9] <= cqr[8];
-      cqi[9] <= cqi[8];
+      cqr_7 <= sym18(48'(tr_6[0]));
+      cqi_7 <= sym18(48'(ti_6[0]));
     end
 
   assign out_valid = meta[7].valid && meta[7].mode == MODE_MAIN && meta[7].data;
@@ -607,7 +634,7 @@ module trk_datapath
 
   always_comb begin
     case (phase)
-      2'd0: begin err_ar = 18'(mant(h_word, 0)); err_ai = 18'(mant(h_word, 1)); end
+      2'd0: begin err_ar = 18'(hm_9[0]); err_ai = 18'(hm_9[1]); end
       2'd1: begin err_ar = 18'(hm_9[2]); err_ai = 18'(hm_9[3]); end
       2'd2: begin err_ar = 18'(hm_9[4]); err_ai = 18'(hm_9[5]); end
       default: begin err_ar = 18'(hm_9[6]); err_ai = 18'(hm_9[7]); end
@@ -620,14 +647,17 @@ module trk_datapath
                      .p_re(err_pr), .p_im(err_pi));
 
   // X10 H d
-  logic signed [36:0] hold_r_10, hold_i_10;
-  logic signed [37:0] hdr_10 [2], hdi_10 [2];
+  // With s13 mantissas and 18-bit decisions a product stays within 2^30 in
+  // magnitude and a sum of two within 2^31, so narrower registers give the
+  // same values.
+  logic signed [31:0] hold_r_10, hold_i_10;
+  logic signed [32:0] hdr_10 [2], hdi_10 [2];
 
   always_ff @(posedge clk)
     case (phase)
-      2'd3, 2'd1: begin hold_r_10 <= err_pr; hold_i_10 <= err_pi; end
-      2'd0: begin hdr_10[0] <= hold_r_10 + 38'(err_pr); hdi_10[0] <= hold_i_10 + 38'(err_pi); end
-      default: begin hdr_10[1] <= hold_r_10 + 38'(err_pr); hdi_10[1] <= hold_i_10 + 38'(err_pi); end
+      2'd3, 2'd1: begin hold_r_10 <= 32'(err_pr); hold_i_10 <= 32'(err_pi); end
+      2'd0: begin hdr_10[0] <= 33'(hold_r_10) + 33'(32'(err_pr)); hdi_10[0] <= 33'(hold_i_10) + 33'(32'(err_pi)); end
+      default: begin hdr_10[1] <= 33'(hold_r_10) + 33'(32'(err_pr)); hdi_10[1] <= 33'(hold_i_10) + 33'(32'(err_pi)); end
     endcase
 
   // PILOT FIT ACCUMULATORS
@@ -638,11 +668,11 @@ module trk_datapath
       sum_re <= '0; sum_im <= '0; slope_re <= '0; slope_im <= '0;
     end else begin
       if (adv && meta[7].valid && meta[7].mode == MODE_PILOT) begin
-        sum_re <= 48'(26'(sum_re) + 26'(cqr[7]));
-        sum_im <= 48'(26'(sum_im) + 26'(cqi[7]));
+        sum_re <= 48'(26'(sum_re) + 26'(cqr_7));
+        sum_im <= 48'(26'(sum_im) + 26'(cqi_7));
       end
-      // both halves of the slope term, on phases 1 and 2 of X10
-      if (^phase && meta[10].valid && meta[10].mode == MODE_PILOT && meta[10].odd) begin
+      // both halves of the slope term, on phases 1 and 2 of X8
+      if (^phase && meta[8].valid && meta[8].mode == MODE_PILOT && meta[8].odd) begin
         slope_re <= 48'(44'(slope_re) + 44'(zf_pr));
         slope_im <= 48'(44'(slope_im) + 44'(zf_pi));
       end
@@ -663,8 +693,8 @@ module trk_datapath
   always_ff @(posedge clk)
     if (adv)
       for (int r = 0; r < 2; r++) begin
-        dr_11[r] <= error_of(ymr_10[r], hdr_10[r]);
-        di_11[r] <= error_of(ymi_10[r], hdi_10[r]);
+        dr_11[r] <= error_of(ymr_10[r], 38'(hdr_10[r]));
+        di_11[r] <= error_of(ymi_10[r], 38'(hdi_10[r]));
         er_12[r] <= sat18(48'(dr_11[r]));
         ei_12[r] <= sat18(48'(di_11[r]));
       end
@@ -698,20 +728,31 @@ module trk_datapath
   end
 
   // X14 UPDATED MANTISSAS, X15 RENORMALIZE TEST, X16 NEW H
-  // |step| < 2^14, so a new mantissa fits 16 bits.
-  logic signed [15:0] n_14 [8], n_15 [8];
+  // |step| < 2^14, so a new mantissa fits 16 bits. The mantissas of a bin
+  // share one register with those of the bin ahead. Pair k is written on
+  // the cycle on which the bin ahead hands its pair k to the rounding
+  // (below), which is also the last cycle of its step. Pair 3 takes its H
+  // mantissas from a copy, because the X12 read of the next bin lands on
+  // phase 1.
+  logic signed [15:0] n_14 [8];
+  logic signed [12:0] hm_14 [6:7];
   logic [3:0] exp_14, exp_15;
   logic grow_15, shrink_15;
   logic signed [12:0] mn [8];
   logic [3:0] expn;
 
-  always_ff @(posedge clk)
-    if (adv) begin
-      for (int n = 0; n < 8; n++) begin
+  always_ff @(posedge clk) begin
+    if (phase == 2'd1) hm_14 <= hm_13[6:7];
+    for (int n = 0; n < 8; n++)
+      if (2'(phase + 2'd1) == 2'(n / 2)) begin
         logic [16:0] t;
-        t = {16'(hm_13[n]), 1'b1} + {step_13[n], step_round_13[n]};
+        t = {16'(n < 6 ? hm_13[n] : hm_14[n]), 1'b1} + {step_13[n], step_round_13[n]};
         n_14[n] <= t[16:1];
       end
+  end
+
+  always_ff @(posedge clk)
+    if (adv) begin
       exp_14 <= he_13;
 
       begin
@@ -724,7 +765,6 @@ module trk_datapath
         end
         grow_15   <= meta[14].mode == MODE_MAIN && big && exp_14 != 4'd15;
         shrink_15 <= meta[14].mode == MODE_MAIN && modest && exp_14 != 4'd0;
-        n_15      <= n_14;
         exp_15    <= exp_14;
       end
 
@@ -742,15 +782,14 @@ module trk_datapath
     return sat13(48'(n));
   endfunction
 
-  // Each pair is selected a cycle ahead, pair 0 straight from X14, so the
-  // multiplexer stays off the rounding path. The write select is a local
-  // copy of the phase, off the phase register's large fanout.
+  // Each pair is selected a cycle ahead, so the multiplexer stays off the
+  // rounding path. The write select is a local copy of the phase, off the
+  // phase register's large fanout.
   logic signed [15:0] pair_n [2];
   logic [1:0] pair_phase;
 
   always_ff @(posedge clk) begin
-    if (adv) pair_n <= '{n_14[0], n_14[1]};
-    else     pair_n <= '{n_15[{2'(phase + 2'd1), 1'b0}], n_15[{2'(phase + 2'd1), 1'b1}]};
+    pair_n <= '{n_14[{2'(phase + 2'd1), 1'b0}], n_14[{2'(phase + 2'd1), 1'b1}]};
     pair_phase <= phase + 2'd1;
     mn[2 * pair_phase]     <= new_mantissa(pair_n[0], grow_15, shrink_15);
     mn[2 * pair_phase + 1] <= new_mantissa(pair_n[1], grow_15, shrink_15);
@@ -763,7 +802,6 @@ module trk_datapath
   end
 
   assign h_we    = phase == 2'd0 && meta[16].valid && meta[16].mode == MODE_MAIN;
-  assign h_waddr = meta[16].used;
 
   // DETERMINANT UNIT
   // Phases 0 and 1 form the determinant of X16, phase 2 the squared
@@ -790,13 +828,16 @@ module trk_datapath
                      .p_re(det_pr), .p_im(det_pi));
 
   // X17 DETERMINANT, X20 SQUARED MAGNITUDE, X27 RECIPROCAL PRODUCT
-  logic signed [36:0] hold_r_17, hold_i_17, detr_17, deti_17;
+  // A product of s13 mantissas stays within 2^25 in magnitude and the
+  // determinant within 2^26, so their registers are narrower.
+  logic signed [26:0] hold_r_17, hold_i_17;
+  logic signed [27:0] detr_17, deti_17;
   logic signed [36:0] q_20, gr_27, gi_27;
 
   always_ff @(posedge clk)
     case (phase)
-      2'd3: begin hold_r_17 <= det_pr; hold_i_17 <= det_pi; end
-      2'd0: begin detr_17 <= hold_r_17 - det_pr; deti_17 <= hold_i_17 - det_pi; end
+      2'd3: begin hold_r_17 <= 27'(det_pr); hold_i_17 <= 27'(det_pi); end
+      2'd0: begin detr_17 <= 28'(hold_r_17) - 28'(27'(det_pr)); deti_17 <= 28'(hold_i_17) - 28'(27'(det_pi)); end
       2'd1: q_20 <= det_pi;
       default: begin gr_27 <= det_pi; gi_27 <= det_pr; end
     endcase
@@ -846,8 +887,8 @@ module trk_datapath
 
   always_ff @(posedge clk)
     if (adv) begin
-      detr_18     <= detr_17;
-      deti_18     <= deti_17;
+      detr_18     <= 37'(detr_17);
+      deti_18     <= 37'(deti_17);
       begin
         logic [5:0] n;
         n = 0;
@@ -883,7 +924,7 @@ module trk_datapath
 
   logic [35:0] q_21;
   logic [5:0]  qbits_21;
-  logic        singular_21, singular_32;
+  logic        singular_21, singular_31;
   logic signed [7:0] base_22, base_30;      // bits(q) + sh
   logic [16:0] r0_21, r0_23;
 
@@ -917,7 +958,7 @@ module trk_datapath
     end
 
   trk_delay #(.WIDTH(8), .DELAY(8), .RAM(1'b1)) base_delay (.clk, .rst, .enable(adv), .d(base_22), .q(base_30));
-  trk_delay #(.WIDTH(1), .DELAY(11)) singular_delay (.clk, .rst, .enable(adv), .d(singular_21), .q(singular_32));
+  trk_delay #(.WIDTH(1), .DELAY(10)) singular_delay (.clk, .rst, .enable(adv), .d(singular_21), .q(singular_31));
 
   // X28 ROUNDED RECIPROCAL OF THE DETERMINANT
   s18_t gqr_28, gqi_28;
@@ -978,28 +1019,28 @@ module trk_datapath
   always_ff @(posedge clk)
     inverse_ring[{inverse_head + 3'(adv), 2'(phase + 2'd1)}] <= {adj_pr[31:0], adj_pi[31:0]};
 
-  // X30 FOLDED MAGNITUDE, X31 BYTE SIZES, X32 SIZE, X33 EXPONENT
-  logic [47:0] fold_30;
-  logic [5:0]  nonzero_31;
+  // X30 BYTE SIZES, X31 SIZE, X32 EXPONENT
+  // The byte sizes are taken straight from the completed fold, and the
+  // exponent, shift and clamp wait one slot in X33, where they are narrower
+  // than the fold.
+  logic [5:0]  nonzero_30;
   logic [5:0]  size_by_byte [6];
   logic signed [7:0] size_low_by_byte [6];
-  logic [5:0]  size_32;
-  logic signed [7:0] base [31:32], base_low [31:32], size_low_32;
-  logic [3:0]  wexp [33:35];
-  logic [4:0]  amount_33;                   // below 19 unless clamped
-  logic clamp [33:35];
+  logic [5:0]  size_31;
+  logic signed [7:0] base_31, base_low_31, size_low_31;
+  logic [3:0]  wexp [32:35];
+  logic [4:0]  amount_32, amount_33;        // below 19 unless clamped
+  logic clamp [32:35];
 
   always_ff @(posedge clk)
     if (adv) begin
-      fold_30 <= fold_29;
-
       for (int g = 0; g < 6; g++) begin
-        nonzero_31[g]   <= |fold_30[8 * g +: 8];
-        size_by_byte[g]     <= 6'(8 * g) + 6'(byte_bits(fold_30[8 * g +: 8]));
-        size_low_by_byte[g] <= 8'(8 * g - 13) + 8'(byte_bits(fold_30[8 * g +: 8]));
+        nonzero_30[g]       <= |fold_29[8 * g +: 8];
+        size_by_byte[g]     <= 6'(8 * g) + 6'(byte_bits(fold_29[8 * g +: 8]));
+        size_low_by_byte[g] <= 8'(8 * g - 13) + 8'(byte_bits(fold_29[8 * g +: 8]));
       end
-      base[31]     <= base_30;
-      base_low[31] <= base_30 - 8'sd28;
+      base_31     <= base_30;
+      base_low_31 <= base_30 - 8'sd28;
 
       // the in-range shift bits(q) + sh - 12 - f is just size - 12
       begin
@@ -1008,25 +1049,26 @@ module trk_datapath
         n = 0;
         low = 8'(-13);
         for (int g = 0; g < 6; g++)
-          if (nonzero_31[g] && ~|(nonzero_31 >> (g + 1))) begin
+          if (nonzero_30[g] && ~|(nonzero_30 >> (g + 1))) begin
             n |= size_by_byte[g];
             low = size_low_by_byte[g];
           end
-        size_32     <= n;
-        size_low_32 <= low;
+        size_31     <= n;
+        size_low_31 <= low;
       end
-      base[32]     <= base[31];
-      base_low[32] <= base_low[31];
 
       begin
         logic signed [7:0] raw, amount;
-        raw = base[32] - 8'(size_32);
-        amount = raw > 8'sd15 ? base_low[32] : size_low_32;
-        wexp[33]  <= raw > 8'sd15 ? 4'd15 : 4'(raw);
-        amount_33 <= 5'(amount);
-        clamp[33] <= raw < 0 || singular_32 || amount < 0;
+        raw = base_31 - 8'(size_31);
+        amount = raw > 8'sd15 ? base_low_31 : size_low_31;
+        wexp[32]  <= raw > 8'sd15 ? 4'd15 : 4'(raw);
+        amount_32 <= 5'(amount);
+        clamp[32] <= raw < 0 || singular_31 || amount < 0;
       end
 
+      wexp[33]  <= wexp[32];
+      amount_33 <= amount_32;
+      clamp[33] <= clamp[32];
       wexp[34]  <= wexp[33];
       clamp[34] <= clamp[33];
       wexp[35]  <= clamp[34] ? 4'd0 : wexp[34];
@@ -1072,7 +1114,7 @@ module trk_datapath
     w_wdata[3:0] = wexp[35];
   end
 
-  assign w_we    = phase == 2'd2 && meta[35].valid && meta[35].mode != MODE_PILOT;
+  assign w_we    = phase == 2'd2 && meta[35].valid;
   assign w_waddr = tap_used[1];
   assign w_clamp = w_we && clamp[35];
 
@@ -1119,7 +1161,7 @@ module trk_datapath
       default:    rot_used = stored(meta[24]);
     endcase
     zf_used = (meta[4].valid && (meta[4].mode == MODE_MAIN || (meta[4].mode == MODE_PILOT && !phase[1])))
-              || (phase[1] && meta[9].valid && meta[9].mode == MODE_PILOT && meta[9].odd);
+              || (phase[1] && meta[7].valid && meta[7].mode == MODE_PILOT && meta[7].odd);
     err_used = stored(meta[9]);
     upd_used = stored(meta[12]);
     case (phase)
@@ -1146,9 +1188,9 @@ module trk_datapath
           else $error("trk_datapath: |cos| + |sin| of the phasor reaches 2^17 (theta %0d)", theta0);
 
       // pilot correlation
-      if (adv && meta[9].valid && meta[9].mode == MODE_PILOT)
-        assert (absolute(48'(cqr[9])) < 48'sd131072 && absolute(48'(cqi[9])) < 48'sd131072)
-          else $error("trk_datapath: pilot correlation outside its symmetric limit 2^17 - 1 (used %0d)", meta[9].used);
+      if (adv && meta[7].valid && meta[7].mode == MODE_PILOT)
+        assert (absolute(48'(cqr_7)) < 48'sd131072 && absolute(48'(cqi_7)) < 48'sd131072)
+          else $error("trk_datapath: pilot correlation outside its symmetric limit 2^17 - 1");
 
       // determinant
       if (adv && stored(meta[18]))

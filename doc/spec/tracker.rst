@@ -151,6 +151,10 @@ so the last pair of W mantissas is ready on phase 1 of X35 and W is written on
 phase 2. The renormalized H mantissas are formed in the same way, pair k on
 phase k of X15. A pair is replaced only after the H write (phase 0) and the
 determinant unit (phases 0 and 1) of X16 have read the previous bin's pair.
+The mantissas of two bins share one register. Pair k of the bin in X14 is
+written on the cycle on which the bin in X15 hands its pair k to the
+rounding, so grow and shrink are formed from a complete register at the end
+of X14.
 The determinant is scaled to 17 bits by one shifter, the real part on phase 1
 of X18 and the imaginary part at the end of the slot.
 
@@ -165,7 +169,7 @@ of X18 and the imaginary part at the end of the slot.
      - Newton steps qh r0 (X22) and r0 e2 (X24)
    * - zero forcing
      - y0 w00, y1 w01; pilots y conj(H p)
-     - y0 w10, y1 w11; pilots the slope term in two halves (X9)
+     - y0 w10, y1 w11; pilots the slope term in two halves (X7)
    * - error
      - m00 d0, m01 d1
      - m10 d0, m11 d1
@@ -202,17 +206,16 @@ results.
 The pilot slope term c_(m+96) conj(c_m) has full 18-bit parts on both sides.
 The zero-forcing unit forms it on the idle phases 2 and 3 of the pilot pass,
 as c_(m+96) c_m,re and c_(m+96) (-j c_m,im), with c_(m+96) as a. The symmetric
-limit of c keeps -c_m,im within 18 bits. Both halves are added into the slope
-sum, on phases 1 and 2 of X10. No main or inversion bin is in X4 while a pilot
-is in X9, because the fit lies between the passes. The |dm|^2 and r1 conj(dm)
+limit of c keeps -c_m,im within 18 bits. The pair is taken in X7, where c is
+formed, so c is not carried further. Both halves are added into the slope
+sum, on phases 1 and 2 of X8. No main or inversion bin is in X4 while a pilot
+is in X7, because the fit lies between the passes. The |dm|^2 and r1 conj(dm)
 steps take their results from the cross products (a = dm, b = (dmi, dmr), and
 a = (0, r1)), so neither operand is negated. One more MULT18X18D forms the
 slicer products for the four parts of s, 19 in all.
 
-Every multiplier is inferred in ``trk_mult`` with registered operands and
-product. Yosys does not move these registers into the ECP5 DSP block, and the
-routing between them and the block is the longest path of the unit (see
-Resources).
+Every multiplier is a ``trk_mult``, whose operand and product registers are
+those of the MULT18X18D (``dsp_mult``).
 
 The slicer registers floor(v K / 2^20) together with its two clip tests
 (q >= 2^m and q < -2^m for the modulation m). One shared table then turns the
@@ -229,30 +232,43 @@ idle for three of the four cycles of a slot, so it is read once per phase.
      - Bin at
      - Word lands
      - Used by
-   * - 1
-     - X0
-     - phase 3 of the same slot
-     - rotation exponent and H p (X1 to X3)
-   * - 2
-     - X8
-     - phase 0 of X9, then held
-     - error unit, H d
-   * - 3
-     - X12
-     - phase 1 of X13
-     - LMS update
    * - 0
      - X27
      - phase 2 of X27, then held through X28
      - adjugate, from the H written at X16
+   * - 1
+     - X8
+     - phase 3 of X8, taken into X9
+     - error unit, H d
+   * - 2
+     - X0
+     - phase 0 of X1
+     - rotation exponent and H p (X1 to X3)
+   * - 3
+     - X12
+     - phase 1 of X13
+     - LMS update
 
-The W store is read once, for the bin in X3. Note that the X27 read returns
-the updated H, so the inverse is formed from exactly the word that was
-written. The read address is registered a cycle ahead, so the store address
-comes from a flip-flop. The used index rides with the bin's metadata up to
-the H write in X16 and is not carried further. Main and inversion passes issue
-every index once and in order, so X26 and X35 count the main and inversion
-bins that leave them, wrapping at 1,536. The long delays of y in mantissa
+Every store word goes into a register with at most a multiplexer in front,
+because nextpnr-ecp5 times every DP16KD with the figures of an unregistered
+read (4.1 ns from the clock, also with REGMODE OUTREG). The X8 read therefore
+lands a cycle before the error unit needs it, and the mantissas of the X0 read
+are registered before H p is formed. The W store is read once, for the bin in
+X3. Note that the X27 read returns the updated H, so the inverse is formed
+from exactly the word that was written. The read address is registered a
+cycle ahead, so the store address comes from a flip-flop.
+
+The used index rides with the bin's metadata up to X3. From there it goes
+through a 16-word ring of distributed RAM (three TRELLIS_DPR16X4), written as
+the bin leaves X3 and read for X8 on phase 0, for X12 on phase 2 and for X15
+on phase 3. The X15 word is registered as the H write address of X16. Ring
+words of slots without a bin are read but never used. Main and inversion
+passes issue every index once and in order, so X26 and X35 count the main and
+inversion bins that leave them, wrapping at 1,536. From X17 on, the valid bit
+of the metadata marks only main and inversion bins, so the mode is not carried
+there. ``busy``, which is read only at the end of a main or inversion pass,
+still sees every bin, because pilots leave the pipeline during the fit. The
+long delays of y in mantissa
 units to X10, of the 17-bit determinant to X26 and of the exponent base to X30
 sit in distributed RAM (``trk_delay`` with a 16-word ring), and so does the
 unscaled inverse from X29 to X34 (a 32-word ring for its four pairs). A
@@ -290,32 +306,51 @@ Guard and DC bins are never written. The two ports may write on the same cycle
 and into the same slot. The bin ports and the classification are registered
 on entry, and every slot decision reads the registered slot state.
 
-The H and W stores are built from 512-deep banks (u[10:9] selects the bank).
-The symbol store of each antenna is three 1,024-deep banks of 36 bits (two EBR
-each), addressed by slot times 1,536 plus u. The bank outputs are registered
-before the bank multiplexer, because a block RAM's output delay leaves no time
-for a multiplexer in the same cycle. A bank output register whose bank was not
-addressed is cleared through its synchronous reset, so the multiplexer is an
-OR of the three registers. The H and W multiplexers feed the
-datapath's registers directly, which take a word on a known phase, so an H or
-W read reaches the datapath two cycles after its address (the same as
-``est_rdata``). The symbol words have one more register and arrive after three
-cycles, still inside the slot of their address.
+Every store (``trk_store``) has a low part of 2^n words and a high part of
+half as many, each word split over EBR that are instantiated as DP16KD, with
+port A writing and port B reading through its output register (REGMODE
+OUTREG). The read word therefore arrives two cycles after its address, and a
+registered address bit selects the part, so the store multiplexer is a
+two-way one with a single select.
 
-The store banks keep their output registers in logic. With the banks cleared
-through the block RAM's own reset instead, an OR after the RAMs and one register
-for each word, the unit needs 654 fewer flip-flops, but the static placer of the
-whole image then left 17% of its RAM group overlapping after more than 2,000
-iterations (every block RAM of the device is in use). With the registers in
-logic the same image reaches legalization after about 800 iterations.
+.. list-table::
+   :header-rows: 1
 
-The banks are marked ``no_rw_check``, so Yosys builds them without collision
-logic (a delayed write and a bypass multiplexer per bit). A read and a write
-of the same address on one cycle give an undefined read word. In the
-datapath this happens only when the stages between the writer and the reader
-hold no bins, and the read word is then discarded. The symbol store writes
-only a filling slot and, during a pass, reads only the busy one. The
-estimator must not read the bin it writes on the same cycle.
+   * - Store
+     - Low part
+     - High part
+     - EBR
+   * - H, W (1,536 x 108 each)
+     - 1,024 words, six EBR of 1,024 x 18
+     - 512 words, three EBR of 512 x 36
+     - 9 each
+   * - symbol, per antenna (3,072 x 36)
+     - 2,048 words, four EBR of 2,048 x 9
+     - 1,024 words, two EBR of 1,024 x 18
+     - 6 each
+
+The symbol store is addressed by slot times 1,536 plus u. A write above the
+last word is dropped, and a read there returns a word of the high part, which
+no user of the stores reads. The store words feed the datapath's registers
+directly, which take a word on a known phase, so every read reaches the
+datapath two cycles after its address (the same as ``est_rdata``).
+
+The stores use neither the block RAM resets nor output registers in logic.
+The banks used to be three per store, with their output registers in logic,
+each cleared through its own synchronous reset when its bank was not
+addressed, so that the bank multiplexer was an OR. Those registers were 864
+flip-flops on 12 reset nets. With the banks cleared through the block RAM's own reset instead,
+the static placer of the whole image left 17% of its RAM group overlapping
+after more than 2,000 iterations (every block RAM of the device is in use).
+The whole image has not been placed with the output registers in the EBR.
+
+A read and a write of the same address on one cycle give an undefined read
+word. In the datapath this happens only when the stages between the writer
+and the reader hold no bins, and the read word is then discarded. The symbol
+store writes only a filling slot and, during a pass, reads only the busy one.
+The estimator must not read the bin it writes on the same cycle. The RTL
+simulation model of ``trk_store`` returns the old word, and so does
+``sim/gate/DP16KD.v``.
 
 Grant and frames
 ^^^^^^^^^^^^^^^^
@@ -500,32 +535,32 @@ pass recorded 6,627 LUT4 and 148.2 and 137.2 MHz.
      - 3,400
      - 6,674
      - 5,599
-     - 5,630
+     - 5,528
    * - CCU2C carry cells
      -
      - 1,313
      - 1,338
-     - 1,338
+     - 1,310
    * - LUT4 + 2 CCU2C
      -
      - 9,300
      - 8,275
-     - 8,306
+     - 8,148
    * - TRELLIS_DPR16X4
      -
      - 93
      - 63
-     - 74
+     - 77
    * - LUT slots at pack (TRELLIS_COMB)
      -
      - 10,368
      - 9,155 (-11.7%)
-     - 9,252
+     - 9,112
    * - flip-flops
      -
      - 8,152
      - 8,715
-     - 8,342
+     - 5,635
    * - EBR
      - 30
      - 32
@@ -540,7 +575,7 @@ pass recorded 6,627 LUT4 and 148.2 and 137.2 MHz.
      - 150 MHz
      - 124.0, 125.5 and 147.4 MHz
      - 145.7, 139.9 and 136.7 MHz
-     - not run
+     - 128.8 and 128.0 MHz (seeds 1 and 2)
 
 Each step of the second pass was checked against the model with
 ``tb/tracker/run.sh`` before the next one. The counts are after the step.
@@ -672,8 +707,86 @@ seed 2 in the multipliers as before. With the static placer the second pass
 reaches 146.4 MHz on seed 1, but the placer did not settle the flip-flop pass
 within 20 minutes (40% of its RAM group still overlapping), so that run was
 stopped. The same happened in the whole image, and the block RAMs with their
-clearing resets were the cause (see the symbol store above). The unit as it
-stands, 8,342 flip-flops, has not been timed out of context.
+clearing resets were the cause (see the symbol store above). The unit at
+8,342 flip-flops was not timed out of context.
+
+With the operand and product registers of the multipliers moved into the
+MULT18X18D, the unit had 7,104 flip-flops, of which 2,036 were loaded from
+another flip-flop, and 39 distinct reset nets. A second flip-flop pass took
+it to 5,635 flip-flops (1,452 loaded from another flip-flop) and 30 reset
+nets, with 182 fewer LUT slots at pack and every output unchanged in value
+and cycle. The figures come from ``read_slang`` of the tracker's files,
+``synth_ecp5`` and ``--pack-only``, and every step passed
+``tb/tracker/run.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flip-flops
+     - LUT4 + 2 CCU2C
+     - LUT slots at pack
+   * - multiplier registers in the MULT18X18D (start)
+     - 7,104
+     - 8,348
+     - 9,294
+   * - store words from the EBR output registers, two parts per store
+       selected by one address bit
+     - 6,240
+     - 8,251
+     - 9,197
+   * - symbol words not registered again, used index in a ring from X3,
+       rounding half of X5 formed from the shift amount, H p sums formed as the
+       X0 read is taken
+     - 5,953
+     - 8,227
+     - 9,191
+   * - H reads reordered so that no store word meets the error unit's sum of
+       parts in its cycle (timing)
+     - 5,990
+     - 8,302
+     - 9,266
+   * - one mantissa register for the bins of X14 and X15
+     - 5,888
+     - 8,236
+     - 9,200
+   * - pilot slope term taken in X7
+     - 5,814
+     - 8,229
+     - 9,193
+   * - X0 mantissas registered before the H p sums (timing)
+     - 5,862
+     - 8,244
+     - 9,208
+   * - byte sizes straight from the fold of X29, exponent, shift and clamp
+       held in X33
+     - 5,811
+     - 8,255
+     - 9,219
+   * - mode not carried beyond X16
+     - 5,773
+     - 8,259
+     - 9,223
+   * - H d and determinant registers at the width of their values
+     - 5,677
+     - 8,160
+     - 9,124
+   * - row 0 of X3 rounded from its held shift
+     - 5,635
+     - 8,148
+     - 9,112
+
+Out of context at 150 MHz with the heap placer, the start reached 121.6 and
+133.6 MHz on seeds 1 and 2, and the pass ends at 128.8 and 128.0 MHz. The
+first step alone gave 103.5 MHz on seed 1, with the worst path from an EBR
+output register through the error unit's phase 0 operand into its sum of
+parts. nextpnr-ecp5 times that register with the 4.1 ns of an unregistered
+read, so every store word is now registered before use. With the H p sums
+formed behind the X0 read the worst path ran through that adder (114.0 MHz),
+and with the mantissas registered first the unit reached 135.6 MHz on seed 1.
+The worst path of the pass on seed 1 is again the one from the phase register
+through the adjugate sign into the sum of a parts. The whole image has not
+been placed with this unit.
 
 A unit with a full 18-bit a operand costs about 50 to 125 LUT slots at pack
 for its 19-bit sum, the sums of b and the odd-part adder. Yosys maps a 19 by
@@ -689,11 +802,11 @@ stores, one decision table for the four parts, H p as P (H_r0 +- H_r1),
 shared shifters and roundings for the two rows, add-or-subtract CORDIC steps,
 and the error and determinant units with three multipliers.
 
-The operand, product and sum registers of the 19 multipliers stay in the
-fabric. Yosys does not move them into the hard blocks (its EBR mapping always
-sets NOREG, and it has no DSP register packing for ECP5). Instantiating
-MULT18X18D with its own registers would need the ``sim/gate`` model or a black
-box in the top-level lint and synthesis scripts.
+Yosys does not move registers into the hard blocks (its EBR mapping always
+sets NOREG, and it has no DSP register packing for ECP5). The operand and
+product registers of the 19 multipliers and the output registers of the 30
+store EBR are therefore those of cells instantiated in ``dsp_mult`` and
+``trk_store``, and the sum registers of the multipliers stay in the fabric.
 
 The worst paths are dominated by routing (3.4 to 5.3 ns of 6.9 to 7.3 ns),
 and the result depends strongly on placement. Seed 1 ends in a multiplier of
