@@ -93,7 +93,7 @@ module fft_engine
   logic [10:0] feed_count;
   logic [1:0]  feed_stream;
   logic [1:0]  last_stream;
-  logic [1:0]  slot;
+  logic [1:0]  slot;                  // of the transform being fed, then the next one
   logic        pick_valid, next_valid;
   logic [1:0]  pick, next_stream;
   logic        begin_feed;
@@ -144,25 +144,30 @@ module fft_engine
       end
       if (feeding) begin
         feed_count <= feed_count + 1'b1;
-        if (feed_count == '1)
+        if (feed_count == '1) begin
           feeding <= 1'b0;
+          slot    <= slot + 1'b1;
+        end
       end else if (next_valid) begin
         feeding     <= 1'b1;
         feed_count  <= 11'd1;
         feed_stream <= next_stream;
         last_stream <= next_stream;
-        slot        <= slot + 1'b1;
       end
     end
   end
 
   // CORE INPUT
   // Buffer data arrives two cycles after the read, the stream select adds one.
+  // The core takes the user word with the first sample only. The slot and
+  // stream are then still those of the transform being fed, and only the tag
+  // is taken at the start, because a symbol that completes meanwhile
+  // replaces the buffer's ready tag.
   localparam int USER_WIDTH = 2 + 2 + $bits(sym_tag_t);
 
   logic [2:0]             pipe_valid, pipe_first;
   logic [1:0][1:0]        pipe_stream;
-  logic [1:0][USER_WIDTH-1:0] pipe_user;
+  sym_tag_t               feed_tag;
   logic                   core_valid, core_first;
   logic [USER_WIDTH-1:0]  core_user;
   logic signed [12:0]     core_i, core_q;
@@ -177,11 +182,13 @@ module fft_engine
   always_ff @(posedge clk) begin
     pipe_first  <= {pipe_first[1:0], |start};
     pipe_stream <= {pipe_stream[0], feeding ? feed_stream : next_stream};
-    pipe_user   <= {pipe_user[0], {slot, next_stream, ready_tag[next_stream]}};
     core_i      <= read_data[pipe_stream[1]][25:13];
     core_q      <= read_data[pipe_stream[1]][12:0];
-    core_user   <= pipe_user[1];
+    if (begin_feed)
+      feed_tag <= ready_tag[next_stream];
   end
+
+  assign core_user = {slot, feed_stream, feed_tag};
 
   assign core_valid = pipe_valid[2];
   assign core_first = pipe_first[2];

@@ -137,15 +137,15 @@ module fft_twiddle #(
   generate
     if (SIZE > 8) begin : g_rom
       // TWIDDLE PREFETCH
-      // The table pipeline runs five samples ahead of the product (four for
-      // the 512-point table, two for the 32-point table) and moves only when
+      // The table pipeline runs four samples ahead of the product (three for
+      // the 512-point table, one for the 32-point table) and moves only when
       // a sample is taken, so no data delay line is needed. The first quarter
       // of every block has exponent 0, which lets every register of the
-      // pipeline start from W^0 at reset. Its last register only copies the
-      // one before, so that it can be placed next to the multipliers.
+      // pipeline start from W^0 at reset. Its last register feeds the
+      // multipliers and is loaded from the table value one step before it.
       localparam bit FULL  = SIZE <= 32;
       localparam bit WHOLE = SIZE == 512;
-      localparam int AHEAD = FULL ? 2 : WHOLE ? 4 : 5;
+      localparam int AHEAD = FULL ? 1 : WHOLE ? 3 : 4;
 
       logic                advance;
       logic [LOG2SIZE-1:0] pos;
@@ -167,7 +167,7 @@ module fft_twiddle #(
         end
       end
 
-      logic signed [TW-1:0] w_real, w_sum, w_diff; // w_i, w_i + w_q, w_q - w_i
+      logic signed [TW-1:0] w_real, w_sum, w_diff; // w_i, w_i + w_q, w_q - w_i of the next sample
       logic signed [TW-1:0] m_real, m_sum, m_diff; // the same, at the multipliers
 
       always_ff @(posedge clk or posedge rst) begin
@@ -186,12 +186,7 @@ module fft_twiddle #(
         (* rom_style = "logic" *) logic [3*TW-1:0] rom [SIZE];
         initial for (int m = 0; m < SIZE; m++) rom[m] = FULL_TABLE[m];
 
-        always_ff @(posedge clk or posedge rst) begin
-          if (rst)
-            {w_real, w_sum, w_diff} <= FULL_TABLE[0];
-          else if (advance)
-            {w_real, w_sum, w_diff} <= rom[exponent];
-        end
+        assign {w_real, w_sum, w_diff} = rom[exponent];
       end else if (WHOLE) begin : g_whole
         // The table is read into a second register because block RAM
         // clock-to-out leaves no time for the adder.
@@ -211,18 +206,15 @@ module fft_twiddle #(
         assign {w_i, w_q_i} = rom_data_d;
 
         always_ff @(posedge clk or posedge rst) begin
-          if (rst) begin
+          if (rst)
             rom_data_d <= ORIGIN;
-            w_real     <= TW'(1 << FRAC);
-            w_sum      <= TW'(1 << FRAC);
-            w_diff     <= -TW'(1 << FRAC);
-          end else if (advance) begin
+          else if (advance)
             rom_data_d <= rom_data ^ ORIGIN;
-            w_real     <= w_i;
-            w_sum      <= (w_i <<< 1) + w_q_i;
-            w_diff     <= w_q_i;
-          end
         end
+
+        assign w_real = w_i;
+        assign w_sum  = (w_i <<< 1) + w_q_i;
+        assign w_diff = w_q_i;
       end else begin : g_quarter
         logic [2*TW-1:0] rom_data_d;
         logic [1:0]      quadrant1, quadrant2;
@@ -285,22 +277,20 @@ module fft_twiddle #(
         // never occurs.
         always_ff @(posedge clk or posedge rst) begin
           if (rst) begin
-            w_i    <= TW'(1 << FRAC);
-            w_q    <= '0;
-            w_real <= TW'(1 << FRAC);
-            w_sum  <= TW'(1 << FRAC);
-            w_diff <= -TW'(1 << FRAC);
+            w_i <= TW'(1 << FRAC);
+            w_q <= '0;
           end else if (advance) begin
             case (quadrant2)
               2'd0:    begin w_i <= c1;  w_q <= s1;  end
               2'd1:    begin w_i <= s1;  w_q <= -c1; end
               default: begin w_i <= -c1; w_q <= -s1; end
             endcase
-            w_real <= w_i;
-            w_sum  <= w_i + w_q;
-            w_diff <= w_q - w_i;
           end
         end
+
+        assign w_real = w_i;
+        assign w_sum  = w_i + w_q;
+        assign w_diff = w_q - w_i;
       end
 
       // COMPLEX PRODUCT

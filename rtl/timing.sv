@@ -399,25 +399,22 @@ module timing
   // clock-to-output delay is over half the cycle.
   logic signed [8:0]  corr_a [2], corr_b [2];
   logic signed [9:0]  corr_c [2], corr_e [2];
-  logic signed [10:0] op_x [2], k2_x [2], k3_x [2];
-  logic signed [9:0]  op_y [2], k2_y [2], k3_y [2];
+  logic signed [10:0] op_x [2];
+  logic signed [9:0]  op_y [2], k3_y [2];
   logic signed [19:0] corr_product [2];
-  logic signed [20:0] corr_sum, corr_first, corr_second;
-  logic signed [21:0] corr_re, corr_im;
+  logic signed [20:0] corr_sum, corr_first;
+  logic signed [21:0] corr_diff, corr_re, corr_im;
 
   assign corr_a = '{$signed(current[35:27]), $signed(current[17:9])};
   assign corr_b = '{$signed(current[26:18]), $signed(current[8:0])};
   assign corr_c = '{10'($signed(delayed_held[35:27])), 10'($signed(delayed_held[17:9]))};
   assign corr_e = '{10'($signed(delayed_held[26:18])), 10'($signed(delayed_held[8:0]))};
 
+  // current is loaded again at the end of cycle 4 at the earliest and
+  // delayed_held at the end of cycle 5, so only b is kept for cycle 5.
   always_ff @(posedge clk)
     for (int k = 0; k < 2; k++)
-      if (v[3]) begin
-        k2_x[k] <= 11'(corr_c[k]) + 11'(corr_e[k]);
-        k2_y[k] <= 10'(corr_a[k]);
-        k3_x[k] <= 11'(corr_c[k]) - 11'(corr_e[k]);
-        k3_y[k] <= 10'(corr_b[k]);
-      end
+      if (v[3]) k3_y[k] <= 10'(corr_b[k]);
 
   // The operand registers are those of the MULT18X18D, loaded in cycles 3
   // to 5.
@@ -427,10 +424,10 @@ module timing
         op_x[k] = 11'(corr_c[k]);
         op_y[k] = 10'(corr_a[k]) + 10'(corr_b[k]);
       end else if (v[4]) begin
-        op_x[k] = k2_x[k];
-        op_y[k] = k2_y[k];
+        op_x[k] = 11'(corr_c[k]) + 11'(corr_e[k]);
+        op_y[k] = 10'(corr_a[k]);
       end else begin
-        op_x[k] = k3_x[k];
+        op_x[k] = 11'(corr_c[k]) - 11'(corr_e[k]);
         op_y[k] = k3_y[k];
       end
 
@@ -446,19 +443,18 @@ module timing
 
   assign corr_carry = {corr_product[0], 1'b1} + {corr_product[1], v[5]};
 
+  // One subtractor forms k1 - k2 in cycle 7 and k1 - k3 in cycle 8.
+  assign corr_diff = 22'(corr_first) - 22'(corr_sum);
+
   always_ff @(posedge clk) begin
     corr_sum <= corr_carry[21:1];
-    if (v[6]) corr_first  <= corr_sum;
-    if (v[7]) corr_second <= corr_sum;
-    if (v[8]) begin
-      corr_re <= 22'(corr_first) - 22'(corr_sum);
-      corr_im <= 22'(corr_first) - 22'(corr_second);
-    end
+    if (v[6]) corr_first <= corr_sum;
+    if (v[7]) corr_im    <= corr_diff;
+    if (v[8]) corr_re    <= corr_diff;
   end
 
   // SLIDING SUM
   // The entering and leaving terms are combined before the 27-bit add.
-  logic signed [17:0] term_re, term_im;
   logic signed [18:0] change_re, change_im;
   logic signed [26:0] sum_re, sum_im;
   logic signed [17:0] enter_re, enter_im, leave_re, leave_im;
@@ -469,17 +465,17 @@ module timing
   assign leave_im = ctl2.sub_valid ? $signed(leaving_held[17:0]) : '0;
 
   // The leaving term is read a cycle early, long after its own write, so that
-  // it is registered once more before the subtraction.
+  // it is registered once more before the subtraction. The entering term is
+  // written from corr_re, corr_im and ctl2, which still hold the sample in
+  // cycle 10.
   always_ff @(posedge clk) begin
     if (v[7]) leaving <= product_line[ctl1.address[8:0]];
     if (v[8]) leaving_held <= leaving;
     if (v[9]) begin
-      term_re   <= enter_re;
-      term_im   <= enter_im;
       change_re <= 19'(enter_re) - 19'(leave_re);
       change_im <= 19'(enter_im) - 19'(leave_im);
     end
-    if (v[10]) product_line[ctl2.address[8:0]] <= {term_re, term_im};
+    if (v[10]) product_line[ctl2.address[8:0]] <= {enter_re, enter_im};
   end
 
   always_ff @(posedge clk) begin
@@ -493,52 +489,71 @@ module timing
   end
 
   // METRIC
-  // max(|re|, |im|) + min(|re|, |im|) / 2, with the ones' complement as |x|
-  logic [25:0]        abs_re, abs_im, larger, smaller;
-  logic [26:0]        metric;
-  logic signed [26:0] peak_re, peak_im, held_re, held_im;
+  // max(|re|, |im|) + min(|re|, |im|) / 2, with the ones' complement as |x|.
+  // Both orders are summed and the compare picks one. The magnitudes and
+  // signs stay until cycle 14, so they carry the sums to the peak registers.
+  logic [25:0] abs_re, abs_im;
+  logic [26:0] re_larger, im_larger;
+  logic        sign_re, sign_im;
+  logic [26:0] metric;
+  logic [25:0] peak_re, peak_im;                // magnitudes
+  logic        peak_sign_re, peak_sign_im;
 
   always_ff @(posedge clk) begin
     if (v[11]) begin
-      abs_re <= 26'(sum_re ^ {27{sum_re[26]}});
-      abs_im <= 26'(sum_im ^ {27{sum_im[26]}});
+      abs_re  <= 26'(sum_re ^ {27{sum_re[26]}});
+      abs_im  <= 26'(sum_im ^ {27{sum_im[26]}});
+      sign_re <= sum_re[26];
+      sign_im <= sum_im[26];
     end
-    if (v[12]) begin
-      larger  <= abs_re > abs_im ? abs_re : abs_im;
-      smaller <= abs_re > abs_im ? abs_im : abs_re;
-    end
-    if (v[13]) begin
-      metric  <= 27'(larger) + 27'(smaller >> 1);
-      held_re <= sum_re;
-      held_im <= sum_im;
-    end
+    if (v[13])
+      metric <= abs_re > abs_im ? re_larger : im_larger;
   end
 
+  assign re_larger = 27'(abs_re) + 27'(abs_im >> 1);
+  assign im_larger = 27'(abs_im) + 27'(abs_re >> 1);
+
   // PEAK SEARCH
+  // The search flag of cycle 14 is registered on its own, and the compare is
+  // the borrow of one subtraction, which leaves it one LUT from the enables
+  // of the peak registers. Written as a compare, it is mapped to LUTs.
+  logic        searching;                       // v[14] && ctl4.search
   logic        best_valid;
   logic [26:0] best_metric;
+  logic [27:0] best_margin;                     // negative when metric is larger
+  logic        better;
+
+  assign best_margin = {1'b0, best_metric} - {1'b0, metric};
+  assign better      = searching && (!best_valid || best_margin[27]);
+
+  always_ff @(posedge clk) begin
+    if (clear) searching <= 1'b0;
+    else       searching <= v[13] && ctl3.search;
+  end
 
   always_ff @(posedge clk) begin
     if (clear || cordic_done) begin
       best_valid <= 1'b0;
-    end else if (v[14] && ctl4.search && (!best_valid || metric > best_metric)) begin
+    end else if (better) begin
       best_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (v[14] && ctl4.search && (!best_valid || metric > best_metric)) begin
+    if (better) begin
       best_metric   <= metric;
       best_position <= ctl4.position;
-      peak_re       <= held_re;
-      peak_im       <= held_im;
+      peak_re       <= abs_re;
+      peak_im       <= abs_im;
+      peak_sign_re  <= sign_re;
+      peak_sign_im  <= sign_im;
     end
   end
 
   timing_cordic cordic (
     .clk, .clear,
     .start(v[15] && ctl4.search_end),
-    .x_in(peak_re), .y_in(peak_im),
+    .x_magnitude(peak_re), .y_magnitude(peak_im), .x_sign(peak_sign_re), .y_sign(peak_sign_im),
     .done(cordic_done), .angle(theta)
   );
 
@@ -550,18 +565,16 @@ module timing
   // A negated rotator value is the ones' complement of the entry.
   logic [8:0]         nco_index;
   logic [6:0]         table_address;
-  logic [14:0]        table_value, table_first, table_second;
-  logic signed [11:0] early_i0, early_q0, early_i1, early_q1;
+  logic [14:0]        table_value;
   logic signed [11:0] rot_i0, rot_q0, rot_i1, rot_q1;
   logic signed [15:0] rot_cos, rot_sin_neg;
-  logic [1:0]         quadrant;
+  logic               upper;                // phase in the upper half turn
 
+  // The input registers are loaded again at the end of cycle 3 at the
+  // earliest, so the samples for the rotator are taken from them then.
   always_ff @(posedge clk) begin
-    if (v[1]) begin
-      nco_index <= phase[31:23];
-      {early_i0, early_q0, early_i1, early_q1} <= {x_i0, x_q0, x_i1, x_q1};
-    end
-    if (v[3]) {rot_i0, rot_q0, rot_i1, rot_q1} <= {early_i0, early_q0, early_i1, early_q1};
+    if (v[1]) nco_index <= phase[31:23];
+    if (v[3]) {rot_i0, rot_q0, rot_i1, rot_q1} <= {x_i0, x_q0, x_i1, x_q1};
   end
 
   // cos magnitude in cycle 2, sin magnitude in cycle 3
@@ -572,20 +585,17 @@ module timing
 
   timing_sincos table_rom (.clk, .addr(table_address), .value(table_value));
 
-  always_ff @(posedge clk) begin
-    if (v[3]) table_first <= table_value;
-    if (v[4]) begin
-      table_second <= table_value;
-      quadrant     <= nco_index[8:7];
-    end
-  end
+  always_ff @(posedge clk)
+    if (v[4]) upper <= nco_index[8];
 
   // conjugate rotator cos - j sin
+  // The cos part is taken from the table output in the cycle it arrives and
+  // holds until the load in cycle 6. The sin magnitude stays on the table
+  // output until the end of cycle 5, because the next sample's first address
+  // is loaded in cycle 4 at the earliest.
   always_ff @(posedge clk) begin
-    if (v[5]) begin
-      rot_cos     <= {1'b0, table_first} ^ {16{quadrant[1] ^ quadrant[0]}};
-      rot_sin_neg <= {1'b0, table_second} ^ {16{!quadrant[1]}};
-    end
+    if (v[3]) rot_cos     <= {1'b0, table_value} ^ {16{nco_index[8] ^ nco_index[7]}};
+    if (v[5]) rot_sin_neg <= {1'b0, table_value} ^ {16{!upper}};
   end
 
   // DEROTATION
@@ -606,6 +616,9 @@ module timing
   // OUTPUT
   // The rotator carries the rounding constant, so s13 is a plain bit slice.
   // Its gain is at most sqrt(2) on s12, so the result never needs saturation.
+  // The samples and the tag are taken straight from the rotator and control
+  // word registers. Takes are at least three cycles apart, so neither changes
+  // before the end of the cycle that ts_valid marks.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ts_valid <= 1'b0;
@@ -616,14 +629,10 @@ module timing
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (v[12]) begin
-      ts_i0  <= rot_re0[27:15];
-      ts_q0  <= rot_im0[27:15];
-      ts_i1  <= rot_re1[27:15];
-      ts_q1  <= rot_im1[27:15];
-      ts_tag <= '{sector: SECTOR, seq: ctl3.seq};
-    end
-  end
+  assign ts_i0  = rot_re0[27:15];
+  assign ts_q0  = rot_im0[27:15];
+  assign ts_i1  = rot_re1[27:15];
+  assign ts_q1  = rot_im1[27:15];
+  assign ts_tag = '{sector: SECTOR, seq: ctl3.seq};
 
 endmodule

@@ -12,7 +12,7 @@ module timing_cmul #(
   input  logic signed [CW-1:0]  c,
   input  logic signed [CW-1:0]  d,
   output logic signed [AW+CW+1:0] re,     // a c - b d + 2^(ROUND - 1), five cycles after load
-  output logic signed [AW+CW+1:0] im      // a d + b c + 2^(ROUND - 1)
+  output logic signed [AW+CW+1:0] im      // a d + b c + 2^(ROUND - 1), four cycles after load
 );
 
   localparam int PW = AW + CW + 1;
@@ -46,7 +46,7 @@ module timing_cmul #(
   // stages and held between them.
   logic signed [CW:0]   op_x;
   logic signed [AW:0]   op_y;
-  logic signed [PW-1:0] product, first, second;
+  logic signed [PW-1:0] product, first;
 
   always_comb begin
     if (stage[0]) begin
@@ -65,13 +65,13 @@ module timing_cmul #(
     .clk, .enable(|stage[2:0]), .a(op_x), .b(op_y), .p(product)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (stage[2]) first <= {product[PW-1:ROUND-1] + 1'b1, product[ROUND-2:0]};
-    if (stage[3]) second <= product;
-  end
 
   // RECOMBINE
-  // The rounding constant enters with k1, which both outputs share.
+  // The rounding constant enters with k1, which both outputs share. Each
+  // output is formed as its second product leaves the multiplier, so no
+  // product is held.
   logic done;
   always_ff @(posedge clk or posedge rst) begin
     if (rst) done <= 1'b0;
@@ -79,10 +79,8 @@ module timing_cmul #(
   end
 
   always_ff @(posedge clk) begin
-    if (done) begin
-      re <= (PW+1)'(first) - (PW+1)'(product);
-      im <= (PW+1)'(first) + (PW+1)'(second);
-    end
+    if (stage[3]) im <= (PW+1)'(first) + (PW+1)'(product);
+    if (done)     re <= (PW+1)'(first) - (PW+1)'(product);
   end
 
 endmodule

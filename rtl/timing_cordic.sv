@@ -3,8 +3,10 @@ module timing_cordic (
   input  logic               clk,
   input  logic               clear,      // synchronous
   input  logic               start,
-  input  logic signed [26:0] x_in,
-  input  logic signed [26:0] y_in,
+  input  logic        [25:0] x_magnitude, // ones' complement magnitudes and signs
+  input  logic        [25:0] y_magnitude,
+  input  logic               x_sign,
+  input  logic               y_sign,
   output logic               done,       // one cycle, angle valid until the next start
   output logic signed [15:0] angle       // 2^-16 turn
 );
@@ -85,20 +87,22 @@ module timing_cordic (
   end
 
   // DATAPATH
-  // A negative x is turned by half a turn with the ones' complement.
-  logic               x_flip;
+  // A negative x is turned by half a turn with the ones' complement, which
+  // leaves x as its magnitude and flips the sign of y.
+  logic               x_flip, y_flip;
   logic signed [30:0] x_sum, y_sum;
   logic [20:0]        z_sum;
 
-  assign x_flip = x_in[26];
+  assign x_flip = x_sign;
+  assign y_flip = y_sign ^ x_sign;
   assign x_sum  = {x, 1'b1} + {y_shift, y_negative};
   assign y_sum  = {y, 1'b1} + {x_shift, !y_negative};
   assign z_sum  = {z, 1'b1} + {y_negative ? ~atan_step(step) : atan_step(step), y_negative};
 
   always_ff @(posedge clk) begin
     if (start) begin
-      x <= 30'(x_in) ^ {30{x_flip}};
-      y <= 30'(y_in) ^ {30{x_flip}};
+      x <= 30'(x_magnitude);
+      y <= {{4{y_flip}}, y_magnitude ^ {26{y_flip}}};
       z <= x_flip ? 20'h80008 : 20'd8;
     end else if (state == ADD) begin
       x <= x_sum[30:1];

@@ -263,7 +263,7 @@ Out-of-context results of one unit, Yosys ``synth_ecp5`` and
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context``, 150 MHz
 target. The first column is the unit before the first area pass, the second
 after it, the third after the second pass. TRELLIS_COMB is read from
-``nextpnr-ecp5 --pack-only``. The Fmax of the second pass is from
+``nextpnr-ecp5 --pack-only``. The Fmax of the second pass and later is from
 ``--placer static`` with seeds 1 and 2.
 
 .. list-table::
@@ -274,26 +274,31 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - First pass
      - Second pass
      - Multiplier registers in MULT18X18D
+     - Flip-flop pass
      - Budget
    * - LUT4 + 2 x CCU2C
      - 1,966 + 1,272 = 3,238
      - 1,273 + 948 = 2,221
      - 1,151 + 780 = 1,931
      - 1,169 + 780 = 1,949
+     - 1,118 + 790 = 1,908
      - 2,600
    * - TRELLIS_COMB after packing
      - 3,560
      - 2,475
      - 2,117
      - 2,135
+     - 2,094
      -
    * - Flip-flops
      - 2,365
      - 2,301
      - 2,090
      - 1,911
+     - 1,499
      -
    * - EBR
+     - 5
      - 5
      - 5
      - 5
@@ -304,15 +309,18 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 4
      - 4
      - 4
+     - 4
      - 4 (plan 6)
    * - Fmax
      - 167.6, 167.4 and 171.4 MHz (seeds 1 to 3)
      - 162.2, 165.3 and 165.2 MHz (seeds 1 to 3)
      - 156.6 and 172.2 MHz (seeds 1 and 2)
      - 189.5 and 174.6 MHz (seeds 1 and 2)
+     - 178.6 and 186.4 MHz (seeds 1 and 2)
      - 150 MHz
    * - Cycles per symbol period
      - 7,838
+     - 7,854
      - 7,854
      - 7,854
      - 7,854
@@ -361,6 +369,32 @@ The second pass changed no arithmetic and no schedule:
 - The position step at T1 compares |vote_sum| with half the vote count in one
   adder (the ones' complement of a negative vote and its sign as the carry
   in) instead of two compares of twice the vote against the count.
+
+The flip-flop pass changed no arithmetic, no schedule and no output cycle. Most
+of it takes a value from a register that still holds it, because takes are at
+least three cycles apart:
+
+- The outputs ``ts_i*``, ``ts_q*`` and ``ts_tag`` come straight from the
+  rotator and control word registers, which hold them through the cycle that
+  ``ts_valid`` marks (60 flip-flops).
+- The rotator reads its samples from the input registers in cycle 3, its cos
+  part from the table output in the cycle the value arrives and its sin part
+  from there in cycle 5 (79).
+- The correlator takes a and both operand sums of cycles 4 and 5 from the
+  sample registers, forms k1 - k2 and k1 - k3 in one subtractor in cycles 7
+  and 8, and writes the entering term to the product line from the registers
+  it is formed from (114).
+- The derotation forms im as k2 leaves the multiplier, so k2 is not held (56).
+- The metric sums both orders of the two magnitudes and lets the compare pick
+  one, and the peak is taken from the magnitude and sign registers, which hold
+  it until cycle 14. The CORDIC takes the magnitudes and signs (103).
+- The peak compare is the borrow of a subtraction and its search flag is
+  registered, which keeps it one LUT from the enables of the peak registers.
+  Written as a compare, it was mapped to LUTs, and it set the limit in most
+  runs of the earlier builds of this pass.
+
+On seed 1 the limit is again the sample line's block RAM output into its
+register, 4.26 ns clock-to-out and 1.34 ns of routing (1.01 ns before).
 
 The largest parts are now the two derotating multipliers with their
 pre-adders and recombining adders, the CORDIC, the rotator table (about 120

@@ -186,13 +186,14 @@ model test checks the identity on random and extreme values at 16, 17 and 18
 bits.
 
 The table pipeline runs ahead of the data. Its registers hold the twiddles of
-the next five samples (four for the 512-point table, two for the 32-point
+the next four samples (three for the 512-point table, one for the 32-point
 table), advance only when a sample is taken, and start from W^0 at reset,
 which is correct because the first quarter of every block has exponent 0. The
-last of them only copies the one before, so that it can be placed next to the
-multipliers, whose input routing is otherwise the critical path. At a ``WIDTH``
-of 18, c plus the rounding half is kept beside it in a register of its own, so
-that the copy drives nothing but the multiplier. The
+last of them feeds the multipliers and is loaded with c, c + d and d - c from
+the table value one step before it, so no register of the pipeline copies
+another.
+At a ``WIDTH`` of 18, c plus the rounding half is kept beside it in a register
+of its own, so that it drives nothing but the multiplier. The
 2,048-point table stores bit 16 of the cosine inverted, and the 512-point table
 stores its words XORed with the W^0 word, so that W^0 reads as zero and the RAM
 output register can use its own reset. The sample therefore meets its twiddle
@@ -442,6 +443,12 @@ the resets of sectors A, A and B and that of engine 1 with B, C and C.
 
 The inputs are registered once, so a sector reset and a sample that arrive on
 the same cycle are seen together and the sample is refused.
+
+The core takes its user word (slot, stream and tag) with the first sample of a
+transform only. The slot and the stream come from the feed registers, which
+hold them until the last read, and the tag is registered when the stream is
+chosen, because a symbol that completes while the first sample is on its way
+replaces the buffer's ready tag.
 
 A symbol is written from its first sample. When all 2,048 samples are in, the
 stream is ready. Whenever the core input is free the engine takes the next
@@ -873,6 +880,61 @@ static placer at 150 MHz).
 
 The engine saved 84 flip-flops in its three buffers, now taken back, and 117
 in its core, and the estimator's core saves 133.
+
+A second pass removed registers that only copied another register. The four
+table twiddles load their multiplier operands straight from the table word,
+without the coefficient copies, and run one sample less ahead, and the engine
+no longer carries the user word beside the data for three cycles. The
+engine was built as above, with seeds 1 and 2 of the static placer, and the
+estimator with ``tb/estimator/synth.sh`` on seed 1. The block RAM and the
+multipliers do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - LUT slots
+     - Flip-flops
+     - Fmax
+   * - ``fft_engine``, before
+     - 2,494
+     - 1,127
+     - 5,790
+     - 4,460
+     - 162.9 MHz, 168.5 MHz
+   * - ``fft_engine``, without coefficient copies
+     - 2,490
+     - 1,127
+     - 5,786
+     - 4,246
+     - 160.6 MHz
+   * - ``fft_engine``, and without the user word delay
+     - 2,497
+     - 1,127
+     - 5,793
+     - 4,214
+     - 164.1 MHz, 164.3 MHz
+   * - ``estimator``, before
+     - 4,150
+     - 1,517
+     - 8,566
+     - 6,349
+     - 160.2 MHz
+   * - ``estimator``, without coefficient copies
+     - 4,153
+     - 1,517
+     - 8,569
+     - 6,135
+     - 153.3 MHz
+
+The coefficient copies were 214 flip-flops in either width, and the user word
+delay 32 in the engine. The LUT slots moved by less than the spread that the
+ABC mapping shows between builds of the same logic. On seed 1 both units are
+limited by a halving butterfly into its line write before and after (stages 7
+and 5 of the engine, stage 9 of the estimator), paths that the change does not
+touch.
 
 Verification
 """"""""""""
