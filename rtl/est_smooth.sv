@@ -191,13 +191,12 @@ module est_smooth (
   logic        f1_edge, f2_edge, f3_edge, f4_edge;
   logic        f1_anchor, f2_anchor, f3_anchor, f4_anchor;
   logic        f3_guard;
-  logic [4:0]  f1_edge_index, f2_edge_index, f3_edge_index, f4_edge_index;
   logic [41:0] step_f;                      // 46341 (768 j^2 - j^3) + 2^24
   logic [33:0] step_d1;
   logic signed [27:0] step_d2;
   logic [10:0] pre_addr;
   s18_t        ls2_i, ls2_q;
-  s18_t        aux_i, aux_q;                // DC, then d
+  s18_t        aux_i, aux_q;                // first pre-read, DC, then d
   s18_t        mul_i, mul_q, mul_b;         // ahead of the multiplier registers
   logic [2:0]  f3_shift, f4_shift;
   logic signed [35:0] prod_i, prod_q;
@@ -241,10 +240,9 @@ module est_smooth (
   always_ff @(posedge clk) begin
     f1_first      <= pos == 11'd0;
     f1_ant        <= ant;
-    f1_kind       <= pos == 11'd0 ? 2'd1 : is_used(pos) ? 2'd0 : 2'd2;
+    f1_kind       <= {pos != 11'd0 && !is_used(pos), pos == 11'd0};
     f1_anchor     <= pos == 11'd768;
     f1_edge       <= is_edge_bin(pos);
-    f1_edge_index <= {pos[10], pos[3:0]};
 
     // Smoothstep by exact third differences on a quarter of 92682 (1536 j^2 -
     // 2 j^3). With the offset of 2^24 the top 17 bits are S(j) rounded, so no
@@ -264,7 +262,6 @@ module est_smooth (
     f2_kind       <= f1_kind;
     f2_anchor     <= f1_anchor;
     f2_edge       <= f1_edge;
-    f2_edge_index <= f1_edge_index;
 
     // multiplier operands
     f3_first      <= f2_first;
@@ -272,7 +269,6 @@ module est_smooth (
     f3_guard      <= f2_kind == 2'd2;
     f3_anchor     <= f2_anchor;
     f3_edge       <= f2_edge;
-    f3_edge_index <= f2_edge_index;
     f3_shift      <= job_sym ? (f2_ant ? shift_t2[5:3] : shift_t2[2:0])
                              : (f2_ant ? shift_t1[5:3] : shift_t1[2:0]);
 
@@ -280,7 +276,6 @@ module est_smooth (
     f4_ant        <= f3_ant;
     f4_anchor     <= f3_anchor;
     f4_edge       <= f3_edge;
-    f4_edge_index <= f3_edge_index;
     f4_shift      <= f3_shift;
 
     // the anchor sum is ready for the first guard bin
@@ -340,12 +335,13 @@ module est_smooth (
   // Pre-read u(1535), u(0), u(768) and u(767) of the antenna about to run, at
   // bins 768, 1280, 1 and 2047. The second read of each pair completes d, half
   // the step from u(1535) to u(0), and then DC, the rounded mean of the other
-  // two. The first read is held inverted for the difference, so that one
-  // carry chain each forms both. DC waits in the multiplier's second source
-  // for the first bin of the pass, and d takes its place after it.
+  // two. The first read of each pair waits in the multiplier's second source,
+  // inverted for the difference, so that one carry chain each forms both.
+  // DC stays there for the first bin of the pass, and d takes its place after
+  // it.
   logic [1:0]  pre_slot, pre_issue_slot;
   logic        pre_read, pre_issue;
-  s18_t        held_i, held_q, d_i, d_q;
+  s18_t        d_i, d_q;
   logic signed [18:0] pre_sum_i, pre_sum_q;
 
   always_comb begin
@@ -359,8 +355,8 @@ module est_smooth (
 
   // The antenna reaches f2_ant before the first pre-read returns.
   assign {ls2_i, ls2_q} = f2_ant ? ls_data1 : ls_data0;
-  assign pre_sum_i      = 19'(ls2_i) + 19'(held_i) + 19'sd1;
-  assign pre_sum_q      = 19'(ls2_q) + 19'(held_q) + 19'sd1;
+  assign pre_sum_i      = 19'(ls2_i) + 19'(aux_i) + 19'sd1;
+  assign pre_sum_q      = 19'(ls2_q) + 19'(aux_q) + 19'sd1;
 
   // LS reads return two cycles after the address
   always_ff @(posedge clk) begin
@@ -371,16 +367,16 @@ module est_smooth (
     if (pre_read) begin
       case (pre_slot)
         2'd0: begin
-          held_i <= ~ls2_i;
-          held_q <= ~ls2_q;
+          aux_i <= ~ls2_i;
+          aux_q <= ~ls2_q;
         end
         2'd1: begin
           d_i <= 18'(pre_sum_i >>> 1);
           d_q <= 18'(pre_sum_q >>> 1);
         end
         2'd2: begin
-          held_i <= ls2_i;
-          held_q <= ls2_q;
+          aux_i <= ls2_i;
+          aux_q <= ls2_q;
         end
         default: begin
           aux_i <= 18'(pre_sum_i >>> 1);
@@ -394,29 +390,34 @@ module est_smooth (
   end
 
   // EDGE RAM
-  // Raw LS values of the outer bins in the H scale, by antenna. A T2 job
-  // starts only when the T1 job has written its last word, so the two
-  // symbols share the entries.
+  // Raw LS values of the outer bins in the H scale, by antenna and used
+  // index, {u >= 1024, u modulo 16}. A T2 job starts only when the T1 job
+  // has written its last word, so the two symbols share the entries. The
+  // inverse pass runs without gaps, so the bin at the fourth register is
+  // pos - 4, and its used index modulo 16 is that of pos - 4 in the upper
+  // band and of pos - 5 in the lower.
   (* ram_style = "distributed", no_rw_check *)
   logic [35:0] edge_ram [64];
-  logic [5:0]  edge_raddr;
+  logic [5:0]  edge_waddr, edge_raddr;
   logic [35:0] edge_rdata;
+
+  assign edge_waddr = {f4_ant, !pos[10], pos[3:0] - (pos[10] ? 4'd4 : 4'd5)};
 
   always_ff @(posedge clk)
     if (f4_valid && f4_edge)
-      edge_ram[{f4_ant, f4_edge_index}] <= {edge_i, edge_q};
+      edge_ram[edge_waddr] <= {edge_i, edge_q};
 
-  always_ff @(posedge clk)
-    edge_rdata <= edge_ram[edge_raddr];
+  assign edge_rdata = edge_ram[edge_raddr];
 
   // FORWARD PASS INPUT
   // Taps -128 to 383 of each antenna sit in the window buffer at their bin
   // modulo 512. The forward pass of an antenna reads only taps that are
-  // complete.
+  // complete. The read address is registered first, and a read outside the
+  // window or while idle is cleared by the block RAM's own synchronous reset.
   (* no_rw_check *)
   logic [35:0] window_ram [1024];
-  logic        w1_valid, w1_first, w1_inside, w1_ant;
-  logic [35:0] w1_data;
+  logic        w1_valid, w1_first, w1_inside;
+  logic [9:0]  w1_addr;                     // {antenna, bin modulo 512}
   logic        w2_valid, w2_first, w2_ant;
   logic [35:0] w2_data;                     // zero outside the window and when idle
 
@@ -432,11 +433,13 @@ module est_smooth (
   always_ff @(posedge clk) begin
     w1_first  <= pos == 11'd0;
     w1_inside <= in_window(pos[10:7]);
-    w1_ant    <= ant;
-    w1_data   <= window_ram[{ant, pos[8:0]}];
+    w1_addr   <= {ant, pos[8:0]};
     w2_first  <= w1_first;
-    w2_ant    <= w1_ant;
-    w2_data   <= w1_valid && w1_inside ? w1_data : '0;
+    w2_ant    <= w1_addr[9];
+    if (!(w1_valid && w1_inside))
+      w2_data <= '0;
+    else
+      w2_data <= window_ram[w1_addr];
   end
 
   // CORE INPUT
@@ -515,11 +518,10 @@ module est_smooth (
 
   // FORWARD RESULT
   // Less its rounding offset, back to the H scale, outer bins raw. The store
-  // read for the same bin is issued with the first register, so its data
-  // meets the result at the fourth.
+  // read for the same bin is issued with the third register, and its data
+  // meets the result, registered a fifth time, as the store port delivers it.
   logic        o1_valid, o1_last;
   logic [1:0]  o1_mode;                     // {training symbol, antenna}
-  logic [4:0]  o1_edge_index, o2_edge_index;
   logic [10:0] o1_used;
   s18_t        o1_i, o1_q;
   logic [2:0]  o1_shift;
@@ -535,28 +537,23 @@ module est_smooth (
       o1_valid     <= 1'b0;
       o1_last      <= 1'b0;
       job_out_done <= 1'b0;
-      est_re       <= 1'b0;
     end else begin
       o1_valid     <= out_forward && is_used(out_index);
       o1_last      <= out_forward && out_last && out_user[1:0] == 2'b11;
       job_out_done <= out_forward && out_last && out_user[0];
-      est_re       <= out_forward && is_used(out_index) && out_user[1:0] != 2'b00;
     end
   end
 
-  assign o1_used = est_raddr;
-
   always_ff @(posedge clk) begin
     // n - 1280 is n + 768 modulo 2048, so one adder serves both bands
-    est_raddr     <= out_index + 11'd767 + 11'(!low_band(out_index));
+    o1_used       <= out_index + 11'd767 + 11'(!low_band(out_index));
     o1_mode       <= out_user[1:0];
-    o1_edge_index <= {out_index[10], out_index[3:0]};
     o1_i          <= out_i;
     o1_q          <= out_q;
     o1_shift      <= out_shift;
   end
 
-  // offset table and edge RAM, both read from registered addresses
+  // offset table from a registered address, edge RAM read as the result forms
   logic signed [6:0] bias_i, bias_q;
 
   est_bias_rom u_bias (
@@ -573,7 +570,6 @@ module est_smooth (
   s18_t        o2_i, o2_q;
   logic        o3_valid, o3_last, o3_edge;
   logic [1:0]  o3_mode;
-  logic [10:0] o3_used;
   logic [1:0]  o3_fine;
   s18_t        o3_part_i, o3_part_q;        // shifted by 0 or 2
   logic        o3_sign_i, o3_sign_q;
@@ -584,8 +580,12 @@ module est_smooth (
   logic [1:0]  o4_mode;
   logic [10:0] o4_used;
   s18_t        o4_i, o4_q;
+  logic        o5_valid, o5_last;
+  logic [1:0]  o5_mode;
+  logic [10:0] o5_used;
+  s18_t        o5_i, o5_q;
 
-  assign edge_raddr = {o2_mode[0], o2_edge_index};
+  assign edge_raddr = {o3_mode[0], est_raddr[10], est_raddr[3:0]};
   assign wide_i     = (20'(o2_i) <<< 1) - 20'(bias_i);
   assign wide_q     = (20'(o2_q) <<< 1) - 20'(bias_q);
 
@@ -606,45 +606,57 @@ module est_smooth (
       o2_last  <= 1'b0;
       o3_valid <= 1'b0;
       o3_last  <= 1'b0;
+      est_re   <= 1'b0;
       o4_valid <= 1'b0;
       o4_last  <= 1'b0;
+      o5_valid <= 1'b0;
+      o5_last  <= 1'b0;
     end else begin
       o2_valid <= o1_valid;
       o2_last  <= o1_last;
       o3_valid <= o2_valid;
       o3_last  <= o2_last;
+      est_re   <= o2_valid && o2_mode != 2'b00;
       o4_valid <= o3_valid;
       o4_last  <= o3_last;
+      o5_valid <= o4_valid;
+      o5_last  <= o4_last;
     end
   end
 
   always_ff @(posedge clk) begin
     o2_used       <= o1_used;
     o2_mode       <= o1_mode;
-    o2_edge_index <= o1_edge_index;
     o2_edge       <= is_edge(o1_used[10:4]);
     o2_shift      <= o1_shift;
     o2_i          <= o1_i;
     o2_q          <= o1_q;
 
-    // the left shift by s in two steps, coarse by 0 or 2 and fine by 0 to 2
-    o3_used    <= o2_used;
-    o3_mode    <= o2_mode;
-    o3_edge    <= o2_edge;
-    o3_fine    <= o2_shift >= 3'd3 ? 2'(o2_shift - 3'd2) : 2'(o2_shift);
-    o3_part_i  <= o2_shift >= 3'd3 ? 18'(wide_i <<< 2) : 18'(wide_i);
-    o3_part_q  <= o2_shift >= 3'd3 ? 18'(wide_q <<< 2) : 18'(wide_q);
-    o3_sign_i  <= wide_i[19];
-    o3_sign_q  <= wide_q[19];
-    o3_force_i <= o2_edge || over(wide_i[19:13], o2_shift);
-    o3_force_q <= o2_edge || over(wide_q[19:13], o2_shift);
+    // The left shift by s in two steps, coarse by 0 or 2 and fine by 0 to 2.
+    // The bits the coarse shift clears are cleared by an AND, so that they
+    // need no reset net of their own.
+    est_raddr     <= o2_used;
+    o3_mode       <= o2_mode;
+    o3_edge       <= o2_edge;
+    o3_fine       <= o2_shift >= 3'd3 ? 2'(o2_shift - 3'd2) : 2'(o2_shift);
+    o3_part_i     <= {o2_shift >= 3'd3 ? wide_i[15:0] : wide_i[17:2], wide_i[1:0] & {2{o2_shift < 3'd3}}};
+    o3_part_q     <= {o2_shift >= 3'd3 ? wide_q[15:0] : wide_q[17:2], wide_q[1:0] & {2{o2_shift < 3'd3}}};
+    o3_sign_i     <= wide_i[19];
+    o3_sign_q     <= wide_q[19];
+    o3_force_i    <= o2_edge || over(wide_i[19:13], o2_shift);
+    o3_force_q    <= o2_edge || over(wide_q[19:13], o2_shift);
 
-    o4_used <= o3_used;
+    o4_used <= est_raddr;
     o4_mode <= o3_mode;
     o4_i    <= !o3_force_i ? fine_i
              : o3_edge ? $signed(edge_rdata[35:18]) : {o3_sign_i, {17{~o3_sign_i}}};
     o4_q    <= !o3_force_q ? fine_q
              : o3_edge ? $signed(edge_rdata[17:0]) : {o3_sign_q, {17{~o3_sign_q}}};
+
+    o5_used <= o4_used;
+    o5_mode <= o4_mode;
+    o5_i    <= o4_i;
+    o5_q    <= o4_q;
   end
 
   always_comb begin
@@ -660,11 +672,9 @@ module est_smooth (
   // bottom field, T1 antenna 1 moves it to the top and writes S1_1 into the
   // bottom, T2 antenna 0 writes {S1_1, h00, h01} and T2 antenna 1 the final
   // word. Every pass thus copies the bottom field it reads to the top, and the
-  // top field holds the S1 that a T2 pass combines with.
-  logic [107:0] rdata;
-
-  always_ff @(posedge clk)
-    rdata <= est_rdata;
+  // top field holds the S1 that a T2 pass combines with. The read data comes
+  // straight from the store's output registers, two cycles after est_raddr,
+  // and takes no register here.
 
   // (S1 + S2) / 2 rounds half up, (S1 - S2) / 2 rounds down. Neither
   // overflows, and each takes one carry chain.
@@ -672,39 +682,16 @@ module est_smooth (
   logic signed [18:0] sum_hi, sum_hq, dif_hi, dif_hq;
   s18_t               add_i, add_q, sub_i, sub_q;
 
-  assign s1_i   = $signed(rdata[107:90]);
-  assign s1_q   = $signed(rdata[89:72]);
-  assign sum_hi = 19'(s1_i) + 19'(o4_i) + 19'sd1;
-  assign sum_hq = 19'(s1_q) + 19'(o4_q) + 19'sd1;
-  assign dif_hi = 19'(s1_i) - 19'(o4_i);
-  assign dif_hq = 19'(s1_q) - 19'(o4_q);
+  assign s1_i   = $signed(est_rdata[107:90]);
+  assign s1_q   = $signed(est_rdata[89:72]);
+  assign sum_hi = 19'(s1_i) + 19'(o5_i) + 19'sd1;
+  assign sum_hq = 19'(s1_q) + 19'(o5_q) + 19'sd1;
+  assign dif_hi = 19'(s1_i) - 19'(o5_i);
+  assign dif_hq = 19'(s1_q) - 19'(o5_q);
   assign add_i  = 18'(sum_hi >>> 1);
   assign add_q  = 18'(sum_hq >>> 1);
   assign sub_i  = 18'(dif_hi >>> 1);
   assign sub_q  = 18'(dif_hq >>> 1);
-
-  logic         h_valid, h_last, h_final;
-  logic [10:0]  h_addr;
-  logic [143:0] h_word;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      h_valid <= 1'b0;
-      h_last  <= 1'b0;
-    end else begin
-      h_valid <= o4_valid;
-      h_last  <= o4_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    h_addr            <= o4_used;
-    h_final           <= o4_mode == 2'b11;
-    h_word[143:108]   <= rdata[71:36];
-    h_word[107:72]    <= rdata[35:0];
-    h_word[71:36]     <= {add_i, add_q};
-    h_word[35:0]      <= o4_mode[1] ? {sub_i, sub_q} : {o4_i, o4_q};
-  end
 
   // H WORD FORMAT
   // The exponent e is the number of bits above 13 that the widest of the
@@ -712,69 +699,78 @@ module est_smooth (
   // so its sign is the top bit of the shifted value and only 12 bits and the
   // rounding bit need a shift. That shift is split into a coarse one by 0 or
   // 3 and a fine one by 0 to 2, registered in between, because three-input
-  // selects map to two LUTs and wider ones to four.
-  logic [16:12] spread;                     // some component differs from its sign here
+  // selects map to two LUTs and wider ones to four. The bits that set e are
+  // found as the word is formed, so the coarse shift follows on the next
+  // cycle.
+  logic         h_valid, h_last, h_final;
+  logic [10:0]  h_addr;
+  logic [143:0] h_next, h_word;
+  logic [16:12] spread, h_spread;           // some component differs from its sign here
   logic [5:1]   needs;                      // e is at least the index
-  logic         e_valid, e_last, e_final, e_coarse;
-  logic [10:0]  e_addr;
-  logic [143:0] e_word;
-  logic [2:0]   e_exp;
-  logic [1:0]   e_fine;
+  logic         coarse;
+
+  assign h_next = {est_rdata[71:0], add_i, add_q, o5_mode[1] ? {sub_i, sub_q} : {o5_i, o5_q}};
 
   always_comb begin
     spread = '0;
     for (int k = 0; k < 8; k++)
       for (int b = 12; b <= 16; b++)
-        spread[b] = spread[b] | (h_word[126 - 18*k + b] ^ h_word[143 - 18*k]);
-    needs[5] = spread[16];
-    needs[4] = |spread[16:15];
-    needs[3] = |spread[16:14];
-    needs[2] = |spread[16:13];
-    needs[1] = |spread[16:12];
+        spread[b] = spread[b] | (h_next[126 - 18*k + b] ^ h_next[143 - 18*k]);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      h_valid <= 1'b0;
+      h_last  <= 1'b0;
+    end else begin
+      h_valid <= o5_valid;
+      h_last  <= o5_last;
+    end
   end
 
   always_ff @(posedge clk) begin
-    e_addr   <= h_addr;
-    e_word   <= h_word;
-    e_final  <= h_final;
-    e_coarse <= h_final && needs[3];
-    e_exp    <= needs[5] ? 3'd5 : needs[4] ? 3'd4 : needs[3] ? 3'd3 : needs[2] ? 3'd2 : needs[1] ? 3'd1 : 3'd0;
-    e_fine   <= needs[3] ? (needs[5] ? 2'd2 : needs[4] ? 2'd1 : 2'd0)
-                         : (needs[2] ? 2'd2 : needs[1] ? 2'd1 : 2'd0);
+    h_addr   <= o5_used;
+    h_final  <= o5_mode == 2'b11;
+    h_word   <= h_next;
+    h_spread <= spread;
+  end
+
+  always_comb begin
+    needs[5] = h_spread[16];
+    needs[4] = |h_spread[16:15];
+    needs[3] = |h_spread[16:14];
+    needs[2] = |h_spread[16:13];
+    needs[1] = |h_spread[16:12];
+    coarse   = h_final && needs[3];
   end
 
   // coarse shift, final words only, keeping the rounding bit below
   logic         f_valid, f_last, f_final;
   logic [10:0]  f_addr;
-  logic [143:0] f_word;
-  logic [7:0]   f_low;
+  logic [143:0] f_word;                     // bit 14 of a final component holds its rounding bit
   logic [2:0]   f_exp;
   logic [1:0]   f_fine;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       logic [17:0] x;
-      x = e_word[143 - 18*k -: 18];
-      f_word[143 - 18*k -: 18] <= e_coarse ? {x[17:14], x[16:3]} : x;
-      f_low[7 - k]             <= e_coarse && x[2];
+      x = h_word[143 - 18*k -: 18];
+      f_word[143 - 18*k -: 18] <= coarse ? {x[17:15], x[2], x[16:3]} : h_final ? {x[17:15], 1'b0, x[13:0]} : x;
     end
-    f_addr  <= e_addr;
-    f_final <= e_final;
-    f_exp   <= e_exp;
-    f_fine  <= e_fine;
+    f_addr  <= h_addr;
+    f_final <= h_final;
+    // needs is a thermometer code, e the number of its bits set
+    f_exp   <= {needs[4], needs[2] && !needs[4], (needs[1] && !needs[2]) || (needs[3] && !needs[4]) || needs[5]};
+    f_fine  <= needs[3] ? {needs[5], needs[4] && !needs[5]} : {needs[2], needs[1] && !needs[2]};
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      e_valid <= 1'b0;
-      e_last  <= 1'b0;
       f_valid <= 1'b0;
       f_last  <= 1'b0;
     end else begin
-      e_valid <= h_valid;
-      e_last  <= h_last;
-      f_valid <= e_valid;
-      f_last  <= e_last;
+      f_valid <= h_valid;
+      f_last  <= h_last;
     end
   end
 
@@ -788,7 +784,7 @@ module est_smooth (
       logic [14:0] half;                    // twice the value after the coarse shift
       logic [12:0] low, rounded;
       sign = f_word[143 - 18*k];
-      half = {f_word[139 - 18*k -: 14], f_low[7 - k]};
+      half = {f_word[139 - 18*k -: 14], f_word[140 - 18*k]};
       case (f_fine)
         2'd0:    low = half[12:0];
         2'd1:    low = half[13:1];
@@ -814,7 +810,10 @@ module est_smooth (
 
   always_ff @(posedge clk) begin
     est_addr  <= f_addr;
-    est_wdata <= f_final ? {mantissas, 1'b0, f_exp} : f_word[107:0];
+    // bit 3 of a final word is zero, cleared by an AND for the same reason
+    est_wdata[107:4] <= f_final ? mantissas : f_word[107:4];
+    est_wdata[3]     <= f_word[3] && !f_final;
+    est_wdata[2:0]   <= f_final ? f_exp : f_word[2:0];
   end
 
 `ifndef SYNTHESIS

@@ -68,8 +68,9 @@ of 512 words:
      - bin modulo 512
 
 Bin 768 would share word 256 of bank 2 with bin 1280, so it takes the free
-word 0 of bank 0. Each bank is read into its own register, which is cleared
-unless that bank was addressed, so the bank select is an OR.
+word 0 of bank 0. A bank that is not addressed clears its read through the
+block RAM's synchronous reset, so the bank select is an OR of the three RAM
+outputs into one register.
 
 Training detection
 ^^^^^^^^^^^^^^^^^^
@@ -265,8 +266,11 @@ The estimator raises ``est_req`` when it classifies a T1 candidate and holds it
 until ``est_done``. If the candidate's pair is not found the request stays up
 and the next candidate reuses it. Nothing is written before ``est_gnt``. The
 four forward passes write the store as scratch, by read-modify-write through
-the separate read port. The read of a bin is issued as the core delivers it,
-so its data meets the finished S three cycles later.
+the separate read port. The read of a bin is issued three cycles after the
+core delivers it. Its data arrives two cycles later from the store's output
+registers and goes into the sum, the difference and the H word register
+without a register of its own, so ``est_rdata`` must come straight from
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +368,8 @@ count it by synthesizing the unit with a registered stand-in for the core
 subtracted below) and place and route it out of context on the LFE5U-85F,
 CABGA381, grade 8, at 150 MHz with seed 1. The tools are Yosys 0.69
 (``synth_ecp5``) and nextpnr-ecp5 0.11, and ``tb/estimator/synth.sh`` makes
-both runs. The previous revision was measured the same way.
+both runs. The previous revision, with the multiplier registers already in
+the MULT18X18D, was measured the same way.
 
 .. list-table::
    :header-rows: 1
@@ -373,94 +378,106 @@ both runs. The previous revision was measured the same way.
      - Previous
      - Now
      - Change
-     - Multiplier registers in MULT18X18D
    * - LUT4
-     - 2,521
-     - 2,023
-     -
      - 2,030
+     - 2,010
+     - -1%
    * - CCU2C
-     - 514
+     - 367
      - 367
      -
-     - 367
    * - LUT4 + 2 x CCU2C
-     - 3,549
-     - 2,757
-     - -22%
      - 2,764
+     - 2,744
+     - -1%
    * - Flip-flops
-     - 2,266
-     - 2,523
-     - +11%
      - 2,428
+     - 1,799
+     - -26%
    * - MULT18X18D
      - 2
      - 2
      -
-     - 2
    * - EBR
      - 9
      - 9
      -
-     - 9
    * - Distributed RAM (16x4)
      - 36
      - 36
      -
-     - 36
    * - LUT slots after packing (with the stand-in)
-     - 4,056
-     - 3,144
-     - -22%
      - 3,151
-   * - Fmax, own paths
-     - 158.2 MHz
-     - 156.3 MHz
+     - 3,139
      -
+   * - Fmax, own paths
      - 164.6 MHz
+     - 165.4 MHz
+     -
 
 The LUT slots are read from ``nextpnr-ecp5 --pack-only`` on the stand-in
-netlist. Every carry chain costs about four slots beyond its CCU2C. On seeds 2
-and 3 the stand-in build reached 152.0 and 148.1 MHz before and 160.4 and
-160.3 MHz now. With ``--placer static`` it reached 148.9 and 160.2 MHz before
-and 172.5 and 170.0 MHz now on seeds 1 and 2.
+netlist. Every carry chain costs about four slots beyond its CCU2C. With
+``--placer static`` the stand-in build reached 168.3 MHz before and
+169.6 MHz now on seed 1. The worst own path on seed 1 now runs from an LS
+read register through the DC and d adder to the multiplier's second source
+(1.60 ns of logic and 4.08 ns of routing).
 
-The savings come from the following changes:
+Flip-flops limit the placement of the whole image more than LUTs, because
+all flip-flops of a logic tile share one clock and one set or reset net, and
+the two of a slice share one enable. The logic is kept small as follows:
 
 - The LS buffers, the training sequence table and the window buffer are
   addressed by bin. The used-index counter of the inverse pass, the
-  neighbour address and the tap offsets need no adder, and the LS bank
-  select is an OR of bank registers that are cleared when not addressed.
+  neighbour address and the tap offsets need no adder.
+- A block RAM read that is not needed is cleared by the RAM's synchronous
+  reset, which covers an LS bank that is not addressed and a window read
+  outside the window or while idle. The LS bank select is then an OR into
+  one register per antenna, and the window read takes a registered address
+  instead of a second data register.
 - The frame state keeps T1's count and that count plus N. The symbol index
   and the index less N then take one subtraction each, and every range test
-  on them is bit logic. This also shortens the previous worst own path.
+  on them is bit logic.
 - The training metric accumulates Re C + Im C and Re C - Im C and compares
   them with the threshold in bit logic, without absolute values or a sum.
 - The training signs are registered twice, to keep the block RAM output
-  delay off the product. Each stage of the product then puts both
-  components on one carry chain, and the sign is applied before the
-  saturation.
+  delay off the product. The sum and difference of the bin's components are
+  formed while the signs are read, and one carry chain then selects,
+  negates and saturates both parts, so the product takes one register stage
+  less than the signs. The capture's ``done`` takes one cycle more to keep
+  the classification latency, and the symbol count, training flag and input
+  shift are read from their holding registers.
 - The smoothstep runs on a quarter of its Q27 value with a rounding offset
   (42 bits instead of 45, and no rounding adder). DC and d share one carry
-  chain per component. The rounding constant and the guard's anchor go into
-  the one carry chain that adds the product, so the second rounding adder is
-  gone, and both components share that chain.
+  chain per component, and the first read of each pre-read pair waits in
+  the register that later holds DC and d. The rounding constant and the
+  guard's anchor go into the one carry chain that adds the product, and
+  both components share that chain.
 - The input shift, the output shift and the exponent shift are each split
   into a select of two or three inputs before a register and another after
   it, because Yosys maps a three-way select to two LUTs but a four-way one
   to four.
+- The edge RAM is addressed by antenna and used index and read without a
+  register. The store read address serves as its read address, and its
+  write address follows from ``pos``, because the inverse pass runs without
+  gaps.
 - The scratch words copy the bottom field to the top in every pass, which
-  removes the field select of the store writer.
+  removes the field select of the store writer. The store read data is
+  used without a register of its own, and the bits that set the exponent of
+  the final word are found as the H word is formed, so the coarse shift
+  follows the H word directly. One more register stage of the finished S,
+  the narrowest point of the path, keeps ``est_done`` on its cycle. The
+  rounding bit of a final component takes bit 14 of its shifted value,
+  which the mantissa does not use.
 - The inverse and forward inputs of the core are zero when idle and are
   combined by an OR.
 
-The added register stages delay the classification by 1 cycle and
-``est_done`` by 2, and account for most of the added flip-flops. The worst
-own path on seed 1 now runs from an LS buffer block RAM output to its bank
-register, with 4.26 ns from the clock to the output and 2.14 ns of routing.
-The previous revision has this path in the same form. The whole unit with
-the core of the working tree:
+The tracking unit keeps its bank registers in logic, because the static
+placer did not legalize the whole image with its banks cleared through the
+block RAM reset. The estimator's six LS banks and two window RAMs use that
+reset, and the whole image has not yet been placed with them.
+
+The whole unit with the core of the working tree, placed with
+``--placer static`` on seed 1:
 
 .. list-table::
    :header-rows: 1
@@ -471,6 +488,7 @@ the core of the working tree:
      - EBR
      - MULT18X18D
      - FF
+     - LUT slots
      - Fmax
    * - Budget per sector
      - 3,200
@@ -479,24 +497,29 @@ the core of the working tree:
      - 6 to 9
      -
      -
-   * - Estimator in all
-     - 5,177
-     - 1,688
-     - 15
-     - 14
-     - 6,091
-     - 143.1 MHz
-   * - Estimator in all, multiplier registers in MULT18X18D
-     - 4,156
+     -
+   * - Estimator in all, previous
+     - 4,150
      - 1,517
      - 16
      - 14
-     - 6,482
-     - 152.9 MHz
+     - 6,349
+     - 8,566
+     - 153.4 MHz
+   * - Estimator in all, now
+     - 4,131
+     - 1,517
+     - 16
+     - 14
+     - 5,720
+     - 8,555
+     - 149.7 MHz
 
-The worst path of the whole unit lies inside the core (stage 3 delay-line
-write data, 2.75 ns logic and 4.24 ns routing). The core still exceeds the
-unit's multiplier and LUT budget on its own.
+The worst path of the whole unit lies inside the core (stage 9 delay-line
+write data, 2.14 ns logic and 4.17 ns routing). On seed 2 the whole unit
+reached 154.0 MHz before and 154.1 MHz now. The core still exceeds the
+unit's multiplier and LUT budget on its own, and holds 3,921 of the unit's
+flip-flops.
 
 Verification
 ^^^^^^^^^^^^
@@ -523,5 +546,5 @@ Verification
 The bench does not yet exercise a grant held past the T1 job, one antenna's
 transform lost alone, or the 89.6 MHz symbol period, and no stimulus puts the
 training metric near its threshold. The stand-in build was placed and routed
-on seeds 1 to 3 with the default placer and on seeds 1 and 2 with the static
-one, and the whole unit on seed 1 only.
+on seed 1 with the default and the static placer, and the whole unit on
+seeds 1 and 2 with the static placer.
