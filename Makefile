@@ -94,6 +94,7 @@ gate:
 	bash tb/gate/cells.sh $(BUILD)/gate/cells
 	bash flow/gate_sim.sh link $(BUILD)/gate/link
 	bash flow/gate_sim.sh engine $(BUILD)/gate/engine
+	bash flow/gate_sim.sh tracker $(BUILD)/gate/tracker
 
 gate-top:
 	bash flow/gate_sim.sh top $(BUILD)/gate/top

@@ -152,10 +152,23 @@ not in function.
      - ``tb/transform/tb_engine.sv``
      - ``check_engine.py`` against the model, bit for bit
      - pass, 70 symbols, 0 failures
+   * - ``tracker``
+     - ``tb/tracker/tb_tracker.sv`` with ``GATE_LEVEL``, the first and the
+       reset stimulus of ``tb/tracker/run.sh``
+     - the bench's own comparison with the model, every output word and
+       every estimator read-back
+     - pass, 10,760 and 8,516 words (899 lost to the reset), 0 errors
    * - ``top`` (``darter_top``)
      - ``tb/gate/tb_top_smoke.sv``
      - ten checks, listed below
      - pass, 10 of 10 checks, 126 us simulated
+
+The tracking unit's stores instantiate DP16KD with the output register
+only under ``SYNTHESIS``, so the RTL benches never see them, and the
+``tracker`` run is the check of that branch. With a copy of the cell models
+whose DP16KD ignores REGMODE OUTREG (``GATE_MODELS``), the same run fails
+with 10,757 of 10,760 words wrong. The bench's pass timing and R10 count
+read the unit's own state and are left out at gate level.
 
 The top-level bench in ``tb/top`` reads nets inside generate blocks, which a
 flattened netlist does not have, so the top level has its own smoke bench.

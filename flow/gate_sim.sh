@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: flow/gate_sim.sh UNIT [OUT_DIR [synth]]    UNIT is link, engine or top
+# Usage: flow/gate_sim.sh UNIT [OUT_DIR [synth]]    UNIT is link, engine, tracker or top
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 unit=${1:?unit}
@@ -34,6 +34,14 @@ case $unit in
     bench=tb/transform/tb_engine.sv
     bench_top=tb_engine
     bench_rtl="rtl/darter_pkg.sv"
+    ;;
+  tracker)
+    top=tracker
+    rtl="rtl/darter_pkg.sv rtl/trk_tables.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_datapath.sv rtl/tracker.sv"
+    bench=tb/tracker/tb_tracker.sv
+    bench_top=tb_tracker
+    bench_rtl="rtl/darter_pkg.sv"
+    cflags="-DGATE_LEVEL"
     ;;
   top)
     top=darter_top
@@ -144,6 +152,17 @@ case $unit in
     (cd "$out" && "$out/obj/tb_engine" +stim=engine.stim +resp=engine.resp > sim.log 2>&1) \
       || { tail -20 "$out/sim.log"; echo "FAIL: simulation"; exit 1; }
     (cd "$out" && python3 "$root/tb/transform/check_engine.py" engine.stim engine.resp)
+    ;;
+  tracker)
+    PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus.txt" --expected "$out/expected.txt" \
+      --seed 1 --frames 2 --data 3 --late
+    PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_reset.txt" --expected "$out/expected_reset.txt" \
+      --seed 2 --frames 2 --data 2 --reset --overrun
+    "$out/obj/tb_tracker" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" +ready=50 +lag=0 \
+      > "$out/sim.log" 2>&1 || { tail -20 "$out/sim.log"; echo "FAIL: simulation"; exit 1; }
+    "$out/obj/tb_tracker" +stimulus="$out/stimulus_reset.txt" +expected="$out/expected_reset.txt" +ready=50 +overruns=1 \
+      > "$out/sim_reset.log" 2>&1 || { tail -20 "$out/sim_reset.log"; echo "FAIL: simulation after a reset"; exit 1; }
+    grep -h "^words" "$out/sim.log" "$out/sim_reset.log"
     ;;
   top)
     "$out/obj/tb_top_smoke" > "$out/sim.log" 2>&1 || true

@@ -105,8 +105,10 @@ module tb_tracker;
   // R10 CHECK
   // The unit's own assertion stops the run; this counts the same event for the summary.
   int r10_events = 0;
+`ifndef GATE_LEVEL
   always @(posedge clk)
     if (est_we && dut.h_busy) r10_events++;
+`endif
 
   // ESTIMATOR READ-BACK
   // Each write is joined by a read of the bin written four cycles earlier, as
@@ -139,6 +141,8 @@ module tb_tracker;
   int pass_count = 0;
   int pass_max = 0;
 
+  // The pass timing reads the unit's own state, which a netlist does not keep.
+`ifndef GATE_LEVEL
   always @(posedge clk) begin
     pass_cycles++;
     if (dut.pass == dut.PILOT_ISSUE && dut.position == 0 && dut.adv) pass_start = pass_cycles;
@@ -147,6 +151,7 @@ module tb_tracker;
       if (pass_cycles - pass_start > pass_max) pass_max = pass_cycles - pass_start;
     end
   end
+`endif
 
   // ESTIMATOR SIDE
   task automatic take_grant();

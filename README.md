@@ -212,8 +212,13 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   branch is checked by `tb/dsp` and the gate-level engine bench against the
   project's own cell model `sim/gate/MULT18X18D.v`, which was written from the
   cell's documented registers and has not been compared with hardware. The
-  tracking unit keeps its multiplier registers in the fabric, because inside
-  the cell they cost 7 to 17 MHz out of context.
+  tracking unit now uses the cell's registers too (69bf391), which cost it 7
+  to 17 MHz out of context in an earlier trial but take about 1,360
+  flip-flops per sector out of the fabric. Its stores instantiate DP16KD
+  directly with the output register (REGMODE OUTREG), checked the same way
+  against `sim/gate/DP16KD.v`. A 36-bit read sets OUTREG on both ports,
+  because which port's setting governs the DOA half in the device was not
+  found in the documents read.
 - **KI-CHAIN-ENDS:** the carry-chain rewrite relies on the CCU2C behaviour
   that Yosys and the project's cell model describe (a half with its propagate
   term at 0 gives its generate term as carry out, whatever the carry in), on
