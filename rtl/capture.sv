@@ -52,7 +52,6 @@ module capture #(
   // LANES
   logic [1:0]  third;                       // group of 4 bits at the head of the history, mod 3
   logic [2:0]  boundary;                    // trained bit offset, 0 to 5
-  logic [2:0]  shift;
   logic [5:0]  lane_word [4];
 
   always_ff @(posedge gear_clk or posedge gear_rst)
@@ -60,30 +59,47 @@ module capture #(
     else          third <= (third == 2'd2) ? 2'd0 : third + 2'd1;
 
   // Twelve bits arrive in three gear cycles. Words end 2 bits before the
-  // head after group 1 and at the head after group 2.
-  assign shift = (third == 2'd1 ? 3'd2 : 3'd0) + boundary;
-
+  // head after group 1 and at the head after group 2. Each lane counts the
+  // groups itself and registers its shift a cycle ahead, so that its word
+  // select sees only registers of its own lane. The shift therefore follows
+  // a boundary move one cycle late, and that word is among the two skipped.
   for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic [2:0] group;                      // one-hot third
+    logic [2:0] shift;
+
+    always_ff @(posedge gear_clk or posedge gear_rst)
+      if (gear_rst) group <= 3'b001;
+      else          group <= {group[1:0], group[2]};
+
+    always_ff @(posedge gear_clk)
+      shift <= (group[0] ? 3'd2 : 3'd0) + boundary;
+
     capture_lane u_lane (
       .pad(lane[l]), .eclk(eclk), .gear_clk(gear_clk), .ddr_rst(div_rst),
       .shift(shift), .word(lane_word[l]));
   end
 
-  logic        lane_strobe, word_strobe;
-  logic [23:0] gear_pair;                   // {ch0, ch1}
+  // The pair and its write strobe are registered once more before the
+  // gearbox FIFO, so that nothing but a register drives its write side.
+  logic        lane_strobe, word_strobe, write_valid;
+  logic [23:0] gear_pair, write_pair;       // {ch0, ch1}
   logic        pattern_seen;
+  logic        slip;
 
   always_ff @(posedge gear_clk or posedge gear_rst)
     if (gear_rst) begin
       lane_strobe <= 1'b0;
       word_strobe <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
       lane_strobe <= third != 2'd0;
       word_strobe <= lane_strobe;
+      write_valid <= word_strobe && aligned && !slip;
     end
 
   always_ff @(posedge gear_clk) begin
     gear_pair    <= {lane_word[0], lane_word[1], lane_word[2], lane_word[3]};
+    write_pair   <= gear_pair;
     pattern_seen <= {lane_word[0], lane_word[1]} == TRAIN_PATTERN
                  && {lane_word[2], lane_word[3]} == TRAIN_PATTERN;
   end
@@ -91,12 +107,13 @@ module capture #(
   // TRAINING
   // Each mismatch moves the boundary one bit. The two strobes after a move
   // are still in the pipeline with the old boundary, so they are skipped.
+  // Three gear cycles of words are in flight after a move, and any three
+  // cycles hold exactly two strobes.
   // train_req is a register of its own rather than the inverse of aligned,
   // because an inverter shared by the host's synchronizer and the training
   // enables was placed between the two, far from the pins.
   logic [4:0] match_count;
   logic [1:0] skip;
-  logic       slip;
   logic [7:0] realign_count;
 
   always_ff @(posedge gear_clk or posedge gear_rst)
@@ -159,8 +176,8 @@ module capture #(
   // in reset or clearing, and the word side starts a new stream after that.
   /* verilator lint_off PINCONNECTEMPTY */
   cdc_fifo #(.WIDTH(24), .DEPTH_LOG2(4)) u_gearbox_fifo (
-    .wr_clk(gear_clk), .wr_rst(gear_rst), .wr_valid(word_strobe && aligned && !slip),
-    .wr_ready(), .wr_data(gear_pair),
+    .wr_clk(gear_clk), .wr_rst(gear_rst), .wr_valid(write_valid),
+    .wr_ready(), .wr_data(write_pair),
     .rd_clk(word_clk), .rd_rst(word_rst), .rd_valid(rd_valid), .rd_ready(rd_ready),
     .rd_data(rd_data));
   /* verilator lint_on PINCONNECTEMPTY */

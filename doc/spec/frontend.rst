@@ -29,6 +29,16 @@ source, so the FIFO level stays where it started. If the FIFO runs empty the
 word side stops and waits for a new fill, so ``cap_valid`` is low for a few
 cycles.
 
+The lanes sit next to their pads, while the gearbox FIFO and the word side
+can be placed far from them on a full device. Every lane therefore has its
+own one-hot copy of the gear cycle count and registers its offset one cycle
+ahead, so its word select reads only the lane's own history and offset
+registers. The pair and its write strobe are registered once more before the
+gearbox FIFO, so only registers drive its write side. A pair is written four
+gear cycles after its last bits enter the history, one gear cycle (7.44 ns)
+later than before these registers were added. The words that are written,
+and every training and slip decision, are the same as before.
+
 Word boundary
 ^^^^^^^^^^^^^
 
@@ -45,11 +55,13 @@ and the boundary is trained on the converter's user test pattern, set over
 the configuration bus. The training rule and the handshake with the capture
 sequencer (``train_req``, ``aligned``) are in the interface note. The pattern
 gives lane words 111000, which match at exactly one of the six offsets. A
-mismatch moves the offset by one bit and skips the two words still in the
-pipeline, so a search takes at most 34 words (0.4 µs) once the converter
-sends the pattern. ``train_req`` is a flip-flop of its own, loaded with the
-inverse of ``aligned`` on the same edges, rather than an inverter after
-``aligned``. An inverter there served both the host's synchronizer and the
+mismatch moves the offset by one bit and skips the next two words. The
+lanes take up the new offset one gear cycle after the move, so the words of
+three gear cycles still carry the old one, and any three gear cycles hold
+exactly two words. A search takes at most 34 words (0.4 µs) once the
+converter sends the pattern. ``train_req`` is a flip-flop of its own, loaded
+with the inverse of ``aligned`` on the same edges, rather than an inverter
+after ``aligned``. An inverter there served both the host's synchronizer and the
 training enables, and was placed between the two, far from the pins.
 
 Slip detection
@@ -93,7 +105,8 @@ each can be reset alone.
 - Gear reset alone. The training state, the slip monitor and the write side
   of the gearbox FIFO clear. ``aligned`` drops and ``train_req`` rises, so the
   unit retrains. The gearbox FIFO is cleared as one unit, which loses the
-  words in it (up to 16), and the word side stops until new words arrive.
+  words in it (up to 16) and the pairs still in the capture's registers, and
+  the word side stops until new words arrive.
   The decimators keep their state.
 - Word reset alone. The word side, both decimators and the read side of the
   gearbox FIFO clear, and the FIFO is cleared as one unit. The unit stays
@@ -326,12 +339,18 @@ adds and the registered operand selects, are given for comparison.
      - MULT18X18D
      - EBR
      - FFs
-   * - capture
-     - 256 + 20 = 276
+   * - capture, before the lane registers
+     - 243 + 32 = 275
      - 6 DPR16X4
      - 0
      - 0
-     - 261
+     - 270
+   * - capture
+     - 252 + 32 = 284
+     - 6 DPR16X4
+     - 0
+     - 0
+     - 316
    * - ddc (each), before
      - 681 + 256 = 937
      - 0
@@ -386,6 +405,18 @@ adds and the registered operand selects, are given for comparison.
      - 6
      - 0
      - 3,230
+   * - capture and two ddc, synthesized together, before the lane registers
+     - 904 + 804 = 1,708
+     - 20 DPR16X4
+     - 6
+     - 0
+     - 2,614
+   * - capture and two ddc, synthesized together
+     - 912 + 804 = 1,716
+     - 20 DPR16X4
+     - 6
+     - 0
+     - 2,660
 
 That is 842 LUTs and 3 multipliers per antenna, against a budget of 1,100
 and 3. The first pass made the decimator 21% smaller and gave it 399 more
@@ -400,6 +431,13 @@ decimator reaches 174.6 MHz, against 181.8 MHz before. Both placements end in
 the same path, from a pre-add register through a MULT18X18D into its product
 register, and differ by 0.23 ns of routing.
 
+The lane registers of the capture (see "Capture") cost 9 LUT4 and 46
+flip-flops. The flip-flops are the 24-bit write register, its strobe, and per
+lane three for the gear cycle count and three for the offset. The low offset
+bit equals the low boundary bit in every lane, so Yosys keeps one of the four.
+After ``nextpnr-ecp5 --pack-only`` the capture with two decimators takes
+2,018 TRELLIS_COMB and 2,660 TRELLIS_FF, against 2,010 and 2,614 before.
+
 .. list-table::
    :header-rows: 1
 
@@ -413,21 +451,41 @@ register, and differ by 0.23 ns of routing.
      - 260.7 MHz
      - 248.6 MHz
      - 252.2 MHz
-   * - gear
+   * - gear, second pass
      - 180 MHz
      - 245.7 MHz
      - 243.3 MHz
      -
+   * - gear, before the lane registers
+     - 180 MHz
+     - 246.3 MHz
+     - 260.8 MHz
+     - 260.2 MHz
+   * - gear
+     - 180 MHz
+     - 286.9 MHz
+     - 281.5 MHz
+     - 272.9 MHz
    * - word, first pass
      - 120 MHz
      - 172.4 MHz
      - 171.2 MHz
      - 176.9 MHz
-   * - word
+   * - word, second pass
      - 120 MHz
      - 169.8 MHz
      - 175.3 MHz
      -
+   * - word, before the lane registers
+     - 120 MHz
+     - 243.7 MHz
+     - 243.3 MHz
+     - 245.3 MHz
+   * - word
+     - 120 MHz
+     - 241.8 MHz
+     - 249.0 MHz
+     - 230.9 MHz
    * - ddc alone, out of context, first pass
      - 150 MHz
      - 182.6 MHz
@@ -448,11 +506,21 @@ register, and differ by 0.23 ns of routing.
 ``place.sh`` runs the decimator alone with nextpnr's default seed and reports
 179.1 MHz (177.2 MHz after the first pass). Before the first pass the word
 clock reached 158.9, 155.3 and 151.7 MHz and the decimator alone 162.8 MHz.
-The second pass was placed with ``bash tb/frontend/place.sh 1 2``.
+The second pass was placed with ``bash tb/frontend/place.sh 1 2``, and the
+lane registers with ``bash tb/frontend/place.sh`` (seeds 1 to 3).
+
+With the lane registers the limiting gear paths are in the slip monitor
+(seed 1), from ``word`` to ``pattern_seen`` (seed 2) and from the write
+pointer of the gearbox FIFO to its RAM write enable (seed 3). Before, they
+were that FIFO path (seeds 1 and 3) and the slip monitor (seed 2). The word
+clock logic did not change. Its limiting path on every seed, before and
+after, runs from ``cap_ch0`` or ``cap_ch1`` through a decimator's mixer
+carry chain, so the spread of 231 to 249 MHz comes from placement.
 
 The paths between the gear and word clocks, which are the synchronizer
 inputs only, have routed delays of 0.91 to 1.13 ns against the 7.44 ns gear
-period (0.94 to 1.15 ns after the second pass). The same script packs a
+period (0.94 to 1.15 ns after the second pass, 0.92 to 1.18 ns with the
+lane registers). The same script packs a
 variant with the FCO pad also on an IDDRX2F and fails if nextpnr accepts it,
 so the training choice is revisited when the tools change.
 
