@@ -81,3 +81,33 @@ flip-flops legalized in minutes (`runs/pnr-trial.md`).
 ## Not checked in the second round
 
 Seeds beyond those listed, `--placer sa`, and any floorplan constraint.
+
+## Third round
+
+The multiplier registers of the tracking unit moved into the MULT18X18D
+(commit 69bf391, synthesis key `1856b1686779b44f`), which packs at 75,327
+TRELLIS_COMB (90%, of which 1,794 are the write ports of the 897 DPR16X4)
+and 65,249 TRELLIS_FF (78%). `make pnr SEED=1..3 PNR_ARGS=--timing-allow-fail`
+(static) entered `Strict legalising 76078 cells` after about ten minutes and
+were stopped after about 40 minutes in it, and `make pnr PLACER=heap`
+seed 1 was still in its main analytical placer after 50 minutes.
+
+To find which constraint keeps the strict legalizer from finishing, four
+variants of this netlist were placed with the same command and `--no-route`,
+seed 1. They change the function and serve the placement only.
+
+| Variant | COMB | FF | Strict legalization |
+|---|---|---|---|
+| every flip-flop's LSR and CE disconnected, so only the clock constrains a tile | 90% | 78% | not finished after 20 minutes |
+| as above, and every DPR16X4 replaced by four LUT4 on its read address | 87% | 78% | finished within 5 minutes |
+| only the DPR16X4 replaced | 87% | 78% | not finished after 16 minutes |
+| DPR16X4 kept, 1,800 LUT4 removed at random | 87% | 78% | not finished after 14 minutes |
+
+In an ECP5 logic tile every flip-flop shares one clock, one LSR net and the
+reset mode, the two flip-flops of a slice share their CE, and a DPR16X4 takes
+slices A and B for its LUTs and slice C for its write port. At 78% of the
+flip-flops the control sets alone stopped the legalizer even with 87% of the
+LUT slots, and without them the distributed RAM at 90% did. The next round
+therefore cut flip-flops: the tracking unit's stores read through the block
+RAM output registers and its narrower pipeline (7515835), the transform and
+timing units (abd47b2) and the estimator (efece1c), 8,528 flip-flops in all.

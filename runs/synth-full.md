@@ -216,3 +216,43 @@ was then taken back (commit 177fd90, synthesis key `0e20f379d153580c`),
 because the static placer could not legalize the block RAMs with it. The
 image packs at TRELLIS_FF 68,963 (82%) and TRELLIS_COMB 75,247 (89%), with
 208 DP16KD and 153 MULT18X18D.
+
+## After the fourth flip-flop pass
+
+Commit efece1c (synthesis key `91fa4009596b969c`), `make synth`, packed by
+the place-and-route runs of `runs/pnr-grade8.md`:
+
+```
+Info:     Total LUT4s:     74549/83640    89%
+Info:         logic LUTs:  42763/83640    51%
+Info:         carry LUTs:  26350/83640    31%
+Info:           RAM LUTs:   3624/10455    34%
+Info:          RAMW LUTs:   1812/20910     8%
+Info:      Total DFFs:     56721/83640    67%
+Info: 	              DP16KD:     208/    208   100%
+Info: 	          MULT18X18D:     153/    156    98%
+Info: 	          TRELLIS_FF:   56721/  83640    67%
+Info: 	        TRELLIS_COMB:   74642/  83640    89%
+```
+
+| Resource | 177fd90 | 69bf391 | efece1c | Device |
+|---|---|---|---|---|
+| TRELLIS_COMB | 75,247 | 75,327 | 74,642 | 83,640 |
+| TRELLIS_FF | 68,963 | 65,249 | 56,721 | 83,640 |
+| DP16KD | 208 | 208 | 208 | 208 |
+| MULT18X18D | 153 | 153 | 153 | 156 |
+
+The steps, each measured on its unit alone and passing its benches and the
+top-level bench bit for bit:
+
+| Commit | Change | Flip-flops |
+|---|---|---|
+| 69bf391 | tracking unit multipliers with their operand and product registers inside the MULT18X18D | -3,714 |
+| 7515835 | tracking unit stores read through the DP16KD output registers instead of cleared bank registers, used index in a RAM ring, narrower H and determinant registers | about -4,400 |
+| abd47b2 | transform twiddles load the multiplier operand registers directly, engine feed word, timing unit values taken from registers that still hold them | about -1,730 |
+| efece1c | estimator store writer, edge RAM read, LS product and banks | about -1,890 |
+
+The estimator's LS banks and window RAM now clear an unaddressed read
+through the DP16KD reset (34 block RAMs with a reset net in all). The block
+RAM group of the static placer legalized with them on every seed run
+(`runs/pnr-grade8.md`).
