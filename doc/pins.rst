@@ -217,11 +217,12 @@ link PLL.
 Status
 ------
 
-The plan is frozen once the first full placement of ``darter_top``
-succeeds. That has not happened yet. The full top level packs against the
-generated constraints file with every clock constraint taken, both PLLs
-placed and all four edge clock dividers allocated, but its logic does not
-yet fit the device. A reduced top level with the same ports, both PLLs, all
-four edge clocks and dividers, IDDRX2F on every converter lane and ODDRX2F
-on every link lane was placed and routed against the same file. Edge clock
+The plan is frozen. The whole ``darter_top`` of commit efece1c was placed
+against the generated constraints file on three seeds, with every clock
+constraint taken, both PLLs placed and all four edge clock dividers
+allocated (``runs/pnr-grade8.md``). Its routing is not finished, so a pin
+change can still be forced by routing, but none is planned. A reduced top
+level with the same ports, both PLLs, all four edge clocks and dividers,
+IDDRX2F on every converter lane and ODDRX2F on every link lane was placed
+and routed against the same file. Edge clock
 and divider allocation is in the clock and reset plan.

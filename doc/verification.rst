@@ -307,8 +307,8 @@ store overrun counters read zero over the host port, the estimator's 13,824
 H reads per sector return the word written, and no H write falls in a data
 symbol's reads. The first data symbol of a frame takes 161 to 175 us and the
 others 127 to 139 us. Line coverage of the RTL by ``short_qpsk`` is 92.6% of
-3,391 line points at c106983, 92.7% of 3,400 at f95399d and 92.6% of 3,575 at
-9e791b9. Files whose lines carry no Verilator coverage point
+3,391 line points at c106983, 92.7% of 3,400 at f95399d, 92.6% of 3,575 at
+9e791b9 and 92.8% of 3,574 at 7da2624. Files whose lines carry no Verilator coverage point
 (``reset_sync``, ``link_crc`` and the wrappers) are left out of the total.
 
 .. list-table::

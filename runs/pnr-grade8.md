@@ -111,3 +111,26 @@ LUT slots, and without them the distributed RAM at 90% did. The next round
 therefore cut flip-flops: the tracking unit's stores read through the block
 RAM output registers and its narrower pipeline (7515835), the transform and
 timing units (abd47b2) and the estimator (efece1c), 8,528 flip-flops in all.
+
+### The image of efece1c
+
+The netlist of efece1c (synthesis key `91fa4009596b969c`, TRELLIS_COMB
+74,642, 89%, and TRELLIS_FF 56,721, 67%) was placed with `flow/pnr.sh` and
+`--timing-allow-fail` (the command of `make pnr PNR_ARGS=--timing-allow-fail`),
+static placer, router1, one seed per run.
+
+| Seed | Placement | Routing |
+|---|---|---|
+| 1 | legalized (`Strict legalising 67646 cells`), routing started about 20 minutes after the start | after 7,576 s of router1, 165,683 arcs still queued and 1,000 iterations taking 156 s; stopped |
+| 2 | legalized, routing started about 20 minutes after the start | see below |
+| 3 | still in `Strict legalising 67646 cells` after 45 minutes; stopped | |
+| 4 | legalized | after 2,657 s of router1, 267,112 arcs queued and 1,000 iterations taking 172 s; stopped |
+
+Router2 on the placement of seed 1 (same command with `--router router2`)
+brought the overused wires from 131,882 to 69,385 in four iterations, after
+which they rose again to 85,191 at iteration 8; it was stopped there.
+
+This is the first time the whole image has been placed. Router1 queues
+352,561 arcs, and the 1,000-iteration batches, under 3 s each for the first
+hours, now take from 10 s to several minutes, which is the congestion of a
+device with 89% of its LUT slots in use.
