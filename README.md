@@ -18,9 +18,9 @@ the pin and bank plan (`doc/pins.rst`), the design review table
 
 ## Status
 
-Figures below come from the RTL of commit `177fd90` (the last functional RTL
-change; later commits change documents, records and one RTL comment) unless a
-line names another commit.
+Figures below come from the RTL of commit `7da2624` (the last functional RTL
+change; later commits change documents, records and the gate-level flow)
+unless a line names another commit.
 
 Met:
 
@@ -39,33 +39,37 @@ Met:
   112 MHz, against two symbol periods (228.6 us), three sectors in step.
 - No cell dropped with the three sectors in step (R9), no H write while a
   data symbol reads H (R10).
-- Line coverage of the RTL by the top-level bench: 92.9% of 3,629 line
+- Line coverage of the RTL by the top-level bench: 92.8% of 3,574 line
   points (target 90%, `make coverage`).
 - Every port has its pin and I/O standard, checked against the Trellis
   database (`tests/model/test_pins.py`).
 - Lint clean under the waivers of `flow/lint.vlt`, each with its reason.
-- Planted faults: all six rows of `tests/cases/mutants.csv` are caught (run
-  on 80199b5, whose RTL differs from 177fd90 only in the tracking unit's
-  store and the engine buffers, where no fault is planted).
-- Gate-level: the cell models match their RTL, and the link and an engine
-  pass their benches on the synthesized netlist with its carry chains
-  rewritten and its multiplier registers inside MULT18X18D (`make gate`).
-  The whole-top smoke run passes on the netlist of the image (`make
-  gate-top`, 10 checks), and its four-state run (`make xcheck`) finds none of
-  its 117 monitored control signals unknown from 22 to 70 us.
-- `.ci/run` (`make ci`) passed from a fresh clone at ad3b5cf with an empty
-  HOME and only the system paths, in 9 min 7 s on this machine while five
+- Planted faults: all six rows of `tests/cases/mutants.csv` are caught.
+- Gate-level: the cell models match their RTL, and the link, an engine and
+  the tracking unit pass their benches on the synthesized netlist with its
+  carry chains rewritten and its multiplier and block RAM registers inside
+  the cells (`make gate`). The whole-top smoke run passes on the netlist of
+  the image (`make gate-top`, 10 checks), and its four-state run (`make
+  xcheck`) finds none of its 117 monitored control signals unknown from 22
+  to 70 us.
+- `.ci/run` (`make ci`) passed from a fresh clone at 7da2624 with an empty
+  HOME and only the system paths, in 8 min 54 s on this machine while
   placements ran beside it.
 - The carry-chain rewrite of the synthesized netlist is proven equivalent to
-  the original by Yosys on the whole image (`make chain-equiv`, on the
-  netlist of dd2fbe0) and on a test case in CI (`make test-flow`).
+  the original by Yosys on the whole image (`make chain-equiv`, 534,595
+  signals, on the netlist of 7da2624) and on a test case in CI (`make
+  test-flow`).
+- The whole image places at full size: TRELLIS_COMB 74,642 of 83,640 (89%),
+  TRELLIS_FF 56,721 (67%), DP16KD 208 of 208, MULT18X18D 153 of 156 (RTL of
+  efece1c, `runs/pnr-grade8.md`).
 
 Open (details in the known issues):
 
-- The image fits the device at pack: TRELLIS_COMB 75,247 of 83,640 (89%),
-  TRELLIS_FF 68,963 (82%), DP16KD 208 of 208, MULT18X18D 153 of 156
-  (`runs/synth-full.md`). No routed placement of it exists yet, so timing
-  closure, the bitstream and the frozen pinout are open (KI-FIT).
+- No routed image of the whole design yet (KI-FIT). It places, but router1
+  had not finished after 3 h 32 min on the best seed (26,719 of 352,561 arcs
+  still queued), so routed timing on every clock, hold, the routed crossing
+  delays and the bitstream are open. The placer's own estimate before
+  routing was 46.5 MHz on `proc_clk` against 112 MHz.
 - Grade 7 and the noise-variance field are not started.
 
 ## Commands
@@ -79,9 +83,9 @@ Open (details in the known issues):
 | `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/`, then the carry-chain rewrite of `flow/chain_ends.py` |
 | `make chain-equiv` | Yosys proof that the rewritten netlist equals the synthesized one (about an hour) |
 | `make units` | out-of-context synthesis and timing of each processing unit |
-| `make pnr SEED=n [PLACER=heap]` | place, route and pack one seed (static placer unless told), with the timing verdict |
+| `make pnr SEED=n [PLACER=heap] [PNR_ARGS=--timing-allow-fail]` | place, route and pack one seed (static placer unless told), with the timing verdict; `PNR_ARGS` passes extra nextpnr options |
 | `make release` | tests, coverage, gate-level and four-state runs, and place and route on seeds 1 to 4, committed seed 1 |
-| `make gate`, `make gate-top` | cell-model checks and gate-level smoke runs of the link, an engine and the whole top |
+| `make gate`, `make gate-top` | cell-model checks and gate-level runs of the link, an engine, the tracking unit and the whole top |
 | `make xcheck` | four-state run of the top-level netlist in Icarus (about 1 h 45 min) |
 | `make coverage` | line coverage of the top-level bench, failing below 90% |
 | `make mutants` | every active planted fault, each on a copy of the tree |
@@ -95,62 +99,54 @@ content of its inputs changes.
 
 ## Resources
 
-Out-of-context synthesis and timing of each unit at 9e791b9, speed grade 8,
-150 MHz target for the processing units, seed 1 (LUTs are LUT4 + 2 x CCU2C;
-`make units`, `runs/units-ooc.md`).
+Out-of-context synthesis and timing of the processing units, speed grade 8,
+150 MHz target, each row from the unit's own runs at the commit it names
+(LUTs are LUT4 + 2 x CCU2C; `make units`, `runs/units-ooc.md` and the unit
+sections of `doc/spec/`).
 
-| Unit | Instances | LUTs each | FF each | EBR each | MULT18 each | Fmax MHz |
-|---|---|---|---|---|---|---|
-| Decimator | 6 | 702 | 1,485 | 0 | 3 | 182 |
-| Timing unit | 3 | 1,931 | 2,090 | 5 | 4 | 157 |
-| Transform engine | 2 | 4,763 | 4,967 | 22 | 12 | 156 |
-| Estimator | 3 | 7,146 | 6,993 | 16 | 14 | 149 |
-| Tracking unit | 3 | 8,275 | 8,715 | 32 | 19 | 146 |
-| Link | 1 | 1,606 | 1,509 | 2 | 0 | 172.2 proc, 193.7 link gear |
+| Unit | Instances | Commit | LUTs each | FF each | EBR each | MULT18 each | Fmax MHz |
+|---|---|---|---|---|---|---|---|
+| Decimator | 6 | 80199b5 | 707 | 1,169 | 0 | 3 | 267.3 and 272.6, seeds 1 and 2, measured before its even-output line moved to distributed RAM |
+| Timing unit | 3 | abd47b2 | 1,908 | 1,499 | 5 | 4 | 178.6 to 186.4, seeds 1 to 3 |
+| Transform engine | 2 | abd47b2 | 4,751 | 4,214 | 22 | 12 | 164.1 and 164.3, seeds 1 and 2 |
+| Estimator | 3 | efece1c | 7,165 | 5,720 | 16 | 14 | 149.7 and 154.1, seeds 1 and 2 |
+| Tracking unit | 3 | 7515835 | 8,148 | 5,635 | 32 | 19 | 128.8 and 128.0, seeds 1 and 2, heap placer |
+| Link | 1 | 9e791b9 | 1,606 | 1,509 | 2 | 0 | 172.2 proc, 193.7 link gear |
 
-Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
-(`runs/synth-full.md`): TRELLIS_COMB 79,613 of 83,640 (95%), TRELLIS_FF
-75,399 (90%), DP16KD 208 of 208, MULT18X18D 153 of 156.
+Whole image after packing at efece1c (`runs/synth-full.md`): TRELLIS_COMB
+74,642 of 83,640 (89%), TRELLIS_FF 56,721 (67%), DP16KD 208 of 208,
+MULT18X18D 153 of 156.
 
 ## Known issues
 
-- **KI-FIT: no routed image yet.** The image packs at 89% of the LUT slots
-  and 82% of the flip-flops (commit 177fd90), with every block RAM and 153 of
-  156 multipliers in use, after area passes that took it from 110,678 LUT
-  slots and 171 multipliers, a post-synthesis rewrite of the carry chains'
-  ends (4,996 LUT slots that nextpnr spent on feed cells) and flip-flop
-  passes (75,399 to 68,963). It has not been placed and routed to the end, so
-  timing closure on grade 8 (every clock, hold, four seeds), the bitstream,
-  the routed crossing delays, the placement picture and the frozen pinout
-  are all missing. Every placer run on the whole image so far either stayed
-  in its strict legalization for hours or, with the block RAMs cleared
-  through their resets, never finished its analytical phase
-  (`runs/pnr-grade8.md`). Reduced trial netlists (sector C's estimator and
-  tracking unit removed) placed and routed: at 88% of the LUT slots and 66%
-  of the flip-flops they reached 91.6 MHz on `proc_clk`, 78.9 MHz on
-  converter C's word clock and 106.8 MHz on gear clock 1, and at 74% every
-  clock but `proc_clk` (78.3 MHz, limited by the synchronized `proc_rst`),
-  each limited by cross-device routes (`runs/pnr-trial.md`). The reset, the
-  engine kill logic and the decimator multipliers behind those paths have
-  since been changed: the same reduction of the RTL of 177fd90 (70% of the
-  LUT slots, 65% of the flip-flops) placed and routed in 76 minutes with every word clock
-  passing, `proc_clk` at 87.1 MHz (a tracking-unit multiplier placed across
-  the device) and gear clocks 1 and 2 at 118.2 and 125.0 MHz against 134.4,
-  no hold violation. At least 5,000
-  fewer LUT slots, or placement help such as per-sector regions, look needed
-  before the whole image legalizes.
+- **KI-FIT: no routed image yet.** The whole image now places: at efece1c it
+  packs at 89% of the LUT slots and 67% of the flip-flops, with every block
+  RAM and 153 of 156 multipliers in use, and the static placer legalized it
+  on seeds 1, 2 and 4 (seed 3 stayed in its strict legalization). It had
+  stalled there at 78% and more of the flip-flops, because every flip-flop
+  of a logic tile shares one clock and one set/reset net; placement variants
+  legalized only with both the control sets and the distributed RAM taken
+  out (`runs/pnr-grade8.md`). Routing is the open part. Router1 on seed 2
+  had 26,719 of its 352,561 arcs still queued after 3 h 32 min, falling by
+  about 250 a minute, when the run was stopped, and router2 diverged after
+  four iterations. So timing closure on grade 8 (every clock, hold, four
+  seeds), the routed crossing delays and the bitstream are still missing.
+  The placer's estimate on seed 2 before routing was 46.5 MHz on `proc_clk`
+  and 89.0 to 125.8 MHz on the gear clocks against 134.4. Reduced trials at
+  70% to 88% of the LUT slots routed in one to two hours
+  (`runs/pnr-trial.md`); the last one reached 87.1 MHz on `proc_clk`. Fewer
+  LUT slots, which congest the routing at 89%, or per-unit placement
+  regions are the next levers.
 - **KI-EBR:** 208 block RAMs, the whole device, against the release
   ceiling of 180 (review row R8).
-- **KI-UNIT-FMAX:** out of context at 150 MHz, seed 1, on the RTL of
-  177fd90 the estimator reaches 153.4 MHz (static placer) and the tracking
-  unit 131.3 MHz (heap placer), below the 150 MHz that leaves a third of
-  margin over 112 MHz. The tracking unit's worst path runs through the
-  slicer's overflow logic with 6.1 of its 7.6 ns in routing; it reached
-  145.7 MHz on the same seed before the flip-flop pass, and figures moved by
-  10 to 20 MHz between seeds and between functionally equal netlists during
-  the area passes. The static placer does not settle the tracking unit alone
-  (its RAM group still 34% overlapping after 7,700 iterations), so that run
-  was stopped, and only seed 1 was run.
+- **KI-UNIT-FMAX:** out of context at 150 MHz the tracking unit reaches
+  128.8 and 128.0 MHz on seeds 1 and 2 (heap placer, RTL of 7515835; the
+  static placer does not settle it alone), below the 150 MHz that leaves a
+  third of margin over 112 MHz. The estimator reaches 149.7 and 154.1 MHz
+  (static, seeds 1 and 2, efece1c), the transform engine 164.1 and 164.3 MHz
+  and the timing unit 178.6, 186.4 and 180.6 MHz (static, seeds 1 to 3,
+  abd47b2). Figures move by 10 to 20 MHz between seeds and between
+  functionally equal netlists.
 - **KI-NO-RW-CHECK:** the tracking unit's stores, the estimator's buffers,
   the transform delay lines, the timing unit's two correlator lines and the
   link's cell RAM are marked `no_rw_check`, so a read and a write of one
@@ -175,9 +171,12 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   with no signal-quality check it locks on noise until its sync timeout.
 - **KI-4STATE:** the four-state run of the synthesized netlist (Icarus,
   every flip-flop and RAM unknown at power-up) shows all 117 monitored
-  signals known from 22 to 70 us (again on the RTL of 177fd90), but it stops before
-  the converter domains leave reset, so the capture, decimator and later
-  units are not seen leaving reset with unknown state. The tracking unit's
+  signals known from 22 to 70 us (again on the RTL of 7da2624), but it stops
+  before the converter domains leave reset, so the capture, decimator and
+  later units are not seen leaving reset with unknown state. The capture's
+  per-lane shift registers have no reset and are unknown until the gear
+  clock has run a cycle; only strobed words, which come later, read them.
+  The tracking unit's
   RAM delays read a never-written word until they fill, which the model
   treats as unknown although configuration loads it with zero, so a longer
   run would show those outputs unknown after reset. Icarus cannot read
@@ -224,6 +223,15 @@ Whole image after `nextpnr-ecp5 --pack-only` at 9e791b9
   term at 0 gives its generate term as carry out, whatever the carry in), on
   which nextpnr's own feed-in cell relies too. It is proven on the netlist,
   not on a device. The out-of-context unit runs do not use it.
+- **KI-OUTREG-TIMING:** nextpnr-ecp5 0.11.1 reports a DP16KD output with
+  the clock-to-output of an unregistered read (4.10 ns at grade 8) also when
+  the port uses its output register, for which the Trellis timing database
+  gives 0.68 to 0.72 ns. Paths behind the tracking unit's stores are
+  therefore reported about 3.4 ns longer than they are, so the unit takes
+  every store word into a register before any logic. A netlist pass that
+  moved the registers behind other block RAMs into their output registers
+  was tried on the transform engine out of context (reported 170.4 -> 99.7
+  MHz, the same false delay) and not kept.
 - **KI-DOPPLER:** the channel model uses a 2 Hz Doppler spread. At 4 Hz the
   decision-directed tracking falls behind within a 46-symbol frame.
 - **KI-EVM-ABS:** absolute 256-QAM EVM at 30 dB is about -17.6 dB pooled,

@@ -122,7 +122,7 @@ static placer, router1, one seed per run.
 | Seed | Placement | Routing |
 |---|---|---|
 | 1 | legalized (`Strict legalising 67646 cells`), routing started about 20 minutes after the start | after 7,576 s of router1, 165,683 arcs still queued and 1,000 iterations taking 156 s; stopped |
-| 2 | legalized, routing started about 20 minutes after the start | see below |
+| 2 | legalized, routing started about 20 minutes after the start | after 12,702 s (3 h 32 min) of router1, 26,719 arcs still queued, falling by about 250 a minute; stopped there |
 | 3 | still in `Strict legalising 67646 cells` after 45 minutes; stopped | |
 | 4 | legalized | after 2,657 s of router1, 267,112 arcs queued and 1,000 iterations taking 172 s; stopped |
 
@@ -134,3 +134,48 @@ This is the first time the whole image has been placed. Router1 queues
 352,561 arcs, and the 1,000-iteration batches, under 3 s each for the first
 hours, now take from 10 s to several minutes, which is the congestion of a
 device with 89% of its LUT slots in use.
+
+The placer's estimate for seed 2 before routing, from its log (an estimate
+from the delay model, not a routed figure):
+
+```
+'$glbnet$link_gear_clk': 124.44 MHz (FAIL at 134.41 MHz)
+'$glbnet$adc2_fco$TRELLIS_IO_IN': 136.44 MHz (PASS at 89.61 MHz)
+'$glbnet$gear_clk[2]': 111.84 MHz (FAIL at 134.41 MHz)
+'$glbnet$adc1_fco$TRELLIS_IO_IN': 106.11 MHz (PASS at 89.61 MHz)
+'$glbnet$gear_clk[1]': 89.01 MHz (FAIL at 134.41 MHz)
+'$glbnet$adc0_fco$TRELLIS_IO_IN': 113.19 MHz (PASS at 89.61 MHz)
+'$glbnet$gear_clk[0]': 125.80 MHz (FAIL at 134.41 MHz)
+'$glbnet$proc_clk': 46.45 MHz (FAIL at 112.01 MHz)
+'$glbnet$ref_clk$TRELLIS_IO_IN': 112.73 MHz (PASS at 44.80 MHz)
+```
+
+Router1 progress on seed 2 (iterations, arcs routed and ripped up in the
+batch, arcs still queued, seconds since routing started):
+
+```
+Info:     160000 |    25169     134566 |  178   821 |    247406|       2.70     274.03|
+Info:     571000 |   160208     404903 |  381   619 |    131628|       4.28    3416.82|
+Info:    1080000 |   377722     688599 |  496   504 |     70647|       5.61    6477.13|
+Info:    1470000 |   560277     892577 |  504   496 |     39630|       6.89    9843.85|
+Info:    1758000 |   700897    1039445 |  497   503 |     26719|       7.10   12701.88|
+```
+
+The RTL of 7da2624 (synthesis key `b2100e8c007e3b96`, TRELLIS_COMB 74,636,
+89%, TRELLIS_FF 56,859, 67%) was run the same way with `make pnr SEED=1..3
+PNR_ARGS=--timing-allow-fail`. Seed 1 placed and had 178,131 arcs queued
+after 7,029 s of router1, when it was stopped. Seeds 2 and 3 stayed in
+`Strict legalising 67782 cells` for 40 minutes and were stopped.
+
+Density pictures of the four placed runs, from `flow/placement_png.py
+--svg` on nextpnr's `--placed-svg` (used bels per tile; the picture names no
+cells, so it is not coloured by unit): `pnr-full-efece1c-s1-placement.png`,
+`pnr-full-efece1c-s2-placement.png`, `pnr-full-efece1c-s4-placement.png`
+and `pnr-full-7da2624-s1-placement.png`. Every logic tile is in use.
+
+## Not checked in the third round
+
+No run finished routing, so there is no routed Fmax, hold figure, crossing
+delay, bitstream or picture coloured by unit of the whole image. Seeds
+beyond those listed, the heap placer on the netlists of efece1c and
+7da2624, and floorplan constraints were not tried.

@@ -256,3 +256,12 @@ The estimator's LS banks and window RAM now clear an unaddressed read
 through the DP16KD reset (34 block RAMs with a reset net in all). The block
 RAM group of the static placer legalized with them on every seed run
 (`runs/pnr-grade8.md`).
+
+`make chain-equiv` on the netlist of 7da2624 (synthesis key
+`b2100e8c007e3b96`) proved the rewritten netlist equal to Yosys's:
+
+```
+Found 534595 $equiv cells in equiv:
+  Of those cells 534595 are proven and 0 are unproven.
+  Equivalence successfully proven!
+```
