@@ -18,9 +18,8 @@ the pin and bank plan (`doc/pins.rst`), the design review table
 
 ## Status
 
-Figures below come from the RTL of commit `7da2624` (the last functional RTL
-change; later commits change documents, records and the gate-level flow)
-unless a line names another commit.
+Figures below come from commit `7da2624` (later commits change documents
+and records only) unless a line names another commit.
 
 Met:
 
