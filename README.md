@@ -231,6 +231,14 @@ MULT18X18D 153 of 156.
   moved the registers behind other block RAMs into their output registers
   was tried on the transform engine out of context (reported 170.4 -> 99.7
   MHz, the same false delay) and not kept.
+- **KI-SCHEDULE:** three area changes rest on schedules that the benches
+  cover but no assertion checks. The estimator's edge RAM takes its write
+  address as pos - 4 or pos - 5, which holds only while the inverse pass
+  runs without gaps. The timing unit's `ts_*` outputs are steady only in the
+  cycle `ts_valid` marks, which is the only cycle the engines read them.
+  The estimator reads the tracking unit's store word through the store's
+  two-way select into a carry chain in the same cycle, a path between the
+  units that only a routed image times.
 - **KI-DOPPLER:** the channel model uses a 2 Hz Doppler spread. At 4 Hz the
   decision-directed tracking falls behind within a 46-symbol frame.
 - **KI-EVM-ABS:** absolute 256-QAM EVM at 30 dB is about -17.6 dB pooled,
