@@ -154,10 +154,7 @@ case $unit in
     (cd "$out" && python3 "$root/tb/transform/check_engine.py" engine.stim engine.resp)
     ;;
   tracker)
-    PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus.txt" --expected "$out/expected.txt" \
-      --seed 1 --frames 2 --data 3 --late
-    PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_reset.txt" --expected "$out/expected_reset.txt" \
-      --seed 2 --frames 2 --data 2 --reset --overrun
+    bash tb/tracker/stimulus.sh "$out"
     "$out/obj/tb_tracker" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" +ready=50 +lag=0 \
       > "$out/sim.log" 2>&1 || { tail -20 "$out/sim.log"; echo "FAIL: simulation"; exit 1; }
     "$out/obj/tb_tracker" +stimulus="$out/stimulus_reset.txt" +expected="$out/expected_reset.txt" +ready=50 +overruns=1 \

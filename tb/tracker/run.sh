@@ -4,9 +4,7 @@ cd "$(dirname "$0")/../.."
 out=${1:-build/tracker/tb}
 mkdir -p "$out"
 
-PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus.txt" --expected "$out/expected.txt" --seed 1 --frames 2 --data 3 --late
-PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_reset.txt" --expected "$out/expected_reset.txt" \
-  --seed 2 --frames 2 --data 2 --reset --overrun
+bash tb/tracker/stimulus.sh "$out"
 
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_tracker -Mdir "$out/obj" -o tb_tracker \
