@@ -9,6 +9,8 @@ LPF := constraints/darter.lpf
 SPEED ?= 8
 SEED ?= 1
 PLACER ?= static
+# router1 or router2 (router2 takes --threads in PNR_ARGS).
+ROUTER ?= router1
 # Extra nextpnr options, e.g. --timing-allow-fail to keep the routed outputs
 # of a run that misses its clocks.
 PNR_ARGS ?=
@@ -25,7 +27,7 @@ hash = $(shell (cat $(1); $(2)) | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call hash,$(RTL) $(PRIMS) flow/synth.sh flow/chain_ends.py flow/unit_utilization.py,yosys -V)
 SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST := $(SYNTH_DIR)/$(TOP).json
-PNR_KEY := $(call hash,$(LPF) flow/pnr.sh,echo $(SYNTH_KEY) $(SPEED) $(PLACER) $(PNR_ARGS); nextpnr-ecp5 --version 2>&1)
+PNR_KEY := $(call hash,$(LPF) flow/pnr.sh,echo $(SYNTH_KEY) $(SPEED) $(PLACER) $(ROUTER) $(PNR_ARGS); nextpnr-ecp5 --version 2>&1)
 PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
 
 .PHONY: test test-model test-flow test-units test-top lint synth chain-equiv pnr pnr-smoke release units clean ci mutants gate gate-top xcheck coverage
@@ -77,7 +79,7 @@ pnr: $(PNR_DIR)/s$(SEED)/report.txt
 	$(PYTHON) flow/pnr_report.py --verdict $(PNR_DIR)/s$(SEED)
 
 $(PNR_DIR)/s%/report.txt: $(NETLIST)
-	bash flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)/s$* $* $(SPEED) $(PLACER) $(PNR_ARGS)
+	bash flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)/s$* $* $(SPEED) $(PLACER) $(ROUTER) $(PNR_ARGS)
 	$(PYTHON) flow/pnr_report.py $(PNR_DIR)/s$* > $@.tmp
 	mv $@.tmp $@
 

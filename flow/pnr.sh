@@ -6,7 +6,8 @@ out=$3
 seed=$4
 speed=$5
 placer=$6
-shift 6
+router=$7
+shift 7
 
 # HeAP gives up on a cell after a fixed number of attempts, which the last
 # cells of a full device exceed, so the limit is lifted.
@@ -15,13 +16,17 @@ case $placer in
   heap)   placer_options="--placer heap --placer-heap-cell-placement-timeout 0" ;;
   *)      echo "pnr.sh: unknown placer $placer" >&2; exit 2 ;;
 esac
+case $router in
+  router1|router2) ;;
+  *) echo "pnr.sh: unknown router $router" >&2; exit 2 ;;
+esac
 
 rm -rf "$out"
 mkdir -p "$out"
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
   --json "$json" --lpf "$lpf" --seed "$seed" \
-  $placer_options --router router1 \
+  $placer_options --router "$router" \
   --report "$out/report.json" --textcfg "$out/darter.config" \
   --placed-svg "$out/placed.svg" --write "$out/routed.json" \
   -l "$out/pnr.log" -q "$@"
