@@ -29,6 +29,16 @@ USED = re.compile(r'<rect x="([\d.]+)" y="([\d.]+)"[^>]*fill="#FF8080"')
 TILE = 50.0
 
 
+def unit_of(name):
+    """Unit a cell belongs to: its first scope, or the first two when the first is a generate scope."""
+    parts = name.split(".")
+    if len(parts) < 2:
+        return ""
+    if parts[0].startswith("g_") and len(parts) > 2:
+        return f"{parts[0]}.{parts[1]}"
+    return parts[0]
+
+
 def main_svg(svg, png):
     """Density of used bels per tile from nextpnr's --placed-svg, which names no cells."""
     counts = {}
@@ -69,12 +79,12 @@ def main():
         match = BEL.match(bel) if bel else None
         if not match:
             continue
-        head = re.sub(r"\[\d+\]$", "", name.split(".", 1)[0]) if "." in name else ""
+        head = unit_of(name)
         heads[head] = heads.get(head, 0) + 1
         placed.append((int(match.group(1)), int(match.group(2)), head))
     if not placed:
         sys.exit("no placed cells in the netlist")
-    units = sorted(h for h, n in heads.items() if h and n >= 20)
+    units = sorted(h for h, n in heads.items() if h and n >= 2000)
     colour = {u: PALETTE[i % len(PALETTE)] for i, u in enumerate(units)}
     width = (max(x for x, _, _ in placed) + 2) * SCALE
     height = (max(y for _, y, _ in placed) + 2) * SCALE
