@@ -179,3 +179,116 @@ No run finished routing, so there is no routed Fmax, hold figure, crossing
 delay, bitstream or picture coloured by unit of the whole image. Seeds
 beyond those listed, the heap placer on the netlists of efece1c and
 7da2624, and floorplan constraints were not tried.
+
+## Fourth round: placement options against router time (7da2624)
+
+Same netlist as above (RTL of 7da2624, synthesis key `b2100e8c007e3b96`,
+TRELLIS_COMB 74,636, 89%, TRELLIS_FF 56,859, 67%), all runs with
+`--timing-allow-fail`, one seed per nextpnr process, up to eleven side by
+side. Commands: `make pnr SEED=n [PLACER=heap] PNR_ARGS="--timing-allow-fail
+[--no-tmdriv]"`; `ROUTER=router2` (new in this round) selects router2.
+No run finished routing. Every run below was stopped at the end of the
+round; the queue figures are from the last progress line of each log.
+
+| Placer | Timing-driven placement | Seed | Placed | Placer's `proc_clk` estimate (MHz) | Router1 arcs queued (of 352,630) after seconds of routing |
+|---|---|---|---|---|---|
+| static | yes | 1 | yes | 56.63 | 202,408 after 3,425; stopped early |
+| static | yes | 4 | yes | 72.20 | 74,200 after 15,992 |
+| static | yes | 5 | yes | 59.34 | 80,371 after 15,898 |
+| static | yes | 6 | yes | 57.79 | 210,598 after 4,558; stopped early |
+| heap | yes | 1 | yes | 62.78 | 201,398 after 3,105; stopped early |
+| heap | yes | 2 | yes | 64.54 | 77,479 after 15,354 |
+| heap | yes | 3 | yes | 65.86 | 96,114 after 13,995 |
+| heap | yes | 4 | yes | 64.03 | 213,159 after 2,800; stopped early |
+| heap | no | 1 | yes | 58.23 | 286,072 after 1,246, 1,000 iterations taking 9 to 184 s; stopped early |
+| static | no | 1 | yes | 62.32 | 108,756 after 11,738 |
+| static | no | 4 | still in `Strict legalising 67782 cells` after 25 minutes; stopped | | |
+| static | no | 5 | yes | 56.61 | 65,666 after 13,970 |
+| static | no | 6 | yes | 56.39 | 78,139 after 11,866 |
+| static | no | 7 | yes | 58.88 | 300,035 after 2,114, 1,000 iterations taking 321 s; stopped early |
+| static | no | 8 | yes | 58.65 | 88,513 after 10,569 |
+
+For comparison, router1 on efece1c seed 2 (third round) had 131,628 arcs
+queued after 3,417 s and 26,719 after 12,702 s. At comparable times the best
+run of this round (static, no timing-driven placement, seed 5: 129,570 after
+2,773 s, 101,307 after 6,079 s, 65,666 after 13,970 s) was as fast at first
+and then slower, so none of these placements would have finished in the
+time that seed needed. Without timing-driven placement the static placer's
+runs reached the same queue length sooner in their first hour (seed 5:
+156,293 after 1,395 s, against 223,478 after 1,148 s and 175,301 after
+3,321 s for the timing-driven seed 5), but the advantage shrank later. The
+heap placer, not tried at full size before, legalized every seed tried
+(four of four) in about 15 minutes; its estimates are 62.8 to
+65.9 MHz on `proc_clk`, its router1 progress is in the range of the static
+runs.
+
+### Router2
+
+- Router2 with `--router2-alt-weights --threads 3` (static seed 1): overused
+  wires 84,224, 77,471, 73,313, 70,362, 68,919, 67,546, 67,314 in
+  iterations 1 to 7; stopped.
+- Router2 with default weights and `--threads 2` on the same placement
+  (nextpnr's `--write` output of a `--no-route` run, reloaded with
+  `--no-pack --no-place`; the design's stored `router` setting had to be
+  changed to `router2`, because a setting stored in the JSON overrides the
+  command line): 130,787, 89,408, 71,229, 63,920, 62,885 in iterations 1 to 5,
+  then 64,340, 68,809, 74,841, 80,415 in iterations 6 to 9; stopped.
+- The same on the heap placement of seed 1: 133,114, 90,833, 71,897, 64,521,
+  63,394, then 66,003 and 70,155; stopped.
+
+Router2 turns back up after iteration 5 on every placement tried, which the
+third round had also seen.
+
+### Where the congestion is
+
+Router2's heat map after its second iteration (`--router2-heatmap`, static
+seed 1) puts overuse on every kind of general wire (length 1, 2 and 6, both
+directions), not on the block RAM, multiplier or I/O wires. Summed over
+blocks of 8 by 6 tiles it is spread over the whole device, about twice as
+high in the middle columns as at the edges; no small area stands out. The
+nets with the most overused wires are the constant nets (`$PACKER_GND_NET`
+618, `$PACKER_VCC_NET` 245), then the tracking units' `phase[0]`, `phase[1]`
+and `datapath.adv` (135 to 317 each) and the units' reset nets (`unit_rst`,
+`engine_rst`, `word_rst`, 112 to 202), but the forty worst nets together
+hold about 3% of the 215,336 summed overuse. The congestion is that of a
+device with 89% of its LUT slots in use, not of a few nets.
+
+Spans of the high-fanout nets in the static seed 1 placement (Manhattan
+distance in tiles from the driver to its farthest sink, computed from the
+placed netlist): `g_engine[0].engine_rst` and `g_engine[1].engine_rst`
+(1,131 and 1,133 sinks) 125 and 127 across a device of 126 by 95 tiles,
+`word_rst[1]` and `word_rst[2]` (1,066 sinks each) 130 and 129, `por_rst`
+124, the `datapath.adv` of sectors A and C (about 2,110 sinks each, a
+register that enables most of the tracking unit's pipeline) 113 and 104, the estimators' `unit_rst`
+80 and 95. These are candidates for what limits `proc_clk` once routed, as
+register trees or global buffers; no routed path confirms it yet.
+
+### Placement pictures
+
+Cells coloured by unit, from the placed netlists of static seed 1 and heap
+seed 1 (`flow/placement_png.py`, now one colour per unit of 2,000 cells or
+more, other cells grey): `pnr-full-7da2624-static-s1-units.png`,
+`pnr-full-7da2624-heap-s1-units.png`. Colours: engine 0 red, engine 1
+green, timing units yellow, blue and orange (sectors A, B, C), estimators
+purple, magenta and pink, tracking units cyan, lime and teal, host lavender,
+link brown. In the static placement the units overlap widely and the
+engines lie in patches across the device, which is what the
+reset spans above show. Density pictures (used bels per tile from
+`--placed-svg`) of the eight runs still routing when the round ended:
+`pnr-full-7da2624-{static-s4,static-s5,heap-s2,heap-s3,notmdriv-s1,notmdriv-s5,notmdriv-s6,notmdriv-s8}-placement.png`.
+
+### Floorplan attempt
+
+A pre-place script constraining each sector's tracking unit and estimator
+to a quadrant (sector A upper left, B lower left, C lower right, next to
+their converters' banks; 16,202 to 16,493 TRELLIS_COMB, 48 DP16KD and 33
+MULT18X18D per quadrant) with the heap placer, seed 1, ended within a minute
+of entering the main analytical placer, with no further line in its log and
+no placement written. The cause was not looked into, and the script is
+not part of the flow.
+
+## Not checked in the fourth round
+
+No run finished routing: no routed Fmax, hold figure, routed crossing,
+bitstream or critical path of the whole image. The spans above are from
+placement only. The floorplan run's end was not explained.
