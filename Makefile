@@ -11,6 +11,9 @@ SEED ?= 1
 PLACER ?= static
 # router1 or router2 (router2 takes --threads in PNR_ARGS).
 ROUTER ?= router1
+# anchor: the block RAMs and multipliers of each unit are fixed to a strip of
+# the device by flow/anchor.py before placement; none: the placer alone.
+FLOORPLAN ?= anchor
 # Extra nextpnr options, e.g. --timing-allow-fail to keep the routed outputs
 # of a run that misses its clocks.
 PNR_ARGS ?=
@@ -27,7 +30,15 @@ hash = $(shell (cat $(1); $(2)) | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call hash,$(RTL) $(PRIMS) flow/synth.sh flow/chain_ends.py flow/unit_utilization.py,yosys -V)
 SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST := $(SYNTH_DIR)/$(TOP).json
-PNR_KEY := $(call hash,$(LPF) flow/pnr.sh,echo $(SYNTH_KEY) $(SPEED) $(PLACER) $(ROUTER) $(PNR_ARGS); nextpnr-ecp5 --version 2>&1)
+ANCHOR_KEY := $(call hash,flow/anchor.py,echo $(SYNTH_KEY))
+ifeq ($(FLOORPLAN),anchor)
+PNR_NETLIST := $(SYNTH_DIR)/anchored-$(ANCHOR_KEY).json
+else ifeq ($(FLOORPLAN),none)
+PNR_NETLIST := $(NETLIST)
+else
+$(error FLOORPLAN must be anchor or none)
+endif
+PNR_KEY := $(call hash,$(LPF) flow/pnr.sh $(if $(filter anchor,$(FLOORPLAN)),flow/anchor.py),echo $(SYNTH_KEY) $(SPEED) $(PLACER) $(ROUTER) $(FLOORPLAN) $(PNR_ARGS); nextpnr-ecp5 --version 2>&1)
 PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
 
 .PHONY: test test-model test-flow test-units test-top lint synth chain-equiv pnr pnr-smoke release units clean ci mutants gate gate-top xcheck coverage
@@ -78,8 +89,11 @@ units:
 pnr: $(PNR_DIR)/s$(SEED)/report.txt
 	$(PYTHON) flow/pnr_report.py --verdict $(PNR_DIR)/s$(SEED)
 
-$(PNR_DIR)/s%/report.txt: $(NETLIST)
-	bash flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)/s$* $* $(SPEED) $(PLACER) $(ROUTER) $(PNR_ARGS)
+$(SYNTH_DIR)/anchored-$(ANCHOR_KEY).json: $(NETLIST)
+	tmp=$@.$$$$.tmp; $(PYTHON) flow/anchor.py $(NETLIST) $$tmp --report $(SYNTH_DIR)/anchor-$(ANCHOR_KEY).txt; mv $$tmp $@
+
+$(PNR_DIR)/s%/report.txt: $(PNR_NETLIST)
+	bash flow/pnr.sh $(PNR_NETLIST) $(LPF) $(PNR_DIR)/s$* $* $(SPEED) $(PLACER) $(ROUTER) $(PNR_ARGS)
 	$(PYTHON) flow/pnr_report.py $(PNR_DIR)/s$* > $@.tmp
 	mv $@.tmp $@
 
