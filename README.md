@@ -18,8 +18,9 @@ the pin and bank plan (`doc/pins.rst`), the design review table
 
 ## Status
 
-Figures below come from commit `7da2624` (later commits change documents
-and records only) unless a line names another commit.
+Figures below come from the RTL of commit `7da2624` (later commits change
+the place and route flow, documents and records only) unless a line names
+another commit. Place and route figures come from the flow of `c97c1eb`.
 
 Met:
 
@@ -58,17 +59,18 @@ Met:
   the original by Yosys on the whole image (`make chain-equiv`, 534,595
   signals, on the netlist of 7da2624) and on a test case in CI (`make
   test-flow`).
-- The whole image places at full size: TRELLIS_COMB 74,642 of 83,640 (89%),
-  TRELLIS_FF 56,721 (67%), DP16KD 208 of 208, MULT18X18D 153 of 156 (RTL of
-  efece1c, `runs/pnr-grade8.md`).
+- The whole image places and routes at full size on grade 8 with the
+  floorplan of `doc/pins.rst` (`make pnr SEED=n PNR_ARGS=--timing-allow-fail`,
+  `runs/pnr-grade8.md`, fifth round). On seeds 1 to 4 every clock but
+  `proc_clk` meets its constraint, with no hold violation, and seeds 2 to 4
+  packed their bitstreams. TRELLIS_COMB 74,636 of 83,640 (89%), TRELLIS_FF
+  56,859 (68%), DP16KD 208 of 208, MULT18X18D 153 of 156.
 
 Open (details in the known issues):
 
-- No routed image of the whole design yet (KI-FIT). It places, but router1
-  had not finished after 3 h 32 min on the best seed (26,719 of 352,561 arcs
-  still queued), so routed timing on every clock, hold, the routed crossing
-  delays and the bitstream are open. The placer's own estimate before
-  routing was 46.5 MHz on `proc_clk` against 112 MHz.
+- `proc_clk` reaches 101.54, 98.66, 89.57 and 77.25 MHz on routed seeds 3,
+  1, 2 and 4 against 112.01 MHz (KI-PROC-FMAX), so grade 8 timing closure
+  is not met.
 - Grade 7 and the noise-variance field are not started.
 
 ## Commands
@@ -82,7 +84,7 @@ Open (details in the known issues):
 | `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/`, then the carry-chain rewrite of `flow/chain_ends.py` |
 | `make chain-equiv` | Yosys proof that the rewritten netlist equals the synthesized one (about an hour) |
 | `make units` | out-of-context synthesis and timing of each processing unit |
-| `make pnr SEED=n [PLACER=heap] [PNR_ARGS=--timing-allow-fail]` | place, route and pack one seed (static placer unless told), with the timing verdict; `PNR_ARGS` passes extra nextpnr options |
+| `make pnr SEED=n [PLACER=heap] [ROUTER=router2] [FLOORPLAN=none] [PNR_ARGS=--timing-allow-fail]` | place, route and pack one seed (static placer, router1 and the anchored floorplan unless told), with the timing verdict; `PNR_ARGS` passes extra nextpnr options |
 | `make release` | tests, coverage, gate-level and four-state runs, and place and route on seeds 1 to 4, committed seed 1 |
 | `make gate`, `make gate-top` | cell-model checks and gate-level runs of the link, an engine, the tracking unit and the whole top |
 | `make xcheck` | four-state run of the top-level netlist in Icarus (about 1 h 45 min) |
@@ -118,24 +120,26 @@ MULT18X18D 153 of 156.
 
 ## Known issues
 
-- **KI-FIT: no routed image yet.** The whole image now places: at efece1c it
-  packs at 89% of the LUT slots and 67% of the flip-flops, with every block
-  RAM and 153 of 156 multipliers in use, and the static placer legalized it
-  on seeds 1, 2 and 4 (seed 3 stayed in its strict legalization). It had
-  stalled there at 78% and more of the flip-flops, because every flip-flop
-  of a logic tile shares one clock and one set/reset net; placement variants
-  legalized only with both the control sets and the distributed RAM taken
-  out (`runs/pnr-grade8.md`). Routing is the open part. Router1 on seed 2
-  had 26,719 of its 352,561 arcs still queued after 3 h 32 min, falling by
-  about 250 a minute, when the run was stopped, and router2 diverged after
-  four iterations. So timing closure on grade 8 (every clock, hold, four
-  seeds), the routed crossing delays and the bitstream are still missing.
-  The placer's estimate on seed 2 before routing was 46.5 MHz on `proc_clk`
-  and 89.0 to 125.8 MHz on the gear clocks against 134.4. Reduced trials at
-  70% to 88% of the LUT slots routed in one to two hours
-  (`runs/pnr-trial.md`); the last one reached 87.1 MHz on `proc_clk`. Fewer
-  LUT slots, which congest the routing at 89%, or per-unit placement
-  regions are the next levers.
+- **KI-PROC-FMAX:** routed at full size, `proc_clk` reaches 101.54 MHz at
+  best (seed 3) against 112.01 MHz, and 77.25 to 98.66 MHz on seeds 4, 2
+  and 1 (`runs/pnr-grade8.md`, fifth round). On three seeds the worst path
+  runs from a slot register of transform engine 1 through five LUT levels
+  to a wide multiplexer cluster (the engine's `live` drop count) that the
+  legalizer placed 40 to 67 tile rows away and back. On seed 1 it is a
+  decode of the tracking unit's phase counter that synthesis shares between
+  two parts of the unit 41 rows apart, ahead of two carry chains and a
+  multiplier input. Routing is 80% of every worst path. The image routes only
+  with the block RAMs and multipliers fixed to the strips of `doc/pins.rst`;
+  without them router1 finished on no placement (the longest run was
+  stopped after 4 h 26 min of routing) and router2 diverged.
+- **KI-DSP-CLOCK:** nextpnr 0.11.1 times a MULT18X18D on its CLK0 pin only.
+  A DSP block of four multipliers shares its clock inputs, and the
+  decimators' multipliers share blocks with the tracking units or with
+  another converter's decimator, so some of their paths are timed on the
+  wrong clock and reported as crossings (word clock to word clock, word
+  clock to `proc_clk`). Their delays (3.4 to 3.9 ns) are below the word
+  clock period of 11.16 ns. The device's 39 blocks cannot give every
+  domain blocks of its own (40 are needed).
 - **KI-EBR:** 208 block RAMs, the whole device, against the release
   ceiling of 180 (review row R8).
 - **KI-UNIT-FMAX:** out of context at 150 MHz the tracking unit reaches

@@ -292,3 +292,124 @@ not part of the flow.
 No run finished routing: no routed Fmax, hold figure, routed crossing,
 bitstream or critical path of the whole image. The spans above are from
 placement only. The floorplan run's end was not explained.
+
+## Fifth round: the floorplan, and the first routed image
+
+Router2's history on the fourth round's placements showed wire use rising
+every iteration (1.45 to 1.66 million wires from iteration 1 to 7) while the
+overuse turned back up after iteration 5, also with timing-driven routing
+off (`--no-tmdriv`, static seeds 5 and 6: 64,846 and 58,361 overused wires at
+best). The routing demand of those placements was larger than the device,
+not a matter of a few nets. Two measurements pointed at the placement:
+
+- The placer's final wirelength predicted router progress. Efece1c seed 2,
+  the only run that had come near the end of routing, had the lowest
+  (857,668). Eleven new placements of the 7da2624 netlist this round reached
+  840,813 to 1,001,639, and none routed faster.
+- The summed minimum spanning tree length of every net of one placement
+  (static, no timing-driven placement, seed 5) was 996,894 tile lengths,
+  75% of it on nets of two to four pins, but the same logic cost very
+  different amounts in different places: the datapath of sector B's tracking
+  unit 108,172, that of sector C 43,993. The placer had spread each unit's
+  block RAMs and multipliers over every row of the device, so each unit
+  was smeared over the height of the device, and the inputs of multipliers
+  and block RAMs averaged 12 to 34 tiles from their drivers.
+
+The fix fixes every DP16KD and MULT18X18D to a full-height strip of the
+device before placement (`flow/anchor.py`, strips in `doc/pins.rst`) and
+leaves the logic to the placer. It changes no cell of the netlist. On the
+same netlist (synthesis key `b2100e8c007e3b96`) the static placer's
+wirelength fell to 625,151 to 647,937, the spanning tree sum of seed 1 to
+682,770 (-32%), and router1 finished on every timing-driven seed tried.
+
+| Placement | Seed | Wirelength | Router1 time (s) | `proc_clk` MHz (112.01) | Other clocks |
+|---|---|---|---|---|---|
+| anchored, timing-driven | 1 | 625,377 | 1,898 | 98.66 | all pass |
+| anchored, timing-driven | 2 | 625,151 | 2,238 | 89.57 | all pass |
+| anchored, timing-driven | 3 | 625,575 | 2,650 | 101.54 | all pass |
+| anchored, timing-driven | 4 | 634,286 | 1,641 | 77.25 | all pass |
+| anchored, `--no-tmdriv` | 1 | 639,935 | 3,372 | 76.74 | `gear_clk[2]` 133.07 against 134.41 |
+| anchored, `--no-tmdriv` | 3 | 647,937 | stopped at 38,118 queued arcs after 2,676 s | | |
+| anchored, router2 `--no-tmdriv` | 1 | 639,935 | overuse 21,725 at iteration 8, 64,260 at 22; stopped | | |
+| anchored, router2 | 1 | 625,377 | overuse 16,108 at iteration 14, 24,029 at 19; stopped | | |
+
+Seeds 2 to 4 ran as `make pnr SEED=n PNR_ARGS=--timing-allow-fail` (run key
+`31ceba19be4a5291`, made with a copy of `flow/anchor.py` that differed from
+the committed one only in comments; the anchored netlist of the committed
+script is byte-identical). Seed 1 and the `--no-tmdriv` seed 1 ran with the
+same nextpnr command line outside make, and seed 1 was started again
+through make for its bitstream and report. Hold: no violation after routing
+on any routed seed. Every bitstream of seeds 2 to 4 packed with ecppack.
+Utilization is unchanged by the floorplan: TRELLIS_COMB 74,636 of 83,640,
+TRELLIS_FF 56,859, TRELLIS_RAMW 906, DP16KD 208 of 208, MULT18X18D 153 of
+156, EHXPLLL 2, ECLKSYNCB 5, CLKDIVF 4 of 4, DCCA 9.
+
+Seed 3 (`flow/pnr_report.py`):
+
+```
+run s3: nextpnr exit 0, 3454 s, bitstream packed
+$glbnet$adc0_fco$TRELLIS_IO_IN              143.47       89.61  PASS
+$glbnet$adc1_fco$TRELLIS_IO_IN              161.00       89.61  PASS
+$glbnet$adc2_fco$TRELLIS_IO_IN              157.11       89.61  PASS
+$glbnet$gear_clk[0]                         168.21      134.41  PASS
+$glbnet$gear_clk[1]                         223.51      134.41  PASS
+$glbnet$gear_clk[2]                         198.53      134.41  PASS
+$glbnet$link_gear_clk                       181.19      134.41  PASS
+$glbnet$proc_clk                            101.54      112.01  FAIL
+$glbnet$ref_clk$TRELLIS_IO_IN               148.02       44.80  PASS
+hold violations after routing: 0
+```
+
+### What limits `proc_clk`
+
+Two paths, both mostly routing:
+
+- Seeds 2, 3 and 4 (9.85 to 12.94 ns, 8.0 to 10.9 ns routing): in transform
+  engine 1, from a slot register through five LUT levels next to it, then
+  to a cluster of wide multiplexers (PFUMX and L6MUX21, named after the
+  engine's `live` count) that the legalizer placed 40 to 68 tile rows away,
+  and back into a flip-flop next to the start. A wide multiplexer needs a
+  whole slice group, which at 89% of the LUT slots is found far off.
+- Seed 1 (10.14 ns, 7.58 ns routing): in sector C's tracking unit, the
+  slot-phase register `phase[0]` drives a LUT that synthesis shares between
+  the inverse ring's write address and the adjust unit's operand, 30 rows
+  apart, and the operand passes two carry chains into a MULT18X18D input.
+
+Both need RTL changes: a shorter, registered form of the engine's drop
+count, and copies of the tracking unit's phase counter per pipeline
+section so that no decode is shared across the unit.
+
+### Crossings as reported
+
+nextpnr reports the worst path of every pair of domains (seed 4, in
+`report.txt` of the run). All are below the period of the faster clock of
+the pair (largest: ref to the converter 0 word clock 5.76 ns, word clocks to
+`proc_clk` 3.60 to 3.91 ns, `proc_clk` to the link gear clock 1.26 ns).
+Some pairs are not logic crossings. nextpnr 0.11.1 times a MULT18X18D on its
+CLK0 pin only, and in a DSP block shared by two clock domains a multiplier
+that runs on CLK1 is timed on the other domain's clock. The decimators'
+multipliers share blocks with the tracking units (decimator 0) or with the
+other converters' decimators (decimator 1), so the pairs word clock 0 to 1,
+1 to 0, 1 to 2 and 2 to 1 and part of word clock to `proc_clk` and back are
+decimator paths inside one word domain. The device has 39 DSP blocks, and
+the 135 `proc_clk` multipliers and the 3 x 6 of the decimators need 40
+blocks to keep every block in one domain, so at least one block must be
+shared.
+
+### Placement pictures
+
+Cells coloured by unit (`flow/placement_png.py`, same colours as the fourth
+round): `pnr-full-c97c1eb-anchor-s1-units.png` to `-s4-units.png`. Each unit
+now occupies one compact area of its strip. Density pictures of the new
+unanchored placements of this round: `pnr-full-7da2624-notmdriv-s9`,
+`-s10`, `-s12`, `-s14`, `-s15-placement.png` and
+`pnr-full-7da2624-heap-s5-placement.png`.
+
+## Not checked in the fifth round
+
+Routed timing of the `--no-tmdriv` seed 3 and the router2 runs (stopped).
+The crossings were read from nextpnr's worst path per pair, not from a
+structural list of every crossing net. The DSP block clock sharing was
+taken from the routed netlist's CLK0 and CLK1 connections and the REG_*_CLK
+parameters; the device behaviour of a block with two clocks was not checked
+against hardware.
