@@ -367,12 +367,12 @@ Two paths, both mostly routing:
 - Seeds 2, 3 and 4 (9.85 to 12.94 ns, 8.0 to 10.9 ns routing): in transform
   engine 1, from a slot register through five LUT levels next to it, then
   to a cluster of wide multiplexers (PFUMX and L6MUX21, named after the
-  engine's `live` count) that the legalizer placed 40 to 68 tile rows away,
+  engine's `live` count) that the legalizer placed 40 to 67 tile rows away,
   and back into a flip-flop next to the start. A wide multiplexer needs a
   whole slice group, which at 89% of the LUT slots is found far off.
 - Seed 1 (10.14 ns, 7.58 ns routing): in sector C's tracking unit, the
   slot-phase register `phase[0]` drives a LUT that synthesis shares between
-  the inverse ring's write address and the adjust unit's operand, 30 rows
+  the inverse ring's write address and the adjust unit's operand, 41 rows
   apart, and the operand passes two carry chains into a MULT18X18D input.
 
 Both need RTL changes: a shorter, registered form of the engine's drop
