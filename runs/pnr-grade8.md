@@ -337,9 +337,11 @@ Seeds 2 to 4 ran as `make pnr SEED=n PNR_ARGS=--timing-allow-fail` (run key
 `31ceba19be4a5291`, made with a copy of `flow/anchor.py` that differed from
 the committed one only in comments; the anchored netlist of the committed
 script is byte-identical). Seed 1 and the `--no-tmdriv` seed 1 ran with the
-same nextpnr command line outside make, and seed 1 was started again
-through make for its bitstream and report. Hold: no violation after routing
-on any routed seed. Every bitstream of seeds 2 to 4 packed with ecppack.
+same nextpnr command line outside make. Seed 1 was run again through make
+with the committed script (run key `8c8efce057f6971e`): it gave the same
+placement and routing checksums (0x877e4b9b, 0x0dff728d), the same 98.66
+MHz, and a packed bitstream. Hold: no violation after routing
+on any routed seed. Every bitstream of seeds 1 to 4 packed with ecppack.
 Utilization is unchanged by the floorplan: TRELLIS_COMB 74,636 of 83,640,
 TRELLIS_FF 56,859, TRELLIS_RAMW 906, DP16KD 208 of 208, MULT18X18D 153 of
 156, EHXPLLL 2, ECLKSYNCB 5, CLKDIVF 4 of 4, DCCA 9.
