@@ -62,8 +62,8 @@ Met:
 - The whole image places and routes at full size on grade 8 with the
   floorplan of `doc/pins.rst` (`make pnr SEED=n PNR_ARGS=--timing-allow-fail`,
   `runs/pnr-grade8.md`, fifth round). On seeds 1 to 4 every clock but
-  `proc_clk` meets its constraint, with no hold violation, and seeds 2 to 4
-  packed their bitstreams. TRELLIS_COMB 74,636 of 83,640 (89%), TRELLIS_FF
+  `proc_clk` meets its constraint, with no hold violation, and every
+  seed packed its bitstream. TRELLIS_COMB 74,636 of 83,640 (89%), TRELLIS_FF
   56,859 (68%), DP16KD 208 of 208, MULT18X18D 153 of 156.
 
 Open (details in the known issues):
