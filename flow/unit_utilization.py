@@ -1,4 +1,4 @@
-"""Primitive counts per top-level instance of a hierarchical Yosys netlist."""
+"""Primitive counts per top-level instance, or per name scope when the netlist is flat."""
 import json
 import sys
 from collections import Counter
@@ -34,6 +34,15 @@ def totals(modules, name, cache):
     return count
 
 
+def scope_of(name):
+    parts = name.split(".")
+    if len(parts) < 2:
+        return "(top level)"
+    if parts[0].startswith("g_") and len(parts) > 2:
+        return f"{parts[0]}.{parts[1]}"
+    return parts[0]
+
+
 def main():
     netlist = json.load(open(sys.argv[1]))
     modules = netlist["modules"]
@@ -43,14 +52,18 @@ def main():
     top = tops[0]
     cache = {}
     rows = []
-    glue = Counter()
+    scopes = {}
     for cell_name, cell in modules[top]["cells"].items():
         if cell["type"] in modules and not is_primitive(modules[cell["type"]]):
             rows.append((cell_name, cell["type"], totals(modules, cell["type"], cache)))
         elif cell["type"] in KINDS:
-            glue[KINDS[cell["type"]]] += 1
+            # Synthesis names a flattened cell after its output net, so the
+            # scope is that of the net and a few cells land in a neighbour
+            scope = scope_of(cell_name.lstrip("\\$"))
+            scopes.setdefault(scope, Counter())[KINDS[cell["type"]]] += 1
     rows.sort()
-    rows.append(("(top level)", top, glue))
+    rows += [(scope, "(flattened)" if scope != "(top level)" else top, count)
+             for scope, count in sorted(scopes.items())]
     print(f"{'instance':32s} {'module':24s} " + " ".join(f"{c:>8s}" for c in COLUMNS))
     grand = Counter()
     for inst, module, count in rows:

@@ -88,46 +88,65 @@ module fft_engine
   // The next stream is chosen one cycle ahead from registered state, so a
   // transform starts on the cycle after the previous one's last read. A
   // stream whose reset arrives in that cycle is still fed, with its slot
-  // marked dead from the start, because the core frames by count.
+  // marked dead from the start, because the core frames by count. A stream
+  // still shows ready on the cycle of its start strobe, so the choice passes
+  // over it by that strobe, a register equal to begin_feed for next_stream.
   logic        feeding;
   logic [10:0] feed_count;
+  logic        feed_last;             // the last read of a transform
   logic [1:0]  feed_stream;
   logic [1:0]  last_stream;
   logic [1:0]  slot;                  // of the transform being fed, then the next one
   logic        pick_valid, next_valid;
   logic [1:0]  pick, next_stream;
   logic        begin_feed;
-  logic [NSTREAM-1:0] eligible;
+  logic [NSTREAM-1:0]              eligible, grant;
+  logic [NSTREAM-1:0][NSTREAM-1:0] ahead;   // ahead[s][x]: stream x is served before stream s
 
-  assign eligible = ready & ~stream_rst;
+  assign eligible = ready & ~stream_rst & ~start;
 
+  // Order after last_stream
+  // Each grant is an AND of the eligible flags under a mask decoded from
+  // last_stream, because Yosys maps a search that rotates by last_stream
+  // several LUT levels deeper. Code 3 does not occur and decodes as code 0.
   always_comb begin
-    pick_valid = 1'b0;
-    pick       = '0;
-    for (int step = NSTREAM; step >= 1; step--) begin
-      automatic logic [1:0] candidate = 2'((int'(last_stream) + step) % NSTREAM);
-      if (eligible[candidate] && !(begin_feed && candidate == next_stream)) begin
-        pick_valid = 1'b1;
-        pick       = candidate;
-      end
-    end
+    ahead = '0;
+    for (int last = 0; last < 4; last++)
+      if (last_stream == 2'(last))
+        for (int s = 0; s < NSTREAM; s++)
+          for (int x = 0; x < NSTREAM; x++)
+            ahead[s][x] = (x + 2 * NSTREAM - last - 1) % NSTREAM < (s + 2 * NSTREAM - last - 1) % NSTREAM;
   end
 
+  always_comb
+    for (int s = 0; s < NSTREAM; s++)
+      grant[s] = eligible[s] && (eligible & ahead[s]) == '0;
+
+  always_comb begin
+    pick = '0;
+    for (int s = 0; s < NSTREAM; s++)
+      if (grant[s])
+        pick = 2'(s);
+  end
+
+  assign pick_valid = |eligible;
+
   assign begin_feed = !feeding && next_valid;
-  assign read_last  = feeding && feed_count == '1;
+  assign read_last  = feed_last;
 
   // The read and start strobes of the next cycle are registered here, off
   // the buffer occupancy path. They equal feeding or begin_feed one cycle on.
   logic       feeding_next;
   logic [1:0] stream_next;
 
-  assign feeding_next = feeding ? feed_count != '1 : next_valid;
+  assign feeding_next = feeding ? !feed_last : next_valid;
   assign stream_next  = feeding ? feed_stream : next_stream;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       feeding     <= 1'b0;
       feed_count  <= '0;
+      feed_last   <= 1'b0;
       feed_stream <= '0;
       last_stream <= 2'(NSTREAM - 1);
       slot        <= '0;
@@ -138,13 +157,14 @@ module fft_engine
     end else begin
       next_valid  <= pick_valid;
       next_stream <= pick;
+      feed_last   <= feeding && feed_count == 11'(NFFT - 2);
       for (int s = 0; s < NSTREAM; s++) begin
-        start[s] <= !feeding_next && pick_valid && pick == 2'(s);
-        read[s]  <= (feeding_next && stream_next == 2'(s)) || (!feeding_next && pick_valid && pick == 2'(s));
+        start[s] <= !feeding_next && grant[s];
+        read[s]  <= feeding_next ? stream_next == 2'(s) : grant[s];
       end
       if (feeding) begin
         feed_count <= feed_count + 1'b1;
-        if (feed_count == '1) begin
+        if (feed_last) begin
           feeding <= 1'b0;
           slot    <= slot + 1'b1;
         end
@@ -291,40 +311,60 @@ module fft_engine
     return sum[COUNT_WIDTH] ? '1 : sum[COUNT_WIDTH-1:0];
   endfunction
 
+  function automatic logic [2:0] count_slots(input logic [SLOTS-1:0] slots);
+    logic [2:0] count;
+    count = '0;
+    for (int k = 0; k < SLOTS; k++)
+      count = count + 3'(slots[k]);
+    return count;
+  endfunction
+
   // The live slots of each stream and its reset are registered apart and
   // joined after the registers, so the sector reset reaches no LUT before
-  // them.
-  logic [NSTREAM-1:0][2:0] live, live_r, kills_r;
-  logic [NSTREAM-1:0]      kill_rst_r, dropped_r;
-
-  always_comb begin
-    live = '0;
-    for (int k = 0; k < SLOTS; k++)
-      if (slot_active[k] && !slot_killed[k])
-        live[slot_stream[k]] = live[slot_stream[k]] + 1'b1;
-  end
+  // them. Each slot is matched to its stream in one register stage and the
+  // matches are counted in the next, one LUT each, because Yosys maps a
+  // count taken straight from the slot registers up to ten levels deep. The
+  // reset and the drop flags are delayed with them, so the drop counts are
+  // exact and one cycle later.
+  logic [NSTREAM-1:0][SLOTS-1:0] live_slots, live_slots_r;
+  logic [NSTREAM-1:0][2:0]       live_r, kills_r;
+  logic [NSTREAM-1:0]            kill_rst_r, kill_rst_d, dropped_r, dropped_d;
 
   always_comb
     for (int s = 0; s < NSTREAM; s++)
-      kills_r[s] = kill_rst_r[s] ? live_r[s] : '0;
+      for (int k = 0; k < SLOTS; k++)
+        live_slots[s][k] = slot_active[k] && !slot_killed[k] && slot_stream[k] == 2'(s);
+
+  always_comb
+    for (int s = 0; s < NSTREAM; s++)
+      kills_r[s] = kill_rst_d[s] ? live_r[s] : '0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      live_slots_r   <= '0;
       live_r         <= '0;
       kill_rst_r     <= '0;
+      kill_rst_d     <= '0;
       dropped_r      <= '0;
+      dropped_d      <= '0;
       overflow_count <= '0;
       drop_count     <= '0;
       frame_error    <= 1'b0;
     end else begin
-      live_r     <= live;
-      kill_rst_r <= stream_rst;
-      dropped_r  <= dropped;
+      live_slots_r <= live_slots;
+      kill_rst_r   <= stream_rst;
+      dropped_r    <= dropped;
+
+      for (int s = 0; s < NSTREAM; s++)
+        live_r[s] <= count_slots(live_slots_r[s]);
+      kill_rst_d <= kill_rst_r;
+      dropped_d  <= dropped_r;
+
       for (int s = 0; s < NSTREAM; s++) begin
         if (overflow[s] && overflow_count[s] != '1)
           overflow_count[s] <= overflow_count[s] + 1'b1;
-        if (dropped_r[s] || kills_r[s] != '0)
-          drop_count[s] <= saturating_add(drop_count[s], 3'(kills_r[s]) + 3'(dropped_r[s]));
+        if (dropped_d[s] || kills_r[s] != '0)
+          drop_count[s] <= saturating_add(drop_count[s], 3'(kills_r[s]) + 3'(dropped_d[s]));
       end
       if (in_error)
         frame_error <= 1'b1;

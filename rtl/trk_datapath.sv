@@ -144,16 +144,48 @@ module trk_datapath
   endfunction
 
   // SLOT PHASE
+  // adv is a register because it enables most of the pipeline. Each section
+  // of the pipeline takes its own copy of the phase, so that no phase decode
+  // is shared between distant stages, and the operand selects of the
+  // rotation, update and adjugate units have copies of their own. Every copy
+  // equals the original on every cycle. adv has no copies, because with one
+  // per section the placer's legalizer stalled on the whole image.
   logic adv;
+  (* keep *) logic [1:0] store_phase, rotation_phase, pilot_phase, equalize_phase, error_phase, update_phase;
+  (* keep *) logic [1:0] determinant_phase, inverse_phase;
+  (* keep *) logic [1:0] rot_phase, upd_phase, adj_phase;
 
-  // adv is a register because it enables most of the pipeline
+  // Yosys merges flip-flops of equal inputs even when their wires are kept,
+  // so each copy counts by itself.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      phase <= '0;
-      adv   <= 1'b0;
+      phase             <= '0;
+      adv               <= 1'b0;
+      store_phase       <= '0;
+      rotation_phase    <= '0;
+      pilot_phase       <= '0;
+      equalize_phase    <= '0;
+      error_phase       <= '0;
+      update_phase      <= '0;
+      determinant_phase <= '0;
+      inverse_phase     <= '0;
+      rot_phase         <= '0;
+      upd_phase         <= '0;
+      adj_phase         <= '0;
     end else begin
-      phase <= phase + 2'd1;
-      adv   <= phase == 2'd2;
+      phase             <= phase + 2'd1;
+      adv               <= phase == 2'd2;
+      store_phase       <= store_phase + 2'd1;
+      rotation_phase    <= rotation_phase + 2'd1;
+      pilot_phase       <= pilot_phase + 2'd1;
+      equalize_phase    <= equalize_phase + 2'd1;
+      error_phase       <= error_phase + 2'd1;
+      update_phase      <= update_phase + 2'd1;
+      determinant_phase <= determinant_phase + 2'd1;
+      inverse_phase     <= inverse_phase + 2'd1;
+      rot_phase         <= rot_phase + 2'd1;
+      upd_phase         <= upd_phase + 2'd1;
+      adj_phase         <= adj_phase + 2'd1;
     end
 
   // METADATA PIPE
@@ -237,7 +269,7 @@ module trk_datapath
 
   always_ff @(posedge clk) begin
     if (adv) used_ring[used_head] <= meta[3].used;
-    case (phase)
+    case (store_phase)
       2'd3: used_tap <= used_head + 4'd12;
       2'd2: used_tap <= used_head - 4'd12;
       default: used_tap <= used_head - 4'd9;
@@ -250,7 +282,7 @@ module trk_datapath
   // address comes from a flip-flop. The phase 0 address is the bin that
   // enters X27 on that cycle.
   always_ff @(posedge clk) begin
-    case (phase)
+    case (store_phase)
       2'd1: h_read_used <= meta[0].used;
       2'd3: h_read_used <= tap_used[0];
       default: h_read_used <= ring_used;
@@ -265,7 +297,7 @@ module trk_datapath
   logic [3:0]         he_1, he_2;
 
   always_ff @(posedge clk)
-    if (phase == 2'd0) begin
+    if (pilot_phase == 2'd0) begin
       for (int n = 0; n < 8; n++) hm_1[n] <= mant(h_word, n);
       he_1 <= h_word[3:0];
     end
@@ -285,18 +317,19 @@ module trk_datapath
   logic [3:0]         he_13;
   logic signed [12:0] wm_4 [2:7];
 
+  // each read is enabled by the phase copy of the section that uses it
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
+    if (update_phase == 2'd1) begin
       for (int n = 0; n < 8; n++) hm_13[n] <= mant(h_word, n);
       he_13 <= h_word[3:0];
     end
-    if (phase == 2'd2)
+    if (inverse_phase == 2'd2)
       for (int n = 0; n < 8; n++) mn_27[n] <= mant(h_word, n);
-    if (adv) begin
+    if (adv)
       for (int n = 0; n < 8; n++) hm_9[n] <= mant(h_word, n);
-      mn_28 <= mn_27[0:1];
+    if (adv) mn_28 <= mn_27[0:1];
+    if (adv)
       for (int n = 2; n < 8; n++) wm_4[n] <= mant(w_word, n);
-    end
   end
 
 
@@ -313,7 +346,7 @@ module trk_datapath
 
   always_comb begin
     rot_ar = '0; rot_ai = '0; rot_br = '0; rot_bi = '0;
-    case (phase)
+    case (rot_phase)
       2'd0: begin rot_ar = y0_1[35:18]; rot_ai = y0_1[17:0]; rot_br = cos1; rot_bi = nsin1; end
       2'd1: begin rot_ar = y1_1[35:18]; rot_ai = y1_1[17:0]; rot_br = cos1; rot_bi = nsin1; end
       2'd2: begin rot_ar = s18_t'(qh_22); rot_bi = s18_t'(r0_22); end
@@ -329,7 +362,7 @@ module trk_datapath
   logic signed [36:0] newton_p_23, newton_r_25;
 
   always_ff @(posedge clk) begin
-    case (phase)
+    case (rotation_phase)
       2'd3: begin
         yr_2[0] <= round_sat18(48'(rot_pr), 16);
         yi_2[0] <= round_sat18(48'(rot_pi), 16);
@@ -352,11 +385,11 @@ module trk_datapath
   logic signed [20:0] tr_3, ti_3;            // row 1
   logic signed [20:0] shift_tr, shift_ti, held_tr, held_ti;
 
-  assign shift_tr = signed'({yr_2[phase[1]], 3'b000}) >>> he_2;
-  assign shift_ti = signed'({yi_2[phase[1]], 3'b000}) >>> he_2;
+  assign shift_tr = signed'({yr_2[rotation_phase[1]], 3'b000}) >>> he_2;
+  assign shift_ti = signed'({yi_2[rotation_phase[1]], 3'b000}) >>> he_2;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
+    if (rotation_phase == 2'd0) begin
       held_tr <= shift_tr;
       held_ti <= shift_ti;
     end
@@ -373,11 +406,11 @@ module trk_datapath
 
   s18_t round_ymr, round_ymi, held_ymr, held_ymi;
 
-  assign round_ymr = round_sat18(48'(phase[1] ? tr_3 : held_tr), 1);
-  assign round_ymi = round_sat18(48'(phase[1] ? ti_3 : held_ti), 1);
+  assign round_ymr = round_sat18(48'(rotation_phase[1] ? tr_3 : held_tr), 1);
+  assign round_ymi = round_sat18(48'(rotation_phase[1] ? ti_3 : held_ti), 1);
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
+    if (rotation_phase == 2'd0) begin
       held_ymr <= round_ymr;
       held_ymi <= round_ymi;
     end
@@ -455,7 +488,7 @@ module trk_datapath
   endfunction
 
   always_ff @(posedge clk)
-    zf_select <= {adv ? pilot_pass(meta[3], meta[6]) : pilot_pass(meta[4], meta[7]), phase + 2'd1};
+    zf_select <= {adv ? pilot_pass(meta[3], meta[6]) : pilot_pass(meta[4], meta[7]), equalize_phase + 2'd1};
 
   always_ff @(posedge clk)
     if (adv) begin
@@ -467,7 +500,7 @@ module trk_datapath
         zf_bi_next <= 18'(mant(w_word, 1));
       end
     end else begin
-      case ({zf_select[2], 2'(phase + 2'd1)})
+      case ({zf_select[2], 2'(equalize_phase + 2'd1)})
         3'd1: begin zf_br_next <= 18'(wm_4[2]); zf_bi_next <= 18'(wm_4[3]); end
         3'd2: begin zf_br_next <= 18'(wm_4[4]); zf_bi_next <= 18'(wm_4[5]); end
         3'd3: begin zf_br_next <= 18'(wm_4[6]); zf_bi_next <= 18'(wm_4[7]); end
@@ -501,8 +534,8 @@ module trk_datapath
   // of X5, so the half is held from phase 2 of X4 and one adder serves both.
   always_ff @(posedge clk) begin
     if (adv) amount_5 <= amount_4;
-    if (phase == 2'd2) half <= 33'd1 << (5'(amount_4) + 5'd2);
-    case (phase)
+    if (equalize_phase == 2'd2) half <= 33'd1 << (5'(amount_4) + 5'd2);
+    case (equalize_phase)
       2'd3, 2'd1: begin hold_r_5 <= 33'(zf_pr) + half; hold_i_5 <= 33'(zf_pi) + half; end
       2'd0: begin accr_5[0] <= hold_r_5 + 33'(zf_pr); acci_5[0] <= hold_i_5 + 33'(zf_pi); end
       default: begin accr_5[1] <= hold_r_5 + 33'(zf_pr); acci_5[1] <= hold_i_5 + 33'(zf_pi); end
@@ -515,11 +548,11 @@ module trk_datapath
   logic signed [32:0] tr_6 [2], ti_6 [2];
   logic signed [29:0] shift_r, shift_i, held_r, held_i;
 
-  assign shift_r = 30'(accr_5[phase[1]] >>> 3) >>> amount_5;
-  assign shift_i = 30'(acci_5[phase[1]] >>> 3) >>> amount_5;
+  assign shift_r = 30'(accr_5[equalize_phase[1]] >>> 3) >>> amount_5;
+  assign shift_i = 30'(acci_5[equalize_phase[1]] >>> 3) >>> amount_5;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
+    if (equalize_phase == 2'd1) begin
       held_r <= shift_r;
       held_i <= shift_i;
     end
@@ -584,7 +617,7 @@ module trk_datapath
   logic signed [35:0] slice_m;
 
   always_comb
-    case (phase)
+    case (error_phase)
       2'd0: slice_a = sr_7[0];
       2'd1: slice_a = si_7[0];
       2'd2: slice_a = sr_7[1];
@@ -597,7 +630,8 @@ module trk_datapath
     slice_q     <= slice_m[23:20];
     slice_over  <= signed'(slice_m[29:20]) >= (10'sd1 <<< modulation);
     slice_under <= signed'(slice_m[29:20]) < -(10'sd1 <<< modulation);
-    value_8[2'(phase + 2'd1)] <= signed'(level_value(modulation, level_of(slice_q, slice_over, slice_under, modulation)));
+    value_8[2'(error_phase + 2'd1)]
+      <= signed'(level_value(modulation, level_of(slice_q, slice_over, slice_under, modulation)));
   end
 
   // X9 DECISIONS
@@ -633,14 +667,14 @@ module trk_datapath
   logic signed [36:0] err_pr, err_pi;
 
   always_comb begin
-    case (phase)
+    case (error_phase)
       2'd0: begin err_ar = 18'(hm_9[0]); err_ai = 18'(hm_9[1]); end
       2'd1: begin err_ar = 18'(hm_9[2]); err_ai = 18'(hm_9[3]); end
       2'd2: begin err_ar = 18'(hm_9[4]); err_ai = 18'(hm_9[5]); end
       default: begin err_ar = 18'(hm_9[6]); err_ai = 18'(hm_9[7]); end
     endcase
-    err_br = dr[phase[0]];
-    err_bi = di[phase[0]];
+    err_br = dr[error_phase[0]];
+    err_bi = di[error_phase[0]];
   end
 
   trk_cmul err_unit (.clk, .a_re(err_ar), .a_im(err_ai), .b_re(err_br), .b_im(err_bi),
@@ -654,7 +688,7 @@ module trk_datapath
   logic signed [32:0] hdr_10 [2], hdi_10 [2];
 
   always_ff @(posedge clk)
-    case (phase)
+    case (error_phase)
       2'd3, 2'd1: begin hold_r_10 <= 32'(err_pr); hold_i_10 <= 32'(err_pi); end
       2'd0: begin hdr_10[0] <= 33'(hold_r_10) + 33'(32'(err_pr)); hdi_10[0] <= 33'(hold_i_10) + 33'(32'(err_pi)); end
       default: begin hdr_10[1] <= 33'(hold_r_10) + 33'(32'(err_pr)); hdi_10[1] <= 33'(hold_i_10) + 33'(32'(err_pi)); end
@@ -672,7 +706,7 @@ module trk_datapath
         sum_im <= 48'(26'(sum_im) + 26'(cqi_7));
       end
       // both halves of the slope term, on phases 1 and 2 of X8
-      if (^phase && meta[8].valid && meta[8].mode == MODE_PILOT && meta[8].odd) begin
+      if (^equalize_phase && meta[8].valid && meta[8].mode == MODE_PILOT && meta[8].odd) begin
         slope_re <= 48'(44'(slope_re) + 44'(zf_pr));
         slope_im <= 48'(44'(slope_im) + 44'(zf_pi));
       end
@@ -705,10 +739,10 @@ module trk_datapath
   logic signed [36:0] upd_pr, upd_pi;
 
   always_comb begin
-    upd_ar = er_12[phase[1]];
-    upd_ai = ei_12[phase[1]];
-    upd_br = dr_12[phase[0]];
-    upd_bi = di_12[phase[0]];
+    upd_ar = er_12[upd_phase[1]];
+    upd_ai = ei_12[upd_phase[1]];
+    upd_br = dr_12[upd_phase[0]];
+    upd_bi = di_12[upd_phase[0]];
   end
 
   trk_cmul #(.WIDE(1'b1), .CONJ(1'b1)) upd_unit (.clk, .a_re(upd_ar), .a_im(upd_ai), .b_re(upd_br),
@@ -721,10 +755,10 @@ module trk_datapath
   logic [7:0]         step_round_13;
 
   always_ff @(posedge clk) begin
-    step_13[2 * ((phase + 1) % 4)]           <= 16'(upd_pr >>> UPDATE_SHIFT);
-    step_13[2 * ((phase + 1) % 4) + 1]       <= 16'(upd_pi >>> UPDATE_SHIFT);
-    step_round_13[2 * ((phase + 1) % 4)]     <= upd_pr[UPDATE_SHIFT - 1];
-    step_round_13[2 * ((phase + 1) % 4) + 1] <= upd_pi[UPDATE_SHIFT - 1];
+    step_13[2 * ((update_phase + 1) % 4)]           <= 16'(upd_pr >>> UPDATE_SHIFT);
+    step_13[2 * ((update_phase + 1) % 4) + 1]       <= 16'(upd_pi >>> UPDATE_SHIFT);
+    step_round_13[2 * ((update_phase + 1) % 4)]     <= upd_pr[UPDATE_SHIFT - 1];
+    step_round_13[2 * ((update_phase + 1) % 4) + 1] <= upd_pi[UPDATE_SHIFT - 1];
   end
 
   // X14 UPDATED MANTISSAS, X15 RENORMALIZE TEST, X16 NEW H
@@ -742,9 +776,9 @@ module trk_datapath
   logic [3:0] expn;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) hm_14 <= hm_13[6:7];
+    if (update_phase == 2'd1) hm_14 <= hm_13[6:7];
     for (int n = 0; n < 8; n++)
-      if (2'(phase + 2'd1) == 2'(n / 2)) begin
+      if (2'(update_phase + 2'd1) == 2'(n / 2)) begin
         logic [16:0] t;
         t = {16'(n < 6 ? hm_13[n] : hm_14[n]), 1'b1} + {step_13[n], step_round_13[n]};
         n_14[n] <= t[16:1];
@@ -789,8 +823,8 @@ module trk_datapath
   logic [1:0] pair_phase;
 
   always_ff @(posedge clk) begin
-    pair_n <= '{n_14[{2'(phase + 2'd1), 1'b0}], n_14[{2'(phase + 2'd1), 1'b1}]};
-    pair_phase <= phase + 2'd1;
+    pair_n <= '{n_14[{2'(update_phase + 2'd1), 1'b0}], n_14[{2'(update_phase + 2'd1), 1'b1}]};
+    pair_phase <= update_phase + 2'd1;
     mn[2 * pair_phase]     <= new_mantissa(pair_n[0], grow_15, shrink_15);
     mn[2 * pair_phase + 1] <= new_mantissa(pair_n[1], grow_15, shrink_15);
   end
@@ -801,7 +835,7 @@ module trk_datapath
     h_wdata[3:0] = expn;
   end
 
-  assign h_we    = phase == 2'd0 && meta[16].valid && meta[16].mode == MODE_MAIN;
+  assign h_we    = store_phase == 2'd0 && meta[16].valid && meta[16].mode == MODE_MAIN;
 
   // DETERMINANT UNIT
   // Phases 0 and 1 form the determinant of X16, phase 2 the squared
@@ -816,7 +850,7 @@ module trk_datapath
 
   always_comb begin
     det_ar = '0; det_ai = '0; det_br = '0; det_bi = '0;
-    case (phase)
+    case (determinant_phase)
       2'd0: begin det_ar = 18'(mn[0]); det_ai = 18'(mn[1]); det_br = 18'(mn[6]); det_bi = 18'(mn[7]); end
       2'd1: begin det_ar = 18'(mn[2]); det_ai = 18'(mn[3]); det_br = 18'(mn[4]); det_bi = 18'(mn[5]); end
       2'd2: begin det_ar = 18'(dmr_19); det_ai = 18'(dmi_19); det_br = 18'(dmi_19); det_bi = 18'(dmr_19); end
@@ -835,7 +869,7 @@ module trk_datapath
   logic signed [36:0] q_20, gr_27, gi_27;
 
   always_ff @(posedge clk)
-    case (phase)
+    case (determinant_phase)
       2'd3: begin hold_r_17 <= 27'(det_pr); hold_i_17 <= 27'(det_pi); end
       2'd0: begin detr_17 <= 28'(hold_r_17) - 28'(27'(det_pr)); deti_17 <= 28'(hold_i_17) - 28'(27'(det_pi)); end
       2'd1: q_20 <= det_pi;
@@ -853,8 +887,8 @@ module trk_datapath
   logic [5:0]  det_size_by_byte [4];
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) det_fold <= 32'(magnitude(48'(detr_17)) | magnitude(48'(deti_17)));
-    if (phase == 2'd2)
+    if (determinant_phase == 2'd1) det_fold <= 32'(magnitude(48'(detr_17)) | magnitude(48'(deti_17)));
+    if (determinant_phase == 2'd2)
       for (int g = 0; g < 4; g++) begin
         det_nonzero[g]      <= |det_fold[8 * g +: 8];
         det_size_by_byte[g] <= 6'(8 * g) + 6'(byte_bits(det_fold[8 * g +: 8]));
@@ -873,7 +907,7 @@ module trk_datapath
   logic               det_imag;
 
   always_ff @(posedge clk)
-    det_imag <= adv ? 1'b0 : phase == 2'd1 ? 1'b1 : det_imag;
+    det_imag <= adv ? 1'b0 : determinant_phase == 2'd1 ? 1'b1 : det_imag;
 
   always_comb begin
     det_wide    = {(det_imag ? deti_18[28:0] : detr_18[28:0]), 16'd0};
@@ -883,7 +917,7 @@ module trk_datapath
   end
 
   always_ff @(posedge clk)
-    if (phase == 2'd1) held_dmr <= det_shifted;
+    if (determinant_phase == 2'd1) held_dmr <= det_shifted;
 
   always_ff @(posedge clk)
     if (adv) begin
@@ -915,7 +949,7 @@ module trk_datapath
   logic [5:0]  seed_index;
 
   always_ff @(posedge clk)
-    if (phase == 2'd2) begin
+    if (determinant_phase == 2'd2) begin
       if (q_20[33])      seed_index <= q_20[32:27];
       else if (q_20[32]) seed_index <= q_20[31:26];
       else if (q_20[31]) seed_index <= q_20[30:25];
@@ -957,8 +991,13 @@ module trk_datapath
       base_22 <= 8'(qbits_21) + 8'(shift[21]);
     end
 
-  trk_delay #(.WIDTH(8), .DELAY(8), .RAM(1'b1)) base_delay (.clk, .rst, .enable(adv), .d(base_22), .q(base_30));
-  trk_delay #(.WIDTH(1), .DELAY(10)) singular_delay (.clk, .rst, .enable(adv), .d(singular_21), .q(singular_31));
+  trk_delay #(.WIDTH(8), .DELAY(8), .RAM(1'b1)) base_delay (
+    .clk, .rst, .enable(adv), .d(base_22), .q(base_30)
+  );
+
+  trk_delay #(.WIDTH(1), .DELAY(10)) singular_delay (
+    .clk, .rst, .enable(adv), .d(singular_21), .q(singular_31)
+  );
 
   // X28 ROUNDED RECIPROCAL OF THE DETERMINANT
   s18_t gqr_28, gqi_28;
@@ -979,14 +1018,14 @@ module trk_datapath
   logic signed [36:0] adj_pr, adj_pi;
 
   always_comb begin
-    case (phase)
+    case (adj_phase)
       2'd0: begin adj_br = 18'(mn_27[6]); adj_bi = 18'(mn_27[7]); end
       2'd1: begin adj_br = 18'(mn_27[2]); adj_bi = 18'(mn_27[3]); end
       2'd2: begin adj_br = 18'(mn_27[4]); adj_bi = 18'(mn_27[5]); end
       default: begin adj_br = 18'(mn_28[0]); adj_bi = 18'(mn_28[1]); end
     endcase
-    adj_ar = negate_if(gqr_28, ^phase);
-    adj_ai = negate_if(gqi_28, ^phase);
+    adj_ar = negate_if(gqr_28, ^adj_phase);
+    adj_ai = negate_if(gqi_28, ^adj_phase);
   end
 
   trk_cmul #(.WIDE(1'b1)) adj_unit (.clk, .a_re(adj_ar), .a_im(adj_ai), .b_re(adj_br), .b_im(adj_bi),
@@ -998,7 +1037,7 @@ module trk_datapath
   logic [47:0] fold_29;
 
   always_ff @(posedge clk)
-    fold_29 <= (phase == 2'd3 ? '0 : fold_29) | magnitude(48'(adj_pr)) | magnitude(48'(adj_pi));
+    fold_29 <= (inverse_phase == 2'd3 ? '0 : fold_29) | magnitude(48'(adj_pr)) | magnitude(48'(adj_pi));
 
   // UNSCALED INVERSE RING
   // Each pair is written into distributed RAM as it leaves the adjugate
@@ -1017,7 +1056,7 @@ module trk_datapath
     end
 
   always_ff @(posedge clk)
-    inverse_ring[{inverse_head + 3'(adv), 2'(phase + 2'd1)}] <= {adj_pr[31:0], adj_pi[31:0]};
+    inverse_ring[{inverse_head + 3'(adv), 2'(inverse_phase + 2'd1)}] <= {adj_pr[31:0], adj_pi[31:0]};
 
   // X30 BYTE SIZES, X31 SIZE, X32 EXPONENT
   // The byte sizes are taken straight from the completed fold, and the
@@ -1097,10 +1136,10 @@ module trk_datapath
 
   always_ff @(posedge clk) begin
     if (adv) amount_34 <= amount_33;
-    chosen[0]  <= inverse_ring[{inverse_tail, phase}][63:32];
-    chosen[1]  <= inverse_ring[{inverse_tail, phase}][31:0];
+    chosen[0]  <= inverse_ring[{inverse_tail, inverse_phase}][63:32];
+    chosen[1]  <= inverse_ring[{inverse_tail, inverse_phase}][31:0];
     amount_d   <= amount_34;
-    pair_d     <= phase;
+    pair_d     <= inverse_phase;
     shifted[0] <= w_shift(chosen[0], amount_d);
     shifted[1] <= w_shift(chosen[1], amount_d);
     pair_dd    <= pair_d;
@@ -1114,7 +1153,7 @@ module trk_datapath
     w_wdata[3:0] = wexp[35];
   end
 
-  assign w_we    = phase == 2'd2 && meta[35].valid;
+  assign w_we    = store_phase == 2'd2 && meta[35].valid;
   assign w_waddr = tap_used[1];
   assign w_clamp = w_we && clamp[35];
 
@@ -1222,6 +1261,13 @@ module trk_datapath
         assert (sums_fit(adj_ar, adj_ai, adj_br, adj_bi, 1'b1, 1'b0))
           else $error("trk_datapath: a sum of parts of the adjugate unit leaves its 18-bit multiplier port");
     end
+
+  // COPIES OF THE SLOT PHASE
+  always_ff @(posedge clk)
+    if (checking)
+      assert ({store_phase, rotation_phase, pilot_phase, equalize_phase, error_phase, update_phase,
+                  determinant_phase, inverse_phase, rot_phase, upd_phase, adj_phase} == {11{phase}})
+        else $error("trk_datapath: a copy of the slot phase differs from the original");
 `endif
 
 endmodule

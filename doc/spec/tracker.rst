@@ -158,6 +158,17 @@ of X14.
 The determinant is scaled to 17 bits by one shifter, the real part on phase 1
 of X18 and the imaginary part at the end of the slot.
 
+Each section of the pipeline (store addressing, rotation, pilots,
+equalization, error, update, determinant, inverse) and the operand selects
+of the rotation, update and adjugate units count the slot phase in a
+counter of their own, equal to the others on every cycle, so that synthesis
+shares no phase decode between distant stages. On routed seed 1 such a
+shared decode carried the worst proc_clk path (98.7 MHz) across 41 tile rows.
+One ``adv`` register still enables the pipeline. With a copy of it per
+section, the placer's strict legalization of the whole image had not
+finished after 20 minutes on any of four seeds, and without those copies it
+finished in about 10 minutes on every seed.
+
 .. list-table::
    :header-rows: 1
 

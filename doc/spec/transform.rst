@@ -494,15 +494,27 @@ cycle in which its stream is chosen costs one idle transform time (2,048
 cycles) on that engine.
 
 The registered stream reset reaches the drop counter through no LUT. The
-transforms in flight of each stream are counted from the slot registers, and
-that count and the stream reset are registered apart and combined after the
-registers. The buffers leave ``sector_rst`` out of their pointer and state
-updates, which it overrides anyway, and gate only the block RAM write with it.
-In the out-of-context netlist the buffers' write and read control (with
-``dropped``) are one LUT from the stream reset register on the data input and
-two on the enable, where they were three (two on the read control's data
-input), and the drop counter none, where it was six. The round-robin choice is
-still six levels away.
+transforms in flight of each stream are taken from the slot registers in two
+register stages, first the slots that hold a live transform of the stream,
+then their count, each one LUT deep. The stream reset and the buffers'
+``dropped`` flags are delayed to match and combined with the count after the
+registers, so ``drop_count`` stays exact and moves one cycle later than it
+would with one stage. Counted in one step, the live slots were mapped up to
+nine levels deep in the image netlist, four of them wide multiplexers, and
+that path was the worst of proc_clk on routed seeds 2, 3 and 4 (89.6, 101.5
+and 77.3 MHz). The buffers leave ``sector_rst`` out of their pointer and state updates,
+which it overrides anyway, and gate only the block RAM write with it. In the
+out-of-context netlist the buffers' write and read control (with ``dropped``)
+are one LUT from the stream reset register on the data input and two on the
+enable, where they were three (two on the read control's data input), and the
+drop counter none, where it was six.
+
+The round-robin choice grants a stream when it is eligible and no eligible
+stream comes before it in the order after ``last_stream``, which is decoded
+into one mask per stream. The last read of a transform is a register of its
+own, so the 11-bit count compare is off the choice. The feed registers are at
+most four levels deep in the out-of-context netlist and five in the image
+netlist, where a search rotating by ``last_stream`` took seven and eight.
 
 Schedule
 """"""""
