@@ -265,3 +265,31 @@ Found 534595 $equiv cells in equiv:
   Of those cells 534595 are proven and 0 are unproven.
   Equivalence successfully proven!
 ```
+
+## Utilization per unit at ab99571
+
+`make synth` (synthesis key `0c152fbf5e72f2ad`) now writes `units.txt`
+per unit of the flat netlist, grouping cells by the scope of their names.
+Synthesis names a flattened cell after its output net, so a few cells at a
+unit's edge are counted in the neighbouring unit. LUTs count LUT4 + 2 x
+CCU2C, as in the README. The estimates are the specification's, times the
+unit count.
+
+| Unit | Count | LUTs, estimate | LUTs | FF | DPR16X4 | EBR, estimate | EBR | MULT18, estimate | MULT18 |
+|---|---|---|---|---|---|---|---|---|---|
+| Converter capture, mixer, decimator | 6 | 6,600 | 5,721 | 8,336 | 96 | 0 | 3 | 18 | 18 |
+| Timing, frequency, prefix removal | 3 | 7,800 | 6,097 | 4,639 | 0 | 15 | 15 | 12 | 12 |
+| 2,048-point transform | 2 | 11,000 | 9,129 | 8,246 | 168 | 28 | 44 | 32 | 24 |
+| Training estimate and smoothing | 3 | 9,600 | 21,141 | 16,005 | 384 | 24 | 48 | 18 | 42 |
+| Tracking, inversion, equalizer, stores | 3 | 10,200 | 24,175 | 16,450 | 231 | 84 | 96 | 30 | 57 |
+| Output link framer | 1 | 1,800 | 1,513 | 1,470 | 27 | 2 | 2 | 0 | 0 |
+| Registers, host port, monitors | 1 | 2,500 | 1,395 | 1,812 | 0 | 1 | 0 | 0 | 0 |
+| Total | | 49,500 | 69,171 | 56,958 | 906 | 154 | 208 | 110 | 153 |
+
+The three sample FIFOs (one block RAM each) are counted with the converter
+units. The estimator and the tracking unit are each more than twice their
+estimate in LUTs. Of the 54 block RAMs above the estimated total (KI-EBR),
+they hold 36 and the transform engines 16, and they hold 51 multipliers
+above their estimates where the engines use 8 fewer. The per-unit counts were
+not checked against nextpnr's packing, which reports the whole image only
+(TRELLIS_COMB, `runs/pnr-grade8.md`).
