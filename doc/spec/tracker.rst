@@ -165,9 +165,12 @@ counter of their own, equal to the others on every cycle, so that synthesis
 shares no phase decode between distant stages. On routed seed 1 such a
 shared decode carried the worst proc_clk path (98.7 MHz) across 41 tile rows.
 One ``adv`` register still enables the pipeline. With a copy of it per
-section, the placer's strict legalization of the whole image had not
-finished after 20 minutes on any of four seeds, and without those copies it
-finished in about 10 minutes on every seed.
+section (nine enables instead of one), the placer's strict legalization of
+the whole image had not finished after 20 minutes on any of four seeds, so
+the copies were left out. Without them it finished in about 10 minutes on
+four seeds of four, but the same stall was also seen on two of three seeds
+of a netlist with only the transform engine change, so the copies are not
+proven to be its cause.
 
 .. list-table::
    :header-rows: 1
