@@ -415,3 +415,65 @@ structural list of every crossing net. The DSP block clock sharing was
 taken from the routed netlist's CLK0 and CLK1 connections and the REG_*_CLK
 parameters; the device behaviour of a block with two clocks was not checked
 against hardware.
+
+## Sixth round: shorter engine and tracking unit paths (ab99571)
+
+Commit ab99571 registers the transform engine's live-slot count in two
+stages and gives each tracking unit section its own phase counter
+(`doc/spec/transform.rst`, `doc/spec/tracker.rst`). Synthesis key
+`0c152fbf5e72f2ad`, TRELLIS_COMB 74,700 (89%), TRELLIS_FF 56,968 (68%), same
+block RAM and multiplier counts. Every run used `make pnr SEED=n
+[PLACER=heap] PNR_ARGS=--timing-allow-fail` with the anchored floorplan
+(static run key `fe3457432f1cfd7f`, heap `bfe32d1dc12e8c7b`).
+
+| Placer | Seed | Wirelength | Router1 time (s) | `proc_clk` MHz (112.01) | Other clocks, hold |
+|---|---|---|---|---|---|
+| static | 1 | 630,647 | 1,730 | 76.38 | pass, 0 |
+| static | 2 | 642,600 | 2,105 | 76.84 | pass, 0 |
+| static | 3 | 616,117 | 1,766 | 75.86 | pass, 0 |
+| static | 4 | 618,583 | 3,273 | 87.41 | pass, 0 |
+| static | 5 | 618,458 | 1,541 | 105.67 | pass, 0 |
+| static | 6 | 628,590 | 1,581 | 73.35 | pass, 0 |
+| heap | 2 | 629,827 | 1,493 | **114.48, PASS** | pass, 0 |
+
+Heap seed 2 meets every clock with no hold violation, and its bitstream
+packed (`VERDICT: PASS` from `flow/pnr_report.py --verdict`):
+
+```
+run s2: nextpnr exit 0, 2302 s, bitstream packed
+$glbnet$adc0_fco$TRELLIS_IO_IN              172.27       89.61  PASS
+$glbnet$adc1_fco$TRELLIS_IO_IN              162.10       89.61  PASS
+$glbnet$adc2_fco$TRELLIS_IO_IN              195.24       89.61  PASS
+$glbnet$gear_clk[0]                         242.72      134.41  PASS
+$glbnet$gear_clk[1]                         217.63      134.41  PASS
+$glbnet$gear_clk[2]                         243.07      134.41  PASS
+$glbnet$link_gear_clk                       168.15      134.41  PASS
+$glbnet$proc_clk                            114.48      112.01  PASS
+$glbnet$ref_clk$TRELLIS_IO_IN               143.99       44.80  PASS
+hold violations after routing: 0
+```
+
+Its worst `proc_clk` path (8.73 ns, 7.87 ns routing) is sector A's
+estimator reset: the registered sector reset at (69,84) goes to the LUT that
+joins it with the soft reset at (22,47), and that LUT's output `unit_rst`
+reaches a flip-flop's LSR at (65,87). A registered copy of `unit_rst` per
+part of the estimator is the next step there. The largest reported crossing
+delays are 5.82 ns (ref clock to output pins) and 5.52 ns (ref clock to the
+converter 1 word clock), the word clocks to `proc_clk` 3.93 to 4.21 ns.
+
+The engine's live-count path and the tracking unit's shared phase decode no
+longer appear. The static seeds now fail on a path of the same kind
+elsewhere: from a tracking unit's pass-control register (`rtl/tracker.sv`
+line 210) through a seven-input function that synthesis maps to a tile-wide
+L6MUX21 cluster, which the legalizer placed 36 to 72 tile rows away (seeds 1,
+2, 3 and 5). Seeds 7 and 8 and heap seed 1 were still routing when this was
+written.
+
+Placement pictures: `pnr-full-ab99571-anchor-heap-s2-units.png`,
+`pnr-full-ab99571-anchor-s1-units.png`, `pnr-full-ab99571-anchor-s3-units.png`.
+
+A netlist with one adv copy per tracking unit section (nine enables) stayed
+in strict legalization for 20 minutes on four seeds of four and was stopped.
+A netlist with the engine change alone stayed there for more than 40
+minutes on seeds 1 and 3 (stopped) and routed seed 2 at 68.59 MHz, with a
+far-placed cell on a tracking unit path.
