@@ -465,7 +465,7 @@ The engine's live-count path and the tracking unit's shared phase decode no
 longer appear. The static seeds now fail on a path of the same kind
 elsewhere: from a tracking unit's pass-control register (`rtl/tracker.sv`
 line 210) through a seven-input function that synthesis maps to a tile-wide
-L6MUX21 cluster, which the legalizer placed 36 to 72 tile rows away (seeds 1,
+L6MUX21 cluster, which the legalizer placed 37 to 71 tile rows away (seeds 1,
 2, 3 and 5). Seeds 7 and 8 and heap seed 1 were still routing when this was
 written.
 
