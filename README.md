@@ -18,9 +18,12 @@ the pin and bank plan (`doc/pins.rst`), the design review table
 
 ## Status
 
-Figures below come from the RTL of commit `7da2624` (later commits change
-the place and route flow, documents and records only) unless a line names
-another commit. Place and route figures come from the flow of `c97c1eb`.
+Figures below come from commit `ab99571` (later commits change documents and
+records only) unless a line names another commit. Coverage, EVM,
+gate-level and four-state figures were measured on the RTL of `7da2624`,
+which differs from `ab99571` in the transform engine's drop count and feed
+choice and the tracking unit's phase counters. The top-level bench, lint,
+the unit benches and `.ci/run` ran again on `ab99571` and later.
 
 Met:
 
@@ -52,25 +55,29 @@ Met:
   the image (`make gate-top`, 10 checks), and its four-state run (`make
   xcheck`) finds none of its 117 monitored control signals unknown from 22
   to 70 us.
-- `.ci/run` (`make ci`) passed from a fresh clone at 7da2624 with an empty
-  HOME and only the system paths, in 8 min 54 s on this machine while
-  placements ran beside it.
 - The carry-chain rewrite of the synthesized netlist is proven equivalent to
   the original by Yosys on the whole image (`make chain-equiv`, 534,595
   signals, on the netlist of 7da2624) and on a test case in CI (`make
   test-flow`).
-- The whole image places and routes at full size on grade 8 with the
-  floorplan of `doc/pins.rst` (`make pnr SEED=n PNR_ARGS=--timing-allow-fail`,
-  `runs/pnr-grade8.md`, fifth round). On seeds 1 to 4 every clock but
-  `proc_clk` meets its constraint, with no hold violation, and every
-  seed packed its bitstream. TRELLIS_COMB 74,636 of 83,640 (89%), TRELLIS_FF
-  56,859 (68%), DP16KD 208 of 208, MULT18X18D 153 of 156.
+- Grade 8, every clock and hold on one routed seed: with the anchored
+  floorplan of `doc/pins.rst` and the heap placer, seed 2 of `ab99571`
+  (`make pnr SEED=2 PLACER=heap PNR_ARGS=--timing-allow-fail`) meets every
+  clock, `proc_clk` at 114.48 MHz against 112.01, with no hold violation,
+  and its bitstream packed (`runs/pnr-grade8.md`, sixth round). TRELLIS_COMB
+  74,700 of 83,640 (89%), TRELLIS_FF 56,968 (68%), DP16KD 208 of 208,
+  MULT18X18D 153 of 156. The ten other timing-driven seeds routed at
+  `c97c1eb` and `ab99571` meet every clock but `proc_clk`, with no hold
+  violation.
+- `.ci/run` (`make ci`) passed from a fresh clone at 97b1e28 (RTL of
+  `ab99571`) with an empty HOME and only the system paths, in 8 min 52 s
+  while place and route ran beside it.
 
 Open (details in the known issues):
 
-- `proc_clk` reaches 101.54, 98.66, 89.57 and 77.25 MHz on routed seeds 3,
-  1, 2 and 4 against 112.01 MHz (KI-PROC-FMAX), so grade 8 timing closure
-  is not met.
+- Timing closure on the committed seed and one of three others: only one
+  of seven seeds routed at `ab99571` meets `proc_clk` (KI-PROC-FMAX). The static
+  seeds reach 73.35 to 105.67 MHz, and the release target still uses the
+  static placer and seed 1.
 - Grade 7 and the noise-variance field are not started.
 
 ## Commands
@@ -120,18 +127,22 @@ MULT18X18D 153 of 156.
 
 ## Known issues
 
-- **KI-PROC-FMAX:** routed at full size, `proc_clk` reaches 101.54 MHz at
-  best (seed 3) against 112.01 MHz, and 77.25 to 98.66 MHz on seeds 4, 2
-  and 1 (`runs/pnr-grade8.md`, fifth round). On three seeds the worst path
-  runs from a slot register of transform engine 1 through five LUT levels
-  to a wide multiplexer cluster (the engine's `live` drop count) that the
-  legalizer placed 40 to 67 tile rows away and back. On seed 1 it is a
-  decode of the tracking unit's phase counter that synthesis shares between
-  two parts of the unit 41 rows apart, ahead of two carry chains and a
-  multiplier input. Routing is 80% of every worst path. The image routes only
-  with the block RAMs and multipliers fixed to the strips of `doc/pins.rst`;
-  without them router1 finished on no placement (the longest run was
-  stopped after 4 h 26 min of routing) and router2 diverged.
+- **KI-PROC-FMAX:** at `ab99571` `proc_clk` meets 112.01 MHz on heap seed 2
+  only (114.48 MHz). Static seeds 1 to 6 reach 76.38, 76.84, 75.86, 87.41,
+  105.67 and 73.35 MHz (`runs/pnr-grade8.md`, sixth round), so the release
+  bar of the committed seed and one of three others is not met. On the static
+  seeds the worst path runs from a tracking unit's pass-control register
+  through a seven-input function that synthesis maps to a tile-wide L6MUX21
+  cluster, which the legalizer places 37 to 71 tile rows from the rest of
+  the path at 89% of the LUT slots. The passing seed's worst path is the
+  estimator's reset `unit_rst` (8.73 ns), which needs registered copies.
+  Before `ab99571` the worst paths were the engine's live-slot count (seeds
+  2, 3, 4 of `c97c1eb`, 77.25 to 101.54 MHz) and a shared phase decode of
+  the tracking unit (seed 1, 98.66 MHz), both removed. Routing is about 80%
+  of every worst path. The image routes only with the block RAMs and
+  multipliers fixed to the strips of `doc/pins.rst`; without them router1
+  finished on no placement (the longest run was stopped after 4 h 26 min of
+  routing) and router2 diverged.
 - **KI-DSP-CLOCK:** nextpnr 0.11.1 times a MULT18X18D on its CLK0 pin only.
   A DSP block of four multipliers shares its clock inputs, and the
   decimators' multipliers share blocks with the tracking units or with
