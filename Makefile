@@ -8,7 +8,9 @@ TOP := darter_top
 LPF := constraints/darter.lpf
 SPEED ?= 8
 SEED ?= 1
-PLACER ?= static
+# HeAP, because with the anchored floorplan it closed proc_clk where the
+# static placer did not (runs/pnr-grade8.md, sixth round).
+PLACER ?= heap
 # router1 or router2 (router2 takes --threads in PNR_ARGS).
 ROUTER ?= router1
 # anchor: the block RAMs and multipliers of each unit are fixed to a strip of

@@ -59,25 +59,26 @@ Met:
   the original by Yosys on the whole image (`make chain-equiv`, 534,595
   signals, on the netlist of 7da2624) and on a test case in CI (`make
   test-flow`).
-- Grade 8, every clock and hold on one routed seed: with the anchored
-  floorplan of `doc/pins.rst` and the heap placer, seed 2 of `ab99571`
-  (`make pnr SEED=2 PLACER=heap PNR_ARGS=--timing-allow-fail`) meets every
-  clock, `proc_clk` at 114.48 MHz against 112.01, with no hold violation,
-  and its bitstream packed (`runs/pnr-grade8.md`, sixth round). TRELLIS_COMB
-  74,700 of 83,640 (89%), TRELLIS_FF 56,968 (68%), DP16KD 208 of 208,
-  MULT18X18D 153 of 156. The ten other timing-driven seeds routed at
-  `c97c1eb` and `ab99571` meet every clock but `proc_clk`, with no hold
-  violation.
+- Grade 8, every clock and hold on seeds 1 and 2: with the anchored
+  floorplan of `doc/pins.rst` and the HeAP placer (now the default),
+  `make pnr SEED=n PNR_ARGS=--timing-allow-fail` at `ab99571` meets every
+  clock on seed 1 (`proc_clk` 112.69 MHz against 112.01) and seed 2 (114.48
+  MHz), with no hold violation, and both bitstreams packed
+  (`runs/pnr-grade8.md`, sixth round). Seeds 3 and 4 were not run with
+  this placer. TRELLIS_COMB 74,700 of 83,640 (89%), TRELLIS_FF 56,968
+  (68%), DP16KD 208 of 208, MULT18X18D 153 of 156. Every other
+  timing-driven seed routed at `c97c1eb` and `ab99571` (static placer)
+  meets every clock but `proc_clk`, with no hold violation.
 - `.ci/run` (`make ci`) passed from a fresh clone at 97b1e28 (RTL of
   `ab99571`) with an empty HOME and only the system paths, in 8 min 52 s
   while place and route ran beside it.
 
 Open (details in the known issues):
 
-- Timing closure on the committed seed and one of three others: only one
-  of seven seeds routed at `ab99571` meets `proc_clk` (KI-PROC-FMAX). The static
-  seeds reach 73.35 to 105.67 MHz, and the release target still uses the
-  static placer and seed 1.
+- The margin on `proc_clk` is small (0.6% and 2.2%), and all seven
+  static-placer seeds routed at `ab99571` miss it (KI-PROC-FMAX). `make release` has not been
+  run, so the committed seed and the other seeds of a release are not
+  recorded by it.
 - Grade 7 and the noise-variance field are not started.
 
 ## Commands
@@ -91,7 +92,7 @@ Open (details in the known issues):
 | `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/`, then the carry-chain rewrite of `flow/chain_ends.py` |
 | `make chain-equiv` | Yosys proof that the rewritten netlist equals the synthesized one (about an hour) |
 | `make units` | out-of-context synthesis and timing of each processing unit |
-| `make pnr SEED=n [PLACER=heap] [ROUTER=router2] [FLOORPLAN=none] [PNR_ARGS=--timing-allow-fail]` | place, route and pack one seed (static placer, router1 and the anchored floorplan unless told), with the timing verdict; `PNR_ARGS` passes extra nextpnr options |
+| `make pnr SEED=n [PLACER=static] [ROUTER=router2] [FLOORPLAN=none] [PNR_ARGS=--timing-allow-fail]` | place, route and pack one seed (HeAP placer, router1 and the anchored floorplan unless told), with the timing verdict; `PNR_ARGS` passes extra nextpnr options |
 | `make release` | tests, coverage, gate-level and four-state runs, and place and route on seeds 1 to 4, committed seed 1 |
 | `make gate`, `make gate-top` | cell-model checks and gate-level runs of the link, an engine, the tracking unit and the whole top |
 | `make xcheck` | four-state run of the top-level netlist in Icarus (about 1 h 45 min) |
@@ -127,18 +128,20 @@ MULT18X18D 153 of 156.
 
 ## Known issues
 
-- **KI-PROC-FMAX:** at `ab99571` `proc_clk` meets 112.01 MHz on heap seed 2
-  only (114.48 MHz). Static seeds 1 to 6 reach 76.38, 76.84, 75.86, 87.41,
-  105.67 and 73.35 MHz (`runs/pnr-grade8.md`, sixth round), so the release
-  bar of the committed seed and one of three others is not met. On the static
+- **KI-PROC-FMAX:** at `ab99571` `proc_clk` meets 112.01 MHz with the HeAP
+  placer on seeds 1 and 2 (112.69 and 114.48 MHz), by a small margin.
+  With the static placer seeds 1 to 7 reach 76.38, 76.84, 75.86, 87.41,
+  105.67, 73.35 and 91.02 MHz (`runs/pnr-grade8.md`, sixth round). On the static
   seeds the worst path runs from a tracking unit's pass-control register
   through a seven-input function that synthesis maps to a tile-wide L6MUX21
   cluster, which the legalizer places 37 to 71 tile rows from the rest of
-  the path at 89% of the LUT slots. The passing seed's worst path is the
-  estimator's reset `unit_rst` (8.73 ns), which needs registered copies.
+  the path at 89% of the LUT slots. The passing seeds' worst paths are the
+  estimator's reset `unit_rst` (seed 2, 8.73 ns), which needs registered
+  copies, and the adjugate operand of the tracking unit behind its own
+  phase counter (seed 1, 8.87 ns, two carry chains into a multiplier).
   Before `ab99571` the worst paths were the engine's live-slot count (seeds
   2, 3, 4 of `c97c1eb`, 77.25 to 101.54 MHz) and a shared phase decode of
-  the tracking unit (seed 1, 98.66 MHz), both removed. Routing is about 80%
+  the tracking unit (seed 1, 98.66 MHz), both removed. Routing is 74% to 90%
   of every worst path. The image routes only with the block RAMs and
   multipliers fixed to the strips of `doc/pins.rst`; without them router1
   finished on no placement (the longest run was stopped after 4 h 26 min of

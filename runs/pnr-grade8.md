@@ -434,10 +434,14 @@ block RAM and multiplier counts. Every run used `make pnr SEED=n
 | static | 4 | 618,583 | 3,273 | 87.41 | pass, 0 |
 | static | 5 | 618,458 | 1,541 | 105.67 | pass, 0 |
 | static | 6 | 628,590 | 1,581 | 73.35 | pass, 0 |
+| static | 7 | 632,452 | 2,382 | 91.02 | pass, 0 |
+| heap | 1 | 624,333 | 1,599 | **112.69, PASS** | pass, 0 |
 | heap | 2 | 629,827 | 1,493 | **114.48, PASS** | pass, 0 |
 
-Heap seed 2 meets every clock with no hold violation, and its bitstream
-packed (`VERDICT: PASS` from `flow/pnr_report.py --verdict`):
+Heap seeds 1 and 2 meet every clock with no hold violation, and their
+bitstreams packed (`VERDICT: PASS` from `flow/pnr_report.py --verdict` on
+both). The HeAP placer is therefore the default of `make pnr` from here on.
+Seed 2:
 
 ```
 run s2: nextpnr exit 0, 2302 s, bitstream packed
@@ -453,7 +457,10 @@ $glbnet$ref_clk$TRELLIS_IO_IN               143.99       44.80  PASS
 hold violations after routing: 0
 ```
 
-Its worst `proc_clk` path (8.73 ns, 7.87 ns routing) is sector A's
+Seed 1's worst `proc_clk` path (8.87 ns, 6.52 ns routing) is the tracking
+unit's adjugate operand: sector A's `adj_phase` counter, the operand select
+and two carry chains into a MULT18X18D input, spread over tile rows 64 to
+27. Seed 2's worst path (8.73 ns, 7.87 ns routing) is sector A's
 estimator reset: the registered sector reset at (69,84) goes to the LUT that
 joins it with the soft reset at (22,47), and that LUT's output `unit_rst`
 reaches a flip-flop's LSR at (65,87). A registered copy of `unit_rst` per
@@ -466,10 +473,10 @@ longer appear. The static seeds now fail on a path of the same kind
 elsewhere: from a tracking unit's pass-control register (`rtl/tracker.sv`
 line 210) through a seven-input function that synthesis maps to a tile-wide
 L6MUX21 cluster, which the legalizer placed 37 to 71 tile rows away (seeds 1,
-2, 3 and 5). Seeds 7 and 8 and heap seed 1 were still routing when this was
-written.
+2, 3 and 5). Static seed 8 was still routing when this was written.
 
-Placement pictures: `pnr-full-ab99571-anchor-heap-s2-units.png`,
+Placement pictures: `pnr-full-ab99571-anchor-heap-s1-units.png`,
+`pnr-full-ab99571-anchor-heap-s2-units.png`,
 `pnr-full-ab99571-anchor-s1-units.png`, `pnr-full-ab99571-anchor-s3-units.png`.
 
 A netlist with one adv copy per tracking unit section (nine enables) stayed
