@@ -267,12 +267,8 @@ their converters' banks. The middle strip holds what the sectors share.
 Status
 ------
 
-The plan is frozen. The whole ``darter_top`` of commit efece1c was placed
-against the generated constraints file on three seeds, with every clock
-constraint taken, both PLLs placed and all four edge clock dividers
-allocated (``runs/pnr-grade8.md``). Its routing is not finished, so a pin
-change can still be forced by routing, but none is planned. A reduced top
-level with the same ports, both PLLs, all four edge clocks and dividers,
-IDDRX2F on every converter lane and ODDRX2F on every link lane was placed
-and routed against the same file. Edge clock
+The plan is frozen. The whole ``darter_top`` has been placed and routed
+against the generated constraints file with the floorplan above, and at
+commit ab99571 seeds 1 and 2 meet every clock with no hold violation
+(``runs/pnr-grade8.md``). Edge clock
 and divider allocation is in the clock and reset plan.
