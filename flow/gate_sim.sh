@@ -91,6 +91,7 @@ key=$( (cat $rtl $prim_files "$bench" flow/gate_sim.sh flow/chain_ends.py tb/xch
 if [ -f "$netlist" ] && [ "$(cat "$out/netlist.key" 2>/dev/null)" = "$key" ]; then
   echo "== netlist of $top is up to date"
 else
+  # LUTs are mapped as in flow/synth.sh
   echo "== synthesis of $top"
   start=$SECONDS
   yosys -q -l "$out/synth.log" -p "
@@ -98,7 +99,12 @@ else
     hierarchy -top $top
     flatten
     $keep_commands
-    synth_ecp5 -top $top -json $out/${top}_raw.json
+    synth_ecp5 -top $top -run :map_luts
+    check -latchonly -assert
+    techmap -map +/lattice/latches_map.v
+    abc9 -W 300 -lut 4:5
+    clean
+    synth_ecp5 -top $top -run map_cells: -json $out/${top}_raw.json
     tee -q -o $out/stat.txt stat
   " > /dev/null 2>&1 || { tail -20 "$out/synth.log"; echo "FAIL: synthesis"; exit 1; }
   # the carry chains are rewritten as for place and route
