@@ -484,3 +484,64 @@ in strict legalization for 20 minutes on four seeds of four and was stopped.
 A netlist with the engine change alone stayed there for more than 40
 minutes on seeds 1 and 3 (stopped) and routed seed 2 at 68.59 MHz, with a
 far-placed cell on a tracking unit path.
+
+## Seventh round: LUTs up to five inputs (4b22147)
+
+The static seeds of the sixth round failed on seven-input functions that
+synthesis builds from a whole logic tile (eight LUT4, four PFUMX and
+L6MUX21), which the legalizer at 89% of the LUT slots could only find far
+away. `flow/synth.sh` now runs synth_ecp5 up to `map_luts`, maps LUTs with
+`abc9 -W 300 -lut 4:5` in its place and runs the rest of synth_ecp5, so the
+widest LUT is a LUT4 pair with its PFUMX inside one slice. The netlist has
+no L6MUX21 (134 before), 42,479 LUT4 (+157), 5,369 PFUMX (-32); packed,
+TRELLIS_COMB 74,857 of 83,640 (89.5%), TRELLIS_FF 56,968. The gate-level
+runs of `make gate` (link, engine, tracking unit) map the same way and
+pass. Synthesis key `09c626fd952c94a4`, runs `make pnr SEED=n [PLACER=static]
+PNR_ARGS=--timing-allow-fail` (HeAP run key `3a712392e626559b`, static
+`6bc38fdfba267e7c`).
+
+| Placer | Seed | Wirelength | Router1 time (s) | `proc_clk` MHz (112.01) | Other clocks, hold, bitstream |
+|---|---|---|---|---|---|
+| HeAP | 1 | 634,024 | 1,693 | **113.12, PASS** | pass, 0, packed |
+| HeAP | 2 | 621,460 | 1,445 | **115.89, PASS** | pass, 0, packed |
+| static | 1 | 619,689 | 2,262 | **116.46, PASS** | pass, 0, packed |
+| static | 2 | 630,998 | 1,719 | 111.62 | pass, 0, packed |
+| static | 3 | 632,038 | 1,672 | **113.40, PASS** | pass, 0, packed |
+| static | 4 | 629,808 | 2,300 | 108.57 | pass, 0, packed |
+
+HeAP seed 2 (`flow/pnr_report.py`):
+
+```
+run s2: nextpnr exit 0, 2359 s, bitstream packed
+$glbnet$adc0_fco$TRELLIS_IO_IN              156.57       89.61  PASS
+$glbnet$adc1_fco$TRELLIS_IO_IN              168.38       89.61  PASS
+$glbnet$adc2_fco$TRELLIS_IO_IN              182.48       89.61  PASS
+$glbnet$gear_clk[0]                         260.96      134.41  PASS
+$glbnet$gear_clk[1]                         217.77      134.41  PASS
+$glbnet$gear_clk[2]                         243.78      134.41  PASS
+$glbnet$link_gear_clk                       202.10      134.41  PASS
+$glbnet$proc_clk                            115.89      112.01  PASS
+$glbnet$ref_clk$TRELLIS_IO_IN               148.15       44.80  PASS
+hold violations after routing: 0
+VERDICT: PASS
+```
+
+The worst `proc_clk` paths are now control paths of sector A's tracking
+unit, mostly routing: on HeAP seed 1 (8.84 ns, 7.17 ns routing) from the
+estimator's frame classification through the tracking unit's input FIFO and
+pass control to its overrun counter enable; on HeAP seed 2 (8.63 ns, 7.15
+ns routing) from the pass-control `take_slot` register at (60,86) across to
+the datapath's `slice_over` logic at column 5. On static seeds 2 and 4 it is
+the estimator's capture `done` flag reaching its frame logic 56 to 70 rows
+away (8.96 and 9.21 ns, about 8 ns routing).
+
+Placement pictures: `pnr-full-4b22147-anchor-heap-s1-units.png`,
+`-heap-s2-units.png`, `-s1-units.png` to `-s4-units.png`.
+
+## Not checked in the sixth and seventh rounds
+
+Seeds 3 and 4 with HeAP at 4b22147, `make release` (which would also run
+coverage, the four-state run and the chain proof on the new netlist) and the
+whole-top gate-level run `make gate-top` on the new mapping were not run to
+the end. The crossings were read from nextpnr's worst path per pair, as
+before. The margins on `proc_clk` are 1% to 4%.
