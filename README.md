@@ -18,12 +18,13 @@ the pin and bank plan (`doc/pins.rst`), the design review table
 
 ## Status
 
-Figures below come from commit `ab99571` (later commits change documents and
+Figures below come from commit `4b22147` (later commits change documents and
 records only) unless a line names another commit. Coverage, EVM,
 gate-level and four-state figures were measured on the RTL of `7da2624`,
 which differs from `ab99571` in the transform engine's drop count and feed
 choice and the tracking unit's phase counters. The top-level bench, lint,
-the unit benches and `.ci/run` ran again on `ab99571` and later.
+the unit benches and `.ci/run` ran again on `ab99571` and later, and the
+gate-level runs of `make gate` on the LUT mapping of `4b22147`.
 
 Met:
 
@@ -59,26 +60,25 @@ Met:
   the original by Yosys on the whole image (`make chain-equiv`, 534,595
   signals, on the netlist of 7da2624) and on a test case in CI (`make
   test-flow`).
-- Grade 8, every clock and hold on seeds 1 and 2: with the anchored
-  floorplan of `doc/pins.rst` and the HeAP placer (now the default),
-  `make pnr SEED=n PNR_ARGS=--timing-allow-fail` at `ab99571` meets every
-  clock on seed 1 (`proc_clk` 112.69 MHz against 112.01) and seed 2 (114.48
-  MHz), with no hold violation, and both bitstreams packed
-  (`runs/pnr-grade8.md`, sixth round). Seeds 3 and 4 were not run with
-  this placer. TRELLIS_COMB 74,700 of 83,640 (89%), TRELLIS_FF 56,968
-  (68%), DP16KD 208 of 208, MULT18X18D 153 of 156. Every other
-  timing-driven seed routed at `c97c1eb` and `ab99571` (static placer)
-  meets every clock but `proc_clk`, with no hold violation.
+- Grade 8, every clock and hold on the committed seed and others: with the
+  anchored floorplan of `doc/pins.rst`, LUTs mapped up to five inputs and
+  the HeAP placer (the default), `make pnr SEED=n PNR_ARGS=--timing-allow-fail`
+  meets every clock with no hold violation on seed 1 (`proc_clk` 113.12 MHz
+  against 112.01) and seed 2 (115.89 MHz), and with `PLACER=static` on seeds
+  1 and 3 (116.46 and 113.40 MHz); every bitstream packed
+  (`runs/pnr-grade8.md`, seventh round). TRELLIS_COMB 74,857 of 83,640
+  (89.5%), TRELLIS_FF 56,968 (68%), DP16KD 208 of 208, MULT18X18D 153 of
+  156. All 20 timing-driven seeds routed since the floorplan meet every other
+  clock, with no hold violation.
 - `.ci/run` (`make ci`) passed from a fresh clone at 97b1e28 (RTL of
   `ab99571`) with an empty HOME and only the system paths, in 8 min 52 s
   while place and route ran beside it.
 
 Open (details in the known issues):
 
-- The margin on `proc_clk` is small (0.6% and 2.2%), and all seven
-  static-placer seeds routed at `ab99571` miss it (KI-PROC-FMAX). `make release` has not been
-  run, so the committed seed and the other seeds of a release are not
-  recorded by it.
+- The margin on `proc_clk` is 1% to 4%, static seeds 2 and 4 miss it
+  (111.62 and 108.57 MHz), and HeAP seeds 3 and 4 were not run
+  (KI-PROC-FMAX). `make release` has not been run on this netlist.
 - Grade 7 and the noise-variance field are not started.
 
 ## Commands
@@ -128,17 +128,15 @@ MULT18X18D 153 of 156.
 
 ## Known issues
 
-- **KI-PROC-FMAX:** at `ab99571` `proc_clk` meets 112.01 MHz with the HeAP
-  placer on seeds 1 and 2 (112.69 and 114.48 MHz), by a small margin.
-  With the static placer seeds 1 to 7 reach 76.38, 76.84, 75.86, 87.41,
-  105.67, 73.35 and 91.02 MHz (`runs/pnr-grade8.md`, sixth round). On the static
-  seeds the worst path runs from a tracking unit's pass-control register
-  through a seven-input function that synthesis maps to a tile-wide L6MUX21
-  cluster, which the legalizer places 37 to 71 tile rows from the rest of
-  the path at 89% of the LUT slots. The passing seeds' worst paths are the
-  estimator's reset `unit_rst` (seed 2, 8.73 ns), which needs registered
-  copies, and the adjugate operand of the tracking unit behind its own
-  phase counter (seed 1, 8.87 ns, two carry chains into a multiplier).
+- **KI-PROC-FMAX:** at `4b22147` `proc_clk` meets 112.01 MHz on HeAP seeds 1
+  and 2 (113.12 and 115.89 MHz) and static seeds 1 and 3 (116.46 and 113.40),
+  and misses it on static seeds 2 and 4 (111.62 and 108.57), so the margin
+  is thin. The worst paths are control paths of the tracking unit and the
+  estimator (pass control, input FIFO, the capture's `done` flag into the
+  frame logic) that cross their unit's strip, 7 to 8 ns of routing each. At
+  `ab99571`, before synthesis stopped building seven-input LUTs from a whole
+  logic tile, the static seeds reached 73 to 106 MHz because the legalizer
+  placed such tiles 37 to 71 rows from the rest of their path.
   Before `ab99571` the worst paths were the engine's live-slot count (seeds
   2, 3, 4 of `c97c1eb`, 77.25 to 101.54 MHz) and a shared phase decode of
   the tracking unit (seed 1, 98.66 MHz), both removed. Routing is 74% to 90%
@@ -151,7 +149,7 @@ MULT18X18D 153 of 156.
   decimators' multipliers share blocks with the tracking units or with
   another converter's decimator, so some of their paths are timed on the
   wrong clock and reported as crossings (word clock to word clock, word
-  clock to `proc_clk`). Their delays (3.4 to 3.9 ns) are below the word
+  clock to `proc_clk`). Their delays (3.3 to 4.2 ns) are below the word
   clock period of 11.16 ns. The device's 39 blocks cannot give every
   domain blocks of its own (40 are needed).
 - **KI-EBR:** 208 block RAMs, the whole device, against the release

@@ -532,7 +532,7 @@ estimator's frame classification through the tracking unit's input FIFO and
 pass control to its overrun counter enable; on HeAP seed 2 (8.63 ns, 7.15
 ns routing) from the pass-control `take_slot` register at (60,86) across to
 the datapath's `slice_over` logic at column 5. On static seeds 2 and 4 it is
-the estimator's capture `done` flag reaching its frame logic 56 to 70 rows
+the estimator's capture `done` flag reaching its frame logic 43 to 70 rows
 away (8.96 and 9.21 ns, about 8 ns routing).
 
 Placement pictures: `pnr-full-4b22147-anchor-heap-s1-units.png`,
