@@ -70,9 +70,9 @@ Met:
   (89.5%), TRELLIS_FF 56,968 (68%), DP16KD 208 of 208, MULT18X18D 153 of
   156. All 20 timing-driven seeds routed since the floorplan meet every other
   clock, with no hold violation.
-- `.ci/run` (`make ci`) passed from a fresh clone at 97b1e28 (RTL of
-  `ab99571`) with an empty HOME and only the system paths, in 8 min 52 s
-  while place and route ran beside it.
+- `.ci/run` (`make ci`) passed from a fresh clone at 4b22147 with an empty
+  HOME and only the system paths, in 8 min 23 s while place and route ran
+  beside it.
 
 Open (details in the known issues):
 
