@@ -540,8 +540,9 @@ Placement pictures: `pnr-full-4b22147-anchor-heap-s1-units.png`,
 
 ## Not checked in the sixth and seventh rounds
 
-Seeds 3 and 4 with HeAP at 4b22147, `make release` (which would also run
-coverage, the four-state run and the chain proof on the new netlist) and the
-whole-top gate-level run `make gate-top` on the new mapping were not run to
-the end. The crossings were read from nextpnr's worst path per pair, as
+Seeds 3 and 4 with HeAP at 4b22147 and `make release` (which would also
+run coverage, the four-state run and the chain proof on the new netlist)
+were not run. The whole-top gate-level run on the new mapping
+(`flow/gate_sim.sh top`) passed. HeAP seeds 3 and 4 of ab99571 were stopped
+during routing. The crossings were read from nextpnr's worst path per pair, as
 before. The margins on `proc_clk` are 1% to 4%.
