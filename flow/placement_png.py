@@ -5,6 +5,8 @@ import struct
 import sys
 import zlib
 
+from unit_utilization import scope_of
+
 PALETTE = [
     (230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 130, 48), (145, 30, 180),
     (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212), (0, 128, 128), (220, 190, 255),
@@ -27,16 +29,6 @@ def write_png(path, pixels, width, height):
 
 USED = re.compile(r'<rect x="([\d.]+)" y="([\d.]+)"[^>]*fill="#FF8080"')
 TILE = 50.0
-
-
-def unit_of(name):
-    """Unit a cell belongs to: its first scope, or the first two when the first is a generate scope."""
-    parts = name.split(".")
-    if len(parts) < 2:
-        return ""
-    if parts[0].startswith("g_") and len(parts) > 2:
-        return f"{parts[0]}.{parts[1]}"
-    return parts[0]
 
 
 def main_svg(svg, png):
@@ -79,12 +71,12 @@ def main():
         match = BEL.match(bel) if bel else None
         if not match:
             continue
-        head = unit_of(name)
+        head = scope_of(name)
         heads[head] = heads.get(head, 0) + 1
         placed.append((int(match.group(1)), int(match.group(2)), head))
     if not placed:
         sys.exit("no placed cells in the netlist")
-    units = sorted(h for h, n in heads.items() if h and n >= 2000)
+    units = sorted(h for h, n in heads.items() if h != "(top level)" and n >= 2000)
     colour = {u: PALETTE[i % len(PALETTE)] for i, u in enumerate(units)}
     width = (max(x for x, _, _ in placed) + 2) * SCALE
     height = (max(y for _, y, _ in placed) + 2) * SCALE
