@@ -31,6 +31,33 @@ module est_frame import darter_pkg::*; #(
   output logic [5:0]  start_shift           // {antenna 1, antenna 0} input shifts
 );
 
+  // INPUT REGISTERS
+  // The capture units sit with their block RAMs, away from this logic, so
+  // their done words are registered here before the pairing compares them.
+  // Every output moves one cycle later, in step.
+  logic       in0, in1;
+  logic [7:0] in0_seq, in1_seq;
+  logic       in0_training, in1_training;
+  logic [2:0] in0_shift, in1_shift;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      in0 <= 1'b0;
+      in1 <= 1'b0;
+    end else begin
+      in0 <= done0;
+      in1 <= done1;
+    end
+
+  always_ff @(posedge clk) begin
+    in0_seq      <= done0_seq;
+    in0_training <= done0_training;
+    in0_shift    <= done0_shift;
+    in1_seq      <= done1_seq;
+    in1_training <= done1_training;
+    in1_shift    <= done1_shift;
+  end
+
   // ANTENNA PAIRING
   logic       pend0, pend1;
   logic [7:0] pend0_seq, pend1_seq;
@@ -44,21 +71,21 @@ module est_frame import darter_pkg::*; #(
 
   always_comb begin
     sym_valid    = 1'b0;
-    sym_seq      = done0_seq;
+    sym_seq      = in0_seq;
     sym_training = 1'b0;
-    sym_shift    = {done1_shift, done0_shift};
-    if (done0 && done1 && done0_seq == done1_seq) begin
+    sym_shift    = {in1_shift, in0_shift};
+    if (in0 && in1 && in0_seq == in1_seq) begin
       sym_valid    = 1'b1;
-      sym_training = done0_training && done1_training;
-    end else if (done0 && !done1 && pend1 && pend1_seq == done0_seq) begin
+      sym_training = in0_training && in1_training;
+    end else if (in0 && !in1 && pend1 && pend1_seq == in0_seq) begin
       sym_valid    = 1'b1;
-      sym_training = done0_training && pend1_training;
-      sym_shift    = {pend1_shift, done0_shift};
-    end else if (done1 && !done0 && pend0 && pend0_seq == done1_seq) begin
+      sym_training = in0_training && pend1_training;
+      sym_shift    = {pend1_shift, in0_shift};
+    end else if (in1 && !in0 && pend0 && pend0_seq == in1_seq) begin
       sym_valid    = 1'b1;
-      sym_seq      = done1_seq;
-      sym_training = pend0_training && done1_training;
-      sym_shift    = {done1_shift, pend0_shift};
+      sym_seq      = in1_seq;
+      sym_training = pend0_training && in1_training;
+      sym_shift    = {in1_shift, pend0_shift};
     end
   end
 
@@ -70,21 +97,21 @@ module est_frame import darter_pkg::*; #(
       pend0 <= 1'b0;
       pend1 <= 1'b0;
     end else begin
-      if (done0) pend0 <= 1'b1;
-      if (done1) pend1 <= 1'b1;
+      if (in0) pend0 <= 1'b1;
+      if (in1) pend1 <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (done0) begin
-      pend0_seq      <= done0_seq;
-      pend0_training <= done0_training;
-      pend0_shift    <= done0_shift;
+    if (in0) begin
+      pend0_seq      <= in0_seq;
+      pend0_training <= in0_training;
+      pend0_shift    <= in0_shift;
     end
-    if (done1) begin
-      pend1_seq      <= done1_seq;
-      pend1_training <= done1_training;
-      pend1_shift    <= done1_shift;
+    if (in1) begin
+      pend1_seq      <= in1_seq;
+      pend1_training <= in1_training;
+      pend1_shift    <= in1_shift;
     end
   end
 

@@ -47,14 +47,27 @@ module estimator import darter_pkg::*; #(
 
   // SECTOR RESET
   // The soft reset is registered and joins the domain reset, so every unit
-  // below clears on either.
-  logic soft_q, unit_rst;
+  // below clears on either. The register is set at once by rst, so rst | q
+  // equals q, and each part takes its own copy of it: the copy is placed
+  // with its part instead of one reset net and an OR reaching across the
+  // unit. keep stops Yosys merging the copies back into one flip-flop.
+  logic rst_capture0, rst_capture1, rst_frame, rst_smooth;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) soft_q <= 1'b1;
-    else     soft_q <= soft_rst;
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) rst_capture0 <= 1'b1;
+    else     rst_capture0 <= soft_rst;
 
-  assign unit_rst = rst | soft_q;
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) rst_capture1 <= 1'b1;
+    else     rst_capture1 <= soft_rst;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) rst_frame <= 1'b1;
+    else     rst_frame <= soft_rst;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) rst_smooth <= 1'b1;
+    else     rst_smooth <= soft_rst;
 
   // LS AND TRAINING METRIC
   logic [10:0] prbs_addr [2];
@@ -77,7 +90,7 @@ module estimator import darter_pkg::*; #(
 
   est_capture u_capture0 (
     .clk           (clk),
-    .rst           (unit_rst),
+    .rst           (rst_capture0),
     .bin_valid     (bin0_valid),
     .bin_first     (bin0_first),
     .bin_last      (bin0_last),
@@ -98,7 +111,7 @@ module estimator import darter_pkg::*; #(
 
   est_capture u_capture1 (
     .clk           (clk),
-    .rst           (unit_rst),
+    .rst           (rst_capture1),
     .bin_valid     (bin1_valid),
     .bin_first     (bin1_first),
     .bin_last      (bin1_last),
@@ -123,7 +136,7 @@ module estimator import darter_pkg::*; #(
 
   est_frame #(.SECTOR(SECTOR)) u_frame (
     .clk            (clk),
-    .rst            (unit_rst),
+    .rst            (rst_frame),
     .cfg_n          (cfg_n),
     .cfg_mod        (cfg_mod),
     .done0          (done[0]),
@@ -149,7 +162,7 @@ module estimator import darter_pkg::*; #(
   // SMOOTHING AND STORE PORT
   est_smooth u_smooth (
     .clk         (clk),
-    .rst         (unit_rst),
+    .rst         (rst_smooth),
     .start_t1    (start_t1),
     .start_t2    (start_t2),
     .start_shift (start_shift),

@@ -132,7 +132,7 @@ module tracker
   logic [31:0] slot_header [2];
   logic        port_active [2];
   logic        port_slot [2];
-  logic        overrun_flag, overrun_clear;
+  logic        overrun_flag, overrun_clear, over_q;
   logic        take_valid, take_slot, release_valid, release_slot;
   logic        cur_epoch, grant_free;
 
@@ -222,7 +222,7 @@ module tracker
         sw_data[s]     <= '0;
       end
       overrun_flag  <= 1'b0;
-      overrun_count <= '0;
+      over_q        <= 1'b0;
       drop_valid    <= 1'b0;
       drop_seq      <= '0;
     end else begin
@@ -315,12 +315,18 @@ module tracker
       end
 
       if (over) begin
-        overrun_flag  <= 1'b1;
-        overrun_count <= overrun_count + 16'd1;
+        overrun_flag <= 1'b1;
       end else if (overrun_clear) begin
         overrun_flag <= 1'b0;
       end
+      over_q <= over;
     end
+
+  // The count follows the flag a cycle later, so its sixteen enables are
+  // driven by one register instead of the slot decode.
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) overrun_count <= '0;
+    else if (over_q) overrun_count <= overrun_count + 16'd1;
 
   // DATAPATH
   logic [1:0]  phase;

@@ -606,8 +606,17 @@ module trk_datapath
     return {q, 1'b1};
   endfunction
 
+  // The modulation comes from the pass control, which sits away from the
+  // slicer, so the slicer uses a registered copy. The control changes it
+  // only when it takes a symbol, with no main-pass bin in the pipeline (an
+  // assertion below checks this), so the copy equals it on every cycle that
+  // slices.
+  logic [1:0] slice_mod;
+
+  always_ff @(posedge clk) slice_mod <= modulation;
+
   always_ff @(posedge clk)
-    case (modulation)
+    case (slice_mod)
       2'd0: slice_k <= 18'sd724;
       2'd1: slice_k <= 18'sd1619;
       2'd2: slice_k <= 18'sd3318;
@@ -628,10 +637,10 @@ module trk_datapath
 
   always_ff @(posedge clk) begin
     slice_q     <= slice_m[23:20];
-    slice_over  <= signed'(slice_m[29:20]) >= (10'sd1 <<< modulation);
-    slice_under <= signed'(slice_m[29:20]) < -(10'sd1 <<< modulation);
+    slice_over  <= signed'(slice_m[29:20]) >= (10'sd1 <<< slice_mod);
+    slice_under <= signed'(slice_m[29:20]) < -(10'sd1 <<< slice_mod);
     value_8[2'(error_phase + 2'd1)]
-      <= signed'(level_value(modulation, level_of(slice_q, slice_over, slice_under, modulation)));
+      <= signed'(level_value(slice_mod, level_of(slice_q, slice_over, slice_under, slice_mod)));
   end
 
   // X9 DECISIONS
@@ -1235,6 +1244,17 @@ module trk_datapath
       if (adv && stored(meta[18]))
         assert (magnitude(48'(detr_18)) < 48'sd134217728 && magnitude(48'(deti_18)) < 48'sd134217728)
           else $error("trk_datapath: determinant has more than 27 bits");
+
+      // slicer modulation copy: the modulation changes only while no main
+      // bin is between issue and the decision stage X9
+      if (slice_mod != modulation)
+        assert (!(meta[0].valid && meta[0].mode == MODE_MAIN) && !(meta[1].valid && meta[1].mode == MODE_MAIN)
+                && !(meta[2].valid && meta[2].mode == MODE_MAIN) && !(meta[3].valid && meta[3].mode == MODE_MAIN)
+                && !(meta[4].valid && meta[4].mode == MODE_MAIN) && !(meta[5].valid && meta[5].mode == MODE_MAIN)
+                && !(meta[6].valid && meta[6].mode == MODE_MAIN) && !(meta[7].valid && meta[7].mode == MODE_MAIN)
+                && !(meta[8].valid && meta[8].mode == MODE_MAIN) && !(meta[9].valid && meta[9].mode == MODE_MAIN))
+          else $error("trk_datapath: modulation changed with a main bin before X9 (slicer copy %0d, control %0d)",
+                      slice_mod, modulation);
 
       // W shifter
       if (w_shift_used)

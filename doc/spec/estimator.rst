@@ -24,7 +24,9 @@ unit adds the following.
      - Meaning
    * - ``soft_rst``
      - 1
-     - sector soft reset, synchronous to ``clk``, same effect as ``rst``
+     - sector soft reset, synchronous to ``clk``, same effect as ``rst`` one
+       cycle later. Each part (two captures, frame logic, smoothing) takes
+       its own registered copy of the two, set at once by ``rst``.
    * - ``cfg_n``, ``cfg_mod``
      - 6, 2
      - data symbols per frame and modulation, sampled when a T1 candidate is
@@ -95,9 +97,11 @@ Frame authority
 ^^^^^^^^^^^^^^^
 
 Each antenna reports its symbol count, its training flag and its peak LS
-component at the end of its transform. A symbol is classified on the cycle
-both antennas have reported the same count. The bench measures 10 cycles
-from the later ``bin_last``, against the 64 allowed.
+component at the end of its transform. The reports are registered where
+the frame logic sits, because the two capture parts lie with their block
+RAMs away from it. A symbol is classified on the cycle after both antennas
+have reported the same count. The bench measures 11 cycles from the later
+``bin_last``, against the 64 allowed.
 
 .. list-table::
    :header-rows: 1

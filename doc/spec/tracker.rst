@@ -234,7 +234,11 @@ those of the MULT18X18D (``dsp_mult``).
 The slicer registers floor(v K / 2^20) together with its two clip tests
 (q >= 2^m and q < -2^m for the modulation m). One shared table then turns the
 clipped level into its decision value as it is stored, once per phase,
-instead of four tables at X9.
+instead of four tables at X9. The slicer reads a registered copy of the
+modulation, because the pass control sits away from the datapath. The
+control changes the modulation only when it takes a symbol, with no main
+bin between issue and X9, which an assertion of the datapath checks on
+every cycle of the benches.
 
 Stored words are not carried down the pipeline. The H store's read port is
 idle for three of the four cycles of a slot, so it is read once per phase.
@@ -303,8 +307,8 @@ slot moves through free, filling, full, data and busy.
 
 - ``bin_first`` on a port joins the slot that is filling with the same
   sequence number, or takes a free slot. With none free the transform is
-  dropped, the symbol is counted once in ``overrun_count`` and the overrun
-  flag is raised. The other antenna's transform of that symbol is refused too,
+  dropped, the symbol is counted once in ``overrun_count`` (one cycle after
+  the flag, from a register of its own) and the overrun flag is raised. The other antenna's transform of that symbol is refused too,
   without a second count.
 - ``bin_first`` on a port that was filling a slot abandons that slot.
 - A slot is full when both ports saw ``bin_last``. The classification of its
