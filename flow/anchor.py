@@ -4,6 +4,8 @@ import json
 import sys
 from collections import defaultdict
 
+from unit_utilization import scope_of
+
 EBR_ROWS = (22, 46, 70, 82)
 MULT_ROWS = (10, 34, 58)
 
@@ -61,13 +63,6 @@ def plan():
     return p
 
 
-def unit_of(name):
-    parts = name.split(".")
-    if parts[0].startswith("g_") and len(parts) > 2:
-        return f"{parts[0]}.{parts[1]}"
-    return parts[0]
-
-
 def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("netlist")
@@ -84,7 +79,7 @@ def main():
     for name, cell in cells.items():
         kind = kinds.get(cell["type"])
         if kind:
-            groups[(kind, unit_of(name))].append(name)
+            groups[(kind, scope_of(name))].append(name)
     p = plan()
     used = set()
     for (kind, row, index) in [(k, r, i) for (k, _), v in p.items() for (r, i) in v]:

@@ -100,10 +100,7 @@ else
     flatten
     $keep_commands
     synth_ecp5 -top $top -run :map_luts
-    check -latchonly -assert
-    techmap -map +/lattice/latches_map.v
-    abc9 -W 300 -lut 4:5
-    clean
+    script flow/lut_map.ys
     synth_ecp5 -top $top -run map_cells: -json $out/${top}_raw.json
     tee -q -o $out/stat.txt stat
   " > /dev/null 2>&1 || { tail -20 "$out/synth.log"; echo "FAIL: synthesis"; exit 1; }

@@ -9,18 +9,13 @@ shift 2
 prims=$(ls sim/prims/*.v | tr "\n" " ")
 blackboxes=$(for f in $prims; do printf -- "--blackboxed-module %s " "$(basename "$f" .v)"; done)
 
-# LUTs are mapped up to five inputs (LUT4 pairs with a PFUMX). A six- or
-# seven-input LUT takes the L6MUX21 of a whole logic tile, and at this fill
-# the placer's legalizer finds such a tile only far from the rest of the
-# path, so the map_luts step of synth_ecp5 runs here with a 4:5 library.
+# The map_luts step of synth_ecp5 is replaced by flow/lut_map.ys, which maps
+# LUTs up to five inputs.
 mkdir -p "$out"
 yosys -q -l "$out/synth.log" -p "
 read_slang $prims $* --top $top $blackboxes
 synth_ecp5 -top $top -run :map_luts
-check -latchonly -assert
-techmap -map +/lattice/latches_map.v
-abc9 -W 300 -lut 4:5
-clean
+script flow/lut_map.ys
 synth_ecp5 -top $top -run map_cells: -json $out/$top.raw.json
 tee -q -o $out/stat.txt stat
 "

@@ -1,0 +1,10 @@
+# LUT mapping shared by flow/synth.sh and flow/gate_sim.sh, run between
+# "synth_ecp5 -run :map_luts" and "synth_ecp5 -run map_cells:".
+# LUTs are mapped up to five inputs (LUT4 pairs with a PFUMX). A six- or
+# seven-input LUT takes the L6MUX21 of a whole logic tile, and at this fill
+# the placer's legalizer finds such a tile only far from the rest of the
+# path.
+check -latchonly -assert
+techmap -map +/lattice/latches_map.v
+abc9 -W 300 -lut 4:5
+clean
