@@ -542,7 +542,48 @@ Placement pictures: `pnr-full-4b22147-anchor-heap-s1-units.png`,
 
 Seeds 3 and 4 with HeAP at 4b22147 and `make release` (which would also
 run coverage, the four-state run and the chain proof on the new netlist)
-were not run. The whole-top gate-level run on the new mapping
-(`flow/gate_sim.sh top`) passed. HeAP seeds 3 and 4 of ab99571 were stopped
-during routing. The crossings were read from nextpnr's worst path per pair, as
-before. The margins on `proc_clk` are 1% to 4%.
+were not run in these rounds (see the eighth). The whole-top gate-level run
+on the new mapping (`flow/gate_sim.sh top`) passed. HeAP seeds 3 and 4 of
+ab99571 were stopped during routing. The crossings were read from nextpnr's
+worst path per pair, as before. The margins on `proc_clk` are 1% to 4%.
+
+## Eighth round: release run of 4b22147
+
+`make -j8 release PNR_ARGS=--timing-allow-fail` at 9045914 (RTL and flow of
+4b22147, synthesis key `09c626fd952c94a4`, HeAP run key `3a712392e626559b`)
+reused seeds 1 and 2 of the seventh round and ran seeds 3 and 4.
+
+| Step | Result |
+|---|---|
+| `make test` | lint clean, model and flow tests, unit benches, top-level bench pass |
+| `make coverage` | 92.9% line coverage (threshold 90%) |
+| `make gate`, `make gate-top` | pass (top: 10 checks) |
+| `make xcheck` | 117 signals, 24,012 samples from 22 to 70 us, 0 unknown |
+| `make chain-equiv` | rewritten netlist proven equivalent to the original |
+| seeds (`release_summary.py --committed 1`) | 1 PASS, 2 PASS, 3 FAIL, 4 PASS, `RELEASE TIMING: PASS` |
+
+| Placer | Seed | Wirelength | Router1 time (s) | `proc_clk` MHz (112.01) | Other clocks, hold, bitstream |
+|---|---|---|---|---|---|
+| HeAP | 3 | 625,223 | 1,459 | 107.12 | pass, 0, packed |
+| HeAP | 4 | 623,696 | 1,534 | **113.11, PASS** | pass, 0, packed |
+
+Seeds 3 and 4 fail or pass on the same path, sector A's estimator reset
+(9.34 and 8.84 ns, about 8 ns of it routing):
+
+```
+clk-to-q  0.40  0.40 Source g_sector[0].estimator_sector_rst_TRELLIS_FF_DI.Q
+routing   4.49  4.89 Net g_sector[0].estimator_sector_rst_TRELLIS_FF_DI_Q[0] (77,85) ->
+logic     0.18  5.07 Source g_sector[0].estimator_unit.u_capture0.rst_LUT4_Z.F
+routing   3.98  9.05 Net g_sector[0].estimator_unit.unit_rst (26,44) ->
+setup     0.29  9.34 Source g_sector[0].estimator_unit.u_frame.frame_TRELLIS_FF_Q_1.LSR
+```
+
+The registered sector reset sits near the tracking unit, the OR with the
+estimator's registered soft reset sits with a capture part, and the one
+`unit_rst` net goes back to the frame logic. With the three paths of the
+seventh round (capture `done` into the frame logic, the tracking unit's
+overrun count enable, the slicer's modulation), these are the four paths
+that the ninth round shortens.
+
+Placement pictures: `pnr-full-4b22147-anchor-heap-s3-units.png`,
+`-heap-s4-units.png`.
