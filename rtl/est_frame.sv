@@ -59,35 +59,19 @@ module est_frame import darter_pkg::*; #(
   end
 
   // ANTENNA PAIRING
+  // A report waits in its antenna's holding register until the other
+  // antenna reports the same count. A pair always leaves its count, training
+  // flags and shifts in the two holding registers, so they are read there on
+  // the next cycle instead of through a select.
   logic       pend0, pend1;
   logic [7:0] pend0_seq, pend1_seq;
   logic       pend0_training, pend1_training;
   logic [2:0] pend0_shift, pend1_shift;
-
   logic       sym_valid;
-  logic [7:0] sym_seq;
-  logic       sym_training;
-  logic [5:0] sym_shift;
 
-  always_comb begin
-    sym_valid    = 1'b0;
-    sym_seq      = in0_seq;
-    sym_training = 1'b0;
-    sym_shift    = {in1_shift, in0_shift};
-    if (in0 && in1 && in0_seq == in1_seq) begin
-      sym_valid    = 1'b1;
-      sym_training = in0_training && in1_training;
-    end else if (in0 && !in1 && pend1 && pend1_seq == in0_seq) begin
-      sym_valid    = 1'b1;
-      sym_training = in0_training && pend1_training;
-      sym_shift    = {pend1_shift, in0_shift};
-    end else if (in1 && !in0 && pend0 && pend0_seq == in1_seq) begin
-      sym_valid    = 1'b1;
-      sym_seq      = in1_seq;
-      sym_training = pend0_training && in1_training;
-      sym_shift    = {in1_shift, pend0_shift};
-    end
-  end
+  assign sym_valid = (in0 && in1 && in0_seq == in1_seq)
+                  || (in0 && !in1 && pend1 && pend1_seq == in0_seq)
+                  || (in1 && !in0 && pend0 && pend0_seq == in1_seq);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -115,7 +99,7 @@ module est_frame import darter_pkg::*; #(
     end
   end
 
-  // paired symbol, registered before classification
+  // paired symbol
   logic       cur_valid;
   logic [7:0] cur_seq;
   logic       cur_training;
@@ -125,11 +109,9 @@ module est_frame import darter_pkg::*; #(
     if (rst) cur_valid <= 1'b0;
     else     cur_valid <= sym_valid;
 
-  always_ff @(posedge clk) begin
-    cur_seq      <= sym_seq;
-    cur_training <= sym_training;
-    cur_shift    <= sym_shift;
-  end
+  assign cur_seq      = pend0_seq;
+  assign cur_training = pend0_training && pend1_training;
+  assign cur_shift    = {pend1_shift, pend0_shift};
 
   // FRAME STATE
   // While locked, ref_seq holds T1's count and ref_end that count plus N, so
@@ -158,6 +140,28 @@ module est_frame import darter_pkg::*; #(
   assign keep_lock = past == 8'd2 && cur_training;
   assign pair      = cand_valid && cur_training && (locked ? past == 8'd3 : index == 8'd1);
 
+  // CLASSIFICATION
+  // The tests are registered before the frame state takes them. A pair comes
+  // at most once per transform, so the state they read does not change in
+  // between (asserted below).
+  logic       dec_valid, dec_training, dec_data, dec_keep, dec_pair;
+  logic [7:0] dec_seq;
+  logic [5:0] dec_symbol, dec_shift;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) dec_valid <= 1'b0;
+    else     dec_valid <= cur_valid;
+
+  always_ff @(posedge clk) begin
+    dec_seq      <= cur_seq;
+    dec_training <= cur_training;
+    dec_shift    <= cur_shift;
+    dec_data     <= is_data;
+    dec_keep     <= keep_lock;
+    dec_pair     <= pair;
+    dec_symbol   <= index[5:0];
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       locked     <= 1'b0;
@@ -179,10 +183,10 @@ module est_frame import darter_pkg::*; #(
       cls_valid  <= 1'b0;
       start_t1   <= 1'b0;
       start_t2   <= 1'b0;
-      if (cur_valid) begin
+      if (dec_valid) begin
         cls_valid <= 1'b1;
-        if (!is_data) begin
-          if (pair) begin
+        if (!dec_data) begin
+          if (dec_pair) begin
             locked     <= 1'b1;
             ref_seq    <= cand_seq;
             ref_end    <= cand_end;
@@ -192,16 +196,16 @@ module est_frame import darter_pkg::*; #(
             sync_valid <= 1'b1;
             start_t2   <= 1'b1;
           end else begin
-            if (!(locked && keep_lock)) begin
+            if (!(locked && dec_keep)) begin
               locked  <= 1'b0;
-              ref_seq <= cur_seq;
+              ref_seq <= dec_seq;
             end
-            cand_valid <= cur_training;
-            cand_seq   <= cur_seq;
-            cand_end   <= cur_seq + {2'b00, cfg_n};
+            cand_valid <= dec_training;
+            cand_seq   <= dec_seq;
+            cand_end   <= dec_seq + {2'b00, cfg_n};
             cand_n     <= cfg_n;
             cand_mod   <= cfg_mod;
-            start_t1   <= cur_training;
+            start_t1   <= dec_training;
           end
         end
       end
@@ -210,19 +214,25 @@ module est_frame import darter_pkg::*; #(
 
   // OUTPUT WORDS
   always_ff @(posedge clk) begin
-    if (cur_valid) begin
-      cls_seq    <= cur_seq;
-      cls_data   <= is_data;
-      start_shift <= cur_shift;
-      cls_header <= '0;
-      if (is_data)
-        cls_header <= '{sector: SECTOR, modulation: frame_mod, symbol: index[5:0],
+    if (dec_valid) begin
+      cls_seq     <= dec_seq;
+      cls_data    <= dec_data;
+      start_shift <= dec_shift;
+      cls_header  <= '0;
+      if (dec_data)
+        cls_header <= '{sector: SECTOR, modulation: frame_mod, symbol: dec_symbol,
                         frame: frame, status: 8'd0};
-      if (pair) begin
+      if (dec_pair) begin
         sync_seq <= cand_seq;
         sync_n   <= cand_n;
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    assert (!(cur_valid && dec_valid))
+      else $error("est_frame: pairs on consecutive cycles, the registered tests read a stale frame state");
+`endif
 
 endmodule

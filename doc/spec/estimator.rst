@@ -99,9 +99,14 @@ Frame authority
 Each antenna reports its symbol count, its training flag and its peak LS
 component at the end of its transform. The reports are registered where
 the frame logic sits, because the two capture parts lie with their block
-RAMs away from it. A symbol is classified on the cycle after both antennas
-have reported the same count. The bench measures 11 cycles from the later
-``bin_last``, against the 64 allowed.
+RAMs away from it. A report waits in its antenna's holding register until
+the other antenna reports the same count, and a pair always leaves its
+count, flags and shifts in the two holding registers, where the
+classification reads them. The tests on the symbol's index are registered
+before the frame state takes them, which is safe because pairs come at most
+once per transform (an assertion checks it, and ``tb/estimator`` shows it
+failing on pairs of consecutive cycles). The bench measures 12 cycles from
+the later ``bin_last`` to ``cls_valid``, against the 64 allowed.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ cd "$root"
 python3 -m model.estimator | cmp -s - rtl/est_bias_rom.sv \
   || { echo "rtl/est_bias_rom.sv is stale: python3 -m model.estimator > rtl/est_bias_rom.sv"; exit 1; }
 
-verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-UNUSED -O2 \
+verilator --binary --timing --assert -Wno-fatal -Wno-WIDTH -Wno-UNUSED -O2 \
   --top-module tb_estimator -Mdir "$out/obj" -o tb_estimator \
   -y rtl rtl/darter_pkg.sv rtl/estimator.sv tb/estimator/tb_estimator.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
@@ -29,4 +29,16 @@ for mode in "0 0 -1 3000" "1 3000 -1 3000" "0 0 17 3000" "1 0 5 3000" "1 0 -1 60
   grep "cls at most" "$out/sim.log"
   python3 tb/estimator/compare.py "$out/expected.txt" "$out/actual.txt" "$label" || status=1
 done
+# pairs on consecutive cycles must trip the frame logic's assertion
+verilator --binary --timing --assert -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
+  --top-module tb_frame_pairs -Mdir "$out/obj_pairs" -o tb_frame_pairs \
+  rtl/darter_pkg.sv rtl/est_frame.sv tb/estimator/tb_frame_pairs.sv > "$out/build_pairs.log" 2>&1 \
+  || { tail -30 "$out/build_pairs.log"; exit 1; }
+if "$out/obj_pairs/tb_frame_pairs" > "$out/pairs.log" 2>&1; then
+  echo "FAIL: pairs on consecutive cycles were not refused"; status=1
+elif grep -q "pairs on consecutive cycles" "$out/pairs.log" && grep -q "spaced pairs accepted" "$out/pairs.log"; then
+  echo "PASS: pairs on consecutive cycles refused by the assertion"
+else
+  tail "$out/pairs.log"; echo "FAIL: frame pairs bench ended without the assertion"; status=1
+fi
 exit $status

@@ -35,4 +35,21 @@ if ! grep -q "H written by the estimator" "$out/run_bad_grant.log"; then
   exit 1
 fi
 echo "R10 assertion caught the write without grant"
+
+# a modulation change with a main bin in flight must trip the slicer copy's assertion
+verilator --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+  --top-module tb_slice_mod -Mdir "$out/obj_slice" -o tb_slice_mod \
+  rtl/darter_pkg.sv rtl/trk_tables.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_delay.sv rtl/trk_datapath.sv \
+  tb/tracker/tb_slice_mod.sv > "$out/build_slice.log" 2>&1 || { cat "$out/build_slice.log"; exit 1; }
+if "$out/obj_slice/tb_slice_mod" > "$out/run_slice.log" 2>&1; then
+  echo "FAIL: modulation change with a main bin in flight was not caught"
+  exit 1
+fi
+if ! grep -q "change with an empty pipeline accepted" "$out/run_slice.log" \
+   || ! grep -q "modulation changed with a main bin" "$out/run_slice.log"; then
+  echo "FAIL: slicer copy run failed for another reason"
+  tail -5 "$out/run_slice.log"
+  exit 1
+fi
+echo "slicer copy assertion caught the modulation change"
 echo "tracker bench PASS"
