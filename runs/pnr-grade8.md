@@ -587,3 +587,56 @@ that the ninth round shortens.
 
 Placement pictures: `pnr-full-4b22147-anchor-heap-s3-units.png`,
 `-heap-s4-units.png`.
+
+## Ninth round: registered copies on the long control paths (d2db71f)
+
+Commit 24c366d shortens the four paths found in the seventh and eighth
+rounds, each without changing what the unit computes:
+
+- Each part of the estimator (two captures, frame logic, smoothing) takes
+  its own registered reset, set by `rst` and loaded from `soft_rst`. It
+  equals the former `rst | soft_q` on every cycle.
+- The frame logic registers the capture parts' `done` words before pairing
+  (classification one cycle later, 11 cycles after the last bin).
+- The tracking unit's overrun count counts from a registered `over`.
+- The slicer uses a registered copy of the modulation, with an assertion
+  that the modulation changes only with no main bin before X9.
+
+d2db71f also moves the LUT mapping into `flow/lut_map.ys`. Synthesis key
+`c0783f8b6492748b`, TRELLIS_FF 57,064 (+96), LUT4 and block counts
+unchanged within 0.1%. Runs `make pnr SEED=n PNR_ARGS=--timing-allow-fail`,
+HeAP, run key `ef313cd6b105cb6c`.
+
+| Seed | Wirelength | Router1 time (s) | `proc_clk` MHz (112.01) | At 4b22147 | Other clocks, hold, bitstream |
+|---|---|---|---|---|---|
+| 1 | 629,889 | 1,521 | **118.37, PASS** | 113.12 | pass, 0, packed |
+| 2 | 622,166 | 1,873 | **118.13, PASS** | 115.89 | pass, 0, packed |
+| 3 | 628,945 | 1,384 | **120.83, PASS** | 107.12 | pass, 0, packed |
+| 4 | 629,175 | 1,396 | 99.46 | 113.11 | pass, 0, packed |
+
+None of the four paths is the worst on any seed now. Seeds 1 and 2 end in
+the frame logic itself (8.45 and 8.47 ns, 6.3 ns routing): the symbol count
+through the index subtraction and the pair test into the enables of the
+candidate and sync registers. Seed 3 ends in the tracking unit's
+determinant operand (a distributed-RAM delay line into a multiplier's
+operand carry chain). Seed 4 fails in the frame logic, between the new
+input registers and the classification registers:
+
+```
+clk-to-q  0.40  0.40 Source g_sector[0].estimator_unit.u_frame.in1_TRELLIS_FF_Q.Q
+routing   4.37  4.76 Net g_sector[0].estimator_unit.u_frame.in1 (26,33) ->
+  ... pairing logic at (59,87), four LUT levels ...
+routing   3.30  9.76 Net g_sector[0].estimator_unit.u_frame.sym_shift_LUT4_Z_1_D[2] (59,86) ->
+setup     0.00 10.05 Source g_sector[0].estimator_unit.u_frame.cur_shift_TRELLIS_FF_Q_2.DI
+```
+
+The input registers stayed with the capture parts (row 33) and the
+classification registers went to the smoothing unit (row 44), while the
+pairing logic between them sits by the tracking unit (row 87), which takes
+the classification. The frame logic is small and pulled three ways, so
+commit 298c72b removes the select after pairing (a pair always leaves its
+count, flags and shifts in the holding registers) and registers the index
+tests before the frame state takes them (tenth round).
+
+Placement pictures: `pnr-full-d2db71f-anchor-heap-s1-units.png` to
+`-s4-units.png`.
