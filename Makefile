@@ -43,7 +43,7 @@ endif
 PNR_KEY := $(call hash,$(LPF) flow/pnr.sh $(if $(filter anchor,$(FLOORPLAN)),flow/anchor.py),echo $(SYNTH_KEY) $(SPEED) $(PLACER) $(ROUTER) $(FLOORPLAN) $(PNR_ARGS); nextpnr-ecp5 --version 2>&1)
 PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
 
-.PHONY: test test-model test-flow test-units test-top lint synth chain-equiv pnr pnr-smoke release units clean ci mutants gate gate-top xcheck coverage
+.PHONY: test test-model test-flow test-units test-top lint synth crossings chain-equiv pnr pnr-smoke release units clean ci mutants gate gate-top xcheck coverage
 
 # TESTS
 test: lint test-model test-flow test-units test-top
@@ -76,6 +76,11 @@ synth: $(NETLIST)
 $(NETLIST):
 	bash flow/synth.sh $(SYNTH_DIR) $(TOP) $(RTL)
 	@cat $(SYNTH_DIR)/units.txt
+
+# Every clock-domain crossing of the synthesized netlist, each through a
+# synchronizer or in flow/crossings_allowed.txt with its reason.
+crossings: $(NETLIST)
+	$(PYTHON) flow/crossings.py $(NETLIST) --allow flow/crossings_allowed.txt > $(SYNTH_DIR)/crossings.txt
 
 # Proof that the carry-chain rewrite kept the netlist's function, about an
 # hour and 8 GB for the whole image.
@@ -130,7 +135,7 @@ release: test coverage gate xcheck chain-equiv $(foreach s,$(RELEASE_SEEDS),$(PN
 mutants:
 	$(PYTHON) flow/mutants.py run --work $(abspath $(BUILD))/mutants --jobs 3
 
-ci: test mutants synth pnr-smoke
+ci: test mutants synth crossings pnr-smoke
 
 clean:
 	rm -rf $(BUILD)/*

@@ -267,3 +267,142 @@ Clock crossings in the control blocks
      - ctrl
      - SCK, CS_n, host data
      - ``cdc_sync``
+
+Crossings in the netlist
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table above covers the control blocks. Every crossing of the image is
+listed from the synthesized netlist by ``make crossings``, which runs
+``flow/crossings.py`` on the netlist with the allow list
+``flow/crossings_allowed.txt`` and writes ``crossings.txt`` next to the
+netlist. The script traces each clock pin back to its pad, PLL output,
+ECLKSYNCB or CLKDIVF, and follows every path from a register, RAM, PLL lock
+or input pad through the logic to a register input (data, enable, reset or
+address) or to the stop or reset pin of an edge clock. A path whose two ends
+are in different domains is a crossing. The crossings are grouped by launch
+domain, capture domain and the scope of the capture cell, and a group is
+accounted for in one of these ways:
+
+- it ends in the first stage of a ``cdc_sync``, or in the asynchronous set of
+  a ``reset_sync``,
+- it ends in the destination word of a ``cdc_handshake`` and starts only at
+  the held word of the same handshake,
+- it ends in the read side of a ``cdc_fifo`` and starts only at the RAM of
+  the same FIFO,
+- it is a converter lane into its IDDRX2F, or the gearing inside an IDDRX2F
+  or ODDRX2F whose SCLK is the CLKDIVF of its ECLK.
+
+Any other group must have a line in the allow list with its reason. The check
+fails on a group that is neither accounted for nor allowed, on an allow line
+that matches no group, and on a netlist, cell type or clock net it cannot
+trace. On the full netlist it takes about 10 s and 0.8 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Mechanism
+   * - word k
+     - proc
+     - samples
+     - ``cdc_fifo`` (sample FIFO), block RAM and distributed RAM read
+   * - gear k
+     - word k
+     - sample pairs
+     - ``cdc_fifo`` (gearbox FIFO), distributed RAM read
+   * - proc
+     - link gear
+     - cell words
+     - ``cdc_fifo`` (link FIFO), distributed RAM read
+   * - FIFO writer
+     - FIFO reader, and back
+     - Gray pointers, clear request and acknowledge
+     - ``cdc_sync`` inside each ``cdc_fifo``
+   * - word k
+     - gear k
+     - word clock toggle of the slip monitor
+     - ``cdc_sync``
+   * - link gear
+     - proc
+     - sent and cut toggles
+     - ``cdc_sync``, 3 stages
+   * - link gear
+     - proc
+     - link reset
+     - ``reset_sync``
+   * - ctrl
+     - proc
+     - sector and link configuration
+     - ``cdc_handshake``
+   * - proc
+     - ctrl
+     - sector status, link status, sector counters
+     - ``cdc_handshake``, repeat mode
+   * - word k
+     - ctrl
+     - sample drop count
+     - ``cdc_handshake``, repeat mode
+   * - link gear
+     - ctrl
+     - link cut count
+     - ``cdc_handshake``, repeat mode
+   * - handshake destination
+     - handshake source
+     - acknowledge, destination reset
+     - ``cdc_sync`` inside each ``cdc_handshake``
+   * - word k
+     - ctrl
+     - monitor toggle
+     - ``cdc_sync``
+   * - gear k
+     - ctrl
+     - training request, aligned, Gray-coded slip count
+     - ``cdc_sync`` (sequencer and register file)
+   * - PLLs
+     - ctrl
+     - lock
+     - ``cdc_sync``
+   * - ctrl
+     - proc
+     - sector resets
+     - ``cdc_sync``
+   * - ctrl
+     - proc, link gear, word k, gear k
+     - domain resets, monitor reset of word k
+     - ``reset_sync``
+   * - pads
+     - ctrl
+     - SCK, CS_n, host data, ``reset_n``
+     - ``cdc_sync``, ``reset_sync``
+   * - pads
+     - bit k
+     - converter lanes
+     - IDDRX2F on the DCO edge clock
+   * - bit k
+     - gear k
+     - lane words
+     - IDDRX2F gearing
+   * - link gear
+     - link bit
+     - lane words
+     - ODDRX2F gearing
+   * - ctrl
+     - bit k, gear k, link bit, link forwarded clock, link gear
+     - ECLKSYNCB stop, CLKDIVF reset, IDDRX2F reset
+     - allowed, changed only while the edge clock is stopped
+   * - pad
+     - ctrl
+     - ``cfg_sdio`` readback
+     - allowed, sampled by ``cfg_bus`` on its own SCLK timing
+
+The four configuration transfers share one synchronizer of ``proc_rst`` into
+ctrl, because synthesis merges their identical flip-flops, and the repeat-mode
+transfers keep none, because nothing reads it. The reset synchronizers of
+proc, link gear, word k and gear k take their asynchronous set through one
+LUT (the OR of the power-on reset and the domain's hold register), and the
+power-on reset synchronizer and the CS_n synchronizer have the inverter of
+their pad ahead of them. The read of the sample FIFO passes two LUT levels
+(the multiplexer of its distributed RAM banks). Every other crossing goes from
+a register straight into the capture cell.

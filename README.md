@@ -85,11 +85,12 @@ Open (details in the known issues):
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: lint, model tests, flow tests, unit benches, top-level bench, planted faults, full synthesis, pack check |
+| `make ci` | the CI test command: lint, model tests, flow tests, unit benches, top-level bench, planted faults, full synthesis, crossing check, pack check |
 | `make test` | lint, model tests, flow tests, unit benches and the top-level bench |
 | `make test-model` | `pytest tests/model` |
-| `make test-flow` | `pytest tests/flow`: the carry-chain rewrite proven on a small case |
+| `make test-flow` | `pytest tests/flow`: the carry-chain rewrite proven on a small case, the floorplan and the crossing check on small synthesized cases |
 | `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/`, then the carry-chain rewrite of `flow/chain_ends.py` |
+| `make crossings` | every clock-domain crossing of the synthesized netlist into `crossings.txt`, failing on one that no synchronizer or line of `flow/crossings_allowed.txt` accounts for |
 | `make chain-equiv` | Yosys proof that the rewritten netlist equals the synthesized one (about an hour) |
 | `make units` | out-of-context synthesis and timing of each processing unit |
 | `make pnr SEED=n [PLACER=static] [ROUTER=router2] [FLOORPLAN=none] [PNR_ARGS=--timing-allow-fail]` | place, route and pack one seed (HeAP placer, router1 and the anchored floorplan unless told), with the timing verdict; `PNR_ARGS` passes extra nextpnr options |
