@@ -705,18 +705,26 @@ module est_smooth (
   logic         h_valid, h_last, h_final;
   logic [10:0]  h_addr;
   logic [143:0] h_next, h_word;
-  logic [16:12] spread, h_spread;           // some component differs from its sign here
+  logic [16:12] stored_spread, sum_spread; // some component differs from its sign here
+  logic [16:12] h_stored_spread, h_sum_spread, h_spread;
   logic [5:1]   needs;                      // e is at least the index
   logic         coarse;
 
   assign h_next = {est_rdata[71:0], add_i, add_q, o5_mode[1] ? {sub_i, sub_q} : {o5_i, o5_q}};
 
+  // The components read from the store and those from the carry chains are
+  // tested apart and joined after the register, to keep the OR tree off the
+  // read path from the tracking unit's store.
   always_comb begin
-    spread = '0;
+    stored_spread = '0;
+    sum_spread    = '0;
     for (int k = 0; k < 8; k++)
       for (int b = 12; b <= 16; b++)
-        spread[b] = spread[b] | (h_next[126 - 18*k + b] ^ h_next[143 - 18*k]);
+        if (k < 4) stored_spread[b] = stored_spread[b] | (h_next[126 - 18*k + b] ^ h_next[143 - 18*k]);
+        else       sum_spread[b]    = sum_spread[b] | (h_next[126 - 18*k + b] ^ h_next[143 - 18*k]);
   end
+
+  assign h_spread = h_stored_spread | h_sum_spread;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -732,7 +740,8 @@ module est_smooth (
     h_addr   <= o5_used;
     h_final  <= o5_mode == 2'b11;
     h_word   <= h_next;
-    h_spread <= spread;
+    h_stored_spread <= stored_spread;
+    h_sum_spread    <= sum_spread;
   end
 
   always_comb begin
