@@ -473,7 +473,11 @@ the two of a slice share one enable. The logic is kept small as follows:
   removes the field select of the store writer. The store read data is
   used without a register of its own, and the bits that set the exponent of
   the final word are found as the H word is formed, so the coarse shift
-  follows the H word directly. One more register stage of the finished S,
+  follows the H word directly. Those bits are found separately for the four
+  components read from the store and the four from the carry chains and
+  joined after the register, which shortens the logic behind the read
+  from the tracking unit (the worst path of the whole image at 298c72b).
+  One more register stage of the finished S,
   the narrowest point of the path, keeps ``est_done`` on its cycle. The
   rounding bit of a final component takes bit 14 of its shifted value,
   which the mantissa does not use.
