@@ -269,6 +269,6 @@ Status
 
 The plan is frozen. The whole ``darter_top`` has been placed and routed
 against the generated constraints file with the floorplan above, and at
-commit ab99571 seeds 1 and 2 meet every clock with no hold violation
-(``runs/pnr-grade8.md``). Edge clock
+commit 598eb1c seeds 1 to 4 meet every clock with no hold violation
+(``runs/pnr-grade8.md``, eleventh round). Edge clock
 and divider allocation is in the clock and reset plan.

@@ -18,13 +18,9 @@ the pin and bank plan (`doc/pins.rst`), the design review table
 
 ## Status
 
-Figures below come from commit `4b22147` (later commits change documents and
-records only) unless a line names another commit. Coverage, EVM,
-gate-level and four-state figures were measured on the RTL of `7da2624`,
-which differs from `ab99571` in the transform engine's drop count and feed
-choice and the tracking unit's phase counters. The top-level bench, lint,
-the unit benches and `.ci/run` ran again on `ab99571` and later, and the
-gate-level runs of `make gate` on the LUT mapping of `4b22147`.
+Figures below come from the RTL of commit `598eb1c` (later commits change
+documents and records only) unless a line names another commit. EVM was
+measured on the model code of c106983, which is unchanged since.
 
 Met:
 
@@ -35,18 +31,22 @@ Met:
   with the three sectors in step, QPSK, and a ctrl reset in mid-traffic, all
   bit for bit (`tb/top/run.sh`).
 - 256-QAM EVM at 30 dB SNR, fixed point against float: within 0.08 dB under
-  Pedestrian B and Vehicular A, against the 0.5 dB limit (`runs/evm.md`,
-  model code of c106983, which is unchanged since).
+  Pedestrian B and Vehicular A, against the 0.5 dB limit (`runs/evm.md`).
 - Latency: worst 174.6 us from a symbol's last sample at the pins to its last
   bin on the link, against 457 us (top-level bench, three sectors in step).
 - Training estimate in use 213.1 us after T2's last sample at the pins at
   112 MHz, against two symbol periods (228.6 us), three sectors in step.
 - No cell dropped with the three sectors in step (R9), no H write while a
   data symbol reads H (R10).
-- Line coverage of the RTL by the top-level bench: 92.8% of 3,574 line
-  points (target 90%, `make coverage`).
+- Line coverage of the RTL by the top-level bench: 93.1% (target 90%,
+  `make coverage`).
 - Every port has its pin and I/O standard, checked against the Trellis
   database (`tests/model/test_pins.py`).
+- Every clock-domain crossing of the synthesized netlist is accounted for:
+  `make crossings` (in CI) finds 166 groups, 144 through a synchronizer or
+  DDR cell and 22 with a reasoned line in `flow/crossings_allowed.txt` (edge
+  clock stops, divider resets, the converter readback pin), none
+  unaccounted (`doc/spec/clocks.rst`).
 - Lint clean under the waivers of `flow/lint.vlt`, each with its reason.
 - Planted faults: all six rows of `tests/cases/mutants.csv` are caught.
 - Gate-level: the cell models match their RTL, and the link, an engine and
@@ -57,29 +57,32 @@ Met:
   xcheck`) finds none of its 117 monitored control signals unknown from 22
   to 70 us.
 - The carry-chain rewrite of the synthesized netlist is proven equivalent to
-  the original by Yosys on the whole image (`make chain-equiv`, 534,595
-  signals, on the netlist of 7da2624) and on a test case in CI (`make
-  test-flow`).
-- Grade 8, every clock and hold on the committed seed and others: with the
-  anchored floorplan of `doc/pins.rst`, LUTs mapped up to five inputs and
-  the HeAP placer (the default), `make pnr SEED=n PNR_ARGS=--timing-allow-fail`
-  meets every clock with no hold violation on seed 1 (`proc_clk` 113.12 MHz
-  against 112.01) and seed 2 (115.89 MHz), and with `PLACER=static` on seeds
-  1 and 3 (116.46 and 113.40 MHz); every bitstream packed
-  (`runs/pnr-grade8.md`, seventh round). TRELLIS_COMB 74,857 of 83,640
-  (89.5%), TRELLIS_FF 56,968 (68%), DP16KD 208 of 208, MULT18X18D 153 of
-  156. All 20 timing-driven seeds routed since the floorplan meet every other
-  clock, with no hold violation.
-- `.ci/run` (`make ci`) passed from a fresh clone at 4b22147 with an empty
-  HOME and only the system paths, in 8 min 23 s while place and route ran
+  the original by Yosys on the whole image (`make chain-equiv`, 536,114
+  signals),
+  and on a test case in CI (`make test-flow`).
+- Grade 8, every clock and hold on the four seeds of `make release`: with
+  the anchored floorplan of `doc/pins.rst`, LUTs mapped up to five inputs
+  and the HeAP placer (the default), `make pnr SEED=n
+  PNR_ARGS=--timing-allow-fail` meets every clock with no hold violation on
+  seeds 1 to 4 (`proc_clk` 124.55, 112.54, 122.93 and 116.51 MHz against
+  112.01, `flow/release_summary.py --committed 1`: all four PASS), and
+  every bitstream packed (`runs/pnr-grade8.md`, eleventh round).
+  TRELLIS_COMB 74,800 of 83,640 (89%), TRELLIS_FF 57,109 (68%),
+  DP16KD 208 of 208, MULT18X18D 153 of 156.
+- `.ci/run` (`make ci`) passed from a fresh clone at c134e1a with an empty
+  HOME and only the system paths, in 9 min 27 s while place and route ran
   beside it.
 
 Open (details in the known issues):
 
-- The margin on `proc_clk` is 1% to 4%, static seeds 2 and 4 miss it
-  (111.62 and 108.57 MHz), and HeAP seeds 3 and 4 were not run
-  (KI-PROC-FMAX). `make release` has not been run on this netlist.
-- Grade 7 and the noise-variance field are not started.
+- The margin on `proc_clk` is 0.5% to 11% over the four seeds
+  (KI-PROC-FMAX).
+- Grade 7 is not built. Trial runs of the grade 8 image for grade 7 (still
+  constrained at 112 MHz) meet every pin-rate clock, and `proc_clk` reaches
+  95.86 MHz (4b22147, seed 1) and 104.62 MHz (598eb1c, seed 2), above the
+  89.6 MHz that the plan names for grade 7, where the estimate misses two
+  symbol periods (KI-R1-GRADE7, `runs/pnr-grade7.md`). The noise-variance
+  field is not started.
 
 ## Commands
 
@@ -129,22 +132,25 @@ MULT18X18D 153 of 156.
 
 ## Known issues
 
-- **KI-PROC-FMAX:** at `4b22147` `proc_clk` meets 112.01 MHz on HeAP seeds 1
-  and 2 (113.12 and 115.89 MHz) and static seeds 1 and 3 (116.46 and 113.40),
-  and misses it on static seeds 2 and 4 (111.62 and 108.57), so the margin
-  is thin. The worst paths are control paths of the tracking unit and the
-  estimator (pass control, input FIFO, the capture's `done` flag into the
-  frame logic) that cross their unit's strip, 7 to 8 ns of routing each. At
-  `ab99571`, before synthesis stopped building seven-input LUTs from a whole
-  logic tile, the static seeds reached 73 to 106 MHz because the legalizer
-  placed such tiles 37 to 71 rows from the rest of their path.
-  Before `ab99571` the worst paths were the engine's live-slot count (seeds
-  2, 3, 4 of `c97c1eb`, 77.25 to 101.54 MHz) and a shared phase decode of
-  the tracking unit (seed 1, 98.66 MHz), both removed. Routing is 74% to 90%
-  of every worst path. The image routes only with the block RAMs and
-  multipliers fixed to the strips of `doc/pins.rst`; without them router1
-  finished on no placement (the longest run was stopped after 4 h 26 min of
-  routing) and router2 diverged.
+- **KI-PROC-FMAX:** at `598eb1c` `proc_clk` meets 112.01 MHz on HeAP seeds
+  1 to 4 (124.55, 112.54, 122.93 and 116.51 MHz), so the margin is 0.5% on
+  seed 2 and 4% to 11% on the others. The worst paths are the estimator's
+  read of the tracking unit's H store through a carry chain (seed 3,
+  KI-SCHEDULE), a used-index function that synthesis shares between the
+  estimator's capture and the tracking unit's input stage, so the path
+  leaves the tracking unit and comes back (seeds 1 and 2), and the tracking
+  unit's error operand select (seed 4), each about 8.0 to 8.9 ns with 6 to
+  7.5 ns of routing. Four rounds of registered copies removed the earlier
+  worst paths (`runs/pnr-grade8.md`, eighth to eleventh rounds): HeAP
+  seeds gave 113.12, 115.89, 107.12 and 113.11 MHz at `4b22147`; the
+  estimator's reset OR, the capture's `done` into the frame logic, the
+  tracking unit's overrun count enable and the slicer's modulation were
+  registered at `24c366d` (118.37, 118.13, 120.83, 99.46), the select after
+  pairing in the frame logic at `298c72b` (116.05, 119.79, 115.41, seed 4
+  not routed after 7,220 s) and the exponent test at `598eb1c`. The same
+  netlist varies by 5% to 20% between seeds. The image routes only with
+  the block RAMs and multipliers fixed to the strips of `doc/pins.rst`;
+  without them router1 finished on no placement and router2 diverged.
 - **KI-DSP-CLOCK:** nextpnr 0.11.1 times a MULT18X18D on its CLK0 pin only.
   A DSP block of four multipliers shares its clock inputs, and the
   decimators' multipliers share blocks with the tracking units or with
@@ -172,6 +178,14 @@ MULT18X18D 153 of 156.
   The transform stages 4, 6 and 8 now read their distributed RAM from a
   registered address on the next cycle, which gives the word of a registered
   read only under the same rule.
+- **KI-RESET-OR:** the reset synchronizers of proc, link gear, word k and
+  gear k take their asynchronous set through one LUT, the OR of the
+  power-on reset and the domain's hold register (`make crossings`). A LUT
+  can glitch when two inputs change at once. Both inputs are ctrl
+  registers, and `rtl/reset_ctrl.sv` keeps their changes apart (a hold
+  register is set with the power-on reset and can fall only on a later
+  clock edge), so the OR is kept. Found by reading the crossing list and the
+  RTL, not by a test.
 - **KI-R1-GRADE7:** at a 89.6 MHz processing clock the estimate is in use
   22,202 cycles after T2 against 20,480. The inverse pass waits for T2's bins
   in natural order. Grade 7 work.
@@ -187,7 +201,7 @@ MULT18X18D 153 of 156.
   with no signal-quality check it locks on noise until its sync timeout.
 - **KI-4STATE:** the four-state run of the synthesized netlist (Icarus,
   every flip-flop and RAM unknown at power-up) shows all 117 monitored
-  signals known from 22 to 70 us (again on the RTL of 7da2624), but it stops
+  signals known from 22 to 70 us (again on the RTL of 598eb1c), but it stops
   before the converter domains leave reset, so the capture, decimator and
   later units are not seen leaving reset with unknown state. The capture's
   per-lane shift registers have no reset and are unknown until the gear
@@ -255,7 +269,8 @@ MULT18X18D 153 of 156.
   cycle `ts_valid` marks, which is the only cycle the engines read them.
   The estimator reads the tracking unit's store word through the store's
   two-way select into a carry chain in the same cycle, a path between the
-  units that only a routed image times.
+  units that only a routed image times (8.14 ns, the worst path of seed 3
+  at 598eb1c).
 - **KI-DOPPLER:** the channel model uses a 2 Hz Doppler spread. At 4 Hz the
   decision-directed tracking falls behind within a 46-symbol frame.
 - **KI-EVM-ABS:** absolute 256-QAM EVM at 30 dB is about -17.6 dB pooled,

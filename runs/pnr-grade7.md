@@ -1,29 +1,38 @@
-# Grade 7 trial
+# Grade 7 trials
 
-One seed of the image of 4b22147 was placed and routed for speed grade 7
-with the same pinout, floorplan and constraints, to see the distance to the
-target before any work on grade 7 (`make pnr SPEED=7 SEED=1
-PNR_ARGS=--timing-allow-fail`, HeAP, run key `42bca2e17144b67a`).
+The plan keeps the pinout, every pin rate and both latency bounds for grade
+7, and names 89.6 MHz as the first candidate for the processing clock. No
+grade 7 image is built yet. These trials place and route the grade 8 image
+for speed grade 7 with the same pinout, floorplan and constraints, so
+`proc_clk` is still constrained at 112 MHz, to see the distance before any
+grade 7 work (`make pnr SPEED=7 SEED=n PNR_ARGS=--timing-allow-fail`, HeAP).
 
-| Clock | Grade 8, seed 1 (MHz) | Grade 7, seed 1 (MHz) | Target (MHz) |
+| Clock | Target (MHz) | 4b22147, seed 1 (MHz) | 598eb1c, seed 2 (MHz) |
 |---|---|---|---|
-| `proc_clk` | 113.12 | 95.86 | 112.01 |
-| `link_gear_clk` | 189.25 | 144.38 | 134.41 |
-| `gear_clk[0..2]` | 232.18 to 254.71 | 183.05 to 210.79 | 134.41 |
-| `adc0..2_fco` | 176.03 to 183.79 | 149.68 to 153.16 | 89.61 |
-| `ref_clk` | 152.81 | 136.18 | 44.80 |
+| `proc_clk` | 112.01 (89.6 planned for grade 7) | 95.86 | 104.62 |
+| `link_gear_clk` | 134.41 | 144.38 | 180.73 |
+| `gear_clk[0..2]` | 134.41 | 183.05 to 210.79 | 204.79 to 234.08 |
+| `adc0..2_fco` | 89.61 | 149.68 to 153.16 | 154.73 to 157.26 |
+| `ref_clk` | 44.80 | 136.18 | 123.64 |
 
-Hold: no violation. The bitstream packed. Router1 took 1,748 s, wirelength
-622,683.
+Run keys `42bca2e17144b67a` and `2827dce5477ef887`. No hold violation, and
+both bitstreams packed. Router1 took 1,748 and 1,717 s.
 
-Every clock but `proc_clk` meets grade 7 on this seed. `proc_clk` misses by
-14%. Its worst path (10.43 ns, 8.21 ns routing) is the tracking unit's slot
-decode into its overrun counter enable, one of the paths that commit
-24c366d registers. The grade 7 cell delays are about 15% longer than grade
-8 on this path (LUT 0.21 against 0.18 ns, clock to output 0.46 against
-0.40 ns), so a grade 7 image needs `proc_clk` paths of about 8 ns at grade 8
-(125 MHz) with the same routing.
+Every clock that a pin rate sets meets grade 7 on both runs. `proc_clk`
+misses 112 MHz by 14% and 7%, and both figures lie above 89.6 MHz. Its worst
+path at 598eb1c (9.56 ns, 6.66 ns routing) is the estimator's read of the
+tracking unit's H store, the same path as at grade 8. At 4b22147 it was the
+tracking unit's slot decode into the overrun counter enable, which 24c366d
+registers. The grade 7 cell delays on these paths are about 15% longer than
+at grade 8 (LUT 0.21 against 0.18 ns, flip-flop clock to output 0.46
+against 0.40 ns).
 
-Placement picture: `pnr-full-4b22147-anchor-heap-grade7-s1-units.png`.
+At 89.6 MHz the estimate misses its two-period deadline (KI-R1-GRADE7), so
+the lower clock alone does not make a grade 7 image.
 
-Not checked: other seeds, and grade 7 on the netlists after 4b22147.
+Placement pictures: `pnr-full-4b22147-anchor-heap-grade7-s1-units.png`,
+`pnr-full-598eb1c-anchor-heap-grade7-s2-units.png`.
+
+Not checked: a run constrained at 89.6 MHz (which needs the proc PLL
+setting and the constraints of a grade 7 variant), and other seeds. Seed 1
+of 598eb1c at grade 7 was still routing when this was written.

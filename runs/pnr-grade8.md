@@ -640,3 +640,118 @@ tests before the frame state takes them (tenth round).
 
 Placement pictures: `pnr-full-d2db71f-anchor-heap-s1-units.png` to
 `-s4-units.png`.
+
+## Tenth round: the frame logic without the select after pairing (298c72b)
+
+Commit 298c72b reads a pair's count, flags and shifts from the two holding
+registers, which every pair leaves filled, and registers the index tests
+(data, keep lock, pair, symbol number) before the frame state takes them.
+An assertion checks that pairs never come on consecutive cycles, which the
+registered tests need, and `tb/estimator/tb_frame_pairs.sv` shows it
+failing. Synthesis key `6545e8496cf6bf83`; packed, TRELLIS_COMB 74,815 of
+83,640 (89%), TRELLIS_FF 57,094 (68%), DP16KD 208 of 208, MULT18X18D 153 of
+156. HeAP run key `b90ef873f4bc8fa3`.
+
+| Seed | Wirelength | Router1 time (s) | `proc_clk` MHz (112.01) | At d2db71f | Other clocks, hold, bitstream |
+|---|---|---|---|---|---|
+| 1 | 632,402 | 1,632 | **116.05, PASS** | 118.37 | pass, 0, packed |
+| 2 | 624,055 | 1,818 | **119.79, PASS** | 118.13 | pass, 0, packed |
+| 3 | 627,913 | 1,572 | **115.41, PASS** | 120.83 | pass, 0, packed |
+| 4 | 635,558 | stopped after 7,220 | not routed | 99.46 | router1 not converged |
+
+Router1 on seed 4 went down to about 50 unrouted arcs after 4,000 s and
+then stayed between 48 and 60 with 440 to 560 overused wires, so it was
+stopped after 7,220 s of routing. The frame logic no longer appears. On seeds 1 to 3 the worst path is the
+estimator's read of the tracking unit's H store, which KI-SCHEDULE lists as
+timed only at full size: the store's output register, the two-way select of
+its banks, the estimator's (S1 + S2) / 2 carry chain and the OR tree that
+finds the word's exponent (8.62, 8.35 and 8.66 ns, about 6 ns routing).
+Seed 1:
+
+```
+clk-to-q  0.72  0.72 Source g_sector[0].tracker_unit.h_store.g_low[5].bram.ram.DOB3
+routing   2.00  2.72 Net g_sector[0].tracker_unit.h_store.low_q[93] (8,70) ->
+logic     0.18  2.90 Source g_sector[0].tracker_unit.datapath.h_word_LUT4_Z_101.F
+routing   0.97  3.87 Net g_sector[0].est_rdata[93] (12,54) ->
+  ... 19-bit carry chain, 4.91 ns ...
+  ... four LUT levels of the exponent test ...
+setup     0.00  8.62 Source g_sector[0].estimator_unit.u_smooth.h_spread_TRELLIS_FF_Q_4.DI
+```
+
+Placement pictures: `pnr-full-298c72b-anchor-heap-s1-units.png` to
+`-s3-units.png`.
+
+The steps of `make release` other than place and route were run on this
+netlist one by one (`make -j8 test coverage gate xcheck chain-equiv` at
+c134e1a, which has the RTL of 298c72b), while seed 4 was still routing.
+
+| Step | Result |
+|---|---|
+| `make test` | lint clean, 135 model tests, 32 flow tests, unit benches, top-level bench pass |
+| `make coverage` | 93.1% line coverage (threshold 90%) |
+| `make gate`, `make gate-top` | pass |
+| `make xcheck` | 117 signals, 24,012 samples from 22 to 70 us, 0 unknown |
+| `make chain-equiv` | rewritten netlist proven equivalent to the original |
+| `make crossings` | 166 groups, 144 through a synchronizer or DDR cell, 22 allowed, 0 unaccounted |
+
+## Eleventh round: the exponent test split (598eb1c)
+
+Commit 598eb1c finds the bits that set an H word's exponent separately for
+the four components read from the tracking unit's store and the four from
+the estimator's carry chains, registers both halves and ORs them where the
+coarse shift reads them. Synthesis key `10f9b0ceeaad9233`; packed,
+TRELLIS_COMB 74,800 (89%), TRELLIS_FF 57,109 (68%). HeAP run key
+`6ad1fb5ef104f471`.
+
+| Seed | Wirelength | Router1 time (s) | `proc_clk` MHz (112.01) | At 298c72b | Other clocks, hold, bitstream |
+|---|---|---|---|---|---|
+| 1 | 632,480 | 2,297 | **124.55, PASS** | 116.05 | pass, 0, packed |
+| 2 | 633,979 | 2,393 | **112.54, PASS** | 119.79 | pass, 0, packed |
+| 3 | 632,977 | 3,420 | **122.93, PASS** | 115.41 | pass, 0, packed |
+| 4 | 629,507 | 1,905 | **116.51, PASS** | not routed | pass, 0, packed |
+
+All four seeds meet every clock with no hold violation, the first netlist
+to do so. Seed 2 (`flow/pnr_report.py`):
+
+```
+run s2: nextpnr exit 0, 3706 s, bitstream packed
+$glbnet$adc0_fco$TRELLIS_IO_IN              174.09       89.61  PASS
+$glbnet$adc1_fco$TRELLIS_IO_IN              160.62       89.61  PASS
+$glbnet$adc2_fco$TRELLIS_IO_IN              176.27       89.61  PASS
+$glbnet$gear_clk[0]                         201.05      134.41  PASS
+$glbnet$gear_clk[1]                         197.47      134.41  PASS
+$glbnet$gear_clk[2]                         263.64      134.41  PASS
+$glbnet$link_gear_clk                       179.76      134.41  PASS
+$glbnet$proc_clk                            112.54      112.01  PASS
+$glbnet$ref_clk$TRELLIS_IO_IN               154.77       44.80  PASS
+hold violations after routing: 0 (nextpnr prints the count only when it is not zero)
+VERDICT: PASS
+```
+
+Seed 3 still ends in the store read, now at 8.14 ns. Seeds 1 and 2 end in
+a path that crosses two units (8.03 and 8.89 ns, 6.6 and 7.5 ns routing):
+an engine's `bin_index` register, logic that the estimator's capture and
+the tracking unit's input stage share, and the synchronous reset of the
+tracking unit's `bu` register. Both units compute the used index of the
+same bin from the same engine output, and synthesis merged that logic and
+placed it with the capture (rows 28 to 32), so the path goes out to the
+capture and back to the tracking unit (rows 57 to 76). Seed 4 ends in the
+tracking unit's error unit operand select into a multiplier (8.58 ns).
+
+The steps of `make release` other than place and route, run at a40edb5
+(`make -j8 test coverage gate xcheck chain-equiv`): lint clean, model,
+flow and unit tests and the top-level bench pass, line coverage 93.1%,
+`make gate` and `make gate-top` pass, the four-state run finds 0 of 117
+signals unknown, and the chain proof holds (536,114 signals). `make
+crossings`: 166 groups, 0 unaccounted. `flow/release_summary.py
+--committed 1` on the four seeds: all PASS, `RELEASE TIMING: PASS`.
+
+Placement pictures: `pnr-full-598eb1c-anchor-heap-s1-units.png` to
+`-s4-units.png`.
+
+## Not checked in the eighth to eleventh rounds
+
+Static placer seeds were not run after the seventh round. Grade 7 was tried
+on one seed of 4b22147 only (`runs/pnr-grade7.md`). The merged used-index
+logic of seeds 1 and 2 of the eleventh round was read from the path report
+and the cell names, and was not traced further in the netlist.

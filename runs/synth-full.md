@@ -293,3 +293,25 @@ they hold 36 and the transform engines 16, and they hold 51 multipliers
 above their estimates where the engines use 8 fewer. The per-unit counts were
 not checked against nextpnr's packing, which reports the whole image only
 (TRELLIS_COMB, `runs/pnr-grade8.md`).
+
+## Utilization per unit at 598eb1c
+
+The same count on the netlist of 598eb1c (synthesis key `10f9b0ceeaad9233`,
+`units.txt`), after the registered copies of the eighth to eleventh place
+and route rounds (`runs/pnr-grade8.md`). Estimates as above.
+
+| Unit | Count | LUTs, estimate | LUTs | FF | DPR16X4 | EBR, estimate | EBR | MULT18, estimate | MULT18 |
+|---|---|---|---|---|---|---|---|---|---|
+| Converter capture, mixer, decimator | 6 | 6,600 | 5,646 | 8,307 | 96 | 0 | 3 | 18 | 18 |
+| Timing, frequency, prefix removal | 3 | 7,800 | 6,242 | 4,653 | 0 | 15 | 15 | 12 | 12 |
+| 2,048-point transform | 2 | 11,000 | 8,990 | 8,213 | 168 | 28 | 44 | 32 | 24 |
+| Training estimate and smoothing | 3 | 9,600 | 21,078 | 16,101 | 384 | 24 | 48 | 18 | 42 |
+| Tracking, inversion, equalizer, stores | 3 | 10,200 | 24,319 | 16,525 | 231 | 84 | 96 | 30 | 57 |
+| Output link framer | 1 | 1,800 | 1,499 | 1,463 | 27 | 2 | 2 | 0 | 0 |
+| Registers, host port, monitors | 1 | 2,500 | 1,497 | 1,847 | 0 | 1 | 0 | 0 | 0 |
+| Total | | 49,500 | 69,271 | 57,109 | 906 | 154 | 208 | 110 | 153 |
+
+Packed by nextpnr: TRELLIS_COMB 74,800 of 83,640 (89%), TRELLIS_FF 57,109
+(68%), DP16KD 208 of 208, MULT18X18D 153 of 156. Against ab99571 the
+flip-flops grew by 151, of which 96 are in the estimators and 75 in the
+tracking units, and the LUT count of each unit moved by 3% or less.
