@@ -69,9 +69,9 @@ Met:
   every bitstream packed (`runs/pnr-grade8.md`, eleventh round).
   TRELLIS_COMB 74,800 of 83,640 (89%), TRELLIS_FF 57,109 (68%),
   DP16KD 208 of 208, MULT18X18D 153 of 156.
-- `.ci/run` (`make ci`) passed from a fresh clone at c134e1a with an empty
-  HOME and only the system paths, in 9 min 27 s while place and route ran
-  beside it.
+- `.ci/run` (`make ci`, now with the crossing check) passed from a fresh
+  clone at 5c18564 with an empty HOME and only the system paths, in 7 min
+  57 s while place and route ran beside it.
 
 Open (details in the known issues):
 

@@ -35,4 +35,5 @@ Placement pictures: `pnr-full-4b22147-anchor-heap-grade7-s1-units.png`,
 
 Not checked: a run constrained at 89.6 MHz (which needs the proc PLL
 setting and the constraints of a grade 7 variant), and other seeds. Seed 1
-of 598eb1c at grade 7 was still routing when this was written.
+of 598eb1c at grade 7 was stopped after 3,105 s of routing with about 420
+arcs still unrouted, and gave no figure.
