@@ -267,7 +267,28 @@ of the transform output, so y = H s for a unit-power point s.
 The tracking unit grants only between frames, so the estimator never writes an
 entry that is being read for a data symbol of the previous frame. Data symbols
 of the new frame wait in the symbol store until the tracking unit has formed W
-from the new H.
+from the new H. Where requests meet on the store, the outcome is as follows.
+
+- ``est_gnt`` rises only in a cycle in which the tracking unit is idle, starts
+  no symbol and has equalized every data symbol of the previous frame, and
+  never in the cycle in which ``est_req`` rises. A symbol start and a grant
+  that fall due in the same cycle go to the symbol. If W is not valid, the
+  waiting data symbols of the previous frame cannot be equalized, and they are
+  freed at the grant and counted nowhere.
+- While ``est_gnt`` is high the tracking unit starts no symbol and does not
+  write the store. Data symbols of the new frame wait in the two slots of the
+  symbol store, and a third is an overrun (``STORE_OVERRUNS``).
+- The estimator writes a bin five cycles after it reads it and reads each bin
+  at most once per pass, so it never reads and writes one bin in the same
+  cycle. The
+  store has no bypass, and such a read would return an undefined word in the
+  device (the RTL model returns the old word).
+- A sector reset clears ``est_gnt`` through the tracking unit's copy of the
+  reset, and the estimator's store writer enters and leaves the reset one
+  proc cycle later, so a write that it issues in that cycle is dropped. The
+  store keeps what was written, W is invalid, and no data symbol is
+  equalized until a later frame's H has been written in full and inverted.
+  A proc reset reaches both units in the same cycle.
 
 Tracking unit to link
 ^^^^^^^^^^^^^^^^^^^^^
@@ -308,4 +329,5 @@ Resets
 Every clock domain has its own reset, asserted asynchronously and released on
 its own clock. A sector also has a soft reset in proc. No port accepts a
 transfer while the logic behind it is in reset. The specification gives what a
-reset of each domain alone does.
+reset of each domain alone does, and the host port section above gives what
+the registers show in and after each reset.

@@ -214,61 +214,12 @@ upper-right corner, with the clock pair in the middle of its lanes. The
 URC_GPLL0 pair (C18, D17) is kept free as the second reference input of the
 link PLL.
 
-Floorplan
----------
-
-The placer alone scatters a unit's block RAMs and multipliers over every
-row of the device, and the unit's logic follows them, so the image needed
-far more wire than the device could route. We therefore fix every DP16KD
-and MULT18X18D to a strip of the device before placement
-(``flow/anchor.py``, ``make pnr FLOORPLAN=anchor``, the default) and leave
-the logic to the placer.
-
-The device has four block RAM rows (tile rows 22, 46, 70 and 82) and three
-multiplier rows (tile rows 10, 34 and 58), each with 52 sites spread evenly
-from column 4 to column 120. The strips are cut by site index within each
-row, so every strip is full height and holds every row.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Site index
-     - Site columns
-     - Units
-     - DP16KD used of sites
-     - MULT18X18D used of sites
-   * - 0 to 11
-     - 4 to 28
-     - sector A estimator (upper rows), tracking unit (lower rows), decimator 0
-     - 48 of 48
-     - 36 of 36
-   * - 12 to 23
-     - 31 to 55
-     - sector B, as sector A
-     - 48 of 48
-     - 36 of 36
-   * - 24 to 39
-     - 58 to 93
-     - both transform engines, the three timing units, every converter's
-       decimator 1, the link and the sample FIFOs
-     - 64 of 64
-     - 45 of 48
-   * - 40 to 51
-     - 96 to 120
-     - sector C, as sector A
-     - 48 of 48
-     - 36 of 36
-
-A sector's estimator and tracking unit fill their strip's block RAM sites
-exactly, with 16 and 32 of the 48. Sector C's strip lies next to its
-converter's bank on the right, and sectors A and B share the left side with
-their converters' banks. The middle strip holds what the sectors share.
-
 Status
 ------
 
 The plan is frozen. The whole ``darter_top`` has been placed and routed
-against the generated constraints file with the floorplan above, and at
-commit 598eb1c seeds 1 to 4 meet every clock with no hold violation
-(``runs/pnr-grade8.md``, eleventh round). Edge clock
-and divider allocation is in the clock and reset plan.
+against the generated constraints file, with the block RAMs and multipliers
+fixed as the floorplan describes, and at commit 598eb1c seeds 1 to 4 meet
+every clock with no hold violation (``runs/pnr-grade8.md``, eleventh round).
+Edge clock and divider allocation is in the clock and reset plan, and the
+floorplan gives the bank and edge clock next to each unit's strip.

@@ -133,6 +133,53 @@ sample ceil(4 (p + 2047 (1 + sco))) + 3, where p is the baseband position of
 the symbol's useful part, and no later than the last sample of the file. Its
 time at the pins is the end of that word as the converter model sent it.
 
+Sectors that restart
+^^^^^^^^^^^^^^^^^^^^
+
+The model of ``case.py expect`` runs from the start of the file, so it cannot
+predict a sector whose timing unit is reset in mid-traffic. For such a sector
+``tb/top/resume.py`` runs the model chain again from the decimator output,
+using the pairs that the timing unit actually took (``taken<k>.txt``). Each
+``reset`` line of that file starts a segment, and ``SectorChain.run_baseband``
+runs every segment from the units' reset state with the same chunking and
+sync path as ``run()``. The received symbols (``got<k>.txt``) are then
+matched segment by segment, and the script's help gives the exact rules.
+
+- A symbol belongs to the segment that was running when it was done. Within
+  10 us after a reset it can still be the next symbol of the segment before,
+  and it is the only one allowed to lack words. The figure is the framer's
+  latency budget (specification, Output link framer, Sizes and latency),
+  which covers the complete cells that a sector soft reset keeps and sends.
+- In the last segment every symbol that the model gives must arrive whole
+  and bit for bit, with nothing extra. Because the model sees only pairs that
+  were taken, the bench must run for the latency limit after its input ends.
+- An earlier segment may lose a tail to the reset, but only symbols whose
+  last sample lies within 10,240 pairs (four symbol periods, the latency
+  limit) of the segment's last pair.
+- The resume time runs from the event that ends the outage to the first
+  symbol of the last segment, and must not exceed two frames of N + 2 symbol
+  periods.
+
+Note that a short case cannot meet the two-frame limit after a clock loss.
+After the clock returns, samples need up to 0.27 ms (2.4 periods). The
+timing unit emits within 3.2 periods of its release, the next T1 begins
+within one frame, and T1, T2 and the first data symbol take three periods,
+followed by the latency (1.5 periods measured, 4 allowed). In the worst phase
+this is 2.4 + 3.2 + 3 + 1.5 = 10.1 periods beyond one frame, so N + 2 must be
+at least 10.1 (N >= 9) with the measured latency and 12.6 (N >= 11) with the
+limit. At N = 2 two frames are 8 periods (914 us) against up to 14.1, so
+top-level restart cases need N >= 11.
+
+``tests/model/test_resume.py`` builds the files from the model for
+``tests/cases/restart_short.json`` (sector B cut into two segments, N = 2,
+with done times chosen to stay within the limit). It checks that the script
+passes them and fails on a flipped bit, a missing or extra symbol, a tail
+lost too early, a cut symbol outside the drain window, a slow resume, a
+clock that never returns, and a missing or unparsable file. It also checks
+that ``run_baseband`` on the decimator output gives exactly the symbols of
+``run()`` on the converter samples, and that one LSB changed in its input
+changes them. The file takes about 5 s.
+
 Cases
 ^^^^^
 

@@ -285,12 +285,28 @@ class SectorChain:
             baseband = ddc(samples, self.fixed)
         else:
             baseband = np.stack([ddc(samples[:, a], self.fixed) for a in range(samples.shape[1])], axis=-1)
+        return self._equalize(baseband, uplink, ddc is not standin_ddc, chunk)
 
+    def run_baseband(self, pairs, chunk=air.NSYM):
+        """Equalize decimator output (n, 2) complex, s12 parts, as run() does.
+
+        The units start from reset at the first pair, which is how the timing
+        unit sees its sample FIFO after its own reset. There is no decimator
+        delay to find, so the timing stand-in cannot be used here.
+        """
+        pairs = np.asarray(pairs, dtype=complex).reshape(-1, 2)
+        if self.fixed and len(pairs):
+            parts = np.concatenate([pairs.real.ravel(), pairs.imag.ravel()])
+            if np.any(parts != np.rint(parts)) or parts.min() < -2048 or parts.max() > 2047:
+                raise ValueError("decimator output must be s12 integers")
+        return self._equalize(pairs, None, False, chunk)
+
+    def _equalize(self, baseband, uplink, ddc_model, chunk):
         timing_class = self._pick("timing", "TimingModel", None)
         if timing_class is None:
             if uplink is None:
                 raise ValueError("the timing stand-in needs the uplink's symbol positions")
-            delay = 0 if ddc is standin_ddc else ddc_delay(baseband, uplink.baseband)
+            delay = ddc_delay(baseband, uplink.baseband) if ddc_model else 0
             timing = GenieTiming(uplink.positions + delay, uplink.cfo_bins)
         else:
             timing = timing_class(self.sector, self.fixed)
@@ -315,9 +331,15 @@ class SectorChain:
                 out[antenna, index] = values
             return out
 
+        # Each output also records the input index of its symbol's last useful
+        # sample, where the timing model reports the window start.
         out = []
+        self.ends = []
+        ends = {}
         for begin in range(0, len(baseband), chunk):
             for seq, x in timing.feed(baseband[begin:begin + chunk]):
+                starts = getattr(timing, "starts", {})
+                ends[seq] = starts[seq] + air.NFFT - 1 if seq in starts else None
                 bins = bins_of(x)
                 tracker.push(seq, bins)
                 for event in estimator.push(seq, bins[0], bins[1], self.n_data, self.modulation):
@@ -326,7 +348,9 @@ class SectorChain:
                     elif event[0] == "h":
                         tracker.set_h(self._h_word(estimator, tracker_class, event[1]))
                     elif event[0] == "cls":
-                        out.extend(tracker.classify(event[1], event[2], event[3]))
+                        done = tracker.classify(event[1], event[2], event[3])
+                        out.extend(done)
+                        self.ends.extend([ends.get(event[1])] * len(done))
 
         # interface scale to unit points
         if tracker_class is not None:

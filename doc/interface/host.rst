@@ -167,9 +167,9 @@ value through a ctrl reset.
    * - base + 3
      - ``SECTOR_STATUS``
      - R
-     - 31 timing locked, 30 frame synchronized, 15:0 symbols dropped by the
-       link for this sector
-     - sector
+     - 31 timing locked, 30 frame synchronized, 15:0 open cells of the sector
+       that the link dropped at its soft reset, free-running
+     - 31:30 sector, 15:0 proc
    * - base + 4
      - ``CAPTURE_STATUS``
      - R
@@ -212,8 +212,10 @@ Busy rules
 ^^^^^^^^^^
 
 - ``SECTOR_CONTROL`` and ``LINK_CONTROL`` always read from their ctrl-side
-  copy, which is the live setting. A write is refused (``BUSY``) while proc
-  is in reset or while the previous transfer of that register is in flight.
+  copy, which is the live setting, and a read of them is never busy. A write
+  is refused (``BUSY``) while proc is in reset, as seen by the register's
+  transfer (below), or while the previous transfer of that register is in
+  flight.
 - A register copied from another domain is busy while the domain that
   clears it is in reset. It stays busy after that reset until a word taken
   from the running source has landed in ctrl, so a read never returns a value
@@ -237,16 +239,128 @@ Busy rules
      * - ``LINK_CUTS``
        - link gear
 
-- ``CAPTURE_STATUS`` is busy while converter k's domains are in reset.
+- ``CAPTURE_STATUS`` is busy exactly while converter k's domains are in
+  reset (``CLOCK_STATUS`` bit 8 + k).
 - A ``CFG_COMMAND`` write is refused while the previous host command is still
   pending.
 - Every other register answers whenever the port itself runs.
+
+Resets at the register file
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The register file sees the reset of each domain as a level in ctrl, a
+register of ``reset_ctrl`` that rises and falls on a ctrl edge. For proc,
+link gear and converter k it is the hold register that drives the domain's
+reset synchronizer, and it reads as the in-reset bit of ``CLOCK_STATUS``
+(bits 11, 12 and 8 + k). The level of sector k is not readable. It is the OR
+of the sector's ``SECTOR_RESET`` bit, a cleared enable bit in the held
+``SECTOR_CONTROL`` (so a disabled sector is in reset), a cleared converter
+clock good bit and the proc level one cycle late.
+
+The domain's own reset net is released two edges of the domain's clock after
+its level falls (a two-stage ``reset_sync``), and the proc units release one
+proc edge later still, on their registered copies. The sector reset reaches
+the proc units as a level through a two-stage ``cdc_sync`` and the same
+copies. The first cycle after a reset ends is, at the register file, the first
+ctrl cycle in which the level reads 0, while the domain is still in reset for
+two of its own clock edges (three for the proc units). A host access lands in the ctrl cycle in
+which its bus strobe is high, two or three ctrl cycles after the rising SCK
+edge of the last nibble of its address (a read) or word (a write).
+
+For the ctrl reset the first cycle is the first with ``ctrl_rst`` low. No
+register access can land in it, because a new transaction needs its command
+and address nibbles first, and a transaction whose select was already low
+(through the pin synchronizer) when the reset ended is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Register
+     - While in reset
+     - First cycle after, and later
+   * - proc
+     - ``SECTOR_CONTROL``, ``LINK_CONTROL`` (write)
+     - Accepted in the first two ctrl cycles after bit 11 rises, because the
+       transfer sees ``proc_rst`` through its own two-stage synchronizer. Proc
+       takes such a word after its reset. Refused from then on.
+     - Refused in the first cycle. Accepted once ``proc_rst`` has been seen
+       low through that synchronizer and the held word has been sent to proc
+       again.
+   * - proc
+     - ``LINK_STATUS``, ``CELLS_SENT``, ``TRANSFORM_DROPS``,
+       ``TRANSFORM_OVERFLOWS``
+     - Busy from the ctrl cycle after bit 11 rises.
+     - Busy in the first cycle. Answered once a word sampled after the
+       units left reset has landed, so it holds the counts since the reset.
+   * - proc, sector k
+     - ``SECTOR_STATUS``, ``STORE_OVERRUNS``
+     - Busy from the ctrl cycle after the sector's level rises, which for a
+       proc reset is two cycles after bit 11.
+     - Busy in the first cycle. The first word to land afterwards can have
+       been sampled a few proc cycles before the sector's units left reset,
+       and then shows their reset values. Bits 15:0 of ``SECTOR_STATUS``
+       survive a sector reset.
+   * - link gear
+     - ``LINK_CUTS``
+     - Busy from the ctrl cycle after bit 12 rises.
+     - Busy in the first cycle, answered once a word from link gear has
+       landed. ``LINK_CONTROL`` and ``LINK_STATUS`` are behind proc and
+       answer through a link gear reset.
+   * - converter k
+     - ``SAMPLE_DROPS``
+     - Busy from the ctrl cycle after bit 8 + k rises.
+     - Busy in the first cycle, answered once a word from word k has landed.
+   * - converter k
+     - ``CAPTURE_STATUS``
+     - Busy while bit 8 + k is set.
+     - Answered in the first cycle, with bits 31 and 7:0 zero because gear k
+       is still in reset. The capture sequencer has gone back to its first
+       step, so bits 30:29 are zero, and from the next cycle it trains the
+       converter again (bit 30 set) and bits 15:8 count one more if the
+       converter had finished a training before.
+   * - ctrl
+     - every register
+     - The port does not drive the data lines.
+     - ``INT_STATUS``, ``INT_ENABLE``, ``CFG_COMMAND`` and ``CFG_STATUS`` read
+       as cleared. A copy from a running domain lands again within one
+       handshake, before the first access of a new transaction can arrive.
+
+A sector's soft reset, its enable bit and its converter reset refuse no
+write: ``SECTOR_CONTROL`` and ``SECTOR_RESET`` are accepted in every case, and
+only proc refuses ``SECTOR_CONTROL``. ``DOMAIN_RESET``, ``SECTOR_RESET``,
+``INT_STATUS`` and ``INT_ENABLE`` are never refused while the port runs, and
+``CFG_COMMAND`` is refused only by the rule above, whatever the other domains
+do.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
 
 - A hardware event and a host clear of the same ``INT_STATUS`` bit in the same
-  cycle leave the bit set, so no event is lost.
+  cycle leave the bit set, so no event is lost. An event that arrives while
+  ctrl is in reset is not recorded, and ``CLOCK_STATUS`` still shows the
+  clock state.
+- A ``SECTOR_CONTROL`` or ``LINK_CONTROL`` write that finds the previous
+  transfer of the same register in flight is refused (``BUSY``, and
+  ``REFUSED`` at the next status command), and both the readback and proc
+  keep the earlier word. A transfer is a four-phase handshake through
+  two-stage synchronizers, much shorter than the eight SCK periods between
+  two words, so at an SCK of 5 MHz or less a write meets a transfer in flight
+  only when a proc reset or a stopped proc clock holds it.
+- The soft reset of a sector is the OR of its ``SECTOR_RESET`` bit and the
+  cleared enable bit of the held ``SECTOR_CONTROL``, both in ctrl, so each
+  acts from the ctrl cycle after its write lands, whatever the state of the
+  transfer to proc. A refused write that clears the enable bit leaves the
+  sector running.
+- A ``DOMAIN_RESET`` bit written 1 while its pulse runs restarts the count, so
+  the pulse ends 16 ctrl cycles after the later write. The bits are
+  independent, and writing 0 does nothing. Pulses run on the power-on reset,
+  so a write that sets the ctrl bit with others still gives the others their
+  full pulse. The rest of a burst after a word that sets the ctrl bit is
+  ignored, with no ``REFUSED``, because the port restarts.
+- A burst never writes one register twice. The address steps by one after
+  each word and wraps only after 0xFFFF, and each word is judged alone by the
+  rules above.
 - The estimator latches N and the modulation at each T1. A ``SECTOR_CONTROL``
   write applies from the first T1 that is latched after the word reaches
   proc, which is at most 0.2 µs after the rising SCK edge of its last nibble.

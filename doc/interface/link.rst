@@ -96,11 +96,26 @@ complete cells wait in it. Back-pressure is per word. A header word
 Arbitration
 ^^^^^^^^^^^
 
-Cells leave in round-robin order per cell over the sectors that hold a
-complete cell, starting after the sector served last. A sector's own cells
-leave in the order they were completed. Cells of different sectors are
-therefore interleaved, and the decoder separates them by the sector field of
-the header.
+Two sectors never complete a cell on the same cycle, because each writes only
+on its own slot, but several can hold a complete cell when the arbiter is
+free. It then takes the first of them, in the order last served + 1, last
+served + 2 and last served (modulo 3), judged on the cell counts of the
+previous proc cycle, so waiting sectors are served round-robin per cell. A
+cell dropped because the link is down or disabled takes its turn like a sent
+one. After a proc reset sector 2 counts as served last, so sector 0 goes
+first.
+
+- A sector's own cells leave in the order they were completed.
+- A complete cell waits for at most one cell of each other sector, besides
+  the cell already being sent.
+- A cell goes out whole, in 10 consecutive groups, unless a reset cuts it or
+  the link FIFO empties inside it (``cnt_cut``).
+
+The order between sectors is fixed by the RTL, but it follows the proc cycle
+on which each cell completes. A testbench that does not model the tracking
+units cycle by cycle must treat that order as free and check the order
+within each sector. The decoder may assume only the three rules above, and
+separates the sectors by the sector field of the header.
 
 Link pins and timing
 ^^^^^^^^^^^^^^^^^^^^
@@ -273,6 +288,20 @@ Resets, enable and counters
      - complete cells are taken and dropped. A cell already started is sent
        in full.
      - ``cnt_drop_link``
+
+In the first cycle after a reset ends:
+
+- sector k soft reset: ``eq_ready[k]`` can be high on the first slot k cycle
+  after the framer's copy of the reset falls, one proc cycle after
+  ``sector_rst[k]``.
+- proc reset: the slot count starts at 0 and the space flags are registered
+  from the reset, so no sector is ready on the first cycle after the
+  framer's copy of ``proc_rst`` falls. Sector 1 can transfer on the second
+  cycle, sector 2 on the third and sector 0 on the fourth.
+- link gear reset: proc sees the reset as ``link_down``, through a
+  ``reset_sync`` and a two-stage ``cdc_sync`` on the proc clock. Complete
+  cells are dropped while it is high, and the first cell taken after it
+  falls leaves after the 8 alignment groups.
 
 ``cnt_sent`` counts a cell once its last group has left the ODDRX2F. A cell
 that leaves within a few proc cycles before a link gear reset is seen in proc
