@@ -67,14 +67,16 @@ module darter_top
   // resets it uses, one synchronizer stage after them. Each copy drives a
   // single unit, so it is placed with that unit instead of the reset
   // controller reaching across the device. keep stops Yosys merging the
-  // copies back into one flip-flop.
+  // copies back into one flip-flop. The sector copies are set by proc_rst,
+  // so that a sector held in reset stays held while its synchronizer refills
+  // after a proc reset.
   logic                     link_proc_rst;
   logic [NSECTOR-1:0]       link_sector_rst;
 
   (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
       link_proc_rst   <= 1'b1;
-      link_sector_rst <= '0;
+      link_sector_rst <= '1;
     end else begin
       link_proc_rst   <= 1'b0;
       link_sector_rst <= sector_rst;
@@ -151,7 +153,7 @@ module darter_top
     (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
       if (proc_rst) begin
         timing_rst        <= 1'b1;
-        timing_sector_rst <= 1'b0;
+        timing_sector_rst <= 1'b1;
       end else begin
         timing_rst        <= 1'b0;
         timing_sector_rst <= sector_rst[k];
@@ -241,7 +243,7 @@ module darter_top
     (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
       if (proc_rst) begin
         engine_rst        <= 1'b1;
-        engine_sector_rst <= '0;
+        engine_sector_rst <= '1;
       end else begin
         engine_rst        <= 1'b0;
         engine_sector_rst <= engine_sector_request[e];
@@ -286,7 +288,7 @@ module darter_top
     (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
       if (proc_rst) begin
         estimator_rst        <= 1'b1;
-        estimator_sector_rst <= 1'b0;
+        estimator_sector_rst <= 1'b1;
       end else begin
         estimator_rst        <= 1'b0;
         estimator_sector_rst <= sector_rst[k];
@@ -295,7 +297,7 @@ module darter_top
     (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
       if (proc_rst) begin
         tracker_rst        <= 1'b1;
-        tracker_sector_rst <= 1'b0;
+        tracker_sector_rst <= 1'b1;
       end else begin
         tracker_rst        <= 1'b0;
         tracker_sector_rst <= sector_rst[k];

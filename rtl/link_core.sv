@@ -32,13 +32,17 @@ module link_core
   // missed, then synchronized before the arbiter uses it. The toggles take
   // one stage more, so the edge that a gear reset makes by clearing a toggle
   // never reaches the arbiter before the reset itself does.
-  logic link_rst_proc, link_down;
+  // The synchronizer carries the inverted level, so that it reads down while
+  // it refills after a proc reset.
+  logic link_rst_proc, link_up, link_down;
   logic ack_toggle, cut_toggle, ack_proc, cut_proc;
 
   reset_sync u_link_rst (.clk(clk_proc), .rst_in(rst_gear), .rst_out(link_rst_proc));
 
   cdc_sync #(.WIDTH(1), .STAGES(2)) u_link_sync (
-    .clk(clk_proc), .rst(rst_proc), .d(link_rst_proc), .q(link_down));
+    .clk(clk_proc), .rst(rst_proc), .d(!link_rst_proc), .q(link_up));
+
+  assign link_down = !link_up;
 
   cdc_sync #(.WIDTH(2), .STAGES(3)) u_toggle_sync (
     .clk(clk_proc), .rst(rst_proc), .d({ack_toggle, cut_toggle}), .q({ack_proc, cut_proc}));

@@ -140,7 +140,8 @@ module reset_ctrl
   assign link_in_reset = link_hold;
 
   // CONVERTER CLOCK MONITORS AND RESTART
-  typedef enum logic [2:0] {C_DOWN, C_WAIT, C_FREEZE, C_STOP, C_DIVIDER, C_START, C_UNFREEZE, C_RUN} conv_state_t;
+  typedef enum logic [3:0] {C_DOWN, C_WAIT, C_FREEZE, C_STOP, C_DIVIDER, C_START, C_UNFREEZE, C_GEAR_CHECK,
+                            C_RUN} conv_state_t;
 
   localparam int TIMER_BITS = $clog2(PRESENT_CYCLES + 1);
 
@@ -175,9 +176,47 @@ module reset_ctrl
 
     assign present = silent != LOST_CYCLES[$bits(silent)-1:0];
 
+    // monitor divider in the gear domain, on the power-on reset only
+    logic       gear_monitor_rst;
+    logic [4:0] gear_monitor_count;
+    logic       gear_toggle_sync, gear_toggle_last, gear_toggle;
+    logic [$clog2(LOST_CYCLES+1)-1:0] gear_silent;
+    logic       gear_present;
+
+    reset_sync sync_gear_monitor (.clk(gear_clk[k]), .rst_in(por_rst), .rst_out(gear_monitor_rst));
+
+    always_ff @(posedge gear_clk[k] or posedge gear_monitor_rst)
+      if (gear_monitor_rst) gear_monitor_count <= '0;
+      else                  gear_monitor_count <= 5'(count_up(16'(gear_monitor_count)));
+
+    cdc_sync #(.WIDTH(1)) sync_gear_toggle (.clk(clk), .rst(por_rst), .d(gear_monitor_count[4]), .q(gear_toggle_sync));
+
+    always_ff @(posedge clk or posedge por_rst)
+      if (por_rst) begin
+        gear_toggle_last <= 1'b0;
+        gear_silent      <= LOST_CYCLES[$bits(gear_silent)-1:0];
+      end else begin
+        gear_toggle_last <= gear_toggle_sync;
+        if (gear_toggle)        gear_silent <= '0;
+        else if (!gear_present) gear_silent <= gear_silent;
+        else                    gear_silent <= gear_silent + 1'b1;
+      end
+
+    assign gear_toggle  = gear_toggle_sync != gear_toggle_last;
+    assign gear_present = gear_silent != LOST_CYCLES[$bits(gear_silent)-1:0];
+
     // restart sequence
     conv_state_t state;
     logic [TIMER_BITS-1:0] timer;
+    logic gear_seen;
+
+    // Only toggles seen inside the gear check count, and it takes two, so neither
+    // a level left in the synchronizer nor a short burst of a failing bit clock
+    // passes it.
+    always_ff @(posedge clk or posedge por_rst)
+      if (por_rst)                     gear_seen <= 1'b0;
+      else if (state != C_GEAR_CHECK)  gear_seen <= 1'b0;
+      else if (gear_toggle)            gear_seen <= 1'b1;
 
     always_ff @(posedge clk or posedge por_rst)
       if (por_rst) begin
@@ -195,6 +234,9 @@ module reset_ctrl
         if (!present && state != C_DOWN) begin
           state         <= C_DOWN;
           clock_lost[k] <= state == C_RUN;
+        end else if (!gear_present && state == C_RUN) begin
+          state         <= C_DOWN;
+          clock_lost[k] <= 1'b1;
         end else begin
           unique case (state)
             C_DOWN: begin
@@ -235,9 +277,14 @@ module reset_ctrl
             C_UNFREEZE:
               if (timer == TIMER_BITS'(STEP_CYCLES)) begin
                 conv_dll_freeze[k] <= 1'b0;
-                clock_restored[k]  <= 1'b1;
-                state              <= C_RUN;
+                timer              <= '0;
+                state              <= C_GEAR_CHECK;
               end
+            C_GEAR_CHECK:
+              if (gear_toggle && gear_seen) begin
+                clock_restored[k] <= 1'b1;
+                state             <= C_RUN;
+              end else if (timer == TIMER_BITS'(LOST_CYCLES - 1)) state <= C_DOWN;
             C_RUN: ;
             default: state <= C_DOWN;
           endcase
@@ -263,14 +310,18 @@ module reset_ctrl
     reset_sync sync_gear   (.clk(gear_clk[k]), .rst_in(por_rst || converter_hold), .rst_out(gear_rst[k]));
 
     // The sector reset is a synchronous level in proc, because the units
-    // take it as a synchronous clear next to their own proc reset.
-    logic sector_request;
+    // take it as a synchronous clear next to their own proc reset. It crosses
+    // as the inverted level (run), so that a sector held in reset stays held
+    // while the synchronizer refills after a proc reset.
+    logic sector_release, sector_run;
 
     always_ff @(posedge clk or posedge por_rst)
-      if (por_rst) sector_request <= 1'b1;
-      else         sector_request <= soft_reset[k] || converter_down[k];
+      if (por_rst) sector_release <= 1'b0;
+      else         sector_release <= !(soft_reset[k] || converter_down[k]);
 
-    cdc_sync #(.WIDTH(1)) sync_sector (.clk(proc_clk), .rst(proc_rst), .d(sector_request), .q(sector_rst[k]));
+    cdc_sync #(.WIDTH(1)) sync_sector (.clk(proc_clk), .rst(proc_rst), .d(sector_release), .q(sector_run));
+
+    assign sector_rst[k] = !sector_run;
 
     assign converter_in_reset[k] = converter_hold;
     assign sector_in_reset[k]    = sector_hold;

@@ -110,7 +110,7 @@ value through a ctrl reset.
    * - 0x04
      - ``CLOCK_STATUS``
      - R
-     - 0 proc PLL locked, 1 link PLL locked, 4:2 converter clock good,
+     - 0 proc PLL locked, 1 link PLL locked, 4:2 converter word and bit clocks good,
        10:8 converter domain in reset, 11 proc in reset, 12 link in reset
      - none
    * - 0x05

@@ -202,24 +202,95 @@ for 100 µs.
 Clock monitors and restart
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each converter word clock drives a 5-bit counter in its own domain, reset
-only by the power-on reset. Its top bit toggles every 16 word cycles
-(0.18 µs) and reaches the ctrl domain through a two-flop synchronizer. A
-clock is lost when no toggle arrives for 256 ctrl cycles (5.7 µs), so loss is
-seen within 6.1 µs. The sequencer then asserts word k, gear k and sector k
-resets, and raises ``INT_STATUS`` bit k.
+Each converter has two clock monitors, one on its word clock and one on its
+gear clock, which is the CLKDIVF ÷2 of its bit clock. A monitor is a 5-bit
+counter in the monitored domain, reset only by the power-on reset through a
+``reset_sync`` of its own, so a host domain reset never stops it. The
+counter's top bit reaches the ctrl domain through a two-flop ``cdc_sync``.
 
-When toggles have arrived without a gap of 256 cycles for 4,480 ctrl cycles
-(100 µs), the sequencer restarts the edge clock in 8-cycle steps: freeze the
-DDRDLL, stop the ECLKSYNCB, reset the CLKDIVF, release the CLKDIVF, start the
-ECLKSYNCB, release the freeze. It then releases word k and gear k, raises
-``INT_STATUS`` bit 3 + k and drops sector k's reset. The capture unit
-realigns its lanes after its reset, and the sector reacquires on the next
-training pair. A loss during the restart returns the sequence to its start.
+.. list-table::
+   :header-rows: 1
 
-The monitor watches the frame clock only. A converter that loses its bit
-clock but keeps its frame clock is not detected by the monitor, and is seen
-as lane errors by the capture unit.
+   * - Monitor
+     - Top bit toggles every
+     - Loss acted on in
+   * - word k
+     - 16 word cycles (0.18 µs)
+     - every state except ``C_DOWN``
+   * - gear k
+     - 16 gear cycles (0.12 µs)
+     - ``C_RUN``
+
+A clock is lost when its monitor shows no toggle for 256 ctrl cycles
+(5.7 µs), so a loss is seen within 6.1 µs. In ``C_RUN`` a loss of either
+clock returns the sequencer to ``C_DOWN``, pulses ``clock_lost[k]``
+(``INT_STATUS`` bit k), asserts the word k, gear k and sector k resets and
+drops ``clock_good[k]``. A word clock loss during the restart also returns
+the sequencer to ``C_DOWN``, but sets no ``INT_STATUS`` bit.
+
+When word toggles have arrived without a gap of 256 cycles for 4,480 ctrl
+cycles (100 µs), the sequencer restarts the edge clock in 8-cycle steps:
+freeze the DDRDLL, stop the ECLKSYNCB, reset the CLKDIVF, release the
+CLKDIVF, start the ECLKSYNCB, release the freeze. It then waits in
+``C_GEAR_CHECK`` for the gear monitor to show the bit clock running. Only
+toggles seen in this state count, and the check passes on the second one, so
+a level left in the synchronizer from before the restart and a single stray
+toggle are both ignored. With the bit clock running the check takes at most
+about 14 ctrl cycles. The sequencer then raises ``clock_restored[k]``
+(``INT_STATUS`` bit 3 + k) and enters ``C_RUN``, which releases word k, gear k
+and sector k. The capture unit realigns its lanes after its reset, and the
+sector reacquires on the next training pair.
+
+If the second toggle has not arrived after 256 ctrl cycles in
+``C_GEAR_CHECK``, the sequencer returns to ``C_DOWN`` and sets no
+``INT_STATUS`` bit. While the bit clock is missing and the word clock runs,
+the restart is therefore retried every 4,783 ctrl cycles (106.8 µs). Once the
+bit clock is back, the sector is released within about 102 µs, plus the
+capture unit's realignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Ctrl cycles
+     - On leaving
+   * - ``C_DOWN``
+     - 1, or until the word clock is present
+     - none
+   * - ``C_WAIT``
+     - 4,481
+     - none
+   * - ``C_FREEZE``
+     - 9 (DDRDLL frozen on entry)
+     - ECLKSYNCB stopped
+   * - ``C_STOP``
+     - 9
+     - CLKDIVF reset
+   * - ``C_DIVIDER``
+     - 9
+     - CLKDIVF released
+   * - ``C_START``
+     - 9
+     - ECLKSYNCB started
+   * - ``C_UNFREEZE``
+     - 9
+     - DDRDLL freeze released
+   * - ``C_GEAR_CHECK``
+     - up to 256
+     - ``C_RUN`` on the second gear toggle, else ``C_DOWN``
+   * - ``C_RUN``
+     - until a loss
+     - none
+
+The edge-clock controls change only where the table says, so the gear clock
+runs whenever the bit clock runs while the ECLKSYNCB is started and the
+CLKDIVF is out of reset. After power-on both hold it until ``C_START`` ends,
+and every restart stops it in ``C_STOP``, ``C_DIVIDER`` and ``C_START``.
+After a loss in ``C_RUN`` the edge clock is left running, so the gear clock
+comes back with the bit clock in ``C_DOWN`` or ``C_WAIT``, before the restart
+begins. We keep it that way because the gear domain is held in reset
+meanwhile, and the restart stops the edge clock and resets the divider before
+that reset is released.
 
 Clock crossings in the control blocks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -249,7 +320,7 @@ Clock crossings in the control blocks
      - ``cdc_sync``
    * - gear k
      - ctrl
-     - training request, aligned, Gray-coded slip count
+     - training request, aligned, Gray-coded slip count, monitor toggle
      - ``cdc_sync``
    * - PLLs
      - ctrl
@@ -358,7 +429,7 @@ trace. On the full netlist it takes about 10 s and 0.8 GB.
      - ``cdc_sync``
    * - gear k
      - ctrl
-     - training request, aligned, Gray-coded slip count
+     - training request, aligned, Gray-coded slip count, monitor toggle
      - ``cdc_sync`` (sequencer and register file)
    * - PLLs
      - ctrl
@@ -370,7 +441,7 @@ trace. On the full netlist it takes about 10 s and 0.8 GB.
      - ``cdc_sync``
    * - ctrl
      - proc, link gear, word k, gear k
-     - domain resets, monitor reset of word k
+     - domain resets, monitor resets of word k and gear k
      - ``reset_sync``
    * - pads
      - ctrl
