@@ -204,6 +204,56 @@ Cases
 A short case simulates about 2.3 ms and takes 1 to 3 minutes on one core,
 depending on the load. ``run.sh`` runs two cases at a time (``TOP_JOBS``).
 
+Converter faults
+^^^^^^^^^^^^^^^^
+
+Each converter model can inject one fault of each kind, selected by a plusarg
+that ends in the converter index k (``+clock_stop1=1200:20`` stops converter
+1). Times are simulation times in us. When a fault takes effect the model
+prints one line ``EVENT <ps> <name> <k> [detail]`` with the time in integer
+picoseconds. A plusarg that does not parse stops the run with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Events
+     - At the pins
+   * - ``+clock_stop<k>=<start>:<length>``
+     - ``clock_stop``, ``clock_start``
+     - DCO, FCO and the lanes are held low from the first word boundary at or
+       after the start until the first word boundary at least the length
+       later
+   * - ``+dco_stop<k>=<start>:<length>``
+     - ``dco_stop``, ``dco_start``
+     - DCO is held low over the same span, counted in whole DCO cycles from
+       the first rising edge at or after the start. FCO and the lanes run on
+   * - ``+dco_skip<k>=<time>``
+     - ``dco_skip``
+     - the first DCO cycle that would rise at or after the time is left out,
+       so DCO stays low for three bit periods (the lost cycle of review row
+       S4)
+   * - ``+lane_errors<k>=<lane>:<start>:<bits>``
+     - ``lane_errors`` with ``<lane> <bits>``
+     - the next ``<bits>`` bits of the lane from the first bit that starts at
+       or after the start are inverted
+   * - ``+lane_slip<k>=<lane>:<time>``
+     - ``lane_slip`` with ``<lane>``
+     - from the first bit that starts at or after the time, the lane repeats
+       its previous bit once and stays one bit late for the rest of the run
+
+Lane 0 and 1 carry the high and low halves of channel 0, lanes 2 and 3 those
+of channel 1. Lane faults act only on bits that reach the pins.
+
+The converter keeps sampling while its clocks are stopped. The file words of
+a clock stop are taken but not sent, so after the return the pins carry the
+same words at the same times as without the fault. Once the clocks have
+stopped, the pattern of a retrain also replaces file words instead of
+delaying the file, and each new entry into the test mode counts as a pattern
+request. ``sent_ps`` stays zero for a sample that never reached the pins. The
+DCO faults and the lane faults leave the words and their send times as they
+are.
+
 Bench models
 ^^^^^^^^^^^^
 
@@ -218,6 +268,27 @@ pattern words and then the file, once with ``+train_probe`` and once with the
 test mode written over the configuration port (with a cut frame in between
 that must change nothing). The measured clock must span its offset and
 drift, and a file with one sample changed must be refused.
+
+Every converter fault is then run once on converter 0 with the test mode set
+over the configuration port, and its pin changes are compared with a clean
+run of the same file, which fixes the bit and word grid:
+
+- ``clock_stop``: the pins match before the stop, make no change and are low
+  while stopped for the length plus less than one word, and after the return
+  match the clean run, with pattern words in one block where a retrain
+  followed (``+retrain_us``, two pattern requests). Exactly the samples of the
+  stopped and replaced words have no send time.
+- ``dco_stop`` and ``dco_skip``: FCO, the lanes and the send times match, and
+  DCO lacks exactly the clean edges from the stop to the return (two edges
+  for a skip) and no other.
+- ``lane_errors`` and ``lane_slip``: every other pin matches, the lane
+  changes only at bit starts, and sampled at the clean bit centres it differs
+  in exactly the given bits, or equals the clean lane one bit late from the
+  slip on.
+
+Each check must also refuse its run when told of a fault one step off (one
+bit more, another lane, another length or time) and when one lane 3 level
+late in the run has been changed, and the model must refuse lane 4.
 
 Unit benches
 ------------

@@ -35,6 +35,123 @@ module adc_bfm #(
   real ppm_now = OFFSET_PPM;
   bit  stopped = 0;                         // clock loss for reset tests
 
+  // FAULTS
+  // Each fault is armed by its own plusarg with the converter index (as in
+  // +clock_stop1=1200:20) and acts once. Plusarg times are in us.
+  real halt_at_ps = -1.0, halt_length_ps = 0.0, restart_ps = 0.0;
+  bit  halted = 0;                          // clocks and lanes held low
+  bit  resumed = 0;                         // clocks have returned after a halt
+  real dco_stop_at_ps = -1.0, dco_stop_length_ps = 0.0, dco_restart_ps = 0.0;
+  bit  dco_held = 0;
+  real dco_skip_at_ps = -1.0;
+  int  error_lane = -1, error_bits = 0;
+  real error_at_ps = 0.0;
+  bit  error_started = 0;
+  int  slip_lane = -1;
+  real slip_at_ps = 0.0;
+  bit  slipped = 0;
+  logic late_bit = 0;                       // previous bit of the slipping lane
+
+  function automatic void fault_event(string name, string detail = "");
+    $display("EVENT %0d %s %0d%s", longint'($realtime), name, INDEX, detail);
+  endfunction
+
+  function automatic string fault_arg(string name);
+    string text = "";
+    void'($value$plusargs($sformatf("%s%0d=%%s", name, INDEX), text));
+    return text;
+  endfunction
+
+  initial begin
+    string text;
+    real   first, second;
+    int    lane, bits;
+
+    text = fault_arg("clock_stop");
+    if (text != "") begin
+      if ($sscanf(text, "%f:%f", first, second) != 2 || first < 0.0 || second <= 0.0)
+        $fatal(1, "converter %0d: +clock_stop%0d=%s is not start_us:length_us", INDEX, INDEX, text);
+      halt_at_ps = first * 1.0e6;
+      halt_length_ps = second * 1.0e6;
+    end
+
+    text = fault_arg("dco_stop");
+    if (text != "") begin
+      if ($sscanf(text, "%f:%f", first, second) != 2 || first < 0.0 || second <= 0.0)
+        $fatal(1, "converter %0d: +dco_stop%0d=%s is not start_us:length_us", INDEX, INDEX, text);
+      dco_stop_at_ps = first * 1.0e6;
+      dco_stop_length_ps = second * 1.0e6;
+    end
+
+    text = fault_arg("dco_skip");
+    if (text != "") begin
+      if ($sscanf(text, "%f", first) != 1 || first < 0.0)
+        $fatal(1, "converter %0d: +dco_skip%0d=%s is not us", INDEX, INDEX, text);
+      dco_skip_at_ps = first * 1.0e6;
+    end
+
+    text = fault_arg("lane_errors");
+    if (text != "") begin
+      if ($sscanf(text, "%d:%f:%d", lane, first, bits) != 3 || lane < 0 || lane > 3 || first < 0.0 || bits < 1)
+        $fatal(1, "converter %0d: +lane_errors%0d=%s is not lane:start_us:bits", INDEX, INDEX, text);
+      error_lane = lane;
+      error_at_ps = first * 1.0e6;
+      error_bits = bits;
+    end
+
+    text = fault_arg("lane_slip");
+    if (text != "") begin
+      if ($sscanf(text, "%d:%f", lane, first) != 2 || lane < 0 || lane > 3 || first < 0.0)
+        $fatal(1, "converter %0d: +lane_slip%0d=%s is not lane:us", INDEX, INDEX, text);
+      slip_lane = lane;
+      slip_at_ps = first * 1.0e6;
+    end
+  end
+
+  // lane faults act only on bits that reach the pins
+  function automatic logic [3:0] lane_faults(logic [3:0] bits);
+    if (slip_lane >= 0) begin
+      logic current = bits[slip_lane];
+      if (!slipped && $realtime >= slip_at_ps) begin
+        slipped = 1;
+        fault_event("lane_slip", $sformatf(" %0d", slip_lane));
+      end
+      if (slipped) bits[slip_lane] = late_bit;
+      late_bit = current;
+    end
+    if (error_lane >= 0 && error_bits > 0 && $realtime >= error_at_ps) begin
+      if (!error_started) begin
+        error_started = 1;
+        fault_event("lane_errors", $sformatf(" %0d %0d", error_lane, error_bits));
+      end
+      bits[error_lane] = !bits[error_lane];
+      error_bits--;
+    end
+    return bits;
+  endfunction
+
+  // Called at the rising edge of every DCO cycle. A cycle is kept or left out
+  // whole, so a stopped DCO is low and never makes a runt pulse.
+  function automatic bit dco_cycle_runs();
+    if (dco_stop_at_ps >= 0.0 && $realtime >= dco_stop_at_ps) begin
+      dco_stop_at_ps = -1.0;
+      dco_held = 1;
+      dco_restart_ps = $realtime + dco_stop_length_ps;
+      fault_event("dco_stop");
+    end
+    if (dco_held && $realtime >= dco_restart_ps) begin
+      dco_held = 0;
+      fault_event("dco_start");
+    end
+    if (dco_held) return 0;
+    if (dco_skip_at_ps >= 0.0 && $realtime >= dco_skip_at_ps && !halted) begin
+      dco_skip_at_ps = -1.0;
+      fault_event("dco_skip");
+      return 0;
+    end
+    return 1;
+  endfunction
+
   initial begin
     string path;
     if ($value$plusargs($sformatf("conv%0d=%%s", INDEX), path)) begin
@@ -105,7 +222,10 @@ module adc_bfm #(
 
   initial begin
     logic [11:0] ch0, ch1;
+    logic [3:0]  bits;
     bit          data_word;
+    bit          on_pins;
+    bit          dco_runs;
     real         half;
     dco   = 0;
     fco   = 0;
@@ -117,10 +237,37 @@ module adc_bfm #(
         #(HALF_BIT_PS * 2.0);
         continue;
       end
+
+      // clock stop and return
+      // Both happen on a word boundary, where DCO and FCO are already low.
+      // The converter keeps sampling while its clocks are stopped, so the
+      // words of the stop are taken from the file but never sent, and the
+      // file stays in time with the air signal after the return.
+      if (halt_at_ps >= 0.0 && $realtime >= halt_at_ps) begin
+        halt_at_ps = -1.0;
+        halted = 1;
+        restart_ps = $realtime + halt_length_ps;
+        lanes = '0;
+        fault_event("clock_stop");
+      end
+      if (halted && $realtime >= restart_ps) begin
+        halted = 0;
+        resumed = 1;
+        fault_event("clock_start");
+      end
+
+      // word to send
+      // Once the clocks have stopped, the pattern of a retrain replaces file
+      // words instead of delaying the file, to keep it in time.
       data_word = 0;
+      on_pins = !halted;
       if (pattern_mode) begin
         ch0 = train_probe ? PATTERN : pattern_value;
         ch1 = train_probe ? PATTERN : pattern_value;
+        if ((halted || resumed) && data_started && next_sample < sample_count) begin
+          data_word = 1;
+          on_pins = 0;
+        end
       end else if (data_started && next_sample < sample_count) begin
         {ch0, ch1} = samples[next_sample];
         data_word = 1;
@@ -129,19 +276,26 @@ module adc_bfm #(
         ch1 = '0;
       end
       if (pattern_mode && !data_started && pattern_requests > 0) data_started = 1;
+
+      // bits
       for (int b = 0; b < 6; b++) begin
         half = half_period();
-        lanes = {ch1[5 - b], ch1[11 - b], ch0[5 - b], ch0[11 - b]};
-        fco   = b < 3;
+        bits = {ch1[5 - b], ch1[11 - b], ch0[5 - b], ch0[11 - b]};
+        if (!halted) begin
+          lanes = lane_faults(bits);
+          fco   = b < 3;
+        end
         #(half);
-        dco = (b % 2) == 0;
+        if (b % 2 == 0) dco_runs = dco_cycle_runs();
+        if (!halted && dco_runs) dco = (b % 2) == 0;
         #(half);
       end
+
       if (data_word) begin
-        sent_ps[next_sample] = longint'($realtime);
+        if (on_pins) sent_ps[next_sample] = longint'($realtime);
         next_sample++;
       end
-      words_sent++;
+      if (!halted) words_sent++;
     end
   end
 

@@ -61,3 +61,76 @@ if python3 "$root/tb/top/check_converter.py" "$out/rows.txt" "$out/conv_bad.hex"
   exit 1
 fi
 echo "PASS: converter model against model/converter.py, and a changed sample caught"
+
+# CONVERTER FAULTS
+# Every fault run uses the configuration port and is compared pin by pin with
+# a clean run of the same file. A plusarg for another converter index must
+# change nothing.
+fault_run() {
+  local name=$1
+  shift
+  timeout 300 "$out/converter_obj/tb_converter" +conv0="$out/conv.hex" +nconv0=3000 +rows="$out/$name.rows" \
+    +changes="$out/$name.changes" +sent="$out/$name.sent" "$@" > "$out/$name.log" 2>&1 \
+    || { tail -5 "$out/$name.log"; echo "FAIL: converter run $name"; exit 1; }
+}
+
+fault_check() {
+  local name=$1
+  shift
+  python3 "$root/tb/top/check_converter.py" fault "$out/clean" "$out/$name" "$@" > "$out/${name}_check.log" \
+    || { cat "$out/${name}_check.log"; echo "FAIL: converter fault $name"; exit 1; }
+}
+
+fault_run clean
+fault_run stop +clock_stop0=36:3
+fault_run retrain +clock_stop0=36:3 +retrain_us=40
+fault_run dco_stop +dco_stop0=36:2
+fault_run skip +dco_skip0=37.3 +dco_skip1=37
+fault_run errors +lane_errors0=2:38.1:17
+fault_run slip +lane_slip0=1:39.7 +lane_errors1=2:38:5
+fault_check stop clock_stop0=36:3
+fault_check retrain clock_stop0=36:3 --retrain
+fault_check dco_stop dco_stop0=36:2
+fault_check skip dco_skip0=37.3
+fault_check errors lane_errors0=2:38.1:17
+fault_check slip lane_slip0=1:39.7
+
+# Each check must refuse its run when told of another fault, and when one
+# lane 3 level late in the run has been changed.
+refused() {
+  python3 "$root/tb/top/check_converter.py" fault "$out/clean" "$out/$1" "${@:2}" > "$out/$1_wrong.log" || true
+  grep -q "^0 passed, 1 failed$" "$out/$1_wrong.log" \
+    || { cat "$out/$1_wrong.log"; echo "FAIL: converter fault check passed $*"; exit 1; }
+}
+
+while read -r name right wrong; do
+  python3 - "$out/$name.changes" "$out/${name}_bad.changes" <<'PY'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+line = len(lines) * 9 // 10
+fields = lines[line].split()
+fields[6] = "1" if fields[6] == "0" else "0"
+lines[line] = " ".join(fields)
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PY
+  cp "$out/$name.sent" "$out/${name}_bad.sent"
+  cp "$out/$name.log" "$out/${name}_bad.log"
+  refused "$name" "$wrong"
+  refused "${name}_bad" "$right"
+done <<'LIST'
+stop clock_stop0=36:3 clock_stop0=36:2
+dco_stop dco_stop0=36:2 dco_stop0=36:3
+skip dco_skip0=37.3 dco_skip0=37.2
+errors lane_errors0=2:38.1:17 lane_errors0=2:38.1:16
+slip lane_slip0=1:39.7 lane_slip0=2:39.7
+LIST
+refused retrain clock_stop0=36:3
+
+# a fault plusarg that does not parse must stop the run
+if timeout 300 "$out/converter_obj/tb_converter" +conv0="$out/conv.hex" +nconv0=3000 +rows="$out/bad_arg.rows" \
+     +lane_slip0=4:39.7 > "$out/bad_arg.log" 2>&1 || ! grep -q "is not lane:us" "$out/bad_arg.log"; then
+  cat "$out/bad_arg.log"
+  echo "FAIL: converter model ran with lane 4"
+  exit 1
+fi
+echo "PASS: converter faults at the pins (clock stop with and without a retrain, DCO stop, DCO skip, lane errors, lane slip), and each check refused a wrong run"

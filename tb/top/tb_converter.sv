@@ -33,6 +33,19 @@ module tb_converter;
     #(178571.0);
   endtask
 
+  // every pin change: time in fs, dco, fco, lanes 0 to 3
+  int  changes = 0;
+  real change_ps;
+
+  // Copy the time to a real before scaling it, because in Verilator 5.046 a
+  // product with $realtime loses the fraction of a ps.
+  always @(dco or fco or lanes)
+    if (changes != 0) begin
+      change_ps = $realtime;
+      $fwrite(changes, "%0d %b %b %b %b %b %b\n", longint'(change_ps * 1000.0), dco, fco,
+              lanes[0], lanes[1], lanes[2], lanes[3]);
+    end
+
   // one row per edge: dco, fco, ch0 high, ch0 low, ch1 high, ch1 low
   always @(posedge dco or negedge dco) begin
     $fwrite(rows, "%b %b %b %b %b %b\n", dco, fco, lanes[0], lanes[1], lanes[2], lanes[3]);
@@ -50,6 +63,7 @@ module tb_converter;
       $finish;
     end
     rows = $fopen(path, "w");
+    if ($value$plusargs("changes=%s", path)) changes = $fopen(path, "w");
     if ($test$plusargs("train_probe")) begin
       #(3.0e6);
       train_req = 0;
@@ -75,8 +89,37 @@ module tb_converter;
     wait (converter.next_sample == converter.sample_count);
     #(20.0e3);
     $fclose(rows);
+    if (changes != 0) $fclose(changes);
+    if ($value$plusargs("sent=%s", path)) begin
+      int sent;
+      sent = $fopen(path, "w");
+      for (int n = 0; n < converter.sample_count; n++) $fwrite(sent, "%0d\n", converter.sent_ps[n]);
+      $fclose(sent);
+    end
     $display("edge spacing from %.4f to %.4f ps", shortest, longest);
+    $display("pattern requests %0d", converter.pattern_requests);
     $finish;
+  end
+
+  // RETRAIN
+  // Test mode on and off again at +retrain_us, as the capture sequencer does
+  // after a clock loss. The pattern registers are still set from the first training.
+  initial begin
+    real retrain_us;
+    if ($value$plusargs("retrain_us=%f", retrain_us)) begin
+      #(retrain_us * 1.0e6);
+      if ($test$plusargs("train_probe")) begin
+        train_req = 1;
+        #(3.0e6);
+        train_req = 0;
+      end else begin
+        cfg_write(13'h00D, 8'h08);
+        cfg_write(13'h0FF, 8'h01);
+        #(1.0e6);
+        cfg_write(13'h00D, 8'h00);
+        cfg_write(13'h0FF, 8'h01);
+      end
+    end
   end
 
 endmodule
