@@ -85,6 +85,10 @@ module regs
   assign sector_block = bus_addr[15:6] == 10'h000 && bus_addr[5:4] != 2'd0;
   assign offset       = bus_addr[3:0];
 
+  // Bits outside the listed fields are not stored, so they read as zero
+  localparam logic [13:0] SECTOR_FIELDS = 14'h3F31;     // 13:8 N, 5:4 modulation, 0 enable
+  localparam logic [31:0] CFG_FIELDS    = 32'hE01F_FFFF;
+
   // SECTOR CONFIGURATION
   // The holding registers and their transfers sit on the power-on reset, so a
   // ctrl reset neither loses a transfer in flight nor changes the readback.
@@ -97,7 +101,7 @@ module regs
     cdc_handshake #(.WIDTH(14), .DEFAULT(SECTOR_DEFAULT)) config_transfer (
       .src_clk(clk), .src_rst(por_rst),
       .src_load(sector_load[k]), .src_ready(),
-      .src_data(bus_wdata[13:0]), .src_held(sector_held[k]), .src_busy(sector_busy[k]),
+      .src_data(bus_wdata[13:0] & SECTOR_FIELDS), .src_held(sector_held[k]), .src_busy(sector_busy[k]),
       .dst_clk(proc_clk), .dst_rst(proc_rst),
       .dst_valid(), .dst_data(sector_live[k])
     );
@@ -260,7 +264,7 @@ module regs
       host_irq         <= 1'b0;
     end else begin
       interrupt_status <= (interrupt_status & ~interrupt_clear) | interrupt_event;
-      if (bus_write && global_block && offset == 4'h3) interrupt_enable <= bus_wdata[7:0];
+      if (bus_write && global_block && offset == 4'h3) interrupt_enable <= {1'b0, bus_wdata[6:0]};
       host_irq <= |(interrupt_status & interrupt_enable);
     end
 
@@ -278,7 +282,7 @@ module regs
       reset_request <= bus_write && global_block && offset == 4'h5 ? bus_wdata[6:0] : '0;
       if (cfg_write && !cfg_command_valid) begin
         cfg_command_valid <= 1'b1;
-        cfg_command       <= bus_wdata;
+        cfg_command       <= bus_wdata & CFG_FIELDS;
       end else if (cfg_command_ready) begin
         cfg_command_valid <= 1'b0;
       end

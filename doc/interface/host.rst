@@ -140,7 +140,8 @@ value through a ctrl reset.
      - ``CFG_STATUS``
      - R
      - 31 host command pending or running, 30 the running transfer is the
-       capture sequencer's, 7:0 data of the last host read
+       capture sequencer's, 7:0 SDIO sampled during the last host transfer
+       (the data of a read, and of no use after a write)
      - ctrl
    * - 0x0A
      - ``LINK_CUTS``
@@ -241,8 +242,10 @@ Busy rules
 
 - ``CAPTURE_STATUS`` is busy exactly while converter k's domains are in
   reset (``CLOCK_STATUS`` bit 8 + k).
-- A ``CFG_COMMAND`` write is refused while the previous host command is still
-  pending.
+- A ``CFG_COMMAND`` write is refused while the previous host command waits
+  for the bus. Once the bus master has taken it, a new command is accepted
+  and waits behind the running transfer, so ``CFG_STATUS`` bit 31 can be set
+  while ``CFG_COMMAND`` accepts a write.
 - Every other register answers whenever the port itself runs.
 
 Resets at the register file
