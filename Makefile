@@ -16,8 +16,7 @@ ROUTER ?= router1
 # anchor: the block RAMs and multipliers of each unit are fixed to a strip of
 # the device by flow/anchor.py before placement; none: the placer alone.
 FLOORPLAN ?= anchor
-# Extra nextpnr options, e.g. --timing-allow-fail to keep the routed outputs
-# of a run that misses its clocks.
+# Extra nextpnr options for trial runs. A release takes none.
 PNR_ARGS ?=
 RELEASE_SEEDS := 1 2 3 4
 
@@ -43,7 +42,8 @@ endif
 PNR_KEY := $(call hash,$(LPF) flow/pnr.sh $(if $(filter anchor,$(FLOORPLAN)),flow/anchor.py),echo $(SYNTH_KEY) $(SPEED) $(PLACER) $(ROUTER) $(FLOORPLAN) $(PNR_ARGS); nextpnr-ecp5 --version 2>&1)
 PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
 
-.PHONY: test test-model test-flow test-units test-top lint synth crossings chain-equiv pnr pnr-smoke release units clean ci mutants gate gate-top xcheck coverage
+.PHONY: test test-model test-flow test-units test-top lint synth crossings crossing-delays chain-equiv pnr pnr-smoke \
+	release release-steps full-length units clean ci mutants gate gate-top xcheck coverage
 
 # TESTS
 test: lint test-model test-flow test-units test-top
@@ -60,6 +60,7 @@ test-units: $(BENCH_TARGETS)
 	@test -n "$(UNIT_BENCHES)" || { echo "no unit benches found"; exit 1; }
 
 bench-%:
+	mkdir -p $(BUILD)
 	bash tb/$*/run.sh > $(BUILD)/bench-$*.log 2>&1 || { tail -40 $(BUILD)/bench-$*.log; exit 1; }
 	@tail -1 $(BUILD)/bench-$*.log
 
@@ -67,6 +68,7 @@ test-top:
 	bash tb/top/run.sh $(BUILD)/tb_top
 
 lint:
+	mkdir -p $(BUILD)
 	verilator --lint-only -Wall -Wno-fatal --timing -Isim/prims flow/lint.vlt $(RTL) $(PRIMS) --top-module $(TOP) 2>&1 | tee $(BUILD)/lint.log
 	$(PYTHON) flow/check_lint.py $(BUILD)/lint.log
 
@@ -80,7 +82,13 @@ $(NETLIST):
 # Every clock-domain crossing of the synthesized netlist, each through a
 # synchronizer or in flow/crossings_allowed.txt with its reason.
 crossings: $(NETLIST)
-	$(PYTHON) flow/crossings.py $(NETLIST) --allow flow/crossings_allowed.txt > $(SYNTH_DIR)/crossings.txt
+	$(PYTHON) flow/crossings.py $(NETLIST) --allow flow/crossings_allowed.txt --json $(SYNTH_DIR)/crossings.json \
+	  > $(SYNTH_DIR)/crossings.txt
+
+# Routed delay of every crossing group of the committed seed against its bound.
+crossing-delays: crossings $(PNR_DIR)/s$(SEED)/nextpnr.status
+	$(PYTHON) flow/crossing_delays.py $(SYNTH_DIR)/crossings.json $(PNR_DIR)/s$(SEED)/report.json \
+	  $(PNR_DIR)/s$(SEED)/pnr.log --sdf $(PNR_DIR)/s$(SEED)/routed.sdf | tee $(PNR_DIR)/s$(SEED)/crossing-delays.txt
 
 # Proof that the carry-chain rewrite kept the netlist's function, about an
 # hour and 8 GB for the whole image.
@@ -91,18 +99,16 @@ units:
 	bash flow/units.sh $(BUILD)/units
 
 # PLACE AND ROUTE
-# Every seed's run is recorded whatever its outcome. The verdict is taken
-# from the reports, so a release shows all four seeds.
-pnr: $(PNR_DIR)/s$(SEED)/report.txt
-	$(PYTHON) flow/pnr_report.py --verdict $(PNR_DIR)/s$(SEED)
+# flow/pnr.sh records every seed's outcome and exits 0, so a failing seed
+# never stops the others. The verdict is taken from the reports.
+pnr: $(PNR_DIR)/s$(SEED)/nextpnr.status
+	$(PYTHON) flow/pnr_report.py --verdict $(PNR_DIR)/s$(SEED) | tee $(PNR_DIR)/s$(SEED)/report.txt
 
 $(SYNTH_DIR)/anchored-$(ANCHOR_KEY).json: $(NETLIST)
 	tmp=$@.$$$$.tmp; $(PYTHON) flow/anchor.py $(NETLIST) $$tmp --report $(SYNTH_DIR)/anchor-$(ANCHOR_KEY).txt; mv $$tmp $@
 
-$(PNR_DIR)/s%/report.txt: $(PNR_NETLIST)
+$(PNR_DIR)/s%/nextpnr.status: $(PNR_NETLIST)
 	bash flow/pnr.sh $(PNR_NETLIST) $(LPF) $(PNR_DIR)/s$* $* $(SPEED) $(PLACER) $(ROUTER) $(PNR_ARGS)
-	$(PYTHON) flow/pnr_report.py $(PNR_DIR)/s$* > $@.tmp
-	mv $@.tmp $@
 
 # Packing check for CI: synthesis packed for the device and checked against
 # its resources. Place and route take over an hour at this fill, so they run
@@ -128,8 +134,37 @@ xcheck: gate-top
 coverage:
 	bash tb/top/coverage.sh $(BUILD)/coverage 90
 
-release: test coverage gate xcheck chain-equiv $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s)/report.txt)
-	$(PYTHON) flow/release_summary.py --committed $(SEED) $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s))
+# FULL-LENGTH RUN
+# Three sectors in step for three frames at N = 46, about 6 minutes. The
+# parser also reports when the bench itself fails.
+full-length:
+	status=0; bash tb/top/run.sh $(BUILD)/full product_n46 || status=$$?; \
+	$(PYTHON) flow/full_length.py $(BUILD)/full/product_n46/sim.log --bench-status $$status \
+	  | tee $(BUILD)/full/summary.txt
+
+# RELEASE
+# Every step runs to its end under -k and passes by leaving its stamp, so the
+# summary names each failed step and reports all four seeds. The sub-make's
+# errors are therefore ignored here and judged by the summary.
+# Eight jobs: the four seeds, the chain proof and the four-state run hold six
+# of them for an hour or more (about 30 GB together), and the benches share
+# the other two, each Verilator build taking four cores.
+RELEASE_JOBS ?= 8
+RELEASE_DIR := $(BUILD)/release
+RELEASE_STEPS := xcheck gate-top chain-equiv crossing-delays crossings full-length coverage gate test
+RELEASE_RUNS := $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s))
+
+release:
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	-$(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) release-steps
+	$(PYTHON) flow/release_summary.py --committed $(SEED) --steps $(RELEASE_DIR) \
+	  $(foreach s,$(RELEASE_STEPS),--step $(s)) $(RELEASE_RUNS) | tee $(RELEASE_DIR)/summary.txt
+
+release-steps: $(addsuffix /nextpnr.status,$(RELEASE_RUNS)) $(foreach s,$(RELEASE_STEPS),$(RELEASE_DIR)/$(s).pass)
+
+$(RELEASE_DIR)/%.pass: %
+	touch $@
 
 # Planted faults of tests/cases/mutants.csv, each run on a copy of the tree.
 mutants:

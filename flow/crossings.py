@@ -906,8 +906,10 @@ def run(args):
         mechanism, scope = classify(netlist, hierarchy, clocks, crossing, launches)
         key = (crossing.origin, crossing.capture, scope or "(top)", mechanism)
         group = groups.setdefault(key, {"pins": 0, "cells": set(), "launches": set(), "kinds": set(),
-                                        "modules": set(), "worst": None, "worst_launch": None})
+                                        "modules": set(), "worst": None, "worst_launch": None, "capture": []})
         group["pins"] += 1
+        group["capture"].append((crossing.cell.name, crossing.cell.type, crossing.port, crossing.kind,
+                                 crossing.bit is None))
         group["cells"].add(crossing.cell.index)
         group["launches"] |= launches
         group["kinds"].add(crossing.kind)
@@ -995,6 +997,23 @@ def run(args):
                 len(stale)))
     print("\n".join(out))
 
+    if args.json:
+        listing = []
+        for key in order:
+            group = groups[key]
+            if key[3] == "unaccounted":
+                label = "allowed" if key in allowed else "UNACCOUNTED"
+            else:
+                label = MECHANISMS[key[3]][0]
+            listing.append({
+                "from": key[0], "to": key[1], "scope": key[2], "mechanism": label,
+                "launch": sorted(launch_name(netlist, launch) for launch in group["launches"]),
+                "capture": [{"cell": cell, "type": kind, "port": port, "input": input_kind, "inside": inside}
+                            for cell, kind, port, input_kind, inside in sorted(set(group["capture"]))]})
+        with open(args.json, "w") as handle:
+            multipliers = sorted(c.name for c in netlist.cells if c.type == "MULT18X18D")
+            json.dump({"netlist": args.netlist, "groups": listing, "multipliers": multipliers}, handle, indent=1)
+
     if unaccounted or stale:
         print("crossings: %d unaccounted groups, %d stale allow entries" % (len(unaccounted), len(stale)),
               file=sys.stderr)
@@ -1008,6 +1027,7 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--allow", help="allowed groups, one a line: from, to, capture scope, inputs (comma "
                                         "list) and the reason, '*' matching any text in the first three")
+    parser.add_argument("--json", help="also write the groups with their launch cells and capture pins")
     args = parser.parse_args()
     try:
         return run(args)

@@ -21,14 +21,24 @@ case $router in
   *) echo "pnr.sh: unknown router $router" >&2; exit 2 ;;
 esac
 
+# Without --timing-allow-fail nextpnr 0.11.1 still writes the report, the
+# routed netlist and the configuration when a clock or hold check fails, and
+# exits 1, so neither that option nor an unconstrained pin is ever needed.
+for option in "$@"; do
+  case $option in
+    --timing-allow-fail|--lpf-allow-unconstrained)
+      echo "pnr.sh: $option is not taken" >&2; exit 2 ;;
+  esac
+done
+
 rm -rf "$out"
 mkdir -p "$out"
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
   --json "$json" --lpf "$lpf" --seed "$seed" \
   $placer_options --router "$router" \
-  --report "$out/report.json" --textcfg "$out/darter.config" \
-  --placed-svg "$out/placed.svg" --write "$out/routed.json" \
+  --report "$out/report.json" --detailed-timing-report --sdf "$out/routed.sdf" \
+  --textcfg "$out/darter.config" --placed-svg "$out/placed.svg" --write "$out/routed.json" \
   -l "$out/pnr.log" -q "$@"
 echo $? > "$out/nextpnr.status"
 echo $(( $(date +%s) - start )) > "$out/seconds"

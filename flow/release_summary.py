@@ -1,36 +1,70 @@
-"""Release timing verdict: the committed seed and at least one of the others must pass."""
 import argparse
-import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import pnr_report  # noqa: E402
+
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Release verdict: the committed seed and one other must pass.")
     parser.add_argument("--committed", required=True)
-    parser.add_argument("runs", nargs="+")
+    parser.add_argument("--steps", help="folder of the release steps' stamps")
+    parser.add_argument("--step", action="append", default=[], help="release step that must have passed")
+    parser.add_argument("runs", nargs="+", help="place-and-route folders, named s<seed>")
     args = parser.parse_args()
 
+    # STEPS
+    failed_steps = []
+    if args.step:
+        if not args.steps:
+            sys.exit("release_summary: --step needs --steps")
+        folder = Path(args.steps)
+        print("RELEASE STEPS")
+        for step in args.step:
+            passed = (folder / (step + ".pass")).exists()
+            print("  %-16s %s" % (step, "PASS" if passed else "FAIL"))
+            if not passed:
+                failed_steps.append(step)
+        print()
+
+    # SEEDS
     results = {}
+    unreadable = []
+    print("PLACE AND ROUTE")
     for run in map(Path, args.runs):
         seed = run.name.removeprefix("s")
-        check = subprocess.run([sys.executable, "flow/pnr_report.py", "--verdict", str(run)],
-                               capture_output=True, text=True)
-        print(check.stdout, end="")
-        print(check.stderr, end="", file=sys.stderr)
-        if check.returncode == 2:
-            sys.exit(f"seed {seed}: report could not be read")
-        results[seed] = check.returncode == 0
+        try:
+            result = pnr_report.read_run(run)
+        except pnr_report.Unreadable as error:
+            print("seed %s: UNREADABLE, %s" % (seed, error))
+            unreadable.append(seed)
+            results[seed] = False
+            continue
+        reasons = pnr_report.verdict(result)
+        print("seed %s: %s" % (seed, "PASS" if not reasons else "FAIL (%s)" % "; ".join(reasons)))
+        for line in pnr_report.describe(result):
+            print("  " + line)
+        results[seed] = not reasons
 
     others = [s for s in results if s != args.committed]
+    print("seed verdicts: " + ", ".join("%s %s" % (s, "PASS" if ok else "FAIL") for s, ok in sorted(results.items())))
+    problems = []
     if args.committed not in results or len(others) < 3:
-        sys.exit(f"need the committed seed and three others, got {sorted(results)}")
-    print("seed verdicts: " + ", ".join(f"{s} {'PASS' if ok else 'FAIL'}" for s, ok in sorted(results.items())))
-    if not results[args.committed] or not any(results[s] for s in others):
-        print("RELEASE TIMING: FAIL")
-        sys.exit(1)
-    print("RELEASE TIMING: PASS")
+        problems.append("need the committed seed and three others, got %s" % sorted(results))
+    if unreadable:
+        problems.append("seeds without a readable report: %s" % ", ".join(unreadable))
+    if not results.get(args.committed):
+        problems.append("committed seed %s fails" % args.committed)
+    if not any(results[s] for s in others):
+        problems.append("none of the other seeds passes")
+    print("RELEASE TIMING: " + ("FAIL (%s)" % "; ".join(problems) if problems else "PASS"))
+    if failed_steps:
+        print("RELEASE: FAIL (steps not passed: %s)" % ", ".join(failed_steps))
+    elif args.step:
+        print("RELEASE: " + ("FAIL" if problems else "PASS"))
+    return 1 if problems or failed_steps else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

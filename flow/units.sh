@@ -19,7 +19,7 @@ synth_ecp5 -top $unit -json $dir/$unit.json
 tee -q -o $dir/stat.txt stat
 " || { echo "$unit synthesis failed" > "$dir/summary"; return; }
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json "$dir/$unit.json" \
-    --freq "$freq" --seed 1 --placer static --timing-allow-fail -q -l "$dir/pnr.log"
+    --freq "$freq" --seed 1 --placer static -q -l "$dir/pnr.log"
   python3 flow/unit_summary.py "$unit" "$dir" > "$dir/summary"
 }
 

@@ -346,10 +346,12 @@ The table above covers the control blocks. Every crossing of the image is
 listed from the synthesized netlist by ``make crossings``, which runs
 ``flow/crossings.py`` on the netlist with the allow list
 ``flow/crossings_allowed.txt`` and writes ``crossings.txt`` next to the
-netlist. The script traces each clock pin back to its pad, PLL output,
-ECLKSYNCB or CLKDIVF, and follows every path from a register, RAM, PLL lock
-or input pad through the logic to a register input (data, enable, reset or
-address) or to the stop or reset pin of an edge clock. A path whose two ends
+netlist, with ``crossings.json`` (the groups with their launch cells and
+capture pins) for the routed check below. The script traces each clock pin
+back to its pad, PLL output, ECLKSYNCB or CLKDIVF, and follows every path
+from a register, RAM, PLL lock or input pad through the logic to a register
+input (data, enable, reset or address) or to the stop or reset pin of an edge
+clock. A path whose two ends
 are in different domains is a crossing. The crossings are grouped by launch
 domain, capture domain and the scope of the capture cell, and a group is
 accounted for in one of these ways:
@@ -477,3 +479,63 @@ power-on reset synchronizer and the CS_n synchronizer have the inverter of
 their pad ahead of them. The read of the sample FIFO passes two LUT levels
 (the multiplexer of its distributed RAM banks). Every other crossing goes from
 a register straight into the capture cell.
+
+Routed delays of the crossings
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make crossing-delays`` bounds every group of the crossing list in the
+routed delays of the committed seed. Place and route write nextpnr's
+detailed timing report, which gives the arrival at every register input from
+the launching clock edge (clock-to-out, routing and logic), and an SDF file.
+The check (``flow/crossing_delays.py``) takes the worst arrival over the
+capture pins of each group, and for a Gray pointer or a handshake word also
+the skew, the latest arrival less the earliest over the bits. nextpnr does not
+time the lock output of a PLL, so for a lock the check takes the wire from the
+PLL to its synchronizer out of the SDF file. The check writes
+``crossing-delays.txt`` in the seed's folder and fails on a bound exceeded, on
+a capture pin missing from the report and on anything it cannot read. It also
+lists the clock pairs that nextpnr reports as cross-domain paths, each with
+the kind of its worst path, and fails on one that is not a listed crossing, a
+path to an output pad or a multiplier path of KI-DSP-CLOCK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mechanism
+     - Bound on the worst arrival
+     - Skew checked
+   * - ``cdc_fifo`` pointer or clear flag
+     - destination period
+     - yes
+   * - ``cdc_handshake`` word
+     - two destination periods
+     - yes
+   * - ``cdc_sync``, ``cdc_handshake`` request and acknowledge
+     - destination period
+     - no
+   * - ``reset_sync`` asynchronous set
+     - destination period
+     - no
+   * - ``cdc_fifo`` RAM read
+     - destination period on the read path of a distributed RAM, none for a
+       block RAM, whose read is inside the cell
+     - no
+   * - DDR input and gearing, allowed groups
+     - none, the transfer is inside the I/O cell or reasoned in the allow list
+     - no
+
+A handshake word is held for the synchronizer latency. The source loads
+``hold`` and sets ``request`` on the same edge, and changes neither until the
+acknowledge returns. The request passes the two stages of ``sync_request``,
+and the destination loads the word on the edge after the second stage goes
+high. That edge comes at least two destination periods after the edge of the
+first stage that catches the request, and that edge cannot come before the
+source edge, so every bit of the word that arrives within two destination
+periods is steady when it is loaded.
+
+nextpnr has no timing arc from the write clock of a distributed or block RAM
+to its read data, so for a FIFO's RAM read the check takes the read path in
+the destination domain. The write and the pointer update are on the same
+source edge, and an entry is read only after its pointer has passed the
+synchronizer, at least one destination period later. The arrivals do not
+include the setup time of the capture register.

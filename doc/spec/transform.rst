@@ -849,7 +849,7 @@ widths)::
      -G USER_WIDTH=14 -G LATE_WRITES=11'b00000001000; synth_ecp5 -top fft_core -json core.json; stat"
    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json core.json --pack-only
    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json core.json \
-     --freq 150 --seed 1 --placer static --timing-allow-fail
+     --freq 150 --seed 1 --placer static
 
 The estimator widths use ``-G IN_WIDTH=18 -G WIDTH=18 -G OUT_WIDTH=18
 -G SHIFTS=11'b11010101010 -G OUT_SHIFT=0 -G USER_WIDTH=4``.

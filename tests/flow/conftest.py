@@ -1,0 +1,67 @@
+import os
+import shutil
+import subprocess
+import time
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASES = os.path.join(ROOT, "tests/cases/crossings")
+LIBRARY = ["cdc_sync.v", "reset_sync.v", "cdc_handshake.v", "cdc_fifo.v"]
+
+
+def run(args, **options):
+    return subprocess.run(args, capture_output=True, text=True, **options)
+
+
+@pytest.fixture(scope="session")
+def routed(tmp_path_factory):
+    """A small case synthesized, listed by flow/crossings.py and routed on a 25k part.
+
+    Each run folder has the files of flow/pnr.sh. The frequency of clk_b in
+    the transfers case can be raised above what the part reaches.
+    """
+    for tool in ("yosys", "nextpnr-ecp5", "ecppack"):
+        assert shutil.which(tool), tool + " not found"
+    work = tmp_path_factory.mktemp("routed")
+    cases = {}
+
+    def case(top):
+        if top not in cases:
+            sources = [os.path.join(CASES, f) for f in [top + ".v"] + LIBRARY]
+            netlist = work / (top + ".json")
+            result = run(["yosys", "-q", "-p", "read_verilog %s; synth_ecp5 -top %s; write_json %s" %
+                          (" ".join(sources), top, netlist)])
+            assert result.returncode == 0, result.stderr
+            groups = work / (top + "-groups.json")
+            result = run(["python3", os.path.join(ROOT, "flow/crossings.py"), str(netlist), "--json", str(groups)])
+            assert result.returncode == 0, result.stdout + result.stderr
+            cases[top] = (netlist, groups)
+        return cases[top]
+
+    done = {}
+
+    def place_and_route(clk_b_mhz=90, top="transfers"):
+        if (top, clk_b_mhz) in done:
+            return done[top, clk_b_mhz]
+        netlist, _ = case(top)
+        out = work / ("%s-%d" % (top, clk_b_mhz))
+        out.mkdir()
+        lpf = out / (top + ".lpf")
+        constraints = open(os.path.join(CASES, top + ".lpf")).read()
+        lpf.write_text(constraints.replace('"clk_b" 90 MHZ', '"clk_b" %d MHZ' % clk_b_mhz))
+        start = time.time()
+        result = run(["nextpnr-ecp5", "--25k", "--package", "CABGA256", "--speed", "8", "--json", str(netlist),
+                      "--lpf", str(lpf), "--seed", "1", "--report", str(out / "report.json"),
+                      "--detailed-timing-report", "--sdf", str(out / "routed.sdf"),
+                      "--textcfg", str(out / "darter.config"), "--write", str(out / "routed.json"),
+                      "-l", str(out / "pnr.log"), "-q"])
+        (out / "nextpnr.status").write_text("%d\n" % result.returncode)
+        (out / "seconds").write_text("%d\n" % round(time.time() - start))
+        if (out / "darter.config").exists():
+            packed = run(["ecppack", "--compress", str(out / "darter.config"), str(out / "darter.bit")])
+            (out / "ecppack.status").write_text("%d\n" % packed.returncode)
+        done[top, clk_b_mhz] = out
+        return out
+
+    return {"groups": case("transfers")[1], "case": case, "run": place_and_route}

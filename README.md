@@ -91,13 +91,15 @@ Open (details in the known issues):
 | `make ci` | the CI test command: lint, model tests, flow tests, unit benches, top-level bench, planted faults, full synthesis, crossing check, pack check |
 | `make test` | lint, model tests, flow tests, unit benches and the top-level bench |
 | `make test-model` | `pytest tests/model` |
-| `make test-flow` | `pytest tests/flow`: the carry-chain rewrite proven on a small case, the floorplan and the crossing check on small synthesized cases |
+| `make test-flow` | `pytest tests/flow`: the carry-chain rewrite proven on a small case, the floorplan and the crossing check on small synthesized cases, the crossing-delay check and the timing verdicts on a small routed case, the full-length parser and the release verdict on fabricated reports |
 | `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/`, then the carry-chain rewrite of `flow/chain_ends.py` |
-| `make crossings` | every clock-domain crossing of the synthesized netlist into `crossings.txt`, failing on one that no synchronizer or line of `flow/crossings_allowed.txt` accounts for |
+| `make crossings` | every clock-domain crossing of the synthesized netlist into `crossings.txt` and `crossings.json`, failing on one that no synchronizer or line of `flow/crossings_allowed.txt` accounts for |
+| `make crossing-delays [SEED=n]` | routed delay and skew of every crossing group of the seed against its bound into `crossing-delays.txt`, with the kind of every cross-domain path that nextpnr reports (`doc/spec/clocks.rst`) |
 | `make chain-equiv` | Yosys proof that the rewritten netlist equals the synthesized one (about an hour) |
 | `make units` | out-of-context synthesis and timing of each processing unit |
-| `make pnr SEED=n [PLACER=static] [ROUTER=router2] [FLOORPLAN=none] [PNR_ARGS=--timing-allow-fail]` | place, route and pack one seed (HeAP placer, router1 and the anchored floorplan unless told), with the timing verdict; `PNR_ARGS` passes extra nextpnr options |
-| `make release` | tests, coverage, gate-level and four-state runs, and place and route on seeds 1 to 4, committed seed 1 |
+| `make pnr SEED=n [PLACER=static] [ROUTER=router2] [FLOORPLAN=none] [PNR_ARGS=...]` | place, route and pack one seed (HeAP placer, router1 and the anchored floorplan unless told), with the timing verdict; `PNR_ARGS` passes extra nextpnr options, never `--timing-allow-fail` or `--lpf-allow-unconstrained` |
+| `make release` | from a clean checkout into an empty build folder, eight jobs side by side (`RELEASE_JOBS`): tests, coverage, gate-level and four-state runs, chain proof, crossing check, routed crossing delays, full-length run, place and route on seeds 1 to 4, then the summary in `build/release/summary.txt` (every step, and Fmax against constraint, hold, packing and run time of each seed); passes when every step passes and the committed seed 1 and one other seed meet every clock with no hold violation and pack |
+| `make full-length` | top-level bench on `product_n46` (three sectors in step, N = 46, three frames, about 6 minutes) and its summary: output rate, cells dropped, worst latency, training estimate and frames seen |
 | `make gate`, `make gate-top` | cell-model checks and gate-level runs of the link, an engine, the tracking unit and the whole top |
 | `make xcheck` | four-state run of the top-level netlist in Icarus (about 1 h 45 min) |
 | `make coverage` | line coverage of the top-level bench, failing below 90% |
