@@ -180,6 +180,16 @@ module est_capture import darter_pkg::*; #(
         bank_data[b] <= '0;
       else
         bank_data[b] <= ls_ram[word_of(read_bin)];
+
+`ifndef SYNTHESIS
+    // the bank is read on every cycle, but only a smoothing read or a neighbour read is used
+    always_ff @(posedge clk)
+      if ((rd_smooth || (s0_valid && s0_pair)) && bank_of(read_bin[10:8]) == 2'(b)
+          && s2_valid && s2_used && bank_of(s2_bin[10:8]) == 2'(b))
+        assert (word_of(read_bin) != word_of(s2_bin))
+          else $error("est_capture: LS bank %0d word %0d read and written on one cycle, the read returns an undefined word in hardware",
+                      b, word_of(read_bin));
+`endif
   end
 
   logic [1:0]        nb_qi, nb_qq;           // quantized neighbour for the metric

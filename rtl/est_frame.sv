@@ -34,7 +34,8 @@ module est_frame import darter_pkg::*; #(
   // INPUT REGISTERS
   // The capture units sit with their block RAMs, away from this logic, so
   // their done words are registered here before the pairing compares them.
-  // Every output moves one cycle later, in step.
+  // With the classification register below, every output moves two cycles
+  // later, in step.
   logic       in0, in1;
   logic [7:0] in0_seq, in1_seq;
   logic       in0_training, in1_training;

@@ -409,6 +409,24 @@ module est_smooth (
 
   assign edge_rdata = edge_ram[edge_raddr];
 
+`ifndef SYNTHESIS
+  // the write address is right only if pos has moved by exactly four since the bin left pos
+  logic [10:0] f1_pos, f2_pos, f3_pos, f4_pos;
+
+  always_ff @(posedge clk) begin
+    f1_pos <= pos;
+    f2_pos <= f1_pos;
+    f3_pos <= f2_pos;
+    f4_pos <= f3_pos;
+  end
+
+  always_ff @(posedge clk)
+    if (f4_valid && f4_edge)
+      assert (pos == f4_pos + 11'd4)
+        else $error("est_smooth: edge RAM write of bin %0d at pos %0d, the inverse pass had a gap, so the address from pos - 4 or pos - 5 is wrong",
+                    f4_pos, pos);
+`endif
+
   // FORWARD PASS INPUT
   // Taps -128 to 383 of each antenna sit in the window buffer at their bin
   // modulo 512. The forward pass of an antenna reads only taps that are
@@ -506,6 +524,14 @@ module est_smooth (
   always_ff @(posedge clk)
     if (out_current && out_inverse && in_window(out_index[10:7]))
       window_ram[{out_user[0], out_index[8:0]}] <= {out_i, out_q};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (w1_valid && w1_inside && out_current && out_inverse && in_window(out_index[10:7]))
+      assert (w1_addr != {out_user[0], out_index[8:0]})
+        else $error("est_smooth: window word %0d read and written on one cycle, the read returns an undefined word in hardware",
+                    w1_addr);
+`endif
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -659,6 +685,15 @@ module est_smooth (
     o5_q    <= o4_q;
   end
 
+`ifndef SYNTHESIS
+  // an edge word is used only for an edge bin of the forward result
+  always_ff @(posedge clk)
+    if (o3_valid && o3_edge && f4_valid && f4_edge)
+      assert (edge_raddr != edge_waddr)
+        else $error("est_smooth: edge RAM word %0d read and written on one cycle, the read returns an undefined word in hardware",
+                    edge_raddr);
+`endif
+
   always_comb begin
     case (o3_fine)
       2'd0:    begin fine_i = o3_part_i;        fine_q = o3_part_q;        end
@@ -713,8 +748,10 @@ module est_smooth (
   assign h_next = {est_rdata[71:0], add_i, add_q, o5_mode[1] ? {sub_i, sub_q} : {o5_i, o5_q}};
 
   // The components read from the store and those from the carry chains are
-  // tested apart and joined after the register, to keep the OR tree off the
-  // read path from the tracking unit's store.
+  // tested apart and joined after the register. Each half keeps its own OR
+  // tree behind the store read, and only the join leaves that path.
+  // The XOR stays written out in both branches, because every form that
+  // writes it once changed ABC's mapping of this path.
   always_comb begin
     stored_spread = '0;
     sum_spread    = '0;

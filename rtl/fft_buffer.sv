@@ -75,6 +75,15 @@ module fft_buffer
 
   assign read_data = high_select_d ? high_data_d : low_data_d;
 
+`ifndef SYNTHESIS
+  // the banks are read on every cycle, but the engine takes a word only two cycles after read
+  always_ff @(posedge clk)
+    if (read && write)
+      assert (read_address != write_address)
+        else $error("fft_buffer: word %0d read by the engine while it is written, the read returns an undefined word in hardware",
+                    read_address);
+`endif
+
   // WRITE CONTROL
   // A symbol is written from its first sample on. If the buffer fills before
   // the symbol is complete, its samples are taken back and the rest of it is

@@ -106,6 +106,14 @@ module link_front
   assign ram_waddr = {slot, wr_ptr[slot][SECTOR_LOG2-1:0]};
   assign ram_wdata = eq_data[slot];
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (ram_re && ram_we)
+      assert (ram_raddr != ram_waddr)
+        else $error("link_front: cell RAM word %0d read and written on one cycle, the read returns an undefined word in hardware",
+                    ram_raddr);
+`endif
+
   always_comb
     for (int s = 0; s < NSECTOR; s++)
       entry_push[s] = accept[s] && !eq_first[s] && in_symbol[s] && word_count[s] == 6'(CELL_BINS - 1);

@@ -389,6 +389,14 @@ module timing
     end
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!clear && v[1] && v[2])
+      assert (address != ctl0.address)
+        else $error("timing: sample line word %0d read and written on one cycle, the read returns an undefined word in hardware",
+                    address);
+`endif
+
   // CORRELATION PRODUCTS
   // current (a + jb) times the conjugate of delayed (c - je), summed over both
   // antennas. Each antenna has one multiplier that forms three partial
@@ -477,6 +485,14 @@ module timing
     end
     if (v[10]) product_line[ctl2.address[8:0]] <= {enter_re, enter_im};
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!clear && v[7] && v[10])
+      assert (ctl1.address[8:0] != ctl2.address[8:0])
+        else $error("timing: product line word %0d read and written on one cycle, the read returns an undefined word in hardware",
+                    ctl1.address[8:0]);
+`endif
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -634,5 +650,23 @@ module timing
   assign ts_i1  = rot_re1[27:15];
   assign ts_q1  = rot_im1[27:15];
   assign ts_tag = '{sector: SECTOR, seq: ctl3.seq};
+
+`ifndef SYNTHESIS
+  // The registers behind ts_* hold the sample from the cycle before ts_valid
+  // on, and the next sample reloads them no earlier than the edge that ends
+  // the ts_valid cycle, where the engines take them.
+  logic [51:0] ts_before;
+  sym_tag_t    tag_before;
+
+  always_ff @(posedge clk) begin
+    ts_before  <= {ts_i0, ts_q0, ts_i1, ts_q1};
+    tag_before <= ts_tag;
+  end
+
+  always_ff @(posedge clk)
+    if (ts_valid)
+      assert ({ts_i0, ts_q0, ts_i1, ts_q1} == ts_before && ts_tag == tag_before)
+        else $error("timing: ts_* changed in the cycle ts_valid marks, the engines take a word of the next sample");
+`endif
 
 endmodule

@@ -109,6 +109,17 @@ module tracker
 
   assign h_raddr = est_gnt ? est_raddr : h_read_used;
 
+`ifndef SYNTHESIS
+  // The estimator takes est_rdata into its carry chains two cycles after
+  // est_raddr without a register, so the address select must pass est_raddr
+  // on every cycle the estimator reads.
+  always_ff @(posedge clk)
+    if (!unit_rst && est_re)
+      assert (est_gnt)
+        else $error("tracker: H store read by the estimator without the grant, est_rdata is then the word of the unit's own address (used %0d)",
+                    est_raddr);
+`endif
+
   trk_store #(.WIDTH(108), .LOW_BITS(10)) h_store (
     .clk, .we(est_gnt ? est_we : h_we), .waddr(est_gnt ? est_addr : h_waddr), .wdata(est_gnt ? est_wdata : h_wdata),
     .raddr(h_raddr), .rdata(h_word)
@@ -703,6 +714,35 @@ module tracker
   end
 
 `ifndef SYNTHESIS
+  // STORE WORDS IN USE
+  // Each store word is checked on the cycle a bin takes it: the symbol words
+  // as X0 moves to X1, H for X0, X8, X12 and X27 on their phases, W for X3,
+  // and the estimator's word two cycles after est_re.
+  logic [1:0] est_read_delay;
+
+  always_ff @(posedge clk)
+    est_read_delay <= {est_read_delay[0], est_re};
+
+  always_ff @(posedge clk)
+    if (!unit_rst) begin
+      if (datapath.adv && datapath.meta[0].valid && datapath.meta[0].mode != MODE_INV)
+        assert (!sym0_store.rdata_undefined && !sym1_store.rdata_undefined)
+          else $error("tracker: symbol store word of used %0d read and written on one cycle, the read returns an undefined word in hardware",
+                      datapath.meta[0].used);
+      if ((datapath.pilot_phase == 2'd0 && datapath.meta[1].valid) || (datapath.adv && datapath.meta[8].valid)
+          || (datapath.update_phase == 2'd1 && datapath.meta[13].valid)
+          || (datapath.inverse_phase == 2'd2 && datapath.meta[27].valid))
+        assert (!h_store.rdata_undefined)
+          else $error("tracker: H store word read and written on one cycle and taken by a bin, the read returns an undefined word in hardware");
+      if (datapath.adv && datapath.meta[3].valid)
+        assert (!w_store.rdata_undefined)
+          else $error("tracker: W store word of used %0d read and written on one cycle, the read returns an undefined word in hardware",
+                      datapath.meta[3].used);
+      if (est_read_delay[1])
+        assert (!h_store.rdata_undefined)
+          else $error("tracker: H store word read by the estimator and written on one cycle, the read returns an undefined word in hardware");
+    end
+
   // R10: the estimator never writes H while a data symbol reads it
   always_ff @(posedge clk)
     if (!unit_rst && est_we)
@@ -778,6 +818,17 @@ module trk_store #(
     high_word <= high[raddr[HIGH_BITS-1:0]];
     low_q     <= low_word;
     high_q    <= high_word;
+  end
+
+  // A read that meets a write of its own word is flagged until its data
+  // leaves, because the address sits on idle words and meets writes there.
+  // The tracking unit checks the flag wherever a bin takes the word.
+  logic clash_1, rdata_undefined;
+
+  always_ff @(posedge clk) begin
+    clash_1         <= raddr[LOW_BITS] ? high_we && waddr[HIGH_BITS-1:0] == raddr[HIGH_BITS-1:0]
+                                       : low_we && waddr[LOW_BITS-1:0] == raddr[LOW_BITS-1:0];
+    rdata_undefined <= clash_1;
   end
 `endif
 

@@ -553,6 +553,11 @@ Verification
   without the grant, the bench checks every classification against the
   64-cycle limit, and every sync, classification and H word is compared with
   the model bit for bit.
+- Simulation assertions check that no LS, window or edge RAM read in use
+  meets a write of its word, and that the inverse pass runs without gaps
+  while it writes the edge RAM, because the edge RAM's write address is
+  taken from ``pos``. ``tb/estimator/run.sh`` shows each of them failing on
+  a planted hazard (``tb/estimator/tb_est_hazards.sv``).
 - ``tb/estimator/synth.sh`` synthesizes the unit, whole and with the core
   stand-in, and places and routes both out of context at 150 MHz.
 

@@ -41,4 +41,22 @@ elif grep -q "pairs on consecutive cycles" "$out/pairs.log" && grep -q "spaced p
 else
   tail "$out/pairs.log"; echo "FAIL: frame pairs bench ended without the assertion"; status=1
 fi
+
+# planted RAM hazards, each of which must trip its own assertion
+verilator --binary --timing --assert -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
+  --top-module tb_est_hazards -Mdir "$out/obj_hazards" -o tb_est_hazards -y rtl \
+  rtl/darter_pkg.sv rtl/est_capture.sv rtl/est_smooth.sv tb/estimator/tb_est_hazards.sv > "$out/build_hazards.log" 2>&1 \
+  || { tail -30 "$out/build_hazards.log"; exit 1; }
+for case in "capture|LS bank .* read and written on one cycle" "edge_gap|the inverse pass had a gap" \
+            "edge|edge RAM word .* read and written on one cycle" "window|window word .* read and written on one cycle"; do
+  plant=${case%%|*}
+  message=${case#*|}
+  if timeout 300 "$out/obj_hazards/tb_est_hazards" +plant="$plant" > "$out/hazard_$plant.log" 2>&1; then
+    echo "FAIL: planted $plant hazard was not refused"; status=1
+  elif grep -q "accepted" "$out/hazard_$plant.log" && grep -q "$message" "$out/hazard_$plant.log"; then
+    echo "PASS: planted $plant hazard refused by its assertion"
+  else
+    tail "$out/hazard_$plant.log"; echo "FAIL: $plant hazard bench ended without the assertion"; status=1
+  fi
+done
 exit $status

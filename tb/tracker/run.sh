@@ -52,4 +52,28 @@ if ! grep -q "change with an empty pipeline accepted" "$out/run_slice.log" \
   exit 1
 fi
 echo "slicer copy assertion caught the modulation change"
+# planted store collisions on words that a bin or the estimator takes, and an
+# estimator read without the grant, each of which must trip its own assertion
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+  --top-module tb_tracker_hazards -Mdir "$out/obj_hazards" -o tb_tracker_hazards \
+  rtl/darter_pkg.sv rtl/trk_tables.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_datapath.sv rtl/tracker.sv \
+  tb/tracker/tb_tracker.sv tb/tracker/tb_tracker_hazards.sv > "$out/build_hazards.log" 2>&1 || { cat "$out/build_hazards.log"; exit 1; }
+for case in "symbol|symbol store word of used .* read and written on one cycle" \
+            "h|H store word read and written on one cycle and taken by a bin" \
+            "w|W store word of used .* read and written on one cycle" \
+            "estimator|H store word read by the estimator and written on one cycle" \
+            "grant|H store read by the estimator without the grant"; do
+  plant=${case%%|*}
+  if timeout 300 "$out/obj_hazards/tb_tracker_hazards" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" \
+       +ready=50 +plant="$plant" > "$out/hazard_$plant.log" 2>&1; then
+    echo "FAIL: planted $plant hazard was not refused"
+    exit 1
+  fi
+  if ! grep -q "plant at" "$out/hazard_$plant.log" || ! grep -q "${case#*|}" "$out/hazard_$plant.log"; then
+    echo "FAIL: $plant hazard run failed for another reason"
+    tail -5 "$out/hazard_$plant.log"
+    exit 1
+  fi
+  echo "planted $plant hazard caught by its assertion"
+done
 echo "tracker bench PASS"

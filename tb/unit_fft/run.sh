@@ -7,7 +7,7 @@ for tool in verilator python3; do
   command -v "$tool" > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
-verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_fft -Mdir "$out/obj" -o tb_fft \
+verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_fft -Mdir "$out/obj" -o tb_fft \
   -y "$root/sim/prims" -y "$root/sim/gate" \
   "$root/rtl/darter_pkg.sv" "$root"/rtl/fft_*.sv "$root/rtl/dsp_mult.sv" "$root/tb/unit_fft/tb_fft.sv" \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: build"; exit 1; }

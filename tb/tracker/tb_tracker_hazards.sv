@@ -1,0 +1,64 @@
+// Planted store collisions and an estimator read without the grant, each of which an assertion must refuse.
+`timescale 1ns / 1ps
+
+module tb_tracker_hazards;
+  string plant = "none";
+
+  tb_tracker bench ();
+
+  // A write of the word under read is forced on the cycle of the read whose
+  // word the bin of the named stage takes two cycles later.
+  task automatic clash_on(input int stage);
+    forever begin
+      @(negedge bench.clk);
+      if (bench.dut.datapath.phase == 2'd1 && bench.dut.datapath.meta[stage].valid
+          && bench.dut.datapath.meta[stage].mode != 2'd2)
+        break;
+    end
+    $display("plant at %0t", $time);
+  endtask
+
+  initial begin
+    void'($value$plusargs("plant=%s", plant));
+    case (plant)
+      "symbol": begin
+        clash_on(0);
+        force bench.dut.sym0_store.we = 1'b1;
+        force bench.dut.sym0_store.waddr = bench.dut.sym0_store.raddr;
+      end
+      "h": begin
+        clash_on(8);
+        force bench.dut.h_store.we = 1'b1;
+        force bench.dut.h_store.waddr = bench.dut.h_store.raddr;
+      end
+      "w": begin
+        clash_on(3);
+        force bench.dut.w_store.we = 1'b1;
+        force bench.dut.w_store.waddr = bench.dut.w_store.raddr;
+      end
+      // the estimator's read-modify-write reads the word it writes
+      "estimator": begin
+        do @(negedge bench.clk); while (!(bench.est_re && bench.est_gnt));
+        $display("plant at %0t", $time);
+        force bench.est_addr = bench.est_raddr;
+      end
+      // an estimator read before any grant
+      "grant": begin
+        wait (!bench.rst);
+        repeat (50) @(negedge bench.clk);
+        $display("plant at %0t", $time);
+        force bench.est_re = 1'b1;
+      end
+      default: $fatal(1, "unknown plant %s", plant);
+    endcase
+    @(negedge bench.clk);
+    release bench.dut.sym0_store.we;
+    release bench.dut.sym0_store.waddr;
+    release bench.dut.h_store.we;
+    release bench.dut.h_store.waddr;
+    release bench.dut.w_store.we;
+    release bench.dut.w_store.waddr;
+    release bench.est_re;
+    release bench.est_addr;
+  end
+endmodule

@@ -172,14 +172,17 @@ MULT18X18D 153 of 156.
   abd47b2). Figures move by 10 to 20 MHz between seeds and between
   functionally equal netlists.
 - **KI-NO-RW-CHECK:** the tracking unit's stores, the estimator's buffers,
-  the transform delay lines, the timing unit's two correlator lines and the
-  link's cell RAM are marked `no_rw_check`, so a read and a write of one
-  address on one cycle would return an undefined word in hardware.
-  The schedules exclude it by reasoning, and no assertion checks it, and
-  Verilator returns the old word, so the benches cannot see a violation.
-  The transform stages 4, 6 and 8 now read their distributed RAM from a
-  registered address on the next cycle, which gives the word of a registered
-  read only under the same rule.
+  the transform delay lines and input buffers, the timing unit's two
+  correlator lines and the link's cell RAM are marked `no_rw_check`, so a
+  read and a write of one address on one cycle would return an undefined
+  word in hardware. The schedules exclude it by reasoning, and a simulation
+  assertion next to each memory checks it. Where reads run on every cycle
+  and meet writes on idle words (the tracking unit's stores, the engine
+  buffers, the LS banks), the check is on the cycles that use the word. Each
+  unit bench shows every one of these assertions failing on a planted
+  collision. Verilator returns the old word, so a violation is seen only
+  through the assertions, on the stimulus the benches give. Icarus cannot
+  read most of these files, and the gate-level runs carry no assertions.
 - **KI-RESET-OR:** the reset synchronizers of proc, link gear, word k and
   gear k take their asynchronous set through one LUT, the OR of the
   power-on reset and the domain's hold register (`make crossings`). A LUT
@@ -264,15 +267,16 @@ MULT18X18D 153 of 156.
   moved the registers behind other block RAMs into their output registers
   was tried on the transform engine out of context (reported 170.4 -> 99.7
   MHz, the same false delay) and not kept.
-- **KI-SCHEDULE:** three area changes rest on schedules that the benches
-  cover but no assertion checks. The estimator's edge RAM takes its write
-  address as pos - 4 or pos - 5, which holds only while the inverse pass
-  runs without gaps. The timing unit's `ts_*` outputs are steady only in the
-  cycle `ts_valid` marks, which is the only cycle the engines read them.
-  The estimator reads the tracking unit's store word through the store's
-  two-way select into a carry chain in the same cycle, a path between the
-  units that only a routed image times (8.14 ns, the worst path of seed 3
-  at 598eb1c).
+- **KI-SCHEDULE:** three area changes rest on schedules that simulation
+  assertions now check. The estimator's edge RAM takes its write address as
+  pos - 4 or pos - 5, which holds only while the inverse pass runs without
+  gaps (asserted as pos four ahead of the bin written). The timing unit's
+  `ts_*` outputs are steady only in the cycle `ts_valid` marks, the cycle
+  the engines take them (asserted as unchanged from the cycle before). The
+  estimator reads the tracking unit's store word through the store's
+  two-way select into a carry chain in the same cycle (every estimator read
+  asserted to fall under the grant). That path between the units is timed
+  only in a routed image (8.14 ns, the worst path of seed 3 at 598eb1c).
 - **KI-DOPPLER:** the channel model uses a 2 Hz Doppler spread. At 4 Hz the
   decision-directed tracking falls behind within a 46-symbol frame.
 - **KI-EVM-ABS:** absolute 256-QAM EVM at 30 dB is about -17.6 dB pooled,
