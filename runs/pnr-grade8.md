@@ -755,3 +755,52 @@ Static placer seeds were not run after the seventh round. Grade 7 was tried
 on one seed of 4b22147 only (`runs/pnr-grade7.md`). The merged used-index
 logic of seeds 1 and 2 of the eleventh round was read from the path report
 and the cell names, and was not traced further in the netlist.
+
+## Twelfth round: bit-clock monitor and reset changes (5d04814)
+
+Commit 5d04814 adds the gear-clock monitor of each converter to the reset
+sequencer, sends the sector resets and the link-down level across as run
+levels so that a held sector is not released while the synchronizer refills
+after a proc reset, and stops storing register bits outside the listed
+fields. It is also the first run of `flow/pnr.sh` without
+`--timing-allow-fail` and with `--detailed-timing-report` and `--sdf`.
+Synthesis key `f7e1ce232960aecb`, TRELLIS_FF 57,138. Run key
+`a574cb9c18c419f3`, `make pnr SEED=n` with nothing else on the command line.
+
+| Seed | Run time (s) | `proc_clk` MHz (112.01) | At 598eb1c | Other clocks | Hold | Bitstream |
+|---|---|---|---|---|---|---|
+| 1 | 2,549 | **119.36, PASS** (6.6%) | 124.55 | pass | 0 | packed |
+| 2 | 2,608 | 116.82 (4.3%) | 112.54 | `link_gear_clk` **129.89 against 134.41, FAIL** | 0 | packed |
+| 3 | 3,098 | **123.67, PASS** (10.4%) | 122.93 | pass | 0 | packed |
+| 4 | 2,898 | **118.68, PASS** (6.0%) | 116.51 | pass | 0 | packed |
+
+nextpnr exits 1 on seed 2 and still writes its reports and the textcfg,
+so the bitstream packs although the run fails. The committed seed and two
+others meet every clock.
+
+Seed 2's `link_gear_clk` path leaves the framer's group decision in the
+link's back end at (109,91) after four LUT levels and drives the clock
+enable of one `stage` flip-flop placed at (43,54), 4.33 ns of routing:
+
+```
+Info:      logic  0.18  3.37 Source link_unit.u_core.u_back.group_decide_LUT4_C_Z_LUT4_C.F
+Info:    routing  4.33  7.70 Net link_unit.u_core.u_back.group_decide_LUT4_C_Z_LUT4_C_Z (109,91) -> (43,54)
+Info:                          Sink link_unit.u_core.u_back.stage_TRELLIS_FF_Q_20.CE
+Info: 1.12 ns logic, 6.58 ns routing
+```
+
+The link's gear-side registers are not anchored, so the placer can pull one
+of them towards the proc logic that feeds the link FIFO. The worst
+`proc_clk` paths are the tracking unit's determinant delay ring read
+(seed 1, 8.38 ns), the estimator frame logic's `in0` register with 4.89 ns
+of routing from (32,23) to (72,86) (seed 2), the H store read of sector 2
+(seed 3) and the error unit's operand select (seed 4).
+
+The simulation assertions of d53b2a7 leave the netlist unchanged: its
+synthesis (key `cd055a94c2a43d6b`) and its anchored netlist equal those of
+this round cell for cell, net for net and in the same order, apart from the
+`src` attributes, so the release run of that netlist repeats these seeds.
+`flow/crossing_delays.py` on seed 1: every crossing group within its bound.
+
+Placement pictures: `pnr-full-5d04814-anchor-heap-s1-units.png` to
+`-s4-units.png`.
