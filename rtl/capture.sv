@@ -19,6 +19,7 @@ module capture #(
   output logic        word_clk,
   input  logic        gear_rst,
   input  logic        word_rst,
+  input  logic        toggle_rst,           // word clock, power-on reset only
 
   // gear domain status
   output logic        aligned,
@@ -155,14 +156,13 @@ module capture #(
     else          realign_count_gray <= realign_count ^ (realign_count >> 1);
 
   // SLIP MONITOR
-  // The toggle has no reset, so that a word reset alone does not look like a
-  // stopped word clock to the monitor.
-  /* verilator lint_off PROCASSINIT */
-  logic word_toggle = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  // The toggle is reset only at power-on, so that a word reset alone does not
+  // look like a stopped word clock to the monitor.
+  logic word_toggle;
 
-  always_ff @(posedge word_clk)
-    word_toggle <= !word_toggle;
+  always_ff @(posedge word_clk or posedge toggle_rst)
+    if (toggle_rst) word_toggle <= 1'b0;
+    else            word_toggle <= !word_toggle;
 
   capture_monitor u_monitor (
     .gear_clk(gear_clk), .gear_rst(gear_rst), .word_toggle(word_toggle),

@@ -37,7 +37,7 @@ module darter_top
   logic link_bit_clk, link_bit90_clk, link_gear_clk, link_lock, link_rst, link_eclk_stop, link_div_rst;
   logic por_rst, ctrl_rst;
   logic [NSECTOR-1:0] sector_rst;
-  logic [NSECTOR-1:0] word_clk, gear_clk, word_rst, gear_rst;
+  logic [NSECTOR-1:0] word_clk, gear_clk, word_rst, gear_rst, word_monitor_rst;
   logic [NSECTOR-1:0] conv_eclk_stop, conv_div_rst, conv_dll_freeze;
   logic [NSECTOR-1:0] soft_reset;
   logic [6:0]         reset_request;
@@ -56,7 +56,7 @@ module darter_top
     .reset_request, .soft_reset,
     .proc_clk, .proc_lock, .proc_rst, .sector_rst,
     .link_gear_clk, .link_lock, .link_rst, .link_eclk_stop, .link_div_rst,
-    .word_clk, .gear_clk, .word_rst, .gear_rst,
+    .word_clk, .gear_clk, .word_rst, .gear_rst, .word_monitor_rst,
     .conv_eclk_stop, .conv_div_rst, .conv_dll_freeze,
     .proc_locked, .link_locked, .proc_in_reset, .link_in_reset,
     .sector_in_reset, .converter_in_reset, .clock_good, .clock_lost, .clock_restored
@@ -165,7 +165,7 @@ module darter_top
       .dco(adc_dco[k]), .fco(adc_fco[k]), .lane(adc_lanes[k]),
       .eclk_stop(conv_eclk_stop[k]), .div_rst(conv_div_rst[k]),
       .gear_clk(gear_clk[k]), .word_clk(word_clk[k]),
-      .gear_rst(gear_rst[k]), .word_rst(word_rst[k]),
+      .gear_rst(gear_rst[k]), .word_rst(word_rst[k]), .toggle_rst(word_monitor_rst[k]),
       .aligned(capture_aligned[k]), .train_req(train_req[k]), .realign_count_gray(capture_realign_gray[k]),
       .cap_valid(capture_valid), .cap_ch0(capture_sample0), .cap_ch1(capture_sample1)
     );

@@ -747,18 +747,20 @@ module est_smooth (
 
   assign h_next = {est_rdata[71:0], add_i, add_q, o5_mode[1] ? {sub_i, sub_q} : {o5_i, o5_q}};
 
+  function automatic logic differs(input logic [143:0] word, input int k, input int b);
+    return word[126 - 18*k + b] ^ word[143 - 18*k];
+  endfunction
+
   // The components read from the store and those from the carry chains are
   // tested apart and joined after the register. Each half keeps its own OR
   // tree behind the store read, and only the join leaves that path.
-  // The XOR stays written out in both branches, because every form that
-  // writes it once changed ABC's mapping of this path.
   always_comb begin
     stored_spread = '0;
     sum_spread    = '0;
     for (int k = 0; k < 8; k++)
       for (int b = 12; b <= 16; b++)
-        if (k < 4) stored_spread[b] = stored_spread[b] | (h_next[126 - 18*k + b] ^ h_next[143 - 18*k]);
-        else       sum_spread[b]    = sum_spread[b] | (h_next[126 - 18*k + b] ^ h_next[143 - 18*k]);
+        if (k < 4) stored_spread[b] = stored_spread[b] | differs(h_next, k, b);
+        else       sum_spread[b]    = sum_spread[b] | differs(h_next, k, b);
   end
 
   assign h_spread = h_stored_spread | h_sum_spread;

@@ -35,6 +35,7 @@ module reset_ctrl
   input  logic [NSECTOR-1:0] gear_clk,
   output logic [NSECTOR-1:0] word_rst,
   output logic [NSECTOR-1:0] gear_rst,
+  output logic [NSECTOR-1:0] word_monitor_rst,   // word k, power-on reset only
   output logic [NSECTOR-1:0] conv_eclk_stop,
   output logic [NSECTOR-1:0] conv_div_rst,
   output logic [NSECTOR-1:0] conv_dll_freeze,
@@ -156,6 +157,8 @@ module reset_ctrl
     logic       present;
 
     reset_sync sync_monitor (.clk(word_clk[k]), .rst_in(por_rst), .rst_out(monitor_rst));
+
+    assign word_monitor_rst[k] = monitor_rst;
 
     always_ff @(posedge word_clk[k] or posedge monitor_rst)
       if (monitor_rst) monitor_count <= '0;

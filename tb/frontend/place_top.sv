@@ -11,17 +11,18 @@ module place_top (
   output logic [1:0] check                  // parity of the outputs, keeps the logic
 );
 
-  logic gear_clk, word_clk, gear_rst, word_rst;
+  logic gear_clk, word_clk, gear_rst, word_rst, toggle_rst;
   logic [7:0] realign_count_gray;
   logic cap_valid;
   logic [11:0] cap_ch0, cap_ch1;
 
   capture u_capture (
-    .dco, .fco, .lane, .eclk_stop, .div_rst, .gear_clk, .word_clk, .gear_rst, .word_rst,
+    .dco, .fco, .lane, .eclk_stop, .div_rst, .gear_clk, .word_clk, .gear_rst, .word_rst, .toggle_rst,
     .aligned, .train_req, .realign_count_gray, .cap_valid, .cap_ch0, .cap_ch1);
 
   reset_sync u_gear_rs (.clk(gear_clk), .rst_in(!rst_n), .rst_out(gear_rst));
   reset_sync u_word_rs (.clk(word_clk), .rst_in(!rst_n), .rst_out(word_rst));
+  reset_sync u_toggle_rs (.clk(word_clk), .rst_in(!rst_n), .rst_out(toggle_rst));
 
   logic valid0, valid1;
   logic signed [11:0] i0, q0, i1, q1;

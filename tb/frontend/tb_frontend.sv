@@ -79,7 +79,7 @@ module tb_frontend;
   // DUT
   logic eclk_stop = 1, div_rst = 1, rst_raw = 1;
   logic gear_rst_alone = 0, word_rst_alone = 0;
-  logic gear_clk, word_clk, gear_rst, word_rst;
+  logic gear_clk, word_clk, gear_rst, word_rst, toggle_rst;
   logic aligned, train_req;
   logic [7:0] realign_count_gray;
   logic cap_valid;
@@ -89,6 +89,7 @@ module tb_frontend;
 
   reset_sync u_gear_rs (.clk(gear_clk), .rst_in(rst_raw || gear_rst_alone), .rst_out(gear_rst));
   reset_sync u_word_rs (.clk(word_clk), .rst_in(rst_raw || word_rst_alone), .rst_out(word_rst));
+  reset_sync u_toggle_rs (.clk(word_clk), .rst_in(rst_raw), .rst_out(toggle_rst));
 
   // one domain reset alone in traffic, 200 ns, at a random point of a word
   initial begin
