@@ -194,12 +194,14 @@ Four-state run
 
 ``tb/xcheck/run.sh`` runs the top-level smoke bench in Icarus on the top-level
 netlist, compiled with ``GATE_X_INIT``. Every flip-flop, every multiplier
-register and every RAM output latch then powers up unknown. A distributed RAM
-keeps its ``INITVAL``, which synthesis leaves unknown for a RAM without
-contents. A block RAM whose ``INITVAL`` is all zero is taken as a RAM without
-contents and powers up unknown, and the ROM tables keep their values. The RTL
-cannot be run instead, because Icarus stops at these constructs (the first
-errors it reports, so the list may not be complete):
+register and every RAM output latch then powers up unknown. RAM contents
+start from ``INITVAL``, as configuration loads them in the device. Synthesis
+leaves ``INITVAL`` unknown for a distributed RAM without contents, so such a
+RAM still powers up unknown. A block RAM whose ``INITVAL`` is all zero is
+taken as a RAM without contents and powers up unknown, because synthesis
+writes zeros for a block RAM without contents, and the ROM tables keep their
+values. The RTL cannot be run instead, because Icarus stops at these
+constructs (the first errors it reports, so the list may not be complete):
 
 - named assignment patterns for packed structs (``est_frame.sv``,
   ``link_front.sv``, ``timing.sv``)
@@ -207,14 +209,26 @@ errors it reports, so the list may not be complete):
 - a packed array parameter (``link_crc.sv``)
 - two package imports in a module header (``tracker.sv``)
 
-Reset is released at 2 us. From 20 us after that, every signal below is
-sampled every 1,999 ps, so that the samples drift across every clock phase,
-until the run stops at 70 us. Any unknown or floating sample fails the run.
-The netlist of the full top level takes Icarus about 53 minutes to compile,
-and it simulates about 1.3 us per minute, so the window is kept short. The
-PLLs lock at 3.5 us, proc and link leave reset before 8 us, and the converter
-domains are still held in reset when the run stops, so their handshakes are
-checked at their reset values only.
+We keep the configured RAM contents but not the configured flip-flop values
+for the following reason. A RAM word that is never written holds its
+``INITVAL`` through every later domain reset, so logic may rely on it. The
+tracking unit's RAM delays (``trk_delay`` with ``RAM = 1``) read ring word
+15, which is never written, until DELAY words have arrived after reset.
+A flip-flop without a reset holds whatever it had when a domain reset alone
+ends, so logic that relies on its configured value fails after such a reset,
+and the run must show it. The run cannot find a RAM word that was written
+before a domain reset and is read after it, because that word is stale but
+known. ``GATE_X_RAM`` makes every distributed RAM word unknown whatever its
+``INITVAL``, as in the first three runs of the table below.
+
+Reset is released at 2 us. From 20 us after that, every signal below (165
+in all) is sampled every 1,999 ps, so that the samples drift across every clock phase,
+until ``STOP_US`` (150 us by default). Any unknown or floating sample fails
+the run, and the monitor prints each signal when it is first seen unknown.
+The run also fails when the power-on, ctrl, proc, link, word and gear
+resets are not all released at the stop, or when the smoke bench has not
+passed all its ten checks by then. The resets, clock controls and converter
+status are printed at every change.
 
 - the top-level outputs: ``link_clk``, ``link_d``, ``host_irq_n``,
   ``cfg_sclk``, ``cfg_cs_n``, and ``qspi_io`` and ``cfg_sdio`` as the board's
@@ -227,6 +241,40 @@ checked at their reset values only.
   valid, its H store request, grant, write, read and done, and ``eq_valid``,
   ``eq_ready``, ``eq_first``, ``eq_last``
 - the domain resets: power-on, ctrl, proc, link, sector, word and gear
+- in each converter's gear and word domains: ``capture_aligned``,
+  ``train_req``, the capture unit's lane and word strobes, gearbox FIFO
+  write and read valid, its read enable (``running``) and the slip monitor's
+  ``slip``, and both decimators' stage valids (``stage1_go``, ``u_valid``,
+  ``result_valid``)
+- the converter clock controls and status: ``conv_eclk_stop``,
+  ``conv_div_rst``, ``conv_dll_freeze``, ``clock_good``, ``clock_lost``,
+  ``clock_restored``, ``converter_in_reset``, and ``link_eclk_stop``
+- the timing units' ``timing_locked`` and ``timing_synced``
+
+The reset sequencer sets the pace of the run. In the long run below, on the
+RTL of 598eb1c, the events fall at these times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time (us)
+   * - power-on reset released
+     - 2.04
+   * - proc and link released
+     - 3.60, 4.22
+   * - converter restart (divider reset to edge clock start)
+     - 102.9 to 104.0
+   * - word and gear released, converters 0, 1 and 2
+     - 103.37, 103.52, 104.23
+   * - capture 0 aligned
+     - 103.63
+   * - capture 0 slip unknown, then ``capture_aligned[0]``
+     - 103.68, 103.69
+
+The converter domains leave reset about 101 us after the power-on reset,
+which is the sequencer's 100 us wait for a present clock and its restart
+steps, and capture 0 aligns 0.3 us after its release.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +295,18 @@ checked at their reset values only.
      - 22 to 70 us
      - 24,012 of each of 117 signals
      - none
+   * - ``STOP_US=30``, ``GATE_X_RAM``, RTL of 598eb1c, 174 signals (the
+       165 of the list above and the outputs of the nine RAM delays of the
+       tracking units)
+     - 22 to 30 us
+     - 4,002
+     - the nine RAM delay outputs, at every sample
+   * - ``STOP_US=1000``, RTL of 598eb1c, 174 signals as above, stopped
+       by hand at 142 us
+     - 22 to 142 us
+     - 60,000
+     - none to 103.6 us, then ``slip`` of every capture unit and all that
+       follows from it, 145 signals by 142 us
 
 In every run the bench's host port and link checks (``CLOCK_STATUS``,
 ``ID``, both register read-backs, the alignment and idle words) pass with
@@ -261,17 +321,73 @@ tracker now gates both flags with ``eq_valid``, and the second run
 sample. The third run repeats it on the RTL after the area round of the
 tracking unit, the estimator, the transform core and the front end.
 
+The ``GATE_X_RAM`` run shows the RAM delays of the tracking units unknown
+from the start, because their ring word 15 was never written. With the
+configured contents they stay known until the sector leaves reset. The RAM
+delays carry data, not control, and after the sector's release they carry
+the unknown words of the idle pipeline like every other datapath register,
+so they are not in the monitored set.
+
+The long run fails at 103.68 us, 46 ns after capture 0 aligns. The slip
+monitor compares the phase of ``word_toggle`` with the gear clock, and
+``word_toggle`` (``rtl/capture.sv``) has no reset and relies on its
+configured value of zero, so it stays unknown, and so do ``quiet``,
+``slip`` and then ``aligned`` once the monitor is armed. The decimators,
+sample FIFOs, timing units, engines, estimators and trackers of the three
+sectors follow within 3.3 us, the link lanes (``link_d``) at 107.28 us and
+the host port (``qspi_io``) at 113.67 us, when the bench reads a capture
+unit's status. The RTL needs an asynchronous reset on
+``word_toggle`` from the power-on reset synchronized to the word clock, for
+example the sequencer's existing ``g_converter[k].monitor_rst`` brought out
+as a port, and not ``word_rst``, which must not stop the toggle. No signal
+of the converter domains could be judged after 103.68 us until then.
+
+We read every RAM of the netlist for a read of a word that was never
+written and reaches a control path. Apart from the RAM delays above, every
+such read is qualified by a fill or valid flag: the FIFOs (gearbox, sample,
+link, tracker output) by their pointers, the decimators' even-output ring by
+its full flag, the timing units' sample and product lines by the sliding
+sum's add and subtract valids, the link's queue and in-flight tags by its
+handshakes, the tracking unit's index ring by its slot valid, and the
+transform cores' sideband (``out_inverse``, ``out_user``) by ``out_valid``.
+That last sideband is unknown while a core is idle after power-up, which the
+run cannot see until bins flow.
+
 The monitor itself was checked on a small stand-in design with one toggling
 and one unknown net, where it fails, and without the unknown net, where it
-passes.
+passes. The check of the released domains failed as intended in the
+``GATE_X_RAM`` run, which stopped at 30 us with word and gear still in
+reset.
+
+Run time
+~~~~~~~~
+
+On the 598eb1c netlist, Icarus compiles the bench in 811 to 899 s and runs
+at about 175 simulated us per hour until the converter domains leave reset,
+and at 80 to 90 us per hour after it, measured with the unknown values
+above spread through the front ends. ``make xcheck`` runs ``make gate-top``
+first, which takes about 20 minutes when the netlist must be synthesized
+again. A stop at 150 us then takes about 1 h 10 min of simulation and about
+1 h 45 min in all, so a release can run it in under two hours. The stop
+comes after the ten smoke checks, which end near 126 us, and 46 us after
+the last converter domain is released.
+
+The first equalized symbol cannot leave on the link in this run. The smoke
+bench sends the converters' test pattern only, and a data symbol needs a
+frame after the converters are released: two training symbols and the data
+symbol (3 x 114.3 us) and up to 174.6 us of latency, so at least about
+630 us of simulated time. At the speeds above this is about 7 hours in
+Icarus, without the further cost of real traffic.
 
 What was not run
 ----------------
 
-- The four-state run stops at 70 us, before the converter domains leave
-  reset, and no symbol reaches the link in it or in the smoke run. The
-  top-level bench of ``tb/top`` with its symbol traffic was not run at gate
-  level.
+- No symbol reaches the link in the four-state run or in the smoke run,
+  and the top-level bench of ``tb/top`` with its symbol traffic was not run
+  at gate level.
+- The four-state run has not been seen to pass since the converter domains
+  were included, because of the unknown ``word_toggle`` of the capture
+  units.
 - The top-level netlist of these runs was synthesized from the RTL of the
   commit named in the table. ``flow/gate_sim.sh`` synthesizes again whenever
   the content of an input changes.

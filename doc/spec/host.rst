@@ -181,7 +181,21 @@ link gear domain. It covers:
   live settings kept;
 - a ``cfg_bus`` instance with its own reset and both ports always asking,
   which must accept nothing while in reset, accept in the first cycle after
-  it and close at once when the reset is asserted in mid-transfer.
+  it and close at once when the reset is asserted in mid-transfer;
+- converter 2's bit clock stopped while its word clock runs, which must be
+  seen within 6.1 µs with one ``clock_lost`` pulse, its word, gear and sector
+  resets and ``INT_STATUS`` bit 2, must release nothing and set no
+  ``INT_STATUS`` bit through 40 µs of failed restarts, and must release the
+  domains with one ``clock_restored`` pulse once the bit clock returns just
+  after a failed restart.
+
+Each gear clock of the bench is divided from its own bit clock by the
+``ECLKSYNCB`` and ``CLKDIVF`` models, with the sequencer's edge clock stop and
+divider reset, as in the capture unit. It therefore stops while the edge
+clock is stopped, while the divider is held and while the bit clock is
+missing, and the word clock runs on. The bench shortens the 100 µs wait for a
+present clock to 400 ctrl cycles (8.9 µs), so a restart is tried about every
+15.6 µs, and the release bound of 110 µs becomes 848 ctrl cycles (18.9 µs).
 
 Three planted faults must each make the bench fail: the ``cfg_bus`` ports
 left open in reset, the counter fresh flag dropped, and ``LINK_CUTS`` never

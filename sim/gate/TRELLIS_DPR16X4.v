@@ -22,9 +22,11 @@ module TRELLIS_DPR16X4 #(
   integer i;
 
   // word i from INITVAL[4i+3:4i], where synthesis leaves unknown bits for an uninitialized RAM
+  // The four-state run keeps INITVAL, which configuration loads into the
+  // cell. GATE_X_RAM makes every word unknown, to show what relies on it.
   initial
     for (i = 0; i < 16; i = i + 1)
-`ifdef GATE_X_INIT
+`ifdef GATE_X_RAM
       memory[i] = 4'bxxxx;
 `else
       memory[i] = INITVAL[4 * i +: 4];

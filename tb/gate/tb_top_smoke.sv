@@ -218,7 +218,10 @@ module tb_top_smoke;
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0 && passed == 10) $display("PASS");
     else                             $display("FAIL");
-    $finish;
+    $fflush;
+
+    // The four-state run keeps the design running until its monitor stops.
+    if (!$test$plusargs("hold")) $finish;
   end
 
   initial begin

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 sources=("$rtl/darter_pkg.sv" "$rtl/cdc_sync.sv" "$rtl/reset_sync.sv" "$rtl/cdc_handshake.sv"
          "$rtl/host_spi.sv" "$rtl/regs.sv" "$rtl/cfg_bus.sv" "$rtl/capture_seq.sv" "$rtl/reset_ctrl.sv"
-         tb/host/tb_host.sv)
+         sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v tb/host/tb_host.sv)
 
 # build and run the host bench, $1 names the run, the rest are the sources
 host_bench() {

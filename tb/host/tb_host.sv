@@ -4,16 +4,26 @@ module tb_host;
 
   // CLOCKS
   logic ctrl_clk = 0, proc_clk = 0;
-  logic [2:0] word_clk = '0, gear_clk = '0;
+  logic [2:0] word_clk = '0, bit_clk = '0, gear_clk;
   logic proc_clock_run = 1;
-  logic [2:0] word_clock_run = 3'b111;
+  logic [2:0] word_clock_run = 3'b111, bit_clock_run = 3'b111;
 
   always #11.16 ctrl_clk = !ctrl_clk;
   always #4.46  if (proc_clock_run) proc_clk = !proc_clk; else proc_clk = 0;
   for (genvar k = 0; k < 3; k++) begin : g_clocks
-    always #(5.58 + 0.01 * k) if (word_clock_run[k]) word_clk[k] = !word_clk[k];
-    always #(3.72 + 0.01 * k) if (word_clock_run[k]) gear_clk[k] = !gear_clk[k];
+    always #(5.58 + 0.01 * k)  if (word_clock_run[k]) word_clk[k] = !word_clk[k];
+    always #(1.86 + 0.005 * k) if (bit_clock_run[k])  bit_clk[k] = !bit_clk[k];
   end
+
+  // CONVERTER CLOCK BOUNDS
+  // The loss bound is 256 ctrl cycles of silence with the synchronizer and
+  // one toggle period. The release bound is the 110 us of the restart with
+  // its 100 us wait for a present clock cut to PRESENT_CYCLES.
+  localparam int      PRESENT_CYCLES = 400;
+  localparam realtime CTRL_PERIOD    = 22.32;
+  localparam realtime LOSS_BOUND     = 6100.0;
+  localparam realtime RESTORE_BOUND  = (PRESENT_CYCLES + 448) * CTRL_PERIOD;
+  localparam realtime RETRY_WINDOW   = 40000.0;
 
   // DUT
   logic reset_n = 0;
@@ -27,7 +37,7 @@ module tb_host;
   logic [2:0] conv_eclk_stop, conv_div_rst, conv_dll_freeze;
   logic link_eclk_stop, link_div_rst;
 
-  reset_ctrl #(.PRESENT_CYCLES(400)) reset_control (
+  reset_ctrl #(.PRESENT_CYCLES(PRESENT_CYCLES)) reset_control (
     .clk(ctrl_clk), .reset_n,
     .por_rst, .ctrl_rst,
     .reset_request, .soft_reset,
@@ -38,6 +48,38 @@ module tb_host;
     .proc_locked, .link_locked, .proc_in_reset, .link_in_reset,
     .sector_in_reset, .converter_in_reset, .clock_good, .clock_lost, .clock_restored
   );
+
+  // GEAR CLOCKS
+  // The gear clock is divided from the bit clock behind the edge clock stop,
+  // as in the capture unit, so it stops with the bit clock, the stop or the
+  // divider reset while the word clock may run on.
+  logic [2:0] edge_clk;
+
+  for (genvar k = 0; k < 3; k++) begin : g_gear
+    ECLKSYNCB u_eclk (.ECLKI(bit_clk[k]), .STOP(conv_eclk_stop[k]), .ECLKO(edge_clk[k]));
+    CLKDIVF #(.DIV("2.0")) u_div (.CLKI(edge_clk[k]), .RST(conv_div_rst[k]), .ALIGNWD(1'b0), .CDIVX(gear_clk[k]));
+  end
+
+  // CONVERTER CLOCK EVENTS
+  int  lost_pulses [3] = '{0, 0, 0};
+  int  restored_pulses [3] = '{0, 0, 0};
+  int  restarts [3] = '{0, 0, 0};
+  realtime unfrozen_at [3] = '{0.0, 0.0, 0.0};
+  bit  watch_hold = 0;
+  bit  released_while_held = 0;
+
+  for (genvar k = 0; k < 3; k++) begin : g_events
+    always @(posedge ctrl_clk) begin
+      if (clock_lost[k])     lost_pulses[k]++;
+      if (clock_restored[k]) restored_pulses[k]++;
+    end
+    always @(negedge conv_div_rst[k]) restarts[k]++;
+    always @(negedge conv_dll_freeze[k]) unfrozen_at[k] = $realtime;
+  end
+
+  always @(posedge ctrl_clk)
+    if (watch_hold && (clock_good[2] || !converter_in_reset[2] || !sector_in_reset[2] || !word_rst[2] || !gear_rst[2]))
+      released_while_held = 1;
 
   logic        qspi_sck = 0, qspi_cs_n = 1;
   logic [3:0]  qspi_io_in, qspi_io_out, host_io = 4'hF;
@@ -593,6 +635,68 @@ module tb_host;
     spi_write(INT_STATUS, 32'h3F);
     spi_read(INT_STATUS, status, data);
     check(data[5:0] == 0 && !host_irq, "interrupt flags cleared");
+
+    // converter 2 bit clock lost while its word clock runs
+    begin
+      realtime stopped_at, returned_at;
+      int      lost_before, restored_before, restarts_before;
+
+      lost_before     = lost_pulses[2];
+      restored_before = restored_pulses[2];
+      bit_clock_run[2] = 0;
+      stopped_at = $realtime;
+      while (lost_pulses[2] == lost_before && $realtime - stopped_at < 2.0 * LOSS_BOUND) #10;
+      check(lost_pulses[2] == lost_before + 1 && $realtime - stopped_at <= LOSS_BOUND,
+            $sformatf("converter 2 bit clock loss seen after %0.2f us (bound %0.1f us)",
+                      ($realtime - stopped_at) / 1000.0, LOSS_BOUND / 1000.0));
+      #200;
+      check(!clock_good[2] && converter_in_reset[2] && sector_in_reset[2] && word_rst[2] && gear_rst[2] && sector_rst[2],
+            "word 2, gear 2 and sector 2 resets asserted on the bit clock loss");
+      check(clock_good[1:0] == 2'b11 && sector_in_reset[1:0] == 2'b00, "other converters unaffected by the bit clock loss");
+      spi_read(INT_STATUS, status, data);
+      check(status == 8'h00 && data[5:0] == 6'b000100 && host_irq, $sformatf("INT_STATUS shows the bit clock loss (%08h)", data));
+      spi_write(INT_STATUS, 32'h3F);
+
+      // every restart fails while the bit clock stays stopped
+      lost_before     = lost_pulses[2];
+      restarts_before = restarts[2];
+      watch_hold      = 1;
+      #(RETRY_WINDOW);
+      watch_hold = 0;
+      check(restarts[2] - restarts_before >= 2, $sformatf("%0d restarts tried in %0.0f us with the bit clock stopped",
+            restarts[2] - restarts_before, RETRY_WINDOW / 1000.0));
+      check(!released_while_held, "no domain of converter 2 released while its bit clock is stopped");
+      check(lost_pulses[2] == lost_before && restored_pulses[2] == restored_before,
+            "failed restarts pulse neither clock lost nor clock restored");
+      spi_read(INT_STATUS, status, data);
+      check(status == 8'h00 && data[5:0] == 0 && !host_irq, $sformatf("no INT_STATUS bit from a failed restart (%08h)", data));
+
+      // The bit clock returns just after a restart has given up on it, which
+      // is the slowest case.
+      begin
+        realtime last_unfrozen;
+        last_unfrozen = unfrozen_at[2];
+        returned_at = $realtime;
+        while (unfrozen_at[2] == last_unfrozen && $realtime - returned_at < RESTORE_BOUND) #10;
+        #((256 + 8) * CTRL_PERIOD);
+      end
+      bit_clock_run[2] = 1;
+      returned_at = $realtime;
+      while (!(clock_good[2] && !converter_in_reset[2] && !word_rst[2] && !gear_rst[2])
+             && $realtime - returned_at < 2.0 * RESTORE_BOUND) #10;
+      check(clock_good[2] && !converter_in_reset[2] && !word_rst[2] && !gear_rst[2]
+            && $realtime - returned_at <= RESTORE_BOUND,
+            $sformatf("converter 2 released %0.2f us after its bit clock returned (bound %0.2f us)",
+                      ($realtime - returned_at) / 1000.0, RESTORE_BOUND / 1000.0));
+      #1000;
+      check(restored_pulses[2] == restored_before + 1 && lost_pulses[2] == lost_before,
+            $sformatf("clock restored pulsed once (%0d)", restored_pulses[2] - restored_before));
+      spi_read(INT_STATUS, status, data);
+      check(status == 8'h00 && data[5:0] == 6'b100000, $sformatf("INT_STATUS shows the restart (%08h)", data));
+      spi_write(INT_STATUS, 32'h3F);
+      wait (training_done[2]);
+      check(clock_good == 3'b111 && sector_in_reset == 3'b000, "every converter running after the bit clock returned");
+    end
 
     // port silent while ctrl is in reset reads as all ones
     force ctrl_rst = 1;

@@ -36,9 +36,12 @@ echo "build took $((SECONDS - start)) s"
 
 # RUN
 start=$SECONDS
-vvp -n "$out/xcheck.vvp" +settle_us="${SETTLE_US:-20}" +stop_us="${STOP_US:-70}" +limit_us=1000 \
+stop_us=${STOP_US:-150}
+vvp -n "$out/xcheck.vvp" +settle_us="${SETTLE_US:-20}" +stop_us="$stop_us" +limit_us="$stop_us" +hold \
   > "$out/sim.log" 2>&1 || true
 echo "run took $((SECONDS - start)) s"
-grep -E "^(CHECK|XCHECK)" "$out/sim.log" | head -60 || true
+grep -E "^(CHECK|XCHECK)" "$out/sim.log" | grep -v "^XCHECK at " | head -120 || true
 grep -qx "XCHECK PASS" "$out/sim.log" || { echo "FAIL: four-state run"; exit 1; }
+# the smoke checks must all have passed before the stop
+grep -qx "PASS" "$out/sim.log" || { echo "FAIL: smoke checks of the four-state run"; exit 1; }
 echo "PASS: four-state run"

@@ -10,12 +10,17 @@ module xcheck_monitor;
   int      unknown_samples [COUNT];
   realtime first_unknown [COUNT];
   int      samples = 0;
+  int      unknown_signals = 0;
   realtime armed_at = 0.0;
 
   task automatic note(int index, string name, bit unknown);
     names[index] = name;
     if (unknown) begin
-      if (unknown_samples[index] == 0) first_unknown[index] = $realtime;
+      if (unknown_samples[index] == 0) begin
+        first_unknown[index] = $realtime;
+        unknown_signals++;
+        $display("XCHECK first unknown: %s at %.3f us", name, $realtime / 1.0e6);
+      end
       unknown_samples[index]++;
     end
   endtask
@@ -35,11 +40,13 @@ module xcheck_monitor;
       samples++;
       `include "signals.vh"
       if (samples % 2500 == 0) begin
-        $display("XCHECK at %.1f us", $realtime / 1.0e6);
+        $display("XCHECK at %.1f us, %0d signals unknown so far", $realtime / 1.0e6, unknown_signals);
         $fflush;
       end
     end
   end
+
+  `include "events.vh"
 
   initial begin
     #1;
@@ -50,6 +57,15 @@ module xcheck_monitor;
 
   task automatic report();
     int unknown = 0;
+    bit released;
+
+    // A run that ends before every domain has left reset has not covered it.
+    released = tb_top_smoke.dut.por_rst === 1'b0 && tb_top_smoke.dut.ctrl_rst === 1'b0
+            && tb_top_smoke.dut.proc_rst === 1'b0 && tb_top_smoke.dut.link_rst === 1'b0
+            && tb_top_smoke.dut.word_rst === 3'b000 && tb_top_smoke.dut.gear_rst === 3'b000;
+    $display("XCHECK domains %s at %.1f us: word_rst %b, gear_rst %b", released ? "released" : "still in reset",
+             $realtime / 1.0e6, tb_top_smoke.dut.word_rst, tb_top_smoke.dut.gear_rst);
+
     for (int i = 0; i < COUNT; i++)
       if (unknown_samples[i] > 0) begin
         unknown++;
@@ -58,7 +74,7 @@ module xcheck_monitor;
       end
     $display("XCHECK %0d signals, %0d samples from %.1f us to %.1f us, %0d unknown", COUNT, samples,
              armed_at / 1.0e6, $realtime / 1.0e6, unknown);
-    if (samples > 0 && unknown == 0) $display("XCHECK PASS");
+    if (samples > 0 && unknown == 0 && released) $display("XCHECK PASS");
     else                             $display("XCHECK FAIL");
   endtask
 

@@ -53,9 +53,10 @@ Met:
   the tracking unit pass their benches on the synthesized netlist with its
   carry chains rewritten and its multiplier and block RAM registers inside
   the cells (`make gate`). The whole-top smoke run passes on the netlist of
-  the image (`make gate-top`, 10 checks), and its four-state run (`make
-  xcheck`) finds none of its 117 monitored control signals unknown from 22
-  to 70 us.
+  the image (`make gate-top`, 10 checks). Its four-state run (`make
+  xcheck`) finds none of its monitored control signals unknown from 22 us
+  until the converter domains leave reset at 103.4 us, and then fails
+  (KI-4STATE).
 - The carry-chain rewrite of the synthesized netlist is proven equivalent to
   the original by Yosys on the whole image (`make chain-equiv`, 536,114
   signals),
@@ -101,7 +102,7 @@ Open (details in the known issues):
 | `make release` | from a clean checkout into an empty build folder, eight jobs side by side (`RELEASE_JOBS`): tests, coverage, gate-level and four-state runs, chain proof, crossing check, routed crossing delays, full-length run, place and route on seeds 1 to 4, then the summary in `build/release/summary.txt` (every step, and Fmax against constraint, hold, packing and run time of each seed); passes when every step passes and the committed seed 1 and one other seed meet every clock with no hold violation and pack |
 | `make full-length` | top-level bench on `product_n46` (three sectors in step, N = 46, three frames, about 6 minutes) and its summary: output rate, cells dropped, worst latency, training estimate and frames seen |
 | `make gate`, `make gate-top` | cell-model checks and gate-level runs of the link, an engine, the tracking unit and the whole top |
-| `make xcheck` | four-state run of the top-level netlist in Icarus (about 1 h 45 min) |
+| `make xcheck` | four-state run of the top-level netlist in Icarus to 150 us, after every domain has left reset (about 1 h 45 min with `make gate-top`) |
 | `make coverage` | line coverage of the top-level bench, failing below 90% |
 | `make mutants` | every active planted fault, each on a copy of the tree |
 | `python3 -m model.evm ...` | EVM runs (exact commands in `runs/evm.md`) |
@@ -205,18 +206,21 @@ MULT18X18D 153 of 156.
   error, so on Pedestrian B the window can lag the drift by a few samples, and
   with no signal-quality check it locks on noise until its sync timeout.
 - **KI-4STATE:** the four-state run of the synthesized netlist (Icarus,
-  every flip-flop and RAM unknown at power-up) shows all 117 monitored
-  signals known from 22 to 70 us (again on the RTL of 598eb1c), but it stops
-  before the converter domains leave reset, so the capture, decimator and
-  later units are not seen leaving reset with unknown state. The capture's
-  per-lane shift registers have no reset and are unknown until the gear
-  clock has run a cycle; only strobed words, which come later, read them.
-  The tracking unit's
-  RAM delays read a never-written word until they fill, which the model
-  treats as unknown although configuration loads it with zero, so a longer
-  run would show those outputs unknown after reset. Icarus cannot read
-  several RTL files, so it runs on the netlist
-  (`doc/verification_gate.rst`).
+  every flip-flop unknown at power-up, RAM contents from `INITVAL` as
+  configuration loads them) now runs to 150 us and monitors 165 signals,
+  the converter domains included. On the RTL of 598eb1c every signal stays
+  known from 22 us until the converter domains leave reset (103.4 to
+  104.2 us), and at 103.68 us the capture units' slip monitors go unknown,
+  followed by alignment, everything behind the front ends, the link lanes
+  (107.3 us) and the host port's read data (113.7 us). The cause is
+  `word_toggle` in `rtl/capture.sv`, which has no reset and relies on its
+  configured value. It needs an asynchronous reset from the power-on reset
+  synchronized to the word clock (not `word_rst`). The tracking unit's RAM
+  delays rely on a never-written ring word that configuration loads with
+  zero, which the cell model now keeps. No symbol reaches the link in this
+  run, which would need at least about 630 us of simulated time with frame
+  traffic, about 7 hours in Icarus. Icarus cannot read several RTL files,
+  so it runs on the netlist (`doc/verification_gate.rst`).
 - **KI-CLOCK-MON:** the converter clock monitor watches the frame clock only.
   A lost bit clock with the frame clock still running freezes that
   converter's gear domain with `aligned` high, and nothing reports it.
