@@ -61,6 +61,10 @@ Stimulus
   8 bits of lane skew), follows a later alignment at another phase, parses
   cells, checks the trailing zeros and the CRC-32/MPEG-2, and rebuilds each
   sector's symbols from the headers.
+- Resets, clock faults, lane faults and the link stall are options of a
+  case entry (section "Faults and resets" below). The converter faults are
+  plusargs of the converter model, and the host model writes the resets and
+  ``LINK_CONTROL`` at the given time.
 
 The capture passes the pattern pairs that arrive between ``aligned`` and the
 return to normal output on to the decimators, as the interface note says. The
@@ -85,16 +89,20 @@ Checks
      - status 00 on every access, ``ID`` 0x44524551, settings read back
    * - capture
      - the pairs into each decimator are the pattern pairs, then the file in
-       order with none lost or changed, and the converter was asked for the
-       pattern once
+       order with none lost or changed. The converter is asked for the
+       pattern once, and once more for each retraining that a fault causes.
+       Wrong pairs inside a fault's window are counted apart (see below)
    * - symbols
-     - every expected symbol of every sector arrives in order with its header
-       and all 1,344 bin words bit for bit. A symbol is identified by sector,
-       modulation, index and frame, and its status bits are compared as part
-       of the symbol
+     - every expected symbol of every sector that no fault disturbs arrives
+       in order with its header and all 1,344 bin words bit for bit. A
+       symbol is identified by sector, modulation, index and frame, and its
+       status bits are compared as part of the symbol
+   * - disturbed sectors
+     - ``tb/top/resume.py`` on the case folder (see below)
    * - link
-     - no cell with a bad CRC, no unknown group, no cell that is not the next
-       one of its sector, one alignment lock
+     - no cell with a bad CRC (one allowed after a proc or link gear reset),
+       no unknown group, no cell that is not the next one of its sector, one
+       alignment lock
    * - H store port
      - a read under the grant returns, two cycles after ``est_re``, the word
        the estimator last wrote to that bin in the same grant
@@ -106,9 +114,22 @@ Checks
        at the link pins, at most four symbol periods (457.1 us)
    * - R9
      - ``LINK_STATUS`` zero and the drop field of every ``SECTOR_STATUS``
-       zero at the end, read over the host port
+       zero at the end, read over the host port, except for a sector that
+       was reset or retrained
    * - sample FIFO
-     - ``SAMPLE_DROPS`` of every sector zero at the end
+     - ``SAMPLE_DROPS`` of every sector zero at the end, with the same
+       exception
+   * - cells sent
+     - ``CELLS_SENT`` of each sector equals the good cells of that sector
+       that the decoder took (since the proc reset, if there was one). After
+       a link gear reset it may fall short by up to 2
+   * - cuts
+     - ``LINK_CUTS`` equals the cells with a bad CRC, unless a link gear
+       reset cleared it
+   * - rate
+     - the bench prints ``RATE symbols= bins= first_us= last_us= gbps=``:
+       complete symbols and their bin words on the link, the times of the
+       first and last, and 48 bits per bin word over that interval
    * - R10
      - the tracking unit's assertion is compiled in (``run.sh`` looks for its
        message in the generated model) and does not fire, and a bench
@@ -127,6 +148,134 @@ Checks
        ``LINK_STATUS`` or fall short of it by at most 2 (the interface note
        allows a cell just sent to be counted as dropped). A reset drops cells
        for a few microseconds, so a symbol with no cell at all fails
+
+Faults and resets
+^^^^^^^^^^^^^^^^^
+
+A case entry carries its faults after the case name, as in
+``events+clock_stop1=2200:45``. Times are in us of simulation time. Every
+fault prints one line ``EVENT <ps> <name> <sector or -> [detail]``, and
+``run.sh`` copies these lines, sorted by time, into ``events.txt`` of the case
+folder. A case fails if an option left no event line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Events
+     - What happens
+   * - ``+proc_reset_us=T``
+     - ``domain_reset - 1``
+     - ``DOMAIN_RESET`` bit 1 written at T, all three sectors restart
+   * - ``+link_reset_us=T``
+     - ``domain_reset - 2``
+     - ``DOMAIN_RESET`` bit 2, the link gear domain
+   * - ``+converter_reset<k>=T``
+     - ``domain_reset k 4+k``
+     - ``DOMAIN_RESET`` bit 4 + k, word k and gear k
+   * - ``+sector_reset<k>=T:L``
+     - ``sector_reset``, ``sector_release``
+     - ``SECTOR_RESET`` of sector k written 1 at T and 0 at T + L
+   * - ``+link_disable=T:L``
+     - ``link_disable``, ``link_enable``
+     - ``LINK_CONTROL`` bit 0 written 0 at T and 1 at T + L
+   * - ``+clock_stop<k>``, ``+dco_stop<k>``, ``+dco_skip<k>``,
+       ``+lane_errors<k>``, ``+lane_slip<k>``
+     - as named
+     - converter k's faults at the pins, injected by ``adc_bfm.sv``
+   * - ``+ctrl_reset_us=T``, ``+link_reset_cells=C``
+     - ``domain_reset - 0``, ``domain_reset - 2``
+     - as before
+   * - (any reset)
+     - ``reset_end``
+     - printed for the first ctrl cycle in which ``regs`` sees proc, the link
+       gear, converter k or sector k out of reset again
+
+Host writes are stamped with the rising SCK edge of their last nibble, where
+they take effect.
+
+A sector that a converter fault, a converter or sector reset or a proc reset
+disturbs cannot be compared with the model run on the whole file, because
+what it takes after the fault depends on the time of its restart. The bench
+therefore writes three files into the case folder, and ``run.sh`` runs
+``tb/top/resume.py`` on it for each disturbed sector. The case fails if it
+fails.
+
+- ``taken<k>.txt`` holds every pair that the timing unit of sector k takes
+  from its sample FIFO, as 12 hex digits (i0, q0, i1, q1), with a line
+  ``reset <ps>`` at each release of the unit's own reset copies. At power-up
+  the proc reset and the sector reset are released separately, so the file
+  starts with a release that has no pair after it.
+- ``got<k>.txt`` holds every symbol of sector k that the decoder put
+  together by header, whole or closed with words missing: the time of its
+  last cell, the header, the number of words received and the 1,344 words,
+  ``-`` for a word not received.
+- ``events.txt`` as above.
+
+``resume.py`` runs the model chain from its reset state on the pairs of each
+segment of ``taken<k>.txt`` and requires every received symbol to equal the
+model's, with losses only at a reset, and the sector to deliver its first
+symbol after the last outage within two frames. After a clock stop or a DCO
+stop the bench also requires that sector k was held in reset and released
+after the fault, which is the restart of ``reset_ctrl``.
+
+The capture check follows a fault. Its window opens at the fault and closes
+when the capture is back on the file after pattern pairs (clock stop, DCO
+stop or skip, converter reset), 1 us after a burst of lane errors, or never
+after a lane slip. After the pattern pairs of a retraining the first file
+pair is looked up among the last 400 words that the converter sent, and
+every pair from there on is checked in order again. A wrong pair outside the
+window fails, as does a retraining that the bench does not follow.
+
+Each reset should be followed by a host access in the first ctrl cycle after
+it ends. The bench finds that cycle from the hold levels that ``regs``
+receives from ``reset_ctrl`` (``proc_in_reset``, ``link_in_reset``,
+``converter_in_reset``, ``sector_in_reset``). A read reaches the bus on the
+rising SCK edge of its last address nibble and a write on that of its last
+data nibble, three ctrl cycles after the edge (two synchronizer stages and the
+edge detect). Whether the first cycle can be reached depends on the reset.
+
+- After a clock fault the restart sequence of ``reset_ctrl`` ends at a
+  cycle that is known 4,480 cycles ahead (C_WAIT, then five steps of 9
+  cycles, then the holds fall one cycle after C_RUN). The bench holds SCK
+  low before the last edge and places the access on that cycle: a read of
+  ``SECTOR_STATUS`` 0 (busy, data zero), a read of ``CAPTURE_STATUS`` 1
+  (answered, not aligned) and a write of ``SECTOR_CONTROL`` 2 (taken). A
+  ``reset_ctrl`` that ends the restart on two gear clock toggles (state
+  ``C_GEAR_CHECK``, which ``run.sh`` looks for) gives no such notice, and the
+  bench then raises SCK in the cycle in which the second toggle enters its
+  synchronizer, which is three cycles before the holds fall.
+- A reset requested over the port lasts 16 ctrl cycles, and the holds fall
+  19 cycles after the write's access, or 2 cycles after it for
+  ``SECTOR_RESET``. The next transaction needs the chip select high, two
+  command nibbles and four address nibbles, at least 1.2 us (54 cycles) at
+  the port's 5 MHz. So no access can reach the first cycle after these
+  resets, and the bench reads and writes as soon as the port allows instead
+  (70 to 90 cycles after the end at the bench's 4 MHz), with the outcome
+  that the busy rules give at that distance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Read right after
+     - Write right after
+   * - proc
+     - ``CELLS_SENT`` 0 busy or zero
+     - ``SECTOR_CONTROL`` 0 taken and read back
+   * - link gear
+     - ``LINK_CUTS`` busy or zero
+     - ``LINK_CONTROL`` taken
+   * - converter k
+     - ``CAPTURE_STATUS`` k answered, not aligned, no slip
+     - ``CFG_COMMAND`` to an unused converter register, taken
+   * - sector k
+     - ``SECTOR_STATUS`` k busy with data zero, or answered
+     - ``SECTOR_CONTROL`` k taken and read back
+
+With ``+link_disable`` the decoder allows missing cells and absent symbols,
+no cell may be cut, and the link-side drop count of ``LINK_STATUS`` must
+equal the cells of the expected symbols that did not arrive.
 
 The last sample of a symbol is taken from the uplink model as converter
 sample ceil(4 (p + 2047 (1 + sco))) + 3, where p is the baseband position of
@@ -197,12 +346,60 @@ Cases
        samples
    * - ``short_qpsk+ctrl_reset_us=900``
      - ``short_qpsk`` with a ctrl reset at 900 us
+   * - ``short_veha_qam256``
+     - 256-QAM, Vehicular A, N = 2 or 3, sectors offset by up to 1,203
+       samples
+   * - ``in_step_pedb_qam256+link_disable=1180:30``
+     - ``link_enable`` low for 30 us while the three sectors in step send
+       their first symbols (review row R9)
+   * - ``events+proc_reset_us=1900``
+     - proc reset, all three sectors restart
+   * - ``events+link_reset_us=1900``
+     - link gear reset
+   * - ``events+converter_reset1=1900``
+     - word 1 and gear 1 reset, converter 1 retrains
+   * - ``events+sector_reset2=1900:20``
+     - sector 2 held in its soft reset for 20 us
+   * - ``events+clock_stop0=1900:30``, ``events+clock_stop1=2200:45``,
+       ``events+clock_stop2=2500:20``
+     - bit and frame clocks of one converter stopped, one case per
+       converter at a different frame phase, so the other two sectors are
+       checked against the whole file
+   * - ``events+dco_stop0=1900:30``
+     - bit clock of converter 0 stopped with the frame clock running
+   * - ``events+dco_skip1=1900``
+     - one DCO cycle of converter 1 lost (review row S4)
+   * - ``events+lane_errors2=1:1900:200``
+     - 200 bits inverted on lane 1 of converter 2
+   * - ``events+lane_slip0=2:1900``
+     - lane 2 of converter 0 one bit late from 1900 us on
    * - ``in_step``, ``product_n46``
      - mixed profiles and modulations in step, and N = 46 in step (not in the
        default list)
 
-A short case simulates about 2.3 ms and takes 1 to 3 minutes on one core,
-depending on the load. ``run.sh`` runs two cases at a time (``TOP_JOBS``).
+The ``events`` case has N = 8 in every sector, five frames of 1,143 us, and
+its sectors are offset by up to 1,811 samples. We size N from the worst case
+of a restart, in symbol periods P (114.3 us) from the clock's return:
+
+- 0.9 P until the monitor has seen the clock for 100 us and the capture has
+  retrained,
+- 3.2 P until the timing unit emits symbols after its reset (the timing
+  unit's acquisition in the specification),
+- up to one frame, N + 2 P, until the next training pair starts,
+- 3 P for T1, T2 and the first data symbol, and about 1.5 P of latency to
+  its last bin on the link.
+
+The sum, N + 10.6 P, fits in two frames of 2 (N + 2) P only for N of 7 or
+more. With N = 4 the ``clock_stop1`` and ``clock_stop2`` faults at their
+frame phases gave 2.14 frames from the clock's return to the first symbol
+on the link, so a shorter frame would fail the bound for reasons of the case
+alone. The faults come at 1,900 to 2,500 us, within the second frame, and
+the sector must be seen through a whole frame after it resumes, which five
+frames allow.
+
+A short case simulates about 2.3 ms and an ``events`` case about 4.7 ms, at
+about 53 us of simulated time per second with six cases side by side.
+``run.sh`` runs six cases at a time by default (``TOP_JOBS``).
 
 Converter faults
 ^^^^^^^^^^^^^^^^
@@ -444,8 +641,105 @@ others 127 to 139 us. Line coverage of the RTL by ``short_qpsk`` is 92.6% of
      - pass, 6 checks: all symbols bit for bit with random back-pressure and
        both offsets, including those held while the grant was held
 
+Fault cases
+^^^^^^^^^^^
+
+The figures below come from this run of the default list on the RTL of
+e5bbb35 (``tb/top/run.sh``, six cases at a time, 6 min 33 s wall time for
+the build, the bench models and the 17 cases). The resume time is that of
+``resume.py``, from the sector's last ``reset_end`` (or the fault when the
+sector is not reset) to its first symbol on the link, in frames of 1,143 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bench, ``resume.py``
+     - Figures
+   * - ``events+proc_reset_us=1900``
+     - 36 passed, 12 passed
+     - sectors resume after 1.32, 1.34 and 1.40 frames, one cell cut and
+       counted in ``LINK_CUTS``
+   * - ``events+link_reset_us=1900``
+     - 43 passed
+     - two alignment locks, no cell lost, all 120 symbols bit for bit
+   * - ``events+converter_reset1=1900``
+     - 41 passed, 3 passed
+     - one retraining, 2,012 file pairs skipped, sector 1 resumes after
+       0.01 frames
+   * - ``events+sector_reset2=1900:20``
+     - 41 passed, 4 passed
+     - sector 2 resumes after 1.39 frames
+   * - ``events+clock_stop0=1900:30``
+     - 42 passed, 4 passed
+     - read in the first cycle (busy), sector 0 resumes after 1.21 frames
+   * - ``events+clock_stop1=2200:45``
+     - 42 passed, 4 passed
+     - read in the first cycle (answered), 0.96 frames
+   * - ``events+clock_stop2=2500:20``
+     - 42 passed, 4 passed
+     - write in the first cycle (taken), 0.78 frames
+   * - ``events+dco_stop0=1900:30``
+     - 39 passed, 2 failed, 3 passed
+     - fails: ``reset_ctrl`` does not see a lost bit clock, so sector 0 is
+       never held in reset. The capture retrains when the bit clock returns
+       and the sector resumes after 0.34 frames
+   * - ``events+dco_skip1=1900``
+     - 39 passed, 3 passed
+     - 14 wrong pairs inside the window (the front-end bench saw 15 or
+       16), one retraining, sector 1 resumes after 0.02 frames
+   * - ``events+lane_errors2=1:1900:200``
+     - 39 passed, 3 passed
+     - 34 wrong pairs, no retraining
+   * - ``events+lane_slip0=2:1900``
+     - 39 passed, 2 passed, 1 failed
+     - fails: sector 0 delivers no symbol after the slip, and nothing
+       retrains it. Its symbols before the slip are bit for bit
+   * - ``in_step_pedb_qam256+link_disable=1180:30``
+     - 42 passed
+     - 45 cells not received and 45 counted in ``LINK_STATUS``, none cut,
+       15 of 18 symbols whole
+   * - ``short_veha_qam256``
+     - 41 passed
+     - 21 symbols bit for bit, latency 152.2 us worst
+
+The four cases without faults give the same R1 and latency figures as
+before. The sectors that no fault touches stay bit for bit in every case,
+with R1 at most 217.2 us and the latency at most 174.6 us. The ``RATE``
+lines show 0.95 to 1.43 Gb/s over these short runs, in which the link idles
+between bursts.
+
+The reset accesses that the port can reach come 70 ctrl cycles (proc, link
+gear, converter) and 87 cycles (sector) after the first cycle out of reset.
+
+On a copy of the tree with a ``reset_ctrl`` that also watches the gear
+clock and checks it before the release (state ``C_GEAR_CHECK``), the cases
+``events+dco_stop0``, ``events+clock_stop0``, ``clock_stop1`` and
+``clock_stop2`` pass, each with its access in the first cycle, and sector 0
+resumes 1.24 frames after its release in ``events+dco_stop0``.
+
+Each check added here was run once on a bad input and failed: ``CELLS_SENT``,
+``LINK_CUTS``, the ``link_enable`` drop count and the access after a proc
+reset compared with a value one off, the pattern requests with one more
+expected, the lane error window closed before the burst and the retraining
+window closed at the fault (34 and 233,681 wrong pairs), the first-cycle
+read placed one cycle late, the ``RATE`` line left out, the fault cases run
+without the converter faults in the model (no event line) and without
+``resume.py``.
+
 Faults found
 ^^^^^^^^^^^^
+
+- A slip of one lane by one bit is never detected. The slip monitor watches
+  the word clock against the gear clock, which a lane slip leaves alone, so
+  the capture keeps the old boundary on that lane and the sector delivers no
+  symbol for the rest of the run (``events+lane_slip0``).
+- A bit clock lost with the frame clock running does not reset the sector
+  (``events+dco_stop0``), as the front-end limits already say.
+- A read of ``LINK_CUTS`` (0x0A) alone sets ``UNMAPPED`` in the next status
+  command, because the port reads ahead into 0x0B for a second word that
+  the host never clocks out. The bench therefore judges its writes by
+  ``REFUSED`` alone.
 
 - The timing unit holds its input for about 160 cycles at each search end,
   but the sample FIFO of 16 words covered only 52 cycles at 89.6 MHz. Every
@@ -473,10 +767,10 @@ Review faults
      - top level, three sectors in step, 112 MHz
      - passes, 213.0 us worst
    * - R3
-     - top level, ``+link_reset_cells``, link gear reset only
-     - the case exists (``+link_reset_cells``) but is not in the default
-       list and was not rerun at c106983, proc and converter resets not
-       covered
+     - top level, proc, link gear, converter and sector resets in
+       mid-traffic (``events+proc_reset_us``, ``+link_reset_us``,
+       ``+converter_reset1``, ``+sector_reset2``)
+     - passes in this run, cells lost counted, none repeated
    * - R4
      - not covered: the processing clock cannot be set to 89.6 MHz from the
        bench
@@ -489,22 +783,67 @@ Review faults
      - passes, every symbol bit for bit around a ctrl reset at 900 us
    * - R9
      - top level, drop counters over the host port, three sectors in step,
-       N = 46 in ``product_n46``
-     - counters zero in every default case (``product_n46`` not rerun)
+       N = 46 in ``product_n46``, and ``link_enable`` low with the three
+       sectors in step
+     - counters zero in every default case without a fault, the link drop
+       count equal to the cells not received with ``link_enable`` low
+       (``product_n46`` not rerun)
    * - R10
      - top level, assertion compiled in and a bench monitor
      - does not fire
+   * - S4
+     - top level, ``events+dco_skip1``
+     - passes in this run, the capture retrains and the sector resumes
+
+Requirements
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Covered by
+     - State in this run
+   * - each domain reset alone in mid-traffic, and an access in the first
+       cycle after it ends
+     - ``events`` cases with proc, link gear, converter and sector resets,
+       and the first-cycle accesses after clock restarts
+     - every reset passes. The first cycle is reached after clock restarts
+       only, the host-requested resets end before the port can make a
+       second access (section "Faults and resets")
+   * - a converter that loses its clock takes down only its own sector,
+       which resumes within two frames of the clock's return, and the other
+       sectors drop no symbol
+     - ``events+clock_stop0``, ``clock_stop1``, ``clock_stop2``,
+       ``dco_stop0``
+     - clock stops pass, first symbol 1.29, 1.05 and 0.87 frames after the
+       clock's return. A lost bit clock alone is not detected
+       (``dco_stop0`` fails)
+   * - stalls, errors, resets and drifting clocks in the CI run
+     - the default list, converter clocks drifting in every case
+     - passes except the lane slip, which never recovers
+   * - Pedestrian B and Vehicular A at 256-QAM bit for bit at the top level
+     - ``short_pedb_qam256``, ``in_step_pedb_qam256``, ``short_veha_qam256``
+     - passes
 
 Not covered
 -----------
 
-- Resets of proc, of a sector or of a converter domain, lane errors, clock
-  loss and return. Their outcome depends on when the sector reacquires, which
-  the model chain does not predict, so they need a different reference.
+- An access in the first ctrl cycle after a reset requested over the host
+  port, which the port's own speed rules out (section "Faults and
+  resets"). The first-cycle access is made after the clock restarts only.
+- The two-frame bound with N = 46, and a clock loss during a restart.
+- What a slip of one lane leads to. The specification does not say, and the
+  slip monitor watches only the clocks, so ``events+lane_slip0`` checks the
+  other sectors, the pairs before the slip and the sector's output against
+  the model on what it took.
 - ``product_n46`` is not in the default list, because it takes about 17 ms
   of simulated time and 6 minutes.
 - R1 and the latency bound at 89.6 MHz.
-- ``link_enable`` low.
+- A link gear reset while a cell is on the wire is in ``+link_reset_cells``,
+  which is not in the default list (``short_qpsk+link_reset_cells=100``
+  passed once in this run, 6 cells missing and 6 counted as dropped).
+  ``+link_reset_us=1900`` falls between bursts, so no cell is lost there.
 - Quad-SPI bursts at the top level (the host bench covers them), register
   reads during traffic other than those above,
   configuration-bus reads and the interrupt.

@@ -96,6 +96,14 @@ across a gear clock edge, which the clock network delays can do over
 temperature. Such a drift causes one needless retraining. It never leaves
 the boundary wrong, because realignment always goes through training.
 
+The monitor watches the clocks only, and nothing checks the lane data once
+the unit is aligned. A data lane that slips by a bit on its own (for example
+through a converter fault) is therefore not detected. The sector equalizes
+the wrong samples, usually loses its frame lock, and stays wrong until the
+converter is retrained by a converter domain reset from the host or by a
+clock loss. Bit errors on a lane pass into the samples in the same way and
+need no retraining.
+
 Resets
 ^^^^^^
 
@@ -114,8 +122,9 @@ each can be reset alone.
   after the reset.
 
 No sample leaves in the first cycle after either reset, because the gearbox
-FIFO is still clearing. The toggle that the slip monitor watches has no
-reset, so a word reset alone is not mistaken for a stopped word clock.
+FIFO is still clearing. The toggle that the slip monitor watches is reset
+only at power-on, so a word reset alone is not mistaken for a stopped word
+clock.
 
 Clock control
 ^^^^^^^^^^^^^

@@ -38,11 +38,34 @@ module link_decoder #(
   int symbols_absent = 0;                    // symbols of which no cell arrived
   int duplicate_cells = 0;
   bit allow_gaps = 0;                        // resets may drop cells, which are then counted as missing
+  bit allow_absent = 0;                      // link_enable low may drop whole symbols
   int first_errors = 0;
+
+  // RECEIVED SYMBOLS
+  // Every sector's cells are also put together by header alone, whatever the
+  // expected file says, and written to got<k>.txt. A sector marked free is
+  // judged from that file after the run, not against exp<k>.hex.
+  bit          free [3] = '{0, 0, 0};
+  int          got_file [3] = '{0, 0, 0};
+  bit          got_open [3] = '{0, 0, 0};
+  logic [31:0] got_header [3];
+  int          got_last_cell [3];
+  int          got_cells [3];
+  longint      got_done_ps [3];
+  logic [47:0] got_words [3][NDATA];
+  bit          got_present [3][NDATA];
+  int          sector_cells [3] = '{0, 0, 0};          // good cells per sector
+  int          complete_symbols = 0;
+  longint      first_complete_ps = -1;
+  longint      last_complete_ps = -1;
 
   initial begin
     string path;
-    allow_gaps = $test$plusargs("allow_gaps") || $test$plusargs("link_reset_cells");
+    allow_gaps = $test$plusargs("allow_gaps") || $test$plusargs("link_reset_cells")
+                 || $test$plusargs("link_reset_us") || $test$plusargs("link_disable");
+    allow_absent = $test$plusargs("link_disable");
+    if ($value$plusargs("out=%s", path))
+      for (int k = 0; k < 3; k++) got_file[k] = $fopen($sformatf("%s/got%0d.txt", path, k), "w");
     for (int k = 0; k < 3; k++) begin
       expected_symbols[k] = 0;
       if ($value$plusargs($sformatf("exp%0d=%%s", k), path)) begin
@@ -54,7 +77,7 @@ module link_decoder #(
 
   function automatic bit all_done();
     for (int k = 0; k < 3; k++)
-      if (symbols_matched[k] + symbols_failed[k] + symbols_incomplete[k] < expected_symbols[k]) return 0;
+      if (!free[k] && symbols_matched[k] + symbols_failed[k] + symbols_incomplete[k] < expected_symbols[k]) return 0;
     return 1;
   endfunction
 
@@ -94,6 +117,42 @@ module link_decoder #(
     first_errors++;
   endtask
 
+  task automatic close_got(int sector);
+    string line;
+    if (!got_open[sector]) return;
+    if (got_cells[sector] == 28) begin
+      complete_symbols++;
+      if (first_complete_ps < 0) first_complete_ps = got_done_ps[sector];
+      last_complete_ps = got_done_ps[sector];
+    end
+    if (got_file[sector] != 0) begin
+      line = $sformatf("%0d %08h %0d", got_done_ps[sector], got_header[sector], 48 * got_cells[sector]);
+      for (int n = 0; n < NDATA; n++)
+        line = {line, got_present[sector][n] ? $sformatf(" %012h", got_words[sector][n]) : " -"};
+      $fwrite(got_file[sector], "%s\n", line);
+    end
+    got_open[sector] = 0;
+  endtask
+
+  // A new header, or a cell index that does not move on, starts the next symbol.
+  task automatic take_got(int sector, logic [31:0] header, int index);
+    if (got_open[sector] && (header != got_header[sector] || index <= got_last_cell[sector])) close_got(sector);
+    if (!got_open[sector]) begin
+      got_open[sector] = 1;
+      got_header[sector] = header;
+      got_cells[sector] = 0;
+      for (int n = 0; n < NDATA; n++) got_present[sector][n] = 0;
+    end
+    for (int n = 0; n < 48; n++) begin
+      got_words[sector][index * 48 + n] = cell_words[1 + n];
+      got_present[sector][index * 48 + n] = 1;
+    end
+    got_cells[sector]++;
+    got_last_cell[sector] = index;
+    got_done_ps[sector] = longint'($realtime);
+    if (index == 27) close_got(sector);
+  endtask
+
   task automatic check_cell();
     logic [31:0] crc = 32'hFFFFFFFF;
     logic [31:0] header;
@@ -110,11 +169,14 @@ module link_decoder #(
     sector = header[31:30];
     index  = cell_words[0][7:3];
     last   = cell_words[0][2];
-    if (sector > 2) begin
+    if (sector > 2 || index > 27) begin
       cells_unexpected++;
-      report_error($sformatf("cell of sector %0d", sector));
+      report_error($sformatf("cell %0d of sector %0d", index, sector));
       return;
     end
+    sector_cells[sector]++;
+    take_got(sector, header, index);
+    if (free[sector]) return;
 
     // A symbol is identified by its sector, modulation, index and frame. A
     // header that names a later symbol closes the ones before it.
@@ -137,7 +199,7 @@ module link_decoder #(
     end
 
     // cells of a symbol arrive in order, never twice
-    if (index < next_cell[sector] || index > 27) begin
+    if (index < next_cell[sector]) begin
       duplicate_cells++;
       report_error($sformatf("sector %0d symbol %0d: cell %0d again or out of order (cell %0d due)", sector, s, index,
                              next_cell[sector]));
@@ -174,8 +236,9 @@ module link_decoder #(
     missing = 28 - cells_in_symbol[sector];
     if (cells_in_symbol[sector] > 0) missing_cells += missing;
     else symbols_absent++;
-    // a reset drops cells for a few microseconds, never a whole symbol
-    if (symbol_bad[sector] || (missing > 0 && !allow_gaps) || missing == 28) begin
+    // A reset drops cells for a few microseconds, never a whole symbol, but
+    // link_enable low may drop any number.
+    if (symbol_bad[sector] || (missing > 0 && !allow_gaps) || (missing == 28 && !allow_absent)) begin
       if (missing > 0)
         report_error($sformatf("sector %0d: symbol %0d (header %08h) lost %0d cells", sector, s,
                                expected[sector][s * (NDATA + 1)][31:0], missing));
@@ -193,11 +256,16 @@ module link_decoder #(
 
   // symbols never reached by the end of the run
   task automatic close_all();
-    for (int k = 0; k < 3; k++)
+    for (int k = 0; k < 3; k++) begin
+      close_got(k);
+      if (got_file[k] != 0) $fclose(got_file[k]);
+      got_file[k] = 0;
+      if (free[k]) continue;
       for (int s = next_symbol[k]; s < expected_symbols[k]; s++) begin
         close_symbol(k, s);
         next_symbol[k] = s + 1;
       end
+    end
   endtask
 
   task automatic take_group();

@@ -45,18 +45,23 @@ symbol whose last sample lies within {LATENCY_PAIRS:,} pairs (the latency limit)
 the segment's last pair, because any earlier symbol must have left the link
 before the reset.
 
-The resume time runs from the last clock_start, dco_start, reset_end or
-sector_release event of the sector, or the last proc reset_end, to the first
-symbol of the last segment done after it. Without such an event it runs from
-the last lane_errors, dco_skip or lane_slip event of the sector. It must not
+The resume time runs from the last clock_start or dco_start event of the
+sector, the return of its clock, to the first symbol of the last segment
+done after it. Without one it runs from the last reset_end or
+sector_release event of the sector or the last proc reset_end, and without
+those from the last lane_errors or dco_skip event of the sector. A lane slip
+that no later event follows is not detected by the capture, so no resume is
+due after it, and the sector's output is checked only against the model. It must not
 exceed two frames of N + 2 symbol periods, with N the sector's n.
 """
 
 EVENT_NAMES = {"clock_stop", "clock_start", "dco_stop", "dco_start", "dco_skip", "lane_errors",
                "lane_slip", "domain_reset", "reset_end", "sector_reset", "sector_release",
                "link_disable", "link_enable"}
-OUTAGE_END = {"clock_start", "dco_start", "reset_end", "sector_release"}
+CLOCK_RETURN = {"clock_start", "dco_start"}
+OUTAGE_END = {"reset_end", "sector_release"}
 NO_OUTAGE = {"lane_errors", "dco_skip", "lane_slip"}
+NO_RESUME = {"lane_slip"}
 PAIRED = [("clock_stop", "clock_start"), ("dco_stop", "dco_start"), ("sector_reset", "sector_release")]
 
 HEX12 = re.compile(r"[0-9a-fA-F]{12}")
@@ -238,14 +243,19 @@ def check_resume(sector, n, events, received):
         if mine and mine[-1]["name"] == stop:
             return False, f"sector {sector}: {stop} at {us(mine[-1]['ps']):.1f} us is never followed by {start}"
 
-    ends = [e for e in events if (e["sector"] == sector and e["name"] in OUTAGE_END)
-            or (e["name"] == "reset_end" and e["detail"][:1] == ["proc"])]
+    ends = [e for e in events if e["sector"] == sector and e["name"] in CLOCK_RETURN]
+    if not ends:
+        ends = [e for e in events if (e["sector"] == sector and e["name"] in OUTAGE_END)
+                or (e["name"] == "reset_end" and e["detail"][:1] == ["proc"])]
     if not ends:
         ends = [e for e in events if e["sector"] == sector and e["name"] in NO_OUTAGE]
     if not ends:
         return False, f"sector {sector}: no event in events.txt ends an outage of the sector"
     event = max(ends, key=lambda e: e["ps"])
     label = event["name"] + (f" {event['detail'][0]}" if event["name"] == "reset_end" and event["detail"] else "")
+    if event["name"] in NO_RESUME:
+        return True, (f"sector {sector}: {label} at {us(event['ps']):.1f} us is not detected by the capture, "
+                      f"so no resume is due until a retraining")
     after = [symbol for symbol in received if symbol["done"] > event["ps"]]
     if not after:
         return False, f"sector {sector}: no symbol of the last segment after {label} at {us(event['ps']):.1f} us"

@@ -26,13 +26,53 @@ run_case() {
 
   local code=0
   timeout 1800 "$obj/tb_top" "${training[@]}" $(cat "$dir/inputs.args") $(cat "$dir/expect.args") "${options[@]}" \
-    +verilator+coverage+file+"$dir/coverage.dat" > "$dir/sim.log" 2>&1 || code=$?
-  grep -E "^(PASS|FAIL)|^sector . latency|passed, .* failed" "$dir/sim.log" || true
-  local summary
+    +out="$dir" +verilator+coverage+file+"$dir/coverage.dat" > "$dir/sim.log" 2>&1 || code=$?
+  grep -E "^(PASS|FAIL)|^sector . latency|^RATE |passed, .* failed" "$dir/sim.log" || true
+  local summary failed=0
   summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$dir/sim.log" | tail -1 || true)
   if [ $code -ne 0 ] || [ -z "$summary" ] || ! [[ "$summary" =~ \ 0\ failed$ ]] \
      || grep -qE "%Error|Assertion failed" "$dir/sim.log"; then
     grep -E "%Error|Assertion" "$dir/sim.log" | head -5 || true
+    failed=1
+  fi
+  grep -q "^RATE " "$dir/sim.log" || { echo "FAIL: no RATE line"; failed=1; }
+
+  # EVENTS AND DISTURBED SECTORS
+  # Every fault option must have left its event line, and every sector that an
+  # event names, or all three for a proc reset, is judged by resume.py. A host
+  # write prints its event once the transaction has ended, so the lines are
+  # sorted by time.
+  grep "^EVENT " "$dir/sim.log" | sort -s -n -k 2,2 > "$dir/events.txt" || true
+  local option event sector
+  for option in "${options[@]}"; do
+    option=${option#+}
+    case ${option%%=*} in
+      clock_stop?|dco_stop?|dco_skip?|lane_errors?|lane_slip?) event=${option%%=*}; sector=${event: -1}; event=${event%?} ;;
+      converter_reset?) event=domain_reset; sector=${option%%=*}; sector=${sector: -1} ;;
+      sector_reset?) event=sector_reset; sector=${option%%=*}; sector=${sector: -1} ;;
+      proc_reset_us|link_reset_us|ctrl_reset_us|link_reset_cells) event=domain_reset; sector=- ;;
+      link_disable) event=link_disable; sector=- ;;
+      *) continue ;;
+    esac
+    awk -v e="$event" -v s="$sector" '$3 == e && $4 == s { found = 1 } END { exit !found }' "$dir/events.txt" \
+      || { echo "FAIL: $entry: no EVENT line $event $sector"; failed=1; }
+  done
+  local sectors=()
+  mapfile -t sectors < <(awk '
+    $3 ~ /^(clock_stop|dco_stop|dco_skip|lane_errors|lane_slip|sector_reset)$/ { hit[$4] = 1 }
+    $3 == "domain_reset" && $5 >= 4 { hit[$5 - 4] = 1 }
+    $3 == "domain_reset" && $5 == 1 { hit[0] = 1; hit[1] = 1; hit[2] = 1 }
+    END { for (k = 0; k < 3; k++) if (k in hit) print k }' "$dir/events.txt")
+  if [ ${#sectors[@]} -gt 0 ]; then
+    local resume_args=()
+    for sector in "${sectors[@]}"; do resume_args+=(--sector "$sector"); done
+    (cd "$root" && timeout 1200 python3 tb/top/resume.py "$dir" "${resume_args[@]}") > "$dir/resume.log" 2>&1 \
+      || failed=1
+    grep -E "^(PASS|FAIL)|passed, .* failed" "$dir/resume.log" || tail -5 "$dir/resume.log"
+    grep -qE "^[0-9]+ passed, 0 failed$" "$dir/resume.log" || failed=1
+  fi
+
+  if [ $failed -ne 0 ]; then
     echo "FAIL: $entry (exit $code)"
     return 1
   fi
@@ -45,7 +85,14 @@ main() {
   out=$(realpath -m "${1:-$root/build/tb/top}")
   shift || true
   cases=("$@")
-  [ ${#cases[@]} -gt 0 ] || cases=(in_step_pedb_qam256 short_qpsk short_pedb_qam256 short_qpsk+ctrl_reset_us=900)
+  # The fault cases come first, because they run longest.
+  [ ${#cases[@]} -gt 0 ] || cases=(
+    events+proc_reset_us=1900 events+link_reset_us=1900 events+converter_reset1=1900 events+sector_reset2=1900:20
+    events+clock_stop0=1900:30 events+clock_stop1=2200:45 events+clock_stop2=2500:20 events+dco_stop0=1900:30
+    events+dco_skip1=1900 events+lane_errors2=1:1900:200 events+lane_slip0=2:1900
+    events+lane_slip0=2:1900+converter_reset0=2100
+    in_step_pedb_qam256 in_step_pedb_qam256+link_disable=1180:30 short_qpsk short_pedb_qam256
+    short_qpsk+ctrl_reset_us=900 short_veha_qam256)
   obj="$out/${TOP_OBJ:-obj}"
   mkdir -p "$out"
 
@@ -65,8 +112,11 @@ main() {
   for file in "$root"/rtl/*.sv; do
     [ "$file" = "$root/rtl/darter_pkg.sv" ] || rtl+=("$file")
   done
+  # A restart that ends on gear clock toggles is met by the bench as they come.
+  defines=()
+  grep -qs "C_GEAR_CHECK" "$root/rtl/reset_ctrl.sv" && defines=(-DGEAR_CHECK)
   verilator --binary --timing --assert -O2 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN ${TOP_VERILATOR_FLAGS:-} \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN ${TOP_VERILATOR_FLAGS:-} "${defines[@]}" \
     --top-module tb_top -Mdir "$obj" -o tb_top -j 4 \
     -y "$root/sim/prims" -y "$root/sim/gate" "${rtl[@]}" "$root"/sim/prims/*.v \
     "$root/tb/top/adc_bfm.sv" "$root/tb/top/link_decoder.sv" "$root/tb/top/tb_top.sv" \
@@ -81,8 +131,8 @@ main() {
   grep -qE "^\s*capture_seq\s" "$root"/rtl/*.sv || training=(+train_probe)
 
   # A case may carry bench options after its name, as in short_qpsk+ctrl_reset_us=900.
-  # Cases run TOP_JOBS at a time (2 unless set), each into its own folder.
-  parallel=${TOP_JOBS:-2}
+  # Cases run TOP_JOBS at a time (6 unless set), each into its own folder.
+  parallel=${TOP_JOBS:-6}
   dirs=()
   pids=()
   for entry in "${cases[@]}"; do

@@ -15,6 +15,8 @@ module tb_top;
 
   always #(REF_HALF_PS) ref_clk = !ref_clk;
 
+  longint ctrl_cycle = 0;                  // ref_clk is the ctrl clock
+
   // PINS
   logic       qspi_sck = 0;
   logic       qspi_cs_n = 1;
@@ -66,11 +68,29 @@ module tb_top;
   endtask
 
   // HOST PORT
+  // raise_cycle holds SCK low before the next rising edge until that ctrl
+  // cycle has begun, so that a chosen access lands on a chosen cycle. With
+  // -2 the edge waits for gear_fire of converter raise_gear instead.
+  longint rise_ps = 0;
+  longint raise_cycle = -1;
+  int     raise_gear = 0;
+  logic [2:0] gear_fire;
+  bit     access_armed = 0;                // take the next access as the transaction's own
+
   task automatic spi_out(logic [3:0] nibble);
     host_io = nibble;
     host_oe = 1;
     #(SCK_HALF_PS);
+    if (raise_cycle >= 0 || raise_cycle == -2) begin
+      while (raise_cycle >= 0 ? ctrl_cycle < raise_cycle : !gear_fire[raise_gear]) begin
+        @(posedge ref_clk);
+        #(1000);
+      end
+      #(1000);
+      raise_cycle = -1;
+    end
     qspi_sck = 1;
+    rise_ps = longint'($realtime);
     #(SCK_HALF_PS);
     qspi_sck = 0;
   endtask
@@ -85,6 +105,7 @@ module tb_top;
   endtask
 
   task automatic spi_begin(logic [7:0] command);
+    access_armed = 1;
     qspi_cs_n = 0;
     #(SCK_HALF_PS);
     spi_out(command[7:4]);
@@ -98,17 +119,25 @@ module tb_top;
     #(2.0 * SCK_HALF_PS);
   endtask
 
-  task automatic host_write(logic [15:0] address, logic [31:0] data);
+  // last_cycle is the ctrl cycle in which the final rising edge must come
+  task automatic host_write(logic [15:0] address, logic [31:0] data, longint last_cycle = -1);
     spi_begin(8'h02);
     for (int n = 3; n >= 0; n--) spi_out(address[4 * n +: 4]);
-    for (int n = 7; n >= 0; n--) spi_out(data[4 * n +: 4]);
+    for (int n = 7; n >= 0; n--) begin
+      if (n == 0) raise_cycle = last_cycle;
+      spi_out(data[4 * n +: 4]);
+    end
     spi_end();
   endtask
 
-  task automatic host_read(logic [15:0] address, output logic [7:0] status, output logic [31:0] data);
+  task automatic host_read(logic [15:0] address, output logic [7:0] status, output logic [31:0] data,
+                           input longint last_cycle = -1);
     logic [3:0] nibble;
     spi_begin(8'h0B);
-    for (int n = 3; n >= 0; n--) spi_out(address[4 * n +: 4]);
+    for (int n = 3; n >= 0; n--) begin
+      if (n == 0) raise_cycle = last_cycle;
+      spi_out(address[4 * n +: 4]);
+    end
     spi_in(nibble);
     spi_in(nibble);
     for (int n = 1; n >= 0; n--) begin
@@ -136,31 +165,70 @@ module tb_top;
 
   // CAPTURE STREAM
   // The decimator must see the pattern pairs that follow alignment, then the
-  // converter file in order with nothing lost or repeated.
-  int  prefix [3] = '{-1, -1, -1};
-  int  prefix_given [3] = '{-1, -1, -1};
-  int  capture_words [3] = '{0, 0, 0};
-  int  capture_errors [3] = '{0, 0, 0};
-  bit  align_only = 0;
+  // converter file in order with nothing lost or repeated. Inside the window
+  // of an injected fault wrong pairs are counted apart. A retraining shows as
+  // pattern pairs inside the window, and the file pair after them is looked up
+  // among the last words that its converter sent, since the words sent while
+  // the capture was down never reach it.
+  int     prefix [3] = '{-1, -1, -1};
+  int     prefix_given [3] = '{-1, -1, -1};
+  int     capture_words [3] = '{0, 0, 0};
+  int     capture_errors [3] = '{0, 0, 0};
+  int     capture_excused [3] = '{0, 0, 0};       // wrong pairs inside a fault window
+  int     capture_resyncs [3] = '{0, 0, 0};
+  int     capture_lost [3] = '{0, 0, 0};          // file pairs skipped by a restart
+  longint window_from [3] = '{-1, -1, -1};
+  longint window_until [3] = '{-1, -1, -1};      // 0: until the capture is back on the file
+  int     restarts_due [3] = '{0, 0, 0};          // retrainings the faults must cause
+  bit     align_only = 0;
+
+  function automatic bit in_window(int k);
+    if (window_from[k] < 0 || $realtime < window_from[k]) return 0;
+    return window_until[k] == 0 || $realtime <= window_until[k];
+  endfunction
 
   for (genvar k = 0; k < 3; k++) begin : g_capture
     logic        valid;
     logic [23:0] pair;
+    int          index = 0;
+    bit          resync = 0;
 
     assign valid = dut.g_front[k].capture_valid;
     assign pair  = {dut.g_front[k].capture_sample0, dut.g_front[k].capture_sample1};
 
     always @(posedge dut.word_clk[k])
       if (valid) begin
-        int index;
         if (prefix[k] < 0 && pair != PATTERN_PAIR) prefix[k] = capture_words[k];
         if (prefix[k] >= 0) begin
-          index = capture_words[k] - prefix[k];
-          if (index < sample_count(k) && pair != sample_of(k, index)) begin
-            if (capture_errors[k] < 5)
-              $display("%.3f us: converter %0d pair %0d captured %06h, sent %06h", $realtime / 1.0e6, k, index, pair,
-                       sample_of(k, index));
-            capture_errors[k]++;
+          if (resync && pair != PATTERN_PAIR) begin
+            int found;
+            found = -1;
+            for (int j = sent_count(k) - 1; j >= index && j >= sent_count(k) - 400; j--)
+              if (sample_of(k, j) == pair) found = j;
+            if (found >= 0) begin
+              capture_lost[k] += found - index;
+              index = found;
+              capture_resyncs[k]++;
+              if (window_until[k] == 0) window_until[k] = longint'($realtime);
+              $display("%.3f us: converter %0d back on the file at pair %0d", $realtime / 1.0e6, k, found);
+            end
+            resync = 0;
+          end else if (!resync && pair == PATTERN_PAIR && in_window(k) && index < sample_count(k)
+                       && sample_of(k, index) != PATTERN_PAIR) begin
+            resync = 1;
+          end
+          if (!resync && index < sample_count(k)) begin
+            if (pair != sample_of(k, index)) begin
+              if (in_window(k)) begin
+                capture_excused[k]++;
+              end else begin
+                if (capture_errors[k] < 5)
+                  $display("%.3f us: converter %0d pair %0d captured %06h, sent %06h", $realtime / 1.0e6, k, index,
+                           pair, sample_of(k, index));
+                capture_errors[k]++;
+              end
+            end
+            index++;
           end
         end
         capture_words[k]++;
@@ -194,6 +262,14 @@ module tb_top;
     endcase
   endfunction
 
+  function automatic int sent_count(int k);
+    case (k)
+      0: return converter0.next_sample;
+      1: return converter1.next_sample;
+      default: return converter2.next_sample;
+    endcase
+  endfunction
+
   function automatic longint sent_ps(int k, int index);
     case (k)
       0: return converter0.sent_ps[index];
@@ -209,6 +285,148 @@ module tb_top;
       default: return converter2.pattern_requests;
     endcase
   endfunction
+
+  // BENCH FILES AND EVENTS
+  // taken<k>.txt holds every pair that sector k's timing unit takes, with a
+  // reset line at each release of its own reset copies. Releases are written
+  // as they happen, so the start of the file can carry a release with no pair
+  // after it while the sector reset follows proc out of reset.
+  string  out_dir = "";
+  int     taken_file [3] = '{0, 0, 0};
+  bit     traffic = 0;                     // set once the sectors are configured
+
+  // A host write takes effect on the rising SCK edge of its last nibble, so
+  // its event carries that time.
+  task automatic write_event(string name, int sector, string detail = "");
+    $display("EVENT %0d %s %s%s", rise_ps, name, sector < 0 ? "-" : $sformatf("%0d", sector),
+             detail == "" ? "" : {" ", detail});
+  endtask
+
+  initial
+    if ($value$plusargs("out=%s", out_dir))
+      for (int k = 0; k < 3; k++) taken_file[k] = $fopen($sformatf("%s/taken%0d.txt", out_dir, k), "w");
+
+  for (genvar k = 0; k < 3; k++) begin : g_taken
+    bit     held = 0;
+    bit     seen_reset = 0;
+    longint edge_ps = 0;
+
+    always @(posedge dut.proc_clk) begin
+      bit in_reset;
+      in_reset = dut.g_front[k].timing_rst || dut.g_front[k].timing_sector_rst;
+      if (in_reset) seen_reset = 1;
+      if (taken_file[k] != 0) begin
+        if (held && !in_reset) $fwrite(taken_file[k], "reset %0d\n", edge_ps);
+        if (dut.g_front[k].fifo_valid && dut.g_front[k].timing_ready)
+          $fwrite(taken_file[k], "%012h\n", dut.g_front[k].fifo_data);
+      end
+      held = seen_reset && in_reset;
+      edge_ps = longint'($realtime);
+    end
+  end
+
+  // RESET ENDS AT THE REGISTER FILE
+  // The register file sees each domain through the hold levels of reset_ctrl.
+  // end_cycle is the first ctrl cycle with the level low, access_cycle the
+  // cycle of the first host access (bus_read or bus_write high) of the last
+  // transaction, so that the read-ahead of a read does not count.
+  longint end_cycle [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};   // proc, link, converter 0..2, sector 0..2
+  longint end_ps [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  longint access_cycle = -1;
+
+  logic [7:0] level_last = '1;
+  longint     level_edge_ps = 0;
+
+  always @(posedge ref_clk) begin
+    logic [7:0] level;
+    ctrl_cycle++;
+    if (access_armed && (dut.host.registers.bus_read || dut.host.registers.bus_write)) begin
+      access_cycle = ctrl_cycle - 1;
+      access_armed = 0;
+    end
+    level = {dut.sector_in_reset, dut.converter_in_reset, dut.link_in_reset, dut.proc_in_reset};
+    for (int d = 0; d < 8; d++)
+      if (level_last[d] && !level[d]) begin
+        end_cycle[d] = ctrl_cycle - 1;
+        end_ps[d] = level_edge_ps;
+        if (traffic) begin
+          string domain;
+          domain = d == 0 ? "proc" : d == 1 ? "link" : d < 5 ? "converter" : "sector";
+          $display("EVENT %0d reset_end %s %s", level_edge_ps, d < 2 ? "-" : $sformatf("%0d", (d - 2) % 3), domain);
+        end
+      end
+    level_last = level;
+    level_edge_ps = longint'($realtime);
+  end
+
+  // FAULTS
+  // Converter faults are plusargs of adc_bfm. The bench reads the same ones to
+  // open the capture checker's window and to know which sectors restart.
+  bit  disturbed [3] = '{0, 0, 0};         // judged by resume.py instead of exp<k>.hex
+  bit  restarted [3] = '{0, 0, 0};         // reset or retrained, so drops are expected
+  bit  clock_restart [3] = '{0, 0, 0};     // restarted by reset_ctrl after a clock fault
+  real proc_reset_us = 0.0;
+  int  cells_before_reset [3] = '{0, 0, 0};
+  real link_reset_us = 0.0;
+  real converter_reset_us [3] = '{0.0, 0.0, 0.0};
+  real sector_reset_us [3] = '{0.0, 0.0, 0.0};
+  real sector_reset_length [3] = '{0.0, 0.0, 0.0};
+  real link_disable_us = 0.0;
+  real link_disable_length = 0.0;
+
+  function automatic void open_window(int k, real from_us, real until_us, bit retrain);
+    if (window_from[k] < 0 || from_us * 1.0e6 < window_from[k]) window_from[k] = longint'(from_us * 1.0e6);
+    if (retrain) window_until[k] = 0;
+    else if (window_until[k] != 0 && until_us * 1.0e6 > window_until[k]) window_until[k] = longint'(until_us * 1.0e6);
+    restarts_due[k] += retrain;
+    disturbed[k] = 1;
+    restarted[k] |= retrain;
+  endfunction
+
+  initial begin
+    string text;
+    real   start, length;
+    int    lane, bits;
+    for (int k = 0; k < 3; k++) begin
+      if ($value$plusargs($sformatf("clock_stop%0d=%%s", k), text) && $sscanf(text, "%f:%f", start, length) == 2) begin
+        open_window(k, start, 0.0, 1);
+        clock_restart[k] = 1;
+      end
+      if ($value$plusargs($sformatf("dco_stop%0d=%%s", k), text) && $sscanf(text, "%f:%f", start, length) == 2) begin
+        open_window(k, start, 0.0, 1);
+        clock_restart[k] = 1;
+      end
+      if ($value$plusargs($sformatf("dco_skip%0d=%%f", k), start))
+        open_window(k, start, 0.0, 1);
+      // bit errors pass through the capture unnoticed, a lane slip for good
+      if ($value$plusargs($sformatf("lane_errors%0d=%%s", k), text)
+          && $sscanf(text, "%d:%f:%d", lane, start, bits) == 3)
+        open_window(k, start, start + bits / 537.6 + 1.0, 0);
+      if ($value$plusargs($sformatf("lane_slip%0d=%%s", k), text) && $sscanf(text, "%d:%f", lane, start) == 2)
+        open_window(k, start, 1.0e9, 0);
+      // A $value$plusargs call that finds nothing can still write an element
+      // of a real array in Verilator 5.046, so values go through a scalar.
+      if ($value$plusargs($sformatf("converter_reset%0d=%%f", k), start)) begin
+        converter_reset_us[k] = start;
+        open_window(k, start, 0.0, 1);
+      end
+      if ($value$plusargs($sformatf("sector_reset%0d=%%s", k), text)
+          && $sscanf(text, "%f:%f", start, length) == 2) begin
+        sector_reset_us[k] = start;
+        sector_reset_length[k] = length;
+        disturbed[k] = 1;
+        restarted[k] = 1;
+      end
+    end
+    if ($value$plusargs("proc_reset_us=%f", proc_reset_us))
+      for (int k = 0; k < 3; k++) begin
+        disturbed[k] = 1;
+        restarted[k] = 1;
+      end
+    void'($value$plusargs("link_reset_us=%f", link_reset_us));
+    if ($value$plusargs("link_disable=%s", text)) void'($sscanf(text, "%f:%f", link_disable_us, link_disable_length));
+    for (int k = 0; k < 3; k++) decoder.free[k] = disturbed[k];
+  end
 
   // ESTIMATE IN USE AND H STORE ORDER
   // W is ready for a frame when the tracking unit's w_valid rises.
@@ -388,6 +606,8 @@ module tb_top;
             $sformatf("converter %0d: %0d pattern pairs ahead of the file, model run with %0d", k, prefix[k],
                       prefix_given[k]));
 
+    traffic = 1;
+
     // ctrl reset alone in mid-traffic: no symbol may be lost and the settings must read back
     if ($value$plusargs("ctrl_reset_us=%f", ctrl_reset_us))
       fork
@@ -396,6 +616,7 @@ module tb_top;
           logic [31:0] reset_data;
           while ($realtime < ctrl_reset_us * 1.0e6) #(1.0e6);
           host_write(16'h0005, 32'h1);
+          write_event("domain_reset", -1, "0");
           #(5.0e6);
           host_status(reset_status);
           for (int k = 0; k < 3; k++) begin
@@ -416,13 +637,62 @@ module tb_top;
           wait (decoder.cells_good >= link_reset_cells);
           $display("%.1f us: link gear reset after %0d cells", $realtime / 1.0e6, decoder.cells_good);
           host_write(16'h0005, 32'h4);
+          write_event("domain_reset", -1, "2");
+        end
+      join_none
+
+    // DOMAIN RESETS OVER THE HOST PORT
+    // A requested reset lasts 16 ctrl cycles and ends about 19 cycles after
+    // the write, while the next transaction reaches its access at least 56
+    // cycles later at the port's SCK limit. The read and the write therefore
+    // follow the reset as closely as the port allows, and each check prints
+    // its distance from the end.
+    if (proc_reset_us > 0.0)
+      fork
+        begin
+          wait_until(proc_reset_us);
+          host_write(16'h0005, 32'h2);
+          write_event("domain_reset", -1, "1");
+          for (int k = 0; k < 3; k++) cells_before_reset[k] = decoder.sector_cells[k];
+          after_reset(0, -1, 16'h0015, 16'h0010, control[0]);
+        end
+      join_none
+
+    if (link_reset_us > 0.0)
+      fork
+        begin
+          wait_until(link_reset_us);
+          host_write(16'h0005, 32'h4);
+          write_event("domain_reset", -1, "2");
+          after_reset(1, -1, 16'h000A, 16'h0006, 32'h1);
+        end
+      join_none
+
+    // The sector tasks are forked one by one, because a fork inside a loop
+    // does not keep its own copy of the loop index in Verilator.
+    fork
+      sector_events(0);
+      sector_events(1);
+      sector_events(2);
+    join_none
+
+    // link_enable low and back high
+    if (link_disable_us > 0.0)
+      fork
+        begin
+          wait_until(link_disable_us);
+          host_write(16'h0006, 32'h0);
+          write_event("link_disable", -1);
+          wait_until(link_disable_us + link_disable_length);
+          host_write(16'h0006, 32'h1);
+          write_event("link_enable", -1);
         end
       join_none
 
     // traffic until every symbol is in, or the input has long ended
     for (int k = 0; k < 3; k++)
       if (sample_count(k) / 89.6 + 1500.0 > timeout_us) timeout_us = sample_count(k) / 89.6 + 1500.0;
-    while (!decoder.all_done() && $realtime < timeout_us * 1.0e6) begin
+    while (!(decoder.all_done() && free_sectors_done()) && $realtime < timeout_us * 1.0e6) begin
       #(100.0e6);
       $display("%.1f us: symbols %0d/%0d %0d/%0d %0d/%0d", $realtime / 1.0e6,
                decoder.symbols_matched[0] + decoder.symbols_failed[0] + decoder.symbols_incomplete[0],
@@ -437,6 +707,188 @@ module tb_top;
     $finish;
   endtask
 
+  // EVENT HELPERS
+  task automatic sector_events(int k);
+    if (converter_reset_us[k] > 0.0) begin
+      wait_until(converter_reset_us[k]);
+      host_write(16'h0005, 32'(1 << (4 + k)));
+      write_event("domain_reset", k, $sformatf("%0d", 4 + k));
+      // a converter register that the model ignores
+      after_reset(2 + k, k, 16'(16 * (k + 1) + 4), 16'h0008, {2'(k), 1'b0, 8'b0, 13'h014, 8'h00});
+    end
+
+    if (sector_reset_us[k] > 0.0) begin
+      wait_until(sector_reset_us[k]);
+      host_write(16'(16 * (k + 1) + 1), 32'h1);
+      write_event("sector_reset", k);
+      wait_until(sector_reset_us[k] + sector_reset_length[k]);
+      host_write(16'(16 * (k + 1) + 1), 32'h0);
+      write_event("sector_release", k);
+      after_reset(5 + k, k, 16'(16 * (k + 1) + 3), 16'(16 * (k + 1)), control[k]);
+    end
+
+    // A restart after a clock fault ends at a cycle that reset_ctrl's restart
+    // sequence makes known, so one access is placed on the first cycle: a read
+    // of SECTOR_STATUS for converter 0, of CAPTURE_STATUS for converter 1 and a
+    // SECTOR_CONTROL write for converter 2.
+    if (clock_restart[k]) first_cycle_access(k);
+  endtask
+
+  // A sector judged by resume.py is done once the latency limit has passed
+  // since its converter sent the last word of its file.
+  longint file_end_ps [3] = '{-1, -1, -1};
+
+  function automatic bit free_sectors_done();
+    for (int k = 0; k < 3; k++)
+      if (disturbed[k]) begin
+        if (file_end_ps[k] < 0 && sent_count(k) >= sample_count(k)) file_end_ps[k] = longint'($realtime);
+        if (file_end_ps[k] < 0 || $realtime < file_end_ps[k] + (LATENCY_US + 20.0) * 1.0e6) return 0;
+      end
+    return 1;
+  endfunction
+
+  task automatic wait_until(real us);
+    while ($realtime < us * 1.0e6) #(0.1e6);
+  endtask
+
+  // Read one register and write another as soon as the port allows after a
+  // reset of domain d (index of end_cycle) ends. The outcomes follow the busy
+  // rules of the interface note for the distance reached.
+  task automatic after_reset(int d, int sector, logic [15:0] read_address, logic [15:0] write_address,
+                             logic [31:0] write_data);
+    logic [7:0]  read_status, write_status;
+    logic [31:0] read_data, back;
+    longint      read_cycle, write_cycle;
+    string       name;
+    name = d == 0 ? "proc" : d == 1 ? "link gear" : d < 5 ? $sformatf("converter %0d", sector)
+         : $sformatf("sector %0d", sector);
+
+    host_read(read_address, read_status, read_data);
+    read_cycle = access_cycle;
+    read_status[2] = 1'b0;
+    host_write(write_address, write_data);
+    write_cycle = access_cycle;
+    host_status(write_status);
+    wait (end_cycle[d] >= 0);
+    $display("%s reset: read of %04h %0d ctrl cycles and write of %04h %0d cycles after the first cycle out of reset",
+             name, read_address, read_cycle - end_cycle[d], write_address, write_cycle - end_cycle[d]);
+
+    case (d)
+      // proc: CELLS_SENT is cleared, busy until a fresh copy lands
+      0: check((read_status == 8'h01 || read_status == 8'h00) && read_data == 0,
+               $sformatf("proc reset: CELLS_SENT 0 right after it reads %08h, status %02h (busy or zero)", read_data,
+                         read_status));
+      // link gear: LINK_CUTS likewise
+      1: check((read_status == 8'h01 || read_status == 8'h00) && read_data == 0,
+               $sformatf("link gear reset: LINK_CUTS right after it reads %08h, status %02h (busy or zero)", read_data,
+                         read_status));
+      // converter: CAPTURE_STATUS answers once the domains run, not yet aligned, no slip
+      2, 3, 4: check(read_status == 8'h00 && !read_data[31] && read_data[7:0] == 0,
+                     $sformatf("converter %0d reset: CAPTURE_STATUS right after it reads %08h, status %02h", sector,
+                               read_data, read_status));
+      // sector: SECTOR_STATUS busy or answered, never a stale value
+      default: check(read_status == 8'h01 && read_data == 0 || read_status == 8'h00,
+                     $sformatf("sector %0d reset: SECTOR_STATUS right after it reads %08h, status %02h", sector,
+                               read_data, read_status));
+    endcase
+
+    // the write must be taken, proc being out of reset and no transfer in flight
+    // a read of the last global register also reads ahead into 0x0B, which is
+    // unmapped, so only REFUSED tells whether the write was taken
+    host_read(write_address, read_status, back);
+    check(!write_status[2] && (write_address == 16'h0008 || back == write_data),
+          $sformatf("%s reset: write of %08h to %04h right after it taken (status command %02h, reads %08h)", name,
+                    write_data, write_address, write_status, back));
+  endtask
+
+  // Forecast of the first cycle with converter k's and sector k's holds low,
+  // from reset_ctrl's restart sequence: 4,480 cycles in C_WAIT, then five
+  // steps of 9 cycles, and the holds fall one cycle after C_RUN.
+  function automatic longint restart_end(int k, int state, int timer);
+    if (state == 1) return ctrl_cycle + (4480 - timer) + 1 + 46;
+    if (state >= 2 && state <= 6) return ctrl_cycle - timer + 9 * (6 - state) + 10;
+    return -1;
+  endfunction
+
+  bit          first_access_done [3] = '{0, 0, 0};
+
+  // With GEAR_CHECK (run.sh defines it when reset_ctrl has that state) the
+  // restart ends after two gear clock toggles, at no cycle known in advance.
+  // The holds fall three ctrl cycles after the second toggle enters its
+  // synchronizer, which is just the lead that the host port needs, so SCK
+  // rises in that cycle.
+`ifdef GEAR_CHECK
+  for (genvar k = 0; k < 3; k++) begin : g_gear_fire
+    assign gear_fire[k] = dut.reset_control.g_converter[k].state == 7 && dut.reset_control.g_converter[k].gear_seen
+                          && dut.reset_control.g_converter[k].sync_gear_toggle.stage_meta
+                             != dut.reset_control.g_converter[k].gear_toggle_sync;
+  end
+`else
+  assign gear_fire = '0;
+`endif
+  logic [3:0]  restart_state [3];
+  logic [12:0] restart_timer [3];
+
+  for (genvar k = 0; k < 3; k++) begin : g_restart
+    assign restart_state[k] = 4'(dut.reset_control.g_converter[k].state);
+    assign restart_timer[k] = 13'(dut.reset_control.g_converter[k].timer);
+  end
+
+  task automatic first_cycle_access(int k);
+    longint      target;
+    int          state, timer;
+    logic [7:0]  status_byte, write_status;
+    logic [31:0] value;
+    string       what;
+
+    // wait for the clock's return, then until the restart is 600 cycles from its steps
+    forever begin
+      @(posedge ref_clk);
+      #(1000);
+      state = int'(restart_state[k]);
+      timer = int'(restart_timer[k]);
+      if (window_from[k] >= 0 && $realtime > window_from[k] && state == 1 && timer >= 4480 - 600) break;
+    end
+    target = restart_end(k, state, timer);
+`ifdef GEAR_CHECK
+    target = -1;
+`endif
+    $display("%.3f us: converter %0d restart forecast to end in ctrl cycle %0d, now %0d", $realtime / 1.0e6, k, target,
+             ctrl_cycle);
+    host_status(write_status);
+
+    case (k)
+      0: begin
+        raise_gear = k;
+        host_read(16'h0013, status_byte, value, target < 0 ? -2 : target - 3);
+        what = $sformatf("SECTOR_STATUS 0 reads %08h, status %02h (busy)", value, status_byte);
+        check(status_byte == 8'h01 && value == 0 && access_cycle == end_cycle[5] && (target < 0 || end_cycle[5] == target),
+              $sformatf("converter 0 restart: read in cycle %0d, first cycle out of reset %0d (forecast %0d): %s",
+                        access_cycle, end_cycle[5], target, what));
+      end
+      1: begin
+        raise_gear = k;
+        host_read(16'h0024, status_byte, value, target < 0 ? -2 : target - 3);
+        what = $sformatf("CAPTURE_STATUS 1 reads %08h, status %02h (answers, not aligned)", value, status_byte);
+        check(status_byte == 8'h00 && !value[31] && access_cycle == end_cycle[3] && (target < 0 || end_cycle[3] == target),
+              $sformatf("converter 1 restart: read in cycle %0d, first cycle out of reset %0d (forecast %0d): %s",
+                        access_cycle, end_cycle[3], target, what));
+      end
+      default: begin
+        longint write_cycle;
+        raise_gear = k;
+        host_write(16'h0030, control[2], target < 0 ? -2 : target - 3);
+        write_cycle = access_cycle;
+        host_status(write_status);
+        host_read(16'h0030, status_byte, value);
+        check(write_status == 8'h00 && value == control[2] && write_cycle == end_cycle[7] && (target < 0 || end_cycle[7] == target),
+              $sformatf("converter 2 restart: SECTOR_CONTROL 2 written in cycle %0d, first cycle out of reset %0d (forecast %0d), status command %02h, reads %08h",
+                        write_cycle, end_cycle[7], target, write_status, value));
+      end
+    endcase
+    first_access_done[k] = 1;
+  endtask
+
   // FINAL CHECKS
   task automatic finish_checks();
     real worst, value;
@@ -444,32 +896,57 @@ module tb_top;
 
     // symbols
     decoder.close_all();
+    $display("RATE symbols=%0d bins=%0d first_us=%.3f last_us=%.3f gbps=%.4f", decoder.complete_symbols,
+             1344 * decoder.complete_symbols, decoder.first_complete_ps / 1.0e6, decoder.last_complete_ps / 1.0e6,
+             decoder.last_complete_ps > decoder.first_complete_ps
+             ? 48.0 * 1344 * decoder.complete_symbols / ((decoder.last_complete_ps - decoder.first_complete_ps) / 1.0e3)
+             : 0.0);
     for (int k = 0; k < 3; k++) begin
       check(decoder.expected_symbols[k] > 0, $sformatf("sector %0d: %0d symbols expected", k,
                                                       decoder.expected_symbols[k]));
+      if (disturbed[k]) begin
+        $display("sector %0d: disturbed, %0d good cells received, judged by resume.py", k, decoder.sector_cells[k]);
+        continue;
+      end
       check(decoder.symbols_failed[k] == 0
             && decoder.symbols_matched[k] + decoder.symbols_incomplete[k] == decoder.expected_symbols[k]
-            && (link_reset_cells > 0 || decoder.symbols_incomplete[k] == 0),
+            && (link_reset_cells > 0 || link_reset_us > 0.0 || link_disable_us > 0.0
+                || decoder.symbols_incomplete[k] == 0),
             $sformatf("sector %0d: %0d of %0d symbols bit for bit, %0d failed, %0d incomplete", k,
                       decoder.symbols_matched[k], decoder.expected_symbols[k], decoder.symbols_failed[k],
                       decoder.symbols_incomplete[k]));
     end
-    check(decoder.duplicate_cells == 0 && decoder.cells_unexpected == 0 && decoder.unknown_groups == 0
-          && decoder.cells_bad <= (link_reset_cells > 0 ? 1 : 0),
+    // A link gear or proc reset may cut the cell on the wire. After a link gear
+    // reset the decoder parses the two alignment groups that make its new lock
+    // at the old phase, and they count as unknown.
+    check(decoder.duplicate_cells == 0 && decoder.cells_unexpected == 0
+          && decoder.unknown_groups <= (link_reset_us > 0.0 ? 2 : 0)
+          && decoder.cells_bad <= (link_reset_cells > 0 || link_reset_us > 0.0 || proc_reset_us > 0.0 ? 1 : 0),
           $sformatf("link: %0d good cells, %0d bad, %0d repeated or out of order, %0d unexpected, %0d unknown groups",
                     decoder.cells_good, decoder.cells_bad, decoder.duplicate_cells, decoder.cells_unexpected,
                     decoder.unknown_groups));
-    check(decoder.locks == (link_reset_cells > 0 ? 2 : 1), $sformatf("link aligned %0d times", decoder.locks));
+    check(decoder.locks == (link_reset_cells > 0 || link_reset_us > 0.0 ? 2 : 1),
+          $sformatf("link aligned %0d times", decoder.locks));
 
-    // capture
-    for (int k = 0; k < 3; k++)
-      check(capture_errors[k] == 0 && pattern_requests(k) == 1,
-            $sformatf("converter %0d: %0d pairs captured, %0d wrong, %0d pattern requests", k, capture_words[k],
-                      capture_errors[k], pattern_requests(k)));
+    // capture: one pattern request at power-up and one per retraining that a fault causes
+    for (int k = 0; k < 3; k++) begin
+      check(capture_errors[k] == 0 && pattern_requests(k) == 1 + restarts_due[k]
+            && capture_resyncs[k] == restarts_due[k],
+            $sformatf("converter %0d: %0d pairs captured, %0d wrong, %0d pattern requests (%0d due), %0d restarts followed, %0d pairs inside the fault window wrong, %0d file pairs skipped",
+                      k, capture_words[k], capture_errors[k], pattern_requests(k), 1 + restarts_due[k],
+                      capture_resyncs[k], capture_excused[k], capture_lost[k]));
+      if (clock_restart[k]) begin
+        check(end_ps[5 + k] > window_from[k],
+              $sformatf("converter %0d: sector %0d held in reset after the clock fault at %.1f us and released at %.1f us",
+                        k, k, window_from[k] / 1.0e6, end_ps[5 + k] / 1.0e6));
+        check(first_access_done[k], $sformatf("converter %0d: access in the first cycle after the restart made", k));
+      end
+    end
 
     // R1: T2's last sample at the pins to W ready, per frame
     for (int k = 0; k < 3; k++) begin
       int missing;
+      if (disturbed[k]) continue;
       missing = 0;
       worst = 0.0;
       for (int f = 0; f < t2_count[k]; f++) begin
@@ -499,6 +976,7 @@ module tb_top;
       for (int k = 0; k < 3; k++) begin
         string line;
         line = "";
+        if (disturbed[k]) continue;
         for (int s = 0; s < decoder.expected_symbols[k]; s++) begin
           if (decoder.symbol_done_ps[k][s] <= 0) begin
             missing++;
@@ -516,9 +994,11 @@ module tb_top;
         end
         $display("sector %0d latency per symbol, us:%s", k, line);
       end
-      check(received > 0 && missing == 0 && worst <= LATENCY_US,
-            $sformatf("latency: last sample at the pins to last bin on the link, worst %.1f us (sector %0d symbol %0d) over %0d symbols, %0d not received (limit %.1f us)",
-                      worst, worst_sector, worst_symbol, received, missing, LATENCY_US));
+      // where the link may drop cells, a symbol that lost its last cell has no time
+      if (!(disturbed[0] && disturbed[1] && disturbed[2]))
+        check(received > 0 && (missing == 0 || decoder.allow_gaps) && worst <= LATENCY_US,
+              $sformatf("latency: last sample at the pins to last bin on the link, worst %.1f us (sector %0d symbol %0d) over %0d symbols, %0d not received (limit %.1f us)",
+                        worst, worst_sector, worst_symbol, received, missing, LATENCY_US));
     end
 
     // H store port of the interface
@@ -534,6 +1014,22 @@ module tb_top;
 
     // R9 and drops, over the host port
     host_read(16'h0007, status, data);
+    if (link_disable_us > 0.0) begin
+      int lost;
+      lost = 0;
+      for (int k = 0; k < 3; k++) lost += 28 * decoder.expected_symbols[k] - decoder.sector_cells[k];
+      check(status == 8'h00 && data[31:16] == lost && lost > 0 && decoder.cells_bad == 0,
+            $sformatf("link_enable low: %0d cells expected and not received, %0d counted as dropped, %0d symbols absent, %0d cut",
+                      lost, data[31:16], decoder.symbols_absent, decoder.cells_bad));
+      data[31:16] = '0;
+    end
+    if (link_reset_us > 0.0) begin
+      check(status == 8'h00 && data[31:16] >= decoder.missing_cells + 28 * decoder.symbols_absent
+            && data[31:16] <= decoder.missing_cells + 28 * decoder.symbols_absent + 2,
+            $sformatf("R3: after a link gear reset, %0d cells missing from symbols that arrived in part, %0d symbols absent, %0d counted as dropped",
+                      decoder.missing_cells, decoder.symbols_absent, data[31:16]));
+      data[31:16] = '0;
+    end
     if (link_reset_cells > 0) begin
       check(status == 8'h00 && data[31:16] >= decoder.missing_cells && data[31:16] <= decoder.missing_cells + 2,
             $sformatf("R3: after a link gear reset, %0d cells missing from symbols that arrived in part, %0d counted as dropped, %0d symbols absent",
@@ -542,13 +1038,33 @@ module tb_top;
     end
     check(status == 8'h00 && data == 32'h0, $sformatf("R9: LINK_STATUS %08h (link drops, format drops), status %02h",
                                                       data, status));
+    // A sector that was reset or retrained may drop an open cell and samples.
     for (int k = 0; k < 3; k++) begin
+      string note;
+      note = restarted[k] ? " (drops allowed)" : "";
       host_read(16'(16 * (k + 1) + 3), status, data);
-      check(status == 8'h00 && data[15:0] == 16'h0,
-            $sformatf("R9 sector %0d: SECTOR_STATUS %08h, status %02h", k, data, status));
+      check(status == 8'h00 && (restarted[k] || data[15:0] == 16'h0),
+            $sformatf("R9 sector %0d: SECTOR_STATUS %08h, status %02h%s", k, data, status, note));
       host_read(16'(16 * (k + 1) + 2), status, data);
-      check(status == 8'h00 && data[15:0] == 16'h0,
-            $sformatf("sector %0d: SAMPLE_DROPS %08h, status %02h", k, data, status));
+      check(status == 8'h00 && (restarted[k] || data[15:0] == 16'h0),
+            $sformatf("sector %0d: SAMPLE_DROPS %08h, status %02h%s", k, data, status, note));
+    end
+
+    // CELLS_SENT against the cells the decoder took, since the proc reset if
+    // there was one. A link gear reset may count up to 2 received cells as dropped.
+    for (int k = 0; k < 3; k++) begin
+      int seen;
+      seen = decoder.sector_cells[k] - cells_before_reset[k];
+      host_read(16'(16 * (k + 1) + 5), status, data);
+      check(status == 8'h00 && data <= seen && data + (link_reset_us > 0.0 || link_reset_cells > 0 ? 2 : 0) >= seen,
+            $sformatf("sector %0d: CELLS_SENT %0d, status %02h, %0d good cells received", k, data, status, seen));
+    end
+
+    // LINK_CUTS against the cut cells seen, where no link gear reset cleared it
+    if (link_reset_us == 0.0 && link_reset_cells == 0) begin
+      host_read(16'h000A, status, data);
+      check(status == 8'h00 && data[15:0] == decoder.cells_bad,
+            $sformatf("LINK_CUTS %0d, status %02h, %0d cells with a bad CRC", data[15:0], status, decoder.cells_bad));
     end
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -219,6 +219,24 @@ def test_incomplete_in_last_segment_fails(scenario, tmp_path, capsys):
     assert any(line.startswith("FAIL:") and "segment 1" in line and "1296 of 1344" in line for line in lines)
 
 
+def test_clock_return_is_the_reference(scenario, tmp_path, capsys):
+    # The sequencer's reset_end comes about 100 us after the clock returns;
+    # the bound runs from the return.
+    release = scenario["resets"][1]
+    events = scenario["events"] + [(release - 1_000_000, "reset_end", SECTOR, "converter")]
+    code, lines = check(write(tmp_path, scenario, events=events), capsys)
+    assert code == 0, lines
+    assert "after clock_start, bound 2 frames" in lines[2]
+
+
+def test_lane_slip_needs_no_resume(scenario, tmp_path, capsys):
+    release = scenario["resets"][1]
+    events = [(release - 1_000_000, "lane_slip", SECTOR, "2")]
+    code, lines = check(write(tmp_path, scenario, events=events), capsys)
+    assert code == 0, lines
+    assert "is not detected by the capture" in lines[2]
+
+
 def test_slow_resume_fails(scenario, tmp_path, capsys):
     frame_ps = (scenario["case"]["sectors"][SECTOR]["n"] + 2) * air.NSYM * PAIR_PS
     events = [(ps - (int(frame_ps) if name == "clock_start" else 0), name, sector, detail)
