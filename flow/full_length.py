@@ -7,6 +7,9 @@ LATENCY_US = 457.0
 ESTIMATE_US = 2 * SYMBOL_US
 SYMBOL_GBPS = 1.69
 LINK_GBPS = 2.69
+# The link carries 1.69 Gb/s while data symbols arrive and nothing during the
+# two training symbols, so a run of whole frames averages N / (N + 2) of it.
+DATA_SYMBOLS = 46
 SECTORS = 3
 MIN_FRAMES = 2
 
@@ -24,7 +27,9 @@ def main():
     parser = argparse.ArgumentParser(description="Summary of the full-length run of the top-level bench.")
     parser.add_argument("log", help="sim.log of the case")
     parser.add_argument("--bench-status", type=int, required=True, help="exit status of tb/top/run.sh")
+    parser.add_argument("--data-symbols", type=int, default=DATA_SYMBOLS, help="N of the case")
     args = parser.parse_args()
+    floor = SYMBOL_GBPS * args.data_symbols / (args.data_symbols + 2)
 
     try:
         with open(args.log, errors="replace") as handle:
@@ -52,12 +57,13 @@ def main():
     else:
         symbols, bins, first, last, gbps = rates[0].groups()
         first, last, gbps = float(first), float(last), float(gbps)
-        ok = int(symbols) > 0 and last > first and SYMBOL_GBPS <= gbps <= LINK_GBPS
-        out.append("output rate %.3f Gb/s against %.2f Gb/s of symbols on the link's %.2f Gb/s (%s symbols, %s bins, "
-                   "%.1f to %.1f us)%s" % (gbps, SYMBOL_GBPS, LINK_GBPS, symbols, bins, first, last,
-                                           "" if ok else " FAIL"))
+        ok = int(symbols) > 0 and last > first and floor <= gbps <= LINK_GBPS
+        out.append("output rate %.3f Gb/s against %.2f Gb/s of symbols (%.3f Gb/s over frames of %d data and 2 "
+                   "training symbols) on the link's %.2f Gb/s (%s symbols, %s bins, %.1f to %.1f us)%s"
+                   % (gbps, SYMBOL_GBPS, floor, args.data_symbols, LINK_GBPS, symbols, bins, first, last,
+                      "" if ok else " FAIL"))
         if not ok:
-            problems.append("output rate %.3f Gb/s outside %.2f to %.2f" % (gbps, SYMBOL_GBPS, LINK_GBPS))
+            problems.append("output rate %.3f Gb/s outside %.3f to %.2f" % (gbps, floor, LINK_GBPS))
 
     # CELLS DROPPED
     links = parsed(r"^(PASS|FAIL): R9: ", R9_LINK, "R9 link")

@@ -99,10 +99,11 @@ the boundary wrong, because realignment always goes through training.
 The monitor watches the clocks only, and nothing checks the lane data once
 the unit is aligned. A data lane that slips by a bit on its own (for example
 through a converter fault) is therefore not detected. The sector equalizes
-the wrong samples, usually loses its frame lock, and stays wrong until the
-converter is retrained by a converter domain reset from the host or by a
-clock loss. Bit errors on a lane pass into the samples in the same way and
-need no retraining.
+the wrong samples and usually loses its frame lock. A retraining does not
+bring it back, because the four lanes share one word offset: the pattern
+never matches on every lane, the unit keeps retraining, and the sector
+delivers nothing until the lane is back in step with the others. Bit errors
+on a lane pass into the samples in the same way and need no retraining.
 
 Resets
 ^^^^^^

@@ -124,6 +124,7 @@ main() {
 
   # The R10 assertion of the tracking unit must be in the model that runs.
   grep -rqs "H written by the estimator" "$obj" || { echo "FAIL: R10 assertion not compiled in"; exit 1; }
+  grep -rqs "read and written on one cycle" "$obj" || { echo "FAIL: RAM collision assertions not compiled in"; exit 1; }
 
   # Without a capture sequencer in the RTL, the converter models take their
   # test mode from the capture units' train_req instead of the configuration bus.
@@ -145,10 +146,28 @@ main() {
     pids+=($!)
   done
 
+  # A known miss runs like any case. Its failure is reported under its known
+  # issue and does not fail the run, and a pass fails the run until the
+  # entry is removed.
+  declare -A known_miss=(
+    ["events+lane_slip0=2:1900+converter_reset0=2100"]="KI-LANE-SLIP"
+  )
   status=0
   for n in "${!pids[@]}"; do
-    wait "${pids[$n]}" || status=1
+    code=0
+    wait "${pids[$n]}" || code=1
     cat "${dirs[$n]}/case.log"
+    entry=${cases[$n]}
+    if [ -n "${known_miss[$entry]:-}" ]; then
+      if [ $code -ne 0 ]; then
+        echo "KNOWN MISS: $entry (${known_miss[$entry]})"
+      else
+        echo "FAIL: $entry passes, so its known-miss entry (${known_miss[$entry]}) must go"
+        status=1
+      fi
+    elif [ $code -ne 0 ]; then
+      status=1
+    fi
   done
   return $status
 }

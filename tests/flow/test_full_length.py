@@ -31,7 +31,7 @@ def parse(tmp_path, status=0, **changes):
 def test_full_length_passes(tmp_path):
     result = parse(tmp_path)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "output rate 1.694 Gb/s against 1.69 Gb/s of symbols on the link's 2.69 Gb/s" in result.stdout
+    assert "output rate 1.694 Gb/s against 1.69 Gb/s of symbols (1.620 Gb/s over frames of 46 data" in result.stdout
     assert "worst latency 174.6 us against 457 us" in result.stdout
     assert "sector 2: estimate in use 213.1 us after T2 against 228.6 us, 3 frames" in result.stdout
     assert result.stdout.rstrip().endswith("FULL LENGTH: PASS")
@@ -40,7 +40,7 @@ def test_full_length_passes(tmp_path):
 @pytest.mark.parametrize("changes, message", [
     (dict(rate=None), "expected one RATE line, found 0"),
     (dict(rate="RATE symbols=1242 bins=? gbps=1.7"), "unparsed rate line"),
-    (dict(rate=LINES["rate"].replace("gbps=1.694", "gbps=1.650")), "output rate 1.650 Gb/s outside"),
+    (dict(rate=LINES["rate"].replace("gbps=1.694", "gbps=1.600")), "output rate 1.600 Gb/s outside"),
     (dict(rate=LINES["rate"].replace("gbps=1.694", "gbps=2.950")), "output rate 2.950 Gb/s outside"),
     (dict(r9="FAIL: R9: LINK_STATUS 00030000 (link drops, format drops), status 00"), "cells dropped (R9)"),
     (dict(r9_1="FAIL: R9 sector 1: SECTOR_STATUS c0000002, status 00"), "cells dropped (R9)"),
