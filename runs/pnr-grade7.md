@@ -37,3 +37,31 @@ Not checked: a run constrained at 89.6 MHz (which needs the proc PLL
 setting and the constraints of a grade 7 variant), and other seeds. Seed 1
 of 598eb1c at grade 7 was stopped after 3,105 s of routing with about 420
 arcs still unrouted, and gave no figure.
+
+## The grade 8 netlist at 89.6 MHz (5d04814)
+
+The netlist of 5d04814 (synthesis key `f7e1ce232960aecb`, the netlist of
+the twelfth grade 8 round) was placed and routed for speed grade 7 with
+`proc_clk` constrained at 89.6 MHz and every other constraint of
+`constraints/darter.lpf` unchanged, seeds 1 and 2 (`flow/pnr.sh` with a copy
+of the constraints file outside the checkout, HeAP, router1, no allow-fail
+option). The processing PLL still makes 112 MHz in this netlist, so this is
+a timing trial of the grade 7 clock and not a grade 7 image.
+
+| Clock | Target (MHz) | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|
+| `proc_clk` | 89.61 | 99.80 | 105.75 |
+| `link_gear_clk` | 134.41 | 181.69 | 150.40 |
+| `gear_clk[0..2]` | 134.41 | 198.61 to 221.53 | 201.05 to 220.60 |
+| `adc0..2_fco` | 89.61 | 131.58 to 160.28 | 139.90 to 153.28 |
+| `ref_clk` | 44.80 | 132.15 | 127.99 |
+
+Both seeds meet every clock with no hold violation, and both bitstreams
+packed (2,877 and 3,315 s). The worst `proc_clk` paths are an engine's
+`bin_index` into the shared used-index logic (seed 1, 10.02 ns, 8.21 ns
+routing) and the estimator frame logic's `in1` register (seed 2, 9.46 ns).
+At 89.6 MHz the training estimate is still late (KI-R1-GRADE7), so the
+clock alone does not make a grade 7 image.
+
+Placement pictures: `pnr-full-5d04814-anchor-heap-grade7-89-s1-units.png`,
+`-s2-units.png`.
