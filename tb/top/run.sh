@@ -87,7 +87,8 @@ main() {
   cases=("$@")
   # The fault cases come first, because they run longest.
   [ ${#cases[@]} -gt 0 ] || cases=(
-    events+proc_reset_us=1900 events+link_reset_us=1900 events+converter_reset1=1900 events+sector_reset2=1900:20
+    events+proc_reset_us=1900 events+link_reset_us=1900 events+converter_reset0=1900 events+converter_reset1=1900
+    events+converter_reset2=1900 events+sector_reset2=1900:20
     events+clock_stop0=1900:30 events+clock_stop1=2200:45 events+clock_stop2=2500:20 events+dco_stop0=1900:30
     events+dco_skip1=1900 events+lane_errors2=1:1900:200 events+lane_slip0=2:1900
     events+lane_slip0=2:1900+converter_reset0=2100
