@@ -113,6 +113,15 @@ chain. The share of bins more than 1 dB worse in fixed point rose from about
 after its area pass (about -55 dB from float instead of -58 dB); the pooled
 figures are unchanged within their spreads.
 
+## Release check
+
+The two main runs were repeated at 9f1453d (chain digest `063fc01f1ba0`),
+after `model/chain.py` gained its entry from the decimator output. Both
+printed the figures of the table above to the last digit: Ped B fixed
+-17.61 dB, float -17.55 dB, fixed - float -0.063 dB, and Veh A fixed
+-17.71 dB, float -17.64 dB, fixed - float -0.074 dB (200 seeds each, 288 and
+291 s).
+
 ## Doppler and the tracking
 
 The first runs used 4 Hz Doppler, and under it the error grew through the
