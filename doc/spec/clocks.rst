@@ -539,3 +539,65 @@ the destination domain. The write and the pointer update are on the same
 source edge, and an entry is read only after its pointer has passed the
 synchronizer, at least one destination period later. The arrivals do not
 include the setup time of the capture register.
+
+The release run of e5d6c7d, committed seed 1, bounds every group
+(``flow/crossing_delays.py`` on the routed seed). The worst arrival and skew
+of each mechanism over its groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mechanism
+     - Groups
+     - Worst arrival (ns)
+     - Worst skew (ns)
+     - Least margin to its bound (ns)
+   * - ``cdc_fifo`` pointer or clear flag
+     - 28
+     - 1.66
+     - 0.72
+     - 6.01
+   * - ``cdc_fifo`` RAM read
+     - 7
+     - 5.55 (sample FIFO into ``proc_clk``)
+     - -
+     - 3.38
+   * - ``cdc_handshake`` word
+     - 15
+     - 2.13
+     - 1.09
+     - 15.73
+   * - ``cdc_handshake`` request and acknowledge
+     - 31
+     - 1.86
+     - -
+     - 6.07
+   * - ``cdc_sync``
+     - 24
+     - 2.35
+     - -
+     - 6.26
+   * - ``reset_sync`` asynchronous set
+     - 16
+     - 5.57 (power-on reset into the gear clock of converter 1)
+     - -
+     - 2.01
+   * - DDR input and gearing
+     - 29
+     - inside the I/O cell
+     - -
+     - -
+   * - allowed (``flow/crossings_allowed.txt``)
+     - 22
+     - reasoned
+     - -
+     - -
+
+nextpnr reports 36 clock pairs with cross-domain paths in that run. In 26 of
+them the worst path is a listed crossing and in one a path to an output pad
+(``host_irq_n``). The other nine are multiplier paths of KI-DSP-CLOCK: every
+word clock to every other word clock that shares a DSP block with it (four
+pairs, with no real crossing between them), each word clock to ``proc_clk``
+and ``proc_clk`` to each word clock (3.3 to 4.5 ns). The real crossings
+between a word clock and ``proc_clk`` are the sample FIFOs and their
+pointers, bounded in the table above.
