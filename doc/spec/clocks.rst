@@ -593,11 +593,11 @@ of each mechanism over its groups are:
      - -
      - -
 
-nextpnr reports 36 clock pairs with cross-domain paths in that run. In 26 of
+nextpnr reports 36 clock pairs with cross-domain paths in that run. In 25 of
 them the worst path is a listed crossing and in one a path to an output pad
-(``host_irq_n``). The other nine are multiplier paths of KI-DSP-CLOCK: every
-word clock to every other word clock that shares a DSP block with it (four
-pairs, with no real crossing between them), each word clock to ``proc_clk``
-and ``proc_clk`` to each word clock (3.3 to 4.5 ns). The real crossings
+(``host_irq_n``). The other ten are multiplier paths of KI-DSP-CLOCK: the
+word clocks of converters 0 and 1 and of converters 1 and 2 in both
+directions (four pairs, with no real crossing between them), each word clock
+to ``proc_clk`` and ``proc_clk`` to each word clock (3.3 to 4.5 ns). The real crossings
 between a word clock and ``proc_clk`` are the sample FIFOs and their
 pointers, bounded in the table above.
