@@ -2,8 +2,9 @@ Sizes and margins
 -----------------
 
 Every steady-state schedule fits 80% of a symbol period at 89.6 MHz, which is
-8,192 of 10,240 cycles, so the same RTL can later run its processing clock at
-89.6 MHz for grade 7. At 112 MHz a symbol period is 12,800 cycles.
+8,192 of 10,240 cycles. At 112 MHz a symbol period is 12,800 cycles. The
+processing clock of the grade 7 image is chosen in the last part of this
+section.
 
 Symbol period and rates
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -184,11 +185,10 @@ sectors in step at 112 MHz.
      - 213.1 us
 
 A first data symbol of a frame takes 161 to 175 us, because it waits for W,
-and later data symbols 127 to 139 us. Counting cycles, the estimate path is
-the engine wait and drain (up to 8,237 cycles), the estimator's T2 job
-(10,364 cycles) and the tracking unit's inversion (about 6,200 cycles at 4
-cycles per bin). At 89.6 MHz the same counts give about 279 us, which misses
-the deadline. That is grade-7 work.
+and later data symbols 127 to 139 us. Counted in cycles from T2's last
+sample, the estimate path takes at most 25,212 cycles (225.1 us at 112 MHz,
+98.5% of the deadline), and it misses the deadline at any processing clock
+below 110.3 MHz. The grade 7 section below counts it term by term.
 
 Link capacity
 ^^^^^^^^^^^^^
@@ -197,3 +197,545 @@ A cell carries 48 bins in 50 words with its header and CRC, and takes 10
 groups of 240 bits. With the three sectors in step the link is 65.8% busy,
 and 92.1% with the later noise-variance field. The link section derives the
 cell format and the alignment overhead.
+
+Grade 7 processing clock
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grade 7 image keeps the pinout and every pin-rate clock (bit clocks and
+the link at 268.8 MHz, gear clocks at 134.4 MHz, word clocks at 89.6 MHz),
+so only ``proc_clk`` can move. The grade 7 trials of the grade 8 netlist
+(``runs/pnr-grade7.md``) met every pin-rate clock and reached 95.86 to
+105.75 MHz on ``proc_clk``. We therefore looked for the clock between about
+85 and 112 MHz at which the schedules, the buffers and both latency bounds
+hold with the fewest changes to the design. Everything below is arithmetic
+on the figures of the unit sections. No bench or place-and-route run was
+made for it.
+
+PLL settings
+""""""""""""
+
+The processing PLL divides the 44.8 MHz reference by CLKI_DIV and feeds back
+from CLKOP, so ``proc_clk`` is 44.8 MHz x CLKFB_DIV / CLKI_DIV and the VCO
+runs at ``proc_clk`` x CLKOP_DIV. The repository documents give the settings
+but not the device ranges, so we took the ranges from the installed tools.
+The Trellis PLL calculator ``ecppll`` (1.4) accepts an input of 8 to
+400 MHz, a phase detector of 3.125 to 400 MHz and a VCO of 400 to 800 MHz,
+and nextpnr-ecp5 0.11.1 reports a VCO outside 400 to 800 MHz as out of its
+legal range. The phase-detector floor limits CLKI_DIV to 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CLKI_DIV
+     - Phase detector (MHz)
+     - Clocks from 85 to 112 MHz (CLKFB_DIV)
+   * - 1
+     - 44.8
+     - 89.6 (2)
+   * - 2
+     - 22.4
+     - 89.6 (4), 112 (5)
+   * - 3
+     - 14.93
+     - 89.6 (6), 104.53 (7)
+   * - 4
+     - 11.2
+     - 89.6 (8), 100.8 (9), 112 (10)
+   * - 5
+     - 8.96
+     - 89.6 (10), 98.56 (11), 107.52 (12)
+   * - 6
+     - 7.47
+     - 89.6 (12), 97.07 (13), 104.53 (14), 112 (15)
+   * - 7
+     - 6.4
+     - 89.6 (14), 96.0 (15), 102.4 (16), 108.8 (17)
+   * - 8
+     - 5.6
+     - 89.6 (16), 95.2 (17), 100.8 (18), 106.4 (19), 112 (20)
+   * - 9
+     - 4.98
+     - 89.6 (18), 94.58 (19), 99.56 (20), 104.53 (21), 109.51 (22)
+   * - 10
+     - 4.48
+     - 85.12 (19), 89.6 (20), 94.08 (21), 98.56 (22), 103.04 (23),
+       107.52 (24), 112 (25)
+   * - 11
+     - 4.07
+     - 85.53 (21), 89.6 (22), 93.67 (23), 97.75 (24), 101.82 (25),
+       105.89 (26), 109.96 (27)
+   * - 12
+     - 3.73
+     - 85.87 (23), 89.6 (24), 93.33 (25), 97.07 (26), 100.8 (27),
+       104.53 (28), 108.27 (29), 112 (30)
+   * - 13
+     - 3.45
+     - 86.15 (25), 89.6 (26), 93.05 (27), 96.49 (28), 99.94 (29),
+       103.38 (30), 106.83 (31), 110.28 (32)
+   * - 14
+     - 3.2
+     - 86.4 (27), 89.6 (28), 92.8 (29), 96.0 (30), 99.2 (31), 102.4 (32),
+       105.6 (33), 108.8 (34), 112 (35)
+
+CLKOP_DIV can be 5 to 9 below 88.9 MHz, 5 to 8 up to 99.94 MHz and 4 to 7
+from 100.8 MHz. We prefer a phase detector of 11.2 MHz or more, nearer the
+22.4 and 44.8 MHz of the two PLLs now, because a lower one raises the
+feedback ratio and with it the output jitter. We compared four candidates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``proc_clk`` (MHz)
+     - CLKI_DIV
+     - CLKFB_DIV
+     - CLKOP_DIV
+     - Phase detector (MHz)
+     - VCO (MHz)
+     - Why it is a candidate
+   * - 89.6
+     - 2
+     - 4
+     - 5
+     - 22.4
+     - 448
+     - the clock that review row R4 sized the schedules for
+   * - 96.0
+     - 7
+     - 15
+     - 6
+     - 6.4
+     - 576
+     - at the lowest trial figure (95.86 MHz)
+   * - 100.8
+     - 4
+     - 9
+     - 6
+     - 11.2
+     - 604.8
+     - between the trial figures
+   * - 104.53
+     - 3
+     - 7
+     - 6
+     - 14.93
+     - 627.2
+     - the highest clock with a phase detector of 11.2 MHz or more below
+       the best trial figure (105.75 MHz)
+
+CLKOP_CPHASE is CLKOP_DIV - 1 in every row, as in both PLLs now. The 112 MHz
+of grade 8 is carried along in the tables below for comparison.
+
+Unit schedules
+""""""""""""""
+
+A symbol period of 114.29 us is P = 114.29 us x ``proc_clk`` cycles, and
+review row R4 keeps every steady-state schedule within 80% of P.
+The unit figures are those of the tables above. The tracking unit is paced
+by the link when the three sectors are in step. Their cells then keep the
+link busy for 75.2 us per symbol period (Output link framer, Link budget),
+while a main pass at four cycles per bin takes 6,288 cycles, which is
+shorter than 75.2 us at any clock above 83.6 MHz. The paced unit therefore
+needs its 928 cycles of pilot pass and fit plus 75.2 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles per symbol period
+     - 89.6 MHz
+     - 96.0 MHz
+     - 100.8 MHz
+     - 104.53 MHz
+     - 112 MHz
+   * - Period P
+     - 10,240
+     - 10,971
+     - 11,520
+     - 11,947
+     - 12,800
+   * - 80% of P
+     - 8,192
+     - 8,777
+     - 9,216
+     - 9,557
+     - 10,240
+   * - Timing unit, 2,560 x 3 + 174
+     - 7,854 (76.7%)
+     - 7,854 (71.6%)
+     - 7,854 (68.2%)
+     - 7,854 (65.7%)
+     - 7,854 (61.4%)
+   * - Transform engine, 3 x 2,048 + 1
+     - 6,145 (60.0%)
+     - 6,145 (56.0%)
+     - 6,145 (53.3%)
+     - 6,145 (51.4%)
+     - 6,145 (48.0%)
+   * - Tracking unit alone, 928 for pilot pass and fit, 6,288 for the main
+       pass
+     - 7,216 (70.5%)
+     - 7,216 (65.8%)
+     - 7,216 (62.6%)
+     - 7,216 (60.4%)
+     - 7,216 (56.4%)
+   * - Tracking unit paced by the link, 928 + 75.2 us
+     - 7,666 (74.9%)
+     - 8,147 (74.3%)
+     - 8,508 (73.9%)
+     - 8,789 (73.6%)
+     - 9,350 (73.0%)
+   * - Least margin to 80% of P
+     - 338 (timing unit)
+     - 630 (paced tracking)
+     - 708 (paced tracking)
+     - 768 (paced tracking)
+     - 890 (paced tracking)
+
+A converter 5 ppm fast adds 0.013 samples per period, which is 0.04 cycles
+in the timing unit, so no row moves. The estimator works once per frame and
+is bounded by the estimate deadline and its LS buffer below. The link's
+front end takes one word per ``proc_clk`` cycle and its back end 56 Mwords/s
+(5 words per 12 gear cycles at 134.4 MHz), so every candidate feeds it with
+room to spare.
+
+Buffers
+"""""""
+
+The sample FIFO covers the timing unit's hold of 174 cycles at each search
+end (Timing, frequency and prefix removal, Schedule), which the front-end
+section gives as about 160. A write comes every four word cycles
+(44.64 ns), a hold of x write intervals can take floor(x) + 1 writes, and up
+to 2 more entries look occupied while freed entries cross to the writer.
+The engine input buffer peaks when the third stream waits 4,098 cycles for
+its first read while the next symbol arrives after its 512-sample prefix
+(Transform engines, Schedule), so with c cycles per sample its mark is
+2,048 + (4,098 - 512 c) / c, rounded down. The LS buffer must be read
+before the next symbol's bins arrive, which can happen P - 6,348 cycles after
+T2's bins are complete (Training estimator, Schedule and deadline).
+A job reads it for 2 x (8 + 2,048) = 4,112 cycles, plus any cycles by which
+the T2 job starts after T2's bins (114 at 89.6 MHz, none at the other
+clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - 89.6 MHz
+     - 96.0 MHz
+     - 100.8 MHz
+     - 104.53 MHz
+     - 112 MHz
+   * - Hold in write intervals
+     - 43.5
+     - 40.6
+     - 38.7
+     - 37.3
+     - 34.8
+   * - Sample FIFO entries needed, of 64
+     - 46 (18 spare)
+     - 43 (21 spare)
+     - 41 (23 spare)
+     - 40 (24 spare)
+     - 37 (27 spare)
+   * - Engine buffer mark, of 3,072 words
+     - 2,560 (512 spare)
+     - 2,492 (580 spare)
+     - 2,446 (626 spare)
+     - 2,414 (658 spare)
+     - 2,355 (717 spare)
+   * - LS buffer, cycles free against cycles read
+     - 3,892 against 4,226 (334 short)
+     - 4,623 against 4,112 (511 spare)
+     - 5,172 against 4,112 (1,060 spare)
+     - 5,599 against 4,112 (1,487 spare)
+     - 6,452 against 4,112 (2,340 spare)
+
+A converter 5 ppm fast shortens a period by at most 0.06 cycles and adds no
+write to a hold, so none of these figures moves. The symbol store of the
+tracking unit holds two symbols, which is enough as long as the unit keeps
+within a period (table above) and the estimate meets its deadline.
+
+Training estimate
+"""""""""""""""""
+
+We take t = 0 at T2's last sample as the timing unit takes it, as the
+estimator section does. The estimate is in use at
+
+  T_W = max(E2 + 10, E1 + J - P) + J + I
+
+where E1 and E2 are the engine's wait and drain of T1 and T2 (at most 8,550
+cycles in the estimator section, above the 8,238 that the transform section
+derives), the 10 cycles take the job from T2's bins to its start as in the
+estimator's table, J is the estimator's job and I the tracking unit's
+inversion pass. The count of KI-R1-GRADE7 is this sum with the first job
+length of 10,410 cycles and the planned inversion of 3,072 cycles. At
+89.6 MHz the T1 job sets the start, 8,550 + 10,410 - 10,240 = 8,720, and
+T_W = 8,720 + 10,410 + 3,072 = 22,202.
+
+E, J and I are counts of ``proc_clk`` cycles. The wait for T2's bins is the
+engine's queue behind two other transforms, its read and the core latency,
+all on ``proc_clk``, so it does not scale with the symbol period. Only P,
+the time from T1's last sample to T2's, is fixed in time, and so is the
+deadline of two periods. We keep E, J and I in cycles and take P in cycles
+of each clock.
+
+Two figures in that count are out of date. The job now takes 10,364 cycles,
+and the tracking unit inverts at four cycles per bin (KI-INVERT), so its
+inversion pass takes (1,536 + 36) x 4 = 6,288 cycles (Tracking, inversion
+and equalizer, Schedule). The present RTL therefore needs 25,212 cycles
+whenever the T2 job waits for T2's bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles after T2's last sample
+     - 89.6 MHz
+     - 96.0 MHz
+     - 100.8 MHz
+     - 104.53 MHz
+     - 112 MHz
+   * - Deadline, 2P
+     - 20,480
+     - 21,943
+     - 23,040
+     - 23,893
+     - 25,600
+   * - KI-R1-GRADE7 count, T2 job start max(8,560, 18,960 - P)
+     - 8,720
+     - 8,560
+     - 8,560
+     - 8,560
+     - 8,560
+   * - KI-R1-GRADE7 count, T_W
+     - 22,202
+     - 22,042
+     - 22,042
+     - 22,042
+     - 22,042
+   * - Margin
+     - -1,722
+     - -99
+     - 998
+     - 1,851
+     - 3,558
+   * - Present RTL, T2 job start max(8,560, 18,914 - P)
+     - 8,674
+     - 8,560
+     - 8,560
+     - 8,560
+     - 8,560
+   * - Present RTL, T_W = start + 10,364 + 6,288
+     - 25,326
+     - 25,212
+     - 25,212
+     - 25,212
+     - 25,212
+   * - Margin
+     - -4,846
+     - -3,269
+     - -2,172
+     - -1,319
+     - 388
+
+With the present RTL every candidate misses the deadline. Three changes can
+bring the estimate earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cycles saved
+     - Source
+   * - Inversion pass at two cycles per bin, as planned, (1,536 + 36) x 2 =
+       3,144 cycles
+     - 3,144
+     - Tracking, inversion and equalizer, Schedule
+   * - Inverse pass of the estimator fed in the engines' bit-reversed order,
+       so that each job starts with the first bin
+     - about 2,100, in the T1 and T2 jobs alike
+     - Training estimator, Schedule and deadline
+   * - Antenna 0's inverse pass started on its own bins
+     - up to 2,048 in sectors A and C, none in sector B
+     - Training estimator, Schedule and deadline
+
+The third change does not shorten the worst case, because sector B has one
+antenna on each engine and both can finish on the same cycle. We leave it
+out. The lowest clock at which a design meets the deadline follows from
+T_W = 2P. The T1 job sets the start below 90.6 MHz, with or without the
+bit-reversed pass, so both changes together give 30,322 - P <= 2P there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - T_W when the T2 job waits for T2's bins
+     - Lowest clock
+     - 89.6 MHz
+     - 96.0 MHz
+     - 100.8 MHz
+     - 104.53 MHz
+   * - Present RTL
+     - 25,212
+     - 110.30 MHz
+     - -4,846
+     - -3,269
+     - -2,172
+     - -1,319
+   * - Two-cycle inversion
+     - 22,068
+     - 96.55 MHz
+     - -1,702
+     - -125
+     - 972
+     - 1,825
+   * - Bit-reversed inverse pass
+     - 23,112
+     - 101.12 MHz
+     - -2,746
+     - -1,169
+     - -72
+     - 781
+   * - Both
+     - 19,968
+     - 88.44 MHz
+     - 398
+     - 1,975
+     - 3,072
+     - 3,925
+
+The figures in the clock columns are the margins to 2P in cycles. At 89.6 MHz
+the T1 job still sets the start with both changes (6,574 cycles against
+6,460).
+
+Latency
+"""""""
+
+The first data symbol of a frame has the longest latency, because it waits
+for W. Its last sample comes one period after T2's. It is taken 4 cycles
+after W is valid and needs 928 cycles of pilot pass and fit, then a main
+pass paced to 75.2 us, and the framer adds at most 6.9 us (Output link
+framer, Sizes and latency). Its latency is
+
+  (T_W + 932) / f - 114.29 us + 75.2 us + 6.9 us
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency (us)
+     - 89.6 MHz
+     - 96.0 MHz
+     - 100.8 MHz
+     - 104.53 MHz
+     - 112 MHz
+   * - Estimate in use, present RTL
+     - 282.7
+     - 262.6
+     - 250.1
+     - 241.2
+     - 225.1
+   * - First data symbol, present RTL
+     - 260.9
+     - 240.1
+     - 227.2
+     - 217.9
+     - 201.2
+   * - Margin to 457.1 us
+     - 196.2
+     - 217.0
+     - 229.9
+     - 239.2
+     - 255.9
+
+Later data symbols wait less. The bound holds at every candidate without a
+change, and any change that meets the estimate deadline shortens the worst
+case further (196.0 us at 100.8 MHz with the two-cycle inversion). The
+top-level bench measured 174.6 us at 112 MHz against the 201.2 us of this
+count. With the later noise-variance field the link term grows from 75.2 to
+105.2 us, which adds 30 us.
+
+Neither bound above includes the front end ahead of the timing unit
+(capture, decimator and sample FIFO). Its latency is fixed in time and is
+not derived in this specification, so both margins must cover it.
+
+Choice
+""""""
+
+We choose 100.8 MHz (CLKI_DIV 4, CLKFB_DIV 9, CLKOP_DIV 6, VCO 604.8 MHz).
+
+- It is the lowest clock with a phase detector of 11.2 MHz or more at which
+  one change, the two-cycle inversion that the plan budgeted, meets the
+  estimate deadline. The margin is 972 cycles (9.6 us, 4.2%).
+- Every lower candidate also needs the bit-reversed inverse pass, whose
+  saving is an estimate that no bench has measured. At 89.6 MHz both
+  changes leave 398 cycles, and the LS buffer is 334 cycles short as well.
+- At 104.53 MHz the bit-reversed pass alone would do (781 cycles), but only
+  two trial figures reach that clock, by 0.1% and 1.2%.
+- Every unit schedule keeps at least 708 cycles below 80% of the period,
+  more than at 89.6 MHz, and the sample FIFO, engine buffers and LS buffers
+  keep 23, 626 and 1,060 spare.
+
+If ``proc_clk`` cannot be closed at 100.8 MHz, the next choice is 96.0 MHz
+or 89.6 MHz with both changes.
+
+Changes for 100.8 MHz
+"""""""""""""""""""""
+
+- The processing PLL takes CLKI_DIV 4, CLKFB_DIV 9, CLKOP_DIV 6 and
+  CLKOP_CPHASE 5, and its CLKOP frequency attribute and the ``proc_clk``
+  constraint become 100.8 MHz. The loop-filter attributes stay, since
+  ``ecppll`` writes the same ones for every setting.
+- The estimate must be in use at least 2,172 cycles earlier than the present
+  RTL gives. The inversion pass at two cycles per bin brings it 3,144 cycles
+  earlier. The pass forms 10 complex products per bin (four in the
+  determinant, two Newton steps and four in the adjugate), and the six
+  complex multipliers give 12 in two cycles, so the zero-forcing, error and
+  update units, which are idle in that pass, must take part of the
+  determinant and adjugate work. The device has 3 multipliers free, so no
+  unit can be added per sector.
+- Note that a product lands three cycles after its operands, more than a
+  two-cycle slot, so the stages of the inversion tail must be redrawn, and
+  the shifters that the W tail shares over four phases must finish in two.
+- The estimator's inverse pass keeps its natural order at this clock and
+  needs no restructuring.
+- The tracking unit bench must cover the two-cycle inversion, and the
+  top-level bench must run at 100.8 MHz with converters 5 ppm off (review
+  row R4) and measure the estimate and latency bounds at the pins. Neither
+  run exists yet.
+
+Timing closure
+""""""""""""""
+
+The choice needs ``proc_clk`` to meet 100.8 MHz at grade 7, with every
+other clock as now, on the committed seed and one other. The trials placed
+and routed the grade 8 netlist for grade 7, so they show the distance and
+are not a closure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist, seed
+     - ``proc_clk`` constraint (MHz)
+     - ``proc_clk`` reached (MHz)
+     - Against 100.8 MHz
+   * - 4b22147, seed 1
+     - 112
+     - 95.86
+     - -4.9%
+   * - 598eb1c, seed 2
+     - 112
+     - 104.62
+     - +3.8%
+   * - 5d04814, seed 1
+     - 89.6
+     - 99.80
+     - -1.0%
+   * - 5d04814, seed 2
+     - 89.6
+     - 105.75
+     - +4.9%
+
+Two of the three runs of recent netlists are above 100.8 MHz, and the worst
+path of 4b22147 has been registered since. None of them contains the
+two-cycle inversion, which puts more selects in front of the tracking
+unit's multipliers, and the tracking unit's error operand select was the
+worst path of one grade 8 seed at 598eb1c (KI-PROC-FMAX). No run has been
+constrained at 100.8 MHz.

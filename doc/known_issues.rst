@@ -1,0 +1,286 @@
+Known issues
+============
+
+Each entry gives the cause and the figures behind its summary in the README.
+
+KI-PROC-FMAX
+------------
+
+At e5d6c7d, the release, ``proc_clk`` meets 112.01 MHz on all four HeAP
+seeds: 116.67, 123.78, 113.17 and 120.58 MHz, so the margin is 1.0% on seed
+3 and 4.2% on the committed seed (``runs/release-1.0.md``). The worst paths
+are routes between units, 8.1 to 8.8 ns with 5.5 to 7.7 ns of routing: the
+tracking unit's H store read into the estimator's exponent test (seeds 2 and
+4), the used-index logic that synthesis shares between the estimator's
+capture and the tracking unit's input stage (seed 3), and a reset decode in
+the tracking unit (seed 1). The same netlist varies by 5% to 20% between
+seeds, and a seed of the twelfth round (5d04814) missed ``link_gear_clk``
+(129.89 against 134.41 MHz) through one link register placed far from the
+link (``runs/pnr-grade8.md``).
+
+Earlier history: At ``598eb1c`` ``proc_clk`` meets 112.01 MHz on HeAP seeds 1 to 4 (124.55,
+112.54, 122.93 and 116.51 MHz), so the margin is 0.5% on seed 2 and 4% to 11%
+on the others. The worst paths are the estimator's read of the tracking unit's
+H store through a carry chain (seed 3, KI-SCHEDULE), a used-index function
+that synthesis shares between the estimator's capture and the tracking unit's
+input stage, so the path leaves the tracking unit and comes back (seeds 1 and
+2), and the tracking unit's error operand select (seed 4), each about 8.0 to
+8.9 ns with 6 to 7.5 ns of routing. Four rounds of registered copies removed
+the earlier worst paths (``runs/pnr-grade8.md``, eighth to eleventh rounds):
+HeAP seeds gave 113.12, 115.89, 107.12 and 113.11 MHz at ``4b22147``; the
+estimator's reset OR, the capture's ``done`` into the frame logic, the
+tracking unit's overrun count enable and the slicer's modulation were
+registered at ``24c366d`` (118.37, 118.13, 120.83, 99.46), the select after
+pairing in the frame logic at ``298c72b`` (116.05, 119.79, 115.41, seed 4 not
+routed after 7,220 s) and the exponent test at ``598eb1c``. The same netlist
+varies by 5% to 20% between seeds. The image routes only with the block RAMs
+and multipliers fixed to the strips of ``doc/floorplan.rst``; without them router1
+finished on no placement and router2 diverged.
+
+KI-DSP-CLOCK
+------------
+
+Nextpnr 0.11.1 times a MULT18X18D on its CLK0 pin only. A DSP block of four
+multipliers shares its clock inputs, and the decimators' multipliers share
+blocks with the tracking units or with another converter's decimator, so some
+of their paths are timed on the wrong clock and reported as crossings (word
+clock to word clock, word clock to ``proc_clk``). Their delays (3.3 to 4.2 ns)
+are below the word clock period of 11.16 ns. The device's 39 blocks cannot
+give every domain blocks of its own (40 are needed).
+
+KI-EBR
+------
+
+208 block RAMs, the whole device, against the release ceiling of 180 (review
+row R8).
+
+KI-UNIT-FMAX
+------------
+
+Out of context at 150 MHz the tracking unit reaches 128.8 and 128.0 MHz on
+seeds 1 and 2 (heap placer, RTL of 7515835; the static placer does not settle
+it alone), below the 150 MHz that leaves a third of margin over 112 MHz. The
+estimator reaches 149.7 and 154.1 MHz (static, seeds 1 and 2, efece1c), the
+transform engine 164.1 and 164.3 MHz and the timing unit 178.6, 186.4 and
+180.6 MHz (static, seeds 1 to 3, abd47b2). Figures move by 10 to 20 MHz
+between seeds and between functionally equal netlists.
+
+KI-NO-RW-CHECK
+--------------
+
+The tracking unit's stores, the estimator's buffers, the transform delay
+lines and input buffers, the timing unit's two correlator lines and the
+link's cell RAM are marked ``no_rw_check``, so a read and a write of one
+address on one cycle would return an undefined word in hardware. A
+simulation assertion next to each memory checks it, and every one is seen to
+fire on a planted collision in its unit bench. Verilator returns the old
+word, so a violation is seen only through the assertions and only on the
+stimulus that the benches give. Where reads run on every cycle and meet
+writes on idle words (the tracking unit's stores, the engine buffers, the LS
+banks), the assertion covers the cycles that use the word. For the tracking
+unit those cycles come from the datapath's phase schedule, and only the
+symbol, H and W reads were planted. Icarus cannot read most of these files,
+and the gate-level runs carry no assertions.
+
+KI-RESET-OR
+-----------
+
+The reset synchronizers of proc, link gear, word k and gear k take their
+asynchronous set through one LUT, the OR of the power-on reset and the
+domain's hold register (``make crossings``). A LUT can glitch when two inputs
+change at once. Both inputs are ctrl registers, and ``rtl/reset_ctrl.sv``
+keeps their changes apart (a hold register is set with the power-on reset and
+can fall only on a later clock edge), so the OR is kept. Found by reading the
+crossing list and the RTL, not by a test.
+
+KI-R1-GRADE7
+------------
+
+The training estimate is in use at most 25,212 cycles after T2's last
+sample with the present RTL (``doc/spec/budgets.rst``, term by term), which
+fits two symbol periods only at 110.3 MHz and above. Most of it is counted
+in cycles (the engines' queue and latency, the estimator's job and the
+tracking unit's inversion), so a slower processing clock does not help. The
+section "Grade 7 processing clock" of ``doc/spec/budgets.rst`` chooses
+100.8 MHz for grade 7, which needs the inversion at 2 cycles per bin
+(KI-INVERT). The earlier figure of 22,202 cycles at 89.6 MHz assumed an
+inversion of 3,072 cycles.
+
+KI-INVERT
+---------
+
+The tracking unit inverts H at 4 cycles per bin (6,288 cycles), not the
+planned 2. At 112 MHz the estimate deadline is still met: the bound by
+arithmetic is 225.1 us against 228.6 us (98.5%), and the benches measure at
+most 213.6 us. The grade 7 clock needs the 2-cycle inversion.
+
+KI-TIMING-LOOP
+--------------
+
+The timing unit steps on the sign of each symbol's peak error, so on
+Pedestrian B the window can lag the drift by a few samples, and with no
+signal-quality check it locks on noise until its sync timeout.
+
+KI-4STATE
+---------
+
+The four-state run of the synthesized netlist (Icarus, every flip-flop
+unknown at power-up, RAM contents from ``INITVAL`` as configuration loads
+them) runs to 150 us and monitors 165 control signals. Every domain, the
+converter domains included, leaves reset in it (the converters at 103.4 to
+104.2 us), and the capture units align on the converter test pattern. No
+data symbol is reached: a symbol on the link needs about 630 us of simulated
+time with frame traffic, about 7 hours of Icarus at the measured 82 to 175 us
+per hour, and a gate-level bench with frame traffic, which does not exist.
+The transform cores' ``out_inverse`` and ``out_user`` are unknown while idle
+and gated by ``out_valid`` only, which such a run would show. Before
+e300365 the capture's word-clock toggle had no reset and relied on its
+configured value, and the run showed the slip monitors and everything behind
+them unknown from 103.68 us; the toggle now takes the power-on reset of its
+word domain. The tracking unit's RAM delays rely on a never-written ring word
+that configuration loads with zero, which the cell model keeps. Icarus cannot
+read several RTL files, so the run is on the netlist
+(``doc/verification_gate.rst``).
+
+KI-LINK-COUNT
+-------------
+
+A cell that leaves within a few cycles before a link gear reset can be counted
+as dropped although it was delivered, and a proc reset clears the proc-side
+counters, so cells lost inside proc at that moment are not counted. A lost
+cell is never counted as sent.
+
+KI-EST-FRAMES
+-------------
+
+The frame number counts training pairs found since reset, not frames, and if a
+pair is not found the estimator holds the H store request until the next pair
+completes.
+
+KI-FCO
+------
+
+Nextpnr refuses an FCO pad that drives both an IDDRX2F and the word clock, so
+the word boundary is trained on the converter test pattern through an assumed
+converter register map, and the pattern pairs that arrive before the converter
+returns to normal output reach the decimators.
+
+KI-BENCH-GAPS
+-------------
+
+The training metric was rewritten to compare |Re C| + |Im C| with 640 without
+an adder, and no bench stimulus puts the metric near 640, so the edge of that
+test is checked only by reasoning. The twiddle bench (``tb/transform``) still
+tests the 32 to 512-point twiddle blocks with a registered output, which the
+core no longer uses; those blocks are covered in their unregistered form only
+inside the core and engine benches.
+
+KI-EQ-READY
+-----------
+
+The link's ``eq_ready`` still reaches the tracking unit's output FIFO pop
+without a register, so that path crosses between the two units in one cycle.
+Removing it changes the interface between them.
+
+KI-DSP-MODEL
+------------
+
+``rtl/dsp_mult.sv`` instantiates MULT18X18D only under ``SYNTHESIS``, so the
+RTL benches run its behavioural branch. The primitive branch is checked by
+``tb/dsp`` and the gate-level engine bench against the project's own cell
+model ``sim/gate/MULT18X18D.v``, which was written from the cell's documented
+registers and has not been compared with hardware. The tracking unit now uses
+the cell's registers too (69bf391), which cost it 7 to 17 MHz out of context
+in an earlier trial but take about 1,360 flip-flops per sector out of the
+fabric. Its stores instantiate DP16KD directly with the output register
+(REGMODE OUTREG), checked the same way against ``sim/gate/DP16KD.v``. A 36-bit
+read sets OUTREG on both ports, because which port's setting governs the DOA
+half in the device was not found in the documents read.
+
+KI-CHAIN-ENDS
+-------------
+
+The carry-chain rewrite relies on the CCU2C behaviour that Yosys and the
+project's cell model describe (a half with its propagate term at 0 gives its
+generate term as carry out, whatever the carry in), on which nextpnr's own
+feed-in cell relies too. It is proven on the netlist, not on a device. The
+out-of-context unit runs do not use it.
+
+KI-OUTREG-TIMING
+----------------
+
+Nextpnr-ecp5 0.11.1 reports a DP16KD output with the clock-to-output of an
+unregistered read (4.10 ns at grade 8) also when the port uses its output
+register, for which the Trellis timing database gives 0.68 to 0.72 ns. Paths
+behind the tracking unit's stores are therefore reported about 3.4 ns longer
+than they are, so the unit takes every store word into a register before any
+logic. A netlist pass that moved the registers behind other block RAMs into
+their output registers was tried on the transform engine out of context
+(reported 170.4 -> 99.7 MHz, the same false delay) and not kept.
+
+KI-SCHEDULE
+-----------
+
+Three area changes rest on schedules that simulation assertions check,
+each seen to fire on a planted case. The estimator's edge RAM takes its
+write address as pos - 4 or pos - 5, which holds only while the inverse pass
+runs without gaps (asserted as pos four ahead of the bin written). The
+timing unit's ``ts_*`` outputs are steady only in the cycle ``ts_valid``
+marks, the cycle the engines take them (asserted as unchanged from the cycle
+before, which would not catch a reload two cycles before the take). The
+estimator reads the tracking unit's store word through the store's two-way
+select into a carry chain in the same cycle (every estimator read asserted
+to fall under the grant). That path between the units is timed only in a
+routed image.
+
+KI-DOPPLER
+----------
+
+The channel model uses a 2 Hz Doppler spread. At 4 Hz the decision-directed
+tracking falls behind within a 46-symbol frame.
+
+KI-EVM-ABS
+----------
+
+Absolute 256-QAM EVM at 30 dB is about -17.6 dB pooled, because zero forcing
+on 2x2 Rayleigh bins is heavy-tailed. The requirement sets only the
+fixed-to-float difference.
+
+KI-FIRST-CYCLE
+--------------
+
+The requirement asks for an access in the first cycle after each reset
+ends. A reset requested over the host port lasts 16 ctrl cycles and ends
+19 cycles after the write, while the next transaction needs its command and
+address first and reaches the register file at least about 57 ctrl cycles
+later at the port's 5 MHz limit. For those resets the top-level bench makes
+its read and write 70 to 87 cycles after the end and checks the outcome of
+the busy rules there. The first-cycle access itself is made exactly after
+the converter clock restarts, whose end the bench can wait for
+(``doc/verification.rst``, section "Faults and resets").
+
+KI-LANE-SLIP
+------------
+
+The capture unit trains one word offset for all four lanes of a converter
+and checks only the clocks once aligned (``doc/spec/frontend.rst``). A data
+lane that slips by one bit on its own is not detected, and a retraining
+cannot recover it, because the pattern never matches on every lane at one
+offset. The sector then delivers nothing until the lane is back in step.
+``events+lane_slip0=2:1900`` checks this outcome, and
+``events+lane_slip0=2:1900+converter_reset0=2100`` runs as a known miss of
+the top-level run: after the converter reset the unit retrains without end
+and sector 0 does not resume. A per-lane offset would fix it.
+
+KI-SEQ-SHORT-RESET
+------------------
+
+A converter domain reset that is shorter than a capture sequencer transfer
+already on the bus to that converter does not send the sequencer back to its
+first step (``rtl/capture_seq.sv``, the reset branch waits for the transfer
+only while the reset lasts). A 16-cycle host reset during training can do
+this. The sequencer then carries on from the step it was in, and if that
+returns the converter to normal output before the unit is aligned, the
+unit's training request starts a new training, so the converter recovers
+later than from the first step. Found by reading the RTL, with no test.
+
