@@ -191,7 +191,8 @@ A reset of one domain alone does the following.
 Power-up
 ^^^^^^^^
 
-After ``reset_n`` rises, the ctrl domain runs two reference cycles later. The
+After ``reset_n`` rises, the ctrl domain runs four reference cycles later,
+through the power-on and ctrl reset synchronizers in series. The
 processing PLL's lock releases proc. The link clock starts in this order once
 the link PLL locks: both link ECLKSYNCB stopped and the divider in reset for
 8 ctrl cycles, the divider released, 8 cycles later the edge clocks started,
