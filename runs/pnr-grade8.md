@@ -799,8 +799,20 @@ of routing from (32,23) to (72,86) (seed 2), the H store read of sector 2
 The simulation assertions of d53b2a7 leave the netlist unchanged: its
 synthesis (key `cd055a94c2a43d6b`) and its anchored netlist equal those of
 this round cell for cell, net for net and in the same order, apart from the
-`src` attributes, so the release run of that netlist repeats these seeds.
-`flow/crossing_delays.py` on seed 1: every crossing group within its bound.
+`src` attributes. The release netlist is a later one (e300365 adds the
+power-on reset of the capture's word-clock toggle and writes the exponent
+test's XOR once), so its seeds are new draws (`runs/release-1.0.md`).
+`flow/crossing_delays.py` on seed 1 of this round: every crossing group
+within its bound.
 
 Placement pictures: `pnr-full-5d04814-anchor-heap-s1-units.png` to
 `-s4-units.png`.
+
+## Release run (e5d6c7d)
+
+The release netlist (synthesis key `81f0b8611bb51330`, run key
+`6d2107aa95af214e`) meets every clock with no hold violation on all four
+seeds: `proc_clk` 116.67, 123.78, 113.17 and 120.58 MHz. The record, with
+the worst paths and the comparison with this round, is
+`runs/release-1.0.md`.
+
