@@ -307,6 +307,11 @@ steps, and capture 0 aligns 0.3 us after its release.
      - 60,000
      - none to 103.6 us, then ``slip`` of every capture unit and all that
        follows from it, 145 signals by 142 us
+   * - ``make xcheck`` (``STOP_US=150``, 165 signals), RTL of e300365
+       (run at 2a10e95 and again in the release run of e5d6c7d)
+     - 22 to 150 us
+     - 64,032
+     - none
 
 In every run the bench's host port and link checks (``CLOCK_STATUS``,
 ``ID``, both register read-backs, the alignment and idle words) pass with
@@ -339,8 +344,10 @@ the host port (``qspi_io``) at 113.67 us, when the bench reads a capture
 unit's status. The RTL needs an asynchronous reset on
 ``word_toggle`` from the power-on reset synchronized to the word clock, for
 example the sequencer's existing ``g_converter[k].monitor_rst`` brought out
-as a port, and not ``word_rst``, which must not stop the toggle. No signal
-of the converter domains could be judged after 103.68 us until then.
+as a port, and not ``word_rst``, which must not stop the toggle. Commit
+e300365 does exactly that (the capture's ``toggle_rst``), and the run to
+150 us then finds none of the 165 signals unknown, with every domain out of
+reset from 104.45 us and all three captures aligned.
 
 We read every RAM of the netlist for a read of a word that was never
 written and reaches a control path. Apart from the RAM delays above, every
