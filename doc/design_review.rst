@@ -25,9 +25,11 @@ says so.
      - One transform core per estimator. T1 is smoothed during T2's period,
        T2 as its bins leave the engines, and the tracking unit inverts H after
        ``est_done``.
-     - ``tb/estimator/run.sh`` measures ``est_done`` after T2. The estimate is
-       in use 22,042 cycles after T2's last sample at 112 MHz (86% of 25,600).
-       At 89.6 MHz it is 22,202 against 20,480, which misses (grade-7 work).
+     - ``tb/estimator/run.sh`` measures ``est_done`` after T2. With the
+       inversion at 4 cycles per bin the estimate is in use at most 25,212
+       cycles after T2's last sample (98.5% of 25,600 at 112 MHz), counted term
+       by term in the specification (Sizes and margins, Grade 7 processing
+       clock). At 89.6 MHz it misses (grade-7 work).
        The top-level measurement with the three sectors in step is in
        ``tb/top`` (see the verification note for its state).
    * - R2

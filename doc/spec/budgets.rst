@@ -45,10 +45,10 @@ Each unit's steady work per symbol period, as measured in its unit bench.
      - 70%
      - 56%
 
-Every schedule is within the 80% limit at 89.6 MHz. The tracking unit may
-take up to 5 cycles per bin (7,680) when the link holds it back, which is
-still 75%. The estimator works once per frame and is bounded by the
-estimate deadline instead.
+Every schedule is within the 80% limit at 89.6 MHz. When the link holds the
+tracking unit back, it takes 928 cycles plus the link's 75.2 us, which is
+7,666 cycles (75%) at 89.6 MHz and 9,350 (73%) at 112 MHz. The estimator
+works once per frame and is bounded by the estimate deadline instead.
 
 Block RAM
 ^^^^^^^^^
@@ -401,10 +401,10 @@ Buffers
 """""""
 
 The sample FIFO covers the timing unit's hold of 174 cycles at each search
-end (Timing, frequency and prefix removal, Schedule), which the front-end
-section gives as about 160. A write comes every four word cycles
-(44.64 ns), a hold of x write intervals can take floor(x) + 1 writes, and up
-to 2 more entries look occupied while freed entries cross to the writer.
+end (Timing, frequency and prefix removal, Schedule). A write comes every
+four word cycles (44.64 ns), a hold of x write intervals can take
+floor(x) + 1 writes, and up to 2 more entries look occupied while freed
+entries cross to the writer.
 The engine input buffer peaks when the third stream waits 4,098 cycles for
 its first read while the next symbol arrives after its 512-sample prefix
 (Transform engines, Schedule), so with c cycles per sample its mark is

@@ -316,10 +316,17 @@ The T1 job starts when T1 is classified and runs into T2's period. The T2 job
 starts when T2 is classified and the T1 job is complete. The raw edge values
 of both symbols share one 64-entry RAM because of that order.
 
-We take t = 0 at T2's last sample. T2's bins are complete at E2 and T1's at
-E1 - P, where P is the symbol period and E1 and E2 lie between the engine's
-load and drain time and its worst case of 8,550 cycles. The T2 job starts at
-max(E2, E1 - P + 10,364).
+We take t = 0 at T2's last sample as the timing unit takes it. T2's bins are
+complete at E2 and T1's at E1 - P, where P is the symbol period and E1 and E2
+lie between the engine's load and drain time and its worst case. The T2 job
+starts at max(E2, E1 - P + 10,364).
+
+The transform section derives the engine's worst case as 8,238 cycles from
+the last sample at the engine input (Transform engines, Schedule). The
+timing unit's output word follows the take by 13 cycles (Timing, frequency
+and prefix removal, Schedule), so from t = 0 the worst case is 8,251 cycles.
+The table keeps the bound of 8,550 cycles that Sizes and margins uses, so the
+times below are up to 299 cycles pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -339,22 +346,27 @@ max(E2, E1 - P + 10,364).
    * - ``est_done``
      - 18,924
      - 19,038
-   * - Inversion in the tracking unit
-     - 3,072
-     - 3,072
+   * - Inversion in the tracking unit, (1,536 + 36) x 4
+     - 6,288
+     - 6,288
    * - New estimate in use
-     - 21,996
-     - 22,110
+     - 25,212
+     - 25,326
    * - Deadline (two symbol periods)
-     - 25,600 (86%)
-     - 20,480, missed by 1,630
+     - 25,600 (98.5%)
+     - 20,480, missed by 4,846
 
-The grade-7 deadline is not met. The T2 job cannot start before both antennas'
-bins of T2 are complete, because the inverse pass takes natural order. Feeding
-the inverse pass in the engines' bit-reversed order (a core variant that takes
-bit-reversed input) would let it start with the first bin and remove about
-2,100 cycles. Starting antenna 0's inverse pass when its own bins are complete
-saves up to 2,048 more for sectors A and C.
+The grade-7 deadline is not met, and at 112 MHz 388 cycles remain. The
+inversion row is the tracking unit's present pass at four cycles per bin
+(Tracking, inversion and equalizer, Schedule). At two cycles per bin it would
+take 3,144 cycles, and the estimate would be in use that much earlier.
+
+The T2 job cannot start before both antennas' bins of T2 are complete,
+because the inverse pass takes natural order. Feeding the inverse pass in the
+engines' bit-reversed order (a core variant that takes bit-reversed input)
+would let it start with the first bin and remove about 2,100 cycles. Starting
+antenna 0's inverse pass when its own bins are complete saves up to 2,048 more
+for sectors A and C.
 
 At 112 MHz a grant later than about 6,500 cycles after T1 is classified delays
 ``est_done`` cycle for cycle. The tracking unit finishes the previous frame's
@@ -364,9 +376,9 @@ The LS buffers hold one symbol. Each job reads them for about 4,100 cycles
 after it starts, and the next symbol's bins must not arrive before that. At
 112 MHz the next bins come at least 6,400 cycles later. At 89.6 MHz the gap
 can fall to about 3,900 cycles when one transform waits the full 4,300 cycles
-and the next does not, and the T2 job can start up to 130 cycles late, so the
-first data symbol can overwrite the end of the T2 LS. This is a known issue
-of the grade-7 schedule.
+and the next does not, and the T2 job can start up to 114 cycles late (8,674
+against 8,560 in the table), so the first data symbol can overwrite the end of
+the T2 LS. This is a known issue of the grade-7 schedule.
 
 Resources
 ^^^^^^^^^

@@ -255,12 +255,12 @@ Sample FIFO
 The sample FIFO of each sector (64 x 48 bits, ``{i0, q0, i1, q1}``) is
 written once per four word cycles (44.6 ns) and read by the timing unit in at
 most 3 proc cycles per pair, 33.5 ns at 89.6 MHz and 26.8 ns at 112 MHz. The
-reader is faster than the writer on average, but it stops reading for about
-160 proc cycles at the end of every peak search, as the timing unit's
-schedule states. That is 1.79 us at 89.6 MHz, or 41 write intervals with the
-converter 5 ppm fast. The writer sees a freed entry at most 3 word cycles plus
+reader is faster than the writer on average, but it stops reading for 174
+proc cycles at the end of every peak search, as the timing unit's schedule
+states. That is 1.94 us or 43.5 write intervals at 89.6 MHz, in which up to
+44 pairs are written. The writer sees a freed entry at most 3 word cycles plus
 1 proc cycle after the read, so up to 2 more entries look occupied. A depth of
-64 therefore leaves 21 entries of margin. A depth of 16 was too small and
+64 therefore leaves 18 entries of margin. A depth of 16 was too small and
 dropped 345 to 405 pairs per sector in the top-level testbench. The timing
 unit can stop reading for up to 62 write intervals (2.76 us) without a drop.
 A full FIFO drops the pair and the top level counts it.

@@ -41,7 +41,7 @@ Front end
 The cell RAM is 512 x 48 bits, 128 words per sector (the last quarter is
 unused). It has one write port, so the sectors write in fixed turns, one
 cycle in three each. That gives a sector 16 bits per proc cycle against the
-9.6 that an equalizer needs at one bin in five cycles.
+12 that an equalizer needs at one bin in four cycles.
 
 Each sector has a write pointer, a commit pointer at the end of its last
 complete cell and a read pointer. A cell becomes visible to the arbiter only
@@ -138,16 +138,16 @@ FIFOs twice as deep. That choice belongs to the noise-variance work.
 Sizes and latency
 ^^^^^^^^^^^^^^^^^
 
-Three equalizers in step emit 28.8 bits per proc cycle at one bin in five
-cycles, against 24 that the link drains. At 112 MHz the cell FIFOs therefore
-fill, and back-pressure stretches the equalizers from their own 7,680 cycles
-(68.6 us) to the link's 75.2 us (8,420 cycles). That is inside the 10,240
-cycles that the latency budget allows for equalization with link pacing. At
-89.6 MHz the equalizers' own 85.7 us is the longer time and the link does not
-slow them. With the noise-variance field the link takes 105.2 us per period,
-14 us more than the 91 us that budget term gives at 112 MHz. The total stays
-far inside 457 us (about 207 us instead of 193 us), but the budget term must
-be raised in that work.
+Three equalizers in step emit 36 bits per proc cycle at one bin in four
+cycles, against 24 that the link drains at 112 MHz and 30 at 89.6 MHz. The
+cell FIFOs therefore fill, and back-pressure stretches the equalizers' main
+pass from its own 6,288 cycles (56.1 us at 112 MHz, 70.2 us at 89.6 MHz) to
+the link's 75.2 us, which is 8,422 cycles at 112 MHz and 6,738 at 89.6 MHz.
+The link paces the equalizers at any clock above 83.6 MHz, and Sizes and
+margins counts the paced time in the tracking unit's schedule and in the
+latency. With the noise-variance field the link takes 105.2 us per period,
+30 us more. The worst latency there then grows from 201.2 us to 231.2 us at
+112 MHz, still far inside 457 us.
 
 A cell FIFO holds two complete cells (96 words) and part of a third, so the
 arbiter always has a whole cell of a busy sector while its equalizer fills

@@ -452,19 +452,23 @@ Schedule
    * - total without back-pressure, measured in the bench
      - 7,216 (56% of a symbol at 112 MHz, 70% at 89.6 MHz)
 
-With the three sectors in step the link takes 24 bits per cycle at 112 MHz,
-8 per sector, so a symbol's 1,345 words of 48 bits need 8,070 cycles and the
-main pass stretches to that. The whole symbol then takes about 9,000 cycles,
-inside the 10,240 that the latency budget allows for equalization with link
-pacing. At 89.6 MHz the link gives 10 bits per cycle per sector and the unit is
-not paced. The bench at 20% ``eq_ready`` measured 8,108 cycles.
+With the three sectors in step their cells keep the link busy for 75.2 us per
+symbol period (Output link framer, Link budget). That is 8,422 cycles at
+112 MHz and 6,738 at 89.6 MHz, both longer than the main pass, so the link
+paces the unit at either clock and the main pass stretches to the link's time.
+The whole symbol then takes the 928 cycles of pilot pass and fit
+(7,216 - 6,288) plus the link's time, 9,350 cycles at 112 MHz (73%) and 7,666
+at 89.6 MHz (75%). The bench at 20% ``eq_ready`` measured 8,108 cycles.
 
 The inversion pass issues one bin per slot, 6,144 cycles plus 36 slots, which
-is twice the two cycles per bin in the budgets. With the estimator's ``est_done``
-10,401 cycles after the later ``bin_last`` of T2, W is ready about 16,700
-cycles after T2, within the two-period deadline at both clocks (65% of 25,600
-at 112 MHz, 82% of 20,480 at 89.6 MHz). At 89.6 MHz the first data symbol
-waits about 3,000 cycles longer than the latency budget assumes.
+is twice the two cycles per bin in the budgets. It starts on ``est_done``, so
+W is in use 6,288 cycles later. Counted from T2's last sample as the timing
+unit takes it, with the engine's worst case and ``est_done`` as in the
+estimator section (Schedule and deadline), W is in use after 25,212 cycles at
+112 MHz (98.5% of the 25,600-cycle deadline) and after 25,326 cycles at
+89.6 MHz, which misses the 20,480-cycle deadline by 4,846. The first data
+symbol of a frame waits for W, and Sizes and margins counts its latency with
+that wait.
 
 Model
 ^^^^^
