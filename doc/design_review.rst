@@ -145,3 +145,72 @@ says so.
      - Holding registers and their handshakes sit on the power-on reset, so a
        started transfer finishes, and readback uses the ctrl-side copies.
      - ``tb/host/run.sh`` (transfer in flight finishes across a ctrl reset).
+
+Grade 7 plan
+------------
+
+The grade 7 plan (a 100.8 MHz processing clock and the tracking unit's
+inversion at 2 cycles per bin, specification section "Grade 7 processing
+clock") was reviewed in the same way before any RTL change, against the
+requirements and the changed plan only. The reviewer recomputed the PLL
+settings, the unit schedules, the sample FIFO, engine, LS and symbol-store
+depths, the crossing bounds at the new clock and both latency bounds, and
+found them sound except for the rows below. No row has a covering test or
+run yet, because the grade 7 RTL is not written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With the later noise-variance field and the three sectors in step, the
+       link is 92.1% busy (105.2 us per symbol period), so the tracking unit
+       paced by the link takes 928 + 10,604 = 11,532 cycles at 100.8 MHz,
+       over the period (11,520) and 2,316 cycles over the 80% rule of row R4.
+       Nothing overruns within a 46-symbol frame, because the training
+       periods absorb the lag.
+     - medium
+     - Put the noise-field case in the schedule table, and stop the pilot pass
+       and fit from idling the link, for example by running the main pass
+       unpaced into a per-sector output buffer of at least 516 words.
+     - none yet (grade 7 and noise-field work)
+   * - G2
+     - At a 2-cycle slot the four-phase stages ahead of the inversion tail
+       lose phases 2 and 3: the X15 renormalization pairs m10 and m11 are
+       never formed, the determinant shifter's imaginary part and the X12 and
+       X27 reads of H miss their phase, and X16 writes H at a stale address,
+       which corrupts the H store for the frame. The drain is nearer 144
+       cycles than 72.
+     - medium
+     - H does not change in the inversion pass, so skip the update and
+       renormalization, take the determinant mantissas from a registered X12
+       read and write no H at X16. List every kept stage with its phase and
+       a bounded drain, and cost the extra shifters.
+     - none yet (tracking unit bench with the 2-cycle inversion)
+   * - G3
+     - An adjugate product a g placed on the error unit with
+       g = (2^17 - 1, 2^17 - 1) overflows its 18-bit sum of parts.
+     - low
+     - Write the assignment down: determinant unit m00 m11 and m01 m10, error
+       unit |dm|^2 and r1 conj(dm), rotation unit the two Newton steps,
+       adjugate and zero-forcing units two g products each, with an
+       assertion on the sums of parts of every reassigned operation.
+     - none yet (tracking unit bench and its assertions)
+   * - G4
+     - The committed seed of the trial at 5d04814 reached 99.80 MHz at grade 7,
+       below 100.8 MHz, and the fallback to 96 MHz needs the untested
+       bit-reversed inverse pass (at 96.0 MHz the 2-cycle inversion alone
+       misses by 125 cycles). 98.56 MHz (CLKI_DIV 5, CLKFB_DIV 11, CLKOP_DIV
+       6, phase detector 8.96 MHz) and 99.56 MHz meet the deadline with the
+       2-cycle inversion alone (460 and 689 cycles of margin).
+     - low
+     - List 98.56 MHz as the next step before 96 MHz once the front end's
+       latency is bounded, and constrain one run at 100.8 MHz before the RTL
+       work starts.
+     - none yet (grade 7 place and route at 100.8 MHz)
+
