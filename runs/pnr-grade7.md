@@ -65,3 +65,28 @@ clock alone does not make a grade 7 image.
 
 Placement pictures: `pnr-full-5d04814-anchor-heap-grade7-89-s1-units.png`,
 `-s2-units.png`.
+
+## The release netlist at 100.8 MHz (e5d6c7d)
+
+The release netlist (synthesis key `81f0b8611bb51330`, anchored) was placed
+and routed for speed grade 7 with `proc_clk` constrained at 100.8 MHz, the
+clock that `doc/spec/budgets.rst` chooses for grade 7, and every other
+constraint unchanged, seeds 1 to 4 (`flow/pnr.sh`, HeAP, router1, no
+allow-fail option, a copy of the constraints file outside the checkout). The
+processing PLL still makes 112 MHz in this netlist, so this is again a timing
+trial, not a grade 7 image.
+
+| Seed | Run time (s) | `proc_clk` MHz (100.81) | Lowest other clock | Hold | Bitstream |
+|---|---|---|---|---|---|
+| 1 | 2,475 | **107.96**, margin 7.1% | `adc1_fco` 116.99 (89.61) | 0 | packed |
+| 2 | 2,828 | **101.00**, margin 0.2% | `adc0_fco` 135.30 | 0 | packed |
+| 3 | 2,633 | 93.52, **FAIL** (-7.2%) | `adc1_fco` 131.42 | 0 | packed |
+| 4 | 2,713 | **107.16**, margin 6.3% | `adc1_fco` 136.61 | 0 | packed |
+
+Seeds 1, 2 and 4 meet every clock, seed 3 misses `proc_clk`, so the grade 8
+netlist already meets the grade 7 clock on its committed seed and two others.
+`link_gear_clk` is the tightest pin-rate clock at 154.61 to 167.28 MHz
+against 134.41. The grade 7 image still needs the 2-cycle inversion for its
+estimate deadline and the grade 7 PLL setting, which will change the netlist.
+
+Placement picture: `pnr-full-e5d6c7d-grade7-100-s1-units.png`.
