@@ -155,8 +155,8 @@ clock") was reviewed in the same way before any RTL change, against the
 requirements and the changed plan only. The reviewer recomputed the PLL
 settings, the unit schedules, the sample FIFO, engine, LS and symbol-store
 depths, the crossing bounds at the new clock and both latency bounds, and
-found them sound except for the rows below. No row has a covering test or
-run yet, because the grade 7 RTL is not written.
+found them sound except for the rows below. Rows G1 to G3 have no covering
+test yet, because the grade 7 RTL is not written.
 
 .. list-table::
    :header-rows: 1
@@ -212,5 +212,8 @@ run yet, because the grade 7 RTL is not written.
      - List 98.56 MHz as the next step before 96 MHz once the front end's
        latency is bounded, and constrain one run at 100.8 MHz before the RTL
        work starts.
-     - none yet (grade 7 place and route at 100.8 MHz)
+     - ``runs/pnr-grade7.md``: the grade 8 release netlist at grade 7,
+       constrained at 100.8 MHz, meets every clock on seeds 1, 2 and 4
+       (107.96, 101.00 and 107.16 MHz) and misses on seed 3 (93.52 MHz). The
+       grade 7 netlist itself is not built.
 

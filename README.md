@@ -53,9 +53,10 @@ count exceeds the release ceiling (KI-EBR), a slipped lane is not recovered
 (KI-LANE-SLIP), and grade 7 and the noise-variance field are not built. For
 grade 7, `doc/spec/budgets.rst` derives the unit budgets and both latency
 bounds for each clock that the PLL can make and chooses 100.8 MHz, which
-needs the 2-cycle inversion (KI-R1-GRADE7). A trial of the grade 8 netlist at
-speed grade 7 with `proc_clk` constrained at 89.6 MHz met every clock on two
-seeds (99.80 and 105.75 MHz, `runs/pnr-grade7.md`).
+needs the 2-cycle inversion (KI-R1-GRADE7), and its review is in
+`doc/design_review.rst` (rows G1 to G4). The release netlist at speed grade 7
+with `proc_clk` constrained at 100.8 MHz meets every clock on seeds 1, 2 and
+4 (107.96, 101.00 and 107.16 MHz) and misses on seed 3 (`runs/pnr-grade7.md`).
 
 ## Commands
 
