@@ -155,8 +155,15 @@ clock") was reviewed in the same way before any RTL change, against the
 requirements and the changed plan only. The reviewer recomputed the PLL
 settings, the unit schedules, the sample FIFO, engine, LS and symbol-store
 depths, the crossing bounds at the new clock and both latency bounds, and
-found them sound except for the rows below. Rows G1 to G3 have no covering
-test yet, because the grade 7 RTL is not written.
+found them sound except for rows G1 to G4.
+
+The inversion was then built in another form, two bins per four-cycle slot
+with a second copy of the inverse tail on the idle units (specification,
+tracking unit, "Inversion pass, two bins per slot"). That change was reviewed
+in the same way before the RTL landed, and rows G5 to G15 are its findings.
+The form keeps every stage on its phase, so G2 does not arise, and it puts
+no adjugate product on the error unit, so G3 in its original form does not
+arise either. G1 is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +198,10 @@ test yet, because the grade 7 RTL is not written.
        renormalization, take the determinant mantissas from a registered X12
        read and write no H at X16. List every kept stage with its phase and
        a bounded drain, and cost the extra shifters.
-     - none yet (tracking unit bench with the 2-cycle inversion)
+     - does not arise in the form built (two bins per slot, four-phase slot):
+       every stage keeps its phase, H is written at X16 only in a main pass,
+       and the tracking unit bench checks every W word of every inversion
+       pass against the model.
    * - G3
      - An adjugate product a g placed on the error unit with
        g = (2^17 - 1, 2^17 - 1) overflows its 18-bit sum of parts.
@@ -200,7 +210,11 @@ test yet, because the grade 7 RTL is not written.
        unit |dm|^2 and r1 conj(dm), rotation unit the two Newton steps,
        adjugate and zero-forcing units two g products each, with an
        assertion on the sums of parts of every reassigned operation.
-     - none yet (tracking unit bench and its assertions)
+     - does not arise in the form built: the adjugate products of the odd
+       bin go to the zero-forcing unit (19-bit sum of a parts) and the error
+       unit takes only determinant-type products, as listed in the
+       specification; the sum-of-parts assertions of ``trk_datapath`` cover
+       every odd-bin use in every bench.
    * - G4
      - The committed seed of the trial at 5d04814 reached 99.80 MHz at grade 7,
        below 100.8 MHz, and the fallback to 96 MHz needs the untested
@@ -216,4 +230,103 @@ test yet, because the grade 7 RTL is not written.
        constrained at 100.8 MHz, meets every clock on seeds 1, 2 and 4
        (107.96, 101.00 and 107.16 MHz) and misses on seed 3 (93.52 MHz). The
        grade 7 netlist itself is not built.
+   * - G5
+     - The plan gave the decision registers the decision format (below 2^15),
+       but the odd bin's dm has a part in [2^15, 2^16), so dm = (40000,
+       -30000) would wrap and every non-singular odd W would be wrong.
+     - high
+     - State the widths: the decision registers and ``hm_9`` are 18 bits, and
+       the error unit's sums of parts stay within 18 bits as on the
+       determinant unit.
+     - ``tb/tracker/run.sh``: every W word of every inversion pass equals the
+       model's (11 passes, 1,536 words each, 0 mismatches), and the
+       sum-of-parts assertions cover every odd-bin use.
+   * - G6
+     - No capture register, edge or width was given for the odd bin's
+       results, and the error unit's H d registers are too narrow for
+       \|dm\|^2 (at least 2^30) and r1 conj(dm) (up to 2^33).
+     - high
+     - Take every odd-bin result from the unit's output registers at full
+       width on the edges listed in the specification, never from a
+       main-pass sum.
+     - ``tb/tracker/run.sh`` W check, as for G5.
+   * - G7
+     - The odd bin's loads fall on the slot edges of the decision registers,
+       ``y0_1``, ``nsin1`` and ``ymr``, whose stage loads would win without a
+       stated priority, and ``cos1`` from the sine table (about 2^16) would
+       trip the phasor bound.
+     - high
+     - The pair-pass loads take priority, ``cos1`` is cleared in the pass,
+       and the phasor bound is checked for main and pilot bins only.
+     - ``tb/tracker/run.sh`` W check and the phasor assertion in every bench.
+   * - G8
+     - The W-clamped status bit did not take the odd bin's clamp, so an H
+       whose only clamped bin is odd gives a header without the bit.
+     - high
+     - OR the odd bin's clamp into the status bit.
+     - none yet (a frame whose only clamped bin is odd, and one whose only
+       clamped bin is even, in the tracking unit bench)
+   * - G9
+     - "The bin entering X15" read as the bin of X14 would form the odd
+       determinant from bin 2i + 3 and the adjugate from bin 2i + 1.
+     - medium
+     - The phase 1 read takes the ring word of the bin in X15 with bit 0 set.
+     - ``tb/tracker/run.sh`` W check.
+   * - G10
+     - An odd-bin shifter one cycle behind lane A that reads its ring with
+       lane A's pointer a cycle late takes the next bin's pair.
+     - medium
+     - Read the odd ring on lane A's cycle and register the word once more.
+     - ``tb/tracker/run.sh`` W check.
+   * - G11
+     - A counter stepping by two from 1,534 never equals 1,535, so it would
+       run to 1,536 and alias another word; an end test on 1,535 never fires;
+       loads qualified by a bin at X8 or X0 go stale in the last 26 slots of
+       the drain; no bench resets the sector during an inversion pass.
+     - medium
+     - Wrap on the odd index, end the issue at 1,534, qualify the borrowed
+       loads by ``pair_pass`` through the drain, clear the counters and
+       ``pair_pass`` on reset, and add a reset during the pass to the bench.
+     - wrap, end and drain: ``tb/tracker/run.sh`` W check (each of the 1,536
+       indices written exactly once per pass). Reset during the pass: none
+       yet.
+   * - G12
+     - The borrowed units' products flow into the main-pass datapath: the
+       equalized words, the clipped flag, the pilot sums, and H d and e.
+     - medium
+     - Take words, the clipped flag and the pilot sums only for main and
+       pilot bins, as the unit does, zero the decisions into the LMS update,
+       and assert that no main or pilot bin is in the pipeline during the
+       pair pass.
+     - ``tb/tracker/run.sh`` compares every header and data word with the
+       model, and the pair-pass assertion runs in every bench.
+   * - G13
+     - With two bins per slot the margin at 100.8 MHz is 886 cycles by the
+       plan's count, it must also cover the front end's latency, which is not
+       derived, and the 96.0 MHz fallback misses by 211 cycles without the
+       bit-reversed pass.
+     - medium
+     - Put the margins in the budget and measure both bounds at the pins at
+       100.8 MHz.
+     - budget table in the specification (892 cycles as measured in the unit
+       bench). Top-level run at 100.8 MHz: none yet.
+   * - G14
+     - The claim that no operand select changes does not hold for timing:
+       new multiplexers sit behind block RAM outputs (H word into the
+       decision registers, symbol words into ``y0_1``, the sine table into
+       ``cos1`` and ``nsin1``), behind the X3 rounding into ``ymr``, in the
+       zero-forcing b select and on the W store's data input.
+     - medium
+     - Drive every new multiplexer from the static ``pair_pass`` and place
+       and route the unit and the image at both grades.
+     - unit out of context at grade 8: 119.8, 138.1 and 132.6 MHz on seeds 1
+       to 3 against 133.8, 137.3 and 135.3 MHz before. Image at both grades:
+       none yet.
+   * - G15
+     - Three units add 3,900 to 5,700 LUT slots, taking the image to 94 to
+       96% of the device before the noise-variance field.
+     - medium
+     - Count the odd-bin lane in synthesis before committing to it.
+     - the unit alone grows by 1,629 LUT4; the image count is in the
+       placement records of both grades.
 

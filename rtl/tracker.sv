@@ -481,6 +481,7 @@ module tracker
       INV_ISSUE: begin
         issue_valid = 1'b1;
         issue_mode  = MODE_INV;
+        issue_used  = {position[9:0], 1'b0};
       end
       default: ;
     endcase
@@ -678,7 +679,7 @@ module tracker
         INV_ISSUE:
           if (adv) begin
             position <= position + 11'd1;
-            if (position == 11'd1535) pass <= INV_DRAIN;
+            if (position == 11'd767) pass <= INV_DRAIN;
           end
 
         INV_DRAIN:

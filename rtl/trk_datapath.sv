@@ -65,6 +65,7 @@ module trk_datapath
     logic        data;
     logic        odd;
     logic        last;
+    logic        pair;                        // inversion slot with a second, odd bin
   } meta_t;
 
   typedef logic signed [17:0] s18_t;
@@ -199,7 +200,8 @@ module trk_datapath
       for (int i = 0; i <= LAST; i++) meta[i] <= '0;
     end else if (adv) begin
       meta[0] <= '{valid: issue_valid, mode: issue_mode, used: issue_used, code: issue_code,
-                   data: issue_used[2:0] != 3'd4, odd: issue_odd, last: issue_used == 11'd1535};
+                   data: issue_used[2:0] != 3'd4, odd: issue_odd, last: issue_used == 11'd1535,
+                   pair: issue_valid && issue_mode == MODE_INV};
       for (int i = 1; i <= LAST; i++) meta[i] <= meta[i - 1];
       meta[17].valid <= meta[16].valid && meta[16].mode != MODE_PILOT;
     end
@@ -209,8 +211,9 @@ module trk_datapath
   // RAM up to X16 (see the store reads). Main and inversion passes
   // issue every used index once in ascending order, so the index at X26 and
   // X35 is the count of such bins that have left the stage, which saves
-  // carrying 11 bits through 19 more stages. Pilot bins are not counted and
-  // read nothing beyond X0 that is used.
+  // carrying 11 bits through 19 more stages. An inversion slot carries two
+  // bins, so there the count steps by two and gives the even index. Pilot
+  // bins are not counted and read nothing beyond X0 that is used.
   localparam int TAPS = 2;
   localparam int TAP_STAGE [TAPS] = '{26, 35};
 
@@ -222,13 +225,36 @@ module trk_datapath
     end else if (adv) begin
       for (int t = 0; t < TAPS; t++)
         if (meta[TAP_STAGE[t]].valid)
-          tap_used[t] <= tap_used[t] == 11'd1535 ? '0 : tap_used[t] + 11'd1;
+          tap_used[t] <= (tap_used[t] | 11'(meta[TAP_STAGE[t]].pair)) == 11'd1535 ? '0
+                         : tap_used[t] + 11'd1 + 11'(meta[TAP_STAGE[t]].pair);
     end
 
   always_comb begin
     busy = 1'b0;
     for (int i = 0; i <= LAST; i++) busy |= meta[i].valid;
   end
+
+  // PAIR PASS
+  // An inversion pass runs on an empty pipeline and the next pass waits for
+  // it to drain, so one flag hands the units that the pass leaves idle to
+  // the odd bins for the whole pass.
+  logic pair_pass;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pair_pass <= 1'b0;
+    else if (adv && issue_valid && issue_mode == MODE_INV) pair_pass <= 1'b1;
+    else if (!busy) pair_pass <= 1'b0;
+
+  // odd bin of the pair, stage by stage as the even bin
+  logic signed [26:0] hold_r_odd_17, hold_i_odd_17;
+  logic signed [27:0] detr_odd_17, deti_odd_17;
+  logic signed [36:0] q_odd_20, gr_odd_27, gi_odd_27;
+  logic signed [16:0] dmr_odd_19, dmi_odd_19, dmr_odd_26, dmi_odd_26;
+  logic [16:0]        qh_odd_22, r0_odd_22, r0_odd_23;
+  logic signed [17:0] e2_odd_24;
+  logic [17:0]        r1_odd_26;
+  logic signed [36:0] newton_p_odd_23, newton_r_odd_25;
+  logic signed [12:0] mn_odd_28 [4];        // m00 and m10
 
   // X0 ISSUE AND SINE TABLE
   logic [23:0] theta0;
@@ -270,7 +296,7 @@ module trk_datapath
   always_ff @(posedge clk) begin
     if (adv) used_ring[used_head] <= meta[3].used;
     case (store_phase)
-      2'd3: used_tap <= used_head + 4'd12;
+      2'd3: used_tap <= pair_pass ? used_head + 4'd5 : used_head + 4'd12;
       2'd2: used_tap <= used_head - 4'd12;
       default: used_tap <= used_head - 4'd9;
     endcase
@@ -280,10 +306,13 @@ module trk_datapath
 
   // The address is registered for the phase that follows, so the store
   // address comes from a flip-flop. The phase 0 address is the bin that
-  // enters X27 on that cycle.
+  // enters X27 on that cycle. In the pair pass the phase 1 read fetches the
+  // odd bin entering X15 for the error unit, and the phase 2 read the odd
+  // bin of X26 for the zero-forcing unit.
   always_ff @(posedge clk) begin
     case (store_phase)
-      2'd1: h_read_used <= meta[0].used;
+      2'd0: h_read_used <= {ring_used[10:1], ring_used[0] | pair_pass};
+      2'd1: h_read_used <= pair_pass ? {tap_used[0][10:1], 1'b1} : meta[0].used;
       2'd3: h_read_used <= tap_used[0];
       default: h_read_used <= ring_used;
     endcase
@@ -302,18 +331,25 @@ module trk_datapath
       he_1 <= h_word[3:0];
     end
 
+  // In the pair pass the rotation unit's phases 0 and 1 run the Newton
+  // steps of the odd bins, r0 e2 of X24 and qh r0 of X22, so their operands
+  // are loaded where the rotation select reads y and the phasor.
   always_ff @(posedge clk)
     if (adv) begin
-      y0_1      <= y0_word;
+      y0_1      <= pair_pass ? {18'(r0_odd_23), 18'd0} : y0_word;
       y1_1      <= y1_word;
       he_2      <= he_1;
       // cos and -sin of the phase by quadrant: (b, -a), (-a, -b), (-b, a), (a, b)
-      cos1  <= negate_if({1'b0, theta0[22] ? sine_a_q : sine_b_q}, ^theta0[23:22]);
-      nsin1 <= negate_if({1'b0, theta0[22] ? sine_b_q : sine_a_q}, !theta0[23]);
+      cos1  <= pair_pass ? '0 : negate_if({1'b0, theta0[22] ? sine_a_q : sine_b_q}, ^theta0[23:22]);
+      nsin1 <= pair_pass ? e2_odd_24 : negate_if({1'b0, theta0[22] ? sine_b_q : sine_a_q}, !theta0[23]);
+    end else if (pair_pass && rotation_phase == 2'd0) begin
+      y1_1  <= {18'(qh_odd_22), 18'd0};
+      nsin1 <= 18'(r0_odd_22);
     end
 
   // LATER READS OF H AND W
-  logic signed [12:0] hm_9 [8], hm_13 [8], mn_27 [8], mn_28 [2];
+  logic signed [12:0] hm_13 [8], mn_27 [8], mn_28 [2];
+  s18_t               hm_9 [8];
   logic [3:0]         he_13;
   logic signed [12:0] wm_4 [2:7];
 
@@ -325,8 +361,17 @@ module trk_datapath
     end
     if (inverse_phase == 2'd2)
       for (int n = 0; n < 8; n++) mn_27[n] <= mant(h_word, n);
+    // In the pair pass the X8 read is the odd bin entering X16, m00 and m01
+    // of its determinant, and phases 2 and 3 of the error unit then take
+    // |dm|^2 of X19 and r1 conj(dm) of X26 from the upper half.
     if (adv)
-      for (int n = 0; n < 8; n++) hm_9[n] <= mant(h_word, n);
+      for (int n = 0; n < 8; n++) hm_9[n] <= 18'(mant(h_word, n));
+    else if (pair_pass && error_phase == 2'd1) begin
+      hm_9[4] <= 18'(dmr_odd_19);
+      hm_9[5] <= 18'(dmi_odd_19);
+      hm_9[6] <= '0;
+      hm_9[7] <= 18'(r1_odd_26);
+    end
     if (adv) mn_28 <= mn_27[0:1];
     if (adv)
       for (int n = 2; n < 8; n++) wm_4[n] <= mant(w_word, n);
@@ -376,6 +421,13 @@ module trk_datapath
     endcase
   end
 
+  // Newton steps of the odd bins, which land on phases 0 and 3
+  always_ff @(posedge clk) begin
+    if (rotation_phase == 2'd0) newton_p_odd_23 <= rot_pi;
+    if (rotation_phase == 2'd1) e2_odd_24 <= 18'(((36'd1 << 33) - 36'(newton_p_odd_23)) >> 16);
+    if (rotation_phase == 2'd3) newton_r_odd_25 <= rot_pi;
+  end
+
   // X3 MANTISSA UNITS, FIRST HALF OF THE ROUNDED SHIFT
   // floor(y 2^(3 - e)) as one right shift of y * 8. Row 0 is shifted on
   // phase 0 and row 1 at the end of the slot, because row 1 of X2 is only
@@ -405,6 +457,10 @@ module trk_datapath
   logic signed [17:0] hpr_4 [2], nhpi_4 [2];     // H p and -Im(H p)
 
   s18_t round_ymr, round_ymi, held_ymr, held_ymi;
+  s18_t gqr_odd, gqi_odd;
+
+  assign gqr_odd = round_sat18(48'(gr_odd_27), 16);
+  assign gqi_odd = round_sat18(48'(gi_odd_27), 16);
 
   assign round_ymr = round_sat18(48'(rotation_phase[1] ? tr_3 : held_tr), 1);
   assign round_ymi = round_sat18(48'(rotation_phase[1] ? ti_3 : held_ti), 1);
@@ -414,7 +470,11 @@ module trk_datapath
       held_ymr <= round_ymr;
       held_ymi <= round_ymi;
     end
-    if (adv) begin
+    // g of the odd bin entering X28, the zero-forcing unit's a in the pair pass
+    if (adv && pair_pass) begin
+      ymr <= '{gqr_odd, gqr_odd};
+      ymi <= '{gqi_odd, gqi_odd};
+    end else if (adv) begin
       ymr <= '{held_ymr, round_ymr};
       ymi <= '{held_ymi, round_ymi};
     end
@@ -473,6 +533,9 @@ module trk_datapath
   logic [2:0] zf_select;                     // pilot in X4 or X7, phase
 
   always_ff @(posedge clk)
+    if (adv) mn_odd_28 <= '{hm_1[0], hm_1[1], hm_1[4], hm_1[5]};
+
+  always_ff @(posedge clk)
     if (adv && meta[7].valid && meta[7].mode == MODE_PILOT) begin
       prev_cqr  <= cqr_7;
       prev_ncqi <= -cqi_7;
@@ -490,8 +553,17 @@ module trk_datapath
   always_ff @(posedge clk)
     zf_select <= {adv ? pilot_pass(meta[3], meta[6]) : pilot_pass(meta[4], meta[7]), equalize_phase + 2'd1};
 
+  // In the pair pass b is m11, -m01, -m10 and m00 of the odd bin in X28,
+  // the sign of each adjugate entry going on the mantissa.
   always_ff @(posedge clk)
-    if (adv) begin
+    if (pair_pass) begin
+      case (2'(equalize_phase + 2'd1))
+        2'd0: begin zf_br_next <= 18'(hm_1[6]); zf_bi_next <= 18'(hm_1[7]); end
+        2'd1: begin zf_br_next <= -18'(hm_1[2]); zf_bi_next <= -18'(hm_1[3]); end
+        2'd2: begin zf_br_next <= -18'(mn_odd_28[2]); zf_bi_next <= -18'(mn_odd_28[3]); end
+        default: begin zf_br_next <= 18'(mn_odd_28[0]); zf_bi_next <= 18'(mn_odd_28[1]); end
+      endcase
+    end else if (adv) begin
       if (pilot_pass(meta[3], meta[6])) begin
         zf_br_next <= hpr_3[0];
         zf_bi_next <= nhpi_3[0];
@@ -647,8 +719,21 @@ module trk_datapath
   s18_t dr [2], di [2];                      // X9
   s18_t dr_12 [2], di_12 [2];
 
+  // In the pair pass the decision registers are the error unit's b operands
+  // for the odd bins: m11 and m10 of X16, then (dmi, dmr) of X19 and dm of
+  // X26 from phase 2.
   always_ff @(posedge clk)
-    if (adv) begin
+    if (adv && pair_pass) begin
+      dr[0] <= 18'(mant(h_word, 6));
+      di[0] <= 18'(mant(h_word, 7));
+      dr[1] <= 18'(mant(h_word, 4));
+      di[1] <= 18'(mant(h_word, 5));
+    end else if (pair_pass && error_phase == 2'd1) begin
+      dr[0] <= 18'(dmi_odd_19);
+      di[0] <= 18'(dmr_odd_19);
+      dr[1] <= 18'(dmr_odd_26);
+      di[1] <= 18'(dmi_odd_26);
+    end else if (adv) begin
       for (int c = 0; c < 2; c++) begin
         if (meta[8].mode != MODE_MAIN) begin
           dr[c] <= '0;
@@ -665,8 +750,9 @@ module trk_datapath
       end
     end
 
+  // zeros in the pair pass, so the even bins' LMS update leaves H as it is
   trk_delay #(.WIDTH(72), .DELAY(3)) decision_delay (
-    .clk, .rst, .enable(adv), .d({dr[0], dr[1], di[0], di[1]}),
+    .clk, .rst, .enable(adv), .d(pair_pass ? '0 : {dr[0], dr[1], di[0], di[1]}),
     .q({dr_12[0], dr_12[1], di_12[0], di_12[1]})
   );
 
@@ -701,6 +787,18 @@ module trk_datapath
       2'd3, 2'd1: begin hold_r_10 <= 32'(err_pr); hold_i_10 <= 32'(err_pi); end
       2'd0: begin hdr_10[0] <= 33'(hold_r_10) + 33'(32'(err_pr)); hdi_10[0] <= 33'(hold_i_10) + 33'(32'(err_pi)); end
       default: begin hdr_10[1] <= 33'(hold_r_10) + 33'(32'(err_pr)); hdi_10[1] <= 33'(hold_i_10) + 33'(32'(err_pi)); end
+    endcase
+
+  // X17 DETERMINANT, X20 SQUARED MAGNITUDE, X27 RECIPROCAL PRODUCT OF THE ODD BIN
+  always_ff @(posedge clk)
+    case (error_phase)
+      2'd3: begin hold_r_odd_17 <= 27'(err_pr); hold_i_odd_17 <= 27'(err_pi); end
+      2'd0: begin
+        detr_odd_17 <= 28'(hold_r_odd_17) - 28'(27'(err_pr));
+        deti_odd_17 <= 28'(hold_i_odd_17) - 28'(27'(err_pi));
+      end
+      2'd1: q_odd_20 <= err_pi;
+      default: begin gr_odd_27 <= err_pi; gi_odd_27 <= err_pr; end
     endcase
 
   // PILOT FIT ACCUMULATORS
@@ -951,6 +1049,60 @@ module trk_datapath
     .clk, .rst, .enable(adv), .d({dmr_19, dmi_19}), .q({dmr_26, dmi_26})
   );
 
+  // X18 AND X19 FOR THE ODD BIN
+  logic signed [36:0] detr_odd_18, deti_odd_18;
+  logic [5:0] det_bits_odd_18;
+  logic signed [6:0] shift_odd [19:21];
+  logic [31:0] det_fold_odd;
+  logic [3:0]  det_nonzero_odd;
+  logic [5:0]  det_size_by_byte_odd [4];
+  logic signed [44:0] det_wide_odd;
+  logic signed [31:0] det_by16_odd;
+  logic signed [19:0] det_by4_odd;
+  logic signed [16:0] det_shifted_odd, held_dmr_odd;
+
+  always_ff @(posedge clk) begin
+    if (determinant_phase == 2'd1) det_fold_odd <= 32'(magnitude(48'(detr_odd_17)) | magnitude(48'(deti_odd_17)));
+    if (determinant_phase == 2'd2)
+      for (int g = 0; g < 4; g++) begin
+        det_nonzero_odd[g]      <= |det_fold_odd[8 * g +: 8];
+        det_size_by_byte_odd[g] <= 6'(8 * g) + 6'(byte_bits(det_fold_odd[8 * g +: 8]));
+      end
+  end
+
+  always_comb begin
+    det_wide_odd    = {(det_imag ? deti_odd_18[28:0] : detr_odd_18[28:0]), 16'd0};
+    det_by16_odd    = det_bits_odd_18[4] ? 32'(det_wide_odd >>> 16) : 32'(det_wide_odd);
+    det_by4_odd     = 20'(det_by16_odd >>> {det_bits_odd_18[3:2], 2'b00});
+    det_shifted_odd = 17'(det_by4_odd >>> det_bits_odd_18[1:0]);
+  end
+
+  always_ff @(posedge clk)
+    if (determinant_phase == 2'd1) held_dmr_odd <= det_shifted_odd;
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      detr_odd_18 <= 37'(detr_odd_17);
+      deti_odd_18 <= 37'(deti_odd_17);
+      begin
+        logic [5:0] n;
+        n = 0;
+        for (int g = 0; g < 4; g++)
+          if (det_nonzero_odd[g] && ~|(det_nonzero_odd >> (g + 1))) n |= det_size_by_byte_odd[g];
+        det_bits_odd_18 <= n;
+      end
+
+      shift_odd[19] <= 7'(det_bits_odd_18) - 7'sd16;
+      dmr_odd_19    <= held_dmr_odd;
+      dmi_odd_19    <= det_shifted_odd;
+
+      for (int i = 20; i <= 21; i++) shift_odd[i] <= shift_odd[i - 1];
+    end
+
+  trk_delay #(.WIDTH(34), .DELAY(7), .RAM(1'b1)) determinant_delay_odd (
+    .clk, .rst, .enable(adv), .d({dmr_odd_19, dmi_odd_19}), .q({dmr_odd_26, dmi_odd_26})
+  );
+
   // X21 SIZE OF |dm|^2, X22 SEED
   // The seed index (the six bits below the leading one, which is bit 30 to
   // 33) is registered on phase 2, between the capture of |dm|^2 on phase 1
@@ -1006,6 +1158,58 @@ module trk_datapath
 
   trk_delay #(.WIDTH(1), .DELAY(10)) singular_delay (
     .clk, .rst, .enable(adv), .d(singular_21), .q(singular_31)
+  );
+
+  // X21 AND X22 FOR THE ODD BIN
+  logic [5:0]  seed_index_odd;
+  logic [35:0] q_odd_21;
+  logic [5:0]  qbits_odd_21;
+  logic        singular_odd_21, singular_odd_31;
+  logic signed [7:0] base_odd_22, base_odd_30;
+  logic [16:0] r0_odd_21;
+
+  always_ff @(posedge clk)
+    if (determinant_phase == 2'd2) begin
+      if (q_odd_20[33])      seed_index_odd <= q_odd_20[32:27];
+      else if (q_odd_20[32]) seed_index_odd <= q_odd_20[31:26];
+      else if (q_odd_20[31]) seed_index_odd <= q_odd_20[30:25];
+      else                   seed_index_odd <= q_odd_20[29:24];
+    end
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      q_odd_21        <= 36'(q_odd_20);
+      qbits_odd_21    <= q_odd_20[33] ? 6'd34 : q_odd_20[32] ? 6'd33 : q_odd_20[31] ? 6'd32
+                         : q_odd_20[30] ? 6'd31 : 6'd0;
+      singular_odd_21 <= q_odd_20 == '0;
+
+      r0_odd_21 <= {1'b0, inv_seed(seed_index_odd)};
+
+      begin
+        logic [35:0] qn;
+        case (qbits_odd_21)
+          6'd31:   qn = q_odd_21 << 2;
+          6'd32:   qn = q_odd_21 << 1;
+          6'd33:   qn = q_odd_21;
+          6'd34:   qn = q_odd_21 >> 1;
+          default: qn = '0;
+        endcase
+        qh_odd_22 <= qn[32:16];
+        r0_odd_22 <= r0_odd_21;
+      end
+
+      r0_odd_23 <= r0_odd_22;
+      r1_odd_26 <= 18'(newton_r_odd_25 >>> 16);
+
+      base_odd_22 <= 8'(qbits_odd_21) + 8'(shift_odd[21]);
+    end
+
+  trk_delay #(.WIDTH(8), .DELAY(8), .RAM(1'b1)) base_delay_odd (
+    .clk, .rst, .enable(adv), .d(base_odd_22), .q(base_odd_30)
+  );
+
+  trk_delay #(.WIDTH(1), .DELAY(10)) singular_delay_odd (
+    .clk, .rst, .enable(adv), .d(singular_odd_21), .q(singular_odd_31)
   );
 
   // X28 ROUNDED RECIPROCAL OF THE DETERMINANT
@@ -1067,6 +1271,17 @@ module trk_datapath
   always_ff @(posedge clk)
     inverse_ring[{inverse_head + 3'(adv), 2'(inverse_phase + 2'd1)}] <= {adj_pr[31:0], adj_pi[31:0]};
 
+  // The odd bin's adjugate comes from the zero-forcing unit on the same
+  // phases and takes a ring of its own.
+  logic [47:0] fold_odd_29;
+  logic [63:0] inverse_ring_odd [32];
+
+  always_ff @(posedge clk)
+    fold_odd_29 <= (inverse_phase == 2'd3 ? '0 : fold_odd_29) | magnitude(48'(zf_pr)) | magnitude(48'(zf_pi));
+
+  always_ff @(posedge clk)
+    inverse_ring_odd[{inverse_head + 3'(adv), 2'(inverse_phase + 2'd1)}] <= {zf_pr[31:0], zf_pi[31:0]};
+
   // X30 BYTE SIZES, X31 SIZE, X32 EXPONENT
   // The byte sizes are taken straight from the completed fold, and the
   // exponent, shift and clamp wait one slot in X33, where they are narrower
@@ -1123,6 +1338,58 @@ module trk_datapath
       clamp[35] <= clamp[34];
     end
 
+  // X30 TO X33 FOR THE ODD BIN
+  logic [5:0]  nonzero_odd_30;
+  logic [5:0]  size_by_byte_odd [6];
+  logic signed [7:0] size_low_by_byte_odd [6];
+  logic [5:0]  size_odd_31;
+  logic signed [7:0] base_odd_31, base_low_odd_31, size_low_odd_31;
+  logic [3:0]  wexp_odd [32:35];
+  logic [4:0]  amount_odd_32, amount_odd_33;
+  logic clamp_odd [32:35];
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      for (int g = 0; g < 6; g++) begin
+        nonzero_odd_30[g]       <= |fold_odd_29[8 * g +: 8];
+        size_by_byte_odd[g]     <= 6'(8 * g) + 6'(byte_bits(fold_odd_29[8 * g +: 8]));
+        size_low_by_byte_odd[g] <= 8'(8 * g - 13) + 8'(byte_bits(fold_odd_29[8 * g +: 8]));
+      end
+      base_odd_31     <= base_odd_30;
+      base_low_odd_31 <= base_odd_30 - 8'sd28;
+
+      begin
+        logic [5:0] n;
+        logic [7:0] low;
+        n = 0;
+        low = 8'(-13);
+        for (int g = 0; g < 6; g++)
+          if (nonzero_odd_30[g] && ~|(nonzero_odd_30 >> (g + 1))) begin
+            n |= size_by_byte_odd[g];
+            low = size_low_by_byte_odd[g];
+          end
+        size_odd_31     <= n;
+        size_low_odd_31 <= low;
+      end
+
+      begin
+        logic signed [7:0] raw, amount;
+        raw = base_odd_31 - 8'(size_odd_31);
+        amount = raw > 8'sd15 ? base_low_odd_31 : size_low_odd_31;
+        wexp_odd[32]  <= raw > 8'sd15 ? 4'd15 : 4'(raw);
+        amount_odd_32 <= 5'(amount);
+        clamp_odd[32] <= raw < 0 || singular_odd_31 || amount < 0;
+      end
+
+      wexp_odd[33]  <= wexp_odd[32];
+      amount_odd_33 <= amount_odd_32;
+      clamp_odd[33] <= clamp_odd[32];
+      wexp_odd[34]  <= wexp_odd[33];
+      clamp_odd[34] <= clamp_odd[33];
+      wexp_odd[35]  <= clamp_odd[34] ? 4'd0 : wexp_odd[34];
+      clamp_odd[35] <= clamp_odd[34];
+    end
+
   // X34 W MANTISSAS
   // One pair of parts per phase through a shared shifter, so the last pair
   // lands on phase 1 of X35 and W is written on phase 2. Unless the bin is
@@ -1156,15 +1423,46 @@ module trk_datapath
     wm_35[2 * pair_dd + 1] <= round_sat13(48'(shifted[1]));
   end
 
-  always_comb begin
-    w_wdata = '0;
-    for (int n = 0; n < 8; n++) w_wdata[4 + 13 * (7 - n) +: 13] = clamp[35] ? '0 : wm_35[n];
-    w_wdata[3:0] = wexp[35];
+  // The odd bin's shifter runs a cycle behind, so its W is complete on
+  // phase 3 of X35, the cycle after the even bin's write.
+  logic [4:0] amount_odd_34, amount_odd_d, amount_odd_dd;
+  logic signed [31:0] chosen_odd [2], chosen_odd_d [2];
+  logic signed [13:0] shifted_odd [2];
+  logic signed [12:0] wm_odd_35 [8];
+  logic [1:0] pair_odd_d, pair_odd_dd, pair_odd_ddd;
+
+  always_ff @(posedge clk) begin
+    if (adv) amount_odd_34 <= amount_odd_33;
+    chosen_odd[0]  <= inverse_ring_odd[{inverse_tail, inverse_phase}][63:32];
+    chosen_odd[1]  <= inverse_ring_odd[{inverse_tail, inverse_phase}][31:0];
+    amount_odd_d   <= amount_odd_34;
+    pair_odd_d     <= inverse_phase;
+    chosen_odd_d   <= chosen_odd;
+    amount_odd_dd  <= amount_odd_d;
+    pair_odd_dd    <= pair_odd_d;
+    shifted_odd[0] <= w_shift(chosen_odd_d[0], amount_odd_dd);
+    shifted_odd[1] <= w_shift(chosen_odd_d[1], amount_odd_dd);
+    pair_odd_ddd   <= pair_odd_dd;
+    wm_odd_35[2 * pair_odd_ddd]     <= round_sat13(48'(shifted_odd[0]));
+    wm_odd_35[2 * pair_odd_ddd + 1] <= round_sat13(48'(shifted_odd[1]));
   end
 
-  assign w_we    = store_phase == 2'd2 && meta[35].valid;
-  assign w_waddr = tap_used[1];
-  assign w_clamp = w_we && clamp[35];
+  // W WRITE
+  // the even bin on phase 2, the odd bin of a pair on phase 3
+  logic w_odd;
+
+  assign w_odd = store_phase == 2'd3;
+
+  always_comb begin
+    w_wdata = '0;
+    for (int n = 0; n < 8; n++)
+      w_wdata[4 + 13 * (7 - n) +: 13] = w_odd ? (clamp_odd[35] ? '0 : wm_odd_35[n]) : (clamp[35] ? '0 : wm_35[n]);
+    w_wdata[3:0] = w_odd ? wexp_odd[35] : wexp[35];
+  end
+
+  assign w_we    = meta[35].valid && (store_phase == 2'd2 || (w_odd && meta[35].pair));
+  assign w_waddr = {tap_used[1][10:1], tap_used[1][0] | w_odd};
+  assign w_clamp = w_we && (w_odd ? clamp_odd[35] : clamp[35]);
 
 `ifndef SYNTHESIS
   // RANGE CHECKS
@@ -1200,17 +1498,31 @@ module trk_datapath
     return m.valid && m.mode != MODE_PILOT;
   endfunction
 
-  logic rot_used, zf_used, err_used, upd_used, det_used, adj_used, w_shift_used;
+  logic rot_used, phasor_used, zf_used, err_used, upd_used, det_used, adj_used, w_shift_used, w_shift_odd_used;
+
+  // the odd bins' uses of the error, rotation and zero-forcing units
+  logic err_odd_used, rot_odd_used;
 
   always_comb begin
     case (phase)
-      2'd0, 2'd1: rot_used = meta[1].valid && meta[1].mode != MODE_INV;
+      2'd0, 2'd1: err_odd_used = meta[16].pair;
+      2'd2:       err_odd_used = meta[19].pair;
+      default:    err_odd_used = meta[26].pair;
+    endcase
+    rot_odd_used = phase == 2'd0 ? meta[24].pair : phase == 2'd1 && meta[22].pair;
+  end
+
+  always_comb begin
+    phasor_used = !phase[1] && meta[1].valid && meta[1].mode != MODE_INV;
+    case (phase)
+      2'd0, 2'd1: rot_used = phasor_used || rot_odd_used;
       2'd2:       rot_used = stored(meta[22]);
       default:    rot_used = stored(meta[24]);
     endcase
     zf_used = (meta[4].valid && (meta[4].mode == MODE_MAIN || (meta[4].mode == MODE_PILOT && !phase[1])))
-              || (phase[1] && meta[7].valid && meta[7].mode == MODE_PILOT && meta[7].odd);
-    err_used = stored(meta[9]);
+              || (phase[1] && meta[7].valid && meta[7].mode == MODE_PILOT && meta[7].odd)
+              || meta[28].pair;
+    err_used = stored(meta[9]) || err_odd_used;
     upd_used = stored(meta[12]);
     case (phase)
       2'd0, 2'd1: det_used = stored(meta[16]);
@@ -1220,6 +1532,8 @@ module trk_datapath
     adj_used = stored(meta[28]);
     // pair 3 of a bin is shifted on phase 0 of X35
     w_shift_used = phase == 2'd0 ? stored(meta[35]) && !clamp[35] : stored(meta[34]) && !clamp[34];
+    // pairs 2 and 3 of an odd bin are shifted on phases 0 and 1 of X35
+    w_shift_odd_used = phase[1] ? meta[34].pair && !clamp_odd[34] : meta[35].pair && !clamp_odd[35];
   end
 
   always_ff @(posedge clk)
@@ -1230,8 +1544,13 @@ module trk_datapath
                 && absolute((48'(gi_27) + 48'sd32768) >>> 16) < 48'sd131072)
           else $error("trk_datapath: adjugate factor g reaches 2^17");
 
+      if (adv && meta[27].pair)
+        assert (absolute((48'(gr_odd_27) + 48'sd32768) >>> 16) < 48'sd131072
+                && absolute((48'(gi_odd_27) + 48'sd32768) >>> 16) < 48'sd131072)
+          else $error("trk_datapath: adjugate factor g of an odd bin reaches 2^17");
+
       // phasor
-      if (!phase[1] && rot_used)
+      if (phasor_used)
         assert (absolute(48'(cos1)) + absolute(48'(nsin1)) < 48'sd131072)
           else $error("trk_datapath: |cos| + |sin| of the phasor reaches 2^17 (theta %0d)", theta0);
 
@@ -1244,6 +1563,15 @@ module trk_datapath
       if (adv && stored(meta[18]))
         assert (magnitude(48'(detr_18)) < 48'sd134217728 && magnitude(48'(deti_18)) < 48'sd134217728)
           else $error("trk_datapath: determinant has more than 27 bits");
+      if (adv && meta[18].pair)
+        assert (magnitude(48'(detr_odd_18)) < 48'sd134217728 && magnitude(48'(deti_odd_18)) < 48'sd134217728)
+          else $error("trk_datapath: determinant of an odd bin has more than 27 bits");
+
+      // pair pass: the borrowed units carry no main or pilot bin
+      if (pair_pass)
+        for (int i = 0; i <= LAST; i++)
+          assert (!(meta[i].valid && meta[i].mode != MODE_INV))
+            else $error("trk_datapath: a main or pilot bin in X%0d during the pair pass", i);
 
       // slicer modulation copy: the modulation changes only while no main
       // bin is between issue and the decision stage X9
@@ -1260,6 +1588,11 @@ module trk_datapath
       if (w_shift_used)
         assert (amount_d < 5'd19 && fits(48'(chosen[0]) >>> amount_d, 14) && fits(48'(chosen[1]) >>> amount_d, 14))
           else $error("trk_datapath: W shift %0d not below 19 or a shifted part leaves 14 bits", amount_d);
+      if (w_shift_odd_used)
+        assert (amount_odd_dd < 5'd19 && fits(48'(chosen_odd_d[0]) >>> amount_odd_dd, 14)
+                && fits(48'(chosen_odd_d[1]) >>> amount_odd_dd, 14))
+          else $error("trk_datapath: W shift %0d of an odd bin not below 19 or a shifted part leaves 14 bits",
+                      amount_odd_dd);
 
       // sums of parts at the multiplier ports
       if (rot_used)

@@ -478,11 +478,10 @@ the time from T1's last sample to T2's, is fixed in time, and so is the
 deadline of two periods. We keep E, J and I in cycles and take P in cycles
 of each clock.
 
-Two figures in that count are out of date. The job now takes 10,364 cycles,
-and the tracking unit inverts at four cycles per bin (KI-INVERT), so its
-inversion pass takes (1,536 + 36) x 4 = 6,288 cycles (Tracking, inversion
-and equalizer, Schedule). The present RTL therefore needs 25,212 cycles
-whenever the T2 job waits for T2's bins.
+Two figures in that count were out of date when the clock was chosen. The
+job takes 10,364 cycles, and the tracking unit then inverted one bin per
+slot of four cycles, (1,536 + 36) x 4 = 6,288 cycles. That design needs
+25,212 cycles whenever the T2 job waits for T2's bins.
 
 .. list-table::
    :header-rows: 1
@@ -517,13 +516,13 @@ whenever the T2 job waits for T2's bins.
      - 998
      - 1,851
      - 3,558
-   * - Present RTL, T2 job start max(8,560, 18,914 - P)
+   * - One bin per slot, T2 job start max(8,560, 18,914 - P)
      - 8,674
      - 8,560
      - 8,560
      - 8,560
      - 8,560
-   * - Present RTL, T_W = start + 10,364 + 6,288
+   * - One bin per slot, T_W = start + 10,364 + 6,288
      - 25,326
      - 25,212
      - 25,212
@@ -536,7 +535,7 @@ whenever the T2 job waits for T2's bins.
      - -1,319
      - 388
 
-With the present RTL every candidate misses the deadline. Three changes can
+With one bin per slot every candidate misses the deadline. Three changes can
 bring the estimate earlier.
 
 .. list-table::
@@ -573,14 +572,14 @@ bit-reversed pass, so both changes together give 30,322 - P <= 2P there.
      - 96.0 MHz
      - 100.8 MHz
      - 104.53 MHz
-   * - Present RTL
+   * - One bin per slot
      - 25,212
      - 110.30 MHz
      - -4,846
      - -3,269
      - -2,172
      - -1,319
-   * - Two-cycle inversion
+   * - Two cycles per bin, as planned
      - 22,068
      - 96.55 MHz
      - -1,702
@@ -626,13 +625,13 @@ framer, Sizes and latency). Its latency is
      - 100.8 MHz
      - 104.53 MHz
      - 112 MHz
-   * - Estimate in use, present RTL
+   * - Estimate in use, one bin per slot
      - 282.7
      - 262.6
      - 250.1
      - 241.2
      - 225.1
-   * - First data symbol, present RTL
+   * - First data symbol, one bin per slot
      - 260.9
      - 240.1
      - 227.2
@@ -647,7 +646,7 @@ framer, Sizes and latency). Its latency is
 
 Later data symbols wait less. The bound holds at every candidate without a
 change, and any change that meets the estimate deadline shortens the worst
-case further (196.0 us at 100.8 MHz with the two-cycle inversion). The
+case further (196.8 us at 100.8 MHz with two bins per slot). The
 top-level bench measured 174.6 us at 112 MHz against the 201.2 us of this
 count. With the later noise-variance field the link term grows from 75.2 to
 105.2 us, which adds 30 us.
@@ -662,8 +661,9 @@ Choice
 We choose 100.8 MHz (CLKI_DIV 4, CLKFB_DIV 9, CLKOP_DIV 6, VCO 604.8 MHz).
 
 - It is the lowest clock with a phase detector of 11.2 MHz or more at which
-  one change, the two-cycle inversion that the plan budgeted, meets the
-  estimate deadline. The margin is 972 cycles (9.6 us, 4.2%).
+  one change, the inversion at two cycles per bin that the plan budgeted,
+  meets the estimate deadline. The margin was 972 cycles (9.6 us, 4.2%) by
+  the plan's count, and is 892 cycles (8.8 us, 3.9%) as built.
 - Every lower candidate also needs the bit-reversed inverse pass, whose
   saving is an estimate that no bench has measured. At 89.6 MHz both
   changes leave 398 cycles, and the LS buffer is 334 cycles short as well.
@@ -683,23 +683,61 @@ Changes for 100.8 MHz
   CLKOP_CPHASE 5, and its CLKOP frequency attribute and the ``proc_clk``
   constraint become 100.8 MHz. The loop-filter attributes stay, since
   ``ecppll`` writes the same ones for every setting.
-- The estimate must be in use at least 2,172 cycles earlier than the present
-  RTL gives. The inversion pass at two cycles per bin brings it 3,144 cycles
-  earlier. The pass forms 10 complex products per bin (four in the
-  determinant, two Newton steps and four in the adjugate), and the six
-  complex multipliers give 12 in two cycles, so the zero-forcing, error and
-  update units, which are idle in that pass, must take part of the
-  determinant and adjugate work. The device has 3 multipliers free, so no
-  unit can be added per sector.
-- Note that a product lands three cycles after its operands, more than a
-  two-cycle slot, so the stages of the inversion tail must be redrawn, and
-  the shifters that the W tail shares over four phases must finish in two.
-- The estimator's inverse pass keeps its natural order at this clock and
-  needs no restructuring.
-- The tracking unit bench must cover the two-cycle inversion, and the
-  top-level bench must run at 100.8 MHz with converters 5 ppm off (review
-  row R4) and measure the estimate and latency bounds at the pins. Neither
-  run exists yet.
+- The estimate must be in use at least 2,172 cycles earlier than with one
+  bin per slot. A two-cycle slot would need the stages of the inversion tail
+  redrawn, because a product lands three cycles after its operands, and the
+  shifters that the W tail shares over four phases would have to finish in
+  two (review rows G2 and G3). We kept the four-phase slot instead and run a
+  second copy of the inverse tail for the odd bin of each slot, on the
+  error, rotation and zero-forcing units that the pass leaves idle (Tracking,
+  inversion and equalizer, Inversion pass, two bins per slot). The device
+  has 3 multipliers free, so no unit could be added per sector, and the copy
+  adds none.
+- The pass issues 768 slots and drains 35. The tracking unit bench measures
+  the first data symbol taken 3,224 cycles after ``est_done``, 3,064 cycles
+  earlier than before and 80 cycles later than the planned 3,144, so the
+  estimate is in use after at most 8,560 + 10,364 + 3,224 = 22,148 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Two bins per slot
+     - 89.6 MHz
+     - 96.0 MHz
+     - 100.8 MHz
+     - 104.53 MHz
+     - 112 MHz
+   * - T_W, cycles after T2's last sample
+     - 22,262
+     - 22,148
+     - 22,148
+     - 22,148
+     - 22,148
+   * - Margin to 2P, cycles
+     - -1,782
+     - -205
+     - 892
+     - 1,745
+     - 3,452
+   * - Estimate in use (us)
+     - 248.5
+     - 230.7
+     - 219.7
+     - 211.9
+     - 197.8
+   * - First data symbol (us), against 457.1
+     - 226.7
+     - 208.2
+     - 196.8
+     - 188.6
+     - 173.9
+
+The lowest clock that meets the deadline with two bins per slot is
+96.9 MHz, so of the fallback clocks of review row G4 98.56 MHz (380 cycles)
+and 99.56 MHz (609 cycles) still hold, and 96.0 MHz does not. The
+estimator's inverse pass keeps its natural order. The front end ahead of
+the timing unit is not in these counts, so the top-level bench at 100.8 MHz
+measures both bounds at the pins (review row R4).
 
 Timing closure
 """"""""""""""

@@ -346,20 +346,22 @@ times below are up to 299 cycles pessimistic.
    * - ``est_done``
      - 18,924
      - 19,038
-   * - Inversion in the tracking unit, (1,536 + 36) x 4
-     - 6,288
-     - 6,288
+   * - Inversion in the tracking unit, two bins per slot (measured)
+     - 3,224
+     - 3,224
    * - New estimate in use
-     - 25,212
-     - 25,326
+     - 22,148
+     - 22,262
    * - Deadline (two symbol periods)
-     - 25,600 (98.5%)
-     - 20,480, missed by 4,846
+     - 25,600 (86.5%)
+     - 20,480, missed by 1,782
 
-The grade-7 deadline is not met, and at 112 MHz 388 cycles remain. The
-inversion row is the tracking unit's present pass at four cycles per bin
-(Tracking, inversion and equalizer, Schedule). At two cycles per bin it would
-take 3,144 cycles, and the estimate would be in use that much earlier.
+The inversion row is the tracking unit's pass at two bins per slot, from
+``est_done`` to the first data symbol taken in the tracking unit bench
+(Tracking, inversion and equalizer, Inversion pass, two bins per slot). At
+100.8 MHz, the grade 7 clock, the T2 job starts at 8,560 as at 112 MHz and the
+estimate is in use after 22,148 cycles, 892 within the 23,040-cycle deadline
+(Sizes and margins, Grade 7 processing clock).
 
 The T2 job cannot start before both antennas' bins of T2 are complete,
 because the inverse pass takes natural order. Feeding the inverse pass in the

@@ -299,6 +299,111 @@ narrow to pay for it. The X27 read of H is loaded on phase 2 and still holds
 the bin of X28 on phases 0 to 2, so only m00, which the adjugate unit takes on
 phase 3, is copied at the end of X27.
 
+Inversion pass, two bins per slot
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The inversion pass forms W for a pair of bins in every slot, so that the
+estimate is in use within two symbol periods at the grade 7 clock (Sizes and
+margins, Grade 7 processing clock). The slot keeps its four phases, and the
+even bin 2i goes down the pipeline exactly as before (lane A). The odd bin
+2i + 1 (lane B) rides with it, with its own registers from X16 to X35, and
+takes its products from the units that the inversion pass leaves idle. Every
+value of the odd bin is formed by the same arithmetic as that of the even
+bin, so the results are exactly those of the model.
+
+The pass issues 768 slots with ``used`` = 2i, the last at 1,534, and the
+bin's metadata carries a ``pair`` bit. The counters at X26 and X35 step by
+two for a pair and wrap when the odd index reaches 1,535, so they give the
+even index, and lane B's address is the same with bit 0 set. The pass runs
+only on an empty pipeline and the next pass starts only after it has
+drained, so a register ``pair_pass`` (set by the first inversion issue,
+cleared when the pipeline is empty, cleared by reset) selects the lane B
+duties below for the whole pass, including the drain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Lane A unit, phase, result taken
+     - Lane B unit, phase, result taken
+   * - m00 m11, m01 m10
+     - determinant, 0 and 1 of X16, phase 3 of X16 and phase 0 of X17
+     - error, 0 and 1 of X16, the same edges
+   * - \|dm\|^2
+     - determinant, 2 of X19, phase 1 of X20
+     - error, 2 of X19, phase 1 of X20
+   * - r1 conj(dm)
+     - determinant, 3 of X26, phase 2 of X27
+     - error, 3 of X26, phase 2 of X27
+   * - qh r0
+     - rotation, 2 of X22, phase 1 of X23
+     - rotation, 1 of X22, phase 0 of X23
+   * - r0 e2
+     - rotation, 3 of X24, phase 2 of X25
+     - rotation, 0 of X24, phase 3 of X24
+   * - g m11, -g m01, -g m10, g m00
+     - adjugate, 0 to 3 of X28, phase 3 of X28 to phase 2 of X29
+     - zero forcing, the same phases and edges
+
+Each lane B product has the operands of its lane A twin on a unit of the
+same kind. The error unit, like the determinant unit, has three multipliers
+and 18-bit sums of parts for both operands (mantissas, dm below 2^16, r1
+below 2^17 alone in its operand), and the zero-forcing and rotation units
+take the 19-bit sum of parts of a as the adjugate and rotation units do. On
+the zero-forcing unit the sign of an adjugate entry goes on the mantissa (b)
+instead of on g, which gives the same product. Lane B takes every result
+from the unit's own output registers, at full width (37 bits), into
+registers of its own, and none of the main-pass sums of those outputs is
+used.
+
+The operand selects in front of the multipliers do not change. Lane B's
+operands are loaded into the 18-bit registers that those selects already
+read, and in the pair pass these loads take priority over the stage loads:
+
+- error unit: at the end of X15 ``hm_9`` takes m00 and m01 and the decision
+  registers take m11 and m10 of the odd bin in X15, from an H read on phase 1
+  (the read of X8 in a main pass). Its address is the ring word of the bin in
+  X15 with bit 0 set. At the end of phase 1 ``hm_9`` takes dm of X19 and
+  (0, r1) of X26, and the decision registers (dmi, dmr) of X19 and dm of X26
+  (``hm_9`` is 18 bits wide, as the decision registers are).
+- rotation unit: at the end of X23 ``y0_1`` takes (r0, 0) and ``nsin1`` e2 of
+  the bin entering X24, and ``cos1`` is cleared. At the end of phase 0
+  ``y1_1`` takes (qh, 0) and ``nsin1`` r0 of X22. The X22 product lands on
+  phase 0 of X23, and e2 is formed from it on phase 1, a cycle ahead of the
+  edge that needs it.
+- zero-forcing unit: ``ymr`` takes g of the bin entering X28, rounded as for
+  lane A. The b operand is registered a cycle ahead as now and takes m11,
+  -m01, -m10 and m00 of the odd bin, which an H read on phase 2 (the read of
+  X0 in a main pass) fetches in X26 and ``hm_1`` holds from phase 1 of X27.
+  m10 and m00 are copied at the end of X27, because ``hm_1`` is reloaded on
+  phase 0 of X28.
+
+The borrowed units feed the main-pass datapath, whose results are not used
+in the pass: equalized words, the clipped flag and the pilot sums are taken
+only for main and pilot bins. The exception is the LMS update of lane A,
+which must leave H unchanged. The decision delay therefore takes zeros
+during ``pair_pass``, so every update product of the pass is zero, as it is
+with one bin per slot. The phasor bound (|cos| + |sin| < 2^17) is checked
+only for main and pilot bins, and the sum-of-parts checks cover every lane B
+use.
+
+Lane B has its own copies of the determinant sizing and shifter, the seed
+table, the Newton and rounding registers, the fold, the exponent and clamp
+stages, the delays (determinant, exponent base, singular flag) and the
+unscaled-inverse ring (64 bits by 32 words, as lane A's). Its ring is read
+with lane A's pointers on the same cycle and the word is registered once
+more, so its W shifter runs one cycle behind lane A's and its last pair is
+ready on phase 2 of X35. W is written for bin 2i on phase 2 and for bin
+2i + 1 on phase 3, two writes per slot. The W-clamped status bit takes the
+clamp of either bin.
+
+The pass issues 768 slots and drains 35, and the bench measures the last W
+write 3,213 to 3,216 cycles after ``est_done`` and the first data symbol of
+the late frame taken 3,224 cycles after it, against 6,288 with one bin per
+slot. Lane B costs no multiplier and no block RAM. Synthesized alone
+(``tb/tracker/synth.sh``), the unit grows from 5,580 to 7,209 LUT4, from
+5,662 to 6,802 flip-flops and from 77 to 120 TRELLIS_DPR16X4.
+
 Symbol store and classification
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -460,15 +565,14 @@ The whole symbol then takes the 928 cycles of pilot pass and fit
 (7,216 - 6,288) plus the link's time, 9,350 cycles at 112 MHz (73%) and 7,666
 at 89.6 MHz (75%). The bench at 20% ``eq_ready`` measured 8,108 cycles.
 
-The inversion pass issues one bin per slot, 6,144 cycles plus 36 slots, which
-is twice the two cycles per bin in the budgets. It starts on ``est_done``, so
-W is in use 6,288 cycles later. Counted from T2's last sample as the timing
-unit takes it, with the engine's worst case and ``est_done`` as in the
-estimator section (Schedule and deadline), W is in use after 25,212 cycles at
-112 MHz (98.5% of the 25,600-cycle deadline) and after 25,326 cycles at
-89.6 MHz, which misses the 20,480-cycle deadline by 4,846. The first data
-symbol of a frame waits for W, and Sizes and margins counts its latency with
-that wait.
+The inversion pass issues two bins per slot (Inversion pass, two bins per
+slot) and starts on ``est_done``, so W is in use 3,224 cycles later (bench,
+late frame). Counted from T2's last sample as the timing unit takes it, with
+the engine's worst case and ``est_done`` as in the estimator section
+(Schedule and deadline), W is in use after at most 8,560 + 10,364 + 3,224 =
+22,148 cycles. That is 86.5% of the 25,600-cycle deadline at 112 MHz and
+96.1% of the 23,040-cycle deadline at 100.8 MHz. The first data symbol of a
+frame waits for W, and Sizes and margins counts its latency with that wait.
 
 Model
 ^^^^^
@@ -521,7 +625,13 @@ Verification
   stimulus resets the sector while a symbol is being equalized, starts the next transform on the first
   cycle after the reset, and ends with a symbol dropped for lack of a slot,
   whose overrun must appear in the next header. Finally the estimator writes
-  without a grant and the assertion must fire.
+  without a grant and the assertion must fire. Every W store write of an
+  inversion pass is compared with the model's W word for its bin (``invert``
+  on the H as written, which holds a singular and an ill-conditioned bin that
+  both clamp), each of the 1,536 bins must be written exactly once before the
+  next data symbol is taken, and the last write must come within ``w_bound``
+  cycles of ``est_done`` (6,300 in ``run.sh``). A flipped W bit, a W address
+  written twice and a bound of 1,000 cycles must each fail this check.
 - ``tb/tracker/synth.sh`` synthesizes one unit and places it out of context.
   Both scripts take an output folder as their argument.
 - Assertions in ``trk_datapath`` (not synthesized) check the bounds that the
@@ -854,7 +964,8 @@ the slicer, 70 in all, so four cycles per bin need at least 18 multipliers.
 Limits
 ^^^^^^
 
-- The inversion pass takes four cycles per bin, not two.
+- The inversion pass takes two cycles per bin only by running a second lane
+  of the inverse tail, which costs about 1,600 LUT4 per unit.
 - LUTs, flip-flops, multipliers and Fmax miss their targets (see
   Resources). The stores rely on reads and writes of the same address on one
   cycle being discarded, which the Verilator benches do not model (they read

@@ -22,9 +22,10 @@ def frame_case(rng, profile, modulation, n_data, seed, cfo_bins, sco_ppm):
     h_est = h_est + noise / 3 * (rng.standard_normal(h_est.shape) + 1j * rng.standard_normal(h_est.shape))
     mantissa, exponent = tracker.quantize_h(h_est)
 
-    # a near-singular and a singular bin
+    # a near-singular bin, then a singular and an ill-conditioned one (det -1) that both clamp
     mantissa[201, :, 1] = mantissa[201, :, 0] + 1
     mantissa[202] = 0
+    mantissa[203] = [[4000, 3999], [3999, 3998]]
 
     points = tx.random_points(rng, modulation, n_data)
     used = tx.data_bins(points)
@@ -49,10 +50,23 @@ def hex18(v):
     return f"{int(v) & 0x3FFFF:05x}"
 
 
+def write_estimate(out, h, inverses):
+    words = [tracker.pack_h_word(h[0][u], h[1][u]) for u in range(air.NUSED)]
+    for word in words:
+        out.write(f"{word:027x}\n")
+
+    # W words are packed by pack_h_word, because the W word has the layout of the H word.
+    mantissa = np.stack([tracker.unpack_h_word(word)[0] for word in words])
+    wr, wi, f, clamp = tracker.invert(np.rint(mantissa.real).astype(np.int64),
+                                      np.rint(mantissa.imag).astype(np.int64))
+    inverses.append([(tracker.pack_h_word(wr[u] + 1j * wi[u], f[u]), int(clamp[u])) for u in range(air.NUSED)])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stimulus", required=True)
     parser.add_argument("--expected", required=True)
+    parser.add_argument("--inverse", required=True, help="W words of every inversion pass")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--frames", type=int, default=2)
     parser.add_argument("--data", type=int, default=3)
@@ -67,6 +81,7 @@ def main():
     cases = [("pedb", "qam256", 0.003, 3.0), ("veha", "qam16", -0.002, -4.0), ("pedb", "qpsk", 0.0, 0.0),
              ("veha", "qam64", 0.001, 5.0)]
     expected = []
+    inverses = []
     seq = 0
     with open(args.stimulus, "w") as out:
         for frame in range(args.frames):
@@ -88,8 +103,7 @@ def main():
                 if n == 1:
                     # the estimate of this frame, during its T2
                     out.write("E\n")
-                    for u in range(air.NUSED):
-                        out.write(f"{tracker.pack_h_word(h[0][u], h[1][u]):027x}\n")
+                    write_estimate(out, h, inverses)
                     model.set_h(h)
                 # the next frame's training follows the last data symbol closely, so its
                 # estimate request meets a symbol still in equalization
@@ -132,8 +146,7 @@ def main():
                     held.append((seq, header))
                 seq = (seq + 1) % 256
             out.write("D\n")
-            for u in range(air.NUSED):
-                out.write(f"{tracker.pack_h_word(h[0][u], h[1][u]):027x}\n")
+            write_estimate(out, h, inverses)
             model.set_h(h)
             for held_seq, header in held:
                 expected.extend(model.classify(held_seq, True, header))
@@ -188,7 +201,14 @@ def main():
                 for part in (a.real, a.imag, b.real, b.imag):
                     word = (word << 12) | (int(part) & 0xFFF)
                 out.write(f"0 {int(i == air.NDATA - 1)} {word:012x}\n")
-    print(f"{sum(item is not None for item in expected)} symbols expected")
+
+    with open(args.inverse, "w") as out:
+        for words in inverses:
+            out.write("P\n")
+            for word, clamp in words:
+                out.write(f"{word:027x} {clamp}\n")
+    print(f"{sum(item is not None for item in expected)} symbols expected, clamped W bins per inversion pass",
+          ", ".join(str(sum(clamp for _, clamp in words)) for words in inverses))
 
 
 if __name__ == "__main__":

@@ -11,8 +11,12 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTH
   rtl/darter_pkg.sv rtl/trk_tables.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_datapath.sv rtl/tracker.sv \
   tb/tracker/tb_tracker.sv > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
+# cycles from est_done to the last W write of an inversion pass
+w_bound=3240
+
 run() {
-  "$out/obj/tb_tracker" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" "$@"
+  "$out/obj/tb_tracker" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" \
+    +w_expected="$out/inverse.txt" +w_bound=$w_bound "$@"
 }
 
 # comparison runs: random back-pressure, antenna 1 late
@@ -22,7 +26,20 @@ run +ready=100 +lag=3 | tee "$out/run_ready100.log"
 
 # sector reset in mid-symbol, bins on the first cycle after it, then a store overrun
 "$out/obj/tb_tracker" +stimulus="$out/stimulus_reset.txt" +expected="$out/expected_reset.txt" \
-  +ready=50 +overruns=1 | tee "$out/run_reset.log"
+  +w_expected="$out/inverse_reset.txt" +w_bound=$w_bound +ready=50 +overruns=1 | tee "$out/run_reset.log"
+
+# a bound below the pass length must fail the W check
+if "$out/obj/tb_tracker" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" \
+     +w_expected="$out/inverse.txt" +w_bound=1000 +ready=50 > "$out/run_w_bound.log" 2>&1; then
+  echo "FAIL: W writes past the bound were not caught"
+  exit 1
+fi
+if ! grep -q "later than the bound of 1000" "$out/run_w_bound.log"; then
+  echo "FAIL: W bound run failed for another reason"
+  tail -5 "$out/run_w_bound.log"
+  exit 1
+fi
+echo "W check caught the writes past the bound"
 
 # the estimator writing without a grant must trip the R10 assertion
 if run +ready=50 +bad_grant=1 > "$out/run_bad_grant.log" 2>&1; then
@@ -53,7 +70,8 @@ if ! grep -q "change with an empty pipeline accepted" "$out/run_slice.log" \
 fi
 echo "slicer copy assertion caught the modulation change"
 # planted store collisions on words that a bin or the estimator takes, and an
-# estimator read without the grant, each of which must trip its own assertion
+# estimator read without the grant, each of which must trip its own assertion,
+# then a wrong W word and a W address written twice for the W check
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_tracker_hazards -Mdir "$out/obj_hazards" -o tb_tracker_hazards \
   rtl/darter_pkg.sv rtl/trk_tables.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_datapath.sv rtl/tracker.sv \
@@ -62,10 +80,12 @@ for case in "symbol|symbol store word of used .* read and written on one cycle" 
             "h|H store word read and written on one cycle and taken by a bin" \
             "w|W store word of used .* read and written on one cycle" \
             "estimator|H store word read by the estimator and written on one cycle" \
-            "grant|H store read by the estimator without the grant"; do
+            "grant|H store read by the estimator without the grant" \
+            "w_word|W of bin [0-9]* written [0-9a-f]*, expected" \
+            "w_address|W of bin [0-9]* written again"; do
   plant=${case%%|*}
   if timeout 300 "$out/obj_hazards/tb_tracker_hazards" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" \
-       +ready=50 +plant="$plant" > "$out/hazard_$plant.log" 2>&1; then
+       +w_expected="$out/inverse.txt" +w_bound=$w_bound +ready=50 +plant="$plant" > "$out/hazard_$plant.log" 2>&1; then
     echo "FAIL: planted $plant hazard was not refused"
     exit 1
   fi
@@ -74,6 +94,6 @@ for case in "symbol|symbol store word of used .* read and written on one cycle" 
     tail -5 "$out/hazard_$plant.log"
     exit 1
   fi
-  echo "planted $plant hazard caught by its assertion"
+  echo "planted $plant hazard caught by its check"
 done
 echo "tracker bench PASS"

@@ -153,6 +153,129 @@ module tb_tracker;
   end
 `endif
 
+  // W STORE CHECK
+  // Each inversion pass runs from est_done to the take of the next data
+  // symbol. It must write the model's W word of every used bin exactly once,
+  // the last of them within w_bound cycles of est_done.
+  int           w_failures = 0;
+`ifndef GATE_LEVEL
+  int           w_bound = 0;
+  int           w_fd = 0;
+  int           w_passes = 0;
+  string        w_file;
+  logic [107:0] w_expected [1536];
+  bit           w_clamp [1536];
+  bit           w_written [1536];
+  bit           w_open = 0;
+  int           w_cycle = 0;
+  int           w_start, w_last, w_writes, w_mismatches, w_errors;
+
+  initial begin
+    if (!$value$plusargs("w_expected=%s", w_file)) $fatal(1, "no +w_expected");
+    if (!$value$plusargs("w_bound=%d", w_bound)) $fatal(1, "no +w_bound");
+    w_fd = $fopen(w_file, "r");
+    if (w_fd == 0) $fatal(1, "cannot open %s", w_file);
+  end
+
+  function automatic void w_pass_start();
+    string tag;
+    int    clamp;
+    if ($fscanf(w_fd, "%s", tag) != 1 || tag != "P")
+      $fatal(1, "no W words for inversion pass %0d in %s", w_passes, w_file);
+    for (int u = 0; u < 1536; u++) begin
+      if ($fscanf(w_fd, "%h %d", w_expected[u], clamp) != 2)
+        $fatal(1, "short W words for inversion pass %0d in %s", w_passes, w_file);
+      w_clamp[u]   = clamp != 0;
+      w_written[u] = 1'b0;
+    end
+    w_open       = 1'b1;
+    w_start      = w_cycle;
+    w_last       = -1;
+    w_writes     = 0;
+    w_mismatches = 0;
+    w_errors     = 0;
+  endfunction
+
+  function automatic void w_pass_end(input int take);
+    int clamped = 0;
+    int last = w_last < 0 ? -1 : w_last - w_start;
+    for (int u = 0; u < 1536; u++) begin
+      if (!w_written[u]) begin
+        if (w_errors < 10)
+          $display("ERROR: inversion pass %0d, W of bin %0d not written, expected %h", w_passes, u, w_expected[u]);
+        w_errors++;
+      end
+      clamped += int'(w_clamp[u]);
+    end
+    if (last > w_bound) begin
+      $display("ERROR: inversion pass %0d, last W write %0d cycles after est_done, later than the bound of %0d",
+               w_passes, last, w_bound);
+      w_errors++;
+    end
+    $display("inversion pass %0d: %0d W writes, %0d mismatches, %0d clamped bins, last W write %0d cycles after est_done, %s",
+             w_passes, w_writes, w_mismatches, clamped, last,
+             take < 0 ? "no data symbol taken after it" : $sformatf("first data symbol taken %0d cycles after est_done", take - w_start));
+    w_open = 1'b0;
+    w_passes++;
+    if (w_errors != 0) begin
+      $display("ERROR: W store check failed on inversion pass %0d", w_passes - 1);
+      w_failures++;
+    end
+  endfunction
+
+  // The window closes on the unit's own take, before the main pass writes any W.
+  always @(posedge clk) begin
+    w_cycle++;
+
+    if (w_open && dut.w_store.we) begin
+      logic [10:0]  address;
+      logic [107:0] word;
+      address = dut.w_store.waddr;
+      word    = dut.w_store.wdata;
+      w_writes++;
+      w_last = w_cycle;
+      if (address >= 11'd1536) begin
+        $display("ERROR: inversion pass %0d, W write to address %0d beyond the used bins, written %h",
+                 w_passes, address, word);
+        w_errors++;
+      end else begin
+        if (w_written[address]) begin
+          $display("ERROR: inversion pass %0d, W of bin %0d written again, written %h, expected %h",
+                   w_passes, address, word, w_expected[address]);
+          w_errors++;
+        end
+        if (word !== w_expected[address]) begin
+          if (w_mismatches < 10)
+            $display("ERROR: inversion pass %0d, W of bin %0d written %h, expected %h",
+                     w_passes, address, word, w_expected[address]);
+          w_mismatches++;
+          w_errors++;
+        end
+        w_written[address] = 1'b1;
+      end
+    end
+
+    if (w_open && (dut.take_valid || (est_done && est_gnt)))
+      w_pass_end(dut.take_valid ? w_cycle : -1);
+    if (est_done && est_gnt) w_pass_start();
+  end
+
+  // end of run
+  function automatic void w_finish();
+    string tag;
+    if (w_open) w_pass_end(-1);
+    if ($fscanf(w_fd, "%s", tag) == 1) begin
+      $display("ERROR: W words of inversion pass %0d given, but the pass never started", w_passes);
+      w_failures++;
+    end
+    if (w_passes == 0) begin
+      $display("ERROR: no inversion pass checked");
+      w_failures++;
+    end
+    $fclose(w_fd);
+  endfunction
+`endif
+
   // ESTIMATOR SIDE
   task automatic take_grant();
     est_req <= 1'b1;
@@ -284,9 +407,13 @@ module tb_tracker;
              words, expected_count, dropped, errors, overrun_count, r10_events);
     $display("%0d symbols, longest from pilot pass to last W write %0d cycles", pass_count, pass_max);
     $display("H reads during writes %0d, errors %0d", est_reads, est_read_errors);
+`ifndef GATE_LEVEL
+    w_finish();
+    $display("inversion passes with W checked %0d", w_passes);
+`endif
     if (errors != 0 || est_read_errors != 0 || (bad_grant == 0 && est_reads == 0)
         || words + dropped != expected_count || expected_words.size() != 0
-        || overrun_count != 16'(overruns))
+        || overrun_count != 16'(overruns) || w_failures != 0)
       $fatal(1, "FAIL");
     $display("PASS");
     $finish;

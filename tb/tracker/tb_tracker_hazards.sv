@@ -6,6 +6,20 @@ module tb_tracker_hazards;
 
   tb_tracker bench ();
 
+  logic [107:0] planted_word;
+  logic [10:0]  planted_address;
+  logic [10:0]  last_w_address;
+
+  always @(posedge bench.clk)
+    if (bench.dut.w_store.we) last_w_address <= bench.dut.w_store.waddr;
+
+  // Plants on W are made on a write well into the first inversion pass.
+  task automatic inversion_write();
+    do @(negedge bench.clk);
+    while (!(bench.w_open && bench.w_writes >= 700 && bench.dut.w_store.we));
+    $display("plant at %0t", $time);
+  endtask
+
   // A write of the word under read is forced on the cycle of the read whose
   // word the bin of the named stage takes two cycles later.
   task automatic clash_on(input int stage);
@@ -49,6 +63,16 @@ module tb_tracker_hazards;
         $display("plant at %0t", $time);
         force bench.est_re = 1'b1;
       end
+      "w_word": begin
+        inversion_write();
+        planted_word = bench.dut.w_store.wdata ^ (108'd1 << 40);
+        force bench.dut.w_store.wdata = planted_word;
+      end
+      "w_address": begin
+        inversion_write();
+        planted_address = last_w_address;
+        force bench.dut.w_store.waddr = planted_address;
+      end
       default: $fatal(1, "unknown plant %s", plant);
     endcase
     @(negedge bench.clk);
@@ -58,6 +82,7 @@ module tb_tracker_hazards;
     release bench.dut.h_store.waddr;
     release bench.dut.w_store.we;
     release bench.dut.w_store.waddr;
+    release bench.dut.w_store.wdata;
     release bench.est_re;
     release bench.est_addr;
   end
