@@ -264,8 +264,10 @@ arise either. G1 is unchanged.
        whose only clamped bin is odd gives a header without the bit.
      - high
      - OR the odd bin's clamp into the status bit.
-     - none yet (a frame whose only clamped bin is odd, and one whose only
-       clamped bin is even, in the tracking unit bench)
+     - ``tb/tracker/run.sh``, clamp stimulus: frames whose only clamped bin
+       is odd (two), even (two) or none (one) give the model's W-clamped bit
+       in every header (13,450 words equal), and a planted fault that keeps
+       either bin's clamp from the bit fails.
    * - G9
      - "The bin entering X15" read as the bin of X14 would form the odd
        determinant from bin 2i + 3 and the adjugate from bin 2i + 1.
@@ -288,8 +290,11 @@ arise either. G1 is unchanged.
        loads by ``pair_pass`` through the drain, clear the counters and
        ``pair_pass`` on reset, and add a reset during the pass to the bench.
      - wrap, end and drain: ``tb/tracker/run.sh`` W check (each of the 1,536
-       indices written exactly once per pass). Reset during the pass: none
-       yet.
+       indices written exactly once per pass). Reset during the pass:
+       ``tb/tracker/run.sh``, inversion-reset stimulus, sector resets 60,
+       1,600, 3,100 and 3,200 cycles after ``est_done``; the next pass writes
+       all 1,536 words exactly and the data after it are bit-exact (10,760
+       words). The unit's ``rst`` during the pass is not run.
    * - G12
      - The borrowed units' products flow into the main-pass datapath: the
        equalized words, the clipped flag, the pilot sums, and H d and e.

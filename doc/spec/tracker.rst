@@ -630,8 +630,17 @@ Verification
   on the H as written, which holds a singular and an ill-conditioned bin that
   both clamp), each of the 1,536 bins must be written exactly once before the
   next data symbol is taken, and the last write must come within ``w_bound``
-  cycles of ``est_done`` (6,300 in ``run.sh``). A flipped W bit, a W address
+  cycles of ``est_done`` (3,240 in ``run.sh``). A flipped W bit, a W address
   written twice and a bound of 1,000 cycles must each fail this check.
+  A third stimulus has H with exactly one clamped bin, odd in some frames and
+  even in others, and none in one frame, and the W-clamped bit of every header
+  is compared with the model's. A fourth resets the sector in the inversion
+  pass before the first W write, in mid-issue and twice in the drain: words
+  written before the reset must be the model's, no W write and no symbol may
+  follow until the next ``est_done``, and the next pass and the data after it
+  must be exact. Planted faults (the odd or the even bin's clamp kept from the
+  status bit, W left valid by the reset, a write after it, the X35 counter
+  kept through it) must each fail.
 - ``tb/tracker/synth.sh`` synthesizes one unit and places it out of context.
   Both scripts take an output folder as their argument.
 - Assertions in ``trk_datapath`` (not synthesized) check the bounds that the

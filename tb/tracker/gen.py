@@ -1,13 +1,30 @@
 import argparse
+import sys
 
 import numpy as np
 
 from model import air, channel, tracker, tx
 
 SPACING = 10000             # cycles from one symbol's first bin to the next
+ILL_CONDITIONED = [[4000, 3999], [3999, 3998]]      # det -1
 
 
-def frame_case(rng, profile, modulation, n_data, seed, cfo_bins, sco_ppm):
+def clamp_plan(text):
+    """Clamped bins of each frame: both, none, or BIN:zero or BIN:det1 joined by +."""
+    plans = []
+    for spec in text.split(","):
+        if spec == "both":
+            plans.append([(202, "zero"), (203, "det1")])
+        elif spec == "none":
+            plans.append([])
+        else:
+            plans.append([(int(u), kind) for u, kind in (part.split(":") for part in spec.split("+"))])
+            if any(kind not in ("zero", "det1") for _, kind in plans[-1]):
+                raise SystemExit(f"bad clamp spec {spec}")
+    return plans
+
+
+def frame_case(rng, profile, modulation, n_data, seed, cfo_bins, sco_ppm, clamped):
     link = channel.Channel(profile, 30.0, seed)
     gain = 7400.0 / np.sqrt(2.0)
     k = air.BIN_OF_USED
@@ -22,10 +39,10 @@ def frame_case(rng, profile, modulation, n_data, seed, cfo_bins, sco_ppm):
     h_est = h_est + noise / 3 * (rng.standard_normal(h_est.shape) + 1j * rng.standard_normal(h_est.shape))
     mantissa, exponent = tracker.quantize_h(h_est)
 
-    # a near-singular bin, then a singular and an ill-conditioned one (det -1) that both clamp
+    # a near-singular bin that does not clamp, then the singular or ill-conditioned bins that do
     mantissa[201, :, 1] = mantissa[201, :, 0] + 1
-    mantissa[202] = 0
-    mantissa[203] = [[4000, 3999], [3999, 3998]]
+    for u, kind in clamped:
+        mantissa[u] = 0 if kind == "zero" else ILL_CONDITIONED
 
     points = tx.random_points(rng, modulation, n_data)
     used = tx.data_bins(points)
@@ -74,7 +91,14 @@ def main():
     parser.add_argument("--overrun", action="store_true", help="three data symbols back to back at the end")
     parser.add_argument("--late", action="store_true",
                         help="a last frame whose two data symbols arrive while the estimate is granted")
+    parser.add_argument("--clamps", default="both", help="clamped bins of each frame in turn (clamp_plan)")
+    parser.add_argument("--inversion-resets", default="",
+                        help="cycles after est_done of a sector reset in the inversion pass of frames 0, 2, 4 and so on")
     args = parser.parse_args()
+    plans = clamp_plan(args.clamps)
+    cuts = [int(c) for c in args.inversion_resets.split(",") if c]
+    if args.frames < 2 * len(cuts):
+        raise SystemExit("every frame with a reset in its inversion pass needs a frame after it")
 
     rng = np.random.default_rng(args.seed)
     model = tracker.TrackerModel(args.seed % 3, fixed=True)
@@ -82,11 +106,15 @@ def main():
              ("veha", "qam64", 0.001, 5.0)]
     expected = []
     inverses = []
+    passes = []                 # planned clamped bins and first expected item of every estimate
     seq = 0
     with open(args.stimulus, "w") as out:
         for frame in range(args.frames):
             profile, modulation, cfo, sco = cases[frame % len(cases)]
-            h, symbols, code = frame_case(rng, profile, modulation, args.data, args.seed * 10 + frame, cfo, sco)
+            plan = plans[frame % len(plans)]
+            cut = cuts[frame // 2] if frame % 2 == 0 and frame // 2 < len(cuts) else None
+            h, symbols, code = frame_case(rng, profile, modulation, 1 if cut is not None else args.data,
+                                          args.seed * 10 + frame, cfo, sco, plan)
             for n, bins in enumerate(symbols):
                 out.write(f"S {seq}\n")
                 for index in range(air.NFFT):
@@ -104,7 +132,16 @@ def main():
                     # the estimate of this frame, during its T2
                     out.write("E\n")
                     write_estimate(out, h, inverses)
+                    passes.append((plan, len(expected)))
                     model.set_h(h)
+                if n == 1 and cut is not None:
+                    # Reset while the estimate is inverted. W stays invalid, so the data
+                    # symbol that follows waits and is freed at the next grant.
+                    out.write(f"W {cut}\nR\n")
+                    expected.append(None)
+                    model = tracker.TrackerModel(args.seed % 3, fixed=True)
+                    seq = (seq + 1) % 256
+                    continue
                 # the next frame's training follows the last data symbol closely, so its
                 # estimate request meets a symbol still in equalization
                 close = (n == len(symbols) - 1 and frame < args.frames - 1) or (n == 0 and frame > 0)
@@ -126,7 +163,8 @@ def main():
             # them after its new estimate, in the same order.
             frame = args.frames
             profile, modulation, cfo, sco = cases[frame % len(cases)]
-            h, symbols, code = frame_case(rng, profile, modulation, 2, args.seed * 10 + frame, cfo, sco)
+            plan = plans[frame % len(plans)]
+            h, symbols, code = frame_case(rng, profile, modulation, 2, args.seed * 10 + frame, cfo, sco, plan)
             held = []
             for n, bins in enumerate(symbols):
                 if n == 2:
@@ -147,6 +185,7 @@ def main():
                 seq = (seq + 1) % 256
             out.write("D\n")
             write_estimate(out, h, inverses)
+            passes.append((plan, len(expected)))
             model.set_h(h)
             for held_seq, header in held:
                 expected.extend(model.classify(held_seq, True, header))
@@ -155,7 +194,7 @@ def main():
         if args.overrun:
             # the third symbol finds one slot in equalization and one waiting
             profile, modulation, cfo, sco = cases[(args.frames - 1) % len(cases)]
-            _, symbols, code = frame_case(rng, profile, modulation, 3, args.seed * 10 + 99, cfo, sco)
+            _, symbols, code = frame_case(rng, profile, modulation, 3, args.seed * 10 + 99, cfo, sco, [])
             for n, bins in enumerate(symbols[2:5]):
                 header = ((args.seed % 3) << 30) | (code << 28) | ((args.data + 2 + n) << 22) | ((args.frames - 1) << 8)
                 out.write(f"S {seq}\n")
@@ -209,6 +248,17 @@ def main():
                 out.write(f"{word:027x} {clamp}\n")
     print(f"{sum(item is not None for item in expected)} symbols expected, clamped W bins per inversion pass",
           ", ".join(str(sum(clamp for _, clamp in words)) for words in inverses))
+
+    # the clamped bins must be exactly those planned, or the header bit tests nothing
+    for number, ((plan, first), words) in enumerate(zip(passes, inverses)):
+        clamped = [u for u, (_, clamp) in enumerate(words) if clamp]
+        if clamped != sorted(u for u, _ in plan):
+            sys.exit(f"inversion pass {number}: bins {clamped} clamp, planned {sorted(u for u, _ in plan)}")
+        after = expected[first] if first < len(expected) else None
+        lanes = " ".join(f"{u} ({'odd' if u % 2 else 'even'}, {kind})" for u, kind in plan) or "none"
+        status = "cut by a sector reset" if after is None else \
+            f"W-clamped bit of the next header {int(after[0] & tracker.HEADER_W_CLAMP != 0)}"
+        print(f"inversion pass {number}: clamped bins {lanes}, {status}")
 
 
 if __name__ == "__main__":

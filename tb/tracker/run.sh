@@ -28,6 +28,37 @@ run +ready=100 +lag=3 | tee "$out/run_ready100.log"
 "$out/obj/tb_tracker" +stimulus="$out/stimulus_reset.txt" +expected="$out/expected_reset.txt" \
   +w_expected="$out/inverse_reset.txt" +w_bound=$w_bound +ready=50 +overruns=1 | tee "$out/run_reset.log"
 
+# W-clamped header bit: one clamped bin, odd or even, in turn, then none
+"$out/obj/tb_tracker" +stimulus="$out/stimulus_clamp.txt" +expected="$out/expected_clamp.txt" \
+  +w_expected="$out/inverse_clamp.txt" +w_bound=$w_bound +ready=50 | tee "$out/run_clamp.log"
+
+# a clamp that the channel adds to the planned ones must stop the generator
+if PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_bad_plan.txt" --expected "$out/expected_bad_plan.txt" \
+     --inverse "$out/inverse_bad_plan.txt" --seed 4 --frames 3 --data 1 > "$out/gen_bad_plan.log" 2>&1; then
+  echo "FAIL: an unplanned clamped bin was not refused"
+  exit 1
+fi
+if ! grep -q "bins \[201, 202, 203\] clamp, planned \[202, 203\]" "$out/gen_bad_plan.log"; then
+  echo "FAIL: generator run failed for another reason"
+  tail -5 "$out/gen_bad_plan.log"
+  exit 1
+fi
+echo "generator refused an unplanned clamped bin"
+
+# sector reset in an inversion pass, each followed by a frame with a complete pass
+"$out/obj/tb_tracker" +stimulus="$out/stimulus_inversion_reset.txt" +expected="$out/expected_inversion_reset.txt" \
+  +w_expected="$out/inverse_inversion_reset.txt" +w_bound=$w_bound +ready=50 | tee "$out/run_inversion_reset.log"
+for where in "INV_ISSUE at slot [0-9]*: 0 W writes" "INV_ISSUE at slot [0-9]*: [1-9][0-9]* W writes" "INV_DRAIN"; do
+  if ! grep -q "cut by a sector reset .* in $where" "$out/run_inversion_reset.log"; then
+    echo "FAIL: no inversion pass cut in $where"
+    exit 1
+  fi
+done
+if [ "$(grep -c "cut by a sector reset .* in INV_DRAIN" "$out/run_inversion_reset.log")" != 2 ]; then
+  echo "FAIL: expected two inversion passes cut in the drain"
+  exit 1
+fi
+
 # a bound below the pass length must fail the W check
 if "$out/obj/tb_tracker" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" \
      +w_expected="$out/inverse.txt" +w_bound=1000 +ready=50 > "$out/run_w_bound.log" 2>&1; then
@@ -71,25 +102,32 @@ fi
 echo "slicer copy assertion caught the modulation change"
 # planted store collisions on words that a bin or the estimator takes, and an
 # estimator read without the grant, each of which must trip its own assertion,
-# then a wrong W word and a W address written twice for the W check
+# then a wrong W word and a W address written twice for the W check, the clamp
+# of one lane kept from the header bit, and after a reset in an inversion pass
+# W left valid, a W write and the X35 counter kept
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_tracker_hazards -Mdir "$out/obj_hazards" -o tb_tracker_hazards \
   rtl/darter_pkg.sv rtl/trk_tables.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_datapath.sv rtl/tracker.sv \
   tb/tracker/tb_tracker.sv tb/tracker/tb_tracker_hazards.sv > "$out/build_hazards.log" 2>&1 || { cat "$out/build_hazards.log"; exit 1; }
-for case in "symbol|symbol store word of used .* read and written on one cycle" \
-            "h|H store word read and written on one cycle and taken by a bin" \
-            "w|W store word of used .* read and written on one cycle" \
-            "estimator|H store word read by the estimator and written on one cycle" \
-            "grant|H store read by the estimator without the grant" \
-            "w_word|W of bin [0-9]* written [0-9a-f]*, expected" \
-            "w_address|W of bin [0-9]* written again"; do
-  plant=${case%%|*}
-  if timeout 300 "$out/obj_hazards/tb_tracker_hazards" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" \
-       +w_expected="$out/inverse.txt" +w_bound=$w_bound +ready=50 +plant="$plant" > "$out/hazard_$plant.log" 2>&1; then
+for case in "symbol||symbol store word of used .* read and written on one cycle" \
+            "h||H store word read and written on one cycle and taken by a bin" \
+            "w||W store word of used .* read and written on one cycle" \
+            "estimator||H store word read by the estimator and written on one cycle" \
+            "grant||H store read by the estimator without the grant" \
+            "w_word||W of bin [0-9]* written [0-9a-f]*, expected" \
+            "w_address||W of bin [0-9]* written again" \
+            "clamp_odd|_clamp|header [0-9]* W-clamped bit 0, expected 1" \
+            "clamp_even|_clamp|header [0-9]* W-clamped bit 0, expected 1" \
+            "cut_w_valid|_inversion_reset|data symbol taken after the sector reset" \
+            "cut_write|_inversion_reset|W of bin [0-9]* written after the sector reset" \
+            "cut_counter|_inversion_reset|W of bin [0-9]* written [0-9a-f]*, expected"; do
+  IFS='|' read -r plant set message <<< "$case"
+  if timeout 300 "$out/obj_hazards/tb_tracker_hazards" +stimulus="$out/stimulus$set.txt" +expected="$out/expected$set.txt" \
+       +w_expected="$out/inverse$set.txt" +w_bound=$w_bound +ready=50 +plant="$plant" > "$out/hazard_$plant.log" 2>&1; then
     echo "FAIL: planted $plant hazard was not refused"
     exit 1
   fi
-  if ! grep -q "plant at" "$out/hazard_$plant.log" || ! grep -q "${case#*|}" "$out/hazard_$plant.log"; then
+  if ! grep -q "plant at" "$out/hazard_$plant.log" || ! grep -q "$message" "$out/hazard_$plant.log"; then
     echo "FAIL: $plant hazard run failed for another reason"
     tail -5 "$out/hazard_$plant.log"
     exit 1

@@ -7,3 +7,8 @@ PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus.txt" --expected
   --inverse "$out/inverse.txt" --seed 1 --frames 2 --data 3 --late
 PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_reset.txt" --expected "$out/expected_reset.txt" \
   --inverse "$out/inverse_reset.txt" --seed 2 --frames 2 --data 2 --reset --overrun
+PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_clamp.txt" --expected "$out/expected_clamp.txt" \
+  --inverse "$out/inverse_clamp.txt" --seed 3 --frames 5 --data 2 --clamps 203:det1,202:zero,none,203:zero,202:det1
+PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_inversion_reset.txt" \
+  --expected "$out/expected_inversion_reset.txt" --inverse "$out/inverse_inversion_reset.txt" --seed 5 --frames 8 \
+  --data 2 --inversion-resets 60,1600,3100,3200

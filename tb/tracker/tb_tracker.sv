@@ -85,6 +85,11 @@ module tb_tracker;
 
   localparam logic [49:0] MARK = '1;
 
+  // The W-clamped bit of every header is also reported on its own, and the
+  // headers of the first symbol after each estimate are listed.
+  int headers = 0;
+  int clamp_headers [2] = '{0, 0};
+
   always @(posedge clk)
     if (eq_valid && eq_ready) begin
       logic [49:0] got, want;
@@ -97,6 +102,15 @@ module tb_tracker;
         if (got !== want) begin
           if (errors < 10) $display("ERROR: word %0d got %h expected %h", words, got, want);
           errors++;
+        end
+        if (eq_first && want[49]) begin
+          clamp_headers[want[1]]++;
+          if (want[3])
+            $display("header %0d, first after an estimate: status %h, W-clamped bit %0d, expected %0d",
+                     headers, eq_header[7:0], eq_header[1], want[1]);
+          if (eq_header[1] !== want[1])
+            $display("ERROR: header %0d W-clamped bit %0d, expected %0d", headers, eq_header[1], want[1]);
+          headers++;
         end
       end
       words++;
@@ -223,6 +237,35 @@ module tb_tracker;
     end
   endfunction
 
+  // SECTOR RESET IN A PASS
+  // A reset ends the open pass. The words written before it must still be the
+  // model's, the others are never written, and until the next est_done the
+  // unit must neither write W nor take a data symbol.
+  bit    w_stopped = 0;
+  int    w_cuts = 0;
+  string cut_pass;
+  int    cut_position, cut_cycle;
+
+  always @(negedge clk)
+    if (!sector_rst) begin
+      cut_pass     = dut.pass == dut.INV_ISSUE ? "INV_ISSUE" : dut.pass == dut.INV_DRAIN ? "INV_DRAIN"
+                     : $sformatf("pass state %0d", dut.pass);
+      cut_position = dut.position;
+      cut_cycle    = w_cycle - w_start;
+    end
+
+  function automatic void w_pass_cut();
+    $display("inversion pass %0d cut by a sector reset %0d cycles after est_done in %s at slot %0d: %0d W writes, %0d mismatches, %0d words not written",
+             w_passes, cut_cycle, cut_pass, cut_position, w_writes, w_mismatches, 1536 - w_writes);
+    w_open = 1'b0;
+    w_passes++;
+    w_cuts++;
+    if (w_errors != 0) begin
+      $display("ERROR: W store check failed on inversion pass %0d", w_passes - 1);
+      w_failures++;
+    end
+  endfunction
+
   // The window closes on the unit's own take, before the main pass writes any W.
   always @(posedge clk) begin
     w_cycle++;
@@ -255,9 +298,26 @@ module tb_tracker;
       end
     end
 
+    if (sector_rst) begin
+      if (w_open) w_pass_cut();
+      w_stopped = 1'b1;
+    end else if (w_stopped) begin
+      if (dut.w_store.we) begin
+        $display("ERROR: W of bin %0d written after the sector reset, before the next estimate", dut.w_store.waddr);
+        w_failures++;
+      end
+      if (dut.take_valid) begin
+        $display("ERROR: data symbol taken after the sector reset, before the next estimate");
+        w_failures++;
+      end
+    end
+
     if (w_open && (dut.take_valid || (est_done && est_gnt)))
       w_pass_end(dut.take_valid ? w_cycle : -1);
-    if (est_done && est_gnt) w_pass_start();
+    if (est_done && est_gnt) begin
+      w_stopped = 1'b0;
+      w_pass_start();
+    end
   end
 
   // end of run
@@ -407,9 +467,11 @@ module tb_tracker;
              words, expected_count, dropped, errors, overrun_count, r10_events);
     $display("%0d symbols, longest from pilot pass to last W write %0d cycles", pass_count, pass_max);
     $display("H reads during writes %0d, errors %0d", est_reads, est_read_errors);
+    $display("headers %0d, W-clamped bit expected set in %0d and clear in %0d", headers, clamp_headers[1],
+             clamp_headers[0]);
 `ifndef GATE_LEVEL
     w_finish();
-    $display("inversion passes with W checked %0d", w_passes);
+    $display("inversion passes with W checked %0d, %0d of them cut by a sector reset", w_passes, w_cuts);
 `endif
     if (errors != 0 || est_read_errors != 0 || (bad_grant == 0 && est_reads == 0)
         || words + dropped != expected_count || expected_words.size() != 0

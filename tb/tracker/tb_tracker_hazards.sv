@@ -1,4 +1,4 @@
-// Planted store collisions and an estimator read without the grant, each of which an assertion must refuse.
+// Planted faults, each of which an assertion or a check of the tracker bench must refuse.
 `timescale 1ns / 1ps
 
 module tb_tracker_hazards;
@@ -12,6 +12,25 @@ module tb_tracker_hazards;
 
   always @(posedge bench.clk)
     if (bench.dut.w_store.we) last_w_address <= bench.dut.w_store.waddr;
+
+  // Plants after a sector reset are made on the first reset that cuts an
+  // inversion pass once it has written W, and only after the reset has ended.
+  logic [10:0] held_count;
+  int          cuts_before;
+
+  task automatic after_cut();
+    forever begin
+      @(negedge bench.clk);
+      if (!bench.sector_rst) begin
+        held_count  = bench.dut.datapath.tap_used[1];
+        cuts_before = bench.w_cuts;
+      end else if (bench.w_cuts > cuts_before && held_count != 0) begin
+        break;
+      end
+    end
+    do @(negedge bench.clk); while (bench.sector_rst);
+    $display("plant at %0t, X35 counter %0d at the reset", $time, held_count);
+  endtask
 
   // Plants on W are made on a write well into the first inversion pass.
   task automatic inversion_write();
@@ -72,6 +91,40 @@ module tb_tracker_hazards;
         inversion_write();
         planted_address = last_w_address;
         force bench.dut.w_store.waddr = planted_address;
+      end
+      // the clamp of the odd or the even bin of a pair kept from the status bit
+      "clamp_odd", "clamp_even": begin
+        bit shown = 0;
+        forever begin
+          @(negedge bench.clk);
+          if (bench.dut.datapath.pair_pass
+              && bench.dut.datapath.store_phase == (plant == "clamp_odd" ? 2'd3 : 2'd2)) begin
+            if (!shown && bench.dut.datapath.w_we
+                && (plant == "clamp_odd" ? bench.dut.datapath.clamp_odd[35] : bench.dut.datapath.clamp[35])) begin
+              $display("plant at %0t, clamp of bin %0d kept from the status bit", $time,
+                       bench.dut.datapath.w_waddr);
+              shown = 1;
+            end
+            force bench.dut.w_clamp_pulse = 1'b0;
+          end else begin
+            release bench.dut.w_clamp_pulse;
+          end
+        end
+      end
+      // W left valid by the reset
+      "cut_w_valid": begin
+        after_cut();
+        bench.dut.w_valid = 1'b1;
+      end
+      // a W write after the reset
+      "cut_write": begin
+        after_cut();
+        force bench.dut.w_store.we = 1'b1;
+      end
+      // the W address counter of X35 kept through the reset
+      "cut_counter": begin
+        after_cut();
+        bench.dut.datapath.tap_used[1] = held_count;
       end
       default: $fatal(1, "unknown plant %s", plant);
     endcase
