@@ -5,8 +5,21 @@ SHELL := bash
 BUILD ?= build
 PYTHON ?= python3
 TOP := darter_top
-LPF := constraints/darter.lpf
-SPEED ?= 8
+
+# GRADE
+# The speed grade sets the processing PLL, the proc_clk constraint and the
+# nextpnr speed. Results that depend on it go under $(GRADE_DIR).
+GRADE ?= 8
+ifeq ($(filter 7 8,$(GRADE)),)
+$(error GRADE must be 7 or 8)
+endif
+SPEED ?= $(GRADE)
+GRADE_DIR := $(BUILD)/grade$(GRADE)
+# The shared LPF has the pins and every clock but proc_clk, whose line is in
+# the grade's own file. Both come from flow/pinplan.py.
+LPF_SOURCES := constraints/darter.lpf constraints/grade$(GRADE).lpf
+LPF := $(GRADE_DIR)/darter.lpf
+
 SEED ?= 1
 # HeAP, because with the anchored floorplan it closed proc_clk where the
 # static placer did not (runs/pnr-grade8.md, sixth round).
@@ -28,7 +41,7 @@ UNIT_BENCHES := $(filter-out tb/top/run.sh tb/xcheck/run.sh,$(sort $(wildcard tb
 # Stage folders are named by the content of their inputs and the tool
 # versions, so a fresh checkout reuses a result only when nothing changed.
 hash = $(shell (cat $(1); $(2)) | sha256sum | cut -c1-16)
-SYNTH_KEY := $(call hash,$(RTL) $(PRIMS) flow/synth.sh flow/lut_map.ys flow/chain_ends.py flow/unit_utilization.py,yosys -V)
+SYNTH_KEY := $(call hash,$(RTL) $(PRIMS) flow/synth.sh flow/lut_map.ys flow/chain_ends.py flow/unit_utilization.py,yosys -V; echo grade $(GRADE))
 SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST := $(SYNTH_DIR)/$(TOP).json
 ANCHOR_KEY := $(call hash,flow/anchor.py,echo $(SYNTH_KEY))
@@ -39,7 +52,7 @@ PNR_NETLIST := $(NETLIST)
 else
 $(error FLOORPLAN must be anchor or none)
 endif
-PNR_KEY := $(call hash,$(LPF) flow/pnr.sh $(if $(filter anchor,$(FLOORPLAN)),flow/anchor.py),echo $(SYNTH_KEY) $(SPEED) $(PLACER) $(ROUTER) $(FLOORPLAN) $(PNR_ARGS); nextpnr-ecp5 --version 2>&1)
+PNR_KEY := $(call hash,$(LPF_SOURCES) flow/pnr.sh $(if $(filter anchor,$(FLOORPLAN)),flow/anchor.py),echo $(SYNTH_KEY) $(SPEED) $(PLACER) $(ROUTER) $(FLOORPLAN) $(PNR_ARGS); nextpnr-ecp5 --version 2>&1)
 PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
 
 .PHONY: test test-model test-flow test-units test-top lint synth crossings crossing-delays chain-equiv pnr pnr-smoke \
@@ -65,18 +78,19 @@ bench-%:
 	@tail -1 $(BUILD)/bench-$*.log
 
 test-top:
-	bash tb/top/run.sh $(BUILD)/tb_top
+	GRADE=$(GRADE) bash tb/top/run.sh $(GRADE_DIR)/tb_top
 
 lint:
-	mkdir -p $(BUILD)
-	verilator --lint-only -Wall -Wno-fatal --timing -Isim/prims flow/lint.vlt $(RTL) $(PRIMS) --top-module $(TOP) 2>&1 | tee $(BUILD)/lint.log
-	$(PYTHON) flow/check_lint.py $(BUILD)/lint.log
+	mkdir -p $(GRADE_DIR)
+	verilator --lint-only -Wall -Wno-fatal --timing -Isim/prims flow/lint.vlt $(RTL) $(PRIMS) --top-module $(TOP) \
+	  -GGRADE=$(GRADE) 2>&1 | tee $(GRADE_DIR)/lint.log
+	$(PYTHON) flow/check_lint.py $(GRADE_DIR)/lint.log
 
 # SYNTHESIS
 synth: $(NETLIST)
 
 $(NETLIST):
-	bash flow/synth.sh $(SYNTH_DIR) $(TOP) $(RTL)
+	bash flow/synth.sh $(SYNTH_DIR) $(TOP) $(GRADE) $(RTL)
 	@cat $(SYNTH_DIR)/units.txt
 
 # Every clock-domain crossing of the synthesized netlist, each through a
@@ -107,13 +121,19 @@ pnr: $(PNR_DIR)/s$(SEED)/nextpnr.status
 $(SYNTH_DIR)/anchored-$(ANCHOR_KEY).json: $(NETLIST)
 	tmp=$@.$$$$.tmp; $(PYTHON) flow/anchor.py $(NETLIST) $$tmp --report $(SYNTH_DIR)/anchor-$(ANCHOR_KEY).txt; mv $$tmp $@
 
-$(PNR_DIR)/s%/nextpnr.status: $(PNR_NETLIST)
+# The joined LPF is order-only, because PNR_KEY already holds its sources'
+# content, and a new file date alone must not start place and route again.
+$(LPF): $(LPF_SOURCES)
+	mkdir -p $(@D)
+	cat $(LPF_SOURCES) > $@
+
+$(PNR_DIR)/s%/nextpnr.status: $(PNR_NETLIST) | $(LPF)
 	bash flow/pnr.sh $(PNR_NETLIST) $(LPF) $(PNR_DIR)/s$* $* $(SPEED) $(PLACER) $(ROUTER) $(PNR_ARGS)
 
 # Packing check for CI: synthesis packed for the device and checked against
 # its resources. Place and route take over an hour at this fill, so they run
 # only in the pnr and release targets.
-pnr-smoke: $(NETLIST)
+pnr-smoke: $(NETLIST) | $(LPF)
 	mkdir -p $(PNR_DIR)/pack
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $(NETLIST) --lpf $(LPF) --pack-only -q -l $(PNR_DIR)/pack/pack.log
 	$(PYTHON) flow/fit_check.py $(PNR_DIR)/pack/pack.log
@@ -126,21 +146,21 @@ gate:
 	bash flow/gate_sim.sh tracker $(BUILD)/gate/tracker
 
 gate-top:
-	bash flow/gate_sim.sh top $(BUILD)/gate/top
+	GRADE=$(GRADE) bash flow/gate_sim.sh top $(GRADE_DIR)/gate/top
 
 xcheck: gate-top
-	bash tb/xcheck/run.sh $(BUILD)/gate/xcheck
+	GRADE=$(GRADE) bash tb/xcheck/run.sh $(GRADE_DIR)/gate/xcheck
 
 coverage:
-	bash tb/top/coverage.sh $(BUILD)/coverage 90
+	GRADE=$(GRADE) bash tb/top/coverage.sh $(GRADE_DIR)/coverage 90
 
 # FULL-LENGTH RUN
 # Three sectors in step for three frames at N = 46, about 6 minutes. The
 # parser also reports when the bench itself fails.
 full-length:
-	status=0; bash tb/top/run.sh $(BUILD)/full product_n46 || status=$$?; \
-	$(PYTHON) flow/full_length.py $(BUILD)/full/product_n46/sim.log --bench-status $$status \
-	  | tee $(BUILD)/full/summary.txt
+	status=0; GRADE=$(GRADE) bash tb/top/run.sh $(GRADE_DIR)/full product_n46 || status=$$?; \
+	$(PYTHON) flow/full_length.py $(GRADE_DIR)/full/product_n46/sim.log --bench-status $$status \
+	  | tee $(GRADE_DIR)/full/summary.txt
 
 # RELEASE
 # Every step runs to its end under -k and passes by leaving its stamp, so the
@@ -150,7 +170,7 @@ full-length:
 # of them for an hour or more (about 30 GB together), and the benches share
 # the other two, each Verilator build taking four cores.
 RELEASE_JOBS ?= 8
-RELEASE_DIR := $(BUILD)/release
+RELEASE_DIR := $(GRADE_DIR)/release
 RELEASE_STEPS := xcheck gate-top chain-equiv crossing-delays crossings full-length coverage gate test
 RELEASE_RUNS := $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/s$(s))
 
@@ -158,7 +178,7 @@ release:
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)
 	-$(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) release-steps
-	$(PYTHON) flow/release_summary.py --committed $(SEED) --steps $(RELEASE_DIR) \
+	$(PYTHON) flow/release_summary.py --grade $(GRADE) --lpf $(LPF) --committed $(SEED) --steps $(RELEASE_DIR) \
 	  $(foreach s,$(RELEASE_STEPS),--step $(s)) $(RELEASE_RUNS) | tee $(RELEASE_DIR)/summary.txt
 
 release-steps: $(addsuffix /nextpnr.status,$(RELEASE_RUNS)) $(foreach s,$(RELEASE_STEPS),$(RELEASE_DIR)/$(s).pass)

@@ -36,9 +36,10 @@ Rules
 
 The pin table (``constraints/pins.csv``) is the source. ``flow/pinplan.py``
 checks it against the Trellis database of the device and writes
-``constraints/darter.lpf``, and ``tests/model/test_pins.py`` checks the
-generated file against the top-level ports and the same database. The rules
-are:
+``constraints/darter.lpf``, with the ``proc_clk`` line of each speed grade in
+``constraints/grade7.lpf`` and ``constraints/grade8.lpf``.
+``tests/model/test_pins.py`` checks the generated files of each grade against
+the top-level ports and the same database. The rules are:
 
 - Every top-level port has a site and an I/O standard: LVDS for converter
   and link ports, LVCMOS33 for the rest.

@@ -1,11 +1,16 @@
 #!/usr/bin/env bash
-# Usage: flow/gate_sim.sh UNIT [OUT_DIR [synth]]    UNIT is link, engine, tracker or top
+# Usage: [GRADE=7|8] flow/gate_sim.sh UNIT [OUT_DIR [synth]]    UNIT is link, engine, tracker or top
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 unit=${1:?unit}
 out=$(realpath -m "${2:-$root/build/gatelevel/$unit}")
 stop=${3:-}
 models=${GATE_MODELS:-$root/sim/gate}
+grade=${GRADE:-8}
+case $grade in
+  7|8) ;;
+  *) echo "FAIL: GRADE=$grade, must be 7 or 8"; exit 1 ;;
+esac
 mkdir -p "$out"
 cd "$root"
 
@@ -19,6 +24,7 @@ prims=""
 bench_rtl=""
 kept=""
 cflags=""
+parameters=""
 case $unit in
   link)
     top=link
@@ -54,6 +60,7 @@ case $unit in
     cflags="-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0"
     # handshakes between units and the domain resets, for the four-state run
     kept=$(cat tb/xcheck/nets.txt)
+    parameters="-G GRADE=$grade"
     ;;
   *)
     echo "FAIL: unknown unit $unit"; exit 1 ;;
@@ -87,7 +94,8 @@ done
 # A netlist is used again only when the content of every input and the
 # Yosys version are unchanged, whatever the file dates.
 netlist=$out/${top}_gate.v
-key=$( (cat $rtl $prim_files "$bench" flow/gate_sim.sh flow/chain_ends.py tb/xcheck/nets.txt; yosys -V) | sha256sum | cut -c1-16)
+key=$( (cat $rtl $prim_files "$bench" flow/gate_sim.sh flow/chain_ends.py tb/xcheck/nets.txt; yosys -V; echo "$parameters") \
+  | sha256sum | cut -c1-16)
 if [ -f "$netlist" ] && [ "$(cat "$out/netlist.key" 2>/dev/null)" = "$key" ]; then
   echo "== netlist of $top is up to date"
 else
@@ -95,7 +103,7 @@ else
   echo "== synthesis of $top"
   start=$SECONDS
   yosys -q -l "$out/synth.log" -p "
-    read_slang $rtl $prim_files --top $top $blackbox
+    read_slang $rtl $prim_files --top $top $parameters $blackbox
     hierarchy -top $top
     flatten
     $keep_commands

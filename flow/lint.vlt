@@ -74,3 +74,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/fft_stage.sv" -match "*'emit_addr'"
 // Resets leave reset_sync synchronously, so a synchronous clear from the same net is safe
 lint_off -rule SYNCASYNCNET -file "*rtl/tracker.sv" -match "*tracker_unit.unit_rst'"
 lint_off -rule SYNCASYNCNET -file "*rtl/reset_sync.sv" -match "*'darter_top.reset_control.sync_proc.rst_sync'"
+
+// The processing PLL's frequency attribute reads PROC_MHZ, which Verilator does not count as a use
+lint_off -rule UNUSEDPARAM -file "*rtl/clocks.sv" -match "*'PROC_MHZ'"

@@ -1,18 +1,39 @@
 import argparse
+import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import pnr_report  # noqa: E402
 
+PROC_CLOCK = "$glbnet$proc_clk"
+PROC_LINE = re.compile(r'^\s*FREQUENCY\s+NET\s+"proc_clk"\s+([\d.]+)\s+MHz\s*;', re.M)
+
+
+def proc_target(lpf):
+    """The proc_clk frequency of an LPF, which must give it exactly once."""
+    try:
+        text = Path(lpf).read_text()
+    except OSError as error:
+        sys.exit("release_summary: cannot read %s: %s" % (lpf, error))
+    found = PROC_LINE.findall(text)
+    if len(found) != 1:
+        sys.exit("release_summary: %s has %d proc_clk FREQUENCY lines, expected one" % (lpf, len(found)))
+    return float(found[0])
+
 
 def main():
     parser = argparse.ArgumentParser(description="Release verdict: the committed seed and one other must pass.")
+    parser.add_argument("--grade", required=True, choices=["7", "8"])
+    parser.add_argument("--lpf", required=True, help="LPF of the release, for the proc_clk target")
     parser.add_argument("--committed", required=True)
     parser.add_argument("--steps", help="folder of the release steps' stamps")
     parser.add_argument("--step", action="append", default=[], help="release step that must have passed")
     parser.add_argument("runs", nargs="+", help="place-and-route folders, named s<seed>")
     args = parser.parse_args()
+    proc_mhz = proc_target(args.lpf)
+    print("GRADE %s, proc_clk %g MHz (%s)" % (args.grade, proc_mhz, args.lpf))
+    print()
 
     # STEPS
     failed_steps = []
@@ -42,6 +63,13 @@ def main():
             results[seed] = False
             continue
         reasons = pnr_report.verdict(result)
+        # A run at another proc_clk constraint belongs to the other grade.
+        if result["routed"]:
+            target = result["clocks"].get(PROC_CLOCK, {}).get("target")
+            if target is None:
+                reasons.append("no proc_clk in the timing report")
+            elif abs(target - proc_mhz) > 0.05:
+                reasons.append("proc_clk constrained at %.2f MHz, not %g MHz" % (target, proc_mhz))
         print("seed %s: %s" % (seed, "PASS" if not reasons else "FAIL (%s)" % "; ".join(reasons)))
         for line in pnr_report.describe(result):
             print("  " + line)

@@ -2,7 +2,8 @@
 set -euo pipefail
 out=$1
 top=$2
-shift 2
+grade=$3
+shift 3
 
 # The ECP5 primitive models are read as black boxes, so synth_ecp5 maps
 # them to the device cells of the same name.
@@ -13,7 +14,7 @@ blackboxes=$(for f in $prims; do printf -- "--blackboxed-module %s " "$(basename
 # LUTs up to five inputs.
 mkdir -p "$out"
 yosys -q -l "$out/synth.log" -p "
-read_slang $prims $* --top $top $blackboxes
+read_slang $prims $* --top $top -G GRADE=$grade $blackboxes
 synth_ecp5 -top $top -run :map_luts
 script flow/lut_map.ys
 synth_ecp5 -top $top -run map_cells: -json $out/$top.raw.json

@@ -1,5 +1,7 @@
 // Processing and link clocks from the 44.8 MHz board reference.
-module clocks (
+module clocks #(
+  parameter int GRADE = 8              // speed grade of the image, 7 or 8
+) (
   input  logic ref_clk,
   input  logic pll_rst,
 
@@ -15,9 +17,23 @@ module clocks (
 );
 
   // PROCESSING PLL
-  // 44.8 MHz / 2 = 22.4 MHz at the phase detector, VCO 448 MHz, CLKOP / 4.
+  // Grade 8 runs at 112 MHz: 44.8 MHz / 2 = 22.4 MHz at the phase detector,
+  // VCO 448 MHz, CLKOP / 4. Grade 7 runs at 100.8 MHz: 44.8 MHz / 4 =
+  // 11.2 MHz at the phase detector, VCO 604.8 MHz, CLKOP / 6. read_slang
+  // evaluates the frequency attribute per specialization, so one instance
+  // serves both grades.
+  localparam bit    PROC_GRADE7    = GRADE == 7;
+  localparam int    PROC_CLKI_DIV  = PROC_GRADE7 ? 4 : 2;
+  localparam int    PROC_CLKFB_DIV = PROC_GRADE7 ? 9 : 5;
+  localparam int    PROC_CLKOP_DIV = PROC_GRADE7 ? 6 : 4;
+  localparam string PROC_MHZ       = PROC_GRADE7 ? "100.8" : "112";
+
+  if (GRADE != 7 && GRADE != 8) begin : g_bad_grade
+    $fatal(1, "clocks: GRADE must be 7 or 8");
+  end
+
   (* FREQUENCY_PIN_CLKI = "44.8" *)
-  (* FREQUENCY_PIN_CLKOP = "112" *)
+  (* FREQUENCY_PIN_CLKOP = PROC_MHZ *)
   (* ICP_CURRENT = 12 *) (* LPF_RESISTOR = 8 *)
   (* MFG_ENABLE_FILTEROPAMP = 1 *) (* MFG_GMCREF_SEL = 2 *)
   EHXPLLL #(
@@ -29,12 +45,12 @@ module clocks (
     .OUTDIVIDER_MUXB("DIVB"),
     .OUTDIVIDER_MUXC("DIVC"),
     .OUTDIVIDER_MUXD("DIVD"),
-    .CLKI_DIV(2),
-    .CLKFB_DIV(5),
+    .CLKI_DIV(PROC_CLKI_DIV),
+    .CLKFB_DIV(PROC_CLKFB_DIV),
     .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"),
-    .CLKOP_DIV(4),
-    .CLKOP_CPHASE(3),
+    .CLKOP_DIV(PROC_CLKOP_DIV),
+    .CLKOP_CPHASE(PROC_CLKOP_DIV - 1),
     .CLKOP_FPHASE(0)
   ) proc_pll (
     .CLKI(ref_clk),

@@ -1,7 +1,9 @@
 // Top level of the three-sector hub receiver.
 module darter_top
   import darter_pkg::*;
-(
+#(
+  parameter int GRADE = 8              // speed grade, selects the proc_clk PLL
+) (
   input  logic       ref_clk,          // 44.8 MHz board reference
   input  logic       reset_n,
 
@@ -44,7 +46,7 @@ module darter_top
   logic proc_locked, link_locked, proc_in_reset, link_in_reset;
   logic [NSECTOR-1:0] sector_in_reset, converter_in_reset, clock_good, clock_lost, clock_restored;
 
-  clocks clock_network (
+  clocks #(.GRADE(GRADE)) clock_network (
     .ref_clk, .pll_rst(por_rst),
     .proc_clk, .proc_lock,
     .link_bit_clk, .link_bit90_clk, .link_gear_clk, .link_lock, .link_eclk_stop, .link_div_rst

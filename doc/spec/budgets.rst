@@ -739,6 +739,52 @@ estimator's inverse pass keeps its natural order. The front end ahead of
 the timing unit is not in these counts, so the top-level bench at 100.8 MHz
 measures both bounds at the pins (review row R4).
 
+Grade selection
+"""""""""""""""
+
+One RTL builds both images. The ``GRADE`` parameter of ``darter_top`` (8
+unless set) reaches ``clocks``, which sets the processing PLL and its CLKOP
+frequency attribute from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GRADE``
+     - CLKI_DIV
+     - CLKFB_DIV
+     - CLKOP_DIV
+     - CLKOP_CPHASE
+     - VCO (MHz)
+     - ``proc_clk`` (MHz)
+   * - 8
+     - 2
+     - 5
+     - 4
+     - 3
+     - 448
+     - 112
+   * - 7
+     - 4
+     - 9
+     - 6
+     - 5
+     - 604.8
+     - 100.8
+
+``make GRADE=7`` passes the parameter to synthesis, where it is part of the
+synthesis key, and runs nextpnr at speed grade 7. ``flow/pinplan.py``
+writes the pins and every clock but ``proc_clk`` into
+``constraints/darter.lpf`` and the ``proc_clk`` line of each grade into
+``constraints/grade7.lpf`` and ``constraints/grade8.lpf``. The flow joins the
+shared file and the grade's own into ``build/grade<N>/darter.lpf``, which is
+the only LPF that nextpnr reads. We keep ``proc_clk`` out of the shared file
+because nextpnr-ecp5 0.11.1 takes the last of two FREQUENCY lines for one
+net without a warning, so a stale line would go unnoticed. For the same
+reason ``tests/model/test_pins.py`` fails on a repeated line.
+
+The top-level bench takes the grade from ``GRADE`` in the environment of
+``tb/top/run.sh`` and builds each grade's model in its own folder.
+
 Timing closure
 """"""""""""""
 

@@ -32,6 +32,8 @@ module adc_bfm #(
   int  next_sample = 0;                     // file index of the next data word
   int  words_sent = 0;
   int  pattern_requests = 0;
+  real offset_ppm = OFFSET_PPM;
+  real wander_ppm = WANDER_PPM;
   real ppm_now = OFFSET_PPM;
   bit  stopped = 0;                         // clock loss for reset tests
 
@@ -215,8 +217,15 @@ module adc_bfm #(
       end
     end
 
+  // +converter_ppm=<ppm> puts every converter at that fixed offset, without drift
+  initial
+    if ($value$plusargs("converter_ppm=%f", offset_ppm)) begin
+      wander_ppm = 0.0;
+      $display("converter %0d: clock offset %.1f ppm, no drift", INDEX, offset_ppm);
+    end
+
   function automatic real half_period();
-    ppm_now = OFFSET_PPM + WANDER_PPM * $sin(2.0 * 3.14159265358979 * $realtime / (WANDER_US * 1.0e6));
+    ppm_now = offset_ppm + wander_ppm * $sin(2.0 * 3.14159265358979 * $realtime / (WANDER_US * 1.0e6));
     return HALF_BIT_PS / (1.0 + ppm_now * 1.0e-6);
   endfunction
 

@@ -15,7 +15,13 @@ run_case() {
 
   # A first run to alignment fixes the pattern pairs that the capture passes
   # to the decimators ahead of the file. The model chain then runs on the same input.
-  timeout 600 "$obj/tb_top" +align_only "${training[@]}" $(cat "$dir/inputs.args") > "$dir/align.log" 2>&1 || true
+  # The converter offset moves the alignment, so that option is given to both runs.
+  local align_options=() option
+  for option in "${options[@]}"; do
+    case $option in +converter_ppm=*) align_options+=("$option") ;; esac
+  done
+  timeout 600 "$obj/tb_top" +align_only "${training[@]}" $(cat "$dir/inputs.args") "${align_options[@]}" \
+    > "$dir/align.log" 2>&1 || true
   local prefix
   mapfile -t prefix < <(awk '$1 == "PREFIX" { print $3 }' "$dir/align.log")
   if [ ${#prefix[@]} -ne 3 ]; then
@@ -85,7 +91,22 @@ main() {
   out=$(realpath -m "${1:-$root/build/tb/top}")
   shift || true
   cases=("$@")
-  # The fault cases come first, because they run longest.
+
+  # GRADE in the environment selects the processing PLL of the image (7 or 8).
+  grade=${GRADE:-8}
+  case $grade in
+    7|8) ;;
+    *) echo "FAIL: GRADE=$grade, must be 7 or 8"; exit 1 ;;
+  esac
+
+  # Grade 7 runs the short cases with every converter 5 ppm fast and 5 ppm
+  # slow. In the grade 8 list the fault cases come first, because they run longest.
+  if [ ${#cases[@]} -eq 0 ] && [ "$grade" = 7 ]; then
+    cases=(
+      short_pedb_qam256+converter_ppm=5 short_pedb_qam256+converter_ppm=-5
+      short_veha_qam256+converter_ppm=5 short_veha_qam256+converter_ppm=-5
+      short_qpsk+converter_ppm=5 short_qpsk+converter_ppm=-5)
+  fi
   [ ${#cases[@]} -gt 0 ] || cases=(
     events+proc_reset_us=1900 events+link_reset_us=1900 events+converter_reset0=1900 events+converter_reset1=1900
     events+converter_reset2=1900 events+sector_reset2=1900:20
@@ -94,7 +115,7 @@ main() {
     events+lane_slip0=2:1900+converter_reset0=2100
     in_step_pedb_qam256 in_step_pedb_qam256+link_disable=1180:30 short_qpsk short_pedb_qam256
     short_qpsk+ctrl_reset_us=900 short_veha_qam256)
-  obj="$out/${TOP_OBJ:-obj}"
+  obj="$out/${TOP_OBJ:-obj}_grade$grade"
   mkdir -p "$out"
 
   for tool in verilator python3 timeout; do
@@ -118,7 +139,7 @@ main() {
   grep -qs "C_GEAR_CHECK" "$root/rtl/reset_ctrl.sv" && defines=(-DGEAR_CHECK)
   verilator --binary --timing --assert -O2 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN ${TOP_VERILATOR_FLAGS:-} "${defines[@]}" \
-    --top-module tb_top -Mdir "$obj" -o tb_top -j 4 \
+    --top-module tb_top -GGRADE="$grade" -Mdir "$obj" -o tb_top -j 4 \
     -y "$root/sim/prims" -y "$root/sim/gate" "${rtl[@]}" "$root"/sim/prims/*.v \
     "$root/tb/top/adc_bfm.sv" "$root/tb/top/link_decoder.sv" "$root/tb/top/tb_top.sv" \
     > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: build"; exit 1; }

@@ -1,6 +1,8 @@
 // Top-level testbench: converter pins to link pins, checked bit for bit against the model chain.
 `timescale 1ps / 1fs
-module tb_top;
+module tb_top #(
+  parameter int GRADE = 8                  // speed grade of the image under test
+);
 
   localparam real         REF_HALF_PS  = 1.0e6 / (2.0 * 44.8);
   localparam real         SCK_HALF_PS  = 125000.0;          // 4 MHz, under the port's 5 MHz
@@ -33,7 +35,7 @@ module tb_top;
 
   assign qspi_io = host_oe ? host_io : 4'bz;
 
-  darter_top dut (
+  darter_top #(.GRADE(GRADE)) dut (
     .ref_clk, .reset_n,
     .qspi_sck, .qspi_cs_n, .qspi_io, .host_irq_n,
     .cfg_sclk, .cfg_sdio, .cfg_cs_n,
@@ -66,6 +68,23 @@ module tb_top;
     else failed++;
     $display("%s: %s", ok ? "PASS" : "FAIL", text);
   endtask
+
+  // PROCESSING CLOCK
+  // Measured over 1,000 cycles after lock, against the grade's proc_clk.
+  localparam real PROC_MHZ = GRADE == 7 ? 100.8 : 112.0;
+
+  initial begin
+    realtime start_ps;
+    real     period_ps;
+    wait (dut.proc_lock === 1'b1);
+    repeat (8) @(posedge dut.proc_clk);
+    start_ps = $realtime;
+    repeat (1000) @(posedge dut.proc_clk);
+    period_ps = ($realtime - start_ps) / 1000.0;
+    check(period_ps > 1.0e6 / PROC_MHZ - 0.1 && period_ps < 1.0e6 / PROC_MHZ + 0.1,
+          $sformatf("proc_clk period %.2f ps (%.3f MHz) at grade %0d, expected %.3f MHz", period_ps,
+                    1.0e6 / period_ps, GRADE, PROC_MHZ));
+  end
 
   // HOST PORT
   // raise_cycle holds SCK low before the next rising edge until that ctrl

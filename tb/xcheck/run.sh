@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tb/xcheck/run.sh [OUT_DIR]
+# Usage: [GRADE=7|8] tb/xcheck/run.sh [OUT_DIR]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$(realpath -m "${1:-$root/build/gatelevel/xcheck}")

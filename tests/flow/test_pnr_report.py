@@ -1,5 +1,6 @@
 import json
 import os
+from pathlib import Path
 
 import pytest
 
@@ -139,13 +140,16 @@ def seeds(tmp_path, passing, unreadable=()):
     return runs
 
 
-def summary(runs, *extra):
-    return run(["python3", SUMMARY, "--committed", "1", *extra, *runs])
+def summary(runs, *extra, grade="8", proc_line='FREQUENCY NET "proc_clk" 112 MHz;'):
+    lpf = Path(runs[0]).parent.parent / ("grade%s.lpf" % grade)
+    lpf.write_text('FREQUENCY PORT "ref_clk" 44.8 MHz;\n%s\n' % proc_line)
+    return run(["python3", SUMMARY, "--grade", grade, "--lpf", str(lpf), "--committed", "1", *extra, *runs])
 
 
 def test_committed_and_one_other_pass(tmp_path):
     result = summary(seeds(tmp_path, passing=(1, 3)))
     assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.startswith("GRADE 8, proc_clk 112 MHz")
     assert "seed verdicts: 1 PASS, 2 FAIL, 3 PASS, 4 FAIL" in result.stdout
     assert "proc_clk 99.46 MHz against 112.01, margin -11.2% FAIL" in result.stdout
     assert "RELEASE TIMING: PASS" in result.stdout
@@ -189,3 +193,28 @@ def test_failed_release_step_fails(tmp_path):
     result = summary(runs, "--steps", str(steps), "--step", "test", "--step", "xcheck")
     assert result.returncode == 0, result.stdout
     assert "RELEASE: PASS" in result.stdout
+
+
+def test_seeds_of_the_other_grade_fail(tmp_path):
+    result = summary(seeds(tmp_path, passing=(1, 2, 3, 4)), grade="7",
+                     proc_line='FREQUENCY NET "proc_clk" 100.8 MHz;')
+    assert result.returncode == 1
+    assert result.stdout.startswith("GRADE 7, proc_clk 100.8 MHz")
+    assert "seed 1: FAIL (proc_clk constrained at 112.01 MHz, not 100.8 MHz)" in result.stdout
+
+
+def test_grade_7_seeds_pass_at_their_clock(tmp_path):
+    runs = []
+    for seed in (1, 2, 3, 4):
+        runs.append(str(fabricate(tmp_path / "pnr" / ("s%d" % seed),
+                                  clocks=dict(CLOCKS, **{"$glbnet$proc_clk": (101.00, 100.81)}))))
+    result = summary(runs, grade="7", proc_line='FREQUENCY NET "proc_clk" 100.8 MHz;')
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "proc_clk 101.00 MHz against 100.81, margin 0.2%" in result.stdout
+
+
+@pytest.mark.parametrize("proc_line", ["", 'FREQUENCY NET "proc_clk" 112 MHz;\nFREQUENCY NET "proc_clk" 100.8 MHz;'])
+def test_summary_needs_one_proc_clk_line(tmp_path, proc_line):
+    result = summary(seeds(tmp_path, passing=(1, 2, 3, 4)), proc_line=proc_line)
+    assert result.returncode != 0
+    assert "proc_clk FREQUENCY lines, expected one" in result.stderr

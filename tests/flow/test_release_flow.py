@@ -6,13 +6,32 @@ import pytest
 from conftest import ROOT, run
 
 
-@pytest.fixture(scope="module")
-def plan(tmp_path_factory):
-    build = tmp_path_factory.mktemp("build")
-    result = run(["make", "-n", "release", "BUILD=%s" % build], cwd=ROOT)
+def release_plan(build, *options):
+    result = run(["make", "-n", "release", "BUILD=%s" % build, *options], cwd=ROOT)
     assert result.returncode == 0, result.stdout + result.stderr
     assert not any(build.iterdir()), "make -n wrote into the build folder"
     return result.stdout.replace("\\\n", " ")
+
+
+@pytest.fixture(scope="module")
+def plan(tmp_path_factory):
+    return release_plan(tmp_path_factory.mktemp("build"))
+
+
+@pytest.fixture(scope="module")
+def plan7(tmp_path_factory):
+    return release_plan(tmp_path_factory.mktemp("build"), "GRADE=7")
+
+
+def proc_clk_line(plan, grade):
+    """The proc_clk line that reaches nextpnr: the plan joins the shared LPF and the grade's own."""
+    sources = re.findall(r"^cat (constraints/darter.lpf constraints/grade\d.lpf) > \S+/grade%d/darter.lpf$" % grade,
+                         plan, re.M)
+    assert len(sources) == 1, "the plan writes the grade %d LPF %d times" % (grade, len(sources))
+    text = "".join(open(os.path.join(ROOT, f)).read() for f in sources[0].split())
+    lines = re.findall(r'^FREQUENCY NET "proc_clk" .*$', text, re.M)
+    assert len(lines) == 1, lines
+    return lines[0]
 
 
 def test_release_runs_its_steps_side_by_side(plan):
@@ -21,9 +40,40 @@ def test_release_runs_its_steps_side_by_side(plan):
                  "flow/crossings.py", "flow/crossing_delays.py", "tb/top/run.sh", "product_n46",
                  "flow/full_length.py", "python3 -m pytest -q tests/flow", "--step gate-top"):
         assert step in plan, step
-    seeds = re.findall(r"^bash flow/pnr.sh \S+ constraints/darter.lpf \S+/s(\d) (\d) 8 heap router1\s*$", plan, re.M)
+    seeds = re.findall(r"^bash flow/pnr.sh \S+ \S+/grade8/darter.lpf \S+/s(\d) (\d) 8 heap router1\s*$", plan, re.M)
     assert sorted(seeds) == [("1", "1"), ("2", "2"), ("3", "3"), ("4", "4")]
-    assert re.search(r"release_summary.py --committed 1 .*--step crossing-delays .*--step full-length", plan)
+    assert re.search(r"release_summary.py --grade 8 --lpf \S+/grade8/darter.lpf --committed 1 "
+                     r".*--step crossing-delays .*--step full-length", plan)
+
+
+def test_grade_8_plan_keeps_its_clock(plan):
+    assert proc_clk_line(plan, 8) == 'FREQUENCY NET "proc_clk" 112 MHz;'
+    assert re.search(r"^bash flow/synth.sh \S+ darter_top 8 ", plan, re.M)
+    assert "--speed 7" not in plan and "grade7" not in plan
+
+
+def test_grade_7_plan_runs_every_step_at_grade_7(plan, plan7):
+    assert proc_clk_line(plan7, 7) == 'FREQUENCY NET "proc_clk" 100.8 MHz;'
+    assert re.search(r"^bash flow/synth.sh \S+ darter_top 7 ", plan7, re.M)
+    seeds = re.findall(r"^bash flow/pnr.sh \S+ \S+/grade7/darter.lpf \S+/s(\d) (\d) 7 heap router1\s*$", plan7, re.M)
+    assert sorted(seeds) == [("1", "1"), ("2", "2"), ("3", "3"), ("4", "4")]
+    for step in ("GRADE=7 bash flow/gate_sim.sh top", "GRADE=7 bash tb/xcheck/run.sh", "GRADE=7 bash tb/top/coverage.sh",
+                 "GRADE=7 bash tb/top/run.sh", "flow/chain_equiv.py", "flow/crossings.py", "flow/crossing_delays.py"):
+        assert step in plan7, step
+    assert re.search(r"release_summary.py --grade 7 --lpf \S+/grade7/darter.lpf ", plan7)
+
+    # The netlist, the runs and every grade folder differ from grade 8's.
+    def folders(text, pattern):
+        return set(re.findall(pattern, text))
+    for pattern in (r"/synth/(\w+)/", r"/pnr/(\w+)/s\d", r"/(grade\d)/"):
+        assert folders(plan, pattern) and not folders(plan, pattern) & folders(plan7, pattern), pattern
+
+
+def test_wrong_grade_is_refused(tmp_path):
+    result = run(["make", "-n", "release", "BUILD=%s" % tmp_path, "GRADE=6"], cwd=ROOT)
+    assert result.returncode != 0
+    assert "GRADE must be 7 or 8" in result.stderr
+    assert not any(tmp_path.iterdir())
 
 
 def test_release_takes_no_allow_option(plan):

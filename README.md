@@ -72,13 +72,27 @@ with `proc_clk` constrained at 100.8 MHz meets every clock on seeds 1, 2 and
 | `make chain-equiv` | Yosys proof that the rewritten netlist equals the synthesized one (about an hour) |
 | `make units` | out-of-context synthesis and timing of each processing unit |
 | `make pnr SEED=n [PLACER=static] [ROUTER=router2] [FLOORPLAN=none] [PNR_ARGS=...]` | place, route and pack one seed (HeAP placer, router1 and the anchored floorplan unless told), with the timing verdict; `PNR_ARGS` passes extra nextpnr options, never `--timing-allow-fail` or `--lpf-allow-unconstrained` |
-| `make release` | from a clean checkout into an empty build folder, eight jobs side by side (`RELEASE_JOBS`): tests, coverage, gate-level and four-state runs, chain proof, crossing check, routed crossing delays, full-length run, place and route on seeds 1 to 4, then the summary in `build/release/summary.txt` (every step, and Fmax against constraint, hold, packing and run time of each seed); passes when every step passes and the committed seed 1 and one other seed meet every clock with no hold violation and pack |
+| `make release` | from a clean checkout into an empty build folder, eight jobs side by side (`RELEASE_JOBS`): tests, coverage, gate-level and four-state runs, chain proof, crossing check, routed crossing delays, full-length run, place and route on seeds 1 to 4, then the summary in `build/grade<N>/release/summary.txt` (the grade and its `proc_clk` target, every step, and Fmax against constraint, hold, packing and run time of each seed); passes when every step passes and the committed seed 1 and one other seed meet every clock with no hold violation and pack |
+| `make release GRADE=7` | the same release for the grade 7 image: synthesis with the grade 7 PLL, place and route at speed 7 with `proc_clk` at 100.8 MHz, and the chain proof, crossings, gate-level, four-state, full-length, coverage and top-level runs of that image, with the summary in `build/grade7/release/summary.txt` |
 | `make full-length` | top-level bench on `product_n46` (three sectors in step, N = 46, three frames, about 6 minutes) and its summary: output rate, cells dropped, worst latency, training estimate and frames seen |
 | `make gate`, `make gate-top` | cell-model checks and gate-level runs of the link, an engine, the tracking unit and the whole top |
 | `make xcheck` | four-state run of the top-level netlist in Icarus to 150 us, after every domain has left reset (about 1 h 45 min with `make gate-top`) |
 | `make coverage` | line coverage of the top-level bench, failing below 90% |
 | `make mutants` | every active planted fault, each on a copy of the tree |
 | `python3 -m model.evm ...` | EVM runs (exact commands in `runs/evm.md`) |
+
+`GRADE` (7 or 8, 8 unless set) selects the image for every target above. It
+sets the processing PLL in synthesis, the `proc_clk` constraint (100.8 or
+112 MHz, the other clocks are the same) and the nextpnr speed. Synthesis
+and place-and-route folders are keyed by it, and every other result of a
+grade goes under `build/grade<N>/`, so both grades can be built one after
+the other in one build folder. The grade-independent steps (model tests, unit
+benches, unit gate-level runs) share their folders, so two releases must
+not run in one build folder at the same time. For the top-level bench alone,
+`GRADE=7 bash tb/top/run.sh OUT` runs the grade 7 list (`short_pedb_qam256`,
+`short_veha_qam256` and `short_qpsk`, each with every converter at +5 and
+-5 ppm), and any case takes `+converter_ppm=<ppm>` to put every converter at
+that offset without drift, as in `short_qpsk+converter_ppm=5`.
 
 `.ci/run` installs pytest and numpy when missing, checks that the tools are on
 the path and runs `make ci`. Build results go under `build/`, which is meant
