@@ -57,9 +57,10 @@ row R8).
 KI-UNIT-FMAX
 ------------
 
-Out of context at 150 MHz the tracking unit reaches 128.8 and 128.0 MHz on
-seeds 1 and 2 (heap placer, RTL of 7515835; the static placer does not settle
-it alone), below the 150 MHz that leaves a third of margin over 112 MHz. The
+Out of context at 150 MHz the tracking unit with two bins per slot reaches
+119.8, 138.1 and 132.6 MHz on seeds 1 to 3 (``tb/tracker/synth.sh`` flow,
+0343892, against 133.8, 137.3 and 135.3 MHz for the one-bin pass of
+12467c9), below the 150 MHz that leaves a third of margin over 112 MHz. The
 estimator reaches 149.7 and 154.1 MHz (static, seeds 1 and 2, efece1c), the
 transform engine 164.1 and 164.3 MHz and the timing unit 178.6, 186.4 and
 180.6 MHz (static, seeds 1 to 3, abd47b2). Figures move by 10 to 20 MHz
@@ -96,23 +97,24 @@ crossing list and the RTL, not by a test.
 KI-R1-GRADE7
 ------------
 
-The training estimate is in use at most 25,212 cycles after T2's last
-sample with the present RTL (``doc/spec/budgets.rst``, term by term), which
-fits two symbol periods only at 110.3 MHz and above. Most of it is counted
-in cycles (the engines' queue and latency, the estimator's job and the
-tracking unit's inversion), so a slower processing clock does not help. The
-section "Grade 7 processing clock" of ``doc/spec/budgets.rst`` chooses
-100.8 MHz for grade 7, which needs the inversion at 2 cycles per bin
-(KI-INVERT). The earlier figure of 22,202 cycles at 89.6 MHz assumed an
-inversion of 3,072 cycles.
+At the grade 7 clock (100.8 MHz) the training estimate is in use at most
+22,148 cycles after T2's last sample by the count of ``doc/spec/budgets.rst``
+(the engines' worst-case wait, the estimator's job and the inversion pass at
+two bins per slot), 892 cycles (8.8 us, 3.9%) within two symbol periods. The
+front end ahead of the timing unit (capture, decimator, sample FIFO) is not
+in that count and must fit in the 8.8 us. The top-level runs at 100.8 MHz
+measure at most 207.8 us against 228.6 us at the pins
+(``runs/grade7-bench.md``), but none of them drives the engines into their
+worst-case wait, so the margin of the count is not measured.
 
-KI-INVERT
----------
+KI-FILL
+-------
 
-The tracking unit inverts H at 4 cycles per bin (6,288 cycles), not the
-planned 2. At 112 MHz the estimate deadline is still met: the bound by
-arithmetic is 225.1 us against 228.6 us (98.5%), and the benches measure at
-most 213.6 us. The grade 7 clock needs the 2-cycle inversion.
+The second lane of the inverse tail (two bins per slot) adds about 2,100
+LUT slots per tracking unit, and the grade 8 image packs to 81,210 of
+83,640 TRELLIS_COMB (97.1%). Routing then takes about two hours per seed
+with router1 against about 45 minutes before. The later noise-variance
+field will not fit without a cut elsewhere (review rows G15 and G1).
 
 KI-TIMING-LOOP
 --------------

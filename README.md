@@ -115,12 +115,12 @@ Each entry is one or two sentences here, with the cause and the figures in
 - **KI-PROC-FMAX:** at the release `proc_clk` meets 112.01 MHz on all four seeds with 1.0% to 10.5% of margin (113.17 MHz on seed 3, 116.67 MHz on the committed seed 1). The worst paths are routes of 5.5 to 7.7 ns between units across the memory columns, and one seed of the twelfth round missed `link_gear_clk` through one misplaced link register.
 - **KI-DSP-CLOCK:** nextpnr 0.11.1 times a MULT18X18D on its CLK0 pin only, so decimator multipliers that share a DSP block with another domain appear as crossings between word clocks or into `proc_clk`. `make crossing-delays` lists these pairs apart from the real crossings.
 - **KI-EBR:** the image uses 208 block RAMs, the whole device, against the release ceiling of 180 (review row R8).
-- **KI-UNIT-FMAX:** out of context at 150 MHz the tracking unit reaches about 128 MHz and the estimator 150 to 154 MHz, short of the third of margin over 112 MHz asked of each unit.
+- **KI-UNIT-FMAX:** out of context at 150 MHz the tracking unit reaches 119.8 to 138.1 MHz and the estimator 150 to 154 MHz, short of the third of margin over 112 MHz asked of each unit.
 - **KI-NO-RW-CHECK:** the read-write collisions of the `no_rw_check` memories are guarded by simulation assertions, which see only the stimulus of the benches, and the gate-level runs carry none.
 - **KI-SCHEDULE:** three area changes rest on schedules that only simulation assertions check, and the assertion on the timing unit's `ts_*` words would miss a reload two cycles before the take.
 - **KI-RESET-OR:** four reset synchronizers take their asynchronous set through a LUT OR of two ctrl registers, which the RTL keeps from changing together. This is reasoned, not tested.
-- **KI-R1-GRADE7:** with the present RTL the training estimate needs up to 25,212 cycles after T2, which meets two symbol periods only at 110.3 MHz and above. The grade 7 clock chosen in `doc/spec/budgets.rst` (100.8 MHz) needs the inversion at 2 cycles per bin.
-- **KI-INVERT:** the tracking unit inverts H at 4 cycles per bin, not the planned 2. The deadline is met at 112 MHz with 1.5% to spare by arithmetic (213.6 us measured against 228.6 us).
+- **KI-R1-GRADE7:** at 100.8 MHz the estimate is in use at most 22,148 cycles after T2 by count, 8.8 us within two symbol periods, and that margin must also cover the front end, which is not derived. The benches measure at most 207.8 us against 228.6 us, without the engines' worst-case wait.
+- **KI-FILL:** the second lane of the inverse tail takes the grade 8 image to 97.1% of the LUT slots, routing takes about two hours per seed, and the noise-variance field will not fit without a cut elsewhere.
 - **KI-TIMING-LOOP:** the timing unit steps on the sign of each symbol's peak error, so under Pedestrian B its window can lag the drift by a few samples, and with no signal-quality check it locks on noise until its sync timeout.
 - **KI-4STATE:** the four-state run reaches every domain out of reset, the converter domains included, but no data symbol, which would need about 630 us of simulated time (about 7 hours of Icarus) and a gate-level bench with frame traffic.
 - **KI-LINK-COUNT:** a cell that leaves just before a link gear reset can be counted as dropped although it was delivered, and a proc reset clears the proc-side counters.

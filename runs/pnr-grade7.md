@@ -90,3 +90,31 @@ against 134.41. The grade 7 image still needs the 2-cycle inversion for its
 estimate deadline and the grade 7 PLL setting, which will change the netlist.
 
 Placement picture: `pnr-full-e5d6c7d-grade7-100-s1-units.png`.
+
+## The netlist with two bins per slot at 100.8 MHz (0343892)
+
+The grade 8 netlist of the thirteenth grade 8 round (two bins per slot,
+97.1% of the LUT slots) was placed and routed for speed grade 7 with
+`proc_clk` constrained at 100.8 MHz, seeds 1 and 2, side by side with the
+four grade 8 seeds. The PLL in this netlist still makes 112 MHz, so this is a
+timing trial.
+
+| Seed | Run time (s) | `proc_clk` MHz (100.81) | Lowest other clock | Hold | Bitstream |
+|---|---|---|---|---|---|
+| 1 | 6,577 | 99.10, **FAIL** (-1.7%) | `link_gear_clk` 177.71 (134.41) | 0 | packed |
+| 2 | 6,412 | 99.68, **FAIL** (-1.1%) | `link_gear_clk` 152.86 | 0 | packed |
+
+Both seeds miss `proc_clk` by 1 to 2%, where the netlist without the second
+lane made 107.96 and 101.00 MHz on the same seeds. The worst paths are again
+routes between units (7.1 and 8.3 ns): the tracking unit's H store output
+into the estimator's smoothing sums (seed 1, the read-modify-write port that
+nextpnr times as an unregistered read, KI-OUTREG-TIMING) and an engine's
+`bin_index` into a tracking unit's slot register (seed 2). Both would meet
+98.56 MHz, the first fallback clock of review row G4.
+
+The grade 7 netlist itself (22e6d65, key `70cdacac3899243d`) is in place and
+route at 100.8 MHz on seeds 1 to 4, and at 98.56 MHz (a constraint-only
+trial, the PLL still set for 100.8 MHz) on seeds 1 to 4, at the time of this
+record.
+
+Placement picture: `pnr-full-0343892-grade7-100-s1-units.png`.

@@ -816,3 +816,32 @@ seeds: `proc_clk` 116.67, 123.78, 113.17 and 120.58 MHz. The record, with
 the worst paths and the comparison with this round, is
 `runs/release-1.0.md`.
 
+
+## Thirteenth round: the inversion pass at two bins per slot (0343892)
+
+The second lane of the inverse tail in each tracking unit takes the image
+from 74,860 to 81,210 TRELLIS_COMB at pack (97.1%), with 60,558
+flip-flops, 1,035 TRELLIS_RAMW, 208 DP16KD and 153 MULT18X18D (synthesis
+key `8684024c5dc33380`, anchored). The grade 8 netlist of 22e6d65 (key
+`c85696e93c6ebb72`) is equal to it cell for cell, so these runs stand for
+grade 8 at 22e6d65. Seeds 1 to 4 ran side by side with two more runs of the
+same netlist (`flow/pnr.sh`, HeAP, router1, no allow-fail option).
+
+| Seed | Run time (s) | `proc_clk` MHz (112.01) | Lowest other clock | Hold | Bitstream |
+|---|---|---|---|---|---|
+| 1 | 6,375 | **117.72**, margin 5.1% | `adc0_fco` 125.87 (89.61) | 0 | packed |
+| 2 | 8,499 | **113.07**, margin 0.9% | `adc0_fco` 134.99 | 0 | packed |
+| 3 | 6,999 | **118.02**, margin 5.4% | `adc0_fco` 127.71 | 0 | packed |
+| 4 | 6,692 | **115.96**, margin 3.5% | `adc0_fco` 104.60 | 0 | packed |
+
+Every seed meets every clock with no hold violation. The cost is run time:
+the release seeds of e5d6c7d took 45 to 55 minutes, these took 1.8 to 2.4
+hours, nearly all of it in router1 with tens of thousands of overused wires
+for the first hour (KI-FILL). The worst `proc_clk` paths are routes of 6.4 to
+7.2 ns: from the determinant delay ring to the determinant unit's operand in
+sector 1 (seed 1), the link front end's write address into the tracking unit
+FIFO push (seed 2), an engine's `bin_index` into the tracking unit's slot
+registers (seed 3) and a tracking unit's slot register into the estimator's
+capture (seed 4). None lies in the new lane's logic.
+
+Placement picture: `pnr-full-0343892-anchor-heap-s1-units.png`.

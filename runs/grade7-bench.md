@@ -1,0 +1,44 @@
+# Top-level runs at the grade 7 clock (22e6d65)
+
+The top-level bench ran the grade 7 image (`GRADE=7`, processing PLL at
+100.8 MHz from the PLL model, period measured at 9,920.63 ps in every case)
+on the RTL of 22e6d65, which has the inversion pass at two bins per slot.
+`GRADE=7 bash tb/top/run.sh` runs the grade 7 list with every converter at
++5 and at -5 ppm without drift (review row R4), and `make full-length
+GRADE=7` runs `product_n46` (three sectors in step, N = 46, three frames)
+with the bench's default converter offsets (30, -45 and 12 ppm with slow
+drift).
+
+| Case | Bit-exact | Worst latency (us, limit 457.1) | Estimate in use after T2, worst (us, limit 228.6) |
+|---|---|---|---|
+| `short_pedb_qam256`, +5 ppm | 42 of 42 checks | 159.3 | 191.5 |
+| `short_pedb_qam256`, -5 ppm | 42 of 42 | 159.3 | 191.5 |
+| `short_veha_qam256`, +5 ppm | 42 of 42 | 150.4 | 191.5 |
+| `short_veha_qam256`, -5 ppm | 42 of 42 | 150.4 | 191.5 |
+| `short_qpsk`, +5 ppm | 42 of 42 | 163.6 | 204.7 |
+| `short_qpsk`, -5 ppm | 42 of 42 | 163.6 | 204.6 |
+| `product_n46` (full length) | 42 of 42 | 170.8 | 207.8 |
+
+The full-length run delivered 1.657 Gb/s against the 1.620 Gb/s expected
+over frames of 46 data and 2 training symbols, with no cell dropped (414
+symbols, 3,864 good cells per sector, `LINK_CUTS` 0).
+
+Before the change, the same grade 7 list on the one-bin-per-slot RTL
+(12467c9 with the grade option of 22e6d65 applied) passed every check but
+the estimate deadline:
+
+| Run | Estimate in use, worst (us) | Limit |
+|---|---|---|
+| `short_qpsk`, +5 and -5 ppm, one bin per slot | 235.2, 235.1 (FAIL) | 228.6 |
+| `product_n46`, one bin per slot | 238.3 (FAIL) | 228.6 |
+| `short_qpsk`, two bins per slot | 204.7 | 228.6 |
+| `product_n46`, two bins per slot | 207.8 | 228.6 |
+
+The 30.5 us gained at 100.8 MHz is 3,074 cycles, close to the 3,064 cycles
+by which the tracking unit bench shortened the pass. The worst estimate,
+207.8 us, leaves 20.8 us (9.1%) including the front end, more than the
+892 cycles (8.8 us) of the count in `doc/spec/budgets.rst`, because the
+engines' worst-case wait did not occur in these runs.
+
+Not run at grade 7: the fault cases of the grade 8 list (resets, clock loss,
+lane faults), which run at grade 8 only.
