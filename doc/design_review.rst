@@ -313,8 +313,11 @@ arise either. G1 is unchanged.
      - medium
      - Put the margins in the budget and measure both bounds at the pins at
        100.8 MHz.
-     - budget table in the specification (892 cycles as measured in the unit
-       bench). Top-level run at 100.8 MHz: none yet.
+     - budget table in the specification (892 cycles with the pass measured
+       in the unit bench). ``runs/grade7-bench.md``: at 100.8 MHz with every
+       converter at +5 and -5 ppm and in the full-length run the estimate is
+       in use at most 207.8 us after T2 at the pins (228.6 us), without the
+       engines' worst-case wait (KI-R1-GRADE7).
    * - G14
      - The claim that no operand select changes does not hold for timing:
        new multiplexers sit behind block RAM outputs (H word into the
@@ -325,13 +328,17 @@ arise either. G1 is unchanged.
      - Drive every new multiplexer from the static ``pair_pass`` and place
        and route the unit and the image at both grades.
      - unit out of context at grade 8: 119.8, 138.1 and 132.6 MHz on seeds 1
-       to 3 against 133.8, 137.3 and 135.3 MHz before. Image at both grades:
-       none yet.
+       to 3 against 133.8, 137.3 and 135.3 MHz before. Image at grade 8:
+       every clock met on seeds 1 to 4 (``runs/pnr-grade8.md``, thirteenth
+       round). At grade 7 and 100.8 MHz: seeds 1 and 2 of the trial miss by
+       1 to 2% on routes between units (``runs/pnr-grade7.md``), so not
+       covered.
    * - G15
      - Three units add 3,900 to 5,700 LUT slots, taking the image to 94 to
        96% of the device before the noise-variance field.
      - medium
      - Count the odd-bin lane in synthesis before committing to it.
-     - the unit alone grows by 1,629 LUT4; the image count is in the
-       placement records of both grades.
+     - the unit alone grows by 1,629 LUT4 and the image packs to 81,210 of
+       83,640 LUT slots (97.1%), which places and routes, in 1.8 to 2.4 hours
+       per seed (KI-FILL).
 

@@ -23,10 +23,32 @@ the design review table (`doc/design_review.rst`), the test plan
 Release 1.0 on grade 8 is commit `e5d6c7d`. `make release` ran on it as
 one command from a fresh clone into an empty build folder, with no allow-fail
 or allow-unconstrained option, and every step passed (`runs/release-1.0.md`).
-Figures below come from that run unless the row names another. Later commits
-change documents, records and the top-level case list only (converter resets
-of converters 0 and 2, added at 9f1453d and passing).
-Grade 7 (KI-R1-GRADE7) and the per-bin noise-variance field are not built.
+The table below gives the figures of that run unless a row names another.
+
+Since then the RTL has changed in two ways, for the grade 7 image:
+
+- The tracking unit's inversion pass forms W for two bins per slot (0343892),
+  so the estimate is in use 3,064 cycles earlier. The unit bench checks
+  every W word against the model, and the grade 8 short top-level cases
+  pass.
+- The speed grade is a build option (`GRADE`, 22e6d65), which selects the
+  processing PLL (112 or 100.8 MHz), the `proc_clk` constraint and the
+  nextpnr speed.
+
+No release has run on the new RTL in either grade. Grade 8 and grade 7 are
+not yet closed at one commit, and the per-bin noise-variance field is not
+built. Figures for the new RTL (from 0343892, whose grade 8 netlist equals
+that of 22e6d65, and from 22e6d65):
+
+| Target | Grade 8, 112 MHz | Grade 7, 100.8 MHz |
+|---|---|---|
+| Every clock met, hold too | all four seeds, `proc_clk` 117.72, 113.07, 118.02, 115.96 MHz (`runs/pnr-grade8.md`, thirteenth round) | open: trial of the same netlist at speed 7 misses on seeds 1 and 2 (99.10, 99.68 MHz); the grade 7 netlist of 22e6d65 is being placed on seeds 1 to 4 (`runs/pnr-grade7.md`) |
+| Estimate in use after T2 (228.6 us) | 183.1 us worst in the short cases | 207.8 us worst, converters at +5 and -5 ppm and full length (`runs/grade7-bench.md`) |
+| Symbol latency (457 us) | 133.4 us worst in the short cases | 170.8 us worst (full length) |
+| Output rate, N = 46, three sectors | not rerun | 1.657 Gb/s, no cell dropped |
+| LUT slots at pack | 81,210 of 83,640 (97.1%) | the same cells but the PLL |
+
+Figures of release 1.0 (e5d6c7d, grade 8, one bin per slot):
 
 | Target | Limit | Figure | Run |
 |---|---|---|---|
@@ -48,15 +70,14 @@ Grade 7 (KI-R1-GRADE7) and the per-bin noise-variance field are not built.
 | Planted faults | every row caught | 6 of 6 | `make mutants` in CI |
 | CI time | about 20 minutes | 14 min 47 s at b27dd38 (fresh clone, empty HOME, system paths only) | `.ci/run`, fresh clone |
 
-Open: the `proc_clk` margin is thin on some seeds (KI-PROC-FMAX), the block RAM
-count exceeds the release ceiling (KI-EBR), a slipped lane is not recovered
-(KI-LANE-SLIP), and grade 7 and the noise-variance field are not built. For
-grade 7, `doc/spec/budgets.rst` derives the unit budgets and both latency
-bounds for each clock that the PLL can make and chooses 100.8 MHz, which
-needs the 2-cycle inversion (KI-R1-GRADE7), and its review is in
-`doc/design_review.rst` (rows G1 to G4). The release netlist at speed grade 7
-with `proc_clk` constrained at 100.8 MHz meets every clock on seeds 1, 2 and
-4 (107.96, 101.00 and 107.16 MHz) and misses on seed 3 (`runs/pnr-grade7.md`).
+Open: grade 7 timing at 100.8 MHz (runs in progress, a trial misses by 1 to
+2%), a release of the new RTL in both grades, the thin `proc_clk` margin on
+some seeds (KI-PROC-FMAX), the LUT fill of 97.1% (KI-FILL), the block RAM
+count over the release ceiling (KI-EBR), a slipped lane that is not
+recovered (KI-LANE-SLIP), and the noise-variance field. The grade 7 clock
+and its budgets are derived in `doc/spec/budgets.rst`, and the reviews of
+the plan and of the two-bins-per-slot change are rows G1 to G15 of
+`doc/design_review.rst`.
 
 ## Commands
 
@@ -102,8 +123,9 @@ content of its inputs changes.
 
 ## Resources
 
-Whole image after packing at e5d6c7d: TRELLIS_COMB 74,860 of 83,640 (89%),
-TRELLIS_FF 57,138 (68%), DP16KD 208 of 208, MULT18X18D 153 of 156. The units
+Whole image after packing at 0343892 (two bins per slot): TRELLIS_COMB
+81,210 of 83,640 (97.1%), TRELLIS_FF 60,558 (72%), DP16KD 208 of 208,
+MULT18X18D 153 of 156. At e5d6c7d it was 74,860 (89%) and 57,138. The units
 out of context and per unit in the image are in `runs/units-ooc.md` and
 `runs/synth-full.md`, and in the unit sections of `doc/spec/`.
 
