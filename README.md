@@ -29,8 +29,8 @@ Since then the RTL has changed in two ways, for the grade 7 image:
 
 - The tracking unit's inversion pass forms W for two bins per slot (0343892),
   so the estimate is in use 3,064 cycles earlier. The unit bench checks
-  every W word against the model, and the grade 8 short top-level cases
-  pass.
+  every W word against the model, and the grade 8 top-level list (20 cases,
+  one known miss) passes in CI.
 - The speed grade is a build option (`GRADE`, 22e6d65), which selects the
   processing PLL (112 or 100.8 MHz), the `proc_clk` constraint and the
   nextpnr speed.
@@ -68,7 +68,7 @@ Figures of release 1.0 (e5d6c7d, grade 8, one bin per slot):
 | Carry-chain rewrite | proven equal | 536,311 cells proven | release, `make chain-equiv` |
 | Bitstream | packs | all four seeds | release |
 | Planted faults | every row caught | 6 of 6 | `make mutants` in CI |
-| CI time | about 20 minutes | 14 min 47 s at b27dd38 (fresh clone, empty HOME, system paths only) | `.ci/run`, fresh clone |
+| CI time | about 20 minutes | 13 min 49 s at 4ca3690 (fresh clone, empty HOME, system paths only, pass; eight place-and-route runs alongside) | `.ci/run`, fresh clone |
 
 Open: grade 7 timing at 100.8 MHz (runs in progress, a trial misses by 1 to
 2%), a release of the new RTL in both grades, the thin `proc_clk` margin on
