@@ -112,9 +112,43 @@ nextpnr times as an unregistered read, KI-OUTREG-TIMING) and an engine's
 `bin_index` into a tracking unit's slot register (seed 2). Both would meet
 98.56 MHz, the first fallback clock of review row G4.
 
-The grade 7 netlist itself (22e6d65, key `70cdacac3899243d`) is in place and
-route at 100.8 MHz on seeds 1 to 4, and at 98.56 MHz (a constraint-only
-trial, the PLL still set for 100.8 MHz) on seeds 1 to 4, at the time of this
-record.
-
 Placement picture: `pnr-full-0343892-grade7-100-s1-units.png`.
+
+## The grade 7 netlist at 100.8 MHz (22e6d65)
+
+The grade 7 netlist of 22e6d65 (synthesis key `70cdacac3899243d`, PLL at
+CLKI_DIV 4, CLKFB_DIV 9, CLKOP_DIV 6, anchored) was placed and routed with
+`make pnr GRADE=7 SEED=n` on seeds 1 to 4 (speed 7, `proc_clk` at 100.8 MHz
+from `constraints/grade7.lpf`). Four more runs of the same netlist took a copy
+of the joined constraints with `proc_clk` at 98.56 MHz, the first fallback
+clock of review row G4, as a constraint-only trial (the PLL still makes
+100.8 MHz). All eight ran side by side.
+
+| Seed | Run time (s) | `proc_clk` MHz | Against 100.81 | Against 98.56 (trial) | Hold | Bitstream |
+|---|---|---|---|---|---|---|
+| 1 | 6,293 | 99.10 | **FAIL** (-1.7%) | pass (0.5%) | 0 | packed |
+| 2 | 5,892 | 99.68 | **FAIL** (-1.1%) | pass (1.1%) | 0 | packed |
+| 3 | 6,298 | 101.03 | pass (0.2%) | pass (2.5%) | 0 | packed |
+| 4 | routing at the time of this record | | | | | |
+
+Every other clock passes on every finished seed (`link_gear_clk` 152.86 to
+177.71 MHz against 134.41). Seeds 1 and 2 give exactly the figures of the
+trial with the grade 8 netlist above, and each 98.56 MHz run gives exactly
+the `proc_clk` figure of its 100.8 MHz twin, so neither the PLL settings nor
+a 2% change of the constraint moved placement or routing on these seeds.
+
+At 100.8 MHz the committed seed 1 misses, so grade 7 is not closed. The
+worst paths are the same two routes between units as in the trial: the
+tracking unit's H store output into the estimator's smoothing sums (seed 1,
+7.13 ns of routing) and an engine's `bin_index` into a tracking unit's slot
+registers (seeds 2 and 3, 8.2 to 8.4 ns). Both are single routes across
+the device from one unit to another at 97% fill (KI-FILL).
+
+At 98.56 MHz seeds 1, 2 and 3 would pass. That clock meets the estimate
+deadline with 380 cycles to spare by count (`doc/spec/budgets.rst`), less
+than the 892 cycles at 100.8 MHz, and needs a PLL setting of CLKI_DIV 5,
+CLKFB_DIV 11, CLKOP_DIV 6 with an 8.96 MHz phase detector, the grade 7
+top-level runs repeated at that clock and a place-and-route run of the real
+netlist. None of that is done.
+
+Placement picture: `pnr-full-22e6d65-grade7-s3-units.png`.
