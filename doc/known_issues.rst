@@ -107,6 +107,20 @@ measure at most 207.8 us against 228.6 us at the pins
 (``runs/grade7-bench.md``), but none of them drives the engines into their
 worst-case wait, so the margin of the count is not measured.
 
+KI-G7-FMAX
+----------
+
+The grade 7 netlist of 22e6d65 meets every clock but ``proc_clk`` on seeds 1
+and 2 (99.10 and 99.68 MHz against 100.81) and meets it on seed 3
+(101.03 MHz), so with seed 1 committed grade 7 is not closed
+(``runs/pnr-grade7.md``). The worst paths carry 7.1 to 8.4 ns of routing on a
+single net between two units: the tracking unit's H store output into the
+estimator's smoothing sums, and an engine's ``bin_index`` into a tracking
+unit's slot registers. The same placements would meet 98.56 MHz, the first
+fallback clock of review row G4 (380 cycles of deadline margin by count),
+which is not built or run. A register stage on the engine-to-sector bin ports
+is the other candidate, not tried.
+
 KI-FILL
 -------
 
