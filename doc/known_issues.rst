@@ -111,8 +111,8 @@ KI-G7-FMAX
 ----------
 
 The grade 7 netlist of 22e6d65 meets every clock but ``proc_clk`` on seeds 1
-and 2 (99.10 and 99.68 MHz against 100.81) and meets it on seed 3
-(101.03 MHz), so with seed 1 committed grade 7 is not closed
+and 2 (99.10 and 99.68 MHz against 100.81) and 4 (91.85 MHz), and meets it
+on seed 3 (101.03 MHz), so with seed 1 committed grade 7 is not closed
 (``runs/pnr-grade7.md``). The worst paths carry 7.1 to 8.4 ns of routing on a
 single net between two units: the tracking unit's H store output into the
 estimator's smoothing sums, and an engine's ``bin_index`` into a tracking

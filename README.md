@@ -42,7 +42,7 @@ that of 22e6d65, and from 22e6d65):
 
 | Target | Grade 8, 112 MHz | Grade 7, 100.8 MHz |
 |---|---|---|
-| Every clock met, hold too | all four seeds, `proc_clk` 117.72, 113.07, 118.02, 115.96 MHz (`runs/pnr-grade8.md`, thirteenth round) | open: the grade 7 netlist of 22e6d65 misses on the committed seed 1 (99.10 MHz) and seed 2 (99.68), meets on seed 3 (101.03); seed 4 was still routing; the same routes would meet the 98.56 MHz fallback on seeds 1 to 3 (`runs/pnr-grade7.md`) |
+| Every clock met, hold too | all four seeds, `proc_clk` 117.72, 113.07, 118.02, 115.96 MHz (`runs/pnr-grade8.md`, thirteenth round) | open: the grade 7 netlist of 22e6d65 misses on the committed seed 1 (99.10 MHz) and seed 2 (99.68), meets on seed 3 (101.03), misses on seed 4 (91.85); the same routes would meet the 98.56 MHz fallback on seeds 1 to 3 (`runs/pnr-grade7.md`) |
 | Estimate in use after T2 (228.6 us) | 183.1 us worst in the short cases | 207.8 us worst, converters at +5 and -5 ppm and full length (`runs/grade7-bench.md`) |
 | Symbol latency (457 us) | 133.4 us worst in the short cases | 170.8 us worst (full length) |
 | Output rate, N = 46, three sectors | not rerun | 1.657 Gb/s, no cell dropped |
@@ -142,7 +142,7 @@ Each entry is one or two sentences here, with the cause and the figures in
 - **KI-SCHEDULE:** three area changes rest on schedules that only simulation assertions check, and the assertion on the timing unit's `ts_*` words would miss a reload two cycles before the take.
 - **KI-RESET-OR:** four reset synchronizers take their asynchronous set through a LUT OR of two ctrl registers, which the RTL keeps from changing together. This is reasoned, not tested.
 - **KI-R1-GRADE7:** at 100.8 MHz the estimate is in use at most 22,148 cycles after T2 by count, 8.8 us within two symbol periods, and that margin must also cover the front end, which is not derived. The benches measure at most 207.8 us against 228.6 us, without the engines' worst-case wait.
-- **KI-G7-FMAX:** at grade 7 the committed seed 1 reaches 99.10 MHz and seed 2 99.68 MHz against 100.8 MHz, seed 3 101.03 MHz. The worst paths are single routes between units (H store output into the estimator, engine `bin_index` into the tracking unit) at 97% fill. The 98.56 MHz fallback would be met on seeds 1 to 3 by the same routes but is not built.
+- **KI-G7-FMAX:** at grade 7 the committed seed 1 reaches 99.10 MHz and seed 2 99.68 MHz against 100.8 MHz, seed 3 101.03 MHz and seed 4 91.85 MHz. The worst paths are single routes between units (H store output into the estimator, engine `bin_index` into the tracking unit) at 97% fill. The 98.56 MHz fallback would be met on seeds 1 to 3 by the same routes but is not built.
 - **KI-FILL:** the second lane of the inverse tail takes the grade 8 image to 97.1% of the LUT slots, routing takes about two hours per seed, and the noise-variance field will not fit without a cut elsewhere.
 - **KI-TIMING-LOOP:** the timing unit steps on the sign of each symbol's peak error, so under Pedestrian B its window can lag the drift by a few samples, and with no signal-quality check it locks on noise until its sync timeout.
 - **KI-4STATE:** the four-state run reaches every domain out of reset, the converter domains included, but no data symbol, which would need about 630 us of simulated time (about 7 hours of Icarus) and a gate-level bench with frame traffic.

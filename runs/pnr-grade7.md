@@ -129,7 +129,7 @@ clock of review row G4, as a constraint-only trial (the PLL still makes
 | 1 | 6,293 | 99.10 | **FAIL** (-1.7%) | pass (0.5%) | 0 | packed |
 | 2 | 5,892 | 99.68 | **FAIL** (-1.1%) | pass (1.1%) | 0 | packed |
 | 3 | 6,298 | 101.03 | pass (0.2%) | pass (2.5%) | 0 | packed |
-| 4 | routing at the time of this record | | | | | |
+| 4 | 8,798 | 91.85 | **FAIL** (-8.9%) | **FAIL** (-6.8%) | 0 | packed |
 
 Every other clock passes on every finished seed (`link_gear_clk` 152.86 to
 177.71 MHz against 134.41). Seeds 1 and 2 give exactly the figures of the
@@ -144,7 +144,9 @@ tracking unit's H store output into the estimator's smoothing sums (seed 1,
 registers (seeds 2 and 3, 8.2 to 8.4 ns). Both are single routes across
 the device from one unit to another at 97% fill (KI-FILL).
 
-At 98.56 MHz seeds 1, 2 and 3 would pass. That clock meets the estimate
+Seed 4 misses by 8.9% on the first of those routes (the H store output into
+the estimator's smoothing sums, 8.47 ns of routing). At 98.56 MHz seeds 1, 2
+and 3 would pass and seed 4 would not. That clock meets the estimate
 deadline with 380 cycles to spare by count (`doc/spec/budgets.rst`), less
 than the 892 cycles at 100.8 MHz, and needs a PLL setting of CLKI_DIV 5,
 CLKFB_DIV 11, CLKOP_DIV 6 with an 8.96 MHz phase detector, the grade 7
