@@ -330,9 +330,9 @@ arise either. G1 is unchanged.
      - unit out of context at grade 8: 119.8, 138.1 and 132.6 MHz on seeds 1
        to 3 against 133.8, 137.3 and 135.3 MHz before. Image at grade 8:
        every clock met on seeds 1 to 4 (``runs/pnr-grade8.md``, thirteenth
-       round). At grade 7 and 100.8 MHz: seeds 1 and 2 of the trial miss by
-       1 to 2% on routes between units (``runs/pnr-grade7.md``), so not
-       covered.
+       round). At grade 7 and 100.8 MHz the grade 7 netlist misses on seeds
+       1, 2 and 4 and meets on seed 3, on routes between units
+       (``runs/pnr-grade7.md``, KI-G7-FMAX), so not covered.
    * - G15
      - Three units add 3,900 to 5,700 LUT slots, taking the image to 94 to
        96% of the device before the noise-variance field.

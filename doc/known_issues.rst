@@ -113,13 +113,13 @@ KI-G7-FMAX
 The grade 7 netlist of 22e6d65 meets every clock but ``proc_clk`` on seeds 1
 and 2 (99.10 and 99.68 MHz against 100.81) and 4 (91.85 MHz), and meets it
 on seed 3 (101.03 MHz), so with seed 1 committed grade 7 is not closed
-(``runs/pnr-grade7.md``). The worst paths carry 7.1 to 8.4 ns of routing on a
+(``runs/pnr-grade7.md``). The worst paths carry 7.1 to 8.5 ns of routing on a
 single net between two units: the tracking unit's H store output into the
 estimator's smoothing sums, and an engine's ``bin_index`` into a tracking
-unit's slot registers. The same placements would meet 98.56 MHz, the first
-fallback clock of review row G4 (380 cycles of deadline margin by count),
-which is not built or run. A register stage on the engine-to-sector bin ports
-is the other candidate, not tried.
+unit's slot registers. The placements of seeds 1 to 3 would meet 98.56 MHz,
+the first fallback clock of review row G4 (380 cycles of deadline margin by
+count), and seed 4 would not. That clock is not built or run. A register
+stage on the engine-to-sector bin ports is the other candidate, not tried.
 
 KI-FILL
 -------

@@ -71,8 +71,8 @@ Figures of release 1.0 (e5d6c7d, grade 8, one bin per slot):
 | CI time | about 20 minutes | 13 min 49 s at 4ca3690 (fresh clone, empty HOME, system paths only, pass; eight place-and-route runs alongside) | `.ci/run`, fresh clone |
 
 Open: grade 7 timing at 100.8 MHz (the committed seed misses by 1.7% on a
-route between units, KI-G7-FMAX), a release of the new RTL in both grades, the thin `proc_clk` margin on
-some seeds (KI-PROC-FMAX), the LUT fill of 97.1% (KI-FILL), the block RAM
+route between units, KI-G7-FMAX), a release of the new RTL in both grades,
+the thin `proc_clk` margin on some seeds (KI-PROC-FMAX), the LUT fill of 97.1% (KI-FILL), the block RAM
 count over the release ceiling (KI-EBR), a slipped lane that is not
 recovered (KI-LANE-SLIP), and the noise-variance field. The grade 7 clock
 and its budgets are derived in `doc/spec/budgets.rst`, and the reviews of

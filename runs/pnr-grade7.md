@@ -131,7 +131,7 @@ clock of review row G4, as a constraint-only trial (the PLL still makes
 | 3 | 6,298 | 101.03 | pass (0.2%) | pass (2.5%) | 0 | packed |
 | 4 | 8,798 | 91.85 | **FAIL** (-8.9%) | **FAIL** (-6.8%) | 0 | packed |
 
-Every other clock passes on every finished seed (`link_gear_clk` 152.86 to
+Every other clock passes on every seed (`link_gear_clk` 150.04 to
 177.71 MHz against 134.41). Seeds 1 and 2 give exactly the figures of the
 trial with the grade 8 netlist above, and each 98.56 MHz run gives exactly
 the `proc_clk` figure of its 100.8 MHz twin, so neither the PLL settings nor
