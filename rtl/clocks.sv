@@ -18,15 +18,15 @@ module clocks #(
 
   // PROCESSING PLL
   // Grade 8 runs at 112 MHz: 44.8 MHz / 2 = 22.4 MHz at the phase detector,
-  // VCO 448 MHz, CLKOP / 4. Grade 7 runs at 100.8 MHz: 44.8 MHz / 4 =
-  // 11.2 MHz at the phase detector, VCO 604.8 MHz, CLKOP / 6. read_slang
+  // VCO 448 MHz, CLKOP / 4. Grade 7 runs at 98.56 MHz: 44.8 MHz / 5 =
+  // 8.96 MHz at the phase detector, VCO 591.36 MHz, CLKOP / 6. read_slang
   // evaluates the frequency attribute per specialization, so one instance
   // serves both grades.
   localparam bit    PROC_GRADE7    = GRADE == 7;
-  localparam int    PROC_CLKI_DIV  = PROC_GRADE7 ? 4 : 2;
-  localparam int    PROC_CLKFB_DIV = PROC_GRADE7 ? 9 : 5;
+  localparam int    PROC_CLKI_DIV  = PROC_GRADE7 ? 5 : 2;
+  localparam int    PROC_CLKFB_DIV = PROC_GRADE7 ? 11 : 5;
   localparam int    PROC_CLKOP_DIV = PROC_GRADE7 ? 6 : 4;
-  localparam string PROC_MHZ       = PROC_GRADE7 ? "100.8" : "112";
+  localparam string PROC_MHZ       = PROC_GRADE7 ? "98.56" : "112";
 
   if (GRADE != 7 && GRADE != 8) begin : g_bad_grade
     $fatal(1, "clocks: GRADE must be 7 or 8");

@@ -71,7 +71,7 @@ module tb_top #(
 
   // PROCESSING CLOCK
   // Measured over 1,000 cycles after lock, against the grade's proc_clk.
-  localparam real PROC_MHZ = GRADE == 7 ? 100.8 : 112.0;
+  localparam real PROC_MHZ = GRADE == 7 ? 98.56 : 112.0;
 
   initial begin
     realtime start_ps;

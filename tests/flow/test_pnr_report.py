@@ -197,23 +197,23 @@ def test_failed_release_step_fails(tmp_path):
 
 def test_seeds_of_the_other_grade_fail(tmp_path):
     result = summary(seeds(tmp_path, passing=(1, 2, 3, 4)), grade="7",
-                     proc_line='FREQUENCY NET "proc_clk" 100.8 MHz;')
+                     proc_line='FREQUENCY NET "proc_clk" 98.56 MHz;')
     assert result.returncode == 1
-    assert result.stdout.startswith("GRADE 7, proc_clk 100.8 MHz")
-    assert "seed 1: FAIL (proc_clk constrained at 112.01 MHz, not 100.8 MHz)" in result.stdout
+    assert result.stdout.startswith("GRADE 7, proc_clk 98.56 MHz")
+    assert "seed 1: FAIL (proc_clk constrained at 112.01 MHz, not 98.56 MHz)" in result.stdout
 
 
 def test_grade_7_seeds_pass_at_their_clock(tmp_path):
     runs = []
     for seed in (1, 2, 3, 4):
         runs.append(str(fabricate(tmp_path / "pnr" / ("s%d" % seed),
-                                  clocks=dict(CLOCKS, **{"$glbnet$proc_clk": (101.00, 100.81)}))))
-    result = summary(runs, grade="7", proc_line='FREQUENCY NET "proc_clk" 100.8 MHz;')
+                                  clocks=dict(CLOCKS, **{"$glbnet$proc_clk": (99.10, 98.56)}))))
+    result = summary(runs, grade="7", proc_line='FREQUENCY NET "proc_clk" 98.56 MHz;')
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "proc_clk 101.00 MHz against 100.81, margin 0.2%" in result.stdout
+    assert "proc_clk 99.10 MHz against 98.56, margin 0.5%" in result.stdout
 
 
-@pytest.mark.parametrize("proc_line", ["", 'FREQUENCY NET "proc_clk" 112 MHz;\nFREQUENCY NET "proc_clk" 100.8 MHz;'])
+@pytest.mark.parametrize("proc_line", ["", 'FREQUENCY NET "proc_clk" 112 MHz;\nFREQUENCY NET "proc_clk" 98.56 MHz;'])
 def test_summary_needs_one_proc_clk_line(tmp_path, proc_line):
     result = summary(seeds(tmp_path, passing=(1, 2, 3, 4)), proc_line=proc_line)
     assert result.returncode != 0

@@ -53,7 +53,7 @@ def test_grade_8_plan_keeps_its_clock(plan):
 
 
 def test_grade_7_plan_runs_every_step_at_grade_7(plan, plan7):
-    assert proc_clk_line(plan7, 7) == 'FREQUENCY NET "proc_clk" 100.8 MHz;'
+    assert proc_clk_line(plan7, 7) == 'FREQUENCY NET "proc_clk" 98.56 MHz;'
     assert re.search(r"^bash flow/synth.sh \S+ darter_top 7 ", plan7, re.M)
     seeds = re.findall(r"^bash flow/pnr.sh \S+ \S+/grade7/darter.lpf \S+/s(\d) (\d) 7 heap router1\s*$", plan7, re.M)
     assert sorted(seeds) == [("1", "1"), ("2", "2"), ("3", "3"), ("4", "4")]

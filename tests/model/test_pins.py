@@ -16,7 +16,7 @@ GRADES = (7, 8)
 SIDE_BANKS = {2, 3, 6, 7}
 
 # every clock of the image and its frequency in MHz
-PROC_MHZ = {7: 100.8, 8: 112.0}
+PROC_MHZ = {7: 98.56, 8: 112.0}
 CLOCKS = {
     "ref_clk": 44.8,
     "link_bit_clk": 268.8,
@@ -180,7 +180,7 @@ def test_only_proc_clk_depends_on_grade():
     texts = {grade: grade_text(grade).splitlines() for grade in GRADES}
     differing = set(texts[7]).symmetric_difference(texts[8])
     assert {line for line in differing if not line.startswith("#")} == {
-        'FREQUENCY NET "proc_clk" 100.8 MHz;', 'FREQUENCY NET "proc_clk" 112 MHz;'}
+        'FREQUENCY NET "proc_clk" 98.56 MHz;', 'FREQUENCY NET "proc_clk" 112 MHz;'}
 
 
 def test_clock_table_checker():
