@@ -207,9 +207,9 @@ so only ``proc_clk`` can move. The grade 7 trials of the grade 8 netlist
 (``runs/pnr-grade7.md``) met every pin-rate clock and reached 95.86 to
 105.75 MHz on ``proc_clk``. We therefore looked for the clock between about
 85 and 112 MHz at which the schedules, the buffers and both latency bounds
-hold with the fewest changes to the design. Everything below is arithmetic
-on the figures of the unit sections. No bench or place-and-route run was
-made for it.
+hold with the fewest changes to the design. The choice is arithmetic on
+the figures of the unit sections, and the place-and-route runs that
+followed it are under Timing closure.
 
 PLL settings
 """"""""""""
@@ -652,13 +652,13 @@ count. With the later noise-variance field the link term grows from 75.2 to
 105.2 us, which adds 30 us.
 
 Neither bound above includes the front end ahead of the timing unit
-(capture, decimator and sample FIFO). Its latency is fixed in time and is
-not derived in this specification, so both margins must cover it.
+(capture, decimator and sample FIFO). Its latency is fixed in time, and
+both margins must cover it (Front end latency below).
 
 Choice
 """"""
 
-We choose 100.8 MHz (CLKI_DIV 4, CLKFB_DIV 9, CLKOP_DIV 6, VCO 604.8 MHz).
+We first chose 100.8 MHz (CLKI_DIV 4, CLKFB_DIV 9, CLKOP_DIV 6, VCO 604.8 MHz).
 
 - It is the lowest clock with a phase detector of 11.2 MHz or more at which
   one change, the inversion at two cycles per bin that the plan budgeted,
@@ -674,7 +674,9 @@ We choose 100.8 MHz (CLKI_DIV 4, CLKFB_DIV 9, CLKOP_DIV 6, VCO 604.8 MHz).
   keep 23, 626 and 1,060 spare.
 
 If ``proc_clk`` cannot be closed at 100.8 MHz, the next choice is 96.0 MHz
-or 89.6 MHz with both changes.
+or 89.6 MHz with both changes. The grade 7 netlist did not close at
+100.8 MHz on the committed seed, and with the inversion as built the image
+runs at 98.56 MHz instead (Change to 98.56 MHz below).
 
 Changes for 100.8 MHz
 """""""""""""""""""""
@@ -739,6 +741,103 @@ estimator's inverse pass keeps its natural order. The front end ahead of
 the timing unit is not in these counts, so the top-level bench at 100.8 MHz
 measures both bounds at the pins (review row R4).
 
+Front end latency
+"""""""""""""""""
+
+The counts above start when the timing unit takes T2's last sample from the
+sample FIFO. The time from the converter pins to that read is bounded by
+the front end section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Bound
+     - At 98.56 MHz (ns)
+   * - Lane history, IDDRX2F output and gearbox FIFO write (Capture)
+     - 3 + 2 + 4 gear cycles
+     - 67
+   * - Gearbox FIFO, write to the word side's read, with the pointer
+       synchronizer and the fill of 4
+     - 8 word cycles and 1 gear cycle
+     - 97
+   * - Decimator, group delay of 27 input samples and 17 cycles of pipeline
+     - 44 word cycles
+     - 491
+   * - Sample FIFO write pointer to the reader, and the output register
+     - 1 word cycle and 4 proc cycles
+     - 52
+   * - Sample FIFO wait, the 174-cycle hold and at most two reads ahead of 3
+       cycles each
+     - 180 proc cycles
+     - 1,826
+   * - Total
+     -
+     - 2,533 (250 proc cycles)
+
+The two IDDRX2F gear cycles are assumed, because the capture section does
+not state the primitive's latency. The hold row is pessimistic. While the
+timing unit is locked its hold comes at the end of the peak search (Timing,
+frequency and prefix removal, Tracking), about 5,000 cycles before T2's last
+sample, and the backlog that it leaves drains in under 400 cycles, so T2's
+last sample waits only for the read in progress. The bound without the hold
+is 737 ns (73 cycles). No bench drives a sample into the worst case of every
+row, and the figures are bounds only.
+
+Change to 98.56 MHz
+"""""""""""""""""""
+
+The grade 7 netlist at 100.8 MHz reached 99.10 MHz on the committed seed
+and missed on two of the other three (``runs/pnr-grade7.md``). Its worst
+paths are single routes of 7.1 to 8.5 ns between units, and runs of the same
+netlist constrained at 98.56 MHz gave the same placements and the same
+``proc_clk`` figure per seed, so a 2% lower constraint does not move them.
+Of the clocks that the PLL makes from the reference, 99.56 MHz is above the
+committed seed's figure, and 98.56 MHz (CLKI_DIV 5, CLKFB_DIV 11, CLKOP_DIV
+6, VCO 591.36 MHz) is the highest below it. It is the first fallback of
+review row G4, and ``ecppll`` chooses the same dividers for it. Its phase
+detector runs at 8.96 MHz, below the 11.2 MHz that we preferred above, and
+the loop-filter attributes are those that ``ecppll`` writes for it.
+``ecppll`` sets CLKOP_CPHASE 3, and we keep CLKOP_DIV - 1 (5) as in the
+other settings, because every crossing out of ``proc_clk`` is synchronized
+and its phase matters nowhere. The next lower clocks leave too little:
+97.75 MHz keeps 194 cycles by count, less than the front end bound, and
+96.0 MHz misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 98.56 MHz
+     - Value
+   * - Period P, 80% of P
+     - 11,264 and 9,011 cycles
+   * - Timing unit, transform engine, tracking unit alone
+     - 7,854 (69.7%), 6,145 (54.6%), 7,216 (64.1%)
+   * - Tracking unit paced by the link, 928 + 75.2 us
+     - 8,340 (74.0%), 671 cycles below 80% of P
+   * - Sample FIFO hold, entries needed of 64
+     - 39.5 write intervals, 42 (22 spare)
+   * - Engine buffer mark, of 3,072 words
+     - 2,467 (605 spare)
+   * - LS buffer, cycles free against cycles read
+     - 4,916 against 4,112 (804 spare)
+   * - T_W against 2P
+     - 22,148 against 22,528 cycles, 380 cycles (3.86 us, 1.7%) of margin
+   * - Estimate in use, T_W and the front end
+     - 224.7 + 2.5 = 227.3 us against 228.6 us
+   * - First data symbol, with the front end
+     - 202.0 + 2.5 = 204.5 us against 457.1 us
+   * - Tracking unit paced by the link with the later noise-variance field,
+       928 + 105.2 us
+     - 11,297 cycles, 100.3% of P (review row G1)
+
+The estimate deadline holds by 1.3 us with the front end bound as tabled
+and by 3.1 us without the hold row. The count is itself pessimistic. Its
+engine wait is the estimator section's 8,550 cycles, 299 more than the
+8,251 that the transform and timing sections derive, and the 10 cycles from
+T2's bins to the job start are also inside the job's 10,364. The top-level runs at 98.56 MHz measure both bounds at the
+pins (``runs/grade7-bench.md``).
+
 Grade selection
 """""""""""""""
 
@@ -764,12 +863,12 @@ frequency attribute from it.
      - 448
      - 112
    * - 7
-     - 4
-     - 9
+     - 5
+     - 11
      - 6
      - 5
-     - 604.8
-     - 100.8
+     - 591.36
+     - 98.56
 
 ``make GRADE=7`` passes the parameter to synthesis, where it is part of the
 synthesis key, and runs nextpnr at speed grade 7. ``flow/pinplan.py``
@@ -821,5 +920,7 @@ Two of the three runs of recent netlists are above 100.8 MHz, and the worst
 path of 4b22147 has been registered since. None of them contains the
 two-cycle inversion, which puts more selects in front of the tracking
 unit's multipliers, and the tracking unit's error operand select was the
-worst path of one grade 8 seed at 598eb1c (KI-PROC-FMAX). No run has been
-constrained at 100.8 MHz.
+worst path of one grade 8 seed at 598eb1c (KI-PROC-FMAX). These were the
+figures before any run was constrained at 100.8 MHz. The grade 7 netlist
+of 22e6d65 then reached 99.10, 99.68, 101.03 and 91.85 MHz on seeds 1 to 4,
+which led to the change to 98.56 MHz above.
