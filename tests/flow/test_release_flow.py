@@ -6,8 +6,15 @@ import pytest
 from conftest import ROOT, run
 
 
+# Settings of the make that runs these tests (a release with RELEASE_JOBS=5,
+# say) must not reach the plan under test, so they are dropped.
+MAKE_SETTINGS = ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "GNUMAKEFLAGS", "BUILD", "GRADE", "SPEED",
+                 "SEED", "PLACER", "ROUTER", "FLOORPLAN", "PNR_ARGS", "RELEASE_JOBS")
+
+
 def release_plan(build, *options):
-    result = run(["make", "-n", "release", "BUILD=%s" % build, *options], cwd=ROOT)
+    env = {key: value for key, value in os.environ.items() if key not in MAKE_SETTINGS}
+    result = run(["make", "-n", "release", "BUILD=%s" % build, *options], cwd=ROOT, env=env)
     assert result.returncode == 0, result.stdout + result.stderr
     assert not any(build.iterdir()), "make -n wrote into the build folder"
     return result.stdout.replace("\\\n", " ")
@@ -88,3 +95,11 @@ def test_pnr_refuses_allow_options(tmp_path, option):
     assert result.returncode == 2
     assert "is not taken" in result.stderr
     assert not out.exists()
+
+
+def test_plan_ignores_the_callers_make_settings(tmp_path, monkeypatch):
+    monkeypatch.setenv("MAKEFLAGS", " -- RELEASE_JOBS=5 GRADE=7")
+    monkeypatch.setenv("RELEASE_JOBS", "5")
+    plan = release_plan(tmp_path)
+    assert re.search(r"^make .*-k -j8 release-steps$", plan, re.M)
+    assert "grade7" not in plan
