@@ -165,6 +165,15 @@ The form keeps every stage on its phase, so G2 does not arise, and it puts
 no adjugate product on the error unit, so G3 in its original form does not
 arise either. G1 is unchanged.
 
+The grade 7 netlist then missed 100.8 MHz on the committed seed, and the
+grade 7 clock became 98.56 MHz (specification, "Change to 98.56 MHz"). That
+change was reviewed in the same way, against the requirements and the
+changed plan only, after the new PLL setting had been committed and before
+its release runs. Rows G16 to G20 are its findings. The reviewer found the
+schedules, buffers, crossings, time-based behaviour (counted in ctrl cycles,
+symbol periods or gear cycles, none sized for one ``proc_clk``) and the PLL
+ranges sound at 98.56 MHz.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -341,4 +350,54 @@ arise either. G1 is unchanged.
      - the unit alone grows by 1,629 LUT4 and the image packs to 81,210 of
        83,640 LUT slots (97.1%), which places and routes, in 1.8 to 2.4 hours
        per seed (KI-FILL).
-
+   * - G16
+     - At 98.56 MHz the committed seed's placement (99.10 MHz) leaves 55 ps
+       of the 10.146 ns period, with no term for the PLL's jitter, whose
+       phase detector now runs at 8.96 MHz with a feedback ratio of 66 (20 at
+       grade 8). No lower clock from the reference keeps the deadline:
+       97.75 MHz leaves 194 cycles by count, less than the front end bound.
+     - medium
+     - Take the PLL's period jitter into the ``proc_clk`` constraint, register
+       the routes of 7 to 8.5 ns between units, and name the bit-reversed
+       inverse pass as the next fallback.
+     - not covered (KI-G7-MARGIN)
+   * - G17
+     - With the later noise-variance field the tracking unit paced by the
+       link takes 928 + 105.2 us = 11,297 cycles at 98.56 MHz, 100.3% of the
+       period. If the engine order flips at T1, about 22 more cycles per
+       symbol would make T2 overrun, the last data symbol of a frame has the
+       longest latency (about 251 us), and the buffer of row G1 becomes 528
+       words.
+     - medium
+     - Put the noise-field row in the grade 7 table, restate G1 at 98.56 MHz
+       and take one of its remedies before the field is built.
+     - the row is in the specification; the remedy is not built (noise-field
+       work, G1)
+   * - G18
+     - The 380 cycles of deadline margin at 98.56 MHz are shown by count
+       only, because no top-level case drives a sector's T2 into the
+       engines' worst-case wait.
+     - medium
+     - Add a directed top-level case in which a sector's T2 stream is read
+       third by its engine, and measure from the pins.
+     - open
+   * - G19
+     - The front end bound leaves out the IDDRX2F latency and the sample
+       FIFO's output register, understates the gearbox FIFO (8 word cycles
+       and a gear cycle from the write to the word side's read), and counts
+       the sample FIFO hold, which cannot fall on T2's last sample while the
+       timing unit is locked.
+     - low
+     - Add the missing terms, mark the hold row as pessimistic, and measure
+       the time from the pins to the timing unit's take in the bench.
+     - the bound in the specification (2,533 ns with the hold, 737 ns
+       without); the bench measurement is open
+   * - G20
+     - Figures of 100.8 MHz remained in the estimator and tracking unit
+       sections, G4 gave 460 cycles where the built design keeps 380, the
+       count's engine wait was said to exceed the derived one by 312 cycles
+       (299), and the plan did not say why CLKOP_CPHASE differs from what
+       ``ecppll`` writes.
+     - low
+     - State one set of 98.56 MHz figures and the reasons.
+     - corrected in the specification

@@ -97,15 +97,16 @@ crossing list and the RTL, not by a test.
 KI-R1-GRADE7
 ------------
 
-At the grade 7 clock (100.8 MHz) the training estimate is in use at most
-22,148 cycles after T2's last sample by the count of ``doc/spec/budgets.rst``
-(the engines' worst-case wait, the estimator's job and the inversion pass at
-two bins per slot), 892 cycles (8.8 us, 3.9%) within two symbol periods. The
-front end ahead of the timing unit (capture, decimator, sample FIFO) is not
-in that count and must fit in the 8.8 us. The top-level runs at 100.8 MHz
-measure at most 207.8 us against 228.6 us at the pins
-(``runs/grade7-bench.md``), but none of them drives the engines into their
-worst-case wait, so the margin of the count is not measured.
+At the grade 7 clock (98.56 MHz) the training estimate is in use at most
+22,148 cycles after the timing unit takes T2's last sample, by the count of
+``doc/spec/budgets.rst`` (the engines' worst-case wait, the estimator's job
+and the inversion pass at two bins per slot). That is 380 cycles (3.86 us,
+1.7%) within two symbol periods. The front end from the pins to the timing
+unit is bounded at 2,533 ns with the sample FIFO hold and 737 ns without
+it, so the deadline holds by 1.3 us by count and bound, not by a run. The
+top-level runs at 98.56 MHz measure at most 209.7 us against 228.6 us at
+the pins (``runs/grade7-bench.md``), but none of them drives the engines
+into their worst-case wait (review row G18).
 
 KI-G7-FMAX
 ----------

@@ -21,7 +21,7 @@ converters and are built in the capture units.
      - ``ref_clk`` pad (URC_GPLL1T_IN)
      - ``ref_clk``
    * - proc
-     - 112
+     - 112 (grade 8), 98.56 (grade 7)
      - processing PLL, CLKOP
      - ``proc_clk``
    * - link bit
@@ -58,12 +58,18 @@ converters and are built in the capture units.
      - Phase detector
      - VCO
      - Outputs
-   * - processing
+   * - processing, grade 8
      - 2
      - 5
      - 22.4 MHz
      - 448 MHz
      - CLKOP ÷4 = 112 MHz
+   * - processing, grade 7
+     - 5
+     - 11
+     - 8.96 MHz
+     - 591.36 MHz
+     - CLKOP ÷6 = 98.56 MHz
    * - link
      - 1
      - 6
@@ -72,7 +78,8 @@ converters and are built in the capture units.
      - CLKOP ÷2 = 268.8 MHz, CLKOS ÷2 with phase 1 + 4/8 VCO cycles
        (90 degrees) = 268.8 MHz
 
-Both PLLs feed back from CLKOP. The constraints file gives a frequency for
+Both PLLs feed back from CLKOP. The grade build option selects the
+processing PLL's row (Sizes and margins, Grade 7 processing clock). The constraints file gives a frequency for
 every clock in the table, on the pad for the three converter clocks and the
 reference, on the net otherwise.
 

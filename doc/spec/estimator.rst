@@ -359,9 +359,10 @@ times below are up to 299 cycles pessimistic.
 The inversion row is the tracking unit's pass at two bins per slot, from
 ``est_done`` to the first data symbol taken in the tracking unit bench
 (Tracking, inversion and equalizer, Inversion pass, two bins per slot). At
-100.8 MHz, the grade 7 clock, the T2 job starts at 8,560 as at 112 MHz and the
-estimate is in use after 22,148 cycles, 892 within the 23,040-cycle deadline
-(Sizes and margins, Grade 7 processing clock).
+98.56 MHz, the grade 7 clock, the T2 job starts at 8,560 as at 112 MHz and
+the estimate is in use after 22,148 cycles, 380 within the 22,528-cycle
+deadline, which must also cover the front end (Sizes and margins, Grade 7
+processing clock).
 
 The T2 job cannot start before both antennas' bins of T2 are complete,
 because the inverse pass takes natural order. Feeding the inverse pass in the

@@ -571,7 +571,7 @@ late frame). Counted from T2's last sample as the timing unit takes it, with
 the engine's worst case and ``est_done`` as in the estimator section
 (Schedule and deadline), W is in use after at most 8,560 + 10,364 + 3,224 =
 22,148 cycles. That is 86.5% of the 25,600-cycle deadline at 112 MHz and
-96.1% of the 23,040-cycle deadline at 100.8 MHz. The first data symbol of a
+98.3% of the 22,528-cycle deadline at 98.56 MHz, the grade 7 clock. The first data symbol of a
 frame waits for W, and Sizes and margins counts its latency with that wait.
 
 Model

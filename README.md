@@ -94,7 +94,7 @@ the plan and of the two-bins-per-slot change are rows G1 to G15 of
 | `make units` | out-of-context synthesis and timing of each processing unit |
 | `make pnr SEED=n [PLACER=static] [ROUTER=router2] [FLOORPLAN=none] [PNR_ARGS=...]` | place, route and pack one seed (HeAP placer, router1 and the anchored floorplan unless told), with the timing verdict; `PNR_ARGS` passes extra nextpnr options, never `--timing-allow-fail` or `--lpf-allow-unconstrained` |
 | `make release` | from a clean checkout into an empty build folder, eight jobs side by side (`RELEASE_JOBS`): tests, coverage, gate-level and four-state runs, chain proof, crossing check, routed crossing delays, full-length run, place and route on seeds 1 to 4, then the summary in `build/grade<N>/release/summary.txt` (the grade and its `proc_clk` target, every step, and Fmax against constraint, hold, packing and run time of each seed); passes when every step passes and the committed seed 1 and one other seed meet every clock with no hold violation and pack |
-| `make release GRADE=7` | the same release for the grade 7 image: synthesis with the grade 7 PLL, place and route at speed 7 with `proc_clk` at 100.8 MHz, and the chain proof, crossings, gate-level, four-state, full-length, coverage and top-level runs of that image, with the summary in `build/grade7/release/summary.txt` |
+| `make release GRADE=7` | the same release for the grade 7 image: synthesis with the grade 7 PLL, place and route at speed 7 with `proc_clk` at 98.56 MHz, and the chain proof, crossings, gate-level, four-state, full-length, coverage and top-level runs of that image, with the summary in `build/grade7/release/summary.txt` |
 | `make full-length` | top-level bench on `product_n46` (three sectors in step, N = 46, three frames, about 6 minutes) and its summary: output rate, cells dropped, worst latency, training estimate and frames seen |
 | `make gate`, `make gate-top` | cell-model checks and gate-level runs of the link, an engine, the tracking unit and the whole top |
 | `make xcheck` | four-state run of the top-level netlist in Icarus to 150 us, after every domain has left reset (about 1 h 45 min with `make gate-top`) |
@@ -103,7 +103,7 @@ the plan and of the two-bins-per-slot change are rows G1 to G15 of
 | `python3 -m model.evm ...` | EVM runs (exact commands in `runs/evm.md`) |
 
 `GRADE` (7 or 8, 8 unless set) selects the image for every target above. It
-sets the processing PLL in synthesis, the `proc_clk` constraint (100.8 or
+sets the processing PLL in synthesis, the `proc_clk` constraint (98.56 or
 112 MHz, the other clocks are the same) and the nextpnr speed. Synthesis
 and place-and-route folders are keyed by it, and every other result of a
 grade goes under `build/grade<N>/`, so both grades can be built one after
