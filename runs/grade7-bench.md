@@ -1,4 +1,40 @@
-# Top-level runs at the grade 7 clock (22e6d65)
+# Top-level runs at the grade 7 clock
+
+## 98.56 MHz (0911476)
+
+The grade 7 clock moved to 98.56 MHz (`doc/spec/budgets.rst`, "Change to
+98.56 MHz"). The same grade 7 list ran on 0911476 (`GRADE=7 bash
+tb/top/run.sh`, PLL model period measured at 10,146.10 ps), then the grade 8
+fault and in-step cases at grade 7 (`GRADE=7 TOP_JOBS=2 bash tb/top/run.sh
+OUT <cases>`), and `make full-length GRADE=7` in the grade 7 release of
+0911476.
+
+| Case | Bit-exact | Worst latency (us, limit 457.1) | Estimate in use after T2, worst (us, limit 228.6) |
+|---|---|---|---|
+| `short_pedb_qam256`, +5 and -5 ppm | 42 of 42 checks | 163.2 | 196.0 |
+| `short_veha_qam256`, +5 and -5 ppm | 42 of 42 | 155.6 | 196.0 |
+| `short_qpsk`, +5 ppm | 42 of 42 | 170.9 | 209.7 |
+| `short_qpsk`, -5 ppm | 42 of 42 | 170.8 | 209.5 |
+| `in_step_pedb_qam256` | pass | 177.6 | 212.3 |
+| `product_n46` (full length, release) | 42 of 42 | 177.4 | 212.7 |
+
+The full-length run delivered 1.657 Gb/s with no cell dropped
+(`LINK_STATUS` 0, every sector's drop count 0, 414 symbols). The estimate
+is in use 4.8 to 5.1 us later than at 100.8 MHz, as the cycle counts scale
+(2.3% longer cycles on about 21,000 cycles). The worst, 212.7 us, leaves
+15.9 us at the pins. The count of the specification leaves 1.3 us with the
+front end bound, because none of these runs reaches the engines' worst-case
+wait (KI-R1-GRADE7).
+
+Every case of the grade 8 fault list also ran at grade 7 and gave the grade 8
+outcome: the proc, link, converter and sector resets, clock stops on each
+converter, DCO stop and skip, lane errors, a lane slip and the in-step cases
+pass, and the lane slip followed by a converter reset is the known miss
+KI-LANE-SLIP (16 cases). A converter clock loss took down only its own
+sector, which resumed 0.87 to 1.31 frames after the clock returned (bound 2
+frames), and sector resets resumed within 1.32 to 1.41 frames.
+
+## 100.8 MHz (22e6d65)
 
 The top-level bench ran the grade 7 image (`GRADE=7`, processing PLL at
 100.8 MHz from the PLL model, period measured at 9,920.63 ps in every case)
@@ -40,5 +76,5 @@ by which the tracking unit bench shortened the pass. The worst estimate,
 892 cycles (8.8 us) of the count in `doc/spec/budgets.rst`, because the
 engines' worst-case wait did not occur in these runs.
 
-Not run at grade 7: the fault cases of the grade 8 list (resets, clock loss,
-lane faults), which run at grade 8 only.
+The fault cases of the grade 8 list (resets, clock loss, lane faults) were
+not run at 100.8 MHz.
