@@ -380,7 +380,13 @@ ranges sound at 98.56 MHz.
      - medium
      - Add a directed top-level case in which a sector's T2 stream is read
        third by its engine, and measure from the pins.
-     - open
+     - ``tb/top/run.sh``, ``worst_wait_bc`` and ``worst_wait_ac`` at both
+       grades (grade 7 at +5 and -5 ppm): the wait reaches 8,250 cycles, W
+       is ready at most 21,837 cycles after the take of T2's window end, and
+       the estimate is in use 216.7 us after T2 at the pins at 98.56 MHz. A
+       case that drifts out of alignment fails its worst-wait check. Not
+       covered: a timing peak 128 samples behind the first path, where the
+       window ends at T2's last sample.
    * - G19
      - The front end bound leaves out the IDDRX2F latency and the sample
        FIFO's output register, understates the gearbox FIFO (8 word cycles
@@ -391,7 +397,9 @@ ranges sound at 98.56 MHz.
      - Add the missing terms, mark the hold row as pessimistic, and measure
        the time from the pins to the timing unit's take in the bench.
      - the bound in the specification (2,533 ns with the hold, 737 ns
-       without); the bench measurement is open
+       without), and the front end check of ``tb/top/run.sh`` in every case:
+       at most 676 ns at grade 7 and 669 ns at grade 8, with a negative run
+       at a 300 ns limit that must fail on that check alone.
    * - G20
      - Figures of 100.8 MHz remained in the estimator and tracking unit
        sections, G4 gave 460 cycles where the built design keeps 380, the

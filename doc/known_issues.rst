@@ -98,15 +98,17 @@ KI-R1-GRADE7
 ------------
 
 At the grade 7 clock (98.56 MHz) the training estimate is in use at most
-22,148 cycles after the timing unit takes T2's last sample, by the count of
-``doc/spec/budgets.rst`` (the engines' worst-case wait, the estimator's job
-and the inversion pass at two bins per slot). That is 380 cycles (3.86 us,
-1.7%) within two symbol periods. The front end from the pins to the timing
-unit is bounded at 2,533 ns with the sample FIFO hold and 737 ns without
-it, so the deadline holds by 1.3 us by count and bound, not by a run. The
-top-level runs at 98.56 MHz measure at most 209.7 us against 228.6 us at
-the pins (``runs/grade7-bench.md``), but none of them drives the engines
-into their worst-case wait (review row G18).
+22,148 cycles after the timing unit takes the end of T2's window, by the
+count of ``doc/spec/budgets.rst`` (the engines' worst-case wait, the
+estimator's job and the inversion pass at two bins per slot). That is 380
+cycles (3.86 us, 1.7%) within two symbol periods. When the timing peak
+lags the first path by the full 128 samples, the window ends at T2's last
+sample and the front end (bounded at 2,533 ns with the sample FIFO hold,
+737 ns without) comes on top, so the count and bound leave 1.3 us. The
+cases aligned for the engines' worst wait measure 216.7 us against
+228.6 us at the pins, on Pedestrian B where the window ends about 5 us
+before T2's last sample (``doc/verification.rst``, Engine worst-case
+wait). No case places the timing peak 128 samples behind the first path.
 
 KI-G7-FMAX
 ----------
@@ -121,6 +123,20 @@ unit's slot registers. The placements of seeds 1 to 3 would meet 98.56 MHz,
 the first fallback clock of review row G4 (380 cycles of deadline margin by
 count), and seed 4 would not. That clock is not built or run. A register
 stage on the engine-to-sector bin ports is the other candidate, not tried.
+
+KI-G7-MARGIN
+------------
+
+Grade 7 closes ``proc_clk`` at 98.56 MHz with little to spare. The committed
+seed's placement reaches 99.10 MHz, 55 ps of the 10.146 ns period, and
+nextpnr's timing has no term for the processing PLL's jitter, which runs
+from an 8.96 MHz phase detector with a feedback ratio of 66 (review row
+G16). No lower clock from the reference keeps the estimate deadline with the
+design as built (97.75 MHz leaves 194 cycles by count, less than the front
+end bound), so a netlist change that loses 0.6% on the committed seed, such
+as the noise-variance field, leaves grade 7 without a clock. The candidates
+are a register stage on the routes between units and the bit-reversed
+inverse pass of the estimator (about 2,100 cycles).
 
 KI-FILL
 -------

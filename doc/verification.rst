@@ -109,6 +109,19 @@ Checks
    * - R1
      - T2's last sample at the pins to the rising ``w_valid`` of the tracking
        unit, every frame, at most two symbol periods (228.6 us)
+   * - front end
+     - T2's last sample at the pins to the timing unit's take of the
+       decimator output that carries it, every frame, within the front end
+       bound of the specification at the grade's clock (2,533 ns at
+       98.56 MHz, 2,309 ns at 112 MHz). Every output word of the timing unit
+       must follow a take by 13 cycles. Beside it the bench prints, in
+       ``proc_clk`` cycles from the take of the last sample of T2's window,
+       the last bin of T2 on both antennas and W ready
+   * - worst wait
+     - in a case aligned for the engine's worst wait (``+wait_sectors``, a
+       mask of sectors A = 1, B = 2, C = 4), T2's last bin of each named
+       sector at least 8,200 cycles after the take of T2's window end, so a
+       case that drifts out of alignment fails
    * - latency
      - each symbol's last sample at the pins to the last bit of its last cell
        at the link pins, at most four symbol periods (457.1 us)
@@ -373,6 +386,14 @@ Cases
      - 200 bits inverted on lane 1 of converter 2
    * - ``events+lane_slip0=2:1900``
      - lane 2 of converter 0 one bit late from 1900 us on
+   * - ``worst_wait_bc+converter_ppm=5+wait_sectors=6``,
+       ``worst_wait_ac+converter_ppm=5+wait_sectors=5``
+     - ``in_step_pedb_qam256`` with the sectors moved so that T2 of sectors B
+       and C, or of A and C, waits the longest in its engine (section
+       "Engine worst-case wait"). Grade 7 also runs both at -5 ppm
+   * - ``short_qpsk+front_end_limit_ns=300``
+     - negative run, which must fail on the three front end checks and on
+       no other check. The option refuses a limit above the bound
    * - ``in_step``, ``product_n46``
      - mixed profiles and modulations in step, and N = 46 in step (not in the
        default list)
@@ -400,6 +421,113 @@ frames allow.
 A short case simulates about 2.3 ms and an ``events`` case about 4.7 ms, at
 about 53 us of simulated time per second with six cases side by side.
 ``run.sh`` runs six cases at a time by default (``TOP_JOBS``).
+
+Engine worst-case wait
+^^^^^^^^^^^^^^^^^^^^^^
+
+The estimate deadline is tightest when a sector's T2 waits longest in its
+transform engine. Engine 0 serves A0, A1 and B0 and engine 1 serves B1, C0
+and C1. Each engine reads its ready streams in round-robin order, from
+stream 0 after reset. The last in that order of three streams that complete
+on one cycle, or a stream that completes just after two others, is read
+third, 4,098 cycles after its last sample (specification, Transform engines,
+Schedule). A sector's T2 job needs the bins of both antennas, so each sector
+reaches the worst wait under its own order of arrival:
+
+- Sector A is third on engine 0 when B completes just ahead of it (B0, A0,
+  A1).
+- Sector B is third when it completes just after A (A0, A1, B0) or just
+  after C (C0, C1, B1).
+- Sector C is third on engine 1 when B completes just ahead of it or on the
+  same cycle (B1, C0, C1).
+
+No single alignment gives the worst wait to both A and B, so we use two
+cases. Both keep the sectors of ``in_step_pedb_qam256`` and move them with
+``lead_samples``, where one sample is 44.6 ns (4.4 cycles at 98.56 MHz). In
+``in_step_pedb_qam256`` at +5 ppm the timing units take the last sample of
+T2's window at 855.35, 859.72 and 864.01 us, because the converters leave
+training at different times. From these times we chose:
+
+- ``worst_wait_bc`` (lead samples 192, 95 and 0), in which B completes 3 to
+  12 cycles after A and C 4 to 12 cycles after B, over both offsets.
+- ``worst_wait_ac`` (lead samples 195, 95 and 0), in which A completes 1 to
+  11 cycles after B and C 4 to 12 cycles after B.
+
+The gaps must stay positive in every frame. The timing loop moves a
+Pedestrian B window by one sample now and then, which changed a gap by up to
+two samples between frames of the same run. The converters must also run at
+one fixed offset, because the default converter clocks drift apart by up to
+75 ppm plus their wander, so both cases are listed with ``+converter_ppm``.
+
+The table gives the sectors at the worst wait in runs of ``tb/top/run.sh``
+on the RTL of 27d4b8a. Cycles are counted from the take of the last sample
+of T2's window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sectors
+     - Last bin of T2 (cycles)
+     - W ready (cycles)
+     - R1 worst (us)
+     - Front end worst (ns)
+   * - ``worst_wait_bc``, grade 7, +5 ppm
+     - B, C
+     - 8,246, 8,246
+     - 21,831, 21,832
+     - 216.6
+     - 671
+   * - ``worst_wait_bc``, grade 7, -5 ppm
+     - B, C
+     - 8,247, 8,241
+     - 21,832, 21,828
+     - 216.6
+     - 654
+   * - ``worst_wait_ac``, grade 7, +5 ppm
+     - A, C
+     - 8,249, 8,246
+     - 21,836, 21,832
+     - 216.7
+     - 671
+   * - ``worst_wait_ac``, grade 7, -5 ppm
+     - A, C
+     - 8,245, 8,241
+     - 21,832, 21,828
+     - 216.6
+     - 654
+   * - ``worst_wait_bc``, grade 8, +5 ppm
+     - B, C
+     - 8,246, 8,246
+     - 21,832, 21,834
+     - 190.0
+     - 669
+   * - ``worst_wait_ac``, grade 8, +5 ppm
+     - A, C
+     - 8,250, 8,246
+     - 21,837, 21,834
+     - 190.1
+     - 669
+
+Every check of these runs passed. We read the figures as follows:
+
+- The wait reaches 8,250 cycles, against the 8,251 that the transform and
+  timing sections derive and the 8,550 that the count of the estimate uses.
+  A sector read second takes 6,202 cycles and one read first 4,154.
+- W ready comes at most 21,837 cycles after the take, 311 cycles below the
+  count's 22,148, which is about the 299 cycles by which the count's wait
+  exceeds the derived one.
+- The front end took at most 676 ns over the grade 7 list and 669 ns over
+  the grade 8 runs, against 2,533 and 2,309 ns. The FIFO hold of the
+  bound's largest row did not meet T2's last sample in any run.
+- R1 at the pins reached 216.7 us at 98.56 MHz, 11.9 us within the 228.6 us
+  deadline, where the count and the front end bound leave 1.3 us. Most of
+  the difference comes from the window. The timing unit takes the last
+  sample of T2's window 537 to 564 cycles before it takes T2's last sample,
+  because the window starts 128 - c samples into the prefix (Timing,
+  frequency and prefix removal, Window and channel position). The count
+  starts at the window's end, about 5 us before T2's last sample reaches the
+  pins, and the bench measures R1 from the pins.
 
 Converter faults
 ^^^^^^^^^^^^^^^^

@@ -457,8 +457,8 @@ within a period (table above) and the estimate meets its deadline.
 Training estimate
 """""""""""""""""
 
-We take t = 0 at T2's last sample as the timing unit takes it, as the
-estimator section does. The estimate is in use at
+We take t = 0 when the timing unit takes the last sample of T2's window,
+as the estimator section does. The estimate is in use at
 
   T_W = max(E2 + 10, E1 + J - P) + J + I
 
@@ -744,9 +744,14 @@ measures both bounds at the pins (review row R4).
 Front end latency
 """""""""""""""""
 
-The counts above start when the timing unit takes T2's last sample from the
-sample FIFO. The time from the converter pins to that read is bounded by
-the front end section.
+The counts above start when the timing unit takes the last sample of T2's
+window from the sample FIFO. The window ends 128 - c samples before T2's
+last sample, where c is the lag of the timing peak behind the first path,
+at most 128 while the window is clean (Timing, frequency and prefix
+removal, Window and channel position). The deadline runs from T2's last
+sample at the pins, so the time from the pins to the take, bounded below,
+adds to the count only when c = 128. At smaller c the count is 128 - c
+samples (up to 5.7 us) early.
 
 .. list-table::
    :header-rows: 1
@@ -832,11 +837,17 @@ and its phase matters nowhere. The next lower clocks leave too little:
      - 11,297 cycles, 100.3% of P (review row G1)
 
 The estimate deadline holds by 1.3 us with the front end bound as tabled
-and by 3.1 us without the hold row. The count is itself pessimistic. Its
+and by 3.1 us without the hold row, both at c = 128. The count is itself pessimistic. Its
 engine wait is the estimator section's 8,550 cycles, 299 more than the
 8,251 that the transform and timing sections derive, and the 10 cycles from
-T2's bins to the job start are also inside the job's 10,364. The top-level runs at 98.56 MHz measure both bounds at the
-pins (``runs/grade7-bench.md``).
+T2's bins to the job start are also inside the job's 10,364.
+
+The top-level cases aligned for the engines' worst wait (``worst_wait_bc``
+and ``worst_wait_ac``, Verification, Engine worst-case wait) reach a wait
+of 8,250 cycles and have W ready at most 21,837 cycles after the take of
+T2's window end. At the pins they measure 216.7 us against 228.6 us, with
+the front end at most 676 ns and c about 20 on Pedestrian B
+(``runs/grade7-bench.md``).
 
 Grade selection
 """""""""""""""

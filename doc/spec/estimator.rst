@@ -316,7 +316,9 @@ The T1 job starts when T1 is classified and runs into T2's period. The T2 job
 starts when T2 is classified and the T1 job is complete. The raw edge values
 of both symbols share one 64-entry RAM because of that order.
 
-We take t = 0 at T2's last sample as the timing unit takes it. T2's bins are
+We take t = 0 when the timing unit takes the last sample of T2's window,
+which is 128 - c samples before T2's own last sample (Timing, frequency and
+prefix removal, Window and channel position). T2's bins are
 complete at E2 and T1's at E1 - P, where P is the symbol period and E1 and E2
 lie between the engine's load and drain time and its worst case. The T2 job
 starts at max(E2, E1 - P + 10,364).

@@ -567,7 +567,7 @@ at 89.6 MHz (75%). The bench at 20% ``eq_ready`` measured 8,108 cycles.
 
 The inversion pass issues two bins per slot (Inversion pass, two bins per
 slot) and starts on ``est_done``, so W is in use 3,224 cycles later (bench,
-late frame). Counted from T2's last sample as the timing unit takes it, with
+late frame). Counted from the timing unit's take of T2's window end, with
 the engine's worst case and ``est_done`` as in the estimator section
 (Schedule and deadline), W is in use after at most 8,560 + 10,364 + 3,224 =
 22,148 cycles. That is 86.5% of the 25,600-cycle deadline at 112 MHz and

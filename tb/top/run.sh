@@ -33,7 +33,7 @@ run_case() {
   local code=0
   timeout 1800 "$obj/tb_top" "${training[@]}" $(cat "$dir/inputs.args") $(cat "$dir/expect.args") "${options[@]}" \
     +out="$dir" +verilator+coverage+file+"$dir/coverage.dat" > "$dir/sim.log" 2>&1 || code=$?
-  grep -E "^(PASS|FAIL)|^sector . latency|^RATE |passed, .* failed" "$dir/sim.log" || true
+  grep -E "^(PASS|FAIL)|^sector . (latency|estimate path|frame [0-9]+ estimate)|^RATE |passed, .* failed" "$dir/sim.log" || true
   local summary failed=0
   summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$dir/sim.log" | tail -1 || true)
   if [ $code -ne 0 ] || [ -z "$summary" ] || ! [[ "$summary" =~ \ 0\ failed$ ]] \
@@ -101,11 +101,16 @@ main() {
 
   # Grade 7 runs the short cases with every converter 5 ppm fast and 5 ppm
   # slow. In the grade 8 list the fault cases come first, because they run longest.
+  # The worst_wait cases need one fixed converter offset, because drift
+  # between the converters would move their sectors out of alignment.
   if [ ${#cases[@]} -eq 0 ] && [ "$grade" = 7 ]; then
     cases=(
       short_pedb_qam256+converter_ppm=5 short_pedb_qam256+converter_ppm=-5
       short_veha_qam256+converter_ppm=5 short_veha_qam256+converter_ppm=-5
-      short_qpsk+converter_ppm=5 short_qpsk+converter_ppm=-5)
+      short_qpsk+converter_ppm=5 short_qpsk+converter_ppm=-5
+      worst_wait_bc+converter_ppm=5+wait_sectors=6 worst_wait_bc+converter_ppm=-5+wait_sectors=6
+      worst_wait_ac+converter_ppm=5+wait_sectors=5 worst_wait_ac+converter_ppm=-5+wait_sectors=5
+      short_qpsk+front_end_limit_ns=300)
   fi
   [ ${#cases[@]} -gt 0 ] || cases=(
     events+proc_reset_us=1900 events+link_reset_us=1900 events+converter_reset0=1900 events+converter_reset1=1900
@@ -114,7 +119,9 @@ main() {
     events+dco_skip1=1900 events+lane_errors2=1:1900:200 events+lane_slip0=2:1900
     events+lane_slip0=2:1900+converter_reset0=2100
     in_step_pedb_qam256 in_step_pedb_qam256+link_disable=1180:30 short_qpsk short_pedb_qam256
-    short_qpsk+ctrl_reset_us=900 short_veha_qam256)
+    short_qpsk+ctrl_reset_us=900 short_veha_qam256
+    worst_wait_bc+converter_ppm=5+wait_sectors=6 worst_wait_ac+converter_ppm=5+wait_sectors=5
+    short_qpsk+front_end_limit_ns=300)
   obj="$out/${TOP_OBJ:-obj}_grade$grade"
   mkdir -p "$out"
 
@@ -174,13 +181,29 @@ main() {
   declare -A known_miss=(
     ["events+lane_slip0=2:1900+converter_reset0=2100"]="KI-LANE-SLIP"
   )
+
+  # A negative run lowers one limit below what the design reaches. It must
+  # fail on that check and on no other, which shows that the check can fail.
+  declare -A must_fail=(
+    ["short_qpsk+front_end_limit_ns=300"]="front end sector"
+  )
   status=0
   for n in "${!pids[@]}"; do
     code=0
     wait "${pids[$n]}" || code=1
     cat "${dirs[$n]}/case.log"
     entry=${cases[$n]}
-    if [ -n "${known_miss[$entry]:-}" ]; then
+    if [ -n "${must_fail[$entry]:-}" ]; then
+      others=$(grep -E "^FAIL: " "${dirs[$n]}/case.log" | grep -vF "FAIL: ${must_fail[$entry]}" \
+               | grep -vF "FAIL: $entry (exit" || true)
+      if [ $code -ne 0 ] && grep -qF "FAIL: ${must_fail[$entry]}" "${dirs[$n]}/case.log" && [ -z "$others" ] \
+         && ! grep -qE "%Error|Assertion failed" "${dirs[$n]}/sim.log"; then
+        echo "PASS: $entry fails on its ${must_fail[$entry]} check alone, as it must"
+      else
+        echo "FAIL: $entry must fail on its ${must_fail[$entry]} check and on no other"
+        status=1
+      fi
+    elif [ -n "${known_miss[$entry]:-}" ]; then
       if [ $code -ne 0 ]; then
         echo "KNOWN MISS: $entry (${known_miss[$entry]})"
       else

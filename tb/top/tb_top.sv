@@ -73,6 +73,10 @@ module tb_top #(
   // Measured over 1,000 cycles after lock, against the grade's proc_clk.
   localparam real PROC_MHZ = GRADE == 7 ? 98.56 : 112.0;
 
+  // The front end bound is the sum of its budget's stages at this grade:
+  // 10 gear cycles, 53 word cycles and 184 proc cycles.
+  localparam real FRONT_END_NS = 10.0 * 1.0e3 / 134.4 + 53.0 * 1.0e3 / 89.6 + 184.0 * 1.0e3 / PROC_MHZ;
+
   initial begin
     realtime start_ps;
     real     period_ps;
@@ -392,6 +396,8 @@ module tb_top #(
   real sector_reset_length [3] = '{0.0, 0.0, 0.0};
   real link_disable_us = 0.0;
   real link_disable_length = 0.0;
+  real front_end_limit_ns = FRONT_END_NS;
+  int  wait_sectors = 0;                       // sectors that a case aligns for the engine's worst wait
 
   function automatic void open_window(int k, real from_us, real until_us, bit retrain);
     if (window_from[k] < 0 || from_us * 1.0e6 < window_from[k]) window_from[k] = longint'(from_us * 1.0e6);
@@ -404,7 +410,7 @@ module tb_top #(
 
   initial begin
     string text;
-    real   start, length;
+    real   start, length, limit_ns;
     int    lane, bits;
     for (int k = 0; k < 3; k++) begin
       if ($value$plusargs($sformatf("clock_stop%0d=%%s", k), text) && $sscanf(text, "%f:%f", start, length) == 2) begin
@@ -443,6 +449,13 @@ module tb_top #(
         restarted[k] = 1;
       end
     void'($value$plusargs("link_reset_us=%f", link_reset_us));
+    // A lower front end limit is for the negative run of that check only.
+    if ($value$plusargs("front_end_limit_ns=%f", limit_ns)) begin
+      if (limit_ns > FRONT_END_NS) $fatal(1, "+front_end_limit_ns=%.0f is above the budget of %.0f ns", limit_ns,
+                                          FRONT_END_NS);
+      front_end_limit_ns = limit_ns;
+    end
+    void'($value$plusargs("wait_sectors=%d", wait_sectors));
     if ($value$plusargs("link_disable=%s", text)) void'($sscanf(text, "%f:%f", link_disable_us, link_disable_length));
     for (int k = 0; k < 3; k++) decoder.free[k] = disturbed[k];
   end
@@ -450,17 +463,75 @@ module tb_top #(
   // ESTIMATE IN USE AND H STORE ORDER
   // W is ready for a frame when the tracking unit's w_valid rises.
   longint w_ready_ps [3][$];
+  longint w_ready_cycle [3][$];
   int     h_conflicts [3] = '{0, 0, 0};
 
   for (genvar k = 0; k < 3; k++) begin : g_tracker
     logic w_valid_q = 0;
 
     always @(posedge dut.proc_clk) begin
-      if (dut.g_sector[k].tracker_unit.w_valid && !w_valid_q) w_ready_ps[k].push_back(longint'($realtime));
+      if (dut.g_sector[k].tracker_unit.w_valid && !w_valid_q) begin
+        w_ready_ps[k].push_back(longint'($realtime));
+        w_ready_cycle[k].push_back(proc_cycle);
+      end
       w_valid_q <= dut.g_sector[k].tracker_unit.w_valid;
       if (!dut.g_sector[k].tracker_unit.unit_rst && dut.g_sector[k].tracker_unit.est_we
           && dut.g_sector[k].tracker_unit.h_busy)
         h_conflicts[k]++;
+    end
+  end
+
+  // FRONT END AND ESTIMATE PATH
+  longint proc_cycle = 0;
+
+  always @(posedge dut.proc_clk) proc_cycle <= proc_cycle + 1;
+
+  longint t2_take_ps [3][64];
+  longint t2_take_cycle [3][64];
+  longint window_end_cycle [3][$];             // take of the last sample of every window
+  longint bins_done_cycle [3][2][$];           // bin_last of each antenna's stream
+  int     untimed_words [3] = '{0, 0, 0};      // ts words with no take 13 cycles before
+
+  // Decimator output r is the baseband at its input 4r - 24, counted from the
+  // first pattern pair, and T2's last sample in the file lies 3 converter
+  // samples after the baseband sample that it closes (case.py). That sample
+  // is therefore in output ceil((prefix + index + 21) / 4), the take with
+  // that number when no pair has been dropped.
+  for (genvar k = 0; k < 3; k++) begin : g_front_end
+    localparam int E0 = (2 * k) / 3;
+    localparam int S0 = (2 * k) % 3;
+    localparam int E1 = (2 * k + 1) / 3;
+    localparam int S1 = (2 * k + 1) % 3;
+
+    longint      takes = 0;
+    int          frame = 0;
+    int          window_samples = 0;
+    logic [15:0] take_history = '0;
+
+    always @(posedge dut.proc_clk) begin
+      bit take;
+      take = dut.g_front[k].fifo_valid && dut.g_front[k].timing_ready;
+
+      if (take && prefix[k] >= 0 && frame < t2_count[k]
+          && takes == (longint'(prefix[k]) + t2_index[k][frame] + 24) / 4) begin
+        t2_take_ps[k][frame] = longint'($realtime);
+        t2_take_cycle[k][frame] = proc_cycle;
+        frame++;
+      end
+      if (take) takes++;
+
+      // the output word of a sample follows its take by 13 cycles
+      if (dut.ts_valid[k]) begin
+        if (!take_history[12]) untimed_words[k]++;
+        window_samples = dut.ts_first[k] ? 1 : window_samples + 1;
+        if (window_samples == 2048) window_end_cycle[k].push_back(proc_cycle - 13);
+      end
+      take_history = {take_history[14:0], take};
+
+      if (dut.bin_valid[E0] && dut.bin_stream[E0] == 2'(S0) && dut.bin_last[E0])
+        bins_done_cycle[k][0].push_back(proc_cycle);
+      if (dut.bin_valid[E1] && dut.bin_stream[E1] == 2'(S1) && dut.bin_last[E1])
+        bins_done_cycle[k][1].push_back(proc_cycle);
     end
   end
 
@@ -908,6 +979,10 @@ module tb_top #(
     first_access_done[k] = 1;
   endtask
 
+  function automatic longint abs_cycles(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
   // FINAL CHECKS
   task automatic finish_checks();
     real worst, value;
@@ -981,6 +1056,69 @@ module tb_top #(
       check(t2_count[k] > 0 && missing == 0 && worst <= R1_LIMIT_US,
             $sformatf("R1 sector %0d: T2 last sample to W ready, worst %.1f us over %0d frames, %0d without W (limit %.1f us)",
                       k, worst, t2_count[k], missing, R1_LIMIT_US));
+    end
+
+    // front end latency, with the estimate path from T2's window end beside it
+    for (int k = 0; k < 3; k++) begin
+      int     missing;
+      longint worst_bins, worst_ready, lead_cycles;
+      if (disturbed[k]) continue;
+      case (k)
+        0: missing = t2_count[k] - g_front_end[0].frame;
+        1: missing = t2_count[k] - g_front_end[1].frame;
+        default: missing = t2_count[k] - g_front_end[2].frame;
+      endcase
+      worst = 0.0;
+      worst_bins = -1;
+      worst_ready = -1;
+      lead_cycles = 0;
+      for (int f = 0; f < t2_count[k] && f < 64; f++) begin
+        longint window, last_bin, ready;
+        if (f >= t2_count[k] - missing) break;
+        value = (t2_take_ps[k][f] - sent_ps(k, t2_index[k][f])) / 1.0e3;
+        if (value > worst) worst = value;
+
+        // T2's window is the one whose last take lies nearest to the take of T2's last sample
+        window = -1;
+        foreach (window_end_cycle[k][i])
+          if (window < 0 || abs_cycles(window_end_cycle[k][i] - t2_take_cycle[k][f])
+                            < abs_cycles(window - t2_take_cycle[k][f]))
+            window = window_end_cycle[k][i];
+        last_bin = -1;
+        for (int a = 0; a < 2; a++) begin
+          longint done;
+          done = -1;
+          foreach (bins_done_cycle[k][a][i])
+            if (done < 0 && window >= 0 && bins_done_cycle[k][a][i] > window) done = bins_done_cycle[k][a][i];
+          if (done < 0) last_bin = -2;
+          else if (last_bin != -2 && done > last_bin) last_bin = done;
+        end
+        ready = -1;
+        foreach (w_ready_cycle[k][i])
+          if (ready < 0 && window >= 0 && w_ready_cycle[k][i] > window) ready = w_ready_cycle[k][i];
+        if (window < 0 || last_bin < 0 || ready < 0) begin
+          missing++;
+          continue;
+        end
+        if (last_bin - window > worst_bins) worst_bins = last_bin - window;
+        if (ready - window > worst_ready) worst_ready = ready - window;
+        if (t2_take_cycle[k][f] - window > lead_cycles) lead_cycles = t2_take_cycle[k][f] - window;
+        $display("sector %0d frame %0d estimate path: T2 window take at %.3f us, last bin %0d cycles and W ready %0d cycles after it, T2's last sample taken %0d cycles after it",
+                 k, f, (t2_take_ps[k][f] - (t2_take_cycle[k][f] - window) * 1.0e6 / PROC_MHZ) / 1.0e6,
+                 last_bin - window, ready - window, t2_take_cycle[k][f] - window);
+      end
+      check(t2_count[k] > 0 && missing == 0 && untimed_words[k] == 0 && worst <= front_end_limit_ns,
+            $sformatf("front end sector %0d: T2 last sample at the pins to its take by the timing unit, worst %.0f ns over %0d frames, %0d not measured, %0d output words without a take 13 cycles before (limit %.0f ns)",
+                      k, worst, t2_count[k], missing, untimed_words[k], front_end_limit_ns));
+      $display("sector %0d estimate path: from the take of T2's window end, last bin of T2 worst %0d cycles, W ready worst %0d cycles at %.2f MHz, T2's last sample taken up to %0d cycles later",
+               k, worst_bins, worst_ready, PROC_MHZ, lead_cycles);
+
+      // A third read ends about 8,250 cycles after the window and a second one
+      // about 6,200, so a drifted alignment shows up here.
+      if (wait_sectors[k])
+        check(worst_bins >= 8200,
+              $sformatf("worst wait sector %0d: last bin of T2 %0d cycles after T2's window end, at least 8200 when its engine reads it third",
+                        k, worst_bins));
     end
 
     // latency of every symbol

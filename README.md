@@ -111,9 +111,12 @@ the other in one build folder. The grade-independent steps (model tests, unit
 benches, unit gate-level runs) share their folders, so two releases must
 not run in one build folder at the same time. For the top-level bench alone,
 `GRADE=7 bash tb/top/run.sh OUT` runs the grade 7 list (`short_pedb_qam256`,
-`short_veha_qam256` and `short_qpsk`, each with every converter at +5 and
--5 ppm), and any case takes `+converter_ppm=<ppm>` to put every converter at
-that offset without drift, as in `short_qpsk+converter_ppm=5`.
+`short_veha_qam256`, `short_qpsk` and the two `worst_wait` cases, each with
+every converter at +5 and -5 ppm, and the negative front end run), and any
+case takes `+converter_ppm=<ppm>` to put every converter at that offset
+without drift, as in `short_qpsk+converter_ppm=5`. The two `worst_wait`
+cases at +5 ppm and the negative run are also in the grade 8 list, which
+they lengthen by three short cases of about a minute each.
 
 `.ci/run` installs pytest and numpy when missing, checks that the tools are on
 the path and runs `make ci`. Build results go under `build/`, which is meant
