@@ -238,7 +238,9 @@ ranges sound at 98.56 MHz.
      - ``runs/pnr-grade7.md``: the grade 8 release netlist at grade 7,
        constrained at 100.8 MHz, meets every clock on seeds 1, 2 and 4
        (107.96, 101.00 and 107.16 MHz) and misses on seed 3 (93.52 MHz). The
-       grade 7 netlist itself is not built.
+       grade 7 netlist later missed 100.8 MHz on seeds 1, 2 and 4, and grade
+       7 moved to 98.56 MHz with 380 cycles by count, where the release of
+       0911476 meets every clock on seeds 1 to 3.
    * - G5
      - The plan gave the decision registers the decision format (below 2^15),
        but the odd bin's dm has a part in [2^15, 2^16), so dm = (40000,
@@ -326,7 +328,8 @@ ranges sound at 98.56 MHz.
        in the unit bench). ``runs/grade7-bench.md``: at 100.8 MHz with every
        converter at +5 and -5 ppm and in the full-length run the estimate is
        in use at most 207.8 us after T2 at the pins (228.6 us), without the
-       engines' worst-case wait (KI-R1-GRADE7).
+       engines' worst-case wait. At 98.56 MHz the worst-wait cases measure
+       216.7 us (row G18, KI-R1-GRADE7).
    * - G14
      - The claim that no operand select changes does not hold for timing:
        new multiplexers sit behind block RAM outputs (H word into the
@@ -341,7 +344,9 @@ ranges sound at 98.56 MHz.
        every clock met on seeds 1 to 4 (``runs/pnr-grade8.md``, thirteenth
        round). At grade 7 and 100.8 MHz the grade 7 netlist misses on seeds
        1, 2 and 4 and meets on seed 3, on routes between units
-       (``runs/pnr-grade7.md``, KI-G7-FMAX), so not covered.
+       (``runs/pnr-grade7.md``, KI-G7-FMAX), so not covered there. At the
+       grade 7 clock of 98.56 MHz the release of 0911476 meets every clock
+       on seeds 1 to 3 and misses on seed 4 (KI-G7-FMAX, KI-G7-MARGIN).
    * - G15
      - Three units add 3,900 to 5,700 LUT slots, taking the image to 94 to
        96% of the device before the noise-variance field.

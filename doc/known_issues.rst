@@ -113,16 +113,15 @@ wait). No case places the timing peak 128 samples behind the first path.
 KI-G7-FMAX
 ----------
 
-The grade 7 netlist of 22e6d65 meets every clock but ``proc_clk`` on seeds 1
-and 2 (99.10 and 99.68 MHz against 100.81) and 4 (91.85 MHz), and meets it
-on seed 3 (101.03 MHz), so with seed 1 committed grade 7 is not closed
-(``runs/pnr-grade7.md``). The worst paths carry 7.1 to 8.5 ns of routing on a
-single net between two units: the tracking unit's H store output into the
-estimator's smoothing sums, and an engine's ``bin_index`` into a tracking
-unit's slot registers. The placements of seeds 1 to 3 would meet 98.56 MHz,
-the first fallback clock of review row G4 (380 cycles of deadline margin by
-count), and seed 4 would not. That clock is not built or run. A register
-stage on the engine-to-sector bin ports is the other candidate, not tried.
+At 98.56 MHz the grade 7 netlist meets every clock on seeds 1, 2 and 3
+(``proc_clk`` 99.10, 99.68 and 101.03 MHz) and misses on seed 4
+(``runs/pnr-grade7.md``, release of 0911476). Seed 4's worst path is the
+tracking unit's H store output into the estimator's smoothing sums, 8.47 ns
+of routing on one net between the two units. The same netlist missed the
+first grade 7 clock of 100.8 MHz on seeds 1, 2 and 4, on that route and on
+an engine's ``bin_index`` into a tracking unit's slot registers, which is why
+the clock moved. A register stage on these routes is not built
+(KI-OUTREG-TIMING).
 
 KI-G7-MARGIN
 ------------

@@ -23,29 +23,39 @@ the design review table (`doc/design_review.rst`), the test plan
 Release 1.0 on grade 8 is commit `e5d6c7d`. `make release` ran on it as
 one command from a fresh clone into an empty build folder, with no allow-fail
 or allow-unconstrained option, and every step passed (`runs/release-1.0.md`).
-The table below gives the figures of that run unless a row names another.
+The second table below gives its figures.
 
-Since then the RTL has changed in two ways, for the grade 7 image:
+Since then the RTL has changed for the grade 7 image:
 
 - The tracking unit's inversion pass forms W for two bins per slot (0343892),
   so the estimate is in use 3,064 cycles earlier. The unit bench checks
-  every W word against the model, and the grade 8 top-level list (20 cases,
-  one known miss) passes in CI.
+  every W word against the model.
 - The speed grade is a build option (`GRADE`, 22e6d65), which selects the
-  processing PLL (112 or 100.8 MHz), the `proc_clk` constraint and the
-  nextpnr speed.
+  processing PLL, the `proc_clk` constraint and the nextpnr speed.
+- Grade 7 runs `proc_clk` at 98.56 MHz (0911476), because the grade 7
+  netlist missed the first choice of 100.8 MHz on the committed seed
+  (`doc/spec/budgets.rst`, "Change to 98.56 MHz").
 
-No release has run on the new RTL in either grade. Grade 8 and grade 7 are
-not yet closed at one commit, and the per-bin noise-variance field is not
-built. Figures for the new RTL (from 0343892, whose grade 8 netlist equals
-that of 22e6d65, and from 22e6d65):
+Both grades meet timing at 0911476 and at 8ec4740, whose synthesis and
+place-and-route keys are the same (the commits between change tests, the
+top-level bench and documents only). `make release` for grade 8 passed at
+0911476. `make release GRADE=7` at 0911476 met timing on seeds 1 to 3 and
+passed every step but `test`, where a flow test took the release's own
+`GRADE=7` for its grade 8 plan; the test is fixed in faeeee1, and the grade 7
+release is repeated at 8ec4740, not finished at the time of this figure
+(`runs/release-0911476.md`). CI passed from a fresh clone at 8ec4740 in
+827 s. The per-bin noise-variance field is not built.
 
-| Target | Grade 8, 112 MHz | Grade 7, 100.8 MHz |
+| Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz |
 |---|---|---|
-| Every clock met, hold too | all four seeds, `proc_clk` 117.72, 113.07, 118.02, 115.96 MHz (`runs/pnr-grade8.md`, thirteenth round) | open: the grade 7 netlist of 22e6d65 misses on the committed seed 1 (99.10 MHz) and seed 2 (99.68), meets on seed 3 (101.03), misses on seed 4 (91.85); the same routes would meet the 98.56 MHz fallback on seeds 1 to 3 (`runs/pnr-grade7.md`) |
-| Estimate in use after T2 (228.6 us) | 183.1 us worst in the short cases | 207.8 us worst, converters at +5 and -5 ppm and full length (`runs/grade7-bench.md`) |
-| Symbol latency (457 us) | 133.4 us worst in the short cases | 170.8 us worst (full length) |
-| Output rate, N = 46, three sectors | not rerun | 1.657 Gb/s, no cell dropped |
+| Every clock met, hold too | all four seeds, `proc_clk` 117.72, 113.07, 118.02, 115.96 MHz (release, 0911476) | seeds 1 to 3 (release, 0911476), `proc_clk` 99.10, 99.68, 101.03 MHz (margins 0.5%, 1.1%, 2.5%); seed 4 misses at 91.85 MHz (KI-G7-FMAX) |
+| RTL bit-exact with the model, short frames | CI at 8ec4740: 23 top-level cases, 21 pass, the known miss KI-LANE-SLIP, and a negative run that fails on its one check as it must | grade 7 list (short cases at +5 and -5 ppm, worst-wait cases): pass; the grade 8 fault list at grade 7: 16 cases, the same outcomes (`runs/grade7-bench.md`) |
+| Estimate in use after T2 (228.6 us) | 190.1 us worst (worst-wait cases) | 216.7 us worst (worst-wait cases); by count and bound 227.3 us at a 128-sample timing peak lag (KI-R1-GRADE7) |
+| Symbol latency (457 us) | 146.1 us (full length) | 177.4 us (full length) |
+| Output rate, N = 46, three sectors | 1.656 Gb/s, no cell dropped | 1.657 Gb/s, no cell dropped |
+| Converter clock loss: other sectors keep going, resume within two frames | pass (release `make test`) | pass, resume 0.87 to 1.31 frames |
+| Line coverage (90%) | 93.8% | 93.8% |
+| Chain proof, crossings, four-state run | pass | pass (569,233 cells; 172 groups, 0 unaccounted; 165 signals, 0 unknown) |
 | LUT slots at pack | 81,210 of 83,640 (97.1%) | the same cells but the PLL |
 
 Figures of release 1.0 (e5d6c7d, grade 8, one bin per slot):
@@ -70,13 +80,15 @@ Figures of release 1.0 (e5d6c7d, grade 8, one bin per slot):
 | Planted faults | every row caught | 6 of 6 | `make mutants` in CI |
 | CI time | about 20 minutes | 13 min 49 s at 4ca3690 (fresh clone, empty HOME, system paths only, pass; eight place-and-route runs alongside) | `.ci/run`, fresh clone |
 
-Open: grade 7 timing at 100.8 MHz (the committed seed misses by 1.7% on a
-route between units, KI-G7-FMAX), a release of the new RTL in both grades,
-the thin `proc_clk` margin on some seeds (KI-PROC-FMAX), the LUT fill of 97.1% (KI-FILL), the block RAM
-count over the release ceiling (KI-EBR), a slipped lane that is not
-recovered (KI-LANE-SLIP), and the noise-variance field. The grade 7 clock
-and its budgets are derived in `doc/spec/budgets.rst`, and the reviews of
-the plan and of the two-bins-per-slot change are rows G1 to G15 of
+Open: the 55 ps of `proc_clk` margin on grade 7's committed seed and no
+lower clock to fall back on (KI-G7-MARGIN), grade 7 seed 4 (KI-G7-FMAX), the
+thin `proc_clk` margin on some grade 8 seeds (KI-PROC-FMAX), the LUT fill of
+97.1% (KI-FILL), the block RAM count over the release ceiling (KI-EBR), a
+slipped lane that is not recovered (KI-LANE-SLIP), and the noise-variance
+field, which at 98.56 MHz also overruns the period of the link-paced
+tracking unit (review row G17). The grade 7 clock and its budgets are
+derived in `doc/spec/budgets.rst`, and the reviews of the plan, of the
+two-bins-per-slot change and of the clock change are rows G1 to G20 of
 `doc/design_review.rst`.
 
 ## Commands
@@ -144,8 +156,9 @@ Each entry is one or two sentences here, with the cause and the figures in
 - **KI-NO-RW-CHECK:** the read-write collisions of the `no_rw_check` memories are guarded by simulation assertions, which see only the stimulus of the benches, and the gate-level runs carry none.
 - **KI-SCHEDULE:** three area changes rest on schedules that only simulation assertions check, and the assertion on the timing unit's `ts_*` words would miss a reload two cycles before the take.
 - **KI-RESET-OR:** four reset synchronizers take their asynchronous set through a LUT OR of two ctrl registers, which the RTL keeps from changing together. This is reasoned, not tested.
-- **KI-R1-GRADE7:** at 100.8 MHz the estimate is in use at most 22,148 cycles after T2 by count, 8.8 us within two symbol periods, and that margin must also cover the front end, which is not derived. The benches measure at most 207.8 us against 228.6 us, without the engines' worst-case wait.
-- **KI-G7-FMAX:** at grade 7 the committed seed 1 reaches 99.10 MHz and seed 2 99.68 MHz against 100.8 MHz, seed 3 101.03 MHz and seed 4 91.85 MHz. The worst paths are single routes between units (H store output into the estimator, engine `bin_index` into the tracking unit) at 97% fill. The 98.56 MHz fallback would be met on seeds 1 to 3 by the same routes but is not built.
+- **KI-R1-GRADE7:** at 98.56 MHz the estimate is in use at most 22,148 cycles after the take of T2's window end by count, 380 cycles within two symbol periods; with the front end bound on top (a timing peak 128 samples behind the first path) 1.3 us remain. The worst-wait cases measure 216.7 us against 228.6 us.
+- **KI-G7-FMAX:** at 98.56 MHz grade 7 seed 4 misses `proc_clk` at 91.85 MHz on the H store route into the estimator (8.47 ns of routing); seeds 1 to 3 meet it. The same netlist missed 100.8 MHz on seeds 1, 2 and 4.
+- **KI-G7-MARGIN:** grade 7's committed seed meets 98.56 MHz by 55 ps with no term for PLL jitter (8.96 MHz phase detector), and no lower clock keeps the estimate deadline, so a netlist change that costs 0.6% there leaves grade 7 without a clock.
 - **KI-FILL:** the second lane of the inverse tail takes the grade 8 image to 97.1% of the LUT slots, routing takes about two hours per seed, and the noise-variance field will not fit without a cut elsewhere.
 - **KI-TIMING-LOOP:** the timing unit steps on the sign of each symbol's peak error, so under Pedestrian B its window can lag the drift by a few samples, and with no signal-quality check it locks on noise until its sync timeout.
 - **KI-4STATE:** the four-state run reaches every domain out of reset, the converter domains included, but no data symbol, which would need about 630 us of simulated time (about 7 hours of Icarus) and a gate-level bench with frame traffic.

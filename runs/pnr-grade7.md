@@ -154,3 +154,44 @@ top-level runs repeated at that clock and a place-and-route run of the real
 netlist. None of that is done.
 
 Placement picture: `pnr-full-22e6d65-grade7-s3-units.png`.
+
+## The grade 7 release at 98.56 MHz (0911476)
+
+With the clock moved to 98.56 MHz (`doc/spec/budgets.rst`, "Change to
+98.56 MHz"), `make release GRADE=7` ran on 0911476 from a fresh clone into
+an empty build folder (15:44 to 19:03 UTC, 3 h 19 min, side by side with the
+grade 8 release). Synthesis key `3d9da6ddd2c4b56c`, run key
+`8499f4ed6f2af2a0`, HeAP, router1, anchored floorplan, speed 7, no allow-fail
+option. The netlist differs from that of 22e6d65 only in the PLL dividers
+(`cmpnet.py` equal cell for cell), and every seed gave exactly the figures of
+its 22e6d65 twin.
+
+| Seed | Run time (s) | `proc_clk` MHz (98.56) | Lowest other clock | Hold | Bitstream |
+|---|---|---|---|---|---|
+| 1 | 7,887 | **99.10**, margin 0.5% | `link_gear_clk` 177.71 (134.41) | 0 | packed |
+| 2 | 6,969 | **99.68**, margin 1.1% | `link_gear_clk` 152.86 | 0 | packed |
+| 3 | 7,856 | **101.03**, margin 2.5% | `link_gear_clk` 156.79 | 0 | packed |
+| 4 | 11,395 | 91.85, **FAIL** (-6.8%) | `link_gear_clk` 150.04 | 0 | packed |
+
+```
+seed verdicts: 1 PASS, 2 PASS, 3 PASS, 4 FAIL
+RELEASE TIMING: PASS
+RELEASE: FAIL (steps not passed: test)
+```
+
+Grade 7 timing is closed on the committed seed and on seeds 2 and 3. The
+margin on seed 1 is 55 ps (KI-G7-MARGIN), and seed 4 misses on the H store
+route into the estimator (KI-G7-FMAX). Every other step passed: chain proof
+(569,233 cells), crossings (172 groups, 0 unaccounted), routed crossing
+delays on seed 1 (0 failed), gate-level and four-state runs (165 signals,
+0 unknown to 150 us), coverage 93.8%, full length (1.657 Gb/s, no cell
+dropped, latency 177.4 us, estimate 212.7 us).
+
+The `test` step failed in `tests/flow/test_release_flow.py`: the test reads
+the release plan with `make -n`, and the `GRADE=7` of the release's own
+command line reached that make through `MAKEFLAGS`, so the plan it took for
+grade 8 was grade 7's. The unit benches and the grade 7 top-level list in
+the same step passed. The test drops the calling make's settings since
+faeeee1, and the release is repeated at 8ec4740.
+
+Placement picture: `pnr-full-0911476-grade7-s1-units.png`.
