@@ -59,6 +59,7 @@ settings, and a new test sets them and fails without the fix.
 ## Grade 7 (8ec4740)
 
 Started 18:55 UTC from a fresh clone into an empty build folder, eight
-jobs. Every step but place and route has passed, `test` included (the
-grade 7 list with the worst-wait cases). Place and route of the four seeds
-was still running when this record was written.
+jobs. When this record was written, `test` (with the grade 7 list and its
+worst-wait cases), `coverage`, `crossings`, `full-length`, `gate` and
+`gate-top` had passed, and the four-state run, the chain proof and place
+and route of the four seeds were running.
