@@ -305,7 +305,14 @@ ranges sound at 98.56 MHz.
        ``tb/tracker/run.sh``, inversion-reset stimulus, sector resets 60,
        1,600, 3,100 and 3,200 cycles after ``est_done``; the next pass writes
        all 1,536 words exactly and the data after it are bit-exact (10,760
-       words). The unit's ``rst`` during the pass is not run.
+       words). The unit-reset stimulus of the same script asserts ``rst``
+       20, 1,000, 3,150 and 3,211 cycles after ``est_done`` (issue with no W
+       written, mid-issue with 430, drain with 1,504 and 1,535) and reads
+       ``pair_pass`` and the X26 and X35 counters as zero when each reset
+       ends. The next pass writes all 1,536 words exactly once and equal to
+       the model, and the data are bit-exact (10,760 words). With ``rst``
+       left out of the unit's reset the unit-reset run fails and the four
+       other stimuli pass (those four runs made by hand, not by the script).
    * - G12
      - The borrowed units' products flow into the main-pass datapath: the
        equalized words, the clipped flag, the pilot sums, and H d and e.

@@ -692,6 +692,36 @@ slot. The model sees the same order of store events.
        (-32.3 dB and -16.9 dB), so a bit-exact output shows that the RTL
        removes both offsets
 
+This bench asserts ``rst`` only at power-up. Resets in an inversion pass
+are run by ``tb/tracker/run.sh``, the RTL bench of the specification
+(Tracking, inversion and equalizer, Verification). Its inversion-reset stimulus asserts
+``sector_rst`` and its unit-reset stimulus asserts the unit's own ``rst``,
+each at four points of the pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - Reset, cycles after ``est_done``
+     - W words written before the reset
+     - After the reset
+   * - inversion reset (seed 5)
+     - ``sector_rst`` at 60, 1,600, 3,100, 3,200
+     - 0, 730, 1,480, 1,530
+     - next pass 1,536 of 1,536 words equal, 10,760 data words equal
+   * - unit reset (seed 6)
+     - ``rst`` at 20, 1,000, 3,150, 3,211
+     - 0, 430, 1,504, 1,535
+     - ``pair_pass`` and the X26 and X35 counters zero at each of the 5
+       reset ends, next pass 1,536 of 1,536 words equal, 10,760 data words
+       equal
+
+The last unit reset falls between the even and the odd W write of the final
+pair. A planted ``rst`` left out of the unit's reset fails the unit-reset run
+and passes the four other stimuli of the script (run by hand, the script
+runs the plant on the unit-reset stimulus only), so only this stimulus
+covers the ``rst`` input of the unit.
+
 Multiplier cell
 ^^^^^^^^^^^^^^^
 

@@ -153,11 +153,13 @@ not in function.
      - ``check_engine.py`` against the model, bit for bit
      - pass, 70 symbols, 0 failures
    * - ``tracker``
-     - ``tb/tracker/tb_tracker.sv`` with ``GATE_LEVEL``, the first and the
-       reset stimulus of ``tb/tracker/run.sh``
+     - ``tb/tracker/tb_tracker.sv`` with ``GATE_LEVEL``, the five stimuli
+       of ``tb/tracker/run.sh`` (first, sector reset, clamp, sector reset in
+       the inversion pass, unit reset in the inversion pass)
      - the bench's own comparison with the model, every output word and
-       every estimator read-back
-     - pass, 10,760 and 8,516 words (899 lost to the reset), 0 errors
+       every estimator read-back, ``est_gnt`` and ``eq_valid`` low in reset
+     - pass, 10,760, 8,516 (899 lost to the reset), 13,450, 10,760 and
+       10,760 words, 0 errors
    * - ``top`` (``darter_top``)
      - ``tb/gate/tb_top_smoke.sv``
      - ten checks, listed below
@@ -166,9 +168,13 @@ not in function.
 The tracking unit's stores instantiate DP16KD with the output register
 only under ``SYNTHESIS``, so the RTL benches never see them, and the
 ``tracker`` run is the check of that branch. With a copy of the cell models
-whose DP16KD ignores REGMODE OUTREG (``GATE_MODELS``), the same run fails
-with 10,757 of 10,760 words wrong. The bench's pass timing and R10 count
-read the unit's own state and are left out at gate level.
+whose DP16KD ignores REGMODE OUTREG (``GATE_MODELS``), the first stimulus
+fails with 10,757 of 10,760 words wrong. The bench's pass timing, R10 count,
+W store check and reset-state check read the unit's own state and are left
+out at gate level, so there the resets in the inversion pass are checked by
+the data after them only. On the RTL of 28ba1bf the five tracker stimuli
+take 134 s at gate level after a 185 s build (3 cores), against under 1 s
+each on the RTL.
 
 The top-level bench in ``tb/top`` reads nets inside generate blocks, which a
 flattened netlist does not have, so the top level has its own smoke bench.
@@ -184,8 +190,9 @@ pattern from 1.5, 2.2 and 2.9 us, releases ``reset_n`` at 2 us and checks:
 - every capture unit aligned (``CAPTURE_STATUS`` bit 31)
 
 The same bench passes on the RTL in Verilator. The netlist of the whole top
-level has about 190,000 cells. All three rows were last run on the RTL of
-fc88bce (``make gate``, ``make gate-top``). Its Verilator model takes about 22 minutes to
+level has about 190,000 cells. The ``tracker`` row was last run on the RTL
+of 28ba1bf and the other three rows on that of fc88bce (``make gate``,
+``make gate-top``). The top level's Verilator model takes about 22 minutes to
 build with the C++ compiled at ``-O0`` (over an hour at the default ``-Os``)
 and about 3 minutes to run the 126 us of the bench.
 

@@ -166,11 +166,14 @@ case $unit in
     ;;
   tracker)
     bash tb/tracker/stimulus.sh "$out"
-    "$out/obj/tb_tracker" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" +ready=50 +lag=0 \
-      > "$out/sim.log" 2>&1 || { tail -20 "$out/sim.log"; echo "FAIL: simulation"; exit 1; }
-    "$out/obj/tb_tracker" +stimulus="$out/stimulus_reset.txt" +expected="$out/expected_reset.txt" +ready=50 +overruns=1 \
-      > "$out/sim_reset.log" 2>&1 || { tail -20 "$out/sim_reset.log"; echo "FAIL: simulation after a reset"; exit 1; }
-    grep -h "^words" "$out/sim.log" "$out/sim_reset.log"
+    for case in ":+overruns=0" "_reset:+overruns=1" "_clamp:+overruns=0" "_inversion_reset:+overruns=0" \
+                "_unit_reset:+overruns=0"; do
+      set=${case%%:*}
+      case_start=$SECONDS
+      "$out/obj/tb_tracker" +stimulus="$out/stimulus$set.txt" +expected="$out/expected$set.txt" +ready=50 +lag=0 \
+        ${case#*:} > "$out/sim$set.log" 2>&1 || { tail -20 "$out/sim$set.log"; echo "FAIL: simulation of stimulus$set"; exit 1; }
+      echo "stimulus$set: $(grep -h "^words" "$out/sim$set.log"), $((SECONDS - case_start)) s"
+    done
     ;;
   top)
     "$out/obj/tb_top_smoke" > "$out/sim.log" 2>&1 || true

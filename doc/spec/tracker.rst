@@ -531,8 +531,9 @@ and the words already in the pipeline leave room, so back-pressure on
 Resets
 ^^^^^^
 
-``rst`` or ``sector_rst`` clears the slots, the pass control, the pipeline
-valid bits, the output FIFO and the grant. The stores keep their contents, but
+``rst`` or ``sector_rst`` clears the slots, the pass control (``pair_pass``
+and the X26 and X35 counters included), the pipeline valid bits, the output
+FIFO, the overrun count and the grant. The stores keep their contents, but
 W is marked invalid, so data symbols wait until the next estimate has been
 inverted. A symbol in equalization is lost, and the link sees its cell cut
 short. While either reset is high no bin, classification or store write is
@@ -638,9 +639,15 @@ Verification
   pass before the first W write, in mid-issue and twice in the drain: words
   written before the reset must be the model's, no W write and no symbol may
   follow until the next ``est_done``, and the next pass and the data after it
-  must be exact. Planted faults (the odd or the even bin's clamp kept from the
-  status bit, W left valid by the reset, a write after it, the X35 counter
-  kept through it) must each fail.
+  must be exact. A fifth does the same with the unit's own ``rst`` early in
+  the issue, in mid-issue and twice in the drain, the last between the two W
+  writes of the final pair. After every reset ``pair_pass`` and the X26 and
+  X35 counters must read zero, and while either reset is high ``est_gnt``
+  and ``eq_valid`` must be low. Planted faults (the odd or the even bin's
+  clamp kept from the status bit, W left valid by the reset, a write after
+  it, the X35 counter kept through it, each after both resets, ``rst`` left
+  out of the unit's reset, and ``est_gnt`` raised during ``rst``) must each
+  fail.
 - ``tb/tracker/synth.sh`` synthesizes one unit and places it out of context.
   Both scripts take an output folder as their argument.
 - Assertions in ``trk_datapath`` (not synthesized) check the bounds that the

@@ -94,6 +94,8 @@ def main():
     parser.add_argument("--clamps", default="both", help="clamped bins of each frame in turn (clamp_plan)")
     parser.add_argument("--inversion-resets", default="",
                         help="cycles after est_done of a sector reset in the inversion pass of frames 0, 2, 4 and so on")
+    parser.add_argument("--unit-reset", action="store_true",
+                        help="the resets of --inversion-resets on the unit's own rst instead of sector_rst")
     args = parser.parse_args()
     plans = clamp_plan(args.clamps)
     cuts = [int(c) for c in args.inversion_resets.split(",") if c]
@@ -137,7 +139,7 @@ def main():
                 if n == 1 and cut is not None:
                     # Reset while the estimate is inverted. W stays invalid, so the data
                     # symbol that follows waits and is freed at the next grant.
-                    out.write(f"W {cut}\nR\n")
+                    out.write(f"W {cut}\n{'U' if args.unit_reset else 'R'}\n")
                     expected.append(None)
                     model = tracker.TrackerModel(args.seed % 3, fixed=True)
                     seq = (seq + 1) % 256
@@ -256,7 +258,7 @@ def main():
             sys.exit(f"inversion pass {number}: bins {clamped} clamp, planned {sorted(u for u, _ in plan)}")
         after = expected[first] if first < len(expected) else None
         lanes = " ".join(f"{u} ({'odd' if u % 2 else 'even'}, {kind})" for u, kind in plan) or "none"
-        status = "cut by a sector reset" if after is None else \
+        status = f"cut by a {'unit' if args.unit_reset and cuts else 'sector'} reset" if after is None else \
             f"W-clamped bit of the next header {int(after[0] & tracker.HEADER_W_CLAMP != 0)}"
         print(f"inversion pass {number}: clamped bins {lanes}, {status}")
 

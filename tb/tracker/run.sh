@@ -59,6 +59,21 @@ if [ "$(grep -c "cut by a sector reset .* in INV_DRAIN" "$out/run_inversion_rese
   exit 1
 fi
 
+# the unit's own reset in an inversion pass, each followed by a frame with a complete pass
+"$out/obj/tb_tracker" +stimulus="$out/stimulus_unit_reset.txt" +expected="$out/expected_unit_reset.txt" \
+  +w_expected="$out/inverse_unit_reset.txt" +w_bound=$w_bound +ready=50 | tee "$out/run_unit_reset.log"
+for where in "INV_ISSUE at slot [0-9]*: 0 W writes" "INV_ISSUE at slot [0-9]*: [1-9][0-9]* W writes" \
+             "INV_DRAIN at slot [0-9]*: 1504 W writes" "INV_DRAIN at slot [0-9]*: 1535 W writes"; do
+  if ! grep -q "cut by a unit reset .* in $where" "$out/run_unit_reset.log"; then
+    echo "FAIL: no inversion pass cut by the unit reset in $where"
+    exit 1
+  fi
+done
+if ! grep -q "unit resets 4\b" "$out/run_unit_reset.log" || ! grep -q "4 of them cut by a reset, 5 reset ends checked" "$out/run_unit_reset.log"; then
+  echo "FAIL: expected four unit resets, each cutting an inversion pass"
+  exit 1
+fi
+
 # a bound below the pass length must fail the W check
 if "$out/obj/tb_tracker" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" \
      +w_expected="$out/inverse.txt" +w_bound=1000 +ready=50 > "$out/run_w_bound.log" 2>&1; then
@@ -104,7 +119,8 @@ echo "slicer copy assertion caught the modulation change"
 # estimator read without the grant, each of which must trip its own assertion,
 # then a wrong W word and a W address written twice for the W check, the clamp
 # of one lane kept from the header bit, and after a reset in an inversion pass
-# W left valid, a W write and the X35 counter kept
+# W left valid, a W write and the X35 counter kept, after either reset, then
+# rst left out of the unit's reset and the grant raised while rst is high
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_tracker_hazards -Mdir "$out/obj_hazards" -o tb_tracker_hazards \
   rtl/darter_pkg.sv rtl/trk_tables.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_datapath.sv rtl/tracker.sv \
@@ -120,18 +136,23 @@ for case in "symbol||symbol store word of used .* read and written on one cycle"
             "clamp_even|_clamp|header [0-9]* W-clamped bit 0, expected 1" \
             "cut_w_valid|_inversion_reset|data symbol taken after the sector reset" \
             "cut_write|_inversion_reset|W of bin [0-9]* written after the sector reset" \
-            "cut_counter|_inversion_reset|W of bin [0-9]* written [0-9a-f]*, expected"; do
+            "cut_counter|_inversion_reset|W of bin [0-9]* written [0-9a-f]*, expected" \
+            "cut_w_valid|_unit_reset|data symbol taken after the unit reset" \
+            "cut_write|_unit_reset|W of bin [0-9]* written after the unit reset" \
+            "cut_counter|_unit_reset|W of bin [0-9]* written [0-9a-f]*, expected" \
+            "rst_dropped|_unit_reset|after the unit reset pair_pass 1, X26 counter" \
+            "reset_grant|_unit_reset|est_gnt 1, eq_valid [01] while the unit is in reset"; do
   IFS='|' read -r plant set message <<< "$case"
   if timeout 300 "$out/obj_hazards/tb_tracker_hazards" +stimulus="$out/stimulus$set.txt" +expected="$out/expected$set.txt" \
-       +w_expected="$out/inverse$set.txt" +w_bound=$w_bound +ready=50 +plant="$plant" > "$out/hazard_$plant.log" 2>&1; then
-    echo "FAIL: planted $plant hazard was not refused"
+       +w_expected="$out/inverse$set.txt" +w_bound=$w_bound +ready=50 +plant="$plant" > "$out/hazard_$plant$set.log" 2>&1; then
+    echo "FAIL: planted $plant hazard was not refused${set:+ on stimulus$set}"
     exit 1
   fi
-  if ! grep -q "plant at" "$out/hazard_$plant.log" || ! grep -q "$message" "$out/hazard_$plant.log"; then
+  if ! grep -q "plant at" "$out/hazard_$plant$set.log" || ! grep -q "$message" "$out/hazard_$plant$set.log"; then
     echo "FAIL: $plant hazard run failed for another reason"
-    tail -5 "$out/hazard_$plant.log"
+    tail -5 "$out/hazard_$plant$set.log"
     exit 1
   fi
-  echo "planted $plant hazard caught by its check"
+  echo "planted $plant hazard caught by its check${set:+ on stimulus$set}"
 done
 echo "tracker bench PASS"

@@ -12,3 +12,6 @@ PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_clamp.txt" --ex
 PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_inversion_reset.txt" \
   --expected "$out/expected_inversion_reset.txt" --inverse "$out/inverse_inversion_reset.txt" --seed 5 --frames 8 \
   --data 2 --inversion-resets 60,1600,3100,3200
+PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_unit_reset.txt" \
+  --expected "$out/expected_unit_reset.txt" --inverse "$out/inverse_unit_reset.txt" --seed 6 --frames 8 \
+  --data 2 --inversion-resets 20,1000,3150,3211 --unit-reset

@@ -43,6 +43,7 @@ module tb_tracker;
   int bad_grant = 0;
   int overruns = 0;
   int dropped = 0;
+  int unit_resets = 0;
   string stimulus_file, expected_file;
 
   // STIMULUS STORE FOR ONE SYMBOL
@@ -114,6 +115,18 @@ module tb_tracker;
         end
       end
       words++;
+    end
+
+  // OUTPUTS IN RESET
+  // Sampled on the falling edge, because the resets act asynchronously on
+  // the edge that raises them.
+  int reset_output_errors = 0;
+
+  always @(negedge clk)
+    if ((rst || sector_rst) && (est_gnt || eq_valid)) begin
+      if (reset_output_errors < 5)
+        $display("ERROR: est_gnt %0d, eq_valid %0d while the unit is in reset", est_gnt, eq_valid);
+      reset_output_errors++;
     end
 
   // R10 CHECK
@@ -237,17 +250,19 @@ module tb_tracker;
     end
   endfunction
 
-  // SECTOR RESET IN A PASS
-  // A reset ends the open pass. The words written before it must still be the
-  // model's, the others are never written, and until the next est_done the
-  // unit must neither write W nor take a data symbol.
+  // RESET IN A PASS
+  // A sector reset or the unit's own reset ends the open pass. The words
+  // written before it must still be the model's, the others are never
+  // written, and until the next est_done the unit must neither write W nor
+  // take a data symbol.
   bit    w_stopped = 0;
   int    w_cuts = 0;
   string cut_pass;
+  string cut_reset = "unit";
   int    cut_position, cut_cycle;
 
   always @(negedge clk)
-    if (!sector_rst) begin
+    if (!sector_rst && !rst) begin
       cut_pass     = dut.pass == dut.INV_ISSUE ? "INV_ISSUE" : dut.pass == dut.INV_DRAIN ? "INV_DRAIN"
                      : $sformatf("pass state %0d", dut.pass);
       cut_position = dut.position;
@@ -255,8 +270,8 @@ module tb_tracker;
     end
 
   function automatic void w_pass_cut();
-    $display("inversion pass %0d cut by a sector reset %0d cycles after est_done in %s at slot %0d: %0d W writes, %0d mismatches, %0d words not written",
-             w_passes, cut_cycle, cut_pass, cut_position, w_writes, w_mismatches, 1536 - w_writes);
+    $display("inversion pass %0d cut by a %s reset %0d cycles after est_done in %s at slot %0d: %0d W writes, %0d mismatches, %0d words not written",
+             w_passes, cut_reset, cut_cycle, cut_pass, cut_position, w_writes, w_mismatches, 1536 - w_writes);
     w_open = 1'b0;
     w_passes++;
     w_cuts++;
@@ -298,16 +313,18 @@ module tb_tracker;
       end
     end
 
-    if (sector_rst) begin
+    if (sector_rst || rst) begin
+      cut_reset = rst ? "unit" : "sector";
       if (w_open) w_pass_cut();
       w_stopped = 1'b1;
     end else if (w_stopped) begin
       if (dut.w_store.we) begin
-        $display("ERROR: W of bin %0d written after the sector reset, before the next estimate", dut.w_store.waddr);
+        $display("ERROR: W of bin %0d written after the %s reset, before the next estimate", dut.w_store.waddr,
+                 cut_reset);
         w_failures++;
       end
       if (dut.take_valid) begin
-        $display("ERROR: data symbol taken after the sector reset, before the next estimate");
+        $display("ERROR: data symbol taken after the %s reset, before the next estimate", cut_reset);
         w_failures++;
       end
     end
@@ -319,6 +336,28 @@ module tb_tracker;
       w_pass_start();
     end
   end
+
+  // STATE AFTER A RESET
+  // The pair flag and the X26 and X35 counters must read zero on the first
+  // cycle after either reset falls, before adv can move them. They are named
+  // through a macro so that flow/gate_sim.sh does not keep them as probes.
+`define TRK_DATAPATH dut.datapath
+  bit was_reset = 1'b1;
+  int reset_ends = 0;
+
+  always @(negedge clk) begin
+    if (was_reset && !rst && !sector_rst) begin
+      reset_ends++;
+      if (`TRK_DATAPATH.pair_pass !== 1'b0 || `TRK_DATAPATH.tap_used[0] !== 11'd0
+          || `TRK_DATAPATH.tap_used[1] !== 11'd0) begin
+        $display("ERROR: after the %s reset pair_pass %0d, X26 counter %0d, X35 counter %0d, expected zero",
+                 cut_reset, `TRK_DATAPATH.pair_pass, `TRK_DATAPATH.tap_used[0], `TRK_DATAPATH.tap_used[1]);
+        w_failures++;
+      end
+    end
+    was_reset = rst || sector_rst;
+  end
+`undef TRK_DATAPATH
 
   // end of run
   function automatic void w_finish();
@@ -442,9 +481,11 @@ module tb_tracker;
           void'($fscanf(fd, "%d", count));
           repeat (count) @(posedge clk);
         end
-        "R": begin
+        // sector reset, or the unit's own reset
+        "R", "U": begin
           // words of symbols equalized before the reset are lost
-          sector_rst <= 1'b1;
+          if (command == "R") sector_rst <= 1'b1;
+          else rst <= 1'b1;
           repeat (3) @(posedge clk);
           while (expected_words.size() > 0 && expected_words[0] != MARK) begin
             void'(expected_words.pop_front());
@@ -453,6 +494,8 @@ module tb_tracker;
           if (expected_words.size() == 0) $fatal(1, "reset without a mark");
           void'(expected_words.pop_front());
           sector_rst <= 1'b0;
+          rst        <= 1'b0;
+          unit_resets += int'(command == "U");
         end
         default: $fatal(1, "bad command %s", command);
       endcase
@@ -463,19 +506,20 @@ module tb_tracker;
     for (int t = 0; t < 200000 && expected_words.size() > 0; t++) @(posedge clk);
     repeat (100) @(posedge clk);
 
-    $display("words %0d of %0d, lost to reset %0d, errors %0d, overruns %0d, R10 events %0d",
-             words, expected_count, dropped, errors, overrun_count, r10_events);
+    $display("words %0d of %0d, lost to reset %0d, errors %0d, overruns %0d, R10 events %0d, unit resets %0d",
+             words, expected_count, dropped, errors, overrun_count, r10_events, unit_resets);
     $display("%0d symbols, longest from pilot pass to last W write %0d cycles", pass_count, pass_max);
     $display("H reads during writes %0d, errors %0d", est_reads, est_read_errors);
     $display("headers %0d, W-clamped bit expected set in %0d and clear in %0d", headers, clamp_headers[1],
              clamp_headers[0]);
 `ifndef GATE_LEVEL
     w_finish();
-    $display("inversion passes with W checked %0d, %0d of them cut by a sector reset", w_passes, w_cuts);
+    $display("inversion passes with W checked %0d, %0d of them cut by a reset, %0d reset ends checked", w_passes,
+             w_cuts, reset_ends);
 `endif
     if (errors != 0 || est_read_errors != 0 || (bad_grant == 0 && est_reads == 0)
         || words + dropped != expected_count || expected_words.size() != 0
-        || overrun_count != 16'(overruns) || w_failures != 0)
+        || overrun_count != 16'(overruns) || w_failures != 0 || reset_output_errors != 0)
       $fatal(1, "FAIL");
     $display("PASS");
     $finish;

@@ -13,22 +13,23 @@ module tb_tracker_hazards;
   always @(posedge bench.clk)
     if (bench.dut.w_store.we) last_w_address <= bench.dut.w_store.waddr;
 
-  // Plants after a sector reset are made on the first reset that cuts an
-  // inversion pass once it has written W, and only after the reset has ended.
+  // Plants after a reset are made on the first sector or unit reset that
+  // cuts an inversion pass once it has written W, and only after the reset
+  // has ended.
   logic [10:0] held_count;
   int          cuts_before;
 
   task automatic after_cut();
     forever begin
       @(negedge bench.clk);
-      if (!bench.sector_rst) begin
+      if (!bench.sector_rst && !bench.rst) begin
         held_count  = bench.dut.datapath.tap_used[1];
         cuts_before = bench.w_cuts;
       end else if (bench.w_cuts > cuts_before && held_count != 0) begin
         break;
       end
     end
-    do @(negedge bench.clk); while (bench.sector_rst);
+    do @(negedge bench.clk); while (bench.sector_rst || bench.rst);
     $display("plant at %0t, X35 counter %0d at the reset", $time, held_count);
   endtask
 
@@ -125,6 +126,21 @@ module tb_tracker_hazards;
       "cut_counter": begin
         after_cut();
         bench.dut.datapath.tap_used[1] = held_count;
+      end
+      // rst left out of the unit's reset once power-up is over
+      "rst_dropped": begin
+        do @(negedge bench.clk); while (bench.rst);
+        $display("plant at %0t, rst left out of the unit reset", $time);
+        force bench.dut.unit_rst = bench.sector_rst;
+      end
+      // the grant raised while the unit reset is high
+      "reset_grant": begin
+        do @(negedge bench.clk); while (bench.rst);
+        do @(negedge bench.clk); while (!bench.rst);
+        $display("plant at %0t", $time);
+        force bench.dut.est_gnt = 1'b1;
+        repeat (2) @(negedge bench.clk);
+        release bench.dut.est_gnt;
       end
       default: $fatal(1, "unknown plant %s", plant);
     endcase
