@@ -42,9 +42,13 @@ top-level bench and documents only). `make release` for grade 8 passed at
 0911476. `make release GRADE=7` at 0911476 met timing on seeds 1 to 3 and
 passed every step but `test`, where a flow test took the release's own
 `GRADE=7` for its grade 8 plan; the test is fixed in faeeee1, and the grade 7
-release is repeated at 8ec4740, not finished at the time of this figure
-(`runs/release-0911476.md`). CI passed from a fresh clone at 8ec4740 in
-827 s. The per-bin noise-variance field is not built.
+release is repeated at 8ec4740. There every step has passed, `test`
+included, and seeds 1 and 2 meet every clock again (99.10 and 99.68 MHz);
+seeds 3 and 4 were still routing when this was written
+(`runs/release-0911476.md`). CI passed from fresh clones at 8ec4740 (827 s)
+and at 595b2a4 (752 s), which adds the unit-reset stimulus to the tracking
+unit bench and its gate-level run and leaves every synthesis and
+place-and-route key as it was. The per-bin noise-variance field is not built.
 
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz |
 |---|---|---|

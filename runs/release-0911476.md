@@ -59,7 +59,10 @@ settings, and a new test sets them and fails without the fix.
 ## Grade 7 (8ec4740)
 
 Started 18:55 UTC from a fresh clone into an empty build folder, eight
-jobs. When this record was written, `test` (with the grade 7 list and its
-worst-wait cases), `coverage`, `crossings`, `full-length`, `gate` and
-`gate-top` had passed, and the four-state run, the chain proof and place
-and route of the four seeds were running.
+jobs. When this record was written, every step had passed: `test` (with
+the grade 7 list and its worst-wait cases), `coverage`, `crossings`,
+`full-length`, `gate`, `gate-top`, `xcheck`, `chain-equiv` and
+`crossing-delays` (seed 1). Seeds 1 and 2
+had routed with the figures of 0911476 (`proc_clk` 99.10 and 99.68 MHz
+against 98.56, every other clock met, hold 0, packed), and seeds 3 and 4
+were still routing, so the summary was still to come.
