@@ -36,23 +36,21 @@ Since then the RTL has changed for the grade 7 image:
   netlist missed the first choice of 100.8 MHz on the committed seed
   (`doc/spec/budgets.rst`, "Change to 98.56 MHz").
 
-Both grades meet timing at 0911476 and at 8ec4740, whose synthesis and
+Both grades close at 8ec4740. Both meet timing at 0911476 and at 8ec4740, whose synthesis and
 place-and-route keys are the same (the commits between change tests, the
 top-level bench and documents only). `make release` for grade 8 passed at
 0911476. `make release GRADE=7` at 0911476 met timing on seeds 1 to 3 and
 passed every step but `test`, where a flow test took the release's own
 `GRADE=7` for its grade 8 plan; the test is fixed in faeeee1, and the grade 7
-release is repeated at 8ec4740. There every step has passed, `test`
-included, and seeds 1 and 2 meet every clock again (99.10 and 99.68 MHz);
-seeds 3 and 4 were still routing when this was written
-(`runs/release-0911476.md`). CI passed from fresh clones at 8ec4740 (827 s)
+release repeated at 8ec4740 passed (`RELEASE: PASS`, seeds 1 to 3 meet
+every clock, seed 4 misses, `runs/release-0911476.md`). CI passed from fresh clones at 8ec4740 (827 s)
 and at 595b2a4 (752 s), which adds the unit-reset stimulus to the tracking
 unit bench and its gate-level run and leaves every synthesis and
 place-and-route key as it was. The per-bin noise-variance field is not built.
 
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz |
 |---|---|---|
-| Every clock met, hold too | all four seeds, `proc_clk` 117.72, 113.07, 118.02, 115.96 MHz (release, 0911476) | seeds 1 to 3 (release, 0911476), `proc_clk` 99.10, 99.68, 101.03 MHz (margins 0.5%, 1.1%, 2.5%); seed 4 misses at 91.85 MHz (KI-G7-FMAX) |
+| Every clock met, hold too | all four seeds, `proc_clk` 117.72, 113.07, 118.02, 115.96 MHz (release, 0911476) | seeds 1 to 3 (releases at 0911476 and 8ec4740), `proc_clk` 99.10, 99.68, 101.03 MHz (margins 0.5%, 1.1%, 2.5%); seed 4 misses at 91.85 MHz (KI-G7-FMAX) |
 | RTL bit-exact with the model, short frames | CI at 8ec4740: 23 top-level cases, 21 pass, the known miss KI-LANE-SLIP, and a negative run that fails on its one check as it must | grade 7 list (short cases at +5 and -5 ppm, worst-wait cases): pass; the grade 8 fault list at grade 7: 16 cases, the same outcomes (`runs/grade7-bench.md`) |
 | Estimate in use after T2 (228.6 us) | 190.1 us worst (worst-wait cases) | 216.7 us worst (worst-wait cases); by count and bound 227.3 us at a 128-sample timing peak lag (KI-R1-GRADE7) |
 | Symbol latency (457 us) | 146.1 us (full length) | 177.4 us (full length) |

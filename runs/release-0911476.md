@@ -58,11 +58,30 @@ settings, and a new test sets them and fails without the fix.
 
 ## Grade 7 (8ec4740)
 
-Started 18:55 UTC from a fresh clone into an empty build folder, eight
-jobs. When this record was written, every step had passed: `test` (with
-the grade 7 list and its worst-wait cases), `coverage`, `crossings`,
-`full-length`, `gate`, `gate-top`, `xcheck`, `chain-equiv` and
-`crossing-delays` (seed 1). Seeds 1 and 2
-had routed with the figures of 0911476 (`proc_clk` 99.10 and 99.68 MHz
-against 98.56, every other clock met, hold 0, packed), and seeds 3 and 4
-were still routing, so the summary was still to come.
+Started 18:55 UTC from a fresh clone into an empty build folder, eight jobs,
+ended 22:22 UTC (3 h 27 min) with `RELEASE: PASS`.
+
+| Step | Result |
+|---|---|
+| `test` | lint, flow, model and unit tests pass; grade 7 top-level list of 11 cases (short cases and both worst-wait cases at +5 and -5 ppm) pass, and the negative front end run fails on its one check as it must |
+| `coverage` | 93.8% |
+| `gate`, `gate-top`, `xcheck` | pass; four-state run 165 signals, 0 unknown to 150 us |
+| `chain-equiv` | 569,233 cells proven, 0 unproven |
+| `crossings`, `crossing-delays` | 172 groups, 0 unaccounted; seed 1: 0 failed |
+| `full-length` | 1.657 Gb/s, 0 cells dropped, latency 177.4 us, estimate in use 212.7 us |
+
+| Seed | Run time (s) | `proc_clk` MHz (98.56) | `link_gear_clk` MHz (134.41) | Hold | Bitstream |
+|---|---|---|---|---|---|
+| 1 | 7,898 | **99.10**, margin 0.5% | 177.71 | 0 | packed |
+| 2 | 7,458 | **99.68**, margin 1.1% | 152.86 | 0 | packed |
+| 3 | 8,138 | **101.03**, margin 2.5% | 156.79 | 0 | packed |
+| 4 | 11,848 | 91.85, **FAIL** (-6.8%) | 150.04 | 0 | packed |
+
+```
+seed verdicts: 1 PASS, 2 PASS, 3 PASS, 4 FAIL
+RELEASE TIMING: PASS
+RELEASE: PASS
+```
+
+Every figure equals that of the 0911476 run, as the keys are the same.
+Seed 4's miss is KI-G7-FMAX, and seed 1's 55 ps of margin is KI-G7-MARGIN.
