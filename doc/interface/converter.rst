@@ -42,11 +42,25 @@ Word alignment by training
 The frame clock drives only the word clock network, and the word boundary is
 found by training. While ``train_req`` of a capture unit is high, the converter
 is set to its user test pattern 0xE38 on both channels, so every lane repeats
-the word 111000. The unit moves its boundary one bit at a time until 16
-consecutive words of all four lanes show the pattern, then raises
-``aligned`` and drops ``train_req``. The converter is then returned to normal
-output. Pairs delivered between ``aligned`` rising and that return carry the
-pattern value (-456 on both channels).
+the word 111000. Each lane trains its own bit offset (0 to 5). A lane whose
+word misses the pattern moves its offset by one bit and starts its count
+again, and the unit raises ``aligned`` and drops ``train_req`` once 16
+consecutive words of every lane show the pattern. The converter is then
+returned to normal output. Pairs delivered between ``aligned`` rising and that
+return carry the pattern value (-456 on both channels).
+
+The pattern repeats every word, so an offset alone cannot tell which sample a
+lane's word belongs to. A lane's word is therefore taken from the sample of
+lane 0: its skew against lane 0, (offset of the lane - offset of lane 0)
+mod 6, is read as -3 to +2 bits. A lane that lags lane 0 by up to three bits,
+or leads it by up to two, is assembled into the right sample.
+
+Nothing checks the lanes between trainings, because normal output carries no
+redundancy. A lane that leaves alignment in normal output is found at the next
+training, which a converter reset, a slip of the word clock or a lost clock
+starts. That training reports it in ``CAPTURE_STATUS`` (the offset of every
+lane, and bit 28 set when the lanes train at different offsets), and the
+sector resumes with the lane in its new place.
 
 Capture unit ports
 ^^^^^^^^^^^^^^^^^^

@@ -64,7 +64,11 @@ Status byte
      - zero
      - always zero from a running port
 
-The status command clears ``REFUSED`` and ``UNMAPPED``. While the ctrl domain
+The status command clears ``REFUSED`` and ``UNMAPPED``. A read fetches the
+word of the next address while the current one is shifted out. A read word
+counts as an access, for ``UNMAPPED`` and for any other effect, only once the
+port drives the first nibble of its status byte, so a word fetched ahead and
+never shifted out, because ``qspi_cs_n`` rose first, leaves no trace. While the ctrl domain
 is in reset the port does not drive the data lines, and the pull-ups make
 every status read as 0xFF. A host treats any status with bits 7:3 set as
 "port not answering" and retries.
@@ -99,7 +103,7 @@ value through a ctrl reset.
      - ``INT_STATUS``
      - R, write 1 to clear
      - 2:0 converter clock lost, 5:3 converter clock restored,
-       6 configuration bus transfer done
+       6 configuration bus transfer done (section "Converter clock events")
      - ctrl
    * - 0x03
      - ``INT_ENABLE``
@@ -176,10 +180,12 @@ value through a ctrl reset.
      - R
      - 31 capture aligned, 30 training (from the first entry write until the
        last exit write is done), 29 trained (normal output with the capture
-       aligned), 15:8 trainings started after the first completed one since
+       aligned), 28 the lanes trained at different offsets, 27:16 trained
+       offset of each lane (lane l in bits 3l + 18 to 3l + 16, 0 to 5),
+       15:8 trainings started after the first completed one since
        power-on, wrapping, 7:0 word slips seen since the converter's last
-       reset
-     - 31 and 7:0 converter k, 30:8 power-on
+       reset. Bits 28:16 read zero while bit 31 is clear.
+     - 31:16 and 7:0 converter k, 30:29 and 15:8 power-on
    * - base + 5
      - ``CELLS_SENT``
      - R
@@ -209,14 +215,36 @@ It takes differences of a wrapping counter modulo 2 to the power of the field
 width, and a saturating counter stays at 0xFFFF until its domain is reset.
 A status copy is at most about 0.5 µs old.
 
+Converter clock events
+^^^^^^^^^^^^^^^^^^^^^^
+
+``CLOCK_STATUS`` bit 2 + k (clock good) is a register, set in the ctrl cycle
+in which converter k's restart ends and cleared in the cycle in which its
+clock is found gone. ``INT_STATUS`` bit k (clock lost) is set whenever
+converter k's clock is found gone after it had been seen present, in every
+state of its restart:
+
+- running, which includes every state of the capture training,
+- waiting for the clock to stay present for 100 us,
+- stepping the edge clock restart, where a word clock that stops is a loss,
+- checking the bit clock at the end of the restart, where a check that sees
+  no bit clock within 256 ctrl cycles is a loss.
+
+A clock that has not been seen present since power-on or since its last loss
+raises nothing more. ``INT_STATUS`` bit 3 + k (clock restored) is set when a
+restart ends, in the same cycle as bit 2 + k rises. A host therefore sees one
+or more losses between two restores, and a converter is running when the last
+of its events was a restore.
+
 Busy rules
 ^^^^^^^^^^
 
 - ``SECTOR_CONTROL`` and ``LINK_CONTROL`` always read from their ctrl-side
   copy, which is the live setting, and a read of them is never busy. A write
-  is refused (``BUSY``) while proc is in reset, as seen by the register's
-  transfer (below), or while the previous transfer of that register is in
-  flight.
+  is refused (``BUSY``) from the first ctrl cycle in which ``CLOCK_STATUS``
+  bit 11 (proc in reset) reads 1 until the register's transfer has seen proc
+  leave reset and sent the held word again (below), and while the previous
+  transfer of that register is in flight.
 - A register copied from another domain is busy while the domain that
   clears it is in reset. It stays busy after that reset until a word taken
   from the running source has landed in ctrl, so a read never returns a value
@@ -284,12 +312,12 @@ and address nibbles first, and a transaction whose select was already low
      - First cycle after, and later
    * - proc
      - ``SECTOR_CONTROL``, ``LINK_CONTROL`` (write)
-     - Accepted in the first two ctrl cycles after bit 11 rises, because the
-       transfer sees ``proc_rst`` through its own two-stage synchronizer. Proc
-       takes such a word after its reset. Refused from then on.
-     - Refused in the first cycle. Accepted once ``proc_rst`` has been seen
-       low through that synchronizer and the held word has been sent to proc
-       again.
+     - Refused from the first ctrl cycle in which bit 11 reads 1. A write that
+       lands in the cycle before is accepted, and proc takes it, either before
+       its reset or with the held word that is sent again after it.
+     - Refused in the first cycle. Accepted once the transfer has seen
+       ``proc_rst`` low through its two-stage synchronizer and the held word
+       has been sent to proc again.
    * - proc
      - ``LINK_STATUS``, ``CELLS_SENT``, ``TRANSFORM_DROPS``,
        ``TRANSFORM_OVERFLOWS``
@@ -317,11 +345,13 @@ and address nibbles first, and a transaction whose select was already low
    * - converter k
      - ``CAPTURE_STATUS``
      - Busy while bit 8 + k is set.
-     - Answered in the first cycle, with bits 31 and 7:0 zero because gear k
-       is still in reset. The capture sequencer has gone back to its first
-       step, so bits 30:29 are zero, and from the next cycle it trains the
-       converter again (bit 30 set) and bits 15:8 count one more if the
-       converter had finished a training before.
+     - Answered in the first cycle, with bits 31:16 and 7:0 zero because gear
+       k is still in reset. The capture sequencer has gone back to its first
+       step, whatever the length of the reset and even if a transfer of the
+       sequencer to converter k was on the bus, so bits 30:29 are zero. From
+       the next cycle (or once that transfer has finished) it trains the
+       converter again from the first entry write (bit 30 set), and bits 15:8
+       count one more if the converter had finished a training before.
    * - ctrl
      - every register
      - The port does not drive the data lines.
