@@ -293,8 +293,9 @@ from the new H. Where requests meet on the store, the outcome is as follows.
 Tracking unit to link
 ^^^^^^^^^^^^^^^^^^^^^
 
-Each tracking unit sends each data symbol as a header word and 1,344 bin words
-in ascending used index, skipping pilots. This stream has a ready, and the
+Each tracking unit sends each data symbol as a header word followed by 336
+quads. Quad q is a noise word and the bin words of data bins 4q to 4q + 3, in
+ascending used index, skipping pilots. This stream has a ready, and the
 tracking unit holds a word until it is taken.
 
 .. list-table::
@@ -317,7 +318,21 @@ tracking unit holds a word until it is taken.
      - ``sym_header_t``: sector, modulation, symbol index, frame and status
    * - ``eq_data``
      - 48
-     - layer 0 I and Q, layer 1 I and Q, s12 each, layer 0 I in the top bits
+     - bin word: layer 0 I and Q, layer 1 I and Q, s12 each, layer 0 I in the
+       top bits. Noise word: the noise field of the quad's four bins, bin 4q
+       layer 0 in bits 47:42, then layer 1, then the next bins, bin 4q + 3
+       layer 1 in bits 5:0
+
+The noise field of a bin and layer is a 6-bit code v. For v from 0 to 62 it
+gives the variance of the error of the equalized value, I and Q together, as
+2^((v - 54) / 3) times the power of a unit-power point (1024^2 LSB^2), in
+steps of 1.003 dB. Code 0 stands for -54.2 dB and anything below, code 62
+for +8.0 dB and anything above. Code 63 means no estimate, which is sent in
+the first data symbol after a reset of the unit and in a bin whose equalizer
+is zeroed (W clamped). The estimate is formed from the errors of earlier
+data symbols only, so it does not contain the noise of the symbol it is sent
+with. The specification gives the estimator bit for bit (Tracking,
+inversion and equalizer, Noise variance).
 
 .. include:: interface/link.rst
 

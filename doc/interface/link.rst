@@ -2,7 +2,8 @@ Output link
 -----------
 
 The framer (``link``) takes the equalized-symbol streams of the three
-sectors, cuts each symbol into 28 cells of 48 bins and sends the cells of all
+sectors, cuts each symbol into 28 cells of 48 bins, each with the noise field
+of its bins, and sends the cells of all
 sectors on five LVDS lanes at 537.6 Mb/s. A cell carries its symbol header and
 a CRC, so the decoder rebuilds each sector's symbol stream from the cells
 alone. Alignment groups after every link reset, and every 1,024 groups, let
@@ -84,13 +85,14 @@ transfer only on every third proc cycle (sector k when a free-running count
 modulo 3 equals k). ``eq_ready[k]`` is high on those cycles when the sector is
 out of reset, its cell FIFO has room for another word and fewer than two
 complete cells wait in it. Back-pressure is per word. A header word
-(``eq_first``) opens a symbol, and every 48 bin words after it close a cell.
+(``eq_first``) opens a symbol, and every 60 words after it (12 quads of a
+noise word and four bin words) close a cell.
 
 - A bin word with no open symbol is dropped, and ``cnt_drop_format`` counts
   each such word.
-- A header word inside an open cell, or ``eq_last`` that is not the 48th word
+- A header word inside an open cell, or ``eq_last`` that is not the 60th word
   of a cell, drops the open cell and counts it in ``cnt_drop_format``.
-- A cell is sent only once all its 48 words are stored, so a stream that
+- A cell is sent only once all its 60 words are stored, so a stream that
   stops inside a cell holds that cell back without blocking the other sectors.
 
 Arbitration
@@ -108,7 +110,7 @@ first.
 - A sector's own cells leave in the order they were completed.
 - A complete cell waits for at most one cell of each other sector, besides
   the cell already being sent.
-- A cell goes out whole, in 10 consecutive groups, unless a reset cuts it or
+- A cell goes out whole, in 13 consecutive groups, unless a reset cuts it or
   the link FIFO empties inside it (``cnt_cut``).
 
 The order between sectors is fixed by the RTL, but it follows the proc cycle
@@ -180,11 +182,11 @@ Every group is one of three kinds.
    * - Idle
      - five idle words F0F0F0F0F0F0
    * - Cell
-     - one of the 10 groups of a cell
+     - one of the 13 groups of a cell
 
 As words, an alignment group is BBBBB3333388, 888FFFFF0000, 0EEEEE55555A,
 AAAACCCCC666 and 66DDDDD01234. A cell always starts on a group boundary and
-takes exactly 10 groups. After a link gear reset the framer sends 8
+takes exactly 13 groups. After a link gear reset the framer sends 8
 alignment groups before anything else. From then on it sends a burst of 2
 alignment groups whenever 1,024 groups or more have passed since the start of
 the previous burst, at the next group boundary outside a cell. A burst never
@@ -199,9 +201,12 @@ which is what a link gear reset produces.
 Cells
 ^^^^^
 
-A cell is 50 words: a header word, 48 bin words in ascending used index, and
-a CRC word. The symbol's 1,344 bin words fill cells 0 to 27 in order, so cell
-c carries the bin words 48c to 48c + 47 of the symbol.
+A cell is 65 words: a header word, 12 quads, a CRC word and three idle words
+(F0F0F0F0F0F0) that fill its last group. Quad j is a noise word followed by
+four bin words, so the 48 bin words are in ascending used index with a noise
+word ahead of every four. The symbol's 336 quads fill cells 0 to 27 in order,
+so cell c carries the bin words 48c to 48c + 47 of the symbol and their noise
+fields.
 
 .. list-table::
    :header-rows: 1
@@ -224,29 +229,38 @@ c carries the bin words 48c to 48c + 47 of the symbol.
      - last cell of the symbol (cell 27)
    * -
      - 1:0
-     - format, 0
+     - format, 1
+   * - Noise (12 words, word 5j + 1)
+     - 47:0
+     - noise codes of the next four bins, 6 bits each: first bin layer 0 in
+       47:42, first bin layer 1 in 41:36, and so on to the fourth bin layer 1
+       in 5:0 (Tracking unit to link)
    * - Bin (48 words)
      - 47:0
      - ``eq_data`` as it entered: layer 0 I, layer 0 Q, layer 1 I, layer 1 Q,
        s12 each, layer 0 I in bits 47:36
-   * - CRC
+   * - CRC (word 61)
      - 47:32
      - zero
    * -
      - 31:0
-     - CRC-32 over the header word and the 48 bin words
+     - CRC-32 over the header word and the 60 words of the quads
+   * - Idle (words 62 to 64)
+     - 47:0
+     - F0F0F0F0F0F0
 
 The CRC is CRC-32/MPEG-2: polynomial 04C11DB7, initial value FFFFFFFF,
-input and output not reflected, no final XOR. It runs over the 49 words in
+input and output not reflected, no final XOR. It runs over the 61 words in
 the order sent, each word most significant bit first, which is the same as
-over their 294 bytes with the most significant byte of each word first. Its
+over their 366 bytes with the most significant byte of each word first. Its
 check value over the ASCII bytes "123456789" is 0376E6E7.
 
-A decoder takes a group whose word 0 has start code D3 and format 0 as the
-start of a cell, reads 10 groups and accepts the cell if bits 47:32 of the
-last word are zero and the CRC matches. It drops a cell that fails and goes
+A decoder takes a group whose word 0 has start code D3 and format 1 as the
+start of a cell, reads 13 groups and accepts the cell if bits 47:32 of the
+CRC word are zero and the CRC matches. It drops a cell that fails and goes
 on with the next group after its header, because a cut cell is followed by
-idle groups.
+idle groups. Format 0 was the cell of 48 bin words without noise words
+(10 groups), which this image no longer sends.
 
 Rebuilding the symbols
 ^^^^^^^^^^^^^^^^^^^^^^

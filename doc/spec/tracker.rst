@@ -498,6 +498,62 @@ The estimator must not raise ``est_req`` before it has classified the last data
 symbol of the previous frame. An assertion (not synthesized) fails if
 ``est_we`` is seen while a data symbol's passes are running.
 
+Noise variance
+^^^^^^^^^^^^^^
+
+The unit estimates the variance of the equalizer's error in every data bin
+and layer from its own decisions, and sends it with the bins as a 6-bit
+field. The decoder weights its soft decisions with it. Zero forcing makes
+this variance very uneven across bins, because an ill-conditioned bin
+amplifies the noise of both antennas.
+
+- Error. For each layer, e = sat16(16 s - d) in I and Q, with s the s12
+  equalized value as sent and d its decision value (s16). The error is in
+  units of 1/16 LSB of s, and each part saturates to s16 (two unit-power
+  amplitudes).
+- Power. p = e_I^2 + e_Q^2, below 2^31.
+- Logarithm. For p >= 1 with leading one at bit n, x is the five bits below
+  it (zero-filled when n < 5) and l = 256 n + T[x], with
+  T[x] = round(256 log2(1 + (x + 0.5) / 32)). For p = 0, l = 0. So l is
+  256 log2 p within 0.023 octaves, in 13 bits.
+- Average. Each data bin and layer holds a 13-bit state V, the running mean
+  of l. At the c-th data symbol since the unit's last reset,
+  V becomes V + floor((l - V + h) / 2^k), with k = 0, 1, 2, 2, 3, 3, 3, 3 for
+  c = 1 to 8 and k = 4 from c = 9 on, and h = 2^(k - 1) (0 for k = 0). The
+  first symbol sets V = l, the next seven approximate a plain mean, and from
+  then on V is an exponential mean with a time constant of 16 symbols.
+- Field. A bin's field in the symbol of count c is formed from V before that
+  symbol's update, so it never contains the error of the symbol it is sent
+  with. It is code = clamp(floor((3 V - 6,912) / 256), 0, 62). Code 63 means
+  no estimate: it is sent in every bin of the first data symbol after a reset
+  (c = 1) and in every bin whose W in use is zero (a clamped or singular bin,
+  Update and inverse).
+
+The mean of log p is log2 of the variance less gamma / ln 2 = 0.833 octaves
+(gamma the Euler constant) when e is complex Gaussian, and the constant
+6,912 puts that correction back. Code v therefore stands for a variance of
+2^((v - 54) / 3) relative to a unit-power point (1024^2 LSB^2 of s), in steps
+of 1.003 dB from -54.2 dB (code 0, and anything below) to +8.0 dB (code 62,
+and anything above). The average in the log domain costs about a third more
+spread than a linear mean of the same time constant, and needs no divider or
+wide store. With k = 4 the spread of one estimate is about 1.0 dB for
+Gaussian errors.
+
+- Pilots carry no field, and their errors are not averaged. The store is
+  addressed by used index, so the pilot words are unused.
+- A bin whose W in use is zero keeps its state, except at c = 1, where it is
+  set to 8,191 (above code 62), so that a bin that comes out of the clamp
+  starts from a high estimate and falls with the time constant.
+- A new training estimate does not restart the average. The variance after
+  the equalizer follows the channel, which moves little between two frames,
+  so a restart would only leave the first symbols of each frame with a poor
+  estimate. ``runs/noise-variance.md`` shows the step at the frame boundary.
+- Decision errors make the error smaller than the noise, because the slicer
+  takes the nearest point, so the field reads low when the decisions err
+  (256-QAM at 20 dB in ``runs/noise-variance.md``).
+- ``rst`` and ``sector_rst`` set c to 0. The store keeps its contents, which
+  the first data symbol overwrites.
+
 Output and header
 ^^^^^^^^^^^^^^^^^
 
