@@ -15,10 +15,10 @@ and 46 data symbols lasts 5.486 ms.
 
 The payload is 3 sectors x 2 layers x 1,344 bins x 24 bits = 193,536 bits per
 symbol period, or 1,693 Mb/s. The link carries 5 x 537.6 = 2,688 Mb/s, which is
-307,200 bits per symbol period, so the payload takes 63%. The later
-noise-variance field adds 8 bits per bin per layer (64,512 bits per symbol
-period) and brings the payload to 84%. The link section derives the cell
-overhead within the remaining 16%.
+307,200 bits per symbol period, so the payload takes 63%. The noise-variance
+field adds 6 bits per bin per layer (48,384 bits per symbol period) and brings
+the payload to 78.8%. The link section derives the cell overhead within the
+remaining 21.2%.
 
 Schedules
 ^^^^^^^^^
@@ -194,9 +194,10 @@ Link capacity
 ^^^^^^^^^^^^^
 
 A cell carries 48 bins in 50 words with its header and CRC, and takes 10
-groups of 240 bits. With the three sectors in step the link is 65.8% busy,
-and 92.1% with the later noise-variance field. The link section derives the
-cell format and the alignment overhead.
+groups of 240 bits. With the three sectors in step the link is 65.8% busy.
+With the noise-variance field a cell carries 12 noise words more and takes
+13 groups, and the link is 85.5% busy. The link section derives the cell
+format and the alignment overhead.
 
 Grade 7 processing clock
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -648,8 +649,8 @@ Later data symbols wait less. The bound holds at every candidate without a
 change, and any change that meets the estimate deadline shortens the worst
 case further (196.8 us at 100.8 MHz with two bins per slot). The
 top-level bench measured 174.6 us at 112 MHz against the 201.2 us of this
-count. With the later noise-variance field the link term grows from 75.2 to
-105.2 us, which adds 30 us.
+count. With the noise-variance field the link term grows from 75.2 to
+97.7 us and the framer's term from 6.9 to 8.8 us, which adds 24.4 us.
 
 Neither bound above includes the front end ahead of the timing unit
 (capture, decimator and sample FIFO). Its latency is fixed in time, and
@@ -832,9 +833,9 @@ and its phase matters nowhere. The next lower clocks leave too little:
      - 224.7 + 2.5 = 227.3 us against 228.6 us
    * - First data symbol, with the front end
      - 202.0 + 2.5 = 204.5 us against 457.1 us
-   * - Tracking unit paced by the link with the later noise-variance field,
-       928 + 105.2 us
-     - 11,297 cycles, 100.3% of P (review row G1)
+   * - Tracking unit paced by the link with the noise-variance field,
+       928 + 97.7 us
+     - 10,560 cycles, 93.8% of P (Noise-variance field below)
 
 The estimate deadline holds by 1.3 us with the front end bound as tabled
 and by 3.1 us without the hold row, both at c = 128. The count is itself pessimistic. Its
@@ -848,6 +849,56 @@ of 8,250 cycles and have W ready at most 21,837 cycles after the take of
 T2's window end. At the pins they measure 216.7 us against 228.6 us, with
 the front end at most 676 ns and c about 20 on Pedestrian B
 (``runs/grade7-bench.md``).
+
+Noise-variance field
+""""""""""""""""""""
+
+The field (Tracking, inversion and equalizer, Noise variance) adds 12 noise
+words to every cell, so a cell takes 13 groups and the link is busy for
+97.7 us per symbol period with the three sectors in step (Output link
+framer, Link budget). The tracking unit's own work does not change: the
+noise words ride in the output stream, at five words per four data bins,
+and the main pass still issues one bin per slot. The link's front end takes
+a sector's words on every third cycle, 0.33 words per cycle against the 0.27
+that a main pass emits.
+
+The link paces the tracking unit as before. The count of the paced unit
+takes the whole pilot pass and fit as link idle time, which is pessimistic,
+because the cell FIFOs hold two complete cells of each sector when a paced
+main pass ends, and the link sends those six cells (6.96 us) during the
+next pilot pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles per symbol period, three sectors in step
+     - 98.56 MHz
+     - 112 MHz
+   * - Period P
+     - 11,264
+     - 12,800
+   * - Tracking unit paced by the link, 928 + 75.2 us, without the field
+     - 8,340 (74.0%)
+     - 9,350 (73.0%)
+   * - Tracking unit paced by the link, 928 + 97.7 us, with the field
+     - 10,560 (93.8%)
+     - 11,873 (92.8%)
+   * - The same, less the six waiting cells
+     - 9,874 (87.7%)
+     - 11,093 (86.7%)
+   * - First data symbol latency, (T_W + 932) / f - 114.29 + 97.7 + 8.8 us
+     - 226.4 us
+     - 198.3 us
+
+With the field the paced unit stays inside its period at both clocks, by
+704 cycles at 98.56 MHz on the pessimistic count. It exceeds the 80% of
+review row R4, which is kept for the units' own work (timing unit,
+transform engine and the tracking unit alone, all unchanged), because those
+schedules decide whether the sample FIFO and the symbol store overflow. The
+paced time follows the link's occupancy of 85.5%, and no field of 6 bits or
+more brings a link-paced unit under 80%. The full-length run measures the
+paced unit, the link occupancy and the latency with the field
+(``make full-length``).
 
 Grade selection
 """""""""""""""

@@ -107,33 +107,41 @@ brings 84 cells.
    :header-rows: 1
 
    * - Bits per symbol period
-     - Now
-     - With noise variance
-   * - Payload (bins)
+     - Without the field
+     - With the noise-variance field
+   * - Payload, bins
      - 193,536 (63.0%)
-     - 258,048 (84.0%)
+     - 193,536 (63.0%)
+   * - Payload, noise words, 6 bits per bin and layer
+     - 0
+     - 48,384 (15.8%)
    * - Header and CRC words, 84 cells x 96 bits
      - 8,064 (2.6%)
      - 8,064 (2.6%)
-   * - Padding to whole groups
+   * - Idle words filling the last group of a cell
      - 0
-     - 16,128 (5.3%)
+     - 12,096 (3.9%)
    * - Alignment, 2 groups per 1,024
      - 600 (0.2%)
      - 600 (0.2%)
    * - Idle
      - 105,000 (34.2%)
-     - 24,360 (7.9%)
+     - 44,520 (14.5%)
    * - Link busy with cells and alignment
      - 65.8%, 75.2 us
-     - 92.1%, 105.2 us
+     - 85.5%, 97.7 us
 
-With the noise-variance field a cell carries 16 more words (48 bins x 2
-layers x 8 bits), so it has 66 words and is padded to 14 groups. Headers, CRC,
-padding and alignment then take 8.1% and fit in the 16% left beside the 84%
-payload, with 7.9% idle. A 96-bin cell (130 words, exactly 26 groups) would
-remove the padding and bring the busy share to 85.5%, at the cost of cell
-FIFOs twice as deep. That choice belongs to the noise-variance work.
+With the noise-variance field a cell carries 12 noise words (48 bins x 2
+layers x 6 bits) ahead of its bin words, four bins to a noise word, so it
+has 62 words and three idle words complete its 13th group. Headers, CRC,
+the idle words and alignment take 6.7% beside the 78.8% payload, with 14.5%
+of the link idle. The field's width follows from what the decoder needs
+(Tracking, inversion and equalizer, Noise variance). Its quantization step
+of 1.0 dB adds 0.29 dB rms to an estimate whose own spread is about 1 dB, and
+64 codes span the -54 to +8 dB that the bins occupy. Eight bits would have
+made a cell of 66 words in 14 groups and the link 92.1% busy, which puts
+the link-paced tracking unit 33 cycles over its period at 98.56 MHz by the
+count of review rows G1 and G17, for steps finer than the estimate can use.
 
 Sizes and latency
 ^^^^^^^^^^^^^^^^^
@@ -145,11 +153,12 @@ pass from its own 6,288 cycles (56.1 us at 112 MHz, 70.2 us at 89.6 MHz) to
 the link's 75.2 us, which is 8,422 cycles at 112 MHz and 6,738 at 89.6 MHz.
 The link paces the equalizers at any clock above 83.6 MHz, and Sizes and
 margins counts the paced time in the tracking unit's schedule and in the
-latency. With the noise-variance field the link takes 105.2 us per period,
-30 us more. The worst latency there then grows from 201.2 us to 231.2 us at
-112 MHz, still far inside 457 us.
+latency. With the noise-variance field the link takes 97.7 us per period,
+22.5 us more. The worst latency there then grows by about 24 us (Sizes and
+margins), still far inside 457 us.
 
-A cell FIFO holds two complete cells (96 words) and part of a third, so the
+A cell FIFO holds two complete cells (96 words, 120 with the noise words)
+and part of a third, so the
 arbiter always has a whole cell of a busy sector while its equalizer fills
 the next. Because a cell is sent only when complete, the link FIFO never
 starves inside a cell in normal operation. More depth would not carry more
@@ -169,15 +178,20 @@ first.
    :header-rows: 1
 
    * - Term
-     - Time
-   * - 7 cells of 10 groups (0.893 us each)
+     - Without the field
+     - With the field
+   * - 7 cells of 10 or 13 groups (0.893 or 1.161 us each)
      - 6.25 us
+     - 8.13 us
    * - Link FIFO, queue and group stage, 25 words
+     - 0.45 us
      - 0.45 us
    * - One alignment burst of 2 groups
      - 0.18 us
+     - 0.18 us
    * - Total, against 10 us budgeted
      - 6.9 us
+     - 8.8 us
 
 The bench measured at most 5.6 us from a cell's completion to its last bit.
 
