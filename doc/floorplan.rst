@@ -201,6 +201,45 @@ plan.
 
 The PLL sites are given in the pin and bank plan.
 
+Routes between units
+--------------------
+
+The worst ``proc_clk`` paths of every release run are single routes between
+units, 7 to 8.5 ns with 5.5 to 7.7 ns of routing, across the memory columns
+(KI-PROC-FMAX, KI-G7-FMAX). Every such interface gets a register stage at
+its receiving unit, so that no path between units is one long route with
+logic on either end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Stage
+     - Cost
+   * - H store read port, tracking unit to estimator (``est_rdata``)
+     - a register of the 108-bit word at the estimator, whose read takes one
+       cycle more
+     - 108 FF per sector
+   * - engine bins into the tracking units and estimators (``bin_*``)
+     - a register of the bin bus at each receiving unit, the stream decode
+       included
+     - about 55 FF per unit and antenna
+   * - used-index logic of the estimator's capture and the tracking unit's
+       input stage
+     - kept in each unit (``keep`` on a register of its own), so that
+       synthesis no longer shares one copy between them
+     - a few LUTs per unit
+   * - cells into the link (``eq_*``)
+     - a register of the stream at the link, with ``eq_ready`` taken one word
+       early so that the registered ready never lets a word overrun the cell
+       FIFO
+     - about 85 FF per sector
+
+Each stage adds one ``proc_clk`` cycle to its path. The estimate deadline
+at 98.56 MHz has 380 cycles by count (Sizes and margins), so the two stages
+on the estimate path (bins and H store read) take 2 of them, and the latency
+bounds are far from their limits.
+
 Why
 ---
 

@@ -83,6 +83,18 @@ processing PLL's row (Sizes and margins, Grade 7 processing clock). The constrai
 every clock in the table, on the pad for the three converter clocks and the
 reference, on the net otherwise.
 
+nextpnr has no term for clock jitter, so the ``proc_clk`` constraint takes
+the processing PLL's period jitter off the period. We assume 200 ps peak to
+peak for both grades (*assumed*, no figure for the EHXPLLL at these
+settings is available to us), and take all of it as a shorter period, which
+is conservative for a setup check between two edges of one clock. The
+constraint is then 1 / (1 / f - 200 ps): 114.57 MHz for 112 MHz and
+100.54 MHz for 98.56 MHz. The grade 7 setting runs its phase detector at
+8.96 MHz with a feedback ratio of 66, so its jitter is the larger of the
+two, and the one figure covers both. The converter and link clocks keep
+their nominal constraints, because their paths are short and their
+interfaces have budgets of their own.
+
 Edge clocks and dividers
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
