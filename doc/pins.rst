@@ -31,6 +31,9 @@ configuration bus, the reference and the board reset use the top banks at
      - 3.3 V
      - converter configuration bus
 
+The bank supplies are also kept in ``constraints/banks.csv``, which the
+generator reads, and the pin test fails if the two differ.
+
 Rules
 -----
 
@@ -39,7 +42,7 @@ checks it against the Trellis database of the device and writes
 ``constraints/darter.lpf``, with the ``proc_clk`` line of each speed grade in
 ``constraints/grade7.lpf`` and ``constraints/grade8.lpf``.
 ``tests/model/test_pins.py`` checks the generated files of each grade against
-the top-level ports and the same database. The rules are:
+the top-level ports, the bank table and the same database. The rules are:
 
 - Every top-level port has a site and an I/O standard: LVDS for converter
   and link ports, LVCMOS33 for the rest.
@@ -51,11 +54,161 @@ the top-level ports and the same database. The rules are:
   that the DCO reaches the bank edge clock and the FCO the primary clock
   network directly.
 - The reference on a PLL input.
+- Every LVCMOS33 pin states ``PULLMODE``, and every LVCMOS33 output and inout
+  also ``DRIVE`` and ``SLEWRATE``. Each value must be one that LVCMOS33 takes
+  and that the Trellis tile data of the ball lists. An input has no drive or
+  slew setting, and an LVDS port has none of the three.
+- The pull-ups that the interface note relies on stay in place.
 
 Every LVDS input has the on-chip 100 ohm termination (``DIFFRESISTOR=100``).
 The host data lines, ``cfg_sdio``, ``qspi_cs_n`` and ``reset_n`` have the
 internal pull-up, so an idle or unpowered host reads as deselected and a
 silent port reads as all ones.
+
+LVCMOS33 buffer settings
+------------------------
+
+Every LVCMOS33 output runs at a few MHz into one load or the three converters,
+so we use the lowest drive that gives the edge each signal needs, and slow
+slew on all of them. Slow slew lowers the current step of each driver, and
+with it the ringing on unterminated traces and the ground bounce in banks 0
+and 1. Bank 1 also holds the reference pad (A19) and borders the link pairs
+of bank 2, and its four host data lines switch together.
+
+The edge is estimated from the time a driver takes to carry the load to the
+1.65 V threshold, C × 1.65 V / I, with I the drive current. The driver is
+rated for that current at 0.4 V from the rail and sinks or sources more over
+the rest of the swing, so the estimate is an upper bound. We assume 15 pF for
+one CMOS input on a short trace and 30 pF for the configuration bus with its
+three converters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drive
+     - Load
+     - To threshold
+   * - 4 mA
+     - 15 pF
+     - 6.2 ns
+   * - 8 mA
+     - 15 pF
+     - 3.1 ns
+   * - 8 mA
+     - 30 pF
+     - 6.2 ns
+   * - 4 mA
+     - 30 pF
+     - 12.4 ns
+
+Against these, the configuration bus has an SCLK half period of 89.3 ns
+(5.6 MHz), and the host port has a 100 ns half period at 5 MHz, of which the
+SCK budget of the specification uses 85 ns with 8 ns for clock to pad. The
+data sheet's delay adder for slow slew has not been checked against that
+8 ns.
+
+Without ``PULLMODE`` nextpnr writes no pull entry for a pin, which leaves the
+tile default (``DOWN`` in the Trellis tile data), so every LVCMOS33 pin
+states its pull. Push-pull outputs get ``NONE``, because they drive both
+levels whenever the device is configured and a pull would only draw current.
+
+Host port (bank 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - DRIVE
+     - SLEWRATE
+     - PULLMODE
+     - Reason
+   * - ``qspi_io[3:0]``
+     - 8 mA
+     - SLOW
+     - UP
+     - The read path sets the SCK limit, so the data lines get 3.1 ns into
+       one host input. The pull-ups make every status read 0xFF while ctrl
+       is in reset.
+   * - ``host_irq_n``
+     - 4 mA
+     - SLOW
+     - NONE
+     - A push-pull level that follows register writes and has no timing
+       requirement.
+   * - ``qspi_sck``
+     -
+     -
+     - DOWN
+     - SCK idles low in mode 0, so a host that does not drive it reads as
+       idle.
+   * - ``qspi_cs_n``
+     -
+     -
+     - UP
+     - An idle or unpowered host reads as deselected.
+
+Converter configuration bus (bank 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - DRIVE
+     - SLEWRATE
+     - PULLMODE
+     - Reason
+   * - ``cfg_sclk``
+     - 8 mA
+     - SLOW
+     - NONE
+     - Clock of three converters on one trace. 8 mA keeps the edge through
+       the threshold near 6 ns, where 4 mA would take about 12 ns. Driven
+       low from reset.
+   * - ``cfg_sdio``
+     - 8 mA
+     - SLOW
+     - UP
+     - The same load as SCLK. The pull-up holds the line between frames and
+       after the master releases it in a read.
+   * - ``cfg_cs_n[2:0]``
+     - 4 mA
+     - SLOW
+     - NONE
+     - One converter each. A select falls 89.3 ns before the first rising
+       SCLK edge. Driven high from reset.
+
+Reference and board reset (bank 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - PULLMODE
+     - Reason
+   * - ``ref_clk``
+     - NONE
+     - Driven by the oscillator at all times, and a pull-down would only
+       load it.
+   * - ``reset_n``
+     - UP
+     - A board reset that is not driven reads as released.
+
+nextpnr-ecp5 (0.11.1) copies ``DRIVE``, ``SLEWRATE`` and ``PULLMODE`` into the
+configuration text without checking them. It took ``DRIVE=2``,
+``SLEWRATE=MEDIUM`` and ``PULLMODE=KEEPER``, and only ecppack refused them,
+because the tile data of the top-edge PIOs lists ``DRIVE`` 4, 8, 12 and 16,
+``SLEWRATE`` ``SLOW`` and ``FAST``, and ``PULLMODE`` ``UP``, ``DOWN`` and
+``NONE``. There is no bus keeper. ``tests/flow/test_pin_settings.py`` places,
+routes and packs a shell of ``darter_top`` with the real port list and the
+generated constraints, and compares the settings of every LVCMOS33 pin and
+the VCCIO of each bank in the configuration with the constraints and the bank
+table.
+
+In the shell's configuration nextpnr writes a VCCIO of 3.3 V for banks 0
+and 1 and 2.5 V for bank 2. It writes none for banks 3, 6 and 7, which hold
+LVDS inputs only, so their 2.5 V rests on the board alone.
+A ``BANK 0 VCCIO 2.5 V;`` line in the LPF was taken without a message and
+changed nothing, and the generator writes no such line.
 
 Reference
 ---------
@@ -224,3 +377,8 @@ fixed as the floorplan describes, and at commit 598eb1c seeds 1 to 4 meet
 every clock with no hold violation (``runs/pnr-grade8.md``, eleventh round).
 Edge clock and divider allocation is in the clock and reset plan, and the
 floorplan gives the bank and edge clock next to each unit's strip.
+
+The LVCMOS33 buffer settings came later. They move no site and change no
+clock constraint, and the whole image has not been placed and routed with
+them. They have been through nextpnr and ecppack on the shell of the flow
+test only.

@@ -744,6 +744,18 @@ rewrite saves LUT slots at pack, and that both the pass's own check and the
 proof fail when a rewritten carry is wrong. ``make chain-equiv`` runs the
 same proof on the whole image, which takes about an hour.
 
+Pin settings
+------------
+
+``tests/flow/test_pin_settings.py`` writes a shell of ``darter_top`` with the
+real port list and one path through every pin, then synthesizes, places,
+routes and packs it with the generated grade 8 constraints, leaving out the
+clock lines. It reads the configuration text back and checks that every
+LVCMOS33 pin has its base type and the ``DRIVE``, ``SLEWRATE`` and
+``PULLMODE`` of the constraints, and that each bank with an output has the
+VCCIO of the bank table. A drive of 2 mA passes nextpnr and is refused by
+ecppack, which the test also runs.
+
 Results
 -------
 

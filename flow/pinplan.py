@@ -12,11 +12,10 @@ ROOT = Path(__file__).resolve().parent.parent
 IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
 PACKAGE = "CABGA381"
 PINS = ROOT / "constraints" / "pins.csv"
+BANKS = ROOT / "constraints" / "banks.csv"
 CLOCKS = ROOT / "constraints" / "clocks.csv"
 LPF = ROOT / "constraints" / "darter.lpf"
-
-# bank supplies of the board
-VCCIO = {0: 3.3, 1: 3.3, 2: 2.5, 3: 2.5, 6: 2.5, 7: 2.5}
+TOP = ROOT / "rtl" / "darter_top.sv"
 
 # supply an output standard needs; LVDS inputs work on any supply
 OUTPUT_VCCIO = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVDS": 2.5}
@@ -29,7 +28,12 @@ EXTRA_ATTRIBUTES = {
     "lvds_in": " DIFFRESISTOR=100",
     "lvds_out": "",
 }
-PULL_UP_PORTS = {"reset_n", "qspi_cs_n", "qspi_io", "cfg_sdio"}
+
+# buffer settings of the pin table and the values each standard takes
+SETTING_COLUMNS = {"drive": "DRIVE", "slew": "SLEWRATE", "pull": "PULLMODE"}
+STANDARD_SETTINGS = {
+    "LVCMOS33": {"DRIVE": ("4", "8", "12", "16"), "SLEWRATE": ("SLOW", "FAST"), "PULLMODE": ("UP", "DOWN", "NONE")},
+}
 
 
 def load_iodb(path=IODB):
@@ -46,15 +50,108 @@ def load_iodb(path=IODB):
     return balls
 
 
+def pio_tiles(iodb=IODB):
+    """Names of the tiles that hold the settings of each PIO site, with the tile grid."""
+    with open(iodb.with_name("tilegrid.json")) as handle:
+        grid = json.load(handle)
+
+    # A site's settings are spread over the tiles of its row whose PIO site of
+    # the same letter sits in its column (PIOT0 and PIOT1 on the top edge).
+    tiles = {}
+    for tile, record in grid.items():
+        position = re.search(r"_R(\d+)C\d+:", tile)
+        if position is None:
+            continue
+        for site in record["sites"]:
+            if re.fullmatch(r"PIO[A-D]", site["name"]):
+                tiles.setdefault((int(site["pos_col"]), int(position.group(1)), site["name"][-1]), []).append(tile)
+    return tiles, grid
+
+
+def tile_options(iodb=IODB):
+    """Values that DRIVE, SLEWRATE and PULLMODE of each ball take in the Trellis tile data.
+
+    Only the balls of the top and bottom edges are found. A side ball gets no
+    entry, so a setting on it is reported as missing from the tile data.
+    """
+    tiles, grid = pio_tiles(iodb)
+    tiledata = iodb.parent.parent / "tiledata"
+    enums = {}
+
+    def tile_enums(tile_type):
+        if tile_type not in enums:
+            enums[tile_type] = {}
+            name = None
+            for line in (tiledata / tile_type / "bits.db").read_text().splitlines():
+                if line.startswith(".config_enum "):
+                    name = line.split()[1]
+                    enums[tile_type][name] = set()
+                elif name and line.strip():
+                    enums[tile_type][name].add(line.split()[0])
+                else:
+                    name = None
+        return enums[tile_type]
+
+    options = {}
+    for ball, site in load_iodb(iodb).items():
+        values = {}
+        for tile in tiles.get((site["col"], site["row"], site["pio"]), []):
+            for name, choices in tile_enums(grid[tile]["type"]).items():
+                prefix, _, setting = name.partition(".")
+                if prefix == f"PIO{site['pio']}" and setting in ("DRIVE", "SLEWRATE", "PULLMODE"):
+                    values.setdefault(setting, set()).update(choices)
+        if values:
+            options[ball] = values
+    return options
+
+
 def load_pins(path=PINS):
     with open(path, newline="") as handle:
         return [dict(row, bank=int(row["bank"])) for row in csv.DictReader(handle)]
 
 
+def load_banks(path=BANKS):
+    """Planned VCCIO of each bank in volts."""
+    with open(path, newline="") as handle:
+        return {int(row["bank"]): float(row["vccio"]) for row in csv.DictReader(handle)}
+
+
+def settings(pin):
+    return {attribute: pin[column] for column, attribute in SETTING_COLUMNS.items() if pin.get(column)}
+
+
+def top_ports(path=TOP):
+    """Expand the port list of the top module into single-bit names and directions."""
+    text = path.read_text()
+    header = re.search(r"module\s+darter_top\s*(?:import[^;]*;\s*)?(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?\((.*?)\);",
+                       text, re.S)
+    if header is None:
+        raise ValueError(f"no darter_top port list in {path}")
+    ports = {}
+    body = re.sub(r"//[^\n]*", "", header.group(1))
+    direction, high, low = None, "", ""
+    for item in body.split(","):
+        match = re.fullmatch(r"\s*(?:(input|output|inout)\s+)?(?:(?:logic|wire)\s*)?(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*", item)
+        if match is None:
+            raise ValueError(f"port declaration not parsed: {item.strip()}")
+        if match.group(1):
+            direction, high, low = match.group(1), match.group(2) or "", match.group(3) or ""
+        name = match.group(4)
+        if high:
+            for bit in range(int(low), int(high) + 1):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    if not ports:
+        raise ValueError("empty port list")
+    return ports
+
+
 def load_clocks(path=CLOCKS):
     """Clock rows; grade is None for a clock that both speed grades share."""
     with open(path, newline="") as handle:
-        return [dict(row, mhz=float(row["mhz"]), grade=int(row["grade"]) if row["grade"] else None)
+        return [dict(row, mhz=float(row["mhz"]), grade=int(row["grade"]) if row["grade"] else None,
+                     jitter_ps=float(row["jitter_ps"]) if row["jitter_ps"] else 0.0)
                 for row in csv.DictReader(handle)]
 
 
@@ -85,7 +182,7 @@ def base_name(port):
     return port.split("[")[0]
 
 
-def check_pins(pins, balls):
+def check_pins(pins, balls, banks, options):
     """Return a list of rule violations of the pin table."""
     errors = []
     seen_ports, seen_balls = set(), {}
@@ -106,7 +203,7 @@ def check_pins(pins, balls):
         function = site.get("function", "")
         if bank != pin["bank"]:
             errors.append(f"{port}: ball {ball} is in bank {bank}, table says {pin['bank']}")
-        if bank not in VCCIO:
+        if bank not in banks:
             errors.append(f"{port}: bank {bank} has no planned supply")
             continue
         io_type, direction = pin["io_type"], pin["direction"]
@@ -114,8 +211,21 @@ def check_pins(pins, balls):
             errors.append(f"{port}: unknown IO_TYPE {io_type}")
             continue
         needed = OUTPUT_VCCIO[io_type] if direction in ("out", "inout") else INPUT_VCCIO[io_type]
-        if needed is not None and needed != VCCIO[bank]:
-            errors.append(f"{port}: {io_type} {direction} needs {needed} V, bank {bank} is at {VCCIO[bank]} V")
+        if needed is not None and needed != banks[bank]:
+            errors.append(f"{port}: {io_type} {direction} needs {needed} V, bank {bank} is at {banks[bank]} V")
+
+        # buffer settings
+        allowed = STANDARD_SETTINGS.get(io_type, {})
+        required = ("DRIVE", "SLEWRATE", "PULLMODE") if direction in ("out", "inout") else ("PULLMODE",)
+        if allowed:
+            errors += [f"{port}: no {attribute}" for attribute in required if attribute not in settings(pin)]
+        for attribute, value in settings(pin).items():
+            if attribute not in required or attribute not in allowed:
+                errors.append(f"{port}: {attribute} is not set on a {io_type} {direction}")
+            elif value not in allowed[attribute]:
+                errors.append(f"{port}: {attribute}={value} is not a setting of {io_type}")
+            elif value not in options.get(ball, {}).get(attribute, ()):
+                errors.append(f"{port}: {attribute}={value} is not in the Trellis tile data of ball {ball}")
 
         differential = io_type == "LVDS"
         if differential:
@@ -143,14 +253,24 @@ def check_pins(pins, balls):
     return errors
 
 
-HEADER = "# Generated by flow/pinplan.py from constraints/pins.csv and constraints/clocks.csv. Do not edit."
+HEADER = ("# Generated by flow/pinplan.py from constraints/pins.csv, constraints/banks.csv and constraints/clocks.csv."
+          " Do not edit.")
+
+
+def constraint_mhz(clock):
+    """Nominal frequency with the assumed period jitter taken off the period."""
+    period_ps = 1.0e6 / clock["mhz"] - clock["jitter_ps"]
+    return round(1.0e6 / period_ps, 2)
 
 
 def frequency_line(clock):
-    return f'FREQUENCY {clock["kind"]} "{clock["object"]}" {clock["mhz"]:g} MHz;'
+    line = f'FREQUENCY {clock["kind"]} "{clock["object"]}" {constraint_mhz(clock):g} MHz;'
+    if clock["jitter_ps"]:
+        line = f'# {clock["mhz"]:g} MHz less {clock["jitter_ps"]:g} ps of assumed PLL period jitter\n' + line
+    return line
 
 
-def lpf_text(pins, clocks):
+def lpf_text(pins, clocks, banks):
     """Pins and the clocks that both grades share."""
     lines = [HEADER, ""]
 
@@ -168,12 +288,11 @@ def lpf_text(pins, clocks):
     for pin in pins:
         groups.setdefault(pin["bank"], []).append(pin)
     for bank in sorted(groups):
-        lines.append(f"# BANK {bank} AT {VCCIO[bank]} V")
+        lines.append(f"# BANK {bank} AT {banks[bank]} V")
         for pin in groups[bank]:
             port = pin["port"]
             attributes = f'IO_TYPE={pin["io_type"]}' + EXTRA_ATTRIBUTES[pin["role"]]
-            if base_name(port) in PULL_UP_PORTS:
-                attributes += " PULLMODE=UP"
+            attributes += "".join(f" {attribute}={value}" for attribute, value in settings(pin).items())
             lines.append(f'LOCATE COMP "{port}" SITE "{pin["ball"]}";')
             lines.append(f'IOBUF PORT "{port}" {attributes};')
         lines.append("")
@@ -195,6 +314,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--iodb", type=Path, default=IODB)
     parser.add_argument("--pins", type=Path, default=PINS)
+    parser.add_argument("--banks", type=Path, default=BANKS)
     parser.add_argument("--clocks", type=Path, default=CLOCKS)
     parser.add_argument("--out", type=Path, default=LPF, help="shared LPF, the grade files are written beside it")
     args = parser.parse_args()
@@ -203,7 +323,8 @@ def main():
         sys.exit(f"pinplan: database {args.iodb} not found")
     balls = load_iodb(args.iodb)
     pins = load_pins(args.pins)
-    errors = check_pins(pins, balls)
+    banks = load_banks(args.banks)
+    errors = check_pins(pins, balls, banks, tile_options(args.iodb))
     if errors:
         for error in errors:
             print(f"pinplan: {error}", file=sys.stderr)
@@ -214,7 +335,7 @@ def main():
         for error in errors:
             print(f"pinplan: {error}", file=sys.stderr)
         sys.exit(1)
-    args.out.write_text(lpf_text(pins, clocks))
+    args.out.write_text(lpf_text(pins, clocks, banks))
     print(f"pinplan: {len(pins)} ports written to {args.out}")
     for grade in grades(clocks):
         path = grade_lpf_path(args.out, grade)

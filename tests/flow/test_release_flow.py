@@ -54,13 +54,13 @@ def test_release_runs_its_steps_side_by_side(plan):
 
 
 def test_grade_8_plan_keeps_its_clock(plan):
-    assert proc_clk_line(plan, 8) == 'FREQUENCY NET "proc_clk" 112 MHz;'
+    assert proc_clk_line(plan, 8) == 'FREQUENCY NET "proc_clk" 114.57 MHz;'
     assert re.search(r"^bash flow/synth.sh \S+ darter_top 8 ", plan, re.M)
     assert "--speed 7" not in plan and "grade7" not in plan
 
 
 def test_grade_7_plan_runs_every_step_at_grade_7(plan, plan7):
-    assert proc_clk_line(plan7, 7) == 'FREQUENCY NET "proc_clk" 98.56 MHz;'
+    assert proc_clk_line(plan7, 7) == 'FREQUENCY NET "proc_clk" 100.54 MHz;'
     assert re.search(r"^bash flow/synth.sh \S+ darter_top 7 ", plan7, re.M)
     seeds = re.findall(r"^bash flow/pnr.sh \S+ \S+/grade7/darter.lpf \S+/s(\d) (\d) 7 heap router1\s*$", plan7, re.M)
     assert sorted(seeds) == [("1", "1"), ("2", "2"), ("3", "3"), ("4", "4")]

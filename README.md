@@ -74,7 +74,7 @@ Figures of release 1.0 (e5d6c7d, grade 8, one bin per slot):
 | Converter clock loss: resume | two frames of the clock's return | 0.86 to 1.31 frames (N = 8) | same cases |
 | Each domain reset alone in mid-traffic | outcome of the specification | proc, link gear, converter, sector and ctrl resets pass; first-cycle access after converter restarts only (KI-FIRST-CYCLE) | release, `make test` |
 | Line coverage of the RTL | 90% | 93.4% | release, `make coverage` |
-| Pins and I/O standards | every port | 38 ports checked against the Trellis database | `tests/model/test_pins.py` |
+| Pins and I/O standards | every port | 38 ports checked against the Trellis database, the bank table and the LVCMOS33 buffer settings (`doc/pins.rst`) | `tests/model/test_pins.py` |
 | Clock crossings | listed, synchronized, bounded | 172 groups, 0 unaccounted; every group within its routed bound on seed 1, least margin 2.0 ns | release, `make crossings`, `make crossing-delays` |
 | Gate-level smoke and four-state run | pass, no unknown control output after reset | smoke 10 of 10; four-state run (Icarus, every flip-flop unknown at power-up) to 150 us with every domain out of reset: 0 of 165 signals unknown | release, `make gate-top`, `make xcheck` |
 | Carry-chain rewrite | proven equal | 536,311 cells proven | release, `make chain-equiv` |
@@ -100,7 +100,7 @@ two-bins-per-slot change and of the clock change are rows G1 to G20 of
 | `make ci` | the CI test command: lint, model tests, flow tests, unit benches, top-level bench, planted faults, full synthesis, crossing check, pack check |
 | `make test` | lint, model tests, flow tests, unit benches and the top-level bench |
 | `make test-model` | `pytest tests/model` |
-| `make test-flow` | `pytest tests/flow`: the carry-chain rewrite proven on a small case, the floorplan and the crossing check on small synthesized cases, the crossing-delay check and the timing verdicts on a small routed case, the full-length parser and the release verdict on fabricated reports |
+| `make test-flow` | `pytest tests/flow`: the carry-chain rewrite proven on a small case, the floorplan and the crossing check on small synthesized cases, the crossing-delay check and the timing verdicts on a small routed case, the full-length parser and the release verdict on fabricated reports, the LVCMOS33 buffer settings through nextpnr and ecppack on a shell of the top level |
 | `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/`, then the carry-chain rewrite of `flow/chain_ends.py` |
 | `make crossings` | every clock-domain crossing of the synthesized netlist into `crossings.txt` and `crossings.json`, failing on one that no synchronizer or line of `flow/crossings_allowed.txt` accounts for |
 | `make crossing-delays [SEED=n]` | routed delay and skew of every crossing group of the seed against its bound into `crossing-delays.txt`, with the kind of every cross-domain path that nextpnr reports (`doc/spec/clocks.rst`) |
