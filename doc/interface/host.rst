@@ -221,20 +221,23 @@ Converter clock events
 ``CLOCK_STATUS`` bit 2 + k (clock good) is a register, set in the ctrl cycle
 in which converter k's restart ends and cleared in the cycle in which its
 clock is found gone. ``INT_STATUS`` bit k (clock lost) is set whenever
-converter k's clock is found gone after it had been seen present, in every
-state of its restart:
+converter k's word clock stops after it had been seen present, in every
+state of the restart sequencer:
 
 - running, which includes every state of the capture training,
 - waiting for the clock to stay present for 100 us,
-- stepping the edge clock restart, where a word clock that stops is a loss,
-- checking the bit clock at the end of the restart, where a check that sees
-  no bit clock within 256 ctrl cycles is a loss.
+- stepping the edge clock restart,
+- checking the bit clock at the end of the restart.
 
-A clock that has not been seen present since power-on or since its last loss
-raises nothing more. ``INT_STATUS`` bit 3 + k (clock restored) is set when a
-restart ends, in the same cycle as bit 2 + k rises. A host therefore sees one
-or more losses between two restores, and a converter is running when the last
-of its events was a restore.
+While running, a stopped bit clock is a loss too. A bit clock that does not
+arrive for the check at the end of a restart is not a loss, because it has
+not been seen since the last event; the sequencer starts the restart again
+and raises nothing until the clocks come back or the word clock stops. So a
+clock that stays away raises one loss, and a word clock that comes and goes
+during a restart raises one each time it goes. ``INT_STATUS`` bit 3 + k (clock
+restored) is set when a restart ends, in the same cycle as bit 2 + k rises. A
+host therefore sees one or more losses between two restores, and a converter
+is running when the last of its events was a restore.
 
 Busy rules
 ^^^^^^^^^^
