@@ -294,25 +294,34 @@ the converter clock restarts, whose end the bench can wait for
 KI-LANE-SLIP
 ------------
 
-The capture unit trains one word offset for all four lanes of a converter
-and checks only the clocks once aligned (``doc/spec/frontend.rst``). A data
-lane that slips by one bit on its own is not detected, and a retraining
-cannot recover it, because the pattern never matches on every lane at one
-offset. The sector then delivers nothing until the lane is back in step.
-``events+lane_slip0=2:1900`` checks this outcome, and
-``events+lane_slip0=2:1900+converter_reset0=2100`` runs as a known miss of
-the top-level run: after the converter reset the unit retrains without end
-and sector 0 does not resume. A per-lane offset would fix it.
+Each lane of a capture unit trains its own word offset, but once the unit is
+aligned only the clocks are checked, because normal output carries no
+redundancy (``doc/spec/frontend.rst``). A data lane that slips by one bit on
+its own is therefore found only at the next training, which a converter
+reset, a word clock slip or a lost clock starts, and the sector equalizes
+wrong samples until then. ``events+lane_slip0=2:1900`` checks this outcome.
+
+``events+lane_slip0=2:1900+converter_reset0=2100`` still runs as a known
+miss of the top-level run. After the converter reset the unit trains lane 2
+one bit away from the others and delivers no wrong pair, and sectors 1 and 2
+stay bit for bit. Sector 0 delivers its first symbol 2,435.7 µs after the
+reset ends, 2.13 frames of N + 2 = 10 symbols against two. The slip spoils
+the frame in flight, and the model's timing unit, run on the pairs that the
+RTL took, drops its lock after the retraining and takes its next sync from
+the frame after the next one. The RTL output equals that model output bit for
+bit. The converter reset alone at the same time
+(``events+converter_reset0=2100``) loses the next frame in the same way, with
+no symbol of sector 0 from 3,275.6 to 4,539.7 µs. That case passes its resume
+check only because the symbols of the frame in flight come out 151.4 µs
+(0.13 frames) after the reset ends. A lane skew outside -3 to +2 bits against
+lane 0 is assembled into the wrong sample.
 
 KI-SEQ-SHORT-RESET
 ------------------
 
-A converter domain reset that is shorter than a capture sequencer transfer
-already on the bus to that converter does not send the sequencer back to its
-first step (``rtl/capture_seq.sv``, the reset branch waits for the transfer
-only while the reset lasts). A 16-cycle host reset during training can do
-this. The sequencer then carries on from the step it was in, and if that
-returns the converter to normal output before the unit is aligned, the
-unit's training request starts a new training, so the converter recovers
-later than from the first step. Found by reading the RTL, with no test.
-
+A converter domain reset of any length now sends the capture sequencer back
+to its first step. A reset that ends while a sequencer transfer to that
+converter is still on the bus is kept in a flag, and the sequencer restarts
+once the transfer has finished (``rtl/capture_seq.sv``). No bench applies a
+reset shorter than a transfer yet, so the fix rests on reading the RTL and on
+the existing sequencer and host benches, which pass with it.

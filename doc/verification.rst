@@ -900,10 +900,14 @@ without the converter faults in the model (no event line) and without
 Faults found
 ^^^^^^^^^^^^
 
-- A slip of one lane by one bit is never detected. The slip monitor watches
-  the word clock against the gear clock, which a lane slip leaves alone, so
-  the capture keeps the old boundary on that lane and the sector delivers no
-  symbol for the rest of the run (``events+lane_slip0``).
+- A slip of one lane by one bit is not detected until the next training.
+  The slip monitor watches the word clock against the gear clock, which a
+  lane slip leaves alone, so the capture keeps the old offset on that lane
+  and the sector delivers no symbol for the rest of the run
+  (``events+lane_slip0``). Since each lane trains its own offset, a
+  converter reset recovers the lane, and sector 0 resumes 2.13 frames after
+  the reset ends (``events+lane_slip0=2:1900+converter_reset0=2100``,
+  KI-LANE-SLIP).
 - A bit clock lost with the frame clock running does not reset the sector
   (``events+dco_stop0``), as the front-end limits already say.
 - A read of ``LINK_CUTS`` (0x0A) alone sets ``UNMAPPED`` in the next status

@@ -136,13 +136,16 @@ module capture_seq
     logic [7:0]               retrains;
     logic                     was_trained;
     logic                     in_flight;
+    logic                     restart;      // reset seen while a transfer was in flight
 
     assign in_flight = issue_state != ISSUE_IDLE && owner == 2'(k);
-    assign wants[k]  = state == COMMAND && !converter_in_reset[k];
+    assign wants[k]  = state == COMMAND && !converter_in_reset[k] && !restart;
 
     // A converter whose domains are in reset may have lost its clock and its
     // settings, so it is set up from the first step once it returns. A
-    // transfer already on the bus is let finish first.
+    // transfer already on the bus is let finish first. The restart is kept
+    // in a flag, because a reset can end before that transfer does, and the
+    // transfer's completion must then not advance the step.
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         state       <= DOWN;
@@ -150,8 +153,14 @@ module capture_seq
         count       <= '0;
         was_trained <= 1'b0;
         retrains    <= 8'd0;
-      end else if (converter_in_reset[k]) begin
-        if (!in_flight) state <= DOWN;
+        restart     <= 1'b0;
+      end else if (converter_in_reset[k] || restart) begin
+        if (in_flight) begin
+          restart <= 1'b1;
+        end else begin
+          state   <= DOWN;
+          restart <= 1'b0;
+        end
       end else begin
         unique case (state)
           DOWN: begin
@@ -206,7 +215,7 @@ module capture_seq
       end
 
     assign steps[k]         = step;
-    assign training[k]      = state == COMMAND || state == WAIT_ALIGN || state == SETTLE;
+    assign training[k]      = (state == COMMAND || state == WAIT_ALIGN || state == SETTLE) && !restart;
     assign trained[k]       = state == READY;
     assign retrain_count[k] = retrains;
   end

@@ -99,6 +99,7 @@ module darter_top
   logic [NSECTOR-1:0][15:0] sample_drops;
   logic [NSECTOR-1:0]       train_req, capture_aligned;
   logic [NSECTOR-1:0][7:0]  capture_realign_gray;
+  logic [NSECTOR-1:0][11:0] capture_offsets;
 
   logic [NSECTOR-1:0][31:0]           cells_sent;
   logic [NSECTOR-1:0][NANT-1:0][15:0] transform_drops, transform_overflows;
@@ -121,7 +122,7 @@ module darter_top
     .soft_reset, .reset_request, .proc_lock(proc_locked), .link_lock(link_locked),
     .proc_in_reset, .link_in_reset, .sector_in_reset, .converter_in_reset,
     .clock_good, .clock_lost, .clock_restored,
-    .train_req, .capture_aligned, .capture_realign_gray
+    .gear_clk, .gear_rst, .train_req, .capture_aligned, .capture_realign_gray, .capture_offsets
   );
 
   // CONVERTER PINS
@@ -169,6 +170,7 @@ module darter_top
       .gear_clk(gear_clk[k]), .word_clk(word_clk[k]),
       .gear_rst(gear_rst[k]), .word_rst(word_rst[k]), .toggle_rst(word_monitor_rst[k]),
       .aligned(capture_aligned[k]), .train_req(train_req[k]), .realign_count_gray(capture_realign_gray[k]),
+      .lane_offsets(capture_offsets[k]),
       .cap_valid(capture_valid), .cap_ch0(capture_sample0), .cap_ch1(capture_sample1)
     );
 

@@ -57,9 +57,12 @@ module host_top
   input  logic [NSECTOR-1:0]       clock_restored,
 
   // capture units, gear domains
+  input  logic [NSECTOR-1:0]       gear_clk,
+  input  logic [NSECTOR-1:0]       gear_rst,
   input  logic [NSECTOR-1:0]       train_req,
   input  logic [NSECTOR-1:0]       capture_aligned,
-  input  logic [NSECTOR-1:0][7:0]  capture_realign_gray
+  input  logic [NSECTOR-1:0][7:0]  capture_realign_gray,
+  input  logic [NSECTOR-1:0][11:0] capture_offsets
 );
 
   logic        bus_read, bus_write, bus_busy, bus_unmapped;
@@ -94,7 +97,8 @@ module host_top
     .clock_good, .clock_lost, .clock_restored,
     .cfg_command_valid, .cfg_command, .cfg_command_ready, .cfg_pending, .cfg_owner_sequencer,
     .cfg_read_data, .cfg_done,
-    .training, .trained(training_done), .retrain_count, .capture_aligned, .capture_realign_gray,
+    .training, .trained(training_done), .retrain_count,
+    .gear_clk, .gear_rst, .capture_aligned, .capture_realign_gray, .capture_offsets,
     .host_irq
   );
 

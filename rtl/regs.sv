@@ -65,8 +65,11 @@ module regs
   input  logic [NSECTOR-1:0]       training,          // power-on reset only
   input  logic [NSECTOR-1:0]       trained,
   input  logic [NSECTOR-1:0][7:0]  retrain_count,
+  input  logic [NSECTOR-1:0]       gear_clk,
+  input  logic [NSECTOR-1:0]       gear_rst,
   input  logic [NSECTOR-1:0]       capture_aligned,   // gear domains
   input  logic [NSECTOR-1:0][7:0]  capture_realign_gray,
+  input  logic [NSECTOR-1:0][11:0] capture_offsets,
 
   output logic        host_irq
 );
@@ -250,6 +253,38 @@ module regs
     end
   end
 
+  // The lane offsets change only while their capture is not aligned, and
+  // they cross together with aligned in one word. A copy is shown only once
+  // a word has landed since the converter's reset, and only while both that
+  // word and the synchronized level say aligned, so bit 31 rises only with
+  // offsets sampled while aligned and falls as fast as the level.
+  logic [NSECTOR-1:0][12:0] lanes_copy;     // {aligned, offsets}
+  logic [NSECTOR-1:0]       lanes_landed, lanes_fresh, lanes_aligned;
+  logic [NSECTOR-1:0][12:0] lanes_status;   // {offsets differ, offsets}
+
+  for (genvar k = 0; k < NSECTOR; k++) begin : g_lanes
+    cdc_handshake #(.WIDTH(13), .REPEAT(1'b1)) lanes_transfer (
+      .src_clk(gear_clk[k]), .src_rst(gear_rst[k]),
+      .src_load(1'b0), .src_ready(), .src_data({capture_aligned[k], capture_offsets[k]}),
+      .src_held(), .src_busy(),
+      .dst_clk(clk), .dst_rst(rst),
+      .dst_valid(lanes_landed[k]), .dst_data(lanes_copy[k])
+    );
+
+    logic [11:0] offsets;
+    logic        differ;
+
+    assign offsets          = lanes_copy[k][11:0];
+    assign differ           = offsets[5:3] != offsets[2:0] || offsets[8:6] != offsets[2:0]
+                           || offsets[11:9] != offsets[2:0];
+    assign lanes_aligned[k] = aligned_sync[k] && lanes_fresh[k] && lanes_copy[k][12];
+    assign lanes_status[k]  = lanes_aligned[k] ? {differ, offsets} : 13'd0;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) lanes_fresh <= '0;
+    else     lanes_fresh <= ~converter_in_reset & (lanes_fresh | lanes_landed);
+
   // INTERRUPTS
   // A hardware event in the same cycle as a host clear leaves its bit set.
   logic [7:0] interrupt_status, interrupt_enable, interrupt_event, interrupt_clear;
@@ -341,7 +376,7 @@ module regs
           read_busy  = !status_fresh[sector];
         end
         4'h4: begin
-          read_value = {aligned_sync[sector], training[sector], trained[sector], 13'b0,
+          read_value = {lanes_aligned[sector], training[sector], trained[sector], lanes_status[sector],
                         retrain_count[sector], realign_count[sector]};
           read_busy  = converter_in_reset[sector];
         end

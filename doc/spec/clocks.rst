@@ -334,6 +334,10 @@ Clock crossings in the control blocks
      - ctrl
      - sample drop count
      - ``cdc_handshake``, repeat mode
+   * - gear k
+     - ctrl
+     - aligned with the trained lane offsets
+     - ``cdc_handshake``, repeat mode
    * - word k
      - ctrl
      - monitor toggle
@@ -440,6 +444,10 @@ trace. On the full netlist it takes about 10 s and 0.8 GB.
    * - link gear
      - ctrl
      - link cut count
+     - ``cdc_handshake``, repeat mode
+   * - gear k
+     - ctrl
+     - aligned with the trained lane offsets
      - ``cdc_handshake``, repeat mode
    * - handshake destination
      - handshake source

@@ -18,10 +18,9 @@ clock network and is the word clock (89.6 MHz).
 
 Twelve bits of a lane arrive in three gear cycles and form two words. Each
 lane keeps its last 13 bits, and a word is taken out of this history on two
-of every three gear cycles at an offset of 0 to 5 bits (the trained
-boundary).
-All four lanes use one offset, so the lane-to-lane skew must stay well inside
-a bit, as the input budget in the interface note assumes. The two 12-bit
+of every three gear cycles at the lane's own trained offset of 0 to 5 bits.
+Each lane also keeps its last two words, so that the pair can take from every
+lane the word of lane 0's sample (section "Word boundary"). The two 12-bit
 samples of a word go into the gearbox FIFO (``cdc_fifo``, 16 x 24 bits) from
 gear to word. The word side starts reading four cycles after the first word
 arrives and then takes one word per cycle. The two clocks come from one
@@ -31,13 +30,13 @@ cycles.
 
 The lanes sit next to their pads, while the gearbox FIFO and the word side
 can be placed far from them on a full device. Every lane therefore has its
-own one-hot copy of the gear cycle count and registers its offset one cycle
-ahead, so its word select reads only the lane's own history and offset
-registers. The pair and its write strobe are registered once more before the
-gearbox FIFO, so only registers drive its write side. A pair is written four
-gear cycles after its last bits enter the history, one gear cycle (7.44 ns)
-later than before these registers were added. The words that are written,
-and every training and slip decision, are the same as before.
+own one-hot copy of the gear cycle count, its own offset and training state,
+and registers its shift one cycle ahead, so its word select reads only the
+lane's own history and offset registers. The pair and its write strobe are
+registered once more before the gearbox FIFO, so only registers drive its
+write side. Lane 0's word is held for one word before it enters the pair, so
+a pair is written one word (one or two gear cycles) later than with the
+single offset that all lanes shared before.
 
 Word boundary
 ^^^^^^^^^^^^^
@@ -54,15 +53,51 @@ We therefore use the fall-back. The frame clock only drives the word clock,
 and the boundary is trained on the converter's user test pattern, set over
 the configuration bus. The training rule and the handshake with the capture
 sequencer (``train_req``, ``aligned``) are in the interface note. The pattern
-gives lane words 111000, which match at exactly one of the six offsets. A
-mismatch moves the offset by one bit and skips the next two words. The
-lanes take up the new offset one gear cycle after the move, so the words of
-three gear cycles still carry the old one, and any three gear cycles hold
-exactly two words. A search takes at most 34 words (0.4 µs) once the
-converter sends the pattern. ``train_req`` is a flip-flop of its own, loaded
-with the inverse of ``aligned`` on the same edges, rather than an inverter
-after ``aligned``. An inverter there served both the host's synchronizer and the
-training enables, and was placed between the two, far from the pins.
+gives lane words 111000, which match at exactly one of the six offsets.
+
+Each lane trains its own offset. A miss moves that lane's offset by one bit,
+clears its count of matching words and skips its next two words. The lane
+takes up the new offset one gear cycle after the move, so its words of three
+gear cycles still carry the old one, and any three gear cycles hold exactly
+two words. The unit raises ``aligned`` on the word in which every lane has
+counted 16 matches in a row. The lanes search side by side, so a search still
+takes at most 34 words (0.4 µs) once the converter sends the pattern.
+``train_req`` is a flip-flop of its own, loaded with the inverse of
+``aligned`` on the same edges, rather than an inverter after ``aligned``. An
+inverter there served both the host's synchronizer and the training enables,
+and was placed between the two, far from the pins.
+
+The pattern repeats every word, so training tells a lane's offset only
+within a word. The pair therefore takes from each lane its word of lane 0's
+sample, reading the skew against lane 0, (offset of the lane - offset of
+lane 0) mod 6, as -3 to +2 bits. That word is the lane's own word of the same
+strobe, of the next strobe or of the strobe before. Lane 0's word is held for
+one word, and each other lane's word for 0, 1 or 2 words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset of the lane - offset of lane 0
+     - Skew read
+     - Words held
+   * - -5, -4
+     - +1, +2 (the lane leads)
+     - 2
+   * - -3 to +2
+     - the same
+     - 1
+   * - +3, +4, +5
+     - -3, -2, -1 (the lane lags)
+     - 0
+
+The number of words held is a register of each lane, loaded from its own
+offset and lane 0's on every gear cycle, and it selects between three word
+registers at the input of the pair register. The shift of each lane, and so
+its word select, sees only the lane's own offset. We first widened every
+lane's history to 18 bits and selected the word at lane 0's shift plus the
+skew (13 positions instead of 8). That gave the same words, but the capture
+alone took 510 LUT4 and 32 CCU2C in ``synth_ecp5``, against 352 LUT4 and 16
+CCU2C with the word registers (section "Resources and timing").
 
 Slip detection
 ^^^^^^^^^^^^^^
@@ -97,13 +132,25 @@ temperature. Such a drift causes one needless retraining. It never leaves
 the boundary wrong, because realignment always goes through training.
 
 The monitor watches the clocks only, and nothing checks the lane data once
-the unit is aligned. A data lane that slips by a bit on its own (for example
-through a converter fault) is therefore not detected. The sector equalizes
-the wrong samples and usually loses its frame lock. A retraining does not
-bring it back, because the four lanes share one word offset: the pattern
-never matches on every lane, the unit keeps retraining, and the sector
-delivers nothing until the lane is back in step with the others. Bit errors
-on a lane pass into the samples in the same way and need no retraining.
+the unit is aligned, because normal output carries no redundancy. A data
+lane that slips by a bit on its own (for example through a converter fault)
+is therefore not detected until the next training, which a converter reset,
+a slip of the word clock or a lost clock starts. Until then the sector
+equalizes wrong samples and usually loses its frame lock. The training finds
+the lane's new offset, ``CAPTURE_STATUS`` shows it with bit 28 set, and the
+pair takes the lane in its new place. Bit errors on a lane pass into the
+samples in the same way and need no retraining.
+
+In the top-level bench, lane 2 of converter 0 is one bit late from 1,900 µs
+and converter 0 is reset at 2,100 µs. After the reset the capture retrains
+and delivers no wrong pair, and sectors 1 and 2 stay bit for bit. Sector 0
+delivers its first symbol 2,435.7 µs (2.13 frames) after the reset ends,
+against two frames. The model chain, run on the pairs that the timing unit
+took, gives the same symbols bit for bit, and its timing unit drops its lock
+after the retraining and takes its next sync only from the frame after the
+next one. A converter reset alone at 2,100 µs also loses that next frame,
+so the time is that of the sector's recovery from a converter reset rather
+than the capture's (KI-LANE-SLIP).
 
 Resets
 ^^^^^^
@@ -355,12 +402,18 @@ adds and the registered operand selects, are given for comparison.
      - 0
      - 0
      - 270
-   * - capture
+   * - capture, one offset for all lanes
      - 252 + 32 = 284
      - 6 DPR16X4
      - 0
      - 0
      - 316
+   * - capture
+     - 352 + 32 = 384
+     - 6 DPR16X4
+     - 0
+     - 0
+     - 400
    * - ddc (each), before
      - 681 + 256 = 937
      - 0
@@ -447,6 +500,37 @@ lane three for the gear cycle count and three for the offset. The low offset
 bit equals the low boundary bit in every lane, so Yosys keeps one of the four.
 After ``nextpnr-ecp5 --pack-only`` the capture with two decimators takes
 2,018 TRELLIS_COMB and 2,660 TRELLIS_FF, against 2,010 and 2,614 before.
+
+The per-lane offsets were measured against the single offset of 41d5dd1
+with the same Yosys and nextpnr, ``bash tb/frontend/place.sh 1`` on both
+trees. These tools give 249 LUT4 for the earlier capture where the table
+above has 252, and other clock rates than the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One offset (41d5dd1)
+     - Per-lane offsets
+   * - capture alone, LUT4 + CCU2C, FFs
+     - 249 + 16, 316
+     - 352 + 16, 400
+   * - capture and two ddc, LUT4 + CCU2C, FFs
+     - 912 + 402, 2,660
+     - 1,026 + 402, 2,744
+   * - gear clock, seed 1 (180 MHz target)
+     - 248.2 MHz
+     - 252.8 MHz
+   * - word clock, seed 1 (120 MHz target)
+     - 239.9 MHz
+     - 230.2 MHz
+
+The added flip-flops are per lane the offset, the skip and match counts, the
+match flag and the word registers, less the shared training state. The
+three captures add about 310 LUT4 to the image. In both runs the limiting
+gear path ends on the write side of the gearbox FIFO (the RAM write enable
+with per-lane offsets, a write pointer enable before). The word clock logic
+did not change, so its difference comes from placement.
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +627,11 @@ Limits
   change together once the part's map is known. A top-level bench whose
   converter model has no configuration port switches the model to the
   pattern from ``train_req`` itself, as ``tb_frontend`` does.
-- All four lanes share one word offset, so the lane-to-lane skew must stay
-  inside the input budget.
+- Each lane trains its own offset, but the skew of a lane against lane 0 is
+  read as -3 to +2 bits. A lane that leads lane 0 by three bits or more, or
+  lags it by four or more, is assembled into the wrong sample.
+- A lane that slips on its own in normal output is found only at the next
+  training (section "Slip detection").
 - A converter that loses its bit clock but keeps its frame clock freezes the
   gear domain with ``aligned`` still high. The word side then delivers no
   samples, but neither the capture unit nor the frame-clock monitor reports
@@ -633,7 +720,11 @@ its slip monitor over the first 16 toggle periods after aligning and may drop
 then still sends the pattern, and the unit retrains without another write.
 
 A converter whose domains are put in reset goes to Down once any transfer of
-its own on the bus has finished. When it returns it gets the full entry
+its own on the bus has finished, whatever the length of the reset. A reset
+that ends before that transfer does is kept in a flag of the converter. The
+sequencer then sends nothing more to the converter, shows neither training
+nor trained, and goes to Down when the transfer ends, so the completed
+transfer does not advance the step. When it returns it gets the full entry
 sequence whatever its ``train_req`` shows, because its clock loss may have
 come with a loss of its settings, and the sequencer cannot tell which mode it
 is in. A power-on reset starts every converter from Down for the same reason.
@@ -790,11 +881,14 @@ repeat of a transfer cut by a ctrl reset, fixed-priority arbitration, a
 settle time of two cycles, and a nonzero bit after the read flag in the
 ``cfg_bus`` frame.
 
-Synthesized alone with ``synth_ecp5``, ``capture_seq`` takes 245 LUT4 and 33
-CCU2C (311 LUTs) and 108 flip-flops.
+Synthesized alone with ``synth_ecp5``, ``capture_seq`` takes 263 LUT4 and 33
+CCU2C (329 LUTs) and 111 flip-flops, against 245 LUT4 and 108 flip-flops
+before the restart flag.
 
 The following are not covered yet.
 
+- A converter reset that ends before a sequencer transfer to that converter
+  does (the restart flag).
 - The register map is assumed, and nothing reads a converter register back
   to confirm a write.
 - The stand-in capture switches on the pattern at once. A converter that

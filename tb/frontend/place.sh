@@ -70,9 +70,9 @@ grep -q "Max frequency for clock 'clk'" $out/pnr_ddc.log
 # FRAME CLOCK ON BOTH IDDRX2F AND THE PRIMARY NETWORK
 # The word boundary is trained because this is refused. The check fails if the
 # packer starts to accept it, so that the choice is looked at again.
-sed 's/assign word_clk = fco;/assign word_clk = fco;\n  logic [5:0] fco_word;\n  capture_lane u_fco_lane (.pad(fco), .eclk(eclk), .gear_clk(gear_clk), .ddr_rst(div_rst), .shift(3'"'"'d0), .word(fco_word));/' \
+sed 's/assign word_clk = fco;/assign word_clk = fco;\n  logic [5:0] fco_word;\n  capture_lane u_fco_lane (.pad(fco), .eclk(eclk), .gear_clk(gear_clk), .ddr_rst(div_rst), .shift(4'"'"'d0), .word(fco_word));/' \
   rtl/capture.sv >$out/capture_fco.sv
-sed 's/^  always_ff @(posedge gear_clk) check\[1\] <= ^realign_count_gray;/  always_ff @(posedge gear_clk) check[1] <= ^{realign_count_gray, u_capture.fco_word};/' \
+sed 's/^  always_ff @(posedge gear_clk) check\[1\] <= ^{realign_count_gray, lane_offsets};/  always_ff @(posedge gear_clk) check[1] <= ^{realign_count_gray, lane_offsets, u_capture.fco_word};/' \
   tb/frontend/place_top.sv >$out/place_fco.sv
 yosys -q -l $out/synth_fco.log -p "read_slang $prims rtl/darter_pkg.sv rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/capture_lane.sv rtl/capture_monitor.sv $out/capture_fco.sv rtl/dsp_mult.sv rtl/ddc.sv $out/place_fco.sv --top place_top $blackbox;
   synth_ecp5 -top place_top -json $out/place_fco.json"

@@ -13,12 +13,13 @@ module place_top (
 
   logic gear_clk, word_clk, gear_rst, word_rst, toggle_rst;
   logic [7:0] realign_count_gray;
+  logic [11:0] lane_offsets;
   logic cap_valid;
   logic [11:0] cap_ch0, cap_ch1;
 
   capture u_capture (
     .dco, .fco, .lane, .eclk_stop, .div_rst, .gear_clk, .word_clk, .gear_rst, .word_rst, .toggle_rst,
-    .aligned, .train_req, .realign_count_gray, .cap_valid, .cap_ch0, .cap_ch1);
+    .aligned, .train_req, .realign_count_gray, .lane_offsets, .cap_valid, .cap_ch0, .cap_ch1);
 
   reset_sync u_gear_rs (.clk(gear_clk), .rst_in(!rst_n), .rst_out(gear_rst));
   reset_sync u_word_rs (.clk(word_clk), .rst_in(!rst_n), .rst_out(word_rst));
@@ -33,6 +34,6 @@ module place_top (
               .out_valid(valid1), .out_i(i1), .out_q(q1));
 
   always_ff @(posedge word_clk) check[0] <= valid0 ^ valid1 ^ (^{i0, q0, i1, q1});
-  always_ff @(posedge gear_clk) check[1] <= ^realign_count_gray;
+  always_ff @(posedge gear_clk) check[1] <= ^{realign_count_gray, lane_offsets};
 
 endmodule

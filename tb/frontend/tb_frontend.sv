@@ -82,6 +82,7 @@ module tb_frontend;
   logic gear_clk, word_clk, gear_rst, word_rst, toggle_rst;
   logic aligned, train_req;
   logic [7:0] realign_count_gray;
+  logic [11:0] lane_offsets;
   logic cap_valid;
   logic [11:0] cap_ch0, cap_ch1;
 

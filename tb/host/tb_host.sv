@@ -111,6 +111,7 @@ module tb_host;
   logic [2:0][7:0]  retrain_count;
   logic [2:0]       train_req = '0, capture_aligned = '1;
   logic [2:0][7:0]  capture_realign_gray = '0;
+  logic [2:0][11:0] capture_offsets = '0;
   logic             sequencer_valid, sequencer_ready, sequencer_done;
   logic [31:0]      sequencer_command;
   logic [2:0][31:0]      cells_sent;
@@ -130,7 +131,8 @@ module tb_host;
     .clock_good, .clock_lost, .clock_restored,
     .cfg_command_valid, .cfg_command, .cfg_command_ready, .cfg_pending, .cfg_owner_sequencer,
     .cfg_read_data, .cfg_done,
-    .training, .trained(training_done), .retrain_count, .capture_aligned, .capture_realign_gray,
+    .training, .trained(training_done), .retrain_count,
+    .gear_clk, .gear_rst, .capture_aligned, .capture_realign_gray, .capture_offsets,
     .host_irq
   );
 

@@ -86,9 +86,10 @@ Open: the 55 ps of `proc_clk` margin on grade 7's committed seed and no
 lower clock to fall back on (KI-G7-MARGIN), grade 7 seed 4 (KI-G7-FMAX), the
 thin `proc_clk` margin on some grade 8 seeds (KI-PROC-FMAX), the LUT fill of
 97.1% (KI-FILL), the block RAM count over the release ceiling (KI-EBR), a
-slipped lane that is not recovered (KI-LANE-SLIP), and the noise-variance
-field, which at 98.56 MHz also overruns the period of the link-paced
-tracking unit (review row G17). The grade 7 clock and its budgets are
+slipped lane that is found only at the next training and a sector that
+resumes 2.13 frames after that training's converter reset (KI-LANE-SLIP),
+and the noise-variance field, which at 98.56 MHz also overruns the period of
+the link-paced tracking unit (review row G17). The grade 7 clock and its budgets are
 derived in `doc/spec/budgets.rst`, and the reviews of the plan, of the
 two-bins-per-slot change and of the clock change are rows G1 to G20 of
 `doc/design_review.rst`.
@@ -175,5 +176,5 @@ Each entry is one or two sentences here, with the cause and the figures in
 - **KI-DOPPLER:** the channel model uses a 2 Hz Doppler spread. At 4 Hz the decision-directed tracking falls behind within a 46-symbol frame.
 - **KI-EVM-ABS:** absolute 256-QAM EVM at 30 dB is about -17.6 dB, because zero forcing on 2x2 Rayleigh bins is heavy-tailed. The requirement sets only the fixed-to-float difference.
 - **KI-FIRST-CYCLE:** a reset requested over the host port ends before the port can make its next access, so the bench accesses 70 to 87 ctrl cycles after such a reset. The exact first-cycle access is made after each converter clock restart.
-- **KI-LANE-SLIP:** a one-bit slip of one lane is not detected, and a retraining cannot recover it, because the four lanes share one word offset. Its recovery case runs as a known miss of the top-level run.
-- **KI-SEQ-SHORT-RESET:** a converter reset shorter than a capture sequencer transfer in flight does not send the sequencer back to its first step, and the converter recovers only through a new training request. Found by reading the RTL.
+- **KI-LANE-SLIP:** a one-bit slip of one lane in normal output is found only at the next training, because the data carries no check. Each lane trains its own offset, so that training recovers the lane, but in the recovery case sector 0 resumes 2.13 frames after the converter reset (bound two), so the case still runs as a known miss of the top-level run.
+- **KI-SEQ-SHORT-RESET:** a converter reset shorter than a capture sequencer transfer in flight now sends the sequencer back to its first step once the transfer ends, but no bench applies such a reset yet.
