@@ -55,7 +55,7 @@ endif
 PNR_KEY := $(call hash,$(LPF_SOURCES) flow/pnr.sh $(if $(filter anchor,$(FLOORPLAN)),flow/anchor.py),echo $(SYNTH_KEY) $(SPEED) $(PLACER) $(ROUTER) $(FLOORPLAN) $(PNR_ARGS); nextpnr-ecp5 --version 2>&1)
 PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
 
-.PHONY: test test-model test-flow test-units test-top lint synth crossings crossing-delays chain-equiv pnr pnr-smoke \
+.PHONY: test test-model test-flow test-units test-top lint synth crossings shared-logic crossing-delays chain-equiv pnr pnr-smoke \
 	release release-steps full-length units clean ci mutants gate gate-top xcheck coverage
 
 # TESTS
@@ -98,6 +98,14 @@ $(NETLIST):
 crossings: $(NETLIST)
 	$(PYTHON) flow/crossings.py $(NETLIST) --allow flow/crossings_allowed.txt --json $(SYNTH_DIR)/crossings.json \
 	  > $(SYNTH_DIR)/crossings.txt
+
+# Logic that synthesis shares between units on the engine bins, which must be
+# none now that each unit takes its own registered copy of them.
+SHARED_UNITS := $(foreach k,0 1 2,--unit 'g_sector[$(k)].estimator_unit' --unit 'g_sector[$(k)].tracker_unit')
+SHARED_SOURCES := --source bin_index $(foreach k,0 1 2,$(foreach u,estimator tracker,--source 'g_sector[$(k)].$(u)_bin_index'))
+
+shared-logic: $(NETLIST)
+	$(PYTHON) flow/shared_logic.py $(NETLIST) $(SHARED_UNITS) $(SHARED_SOURCES) | tee $(SYNTH_DIR)/shared-logic.txt
 
 # Routed delay of every crossing group of the committed seed against its bound.
 crossing-delays: crossings $(PNR_DIR)/s$(SEED)/nextpnr.status

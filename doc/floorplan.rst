@@ -206,9 +206,10 @@ Routes between units
 
 The worst ``proc_clk`` paths of every release run are single routes between
 units, 7 to 8.5 ns with 5.5 to 7.7 ns of routing, across the memory columns
-(KI-PROC-FMAX, KI-G7-FMAX). Every such interface gets a register stage at
+(KI-PROC-FMAX, KI-G7-FMAX). Each of these interfaces has a register stage at
 its receiving unit, so that no path between units is one long route with
-logic on either end.
+logic on either end. The stages are in the RTL and pass the unit and
+top-level benches, but no image with them has been placed and routed.
 
 .. list-table::
    :header-rows: 1
@@ -217,28 +218,49 @@ logic on either end.
      - Stage
      - Cost
    * - H store read port, tracking unit to estimator (``est_rdata``)
-     - a register of the 108-bit word at the estimator, whose read takes one
-       cycle more
-     - 108 FF per sector
+     - a register of the 108-bit word at the estimator (``store_word`` in
+       ``est_smooth``) with no logic ahead of it. The read address is issued
+       one cycle earlier, from the first register of the forward result, so
+       the data still meets the result at the fifth.
+     - 108 FF per sector, no cycle
    * - engine bins into the tracking units and estimators (``bin_*``)
-     - a register of the bin bus at each receiving unit, the stream decode
-       included
-     - about 55 FF per unit and antenna
+     - a register of both antennas' bins for each unit of each sector, in
+       ``darter_top`` and marked ``keep``. Each unit decodes the stream from
+       its own copy, and of the tag only the sequence number is copied.
+     - 60 FF per unit and antenna, 240 per sector, one cycle
    * - used-index logic of the estimator's capture and the tracking unit's
        input stage
-     - kept in each unit (``keep`` on a register of its own), so that
-       synthesis no longer shares one copy between them
-     - a few LUTs per unit
+     - no stage of its own. Each unit's used-index functions now read that
+       unit's bin copy, so synthesis has no common input on which to share
+       them.
+     - none
    * - cells into the link (``eq_*``)
-     - a register of the stream at the link, with ``eq_ready`` taken one word
-       early so that the registered ready never lets a word overrun the cell
-       FIFO
-     - about 85 FF per sector
+     - a register of each sector's stream at the link input, written to the
+       cell RAM on the next cycle. ``eq_ready`` leaves from a register that
+       is loaded one word early, so that the word still in the input register
+       cannot overrun the cell FIFO.
+     - 86 FF per sector and 2 shared, one cycle
 
-Each stage adds one ``proc_clk`` cycle to its path. The estimate deadline
-at 98.56 MHz has 380 cycles by count (Sizes and margins), so the two stages
-on the estimate path (bins and H store read) take 2 of them, and the latency
-bounds are far from their limits.
+The bin stage adds one ``proc_clk`` cycle to the estimate path, and the H
+store stage adds none. At 98.56 MHz the estimate is in use after at most
+22,149 cycles by count, 379 cycles within the deadline (Sizes and margins).
+The bin and link stages add two cycles to the symbol latency, which is far
+from its bound.
+
+Without the copies, synthesis had also merged the input registers that the
+units keep on the same engine bus (the LS capture's ``s0_i`` and ``s0_q``
+with the tracking unit's ``bd``, and ``bu`` of two sectors' tracking units),
+so registers and logic were shared across units and sectors. The stages
+themselves are about 1,300 flip-flops, but the grade 8 image grows by 2,098
+flip-flops (60,558 to 62,656) and by 789 LUT slots at pack (81,210 to
+81,999 of 83,640, 97.1% to 98.0%), because that sharing is gone.
+
+``make shared-logic`` (``flow/shared_logic.py``) traces the logic cone of
+the engines' ``bin_index`` and of each unit's copy in the synthesized image
+to the first registers, and fails if any logic cell reaches registers of
+two units. The netlist without the copies fails it with 16 such cells (the
+used and pair tests of the LS capture, one copy serving the units of two
+sectors), and the netlist with them passes.
 
 Why
 ---

@@ -18,6 +18,14 @@ seeds, and a seed of the twelfth round (5d04814) missed ``link_gear_clk``
 (129.89 against 134.41 MHz) through one link register placed far from the
 link (``runs/pnr-grade8.md``).
 
+Register stages on the routes of seeds 2 to 4 are now in the RTL: the H
+store read is registered at the estimator, each estimator and tracking unit
+takes the engine bins through a register copy of its own, which also leaves
+no used-index logic for synthesis to share between them, and the link
+registers its stream input and ``eq_ready`` (``doc/floorplan.rst``, Routes
+between units). No image with them has been placed and routed, so these
+figures are those of the netlist without the stages.
+
 Earlier history: At ``598eb1c`` ``proc_clk`` meets 112.01 MHz on HeAP seeds 1 to 4 (124.55,
 112.54, 122.93 and 116.51 MHz), so the margin is 0.5% on seed 2 and 4% to 11%
 on the others. The worst paths are the estimator's read of the tracking unit's
@@ -98,11 +106,11 @@ KI-R1-GRADE7
 ------------
 
 At the grade 7 clock (98.56 MHz) the training estimate is in use at most
-22,148 cycles after the timing unit takes the end of T2's window, by the
-count of ``doc/spec/budgets.rst`` (the engines' worst-case wait, the
-estimator's job and the inversion pass at two bins per slot). That is 380
-cycles (3.86 us, 1.7%) within two symbol periods. When the timing peak
-lags the first path by the full 128 samples, the window ends at T2's last
+22,149 cycles after the timing unit takes the end of T2's window, by the
+count of ``doc/spec/budgets.rst`` (the engines' worst-case wait, the bin
+register stage, the estimator's job and the inversion pass at two bins per
+slot). That is 379 cycles (3.85 us, 1.7%) within two symbol periods. When
+the timing peak lags the first path by the full 128 samples, the window ends at T2's last
 sample and the front end (bounded at 2,533 ns with the sample FIFO hold,
 737 ns without) comes on top, so the count and bound leave 1.3 us. The
 cases aligned for the engines' worst wait measure 216.7 us against
@@ -120,8 +128,9 @@ tracking unit's H store output into the estimator's smoothing sums, 8.47 ns
 of routing on one net between the two units. The same netlist missed the
 first grade 7 clock of 100.8 MHz on seeds 1, 2 and 4, on that route and on
 an engine's ``bin_index`` into a tracking unit's slot registers, which is why
-the clock moved. A register stage on these routes is not built
-(KI-OUTREG-TIMING).
+the clock moved. Register stages on both routes are now built (KI-PROC-FMAX)
+but not placed and routed, so whether seed 4 then meets the clock is not
+known.
 
 KI-G7-MARGIN
 ------------
@@ -133,17 +142,22 @@ from an 8.96 MHz phase detector with a feedback ratio of 66 (review row
 G16). No lower clock from the reference keeps the estimate deadline with the
 design as built (97.75 MHz leaves 194 cycles by count, less than the front
 end bound), so a netlist change that loses 0.6% on the committed seed, such
-as the noise-variance field, leaves grade 7 without a clock. The candidates
-are a register stage on the routes between units and the bit-reversed
-inverse pass of the estimator (about 2,100 cycles).
+as the noise-variance field, leaves grade 7 without a clock. The register
+stages on the routes between units are built and take one cycle of the 380
+(22,149 cycles by count), but no image with them has been placed and routed,
+so the margin they give is not known. The other candidate is the
+bit-reversed inverse pass of the estimator (about 2,100 cycles).
 
 KI-FILL
 -------
 
 The second lane of the inverse tail (two bins per slot) adds about 2,100
 LUT slots per tracking unit, and the grade 8 image packs to 81,210 of
-83,640 TRELLIS_COMB (97.1%). Routing then takes about two hours per seed
-with router1 against about 45 minutes before. The later noise-variance
+83,640 TRELLIS_COMB (97.1%). The register stages between units take it to
+81,999 (98.0%), because synthesis no longer shares the units' input
+registers and logic on the engine bins (``doc/floorplan.rst``). Routing at
+97.1% takes about two hours per seed with router1 against about 45 minutes
+before. The later noise-variance
 field will not fit without a cut elsewhere (review rows G15 and G1).
 
 KI-TIMING-LOOP
@@ -206,13 +220,6 @@ test is checked only by reasoning. The twiddle bench (``tb/transform``) still
 tests the 32 to 512-point twiddle blocks with a registered output, which the
 core no longer uses; those blocks are covered in their unregistered form only
 inside the core and engine benches.
-
-KI-EQ-READY
------------
-
-The link's ``eq_ready`` still reaches the tracking unit's output FIFO pop
-without a register, so that path crosses between the two units in one cycle.
-Removing it changes the interface between them.
 
 KI-DSP-MODEL
 ------------

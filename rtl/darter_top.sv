@@ -276,11 +276,6 @@ module darter_top
     localparam int E1 = engine_of(k, 1);
     localparam int S1 = stream_of(k, 1);
 
-    logic bin0_valid, bin1_valid;
-
-    assign bin0_valid = bin_valid[E0] && bin_stream[E0] == 2'(S0);
-    assign bin1_valid = bin_valid[E1] && bin_stream[E1] == 2'(S1);
-
     logic               cls_valid, cls_data;
     logic [7:0]         cls_seq;
     sym_header_t        cls_header;
@@ -307,13 +302,71 @@ module darter_top
         tracker_sector_rst <= sector_rst[k];
       end
 
+    // BIN COPIES
+    // Each unit takes its own register of both antennas' bins, so that the
+    // route from the engine ends in a flip-flop placed with the unit, and
+    // decodes the stream from that copy. The units then share no logic on
+    // the bins. keep stops Yosys merging the two copies back into one. Of
+    // the tag only the sequence number is copied, because no unit reads the
+    // sector field.
+    logic [NANT-1:0]       estimator_bin_valid, estimator_bin_first, estimator_bin_last;
+    logic [NANT-1:0][1:0]  estimator_bin_stream;
+    logic [NANT-1:0][10:0] estimator_bin_index;
+    logic [NANT-1:0][17:0] estimator_bin_i, estimator_bin_q;
+    logic [NANT-1:0][7:0]  estimator_bin_seq;
+    logic [NANT-1:0]       tracker_bin_valid, tracker_bin_first, tracker_bin_last;
+    logic [NANT-1:0][1:0]  tracker_bin_stream;
+    logic [NANT-1:0][10:0] tracker_bin_index;
+    logic [NANT-1:0][17:0] tracker_bin_i, tracker_bin_q;
+    logic [NANT-1:0][7:0]  tracker_bin_seq;
+
+    (* keep *) always_ff @(posedge proc_clk or posedge estimator_rst)
+      if (estimator_rst) begin
+        estimator_bin_valid <= '0;
+        estimator_bin_first <= '0;
+        estimator_bin_last  <= '0;
+      end else begin
+        estimator_bin_valid <= {bin_valid[E1], bin_valid[E0]};
+        estimator_bin_first <= {bin_first[E1], bin_first[E0]};
+        estimator_bin_last  <= {bin_last[E1], bin_last[E0]};
+      end
+
+    (* keep *) always_ff @(posedge proc_clk) begin
+      estimator_bin_stream <= {bin_stream[E1], bin_stream[E0]};
+      estimator_bin_index  <= {bin_index[E1], bin_index[E0]};
+      estimator_bin_i      <= {bin_i[E1], bin_i[E0]};
+      estimator_bin_q      <= {bin_q[E1], bin_q[E0]};
+      estimator_bin_seq    <= {bin_tag[E1].seq, bin_tag[E0].seq};
+    end
+
+    (* keep *) always_ff @(posedge proc_clk or posedge tracker_rst)
+      if (tracker_rst) begin
+        tracker_bin_valid <= '0;
+        tracker_bin_first <= '0;
+        tracker_bin_last  <= '0;
+      end else begin
+        tracker_bin_valid <= {bin_valid[E1], bin_valid[E0]};
+        tracker_bin_first <= {bin_first[E1], bin_first[E0]};
+        tracker_bin_last  <= {bin_last[E1], bin_last[E0]};
+      end
+
+    (* keep *) always_ff @(posedge proc_clk) begin
+      tracker_bin_stream <= {bin_stream[E1], bin_stream[E0]};
+      tracker_bin_index  <= {bin_index[E1], bin_index[E0]};
+      tracker_bin_i      <= {bin_i[E1], bin_i[E0]};
+      tracker_bin_q      <= {bin_q[E1], bin_q[E0]};
+      tracker_bin_seq    <= {bin_tag[E1].seq, bin_tag[E0].seq};
+    end
+
     estimator #(.SECTOR(2'(k))) estimator_unit (
       .clk(proc_clk), .rst(estimator_rst), .soft_rst(estimator_sector_rst),
       .cfg_n(sector_symbols[k]), .cfg_mod(sector_modulation[k]),
-      .bin0_valid, .bin0_first(bin_first[E0]), .bin0_last(bin_last[E0]), .bin0_index(bin_index[E0]),
-      .bin0_i(bin_i[E0]), .bin0_q(bin_q[E0]), .bin0_tag(bin_tag[E0]),
-      .bin1_valid, .bin1_first(bin_first[E1]), .bin1_last(bin_last[E1]), .bin1_index(bin_index[E1]),
-      .bin1_i(bin_i[E1]), .bin1_q(bin_q[E1]), .bin1_tag(bin_tag[E1]),
+      .bin0_valid(estimator_bin_valid[0] && estimator_bin_stream[0] == 2'(S0)),
+      .bin0_first(estimator_bin_first[0]), .bin0_last(estimator_bin_last[0]), .bin0_index(estimator_bin_index[0]),
+      .bin0_i(estimator_bin_i[0]), .bin0_q(estimator_bin_q[0]), .bin0_tag('{sector: 2'(k), seq: estimator_bin_seq[0]}),
+      .bin1_valid(estimator_bin_valid[1] && estimator_bin_stream[1] == 2'(S1)),
+      .bin1_first(estimator_bin_first[1]), .bin1_last(estimator_bin_last[1]), .bin1_index(estimator_bin_index[1]),
+      .bin1_i(estimator_bin_i[1]), .bin1_q(estimator_bin_q[1]), .bin1_tag('{sector: 2'(k), seq: estimator_bin_seq[1]}),
       .sync_valid(sync_valid[k]), .sync_seq(sync_seq[k]), .sync_n(sync_n[k]),
       .cls_valid, .cls_seq, .cls_data, .cls_header,
       .est_req, .est_gnt, .est_addr, .est_we, .est_wdata, .est_re, .est_raddr, .est_rdata, .est_done
@@ -321,10 +374,12 @@ module darter_top
 
     tracker tracker_unit (
       .clk(proc_clk), .rst(tracker_rst), .sector_rst(tracker_sector_rst),
-      .bin0_valid, .bin0_first(bin_first[E0]), .bin0_last(bin_last[E0]), .bin0_index(bin_index[E0]),
-      .bin0_i(bin_i[E0]), .bin0_q(bin_q[E0]), .bin0_tag(bin_tag[E0]),
-      .bin1_valid, .bin1_first(bin_first[E1]), .bin1_last(bin_last[E1]), .bin1_index(bin_index[E1]),
-      .bin1_i(bin_i[E1]), .bin1_q(bin_q[E1]), .bin1_tag(bin_tag[E1]),
+      .bin0_valid(tracker_bin_valid[0] && tracker_bin_stream[0] == 2'(S0)),
+      .bin0_first(tracker_bin_first[0]), .bin0_last(tracker_bin_last[0]), .bin0_index(tracker_bin_index[0]),
+      .bin0_i(tracker_bin_i[0]), .bin0_q(tracker_bin_q[0]), .bin0_tag('{sector: 2'(k), seq: tracker_bin_seq[0]}),
+      .bin1_valid(tracker_bin_valid[1] && tracker_bin_stream[1] == 2'(S1)),
+      .bin1_first(tracker_bin_first[1]), .bin1_last(tracker_bin_last[1]), .bin1_index(tracker_bin_index[1]),
+      .bin1_i(tracker_bin_i[1]), .bin1_q(tracker_bin_q[1]), .bin1_tag('{sector: 2'(k), seq: tracker_bin_seq[1]}),
       .cls_valid, .cls_seq, .cls_data, .cls_header,
       .est_req, .est_gnt, .est_addr, .est_we, .est_wdata,
       .est_re, .est_raddr, .est_rdata, .est_done,

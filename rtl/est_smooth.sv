@@ -544,8 +544,9 @@ module est_smooth (
 
   // FORWARD RESULT
   // Less its rounding offset, back to the H scale, outer bins raw. The store
-  // read for the same bin is issued with the third register, and its data
-  // meets the result, registered a fifth time, as the store port delivers it.
+  // read for the same bin is issued with the second register. Its data takes
+  // two cycles in the store and one in the read register here, and meets the
+  // result registered a fifth time.
   logic        o1_valid, o1_last;
   logic [1:0]  o1_mode;                     // {training symbol, antenna}
   logic [10:0] o1_used;
@@ -591,11 +592,11 @@ module est_smooth (
 
   logic        o2_valid, o2_last, o2_edge;
   logic [1:0]  o2_mode;
-  logic [10:0] o2_used;
   logic [2:0]  o2_shift;
   s18_t        o2_i, o2_q;
   logic        o3_valid, o3_last, o3_edge;
   logic [1:0]  o3_mode;
+  logic [10:0] o3_used;
   logic [1:0]  o3_fine;
   s18_t        o3_part_i, o3_part_q;        // shifted by 0 or 2
   logic        o3_sign_i, o3_sign_q;
@@ -611,7 +612,7 @@ module est_smooth (
   logic [10:0] o5_used;
   s18_t        o5_i, o5_q;
 
-  assign edge_raddr = {o3_mode[0], est_raddr[10], est_raddr[3:0]};
+  assign edge_raddr = {o3_mode[0], o3_used[10], o3_used[3:0]};
   assign wide_i     = (20'(o2_i) <<< 1) - 20'(bias_i);
   assign wide_q     = (20'(o2_q) <<< 1) - 20'(bias_q);
 
@@ -638,11 +639,11 @@ module est_smooth (
       o5_valid <= 1'b0;
       o5_last  <= 1'b0;
     end else begin
+      est_re   <= o1_valid && o1_mode != 2'b00;
       o2_valid <= o1_valid;
       o2_last  <= o1_last;
       o3_valid <= o2_valid;
       o3_last  <= o2_last;
-      est_re   <= o2_valid && o2_mode != 2'b00;
       o4_valid <= o3_valid;
       o4_last  <= o3_last;
       o5_valid <= o4_valid;
@@ -651,7 +652,7 @@ module est_smooth (
   end
 
   always_ff @(posedge clk) begin
-    o2_used       <= o1_used;
+    est_raddr     <= o1_used;
     o2_mode       <= o1_mode;
     o2_edge       <= is_edge(o1_used[10:4]);
     o2_shift      <= o1_shift;
@@ -661,7 +662,7 @@ module est_smooth (
     // The left shift by s in two steps, coarse by 0 or 2 and fine by 0 to 2.
     // The bits the coarse shift clears are cleared by an AND, so that they
     // need no reset net of their own.
-    est_raddr     <= o2_used;
+    o3_used       <= est_raddr;
     o3_mode       <= o2_mode;
     o3_edge       <= o2_edge;
     o3_fine       <= o2_shift >= 3'd3 ? 2'(o2_shift - 3'd2) : 2'(o2_shift);
@@ -672,7 +673,7 @@ module est_smooth (
     o3_force_i    <= o2_edge || over(wide_i[19:13], o2_shift);
     o3_force_q    <= o2_edge || over(wide_q[19:13], o2_shift);
 
-    o4_used <= est_raddr;
+    o4_used <= o3_used;
     o4_mode <= o3_mode;
     o4_i    <= !o3_force_i ? fine_i
              : o3_edge ? $signed(edge_rdata[35:18]) : {o3_sign_i, {17{~o3_sign_i}}};
@@ -707,18 +708,22 @@ module est_smooth (
   // bottom field, T1 antenna 1 moves it to the top and writes S1_1 into the
   // bottom, T2 antenna 0 writes {S1_1, h00, h01} and T2 antenna 1 the final
   // word. Every pass thus copies the bottom field it reads to the top, and the
-  // top field holds the S1 that a T2 pass combines with. The read data comes
-  // straight from the store's output registers, two cycles after est_raddr,
-  // and takes no register here.
+  // top field holds the S1 that a T2 pass combines with. The read word is
+  // registered on entry with no logic ahead of it, because the route from
+  // the tracking unit's store crosses the memory columns.
 
   // (S1 + S2) / 2 rounds half up, (S1 - S2) / 2 rounds down. Neither
   // overflows, and each takes one carry chain.
+  logic [107:0]       store_word;
   s18_t               s1_i, s1_q;
   logic signed [18:0] sum_hi, sum_hq, dif_hi, dif_hq;
   s18_t               add_i, add_q, sub_i, sub_q;
 
-  assign s1_i   = $signed(est_rdata[107:90]);
-  assign s1_q   = $signed(est_rdata[89:72]);
+  always_ff @(posedge clk)
+    store_word <= est_rdata;
+
+  assign s1_i   = $signed(store_word[107:90]);
+  assign s1_q   = $signed(store_word[89:72]);
   assign sum_hi = 19'(s1_i) + 19'(o5_i) + 19'sd1;
   assign sum_hq = 19'(s1_q) + 19'(o5_q) + 19'sd1;
   assign dif_hi = 19'(s1_i) - 19'(o5_i);
@@ -745,7 +750,7 @@ module est_smooth (
   logic [5:1]   needs;                      // e is at least the index
   logic         coarse;
 
-  assign h_next = {est_rdata[71:0], add_i, add_q, o5_mode[1] ? {sub_i, sub_q} : {o5_i, o5_q}};
+  assign h_next = {store_word[71:0], add_i, add_q, o5_mode[1] ? {sub_i, sub_q} : {o5_i, o5_q}};
 
   function automatic logic differs(input logic [143:0] word, input int k, input int b);
     return word[126 - 18*k + b] ^ word[143 - 18*k];

@@ -43,11 +43,47 @@ module link_front
   // WRITE SLOT
   // The RAM has one write port, so each sector owns every third cycle. That
   // is 16 bits per cycle per sector against the 9.6 that an equalizer needs.
-  logic [1:0] slot;
+  logic [1:0] slot, next_slot;
+
+  assign next_slot = slot == 2'd2 ? 2'd0 : slot + 2'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) slot <= '0;
-    else     slot <= slot == 2'd2 ? 2'd0 : slot + 2'd1;
+    else     slot <= next_slot;
+
+  // STREAM INPUT
+  // Each sector's stream is registered on entry with no logic ahead of it,
+  // and eq_ready leaves from a register, so the routes to and from the
+  // tracking units carry logic at one end only. A word is written on the
+  // cycle after its transfer. The write side takes the slot and the sector
+  // resets through registers too, so that a reset and a word reach it in
+  // the order in which they met at the ports. The ready register cannot see
+  // a sector reset that starts on the current cycle, and a word taken then
+  // is dropped with the open cell.
+  logic [NSECTOR-1:0]       stream_valid, stream_ready, stream_first, stream_last, stream_sector_rst;
+  logic [NSECTOR-1:0][31:0] stream_header;
+  logic [NSECTOR-1:0][47:0] stream_data;
+  logic [1:0]               stream_slot;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stream_valid      <= '0;
+      stream_ready      <= '0;
+      stream_sector_rst <= '1;
+      stream_slot       <= '0;
+    end else begin
+      stream_valid      <= eq_valid;
+      stream_ready      <= eq_ready;
+      stream_sector_rst <= sector_rst;
+      stream_slot       <= slot;
+    end
+
+  always_ff @(posedge clk) begin
+    stream_first  <= eq_first;
+    stream_last   <= eq_last;
+    stream_header <= eq_header;
+    stream_data   <= eq_data;
+  end
 
   // CELL RAM
   // The RAM is marked no_rw_check, which drops the collision bypass. A read is
@@ -81,9 +117,11 @@ module link_front
 
   logic [NSECTOR-1:0]       accept;
 
-  // The space flag is a cycle old, so it keeps one word in hand. The limit
-  // of 127 words is tested on the bits of the difference, which saves a carry
-  // chain for the compare.
+  // The ready register is loaded from a space flag that is a cycle old, and
+  // the word in the input register is not yet in the write pointer. The
+  // flag therefore asks for fewer than 126 words, which keeps the write
+  // pointer within 127 words of the read pointer. The limit is tested on the
+  // bits of the difference, which saves a carry chain for the compare.
   logic [NSECTOR-1:0]      space;
   logic [NSECTOR-1:0][7:0] used;
 
@@ -94,17 +132,32 @@ module link_front
     if (rst) space <= '0;
     else
       for (int s = 0; s < NSECTOR; s++)
-        space[s] <= !used[s][7] && !(&used[s][6:0]);
+        space[s] <= !used[s][7] && !(&used[s][6:1]);
 
-  always_comb
+  always_ff @(posedge clk or posedge rst)
+    if (rst) eq_ready <= '0;
+    else
+      for (int s = 0; s < NSECTOR; s++)
+        eq_ready[s] <= !sector_rst[s] && next_slot == 2'(s) && space[s] && entry_count[s] != 2'd2;
+
+  assign accept = stream_valid & stream_ready;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
     for (int s = 0; s < NSECTOR; s++) begin
-      eq_ready[s] = !sector_rst[s] && slot == 2'(s) && space[s] && entry_count[s] != 2'd2;
-      accept[s]   = eq_valid[s] && eq_ready[s];
+      if (accept[s] && !stream_sector_rst[s])
+        assert (!used[s][7] && used[s][6:0] != 7'd127)
+          else $error("link_front: sector %0d word taken with %0d words in its cell FIFO, the write can reach a word not yet read",
+                      s, used[s]);
+      if (eq_valid[s] && eq_ready[s])
+        assert (!sector_rst[s])
+          else $error("link_front: sector %0d word taken on a cycle of its sector reset, the word is dropped with the open cell", s);
     end
+`endif
 
-  assign ram_we    = accept[slot] && !eq_first[slot] && in_symbol[slot];
-  assign ram_waddr = {slot, wr_ptr[slot][SECTOR_LOG2-1:0]};
-  assign ram_wdata = eq_data[slot];
+  assign ram_we    = accept[stream_slot] && !stream_first[stream_slot] && in_symbol[stream_slot];
+  assign ram_waddr = {stream_slot, wr_ptr[stream_slot][SECTOR_LOG2-1:0]};
+  assign ram_wdata = stream_data[stream_slot];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
@@ -116,7 +169,7 @@ module link_front
 
   always_comb
     for (int s = 0; s < NSECTOR; s++)
-      entry_push[s] = accept[s] && !eq_first[s] && in_symbol[s] && word_count[s] == 6'(CELL_BINS - 1);
+      entry_push[s] = accept[s] && !stream_first[s] && in_symbol[s] && word_count[s] == 6'(CELL_BINS - 1);
 
   logic [NSECTOR-1:0] format_error;
   logic [1:0]         format_errors;
@@ -139,19 +192,19 @@ module link_front
     end else begin
       format_error <= '0;
       for (int s = 0; s < NSECTOR; s++) begin
-        if (sector_rst[s]) begin
+        if (stream_sector_rst[s]) begin
           // soft reset drops the open cell
           if (word_count[s] != '0) cnt_drop_sector[s] <= cnt_drop_sector[s] + 1'b1;
           wr_ptr[s]     <= commit_ptr[s];
           word_count[s] <= '0;
           in_symbol[s]  <= 1'b0;
-        end else if (accept[s] && eq_first[s]) begin
+        end else if (accept[s] && stream_first[s]) begin
           if (word_count[s] != '0) format_error[s] <= 1'b1;
           wr_ptr[s]     <= commit_ptr[s];
           word_count[s] <= '0;
           cell_index[s] <= '0;
           in_symbol[s]  <= 1'b1;
-          header_reg[s] <= eq_header[s];
+          header_reg[s] <= stream_header[s];
         end else if (accept[s] && !in_symbol[s]) begin
           format_error[s] <= 1'b1;
         end else if (accept[s]) begin
@@ -160,8 +213,8 @@ module link_front
             commit_ptr[s] <= wr_ptr[s] + 1'b1;
             word_count[s] <= '0;
             cell_index[s] <= 5'(count_up(16'(cell_index[s])));
-            if (eq_last[s]) in_symbol[s] <= 1'b0;
-          end else if (eq_last[s]) begin
+            if (stream_last[s]) in_symbol[s] <= 1'b0;
+          end else if (stream_last[s]) begin
             // symbol ended inside a cell
             format_error[s] <= 1'b1;
             wr_ptr[s]       <= commit_ptr[s];
@@ -183,7 +236,7 @@ module link_front
   always_ff @(posedge clk)
     for (int s = 0; s < NSECTOR; s++)
       if (entry_push[s])
-        entry_mem[s][entry_wr[s]] <= '{header: header_reg[s], cell_index: cell_index[s], last: eq_last[s]};
+        entry_mem[s][entry_wr[s]] <= '{header: header_reg[s], cell_index: cell_index[s], last: stream_last[s]};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

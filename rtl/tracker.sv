@@ -110,9 +110,8 @@ module tracker
   assign h_raddr = est_gnt ? est_raddr : h_read_used;
 
 `ifndef SYNTHESIS
-  // The estimator takes est_rdata into its carry chains two cycles after
-  // est_raddr without a register, so the address select must pass est_raddr
-  // on every cycle the estimator reads.
+  // The estimator registers est_rdata two cycles after est_raddr, so the
+  // address select must pass est_raddr on every cycle the estimator reads.
   always_ff @(posedge clk)
     if (!unit_rst && est_re)
       assert (est_gnt)

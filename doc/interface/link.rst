@@ -82,11 +82,16 @@ Stream input
 
 The three sectors share one write port of the cell store, so each sector may
 transfer only on every third proc cycle (sector k when a free-running count
-modulo 3 equals k). ``eq_ready[k]`` is high on those cycles when the sector is
-out of reset, its cell FIFO has room for another word and fewer than two
-complete cells wait in it. Back-pressure is per word. A header word
-(``eq_first``) opens a symbol, and every 60 words after it (12 quads of a
-noise word and four bin words) close a cell.
+modulo 3 equals k). A word transfers on a cycle when ``eq_valid[k]`` and
+``eq_ready[k]`` are both high, and the framer stores it on the next cycle.
+``eq_ready[k]`` comes from a register, so it never depends on what the source
+drives in the same cycle. It is high on the slot cycles of sector k when, on
+the cycle before, the sector was out of reset, fewer than two complete cells
+waited in its cell FIFO, and the FIFO had room for another word of its 127.
+Both tests count the word taken on the previous slot, and room is judged on
+the words read out up to two cycles before. Back-pressure is per word. A
+header word (``eq_first``) opens a symbol, and every 60 words after it (12
+quads of a noise word and four bin words) close a cell.
 
 - A bin word with no open symbol is dropped, and ``cnt_drop_format`` counts
   each such word.
@@ -94,6 +99,12 @@ noise word and four bin words) close a cell.
   of a cell, drops the open cell and counts it in ``cnt_drop_format``.
 - A cell is sent only once all its 60 words are stored, so a stream that
   stops inside a cell holds that cell back without blocking the other sectors.
+
+The ready register cannot see a sector reset that starts on the current
+cycle, so a source must hold ``eq_valid[k]`` low while ``sector_rst[k]`` is
+high. A word taken on such a cycle is dropped with the open cell. The
+tracking unit offers no word then, because the same reset clears its output
+FIFO.
 
 Arbitration
 ^^^^^^^^^^^
@@ -283,8 +294,9 @@ Resets, enable and counters
      - What the framer does
      - Counted in
    * - sector k soft reset
-     - ``eq_ready[k]`` is low while it is asserted. The open cell of sector k
-       is dropped. Complete cells of sector k are kept and sent.
+     - ``eq_ready[k]`` is low from the second cycle of the reset to the
+       first cycle after it. The open cell of sector k is dropped. Complete
+       cells of sector k are kept and sent.
      - ``cnt_drop_sector[k]``, one per open cell
    * - proc reset
      - cell FIFOs, arbiter and proc counters clear, and the link FIFO clears
@@ -306,12 +318,13 @@ Resets, enable and counters
 In the first cycle after a reset ends:
 
 - sector k soft reset: ``eq_ready[k]`` can be high on the first slot k cycle
-  after the framer's copy of the reset falls, one proc cycle after
-  ``sector_rst[k]``.
-- proc reset: the slot count starts at 0 and the space flags are registered
-  from the reset, so no sector is ready on the first cycle after the
-  framer's copy of ``proc_rst`` falls. Sector 1 can transfer on the second
-  cycle, sector 2 on the third and sector 0 on the fourth.
+  after the first cycle on which the framer's copy of the reset is low. The
+  copy falls one proc cycle after ``sector_rst[k]``.
+- proc reset: the slot count starts at 0, and the space flags and the ready
+  register are cleared by the reset, so no sector is ready on the first two
+  cycles after the framer's copy of ``proc_rst`` falls. Sector 2 can
+  transfer on the third cycle, sector 0 on the fourth and sector 1 on the
+  fifth.
 - link gear reset: proc sees the reset as ``link_down``, through a
   ``reset_sync`` and a two-stage ``cdc_sync`` on the proc clock. Complete
   cells are dropped while it is high, and the first cell taken after it

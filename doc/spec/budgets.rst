@@ -828,7 +828,7 @@ and its phase matters nowhere. The next lower clocks leave too little:
    * - LS buffer, cycles free against cycles read
      - 4,916 against 4,112 (804 spare)
    * - T_W against 2P
-     - 22,148 against 22,528 cycles, 380 cycles (3.86 us, 1.7%) of margin
+     - 22,149 against 22,528 cycles, 379 cycles (3.85 us, 1.7%) of margin
    * - Estimate in use, T_W and the front end
      - 224.7 + 2.5 = 227.3 us against 228.6 us
    * - First data symbol, with the front end
@@ -837,6 +837,11 @@ and its phase matters nowhere. The next lower clocks leave too little:
        928 + 97.7 us
      - 10,560 cycles, 93.8% of P (Noise-variance field below)
 
+T_W takes one cycle more than the 22,148 of the count above, because the
+engine bins reach the estimator through a register stage (Floorplan, Routes
+between units). The stage on the H store read costs no cycle, since the
+estimator issues the read one cycle earlier, and the stages on the tracking
+unit's bins and on the link input add two cycles to the symbol latency only.
 The estimate deadline holds by 1.3 us with the front end bound as tabled
 and by 3.1 us without the hold row, both at c = 128. The count is itself pessimistic. Its
 engine wait is the estimator section's 8,550 cycles, 299 more than the

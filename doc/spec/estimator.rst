@@ -275,11 +275,13 @@ The estimator raises ``est_req`` when it classifies a T1 candidate and holds it
 until ``est_done``. If the candidate's pair is not found the request stays up
 and the next candidate reuses it. Nothing is written before ``est_gnt``. The
 four forward passes write the store as scratch, by read-modify-write through
-the separate read port. The read of a bin is issued three cycles after the
+the separate read port. The read of a bin is issued two cycles after the
 core delivers it. Its data arrives two cycles later from the store's output
-registers and goes into the sum, the difference and the H word register
-without a register of its own, so ``est_rdata`` must come straight from
-registers.
+registers, and the estimator registers the word on entry with no logic ahead
+of it, because the route from the tracking unit's store crosses the memory
+columns. From that register the word goes into the sum, the difference and
+the H word register, together with the core's result after its fifth
+register.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +330,10 @@ the last sample at the engine input (Transform engines, Schedule). The
 timing unit's output word follows the take by 13 cycles (Timing, frequency
 and prefix removal, Schedule), so from t = 0 the worst case is 8,251 cycles.
 The table keeps the bound of 8,550 cycles that Sizes and margins uses, so the
-times below are up to 299 cycles pessimistic.
+times below are up to 299 cycles pessimistic. The bins reach the estimator
+through the register of its own bin copy in the top level (Floorplan,
+Routes between units), so both symbols' bins are complete there one cycle
+after the engine's, and the table adds that cycle to E1 and E2.
 
 .. list-table::
    :header-rows: 1
@@ -339,30 +344,30 @@ times below are up to 299 cycles pessimistic.
    * - Symbol period P
      - 12,800
      - 10,240
-   * - Latest end of the T1 job, E1 = 8,550
-     - 6,114
-     - 8,674
+   * - Latest end of the T1 job, E1 = 8,550 + 1
+     - 6,115
+     - 8,675
    * - Latest start of the T2 job
-     - 8,560
-     - 8,674
+     - 8,561
+     - 8,675
    * - ``est_done``
-     - 18,924
-     - 19,038
+     - 18,925
+     - 19,039
    * - Inversion in the tracking unit, two bins per slot (measured)
      - 3,224
      - 3,224
    * - New estimate in use
-     - 22,148
-     - 22,262
+     - 22,149
+     - 22,263
    * - Deadline (two symbol periods)
      - 25,600 (86.5%)
-     - 20,480, missed by 1,782
+     - 20,480, missed by 1,783
 
 The inversion row is the tracking unit's pass at two bins per slot, from
 ``est_done`` to the first data symbol taken in the tracking unit bench
 (Tracking, inversion and equalizer, Inversion pass, two bins per slot). At
-98.56 MHz, the grade 7 clock, the T2 job starts at 8,560 as at 112 MHz and
-the estimate is in use after 22,148 cycles, 380 within the 22,528-cycle
+98.56 MHz, the grade 7 clock, the T2 job starts at 8,561 as at 112 MHz and
+the estimate is in use after 22,149 cycles, 379 within the 22,528-cycle
 deadline, which must also cover the front end (Sizes and margins, Grade 7
 processing clock).
 

@@ -43,12 +43,22 @@ unused). It has one write port, so the sectors write in fixed turns, one
 cycle in three each. That gives a sector 16 bits per proc cycle against the
 12 that an equalizer needs at one bin in four cycles.
 
+Each sector's stream is registered at the input with no logic ahead of it,
+and the word is written on the cycle after its transfer, together with
+registered copies of the slot and the sector reset. ``eq_ready`` is a
+register too, loaded on the cycle before the sector's slot, so the tracking
+unit's FIFO pop sees no logic of the framer in its cycle.
+
 Each sector has a write pointer, a commit pointer at the end of its last
 complete cell and a read pointer. A cell becomes visible to the arbiter only
 when its 48th word is written, through a two-entry list that holds the
 header, cell index and last flag of each complete cell. Dropping an open cell
 moves the write pointer back to the commit pointer. The free-space flag is
-registered and keeps one word in hand, so 127 words are usable.
+registered, and the ready register that it loads does not yet see the word
+in the input register, so the flag asks for fewer than 126 words in use.
+That keeps two words in hand and leaves 127 usable, as without the input
+register. Simulation assertions fail if a word is taken with 127 words in
+use or on a cycle of its sector's reset.
 
 The arbiter takes a complete cell from the next sector in turn, sends the
 header word, reads the 48 words from the RAM (two cycles of latency, the EBR
@@ -343,7 +353,14 @@ parses them with the model. It fails on any duplicated, stale, corrupted or
 out-of-order cell, on a cell lost after recovery, on any loss that the
 counters do not account for reset by reset, on a mismatch between ``cnt_sent``
 and the cells received, on a latency over 10 us, and unless the lanes up to
-the first reset equal the model's stream bit for bit. Verilator line coverage
+the first reset equal the model's stream bit for bit. A second bench
+(``tb_link_hazards``) plants three cases in separate runs: a cell RAM read
+and write of one word on one cycle, a forced space flag after one cell FIFO
+has filled with the link FIFO stopped (the fill must end at exactly 127
+words), and a word offered on the first cycle of a sector reset after a
+reset with the source held off. Each planted case must trip its assertion,
+after the clean part of the run has passed. The main bench's sources hold
+their words off while their sector is in reset, as a tracking unit does. Verilator line coverage
 of the bench is 195 of 198 points in ``link_front`` (the missed ones are a
 link reset in the single header cycle) and every run-time point in
 ``link_back``.

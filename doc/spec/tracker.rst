@@ -427,7 +427,10 @@ slot moves through free, filling, full, data and busy.
 
 Guard and DC bins are never written. The two ports may write on the same cycle
 and into the same slot. The bin ports and the classification are registered
-on entry, and every slot decision reads the registered slot state.
+on entry, and every slot decision reads the registered slot state. In the
+top level the bins reach the unit through a register copy of its own, one
+cycle after the engine, so the used-index function of the entry stage reads
+only this unit's registers.
 
 Every store (``trk_store``) has a low part of 2^n words and a high part of
 half as many, each word split over EBR that are instantiated as DP16KD, with
@@ -626,10 +629,11 @@ The inversion pass issues two bins per slot (Inversion pass, two bins per
 slot) and starts on ``est_done``, so W is in use 3,224 cycles later (bench,
 late frame). Counted from the timing unit's take of T2's window end, with
 the engine's worst case and ``est_done`` as in the estimator section
-(Schedule and deadline), W is in use after at most 8,560 + 10,364 + 3,224 =
-22,148 cycles. That is 86.5% of the 25,600-cycle deadline at 112 MHz and
-98.3% of the 22,528-cycle deadline at 98.56 MHz, the grade 7 clock. The first data symbol of a
-frame waits for W, and Sizes and margins counts its latency with that wait.
+(Schedule and deadline), W is in use after at most 8,561 + 10,364 + 3,224 =
+22,149 cycles, the cycle of the estimator's bin copy in the top level
+included. That is 86.5% of the 25,600-cycle deadline at 112 MHz and 98.3%
+of the 22,528-cycle deadline at 98.56 MHz, the grade 7 clock. The first
+data symbol of a frame waits for W, and Sizes and margins counts its latency with that wait.
 
 Model
 ^^^^^

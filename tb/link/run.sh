@@ -16,18 +16,24 @@ verilator --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC
 "$out/obj/tb_link" +out="$out" +seed="$seed" > "$out/sim.log" 2>&1 \
   || { tail -20 "$out/sim.log"; echo "FAIL: simulation"; exit 1; }
 
-# a planted cell RAM collision must trip the framer's assertion
+# a planted cell RAM collision, cell FIFO overrun and word taken in a sector
+# reset must each trip the framer's assertion, after the clean part of the
+# same run
 verilator --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_link_hazards -Mdir "$out/obj_hazards" -o tb_link_hazards \
   "$root/rtl/darter_pkg.sv" "$root/rtl/link_crc.sv" "$root/rtl/link_front.sv" "$root/tb/link/tb_link_hazards.sv" \
   > "$out/build_hazards.log" 2>&1 || { tail -30 "$out/build_hazards.log"; echo "FAIL: hazard bench build"; exit 1; }
-if timeout 300 "$out/obj_hazards/tb_link_hazards" > "$out/hazards.log" 2>&1; then
-  echo "FAIL: planted cell RAM collision was not refused"; exit 1
-fi
-grep -q "cells written while read accepted" "$out/hazards.log" \
-  && grep -q "cell RAM word .* read and written on one cycle" "$out/hazards.log" \
-  || { tail "$out/hazards.log"; echo "FAIL: hazard bench ended without the assertion"; exit 1; }
-echo "planted cell RAM collision refused by its assertion"
+for case in "collision|cells written while read accepted|cell RAM word .* read and written on one cycle" \
+            "overrun|cell FIFO held at its limit accepted|sector 0 word taken with 127 words in its cell FIFO" \
+            "reset|sector reset with the source held off accepted|sector 0 word taken on a cycle of its sector reset"; do
+  IFS='|' read -r plant clean message <<< "$case"
+  if timeout 300 "$out/obj_hazards/tb_link_hazards" +plant="$plant" > "$out/hazards_$plant.log" 2>&1; then
+    echo "FAIL: planted $plant was not refused"; exit 1
+  fi
+  grep -q "$clean" "$out/hazards_$plant.log" && grep -q "$message" "$out/hazards_$plant.log" \
+    || { tail "$out/hazards_$plant.log"; echo "FAIL: $plant hazard bench ended without the assertion"; exit 1; }
+  echo "planted $plant refused by its assertion"
+done
 
 cd "$root"
 python3 tb/link/check.py "$out"

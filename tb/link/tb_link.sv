@@ -97,11 +97,13 @@ module tb_link;
   int    stray   [3];                               // bin words to send outside a symbol
   bit    [2:0] early_now;
 
+  // Like a tracking unit, whose output FIFO the same sector reset clears, a
+  // source offers no word while its sector is in reset.
   always_comb
     for (int s = 0; s < 3; s++) begin
       early_now[s] = end_early[s] && stray[s] == 0 && index[s] > 1
                      && (index[s] - 1) % CELL_BINS == 20;
-      eq_valid[s]  = valid_q[s];
+      eq_valid[s]  = valid_q[s] && !sector_rst[s];
       eq_first[s]  = index[s] == 0 && stray[s] == 0;
       eq_last[s]   = (index[s] == NBINS || early_now[s]) && stray[s] == 0;
       eq_header[s] = header_of(s, number[s]);

@@ -104,6 +104,7 @@ two-bins-per-slot change and of the clock change are rows G1 to G20 of
 | `make test-flow` | `pytest tests/flow`: the carry-chain rewrite proven on a small case, the floorplan and the crossing check on small synthesized cases, the crossing-delay check and the timing verdicts on a small routed case, the full-length parser and the release verdict on fabricated reports, the LVCMOS33 buffer settings through nextpnr and ecppack on a shell of the top level |
 | `make synth` | Yosys synthesis of `darter_top` into `build/synth/<key>/`, then the carry-chain rewrite of `flow/chain_ends.py` |
 | `make crossings` | every clock-domain crossing of the synthesized netlist into `crossings.txt` and `crossings.json`, failing on one that no synchronizer or line of `flow/crossings_allowed.txt` accounts for |
+| `make shared-logic` | logic cells of the synthesized netlist that the engines' `bin_index` or a unit's bin copy feeds into registers of more than one estimator or tracking unit, failing on any (`flow/shared_logic.py`) |
 | `make crossing-delays [SEED=n]` | routed delay and skew of every crossing group of the seed against its bound into `crossing-delays.txt`, with the kind of every cross-domain path that nextpnr reports (`doc/spec/clocks.rst`) |
 | `make chain-equiv` | Yosys proof that the rewritten netlist equals the synthesized one (about an hour) |
 | `make units` | out-of-context synthesis and timing of each processing unit |
@@ -159,17 +160,16 @@ Each entry is one or two sentences here, with the cause and the figures in
 - **KI-NO-RW-CHECK:** the read-write collisions of the `no_rw_check` memories are guarded by simulation assertions, which see only the stimulus of the benches, and the gate-level runs carry none.
 - **KI-SCHEDULE:** three area changes rest on schedules that only simulation assertions check, and the assertion on the timing unit's `ts_*` words would miss a reload two cycles before the take.
 - **KI-RESET-OR:** four reset synchronizers take their asynchronous set through a LUT OR of two ctrl registers, which the RTL keeps from changing together. This is reasoned, not tested.
-- **KI-R1-GRADE7:** at 98.56 MHz the estimate is in use at most 22,148 cycles after the take of T2's window end by count, 380 cycles within two symbol periods; with the front end bound on top (a timing peak 128 samples behind the first path) 1.3 us remain. The worst-wait cases measure 216.7 us against 228.6 us.
+- **KI-R1-GRADE7:** at 98.56 MHz the estimate is in use at most 22,149 cycles after the take of T2's window end by count, 379 cycles within two symbol periods; with the front end bound on top (a timing peak 128 samples behind the first path) 1.3 us remain. The worst-wait cases measure 216.7 us against 228.6 us.
 - **KI-G7-FMAX:** at 98.56 MHz grade 7 seed 4 misses `proc_clk` at 91.85 MHz on the H store route into the estimator (8.47 ns of routing); seeds 1 to 3 meet it. The same netlist missed 100.8 MHz on seeds 1, 2 and 4.
-- **KI-G7-MARGIN:** grade 7's committed seed meets 98.56 MHz by 55 ps with no term for PLL jitter (8.96 MHz phase detector), and no lower clock keeps the estimate deadline, so a netlist change that costs 0.6% there leaves grade 7 without a clock.
-- **KI-FILL:** the second lane of the inverse tail takes the grade 8 image to 97.1% of the LUT slots, routing takes about two hours per seed, and the noise-variance field will not fit without a cut elsewhere.
+- **KI-G7-MARGIN:** grade 7's committed seed meets 98.56 MHz by 55 ps with no term for PLL jitter (8.96 MHz phase detector), and no lower clock keeps the estimate deadline, so a netlist change that costs 0.6% there leaves grade 7 without a clock. Register stages on the routes between units are built but not yet placed and routed.
+- **KI-FILL:** the second lane of the inverse tail takes the grade 8 image to 97.1% of the LUT slots and the register stages between units to 98.0%. Routing at 97.1% takes about two hours per seed, and the noise-variance field will not fit without a cut elsewhere.
 - **KI-TIMING-LOOP:** the timing unit steps on the sign of each symbol's peak error, so under Pedestrian B its window can lag the drift by a few samples, and with no signal-quality check it locks on noise until its sync timeout.
 - **KI-4STATE:** the four-state run reaches every domain out of reset, the converter domains included, but no data symbol, which would need about 630 us of simulated time (about 7 hours of Icarus) and a gate-level bench with frame traffic.
 - **KI-LINK-COUNT:** a cell that leaves just before a link gear reset can be counted as dropped although it was delivered, and a proc reset clears the proc-side counters.
 - **KI-EST-FRAMES:** the header's frame number counts training pairs found since reset, and a missed pair holds the H store request until the next pair.
 - **KI-FCO:** nextpnr refuses an FCO pad that drives both an IDDRX2F and the word clock, so the word boundary is trained on the converter test pattern through an assumed converter register map.
 - **KI-BENCH-GAPS:** the edge of the training metric test and the registered form of the small twiddle blocks are checked only by reasoning or inside the cores.
-- **KI-EQ-READY:** the link's `eq_ready` reaches the tracking unit's output FIFO pop without a register.
 - **KI-DSP-MODEL:** the MULT18X18D and DP16KD cell models behind the primitive branches were written from the documented registers and have not been compared with hardware.
 - **KI-CHAIN-ENDS:** the carry-chain rewrite relies on the CCU2C behaviour that Yosys and the project's cell model describe, proven on the netlist but not on a device.
 - **KI-OUTREG-TIMING:** nextpnr 0.11.1 times a DP16KD output register as an unregistered read, so paths behind the tracking unit's stores are reported about 3.4 ns longer than they are.
