@@ -97,6 +97,11 @@ Capture unit ports
      - out, gear
      - slips detected since the gear reset, Gray-coded for a plain
        synchronizer
+   * - ``lane_offsets[11:0]``
+     - out, gear
+     - trained offset of each lane, lane l in bits 3l + 2 to 3l; changes only
+       while ``aligned`` is low, and crosses to ctrl with ``aligned`` in one
+       handshake
    * - ``cap_valid``, ``cap_ch0``, ``cap_ch1``
      - out, word
      - one s12 sample per channel, on every word cycle in steady state
