@@ -81,8 +81,11 @@ The tracking unit's stores, the estimator's buffers, the transform delay
 lines and input buffers, the timing unit's two correlator lines and the
 link's cell RAM are marked ``no_rw_check``, so a read and a write of one
 address on one cycle would return an undefined word in hardware. A
-simulation assertion next to each memory checks it, and every one is seen to
-fire on a planted collision in its unit bench. Verilator returns the old
+simulation check next to each memory catches it, and every one is seen to
+fire on a planted collision in its unit bench. Outside the tracking unit the
+check is an instance of ``rtl/rw_check.sv`` under ``ifndef SYNTHESIS``, which
+keeps it out of every netlist, and the tracking unit's stores flag a collision
+that the unit checks where a bin takes the word. Verilator returns the old
 word, so a violation is seen only through the assertions and only on the
 stimulus that the benches give. Where reads run on every cycle and meet
 writes on idle words (the tracking unit's stores, the engine buffers, the LS

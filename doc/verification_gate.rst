@@ -132,9 +132,12 @@ Gate-level smoke runs
 ``flow/gate_sim.sh UNIT`` synthesizes a unit or the top level, writes its
 netlist and runs a bench on the netlist in place of the RTL, in Verilator.
 Nets that the bench probes inside the design are kept through synthesis and
-reached by their flattened names. The keep attribute can block some merging,
-so these netlists may differ slightly from the release netlist in size, but
-not in function.
+reached by their flattened names. The script prints the probe list. Every
+bench is built with ``GATE_LEVEL``, and the scan skips the code that this
+leaves out (the ``ifndef GATE_LEVEL`` blocks), so a net read only by the RTL
+checks is not kept. A bench whose conditionals do not pair up stops the
+run. The keep attribute can block some merging, so these netlists may differ
+slightly from the release netlist in size, but not in function.
 
 .. list-table::
    :header-rows: 1

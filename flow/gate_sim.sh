@@ -43,11 +43,10 @@ case $unit in
     ;;
   tracker)
     top=tracker
-    rtl="rtl/darter_pkg.sv rtl/trk_tables.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_datapath.sv rtl/tracker.sv"
+    rtl="rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_math.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_inverse_lane.sv rtl/trk_datapath.sv rtl/tracker.sv"
     bench=tb/tracker/tb_tracker.sv
     bench_top=tb_tracker
     bench_rtl="rtl/darter_pkg.sv"
-    cflags="-DGATE_LEVEL"
     ;;
   top)
     top=darter_top
@@ -76,8 +75,25 @@ done
 
 # PROBES
 # Nets that the bench reads inside the design are kept through synthesis and
-# reached by their flattened names, which are escaped identifiers.
-probes=$(grep -oE "\bdut(\.[A-Za-z_][A-Za-z0-9_]*){2,}" "$bench" | sed 's/^dut\.//' | sort -u || true)
+# reached by their flattened names, which are escaped identifiers. The bench
+# is built with GATE_LEVEL, so names under `ifndef GATE_LEVEL (or the `else
+# of `ifdef GATE_LEVEL) are skipped. A conditional left open or closed twice
+# stops the scan, and so does an `elsif on GATE_LEVEL.
+built=$(awk '
+  $1 == "`ifdef" || $1 == "`ifndef" {
+    depth++
+    gate[depth] = $2 == "GATE_LEVEL"
+    hidden[depth] = gate[depth] && $1 == "`ifndef"
+    next
+  }
+  $1 == "`elsif" { if (depth == 0 || gate[depth]) exit 1; next }
+  $1 == "`else" { if (depth == 0) exit 1; if (gate[depth]) hidden[depth] = !hidden[depth]; next }
+  $1 == "`endif" { if (depth == 0) exit 1; depth--; next }
+  { for (level = 1; level <= depth; level++) if (hidden[level]) next; print }
+  END { if (depth != 0) exit 1 }
+' "$bench") || { echo "FAIL: conditionals of $bench not understood by the probe scan"; exit 1; }
+probes=$(echo "$built" | grep -oE "\bdut(\.[A-Za-z_][A-Za-z0-9_]*){2,}" | sed 's/^dut\.//' | sort -u || true)
+echo "probes: $(echo ${probes:-none})"
 keep=""
 count=0
 for probe in $probes; do
@@ -140,7 +156,7 @@ done
 echo "== build of the gate-level bench"
 start=$SECONDS
 verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
-  --top-module "$bench_top" -Mdir "$out/obj" -o "$bench_top" -j 4 $cflags \
+  --top-module "$bench_top" -Mdir "$out/obj" -o "$bench_top" -j 4 -DGATE_LEVEL $cflags \
   $bench_rtl "$out/${top}_gate.v" "$models"/*.v $prim_files "$out/bench.sv" \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: build"; exit 1; }
 echo "build took $((SECONDS - start)) s"

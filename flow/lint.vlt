@@ -51,6 +51,8 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/fft_engine.sv" -match "*'out_inverse'
 lint_off -rule UNUSEDSIGNAL -file "*rtl/timing.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/timing_cordic.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/trk_datapath.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/trk_inverse_lane.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/trk_math.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/trk_cordic.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fft_twiddle.sv"
 

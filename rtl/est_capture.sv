@@ -170,9 +170,12 @@ module est_capture import darter_pkg::*; #(
   for (genvar b = 0; b < 3; b++) begin : g_bank
     (* no_rw_check *)
     logic [35:0] ls_ram [512];
+    logic        bank_we;
+
+    assign bank_we = s2_valid && s2_used && bank_of(s2_bin[10:8]) == 2'(b);
 
     always_ff @(posedge clk)
-      if (s2_valid && s2_used && bank_of(s2_bin[10:8]) == 2'(b))
+      if (bank_we)
         ls_ram[word_of(s2_bin)] <= {s2_zi, s2_zq};
 
     always_ff @(posedge clk)
@@ -183,12 +186,13 @@ module est_capture import darter_pkg::*; #(
 
 `ifndef SYNTHESIS
     // the bank is read on every cycle, but only a smoothing read or a neighbour read is used
-    always_ff @(posedge clk)
-      if ((rd_smooth || (s0_valid && s0_pair)) && bank_of(read_bin[10:8]) == 2'(b)
-          && s2_valid && s2_used && bank_of(s2_bin[10:8]) == 2'(b))
-        assert (word_of(read_bin) != word_of(s2_bin))
-          else $error("est_capture: LS bank %0d word %0d read and written on one cycle, the read returns an undefined word in hardware",
-                      b, word_of(read_bin));
+    rw_check #(.NAME($sformatf("est_capture: LS bank %0d", b)), .WIDTH(9)) bank_check (
+      .clk,
+      .read          ((rd_smooth || (s0_valid && s0_pair)) && bank_of(read_bin[10:8]) == 2'(b)),
+      .write         (bank_we),
+      .read_address  (word_of(read_bin)),
+      .write_address (word_of(s2_bin))
+    );
 `endif
   end
 

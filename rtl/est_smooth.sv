@@ -398,13 +398,15 @@ module est_smooth (
   // band and of pos - 5 in the lower.
   (* ram_style = "distributed", no_rw_check *)
   logic [35:0] edge_ram [64];
+  logic        edge_we;
   logic [5:0]  edge_waddr, edge_raddr;
   logic [35:0] edge_rdata;
 
+  assign edge_we    = f4_valid && f4_edge;
   assign edge_waddr = {f4_ant, !pos[10], pos[3:0] - (pos[10] ? 4'd4 : 4'd5)};
 
   always_ff @(posedge clk)
-    if (f4_valid && f4_edge)
+    if (edge_we)
       edge_ram[edge_waddr] <= {edge_i, edge_q};
 
   assign edge_rdata = edge_ram[edge_raddr];
@@ -421,7 +423,7 @@ module est_smooth (
   end
 
   always_ff @(posedge clk)
-    if (f4_valid && f4_edge)
+    if (edge_we)
       assert (pos == f4_pos + 11'd4)
         else $error("est_smooth: edge RAM write of bin %0d at pos %0d, the inverse pass had a gap, so the address from pos - 4 or pos - 5 is wrong",
                     f4_pos, pos);
@@ -517,20 +519,21 @@ module est_smooth (
   );
 
   // CORE OUTPUT
-  logic        out_current;
+  logic        out_current, window_we;
+  logic [9:0]  window_waddr;
 
-  assign out_current = out_valid && out_user[3:2] == job_id;
+  assign out_current  = out_valid && out_user[3:2] == job_id;
+  assign window_we    = out_current && out_inverse && in_window(out_index[10:7]);
+  assign window_waddr = {out_user[0], out_index[8:0]};
 
   always_ff @(posedge clk)
-    if (out_current && out_inverse && in_window(out_index[10:7]))
-      window_ram[{out_user[0], out_index[8:0]}] <= {out_i, out_q};
+    if (window_we)
+      window_ram[window_waddr] <= {out_i, out_q};
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (w1_valid && w1_inside && out_current && out_inverse && in_window(out_index[10:7]))
-      assert (w1_addr != {out_user[0], out_index[8:0]})
-        else $error("est_smooth: window word %0d read and written on one cycle, the read returns an undefined word in hardware",
-                    w1_addr);
+  rw_check #(.NAME("est_smooth: window"), .WIDTH(10)) window_check (
+    .clk, .read(w1_valid && w1_inside), .write(window_we), .read_address(w1_addr), .write_address(window_waddr)
+  );
 `endif
 
   always_ff @(posedge clk or posedge rst) begin
@@ -688,11 +691,9 @@ module est_smooth (
 
 `ifndef SYNTHESIS
   // an edge word is used only for an edge bin of the forward result
-  always_ff @(posedge clk)
-    if (o3_valid && o3_edge && f4_valid && f4_edge)
-      assert (edge_raddr != edge_waddr)
-        else $error("est_smooth: edge RAM word %0d read and written on one cycle, the read returns an undefined word in hardware",
-                    edge_raddr);
+  rw_check #(.NAME("est_smooth: edge RAM"), .WIDTH(6)) edge_check (
+    .clk, .read(o3_valid && o3_edge), .write(edge_we), .read_address(edge_raddr), .write_address(edge_waddr)
+  );
 `endif
 
   always_comb begin

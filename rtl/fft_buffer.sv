@@ -77,11 +77,9 @@ module fft_buffer
 
 `ifndef SYNTHESIS
   // the banks are read on every cycle, but the engine takes a word only two cycles after read
-  always_ff @(posedge clk)
-    if (read && write)
-      assert (read_address != write_address)
-        else $error("fft_buffer: word %0d read by the engine while it is written, the read returns an undefined word in hardware",
-                    read_address);
+  rw_check #(.NAME("fft_buffer: symbol buffer"), .WIDTH(12)) buffer_check (
+    .clk, .read, .write, .read_address, .write_address
+  );
 `endif
 
   // WRITE CONTROL

@@ -216,11 +216,9 @@ module fft_stage #(
       // A line read is used for a second-half input or a bottom output. The
       // late read of a distributed line matches a registered read only under
       // the same rule, so the check is on the cycle of the early address.
-      always_ff @(posedge clk)
-        if ((second || take_old) && line_write)
-          assert (line_addr != read_addr)
-            else $error("fft_stage: span %0d line word %0d read and written on one cycle, the read returns an undefined word in hardware",
-                        SPAN, read_addr);
+      rw_check #(.NAME($sformatf("fft_stage: span %0d line", SPAN)), .WIDTH(ADDR_W)) line_check (
+        .clk, .read(second || take_old), .write(line_write), .read_address(read_addr), .write_address(line_addr)
+      );
 `endif
 
       always_ff @(posedge clk or posedge rst) begin

@@ -160,11 +160,9 @@ module link_front
   assign ram_wdata = stream_data[stream_slot];
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (ram_re && ram_we)
-      assert (ram_raddr != ram_waddr)
-        else $error("link_front: cell RAM word %0d read and written on one cycle, the read returns an undefined word in hardware",
-                    ram_raddr);
+  rw_check #(.NAME("link_front: cell RAM"), .WIDTH(9)) cell_ram_check (
+    .clk, .read(ram_re), .write(ram_we), .read_address(ram_raddr), .write_address(ram_waddr)
+  );
 `endif
 
   always_comb

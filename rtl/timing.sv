@@ -390,11 +390,9 @@ module timing
   end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!clear && v[1] && v[2])
-      assert (address != ctl0.address)
-        else $error("timing: sample line word %0d read and written on one cycle, the read returns an undefined word in hardware",
-                    address);
+  rw_check #(.NAME("timing: sample line"), .WIDTH(11)) sample_line_check (
+    .clk, .read(!clear && v[1]), .write(v[2]), .read_address(address), .write_address(ctl0.address)
+  );
 `endif
 
   // CORRELATION PRODUCTS
@@ -487,11 +485,9 @@ module timing
   end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!clear && v[7] && v[10])
-      assert (ctl1.address[8:0] != ctl2.address[8:0])
-        else $error("timing: product line word %0d read and written on one cycle, the read returns an undefined word in hardware",
-                    ctl1.address[8:0]);
+  rw_check #(.NAME("timing: product line"), .WIDTH(9)) product_line_check (
+    .clk, .read(!clear && v[7]), .write(v[10]), .read_address(ctl1.address[8:0]), .write_address(ctl2.address[8:0])
+  );
 `endif
 
   always_ff @(posedge clk) begin

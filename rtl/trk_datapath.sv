@@ -1,5 +1,6 @@
 // Per-bin pipeline of the tracking unit: rotation, zero forcing, slicing, LMS update and 2x2 inversion.
 module trk_datapath
+  import trk_math::*;
   import trk_tables::*;
 #(
   parameter int MU_SHIFT = 3
@@ -69,76 +70,6 @@ module trk_datapath
   } meta_t;
 
   typedef logic signed [17:0] s18_t;
-
-  // ROUNDING HELPERS
-  // a value fits N bits when its bits from N - 1 up are all equal
-  function automatic logic signed [17:0] sat18(input logic signed [47:0] x);
-    if (&x[47:17] || ~|x[47:17]) return x[17:0];
-    return x[47] ? -18'sd131072 : 18'sd131071;
-  endfunction
-
-  function automatic logic signed [17:0] sym18(input logic signed [47:0] x);
-    if ((&x[47:17] && |x[16:0]) || ~|x[47:17]) return x[17:0];
-    return x[47] ? -18'sd131071 : 18'sd131071;
-  endfunction
-
-  function automatic logic signed [12:0] sat13(input logic signed [47:0] x);
-    if (&x[47:12] || ~|x[47:12]) return x[12:0];
-    return x[47] ? -13'sd4096 : 13'sd4095;
-  endfunction
-
-  function automatic logic signed [11:0] sat12(input logic signed [47:0] x);
-    if (&x[47:11] || ~|x[47:11]) return x[11:0];
-    return x[47] ? -12'sd2048 : 12'sd2047;
-  endfunction
-
-  // round half up by 2^shift and saturate, with a short increment in place of a wide adder
-  function automatic logic signed [17:0] round_sat18(input logic signed [47:0] x, input int shift);
-    logic signed [47:0] high;
-    high = x >>> shift;
-    if (!(&high[47:17] || ~|high[47:17])) return high[47] ? -18'sd131072 : 18'sd131071;
-    if (high[17:0] == 18'h1ffff) return 18'sd131071;
-    return high[17:0] + 18'(x[shift - 1]);
-  endfunction
-
-  function automatic logic signed [12:0] round_sat13(input logic signed [47:0] x);
-    logic signed [47:0] high;
-    high = x >>> 1;
-    if (!(&high[47:12] || ~|high[47:12])) return high[47] ? -13'sd4096 : 13'sd4095;
-    if (high[12:0] == 13'h0fff) return 13'sd4095;
-    return high[12:0] + 13'(x[0]);
-  endfunction
-
-  // x or -x on one carry chain, the carry-in riding on an extra low bit
-  function automatic logic signed [17:0] negate_if(input logic signed [17:0] x, input logic negate);
-    logic [18:0] t;
-    t = {x ^ {18{negate}}, 1'b1} + 19'(negate);
-    return t[18:1];
-  endfunction
-
-  // bit length in two levels: within bytes, then the highest non-zero byte
-  function automatic logic [3:0] byte_bits(input logic [7:0] v);
-    logic [3:0] n;
-    n = 0;
-    for (int b = 0; b < 8; b++)
-      if (v[b]) n = 4'(b + 1);
-    return n;
-  endfunction
-
-  function automatic logic [5:0] bits_of(input logic [47:0] x);
-    logic [5:0] nonzero, top;
-    logic [5:0] n;
-    for (int g = 0; g < 6; g++) nonzero[g] = |x[8 * g +: 8];
-    for (int g = 0; g < 6; g++) top[g] = nonzero[g] && ~|(nonzero >> (g + 1));
-    n = 0;
-    for (int g = 0; g < 6; g++)
-      n |= top[g] ? 6'(8 * g) + 6'(byte_bits(x[8 * g +: 8])) : 6'd0;
-    return n;
-  endfunction
-
-  function automatic logic [47:0] magnitude(input logic signed [47:0] x);
-    return x[47] ? ~x : x;
-  endfunction
 
   function automatic logic signed [12:0] mant(input logic [107:0] word, input int n);
     return word[4 + 13 * (7 - n) +: 13];
@@ -246,9 +177,7 @@ module trk_datapath
     else if (!busy) pair_pass <= 1'b0;
 
   // odd bin of the pair, stage by stage as the even bin
-  logic signed [26:0] hold_r_odd_17, hold_i_odd_17;
-  logic signed [27:0] detr_odd_17, deti_odd_17;
-  logic signed [36:0] q_odd_20, gr_odd_27, gi_odd_27;
+  logic signed [36:0] gr_odd_27, gi_odd_27;
   logic signed [16:0] dmr_odd_19, dmi_odd_19, dmr_odd_26, dmi_odd_26;
   logic [16:0]        qh_odd_22, r0_odd_22, r0_odd_23;
   logic signed [17:0] e2_odd_24;
@@ -386,7 +315,7 @@ module trk_datapath
   // parts leaves 18 bits.
   s18_t rot_ar, rot_ai, rot_br, rot_bi;
   logic signed [36:0] rot_pr, rot_pi;
-  logic [16:0] qh_22, r0_22, r0_24;
+  logic [16:0] qh_22, r0_22, r0_23, r0_24;
   logic signed [17:0] e2_24;
 
   always_comb begin
@@ -789,18 +718,6 @@ module trk_datapath
       default: begin hdr_10[1] <= 33'(hold_r_10) + 33'(32'(err_pr)); hdi_10[1] <= 33'(hold_i_10) + 33'(32'(err_pi)); end
     endcase
 
-  // X17 DETERMINANT, X20 SQUARED MAGNITUDE, X27 RECIPROCAL PRODUCT OF THE ODD BIN
-  always_ff @(posedge clk)
-    case (error_phase)
-      2'd3: begin hold_r_odd_17 <= 27'(err_pr); hold_i_odd_17 <= 27'(err_pi); end
-      2'd0: begin
-        detr_odd_17 <= 28'(hold_r_odd_17) - 28'(27'(err_pr));
-        deti_odd_17 <= 28'(hold_i_odd_17) - 28'(27'(err_pi));
-      end
-      2'd1: q_odd_20 <= err_pi;
-      default: begin gr_odd_27 <= err_pi; gi_odd_27 <= err_pr; end
-    endcase
-
   // PILOT FIT ACCUMULATORS
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -954,6 +871,7 @@ module trk_datapath
   logic signed [36:0] det_pr, det_pi;
   logic signed [16:0] dmr_19, dmi_19, dmr_26, dmi_26;
   logic [17:0] r1_26;
+  logic signed [36:0] gr_27, gi_27;
 
   always_comb begin
     det_ar = '0; det_ai = '0; det_br = '0; det_bi = '0;
@@ -968,249 +886,14 @@ module trk_datapath
   trk_cmul det_unit (.clk, .a_re(det_ar), .a_im(det_ai), .b_re(det_br), .b_im(det_bi),
                      .p_re(det_pr), .p_im(det_pi));
 
-  // X17 DETERMINANT, X20 SQUARED MAGNITUDE, X27 RECIPROCAL PRODUCT
-  // A product of s13 mantissas stays within 2^25 in magnitude and the
-  // determinant within 2^26, so their registers are narrower.
-  logic signed [26:0] hold_r_17, hold_i_17;
-  logic signed [27:0] detr_17, deti_17;
-  logic signed [36:0] q_20, gr_27, gi_27;
-
-  always_ff @(posedge clk)
-    case (determinant_phase)
-      2'd3: begin hold_r_17 <= 27'(det_pr); hold_i_17 <= 27'(det_pi); end
-      2'd0: begin detr_17 <= 28'(hold_r_17) - 28'(27'(det_pr)); deti_17 <= 28'(hold_i_17) - 28'(27'(det_pi)); end
-      2'd1: q_20 <= det_pi;
-      default: begin gr_27 <= det_pi; gi_27 <= det_pr; end
-    endcase
-
-  // X18 DETERMINANT SIZE, X19 17-BIT DETERMINANT
-  // The determinant is complete on phase 0 of X17, so its size is formed in
-  // steps on phases 1 and 2 and selected at the end of the slot.
-  logic signed [36:0] detr_18, deti_18;
-  logic [5:0] det_bits_18;
-  logic signed [6:0] shift [19:21];
-  logic [31:0] det_fold;
-  logic [3:0]  det_nonzero;
-  logic [5:0]  det_size_by_byte [4];
-
-  always_ff @(posedge clk) begin
-    if (determinant_phase == 2'd1) det_fold <= 32'(magnitude(48'(detr_17)) | magnitude(48'(deti_17)));
-    if (determinant_phase == 2'd2)
-      for (int g = 0; g < 4; g++) begin
-        det_nonzero[g]      <= |det_fold[8 * g +: 8];
-        det_size_by_byte[g] <= 6'(8 * g) + 6'(byte_bits(det_fold[8 * g +: 8]));
-      end
-  end
-
-  // floor(det 2^(16 - bits)) as one right shift of det * 2^16, large steps
-  // first. The s13 mantissas keep bits below 28. One shifter serves both
-  // parts, the real part on phase 1 and the imaginary part at the end of the
-  // slot. The part select is a register of its own, which follows phase[1]
-  // without the phase register's fanout.
-  logic signed [44:0] det_wide;
-  logic signed [31:0] det_by16;
-  logic signed [19:0] det_by4;
-  logic signed [16:0] det_shifted, held_dmr;
-  logic               det_imag;
+  // X18 PART SELECT
+  // Each lane's determinant shifter takes the real part on phase 1 and the
+  // imaginary part at the end of the slot. The select is a register of its
+  // own, which follows phase[1] without the phase register's fanout.
+  logic det_imag;
 
   always_ff @(posedge clk)
     det_imag <= adv ? 1'b0 : determinant_phase == 2'd1 ? 1'b1 : det_imag;
-
-  always_comb begin
-    det_wide    = {(det_imag ? deti_18[28:0] : detr_18[28:0]), 16'd0};
-    det_by16    = det_bits_18[4] ? 32'(det_wide >>> 16) : 32'(det_wide);
-    det_by4     = 20'(det_by16 >>> {det_bits_18[3:2], 2'b00});
-    det_shifted = 17'(det_by4 >>> det_bits_18[1:0]);
-  end
-
-  always_ff @(posedge clk)
-    if (determinant_phase == 2'd1) held_dmr <= det_shifted;
-
-  always_ff @(posedge clk)
-    if (adv) begin
-      detr_18     <= 37'(detr_17);
-      deti_18     <= 37'(deti_17);
-      begin
-        logic [5:0] n;
-        n = 0;
-        for (int g = 0; g < 4; g++)
-          if (det_nonzero[g] && ~|(det_nonzero >> (g + 1))) n |= det_size_by_byte[g];
-        det_bits_18 <= n;
-      end
-
-      shift[19] <= 7'(det_bits_18) - 7'sd16;
-      dmr_19    <= held_dmr;
-      dmi_19    <= det_shifted;
-
-      for (int i = 20; i <= 21; i++) shift[i] <= shift[i - 1];
-    end
-
-  trk_delay #(.WIDTH(34), .DELAY(7), .RAM(1'b1)) determinant_delay (
-    .clk, .rst, .enable(adv), .d({dmr_19, dmi_19}), .q({dmr_26, dmi_26})
-  );
-
-  // X18 AND X19 FOR THE ODD BIN
-  logic signed [36:0] detr_odd_18, deti_odd_18;
-  logic [5:0] det_bits_odd_18;
-  logic signed [6:0] shift_odd [19:21];
-  logic [31:0] det_fold_odd;
-  logic [3:0]  det_nonzero_odd;
-  logic [5:0]  det_size_by_byte_odd [4];
-  logic signed [44:0] det_wide_odd;
-  logic signed [31:0] det_by16_odd;
-  logic signed [19:0] det_by4_odd;
-  logic signed [16:0] det_shifted_odd, held_dmr_odd;
-
-  always_ff @(posedge clk) begin
-    if (determinant_phase == 2'd1) det_fold_odd <= 32'(magnitude(48'(detr_odd_17)) | magnitude(48'(deti_odd_17)));
-    if (determinant_phase == 2'd2)
-      for (int g = 0; g < 4; g++) begin
-        det_nonzero_odd[g]      <= |det_fold_odd[8 * g +: 8];
-        det_size_by_byte_odd[g] <= 6'(8 * g) + 6'(byte_bits(det_fold_odd[8 * g +: 8]));
-      end
-  end
-
-  always_comb begin
-    det_wide_odd    = {(det_imag ? deti_odd_18[28:0] : detr_odd_18[28:0]), 16'd0};
-    det_by16_odd    = det_bits_odd_18[4] ? 32'(det_wide_odd >>> 16) : 32'(det_wide_odd);
-    det_by4_odd     = 20'(det_by16_odd >>> {det_bits_odd_18[3:2], 2'b00});
-    det_shifted_odd = 17'(det_by4_odd >>> det_bits_odd_18[1:0]);
-  end
-
-  always_ff @(posedge clk)
-    if (determinant_phase == 2'd1) held_dmr_odd <= det_shifted_odd;
-
-  always_ff @(posedge clk)
-    if (adv) begin
-      detr_odd_18 <= 37'(detr_odd_17);
-      deti_odd_18 <= 37'(deti_odd_17);
-      begin
-        logic [5:0] n;
-        n = 0;
-        for (int g = 0; g < 4; g++)
-          if (det_nonzero_odd[g] && ~|(det_nonzero_odd >> (g + 1))) n |= det_size_by_byte_odd[g];
-        det_bits_odd_18 <= n;
-      end
-
-      shift_odd[19] <= 7'(det_bits_odd_18) - 7'sd16;
-      dmr_odd_19    <= held_dmr_odd;
-      dmi_odd_19    <= det_shifted_odd;
-
-      for (int i = 20; i <= 21; i++) shift_odd[i] <= shift_odd[i - 1];
-    end
-
-  trk_delay #(.WIDTH(34), .DELAY(7), .RAM(1'b1)) determinant_delay_odd (
-    .clk, .rst, .enable(adv), .d({dmr_odd_19, dmi_odd_19}), .q({dmr_odd_26, dmi_odd_26})
-  );
-
-  // X21 SIZE OF |dm|^2, X22 SEED
-  // The seed index (the six bits below the leading one, which is bit 30 to
-  // 33) is registered on phase 2, between the capture of |dm|^2 on phase 1
-  // and the end of the slot, to keep the table lookup off that path.
-  logic [5:0]  seed_index;
-
-  always_ff @(posedge clk)
-    if (determinant_phase == 2'd2) begin
-      if (q_20[33])      seed_index <= q_20[32:27];
-      else if (q_20[32]) seed_index <= q_20[31:26];
-      else if (q_20[31]) seed_index <= q_20[30:25];
-      else               seed_index <= q_20[29:24];
-    end
-
-  logic [35:0] q_21;
-  logic [5:0]  qbits_21;
-  logic        singular_21, singular_31;
-  logic signed [7:0] base_22, base_30;      // bits(q) + sh
-  logic [16:0] r0_21, r0_23;
-
-  always_ff @(posedge clk)
-    if (adv) begin
-      q_21        <= 36'(q_20);
-      qbits_21    <= q_20[33] ? 6'd34 : q_20[32] ? 6'd33 : q_20[31] ? 6'd32 : q_20[30] ? 6'd31 : 6'd0;
-      singular_21 <= q_20 == '0;
-
-      r0_21       <= {1'b0, inv_seed(seed_index)};
-
-      begin
-        logic [35:0] qn;
-        case (qbits_21)
-          6'd31:   qn = q_21 << 2;
-          6'd32:   qn = q_21 << 1;
-          6'd33:   qn = q_21;
-          6'd34:   qn = q_21 >> 1;
-          default: qn = '0;
-        endcase
-        qh_22 <= qn[32:16];
-        r0_22 <= r0_21;
-      end
-
-      r0_23 <= r0_22;
-      e2_24 <= 18'(((36'd1 << 33) - 36'(newton_p_23)) >> 16);
-      r0_24 <= r0_23;
-      r1_26 <= 18'(newton_r_25 >>> 16);
-
-      base_22 <= 8'(qbits_21) + 8'(shift[21]);
-    end
-
-  trk_delay #(.WIDTH(8), .DELAY(8), .RAM(1'b1)) base_delay (
-    .clk, .rst, .enable(adv), .d(base_22), .q(base_30)
-  );
-
-  trk_delay #(.WIDTH(1), .DELAY(10)) singular_delay (
-    .clk, .rst, .enable(adv), .d(singular_21), .q(singular_31)
-  );
-
-  // X21 AND X22 FOR THE ODD BIN
-  logic [5:0]  seed_index_odd;
-  logic [35:0] q_odd_21;
-  logic [5:0]  qbits_odd_21;
-  logic        singular_odd_21, singular_odd_31;
-  logic signed [7:0] base_odd_22, base_odd_30;
-  logic [16:0] r0_odd_21;
-
-  always_ff @(posedge clk)
-    if (determinant_phase == 2'd2) begin
-      if (q_odd_20[33])      seed_index_odd <= q_odd_20[32:27];
-      else if (q_odd_20[32]) seed_index_odd <= q_odd_20[31:26];
-      else if (q_odd_20[31]) seed_index_odd <= q_odd_20[30:25];
-      else                   seed_index_odd <= q_odd_20[29:24];
-    end
-
-  always_ff @(posedge clk)
-    if (adv) begin
-      q_odd_21        <= 36'(q_odd_20);
-      qbits_odd_21    <= q_odd_20[33] ? 6'd34 : q_odd_20[32] ? 6'd33 : q_odd_20[31] ? 6'd32
-                         : q_odd_20[30] ? 6'd31 : 6'd0;
-      singular_odd_21 <= q_odd_20 == '0;
-
-      r0_odd_21 <= {1'b0, inv_seed(seed_index_odd)};
-
-      begin
-        logic [35:0] qn;
-        case (qbits_odd_21)
-          6'd31:   qn = q_odd_21 << 2;
-          6'd32:   qn = q_odd_21 << 1;
-          6'd33:   qn = q_odd_21;
-          6'd34:   qn = q_odd_21 >> 1;
-          default: qn = '0;
-        endcase
-        qh_odd_22 <= qn[32:16];
-        r0_odd_22 <= r0_odd_21;
-      end
-
-      r0_odd_23 <= r0_odd_22;
-      r1_odd_26 <= 18'(newton_r_odd_25 >>> 16);
-
-      base_odd_22 <= 8'(qbits_odd_21) + 8'(shift_odd[21]);
-    end
-
-  trk_delay #(.WIDTH(8), .DELAY(8), .RAM(1'b1)) base_delay_odd (
-    .clk, .rst, .enable(adv), .d(base_odd_22), .q(base_odd_30)
-  );
-
-  trk_delay #(.WIDTH(1), .DELAY(10)) singular_delay_odd (
-    .clk, .rst, .enable(adv), .d(singular_odd_21), .q(singular_odd_31)
-  );
 
   // X28 ROUNDED RECIPROCAL OF THE DETERMINANT
   s18_t gqr_28, gqi_28;
@@ -1244,20 +927,15 @@ module trk_datapath
   trk_cmul #(.WIDE(1'b1)) adj_unit (.clk, .a_re(adj_ar), .a_im(adj_ai), .b_re(adj_br), .b_im(adj_bi),
                                     .p_re(adj_pr), .p_im(adj_pi));
 
-  // X29 FOLD OF THE UNSCALED INVERSE
-  // Pair 0 of a bin arrives on phase 3 and starts a new fold, and the fold
-  // is complete when X30 is loaded.
-  logic [47:0] fold_29;
-
-  always_ff @(posedge clk)
-    fold_29 <= (inverse_phase == 2'd3 ? '0 : fold_29) | magnitude(48'(adj_pr)) | magnitude(48'(adj_pi));
-
-  // UNSCALED INVERSE RING
-  // Each pair is written into distributed RAM as it leaves the adjugate
-  // unit and read back five slots later in X34. Pair 0 arrives on the last
-  // phase of X28, so it is written under the next slot's index.
-  logic [63:0] inverse_ring [32];
-  logic [2:0]  inverse_head, inverse_tail;
+  // INVERSION LANES
+  // Each bin of a slot has a lane from the X17 products to its W word. The
+  // even bin takes the determinant unit's products and the adjugate unit's
+  // pairs. The odd bin of a pair takes the error unit's products and the
+  // zero-forcing unit's pairs on the same phases, and its W shifter runs a
+  // cycle behind, so its W is complete the cycle after the even bin's write.
+  // Both lanes read their rings of the unscaled inverse five slots after the
+  // write, at one pair of pointers.
+  logic [2:0] inverse_head, inverse_tail;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1268,184 +946,75 @@ module trk_datapath
       inverse_tail <= inverse_tail + 3'd1;
     end
 
-  always_ff @(posedge clk)
-    inverse_ring[{inverse_head + 3'(adv), 2'(inverse_phase + 2'd1)}] <= {adj_pr[31:0], adj_pi[31:0]};
+  logic [3:0]         wexp_35, wexp_odd_35;
+  logic               clamp_34, clamp_35, clamp_odd_34, clamp_odd_35;
+  logic signed [12:0] wm_35 [8], wm_odd_35 [8];
 
-  // The odd bin's adjugate comes from the zero-forcing unit on the same
-  // phases and takes a ring of its own.
-  logic [47:0] fold_odd_29;
-  logic [63:0] inverse_ring_odd [32];
+  trk_inverse_lane even_lane (
+    .clk, .rst, .adv,
+    .product_phase     (determinant_phase),
+    .determinant_phase (determinant_phase),
+    .inverse_phase     (inverse_phase),
+    .det_imag          (det_imag),
+    .inverse_head      (inverse_head),
+    .inverse_tail      (inverse_tail),
+    .product_re        (det_pr),
+    .product_im        (det_pi),
+    .newton_r_25       (newton_r_25),
+    .adjugate_re       (adj_pr),
+    .adjugate_im       (adj_pi),
+    .dmr_19            (dmr_19),
+    .dmi_19            (dmi_19),
+    .dmr_26            (dmr_26),
+    .dmi_26            (dmi_26),
+    .qh_22             (qh_22),
+    .r0_22             (r0_22),
+    .r0_23             (r0_23),
+    .r1_26             (r1_26),
+    .gr_27             (gr_27),
+    .gi_27             (gi_27),
+    .wexp_35           (wexp_35),
+    .clamp_34          (clamp_34),
+    .clamp_35          (clamp_35),
+    .wm_35             (wm_35)
+  );
 
-  always_ff @(posedge clk)
-    fold_odd_29 <= (inverse_phase == 2'd3 ? '0 : fold_odd_29) | magnitude(48'(zf_pr)) | magnitude(48'(zf_pi));
+  trk_inverse_lane #(.LATE(1'b1)) odd_lane (
+    .clk, .rst, .adv,
+    .product_phase     (error_phase),
+    .determinant_phase (determinant_phase),
+    .inverse_phase     (inverse_phase),
+    .det_imag          (det_imag),
+    .inverse_head      (inverse_head),
+    .inverse_tail      (inverse_tail),
+    .product_re        (err_pr),
+    .product_im        (err_pi),
+    .newton_r_25       (newton_r_odd_25),
+    .adjugate_re       (zf_pr),
+    .adjugate_im       (zf_pi),
+    .dmr_19            (dmr_odd_19),
+    .dmi_19            (dmi_odd_19),
+    .dmr_26            (dmr_odd_26),
+    .dmi_26            (dmi_odd_26),
+    .qh_22             (qh_odd_22),
+    .r0_22             (r0_odd_22),
+    .r0_23             (r0_odd_23),
+    .r1_26             (r1_odd_26),
+    .gr_27             (gr_odd_27),
+    .gi_27             (gi_odd_27),
+    .wexp_35           (wexp_odd_35),
+    .clamp_34          (clamp_odd_34),
+    .clamp_35          (clamp_odd_35),
+    .wm_35             (wm_odd_35)
+  );
 
-  always_ff @(posedge clk)
-    inverse_ring_odd[{inverse_head + 3'(adv), 2'(inverse_phase + 2'd1)}] <= {zf_pr[31:0], zf_pi[31:0]};
-
-  // X30 BYTE SIZES, X31 SIZE, X32 EXPONENT
-  // The byte sizes are taken straight from the completed fold, and the
-  // exponent, shift and clamp wait one slot in X33, where they are narrower
-  // than the fold.
-  logic [5:0]  nonzero_30;
-  logic [5:0]  size_by_byte [6];
-  logic signed [7:0] size_low_by_byte [6];
-  logic [5:0]  size_31;
-  logic signed [7:0] base_31, base_low_31, size_low_31;
-  logic [3:0]  wexp [32:35];
-  logic [4:0]  amount_32, amount_33;        // below 19 unless clamped
-  logic clamp [32:35];
-
-  always_ff @(posedge clk)
-    if (adv) begin
-      for (int g = 0; g < 6; g++) begin
-        nonzero_30[g]       <= |fold_29[8 * g +: 8];
-        size_by_byte[g]     <= 6'(8 * g) + 6'(byte_bits(fold_29[8 * g +: 8]));
-        size_low_by_byte[g] <= 8'(8 * g - 13) + 8'(byte_bits(fold_29[8 * g +: 8]));
-      end
-      base_31     <= base_30;
-      base_low_31 <= base_30 - 8'sd28;
-
-      // the in-range shift bits(q) + sh - 12 - f is just size - 12
-      begin
-        logic [5:0] n;
-        logic [7:0] low;
-        n = 0;
-        low = 8'(-13);
-        for (int g = 0; g < 6; g++)
-          if (nonzero_30[g] && ~|(nonzero_30 >> (g + 1))) begin
-            n |= size_by_byte[g];
-            low = size_low_by_byte[g];
-          end
-        size_31     <= n;
-        size_low_31 <= low;
-      end
-
-      begin
-        logic signed [7:0] raw, amount;
-        raw = base_31 - 8'(size_31);
-        amount = raw > 8'sd15 ? base_low_31 : size_low_31;
-        wexp[32]  <= raw > 8'sd15 ? 4'd15 : 4'(raw);
-        amount_32 <= 5'(amount);
-        clamp[32] <= raw < 0 || singular_31 || amount < 0;
-      end
-
-      wexp[33]  <= wexp[32];
-      amount_33 <= amount_32;
-      clamp[33] <= clamp[32];
-      wexp[34]  <= wexp[33];
-      clamp[34] <= clamp[33];
-      wexp[35]  <= clamp[34] ? 4'd0 : wexp[34];
-      clamp[35] <= clamp[34];
-    end
-
-  // X30 TO X33 FOR THE ODD BIN
-  logic [5:0]  nonzero_odd_30;
-  logic [5:0]  size_by_byte_odd [6];
-  logic signed [7:0] size_low_by_byte_odd [6];
-  logic [5:0]  size_odd_31;
-  logic signed [7:0] base_odd_31, base_low_odd_31, size_low_odd_31;
-  logic [3:0]  wexp_odd [32:35];
-  logic [4:0]  amount_odd_32, amount_odd_33;
-  logic clamp_odd [32:35];
-
+  // X24 NEWTON OPERANDS OF THE EVEN BIN
+  // Those of the odd bin are formed on the rotation unit's phases (above).
   always_ff @(posedge clk)
     if (adv) begin
-      for (int g = 0; g < 6; g++) begin
-        nonzero_odd_30[g]       <= |fold_odd_29[8 * g +: 8];
-        size_by_byte_odd[g]     <= 6'(8 * g) + 6'(byte_bits(fold_odd_29[8 * g +: 8]));
-        size_low_by_byte_odd[g] <= 8'(8 * g - 13) + 8'(byte_bits(fold_odd_29[8 * g +: 8]));
-      end
-      base_odd_31     <= base_odd_30;
-      base_low_odd_31 <= base_odd_30 - 8'sd28;
-
-      begin
-        logic [5:0] n;
-        logic [7:0] low;
-        n = 0;
-        low = 8'(-13);
-        for (int g = 0; g < 6; g++)
-          if (nonzero_odd_30[g] && ~|(nonzero_odd_30 >> (g + 1))) begin
-            n |= size_by_byte_odd[g];
-            low = size_low_by_byte_odd[g];
-          end
-        size_odd_31     <= n;
-        size_low_odd_31 <= low;
-      end
-
-      begin
-        logic signed [7:0] raw, amount;
-        raw = base_odd_31 - 8'(size_odd_31);
-        amount = raw > 8'sd15 ? base_low_odd_31 : size_low_odd_31;
-        wexp_odd[32]  <= raw > 8'sd15 ? 4'd15 : 4'(raw);
-        amount_odd_32 <= 5'(amount);
-        clamp_odd[32] <= raw < 0 || singular_odd_31 || amount < 0;
-      end
-
-      wexp_odd[33]  <= wexp_odd[32];
-      amount_odd_33 <= amount_odd_32;
-      clamp_odd[33] <= clamp_odd[32];
-      wexp_odd[34]  <= wexp_odd[33];
-      clamp_odd[34] <= clamp_odd[33];
-      wexp_odd[35]  <= clamp_odd[34] ? 4'd0 : wexp_odd[34];
-      clamp_odd[35] <= clamp_odd[34];
+      e2_24 <= 18'(((36'd1 << 33) - 36'(newton_p_23)) >> 16);
+      r0_24 <= r0_23;
     end
-
-  // X34 W MANTISSAS
-  // One pair of parts per phase through a shared shifter, so the last pair
-  // lands on phase 1 of X35 and W is written on phase 2. Unless the bin is
-  // clamped, the amount is at least bits - 13 of its largest part, so a
-  // shifted part fits 14 bits and only those are formed. The large steps
-  // come first, so each step forms only the bits the later ones need.
-  function automatic logic signed [13:0] w_shift(input logic signed [31:0] x, input logic [4:0] amount);
-    logic signed [28:0] by16;
-    logic signed [16:0] by4;
-    by16 = amount[4] ? 29'(x >>> 16) : 29'(x);
-    by4  = 17'(by16 >>> {amount[3:2], 2'b00});
-    return 14'(by4 >>> amount[1:0]);
-  endfunction
-
-  logic [4:0] amount_34, amount_d;
-  logic signed [31:0] chosen [2];
-  logic signed [13:0] shifted [2];
-  logic signed [12:0] wm_35 [8];
-  logic [1:0] pair_d, pair_dd;
-
-  always_ff @(posedge clk) begin
-    if (adv) amount_34 <= amount_33;
-    chosen[0]  <= inverse_ring[{inverse_tail, inverse_phase}][63:32];
-    chosen[1]  <= inverse_ring[{inverse_tail, inverse_phase}][31:0];
-    amount_d   <= amount_34;
-    pair_d     <= inverse_phase;
-    shifted[0] <= w_shift(chosen[0], amount_d);
-    shifted[1] <= w_shift(chosen[1], amount_d);
-    pair_dd    <= pair_d;
-    wm_35[2 * pair_dd]     <= round_sat13(48'(shifted[0]));
-    wm_35[2 * pair_dd + 1] <= round_sat13(48'(shifted[1]));
-  end
-
-  // The odd bin's shifter runs a cycle behind, so its W is complete on
-  // phase 3 of X35, the cycle after the even bin's write.
-  logic [4:0] amount_odd_34, amount_odd_d, amount_odd_dd;
-  logic signed [31:0] chosen_odd [2], chosen_odd_d [2];
-  logic signed [13:0] shifted_odd [2];
-  logic signed [12:0] wm_odd_35 [8];
-  logic [1:0] pair_odd_d, pair_odd_dd, pair_odd_ddd;
-
-  always_ff @(posedge clk) begin
-    if (adv) amount_odd_34 <= amount_odd_33;
-    chosen_odd[0]  <= inverse_ring_odd[{inverse_tail, inverse_phase}][63:32];
-    chosen_odd[1]  <= inverse_ring_odd[{inverse_tail, inverse_phase}][31:0];
-    amount_odd_d   <= amount_odd_34;
-    pair_odd_d     <= inverse_phase;
-    chosen_odd_d   <= chosen_odd;
-    amount_odd_dd  <= amount_odd_d;
-    pair_odd_dd    <= pair_odd_d;
-    shifted_odd[0] <= w_shift(chosen_odd_d[0], amount_odd_dd);
-    shifted_odd[1] <= w_shift(chosen_odd_d[1], amount_odd_dd);
-    pair_odd_ddd   <= pair_odd_dd;
-    wm_odd_35[2 * pair_odd_ddd]     <= round_sat13(48'(shifted_odd[0]));
-    wm_odd_35[2 * pair_odd_ddd + 1] <= round_sat13(48'(shifted_odd[1]));
-  end
 
   // W WRITE
   // the even bin on phase 2, the odd bin of a pair on phase 3
@@ -1456,13 +1025,13 @@ module trk_datapath
   always_comb begin
     w_wdata = '0;
     for (int n = 0; n < 8; n++)
-      w_wdata[4 + 13 * (7 - n) +: 13] = w_odd ? (clamp_odd[35] ? '0 : wm_odd_35[n]) : (clamp[35] ? '0 : wm_35[n]);
-    w_wdata[3:0] = w_odd ? wexp_odd[35] : wexp[35];
+      w_wdata[4 + 13 * (7 - n) +: 13] = w_odd ? (clamp_odd_35 ? '0 : wm_odd_35[n]) : (clamp_35 ? '0 : wm_35[n]);
+    w_wdata[3:0] = w_odd ? wexp_odd_35 : wexp_35;
   end
 
   assign w_we    = meta[35].valid && (store_phase == 2'd2 || (w_odd && meta[35].pair));
   assign w_waddr = {tap_used[1][10:1], tap_used[1][0] | w_odd};
-  assign w_clamp = w_we && (w_odd ? clamp_odd[35] : clamp[35]);
+  assign w_clamp = w_we && (w_odd ? clamp_odd_35 : clamp_35);
 
 `ifndef SYNTHESIS
   // RANGE CHECKS
@@ -1491,6 +1060,12 @@ module trk_datapath
     b_for_re = conj ? 48'(b_re) + 48'(b_im) : 48'(b_im) - 48'(b_re);
     b_for_im = conj ? 48'(b_re) - 48'(b_im) : 48'(b_re) + 48'(b_im);
     return fits(wide ? a_sum >>> 1 : a_sum, 18) && fits(b_for_re, 18) && fits(b_for_im, 18);
+  endfunction
+
+  // the shifter input of a W lane, an amount below 19 that leaves both parts within 14 bits
+  function automatic logic shift_fits(input logic [4:0] amount, input logic signed [31:0] part_re,
+                                      input logic signed [31:0] part_im);
+    return amount < 5'd19 && fits(48'(part_re) >>> amount, 14) && fits(48'(part_im) >>> amount, 14);
   endfunction
 
   // main and inversion bins, whose H or W is written
@@ -1531,9 +1106,9 @@ module trk_datapath
     endcase
     adj_used = stored(meta[28]);
     // pair 3 of a bin is shifted on phase 0 of X35
-    w_shift_used = phase == 2'd0 ? stored(meta[35]) && !clamp[35] : stored(meta[34]) && !clamp[34];
+    w_shift_used = phase == 2'd0 ? stored(meta[35]) && !clamp_35 : stored(meta[34]) && !clamp_34;
     // pairs 2 and 3 of an odd bin are shifted on phases 0 and 1 of X35
-    w_shift_odd_used = phase[1] ? meta[34].pair && !clamp_odd[34] : meta[35].pair && !clamp_odd[35];
+    w_shift_odd_used = phase[1] ? meta[34].pair && !clamp_odd_34 : meta[35].pair && !clamp_odd_35;
   end
 
   always_ff @(posedge clk)
@@ -1561,10 +1136,10 @@ module trk_datapath
 
       // determinant
       if (adv && stored(meta[18]))
-        assert (magnitude(48'(detr_18)) < 48'sd134217728 && magnitude(48'(deti_18)) < 48'sd134217728)
+        assert (magnitude(48'(even_lane.detr_18)) < 48'sd134217728 && magnitude(48'(even_lane.deti_18)) < 48'sd134217728)
           else $error("trk_datapath: determinant has more than 27 bits");
       if (adv && meta[18].pair)
-        assert (magnitude(48'(detr_odd_18)) < 48'sd134217728 && magnitude(48'(deti_odd_18)) < 48'sd134217728)
+        assert (magnitude(48'(odd_lane.detr_18)) < 48'sd134217728 && magnitude(48'(odd_lane.deti_18)) < 48'sd134217728)
           else $error("trk_datapath: determinant of an odd bin has more than 27 bits");
 
       // pair pass: the borrowed units carry no main or pilot bin
@@ -1586,13 +1161,12 @@ module trk_datapath
 
       // W shifter
       if (w_shift_used)
-        assert (amount_d < 5'd19 && fits(48'(chosen[0]) >>> amount_d, 14) && fits(48'(chosen[1]) >>> amount_d, 14))
-          else $error("trk_datapath: W shift %0d not below 19 or a shifted part leaves 14 bits", amount_d);
+        assert (shift_fits(even_lane.shift_amount, even_lane.shift_in[0], even_lane.shift_in[1]))
+          else $error("trk_datapath: W shift %0d not below 19 or a shifted part leaves 14 bits", even_lane.shift_amount);
       if (w_shift_odd_used)
-        assert (amount_odd_dd < 5'd19 && fits(48'(chosen_odd_d[0]) >>> amount_odd_dd, 14)
-                && fits(48'(chosen_odd_d[1]) >>> amount_odd_dd, 14))
+        assert (shift_fits(odd_lane.shift_amount, odd_lane.shift_in[0], odd_lane.shift_in[1]))
           else $error("trk_datapath: W shift %0d of an odd bin not below 19 or a shifted part leaves 14 bits",
-                      amount_odd_dd);
+                      odd_lane.shift_amount);
 
       // sums of parts at the multiplier ports
       if (rot_used)

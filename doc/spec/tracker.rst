@@ -8,8 +8,9 @@ it measures the common phase and the timing slope on the 192 pilots, and after
 slicing it updates H from its own decisions and forms a new W, so the channel
 is tracked through the frame. The model is ``model/tracker.py``
 (``TrackerModel``, fixed and float), and the RTL is ``rtl/tracker.sv`` with the
-sub-modules ``trk_datapath``, ``trk_cmul``, ``trk_mult``, ``trk_cordic``,
-``trk_delay`` and the generated table package ``trk_tables`` (``python3 -m model.tracker
+sub-modules ``trk_datapath``, ``trk_inverse_lane``, ``trk_cmul``, ``trk_mult``,
+``trk_cordic``, ``trk_delay``, the package of rounding helpers ``trk_math`` and
+the generated table package ``trk_tables`` (``python3 -m model.tracker
 rtl/trk_tables.sv``).
 
 Ports
@@ -387,14 +388,18 @@ with one bin per slot. The phasor bound (|cos| + |sin| < 2^17) is checked
 only for main and pilot bins, and the sum-of-parts checks cover every lane B
 use.
 
-Lane B has its own copies of the determinant sizing and shifter, the seed
+Both lanes are instances of ``trk_inverse_lane`` (``even_lane`` and
+``odd_lane``), which holds everything of one bin from the X17 product
+registers to the W mantissas: the determinant sizing and shifter, the seed
 table, the Newton and rounding registers, the fold, the exponent and clamp
 stages, the delays (determinant, exponent base, singular flag) and the
-unscaled-inverse ring (64 bits by 32 words, as lane A's). Its ring is read
-with lane A's pointers on the same cycle and the word is registered once
-more, so its W shifter runs one cycle behind lane A's and its last pair is
-ready on phase 2 of X35. W is written for bin 2i on phase 2 and for bin
-2i + 1 on phase 3, two writes per slot. The W-clamped status bit takes the
+unscaled-inverse ring (64 bits by 32 words). The instances differ in their
+product sources and phase copies (the determinant or the error unit, the
+adjugate or the zero-forcing unit) and in the parameter ``LATE``. Lane B's
+ring is read with lane A's pointers on the same cycle and, with ``LATE``
+set, the word is registered once more, so its W shifter runs one cycle
+behind lane A's and its last pair is ready on phase 2 of X35. W is written
+for bin 2i on phase 2 and for bin 2i + 1 on phase 3, two writes per slot. The W-clamped status bit takes the
 clamp of either bin.
 
 The pass issues 768 slots and drains 35, and the bench measures the last W
@@ -402,7 +407,11 @@ write 3,213 to 3,216 cycles after ``est_done`` and the first data symbol of
 the late frame taken 3,224 cycles after it, against 6,288 with one bin per
 slot. Lane B costs no multiplier and no block RAM. Synthesized alone
 (``tb/tracker/synth.sh``), the unit grows from 5,580 to 7,209 LUT4, from
-5,662 to 6,802 flip-flops and from 77 to 120 TRELLIS_DPR16X4.
+5,662 to 6,802 flip-flops and from 77 to 120 TRELLIS_DPR16X4. With the two
+lanes as instances of one module the gate netlist ahead of LUT mapping has
+the same count of every cell type, and the LUT mapping gives 7,136 LUT4 in
+place of 7,209. The flip-flop, carry, block RAM, multiplier and distributed
+RAM counts are unchanged.
 
 Symbol store and classification
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BUILD:-$root/build/estimator}/tb
 mkdir -p "$out"
 cd "$root"
+. tb/hazards.sh
 
 # the offset table must match the model of the core in use
 python3 -m model.estimator | cmp -s - rtl/est_bias_rom.sv \
@@ -47,16 +48,10 @@ verilator --binary --timing --assert -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
   --top-module tb_est_hazards -Mdir "$out/obj_hazards" -o tb_est_hazards -y rtl \
   rtl/darter_pkg.sv rtl/est_capture.sv rtl/est_smooth.sv tb/estimator/tb_est_hazards.sv > "$out/build_hazards.log" 2>&1 \
   || { tail -30 "$out/build_hazards.log"; exit 1; }
-for case in "capture|LS bank .* read and written on one cycle" "edge_gap|the inverse pass had a gap" \
-            "edge|edge RAM word .* read and written on one cycle" "window|window word .* read and written on one cycle"; do
-  plant=${case%%|*}
-  message=${case#*|}
-  if timeout 300 "$out/obj_hazards/tb_est_hazards" +plant="$plant" > "$out/hazard_$plant.log" 2>&1; then
-    echo "FAIL: planted $plant hazard was not refused"; status=1
-  elif grep -q "accepted" "$out/hazard_$plant.log" && grep -q "$message" "$out/hazard_$plant.log"; then
-    echo "PASS: planted $plant hazard refused by its assertion"
-  else
-    tail "$out/hazard_$plant.log"; echo "FAIL: $plant hazard bench ended without the assertion"; status=1
-  fi
-done
+planted_hazards "$out/hazard" accepted "$out/obj_hazards/tb_est_hazards" <<'EOF' || status=1
+capture|LS bank .* read and written on one cycle
+edge_gap|the inverse pass had a gap
+edge|edge RAM word .* read and written on one cycle
+window|window word .* read and written on one cycle
+EOF
 exit $status

@@ -4,12 +4,13 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$(realpath -m "${1:-$root/build/link/tb}")
 seed=${2:-1}
 mkdir -p "$out"
+. "$root/tb/hazards.sh"
 
 verilator --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_link -Mdir "$out/obj" -o tb_link \
   "$root/rtl/darter_pkg.sv" "$root/rtl/cdc_sync.sv" "$root/rtl/reset_sync.sv" \
   "$root/rtl/cdc_fifo.sv" "$root/rtl/link_crc.sv" "$root/rtl/link_front.sv" \
-  "$root/rtl/link_back.sv" "$root/rtl/link_core.sv" "$root/rtl/link.sv" \
+  "$root/rtl/link_back.sv" "$root/rtl/link_core.sv" "$root/rtl/link.sv" "$root/rtl/rw_check.sv" \
   "$root/sim/prims/ODDRX2F.v" "$root/tb/link/tb_link.sv" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; echo "FAIL: build"; exit 1; }
 
@@ -21,19 +22,18 @@ verilator --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC
 # same run
 verilator --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_link_hazards -Mdir "$out/obj_hazards" -o tb_link_hazards \
-  "$root/rtl/darter_pkg.sv" "$root/rtl/link_crc.sv" "$root/rtl/link_front.sv" "$root/tb/link/tb_link_hazards.sv" \
+  "$root/rtl/darter_pkg.sv" "$root/rtl/link_crc.sv" "$root/rtl/link_front.sv" "$root/rtl/rw_check.sv" \
+  "$root/tb/link/tb_link_hazards.sv" \
   > "$out/build_hazards.log" 2>&1 || { tail -30 "$out/build_hazards.log"; echo "FAIL: hazard bench build"; exit 1; }
-for case in "collision|cells written while read accepted|cell RAM word .* read and written on one cycle" \
-            "overrun|cell FIFO held at its limit accepted|sector 0 word taken with 127 words in its cell FIFO" \
-            "reset|sector reset with the source held off accepted|sector 0 word taken on a cycle of its sector reset"; do
-  IFS='|' read -r plant clean message <<< "$case"
-  if timeout 300 "$out/obj_hazards/tb_link_hazards" +plant="$plant" > "$out/hazards_$plant.log" 2>&1; then
-    echo "FAIL: planted $plant was not refused"; exit 1
-  fi
-  grep -q "$clean" "$out/hazards_$plant.log" && grep -q "$message" "$out/hazards_$plant.log" \
-    || { tail "$out/hazards_$plant.log"; echo "FAIL: $plant hazard bench ended without the assertion"; exit 1; }
-  echo "planted $plant refused by its assertion"
-done
+planted_hazards "$out/hazard" "cells written while read accepted" "$out/obj_hazards/tb_link_hazards" <<'EOF'
+collision|cell RAM word .* read and written on one cycle
+EOF
+planted_hazards "$out/hazard" "cell FIFO held at its limit accepted" "$out/obj_hazards/tb_link_hazards" <<'EOF'
+overrun|sector 0 word taken with 127 words in its cell FIFO
+EOF
+planted_hazards "$out/hazard" "sector reset with the source held off accepted" "$out/obj_hazards/tb_link_hazards" <<'EOF'
+reset|sector 0 word taken on a cycle of its sector reset
+EOF
 
 cd "$root"
 python3 tb/link/check.py "$out"

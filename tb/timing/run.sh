@@ -5,10 +5,11 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=$ROOT/build/timing/tb
 mkdir -p "$OUT"
 cd "$ROOT"
+. tb/hazards.sh
 
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb_timing \
   -Mdir "$OUT/obj" -o tb_timing \
-  rtl/darter_pkg.sv rtl/timing_sincos.sv rtl/dsp_mult.sv rtl/timing_cmul.sv rtl/timing_cordic.sv rtl/timing.sv \
+  rtl/darter_pkg.sv rtl/timing_sincos.sv rtl/dsp_mult.sv rtl/timing_cmul.sv rtl/timing_cordic.sv rtl/timing.sv rtl/rw_check.sv \
   tb/timing/tb_timing.sv > "$OUT/build.log" 2>&1 || { cat "$OUT/build.log"; exit 1; }
 
 status=0
@@ -25,18 +26,11 @@ done
 # planted line collisions and takes two cycles apart, each of which must trip its own assertion
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb_timing_hazards \
   -Mdir "$OUT/obj_hazards" -o tb_timing_hazards \
-  rtl/darter_pkg.sv rtl/timing_sincos.sv rtl/dsp_mult.sv rtl/timing_cmul.sv rtl/timing_cordic.sv rtl/timing.sv \
+  rtl/darter_pkg.sv rtl/timing_sincos.sv rtl/dsp_mult.sv rtl/timing_cmul.sv rtl/timing_cordic.sv rtl/timing.sv rtl/rw_check.sv \
   tb/timing/tb_timing_hazards.sv > "$OUT/build_hazards.log" 2>&1 || { cat "$OUT/build_hazards.log"; exit 1; }
-for case in "sample|sample line word .* read and written on one cycle" "product|product line word .* read and written on one cycle" \
-            "early|ts_\* changed in the cycle ts_valid marks"; do
-  plant=${case%%|*}
-  message=${case#*|}
-  if timeout 300 "$OUT/obj_hazards/tb_timing_hazards" +plant="$plant" > "$OUT/hazard_$plant.log" 2>&1; then
-    echo "FAIL planted $plant hazard was not refused"; status=1
-  elif grep -q "accepted" "$OUT/hazard_$plant.log" && grep -q "$message" "$OUT/hazard_$plant.log"; then
-    echo "PASS planted $plant hazard refused by its assertion"
-  else
-    tail "$OUT/hazard_$plant.log"; echo "FAIL $plant hazard bench ended without the assertion"; status=1
-  fi
-done
+planted_hazards "$OUT/hazard" accepted "$OUT/obj_hazards/tb_timing_hazards" <<'EOF' || status=1
+sample|sample line word .* read and written on one cycle
+product|product line word .* read and written on one cycle
+early|ts_\* changed in the cycle ts_valid marks
+EOF
 exit $status

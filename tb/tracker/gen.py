@@ -101,6 +101,8 @@ def main():
     cuts = [int(c) for c in args.inversion_resets.split(",") if c]
     if args.frames < 2 * len(cuts):
         raise SystemExit("every frame with a reset in its inversion pass needs a frame after it")
+    if args.unit_reset and (not cuts or args.reset):
+        raise SystemExit("--unit-reset needs --inversion-resets and no --reset")
 
     rng = np.random.default_rng(args.seed)
     model = tracker.TrackerModel(args.seed % 3, fixed=True)
@@ -258,7 +260,7 @@ def main():
             sys.exit(f"inversion pass {number}: bins {clamped} clamp, planned {sorted(u for u, _ in plan)}")
         after = expected[first] if first < len(expected) else None
         lanes = " ".join(f"{u} ({'odd' if u % 2 else 'even'}, {kind})" for u, kind in plan) or "none"
-        status = f"cut by a {'unit' if args.unit_reset and cuts else 'sector'} reset" if after is None else \
+        status = f"cut by a {'unit' if args.unit_reset else 'sector'} reset" if after is None else \
             f"W-clamped bit of the next header {int(after[0] & tracker.HEADER_W_CLAMP != 0)}"
         print(f"inversion pass {number}: clamped bins {lanes}, {status}")
 

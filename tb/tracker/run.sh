@@ -3,34 +3,36 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 out=${1:-build/tracker/tb}
 mkdir -p "$out"
+. tb/hazards.sh
 
 bash tb/tracker/stimulus.sh "$out"
 
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_tracker -Mdir "$out/obj" -o tb_tracker \
-  rtl/darter_pkg.sv rtl/trk_tables.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_datapath.sv rtl/tracker.sv \
+  rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_math.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv \
+  rtl/trk_delay.sv rtl/trk_inverse_lane.sv rtl/trk_datapath.sv rtl/tracker.sv \
   tb/tracker/tb_tracker.sv > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
 # cycles from est_done to the last W write of an inversion pass
 w_bound=3240
 
-run() {
-  "$out/obj/tb_tracker" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" \
-    +w_expected="$out/inverse.txt" +w_bound=$w_bound "$@"
+run() {  # stimulus set, then bench options
+  local set=$1
+  shift
+  "$out/obj/tb_tracker" +stimulus="$out/stimulus$set.txt" +expected="$out/expected$set.txt" \
+    +w_expected="$out/inverse$set.txt" +w_bound=$w_bound "$@"
 }
 
 # comparison runs: random back-pressure, antenna 1 late
-run +ready=50 +lag=0 | tee "$out/run_ready50.log"
-run +ready=20 +lag=700 | tee "$out/run_ready20.log"
-run +ready=100 +lag=3 | tee "$out/run_ready100.log"
+run "" +ready=50 +lag=0 | tee "$out/run_ready50.log"
+run "" +ready=20 +lag=700 | tee "$out/run_ready20.log"
+run "" +ready=100 +lag=3 | tee "$out/run_ready100.log"
 
 # sector reset in mid-symbol, bins on the first cycle after it, then a store overrun
-"$out/obj/tb_tracker" +stimulus="$out/stimulus_reset.txt" +expected="$out/expected_reset.txt" \
-  +w_expected="$out/inverse_reset.txt" +w_bound=$w_bound +ready=50 +overruns=1 | tee "$out/run_reset.log"
+run _reset +ready=50 +overruns=1 | tee "$out/run_reset.log"
 
 # W-clamped header bit: one clamped bin, odd or even, in turn, then none
-"$out/obj/tb_tracker" +stimulus="$out/stimulus_clamp.txt" +expected="$out/expected_clamp.txt" \
-  +w_expected="$out/inverse_clamp.txt" +w_bound=$w_bound +ready=50 | tee "$out/run_clamp.log"
+run _clamp +ready=50 | tee "$out/run_clamp.log"
 
 # a clamp that the channel adds to the planned ones must stop the generator
 if PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_bad_plan.txt" --expected "$out/expected_bad_plan.txt" \
@@ -45,34 +47,32 @@ if ! grep -q "bins \[201, 202, 203\] clamp, planned \[202, 203\]" "$out/gen_bad_
 fi
 echo "generator refused an unplanned clamped bin"
 
-# sector reset in an inversion pass, each followed by a frame with a complete pass
-"$out/obj/tb_tracker" +stimulus="$out/stimulus_inversion_reset.txt" +expected="$out/expected_inversion_reset.txt" \
-  +w_expected="$out/inverse_inversion_reset.txt" +w_bound=$w_bound +ready=50 | tee "$out/run_inversion_reset.log"
-for where in "INV_ISSUE at slot [0-9]*: 0 W writes" "INV_ISSUE at slot [0-9]*: [1-9][0-9]* W writes" "INV_DRAIN"; do
-  if ! grep -q "cut by a sector reset .* in $where" "$out/run_inversion_reset.log"; then
-    echo "FAIL: no inversion pass cut in $where"
+# Resets in an inversion pass, each followed by a frame with a complete pass.
+# A pattern names the place of one cut pass and is given once for each pass
+# cut there, and no other pass may be cut.
+cut_run() {  # stimulus set, reset kind (sector or unit), patterns of the cut passes
+  local set=$1 kind=$2 log=$out/run$1.log where listed found resets=0
+  shift 2
+  run "$set" +ready=50 | tee "$log"
+  for where in "$@"; do
+    listed=$(printf "%s\n" "$@" | grep -cxF -- "$where")
+    found=$(grep -c "cut by a $kind reset .* in $where" "$log" || true)
+    if [ "$found" != "$listed" ]; then
+      echo "FAIL: $found inversion passes cut by the $kind reset in $where, expected $listed"
+      exit 1
+    fi
+  done
+  [ "$kind" = sector ] || resets=$#
+  if ! grep -q "unit resets $resets\b" "$log" || ! grep -q "$# of them cut by a reset, $(($# + 1)) reset ends checked" "$log"; then
+    echo "FAIL: expected $# inversion passes cut by the $kind reset and $resets unit resets"
     exit 1
   fi
-done
-if [ "$(grep -c "cut by a sector reset .* in INV_DRAIN" "$out/run_inversion_reset.log")" != 2 ]; then
-  echo "FAIL: expected two inversion passes cut in the drain"
-  exit 1
-fi
+}
 
-# the unit's own reset in an inversion pass, each followed by a frame with a complete pass
-"$out/obj/tb_tracker" +stimulus="$out/stimulus_unit_reset.txt" +expected="$out/expected_unit_reset.txt" \
-  +w_expected="$out/inverse_unit_reset.txt" +w_bound=$w_bound +ready=50 | tee "$out/run_unit_reset.log"
-for where in "INV_ISSUE at slot [0-9]*: 0 W writes" "INV_ISSUE at slot [0-9]*: [1-9][0-9]* W writes" \
-             "INV_DRAIN at slot [0-9]*: 1504 W writes" "INV_DRAIN at slot [0-9]*: 1535 W writes"; do
-  if ! grep -q "cut by a unit reset .* in $where" "$out/run_unit_reset.log"; then
-    echo "FAIL: no inversion pass cut by the unit reset in $where"
-    exit 1
-  fi
-done
-if ! grep -q "unit resets 4\b" "$out/run_unit_reset.log" || ! grep -q "4 of them cut by a reset, 5 reset ends checked" "$out/run_unit_reset.log"; then
-  echo "FAIL: expected four unit resets, each cutting an inversion pass"
-  exit 1
-fi
+cut_run _inversion_reset sector "INV_ISSUE at slot [0-9]*: 0 W writes" "INV_ISSUE at slot [0-9]*: [1-9][0-9]* W writes" \
+  "INV_DRAIN" "INV_DRAIN"
+cut_run _unit_reset unit "INV_ISSUE at slot [0-9]*: 0 W writes" "INV_ISSUE at slot [0-9]*: [1-9][0-9]* W writes" \
+  "INV_DRAIN at slot [0-9]*: 1504 W writes" "INV_DRAIN at slot [0-9]*: 1535 W writes"
 
 # a bound below the pass length must fail the W check
 if "$out/obj/tb_tracker" +stimulus="$out/stimulus.txt" +expected="$out/expected.txt" \
@@ -88,7 +88,7 @@ fi
 echo "W check caught the writes past the bound"
 
 # the estimator writing without a grant must trip the R10 assertion
-if run +ready=50 +bad_grant=1 > "$out/run_bad_grant.log" 2>&1; then
+if run "" +ready=50 +bad_grant=1 > "$out/run_bad_grant.log" 2>&1; then
   echo "FAIL: write without grant was not caught"
   exit 1
 fi
@@ -102,8 +102,8 @@ echo "R10 assertion caught the write without grant"
 # a modulation change with a main bin in flight must trip the slicer copy's assertion
 verilator --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_slice_mod -Mdir "$out/obj_slice" -o tb_slice_mod \
-  rtl/darter_pkg.sv rtl/trk_tables.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_delay.sv rtl/trk_datapath.sv \
-  tb/tracker/tb_slice_mod.sv > "$out/build_slice.log" 2>&1 || { cat "$out/build_slice.log"; exit 1; }
+  rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_math.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_delay.sv \
+  rtl/trk_inverse_lane.sv rtl/trk_datapath.sv tb/tracker/tb_slice_mod.sv > "$out/build_slice.log" 2>&1 || { cat "$out/build_slice.log"; exit 1; }
 if "$out/obj_slice/tb_slice_mod" > "$out/run_slice.log" 2>&1; then
   echo "FAIL: modulation change with a main bin in flight was not caught"
   exit 1
@@ -123,36 +123,41 @@ echo "slicer copy assertion caught the modulation change"
 # rst left out of the unit's reset and the grant raised while rst is high
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_tracker_hazards -Mdir "$out/obj_hazards" -o tb_tracker_hazards \
-  rtl/darter_pkg.sv rtl/trk_tables.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_datapath.sv rtl/tracker.sv \
+  rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_math.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv \
+  rtl/trk_delay.sv rtl/trk_inverse_lane.sv rtl/trk_datapath.sv rtl/tracker.sv \
   tb/tracker/tb_tracker.sv tb/tracker/tb_tracker_hazards.sv > "$out/build_hazards.log" 2>&1 || { cat "$out/build_hazards.log"; exit 1; }
-for case in "symbol||symbol store word of used .* read and written on one cycle" \
-            "h||H store word read and written on one cycle and taken by a bin" \
-            "w||W store word of used .* read and written on one cycle" \
-            "estimator||H store word read by the estimator and written on one cycle" \
-            "grant||H store read by the estimator without the grant" \
-            "w_word||W of bin [0-9]* written [0-9a-f]*, expected" \
-            "w_address||W of bin [0-9]* written again" \
-            "clamp_odd|_clamp|header [0-9]* W-clamped bit 0, expected 1" \
-            "clamp_even|_clamp|header [0-9]* W-clamped bit 0, expected 1" \
-            "cut_w_valid|_inversion_reset|data symbol taken after the sector reset" \
-            "cut_write|_inversion_reset|W of bin [0-9]* written after the sector reset" \
-            "cut_counter|_inversion_reset|W of bin [0-9]* written [0-9a-f]*, expected" \
-            "cut_w_valid|_unit_reset|data symbol taken after the unit reset" \
-            "cut_write|_unit_reset|W of bin [0-9]* written after the unit reset" \
-            "cut_counter|_unit_reset|W of bin [0-9]* written [0-9a-f]*, expected" \
-            "rst_dropped|_unit_reset|after the unit reset pair_pass 1, X26 counter" \
-            "reset_grant|_unit_reset|est_gnt 1, eq_valid [01] while the unit is in reset"; do
-  IFS='|' read -r plant set message <<< "$case"
-  if timeout 300 "$out/obj_hazards/tb_tracker_hazards" +stimulus="$out/stimulus$set.txt" +expected="$out/expected$set.txt" \
-       +w_expected="$out/inverse$set.txt" +w_bound=$w_bound +ready=50 +plant="$plant" > "$out/hazard_$plant$set.log" 2>&1; then
-    echo "FAIL: planted $plant hazard was not refused${set:+ on stimulus$set}"
-    exit 1
-  fi
-  if ! grep -q "plant at" "$out/hazard_$plant$set.log" || ! grep -q "$message" "$out/hazard_$plant$set.log"; then
-    echo "FAIL: $plant hazard run failed for another reason"
-    tail -5 "$out/hazard_$plant$set.log"
-    exit 1
-  fi
-  echo "planted $plant hazard caught by its check${set:+ on stimulus$set}"
-done
+
+hazards() {  # stimulus set, then the cases on standard input
+  planted_hazards "$out/hazard$1" "plant at" "$out/obj_hazards/tb_tracker_hazards" +stimulus="$out/stimulus$1.txt" \
+    +expected="$out/expected$1.txt" +w_expected="$out/inverse$1.txt" +w_bound=$w_bound +ready=50
+}
+
+hazards "" <<'EOF'
+symbol|symbol store word of used .* read and written on one cycle
+h|H store word read and written on one cycle and taken by a bin
+w|W store word of used .* read and written on one cycle
+estimator|H store word read by the estimator and written on one cycle
+grant|H store read by the estimator without the grant
+w_word|W of bin [0-9]* written [0-9a-f]*, expected
+w_address|W of bin [0-9]* written again
+EOF
+
+hazards _clamp <<'EOF'
+clamp_odd|header [0-9]* W-clamped bit 0, expected 1
+clamp_even|header [0-9]* W-clamped bit 0, expected 1
+EOF
+
+hazards _inversion_reset <<'EOF'
+cut_w_valid|data symbol taken after the sector reset
+cut_write|W of bin [0-9]* written after the sector reset
+cut_counter|W of bin [0-9]* written [0-9a-f]*, expected
+EOF
+
+hazards _unit_reset <<'EOF'
+cut_w_valid|data symbol taken after the unit reset
+cut_write|W of bin [0-9]* written after the unit reset
+cut_counter|W of bin [0-9]* written [0-9a-f]*, expected
+rst_dropped|after the unit reset pair_pass 1, X26 counter
+reset_grant|est_gnt 1, eq_valid [01] while the unit is in reset
+EOF
 echo "tracker bench PASS"

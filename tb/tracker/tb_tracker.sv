@@ -339,25 +339,22 @@ module tb_tracker;
 
   // STATE AFTER A RESET
   // The pair flag and the X26 and X35 counters must read zero on the first
-  // cycle after either reset falls, before adv can move them. They are named
-  // through a macro so that flow/gate_sim.sh does not keep them as probes.
-`define TRK_DATAPATH dut.datapath
+  // cycle after either reset falls, before adv can move them.
   bit was_reset = 1'b1;
   int reset_ends = 0;
 
   always @(negedge clk) begin
     if (was_reset && !rst && !sector_rst) begin
       reset_ends++;
-      if (`TRK_DATAPATH.pair_pass !== 1'b0 || `TRK_DATAPATH.tap_used[0] !== 11'd0
-          || `TRK_DATAPATH.tap_used[1] !== 11'd0) begin
+      if (dut.datapath.pair_pass !== 1'b0 || dut.datapath.tap_used[0] !== 11'd0
+          || dut.datapath.tap_used[1] !== 11'd0) begin
         $display("ERROR: after the %s reset pair_pass %0d, X26 counter %0d, X35 counter %0d, expected zero",
-                 cut_reset, `TRK_DATAPATH.pair_pass, `TRK_DATAPATH.tap_used[0], `TRK_DATAPATH.tap_used[1]);
+                 cut_reset, dut.datapath.pair_pass, dut.datapath.tap_used[0], dut.datapath.tap_used[1]);
         w_failures++;
       end
     end
     was_reset = rst || sector_rst;
   end
-`undef TRK_DATAPATH
 
   // end of run
   function automatic void w_finish();

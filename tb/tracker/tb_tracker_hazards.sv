@@ -101,7 +101,7 @@ module tb_tracker_hazards;
           if (bench.dut.datapath.pair_pass
               && bench.dut.datapath.store_phase == (plant == "clamp_odd" ? 2'd3 : 2'd2)) begin
             if (!shown && bench.dut.datapath.w_we
-                && (plant == "clamp_odd" ? bench.dut.datapath.clamp_odd[35] : bench.dut.datapath.clamp[35])) begin
+                && (plant == "clamp_odd" ? bench.dut.datapath.clamp_odd_35 : bench.dut.datapath.clamp_35)) begin
               $display("plant at %0t, clamp of bin %0d kept from the status bit", $time,
                        bench.dut.datapath.w_waddr);
               shown = 1;

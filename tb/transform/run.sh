@@ -8,13 +8,14 @@ TB=$ROOT/tb/transform
 RTL=$ROOT/rtl
 mkdir -p "$OUT"
 cd "$OUT"
+. "$ROOT/tb/hazards.sh"
 
 for tool in verilator python3; do
   command -v $tool > /dev/null || { echo "run.sh: $tool not found"; exit 1; }
 done
 
 VFLAGS="--binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O2"
-CORE="$RTL/fft_core.sv $RTL/fft_stage.sv $RTL/fft_twiddle.sv $RTL/dsp_mult.sv"
+CORE="$RTL/fft_core.sv $RTL/fft_stage.sv $RTL/fft_twiddle.sv $RTL/dsp_mult.sv $RTL/rw_check.sv"
 
 # corrupt one value of a response and expect the checker to refuse it
 refuses() {
@@ -73,20 +74,10 @@ refuses engine engine.resp python3 $TB/check_engine.py engine.stim
 # RAM HAZARDS
 # Each planted hazard must stop its run with its own assertion.
 verilator $VFLAGS --top tb_fft_hazards -Mdir obj_hazards -o tb_fft_hazards $RTL/darter_pkg.sv $TB/tb_fft_hazards.sv \
-  $RTL/fft_buffer.sv $RTL/fft_stage.sv > hazards.build.log 2>&1
-for case in "buffer|fft_buffer: word .* read by the engine while it is written" \
-            "stage|fft_stage: span 64 line word .* read and written on one cycle"; do
-  plant=${case%%|*}
-  if timeout 300 ./obj_hazards/tb_fft_hazards +plant=$plant > hazard_$plant.log 2>&1; then
-    echo "run.sh: planted $plant hazard was not refused"
-    exit 1
-  fi
-  if ! grep -q "accepted" hazard_$plant.log || ! grep -q "${case#*|}" hazard_$plant.log; then
-    tail hazard_$plant.log
-    echo "run.sh: $plant hazard bench ended without the assertion"
-    exit 1
-  fi
-  echo "run.sh: planted $plant hazard refused by its assertion"
-done
+  $RTL/fft_buffer.sv $RTL/fft_stage.sv $RTL/rw_check.sv > hazards.build.log 2>&1
+planted_hazards hazard accepted ./obj_hazards/tb_fft_hazards <<'EOF'
+buffer|fft_buffer: symbol buffer word .* read and written on one cycle
+stage|fft_stage: span 64 line word .* read and written on one cycle
+EOF
 
 echo "run.sh: all transform benches match the model"

@@ -9,7 +9,7 @@ done
 
 verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_fft -Mdir "$out/obj" -o tb_fft \
   -y "$root/sim/prims" -y "$root/sim/gate" \
-  "$root/rtl/darter_pkg.sv" "$root"/rtl/fft_*.sv "$root/rtl/dsp_mult.sv" "$root/tb/unit_fft/tb_fft.sv" \
+  "$root/rtl/darter_pkg.sv" "$root"/rtl/fft_*.sv "$root/rtl/dsp_mult.sv" "$root/rtl/rw_check.sv" "$root/tb/unit_fft/tb_fft.sv" \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: build"; exit 1; }
 
 python3 "$root/tb/unit_fft/gen.py" "$out/case" ${FFT_SYMBOLS:+--symbols $FFT_SYMBOLS}
