@@ -257,15 +257,19 @@ class SectorChain:
     (1344, 2) in unit-point scale, with the 32-bit header of each symbol.
     After a run with the tracker model, codes holds its own output, complex
     with exact integer parts in fixed mode (s12, 1024 for a unit point).
+    tracker_options go to the tracker model. With noise=True among them,
+    noise holds the noise field of each output symbol, and tracker is the
+    model itself after the run.
     """
 
-    def __init__(self, sector, n_data, modulation, fixed, standins=()):
+    def __init__(self, sector, n_data, modulation, fixed, standins=(), tracker_options=None):
         self.sector = sector
         self.n_data = n_data
         self.modulation = tx.modulation_code(modulation)
         self.fixed = fixed
         self.forced = set(standins)
         self.standins = []
+        self.tracker_options = dict(tracker_options or {})
 
     def _pick(self, name, attribute, standin):
         unit = None if name in self.forced else _unit(name, attribute)
@@ -316,7 +320,8 @@ class SectorChain:
                      else estimator_class(self.sector, self.fixed))
         tracker_class = self._pick("tracker", "TrackerModel", None)
         tracker = (StandinTracker(self.sector) if tracker_class is None
-                   else tracker_class(self.sector, self.fixed))
+                   else tracker_class(self.sector, self.fixed, **self.tracker_options))
+        self.tracker = tracker
         engine = self._pick("fft", "engine_bins", None)
         genie = isinstance(timing, GenieTiming)
 
@@ -335,6 +340,7 @@ class SectorChain:
         # sample, where the timing model reports the window start.
         out = []
         self.ends = []
+        self.noise = []
         ends = {}
         for begin in range(0, len(baseband), chunk):
             for seq, x in timing.feed(baseband[begin:begin + chunk]):
@@ -349,6 +355,8 @@ class SectorChain:
                         tracker.set_h(self._h_word(estimator, tracker_class, event[1]))
                     elif event[0] == "cls":
                         done = tracker.classify(event[1], event[2], event[3])
+                        self.noise.extend(entry[2] for entry in done if len(entry) == 3)
+                        done = [entry[:2] for entry in done]
                         out.extend(done)
                         self.ends.extend([ends.get(event[1])] * len(done))
 

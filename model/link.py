@@ -3,7 +3,12 @@
 Complex signals are numpy complex arrays whose parts are exact integers (s12).
 A symbol's data is a (1344, 2) array, column 0 layer 0 and column 1 layer 1.
 Lane streams are uint8 arrays of shape (LANES, nbits), one bit per bit period
-in the order sent.
+in the order sent. Noise fields are (1344, 2) int arrays of 6-bit codes.
+
+Two cell formats are modelled. Format 1 (12 quads of a noise word and four bin
+words, 13 groups) is the one the interface note specifies. Format 0 (48 bin
+words, 10 groups) is the one the RTL still sends, and it stays the default of
+every function here until the RTL carries the noise field.
 """
 import numpy as np
 
@@ -15,8 +20,19 @@ CELL_BINS = 48
 CELLS_PER_SYMBOL = air.NDATA // CELL_BINS        # 28
 CELL_WORDS = CELL_BINS + 2                       # header, bins, CRC
 START_CODE = 0xD3
-FORMAT = 0
+FORMAT_BINS = 0                                  # header, 48 bins, CRC
+FORMAT_NOISE = 1                                 # header, 12 quads, CRC, 3 idle
+FORMAT = FORMAT_BINS
 IDLE_WORD = 0xF0F0F0F0F0F0
+
+# FORMAT 1
+NOISE_FIELD_BITS = 6
+QUAD_BINS = 4
+CELL_QUADS = CELL_BINS // QUAD_BINS              # 12
+QUAD_WORDS = QUAD_BINS + 1
+NOISE_CRC_WORDS = 1 + CELL_QUADS * QUAD_WORDS    # 61, header and quads
+NOISE_CELL_IDLE = 3
+NOISE_CELL_WORDS = NOISE_CRC_WORDS + 1 + NOISE_CELL_IDLE   # 65
 
 # LANES AND GROUPS
 LANES = 5
@@ -26,6 +42,7 @@ GROUP_BITS = GROUP_WORDS * WORD_BITS             # 240
 BEATS_PER_GROUP = GROUP_BITS // (LANES * BITS_PER_BEAT)   # 12
 LANE_GROUP_BITS = GROUP_BITS // LANES            # 48
 CELL_GROUPS = CELL_WORDS // GROUP_WORDS          # 10
+NOISE_CELL_GROUPS = NOISE_CELL_WORDS // GROUP_WORDS   # 13
 
 # ALIGNMENT
 ALIGN_SYNC = 0xB38F0E5AC6D                       # 44 bits, then the 4-bit lane number
@@ -102,9 +119,9 @@ def unpack_bin(word):
                      complex(_signed12(word >> 12), _signed12(word))])
 
 
-def header_word(header, cell_index, last):
+def header_word(header, cell_index, last, cell_format=FORMAT):
     return ((START_CODE << 40) | ((header & 0xFFFFFFFF) << 8)
-            | ((cell_index & 0x1F) << 3) | (int(last) << 2) | FORMAT)
+            | ((cell_index & 0x1F) << 3) | (int(last) << 2) | (cell_format & 3))
 
 
 def split_header_word(word):
@@ -133,6 +150,25 @@ def make_header(sector, modulation, symbol, frame, status=0):
         | ((frame & 0x3FFF) << 8) | (status & 0xFF)
 
 
+def pack_noise(codes):
+    """Codes (4, 2) of four bins, [bin, layer], to a noise word."""
+    word = 0
+    for code in np.asarray(codes, dtype=np.int64).ravel():
+        if not 0 <= code < 1 << NOISE_FIELD_BITS:
+            raise ValueError("noise code out of range")
+        word = (word << NOISE_FIELD_BITS) | int(code)
+    return word
+
+
+def unpack_noise(word):
+    codes = [(int(word) >> (NOISE_FIELD_BITS * (7 - n))) & ((1 << NOISE_FIELD_BITS) - 1) for n in range(8)]
+    return np.array(codes, dtype=np.int64).reshape(QUAD_BINS, 2)
+
+
+def cell_groups(cell_format):
+    return NOISE_CELL_GROUPS if cell_format == FORMAT_NOISE else CELL_GROUPS
+
+
 # CELLS
 def symbol_words(data):
     """Bin words of one symbol in ascending used index."""
@@ -142,34 +178,51 @@ def symbol_words(data):
     return [pack_bin(data[n]) for n in range(air.NDATA)]
 
 
-def cell_from_words(header, cell_index, last, bins):
-    head = header_word(header, cell_index, last)
-    crc = crc32_words([head] + list(bins))
-    return [head] + list(bins) + [crc]
+def cell_from_words(header, cell_index, last, bins, noise_words=None):
+    """Format 0 cell of 48 bin words, or format 1 when the 12 noise words are given."""
+    bins = list(bins)
+    if noise_words is None:
+        head = header_word(header, cell_index, last)
+        crc = crc32_words([head] + bins)
+        return [head] + bins + [crc]
+    head = header_word(header, cell_index, last, FORMAT_NOISE)
+    body = []
+    for quad in range(CELL_QUADS):
+        body.append(int(noise_words[quad]))
+        body.extend(bins[quad * QUAD_BINS:(quad + 1) * QUAD_BINS])
+    crc = crc32_words([head] + body)
+    return [head] + body + [crc] + [IDLE_WORD] * NOISE_CELL_IDLE
 
 
-def build_cells(header, data):
-    """The 28 cells of one symbol, each a list of 50 words."""
+def build_cells(header, data, noise=None):
+    """The 28 cells of one symbol, each a list of 50 words, or of 65 in format 1 when noise is given."""
     words = symbol_words(data)
+    if noise is not None:
+        noise = np.asarray(noise)
+        if noise.shape != (air.NDATA, 2):
+            raise ValueError("noise field must be (1344, 2)")
+        noise_words = [pack_noise(noise[q * QUAD_BINS:(q + 1) * QUAD_BINS]) for q in range(air.NDATA // QUAD_BINS)]
     cells = []
     for index in range(CELLS_PER_SYMBOL):
         bins = words[index * CELL_BINS:(index + 1) * CELL_BINS]
-        cells.append(cell_from_words(header, index, index == CELLS_PER_SYMBOL - 1, bins))
+        quads = None if noise is None else noise_words[index * CELL_QUADS:(index + 1) * CELL_QUADS]
+        cells.append(cell_from_words(header, index, index == CELLS_PER_SYMBOL - 1, bins, quads))
     return cells
 
 
 def arbitrate(symbols_per_sector, order=None):
     """Round-robin per cell over the sectors.
 
-    symbols_per_sector: one list of (header, data) per sector.
+    symbols_per_sector: one list of (header, data) per sector, or of
+    (header, data, noise) for format 1 cells.
     order: optional list of sector numbers giving the arbitration order
     instead. Returns a list of (sector, cell).
     """
     queues = []
     for symbols in symbols_per_sector:
         cells = []
-        for header, data in symbols:
-            cells.extend(build_cells(header, data))
+        for symbol in symbols:
+            cells.extend(build_cells(*symbol))
         queues.append(cells)
     out = []
     if order is not None:
@@ -253,9 +306,10 @@ def group_stream(cells, idle_before=None, reset_burst=True):
         if since_burst >= ALIGN_PERIOD:
             groups += [("align", ALIGN_WORDS)] * ALIGN_BURST_PERIODIC
             since_burst = ALIGN_BURST_PERIODIC
-        for g in range(CELL_GROUPS):
+        count = len(cell) // GROUP_WORDS
+        for g in range(count):
             groups.append(("cell", cell[g * GROUP_WORDS:(g + 1) * GROUP_WORDS]))
-        since_burst += CELL_GROUPS
+        since_burst += count
     return groups
 
 
@@ -325,15 +379,18 @@ def _same_phase(a, b):
         and len({a[l] - b[l] for l in range(LANES)}) == 1
 
 
-def parse(lanes):
+def parse(lanes, cell_format=FORMAT):
     """Decoder view of the lane streams.
 
     The parser locks to the first alignment and moves to any later alignment
-    of a different phase, as a decoder does after a link reset. Returns a
-    dict: cells (each a dict with sector, header, cell_index, last, bins and
-    bit position of its header), crc_errors, unknown_groups and locks (bit
-    positions where the phase was taken).
+    of a different phase, as a decoder does after a link reset. It takes cells
+    of the one format given. Returns a dict: cells (each a dict with sector,
+    header, cell_index, last, bins, noise words in format 1 and bit position
+    of its header), crc_errors, unknown_groups and locks (bit positions where
+    the phase was taken).
     """
+    groups = cell_groups(cell_format)
+    crc_words = NOISE_CRC_WORDS if cell_format == FORMAT_NOISE else CELL_WORDS - 1
     lanes = np.asarray(lanes, dtype=np.uint8)
     nbits = lanes.shape[1]
     result = {"cells": [], "crc_errors": 0, "unknown_groups": 0, "locks": []}
@@ -363,21 +420,26 @@ def parse(lanes):
             g += 1
             continue
         head = split_header_word(words[0])
-        if head["start"] == START_CODE and head["format"] == FORMAT and g + CELL_GROUPS <= group_count():
+        if head["start"] == START_CODE and head["format"] == cell_format and g + groups <= group_count():
             cell = []
-            for k in range(CELL_GROUPS):
+            for k in range(groups):
                 cell += _group_words(lanes, offsets, g + k)
-            tail = cell[-1]
-            if (tail >> 32) == 0 and crc32_words(cell[:-1]) == tail:
-                result["cells"].append({
+            tail = cell[crc_words]
+            if (tail >> 32) == 0 and crc32_words(cell[:crc_words]) == tail:
+                body = cell[1:crc_words]
+                entry = {
                     "sector": header_fields(head["header"])["sector"],
                     "header": head["header"],
                     "cell_index": head["cell_index"],
                     "last": head["last"],
-                    "bins": cell[1:-1],
+                    "bins": body,
                     "bit": start,
-                })
-                g += CELL_GROUPS
+                }
+                if cell_format == FORMAT_NOISE:
+                    entry["bins"] = [w for n, w in enumerate(body) if n % QUAD_WORDS]
+                    entry["noise"] = body[::QUAD_WORDS]
+                result["cells"].append(entry)
+                g += groups
                 continue
             result["crc_errors"] += 1
         else:
@@ -386,19 +448,22 @@ def parse(lanes):
     return result
 
 
-def symbols_from_cells(cells, fixed=True):
+def symbols_from_cells(cells, fixed=True, noise=False):
     """Rebuild each sector's symbols from parsed cells.
 
     Returns one list per sector of (header, data, complete). data is a
     (1344, 2) complex array, exact s12 integers when fixed, else scaled to unit
-    power (1024 LSB). Missing cells leave zeros and complete False.
+    power (1024 LSB). Missing cells leave zeros and complete False. With noise
+    (format 1 cells) each entry also ends with the (1344, 2) noise codes,
+    63 (no estimate) in missing cells.
     """
     sectors = [[] for _ in range(3)]
     for cell in cells:
         symbols = sectors[cell["sector"]]
         if not symbols or symbols[-1]["header"] != cell["header"] or cell["cell_index"] in symbols[-1]["seen"]:
             symbols.append({"header": cell["header"], "seen": set(),
-                            "data": np.zeros((air.NDATA, 2), dtype=complex)})
+                            "data": np.zeros((air.NDATA, 2), dtype=complex),
+                            "noise": np.full((air.NDATA, 2), (1 << NOISE_FIELD_BITS) - 1, dtype=np.int64)})
         symbol = symbols[-1]
         base = cell["cell_index"] * CELL_BINS
         if base + CELL_BINS > air.NDATA:
@@ -406,12 +471,16 @@ def symbols_from_cells(cells, fixed=True):
         symbol["seen"].add(cell["cell_index"])
         for n, word in enumerate(cell["bins"]):
             symbol["data"][base + n] = unpack_bin(word)
+        if noise:
+            for q, word in enumerate(cell["noise"]):
+                symbol["noise"][base + q * QUAD_BINS:base + (q + 1) * QUAD_BINS] = unpack_noise(word)
     out = []
     for symbols in sectors:
         rows = []
         for symbol in symbols:
             data = symbol["data"] if fixed else symbol["data"] / 1024.0
-            rows.append((symbol["header"], data, len(symbol["seen"]) == CELLS_PER_SYMBOL))
+            row = (symbol["header"], data, len(symbol["seen"]) == CELLS_PER_SYMBOL)
+            rows.append(row + (symbol["noise"],) if noise else row)
         out.append(rows)
     return out
 
@@ -421,7 +490,8 @@ def budget(noise_bits=0):
     """Bits per symbol period: capacity and what three sectors in step use.
 
     With noise_bits, each cell also carries noise_bits per bin per layer,
-    packed into whole words and padded to whole groups.
+    packed into whole words and padded to whole groups (6 bits gives format 1,
+    whose padding is its three idle words).
     """
     capacity = LANES * 537.6e6 * air.NSYM / air.BASEBAND_RATE
     extra_words = -(-CELL_BINS * 2 * noise_bits // WORD_BITS)
@@ -429,8 +499,21 @@ def budget(noise_bits=0):
     cell_groups = -(-cell_words // GROUP_WORDS)
     cells = 3 * CELLS_PER_SYMBOL
     payload = 3 * air.NDATA * 2 * (24 + noise_bits)
+    header_crc = cells * 2 * WORD_BITS
+    padding = cells * (cell_groups * GROUP_WORDS - cell_words) * WORD_BITS
     align = ALIGN_BURST_PERIODIC * capacity / ALIGN_PERIOD
     used = cells * cell_groups * GROUP_BITS + align
-    return {"capacity": capacity, "payload": payload, "cells": cells, "cell_groups": cell_groups,
-            "header_crc": cells * 2 * WORD_BITS, "align": align, "used": used,
+    return {"capacity": capacity, "payload": payload, "cells": cells, "cell_words": cell_words,
+            "cell_groups": cell_groups, "groups": cells * cell_groups, "header_crc": header_crc,
+            "padding": padding, "align": align, "idle": capacity - used, "used": used,
             "fill": used / capacity, "link_us": used / capacity * air.NSYM / air.BASEBAND_RATE * 1e6}
+
+
+if __name__ == "__main__":
+    for bits in (0, 6):
+        b = budget(bits)
+        print(f"noise bits {bits}: {b['cell_words']} words, {b['cell_groups']} groups a cell, "
+              f"{b['groups']} groups a period")
+        for key in ("payload", "header_crc", "padding", "align", "idle"):
+            print(f"  {key:10} {b[key]:9.0f} bits {100 * b[key] / b['capacity']:5.1f}%")
+        print(f"  busy {100 * b['fill']:.1f}%, {b['link_us']:.1f} us of {air.NSYM / air.BASEBAND_RATE * 1e6:.2f} us")

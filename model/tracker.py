@@ -17,7 +17,10 @@ Representations:
   the words.
 - Output: a list of (header, data) per data symbol, data a (1344, 2) complex
   array [data bin, layer]. Fixed: integer-valued s12 parts, 1024 per unit-power
-  point. Float: the same scale, unquantized.
+  point. Float: the same scale, unquantized. With noise=True each entry is
+  (header, data, codes), codes the (1344, 2) noise field: int64 codes 0 to 63
+  (fixed), or the same estimator unquantized and unclamped as float codes, NaN
+  for no estimate (float).
 """
 import numpy as np
 
@@ -58,6 +61,20 @@ PILOT_CODE = np.array([(int(p.real < 0)) | (int(p.imag < 0) << 1) | ((m & 1) << 
 HALF_PILOTS = air.NPILOT // 2
 SLOPE_SPAN = 769            # bins from pilot m to pilot m + 96, across DC
 SLOPE_GAIN = int(round((1 << 20) / SLOPE_SPAN))
+
+# NOISE FIELD
+NOISE_NONE = 63             # no estimate
+NOISE_CODE_MAX = 62
+NOISE_OFFSET = 6912         # 27 * 256
+NOISE_STATE_MAX = (1 << 13) - 1
+NOISE_SHIFT_MAX = 4         # time constant 16 symbols
+ERROR_BITS = 16
+LOG_FRACTION_BITS = 5
+LOG_TABLE = [int(round(256 * np.log2(1 + (x + 0.5) / 32))) for x in range(1 << LOG_FRACTION_BITS)]
+# Fixed codes are floor((3 V - 6912) / 256), which is (3 V - 7040) / 256
+# rounded, so the float estimator takes 7040 to have the same mean.
+NOISE_OFFSET_FLOAT = NOISE_OFFSET + 128
+ERROR_SCALE_OCTAVES = 28    # log2 of a unit-power point in (1/16 LSB)^2
 
 HEADER_OVERRUN = 1 << 0
 HEADER_W_CLAMP = 1 << 1
@@ -167,6 +184,33 @@ def quantize_h(h):
     return mantissa, exponent
 
 
+# NOISE FIELD
+def noise_log(p):
+    """13-bit 256 log2 of p (0 <= p < 2^31), leading one and a 32-entry table."""
+    p = np.asarray(p, dtype=np.int64)
+    n = np.maximum(bit_length(p) - 1, 0)
+    down = p >> np.maximum(n - LOG_FRACTION_BITS, 0)
+    up = p << np.maximum(LOG_FRACTION_BITS - n, 0)
+    x = np.where(n >= LOG_FRACTION_BITS, down, up) & ((1 << LOG_FRACTION_BITS) - 1)
+    return np.where(p > 0, 256 * n + np.array(LOG_TABLE, dtype=np.int64)[x], 0)
+
+
+def noise_shift(count, shift_max=NOISE_SHIFT_MAX):
+    """Averaging shift k of the count-th data symbol since reset (count >= 1)."""
+    return min((int(count) - 1).bit_length(), shift_max)
+
+
+def noise_code(state):
+    """6-bit field of the state V before its update, without the code 63 rules."""
+    state = np.asarray(state, dtype=np.int64)
+    return np.clip((3 * state - NOISE_OFFSET) >> 8, 0, NOISE_CODE_MAX)
+
+
+def noise_code_db(code):
+    """Error variance that a code stands for, dB relative to a unit-power point."""
+    return 10.0 * np.log10(2.0) * (np.asarray(code, dtype=float) - 54.0) / 3.0
+
+
 def header_modulation(header):
     return (int(header) >> 28) & 3
 
@@ -229,7 +273,7 @@ class TrackerModel:
     """One sector's tracking unit. fixed=False gives the float reference."""
 
     def __init__(self, sector, fixed=True, mu_shift=MU_SHIFT, pilot_correction=True,
-                 tracking=True):
+                 tracking=True, noise=False, noise_shift_max=NOISE_SHIFT_MAX, record=False):
         self.sector = sector
         self.fixed = fixed
         self.mu_shift = mu_shift
@@ -246,6 +290,13 @@ class TrackerModel:
         self.new_h = False
         self.phase = 0                      # fixed: phase units; float: radians
         self.slope = 0
+        self.noise = noise
+        self.noise_shift_max = noise_shift_max
+        self.noise_count = 0                # data symbols since reset, c of the last one
+        self.noise_state = np.zeros((air.NDATA, 2), dtype=np.int64 if fixed else float)
+        self.noise_codes = None
+        self.w_zero = np.zeros(air.NUSED, dtype=bool)
+        self.records = [] if record else None
 
     # ESTIMATOR PORT
     def set_h(self, h):
@@ -265,6 +316,7 @@ class TrackerModel:
             self.exp = exponent.astype(np.int64).copy()
             self.wr, self.wi, self.wf, clamp = invert(self.mr, self.mi)
             self.w_clamp = bool(clamp.any())
+            self.w_zero = clamp
         else:
             if mantissa is not None:
                 self.h = mantissa * (2.0 ** exponent)[:, None, None]
@@ -297,7 +349,10 @@ class TrackerModel:
         self.order.remove(seq)
         if not is_data or not self.have_h:
             return []
-        return [self.equalize(y, int(header_int))]
+        header, data = self.equalize(y, int(header_int))
+        if self.noise:
+            return [(header, data, self.noise_codes)]
+        return [(header, data)]
 
     # EQUALIZER
     def header_status(self, header):
@@ -401,6 +456,10 @@ class TrackerModel:
         dr[p, 0], di[p, 0] = pr, pi
         dr[p, 1], di[p, 1] = pr * sign1, pi * sign1
 
+        if self.records is not None:
+            self._record_fixed(y, sr, si, dr, di)
+        self._noise_fixed(sr[data], si[data], dr[data], di[data])
+
         if self.tracking:
             # error in mantissa units
             mr, mi = self.mr, self.mi
@@ -432,8 +491,45 @@ class TrackerModel:
             self.mi = saturate(ni, MANT_BITS)
             self.wr, self.wi, self.wf, clamp = invert(self.mr, self.mi)
             self.w_clamp = bool(clamp.any())
+            self.w_zero = clamp
 
         return (sr[data] + 1j * si[data])
+
+    def _noise_fixed(self, sr, si, dr, di):
+        er = saturate(16 * sr - dr, ERROR_BITS)
+        ei = saturate(16 * si - di, ERROR_BITS)
+        level = noise_log(er * er + ei * ei)
+        count = self.noise_count + 1
+        zero = self.w_zero[air.DATA_USED][:, None]
+        state = self.noise_state
+
+        # field from the state before this symbol
+        if count == 1:
+            codes = np.full(state.shape, NOISE_NONE, dtype=np.int64)
+        else:
+            codes = np.where(zero, NOISE_NONE, noise_code(state))
+
+        # average, held in zeroed bins
+        k = noise_shift(count, self.noise_shift_max)
+        half = (1 << (k - 1)) if k > 0 else 0
+        updated = state + ((level - state + half) >> k)
+        held = np.full(state.shape, NOISE_STATE_MAX, dtype=np.int64) if count == 1 else state
+        self.noise_state = np.where(zero, held, updated)
+        self.noise_count = count
+        self.noise_codes = codes
+
+    def _record_fixed(self, y, sr, si, dr, di):
+        """Effective W in use (transform bins to output LSB) and the error power."""
+        theta = (self.phase + self.slope * air.BIN_OF_USED) & ((1 << PHASE_BITS) - 1)
+        cos, sin = sincos(theta >> (PHASE_BITS - TABLE_BITS))
+        rotation = (cos - 1j * sin) / SINE_ONE
+        scale = 2.0 ** (F_BITS - self.exp - self.wf - 3)
+        w = (self.wr + 1j * self.wi) * (scale * rotation)[:, None, None]
+        data = air.DATA_USED
+        er = saturate(16 * sr[data] - dr[data], ERROR_BITS)
+        ei = saturate(16 * si[data] - di[data], ERROR_BITS)
+        self.records.append({"y": np.array(y), "w": w, "power": er * er + ei * ei,
+                             "zero": self.w_zero[data].copy(), "count": self.noise_count + 1})
 
     # float reference
     def _pilot_fit_float(self, y):
@@ -468,11 +564,30 @@ class TrackerModel:
         p0, p1 = air.pilot_values()
         d[air.PILOT_USED, 0] = p0 / np.sqrt(2.0)
         d[air.PILOT_USED, 1] = p1 / np.sqrt(2.0)
+        data = air.DATA_USED
+        if self.records is not None:
+            w = 1024.0 * self.w * np.exp(-1j * (self.phase + self.slope * k))[:, None, None]
+            self.records.append({"y": np.array(y), "w": w, "power": np.abs(s[data] - d[data]) ** 2,
+                                 "zero": np.zeros((air.NDATA,), dtype=bool), "count": self.noise_count + 1})
+        self._noise_float(s[data], d[data])
         if self.tracking:
             error = yr - np.einsum("kba,ka->kb", self.h, d)
             self.h = self.h + 2.0 ** -self.mu_shift * error[:, :, None] * np.conj(d)[:, None, :]
             self.w = np.linalg.inv(self.h)
         return out[air.DATA_USED]
+
+    def _noise_float(self, s, d):
+        power = np.maximum(np.abs(s - d) ** 2, 2.0 ** -ERROR_SCALE_OCTAVES)
+        level = 256.0 * (np.log2(power) + ERROR_SCALE_OCTAVES)
+        count = self.noise_count + 1
+        if count == 1:
+            codes = np.full(level.shape, np.nan)
+        else:
+            codes = (3.0 * self.noise_state - NOISE_OFFSET_FLOAT) / 256.0
+        k = noise_shift(count, self.noise_shift_max)
+        self.noise_state = self.noise_state + (level - self.noise_state) / 2.0 ** k
+        self.noise_count = count
+        self.noise_codes = codes
 
 
 def round_shift_var(x, s):
@@ -531,6 +646,15 @@ def write_rtl_tables(path):
     for i, v in enumerate(ATAN_TABLE):
         lines.append(f"      5'd{i}: return 24'd{v};")
     lines.append("      default: return 24'd0;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    lines.append("")
+    lines.append("  // NOISE LOGARITHM")
+    lines.append("  function automatic logic [7:0] noise_log_fraction(input logic [4:0] x);")
+    lines.append("    case (x)")
+    for x, v in enumerate(LOG_TABLE):
+        lines.append(f"      5'd{x}: return 8'd{v};")
+    lines.append("      default: return 8'd0;")
     lines.append("    endcase")
     lines.append("  endfunction")
     lines.append("")

@@ -1400,4 +1400,43 @@ package trk_tables;
     endcase
   endfunction
 
+  // NOISE LOGARITHM
+  function automatic logic [7:0] noise_log_fraction(input logic [4:0] x);
+    case (x)
+      5'd0: return 8'd6;
+      5'd1: return 8'd17;
+      5'd2: return 8'd28;
+      5'd3: return 8'd38;
+      5'd4: return 8'd49;
+      5'd5: return 8'd59;
+      5'd6: return 8'd68;
+      5'd7: return 8'd78;
+      5'd8: return 8'd87;
+      5'd9: return 8'd96;
+      5'd10: return 8'd105;
+      5'd11: return 8'd113;
+      5'd12: return 8'd122;
+      5'd13: return 8'd130;
+      5'd14: return 8'd138;
+      5'd15: return 8'd146;
+      5'd16: return 8'd154;
+      5'd17: return 8'd161;
+      5'd18: return 8'd169;
+      5'd19: return 8'd176;
+      5'd20: return 8'd183;
+      5'd21: return 8'd190;
+      5'd22: return 8'd197;
+      5'd23: return 8'd203;
+      5'd24: return 8'd210;
+      5'd25: return 8'd216;
+      5'd26: return 8'd223;
+      5'd27: return 8'd229;
+      5'd28: return 8'd235;
+      5'd29: return 8'd241;
+      5'd30: return 8'd247;
+      5'd31: return 8'd253;
+      default: return 8'd0;
+    endcase
+  endfunction
+
 endpackage

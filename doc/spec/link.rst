@@ -339,7 +339,13 @@ serializes groups to lane bits with the forwarded clock and parses lane bits
 back to cells and symbols. ``tests/model/test_link.py`` covers the CRC check
 value, the cell layout, round-robin order, a round trip of three sectors, a
 lock at any bit offset, lane skew, a corrupted bit, relock after a phase
-change, the periodic alignment and the budget above.
+change, the periodic alignment and the budget above. The model builds and
+parses both the format 0 cell that the RTL sends and the format 1 cell of the
+interface note (``cell_format``, ``noise``), with format 0 the default of
+every function until the RTL carries the noise field. The tests of format 1
+cover the noise word against a hand-packed value, the cell layout, a round
+trip of three sectors with their noise codes, a flipped noise bit caught by
+the CRC, the idle words outside the CRC and the budget with 6-bit fields.
 
 ``tb/link/run.sh`` runs the Verilator bench: three streams with random gaps,
 back-pressure from the framer, a soft reset of each sector inside an open

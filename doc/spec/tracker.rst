@@ -655,6 +655,17 @@ data (1344, 2) in s12 integers (fixed) or unquantized values on the same scale
 (float). ``pilot_correction`` and ``tracking`` switch off the fit and the
 update for tests.
 
+The model always keeps the noise-variance state. With ``noise=True``,
+``classify`` returns ``(header, data, codes)``, codes being the (1344, 2)
+field of the symbol (integer codes 0 to 63 in fixed point). The float model
+runs the same estimator with an exact logarithm and an exact mean and returns
+unclamped real codes, with NaN for no estimate. It uses 7,040 in place of
+6,912 because the fixed floor of (3 V - 6,912) / 256 equals the rounding of
+(3 V - 7,040) / 256. A new ``TrackerModel`` stands for the unit's reset.
+``noise_shift_max`` changes the final shift of 4 for studies only, and
+``record=True`` keeps the W in use and the error power of every symbol for
+``model/noise.py``.
+
 Results
 ^^^^^^^
 
@@ -685,7 +696,11 @@ Verification
   inverse, the EVM gap, the pilot correction of a carrier residue and a
   5 ppm sample-clock offset (and that the same case fails without it), the
   decision-directed tracking, a near-singular and a singular bin, the store
-  overrun, and that ``rtl/trk_tables.sv`` matches the model.
+  overrun, and that ``rtl/trk_tables.sv`` matches the model. For the noise
+  field it checks the table, the logarithm, the code and the fast start
+  against hand-computed values, the code 63 rules, and 12 symbols with a
+  singular bin and a new estimate after the seventh bit for bit against a
+  plain integer rewrite of the rules above.
 - ``tb/tracker/run.sh`` runs the Verilator bench against the model with random
   back-pressure and a late second antenna. While the estimator writes H it
   also reads the bin written four cycles earlier through ``est_raddr``, and

@@ -149,3 +149,97 @@ def test_budget_with_noise_field():
     assert now["payload"] == 193536 and later["payload"] == 258048
     assert later["payload"] / now["capacity"] == pytest.approx(0.84)
     assert later["used"] < now["capacity"]
+
+
+# FORMAT 1
+def random_noise(rng):
+    return rng.integers(0, 64, size=(air.NDATA, 2))
+
+
+def test_noise_word_packing():
+    codes = np.array([[1, 2], [3, 4], [5, 6], [7, 8]])
+    word = link.pack_noise(codes)
+    assert word == 0x0420C41461C8
+    assert word >> 42 == 1 and word & 63 == 8
+    assert np.array_equal(link.unpack_noise(word), codes)
+    with pytest.raises(ValueError):
+        link.pack_noise([[64, 0], [0, 0], [0, 0], [0, 0]])
+
+
+def test_format1_cell_layout():
+    rng = np.random.default_rng(21)
+    header = link.make_header(1, 3, 12, 900, 0x08)
+    data, noise = random_symbol(rng), random_noise(rng)
+    cells = link.build_cells(header, data, noise)
+    assert len(cells) == 28 and all(len(cell) == 65 for cell in cells)
+    cell = cells[5]
+    assert link.split_header_word(cell[0]) == {"start": 0xD3, "header": header, "cell_index": 5,
+                                               "last": 0, "format": 1}
+    assert link.split_header_word(cells[27][0])["last"] == 1
+    for quad in range(12):
+        first = 5 * 48 + 4 * quad
+        assert cell[5 * quad + 1] == link.pack_noise(noise[first:first + 4])
+        for n in range(4):
+            assert cell[5 * quad + 2 + n] == link.pack_bin(data[first + n])
+    assert cell[61] == link.crc32_words(cell[:61]) and cell[61] >> 32 == 0
+    assert cell[62:] == [0xF0F0F0F0F0F0] * 3
+    assert len(cell) // link.GROUP_WORDS == link.NOISE_CELL_GROUPS == 13
+
+
+def noise_lanes(symbols, idle=1, offset=0):
+    cells = link.arbitrate(symbols)
+    groups = link.group_stream(cells, idle_before=[idle] * len(cells))
+    lanes, _ = link.serialize(groups)
+    pad = np.zeros((link.LANES, offset), dtype=np.uint8)
+    return np.concatenate([pad, lanes], axis=1), cells
+
+
+def test_format1_round_trip():
+    rng = np.random.default_rng(22)
+    symbols = [[(link.make_header(s, air.MOD_QAM64, 2 + k, 40 + s), random_symbol(rng), random_noise(rng))
+                for k in range(2)] for s in range(3)]
+    lanes, cells = noise_lanes(symbols, offset=13)
+    result = link.parse(lanes, link.FORMAT_NOISE)
+    assert result["crc_errors"] == 0 and result["unknown_groups"] == 0
+    assert len(result["cells"]) == len(cells) == 168
+    rebuilt = link.symbols_from_cells(result["cells"], noise=True)
+    for s in range(3):
+        for k in range(2):
+            header, data, complete, noise = rebuilt[s][k]
+            assert complete and header == symbols[s][k][0]
+            assert np.array_equal(data, symbols[s][k][1])
+            assert np.array_equal(noise, symbols[s][k][2])
+
+    # a format 0 decoder takes none of these cells
+    assert link.parse(lanes)["cells"] == []
+
+
+def test_format1_crc_catches_a_noise_bit():
+    rng = np.random.default_rng(23)
+    symbols = [[(link.make_header(2, 0, 2, 7), random_symbol(rng), random_noise(rng))], [], []]
+    lanes, cells = noise_lanes(symbols, offset=0)
+    first_cell = (link.ALIGN_BURST_RESET + 1) * link.LANE_GROUP_BITS
+    # bit 0 of word 1 (the first noise word) is group bit 95, on lane 3
+    lane, position = np.argwhere(link.LANE_MAP == 95)[0]
+    lanes[lane, first_cell + position] ^= 1
+    result = link.parse(lanes, link.FORMAT_NOISE)
+    assert result["crc_errors"] == 1
+    assert len(result["cells"]) == len(cells) - 1
+    assert all(cell["cell_index"] != 0 for cell in result["cells"])
+
+
+def test_format1_idle_words_are_outside_the_crc():
+    rng = np.random.default_rng(24)
+    cell = link.build_cells(link.make_header(0, 1, 3, 2), random_symbol(rng), random_noise(rng))[0]
+    assert link.crc32_words(cell[:61]) == cell[61]
+    assert link.crc32_words(cell[:62]) != cell[61]
+
+
+def test_budget_with_6_bit_field():
+    b = link.budget(6)
+    assert b["cell_words"] == 62 and b["cell_groups"] == 13 and b["groups"] == 1092
+    assert b["payload"] == 241920 and b["header_crc"] == 8064 and b["padding"] == 12096
+    assert b["align"] == 600 and b["idle"] == 44520
+    assert b["fill"] == pytest.approx(0.8551, abs=1e-4)
+    assert b["link_us"] == pytest.approx(97.72, abs=0.01)
+    assert link.budget(0)["link_us"] == pytest.approx(75.2, abs=0.05)

@@ -1,3 +1,4 @@
+import math
 import pathlib
 
 import numpy as np
@@ -209,3 +210,172 @@ def test_rtl_tables_match_model(tmp_path):
     committed_path = pathlib.Path(__file__).resolve().parents[2] / "rtl" / "trk_tables.sv"
     with open(path) as fresh, open(committed_path) as committed:
         assert fresh.read() == committed.read()
+
+
+# NOISE FIELD
+def reference_log(p):
+    if p == 0:
+        return 0
+    n = p.bit_length() - 1
+    x = (p >> (n - 5)) & 31 if n >= 5 else (p << (5 - n)) & 31
+    return 256 * n + int(round(256 * math.log2(1 + (x + 0.5) / 32)))
+
+
+def reference_code(state):
+    return min(max((3 * state - 6912) // 256, 0), 62)
+
+
+class ReferenceField:
+    """The noise field with Python integers, one bin and layer at a time."""
+
+    def __init__(self):
+        self.count = 0
+        self.state = [[0, 0] for _ in range(air.NDATA)]
+
+    def step(self, data, modulation, zero):
+        self.count += 1
+        c = self.count
+        k = [0, 1, 2, 2, 3, 3, 3, 3][c - 1] if c <= 8 else 4
+        h = 1 << (k - 1) if k else 0
+        codes = np.zeros((air.NDATA, 2), dtype=np.int64)
+        gain = tracker.SLICE_GAIN[modulation]
+        top = tracker.LEVEL_MAX[modulation]
+        unit = tracker.LEVEL_UNIT[modulation]
+        for n in range(air.NDATA):
+            for layer in range(2):
+                v = self.state[n][layer]
+                codes[n, layer] = 63 if c == 1 or zero[n] else reference_code(v)
+                if zero[n]:
+                    self.state[n][layer] = 8191 if c == 1 else v
+                    continue
+                error = []
+                for part in (int(data[n, layer].real), int(data[n, layer].imag)):
+                    level = min(max(2 * ((part * gain) >> 20) + 1, -top), top)
+                    error.append(min(max(16 * part - level * unit, -32768), 32767))
+                p = error[0] ** 2 + error[1] ** 2
+                self.state[n][layer] = v + (reference_log(p) - v + h) // (1 << k)
+        return codes
+
+
+def w_zero_bins(model):
+    zero = np.all((model.wr == 0) & (model.wi == 0), axis=(1, 2))
+    return zero[air.DATA_USED]
+
+
+def test_log_table_hand_values():
+    assert len(tracker.LOG_TABLE) == 32
+    assert tracker.LOG_TABLE[0] == 6                # 256 log2(1 + 0.5 / 32) = 5.73
+    assert tracker.LOG_TABLE[16] == 154             # 256 log2(1.515625) = 153.58
+    assert tracker.LOG_TABLE[31] == 253             # 256 log2(1.984375) = 253.10
+    p = [0, 1, 2, 3, 1000, (1 << 31) - 1]
+    assert list(tracker.noise_log(p)) == [0, 6, 262, 410, 2551, 7933]
+    # worst case exactly at a power of two, 6 / 256 = 0.0234 octaves
+    values = np.random.default_rng(61).integers(1, 1 << 31, 5000)
+    error = tracker.noise_log(values) - 256 * np.log2(values)
+    assert np.max(np.abs(error)) <= 6
+    assert list(tracker.noise_log([1 << n for n in range(31)])) == [256 * n + 6 for n in range(31)]
+    assert list(tracker.noise_log(values[:200])) == [reference_log(int(v)) for v in values[:200]]
+
+
+def test_code_formula_hand_values():
+    states = [0, 2304, 2389, 2390, 4608, 4693, 4694, 7935, 8191]
+    assert list(tracker.noise_code(states)) == [0, 0, 0, 1, 27, 27, 28, 62, 62]
+    assert tracker.noise_code_db(54) == 0.0
+    assert tracker.noise_code_db(0) == pytest.approx(-54.19, abs=0.01)
+    assert tracker.noise_code_db(62) == pytest.approx(8.03, abs=0.01)
+
+
+def test_fast_start_weights():
+    assert [tracker.noise_shift(c) for c in range(1, 13)] == [0, 1, 2, 2, 3, 3, 3, 3, 4, 4, 4, 4]
+    assert tracker.noise_shift(1000) == 4
+    assert [tracker.noise_shift(c, 5) for c in (8, 9, 16, 17, 40)] == [3, 4, 4, 5, 5]
+
+
+def test_fast_start_hand_values():
+    """Error powers 2^20, 2^10, 2^16, 2^16, then 2^12 from the ninth symbol on, in every bin."""
+    model = tracker.TrackerModel(0, fixed=True)
+    states = []
+    for c in range(1, 11):
+        exponent = {1: 20, 2: 10, 3: 16, 4: 16}.get(c, 12 if c >= 9 else 16)
+        s = np.full((air.NDATA, 2), 1 << (exponent // 2 - 4), dtype=np.int64)
+        model._noise_fixed(s, 0 * s, 0 * s, 0 * s)
+        assert np.all(model.noise_state == model.noise_state[0, 0])
+        states.append(int(model.noise_state[0, 0]))
+    # 5126 + floor((2566 - 5126 + 1) / 2) = 3846, the mean of the first two
+    assert states[:4] == [5126, 3846, 3910, 3958]
+    # shift 3 for c = 5 to 8, then 4
+    expected = states[3]
+    for c in range(5, 11):
+        level, k = (3078, 4) if c >= 9 else (4102, 3)
+        expected += (level - expected + (1 << (k - 1))) >> k
+        assert states[c - 1] == expected
+
+
+def noise_run(model, h, symbols, header, reference=None, h_later=None, later_at=None):
+    model.set_h(h)
+    codes = []
+    for n, bins in enumerate(symbols):
+        if h_later is not None and n == later_at:
+            model.set_h(h_later)
+        zero = w_zero_bins(model)
+        model.push(n, bins[0], bins[1])
+        (hdr, data, field), = model.classify(n, True, header | ((n + 2) << 22))
+        if reference is not None:
+            assert np.array_equal(field, reference.step(data, tracker.header_modulation(hdr), zero)), n
+        codes.append(field)
+    return codes
+
+
+def test_noise_field_bit_exact():
+    h, symbols, points, header = sector_symbols("veha", "qam64", n_data=12, seed=71)
+    mantissa, exponent = h
+    mantissa = mantissa.copy()
+    mantissa[200] = 0
+    h2, _, _, _ = sector_symbols("veha", "qam64", n_data=1, seed=72)
+    model = tracker.TrackerModel(0, fixed=True, noise=True)
+    codes = noise_run(model, (mantissa, exponent), symbols, header, ReferenceField(), h2, 7)
+    assert np.all(codes[0] == 63)
+    assert np.all(codes[7] < 63)                    # a new estimate keeps the average
+    assert len({int(c) for c in np.concatenate(codes[1:]).ravel()}) > 10
+
+
+def test_noise_code_63_rules():
+    h, symbols, points, header = sector_symbols("pedb", "qpsk", n_data=4, seed=73)
+    mantissa, exponent = h
+    singular = mantissa.copy()
+    singular[301] = 0
+    index = int(np.flatnonzero(air.DATA_USED == 301)[0])
+    model = tracker.TrackerModel(0, fixed=True, noise=True)
+    codes = noise_run(model, (singular, exponent), symbols[:2], header)
+    assert np.all(codes[0] == 63)
+    assert np.all(codes[1][index] == 63)
+    assert np.sum(codes[1] == 63) == 2
+    assert np.all(model.noise_state[index] == tracker.NOISE_STATE_MAX)
+
+    # out of the clamp it starts from the top and falls
+    codes = noise_run(model, h, symbols[2:], header)
+    assert np.all(codes[0][index] == 62)
+    assert np.all(codes[1][index] < 62)
+    assert np.all(codes[0] < 63)
+
+    # a reset starts the count again
+    fresh = tracker.TrackerModel(0, fixed=True, noise=True)
+    assert np.all(noise_run(fresh, h, symbols[:1], header)[0] == 63)
+
+
+def test_noise_flag_keeps_outputs():
+    h, symbols, points, header = sector_symbols("pedb", "qam256", n_data=3, seed=74)
+    plain = run(tracker.TrackerModel(0, fixed=True), h, symbols, header)
+    noisy = run(tracker.TrackerModel(0, fixed=True, noise=True), h, symbols, header)
+    assert all(len(entry) == 2 for entry in plain)
+    for (ha, da), (hb, db, codes) in zip(plain, noisy):
+        assert ha == hb and np.array_equal(da, db) and codes.shape == (air.NDATA, 2)
+
+
+def test_float_field_follows_fixed():
+    h, symbols, points, header = sector_symbols("pedb", "qpsk", n_data=16, seed=75)
+    fixed = run(tracker.TrackerModel(0, fixed=True, noise=True), h, symbols, header)
+    exact = run(tracker.TrackerModel(0, fixed=False, noise=True), h, symbols, header)
+    assert np.all(np.isnan(exact[0][2]))
+    gap = np.concatenate([f[2].ravel() - e[2].ravel() for f, e in zip(fixed[9:], exact[9:])])
+    assert abs(np.mean(gap)) < 0.2 and np.std(gap) < 0.6, (np.mean(gap), np.std(gap))
