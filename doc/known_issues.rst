@@ -291,15 +291,17 @@ fixed-to-float difference.
 KI-FIRST-CYCLE
 --------------
 
-The requirement asks for an access in the first cycle after each reset
-ends. A reset requested over the host port lasts 16 ctrl cycles and ends
-19 cycles after the write, while the next transaction needs its command and
-address first and reaches the register file at least about 57 ctrl cycles
-later at the port's 5 MHz limit. For those resets the top-level bench makes
-its read and write 70 to 87 cycles after the end and checks the outcome of
-the busy rules there. The first-cycle access itself is made exactly after
-the converter clock restarts, whose end the bench can wait for
-(``doc/verification.rst``, section "Faults and resets").
+A reset requested over the host port ends before the port can make its next
+access: the pulse lasts 16 ctrl cycles and ends 19 cycles after the write,
+while the next transaction reaches the register file at least about 57 ctrl
+cycles later at the port's 5 MHz limit. The register file's own access port
+can, and ``tb/regs`` makes a read and a write in the first and last cycle of
+every reset there (ctrl, proc, link gear, each converter and each sector's
+soft reset), which covers the outcome of the busy rules at that boundary.
+What is not done is a first-cycle access through the host port after a
+host-requested reset, which cannot happen, so the top-level bench makes its
+accesses 70 to 87 cycles after such a reset. Through the port the first cycle
+is reached after each converter clock restart.
 
 KI-LANE-SLIP
 ------------
@@ -310,28 +312,10 @@ redundancy (``doc/spec/frontend.rst``). A data lane that slips by one bit on
 its own is therefore found only at the next training, which a converter
 reset, a word clock slip or a lost clock starts, and the sector equalizes
 wrong samples until then. ``events+lane_slip0=2:1900`` checks this outcome.
+The recovery case ``events+lane_slip0=2:1900+converter_reset0=2100`` passes:
+the converter reset finds lane 2 one bit from the others (``CAPTURE_STATUS``
+bit 28), and sector 0 resumes 1.10 frames after its reset ends. Nothing
+starts that training by itself, so the host must see the sector's lost frame
+lock (``SECTOR_STATUS``) and reset the converter. A lane skew outside -3 to
++2 bits against lane 0 is assembled into the wrong sample.
 
-``events+lane_slip0=2:1900+converter_reset0=2100`` still runs as a known
-miss of the top-level run. After the converter reset the unit trains lane 2
-one bit away from the others and delivers no wrong pair, and sectors 1 and 2
-stay bit for bit. Sector 0 delivers its first symbol 2,435.7 µs after the
-reset ends, 2.13 frames of N + 2 = 10 symbols against two. The slip spoils
-the frame in flight, and the model's timing unit, run on the pairs that the
-RTL took, drops its lock after the retraining and takes its next sync from
-the frame after the next one. The RTL output equals that model output bit for
-bit. The converter reset alone at the same time
-(``events+converter_reset0=2100``) loses the next frame in the same way, with
-no symbol of sector 0 from 3,275.6 to 4,539.7 µs. That case passes its resume
-check only because the symbols of the frame in flight come out 151.4 µs
-(0.13 frames) after the reset ends. A lane skew outside -3 to +2 bits against
-lane 0 is assembled into the wrong sample.
-
-KI-SEQ-SHORT-RESET
-------------------
-
-A converter domain reset of any length now sends the capture sequencer back
-to its first step. A reset that ends while a sequencer transfer to that
-converter is still on the bus is kept in a flag, and the sequencer restarts
-once the transfer has finished (``rtl/capture_seq.sv``). No bench applies a
-reset shorter than a transfer yet, so the fix rests on reading the RTL and on
-the existing sequencer and host benches, which pass with it.

@@ -28,6 +28,12 @@ that line shows no failure.
      - transform engine against ``model/fft.py``
    * - ``tb/unit_tracker/run.sh [OUT_DIR]``
      - tracking unit against ``model/tracker.py``
+   * - ``tb/regs/run.sh [OUT_DIR]``
+     - register file, host port and reset control against the interface
+       note, with accesses in the first and last cycles of each reset
+   * - ``tb/frontend/run_lanes.sh [NAME:PLUSARGS ...]``
+     - capture unit alone with each lane at its own skew against lane 0
+       (part of ``tb/frontend/run.sh``)
 
 Top-level testbench
 -------------------
@@ -92,6 +98,13 @@ Checks
        order with none lost or changed. The converter is asked for the
        pattern once, and once more for each retraining that a fault causes.
        Wrong pairs inside a fault's window are counted apart (see below)
+   * - capture status
+     - ``CAPTURE_STATUS`` of each converter once all three are aligned:
+       status 00, bits 31 and 29 set, every lane offset 0 to 5, each lane's
+       skew against lane 0 equal to minus its lag (``+lane_lag<k>``), and
+       bit 28 set exactly when the offsets differ. The skew is (offset of
+       the lane - offset of lane 0) mod 6, read as -3 to +2, so a lane one
+       bit late reads -1
    * - symbols
      - every expected symbol of every sector that no fault disturbs arrives
        in order with its header and all 1,344 bin words bit for bit. A
@@ -186,6 +199,12 @@ folder. A case fails if an option left no event line.
    * - ``+converter_reset<k>=T``
      - ``domain_reset k 4+k``
      - ``DOMAIN_RESET`` bit 4 + k, word k and gear k
+   * - ``+short_reset<k>=<n>``, with ``+converter_reset<k>``
+     - a second ``domain_reset k 4+k``
+     - the same bit written again so that it lands 60 ctrl cycles into the
+       n-th entry write of the retraining, and the 16-cycle reset ends
+       while that transfer is on the bus. The write needs about 150 ctrl
+       cycles after the first one, so n is 2 to 4
    * - ``+sector_reset<k>=T:L``
      - ``sector_reset``, ``sector_release``
      - ``SECTOR_RESET`` of sector k written 1 at T and 0 at T + L
@@ -196,6 +215,10 @@ folder. A case fails if an option left no event line.
        ``+lane_errors<k>``, ``+lane_slip<k>``
      - as named
      - converter k's faults at the pins, injected by ``adc_bfm.sv``
+   * - ``+lane_lag<k>=<l1>:<l2>:<l3>``
+     - none
+     - lanes 1 to 3 of converter k late against lane 0 from the start
+       (``adc_bfm.sv``), and given to the alignment run as well
    * - ``+ctrl_reset_us=T``, ``+link_reset_cells=C``
      - ``domain_reset - 0``, ``domain_reset - 2``
      - as before
@@ -206,6 +229,18 @@ folder. A case fails if an option left no event line.
 
 Host writes are stamped with the rising SCK edge of their last nibble, where
 they take effect.
+
+After a converter reset the bench reads ``CAPTURE_STATUS`` k over and over
+until bits 31 and 29 are set again, for at most 500 us. Every read must
+answer with bits 28:16 zero while bit 31 is clear. The last read must give
+the offsets of the capture status check, with a lane that slipped before the
+reset counted one bit later, and bits 15:8 must exceed the value read 10 us
+before the reset by the number of resets. With ``+short_reset<k>`` the bench
+also decodes the frames to converter k at the pins. The reset must be
+written 58 to 64 ctrl cycles after the start of the frame it aims at and end
+before that frame does, and the frame must be the n-th entry write. A read right after that
+transfer must show bit 30 set with bits 31 and 28:16 clear, and the next
+four write frames must be the entry sequence from 0x019: 0x80.
 
 A sector that a converter fault, a converter or sector reset or a proc reset
 disturbs cannot be compared with the model run on the whole file, because
@@ -253,8 +288,8 @@ edge detect). Whether the first cycle can be reached depends on the reset.
   cycles, then the holds fall one cycle after C_RUN). The bench holds SCK
   low before the last edge and places the access on that cycle: a read of
   ``SECTOR_STATUS`` 0 (busy, data zero), a read of ``CAPTURE_STATUS`` 1
-  (answered, not aligned) and a write of ``SECTOR_CONTROL`` 2 (taken). A
-  ``reset_ctrl`` that ends the restart on two gear clock toggles (state
+  (answered, bits 31:16 and 7:0 zero) and a write of ``SECTOR_CONTROL`` 2
+  (taken). A ``reset_ctrl`` that ends the restart on two gear clock toggles (state
   ``C_GEAR_CHECK``, which ``run.sh`` looks for) gives no such notice, and the
   bench then raises SCK in the cycle in which the second toggle enters its
   synchronizer, which is three cycles before the holds fall.
@@ -280,7 +315,7 @@ edge detect). Whether the first cycle can be reached depends on the reset.
      - ``LINK_CUTS`` busy or zero
      - ``LINK_CONTROL`` taken
    * - converter k
-     - ``CAPTURE_STATUS`` k answered, not aligned, no slip
+     - ``CAPTURE_STATUS`` k answered, not aligned, no slip, bits 28:16 zero
      - ``CFG_COMMAND`` to an unused converter register, taken
    * - sector k
      - ``SECTOR_STATUS`` k busy with data zero, or answered
@@ -371,6 +406,9 @@ Cases
      - link gear reset
    * - ``events+converter_reset1=1900``
      - word 1 and gear 1 reset, converter 1 retrains
+   * - ``events+converter_reset2=1900+short_reset2=3``
+     - converter 2 reset, and a second reset that lands in the third entry
+       write (0x00D: 0x08) of its retraining (KI-SEQ-SHORT-RESET)
    * - ``events+sector_reset2=1900:20``
      - sector 2 held in its soft reset for 20 us
    * - ``events+clock_stop0=1900:30``, ``events+clock_stop1=2200:45``,
@@ -386,6 +424,15 @@ Cases
      - 200 bits inverted on lane 1 of converter 2
    * - ``events+lane_slip0=2:1900``
      - lane 2 of converter 0 one bit late from 1900 us on
+   * - ``events+lane_slip0=2:1900+converter_reset0=2100``
+     - the same slip, then a converter 0 reset at 2100 us. After the
+       retraining lane 2 must read skew -1 with bit 28 set, and sector 0
+       must resume within two frames of the end of the reset (known miss,
+       KI-LANE-SLIP)
+   * - ``short_qpsk+lane_lag0=3:-2:1+lane_lag1=-1:2:0``
+     - ``short_qpsk`` with the lanes of converter 0 at skews -3, +2 and -1
+       against lane 0, those of converter 1 at +1, -2 and 0, and converter
+       2 unchanged
    * - ``worst_wait_bc+converter_ppm=5+wait_sectors=6``,
        ``worst_wait_ac+converter_ppm=5+wait_sectors=5``
      - ``in_step_pedb_qam256`` with the sectors moved so that T2 of sectors B
@@ -566,6 +613,14 @@ picoseconds. A plusarg that does not parse stops the run with an error.
      - ``lane_slip`` with ``<lane>``
      - from the first bit that starts at or after the time, the lane repeats
        its previous bit once and stays one bit late for the rest of the run
+   * - ``+lane_lag<k>=<l1>:<l2>:<l3>``
+     - none
+     - lane 0 is three bits late against the bit and frame clocks for the
+       whole run, and lanes 1 to 3 are later than lane 0 by their lags. A
+       lag is -2 to 3 bits, and a negative lag makes the lane early. The
+       send times stay those of the clock grid, so a word reaches the pins
+       up to 6 bits (11 ns) after the time from which the latency and front
+       end checks count
 
 Lane 0 and 1 carry the high and low halves of channel 0, lanes 2 and 3 those
 of channel 1. Lane faults act only on bits that reach the pins.
@@ -610,6 +665,8 @@ run of the same file, which fixes the bit and word grid:
   changes only at bit starts, and sampled at the clean bit centres it differs
   in exactly the given bits, or equals the clean lane one bit late from the
   slip on.
+- ``lane_lag``: DCO, FCO and the send times match, and each lane sampled at
+  the clean bit centres equals the clean lane 3 + lag bits late.
 
 Each check must also refuse its run when told of a fault one step off (one
 bit more, another lane, another length or time) and when one lane 3 level
@@ -732,6 +789,151 @@ behavioural branch on every cycle. The operands are random with corner
 values, a window of most negative times most negative, and random enable
 phases. The bench fails with the product register removed or on the wrong
 clock enable.
+
+Register file
+^^^^^^^^^^^^^
+
+``tb/regs`` connects ``regs``, ``host_spi``, ``reset_ctrl``, ``capture_seq``
+and ``cfg_bus`` as ``host_top`` does, with its own proc, link gear, word and
+bit clocks and the gear clocks divided as in ``tb/host``. The bench drives the
+access port of ``regs`` from the falling ctrl edge, so an access lands in the
+ctrl cycle it chooses, and uses ``host_spi`` for the checks that need the
+status byte. A second ``regs`` on the same inputs reads ``CLOCK_STATUS`` in
+every cycle, which gives the proc, link gear and converter levels as the
+register file reads them (bits 11, 12 and 8 + k). The sector level is not
+readable, so the bench takes it from ``sector_in_reset`` of ``reset_ctrl``.
+
+Every status and counter source is a 16-bit field of an epoch in bits 15:12
+and a count. The epoch counts the resets of the field's domain, so a word
+sampled before the last reset is seen at once.
+
+Each reset is run once to find its rise and fall in cycles from the write
+that requests it. Proc, link gear, converter k and ctrl are reset through
+``DOMAIN_RESET``, a sector through ``SECTOR_RESET`` or its enable bit,
+written and cleared 40 cycles apart. Every trial then repeats the reset with
+one access in one cycle and checks that the level read as planned around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - reset slots
+     - a read or a write of each register that the interface note lists for
+       the reset, in the cycle before the level rises, the first cycle in
+       which it reads 1, the last cycle in which it reads 1 and the first in
+       which it reads 0, answered, busy, accepted or refused as the note's
+       table gives. After a write the readback and the setting in proc must
+       match. Copies are also read one and two cycles after the rise
+   * - fresh copies
+     - the first answer after the reset carries the epoch of that reset
+   * - capture restart
+     - ``CAPTURE_STATUS`` in the first cycle after a converter reset has bits
+       31:16, 30:29 and 7:0 zero, bit 30 set in the next cycle and bits 15:8
+       one more. A converter reset while the sequencer's test-mode write is
+       on the bus must restart from the first entry write
+   * - port writes at a proc reset
+     - ``SECTOR_CONTROL`` and ``LINK_CONTROL`` written through the port,
+       landing from the cycle before bit 11 reads 1 to the fourth cycle in
+       which it does. Only the first is accepted, the others are ``BUSY`` and
+       report ``REFUSED`` at the next status command, and readback and proc
+       keep the earlier word
+   * - read ahead
+     - a one-word read of ``LINK_CUTS``, one cut in its status byte and a
+       read of 0x000B cut before its status byte leave ``UNMAPPED`` clear. A
+       two-word read from ``LINK_CUTS``, and one cut after the first nibble
+       of the second status byte, set it
+   * - clock events
+     - converter 1 stopped in normal output, in its capture training, in the
+       100 us wait and in the edge clock restart steps sets ``INT_STATUS``
+       bit 1 each time. A bit clock missing for the check at the end of the
+       restart raises neither bit, and neither do converter 2 held stopped
+       from power-on and converter 1 stopped for 60 us after a loss.
+       ``INT_STATUS`` bit 4 must rise one cycle after ``CLOCK_STATUS`` bit 3
+
+The bench cuts the 100 us wait to 1,000 ctrl cycles and stretches every
+restart step to 128 cycles. A word clock stopped 1.5 us into the steps is
+therefore found gone, after 256 silent cycles, before the five steps end at
+645 cycles. Direct accesses show a refused write as ``BUSY`` at the access
+port, so ``REFUSED`` at the status command is checked only for the port
+writes. The run simulates about 3.1 ms and takes under a minute with its
+build.
+
+``tests/flow/test_clock_good.py`` synthesizes ``reset_ctrl`` alone with
+``synth_ecp5`` and requires every ``clock_good`` bit to be the Q pin of a
+``TRELLIS_FF``. The same check must refuse a small module whose output is a
+state compare.
+
+Capture lanes
+^^^^^^^^^^^^^
+
+``tb/frontend/run_lanes.sh`` drives one ``capture`` unit alone for 3,000
+words of the front-end stimulus, with the bit clock and the configuration
+delay of ``tb_frontend``. Each lane is delayed by whole bits: all four by a
+common delay against the bit and frame clocks, and lanes 1 to 3 by their lag
+against lane 0 on top. ``check_lanes.py`` requires pattern pairs, then one
+run of the stimulus bit for bit to within 24 words of its end, and no other
+pair, so a lane taken from a neighbouring sample fails. The bench requires
+``aligned`` to rise once and stay high, ``train_req`` low at the end and no
+slip counted. Before the cases the checker must refuse a capture whose
+lane 2 comes from the next sample. The unit has no port for its offsets in
+the interface note, so the offsets and bit 28 are checked through
+``CAPTURE_STATUS`` at the top level (``short_qpsk+lane_lag0=3:-2:1+lane_lag1=-1:2:0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lags of lanes 1 to 3, bits
+     - Skews against lane 0
+     - Common delay, bits
+   * - ``skew_a``
+     - 3, -2, 1
+     - -3, +2, -1
+     - 3
+   * - ``skew_b``
+     - -1, 2, 0
+     - +1, -2, 0
+     - 4
+   * - ``equal``
+     - 0, 0, 0
+     - 0
+     - 0
+   * - ``equal_late``
+     - 0, 0, 0
+     - 0
+     - 5
+
+A lane three bits early (skew +3) is outside the range of the interface
+note, which promises nothing for it. ``run_lanes.sh out_of_range:+lag1=-3``
+runs it by hand and is not part of ``tb/frontend/run.sh``. The script takes
+about 15 s with its build.
+
+Capture sequencer resets
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``tb/sequencer/run.sh`` puts a 16-cycle converter reset into a sequencer
+transfer twice: into the third entry write (0x00D: 0x08) to converter 1 and
+into the first exit write (0x00D: 0x00) to converter 0. Each reset ends while
+its transfer is still on the bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - first cycle after the reset
+     - ``training`` and ``trained`` of the converter low
+   * - writes
+     - the next four writes to the converter after the one on the bus are
+       0x019: 0x80, 0x01A: 0xE3, 0x00D: 0x08, 0x0FF: 0x01
+   * - training
+     - ``training`` set from the first of them, and ``retrain_count`` one
+       more than before the reset
+   * - recovery
+     - the converter trained and in normal output within 400 us
+
+The two cases add about 1 ms of simulated time, under a second of run time.
 
 Netlist rewrite
 ---------------
@@ -868,9 +1070,10 @@ first symbol on the link, in frames of N + 2 = 10 symbols (1,143 us).
      - the slip is not detected, 372,996 wrong pairs after it, sector 0
        delivers nothing after it and its symbols before it are bit for bit
    * - ``events+lane_slip0=2:1900+converter_reset0=2100``
-     - 40 passed, 1 failed, 1 passed, 1 failed (known miss, KI-LANE-SLIP)
-     - after the converter reset the unit never aligns again (one word
-       offset for all lanes), so sector 0 does not resume
+     - passes
+     - the converter reset retrains every lane on its own offset, lane 2
+       one bit from the others with bit 28 set, and sector 0 resumes 1.10
+       frames after its reset ends; sectors 1 and 2 bit for bit
    * - ``in_step_pedb_qam256+link_disable=1180:30``
      - 42 passed
      - 45 cells not received and 45 counted in ``LINK_STATUS``, none cut
@@ -905,15 +1108,18 @@ Faults found
   lane slip leaves alone, so the capture keeps the old offset on that lane
   and the sector delivers no symbol for the rest of the run
   (``events+lane_slip0``). Since each lane trains its own offset, a
-  converter reset recovers the lane, and sector 0 resumes 2.13 frames after
-  the reset ends (``events+lane_slip0=2:1900+converter_reset0=2100``,
-  KI-LANE-SLIP).
+  converter reset recovers the lane. Sector 0 first resumed 2.13 frames
+  after the reset ends, because its timing unit locked on the pattern pairs
+  of the retraining. The sector is now held until its converter is trained
+  again, and it resumes after 1.10 frames
+  (``events+lane_slip0=2:1900+converter_reset0=2100``).
 - A bit clock lost with the frame clock running does not reset the sector
   (``events+dco_stop0``), as the front-end limits already say.
-- A read of ``LINK_CUTS`` (0x0A) alone sets ``UNMAPPED`` in the next status
-  command, because the port reads ahead into 0x0B for a second word that
-  the host never clocks out. The bench therefore judges its writes by
-  ``REFUSED`` alone.
+- A read of ``LINK_CUTS`` (0x0A) alone set ``UNMAPPED`` in the next status
+  command, because the port read ahead into 0x0B for a second word that the
+  host never clocks out. A read word now counts only once the host has
+  clocked in the first nibble of its status byte. The bench still judges
+  its writes by ``REFUSED`` alone.
 
 - The timing unit holds its input for about 160 cycles at each search end,
   but the sample FIFO of 16 words covered only 52 cycles at 89.6 MHz. Every
@@ -994,8 +1200,7 @@ Requirements
        the clock's return, with N = 8
    * - stalls, errors, resets and drifting clocks in the CI run
      - the default list, converter clocks drifting in every case
-     - passes. The lane slip with a retraining converter reset runs as a
-       known miss (KI-LANE-SLIP)
+     - passes, the lane slip with a retraining converter reset included
    * - Pedestrian B and Vehicular A at 256-QAM bit for bit at the top level
      - ``short_pedb_qam256``, ``in_step_pedb_qam256``, ``short_veha_qam256``
      - passes
@@ -1003,9 +1208,11 @@ Requirements
 Not covered
 -----------
 
-- An access in the first ctrl cycle after a reset requested over the host
-  port, which the port's own speed rules out (section "Faults and
-  resets"). The first-cycle access is made after the clock restarts only.
+- At the top level, an access in the first ctrl cycle after a reset
+  requested over the host port, which the port's own speed rules out
+  (section "Faults and resets"). The first-cycle access is made there after
+  the clock restarts only. ``tb/regs`` makes it at the access port of
+  ``regs`` for every reset.
 - The two-frame bound with N = 46, and a clock loss during a restart.
 - ``product_n46`` is not in the default list, because it takes about 17 ms
   of simulated time and 6 minutes. It runs in ``make full-length``, part of

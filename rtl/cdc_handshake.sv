@@ -9,6 +9,7 @@ module cdc_handshake #(
   input  logic             src_load,          // take src_data when src_ready
   output logic             src_ready,
   input  logic [WIDTH-1:0] src_data,
+  input  logic             src_dst_hold,      // source-clock level that asserts dst_rst, or 0
   output logic [WIDTH-1:0] src_held,          // word of the last transfer
   output logic             src_busy,          // transfer pending or destination in reset
 
@@ -32,7 +33,9 @@ module cdc_handshake #(
   cdc_sync #(.WIDTH(1)) sync_ack (.clk(src_clk), .rst(src_rst), .d(acknowledge), .q(ack_sync));
 
   // The destination reset is followed as a level, so a word lost to that
-  // reset is sent again once the destination runs.
+  // reset is sent again once the destination runs. The source's own copy of
+  // that level (src_dst_hold) makes the source busy and arms the resend from
+  // its first cycle, two cycles before the synchronizer sees the reset.
   cdc_sync #(.WIDTH(1)) sync_dst_rst (.clk(src_clk), .rst(src_rst), .d(dst_rst), .q(dst_rst_sync));
 
   assign src_ready = !request && !waiting_ack && !ack_sync;
@@ -44,15 +47,15 @@ module cdc_handshake #(
       waiting_ack <= 1'b0;
       resend      <= 1'b1;
     end else begin
-      if (dst_rst_sync) resend <= 1'b1;
+      if (dst_rst_sync || src_dst_hold) resend <= 1'b1;
 
       if (src_ready && (src_load || REPEAT)) begin
         hold    <= src_data;
         request <= 1'b1;
-        resend  <= dst_rst_sync;
+        resend  <= dst_rst_sync || src_dst_hold;
       end else if (src_ready && resend) begin
         request <= 1'b1;
-        resend  <= dst_rst_sync;
+        resend  <= dst_rst_sync || src_dst_hold;
       end else if (request && ack_sync) begin
         request     <= 1'b0;
         waiting_ack <= 1'b1;
@@ -62,7 +65,7 @@ module cdc_handshake #(
     end
 
   assign src_held = hold;
-  assign src_busy = request || waiting_ack || ack_sync || resend || dst_rst_sync;
+  assign src_busy = request || waiting_ack || ack_sync || resend || dst_rst_sync || src_dst_hold;
 
   // DESTINATION SIDE
   cdc_sync #(.WIDTH(1)) sync_request (.clk(dst_clk), .rst(dst_rst), .d(request), .q(request_sync));

@@ -61,6 +61,7 @@ module host_spi (
   logic [1:0]  read_status;
   logic        sticky_refused;
   logic        sticky_unmapped;
+  logic        unmapped_loaded;  // unmapped word on the pins, not yet clocked in
 
   logic [7:0]  command_next;
   logic [15:0] address_next;
@@ -87,6 +88,7 @@ module host_spi (
       read_status     <= '0;
       sticky_refused  <= 1'b0;
       sticky_unmapped <= 1'b0;
+      unmapped_loaded <= 1'b0;
       nibbles_left    <= '0;
       shift_out       <= '0;
       shift_in        <= '0;
@@ -104,14 +106,15 @@ module host_spi (
       end
       if (access_pending && !read_pending && (bus_busy || bus_unmapped))
         sticky_refused <= 1'b1;
-      if (access_pending && bus_unmapped)
+      if (access_pending && !read_pending && bus_unmapped)
         sticky_unmapped <= 1'b1;
 
       // A transaction that was open across the reset stays in WAIT_IDLE to its end.
       if (!selected) begin
-        phase      <= COMMAND;
-        count      <= '0;
-        qspi_io_oe <= 1'b0;
+        phase           <= COMMAND;
+        count           <= '0;
+        qspi_io_oe      <= 1'b0;
+        unmapped_loaded <= 1'b0;
       end else begin
         unique case (phase)
           WAIT_IDLE, IGNORE: ;
@@ -187,11 +190,18 @@ module host_spi (
                   nibbles_left <= 4'd10;
                   bus_addr     <= bus_addr + 1'b1;
                   bus_read     <= 1'b1;
+                  unmapped_loaded <= read_status[1];
                 end
               end else begin
                 shift_out    <= {shift_out[35:0], 4'b0};
                 nibbles_left <= nibbles_left - 1'b1;
               end
+            end else if (rise && unmapped_loaded) begin
+              // A word is loaded on the falling edge after the last nibble of
+              // the one before, even when CS_n rises next. It is recorded as
+              // unmapped only once the host has clocked in its first nibble.
+              sticky_unmapped <= 1'b1;
+              unmapped_loaded <= 1'b0;
             end
 
           default: phase <= IGNORE;

@@ -104,7 +104,8 @@ module regs
     cdc_handshake #(.WIDTH(14), .DEFAULT(SECTOR_DEFAULT)) config_transfer (
       .src_clk(clk), .src_rst(por_rst),
       .src_load(sector_load[k]), .src_ready(),
-      .src_data(bus_wdata[13:0] & SECTOR_FIELDS), .src_held(sector_held[k]), .src_busy(sector_busy[k]),
+      .src_data(bus_wdata[13:0] & SECTOR_FIELDS), .src_dst_hold(proc_in_reset),
+      .src_held(sector_held[k]), .src_busy(sector_busy[k]),
       .dst_clk(proc_clk), .dst_rst(proc_rst),
       .dst_valid(), .dst_data(sector_live[k])
     );
@@ -122,7 +123,7 @@ module regs
   cdc_handshake #(.WIDTH(1), .DEFAULT(1'b1)) link_transfer (
     .src_clk(clk), .src_rst(por_rst),
     .src_load(link_load), .src_ready(),
-    .src_data(bus_wdata[0]), .src_held(link_held), .src_busy(link_busy),
+    .src_data(bus_wdata[0]), .src_dst_hold(proc_in_reset), .src_held(link_held), .src_busy(link_busy),
     .dst_clk(proc_clk), .dst_rst(proc_rst),
     .dst_valid(), .dst_data(link_enable)
   );
@@ -138,8 +139,25 @@ module regs
         if (bus_write && sector_block && sector == 2'(k) && offset == 4'h1)
           soft_reset_bit[k] <= bus_wdata[0];
 
+  // A sector is also held from a reset or clock loss of its converter until
+  // the converter is trained again, so that its timing unit never searches
+  // on the test pattern that the converter sends while it retrains. The
+  // first training after power-on is left as it was, with the sector running.
+  logic [NSECTOR-1:0] converter_restarting, converter_was_in_reset;
+
+  always_ff @(posedge clk or posedge por_rst)
+    if (por_rst) begin
+      converter_restarting   <= '0;
+      converter_was_in_reset <= '1;
+    end else begin
+      converter_was_in_reset <= converter_in_reset;
+      for (int k = 0; k < NSECTOR; k++)
+        if (converter_in_reset[k] && !converter_was_in_reset[k]) converter_restarting[k] <= 1'b1;
+        else if (trained[k] && !converter_in_reset[k])           converter_restarting[k] <= 1'b0;
+    end
+
   for (genvar k = 0; k < NSECTOR; k++) begin : g_soft_reset
-    assign soft_reset[k] = soft_reset_bit[k] || !sector_held[k][0];
+    assign soft_reset[k] = soft_reset_bit[k] || !sector_held[k][0] || converter_restarting[k];
   end
 
   // STATUS FROM OTHER DOMAINS
@@ -169,14 +187,14 @@ module regs
   for (genvar k = 0; k < NSECTOR; k++) begin : g_status
     cdc_handshake #(.WIDTH(32), .REPEAT(1'b1)) status_transfer (
       .src_clk(proc_clk), .src_rst(status_proc_rst),
-      .src_load(1'b0), .src_ready(), .src_data(sector_status[k]), .src_held(), .src_busy(),
+      .src_load(1'b0), .src_ready(), .src_data(sector_status[k]), .src_dst_hold(1'b0), .src_held(), .src_busy(),
       .dst_clk(clk), .dst_rst(rst),
       .dst_valid(status_landed[k]), .dst_data(sector_status_copy[k])
     );
 
     cdc_handshake #(.WIDTH(16), .REPEAT(1'b1)) drops_transfer (
       .src_clk(word_clk[k]), .src_rst(word_rst[k]),
-      .src_load(1'b0), .src_ready(), .src_data(sample_drops[k]), .src_held(), .src_busy(),
+      .src_load(1'b0), .src_ready(), .src_data(sample_drops[k]), .src_dst_hold(1'b0), .src_held(), .src_busy(),
       .dst_clk(clk), .dst_rst(rst),
       .dst_valid(drops_landed[k]), .dst_data(sample_drops_copy[k])
     );
@@ -187,7 +205,7 @@ module regs
       .src_clk(proc_clk), .src_rst(status_proc_rst),
       .src_load(1'b0), .src_ready(),
       .src_data({store_overruns[k], transform_overflows[k], transform_drops[k], cells_sent[k]}),
-      .src_held(), .src_busy(),
+      .src_dst_hold(1'b0), .src_held(), .src_busy(),
       .dst_clk(clk), .dst_rst(rst),
       .dst_valid(counters_landed[k]), .dst_data(counters_copy[k])
     );
@@ -195,14 +213,14 @@ module regs
 
   cdc_handshake #(.WIDTH(32), .REPEAT(1'b1)) link_status_transfer (
     .src_clk(proc_clk), .src_rst(status_proc_rst),
-    .src_load(1'b0), .src_ready(), .src_data(link_status), .src_held(), .src_busy(),
+    .src_load(1'b0), .src_ready(), .src_data(link_status), .src_dst_hold(1'b0), .src_held(), .src_busy(),
     .dst_clk(clk), .dst_rst(rst),
     .dst_valid(link_status_landed), .dst_data(link_status_copy)
   );
 
   cdc_handshake #(.WIDTH(16), .REPEAT(1'b1)) link_cuts_transfer (
     .src_clk(link_gear_clk), .src_rst(link_rst),
-    .src_load(1'b0), .src_ready(), .src_data(link_cuts), .src_held(), .src_busy(),
+    .src_load(1'b0), .src_ready(), .src_data(link_cuts), .src_dst_hold(1'b0), .src_held(), .src_busy(),
     .dst_clk(clk), .dst_rst(rst),
     .dst_valid(link_cuts_landed), .dst_data(link_cuts_copy)
   );
@@ -265,7 +283,7 @@ module regs
   for (genvar k = 0; k < NSECTOR; k++) begin : g_lanes
     cdc_handshake #(.WIDTH(13), .REPEAT(1'b1)) lanes_transfer (
       .src_clk(gear_clk[k]), .src_rst(gear_rst[k]),
-      .src_load(1'b0), .src_ready(), .src_data({capture_aligned[k], capture_offsets[k]}),
+      .src_load(1'b0), .src_ready(), .src_data({capture_aligned[k], capture_offsets[k]}), .src_dst_hold(1'b0),
       .src_held(), .src_busy(),
       .dst_clk(clk), .dst_rst(rst),
       .dst_valid(lanes_landed[k]), .dst_data(lanes_copy[k])

@@ -230,16 +230,18 @@ module reset_ctrl
         conv_dll_freeze[k] <= 1'b1;
         clock_lost[k]      <= 1'b0;
         clock_restored[k]  <= 1'b0;
+        clock_good[k]      <= 1'b0;
       end else begin
         clock_lost[k]     <= 1'b0;
         clock_restored[k] <= 1'b0;
         timer             <= timer + 1'b1;
-        if (!present && state != C_DOWN) begin
-          state         <= C_DOWN;
-          clock_lost[k] <= state == C_RUN;
-        end else if (!gear_present && state == C_RUN) begin
+        // Every state but C_DOWN has seen the word clock, so its loss is
+        // reported there too. A gear check that times out below has not seen
+        // the bit clock since the last event and reports nothing.
+        if ((!present && state != C_DOWN) || (!gear_present && state == C_RUN)) begin
           state         <= C_DOWN;
           clock_lost[k] <= 1'b1;
+          clock_good[k] <= 1'b0;
         end else begin
           unique case (state)
             C_DOWN: begin
@@ -286,6 +288,7 @@ module reset_ctrl
             C_GEAR_CHECK:
               if (gear_toggle && gear_seen) begin
                 clock_restored[k] <= 1'b1;
+                clock_good[k]     <= 1'b1;
                 state             <= C_RUN;
               end else if (timer == TIMER_BITS'(LOST_CYCLES - 1)) state <= C_DOWN;
             C_RUN: ;
@@ -294,10 +297,16 @@ module reset_ctrl
         end
       end
 
-    assign converter_down[k] = state != C_RUN;
-    assign clock_good[k]     = state == C_RUN;
+    assign converter_down[k] = !clock_good[k];
 
-    // domain resets
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!por_rst)
+        assert (clock_good[k] == (state == C_RUN))
+          else $error("reset_ctrl: clock_good[%0d] is %b in state %s", k, clock_good[k], state.name());
+`endif
+
+    // DOMAIN RESETS
     logic converter_hold, sector_hold;
 
     always_ff @(posedge clk or posedge por_rst)

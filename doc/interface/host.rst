@@ -67,8 +67,10 @@ Status byte
 The status command clears ``REFUSED`` and ``UNMAPPED``. A read fetches the
 word of the next address while the current one is shifted out. A read word
 counts as an access, for ``UNMAPPED`` and for any other effect, only once the
-port drives the first nibble of its status byte, so a word fetched ahead and
-never shifted out, because ``qspi_cs_n`` rose first, leaves no trace. While the ctrl domain
+host has clocked in the first nibble of its status byte, on the rising SCK
+edge after the port drives it. The port drives that nibble from the falling
+edge that ends the word before, so a word fetched ahead and never shifted
+out, because ``qspi_cs_n`` rose first, leaves no trace. While the ctrl domain
 is in reset the port does not drive the data lines, and the pull-ups make
 every status read as 0xFF. A host treats any status with bits 7:3 set as
 "port not answering" and retries.
@@ -235,7 +237,9 @@ not been seen since the last event; the sequencer starts the restart again
 and raises nothing until the clocks come back or the word clock stops. So a
 clock that stays away raises one loss, and a word clock that comes and goes
 during a restart raises one each time it goes. ``INT_STATUS`` bit 3 + k (clock
-restored) is set when a restart ends, in the same cycle as bit 2 + k rises. A
+restored) is set when a restart ends. Both ``INT_STATUS`` bits are set one
+ctrl cycle after their event, so bit 3 + k rises one cycle after bit 2 + k,
+and a loss in the running state sets bit k one cycle after bit 2 + k falls. A
 host therefore sees one or more losses between two restores, and a converter
 is running when the last of its events was a restore.
 
@@ -264,8 +268,8 @@ Busy rules
          ``TRANSFORM_OVERFLOWS``
        - proc
      * - ``SECTOR_STATUS``, ``STORE_OVERRUNS``
-       - the sector, by proc, its soft reset, its enable bit or the loss of
-         its converter clock
+       - the sector, by proc, its soft reset, its enable bit or a restart of
+         its converter
      * - ``SAMPLE_DROPS``
        - converter k's domains
      * - ``LINK_CUTS``
@@ -289,7 +293,12 @@ reset synchronizer, and it reads as the in-reset bit of ``CLOCK_STATUS``
 (bits 11, 12 and 8 + k). The level of sector k is not readable. It is the OR
 of the sector's ``SECTOR_RESET`` bit, a cleared enable bit in the held
 ``SECTOR_CONTROL`` (so a disabled sector is in reset), a cleared converter
-clock good bit and the proc level one cycle late.
+clock good bit, a restart of converter k and the proc level one cycle late.
+A restart of converter k begins with any reset of its domains (a host
+``DOMAIN_RESET`` bit 4 + k or a clock loss, ``CLOCK_STATUS`` bit 8 + k) and ends
+when the capture sequencer has trained the converter again
+(``CAPTURE_STATUS`` bit 29), so the sector never runs on the test pattern
+that the converter sends while it trains.
 
 The domain's own reset net is released two edges of the domain's clock after
 its level falls (a two-stage ``reset_sync``), and the proc units release one

@@ -162,7 +162,8 @@ sector soft resets, which are synchronous levels in proc.
      - power-on, processing PLL not locked, ``DOMAIN_RESET`` bit 1
      - proc
    * - sector k (``sector_rst[k]``)
-     - ``SECTOR_RESET``, sector disabled, converter k clock down
+     - ``SECTOR_RESET``, sector disabled, converter k clock down, converter
+       k restarting (from a reset of its domains until it is trained again)
      - proc, synchronous
    * - link gear (``link_rst``)
      - power-on, link PLL not locked or its clock start not finished,
@@ -245,8 +246,20 @@ A clock is lost when its monitor shows no toggle for 256 ctrl cycles
 (5.7 µs), so a loss is seen within 6.1 µs. In ``C_RUN`` a loss of either
 clock returns the sequencer to ``C_DOWN``, pulses ``clock_lost[k]``
 (``INT_STATUS`` bit k), asserts the word k, gear k and sector k resets and
-drops ``clock_good[k]``. A word clock loss during the restart also returns
-the sequencer to ``C_DOWN``, but sets no ``INT_STATUS`` bit.
+clears ``clock_good[k]``. The sequencer leaves ``C_DOWN`` only with the word
+clock present, so a word clock loss in any other state is reported the same
+way, with one ``clock_lost[k]`` pulse on the edge that returns it to
+``C_DOWN``. In ``C_DOWN`` a missing word clock raises nothing, so a word clock
+that stays away after its loss, or has not been seen since power-on, adds no
+further report.
+
+``clock_good[k]`` is a flip-flop of the sequencer. It is set on the edge that
+enters ``C_RUN``, together with ``clock_restored[k]``, and cleared on the edge
+that leaves it, together with ``clock_lost[k]``, so it equals the decode of
+``C_RUN`` in every cycle but cannot glitch. The converter and sector holds
+take it in place of the state decode. An assertion in ``reset_ctrl`` checks the equality in
+simulation. ``INT_STATUS`` takes either pulse one ctrl cycle later than
+``CLOCK_STATUS`` shows the change of ``clock_good[k]``.
 
 When word toggles have arrived without a gap of 256 cycles for 4,480 ctrl
 cycles (100 µs), the sequencer restarts the edge clock in 8-cycle steps:
@@ -263,10 +276,11 @@ sector reacquires on the next training pair.
 
 If the second toggle has not arrived after 256 ctrl cycles in
 ``C_GEAR_CHECK``, the sequencer returns to ``C_DOWN`` and sets no
-``INT_STATUS`` bit. While the bit clock is missing and the word clock runs,
-the restart is therefore retried every 4,783 ctrl cycles (106.8 µs). Once the
-bit clock is back, the sector is released within about 102 µs, plus the
-capture unit's realignment.
+``INT_STATUS`` bit, because the bit clock has not been seen since the last
+event (a loss in ``C_RUN`` or power-on). While the bit clock is missing and
+the word clock runs, the restart is therefore retried every 4,783 ctrl
+cycles (106.8 µs) without a report. Once the bit clock is back, the sector
+is released within about 102 µs, plus the capture unit's realignment.
 
 .. list-table::
    :header-rows: 1
@@ -297,10 +311,11 @@ capture unit's realignment.
      - DDRDLL freeze released
    * - ``C_GEAR_CHECK``
      - up to 256
-     - ``C_RUN`` on the second gear toggle, else ``C_DOWN``
+     - ``C_RUN`` on the second gear toggle (``clock_restored[k]``,
+       ``clock_good[k]`` set), else ``C_DOWN``
    * - ``C_RUN``
      - until a loss
-     - none
+     - ``clock_lost[k]``, ``clock_good[k]`` cleared
 
 The edge-clock controls change only where the table says, so the gear clock
 runs whenever the bit clock runs while the ECLKSYNCB is started and the

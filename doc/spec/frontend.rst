@@ -143,14 +143,13 @@ samples in the same way and need no retraining.
 
 In the top-level bench, lane 2 of converter 0 is one bit late from 1,900 µs
 and converter 0 is reset at 2,100 µs. After the reset the capture retrains
-and delivers no wrong pair, and sectors 1 and 2 stay bit for bit. Sector 0
-delivers its first symbol 2,435.7 µs (2.13 frames) after the reset ends,
-against two frames. The model chain, run on the pairs that the timing unit
-took, gives the same symbols bit for bit, and its timing unit drops its lock
-after the retraining and takes its next sync only from the frame after the
-next one. A converter reset alone at 2,100 µs also loses that next frame,
-so the time is that of the sector's recovery from a converter reset rather
-than the capture's (KI-LANE-SLIP).
+and delivers no wrong pair, and sectors 1 and 2 stay bit for bit. The
+sector is held in reset from the converter reset until the converter is
+trained again (interface note, Resets at the register file), so its timing
+unit never searches on the pattern pairs of the retraining. Sector 0
+delivers its first symbol 1,256.1 µs (1.10 frames) after its reset ends,
+against two frames. Without that hold the timing unit locked on the pattern
+pairs and the sector resumed only after 2.13 frames.
 
 Resets
 ^^^^^^
@@ -666,6 +665,10 @@ failure.
   alone in traffic. The captured pairs must match the stimulus in one run
   before the event and one after it, and both decimator outputs must match
   the model bit for bit (from rest again after a word reset).
+- Capture bench with each lane at its own skew against lane 0 (-3 to +2
+  bits) and with all lanes equal at two common delays. After the pattern
+  pairs the captured pairs must match the stimulus bit for bit in one run
+  (``tb/frontend/run_lanes.sh``).
 - Planted faults, each of which must make its bench fail: two FIFO reset
   faults, the slip monitor disarmed, a stage-2 coefficient off by one and a
   conjugated mixer.
@@ -858,6 +861,11 @@ reset. The script exits non-zero on any failure. It covers:
 - a sequencer write accepted in the first cycle after a ctrl reset ends;
 - a converter that loses its entry writes, which must get them again after
   91 µs;
+- a converter reset of 16 cycles inside a transfer to that converter, once
+  in an entry write and once in an exit write, after which the sequencer
+  must show neither training nor trained in the first cycle, send the four
+  entry writes from the first once the transfer has finished and count one
+  more training;
 - on every return to normal output, that the capture is aligned and that the
   exit began only after 256 cycles of alignment;
 - no SDIO contention and no format error over the whole run.

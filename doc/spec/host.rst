@@ -22,6 +22,14 @@ nibble. The answer is registered one ctrl cycle later and is loaded into the
 output shifter on the falling edge that ends the second dummy cycle. The next
 address is read as each word is loaded, ten SCK cycles before it is needed.
 
+The answer to a write sets the sticky ``REFUSED`` and ``UNMAPPED`` bits of
+the status command at once. The answer to a read sets neither. A read word
+marks ``UNMAPPED`` only on the first rising SCK edge after its load, when the
+host clocks in the first nibble of its status byte. The word after the last
+one is loaded on the falling edge that ends the last nibble, before CS_n
+rises, so counting at the load would still record the word read ahead (0x0B
+after a read of ``LINK_CUTS``). No other register has a read side effect.
+
 SCK budget
 ^^^^^^^^^^
 
@@ -83,6 +91,17 @@ sends the held word again once the destination runs, so proc holds the
 default for about ten of its cycles after a proc reset and then the live
 setting. A word is never read back from a destination domain, because a
 converter domain whose clock has stopped could not answer.
+
+The synchronizer sees ``proc_rst`` two ctrl cycles after ``reset_ctrl``
+raises its proc level (``proc_in_reset``, ``CLOCK_STATUS`` bit 11). The
+configuration transfers therefore also take that level as ``src_dst_hold``.
+It makes the source busy in the same cycle, so a write that lands while bit
+11 reads 1 is refused, and it arms the resend. A write that lands in the
+cycle before is taken into the holding register and requested, and the
+resend sends the same word again once proc runs, so proc never ends up with
+the earlier word. The source stays busy until the handshake of that resend
+has completed, about nine ctrl cycles after the level falls when the proc
+clock runs, and this holds for a level of a single cycle too.
 
 Status words and counters cross the other way on the same handshake in
 repeat mode. The source sends its current value whenever the previous
@@ -184,10 +203,11 @@ link gear domain. It covers:
   it and close at once when the reset is asserted in mid-transfer;
 - converter 2's bit clock stopped while its word clock runs, which must be
   seen within 6.1 µs with one ``clock_lost`` pulse, its word, gear and sector
-  resets and ``INT_STATUS`` bit 2, must release nothing and set no
-  ``INT_STATUS`` bit through 40 µs of failed restarts, and must release the
-  domains with one ``clock_restored`` pulse once the bit clock returns just
-  after a failed restart.
+  resets and ``INT_STATUS`` bit 2, must release nothing through 40 µs of
+  failed restarts, which pulse neither ``clock_lost`` nor
+  ``clock_restored``, and must release the domains with one
+  ``clock_restored`` pulse and no further loss once the bit clock returns
+  just after a failed restart.
 
 Each gear clock of the bench is divided from its own bit clock by the
 ``ECLKSYNCB`` and ``CLKDIVF`` models, with the sequencer's edge clock stop and

@@ -523,11 +523,13 @@ amplifies the noise of both antennas.
   equalized value as sent and d its decision value (s16). The error is in
   units of 1/16 LSB of s, and each part saturates to s16 (two unit-power
   amplitudes).
-- Power. p = e_I^2 + e_Q^2, below 2^31.
+- Power. p = e_I^2 + e_Q^2, at most 2^31 (both parts at -2^15). With the
+  slicer's decisions |e| stays below 21,200 on data bins, so the saturation
+  never acts there and p stays below 2^30.
 - Logarithm. For p >= 1 with leading one at bit n, x is the five bits below
   it (zero-filled when n < 5) and l = 256 n + T[x], with
   T[x] = round(256 log2(1 + (x + 0.5) / 32)). For p = 0, l = 0. So l is
-  256 log2 p within 0.023 octaves, in 13 bits.
+  256 log2 p within 6/256 = 0.0234 octaves, in 13 bits.
 - Average. Each data bin and layer holds a 13-bit state V, the running mean
   of l. At the c-th data symbol since the unit's last reset,
   V becomes V + floor((l - V + h) / 2^k), with k = 0, 1, 2, 2, 3, 3, 3, 3 for
@@ -549,7 +551,8 @@ of 1.003 dB from -54.2 dB (code 0, and anything below) to +8.0 dB (code 62,
 and anything above). The average in the log domain costs about a third more
 spread than a linear mean of the same time constant, and needs no divider or
 wide store. With k = 4 the spread of one estimate is about 1.0 dB for
-Gaussian errors.
+Gaussian errors in the steady state, and 1.3 dB over symbols 9 to 46 of
+the first frame after a reset (``runs/noise-variance.md``).
 
 - Pilots carry no field, and their errors are not averaged. The store is
   addressed by used index, so the pilot words are unused.

@@ -42,4 +42,7 @@ if DDC_RTL=$out/fault_mixer.sv tb/frontend/run_ddc.sh >$out/fault_mixer.log 2>&1
 fi
 echo "planted fault caught, conjugated mixer: $(grep -m1 FAIL $out/fault_mixer.log)"
 
+# LANE SKEW CASES
+tb/frontend/run_lanes.sh
+
 echo "PASS tb/frontend/run.sh"

@@ -565,14 +565,21 @@ module tb_host;
       spi_write(DOMAIN_RESET, 32'h10);
       begin
         wait (converter_in_reset[0]);
-        check(clock_good == 3'b111 && !sector_in_reset[0], "converter reset leaves clocks and sector running");
+        repeat (3) @(posedge ctrl_clk);
+        #1;
+        check(clock_good == 3'b111 && sector_in_reset[0] && sector_in_reset[2:1] == 2'b00,
+              "converter reset leaves the clocks running and resets its own sector alone");
         wait (!converter_in_reset[0]);
+        check(sector_in_reset[0], "sector 0 still held while converter 0 retrains");
       end
     join_any
     @(posedge ctrl_clk);
     spi_read(sector_reg(0, 2), status, data);
     check(status == 8'h00, "sample drops answer after converter 0 reset");
     wait fork;
+    wait (training_done[0]);
+    repeat (3) @(posedge ctrl_clk);
+    check(!sector_in_reset[0], "sector 0 released once converter 0 is trained again");
 
     // configuration bus write and read to converter 2
     spi_write(CFG_COMMAND, {2'd2, 1'b0, 8'h00, 13'h0014, 8'hA5});
@@ -697,6 +704,7 @@ module tb_host;
       check(status == 8'h00 && data[5:0] == 6'b100000, $sformatf("INT_STATUS shows the restart (%08h)", data));
       spi_write(INT_STATUS, 32'h3F);
       wait (training_done[2]);
+      repeat (3) @(posedge ctrl_clk);
       check(clock_good == 3'b111 && sector_in_reset == 3'b000, "every converter running after the bit clock returned");
     end
 

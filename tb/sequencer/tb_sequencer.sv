@@ -165,15 +165,17 @@ module tb_sequencer;
   end
 
   // log of sequencer transfers
-  int      accept_owner [$];
-  longint  accept_cycle [$];
-  longint  cycle = 0;
+  int          accept_owner [$];
+  longint      accept_cycle [$];
+  logic [20:0] accept_access [$];          // address and data
+  longint      cycle = 0;
 
   always @(posedge clk) begin
     cycle++;
     if (!ctrl_rst && sequencer_valid && sequencer_ready) begin
       accept_owner.push_back(int'(sequencer_command[31:30]));
       accept_cycle.push_back(cycle);
+      accept_access.push_back(sequencer_command[20:0]);
       if (sequencer_command[20:0] == {13'h00D, 8'h00}) exit_started(int'(sequencer_command[31:30]));
     end
   end
@@ -239,6 +241,77 @@ module tb_sequencer;
       if (mask[k] && normal_time[k] - request_time[k] > worst) worst = normal_time[k] - request_time[k];
     return worst;
   endfunction
+
+  function automatic logic [20:0] entry_access(int n);
+    case (n)
+      0:       return {13'h019, 8'h80};
+      1:       return {13'h01A, 8'hE3};
+      2:       return {13'h00D, 8'h08};
+      default: return {13'h0FF, 8'h01};
+    endcase
+  endfunction
+
+  // A converter reset of 16 cycles lands in the sequencer's transfer of the
+  // given write to converter k and ends while that transfer is on the bus.
+  // The sequencer must go back to its first step, show neither training nor
+  // trained in the first cycle after the reset, and once the transfer has
+  // finished send the four entry writes again and count one more training.
+  task automatic short_reset(int k, logic [20:0] access, string what);
+    int          mark, sent, waited;
+    logic [7:0]  count_before;
+    logic [20:0] seen;
+    bit          in_order, training_seen;
+    string       writes;
+
+    slip(3'(1 << k));
+    mark = accept_owner.size();
+    waited = 0;
+    while (!(accept_owner.size() > mark && accept_owner[accept_owner.size() - 1] == k
+             && accept_access[accept_owner.size() - 1] == access) && waited < 20000) begin
+      if (accept_owner.size() > mark) mark = accept_owner.size();
+      @(negedge clk);
+      waited++;
+    end
+    count_before = retrain_count[k];
+    cycles(60);
+    check(owner_sequencer && !cfg_cs_n[k] && training[k],
+          $sformatf("%s: write %03h: %02h to converter %0d on the bus, training", what, access[20:8], access[7:0], k));
+
+    converter_in_reset[k] = 1'b1;
+    cycles(16);
+    converter_in_reset[k] = 1'b0;
+    #1;
+    check(!cfg_cs_n[k], $sformatf("%s: the 16-cycle reset ends with the transfer still on the bus", what));
+    check(!training[k] && !trained[k],
+          $sformatf("%s: first cycle after the reset, training %b and trained %b", what, training[k], trained[k]));
+
+    // the next four writes to converter k after the one on the bus
+    mark = accept_owner.size();
+    sent = 0;
+    in_order = 1'b1;
+    training_seen = 1'b1;
+    writes = "";
+    waited = 0;
+    while (sent < 4 && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+      for (int i = mark; i < accept_owner.size(); i++)
+        if (accept_owner[i] == k && sent < 4) begin
+          seen = accept_access[i];
+          if (seen != entry_access(sent)) in_order = 1'b0;
+          writes = {writes, $sformatf(" %03h: %02h", seen[20:8], seen[7:0])};
+          sent++;
+        end
+      mark = accept_owner.size();
+      if (sent > 0 && !training[k]) training_seen = 1'b0;
+    end
+    check(sent == 4 && in_order, $sformatf("%s: next writes to converter %0d%s, expected the entry sequence", what, k,
+                                           writes));
+    check(training_seen && retrain_count[k] == count_before + 8'd1,
+          $sformatf("%s: training from the first entry write, trainings counted %0d before the reset and %0d after",
+                    what, count_before, retrain_count[k]));
+    wait_trained(3'b111, 400.0, what);
+  endtask
 
   // HOST ACCESSES
   // Handshakes are driven and sampled on the falling edge.
@@ -443,6 +516,10 @@ module tb_sequencer;
     wait_trained(3'b111, 400.0, "converter reset, converter 2");
     check(retrain_count[0] == counts_before[0] + 8'd1 && retrain_count[1] == counts_before[1] + 8'd1
           && retrain_count[2] == counts_before[2] + 8'd2, "converter reset: retrain counts");
+
+    // converter resets shorter than the transfer on the bus
+    short_reset(1, {13'h00D, 8'h08}, "short reset in an entry write");
+    short_reset(0, {13'h00D, 8'h00}, "short reset in an exit write");
 
     // power-on reset in the middle of training
     slip(3'b111);

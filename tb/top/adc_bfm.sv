@@ -53,6 +53,8 @@ module adc_bfm #(
   real slip_at_ps = 0.0;
   bit  slipped = 0;
   logic late_bit = 0;                       // previous bit of the slipping lane
+  int  lane_delay [4] = '{0, 0, 0, 0};      // bits, with +lane_lag
+  logic [7:0] lane_history [4] = '{8'h00, 8'h00, 8'h00, 8'h00};
 
   function automatic void fault_event(string name, string detail = "");
     $display("EVENT %0d %s %0d%s", longint'($realtime), name, INDEX, detail);
@@ -108,7 +110,31 @@ module adc_bfm #(
       slip_lane = lane;
       slip_at_ps = first * 1.0e6;
     end
+
+    // Lanes 1 to 3 are late against lane 0 by the given bits, or early for a
+    // negative value. Every lane is three bits later still, so that a lane
+    // can lead lane 0.
+    text = fault_arg("lane_lag");
+    if (text != "") begin
+      int lag [4];
+      lag[0] = 0;
+      if ($sscanf(text, "%d:%d:%d", lag[1], lag[2], lag[3]) != 3 || lag[1] < -2 || lag[1] > 3 || lag[2] < -2
+          || lag[2] > 3 || lag[3] < -2 || lag[3] > 3)
+        $fatal(1, "converter %0d: +lane_lag%0d=%s is not three lags of -2 to 3 bits", INDEX, INDEX, text);
+      for (int l = 0; l < 4; l++) lane_delay[l] = 3 + lag[l];
+      $display("converter %0d: lanes late against the bit clock by %0d %0d %0d %0d bits", INDEX, lane_delay[0],
+               lane_delay[1], lane_delay[2], lane_delay[3]);
+    end
   end
+
+  function automatic logic [3:0] lane_skew(logic [3:0] bits);
+    logic [3:0] late;
+    for (int l = 0; l < 4; l++) begin
+      lane_history[l] = {lane_history[l][6:0], bits[l]};
+      late[l] = lane_history[l][lane_delay[l]];
+    end
+    return late;
+  endfunction
 
   // lane faults act only on bits that reach the pins
   function automatic logic [3:0] lane_faults(logic [3:0] bits);
@@ -291,7 +317,7 @@ module adc_bfm #(
         half = half_period();
         bits = {ch1[5 - b], ch1[11 - b], ch0[5 - b], ch0[11 - b]};
         if (!halted) begin
-          lanes = lane_faults(bits);
+          lanes = lane_skew(lane_faults(bits));
           fco   = b < 3;
         end
         #(half);

@@ -117,7 +117,7 @@ def parse_fault(text):
     kind = name.rstrip("0123456789")
     fields = value.split(":")
     shapes = {"clock_stop": (float, float), "dco_stop": (float, float), "dco_skip": (float,),
-              "lane_errors": (int, float, int), "lane_slip": (int, float)}
+              "lane_errors": (int, float, int), "lane_slip": (int, float), "lane_lag": (int, int, int)}
     if kind not in shapes or len(fields) != len(shapes[kind]) or name == kind:
         raise ValueError(f"unknown fault {text}")
     return kind, int(name[len(kind):]), [cast(field) for cast, field in zip(shapes[kind], fields)]
@@ -162,7 +162,8 @@ def check_fault(clean_prefix, fault_prefix, fault_text, retrain):
     need(clean.requests == 1, "clean run has more than one pattern request")
 
     names = {"clock_stop": ["clock_stop", "clock_start"], "dco_stop": ["dco_stop", "dco_start"],
-             "dco_skip": ["dco_skip"], "lane_errors": ["lane_errors"], "lane_slip": ["lane_slip"]}[kind]
+             "dco_skip": ["dco_skip"], "lane_errors": ["lane_errors"], "lane_slip": ["lane_slip"],
+             "lane_lag": []}[kind]
     need(not clean.events, "events in the clean run")
     got = [event[1] for event in fault.events]
     if not need(got == names and all(event[2] == index for event in fault.events),
@@ -171,6 +172,19 @@ def check_fault(clean_prefix, fault_prefix, fault_text, retrain):
     times = [event[0] for event in fault.events]
     at_fs = values[1 if kind in ("lane_errors", "lane_slip") else 0] * 1.0e9
     sent_same = np.array_equal(clean.sent, fault.sent)
+
+    if kind == "lane_lag":
+        need(sent_same, "send times differ")
+        for pin in (0, 1):
+            need(same_changes(clean, fault, pin), f"{PINS[pin]} differs")
+        for lane, lag in enumerate([0] + values):
+            pin, delay = 2 + lane, 3 + lag
+            need(set(fault.changes(pin)[0].tolist()) <= start_set, f"{PINS[pin]} changes off the bit grid")
+            a, b = clean_bits[:, pin], fault_bits[:, pin]
+            need(np.array_equal(a[:-delay], b[delay:]) and not b[:delay].any(),
+                 f"{PINS[pin]} is not {delay} bits late")
+        print(f"lane lag: lanes 1 to 3 late against lane 0 by {values} bits")
+        return report(failures)
 
     if kind == "clock_stop":
         begin, end = times

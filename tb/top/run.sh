@@ -15,10 +15,10 @@ run_case() {
 
   # A first run to alignment fixes the pattern pairs that the capture passes
   # to the decimators ahead of the file. The model chain then runs on the same input.
-  # The converter offset moves the alignment, so that option is given to both runs.
+  # The converter offset and the lane lags move the alignment, so those options are given to both runs.
   local align_options=() option
   for option in "${options[@]}"; do
-    case $option in +converter_ppm=*) align_options+=("$option") ;; esac
+    case $option in +converter_ppm=*|+lane_lag?=*) align_options+=("$option") ;; esac
   done
   timeout 600 "$obj/tb_top" +align_only "${training[@]}" $(cat "$dir/inputs.args") "${align_options[@]}" \
     > "$dir/align.log" 2>&1 || true
@@ -54,7 +54,7 @@ run_case() {
     option=${option#+}
     case ${option%%=*} in
       clock_stop?|dco_stop?|dco_skip?|lane_errors?|lane_slip?) event=${option%%=*}; sector=${event: -1}; event=${event%?} ;;
-      converter_reset?) event=domain_reset; sector=${option%%=*}; sector=${sector: -1} ;;
+      converter_reset?|short_reset?) event=domain_reset; sector=${option%%=*}; sector=${sector: -1} ;;
       sector_reset?) event=sector_reset; sector=${option%%=*}; sector=${sector: -1} ;;
       proc_reset_us|link_reset_us|ctrl_reset_us|link_reset_cells) event=domain_reset; sector=- ;;
       link_disable) event=link_disable; sector=- ;;
@@ -114,11 +114,12 @@ main() {
   fi
   [ ${#cases[@]} -gt 0 ] || cases=(
     events+proc_reset_us=1900 events+link_reset_us=1900 events+converter_reset0=1900 events+converter_reset1=1900
-    events+converter_reset2=1900 events+sector_reset2=1900:20
+    events+converter_reset2=1900 events+converter_reset2=1900+short_reset2=3 events+sector_reset2=1900:20
     events+clock_stop0=1900:30 events+clock_stop1=2200:45 events+clock_stop2=2500:20 events+dco_stop0=1900:30
     events+dco_skip1=1900 events+lane_errors2=1:1900:200 events+lane_slip0=2:1900
     events+lane_slip0=2:1900+converter_reset0=2100
     in_step_pedb_qam256 in_step_pedb_qam256+link_disable=1180:30 short_qpsk short_pedb_qam256
+    short_qpsk+lane_lag0=3:-2:1+lane_lag1=-1:2:0
     short_qpsk+ctrl_reset_us=900 short_veha_qam256
     worst_wait_bc+converter_ppm=5+wait_sectors=6 worst_wait_ac+converter_ppm=5+wait_sectors=5
     short_qpsk+front_end_limit_ns=300)
@@ -178,9 +179,7 @@ main() {
   # A known miss runs like any case. Its failure is reported under its known
   # issue and does not fail the run, and a pass fails the run until the
   # entry is removed.
-  declare -A known_miss=(
-    ["events+lane_slip0=2:1900+converter_reset0=2100"]="KI-LANE-SLIP"
-  )
+  declare -A known_miss=()
 
   # A negative run lowers one limit below what the design reaches. It must
   # fail on that check and on no other, which shows that the check can fail.

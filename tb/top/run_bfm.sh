@@ -88,12 +88,14 @@ fault_run dco_stop +dco_stop0=36:2
 fault_run skip +dco_skip0=37.3 +dco_skip1=37
 fault_run errors +lane_errors0=2:38.1:17
 fault_run slip +lane_slip0=1:39.7 +lane_errors1=2:38:5
+fault_run lag +lane_lag0=3:-2:1 +lane_lag1=1:1:1
 fault_check stop clock_stop0=36:3
 fault_check retrain clock_stop0=36:3 --retrain
 fault_check dco_stop dco_stop0=36:2
 fault_check skip dco_skip0=37.3
 fault_check errors lane_errors0=2:38.1:17
 fault_check slip lane_slip0=1:39.7
+fault_check lag lane_lag0=3:-2:1
 
 # Each check must refuse its run when told of another fault, and when one
 # lane 3 level late in the run has been changed.
@@ -123,6 +125,7 @@ dco_stop dco_stop0=36:2 dco_stop0=36:3
 skip dco_skip0=37.3 dco_skip0=37.2
 errors lane_errors0=2:38.1:17 lane_errors0=2:38.1:16
 slip lane_slip0=1:39.7 lane_slip0=2:39.7
+lag lane_lag0=3:-2:1 lane_lag0=3:-1:1
 LIST
 refused retrain clock_stop0=36:3
 
@@ -133,4 +136,10 @@ if timeout 300 "$out/converter_obj/tb_converter" +conv0="$out/conv.hex" +nconv0=
   echo "FAIL: converter model ran with lane 4"
   exit 1
 fi
-echo "PASS: converter faults at the pins (clock stop with and without a retrain, DCO stop, DCO skip, lane errors, lane slip), and each check refused a wrong run"
+if timeout 300 "$out/converter_obj/tb_converter" +conv0="$out/conv.hex" +nconv0=3000 +rows="$out/bad_lag.rows" \
+     +lane_lag0=3:-3:1 > "$out/bad_lag.log" 2>&1 || ! grep -q "is not three lags" "$out/bad_lag.log"; then
+  cat "$out/bad_lag.log"
+  echo "FAIL: converter model ran with a lane 3 bits early"
+  exit 1
+fi
+echo "PASS: converter faults at the pins (clock stop with and without a retrain, DCO stop, DCO skip, lane errors, lane slip, lane lag), and each check refused a wrong run"

@@ -396,6 +396,10 @@ module tb_top #(
   real sector_reset_length [3] = '{0.0, 0.0, 0.0};
   real link_disable_us = 0.0;
   real link_disable_length = 0.0;
+  int  slip_lane [3] = '{-1, -1, -1};
+  real slip_us [3] = '{0.0, 0.0, 0.0};
+  int  lane_lag [3][4];                    // bits each lane is late against lane 0 (+lane_lag<k>)
+  int  short_reset_frame [3] = '{0, 0, 0}; // entry write of the retraining that a second reset lands in
   real front_end_limit_ns = FRONT_END_NS;
   int  wait_sectors = 0;                       // sectors that a case aligns for the engine's worst wait
 
@@ -411,8 +415,11 @@ module tb_top #(
   initial begin
     string text;
     real   start, length, limit_ns;
-    int    lane, bits;
+    int    lane, bits, lag1, lag2, lag3;
     for (int k = 0; k < 3; k++) begin
+      lane_lag[k] = '{0, 0, 0, 0};
+      if ($value$plusargs($sformatf("lane_lag%0d=%%s", k), text) && $sscanf(text, "%d:%d:%d", lag1, lag2, lag3) == 3)
+        lane_lag[k] = '{0, lag1, lag2, lag3};
       if ($value$plusargs($sformatf("clock_stop%0d=%%s", k), text) && $sscanf(text, "%f:%f", start, length) == 2) begin
         open_window(k, start, 0.0, 1);
         clock_restart[k] = 1;
@@ -427,10 +434,14 @@ module tb_top #(
       if ($value$plusargs($sformatf("lane_errors%0d=%%s", k), text)
           && $sscanf(text, "%d:%f:%d", lane, start, bits) == 3)
         open_window(k, start, start + bits / 537.6 + 1.0, 0);
-      if ($value$plusargs($sformatf("lane_slip%0d=%%s", k), text) && $sscanf(text, "%d:%f", lane, start) == 2)
+      if ($value$plusargs($sformatf("lane_slip%0d=%%s", k), text) && $sscanf(text, "%d:%f", lane, start) == 2) begin
         open_window(k, start, 1.0e9, 0);
+        slip_lane[k] = lane;
+        slip_us[k] = start;
+      end
       // A $value$plusargs call that finds nothing can still write an element
       // of a real array in Verilator 5.046, so values go through a scalar.
+      if ($value$plusargs($sformatf("short_reset%0d=%%d", k), lane)) short_reset_frame[k] = lane;
       if ($value$plusargs($sformatf("converter_reset%0d=%%f", k), start)) begin
         converter_reset_us[k] = start;
         open_window(k, start, 0.0, 1);
@@ -669,6 +680,8 @@ module tb_top #(
     end
 
     // alignment of every converter
+    // The statements after a $finish still ran in Verilator 5.046, so a
+    // failed alignment must not fall through to the PREFIX lines.
     fork
       wait (prefix[0] >= 0 && prefix[1] >= 0 && prefix[2] >= 0);
       #(2.0e9);
@@ -679,14 +692,15 @@ module tb_top #(
                          prefix[2]));
       $display("%0d passed, %0d failed", passed, failed);
       $finish;
-    end
-    $display("%.1f us: decimator inputs start after %0d, %0d and %0d pattern pairs", $realtime / 1.0e6,
-             prefix[0], prefix[1], prefix[2]);
-    if (align_only) begin
-      for (int k = 0; k < 3; k++) $display("PREFIX %0d %0d", k, prefix[k]);
-      $finish;
     end else begin
-      run_traffic();
+      $display("%.1f us: decimator inputs start after %0d, %0d and %0d pattern pairs", $realtime / 1.0e6,
+               prefix[0], prefix[1], prefix[2]);
+      if (align_only) begin
+        for (int k = 0; k < 3; k++) $display("PREFIX %0d %0d", k, prefix[k]);
+        $finish;
+      end else begin
+        run_traffic();
+      end
     end
   end
 
@@ -695,6 +709,12 @@ module tb_top #(
       check(prefix[k] == prefix_given[k],
             $sformatf("converter %0d: %0d pattern pairs ahead of the file, model run with %0d", k, prefix[k],
                       prefix_given[k]));
+
+    // offsets trained at power-up
+    for (int k = 0; k < 3; k++) begin
+      host_read(16'(16 * (k + 1) + 4), status, data);
+      check_offsets(k, status, data, lane_lag[k], "power-up");
+    end
 
     traffic = 1;
 
@@ -800,11 +820,25 @@ module tb_top #(
   // EVENT HELPERS
   task automatic sector_events(int k);
     if (converter_reset_us[k] > 0.0) begin
+      logic [7:0]  earlier_status;
+      logic [31:0] earlier;
+      int          mark;
+      realtime     written;
+      wait_until(converter_reset_us[k] - 10.0);
+      host_read(16'(16 * (k + 1) + 4), earlier_status, earlier);
       wait_until(converter_reset_us[k]);
+      mark = cfg_starts[k];
       host_write(16'h0005, 32'(1 << (4 + k)));
       write_event("domain_reset", k, $sformatf("%0d", 4 + k));
-      // a converter register that the model ignores
-      after_reset(2 + k, k, 16'(16 * (k + 1) + 4), 16'h0008, {2'(k), 1'b0, 8'b0, 13'h014, 8'h00});
+      if (short_reset_frame[k] > 0) begin
+        reset_in_transfer(k, mark, short_reset_frame[k], written);
+        capture_retrained(k, earlier_status, earlier, 2, written);
+      end else begin
+        written = $realtime;
+        // a converter register that the model ignores
+        after_reset(2 + k, k, 16'(16 * (k + 1) + 4), 16'h0008, {2'(k), 1'b0, 8'b0, 13'h014, 8'h00});
+        capture_retrained(k, earlier_status, earlier, 1, written);
+      end
     end
 
     if (sector_reset_us[k] > 0.0) begin
@@ -872,8 +906,8 @@ module tb_top #(
       1: check((read_status == 8'h01 || read_status == 8'h00) && read_data == 0,
                $sformatf("link gear reset: LINK_CUTS right after it reads %08h, status %02h (busy or zero)", read_data,
                          read_status));
-      // converter: CAPTURE_STATUS answers once the domains run, not yet aligned, no slip
-      2, 3, 4: check(read_status == 8'h00 && !read_data[31] && read_data[7:0] == 0,
+      // converter: CAPTURE_STATUS answers once the domains run, not yet aligned, no slip, no offsets
+      2, 3, 4: check(read_status == 8'h00 && !read_data[31] && read_data[28:16] == 0 && read_data[7:0] == 0,
                      $sformatf("converter %0d reset: CAPTURE_STATUS right after it reads %08h, status %02h", sector,
                                read_data, read_status));
       // sector: SECTOR_STATUS busy or answered, never a stale value
@@ -882,9 +916,8 @@ module tb_top #(
                                read_data, read_status));
     endcase
 
-    // the write must be taken, proc being out of reset and no transfer in flight
-    // a read of the last global register also reads ahead into 0x0B, which is
-    // unmapped, so only REFUSED tells whether the write was taken
+    // The write must be taken, proc being out of reset and no transfer in
+    // flight, so the status command shows no REFUSED.
     host_read(write_address, read_status, back);
     check(!write_status[2] && (write_address == 16'h0008 || back == write_data),
           $sformatf("%s reset: write of %08h to %04h right after it taken (status command %02h, reads %08h)", name,
@@ -952,15 +985,17 @@ module tb_top #(
         raise_gear = k;
         host_read(16'h0013, status_byte, value, target < 0 ? -2 : target - 3);
         what = $sformatf("SECTOR_STATUS 0 reads %08h, status %02h (busy)", value, status_byte);
-        check(status_byte == 8'h01 && value == 0 && access_cycle == end_cycle[5] && (target < 0 || end_cycle[5] == target),
+        check(status_byte == 8'h01 && value == 0 && access_cycle == end_cycle[2] && (target < 0 || end_cycle[2] == target),
               $sformatf("converter 0 restart: read in cycle %0d, first cycle out of reset %0d (forecast %0d): %s",
-                        access_cycle, end_cycle[5], target, what));
+                        access_cycle, end_cycle[2], target, what));
       end
       1: begin
         raise_gear = k;
         host_read(16'h0024, status_byte, value, target < 0 ? -2 : target - 3);
-        what = $sformatf("CAPTURE_STATUS 1 reads %08h, status %02h (answers, not aligned)", value, status_byte);
-        check(status_byte == 8'h00 && !value[31] && access_cycle == end_cycle[3] && (target < 0 || end_cycle[3] == target),
+        what = $sformatf("CAPTURE_STATUS 1 reads %08h, status %02h (answers, bits 31:16 and 7:0 zero, not training)",
+                         value, status_byte);
+        check(status_byte == 8'h00 && value[31:16] == 0 && value[7:0] == 0 && access_cycle == end_cycle[3]
+              && (target < 0 || end_cycle[3] == target),
               $sformatf("converter 1 restart: read in cycle %0d, first cycle out of reset %0d (forecast %0d): %s",
                         access_cycle, end_cycle[3], target, what));
       end
@@ -971,12 +1006,159 @@ module tb_top #(
         write_cycle = access_cycle;
         host_status(write_status);
         host_read(16'h0030, status_byte, value);
-        check(write_status == 8'h00 && value == control[2] && write_cycle == end_cycle[7] && (target < 0 || end_cycle[7] == target),
+        check(write_status == 8'h00 && value == control[2] && write_cycle == end_cycle[4] && (target < 0 || end_cycle[4] == target),
               $sformatf("converter 2 restart: SECTOR_CONTROL 2 written in cycle %0d, first cycle out of reset %0d (forecast %0d), status command %02h, reads %08h",
-                        write_cycle, end_cycle[7], target, write_status, value));
+                        write_cycle, end_cycle[4], target, write_status, value));
       end
     endcase
     first_access_done[k] = 1;
+  endtask
+
+  // CONFIGURATION FRAMES
+  // Every frame to converter k at the pins: its start cycle and, for a
+  // complete write frame, its address and data.
+  int          cfg_starts [3] = '{0, 0, 0};
+  longint      cfg_start_cycle [3] = '{-1, -1, -1};
+  logic [20:0] cfg_frames [3][$];
+
+  for (genvar k = 0; k < 3; k++) begin : g_cfg_frames
+    logic [23:0] shift;
+    int          bits = 0;
+
+    always @(negedge cfg_cs_n[k]) begin
+      cfg_starts[k]++;
+      cfg_start_cycle[k] = ctrl_cycle;
+      bits = 0;
+    end
+
+    always @(posedge cfg_sclk)
+      if (!cfg_cs_n[k]) begin
+        shift = {shift[22:0], cfg_sdio};
+        bits++;
+      end
+
+    always @(posedge cfg_cs_n[k])
+      if (bits == 24 && !shift[23]) cfg_frames[k].push_back(shift[20:0]);
+  end
+
+  function automatic logic [20:0] entry_write(int n);
+    case (n)
+      0:       return {13'h019, 8'h80};
+      1:       return {13'h01A, 8'hE3};
+      2:       return {13'h00D, 8'h08};
+      default: return {13'h0FF, 8'h01};
+    endcase
+  endfunction
+
+  // A second DOMAIN_RESET write of converter k lands 60 ctrl cycles into the
+  // n-th entry write of the retraining, so the 16-cycle reset ends while the
+  // sequencer's transfer is still on the bus. The transfer finishes, and the
+  // next four writes to the converter must be the entry sequence from its
+  // first write.
+  task automatic reset_in_transfer(int k, int mark, int n, output realtime written);
+    logic [7:0]  status_byte;
+    logic [31:0] word, value;
+    longint      frame_start, frame_end, landed;
+    int          held, waited;
+    bit          in_order;
+    string       writes;
+
+    word = 32'(1 << (4 + k));
+    spi_begin(8'h02);
+    for (int d = 3; d >= 0; d--) spi_out(4'(16'h0005 >> (4 * d)));
+    for (int d = 7; d >= 1; d--) spi_out(word[4 * d +: 4]);
+    wait (cfg_starts[k] >= mark + n);
+    frame_start = cfg_start_cycle[k];
+    held = cfg_frames[k].size();
+    raise_cycle = frame_start + 57;
+    spi_out(word[3:0]);
+    written = $realtime;
+    spi_end();
+    write_event("domain_reset", k, $sformatf("%0d", 4 + k));
+    landed = access_cycle;
+    if (!cfg_cs_n[k]) @(posedge cfg_cs_n[k]);
+    frame_end = ctrl_cycle;
+    check(cfg_starts[k] == mark + n && landed >= frame_start + 58 && landed <= frame_start + 64
+          && end_cycle[2 + k] > landed && end_cycle[2 + k] < frame_end,
+          $sformatf("converter %0d short reset: write %0d to the converter from cycle %0d to %0d, reset written in cycle %0d, first cycle out of reset %0d",
+                    k, cfg_starts[k] - mark, frame_start, frame_end, landed, end_cycle[2 + k]));
+
+    // once the transfer has finished the converter is in training again
+    host_read(16'(16 * (k + 1) + 4), status_byte, value);
+    check(status_byte == 8'h00 && value[30] && !value[31] && value[28:16] == 0,
+          $sformatf("converter %0d short reset: CAPTURE_STATUS %0d ctrl cycles after the transfer reads %08h, status %02h (training)",
+                    k, access_cycle - frame_end, value, status_byte));
+
+    waited = 0;
+    while (cfg_frames[k].size() < held + 5 && waited < 400) begin
+      #(1.0e6);
+      waited++;
+    end
+    in_order = cfg_frames[k].size() >= held + 5 && cfg_frames[k][held] == entry_write(n - 1);
+    writes = "";
+    for (int w = 0; w < 5 && held + w < cfg_frames[k].size(); w++) begin
+      writes = {writes, $sformatf(" %03h: %02h", cfg_frames[k][held + w][20:8], cfg_frames[k][held + w][7:0])};
+      if (w > 0 && cfg_frames[k][held + w] != entry_write(w - 1)) in_order = 0;
+    end
+    check(in_order, $sformatf("converter %0d short reset: writes at the pins from the one it landed in:%s", k, writes));
+  endtask
+
+  // Each lane's skew against lane 0 is (offset of the lane - offset of lane 0)
+  // mod 6, read as -3 to +2, so a lane one bit late against lane 0 reads -1.
+  task automatic check_offsets(int k, logic [7:0] status_byte, logic [31:0] value, int lag [4], string what);
+    int    skew, expected;
+    bit    right, differ;
+    string offsets;
+    right = status_byte == 8'h00 && value[31] && value[29];
+    differ = 0;
+    offsets = "";
+    for (int l = 0; l < 4; l++) begin
+      skew = (int'(value[3 * l + 16 +: 3]) - int'(value[18:16]) + 6) % 6;
+      if (skew >= 3) skew -= 6;
+      expected = lag[0] - lag[l];
+      if (value[3 * l + 16 +: 3] > 3'd5 || skew != expected) right = 0;
+      if (value[3 * l + 16 +: 3] != value[18:16]) differ = 1;
+      offsets = {offsets, $sformatf(" %0d (skew %0d, expected %0d)", value[3 * l + 16 +: 3], skew, expected)};
+    end
+    check(right && value[28] == differ,
+          $sformatf("converter %0d %s: CAPTURE_STATUS %08h, status %02h, lane offsets%s, bit 28 %0d", k, what, value,
+                    status_byte, offsets, value[28]));
+  endtask
+
+  // CAPTURE_STATUS k is read until the converter is trained again after its
+  // reset. Bits 28:16 must read zero whenever bit 31 is clear. A lane that
+  // slipped before the reset is one bit later than its lag.
+  task automatic capture_retrained(int k, logic [7:0] earlier_status, logic [31:0] earlier, int resets,
+                                  realtime written);
+    logic [7:0]  status_byte;
+    logic [31:0] value;
+    int          reads, stray;
+    int          lag [4];
+
+    reads = 0;
+    stray = 0;
+    do begin
+      host_read(16'(16 * (k + 1) + 4), status_byte, value);
+      reads++;
+      if (status_byte != 8'h00 || (!value[31] && value[28:16] != 0)) begin
+        if (stray < 3)
+          $display("%.3f us: converter %0d: CAPTURE_STATUS reads %08h, status %02h", $realtime / 1.0e6, k, value,
+                   status_byte);
+        stray++;
+      end
+    end while (!(status_byte == 8'h00 && value[31] && value[29]) && $realtime - written < 500.0e6);
+
+    check(status_byte == 8'h00 && value[31] && value[29],
+          $sformatf("converter %0d reset: CAPTURE_STATUS reads %08h (aligned and trained) %.1f us after the last reset write",
+                    k, value, ($realtime - written) / 1.0e6));
+    check(stray == 0, $sformatf("converter %0d reset: %0d of %0d CAPTURE_STATUS reads not answered or with bits 28:16 set while bit 31 is clear",
+                                k, stray, reads));
+    lag = lane_lag[k];
+    if (slip_lane[k] >= 0 && slip_us[k] < converter_reset_us[k]) lag[slip_lane[k]] += 1;
+    check_offsets(k, status_byte, value, lag, "reset");
+    check(earlier_status == 8'h00 && value[15:8] == earlier[15:8] + 8'(resets),
+          $sformatf("converter %0d reset: trainings counted %0d before %0d resets, %0d after", k, earlier[15:8], resets,
+                    value[15:8]));
   endtask
 
   function automatic longint abs_cycles(longint value);

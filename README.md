@@ -86,9 +86,7 @@ Open: the 55 ps of `proc_clk` margin on grade 7's committed seed and no
 lower clock to fall back on (KI-G7-MARGIN), grade 7 seed 4 (KI-G7-FMAX), the
 thin `proc_clk` margin on some grade 8 seeds (KI-PROC-FMAX), the LUT fill of
 97.1% (KI-FILL), the block RAM count over the release ceiling (KI-EBR), a
-slipped lane that is found only at the next training and a sector that
-resumes 2.13 frames after that training's converter reset (KI-LANE-SLIP),
-and the noise-variance field, which at 98.56 MHz also overruns the period of
+slipped lane that is found only at the next training (KI-LANE-SLIP), and the noise-variance field, which at 98.56 MHz also overruns the period of
 the link-paced tracking unit (review row G17). The grade 7 clock and its budgets are
 derived in `doc/spec/budgets.rst`, and the reviews of the plan, of the
 two-bins-per-slot change and of the clock change are rows G1 to G20 of
@@ -117,6 +115,7 @@ two-bins-per-slot change and of the clock change are rows G1 to G20 of
 | `make coverage` | line coverage of the top-level bench, failing below 90% |
 | `make mutants` | every active planted fault, each on a copy of the tree |
 | `python3 -m model.evm ...` | EVM runs (exact commands in `runs/evm.md`) |
+| `python3 -m model.noise evaluate ...` | noise-variance field against the true error variance (exact commands in `runs/noise-variance.md`) |
 
 `GRADE` (7 or 8, 8 unless set) selects the image for every target above. It
 sets the processing PLL in synthesis, the `proc_clk` constraint (98.56 or
@@ -175,6 +174,5 @@ Each entry is one or two sentences here, with the cause and the figures in
 - **KI-OUTREG-TIMING:** nextpnr 0.11.1 times a DP16KD output register as an unregistered read, so paths behind the tracking unit's stores are reported about 3.4 ns longer than they are.
 - **KI-DOPPLER:** the channel model uses a 2 Hz Doppler spread. At 4 Hz the decision-directed tracking falls behind within a 46-symbol frame.
 - **KI-EVM-ABS:** absolute 256-QAM EVM at 30 dB is about -17.6 dB, because zero forcing on 2x2 Rayleigh bins is heavy-tailed. The requirement sets only the fixed-to-float difference.
-- **KI-FIRST-CYCLE:** a reset requested over the host port ends before the port can make its next access, so the bench accesses 70 to 87 ctrl cycles after such a reset. The exact first-cycle access is made after each converter clock restart.
-- **KI-LANE-SLIP:** a one-bit slip of one lane in normal output is found only at the next training, because the data carries no check. Each lane trains its own offset, so that training recovers the lane, but in the recovery case sector 0 resumes 2.13 frames after the converter reset (bound two), so the case still runs as a known miss of the top-level run.
-- **KI-SEQ-SHORT-RESET:** a converter reset shorter than a capture sequencer transfer in flight now sends the sequencer back to its first step once the transfer ends, but no bench applies such a reset yet.
+- **KI-FIRST-CYCLE:** the host port cannot reach the first cycle after a reset that it requested, so that cycle is tested at the register file (`tb/regs`) and through the port only after converter clock restarts.
+- **KI-LANE-SLIP:** a one-bit slip of one lane in normal output is found only at the next training, because the data carries no check; a converter reset recovers it (sector 0 resumes in 1.10 frames).
