@@ -323,16 +323,25 @@ tracking unit holds a word until it is taken.
        layer 0 in bits 47:42, then layer 1, then the next bins, bin 4q + 3
        layer 1 in bits 5:0
 
-The noise field of a bin and layer is a 6-bit code v. For v from 0 to 62 it
+The noise field of a bin and layer is a 6-bit code v. For v from 0 to 61 it
 gives the variance of the error of the equalized value, I and Q together, as
 2^((v - 54) / 3) times the power of a unit-power point (1024^2 LSB^2), in
-steps of 1.003 dB. Code 0 stands for -54.2 dB and anything below, code 62
-for +8.0 dB and anything above. Code 63 means no estimate, which is sent in
-the first data symbol after a reset of the unit and in a bin whose equalizer
-is zeroed (W clamped). The estimate is formed from the errors of earlier
-data symbols only, so it does not contain the noise of the symbol it is sent
-with. The specification gives the estimator bit for bit (Tracking,
-inversion and equalizer, Noise variance).
+steps of 1.003 dB. Code 0 stands for -54.2 dB and anything below.
+
+- Code 62 stands for +8.0 dB and anything above, and also for any estimate
+  at or above half the slicer's fold ceiling of the symbol's modulation,
+  1 / (2 (M - 1)) of a unit-power point (-7.8, -14.8, -21.0 and -27.1 dB for
+  QPSK, 16-, 64- and 256-QAM). Above that level the decision errors pull the
+  estimate down, so its value cannot be trusted and the bin should be
+  weighted least.
+- Code 63 means no estimate. It is sent in every bin of the first eight data
+  symbols after a reset of the unit or a change of modulation, and in a bin
+  whose equalizer is zeroed (W clamped).
+
+The estimate is formed from the errors of earlier data symbols only, so it
+does not contain the noise of the symbol it is sent with. The specification
+gives the estimator bit for bit (Tracking, inversion and equalizer, Noise
+variance).
 
 .. include:: interface/link.rst
 

@@ -212,12 +212,15 @@ which is what a link gear reset produces.
 Cells
 ^^^^^
 
-A cell is 65 words: a header word, 12 quads, a CRC word and three idle words
-(F0F0F0F0F0F0) that fill its last group. Quad j is a noise word followed by
-four bin words, so the 48 bin words are in ascending used index with a noise
-word ahead of every four. The symbol's 336 quads fill cells 0 to 27 in order,
-so cell c carries the bin words 48c to 48c + 47 of the symbol and their noise
-fields.
+A cell is 65 words: a header word, the 12 noise words of its bins, 48 bin
+words in ascending used index, a CRC word and three idle words
+(F0F0F0F0F0F0) that fill its last group. The header word and the noise
+words make the cell's header, so the decoder has the weights of a cell's
+bins before their values. The tracking unit sends the field in quads (a
+noise word ahead of its four bin words), and the framer moves the noise
+words of each cell ahead of its bins when it sends the cell. The symbol's
+336 quads fill cells 0 to 27 in order, so cell c carries the bin words 48c
+to 48c + 47 of the symbol and their noise fields.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +228,7 @@ fields.
    * - Word
      - Bits
      - Field
-   * - Header
+   * - Header (word 0)
      - 47:40
      - start code D3 (hexadecimal)
    * -
@@ -241,12 +244,12 @@ fields.
    * -
      - 1:0
      - format, 1
-   * - Noise (12 words, word 5j + 1)
+   * - Noise (words 1 to 12)
      - 47:0
-     - noise codes of the next four bins, 6 bits each: first bin layer 0 in
-       47:42, first bin layer 1 in 41:36, and so on to the fourth bin layer 1
-       in 5:0 (Tracking unit to link)
-   * - Bin (48 words)
+     - word j + 1 holds the codes of bins 4j to 4j + 3 of the cell, 6 bits
+       each: bin 4j layer 0 in 47:42, bin 4j layer 1 in 41:36, and so on to
+       bin 4j + 3 layer 1 in 5:0 (Tracking unit to link)
+   * - Bin (words 13 to 60)
      - 47:0
      - ``eq_data`` as it entered: layer 0 I, layer 0 Q, layer 1 I, layer 1 Q,
        s12 each, layer 0 I in bits 47:36
@@ -255,7 +258,7 @@ fields.
      - zero
    * -
      - 31:0
-     - CRC-32 over the header word and the 60 words of the quads
+     - CRC-32 over words 0 to 60 in the order sent
    * - Idle (words 62 to 64)
      - 47:0
      - F0F0F0F0F0F0
@@ -270,8 +273,13 @@ A decoder takes a group whose word 0 has start code D3 and format 1 as the
 start of a cell, reads 13 groups and accepts the cell if bits 47:32 of the
 CRC word are zero and the CRC matches. It drops a cell that fails and goes
 on with the next group after its header, because a cut cell is followed by
-idle groups. Format 0 was the cell of 48 bin words without noise words
-(10 groups), which this image no longer sends.
+idle groups. A bin word can show D3 and format 1 in its top and bottom bits
+by chance, so a decoder that fails a cell's CRC goes back to the group after
+that false header, and must keep the 13 groups it read to do so. Format 0 is
+the cell of 48 bin words without noise words (10 groups): a header word, the
+48 bin words and the CRC word over the 49. The image built at the present
+commit still sends format 0, because the noise field is not yet in its RTL
+(README, known issues).
 
 Rebuilding the symbols
 ^^^^^^^^^^^^^^^^^^^^^^

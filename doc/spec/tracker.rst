@@ -531,24 +531,28 @@ amplifies the noise of both antennas.
   T[x] = round(256 log2(1 + (x + 0.5) / 32)). For p = 0, l = 0. So l is
   256 log2 p within 6/256 = 0.0234 octaves, in 13 bits.
 - Average. Each data bin and layer holds a 13-bit state V, the running mean
-  of l. At the c-th data symbol since the unit's last reset,
+  of l. At the c-th data symbol since the unit's last reset or the last
+  change of modulation,
   V becomes V + floor((l - V + h) / 2^k), with k = 0, 1, 2, 2, 3, 3, 3, 3 for
   c = 1 to 8 and k = 4 from c = 9 on, and h = 2^(k - 1) (0 for k = 0). The
   first symbol sets V = l, the next seven approximate a plain mean, and from
   then on V is an exponential mean with a time constant of 16 symbols.
 - Field. A bin's field in the symbol of count c is formed from V before that
   symbol's update, so it never contains the error of the symbol it is sent
-  with. It is code = clamp(floor((3 V - 6,912) / 256), 0, 62). Code 63 means
-  no estimate: it is sent in every bin of the first data symbol after a reset
-  (c = 1) and in every bin whose W in use is zero (a clamped or singular bin,
-  Update and inverse).
+  with. It is code = clamp(floor((3 V - 6,912) / 256), 0, 62), and a code at
+  or above the fold code F of the symbol's modulation is sent as 62, with
+  F = 46, 39, 33 and 27 for QPSK, 16-, 64- and 256-QAM. Code 63 means no
+  estimate: it is sent in every bin while c <= 8, so the first eight data
+  symbols after a reset or a change of modulation carry none, and in every
+  bin whose W in use is zero (a clamped or singular bin, Update and
+  inverse).
 
 The mean of log p is log2 of the variance less gamma / ln 2 = 0.833 octaves
 (gamma the Euler constant) when e is complex Gaussian, and the constant
 6,912 puts that correction back. Code v therefore stands for a variance of
 2^((v - 54) / 3) relative to a unit-power point (1024^2 LSB^2 of s), in steps
 of 1.003 dB from -54.2 dB (code 0, and anything below) to +8.0 dB (code 62,
-and anything above). The average in the log domain costs about a third more
+and anything above, or at or above the fold code). The average in the log domain costs about a third more
 spread than a linear mean of the same time constant, and needs no divider or
 wide store. With k = 4 the spread of one estimate is about 1.0 dB for
 Gaussian errors in the steady state, and 1.3 dB over symbols 9 to 46 of
@@ -556,9 +560,19 @@ the first frame after a reset (``runs/noise-variance.md``).
 
 - Pilots carry no field, and their errors are not averaged. The store is
   addressed by used index, so the pilot words are unused.
-- A bin whose W in use is zero keeps its state, except at c = 1, where it is
-  set to 8,191 (above code 62), so that a bin that comes out of the clamp
-  starts from a high estimate and falls with the time constant.
+- A bin whose W in use is zero has its state set to 8,191 (above code 62)
+  in every symbol, so that a bin that comes out of the clamp starts from a
+  high estimate and falls with the time constant.
+- The slicer takes the nearest point, so once the noise reaches the decision
+  spacing the error folds into the decision cell, and its variance can
+  never exceed 1 / (M - 1) of a unit-power point for M-QAM (-24.1 dB for
+  256-QAM). The field would then read low exactly where the decoder most
+  needs a high variance (``runs/noise-variance.md``). F sits 3 dB below that
+  ceiling, at 1 / (2 (M - 1)), so every estimate that folding can have pulled
+  down is sent as 62, which the decoder reads as a bin to trust least. An
+  estimate just below F can still read up to about 1.5 dB low.
+- The modulation changes only at a frame's T1, where the estimator latches
+  it. A change restarts c, because the fold moves with the modulation.
 - A new training estimate does not restart the average. The variance after
   the equalizer follows the channel, which moves little between two frames,
   so a restart would only leave the first symbols of each frame with a poor
@@ -568,6 +582,10 @@ the first frame after a reset (``runs/noise-variance.md``).
   (256-QAM at 20 dB in ``runs/noise-variance.md``).
 - ``rst`` and ``sector_rst`` set c to 0. The store keeps its contents, which
   the first data symbol overwrites.
+- The field travels from the tracking unit in quads of a noise word and four
+  bin words. The link sends the 12 noise words of a cell right after its
+  header word, ahead of the 48 bin words, so the decoder has the weights of
+  a cell before its values (interface note, Cells).
 
 Output and header
 ^^^^^^^^^^^^^^^^^
