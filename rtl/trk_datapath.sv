@@ -186,14 +186,27 @@ module trk_datapath
   logic signed [12:0] mn_odd_28 [4];        // m00 and m10
 
   // X0 ISSUE AND SINE TABLE
+  // Both reads share one array, so that the table takes the two ports of a
+  // single block RAM rather than one block per read.
+  typedef logic [16:0] sine_table_t [1024];
+
+  function automatic sine_table_t make_sine_table();
+    for (int n = 0; n < 1024; n++) make_sine_table[n] = sine_value(10'(n));
+  endfunction
+
+  localparam sine_table_t SINE_TABLE = make_sine_table();
+
+  logic [16:0] sine_rom [1024];
+  initial for (int n = 0; n < 1024; n++) sine_rom[n] = SINE_TABLE[n];
+
   logic [23:0] theta0;
   logic [16:0] sine_a, sine_b, sine_a_q, sine_b_q;
   s18_t        cos1, nsin1;
 
   always_ff @(posedge clk) begin
     if (adv) theta0 <= issue_theta;
-    sine_a   <= sine_value(theta0[21:12]);
-    sine_b   <= sine_value(~theta0[21:12]);
+    sine_a   <= sine_rom[theta0[21:12]];
+    sine_b   <= sine_rom[~theta0[21:12]];
     sine_a_q <= sine_a;
     sine_b_q <= sine_b;
   end

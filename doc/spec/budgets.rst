@@ -101,9 +101,9 @@ Block RAM
    * - Tracking sine table
      - sector
      - 3
-     - 4,096-point quarter wave, one block per read port
-     - 2
-     - 6
+     - 4,096-point quarter wave, both reads on the two ports of one block
+     - 1
+     - 3
    * - Cell FIFOs
      - device
      - 1
@@ -121,9 +121,12 @@ Block RAM
      -
      -
      -
-     - 208
+     - 205
 
-The total fills the device and exceeds the 180 of the release ceiling, which
+The sine table took one block per read until both reads were made of one
+array, which Yosys maps to the two read ports of a single DP16KD
+(``runs/room-2.0.md``). The total leaves 3 of the device's 208 free and
+exceeds the 180 of the release ceiling, which
 is listed in the known issues. The other crossing FIFOs, and the low 12 bits
 of each sample FIFO, are in distributed RAM.
 

@@ -98,7 +98,7 @@ Formats
      - 2^24 per turn, sine table indexed by the top 12 bits
    * - sine table
      - 1,024 entries, 17 bits unsigned
-     - 2^16 sin(2 pi (i + 0.5) / 4096), two EBR (one per read)
+     - 2^16 sin(2 pi (i + 0.5) / 4096), one EBR read on both ports
 
 The W word has the layout of the H word: w00 real in the top 13 bits, w11
 imaginary above the 4-bit f. Because W is the inverse of the mantissa matrix M,
