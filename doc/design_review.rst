@@ -421,3 +421,168 @@ ranges sound at 98.56 MHz.
      - low
      - State one set of 98.56 MHz figures and the reasons.
      - corrected in the specification
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0 (the noise-variance field, where its block RAMs,
+multipliers and LUT slots come from, the link pacing, the register stages on
+the routes between units and the jitter term of the ``proc_clk``
+constraint) was reviewed against the requirements and the changed plan only,
+before the field's RTL entered the image. The reviewer worked the field's
+arithmetic on single bins with a Gaussian model of the slicer, the link and
+schedule budgets, the estimate deadline and the resource sums. Rows N1 to
+N18 are the findings. The reviewer found the link budget (85.5%, 97.7 us),
+the CRC span, the bit layouts, the quad span over pilots, the code
+arithmetic, the paced schedule counts and the first-symbol latency
+consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - With 256-QAM the field reads low exactly where the decoder needs it.
+       Decision errors fold the error into the decision cell, whose variance
+       cannot exceed 1 / (M - 1) (-24.1 dB for 256-QAM), so a bin at -11 dB
+       reads about -21.6 dB and is weighted about 12 times too high. The
+       evaluation shows the worst 10% of bins 11 dB low at 30 dB.
+     - high
+     - A code at or above half the fold ceiling of the symbol's modulation
+       (fold codes 46, 39, 33, 27) is sent as 62, the code of a bin to
+       trust least, and the limit is stated in the interface note.
+     - the model and its tests (fold cases), and the evaluation rerun in
+       ``runs/noise-variance.md`` with the share of flagged values
+   * - N2
+     - Block RAM does not close: the field needs 9 blocks on top of 208.
+       The prototyped savings give 212 and the unbuilt two-block store 209.
+       The release ceiling of 180 is out of reach of every listed change
+       (181 at best).
+     - high
+     - Sine table in one block (built, 205 in the image). Shared sign table
+       and a two-block store next, then one architecture change (buffer
+       pool or LS buffers in the symbol store), reviewed before it is built.
+     - not covered: the field is a build option that is off in the image
+       (KI-NOISE-FIELD, KI-EBR)
+   * - N3
+     - Grade 7 does not close under the new constraint: 100.54 MHz against
+       the 99.10 MHz last routed on the committed seed, and no lower PLL
+       clock keeps the estimate deadline (97.97 MHz needed, 97.75 MHz the
+       next clock).
+     - high
+     - Place and route the image with the register stages at both grades
+       under the jitter constraint, four seeds each, before the field goes
+       in. If grade 7 misses, take cycles off the estimate path so that
+       96.0 MHz meets it.
+     - not covered: no image with the stages has been placed (KI-G7-MARGIN)
+   * - N4
+     - The 200 ps jitter figure has no source, although the grade 7 PLL
+       (8.96 MHz phase detector, ratio 66) is the worse. At 300 ps the
+       constraints become 101.56 and 115.89 MHz, at 500 ps 103.67 and
+       118.64 MHz.
+     - medium
+     - Take the figure from the vendor's data for these settings when it is
+       available, and report the slack of both grades against it.
+     - not covered: no such data on this machine, the figure stays marked
+       assumed in the clock plan (KI-JITTER)
+   * - N5
+     - The room study starts from 81,210 LUT slots, the main line packs
+       81,999 with the stages and 82,418 with the per-lane training, so with
+       every candidate and the field the fill stays near 98%.
+     - high
+     - Re-base the study on the main line, set a fill target and choose
+       candidates whose measured sum reaches it, then route both grades.
+     - not covered (KI-FILL)
+   * - N6
+     - The link-paced tracking unit takes 10,560 of 11,264 cycles with the
+       field (93.8%), above the 80% of row R4, and no field of 6 bits or
+       more brings it under 80%.
+     - medium
+     - Keep the 80% bar and list it as missed, with the arithmetic. The
+       full-length run with the field measures the paced schedule.
+     - not covered: KI-PACED-80, full-length run with the field not run
+   * - N7
+     - A bin that leaves the clamp in a later frame restarted from its
+       state before the clamp, 17 dB too confident at first.
+     - medium
+     - A clamped bin's state is set to 8,191 in every symbol.
+     - the model's tests and the clamp case of ``runs/noise-variance.md``
+   * - N8
+     - The codes of c = 2 to 8 went out as settled estimates with spreads of
+       5.6 to 2.2 dB.
+     - medium
+     - Code 63 while c <= 8.
+     - the model's tests
+   * - N9
+     - A change of modulation left the state of the old one, 10.6 dB low
+       after 256-QAM to QPSK.
+     - medium
+     - The modulation changes only at T1, and a change restarts c.
+     - the model's tests and the modulation cases of
+       ``runs/noise-variance.md``
+   * - N10
+     - The plan did not decide where the squares are formed: a new
+       MULT18X18D per unit (156 of 156) or the rotation unit's idle
+       products, which put multiplexers in front of its operand registers.
+     - medium
+     - Decided with the field's RTL (specification, tracking unit).
+     - the tracking unit bench with the field
+   * - N11
+     - The shared sign table was built before the bin register stage, so
+       its signs would arrive a cycle early after the merge, and it brings
+       back a block that feeds three estimators across the die.
+     - medium
+     - Retime it on the merged tree, use the block's output register and
+       list its index in the shared-logic check.
+     - not covered: the shared table is not merged
+   * - N12
+     - The buffer pool's saving rests on streams of different sectors never
+       peaking together, shown by a cycle model outside the repository for
+       steady offsets only.
+     - medium
+     - Put the model in the repository with clock loss and drift cases, or
+       count the pool at 6 blocks.
+     - not covered: the pool is not chosen
+   * - N13
+     - The plan did not say what the framer does with a partial cell when a
+       sector resets in mid-symbol.
+     - medium
+     - The interface note gives it: the open cell of the sector is dropped
+       and a header word opens the next symbol.
+     - ``tb/link/run.sh`` (a soft reset inside an open cell) and the sector
+       reset cases of ``tb/top/run.sh``
+   * - N14
+     - With the LS buffers in the symbol store, D1 could overwrite T1 while
+       the LS read still runs (about 12,662 against 11,264 cycles).
+     - low
+     - Derive the earliest D1 write against the last LS read before that
+       change is chosen.
+     - not covered: the change is not chosen
+   * - N15
+     - The requirement puts the estimate in the output header, and the plan
+       sent it as payload words among the bins.
+     - low
+     - The framer sends a cell's 12 noise words right after its header
+       word, as part of the cell's header, and the cell format is 1.
+     - the model's cell tests and the link bench with the field
+   * - N16
+     - The specification said p is below 2^31, but p reaches 2^31.
+     - low
+     - Corrected.
+     - the specification
+   * - N17
+     - The bar of a tenth more had no stated baseline.
+     - low
+     - The baseline is the unit at 85ea63e, in the image and out of context.
+     - ``runs/tracker-size.md``
+   * - N18
+     - A bin word can look like a cell header (0xD3D), which is harmless only
+       if the decoder restarts after a failed header.
+     - low
+     - The interface note states the restart and its 13 groups of buffering.
+     - not covered: no bench case with a false header

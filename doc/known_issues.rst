@@ -59,8 +59,12 @@ give every domain blocks of its own (40 are needed).
 KI-EBR
 ------
 
-208 block RAMs, the whole device, against the release ceiling of 180 (review
-row R8).
+The image uses 205 of the device's 208 block RAMs (the tracking units' sine
+tables now take one block each), against the release ceiling of 180 (review
+row R8). With the noise field's store (9 blocks) it would need 214. The
+candidates of ``runs/room-2.0.md`` reach 181 at best, and only with two
+architecture changes that have not been reviewed (review row N2), so the
+ceiling of 180 is missed.
 
 KI-UNIT-FMAX
 ------------
@@ -145,7 +149,11 @@ from an 8.96 MHz phase detector with a feedback ratio of 66 (review row
 G16). No lower clock from the reference keeps the estimate deadline with the
 design as built (97.75 MHz leaves 194 cycles by count, less than the front
 end bound), so a netlist change that loses 0.6% on the committed seed, such
-as the noise-variance field, leaves grade 7 without a clock. The register
+as the noise-variance field, leaves grade 7 without a clock. Since
+777cf77 the constraint also takes 200 ps of assumed PLL period jitter
+(100.54 MHz for grade 7, 114.57 MHz for grade 8, KI-JITTER), which the last
+routed grade 7 figures (99.10, 99.68, 101.03 and 91.85 MHz) meet on one
+seed of four and the committed seed misses (review row N3). The register
 stages on the routes between units are built and take one cycle of the 380
 (22,149 cycles by count), but no image with them has been placed and routed,
 so the margin they give is not known. The other candidate is the
@@ -160,8 +168,11 @@ LUT slots per tracking unit, and the grade 8 image packs to 81,210 of
 81,999 (98.0%), because synthesis no longer shares the units' input
 registers and logic on the engine bins (``doc/floorplan.rst``). Routing at
 97.1% takes about two hours per seed with router1 against about 45 minutes
-before. The later noise-variance
-field will not fit without a cut elsewhere (review rows G15 and G1).
+before. The per-lane word training of the capture adds a few hundred
+more, and at 2d14c98 the image packs to 82,418 (98.5%) with 63,026
+flip-flops (75.4%, CI's pack check). The noise-variance field would add
+about 1,700 slots, so it does not fit until the area found in
+``runs/room-2.0.md`` and more is taken (review row N5).
 
 KI-TIMING-LOOP
 --------------
@@ -318,4 +329,34 @@ bit 28), and sector 0 resumes 1.10 frames after its reset ends. Nothing
 starts that training by itself, so the host must see the sector's lost frame
 lock (``SECTOR_STATUS``) and reset the converter. A lane skew outside -3 to
 +2 bits against lane 0 is assembled into the wrong sample.
+
+KI-NOISE-FIELD
+--------------
+
+The noise-variance field is specified, modelled bit for bit and evaluated
+(``runs/noise-variance.md``), but the image does not carry it: the RTL of
+the field needs 9 more block RAMs and about 1,700 LUT slots that the image
+does not have (KI-EBR, KI-FILL). The image therefore still sends format 0
+cells, and release 2.0 has not been made. For 256-QAM the decision errors
+fold the measured error (review row N1), and the fold code only flags the
+affected bins, so a bin near the fold level can still read up to about
+1.5 dB low.
+
+KI-PACED-80
+-----------
+
+With the noise field the link-paced tracking unit takes 10,560 of 11,264
+cycles at 98.56 MHz (93.8%) and 11,873 of 12,800 at 112 MHz (92.8%) by the
+pessimistic count, above the 80% of review row R4. No field of 6 bits or
+more meets 80%, because the link alone is 85.5% busy with it (review row
+N6). The full-length run with the field has not been made.
+
+KI-JITTER
+---------
+
+The 200 ps of PLL period jitter in the ``proc_clk`` constraint is assumed,
+with no figure for the EHXPLLL at these settings on this machine. At 300 ps
+the constraints would be 101.56 MHz (grade 7) and 115.89 MHz (grade 8), at
+500 ps 103.67 and 118.64 MHz (review row N4). No image has yet been placed
+and routed under the jitter term.
 
