@@ -216,7 +216,7 @@ ranges sound at 98.56 MHz.
        g = (2^17 - 1, 2^17 - 1) overflows its 18-bit sum of parts.
      - low
      - Write the assignment down: determinant unit m00 m11 and m01 m10, error
-       unit |dm|^2 and r1 conj(dm), rotation unit the two Newton steps,
+       unit ``|dm|^2`` and r1 conj(dm), rotation unit the two Newton steps,
        adjugate and zero-forcing units two g products each, with an
        assertion on the sums of parts of every reassigned operation.
      - does not arise in the form built: the adjugate products of the odd
@@ -396,9 +396,11 @@ ranges sound at 98.56 MHz.
        grades (grade 7 at +5 and -5 ppm): the wait reaches 8,250 cycles, W
        is ready at most 21,837 cycles after the take of T2's window end, and
        the estimate is in use 216.7 us after T2 at the pins at 98.56 MHz. A
-       case that drifts out of alignment fails its worst-wait check. Not
-       covered: a timing peak 128 samples behind the first path, where the
-       window ends at T2's last sample.
+       case that drifts out of alignment fails its worst-wait check.
+       ``late_peak_ac`` adds a timing peak 128 samples behind the first path
+       on sectors A and C, so the window ends at T2's last sample: 222.2 us
+       at 98.56 MHz and 195.6 us at 112 MHz, and a case that misses c = 128
+       fails its peak-lag check.
    * - G19
      - The front end bound leaves out the IDDRX2F latency and the sample
        FIFO's output register, understates the gearbox FIFO (8 word cycles

@@ -123,7 +123,10 @@ sample and the front end (bounded at 2,533 ns with the sample FIFO hold,
 cases aligned for the engines' worst wait measure 216.7 us against
 228.6 us at the pins, on Pedestrian B where the window ends about 5 us
 before T2's last sample (``doc/verification.rst``, Engine worst-case
-wait). No case places the timing peak 128 samples behind the first path.
+wait). ``late_peak_ac`` joins that wait to a timing peak 128 samples
+behind the first path, so the window ends on T2's last sample, and
+measures 222.2 us at +5 and -5 ppm, 6.4 us within the deadline. The margin
+by count and bound is still 1.3 us.
 
 KI-G7-FMAX
 ----------
@@ -228,7 +231,7 @@ returns to normal output reach the decimators.
 KI-BENCH-GAPS
 -------------
 
-The training metric was rewritten to compare |Re C| + |Im C| with 640 without
+The training metric was rewritten to compare ``|Re C| + |Im C|`` with 640 without
 an adder, and no bench stimulus puts the metric near 640, so the edge of that
 test is checked only by reasoning. The twiddle bench (``tb/transform``) still
 tests the 32 to 512-point twiddle blocks with a registered output, which the

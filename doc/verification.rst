@@ -135,6 +135,11 @@ Checks
        mask of sectors A = 1, B = 2, C = 4), T2's last bin of each named
        sector at least 8,200 cycles after the take of T2's window end, so a
        case that drifts out of alignment fails
+   * - peak lag (option ``+peak_lag=c``)
+     - in every frame, T2's window of each sector in ``+lag_sectors`` (a
+       mask as above, all three unless given) ends 128 - c takes before the
+       take of T2's last sample. The bench prints c for every sector and
+       frame
    * - latency
      - each symbol's last sample at the pins to the last bit of its last cell
        at the link pins, at most four symbol periods (457.1 us)
@@ -438,6 +443,10 @@ Cases
      - ``in_step_pedb_qam256`` with the sectors moved so that T2 of sectors B
        and C, or of A and C, waits the longest in its engine (section
        "Engine worst-case wait"). Grade 7 also runs both at -5 ppm
+   * - ``late_peak_ac+converter_ppm=5+wait_sectors=5+peak_lag=128+lag_sectors=5``
+     - 256-QAM on the ``late_main`` profile, with T2 of sectors A and C
+       read third and their timing peaks 128 samples behind the first path
+       (section "Engine worst-case wait"). Grade 7 also runs it at -5 ppm
    * - ``short_qpsk+front_end_limit_ns=300``
      - negative run, which must fail on the three front end checks and on
        no other check. The option refuses a limit above the bound
@@ -574,7 +583,86 @@ Every check of these runs passed. We read the figures as follows:
   because the window starts 128 - c samples into the prefix (Timing,
   frequency and prefix removal, Window and channel position). The count
   starts at the window's end, about 5 us before T2's last sample reaches the
-  pins, and the bench measures R1 from the pins.
+  pins, and the bench measures R1 from the pins. The bench counts c of 0
+  to 5 in both cases at 98.56 MHz and +5 and -5 ppm.
+
+Timing peak at the window limit
+"""""""""""""""""""""""""""""""
+
+The other term of the deadline is the window. On a channel whose timing
+peak falls 128 samples after the first path, the window ends on T2's last
+sample and the count starts there. ``late_peak_ac`` puts both terms on
+sectors A and C.
+
+- The ``late_main`` profile of ``model/channel.py`` has a first path 10 dB
+  below a main path 128 samples (5,714 ns) later. The prefix correlation
+  peaks on the main path, so c = 128, and the spread of 128 samples is well
+  within the 384 + c that the window covers.
+- Each sector ends with 512 quiet samples (``tail_samples``), which pass
+  through the channel. The last symbol's window ends on that symbol's own
+  last sample, which the decimator's group delay holds back, and without
+  the tail the model equalized only five of the six data symbols.
+- The lead samples are 198, 98 and 0. A's window ends 1 to 6 cycles after
+  B's and C's 8 to 10 cycles after B's, over both grades and both offsets,
+  so A is read third on engine 0 and C third on engine 1.
+
+The bench counts c as 128 less the takes from the end of T2's window to the
+take of T2's last sample. Whether the peak falls on the take that carries
+the main path's last sample or on the one before depends on the decimator's
+phase, which is set by the number of pattern pairs. We chose the seeds with
+the model at the counts that the converters deliver (A 2,371 and 2,359, C
+2,359 and 2,366 at +5 and -5 ppm). Sector B gets 127 at +5 ppm (2,361
+pairs) and 128 at -5 ppm, and is not held to the lag. On other seeds of the
+profile the model placed the acquisition peak 119 to 136 samples behind the
+first path, and beyond 128 the vote loop moved the window back one sample
+per frame, so the seeds must not change without a new look at c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - c of A, C
+     - Last bin of T2 (cycles)
+     - W ready (cycles)
+     - R1 worst (us)
+     - Front end worst (ns)
+   * - grade 7, +5 ppm
+     - 128, 128
+     - 8,245, 8,242
+     - 21,833, 21,829
+     - 222.2
+     - 675
+   * - grade 7, -5 ppm
+     - 128, 128
+     - 8,249, 8,242
+     - 21,837, 21,829
+     - 222.2
+     - 663
+   * - grade 8, +5 ppm
+     - 128, 128
+     - 8,245, 8,241
+     - 21,830, 21,827
+     - 195.6
+     - 669
+   * - grade 8, -5 ppm
+     - 128, 128
+     - 8,249, 8,241
+     - 21,834, 21,827
+     - 195.6
+     - 659
+
+Every check of these runs passed, bit for bit in every sector. In both
+named sectors T2's last sample was taken on the cycle of the window end's
+take, where Pedestrian B at 98.56 MHz took it 537 to 564 cycles later. The
+wait and W ready match the Pedestrian B cases, so the window alone moves R1,
+from 216.7 to 222.2 us at 98.56 MHz. That leaves 6.4 us, where the count
+and the front end bound leave 1.3 us. Of the difference, 3.1 us is the
+count's pessimism (311 cycles) and 1.9 us the bound's (2,533 ns against at
+most 675 ns). The grade 8 list runs the case at +5 ppm only.
+
+``worst_wait_ac+converter_ppm=5+wait_sectors=5+peak_lag=128+lag_sectors=5``
+at grade 8 fails the lag check on A (c of 4 to 5) and C (0 to 1) and passes
+every other check.
 
 Converter faults
 ^^^^^^^^^^^^^^^^

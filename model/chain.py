@@ -213,12 +213,18 @@ class Uplink:
 
     def __init__(self, profile="pedb", modulation="qam256", n_data=2, frames=3, snr_db=30.0,
                  seed=1, cfo_bins=0.0, sco_ppm=0.0, doppler_hz=channel.DOPPLER_HZ,
-                 lead_symbols=4, lead_samples=0):
+                 lead_symbols=4, lead_samples=0, tail_samples=0):
         self.modulation = tx.modulation_code(modulation)
         self.n_data = n_data
         self.sent = tx.transmit(modulation, n_data, frames, seed, lead_symbols)
         self.channel = channel.Channel(profile, snr_db, seed + 1000003, doppler_hz, cfo_bins, sco_ppm)
-        self.baseband = self.channel.apply(self.sent.samples)
+
+        # The quiet tail goes through the channel, so a late path of the last
+        # symbol is complete, and its silence counts in the signal power.
+        sent = self.sent.samples
+        if tail_samples:
+            sent = np.concatenate([sent, np.zeros((tail_samples, 2), complex)])
+        self.baseband = self.channel.apply(sent)
         if lead_samples:
             quiet = np.zeros((lead_samples, 2), complex) if snr_db is None else self.channel.noise(lead_samples, 1)
             self.baseband = np.concatenate([quiet, self.baseband])

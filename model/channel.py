@@ -11,6 +11,9 @@ PROFILES = {
     "pedb": ((0, 200, 800, 1200, 2300, 3700), (0.0, -0.9, -4.9, -8.0, -7.8, -23.9)),
     "veha": ((0, 310, 710, 1090, 1730, 2510), (0.0, -1.0, -9.0, -10.0, -15.0, -20.0)),
     "flat": ((0,), (0.0,)),
+    # A first path 10 dB below a main path 128 samples (5,714 ns) later, so
+    # that the timing peak lags the first path by the full backoff.
+    "late_main": ((0, 128e9 / air.BASEBAND_RATE), (-10.0, 0.0)),
 }
 
 DOPPLER_HZ = 2.0                    # maximum Doppler, fixed subscribers

@@ -18,6 +18,7 @@ SECTOR_DEFAULTS = {
     "sco_ppm": 0.0,
     "doppler_hz": chain.channel.DOPPLER_HZ,
     "lead_samples": 0,
+    "tail_samples": 0,
 }
 
 
@@ -50,7 +51,7 @@ def uplinks(case):
     """One Uplink per sector; in-step sectors share their frame timing."""
     return [chain.Uplink(s["profile"], s["modulation"], s["n"], case["frames"], s["snr_db"], s["seed"],
                          s["cfo_bins"], s["sco_ppm"], s["doppler_hz"], case["lead_symbols"],
-                         s["lead_samples"])
+                         s["lead_samples"], s["tail_samples"])
             for s in case["sectors"]]
 
 

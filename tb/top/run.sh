@@ -101,8 +101,8 @@ main() {
 
   # Grade 7 runs the short cases with every converter 5 ppm fast and 5 ppm
   # slow. In the grade 8 list the fault cases come first, because they run longest.
-  # The worst_wait cases need one fixed converter offset, because drift
-  # between the converters would move their sectors out of alignment.
+  # The worst_wait and late_peak cases need one fixed converter offset, because
+  # drift between the converters would move their sectors out of alignment.
   if [ ${#cases[@]} -eq 0 ] && [ "$grade" = 7 ]; then
     cases=(
       short_pedb_qam256+converter_ppm=5 short_pedb_qam256+converter_ppm=-5
@@ -110,6 +110,8 @@ main() {
       short_qpsk+converter_ppm=5 short_qpsk+converter_ppm=-5
       worst_wait_bc+converter_ppm=5+wait_sectors=6 worst_wait_bc+converter_ppm=-5+wait_sectors=6
       worst_wait_ac+converter_ppm=5+wait_sectors=5 worst_wait_ac+converter_ppm=-5+wait_sectors=5
+      late_peak_ac+converter_ppm=5+wait_sectors=5+peak_lag=128+lag_sectors=5
+      late_peak_ac+converter_ppm=-5+wait_sectors=5+peak_lag=128+lag_sectors=5
       short_qpsk+front_end_limit_ns=300)
   fi
   [ ${#cases[@]} -gt 0 ] || cases=(
@@ -122,6 +124,7 @@ main() {
     short_qpsk+lane_lag0=3:-2:1+lane_lag1=-1:2:0
     short_qpsk+ctrl_reset_us=900 short_veha_qam256
     worst_wait_bc+converter_ppm=5+wait_sectors=6 worst_wait_ac+converter_ppm=5+wait_sectors=5
+    late_peak_ac+converter_ppm=5+wait_sectors=5+peak_lag=128+lag_sectors=5
     short_qpsk+front_end_limit_ns=300)
   obj="$out/${TOP_OBJ:-obj}_grade$grade"
   mkdir -p "$out"
@@ -163,6 +166,9 @@ main() {
 
   # A case may carry bench options after its name, as in short_qpsk+ctrl_reset_us=900.
   # Cases run TOP_JOBS at a time (6 unless set), each into its own folder.
+  # A case that ends well writes 0 to exit_code in its folder, and that file
+  # decides, not the status from wait. A long list can outlive the shell's
+  # record of a finished job once its pid is reused, and wait then fails.
   parallel=${TOP_JOBS:-6}
   dirs=()
   pids=()
@@ -172,7 +178,7 @@ main() {
     mkdir -p "$dir"
     dirs+=("$dir")
     while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do sleep 1; done
-    run_case "$entry" "$dir" > "$dir/case.log" 2>&1 &
+    { run_case "$entry" "$dir" > "$dir/case.log" 2>&1; echo $? > "$dir/exit_code"; } &
     pids+=($!)
   done
 
@@ -188,8 +194,9 @@ main() {
   )
   status=0
   for n in "${!pids[@]}"; do
-    code=0
-    wait "${pids[$n]}" || code=1
+    wait "${pids[$n]}" 2> /dev/null || true
+    code=1
+    [ "$(cat "${dirs[$n]}/exit_code" 2> /dev/null)" = 0 ] && code=0
     cat "${dirs[$n]}/case.log"
     entry=${cases[$n]}
     if [ -n "${must_fail[$entry]:-}" ]; then

@@ -402,6 +402,8 @@ module tb_top #(
   int  short_reset_frame [3] = '{0, 0, 0}; // entry write of the retraining that a second reset lands in
   real front_end_limit_ns = FRONT_END_NS;
   int  wait_sectors = 0;                       // sectors that a case aligns for the engine's worst wait
+  int  peak_lag = -1;                          // timing peak behind the first path that a case must reach
+  int  lag_sectors = 7;                        // sectors held to it
 
   function automatic void open_window(int k, real from_us, real until_us, bit retrain);
     if (window_from[k] < 0 || from_us * 1.0e6 < window_from[k]) window_from[k] = longint'(from_us * 1.0e6);
@@ -467,6 +469,10 @@ module tb_top #(
       front_end_limit_ns = limit_ns;
     end
     void'($value$plusargs("wait_sectors=%d", wait_sectors));
+    if ($value$plusargs("peak_lag=%d", peak_lag) && (peak_lag < 0 || peak_lag > 128))
+      $fatal(1, "+peak_lag=%0d is outside 0 to 128 samples", peak_lag);
+    if ($value$plusargs("lag_sectors=%d", lag_sectors) && (peak_lag < 0 || lag_sectors < 1 || lag_sectors > 7))
+      $fatal(1, "+lag_sectors=%0d needs +peak_lag and a mask of 1 to 7", lag_sectors);
     if ($value$plusargs("link_disable=%s", text)) void'($sscanf(text, "%f:%f", link_disable_us, link_disable_length));
     for (int k = 0; k < 3; k++) decoder.free[k] = disturbed[k];
   end
@@ -499,7 +505,9 @@ module tb_top #(
 
   longint t2_take_ps [3][64];
   longint t2_take_cycle [3][64];
+  longint t2_take_number [3][64];
   longint window_end_cycle [3][$];             // take of the last sample of every window
+  longint window_end_take [3][$];              // its number, counted like the takes of T2's last sample
   longint bins_done_cycle [3][2][$];           // bin_last of each antenna's stream
   int     untimed_words [3] = '{0, 0, 0};      // ts words with no take 13 cycles before
 
@@ -518,6 +526,7 @@ module tb_top #(
     int          frame = 0;
     int          window_samples = 0;
     logic [15:0] take_history = '0;
+    longint      take_numbers [16];
 
     always @(posedge dut.proc_clk) begin
       bit take;
@@ -527,15 +536,21 @@ module tb_top #(
           && takes == (longint'(prefix[k]) + t2_index[k][frame] + 24) / 4) begin
         t2_take_ps[k][frame] = longint'($realtime);
         t2_take_cycle[k][frame] = proc_cycle;
+        t2_take_number[k][frame] = takes;
         frame++;
       end
+      for (int i = 15; i > 0; i--) take_numbers[i] = take_numbers[i - 1];
+      take_numbers[0] = takes;
       if (take) takes++;
 
       // the output word of a sample follows its take by 13 cycles
       if (dut.ts_valid[k]) begin
         if (!take_history[12]) untimed_words[k]++;
         window_samples = dut.ts_first[k] ? 1 : window_samples + 1;
-        if (window_samples == 2048) window_end_cycle[k].push_back(proc_cycle - 13);
+        if (window_samples == 2048) begin
+          window_end_cycle[k].push_back(proc_cycle - 13);
+          window_end_take[k].push_back(take_numbers[13]);
+        end
       end
       take_history = {take_history[14:0], take};
 
@@ -1242,9 +1257,13 @@ module tb_top #(
 
     // front end latency, with the estimate path from T2's window end beside it
     for (int k = 0; k < 3; k++) begin
-      int     missing;
+      int     missing, lag_least, lag_most;
       longint worst_bins, worst_ready, lead_cycles;
-      if (disturbed[k]) continue;
+      if (disturbed[k]) begin
+        if (peak_lag >= 0 && lag_sectors[k])
+          check(0, $sformatf("peak lag sector %0d: not measured on a disturbed sector", k));
+        continue;
+      end
       case (k)
         0: missing = t2_count[k] - g_front_end[0].frame;
         1: missing = t2_count[k] - g_front_end[1].frame;
@@ -1254,18 +1273,24 @@ module tb_top #(
       worst_bins = -1;
       worst_ready = -1;
       lead_cycles = 0;
+      lag_least = 1 << 30;
+      lag_most = -(1 << 30);
       for (int f = 0; f < t2_count[k] && f < 64; f++) begin
         longint window, last_bin, ready;
+        int     lag;
         if (f >= t2_count[k] - missing) break;
         value = (t2_take_ps[k][f] - sent_ps(k, t2_index[k][f])) / 1.0e3;
         if (value > worst) worst = value;
 
         // T2's window is the one whose last take lies nearest to the take of T2's last sample
         window = -1;
+        lag = 0;
         foreach (window_end_cycle[k][i])
           if (window < 0 || abs_cycles(window_end_cycle[k][i] - t2_take_cycle[k][f])
-                            < abs_cycles(window - t2_take_cycle[k][f]))
+                            < abs_cycles(window - t2_take_cycle[k][f])) begin
             window = window_end_cycle[k][i];
+            lag = 128 - int'(t2_take_number[k][f] - window_end_take[k][i]);
+          end
         last_bin = -1;
         for (int a = 0; a < 2; a++) begin
           longint done;
@@ -1285,9 +1310,11 @@ module tb_top #(
         if (last_bin - window > worst_bins) worst_bins = last_bin - window;
         if (ready - window > worst_ready) worst_ready = ready - window;
         if (t2_take_cycle[k][f] - window > lead_cycles) lead_cycles = t2_take_cycle[k][f] - window;
-        $display("sector %0d frame %0d estimate path: T2 window take at %.3f us, last bin %0d cycles and W ready %0d cycles after it, T2's last sample taken %0d cycles after it",
+        if (lag < lag_least) lag_least = lag;
+        if (lag > lag_most) lag_most = lag;
+        $display("sector %0d frame %0d estimate path: T2 window take at %.3f us, last bin %0d cycles and W ready %0d cycles after it, T2's last sample taken %0d cycles after it, c = %0d",
                  k, f, (t2_take_ps[k][f] - (t2_take_cycle[k][f] - window) * 1.0e6 / PROC_MHZ) / 1.0e6,
-                 last_bin - window, ready - window, t2_take_cycle[k][f] - window);
+                 last_bin - window, ready - window, t2_take_cycle[k][f] - window, lag);
       end
       check(t2_count[k] > 0 && missing == 0 && untimed_words[k] == 0 && worst <= front_end_limit_ns,
             $sformatf("front end sector %0d: T2 last sample at the pins to its take by the timing unit, worst %.0f ns over %0d frames, %0d not measured, %0d output words without a take 13 cycles before (limit %.0f ns)",
@@ -1301,6 +1328,13 @@ module tb_top #(
         check(worst_bins >= 8200,
               $sformatf("worst wait sector %0d: last bin of T2 %0d cycles after T2's window end, at least 8200 when its engine reads it third",
                         k, worst_bins));
+
+      // T2's window ends 128 - c takes before the take of T2's last sample,
+      // so c = 128 puts the window end on that take.
+      if (peak_lag >= 0 && lag_sectors[k])
+        check(t2_count[k] > 0 && missing == 0 && lag_least == peak_lag && lag_most == peak_lag,
+              $sformatf("peak lag sector %0d: timing peak %0d to %0d samples behind the first path at T2 over %0d frames, %0d not measured (case requires %0d)",
+                        k, lag_least, lag_most, t2_count[k], missing, peak_lag));
     end
 
     // latency of every symbol

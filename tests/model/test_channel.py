@@ -37,6 +37,9 @@ def test_profile_figures():
     delays, powers = channel.profile_taps("veha")
     assert np.allclose(delays * 1e9 / air.BASEBAND_RATE, [0, 310, 710, 1090, 1730, 2510])
     assert np.allclose(db(powers / powers[0]), [0, -1.0, -9.0, -10.0, -15.0, -20.0])
+    delays, powers = channel.profile_taps("late_main")
+    assert np.allclose(delays, [0, 128])
+    assert np.allclose(db(powers / powers[1]), [-10.0, 0])
 
 
 def test_tap_powers_over_seeds():

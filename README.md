@@ -52,7 +52,7 @@ place-and-route key as it was. The per-bin noise-variance field is not built.
 |---|---|---|
 | Every clock met, hold too | all four seeds, `proc_clk` 117.72, 113.07, 118.02, 115.96 MHz (release, 0911476) | seeds 1 to 3 (releases at 0911476 and 8ec4740), `proc_clk` 99.10, 99.68, 101.03 MHz (margins 0.5%, 1.1%, 2.5%); seed 4 misses at 91.85 MHz (KI-G7-FMAX) |
 | RTL bit-exact with the model, short frames | CI at 8ec4740: 23 top-level cases, 21 pass, the known miss KI-LANE-SLIP, and a negative run that fails on its one check as it must | grade 7 list (short cases at +5 and -5 ppm, worst-wait cases): pass; the grade 8 fault list at grade 7: 16 cases, the same outcomes (`runs/grade7-bench.md`) |
-| Estimate in use after T2 (228.6 us) | 190.1 us worst (worst-wait cases) | 216.7 us worst (worst-wait cases); by count and bound 227.3 us at a 128-sample timing peak lag (KI-R1-GRADE7) |
+| Estimate in use after T2 (228.6 us) | 195.6 us worst (`late_peak_ac`, worst wait and a 128-sample timing peak lag); 190.1 us on Pedestrian B | 222.2 us worst (`late_peak_ac`); 216.7 us on Pedestrian B; by count and bound 227.3 us (KI-R1-GRADE7) |
 | Symbol latency (457 us) | 146.1 us (full length) | 177.4 us (full length) |
 | Output rate, N = 46, three sectors | 1.656 Gb/s, no cell dropped | 1.657 Gb/s, no cell dropped |
 | Converter clock loss: other sectors keep going, resume within two frames | pass (release `make test`) | pass, resume 0.87 to 1.31 frames |

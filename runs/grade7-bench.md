@@ -1,5 +1,62 @@
 # Top-level runs at the grade 7 clock
 
+## Timing peak at the window limit (754f35e)
+
+`late_peak_ac` aligns the sectors as `worst_wait_ac` does, so T2 of A and C
+is read third by its engine, and runs them on the `late_main` profile, whose
+timing peak lies 128 samples behind the first path (`doc/verification.rst`,
+"Timing peak at the window limit"). The window of T2 then ends on T2's last
+sample, and the count of KI-R1-GRADE7 starts there. The case ran on the RTL
+of 754f35e with `GRADE=7 bash tb/top/run.sh OUT <case>` at +5 and -5 ppm,
+and the same at `GRADE=8`. The bench's new `+peak_lag` check holds A and C
+to c = 128 in every frame.
+
+```
+sector 0 frame 1 estimate path: T2 window take at 1326.821 us, last bin 8249 cycles and W ready 21837 cycles after it, T2's last sample taken 0 cycles after it, c = 128
+PASS: peak lag sector 0: timing peak 128 to 128 samples behind the first path at T2 over 3 frames, 0 not measured (case requires 128)
+PASS: R1 sector 0: T2 last sample to W ready, worst 222.2 us over 3 frames, 0 without W (limit 228.6 us)
+```
+
+| Figure, sectors read third | `worst_wait_ac`, Pedestrian B | `late_peak_ac` |
+|---|---|---|
+| c (bench count) | 0 to 5 | 128 in every frame, both grades and offsets |
+| T2's last sample taken after the window end, 98.56 MHz | 537 to 564 cycles | 0 cycles |
+| Last bin of T2 after the window end | 8,250 cycles at most | 8,249 cycles at most |
+| W ready after the window end | 21,837 cycles at most | 21,837 cycles at most |
+| Estimate in use after T2 at the pins, 98.56 MHz | 216.7 us | 222.2 us (limit 228.6) |
+| Estimate in use after T2 at the pins, 112 MHz | 190.1 us | 195.6 us (limit 228.6) |
+| Front end, worst | 676 ns (grade 7 list) | 675 ns |
+
+All 49 checks passed in each of the four runs, every sector bit for bit.
+The 5.5 us that the case adds is the window alone. The measurement leaves
+6.4 us at 98.56 MHz, where the count and the front end bound leave 1.3 us,
+because the count's 22,148 cycles are 311 above the measured W ready and
+the front end took 675 ns against the bound's 2,533 ns. A run of the case took
+70 to 124 s for 2 ms of simulation, with two or three cases side by side.
+
+Sector B gets c = 127 at +5 ppm, where its converter delivers 2,361 pattern
+pairs, and is not held to the lag. The check failed as it must on three
+inputs: an early alignment of the case with B and C read third (B at 127,
+grade 7, +5 ppm), an earlier seed for sector C (127 in two frames, grade 7,
+-5 ppm), and `worst_wait_ac+converter_ppm=5+wait_sectors=5+peak_lag=128+lag_sectors=5`
+at grade 8 (A 4 to 5, C 0 to 1), each with every other check passing.
+
+The whole grade 7 list then passed (`GRADE=7 TOP_JOBS=3`, 12 cases and the
+negative front end run, 12.5 min). The first run of the grade 8 list
+returned 1 although every case reached its expected outcome:
+
+```
+tb/top/run.sh: line 196: wait: pid 28200 is not a child of this shell
+```
+
+The list forks for 20 minutes on a busy machine, so the pid of a finished
+case had been reused and the shell had dropped its status. run.sh now takes
+each case's result from `exit_code` in its folder, which only a case that
+ends well writes. With that change the grade 8 list passed (22 cases, the
+known miss KI-LANE-SLIP and the negative run as they must, 15 min with
+three jobs), and a list of `short_qpsk` and a missing case returned 1 on
+the missing one alone. `make ci` was not run.
+
 ## 98.56 MHz (0911476)
 
 The grade 7 clock moved to 98.56 MHz (`doc/spec/budgets.rst`, "Change to
