@@ -341,9 +341,13 @@ The noise-variance field is specified, modelled bit for bit and evaluated
 the field needs 9 more block RAMs and about 1,700 LUT slots that the image
 does not have (KI-EBR, KI-FILL). The image therefore still sends format 0
 cells, and release 2.0 has not been made. For 256-QAM the decision errors
-fold the measured error (review row N1), and the fold code only flags the
-affected bins, so a bin near the fold level can still read up to about
-1.5 dB low.
+fold the measured error (review row N1). The fold code flags the affected
+bins as ones to trust least, which at 30 dB is 72% of the values and at
+20 dB almost all of them, so for 256-QAM the field is mostly that flag, and
+9.9% of the unflagged values at 30 dB still read up to 3 dB low. The field
+is taken from the decision-directed error as planned; an estimate from the
+pilots' error scaled by each bin's W would have no fold, but is not
+specified.
 
 KI-PACED-80
 -----------

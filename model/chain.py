@@ -214,7 +214,8 @@ class Uplink:
     def __init__(self, profile="pedb", modulation="qam256", n_data=2, frames=3, snr_db=30.0,
                  seed=1, cfo_bins=0.0, sco_ppm=0.0, doppler_hz=channel.DOPPLER_HZ,
                  lead_symbols=4, lead_samples=0, tail_samples=0):
-        self.modulation = tx.modulation_code(modulation)
+        self.modulations = tx.frame_modulations(modulation, max(frames, 1))
+        self.modulation = self.modulations[0]
         self.n_data = n_data
         self.sent = tx.transmit(modulation, n_data, frames, seed, lead_symbols)
         self.channel = channel.Channel(profile, snr_db, seed + 1000003, doppler_hz, cfo_bins, sco_ppm)
@@ -265,13 +266,17 @@ class SectorChain:
     with exact integer parts in fixed mode (s12, 1024 for a unit point).
     tracker_options go to the tracker model. With noise=True among them,
     noise holds the noise field of each output symbol, and tracker is the
-    model itself after the run.
+    model itself after the run. modulation may be a list, one entry per
+    frame: the setting moves to the next entry at each training pair found,
+    so the estimator latches it at the following T1 (the last entry stays).
     """
 
     def __init__(self, sector, n_data, modulation, fixed, standins=(), tracker_options=None):
         self.sector = sector
         self.n_data = n_data
-        self.modulation = tx.modulation_code(modulation)
+        self.modulations = tx.frame_modulations(modulation, 1) if not isinstance(modulation, (list, tuple)) \
+            else [tx.modulation_code(m) for m in modulation]
+        self.modulation = self.modulations[0]
         self.fixed = fixed
         self.forced = set(standins)
         self.standins = []
@@ -348,14 +353,17 @@ class SectorChain:
         self.ends = []
         self.noise = []
         ends = {}
+        pairs = 0
         for begin in range(0, len(baseband), chunk):
             for seq, x in timing.feed(baseband[begin:begin + chunk]):
                 starts = getattr(timing, "starts", {})
                 ends[seq] = starts[seq] + air.NFFT - 1 if seq in starts else None
                 bins = bins_of(x)
                 tracker.push(seq, bins)
-                for event in estimator.push(seq, bins[0], bins[1], self.n_data, self.modulation):
+                setting = self.modulations[min(pairs, len(self.modulations) - 1)]
+                for event in estimator.push(seq, bins[0], bins[1], self.n_data, setting):
                     if event[0] == "sync":
+                        pairs += 1
                         timing.sync(event[1], event[2])
                     elif event[0] == "h":
                         tracker.set_h(self._h_word(estimator, tracker_class, event[1]))

@@ -5,10 +5,13 @@ A symbol's data is a (1344, 2) array, column 0 layer 0 and column 1 layer 1.
 Lane streams are uint8 arrays of shape (LANES, nbits), one bit per bit period
 in the order sent. Noise fields are (1344, 2) int arrays of 6-bit codes.
 
-Two cell formats are modelled. Format 1 (12 quads of a noise word and four bin
-words, 13 groups) is the one the interface note specifies. Format 0 (48 bin
-words, 10 groups) is the one the RTL still sends, and it stays the default of
-every function here until the RTL carries the noise field.
+Two cell formats are modelled. Format 1 (a header word, the cell's 12 noise
+words, its 48 bin words, the CRC and three idle words, 13 groups) is the one
+the interface note specifies. The tracking unit sends the field in quads of a
+noise word and four bin words, and the framer moves a cell's noise words ahead
+of its bins. Format 0 (48 bin words, 10 groups) is the one the RTL still
+sends, and it stays the default of every function here until the RTL carries
+the noise field.
 """
 import numpy as np
 
@@ -21,7 +24,7 @@ CELLS_PER_SYMBOL = air.NDATA // CELL_BINS        # 28
 CELL_WORDS = CELL_BINS + 2                       # header, bins, CRC
 START_CODE = 0xD3
 FORMAT_BINS = 0                                  # header, 48 bins, CRC
-FORMAT_NOISE = 1                                 # header, 12 quads, CRC, 3 idle
+FORMAT_NOISE = 1                                 # header, 12 noise words, 48 bins, CRC, 3 idle
 FORMAT = FORMAT_BINS
 IDLE_WORD = 0xF0F0F0F0F0F0
 
@@ -30,7 +33,7 @@ NOISE_FIELD_BITS = 6
 QUAD_BINS = 4
 CELL_QUADS = CELL_BINS // QUAD_BINS              # 12
 QUAD_WORDS = QUAD_BINS + 1
-NOISE_CRC_WORDS = 1 + CELL_QUADS * QUAD_WORDS    # 61, header and quads
+NOISE_CRC_WORDS = 1 + CELL_QUADS * QUAD_WORDS    # 61, words 0 to 60
 NOISE_CELL_IDLE = 3
 NOISE_CELL_WORDS = NOISE_CRC_WORDS + 1 + NOISE_CELL_IDLE   # 65
 
@@ -186,28 +189,45 @@ def cell_from_words(header, cell_index, last, bins, noise_words=None):
         crc = crc32_words([head] + bins)
         return [head] + bins + [crc]
     head = header_word(header, cell_index, last, FORMAT_NOISE)
-    body = []
-    for quad in range(CELL_QUADS):
-        body.append(int(noise_words[quad]))
-        body.extend(bins[quad * QUAD_BINS:(quad + 1) * QUAD_BINS])
+    body = [int(word) for word in noise_words] + bins
     crc = crc32_words([head] + body)
     return [head] + body + [crc] + [IDLE_WORD] * NOISE_CELL_IDLE
 
 
+def quad_stream(data, noise):
+    """The tracking unit's words of one symbol: 336 quads of a noise word and four bin words."""
+    words = symbol_words(data)
+    noise = np.asarray(noise)
+    if noise.shape != (air.NDATA, 2):
+        raise ValueError("noise field must be (1344, 2)")
+    stream = []
+    for q in range(air.NDATA // QUAD_BINS):
+        stream.append(pack_noise(noise[q * QUAD_BINS:(q + 1) * QUAD_BINS]))
+        stream.extend(words[q * QUAD_BINS:(q + 1) * QUAD_BINS])
+    return stream
+
+
+def cell_from_quads(header, cell_index, last, quads):
+    """Format 1 cell from 12 quads as the tracking unit sends them: the framer moves the noise words ahead."""
+    quads = list(quads)
+    if len(quads) != CELL_QUADS * QUAD_WORDS:
+        raise ValueError("a format 1 cell takes 12 quads")
+    return cell_from_words(header, cell_index, last, [w for n, w in enumerate(quads) if n % QUAD_WORDS],
+                           quads[::QUAD_WORDS])
+
+
 def build_cells(header, data, noise=None):
     """The 28 cells of one symbol, each a list of 50 words, or of 65 in format 1 when noise is given."""
-    words = symbol_words(data)
     if noise is not None:
-        noise = np.asarray(noise)
-        if noise.shape != (air.NDATA, 2):
-            raise ValueError("noise field must be (1344, 2)")
-        noise_words = [pack_noise(noise[q * QUAD_BINS:(q + 1) * QUAD_BINS]) for q in range(air.NDATA // QUAD_BINS)]
-    cells = []
-    for index in range(CELLS_PER_SYMBOL):
-        bins = words[index * CELL_BINS:(index + 1) * CELL_BINS]
-        quads = None if noise is None else noise_words[index * CELL_QUADS:(index + 1) * CELL_QUADS]
-        cells.append(cell_from_words(header, index, index == CELLS_PER_SYMBOL - 1, bins, quads))
-    return cells
+        stream = quad_stream(data, noise)
+        span = CELL_QUADS * QUAD_WORDS
+        return [cell_from_quads(header, index, index == CELLS_PER_SYMBOL - 1,
+                                stream[index * span:(index + 1) * span])
+                for index in range(CELLS_PER_SYMBOL)]
+    words = symbol_words(data)
+    return [cell_from_words(header, index, index == CELLS_PER_SYMBOL - 1,
+                            words[index * CELL_BINS:(index + 1) * CELL_BINS])
+            for index in range(CELLS_PER_SYMBOL)]
 
 
 def arbitrate(symbols_per_sector, order=None):
@@ -436,8 +456,8 @@ def parse(lanes, cell_format=FORMAT):
                     "bit": start,
                 }
                 if cell_format == FORMAT_NOISE:
-                    entry["bins"] = [w for n, w in enumerate(body) if n % QUAD_WORDS]
-                    entry["noise"] = body[::QUAD_WORDS]
+                    entry["noise"] = body[:CELL_QUADS]
+                    entry["bins"] = body[CELL_QUADS:]
                 result["cells"].append(entry)
                 g += groups
                 continue

@@ -19,8 +19,11 @@ Representations:
   array [data bin, layer]. Fixed: integer-valued s12 parts, 1024 per unit-power
   point. Float: the same scale, unquantized. With noise=True each entry is
   (header, data, codes), codes the (1344, 2) noise field: int64 codes 0 to 63
-  (fixed), or the same estimator unquantized and unclamped as float codes, NaN
-  for no estimate (float).
+  (fixed), or the same estimator unquantized, unclamped and not folded as
+  float codes, NaN for no estimate (float). noise_fold flags the float codes
+  that the fold rule would send as 62.
+- forced_clamp: {H load: used indices} zeroes W in the given bins from that
+  load (0 for the first set_h) to the next, in both models, as a clamp does.
 """
 import numpy as np
 
@@ -68,6 +71,8 @@ NOISE_CODE_MAX = 62
 NOISE_OFFSET = 6912         # 27 * 256
 NOISE_STATE_MAX = (1 << 13) - 1
 NOISE_SHIFT_MAX = 4         # time constant 16 symbols
+NOISE_START = 8             # code 63 while c <= 8
+NOISE_FOLD = [46, 39, 33, 27]   # fold code F per modulation
 ERROR_BITS = 16
 LOG_FRACTION_BITS = 5
 LOG_TABLE = [int(round(256 * np.log2(1 + (x + 0.5) / 32))) for x in range(1 << LOG_FRACTION_BITS)]
@@ -206,6 +211,27 @@ def noise_code(state):
     return np.clip((3 * state - NOISE_OFFSET) >> 8, 0, NOISE_CODE_MAX)
 
 
+def noise_fold_db(modulation):
+    """Half the slicer's fold ceiling, 1 / (2 (M - 1)) of a unit-power point, in dB."""
+    points = 1 << (2 * air.BITS_PER_AXIS[modulation])
+    return -10.0 * np.log10(2.0 * (points - 1))
+
+
+def noise_field(state, count, zero, modulation):
+    """Codes sent with the symbol of count c, from the state V before its update."""
+    codes = noise_code(state)
+    codes = np.where(codes >= NOISE_FOLD[modulation], NOISE_CODE_MAX, codes)
+    if count <= NOISE_START:
+        return np.full(codes.shape, NOISE_NONE, dtype=np.int64)
+    return np.where(zero, NOISE_NONE, codes)
+
+
+def noise_fold(codes, modulation):
+    """Float codes that round to the fold code or above (NaN gives False)."""
+    with np.errstate(invalid="ignore"):
+        return np.asarray(codes, dtype=float) >= NOISE_FOLD[modulation] - 0.5
+
+
 def noise_code_db(code):
     """Error variance that a code stands for, dB relative to a unit-power point."""
     return 10.0 * np.log10(2.0) * (np.asarray(code, dtype=float) - 54.0) / 3.0
@@ -273,7 +299,8 @@ class TrackerModel:
     """One sector's tracking unit. fixed=False gives the float reference."""
 
     def __init__(self, sector, fixed=True, mu_shift=MU_SHIFT, pilot_correction=True,
-                 tracking=True, noise=False, noise_shift_max=NOISE_SHIFT_MAX, record=False):
+                 tracking=True, noise=False, noise_shift_max=NOISE_SHIFT_MAX, record=False,
+                 forced_clamp=None):
         self.sector = sector
         self.fixed = fixed
         self.mu_shift = mu_shift
@@ -292,11 +319,16 @@ class TrackerModel:
         self.slope = 0
         self.noise = noise
         self.noise_shift_max = noise_shift_max
-        self.noise_count = 0                # data symbols since reset, c of the last one
+        self.noise_count = 0                # data symbols since reset or modulation change, c of the last one
+        self.noise_modulation = None        # modulation of the last data symbol
         self.noise_state = np.zeros((air.NDATA, 2), dtype=np.int64 if fixed else float)
         self.noise_codes = None
         self.w_zero = np.zeros(air.NUSED, dtype=bool)
         self.records = [] if record else None
+        self.forced_clamp = {int(load): np.asarray(bins, dtype=np.int64)
+                             for load, bins in (forced_clamp or {}).items()}
+        self.h_loads = 0
+        self.forced = np.zeros(air.NUSED, dtype=bool)
 
     # ESTIMATOR PORT
     def set_h(self, h):
@@ -310,20 +342,20 @@ class TrackerModel:
             mantissa, exponent = quantize_h(h)
         else:
             mantissa, exponent = None, None
+        self.forced = np.zeros(air.NUSED, dtype=bool)
+        self.forced[self.forced_clamp.get(self.h_loads, [])] = True
+        self.h_loads += 1
         if self.fixed:
             self.mr = np.rint(mantissa.real).astype(np.int64)
             self.mi = np.rint(mantissa.imag).astype(np.int64)
             self.exp = exponent.astype(np.int64).copy()
-            self.wr, self.wi, self.wf, clamp = invert(self.mr, self.mi)
-            self.w_clamp = bool(clamp.any())
-            self.w_zero = clamp
+            self._invert_fixed()
         else:
             if mantissa is not None:
                 self.h = mantissa * (2.0 ** exponent)[:, None, None]
             else:
                 self.h = np.array(h, dtype=complex)
-            self.w = np.linalg.inv(self.h)
-            self.w_clamp = False
+            self._invert_float()
         self.have_h = True
         self.new_h = True
         self.clip = False
@@ -457,8 +489,8 @@ class TrackerModel:
         dr[p, 1], di[p, 1] = pr * sign1, pi * sign1
 
         if self.records is not None:
-            self._record_fixed(y, sr, si, dr, di)
-        self._noise_fixed(sr[data], si[data], dr[data], di[data])
+            self._record_fixed(y, sr, si, dr, di, modulation)
+        self._noise_fixed(sr[data], si[data], dr[data], di[data], modulation)
 
         if self.tracking:
             # error in mantissa units
@@ -489,36 +521,55 @@ class TrackerModel:
             self.exp = self.exp + grow - (small & ~big)
             self.mr = saturate(nr, MANT_BITS)
             self.mi = saturate(ni, MANT_BITS)
-            self.wr, self.wi, self.wf, clamp = invert(self.mr, self.mi)
-            self.w_clamp = bool(clamp.any())
-            self.w_zero = clamp
+            self._invert_fixed()
 
         return (sr[data] + 1j * si[data])
 
-    def _noise_fixed(self, sr, si, dr, di):
+    def _invert_fixed(self):
+        self.wr, self.wi, self.wf, clamp = invert(self.mr, self.mi)
+        if self.forced.any():
+            self.wr[self.forced] = 0
+            self.wi[self.forced] = 0
+            self.wf[self.forced] = 0
+            clamp = clamp | self.forced
+        self.w_clamp = bool(clamp.any())
+        self.w_zero = clamp
+
+    def _invert_float(self):
+        self.w = np.linalg.inv(self.h)
+        self.w[self.forced] = 0
+        self.w_clamp = bool(self.forced.any())
+        self.w_zero = self.forced.copy()
+
+    def _next_count(self, modulation):
+        """c of the coming data symbol: a change of modulation starts the count again."""
+        if self.noise_modulation is not None and modulation != self.noise_modulation:
+            return 1
+        return self.noise_count + 1
+
+    def _noise_count(self, modulation):
+        count = self._next_count(modulation)
+        self.noise_modulation = modulation
+        return count
+
+    def _noise_fixed(self, sr, si, dr, di, modulation):
         er = saturate(16 * sr - dr, ERROR_BITS)
         ei = saturate(16 * si - di, ERROR_BITS)
         level = noise_log(er * er + ei * ei)
-        count = self.noise_count + 1
+        count = self._noise_count(modulation)
         zero = self.w_zero[air.DATA_USED][:, None]
         state = self.noise_state
+        codes = noise_field(state, count, zero, modulation)
 
-        # field from the state before this symbol
-        if count == 1:
-            codes = np.full(state.shape, NOISE_NONE, dtype=np.int64)
-        else:
-            codes = np.where(zero, NOISE_NONE, noise_code(state))
-
-        # average, held in zeroed bins
+        # average, set high in zeroed bins
         k = noise_shift(count, self.noise_shift_max)
         half = (1 << (k - 1)) if k > 0 else 0
         updated = state + ((level - state + half) >> k)
-        held = np.full(state.shape, NOISE_STATE_MAX, dtype=np.int64) if count == 1 else state
-        self.noise_state = np.where(zero, held, updated)
+        self.noise_state = np.where(zero, NOISE_STATE_MAX, updated)
         self.noise_count = count
         self.noise_codes = codes
 
-    def _record_fixed(self, y, sr, si, dr, di):
+    def _record_fixed(self, y, sr, si, dr, di, modulation):
         """Effective W in use (transform bins to output LSB) and the error power."""
         theta = (self.phase + self.slope * air.BIN_OF_USED) & ((1 << PHASE_BITS) - 1)
         cos, sin = sincos(theta >> (PHASE_BITS - TABLE_BITS))
@@ -529,7 +580,8 @@ class TrackerModel:
         er = saturate(16 * sr[data] - dr[data], ERROR_BITS)
         ei = saturate(16 * si[data] - di[data], ERROR_BITS)
         self.records.append({"y": np.array(y), "w": w, "power": er * er + ei * ei,
-                             "zero": self.w_zero[data].copy(), "count": self.noise_count + 1})
+                             "zero": self.w_zero[data].copy(), "count": self._next_count(modulation),
+                             "modulation": modulation})
 
     # float reference
     def _pilot_fit_float(self, y):
@@ -568,24 +620,27 @@ class TrackerModel:
         if self.records is not None:
             w = 1024.0 * self.w * np.exp(-1j * (self.phase + self.slope * k))[:, None, None]
             self.records.append({"y": np.array(y), "w": w, "power": np.abs(s[data] - d[data]) ** 2,
-                                 "zero": np.zeros((air.NDATA,), dtype=bool), "count": self.noise_count + 1})
-        self._noise_float(s[data], d[data])
+                                 "zero": self.w_zero[data].copy(), "count": self._next_count(modulation),
+                                 "modulation": modulation})
+        self._noise_float(s[data], d[data], modulation)
         if self.tracking:
             error = yr - np.einsum("kba,ka->kb", self.h, d)
             self.h = self.h + 2.0 ** -self.mu_shift * error[:, :, None] * np.conj(d)[:, None, :]
-            self.w = np.linalg.inv(self.h)
+            self._invert_float()
         return out[air.DATA_USED]
 
-    def _noise_float(self, s, d):
+    def _noise_float(self, s, d, modulation):
         power = np.maximum(np.abs(s - d) ** 2, 2.0 ** -ERROR_SCALE_OCTAVES)
         level = 256.0 * (np.log2(power) + ERROR_SCALE_OCTAVES)
-        count = self.noise_count + 1
-        if count == 1:
+        count = self._noise_count(modulation)
+        zero = self.w_zero[air.DATA_USED][:, None]
+        if count <= NOISE_START:
             codes = np.full(level.shape, np.nan)
         else:
-            codes = (3.0 * self.noise_state - NOISE_OFFSET_FLOAT) / 256.0
+            codes = np.where(zero, np.nan, (3.0 * self.noise_state - NOISE_OFFSET_FLOAT) / 256.0)
         k = noise_shift(count, self.noise_shift_max)
-        self.noise_state = self.noise_state + (level - self.noise_state) / 2.0 ** k
+        updated = self.noise_state + (level - self.noise_state) / 2.0 ** k
+        self.noise_state = np.where(zero, float(NOISE_STATE_MAX), updated)
         self.noise_count = count
         self.noise_codes = codes
 

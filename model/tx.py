@@ -73,13 +73,24 @@ class Transmission:
         return len(self.kinds)
 
 
+def frame_modulations(modulation, frames):
+    """One modulation code per frame: a single modulation, or a list whose last entry repeats."""
+    if isinstance(modulation, (list, tuple)):
+        codes = [modulation_code(m) for m in modulation]
+    else:
+        codes = [modulation_code(modulation)]
+    return [codes[min(f, len(codes) - 1)] for f in range(frames)]
+
+
 def transmit(modulation, n_data, frames, seed, lead_symbols=0):
     """Lead data symbols (the tail of an earlier frame), then whole frames.
 
     The samples are complex128, shape (n, 2), one column per transmit antenna,
     at 22.4 MS/s and unit mean power per antenna. Only the frames' data points are kept; the lead carries random data of the
-    same modulation so that the receiver can acquire before the first T1.
+    first frame's modulation so that the receiver can acquire before the first T1.
+    modulation may also be a list with one entry per frame.
     """
+    schedule = frame_modulations(modulation, max(frames, 1))
     rng = np.random.default_rng(seed)
     training = training_bins()
     used = []
@@ -88,12 +99,12 @@ def transmit(modulation, n_data, frames, seed, lead_symbols=0):
     frame_starts = []
 
     if lead_symbols:
-        used.append(data_bins(random_points(rng, modulation, lead_symbols)))
+        used.append(data_bins(random_points(rng, schedule[0], lead_symbols)))
         kinds += ["lead"] * lead_symbols
 
-    for _ in range(frames):
+    for frame in range(frames):
         frame_starts.append(len(kinds) * air.NSYM)
-        frame_points = random_points(rng, modulation, n_data)
+        frame_points = random_points(rng, schedule[frame], n_data)
         used.append(training)
         used.append(data_bins(frame_points))
         kinds += ["T1", "T2"] + ["data"] * n_data

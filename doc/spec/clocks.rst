@@ -93,7 +93,11 @@ constraint is then 1 / (1 / f - 200 ps): 114.57 MHz for 112 MHz and
 8.96 MHz with a feedback ratio of 66, so its jitter is the larger of the
 two, and the one figure covers both. The converter and link clocks keep
 their nominal constraints, because their paths are short and their
-interfaces have budgets of their own.
+interfaces have budgets of their own. nextpnr warns that it overrides a
+derived constraint of 114.6 MHz on ``proc_clk`` with the PLL's 112.0 MHz, but
+it times the net at the figure of the constraints file, which its timing
+report names and the release summary checks (seen on a one-PLL design and on
+the image).
 
 Edge clocks and dividers
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -569,8 +569,11 @@ the first frame after a reset (``runs/noise-variance.md``).
   256-QAM). The field would then read low exactly where the decoder most
   needs a high variance (``runs/noise-variance.md``). F sits 3 dB below that
   ceiling, at 1 / (2 (M - 1)), so every estimate that folding can have pulled
-  down is sent as 62, which the decoder reads as a bin to trust least. An
-  estimate just below F can still read up to about 1.5 dB low.
+  down is sent as 62, which the decoder reads as a bin to trust least.
+  Estimates just below F can still be pulled down: with 256-QAM at 30 dB,
+  9.9% of the values left unflagged have a truth above the fold level and
+  read up to 3 dB low, while 72% of all values are flagged
+  (``runs/noise-variance.md``).
 - The modulation changes only at a frame's T1, where the estimator latches
   it. A change restarts c, because the fold moves with the modulation.
 - A new training estimate does not restart the average. The variance after

@@ -176,11 +176,13 @@ def test_format1_cell_layout():
     assert link.split_header_word(cell[0]) == {"start": 0xD3, "header": header, "cell_index": 5,
                                                "last": 0, "format": 1}
     assert link.split_header_word(cells[27][0])["last"] == 1
-    for quad in range(12):
-        first = 5 * 48 + 4 * quad
-        assert cell[5 * quad + 1] == link.pack_noise(noise[first:first + 4])
-        for n in range(4):
-            assert cell[5 * quad + 2 + n] == link.pack_bin(data[first + n])
+
+    # noise words 1 to 12, then the bins in ascending used index
+    for j in range(12):
+        first = 5 * 48 + 4 * j
+        assert cell[1 + j] == link.pack_noise(noise[first:first + 4])
+    for n in range(48):
+        assert cell[13 + n] == link.pack_bin(data[5 * 48 + n])
     assert cell[61] == link.crc32_words(cell[:61]) and cell[61] >> 32 == 0
     assert cell[62:] == [0xF0F0F0F0F0F0] * 3
     assert len(cell) // link.GROUP_WORDS == link.NOISE_CELL_GROUPS == 13
@@ -210,6 +212,11 @@ def test_format1_round_trip():
             assert np.array_equal(data, symbols[s][k][1])
             assert np.array_equal(noise, symbols[s][k][2])
 
+    for cell in result["cells"][:6]:
+        sent = cells[[c[1][0] for c in cells].index(link.header_word(cell["header"], cell["cell_index"],
+                                                                      cell["last"], link.FORMAT_NOISE))][1]
+        assert cell["noise"] == sent[1:13] and cell["bins"] == sent[13:61]
+
     # a format 0 decoder takes none of these cells
     assert link.parse(lanes)["cells"] == []
 
@@ -226,6 +233,26 @@ def test_format1_crc_catches_a_noise_bit():
     assert result["crc_errors"] == 1
     assert len(result["cells"]) == len(cells) - 1
     assert all(cell["cell_index"] != 0 for cell in result["cells"])
+
+
+def test_format1_cell_from_the_quad_stream():
+    rng = np.random.default_rng(25)
+    header = link.make_header(0, 2, 7, 31)
+    data, noise = random_symbol(rng), random_noise(rng)
+    stream = link.quad_stream(data, noise)
+    assert len(stream) == 1680
+    assert stream[5] == link.pack_noise(noise[4:8]) and stream[6] == link.pack_bin(data[4])
+    cells = link.build_cells(header, data, noise)
+    for index in (0, 13, 27):
+        quads = stream[60 * index:60 * (index + 1)]
+        cell = cells[index]
+        assert cell == link.cell_from_quads(header, index, index == 27, quads)
+        assert cell[1:13] == quads[::5]
+        assert cell[13:61] == [w for n, w in enumerate(quads) if n % 5]
+
+        # the CRC covers the words in the order sent, not in the tracking unit's order
+        assert cell[61] == link.crc32_words(cell[:61])
+        assert cell[61] != link.crc32_words(cell[:1] + quads)
 
 
 def test_format1_idle_words_are_outside_the_crc():

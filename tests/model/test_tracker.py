@@ -221,8 +221,12 @@ def reference_log(p):
     return 256 * n + int(round(256 * math.log2(1 + (x + 0.5) / 32)))
 
 
-def reference_code(state):
-    return min(max((3 * state - 6912) // 256, 0), 62)
+FOLD_CODES = {air.MOD_QPSK: 46, air.MOD_QAM16: 39, air.MOD_QAM64: 33, air.MOD_QAM256: 27}
+
+
+def reference_code(state, modulation):
+    code = min(max((3 * state - 6912) // 256, 0), 62)
+    return 62 if code >= FOLD_CODES[modulation] else code
 
 
 class ReferenceField:
@@ -230,10 +234,14 @@ class ReferenceField:
 
     def __init__(self):
         self.count = 0
+        self.modulation = None
         self.state = [[0, 0] for _ in range(air.NDATA)]
 
     def step(self, data, modulation, zero):
         self.count += 1
+        if self.modulation is not None and modulation != self.modulation:
+            self.count = 1
+        self.modulation = modulation
         c = self.count
         k = [0, 1, 2, 2, 3, 3, 3, 3][c - 1] if c <= 8 else 4
         h = 1 << (k - 1) if k else 0
@@ -244,9 +252,9 @@ class ReferenceField:
         for n in range(air.NDATA):
             for layer in range(2):
                 v = self.state[n][layer]
-                codes[n, layer] = 63 if c == 1 or zero[n] else reference_code(v)
+                codes[n, layer] = 63 if c <= 8 or zero[n] else reference_code(v, modulation)
                 if zero[n]:
-                    self.state[n][layer] = 8191 if c == 1 else v
+                    self.state[n][layer] = 8191
                     continue
                 error = []
                 for part in (int(data[n, layer].real), int(data[n, layer].imag)):
@@ -258,6 +266,8 @@ class ReferenceField:
 
 
 def w_zero_bins(model):
+    if not model.fixed:
+        return np.all(model.w == 0, axis=(1, 2))[air.DATA_USED]
     zero = np.all((model.wr == 0) & (model.wi == 0), axis=(1, 2))
     return zero[air.DATA_USED]
 
@@ -298,7 +308,7 @@ def test_fast_start_hand_values():
     for c in range(1, 11):
         exponent = {1: 20, 2: 10, 3: 16, 4: 16}.get(c, 12 if c >= 9 else 16)
         s = np.full((air.NDATA, 2), 1 << (exponent // 2 - 4), dtype=np.int64)
-        model._noise_fixed(s, 0 * s, 0 * s, 0 * s)
+        model._noise_fixed(s, 0 * s, 0 * s, 0 * s, air.MOD_QPSK)
         assert np.all(model.noise_state == model.noise_state[0, 0])
         states.append(int(model.noise_state[0, 0]))
     # 5126 + floor((2566 - 5126 + 1) / 2) = 3846, the mean of the first two
@@ -311,7 +321,7 @@ def test_fast_start_hand_values():
         assert states[c - 1] == expected
 
 
-def noise_run(model, h, symbols, header, reference=None, h_later=None, later_at=None):
+def noise_run(model, h, symbols, header, reference=None, h_later=None, later_at=None, modulations=None):
     model.set_h(h)
     codes = []
     for n, bins in enumerate(symbols):
@@ -319,6 +329,8 @@ def noise_run(model, h, symbols, header, reference=None, h_later=None, later_at=
             model.set_h(h_later)
         zero = w_zero_bins(model)
         model.push(n, bins[0], bins[1])
+        if modulations is not None:
+            header = (header & ~(3 << 28)) | (modulations[n] << 28)
         (hdr, data, field), = model.classify(n, True, header | ((n + 2) << 22))
         if reference is not None:
             assert np.array_equal(field, reference.step(data, tracker.header_modulation(hdr), zero)), n
@@ -327,40 +339,121 @@ def noise_run(model, h, symbols, header, reference=None, h_later=None, later_at=
 
 
 def test_noise_field_bit_exact():
-    h, symbols, points, header = sector_symbols("veha", "qam64", n_data=12, seed=71)
+    h, symbols, points, header = sector_symbols("veha", "qam64", n_data=20, seed=71)
     mantissa, exponent = h
     mantissa = mantissa.copy()
     mantissa[200] = 0
     h2, _, _, _ = sector_symbols("veha", "qam64", n_data=1, seed=72)
     model = tracker.TrackerModel(0, fixed=True, noise=True)
-    codes = noise_run(model, (mantissa, exponent), symbols, header, ReferenceField(), h2, 7)
-    assert np.all(codes[0] == 63)
-    assert np.all(codes[7] < 63)                    # a new estimate keeps the average
-    assert len({int(c) for c in np.concatenate(codes[1:]).ravel()}) > 10
+    codes = noise_run(model, (mantissa, exponent), symbols, header, ReferenceField(), h2, 12)
+    assert all(np.all(c == 63) for c in codes[:8])
+    assert np.sum(codes[8] == 63) == 2              # the zeroed bin only
+    assert np.all(codes[12] < 63)                   # a new estimate keeps the average
+    values = np.concatenate(codes[8:]).ravel()
+    assert np.any(values == 62) and not np.any((values >= 33) & (values < 62))
+    assert len({int(c) for c in values}) > 10
+
+
+def test_noise_field_bit_exact_across_modulations():
+    h, symbols, points, header = sector_symbols("pedb", "qam16", n_data=22, seed=76)
+    modulations = [air.MOD_QAM16] * 11 + [air.MOD_QAM256] * 11
+    model = tracker.TrackerModel(0, fixed=True, noise=True)
+    codes = noise_run(model, h, symbols, header, ReferenceField(), modulations=modulations)
+    assert np.all(codes[9] < 63) and np.all(codes[10] < 63)
+    assert all(np.all(c == 63) for c in codes[11:19])
+    assert np.all(codes[19] < 63)
+    assert np.max(codes[19]) == 62 and np.max(codes[19][codes[19] < 62]) < 27
+
+
+def test_fold_codes():
+    assert tracker.NOISE_FOLD == [46, 39, 33, 27]
+    assert [round(tracker.noise_fold_db(m), 1) for m in range(4)] == [-7.8, -14.8, -21.0, -27.1]
+    zero = np.zeros((4, 1), dtype=bool)
+    for modulation, fold in enumerate(tracker.NOISE_FOLD):
+        # lowest state of code F, and one below it
+        top = -(-(256 * fold + 6912) // 3)
+        states = np.array([[top - 1], [top], [8191], [0]])
+        assert tracker.noise_code(states[:2]).ravel().tolist() == [fold - 1, fold]
+        codes = tracker.noise_field(states, 9, zero, modulation).ravel().tolist()
+        assert codes == [fold - 1, 62, 62, 0]
+        assert np.all(tracker.noise_field(states, 8, zero, modulation) == 63)
+        # code F is within half a code of the fold level, as a variance
+        assert abs(tracker.noise_code_db(fold) - tracker.noise_fold_db(modulation)) < 0.5
+        assert list(tracker.noise_fold(np.array([fold - 0.51, fold - 0.5, np.nan]), modulation)) == [False, True, False]
 
 
 def test_noise_code_63_rules():
-    h, symbols, points, header = sector_symbols("pedb", "qpsk", n_data=4, seed=73)
+    h, symbols, points, header = sector_symbols("pedb", "qpsk", n_data=36, seed=73)
     mantissa, exponent = h
     singular = mantissa.copy()
     singular[301] = 0
     index = int(np.flatnonzero(air.DATA_USED == 301)[0])
+
+    # the first eight symbols after a reset carry none
     model = tracker.TrackerModel(0, fixed=True, noise=True)
-    codes = noise_run(model, (singular, exponent), symbols[:2], header)
-    assert np.all(codes[0] == 63)
-    assert np.all(codes[1][index] == 63)
-    assert np.sum(codes[1] == 63) == 2
+    codes = noise_run(model, h, symbols[:10], header)
+    assert all(np.all(c == 63) for c in codes[:8])
+    assert np.all(codes[8] < 63) and np.all(codes[9] < 63)
+
+    # a clamp after the count has run sets the state high in every symbol
+    codes = noise_run(model, (singular, exponent), symbols[10:13], header)
+    assert all(np.all(c[index] == 63) and np.sum(c == 63) == 2 for c in codes)
     assert np.all(model.noise_state[index] == tracker.NOISE_STATE_MAX)
 
-    # out of the clamp it starts from the top and falls
-    codes = noise_run(model, h, symbols[2:], header)
+    # out of the clamp it starts from the top, is sent as 62 while at or above the fold code, then falls
+    codes = noise_run(model, h, symbols[13:], header)
     assert np.all(codes[0][index] == 62)
-    assert np.all(codes[1][index] < 62)
     assert np.all(codes[0] < 63)
+    falling = np.array([c[index] for c in codes])
+    assert np.all(falling[-1] < 46) and np.all(np.diff(falling[falling < 62], axis=0) <= 1)
 
     # a reset starts the count again
     fresh = tracker.TrackerModel(0, fixed=True, noise=True)
-    assert np.all(noise_run(fresh, h, symbols[:1], header)[0] == 63)
+    codes = noise_run(fresh, h, symbols[:9], header)
+    assert all(np.all(c == 63) for c in codes[:8]) and np.all(codes[8] < 63)
+
+
+def test_modulation_change_restarts_the_count():
+    h, symbols, points, header = sector_symbols("pedb", "qpsk", n_data=20, seed=77)
+    modulations = [air.MOD_QAM256] * 10 + [air.MOD_QPSK] * 10
+    for fixed in (True, False):
+        model = tracker.TrackerModel(0, fixed=fixed, noise=True)
+        codes = noise_run(model, h, symbols, header, modulations=modulations)
+        none = [bool(np.all((c == 63) if fixed else np.isnan(c))) for c in codes]
+        assert none == [True] * 8 + [False] * 2 + [True] * 8 + [False] * 2, fixed
+        assert model.noise_count == 10
+
+    # the same modulation in the header keeps the count
+    model = tracker.TrackerModel(0, fixed=True, noise=True)
+    codes = noise_run(model, h, symbols, header, modulations=[air.MOD_QPSK] * 20)
+    assert all(np.all(c < 63) for c in codes[8:]) and model.noise_count == 20
+
+
+def test_forced_clamp():
+    h, symbols, points, header = sector_symbols("pedb", "qpsk", n_data=12, seed=78)
+    forced = air.DATA_USED[[0, 700]]
+    for fixed in (True, False):
+        model = tracker.TrackerModel(0, fixed=fixed, noise=True, forced_clamp={0: forced})
+        out = run(model, h, symbols[:10], header)
+        data = np.stack([entry[1] for entry in out])
+        assert np.all(data[:, [0, 700]] == 0)
+        assert np.all(np.abs(data[:, 1]) > 0)
+        assert all(entry[0] & tracker.HEADER_W_CLAMP for entry in out)
+        field = out[9][2]
+        none = (field == 63) if fixed else np.isnan(field)
+        assert np.all(none[[0, 700]]) and np.sum(none) == 4
+        assert np.all(model.noise_state[[0, 700]] == tracker.NOISE_STATE_MAX)
+
+        # the next H load has no forced bin
+        out = run(model, h, symbols[10:], header)
+        assert not out[0][0] & tracker.HEADER_W_CLAMP
+        field = out[0][2]
+        if fixed:
+            assert np.all(field[[0, 700]] == 62)
+        else:
+            expected = (3.0 * tracker.NOISE_STATE_MAX - tracker.NOISE_OFFSET_FLOAT) / 256.0
+            assert np.allclose(field[[0, 700]], expected)
+            assert np.all(tracker.noise_fold(field[[0, 700]], air.MOD_QPSK))
 
 
 def test_noise_flag_keeps_outputs():
@@ -376,6 +469,25 @@ def test_float_field_follows_fixed():
     h, symbols, points, header = sector_symbols("pedb", "qpsk", n_data=16, seed=75)
     fixed = run(tracker.TrackerModel(0, fixed=True, noise=True), h, symbols, header)
     exact = run(tracker.TrackerModel(0, fixed=False, noise=True), h, symbols, header)
-    assert np.all(np.isnan(exact[0][2]))
-    gap = np.concatenate([f[2].ravel() - e[2].ravel() for f, e in zip(fixed[9:], exact[9:])])
+    assert all(np.all(np.isnan(e[2])) for e in exact[:8]) and not np.any(np.isnan(exact[8][2]))
+    gaps = []
+    for f, e in zip(fixed[9:], exact[9:]):
+        kept = (f[2] < 62) & ~tracker.noise_fold(e[2], air.MOD_QPSK)
+        gaps.append(f[2][kept] - e[2][kept])
+    gap = np.concatenate(gaps)
+    assert gap.size > 0.98 * 7 * air.NDATA * 2
     assert abs(np.mean(gap)) < 0.2 and np.std(gap) < 0.6, (np.mean(gap), np.std(gap))
+
+
+def test_chain_modulation_schedule():
+    from model import chain
+    schedule = ["qam256", "qpsk"]
+    uplink = chain.Uplink("pedb", schedule, n_data=10, frames=2, seed=5)
+    assert np.allclose(np.abs(np.asarray(uplink.sent.points[10:]).real), np.sqrt(0.5))
+    receiver = chain.SectorChain(0, 10, schedule, True, tracker_options={"noise": True})
+    out = receiver.run(uplink.converter, uplink)
+    assert [chain.header_fields(header)["modulation"] for header, _ in out] == [3] * 10 + [0] * 10
+    error = np.abs(np.stack([data for _, data in out[10:]]) - np.asarray(uplink.sent.points[10:])) ** 2
+    assert 10 * np.log10(np.mean(error)) < -12
+    none = [bool(np.all(codes == 63)) for codes in receiver.noise]
+    assert none == [True] * 8 + [False] * 2 + [True] * 8 + [False] * 2
