@@ -80,11 +80,15 @@ bench-%:
 test-top:
 	GRADE=$(GRADE) bash tb/top/run.sh $(GRADE_DIR)/tb_top
 
+# The image with the noise field (NOISE = 1) is linted as well.
 lint:
 	mkdir -p $(GRADE_DIR)
 	verilator --lint-only -Wall -Wno-fatal --timing -Isim/prims flow/lint.vlt $(RTL) $(PRIMS) --top-module $(TOP) \
 	  -GGRADE=$(GRADE) 2>&1 | tee $(GRADE_DIR)/lint.log
 	$(PYTHON) flow/check_lint.py $(GRADE_DIR)/lint.log
+	verilator --lint-only -Wall -Wno-fatal --timing -Isim/prims flow/lint.vlt $(RTL) $(PRIMS) --top-module $(TOP) \
+	  -GGRADE=$(GRADE) -GNOISE=1 2>&1 | tee $(GRADE_DIR)/lint_noise.log
+	$(PYTHON) flow/check_lint.py $(GRADE_DIR)/lint_noise.log
 
 # SYNTHESIS
 synth: $(NETLIST)

@@ -19,7 +19,8 @@ that line shows no failure.
    * - ``tb/top/run.sh OUT_DIR [CASE ...]``
      - bench models, then the top-level bench on each case
    * - ``tb/top/run_bfm.sh OUT_DIR``
-     - the link decoder and converter model against ``model/link.py`` and
+     - the link decoder against format 0 cells of ``model/link.py`` and
+       format 1 cells of ``tb/link/cells.py``, and the converter model against
        ``model/converter.py``
    * - ``tb/top/coverage.sh OUT_DIR THRESHOLD [CASE ...]``
      - the top-level bench built with ``--coverage-line``, line coverage per
@@ -27,7 +28,8 @@ that line shows no failure.
    * - ``tb/unit_fft/run.sh [OUT_DIR]``
      - transform engine against ``model/fft.py``
    * - ``tb/unit_tracker/run.sh [OUT_DIR]``
-     - tracking unit against ``model/tracker.py``
+     - tracking unit against ``model/tracker.py``, built with ``NOISE`` = 0
+       and 1
    * - ``tb/regs/run.sh [OUT_DIR]``
      - register file, host port and reset control against the interface
        note, with accesses in the first and last cycles of each reset
@@ -65,8 +67,10 @@ Stimulus
 - The link decoder (``tb/top/link_decoder.sv``) samples the five lanes on
   both edges of ``link_clk``, locks on two alignment groups in a row (up to
   8 bits of lane skew), follows a later alignment at another phase, parses
-  cells, checks the trailing zeros and the CRC-32/MPEG-2, and rebuilds each
-  sector's symbols from the headers.
+  cells of both formats, checks the trailing zeros, the CRC-32/MPEG-2 and
+  the idle words of a format 1 cell, and rebuilds each sector's symbols from
+  the headers. A cell of the format that the image under test does not send
+  fails the link check.
 - Resets, clock faults, lane faults and the link stall are options of a
   case entry (section "Faults and resets" below). The converter faults are
   plusargs of the converter model, and the host model writes the resets and
@@ -372,6 +376,28 @@ at least 10.1 (N >= 9) with the measured latency and 12.6 (N >= 11) with the
 limit. At N = 2 two frames are 8 periods (914 us) against up to 14.1, so
 top-level restart cases need N >= 11.
 
+Noise field
+^^^^^^^^^^^
+
+A case entry with the option ``+noise_field`` runs on the image built with
+``NOISE`` = 1, which ``run.sh`` builds only when a case asks for it.
+``case.py expect --noise`` then runs the tracking units of the model chain
+with ``noise=True`` and writes each sector's 336 noise words per symbol to
+``noise<k>.hex``. The decoder compares the 12 noise words of every cell it
+checks against them, and for a sector that restarts, ``resume.py --noise``
+compares the noise words of ``got<k>.txt`` as it compares the bin words. The
+bench fails if a sector it judges has no noise words or if none were
+compared. The tracker model must have the fold rule of the specification
+(``model.tracker.NOISE_FOLD``), and ``case.py`` and ``resume.py`` fail
+without it rather than compare against another rule. The option given to an
+image built with ``NOISE`` = 0 stops the bench.
+
+Code 63 fills every field of the first eight data symbols after a reset or a
+change of modulation, so only the cases with more than eight data symbols
+of one modulation per sector compare other codes. ``short_qpsk`` has them in
+its last symbol of sectors A and C only, and the ``events`` case from the
+ninth data symbol of every sector.
+
 ``tests/model/test_resume.py`` builds the files from the model for
 ``tests/cases/restart_short.json`` (sector B cut into two segments, N = 2,
 with done times chosen to stay within the limit). It checks that the script
@@ -450,6 +476,13 @@ Cases
    * - ``short_qpsk+front_end_limit_ns=300``
      - negative run, which must fail on the three front end checks and on
        no other check. The option refuses a limit above the bound
+   * - ``short_qpsk+noise_field``
+     - ``short_qpsk`` on the image built with ``NOISE`` = 1, every noise word
+       compared with the model
+   * - ``events+sector_reset2=1900:20+noise_field``
+     - ``events+sector_reset2=1900:20`` on the image built with ``NOISE`` =
+       1, the noise words of sectors 0 and 1 compared with ``case.py``'s
+       model and those of sector 2 with ``resume.py``'s
    * - ``in_step``, ``product_n46``
      - mixed profiles and modulations in step, and N = 46 in step (not in the
        default list)

@@ -43,7 +43,7 @@ case $unit in
     ;;
   tracker)
     top=tracker
-    rtl="rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_math.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_inverse_lane.sv rtl/trk_datapath.sv rtl/tracker.sv"
+    rtl="rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_math.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv rtl/trk_delay.sv rtl/trk_inverse_lane.sv rtl/trk_noise.sv rtl/trk_datapath.sv rtl/tracker.sv"
     bench=tb/tracker/tb_tracker.sv
     bench_top=tb_tracker
     bench_rtl="rtl/darter_pkg.sv"

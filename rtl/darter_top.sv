@@ -2,7 +2,8 @@
 module darter_top
   import darter_pkg::*;
 #(
-  parameter int GRADE = 8              // speed grade, selects the proc_clk PLL
+  parameter int GRADE = 8,             // speed grade, selects the proc_clk PLL
+  parameter bit NOISE = 1'b0           // noise-variance field in the tracking units and format 1 cells
 ) (
   input  logic       ref_clk,          // 44.8 MHz board reference
   input  logic       reset_n,
@@ -372,7 +373,7 @@ module darter_top
       .est_req, .est_gnt, .est_addr, .est_we, .est_wdata, .est_re, .est_raddr, .est_rdata, .est_done
     );
 
-    tracker tracker_unit (
+    tracker #(.NOISE(NOISE)) tracker_unit (
       .clk(proc_clk), .rst(tracker_rst), .sector_rst(tracker_sector_rst),
       .bin0_valid(tracker_bin_valid[0] && tracker_bin_stream[0] == 2'(S0)),
       .bin0_first(tracker_bin_first[0]), .bin0_last(tracker_bin_last[0]), .bin0_index(tracker_bin_index[0]),
@@ -393,7 +394,7 @@ module darter_top
   logic [NSECTOR-1:0][15:0] link_sector_drops;
   logic [15:0]              link_format_drops, link_side_drops;
 
-  link link_unit (
+  link #(.NOISE(NOISE)) link_unit (
     .clk_proc(proc_clk), .rst_proc(link_proc_rst), .sector_rst(link_sector_rst), .link_enable,
     .eq_valid, .eq_ready, .eq_first, .eq_last, .eq_header, .eq_data,
     .cnt_sent(cells_sent), .cnt_drop_sector(link_sector_drops), .cnt_drop_format(link_format_drops),

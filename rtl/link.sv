@@ -1,7 +1,9 @@
 // Output link framer: equalized symbols of three sectors to five LVDS lanes.
 module link
   import darter_pkg::*;
-(
+#(
+  parameter bit NOISE = 1'b0                         // format 1 cells with the noise field
+) (
   // PROC
   input  logic                     clk_proc,
   input  logic                     rst_proc,
@@ -31,7 +33,7 @@ module link
 
   logic [4:0][3:0] lane_bits;
 
-  link_core u_core (
+  link_core #(.NOISE(NOISE)) u_core (
     .clk_proc, .rst_proc, .sector_rst, .link_enable,
     .eq_valid, .eq_ready, .eq_first, .eq_last, .eq_header, .eq_data,
     .cnt_sent, .cnt_drop_sector, .cnt_drop_format, .cnt_drop_link,

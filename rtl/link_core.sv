@@ -1,7 +1,9 @@
 // Link framer logic ahead of the output DDR cells.
 module link_core
   import darter_pkg::*;
-(
+#(
+  parameter bit NOISE = 1'b0                         // format 1 cells with the noise field
+) (
   // PROC
   input  logic                     clk_proc,
   input  logic                     rst_proc,
@@ -51,7 +53,7 @@ module link_core
   logic        front_valid, front_ready;
   logic [49:0] front_data;
 
-  link_front u_front (
+  link_front #(.NOISE(NOISE)) u_front (
     .clk(clk_proc), .rst(rst_proc), .sector_rst, .link_enable, .link_down,
     .eq_valid, .eq_ready, .eq_first, .eq_last, .eq_header, .eq_data,
     .out_valid(front_valid), .out_ready(front_ready), .out_data(front_data),

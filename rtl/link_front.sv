@@ -1,7 +1,9 @@
 // Link framer front end: sector cell FIFOs, round-robin cell arbiter and CRC.
 module link_front
   import darter_pkg::*;
-(
+#(
+  parameter bit NOISE = 1'b0                         // format 1 cells with the noise field
+) (
   input  logic                    clk,
   input  logic                    rst,
   input  logic [NSECTOR-1:0]      sector_rst,
@@ -28,11 +30,11 @@ module link_front
   output logic [15:0]             cnt_drop_link
 );
 
-  localparam int CELL_BINS   = 48;
+  localparam int CELL_WORDS  = NOISE ? 60 : 48;      // 12 quads of a noise word and four bins, or 48 bins
   localparam int SECTOR_LOG2 = 7;                    // 128 words per sector
   localparam int SECTOR_SIZE = 1 << SECTOR_LOG2;
   localparam logic [7:0] START_CODE = 8'hD3;
-  localparam logic [1:0] FORMAT     = 2'd0;
+  localparam logic [1:0] FORMAT     = NOISE ? 2'd1 : 2'd0;
 
   typedef struct packed {
     logic [31:0] header;
@@ -42,7 +44,8 @@ module link_front
 
   // WRITE SLOT
   // The RAM has one write port, so each sector owns every third cycle. That
-  // is 16 bits per cycle per sector against the 9.6 that an equalizer needs.
+  // is 16 bits per cycle per sector against the 12 that an equalizer needs
+  // at one bin in four cycles, or 15 with a noise word per quad.
   logic [1:0] slot, next_slot;
 
   assign next_slot = slot == 2'd2 ? 2'd0 : slot + 2'd1;
@@ -167,7 +170,7 @@ module link_front
 
   always_comb
     for (int s = 0; s < NSECTOR; s++)
-      entry_push[s] = accept[s] && !stream_first[s] && in_symbol[s] && word_count[s] == 6'(CELL_BINS - 1);
+      entry_push[s] = accept[s] && !stream_first[s] && in_symbol[s] && word_count[s] == 6'(CELL_WORDS - 1);
 
   logic [NSECTOR-1:0] format_error;
   logic [1:0]         format_errors;
@@ -206,7 +209,7 @@ module link_front
         end else if (accept[s] && !in_symbol[s]) begin
           format_error[s] <= 1'b1;
         end else if (accept[s]) begin
-          if (word_count[s] == 6'(CELL_BINS - 1)) begin
+          if (word_count[s] == 6'(CELL_WORDS - 1)) begin
             wr_ptr[s]     <= wr_ptr[s] + 1'b1;
             commit_ptr[s] <= wr_ptr[s] + 1'b1;
             word_count[s] <= '0;
@@ -256,6 +259,7 @@ module link_front
   cell_entry_t cur_entry;
   logic [5:0]  issued;
   logic [7:0]  cell_end;
+  logic [SECTOR_LOG2-1:0] read_address;              // format 1 reads, noise words first
   logic [31:0] crc;
   logic [1:0]  ram_pending;                          // reads in the two-stage pipe
   logic        crc_feed_valid;
@@ -347,12 +351,24 @@ module link_front
   assign lost_in_flight = {1'b0, inflight_count, 1'b1} + {2'b0, queue_cells, cell_dropped || cell_aborted};
   assign link_losses    = link_down ? lost_in_flight[4:1] : 4'(cell_dropped);
 
+  // FORMAT 1 READ ORDER
+  // The cell is stored in quads as the tracking unit sends it. The noise
+  // words at offsets 0, 5, .. 55 are read first, then the bin words in
+  // order, skipping every fifth offset. Bin word j of the cell is read as
+  // word 12 + j, so bits 1:0 of the count give its place in the quad.
+  function automatic logic [SECTOR_LOG2-1:0] format_step(input logic [5:0] count);
+    if (count < 6'd11)       return SECTOR_LOG2'(5);
+    if (count == 6'd11)      return SECTOR_LOG2'(-54);
+    if (count[1:0] == 2'd3)  return SECTOR_LOG2'(2);
+    return SECTOR_LOG2'(1);
+  endfunction
+
   always_comb begin
     entry_pop  = '0;
     queue_push = 1'b0;
     queue_in   = '0;
     ram_re     = 1'b0;
-    ram_raddr  = {cur, rd_ptr[cur][SECTOR_LOG2-1:0]};
+    ram_raddr  = {cur, NOISE ? read_address : rd_ptr[cur][SECTOR_LOG2-1:0]};
     if (cell_taken && (cell_dropped || inflight_room))
       entry_pop[pick] = 1'b1;
     if (!link_down) begin
@@ -388,12 +404,12 @@ module link_front
       case (state)
         S_PICK:
           if (cell_dropped) begin
-            rd_ptr[pick] <= rd_ptr[pick] + 8'(CELL_BINS);
+            rd_ptr[pick] <= rd_ptr[pick] + 8'(CELL_WORDS);
             last_served  <= pick;
           end else if (cell_taken && inflight_room) begin
             cur         <= pick;
             cur_entry   <= entry_mem[pick][entry_rd[pick]];
-            cell_end    <= rd_ptr[pick] + 8'(CELL_BINS);
+            cell_end    <= rd_ptr[pick] + 8'(CELL_WORDS);
             last_served <= pick;
             state       <= S_HEAD;
           end
@@ -402,8 +418,9 @@ module link_front
             rd_ptr[cur] <= cell_end;
             state       <= S_PICK;
           end else if (queue_room) begin
-            issued <= '0;
-            state  <= S_DATA;
+            issued       <= '0;
+            if (NOISE) read_address <= rd_ptr[cur][SECTOR_LOG2-1:0];
+            state        <= S_DATA;
           end
         default:
           if (link_down) begin
@@ -412,9 +429,14 @@ module link_front
             state       <= S_PICK;
           end else begin
             if (ram_re) begin
-              rd_ptr[cur] <= rd_ptr[cur] + 1'b1;
-              issued      <= 6'(count_up(16'(issued)));
-              if (issued == 6'(CELL_BINS - 1)) state <= S_CRC;
+              issued <= 6'(count_up(16'(issued)));
+              if (NOISE) begin
+                read_address <= read_address + format_step(issued);
+                if (issued == 6'(CELL_WORDS - 1)) rd_ptr[cur] <= cell_end;
+              end else begin
+                rd_ptr[cur] <= rd_ptr[cur] + 1'b1;
+              end
+              if (issued == 6'(CELL_WORDS - 1)) state <= S_CRC;
             end
             if (state == S_CRC && ram_pending == '0 && !crc_feed_valid && queue_room) state <= S_PICK;
           end

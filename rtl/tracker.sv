@@ -3,7 +3,8 @@ module tracker
   import darter_pkg::*;
   import trk_tables::*;
 #(
-  parameter int MU_SHIFT = 3
+  parameter int MU_SHIFT = 3,
+  parameter bit NOISE    = 1'b0          // noise-variance field, sent in quads
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -89,6 +90,13 @@ module tracker
   logic         h_we, w_we;
   logic [10:0]  h_waddr, w_waddr;
   logic [107:0] h_wdata, w_wdata;
+  logic [25:0]  noise_word;                  // two 13-bit states, layer 0 on top
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0]  noise_read_used;             // unused without the noise field
+  logic         noise_we;
+  logic [10:0]  noise_waddr;
+  logic [25:0]  noise_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [11:0]  sym_raddr;
 
@@ -127,6 +135,38 @@ module tracker
   trk_store #(.WIDTH(108), .LOW_BITS(10)) w_store (
     .clk, .we(w_we), .waddr(w_waddr), .wdata(w_wdata), .raddr(w_read_used), .rdata(w_word)
   );
+
+  // NOISE STORE
+  // Addressed by used index, so the pilot words are unused. Its word is
+  // checked as X0 moves to X1, and the W word read for the noise field as
+  // it lands on phase 1 of X1.
+  if (NOISE) begin : g_noise_store
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] state_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    trk_store #(.WIDTH(36), .LOW_BITS(10)) noise_store (
+      .clk, .we(noise_we), .waddr(noise_waddr), .wdata(36'(noise_wdata)), .raddr(noise_read_used), .rdata(state_word)
+    );
+
+    assign noise_word = state_word[25:0];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!unit_rst) begin
+        if (datapath.adv && datapath.meta[0].valid && datapath.meta[0].mode == MODE_MAIN && datapath.meta[0].data)
+          assert (!noise_store.rdata_undefined)
+            else $error("tracker: noise store word of used %0d read and written on one cycle, the read returns an undefined word in hardware",
+                        datapath.meta[0].used);
+        if (datapath.store_phase == 2'd1 && datapath.meta[1].valid && datapath.meta[1].mode == MODE_MAIN)
+          assert (!w_store.rdata_undefined)
+            else $error("tracker: W store word of used %0d read for the noise field and written on one cycle, the read returns an undefined word in hardware",
+                        datapath.meta[1].used);
+      end
+`endif
+  end else begin : g_noise_store
+    assign noise_word = '0;
+  end
 
   // The datapath takes each word on a known phase, so the store words feed
   // its registers directly.
@@ -349,6 +389,10 @@ module tracker
   logic [1:0]  modulation;
   logic        out_valid, out_last, out_clip, w_clamp_pulse;
   logic [47:0] out_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        noise_valid;                  // unused without the noise field
+  logic [47:0] noise_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        fit_clear, busy;
   logic signed [47:0] sum_re, sum_im, slope_re, slope_im;
 
@@ -362,12 +406,12 @@ module tracker
 
   assign adv = ring[3];
 
-  trk_datapath #(.MU_SHIFT(MU_SHIFT)) datapath (
+  trk_datapath #(.MU_SHIFT(MU_SHIFT), .NOISE(NOISE)) datapath (
     .clk, .rst(unit_rst), .phase,
     .issue_valid, .issue_mode, .issue_used, .issue_code, .issue_odd, .issue_theta, .modulation,
-    .read_used, .h_read_used, .w_read_used, .y0_word, .y1_word, .h_word, .w_word,
-    .h_we, .h_waddr, .h_wdata, .w_we, .w_waddr, .w_wdata,
-    .out_valid, .out_last, .out_data, .out_clip, .w_clamp(w_clamp_pulse),
+    .read_used, .h_read_used, .w_read_used, .noise_read_used, .y0_word, .y1_word, .h_word, .w_word, .noise_word,
+    .h_we, .h_waddr, .h_wdata, .w_we, .w_waddr, .w_wdata, .noise_we, .noise_waddr, .noise_wdata,
+    .out_valid, .out_last, .out_data, .out_clip, .w_clamp(w_clamp_pulse), .noise_valid, .noise_data,
     .fit_clear, .sum_re, .sum_im, .slope_re, .slope_im, .busy
   );
 
@@ -456,7 +500,7 @@ module tracker
 
   // issue of one bin per slot
   logic [7:0] pilot_m;
-  logic       room;
+  logic       room, issue_main;
 
   assign pilot_m = 8'(position[10:1]) + (position[0] ? 8'd96 : 8'd0);
   assign room    = reserved < 5'(FIFO_DEPTH);
@@ -476,7 +520,7 @@ module tracker
         issue_odd   = position[0];
         issue_theta = position[0] ? theta_pair : theta;
       end
-      MAIN_ISSUE: issue_valid = room;
+      MAIN_ISSUE: issue_valid = issue_main;
       INV_ISSUE: begin
         issue_valid = 1'b1;
         issue_mode  = MODE_INV;
@@ -486,16 +530,48 @@ module tracker
     endcase
   end
 
-  // the push uses the control's own slot ring, not the datapath's adv
-  assign fifo_push = adv && (pass == HEADER ? room : out_valid);
-  assign fifo_in   = pass == HEADER ? {2'b10, 16'd0, header_status} : {1'b0, out_last, out_data};
+  // QUAD ISSUE AND FIFO PUSH
+  // With the noise field the first data bin of a quad is issued only when
+  // the FIFO has room for the noise word and all four bin words, and the
+  // rest of the quad follows in consecutive slots, because the noise word
+  // must be complete before the first bin word reaches the FIFO. The push
+  // uses the control's own slot ring, not the datapath's adv.
+  if (NOISE) begin : g_push
+    logic [1:0] quad_count;                 // data bins of the open quad issued
+    logic       quad_start;
 
-  always_ff @(posedge clk or posedge unit_rst)
-    if (unit_rst) reserved <= '0;
-    else reserved <= reserved
-                     + 5'(adv && ((pass == HEADER && room)
-                                  || (pass == MAIN_ISSUE && room && position[2:0] != 3'd4)))
-                     - 5'(fifo_pop);
+    assign quad_start = position[2:0] != 3'd4 && quad_count == '0;
+    assign issue_main = !quad_start || reserved <= 5'(FIFO_DEPTH - 5);
+
+    always_ff @(posedge clk or posedge unit_rst)
+      if (unit_rst) quad_count <= '0;
+      else if (pass == HEADER) quad_count <= '0;
+      else if (adv && pass == MAIN_ISSUE && issue_main && position[2:0] != 3'd4) quad_count <= quad_count + 2'd1;
+
+    // a noise word is pushed on phase 1, never with a header or bin word
+    assign fifo_push = (adv && (pass == HEADER ? room : out_valid)) || noise_valid;
+    assign fifo_in   = pass == HEADER ? {2'b10, 16'd0, header_status}
+                       : noise_valid ? {2'b00, noise_data} : {1'b0, out_last, out_data};
+
+    always_ff @(posedge clk or posedge unit_rst)
+      if (unit_rst) reserved <= '0;
+      else reserved <= reserved
+                       + (adv && pass == HEADER && room ? 5'd1 : 5'd0)
+                       + (adv && pass == MAIN_ISSUE && quad_start && issue_main ? 5'd5 : 5'd0)
+                       - 5'(fifo_pop);
+  end else begin : g_push
+    assign issue_main = room;
+    assign fifo_push  = adv && (pass == HEADER ? room : out_valid);
+    assign fifo_in    = pass == HEADER ? {2'b10, 16'd0, header_status} : {1'b0, out_last, out_data};
+
+    always_ff @(posedge clk or posedge unit_rst)
+      if (unit_rst) reserved <= '0;
+      else reserved <= reserved
+                       + 5'(adv && ((pass == HEADER && room)
+                                    || (pass == MAIN_ISSUE && room && position[2:0] != 3'd4)))
+                       - 5'(fifo_pop);
+  end
+
 
   // start phases, settled a few cycles after phase_sum or slope changes
   logic [23:0] slope_768, slope_769, pilot_start, main_start;
@@ -660,7 +736,7 @@ module tracker
           end
 
         MAIN_ISSUE:
-          if (adv && room) begin
+          if (adv && issue_main) begin
             position <= position + 11'd1;
             theta    <= theta + (position == 11'd767 ? slope << 1 : slope);
             if (position == 11'd1535) pass <= MAIN_DRAIN;
@@ -717,7 +793,8 @@ module tracker
   // STORE WORDS IN USE
   // Each store word is checked on the cycle a bin takes it: the symbol words
   // as X0 moves to X1, H for X0, X8, X12 and X27 on their phases, W for X3,
-  // and the estimator's word two cycles after est_re.
+  // and the estimator's word two cycles after est_re. The noise store's
+  // checks sit with that store.
   logic [1:0] est_read_delay;
 
   always_ff @(posedge clk)

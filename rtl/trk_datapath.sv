@@ -3,7 +3,8 @@ module trk_datapath
   import trk_math::*;
   import trk_tables::*;
 #(
-  parameter int MU_SHIFT = 3
+  parameter int MU_SHIFT = 3,
+  parameter bit NOISE    = 1'b0          // noise-variance field
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -20,12 +21,14 @@ module trk_datapath
   output logic [10:0]         read_used,
   output logic [10:0]         h_read_used,
   output logic [10:0]         w_read_used,
+  output logic [10:0]         noise_read_used,
 
   // store words, two cycles after their addresses
   input  logic [35:0]         y0_word,
   input  logic [35:0]         y1_word,
   input  logic [107:0]        h_word,
   input  logic [107:0]        w_word,
+  input  logic [25:0]         noise_word,
 
   // store writes
   output logic                h_we,
@@ -34,6 +37,9 @@ module trk_datapath
   output logic                w_we,
   output logic [10:0]         w_waddr,
   output logic [107:0]        w_wdata,
+  output logic                noise_we,
+  output logic [10:0]         noise_waddr,
+  output logic [25:0]         noise_wdata,
 
   // equalized values
   output logic                out_valid,      // the bin in X7 is a data word, taken on phase 3
@@ -41,6 +47,8 @@ module trk_datapath
   output logic [47:0]         out_data,
   output logic                out_clip,
   output logic                w_clamp,
+  output logic                noise_valid,    // noise word of the quad whose first bin is in X7, on phase 1
+  output logic [47:0]         noise_data,
 
   // pilot fit
   input  logic                fit_clear,
@@ -219,8 +227,18 @@ module trk_datapath
   // registers, whose path nextpnr times as that of an unregistered read, so
   // every word is taken into a register before use. The X0 and X12 reads
   // land on phases 0 and 1 of the next slot.
-  assign read_used   = meta[0].used;
-  assign w_read_used = meta[3].used;
+  assign read_used       = meta[0].used;
+  assign noise_read_used = meta[0].used;
+
+  // With the noise field the W store is also read for the bin in X0 on
+  // phase 3, for its zero flag, and that word lands on phase 1 of X1.
+  if (NOISE) begin : g_w_read
+    always_ff @(posedge clk)
+      if (store_phase == 2'd2) w_read_used <= meta[0].used;
+      else if (adv)            w_read_used <= meta[2].used;
+  end else begin : g_w_read
+    assign w_read_used = meta[3].used;
+  end
 
   // Beyond X3 the index is kept in a 16-word ring of distributed RAM,
   // written as a bin leaves X3 and read for X8 on phase 0, for X12 on
@@ -1028,6 +1046,36 @@ module trk_datapath
       e2_24 <= 18'(((36'd1 << 33) - 36'(newton_p_23)) >> 16);
       r0_24 <= r0_23;
     end
+
+  // NOISE-VARIANCE FIELD
+  if (NOISE) begin : g_noise
+    function automatic logic main_data(input meta_t m);
+      return m.valid && m.mode == MODE_MAIN && m.data;
+    endfunction
+
+    trk_noise noise (
+      .clk, .rst, .adv,
+      .start_symbol(adv && meta[0].valid && meta[0].mode == MODE_MAIN && meta[0].used == '0), .modulation,
+      .data_2(main_data(meta[2])), .data_7(main_data(meta[7])), .data_11(main_data(meta[11])),
+      .used_1(meta[1].used), .state_word(noise_word), .w_word, .s_7(out_data),
+      .d_9({dr[0], di[0], dr[1], di[1]}),
+      .store_we(noise_we), .store_waddr(noise_waddr), .store_wdata(noise_wdata),
+      .noise_valid, .noise_data
+    );
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst)
+        assert (noise.phase == phase)
+          else $error("trk_datapath: the noise field's copy of the slot phase differs from the original");
+`endif
+  end else begin : g_noise
+    assign noise_we    = 1'b0;
+    assign noise_waddr = '0;
+    assign noise_wdata = '0;
+    assign noise_valid = 1'b0;
+    assign noise_data  = '0;
+  end
 
   // W WRITE
   // the even bin on phase 2, the odd bin of a pair on phase 3

@@ -277,9 +277,9 @@ idle groups. A bin word can show D3 and format 1 in its top and bottom bits
 by chance, so a decoder that fails a cell's CRC goes back to the group after
 that false header, and must keep the 13 groups it read to do so. Format 0 is
 the cell of 48 bin words without noise words (10 groups): a header word, the
-48 bin words and the CRC word over the 49. The image built at the present
-commit still sends format 0, because the noise field is not yet in its RTL
-(README, known issues).
+48 bin words and the CRC word over the 49. The image is built without the
+noise field and sends format 0. The field is a build option of the RTL that
+sends format 1, off until the device has room for it (README).
 
 Rebuilding the symbols
 ^^^^^^^^^^^^^^^^^^^^^^

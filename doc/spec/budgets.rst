@@ -122,12 +122,27 @@ Block RAM
      -
      -
      - 205
+   * - Noise store, ``NOISE`` = 1 only
+     - sector
+     - 3
+     - 1,536 x 36, two of 1,024 x 18 and one of 512 x 36
+     - 3
+     - 9
+   * - Total with ``NOISE`` = 1
+     -
+     -
+     -
+     -
+     - 214
 
 The sine table took one block per read until both reads were made of one
 array, which Yosys maps to the two read ports of a single DP16KD
 (``runs/room-2.0.md``). The total leaves 3 of the device's 208 free and
 exceeds the 180 of the release ceiling, which
-is listed in the known issues. The other crossing FIFOs, and the low 12 bits
+is listed in the known issues. The noise store of the build option ``NOISE``
+(Tracking, inversion and equalizer, Noise field in the RTL) takes 9 more, 6
+beyond the device, so the image is built with ``NOISE`` = 0 until that room
+is found. The other crossing FIFOs, and the low 12 bits
 of each sample FIFO, are in distributed RAM.
 
 Multipliers
@@ -164,8 +179,16 @@ Multipliers
      -
      -
      - 153
+   * - Noise field squares, ``NOISE`` = 1 only
+     - 3
+     - 1
+     - 3
+   * - Total with ``NOISE`` = 1
+     -
+     -
+     - 156
 
-The device has 156.
+The device has 156, so with ``NOISE`` = 1 every multiplier is in use.
 
 Latency and estimate deadline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -84,6 +84,35 @@ toggle and drops the head on a cut toggle. It takes no new cell while the
 cells in flight and those whose last word waits in the queue number four, so
 the list never overflows. In normal operation no more than two are in flight.
 
+Format 1 cells
+^^^^^^^^^^^^^^
+
+The parameter ``NOISE`` of ``link``, ``link_core`` and ``link_front`` (0
+unless set, and set from ``darter_top``) selects the cell format. With
+``NOISE`` = 0 the front end is the one described above and sends format 0
+cells. With ``NOISE`` = 1 the tracking unit sends a noise word ahead of every
+four bin words, and the front end sends format 1 cells of the interface note.
+
+- A cell takes 60 stream words, 12 quads of a noise word and four bin words,
+  so it becomes visible to the arbiter when its 60th word is written. The
+  cell FIFO of 127 usable words still holds two cells.
+- The cell is stored in the order of the stream and reordered as it is read.
+  The arbiter reads offsets 0, 5, .. 55 of the cell first, the 12 noise words,
+  then the 48 bin words in order, skipping every fifth offset. A 7-bit read
+  address steps by 5, then by -54 to offset 1, then by 1 or, after the last
+  bin of a quad, by 2. The read pointer moves to the end of the cell when its
+  last word is read.
+- The CRC runs on the words as they enter the queue, so it covers words 0 to
+  60 in the order sent. The back end fills the 13th group with three idle
+  words after the CRC word, as it fills any group that a cell leaves short.
+- The stream needs 1.25 words per four cycles, 15 bits per proc cycle against
+  the 16 of a sector's write turn.
+
+The reorder is possible because a cell is sent only when it is complete, so
+all of its words are in the RAM when its header leaves. A cell now occupies
+the wire for 13 groups instead of 10, and Link budget gives the figures of
+both formats.
+
 Back end
 ^^^^^^^^
 

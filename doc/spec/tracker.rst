@@ -8,10 +8,10 @@ it measures the common phase and the timing slope on the 192 pilots, and after
 slicing it updates H from its own decisions and forms a new W, so the channel
 is tracked through the frame. The model is ``model/tracker.py``
 (``TrackerModel``, fixed and float), and the RTL is ``rtl/tracker.sv`` with the
-sub-modules ``trk_datapath``, ``trk_inverse_lane``, ``trk_cmul``, ``trk_mult``,
-``trk_cordic``, ``trk_delay``, the package of rounding helpers ``trk_math`` and
-the generated table package ``trk_tables`` (``python3 -m model.tracker
-rtl/trk_tables.sv``).
+sub-modules ``trk_datapath``, ``trk_inverse_lane``, ``trk_noise``, ``trk_cmul``,
+``trk_mult``, ``trk_cordic``, ``trk_delay``, the package of rounding helpers
+``trk_math`` and the generated table package ``trk_tables`` (``python3 -m
+model.tracker rtl/trk_tables.sv``).
 
 Ports
 ^^^^^
@@ -37,6 +37,10 @@ interface note. The unit adds the following.
    * - ``MU_SHIFT``
      - parameter
      - LMS step 2^-MU_SHIFT, 3 in the product
+   * - ``NOISE``
+     - parameter
+     - 1 builds the noise-variance field and sends quads, 0 (the default)
+       sends the bin words alone (Noise field in the RTL)
 
 Operation per data symbol
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -590,12 +594,178 @@ the first frame after a reset (``runs/noise-variance.md``).
   header word, ahead of the 48 bin words, so the decoder has the weights of
   a cell before its values (interface note, Cells).
 
+Noise field in the RTL
+^^^^^^^^^^^^^^^^^^^^^^
+
+The field is a build option. ``darter_top`` passes its parameter ``NOISE`` to
+the three tracking units and to the link. With ``NOISE`` = 0, the default and
+the setting of the image, the unit has no ``trk_noise``, no noise store and no
+extra multiplier, and it sends the header and 1,344 bin words as before. With
+``NOISE`` = 1 the unit sends the header and 336 quads, and the link sends
+format 1 cells. The image cannot hold the field yet, because the store needs
+9 more block RAMs than the device has free and the image's LUT slots are
+nearly all packed (Sizes and margins, ``runs/room-2.0.md``).
+
+``trk_noise`` runs beside the main pass. It reads a bin's two states with the
+bin's other store words near X0 and writes them back after X11, so the field
+sent with a bin is formed from the state before the symbol's update. Its slot
+phase is a register of its own, like those of the other sections, and an
+assertion compares it with the datapath's phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Step
+   * - X0
+     - noise store read at the bin's used index, the W store read a second
+       time on phase 3
+   * - X1
+     - both states V taken at the end of X0. The W word lands on phase 1 and
+       is folded to a zero flag on phases 1 and 2
+   * - X2
+     - floor(3 V / 256) of both layers
+   * - X3
+     - codes final as the bin enters, shifted into the noise word of its quad
+   * - X7
+     - noise word pushed on phase 1 when the quad's first bin is in X7, ahead
+       of that bin word on phase 3
+   * - X8, X9
+     - s carried, then e of one part per phase from s and the X9 decisions
+   * - X9, X10
+     - squares on the unit's 20th multiplier, power of layer 0 on phase 0 of
+       X10 and of layer 1 on phase 2
+   * - X10, X11
+     - logarithm in three register steps: the highest non-zero byte with five
+       bits below it, then the leading one and x, then 256 n + T[x]
+   * - X11
+     - l - V, then the new state with its rounding bit on an extra low bit of
+       the adder, layer 0 on phases 0 and 1 and layer 1 on phases 2 and 3
+   * - X12
+     - store write on phase 0
+
+The code is formed as floor(3 V / 256) - 27, because 6,912 is 27 x 256. It
+is 0 below 27, and at or above 27 + F it is 62, which covers the clamp at 62
+as well because F is at most 46. The W in use is zero exactly when the bin
+was clamped, so the zero flag is the NOR of the 104 mantissa bits. The OR is
+registered in groups of four bits first, because a store word may have at
+most a multiplexer in front of its first register. p reaches 2^31 when both
+parts of e saturate at -2^15, so the power register has 32 bits, and l still
+fits 13 bits.
+
+c counts the main passes (bin 0 leaving X0) and saturates at 9, where k stays
+4. It restarts at 1 when the modulation of the symbol differs from that of
+the previous one, and ``rst`` and ``sector_rst`` clear it. The modulation and
+its fold code are latched with c, because the control takes the next symbol
+while the last bins of the previous one are still in the pipeline. Code 63 is
+sent while c <= 8 and for a zero W, and a bin with a zero W has both states
+set to 8,191.
+
+The store is a ``trk_store`` of 1,536 x 36 bits with the two 13-bit states in
+bits 25:0, layer 0 on top, in three DP16KD. It is read once per slot for the
+bin in X0 and written once for the bin in X12. The states are not read again
+for the update. They ride from X1 to X11 with the zero flag and the used index
+in a ``trk_delay`` ring of 38 bits in distributed RAM. The X0 read and the X12
+write are of different bins of one pass, and a bin's words are read again
+only in the next main pass. Assertions of the unit check the noise store word
+and the second W word on the cycles a bin takes them.
+
+The squares take one more MULT18X18D per unit, 20 in all. It squares e_I and
+e_Q of layer 0 and then of layer 1 on the four phases of X9, both operands
+from one 16-bit register. The rotation unit's products on phases 2 and 3 of a
+main slot multiply by zero during the Newton steps, and could take the
+squares instead, but that change is not made.
+
+A quad's noise word enters the FIFO ahead of its first bin word, so its four
+fields must be known when the first bin reaches X7. With ``NOISE`` = 1 the
+issue therefore treats a quad as one unit:
+
+- The first data bin of a quad is issued only when the words reserved leave
+  room for five (at most 11 of 16 reserved), and it reserves all five.
+- The other three bins, and a pilot between them, are issued in the
+  following slots without a test.
+
+The last bin of a quad is then issued at most four slots after the first, so
+it enters X3 no later than the first enters X7, and the next quad's last bin
+enters X3 after the push. An assertion of ``trk_noise`` checks on every push that
+exactly one word more has been gathered than pushed. The header still
+reserves one word, and back-pressure on ``eq_ready`` still only spaces the
+issue.
+
+Out of context, with the commands of ``flow/units.sh`` (``read_slang`` of
+every RTL file, ``synth_ecp5``, nextpnr-ecp5 at speed 8 and 150 MHz, seed 1,
+static placer), one unit measures as follows. The first column is the base
+of ``runs/tracker-size.md``, before the sine table went into one block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - ``runs/tracker-size.md``
+     - ``NOISE`` = 0
+     - ``NOISE`` = 1
+     - Growth over ``NOISE`` = 0
+   * - LUT4
+     - 7,209
+     - 7,169
+     - 7,644
+     - 475
+   * - CCU2C
+     - 1,446
+     - 1,446
+     - 1,511
+     - 65
+   * - LUT slots (LUT4 + 2 CCU2C)
+     - 10,101
+     - 10,061
+     - 10,666
+     - 605 (6.0%)
+   * - TRELLIS_COMB after packing
+     -
+     - 11,363
+     - 12,068
+     - 705
+   * - TRELLIS_DPR16X4
+     - 120
+     - 120
+     - 130
+     - 10
+   * - Flip-flops
+     - 6,802
+     - 6,802
+     - 7,266
+     - 464 (6.8%)
+   * - DP16KD
+     - 32
+     - 31
+     - 34
+     - 3
+   * - MULT18X18D
+     - 19
+     - 19
+     - 20
+     - 1
+   * - Fmax, seed 1
+     - 133 MHz
+     - 140.9 MHz
+     - 135.5 MHz
+     -
+
+Against ``runs/tracker-size.md`` the unit with the field has 565 LUT slots,
+464 flip-flops, 2 block RAMs and 1 multiplier more, within the tenth that the
+field may take (about 990, 660, 3 and 1). With both settings the worst
+path runs from the pointer of the determinant delay ring into its
+distributed RAM, and no path of ``trk_noise`` is the worst.
+``runs/noise-option.md`` has the runs.
+
 Output and header
 ^^^^^^^^^^^^^^^^^
 
-Equalized words go through a 16-entry FIFO. A bin is issued only when the FIFO
-and the words already in the pipeline leave room, so back-pressure on
-``eq_ready`` only spaces the issue and never stops the pipeline. The header is
+Equalized words go through a 16-entry FIFO, with ``NOISE`` = 1 the header
+first and then per quad the noise word and four bin words. A bin is issued
+only when the FIFO and the words already in the pipeline leave room, so
+back-pressure on ``eq_ready`` only spaces the issue and never stops the
+pipeline. The header is
 ``cls_header`` with these status bits.
 
 .. list-table::
@@ -707,6 +877,12 @@ Results
      - 10,760 words equal, at 20%, 50% and 100% ready
    * - RTL against model, sector reset during a symbol, then an overrun
      - 8,516 words equal, 899 lost to the reset, one overrun reported
+   * - ``NOISE`` = 1, the first two stimuli, 50% ready
+     - 13,448 and 10,644 words equal (1,123 lost to the reset), 2,688 and
+       2,128 of them noise words
+   * - ``NOISE`` = 1, 12 data symbols of 16-QAM then 12 of QPSK, clamped
+       bins in four of six frames
+     - 40,344 words equal, 8,064 of them noise words, at 50% and 20% ready
 
 EVM is taken over all values with both models' outputs clipped to the s12
 range. Zero forcing on these channels is heavy-tailed (half the error power in
@@ -726,7 +902,13 @@ Verification
   singular bin and a new estimate after the seventh bit for bit against a
   plain integer rewrite of the rules above.
 - ``tb/tracker/run.sh`` runs the Verilator bench against the model with random
-  back-pressure and a late second antenna. While the estimator writes H it
+  back-pressure and a late second antenna. A second build with ``NOISE`` = 1
+  runs the first two stimuli and a third with more than eight data symbols of
+  one modulation, a change of modulation and bins that enter and leave the
+  clamp. Its expected noise words come from ``tb/tracker/noise.py``, written
+  from the rules of Noise variance, and when the model has the fold rule
+  (``model.tracker.NOISE_FOLD``) the generator stops unless the model's codes
+  are the same. A noise word one bit off in the expected stream must fail. While the estimator writes H it
   also reads the bin written four cycles earlier through ``est_raddr``, and
   every such read must return the written word. The last frame's two data
   symbols arrive and are classified while the estimator holds the grant, so

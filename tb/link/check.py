@@ -5,6 +5,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 from model import link  # noqa: E402
+from tb.link.cells import CellFormat  # noqa: E402
 
 MASK64 = (1 << 64) - 1
 BIT_NS = 1.86                  # one bit period at 537.6 Mb/s
@@ -25,10 +26,11 @@ def bin_word(header, index):
     return ((value >> 16) ^ value) & link.MASK48
 
 
-def cell_words(sector, number, index):
+def cell_words(cell_format, sector, number, index):
+    """The cell as sent, from the stream words that the bench gave the framer."""
     header = header_of(sector, number)
-    bins = [bin_word(header, index * link.CELL_BINS + n) for n in range(link.CELL_BINS)]
-    return link.cell_from_words(header, index, index == link.CELLS_PER_SYMBOL - 1, bins)
+    body = [bin_word(header, index * cell_format.body_words + n) for n in range(cell_format.body_words)]
+    return cell_format.cell_from_words(header, index, index == link.CELLS_PER_SYMBOL - 1, body)
 
 
 def load(out):
@@ -66,7 +68,7 @@ def read_events(events):
     return expected, resets, snapshots, partial
 
 
-def main(out):
+def main(out, cell_format):
     lanes, clock, events = load(out)
     expected, resets, snapshots, partial = read_events(events)
     failures = []
@@ -76,7 +78,7 @@ def main(out):
             failures.append(text)
 
     # RECEIVED CELLS
-    parsed = link.parse(lanes)
+    parsed = cell_format.parse(lanes)
     received = {}
     for cell in parsed["cells"]:
         fields = link.header_fields(cell["header"])
@@ -85,7 +87,7 @@ def main(out):
         check(key not in received, f"cell {key} duplicated")
         check(key in expected, f"cell {key} was never completed by its source (stale or invented)")
         check(header_of(*key[:2]) == cell["header"], f"cell {key} header is not the source's")
-        check(cell["bins"] == cell_words(*key)[1:-1], f"cell {key} payload differs")
+        check(cell["sent"] == cell_words(cell_format, *key)[1:cell_format.crc_word], f"cell {key} payload differs")
         check(cell["last"] == (key[2] == link.CELLS_PER_SYMBOL - 1), f"cell {key} last flag wrong")
         received[key] = cell["bit"]
     for sector in range(3):
@@ -150,7 +152,7 @@ def main(out):
         check(0 <= got - sent[sector] <= gear_resets, f"sector {sector}: {got} received, cnt_sent {sent[sector]}")
 
     # LATENCY
-    cell_bits = link.CELL_GROUPS * link.LANE_GROUP_BITS
+    cell_bits = cell_format.cell_groups * link.LANE_GROUP_BITS
     quiet = [k for k in received
              if all(not (bit - SETTLE_BITS < expected[k] < bit + SETTLE_BITS) for _, bit in resets)]
     check(quiet, "no cells away from resets")
@@ -177,9 +179,9 @@ def main(out):
                 else:
                     since, gap, count = since + 1, gap - 1, count + 1
             idle_before.append(count)
-            since += link.CELL_GROUPS
-        cells = [(key[0], cell_words(*key)) for _, key in segment]
-        model_lanes, model_clock = link.serialize(link.group_stream(cells, idle_before=idle_before))
+            since += cell_format.cell_groups
+        cells = [(key[0], cell_words(cell_format, *key)) for _, key in segment]
+        model_lanes, model_clock = link.serialize(cell_format.group_stream(cells, idle_before=idle_before))
         span = model_lanes.shape[1]
         check(len(segment) > 20, "too few cells before the first reset to compare with the model")
         check(np.array_equal(lanes[:, lock:lock + span], model_lanes),
@@ -193,7 +195,13 @@ def main(out):
           + ", ".join(f"{kind}:{int(d[DROP_LINK])}/{int(d[CUT])}/{int(d[DROP_SECTOR:DROP_SECTOR + 3].sum())}"
                       for (kind, _), d in zip(resets, delta)) + " (link/cut/sector)")
     print(f"worst cell latency {latency:.2f} us over {len(quiet)} cells away from resets")
-    print(f"crc errors {parsed['crc_errors']}, unknown groups {parsed['unknown_groups']}, "
+    # A reset may cut the idle words that follow a cell's CRC word, never
+    # those of a cell it does not reach.
+    for cell in parsed["cells"]:
+        cut = any(cell["bit"] <= bit < cell["bit"] + cell_bits for _, bit in resets)
+        check(cell["idle"] or cut, f"cell at bit {cell['bit']} without its idle words and no reset in it")
+    print(f"crc errors {parsed['crc_errors']}, idle errors {parsed['idle_errors']}, "
+          f"unknown groups {parsed['unknown_groups']}, "
           f"locks {len(parsed['locks'])}, resets {len(resets)}")
     if failures:
         for text in failures[:20]:
@@ -204,6 +212,6 @@ def main(out):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: check.py OUT_DIR")
-    sys.exit(main(sys.argv[1]))
+    if len(sys.argv) not in (2, 3) or sys.argv[2:] not in ([], ["0"], ["1"]):
+        raise SystemExit("usage: check.py OUT_DIR [CELL_FORMAT]")
+    sys.exit(main(sys.argv[1], CellFormat(int(sys.argv[2]) if len(sys.argv) == 3 else 0)))

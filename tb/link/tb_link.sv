@@ -1,12 +1,14 @@
 // Link framer testbench: three sector streams, resets in mid-traffic, lane capture.
 `timescale 1ps/1ps
-module tb_link;
+module tb_link #(
+  parameter bit NOISE = 1'b0                         // format 1 cells
+);
   import darter_pkg::*;
 
   localparam int EDGE_HALF  = 1860;                  // 268.8 MHz edge clock
   localparam int PROC_HALF  = 4464;                  // 112 MHz
-  localparam int NBINS      = 1344;
-  localparam int CELL_BINS  = 48;
+  localparam int NWORDS     = NOISE ? 1680 : 1344;   // with a noise word per quad, or bins only
+  localparam int CELL_WORDS = NOISE ? 60 : 48;
 
   // CLOCKS
   logic clk_edge = 1'b0, clk_edge90 = 1'b0, clk_gear = 1'b0, clk_proc = 1'b0;
@@ -44,7 +46,7 @@ module tb_link;
   logic [4:0]       link_lane;
   logic             link_clk;
 
-  link dut (
+  link #(.NOISE(NOISE)) dut (
     .clk_proc, .rst_proc, .sector_rst, .link_enable,
     .eq_valid, .eq_ready, .eq_first, .eq_last, .eq_header, .eq_data,
     .cnt_sent, .cnt_drop_sector, .cnt_drop_format, .cnt_drop_link,
@@ -88,7 +90,7 @@ module tb_link;
   endfunction
 
   int    number  [3];
-  int    index   [3];                               // 0 header, 1..1344 bins
+  int    index   [3];                               // 0 header, then the words of the symbol
   bit    stopping = 1'b0;
   bit    [2:0] done = '0;
   int    gap_permille = 300;
@@ -102,10 +104,10 @@ module tb_link;
   always_comb
     for (int s = 0; s < 3; s++) begin
       early_now[s] = end_early[s] && stray[s] == 0 && index[s] > 1
-                     && (index[s] - 1) % CELL_BINS == 20;
+                     && (index[s] - 1) % CELL_WORDS == 20;
       eq_valid[s]  = valid_q[s] && !sector_rst[s];
       eq_first[s]  = index[s] == 0 && stray[s] == 0;
-      eq_last[s]   = (index[s] == NBINS || early_now[s]) && stray[s] == 0;
+      eq_last[s]   = (index[s] == NWORDS || early_now[s]) && stray[s] == 0;
       eq_header[s] = header_of(s, number[s]);
       eq_data[s]   = index[s] == 0 || stray[s] != 0 ? 48'h0
                      : bin_word(header_of(s, number[s]), index[s] - 1);
@@ -135,9 +137,9 @@ module tb_link;
         stray[s]     = 3;
         end_early[s] = 1'b0;
       end else if (eq_valid[s] && eq_ready[s]) begin
-        if (index[s] > 0 && (index[s] - 1) % CELL_BINS == CELL_BINS - 1)
-          $fwrite(log_file, "C %0d %0d %0d %0t %0d\n", s, number[s], (index[s] - 1) / CELL_BINS, $time, bits);
-        if (index[s] == NBINS) begin
+        if (index[s] > 0 && (index[s] - 1) % CELL_WORDS == CELL_WORDS - 1)
+          $fwrite(log_file, "C %0d %0d %0d %0t %0d\n", s, number[s], (index[s] - 1) / CELL_WORDS, $time, bits);
+        if (index[s] == NWORDS) begin
           number[s] = number[s] + 1;
           index[s]  = 0;
           if (stopping) done[s] = 1'b1;
@@ -217,8 +219,8 @@ module tb_link;
     do begin
       @(posedge clk_proc);
       #1;
-    end while (index[s] < 2 || (index[s] - 1) % CELL_BINS == 0);
-    open_words = index[s] == 0 ? 0 : (index[s] - 1) % CELL_BINS;
+    end while (index[s] < 2 || (index[s] - 1) % CELL_WORDS == 0);
+    open_words = index[s] == 0 ? 0 : (index[s] - 1) % CELL_WORDS;
     snapshot("sector");
     $fwrite(log_file, "R sector%0d %0t %0d\n", s, $time, bits);
     if (open_words != 0) $fwrite(log_file, "P %0d %0d\n", s, open_words);

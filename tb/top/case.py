@@ -13,7 +13,8 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
-from model import air, chain, converter, link, stimulus  # noqa: E402
+from model import air, chain, converter, link, stimulus, tracker  # noqa: E402
+from tb.link.cells import pack_noise  # noqa: E402
 
 MODULATION = {"qpsk": 0, "qam16": 1, "qam64": 2, "qam256": 3}
 PATTERN = int(converter.to_signed12(np.array([converter.TRAIN_PATTERN]))[0])
@@ -57,14 +58,22 @@ def prepare(case_path, folder):
     return 0
 
 
-def expect(folder, prefixes):
+def expect(folder, prefixes, noise=False):
     case = json.loads((folder / "case.json").read_text())
     points = json.loads((folder / "points.json").read_text())
     arguments = []
+    options = {}
+    if noise:
+        # An image with the noise field is judged only by a model of its rules.
+        if not hasattr(tracker, "NOISE_FOLD"):
+            print("the tracker model has no fold rule, so the noise field of the image cannot be compared",
+                  file=sys.stderr)
+            return 1
+        options = {"tracker_options": {"noise": True}}
     for k, settings in enumerate(case["sectors"]):
         samples = np.load(folder / f"conv{k}.npy")
         lead = np.full((prefixes[k], 2), PATTERN, dtype=np.int64)
-        receiver = chain.SectorChain(k, settings["n"], settings["modulation"], fixed=True)
+        receiver = chain.SectorChain(k, settings["n"], settings["modulation"], fixed=True, **options)
         receiver.run(np.concatenate([lead, samples]))
         if receiver.standins:
             print(f"sector {k}: no bit-exact model of {', '.join(receiver.standins)}", file=sys.stderr)
@@ -84,6 +93,14 @@ def expect(folder, prefixes):
             fields = link.header_fields(int(header))
             latency_points.append(data_points[fields["frame"] * settings["n"] + fields["symbol"] - 2])
         (folder / f"exp{k}.hex").write_text("".join(f"{w:012x}\n" for w in words))
+        if options:
+            if len(receiver.noise) != len(codes):
+                print(f"sector {k}: the model gave {len(receiver.noise)} noise fields for {len(codes)} symbols",
+                      file=sys.stderr)
+                return 1
+            noise_words = [pack_noise(field[4 * q:4 * q + 4]) for field in receiver.noise for q in range(air.NDATA // 4)]
+            (folder / f"noise{k}.hex").write_text("".join(f"{w:012x}\n" for w in noise_words))
+            arguments.append(f"+noise{k}={folder / f'noise{k}.hex'}")
         (folder / f"lat{k}.hex").write_text("".join(f"{v:08x}\n" for v in latency_points))
         arguments += [f"+exp{k}={folder / f'exp{k}.hex'}", f"+nsym{k}={len(codes)}",
                       f"+lat{k}={folder / f'lat{k}.hex'}", f"+prefix{k}={prefixes[k]}"]
@@ -97,12 +114,13 @@ def main(argv=None):
     parser.add_argument("folder")
     parser.add_argument("--case")
     parser.add_argument("--prefix", type=int, nargs=3)
+    parser.add_argument("--noise", action="store_true", help="the noise words of an image built with NOISE = 1")
     args = parser.parse_args(argv)
     folder = Path(args.folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     if args.step == "prepare":
         return prepare(args.case, folder)
-    return expect(folder, args.prefix)
+    return expect(folder, args.prefix, args.noise)
 
 
 if __name__ == "__main__":

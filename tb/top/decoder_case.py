@@ -1,4 +1,4 @@
-"""Lane stream from model/link.py for the decoder bench, with the symbols it carries."""
+"""Lane stream from model/link.py (format 0) or tb/link/cells.py (format 1) for the decoder bench, with the symbols it carries."""
 import argparse
 import sys
 from pathlib import Path
@@ -8,6 +8,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
 from model import link  # noqa: E402
+from tb.link.cells import FORMAT_1, pack_noise, symbol_body  # noqa: E402
 
 
 def main(argv=None):
@@ -17,6 +18,8 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=5)
     parser.add_argument("--flip", type=int, default=-1, help="lane bit to invert")
     parser.add_argument("--drop", type=int, default=-1, help="cell to leave out")
+    parser.add_argument("--wrong-noise", type=int, default=-1, help="expected noise word of sector 0 to alter")
+    parser.add_argument("--format", type=int, choices=(0, 1), default=0, help="cell format of the stream")
     args = parser.parse_args(argv)
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -29,19 +32,29 @@ def main(argv=None):
             header = link.make_header(sector, sector, 2 + s, 5, 0x08 if s == 0 else 0)
             parts = rng.integers(-2048, 2048, size=(1344, 4))
             data = np.stack([parts[:, 0] + 1j * parts[:, 1], parts[:, 2] + 1j * parts[:, 3]], axis=-1)
-            symbols.append((header, data))
-        per_sector.append(symbols)
+            noise = rng.integers(0, 64, size=(1344, 2))
+            symbols.append((header, data, noise))
+        if args.format == 1:
+            per_sector.append([(header, symbol_body(data, noise)) for header, data, noise in symbols])
+        else:
+            per_sector.append([(header, data) for header, data, _ in symbols])
         words = []
-        for header, data in symbols:
+        noise_words = []
+        for header, data, noise in symbols:
             words.append(header)
             words.extend(link.symbol_words(data))
+            noise_words.extend(pack_noise(noise[4 * q:4 * q + 4]) for q in range(336))
+        if sector == 0 and args.wrong_noise >= 0:
+            noise_words[args.wrong_noise] ^= 1
         (folder / f"exp{sector}.hex").write_text("".join(f"{w:012x}\n" for w in words))
+        (folder / f"noise{sector}.hex").write_text("".join(f"{w:012x}\n" for w in noise_words))
 
-    cells = link.arbitrate(per_sector)
+    cells = FORMAT_1.arbitrate(per_sector) if args.format == 1 else link.arbitrate(per_sector)
     if args.drop >= 0:
         del cells[args.drop]
     idle = [int(v) for v in rng.integers(0, 4, size=len(cells))]
-    groups = link.group_stream(cells, idle_before=idle) + [("idle", link.IDLE_GROUP)] * 4
+    stream = FORMAT_1.group_stream if args.format == 1 else link.group_stream
+    groups = stream(cells, idle_before=idle) + [("idle", link.IDLE_GROUP)] * 4
     lanes, _ = link.serialize(groups)
     if args.flip >= 0:
         lanes[args.flip % 5, args.flip // 5] ^= 1
@@ -51,8 +64,9 @@ def main(argv=None):
                                               for n in range(lanes.shape[1])))
     (folder / "decoder.args").write_text(" ".join(
         [f"+lanes={folder / 'lanes.txt'}", f"+nbits={lanes.shape[1]}"]
-        + [f"+exp{k}={folder / f'exp{k}.hex'} +nsym{k}={args.symbols}" for k in range(3)]) + "\n")
-    check = link.parse(lanes)
+        + [f"+exp{k}={folder / f'exp{k}.hex'} +noise{k}={folder / f'noise{k}.hex'} +nsym{k}={args.symbols}"
+           for k in range(3)]) + "\n")
+    check = FORMAT_1.parse(lanes) if args.format == 1 else link.parse(lanes)
     print(f"model parser: {len(check['cells'])} cells, {check['crc_errors']} CRC errors")
     return 0
 

@@ -2,7 +2,8 @@
 `timescale 1ps / 1fs
 module link_decoder #(
   parameter int MAX_SKEW  = 8,
-  parameter int MAX_WORDS = 1 << 18
+  parameter int MAX_WORDS = 1 << 18,
+  parameter int FORMAT    = 0                          // cell format that the image sends
 ) (
   input logic       link_clk,
   input logic [4:0] link_d
@@ -11,16 +12,23 @@ module link_decoder #(
   localparam logic [43:0] ALIGN_SYNC = 44'hB38F0E5AC6D;
   localparam logic [47:0] IDLE_WORD  = 48'hF0F0F0F0F0F0;
   localparam int          NDATA      = 1344;
+  localparam int          NQUAD      = NDATA / 4;
+  localparam int          MAX_GROUPS = 13;                   // a format 1 cell, 10 in format 0
 
   // EXPECTED SYMBOLS
-  // exp<k>.hex holds per symbol its header, then its 1344 bin words.
+  // exp<k>.hex holds per symbol its header, then its 1344 bin words, and
+  // noise<k>.hex, when given, its 336 noise words.
   logic [47:0] expected [3][MAX_WORDS];
+  logic [47:0] expected_noise [3][MAX_WORDS / 4];
+  bit          noise_given [3] = '{0, 0, 0};
+  int          noise_words_checked = 0;
   int          expected_symbols [3];
   longint      symbol_done_ps [3][MAX_WORDS / (NDATA + 1)];
 
   // RESULTS
   int cells_good = 0;
   int cells_bad = 0;                         // CRC or tail errors
+  int cells_other_format = 0;                // good CRC, but not the format the image sends
   int cells_unexpected = 0;                  // good CRC, but not the next cell of its sector
   int unknown_groups = 0;
   int align_groups = 0;
@@ -54,6 +62,7 @@ module link_decoder #(
   longint      got_done_ps [3];
   logic [47:0] got_words [3][NDATA];
   bit          got_present [3][NDATA];
+  logic [47:0] got_noise [3][NQUAD];
   int          sector_cells [3] = '{0, 0, 0};          // good cells per sector
   int          complete_symbols = 0;
   longint      first_complete_ps = -1;
@@ -71,6 +80,10 @@ module link_decoder #(
       if ($value$plusargs($sformatf("exp%0d=%%s", k), path)) begin
         $readmemh(path, expected[k]);
         void'($value$plusargs($sformatf("nsym%0d=%%d", k), expected_symbols[k]));
+      end
+      if ($value$plusargs($sformatf("noise%0d=%%s", k), path)) begin
+        $readmemh(path, expected_noise[k]);
+        noise_given[k] = 1;
       end
     end
   end
@@ -109,8 +122,22 @@ module link_decoder #(
 
   // GROUP PARSER
   logic [47:0] words [5];                    // group being parsed
-  logic [47:0] cell_words [50];
+  logic [47:0] cell_words [5 * MAX_GROUPS];
   int          cell_groups = 0;              // groups of the open cell taken so far
+  int          cell_format = 0;              // of the open cell
+
+  // In format 1 the 12 noise words follow the header, and the bins follow them.
+  function automatic logic [47:0] cell_bin(int n);
+    return cell_words[(cell_format == 1 ? 13 : 1) + n];
+  endfunction
+
+  function automatic int crc_word_index();
+    return cell_format == 1 ? 61 : 49;
+  endfunction
+
+  function automatic int cell_group_count();
+    return cell_format == 1 ? 13 : 10;
+  endfunction
 
   task automatic report_error(string text);
     if (first_errors < 20) $display("%.3f us: link: %s", $realtime / 1.0e6, text);
@@ -129,6 +156,9 @@ module link_decoder #(
       line = $sformatf("%0d %08h %0d", got_done_ps[sector], got_header[sector], 48 * got_cells[sector]);
       for (int n = 0; n < NDATA; n++)
         line = {line, got_present[sector][n] ? $sformatf(" %012h", got_words[sector][n]) : " -"};
+      if (FORMAT == 1)
+        for (int q = 0; q < NQUAD; q++)
+          line = {line, got_present[sector][4 * q] ? $sformatf(" %012h", got_noise[sector][q]) : " -"};
       $fwrite(got_file[sector], "%s\n", line);
     end
     got_open[sector] = 0;
@@ -144,9 +174,11 @@ module link_decoder #(
       for (int n = 0; n < NDATA; n++) got_present[sector][n] = 0;
     end
     for (int n = 0; n < 48; n++) begin
-      got_words[sector][index * 48 + n] = cell_words[1 + n];
+      got_words[sector][index * 48 + n] = cell_bin(n);
       got_present[sector][index * 48 + n] = 1;
     end
+    if (cell_format == 1)
+      for (int j = 0; j < 12; j++) got_noise[sector][index * 12 + j] = cell_words[1 + j];
     got_cells[sector]++;
     got_last_cell[sector] = index;
     got_done_ps[sector] = longint'($realtime);
@@ -158,12 +190,25 @@ module link_decoder #(
     logic [31:0] header;
     int sector, index, s, base;
     bit last;
-    for (int w = 0; w < 49; w++) crc = crc_word(crc, cell_words[w]);
-    if (cell_words[49][47:32] != 16'h0 || cell_words[49][31:0] != crc) begin
+    for (int w = 0; w < crc_word_index(); w++) crc = crc_word(crc, cell_words[w]);
+    if (cell_words[crc_word_index()][47:32] != 16'h0 || cell_words[crc_word_index()][31:0] != crc) begin
       cells_bad++;
       report_error($sformatf("cell with bad CRC (header %012h)", cell_words[0]));
       return;
     end
+    if (cell_format != FORMAT) begin
+      cells_other_format++;
+      report_error($sformatf("cell of format %0d where the image sends format %0d (header %012h)", cell_format,
+                             FORMAT, cell_words[0]));
+      return;
+    end
+    for (int w = crc_word_index() + 1; w < 5 * cell_group_count(); w++)
+      if (cell_words[w] != IDLE_WORD) begin
+        cells_bad++;
+        report_error($sformatf("cell word %0d %012h where an idle word was due (header %012h)", w, cell_words[w],
+                               cell_words[0]));
+        return;
+      end
     cells_good++;
     header = cell_words[0][39:8];
     sector = header[31:30];
@@ -215,11 +260,22 @@ module link_decoder #(
     end
     base = s * (NDATA + 1) + 1 + index * 48;
     for (int n = 0; n < 48; n++)
-      if (index < 28 && cell_words[1 + n] != expected[sector][base + n]) begin
+      if (index < 28 && cell_bin(n) != expected[sector][base + n]) begin
         if (!symbol_bad[sector])
           report_error($sformatf("sector %0d symbol %0d bin word %0d: %012h, expected %012h",
-                                 sector, s, index * 48 + n, cell_words[1 + n], expected[sector][base + n]));
+                                 sector, s, index * 48 + n, cell_bin(n), expected[sector][base + n]));
         symbol_bad[sector] = 1;
+      end
+    if (noise_given[sector] && cell_format == 1 && index < 28)
+      for (int j = 0; j < 12; j++) begin
+        noise_words_checked++;
+        if (cell_words[1 + j] != expected_noise[sector][s * NQUAD + index * 12 + j]) begin
+          if (!symbol_bad[sector])
+            report_error($sformatf("sector %0d symbol %0d noise word %0d: %012h, expected %012h", sector, s,
+                                   index * 12 + j, cell_words[1 + j],
+                                   expected_noise[sector][s * NQUAD + index * 12 + j]));
+          symbol_bad[sector] = 1;
+        end
       end
     next_cell[sector] = index + 1;
     cells_in_symbol[sector]++;
@@ -272,7 +328,7 @@ module link_decoder #(
     if (cell_groups > 0) begin
       for (int w = 0; w < 5; w++) cell_words[cell_groups * 5 + w] = words[w];
       cell_groups++;
-      if (cell_groups == 10) begin
+      if (cell_groups == cell_group_count()) begin
         cell_groups = 0;
         check_cell();
       end
@@ -285,8 +341,9 @@ module link_decoder #(
                  && words[2] == 48'h0EEEEE55555A && words[3] == 48'hAAAACCCCC666
                  && words[4] == 48'h66DDDDD01234) begin
       align_groups++;
-    end else if (words[0][47:40] == 8'hD3 && words[0][1:0] == 2'd0) begin
+    end else if (words[0][47:40] == 8'hD3 && words[0][1:0] <= 2'd1) begin
       for (int w = 0; w < 5; w++) cell_words[w] = words[w];
+      cell_format = int'(words[0][1:0]);
       cell_groups = 1;
     end else begin
       unknown_groups++;

@@ -10,9 +10,11 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
-from model import air, chain, link  # noqa: E402
+from model import air, chain, link, tracker  # noqa: E402
+from tb.link.cells import pack_noise  # noqa: E402
 
 SYMBOL_US = air.NSYM / air.BASEBAND_RATE * 1e6
+NQUAD = air.NDATA // 4
 BOUND_FRAMES = 2
 LATENCY_PAIRS = 4 * air.NSYM
 
@@ -117,25 +119,29 @@ def read_taken(path):
     return segments
 
 
-def read_got(path):
-    """[{done, header, words}] of a got file, with -1 for a word not received."""
+def read_got(path, noise=False):
+    """[{done, header, words}] of a got file, with -1 for a word not received.
+    With noise, the 336 noise words of format 1 cells follow the bin words."""
     symbols = []
+    width = air.NDATA + (NQUAD if noise else 0)
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
         where = f"{path.name} line {number}"
-        if len(fields) != 3 + air.NDATA:
-            raise InputError(f"{where}: {len(fields)} fields, expected {3 + air.NDATA}")
+        if len(fields) != 3 + width:
+            raise InputError(f"{where}: {len(fields)} fields, expected {3 + width}")
         if not fields[0].isdigit() or not HEX8.fullmatch(fields[1]) or not fields[2].isdigit():
             raise InputError(f"{where}: cannot parse {' '.join(fields[:3])!r}")
-        words = np.full(air.NDATA, -1, dtype=np.int64)
+        words = np.full(width, -1, dtype=np.int64)
         for n, field in enumerate(fields[3:]):
             if HEX12.fullmatch(field):
                 words[n] = int(field, 16)
             elif field != "-":
                 raise InputError(f"{where}: word {n} is {field[:20]!r}")
-        count = int(np.count_nonzero(words >= 0))
+        count = int(np.count_nonzero(words[:air.NDATA] >= 0))
         if count != int(fields[2]):
             raise InputError(f"{where}: {count} words present, the line says {fields[2]}")
+        if noise and 4 * int(np.count_nonzero(words[air.NDATA:] >= 0)) != count:
+            raise InputError(f"{where}: noise words present for other than the bins present")
         done = int(fields[0])
         if symbols and done < symbols[-1]["done"]:
             raise InputError(f"{where}: done time goes back")
@@ -156,15 +162,23 @@ def read_events(path):
 
 
 # MODEL
-def predict(sector, settings, pairs):
-    """[{header, words, end}] that the model chain equalizes from pairs."""
-    receiver = chain.SectorChain(sector, settings["n"], settings["modulation"], fixed=True)
+def predict(sector, settings, pairs, noise=False):
+    """[{header, words, end}] that the model chain equalizes from pairs, with
+    the noise words after the bin words when noise is set."""
+    options = {"tracker_options": {"noise": True}} if noise else {}
+    receiver = chain.SectorChain(sector, settings["n"], settings["modulation"], fixed=True, **options)
     receiver.run_baseband(pairs)
     if receiver.standins:
         raise InputError(f"no bit-exact model of {', '.join(receiver.standins)}")
-    return [{"header": int(header) & 0xFFFFFFFF, "words": np.array(link.symbol_words(values), dtype=np.int64),
+    fields = receiver.noise if noise else [None] * len(receiver.codes)
+    if len(fields) != len(receiver.codes):
+        raise InputError(f"the model gave {len(fields)} noise fields for {len(receiver.codes)} symbols")
+    return [{"header": int(header) & 0xFFFFFFFF,
+             "words": np.array(link.symbol_words(values)
+                               + ([] if field is None else [pack_noise(field[4 * q:4 * q + 4]) for q in range(NQUAD)]),
+                               dtype=np.int64),
              "end": end}
-            for (header, values), end in zip(receiver.codes, receiver.ends)]
+            for (header, values), end, field in zip(receiver.codes, receiver.ends, fields)]
 
 
 # MATCHING
@@ -212,7 +226,8 @@ def check_segment(s, segments, expected, received):
         wrong = np.flatnonzero(present & (symbol["words"] != expected[j]["words"]))
         if len(wrong):
             n = wrong[0]
-            problems.append(f"{name}: {len(wrong)} words differ, first word {n} "
+            place = f"word {n}" if n < air.NDATA else f"noise word {n - air.NDATA}"
+            problems.append(f"{name}: {len(wrong)} words differ, first {place} "
                             f"{symbol['words'][n]:012x} against {expected[j]['words'][n]:012x}")
             continue
         if symbol["count"] == air.NDATA:
@@ -266,14 +281,14 @@ def check_resume(sector, n, events, received):
                      f"bound {BOUND_FRAMES} frames")
 
 
-def check_sector(folder, sector, settings):
+def check_sector(folder, sector, settings, noise=False):
     """(passed, message) of every check of one sector."""
     results = []
     try:
         segments = read_taken(folder / f"taken{sector}.txt")
-        received = read_got(folder / f"got{sector}.txt")
+        received = read_got(folder / f"got{sector}.txt", noise)
         events = read_events(folder / "events.txt")
-        expected = [predict(sector, settings, pairs) for _, pairs in segments]
+        expected = [predict(sector, settings, pairs, noise) for _, pairs in segments]
     except (OSError, InputError) as error:
         return [(False, f"sector {sector}: {error}")]
 
@@ -305,6 +320,7 @@ def main(argv=None):
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("folder", help="case folder of tb/top/run.sh")
     parser.add_argument("--sector", type=int, action="append", required=True, choices=range(3))
+    parser.add_argument("--noise", action="store_true", help="format 1 cells, noise words compared as well")
     args = parser.parse_args(argv)
     folder = Path(args.folder)
 
@@ -314,9 +330,12 @@ def main(argv=None):
     except InputError as error:
         results.append((False, str(error)))
     else:
+        if args.noise and not hasattr(tracker, "NOISE_FOLD"):
+            results.append((False, "the tracker model has no fold rule, so the noise field cannot be compared"))
+            args.sector = []
         for sector in args.sector:
             if sector < len(sectors):
-                results += check_sector(folder, sector, sectors[sector])
+                results += check_sector(folder, sector, sectors[sector], args.noise)
             else:
                 results.append((False, f"sector {sector}: not in case.json"))
 

@@ -7,6 +7,12 @@ run_case() {
   local options=()
   [ "$entry" = "$name" ] || IFS=' ' read -r -a options <<< "$(echo "+${entry#*+}" | sed 's/+/ +/g')"
   local case_file="$root/tests/cases/$name.json"
+  # +noise_field runs the case on the image built with NOISE = 1
+  local case_obj=$obj noise=()
+  if [[ "+${entry#*+}+" == *+noise_field+* ]] && [ "$entry" != "$name" ]; then
+    case_obj=$obj_noise
+    noise=(--noise)
+  fi
   echo "== $entry"
   [ -f "$case_file" ] || { echo "FAIL: $case_file not found"; return 1; }
 
@@ -20,18 +26,18 @@ run_case() {
   for option in "${options[@]}"; do
     case $option in +converter_ppm=*|+lane_lag?=*) align_options+=("$option") ;; esac
   done
-  timeout 600 "$obj/tb_top" +align_only "${training[@]}" $(cat "$dir/inputs.args") "${align_options[@]}" \
+  timeout 600 "$case_obj/tb_top" +align_only "${training[@]}" $(cat "$dir/inputs.args") "${align_options[@]}" \
     > "$dir/align.log" 2>&1 || true
   local prefix
   mapfile -t prefix < <(awk '$1 == "PREFIX" { print $3 }' "$dir/align.log")
   if [ ${#prefix[@]} -ne 3 ]; then
     tail -20 "$dir/align.log"; echo "FAIL: $entry: converters did not align"; return 1
   fi
-  (cd "$root" && python3 tb/top/case.py expect "$dir" --prefix "${prefix[@]}") \
+  (cd "$root" && python3 tb/top/case.py expect "$dir" --prefix "${prefix[@]}" "${noise[@]}") \
     || { echo "FAIL: $entry: expected output"; return 1; }
 
   local code=0
-  timeout 1800 "$obj/tb_top" "${training[@]}" $(cat "$dir/inputs.args") $(cat "$dir/expect.args") "${options[@]}" \
+  timeout 1800 "$case_obj/tb_top" "${training[@]}" $(cat "$dir/inputs.args") $(cat "$dir/expect.args") "${options[@]}" \
     +out="$dir" +verilator+coverage+file+"$dir/coverage.dat" > "$dir/sim.log" 2>&1 || code=$?
   grep -E "^(PASS|FAIL)|^sector . (latency|estimate path|frame [0-9]+ estimate)|^RATE |passed, .* failed" "$dir/sim.log" || true
   local summary failed=0
@@ -72,7 +78,7 @@ run_case() {
   if [ ${#sectors[@]} -gt 0 ]; then
     local resume_args=()
     for sector in "${sectors[@]}"; do resume_args+=(--sector "$sector"); done
-    (cd "$root" && timeout 1200 python3 tb/top/resume.py "$dir" "${resume_args[@]}") > "$dir/resume.log" 2>&1 \
+    (cd "$root" && timeout 1200 python3 tb/top/resume.py "$dir" "${resume_args[@]}" "${noise[@]}") > "$dir/resume.log" 2>&1 \
       || failed=1
     grep -E "^(PASS|FAIL)|passed, .* failed" "$dir/resume.log" || tail -5 "$dir/resume.log"
     grep -qE "^[0-9]+ passed, 0 failed$" "$dir/resume.log" || failed=1
@@ -125,8 +131,10 @@ main() {
     short_qpsk+ctrl_reset_us=900 short_veha_qam256
     worst_wait_bc+converter_ppm=5+wait_sectors=6 worst_wait_ac+converter_ppm=5+wait_sectors=5
     late_peak_ac+converter_ppm=5+wait_sectors=5+peak_lag=128+lag_sectors=5
-    short_qpsk+front_end_limit_ns=300)
+    short_qpsk+front_end_limit_ns=300
+    short_qpsk+noise_field events+sector_reset2=1900:20+noise_field)
   obj="$out/${TOP_OBJ:-obj}_grade$grade"
+  obj_noise="$out/${TOP_OBJ:-obj}_grade${grade}_noise"
   mkdir -p "$out"
 
   for tool in verilator python3 timeout; do
@@ -148,16 +156,24 @@ main() {
   # A restart that ends on gear clock toggles is met by the bench as they come.
   defines=()
   grep -qs "C_GEAR_CHECK" "$root/rtl/reset_ctrl.sv" && defines=(-DGEAR_CHECK)
-  verilator --binary --timing --assert -O2 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN ${TOP_VERILATOR_FLAGS:-} "${defines[@]}" \
-    --top-module tb_top -GGRADE="$grade" -Mdir "$obj" -o tb_top -j 4 \
-    -y "$root/sim/prims" -y "$root/sim/gate" "${rtl[@]}" "$root"/sim/prims/*.v \
-    "$root/tb/top/adc_bfm.sv" "$root/tb/top/link_decoder.sv" "$root/tb/top/tb_top.sv" \
-    > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: build"; exit 1; }
+  # Each image is built only when a case asks for it.
+  builds=()
+  printf "%s\n" "${cases[@]}" | grep -qv "+noise_field\(+\|$\)" && builds+=("$obj:0:build")
+  printf "%s\n" "${cases[@]}" | grep -q "+noise_field\(+\|$\)" && builds+=("$obj_noise:1:build_noise")
+  for build in "${builds[@]}"; do
+    IFS=: read -r build_obj build_noise build_log <<< "$build"
+    verilator --binary --timing --assert -O2 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN ${TOP_VERILATOR_FLAGS:-} "${defines[@]}" \
+      --top-module tb_top -GGRADE="$grade" -GNOISE="$build_noise" -Mdir "$build_obj" -o tb_top -j 4 \
+      -y "$root/sim/prims" -y "$root/sim/gate" "${rtl[@]}" "$root"/sim/prims/*.v \
+      "$root/tb/top/adc_bfm.sv" "$root/tb/top/link_decoder.sv" "$root/tb/top/tb_top.sv" \
+      > "$out/$build_log.log" 2>&1 || { tail -30 "$out/$build_log.log"; echo "FAIL: build with NOISE = $build_noise"; exit 1; }
 
-  # The R10 assertion of the tracking unit must be in the model that runs.
-  grep -rqs "H written by the estimator" "$obj" || { echo "FAIL: R10 assertion not compiled in"; exit 1; }
-  grep -rqs "read and written on one cycle" "$obj" || { echo "FAIL: RAM collision assertions not compiled in"; exit 1; }
+    # The R10 assertion of the tracking unit must be in the model that runs.
+    grep -rqs "H written by the estimator" "$build_obj" || { echo "FAIL: R10 assertion not compiled in"; exit 1; }
+    grep -rqs "read and written on one cycle" "$build_obj" \
+      || { echo "FAIL: RAM collision assertions not compiled in"; exit 1; }
+  done
 
   # Without a capture sequencer in the RTL, the converter models take their
   # test mode from the capture units' train_req instead of the configuration bus.

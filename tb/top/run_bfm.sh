@@ -6,28 +6,47 @@ mkdir -p "$out"
 flags="--binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style"
 
 # LINK DECODER
-verilator $flags --top-module tb_decoder -Mdir "$out/decoder_obj" -o tb_decoder \
-  "$root/tb/top/link_decoder.sv" "$root/tb/top/tb_decoder.sv" > "$out/decoder_build.log" 2>&1 \
-  || { tail -20 "$out/decoder_build.log"; echo "FAIL: decoder build"; exit 1; }
-python3 "$root/tb/top/decoder_case.py" "$out/good" > /dev/null
-timeout 300 "$out/decoder_obj/tb_decoder" $(cat "$out/good/decoder.args") > "$out/good.log"
-grep -q "^1 passed, 0 failed" "$out/good.log" || { cat "$out/good.log"; echo "FAIL: decoder on a clean stream"; exit 1; }
+# One decoder build per cell format, each on streams of its format.
+for format in 0 1; do
+  verilator $flags --top-module tb_decoder -GFORMAT=$format -Mdir "$out/decoder_obj$format" -o tb_decoder \
+    "$root/tb/top/link_decoder.sv" "$root/tb/top/tb_decoder.sv" > "$out/decoder_build$format.log" 2>&1 \
+    || { tail -20 "$out/decoder_build$format.log"; echo "FAIL: decoder build, format $format"; exit 1; }
+  python3 "$root/tb/top/decoder_case.py" "$out/good$format" --format $format > /dev/null
+  timeout 300 "$out/decoder_obj$format/tb_decoder" $(cat "$out/good$format/decoder.args") > "$out/good$format.log"
+  grep -q "^1 passed, 0 failed" "$out/good$format.log" \
+    || { cat "$out/good$format.log"; echo "FAIL: decoder on a clean stream of format $format"; exit 1; }
+done
+grep -q "^noise words compared 2016$" "$out/good1.log" \
+  || { cat "$out/good1.log"; echo "FAIL: decoder did not compare every noise word of format 1"; exit 1; }
+decoder=$out/decoder_obj0/tb_decoder
 
 # one inverted bit inside a cell must fail its CRC
 python3 "$root/tb/top/decoder_case.py" "$out/flip" --flip 40000 > /dev/null
-timeout 300 "$out/decoder_obj/tb_decoder" +expect_bad=1 $(cat "$out/flip/decoder.args") > "$out/flip.log"
+timeout 300 "$decoder" +expect_bad=1 $(cat "$out/flip/decoder.args") > "$out/flip.log"
 grep -q "1 bad" "$out/flip.log" || { cat "$out/flip.log"; echo "FAIL: decoder missed an inverted bit"; exit 1; }
-timeout 300 "$out/decoder_obj/tb_decoder" $(cat "$out/flip/decoder.args") > "$out/flip_strict.log"
+timeout 300 "$decoder" $(cat "$out/flip/decoder.args") > "$out/flip_strict.log"
 grep -qE "^0 passed, [1-9][0-9]* failed" "$out/flip_strict.log" || { cat "$out/flip_strict.log"; echo "FAIL: decoder passed a bad stream"; exit 1; }
 
 # a cell left out is one missing cell where gaps are allowed, and a failed symbol where not
 python3 "$root/tb/top/decoder_case.py" "$out/drop" --drop 50 > /dev/null
-timeout 300 "$out/decoder_obj/tb_decoder" +allow_gaps +expect_missing=1 $(cat "$out/drop/decoder.args") > "$out/drop.log"
+timeout 300 "$decoder" +allow_gaps +expect_missing=1 $(cat "$out/drop/decoder.args") > "$out/drop.log"
 grep -q "^1 passed, 0 failed" "$out/drop.log" || { cat "$out/drop.log"; echo "FAIL: decoder on a missing cell"; exit 1; }
-timeout 300 "$out/decoder_obj/tb_decoder" $(cat "$out/drop/decoder.args") > "$out/drop_strict.log"
+timeout 300 "$decoder" $(cat "$out/drop/decoder.args") > "$out/drop_strict.log"
 grep -qE "^0 passed, [1-9][0-9]* failed" "$out/drop_strict.log" \
   || { cat "$out/drop_strict.log"; echo "FAIL: decoder passed a missing cell"; exit 1; }
-echo "PASS: link decoder against model/link.py, an inverted bit and a missing cell caught"
+
+# a noise word that differs from the expected one fails its symbol
+python3 "$root/tb/top/decoder_case.py" "$out/noise" --format 1 --wrong-noise 345 > /dev/null
+timeout 300 "$out/decoder_obj1/tb_decoder" $(cat "$out/noise/decoder.args") > "$out/noise.log"
+grep -q "noise word 9: " "$out/noise.log" && grep -qE "^0 passed, [1-9][0-9]* failed" "$out/noise.log" \
+  || { cat "$out/noise.log"; echo "FAIL: decoder passed a wrong noise word"; exit 1; }
+
+# cells of the format the image does not send fail the run
+timeout 300 "$decoder" $(cat "$out/good1/decoder.args") > "$out/other_format.log"
+grep -q "cell of format 1 where the image sends format 0" "$out/other_format.log" \
+  && grep -qE "^0 passed, [1-9][0-9]* failed" "$out/other_format.log" \
+  || { cat "$out/other_format.log"; echo "FAIL: decoder passed cells of the other format"; exit 1; }
+echo "PASS: link decoder against format 0 cells of model/link.py and format 1 cells of tb/link/cells.py, an inverted bit, a missing cell, a wrong noise word and a cell of the other format caught"
 
 # CONVERTER MODEL
 verilator $flags --top-module tb_converter -Mdir "$out/converter_obj" -o tb_converter \

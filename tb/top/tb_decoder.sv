@@ -1,6 +1,8 @@
 // Bench of the link decoder on lane streams written by model/link.py.
 `timescale 1ps / 1fs
-module tb_decoder;
+module tb_decoder #(
+  parameter int FORMAT = 0
+);
 
   localparam real HALF_BIT_PS = 1.0e6 / (2.0 * 537.6);
 
@@ -9,7 +11,7 @@ module tb_decoder;
   logic [4:0] bits [1 << 20];
   int         count = 0;
 
-  link_decoder decoder (.link_clk, .link_d);
+  link_decoder #(.FORMAT(FORMAT)) decoder (.link_clk, .link_d);
 
   // the forwarded clock toggles in the middle of every bit
   initial begin
@@ -41,10 +43,12 @@ module tb_decoder;
     end
     $display("%0d cells missing", decoder.missing_cells);
     if (expect_bad == 0 && decoder.missing_cells != expect_missing) failed++;
-    $display("cells %0d good, %0d bad, %0d unexpected, %0d unknown groups, %0d align groups, %0d idle, %0d locks",
-             decoder.cells_good, decoder.cells_bad, decoder.cells_unexpected, decoder.unknown_groups,
-             decoder.align_groups, decoder.idle_groups, decoder.locks);
-    if (expect_bad == 0 && (decoder.cells_bad != 0 || decoder.unknown_groups != 0 || decoder.locks != 1)) failed++;
+    $display("cells %0d good, %0d bad, %0d of another format, %0d unexpected, %0d unknown groups, %0d align groups, %0d idle, %0d locks",
+             decoder.cells_good, decoder.cells_bad, decoder.cells_other_format, decoder.cells_unexpected,
+             decoder.unknown_groups, decoder.align_groups, decoder.idle_groups, decoder.locks);
+    $display("noise words compared %0d", decoder.noise_words_checked);
+    if (expect_bad == 0 && (decoder.cells_bad != 0 || decoder.cells_other_format != 0 || decoder.unknown_groups != 0
+                            || decoder.locks != 1)) failed++;
     if (expect_bad != 0 && decoder.cells_bad + decoder.symbols_failed[0] + decoder.symbols_failed[1]
         + decoder.symbols_failed[2] == 0) failed++;
     $display("%0d passed, %0d failed", failed == 0, failed);

@@ -1,7 +1,8 @@
 // Top-level testbench: converter pins to link pins, checked bit for bit against the model chain.
 `timescale 1ps / 1fs
 module tb_top #(
-  parameter int GRADE = 8                  // speed grade of the image under test
+  parameter int GRADE = 8,                 // speed grade of the image under test
+  parameter bit NOISE = 1'b0               // image built with the noise field, format 1 cells
 );
 
   localparam real         REF_HALF_PS  = 1.0e6 / (2.0 * 44.8);
@@ -35,7 +36,7 @@ module tb_top #(
 
   assign qspi_io = host_oe ? host_io : 4'bz;
 
-  darter_top #(.GRADE(GRADE)) dut (
+  darter_top #(.GRADE(GRADE), .NOISE(NOISE)) dut (
     .ref_clk, .reset_n,
     .qspi_sck, .qspi_cs_n, .qspi_io, .host_irq_n,
     .cfg_sclk, .cfg_sdio, .cfg_cs_n,
@@ -57,7 +58,11 @@ module tb_top #(
     .train_req(dut.g_front[2].capture_unit.train_req), .cfg_sclk, .cfg_cs_n(cfg_cs_n[2]), .cfg_sdio,
     .dco(adc_dco[2]), .fco(adc_fco[2]), .lanes(adc_d[2]));
 
-  link_decoder decoder (.link_clk, .link_d);
+  link_decoder #(.FORMAT(NOISE ? 1 : 0)) decoder (.link_clk, .link_d);
+
+  // a case for the image with the noise field must not run on the image without it
+  initial
+    if ($test$plusargs("noise_field") && !NOISE) $fatal(1, "+noise_field given to an image built with NOISE = 0");
 
   // SUMMARY
   int passed = 0;
@@ -1192,6 +1197,14 @@ module tb_top #(
              decoder.last_complete_ps > decoder.first_complete_ps
              ? 48.0 * 1344 * decoder.complete_symbols / ((decoder.last_complete_ps - decoder.first_complete_ps) / 1.0e3)
              : 0.0);
+    // With the noise field every sector that the decoder judges has the
+    // model's noise words, and 12 are compared in every cell it checks.
+    if (NOISE) begin
+      $display("noise words compared with the model: %0d", decoder.noise_words_checked);
+      for (int k = 0; k < 3; k++)
+        check(disturbed[k] || decoder.noise_given[k], $sformatf("sector %0d: noise words of the model given", k));
+      check(decoder.noise_words_checked > 0, $sformatf("%0d noise words compared", decoder.noise_words_checked));
+    end
     for (int k = 0; k < 3; k++) begin
       check(decoder.expected_symbols[k] > 0, $sformatf("sector %0d: %0d symbols expected", k,
                                                       decoder.expected_symbols[k]));
@@ -1210,12 +1223,12 @@ module tb_top #(
     // A link gear or proc reset may cut the cell on the wire. After a link gear
     // reset the decoder parses the two alignment groups that make its new lock
     // at the old phase, and they count as unknown.
-    check(decoder.duplicate_cells == 0 && decoder.cells_unexpected == 0
+    check(decoder.duplicate_cells == 0 && decoder.cells_unexpected == 0 && decoder.cells_other_format == 0
           && decoder.unknown_groups <= (link_reset_us > 0.0 ? 2 : 0)
           && decoder.cells_bad <= (link_reset_cells > 0 || link_reset_us > 0.0 || proc_reset_us > 0.0 ? 1 : 0),
-          $sformatf("link: %0d good cells, %0d bad, %0d repeated or out of order, %0d unexpected, %0d unknown groups",
-                    decoder.cells_good, decoder.cells_bad, decoder.duplicate_cells, decoder.cells_unexpected,
-                    decoder.unknown_groups));
+          $sformatf("link: %0d good cells, %0d bad, %0d of another format, %0d repeated or out of order, %0d unexpected, %0d unknown groups",
+                    decoder.cells_good, decoder.cells_bad, decoder.cells_other_format, decoder.duplicate_cells,
+                    decoder.cells_unexpected, decoder.unknown_groups));
     check(decoder.locks == (link_reset_cells > 0 || link_reset_us > 0.0 ? 2 : 1),
           $sformatf("link aligned %0d times", decoder.locks));
 

@@ -4,9 +4,40 @@ import sys
 import numpy as np
 
 from model import air, channel, tracker, tx
+from tb.tracker.noise import NoiseReference, noise_words, w_zero
 
 SPACING = 10000             # cycles from one symbol's first bin to the next
 ILL_CONDITIONED = [[4000, 3999], [3999, 3998]]      # det -1
+
+
+class Unit:
+    """The tracker model with the noise field of tb/tracker/noise.py. When the
+    model forms the field by the fold rule, its codes must equal the
+    reference's, and an older model is not asked for its field."""
+
+    model_noise = hasattr(tracker, "NOISE_FOLD")
+
+    def __init__(self, sector):
+        options = {"noise": True} if self.model_noise else {}
+        self.model = tracker.TrackerModel(sector, fixed=True, **options)
+        self.noise = NoiseReference()
+
+    def push(self, seq, bins0, bins1):
+        self.model.push(seq, bins0, bins1)
+
+    def set_h(self, h):
+        self.model.set_h(h)
+
+    def classify(self, seq, is_data, header):
+        zero = w_zero(self.model)
+        out = []
+        for entry in self.model.classify(seq, is_data, header):
+            codes = self.noise.symbol(entry[0], entry[1], zero)
+            if len(entry) == 3 and not np.array_equal(np.asarray(entry[2]), codes):
+                sys.exit(f"noise codes of header {int(entry[0]):08x}: the model and tb/tracker/noise.py differ "
+                         f"in {int(np.sum(np.asarray(entry[2]) != codes))} fields")
+            out.append((entry[0], entry[1], codes))
+        return out
 
 
 def clamp_plan(text):
@@ -84,6 +115,9 @@ def main():
     parser.add_argument("--stimulus", required=True)
     parser.add_argument("--expected", required=True)
     parser.add_argument("--inverse", required=True, help="W words of every inversion pass")
+    parser.add_argument("--expected-noise", help="expected stream with the noise field, in quads")
+    parser.add_argument("--modulations", default="",
+                        help="modulation of each frame in turn, the last repeated, in place of the cases' own")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--frames", type=int, default=2)
     parser.add_argument("--data", type=int, default=3)
@@ -105,16 +139,22 @@ def main():
         raise SystemExit("--unit-reset needs --inversion-resets and no --reset")
 
     rng = np.random.default_rng(args.seed)
-    model = tracker.TrackerModel(args.seed % 3, fixed=True)
+    model = Unit(args.seed % 3)
     cases = [("pedb", "qam256", 0.003, 3.0), ("veha", "qam16", -0.002, -4.0), ("pedb", "qpsk", 0.0, 0.0),
              ("veha", "qam64", 0.001, 5.0)]
+    chosen = [m for m in args.modulations.split(",") if m]
+
+    def case_of(frame):
+        profile, modulation, cfo, sco = cases[frame % len(cases)]
+        return profile, chosen[min(frame, len(chosen) - 1)] if chosen else modulation, cfo, sco
+
     expected = []
     inverses = []
     passes = []                 # planned clamped bins and first expected item of every estimate
     seq = 0
     with open(args.stimulus, "w") as out:
         for frame in range(args.frames):
-            profile, modulation, cfo, sco = cases[frame % len(cases)]
+            profile, modulation, cfo, sco = case_of(frame)
             plan = plans[frame % len(plans)]
             cut = cuts[frame // 2] if frame % 2 == 0 and frame // 2 < len(cuts) else None
             h, symbols, code = frame_case(rng, profile, modulation, 1 if cut is not None else args.data,
@@ -143,7 +183,7 @@ def main():
                     # symbol that follows waits and is freed at the next grant.
                     out.write(f"W {cut}\n{'U' if args.unit_reset else 'R'}\n")
                     expected.append(None)
-                    model = tracker.TrackerModel(args.seed % 3, fixed=True)
+                    model = Unit(args.seed % 3)
                     seq = (seq + 1) % 256
                     continue
                 # the next frame's training follows the last data symbol closely, so its
@@ -153,7 +193,7 @@ def main():
                     # reset while the symbol is in equalization; its words are lost
                     out.write("W 3000\nR\n")
                     expected.append(None)
-                    model = tracker.TrackerModel(args.seed % 3, fixed=True)
+                    model = Unit(args.seed % 3)
                     # the next transform starts on the first cycle after the reset
                 elif close:
                     out.write("W 100\n")
@@ -166,7 +206,7 @@ def main():
             # is taken as soon as the inversion pass ends. The model classifies
             # them after its new estimate, in the same order.
             frame = args.frames
-            profile, modulation, cfo, sco = cases[frame % len(cases)]
+            profile, modulation, cfo, sco = case_of(frame)
             plan = plans[frame % len(plans)]
             h, symbols, code = frame_case(rng, profile, modulation, 2, args.seed * 10 + frame, cfo, sco, plan)
             held = []
@@ -197,7 +237,7 @@ def main():
 
         if args.overrun:
             # the third symbol finds one slot in equalization and one waiting
-            profile, modulation, cfo, sco = cases[(args.frames - 1) % len(cases)]
+            profile, modulation, cfo, sco = case_of(args.frames - 1)
             _, symbols, code = frame_case(rng, profile, modulation, 3, args.seed * 10 + 99, cfo, sco, [])
             for n, bins in enumerate(symbols[2:5]):
                 header = ((args.seed % 3) << 30) | (code << 28) | ((args.data + 2 + n) << 22) | ((args.frames - 1) << 8)
@@ -214,8 +254,8 @@ def main():
                     waiting = (seq, header)
                 else:
                     # dropped while the second still waits, so the second's header reports it
-                    model.overrun = True
-                    model.overruns += 1
+                    model.model.overrun = True
+                    model.model.overruns += 1
                     expected.extend(model.classify(*waiting[:1], True, waiting[1]))
                 seq = (seq + 1) % 256
             # a fourth symbol carries the overrun flag in its header
@@ -232,24 +272,41 @@ def main():
             out.write(f"W {SPACING}\n")
         out.write("Q\n")
 
-    with open(args.expected, "w") as out:
-        for item in expected:
-            if item is None:
-                out.write("R\n")
-                continue
-            header, data = item
-            out.write(f"1 0 {header & 0xFFFFFFFF:012x}\n")
-            for i, (a, b) in enumerate(data):
-                word = 0
-                for part in (a.real, a.imag, b.real, b.imag):
-                    word = (word << 12) | (int(part) & 0xFFF)
-                out.write(f"0 {int(i == air.NDATA - 1)} {word:012x}\n")
+    # A noise word is written with first set to 2, which the bench reads as
+    # a word of neither flag that it counts apart.
+    def write_expected(path, noise):
+        with open(path, "w") as out:
+            for item in expected:
+                if item is None:
+                    out.write("R\n")
+                    continue
+                header, data, codes = item
+                out.write(f"1 0 {header & 0xFFFFFFFF:012x}\n")
+                quads = noise_words(codes)
+                for i, (a, b) in enumerate(data):
+                    if noise and i % 4 == 0:
+                        out.write(f"2 0 {quads[i // 4]:012x}\n")
+                    word = 0
+                    for part in (a.real, a.imag, b.real, b.imag):
+                        word = (word << 12) | (int(part) & 0xFFF)
+                    out.write(f"0 {int(i == air.NDATA - 1)} {word:012x}\n")
+
+    write_expected(args.expected, False)
+    if args.expected_noise:
+        write_expected(args.expected_noise, True)
 
     with open(args.inverse, "w") as out:
         for words in inverses:
             out.write("P\n")
             for word, clamp in words:
                 out.write(f"{word:027x} {clamp}\n")
+    if args.expected_noise:
+        print("noise codes from tb/tracker/noise.py" + (", equal to the model's" if Unit.model_noise else
+                                                          ", the model has no fold rule and was not compared"))
+        fields = np.array([item[2] for item in expected if item is not None])
+        print(f"noise codes: {int(np.sum(fields == 63))} of {fields.size} fields 63, {int(np.sum(fields == 62))} "
+              f"62, the others from {int(fields[fields < 62].min(initial=62))} to "
+              f"{int(fields[fields < 62].max(initial=0))}")
     print(f"{sum(item is not None for item in expected)} symbols expected, clamped W bins per inversion pass",
           ", ".join(str(sum(clamp for _, clamp in words)) for words in inverses))
 

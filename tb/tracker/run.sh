@@ -10,8 +10,13 @@ bash tb/tracker/stimulus.sh "$out"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_tracker -Mdir "$out/obj" -o tb_tracker \
   rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_math.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv \
-  rtl/trk_delay.sv rtl/trk_inverse_lane.sv rtl/trk_datapath.sv rtl/tracker.sv \
+  rtl/trk_delay.sv rtl/trk_inverse_lane.sv rtl/trk_noise.sv rtl/trk_datapath.sv rtl/tracker.sv \
   tb/tracker/tb_tracker.sv > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+  --top-module tb_tracker -GNOISE=1 -Mdir "$out/obj_noise" -o tb_tracker \
+  rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_math.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv \
+  rtl/trk_delay.sv rtl/trk_inverse_lane.sv rtl/trk_noise.sv rtl/trk_datapath.sv rtl/tracker.sv \
+  tb/tracker/tb_tracker.sv > "$out/build_noise.log" 2>&1 || { cat "$out/build_noise.log"; exit 1; }
 
 # cycles from est_done to the last W write of an inversion pass
 w_bound=3240
@@ -33,6 +38,51 @@ run _reset +ready=50 +overruns=1 | tee "$out/run_reset.log"
 
 # W-clamped header bit: one clamped bin, odd or even, in turn, then none
 run _clamp +ready=50 | tee "$out/run_clamp.log"
+
+# NOISE = 1: quads of a noise word and four bin words, every noise word
+# against tb/tracker/noise.py (and the model, when it has the fold rule)
+run_noise() {  # stimulus set, expected stream, then bench options
+  local set=$1 expected=$2
+  shift 2
+  "$out/obj_noise/tb_tracker" +stimulus="$out/stimulus$set.txt" +expected="$expected" \
+    +w_expected="$out/inverse$set.txt" +w_bound=$w_bound "$@"
+}
+
+noise_checked() {  # log: noise words compared, none wrong
+  if ! grep -qE "noise words compared [1-9][0-9]*, errors 0 \(NOISE 1\)" "$1"; then
+    echo "FAIL: no noise words compared, or some wrong ($1)"
+    exit 1
+  fi
+}
+
+run_noise "" "$out/expected_noise.txt" +ready=50 +lag=0 | tee "$out/run_noise_ready50.log"
+noise_checked "$out/run_noise_ready50.log"
+run_noise _reset "$out/expected_noise_reset.txt" +ready=50 +overruns=1 | tee "$out/run_noise_reset.log"
+noise_checked "$out/run_noise_reset.log"
+run_noise _noise "$out/expected_noise_noise.txt" +ready=50 | tee "$out/run_noise_field.log"
+noise_checked "$out/run_noise_field.log"
+run_noise _noise "$out/expected_noise_noise.txt" +ready=20 +lag=700 | tee "$out/run_noise_field_ready20.log"
+noise_checked "$out/run_noise_field_ready20.log"
+
+# a noise word one bit off in the expected stream must fail the run
+python3 - "$out/expected_noise_noise.txt" "$out/expected_noise_bad.txt" <<'PY'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+noise = [n for n, line in enumerate(lines) if line.startswith("2 0 ")]
+first, last, word = lines[noise[2000]].split()
+lines[noise[2000]] = f"{first} {last} {int(word, 16) ^ 1:012x}"
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PY
+if run_noise _noise "$out/expected_noise_bad.txt" +ready=50 > "$out/run_noise_bad.log" 2>&1; then
+  echo "FAIL: a wrong noise word was not caught"
+  exit 1
+fi
+if ! grep -q "ERROR: noise word" "$out/run_noise_bad.log"; then
+  echo "FAIL: wrong-noise-word run failed for another reason"
+  tail -5 "$out/run_noise_bad.log"
+  exit 1
+fi
+echo "noise word check caught a wrong noise word"
 
 # a clamp that the channel adds to the planned ones must stop the generator
 if PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_bad_plan.txt" --expected "$out/expected_bad_plan.txt" \
@@ -103,7 +153,7 @@ echo "R10 assertion caught the write without grant"
 verilator --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_slice_mod -Mdir "$out/obj_slice" -o tb_slice_mod \
   rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_math.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_delay.sv \
-  rtl/trk_inverse_lane.sv rtl/trk_datapath.sv tb/tracker/tb_slice_mod.sv > "$out/build_slice.log" 2>&1 || { cat "$out/build_slice.log"; exit 1; }
+  rtl/trk_inverse_lane.sv rtl/trk_noise.sv rtl/trk_datapath.sv tb/tracker/tb_slice_mod.sv > "$out/build_slice.log" 2>&1 || { cat "$out/build_slice.log"; exit 1; }
 if "$out/obj_slice/tb_slice_mod" > "$out/run_slice.log" 2>&1; then
   echo "FAIL: modulation change with a main bin in flight was not caught"
   exit 1
@@ -124,7 +174,7 @@ echo "slicer copy assertion caught the modulation change"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_tracker_hazards -Mdir "$out/obj_hazards" -o tb_tracker_hazards \
   rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_math.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv \
-  rtl/trk_delay.sv rtl/trk_inverse_lane.sv rtl/trk_datapath.sv rtl/tracker.sv \
+  rtl/trk_delay.sv rtl/trk_inverse_lane.sv rtl/trk_noise.sv rtl/trk_datapath.sv rtl/tracker.sv \
   tb/tracker/tb_tracker.sv tb/tracker/tb_tracker_hazards.sv > "$out/build_hazards.log" 2>&1 || { cat "$out/build_hazards.log"; exit 1; }
 
 hazards() {  # stimulus set, then the cases on standard input

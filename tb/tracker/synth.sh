@@ -6,7 +6,7 @@ mkdir -p "$out"
 
 yosys -q -l "$out/yosys.log" -p "
   read_slang rtl/darter_pkg.sv rtl/trk_tables.sv rtl/trk_math.sv rtl/dsp_mult.sv rtl/trk_mult.sv rtl/trk_cmul.sv rtl/trk_cordic.sv \
-    rtl/trk_delay.sv rtl/trk_inverse_lane.sv rtl/trk_datapath.sv rtl/tracker.sv --top tracker -DSYNTHESIS
+    rtl/trk_delay.sv rtl/trk_inverse_lane.sv rtl/trk_noise.sv rtl/trk_datapath.sv rtl/tracker.sv --top tracker -DSYNTHESIS
   synth_ecp5 -top tracker -json $out/tracker.json
   tee -o $out/stat.txt stat
 "

@@ -1,7 +1,9 @@
 // Bench for the tracking unit against the stream written by gen.py.
 `timescale 1ns / 1ps
 
-module tb_tracker;
+module tb_tracker #(
+  parameter bit NOISE = 1'b0
+);
   import darter_pkg::*;
 
   logic clk = 1'b0;
@@ -26,7 +28,7 @@ module tb_tracker;
   logic [47:0]  eq_data;
   logic [15:0]  overrun_count;
 
-  tracker dut (
+  tracker #(.NOISE(NOISE)) dut (
     .clk, .rst, .sector_rst,
     .bin0_valid(bin_valid[0]), .bin0_first(bin_first[0]), .bin0_last(bin_last[0]), .bin0_index(bin_index[0]),
     .bin0_i(bin_i[0]), .bin0_q(bin_q[0]), .bin0_tag(bin_tag[0]),
@@ -78,6 +80,8 @@ module tb_tracker;
   int          words = 0;
   int          expected_count = 0;
   logic [49:0] expected_words [$];
+  bit          expected_noise [$];          // the word is a noise word
+  int          noise_words = 0, noise_errors = 0;
 
   always @(posedge clk) begin
     lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
@@ -100,6 +104,13 @@ module tb_tracker;
         errors++;
       end else begin
         want = expected_words.pop_front();
+        if (expected_noise.pop_front()) begin
+          noise_words++;
+          if (got !== want) begin
+            if (noise_errors < 10) $display("ERROR: noise word %0d got %h expected %h", words, got, want);
+            noise_errors++;
+          end
+        end
         if (got !== want) begin
           if (errors < 10) $display("ERROR: word %0d got %h expected %h", words, got, want);
           errors++;
@@ -172,8 +183,8 @@ module tb_tracker;
 `ifndef GATE_LEVEL
   always @(posedge clk) begin
     pass_cycles++;
-    if (dut.pass == dut.PILOT_ISSUE && dut.position == 0 && dut.adv) pass_start = pass_cycles;
-    if (dut.pass == dut.MAIN_DRAIN && dut.adv && !dut.busy) begin
+    if (dut.pass.name() == "PILOT_ISSUE" && dut.position == 0 && dut.adv) pass_start = pass_cycles;
+    if (dut.pass.name() == "MAIN_DRAIN" && dut.adv && !dut.busy) begin
       pass_count++;
       if (pass_cycles - pass_start > pass_max) pass_max = pass_cycles - pass_start;
     end
@@ -263,8 +274,8 @@ module tb_tracker;
 
   always @(negedge clk)
     if (!sector_rst && !rst) begin
-      cut_pass     = dut.pass == dut.INV_ISSUE ? "INV_ISSUE" : dut.pass == dut.INV_DRAIN ? "INV_DRAIN"
-                     : $sformatf("pass state %0d", dut.pass);
+      cut_pass     = dut.pass.name();
+      if (cut_pass != "INV_ISSUE" && cut_pass != "INV_DRAIN") cut_pass = $sformatf("pass state %0d", dut.pass);
       cut_position = dut.position;
       cut_cycle    = w_cycle - w_start;
     end
@@ -424,8 +435,10 @@ module tb_tracker;
       if (line.len() < 2) continue;
       if (line[0] == "R") begin
         expected_words.push_back(MARK);
+        expected_noise.push_back(1'b0);
       end else if ($sscanf(line, "%d %d %h", first, last, value) == 3) begin
-        expected_words.push_back({1'(first), 1'(last), value});
+        expected_words.push_back({first == 1, 1'(last), value});
+        expected_noise.push_back(first == 2);
         expected_count++;
       end else begin
         $fatal(1, "bad expected line %s", line);
@@ -486,10 +499,12 @@ module tb_tracker;
           repeat (3) @(posedge clk);
           while (expected_words.size() > 0 && expected_words[0] != MARK) begin
             void'(expected_words.pop_front());
+            void'(expected_noise.pop_front());
             dropped++;
           end
           if (expected_words.size() == 0) $fatal(1, "reset without a mark");
           void'(expected_words.pop_front());
+          void'(expected_noise.pop_front());
           sector_rst <= 1'b0;
           rst        <= 1'b0;
           unit_resets += int'(command == "U");
@@ -507,6 +522,7 @@ module tb_tracker;
              words, expected_count, dropped, errors, overrun_count, r10_events, unit_resets);
     $display("%0d symbols, longest from pilot pass to last W write %0d cycles", pass_count, pass_max);
     $display("H reads during writes %0d, errors %0d", est_reads, est_read_errors);
+    $display("noise words compared %0d, errors %0d (NOISE %0d)", noise_words, noise_errors, NOISE);
     $display("headers %0d, W-clamped bit expected set in %0d and clear in %0d", headers, clamp_headers[1],
              clamp_headers[0]);
 `ifndef GATE_LEVEL

@@ -14,6 +14,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
 from model import air, fft, link, tracker, tx  # noqa: E402
+from tb.tracker.noise import NoiseReference, noise_words, w_zero  # noqa: E402
 
 SECTOR = 1
 MODULATION = "qam16"
@@ -60,6 +61,7 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=21)
     parser.add_argument("--data", type=int, default=4, help="data symbols per frame")
     parser.add_argument("--held", type=int, default=3, help="data symbols that arrive while the grant is held")
+    parser.add_argument("--noise", action="store_true", help="the stream of a unit built with NOISE = 1, in quads")
     args = parser.parse_args(argv)
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -74,6 +76,8 @@ def main(argv=None):
     schedule = []
     symbols = []
     outputs = [[], []]
+    noise = NoiseReference()
+    fields = []                 # noise codes of the unit's output, tb/tracker/noise.py
     sent = []
 
     def transform(seq, bins, delay):
@@ -86,8 +90,10 @@ def main(argv=None):
         if bench:
             schedule.append(f"C {seq} {int(is_data)} {header:08x}")
         if model_too:
+            zero = w_zero(models[0])
             for model, out in zip(models, outputs):
                 out.extend(model.classify(seq, is_data, header))
+            fields.extend(noise.symbol(entry[0], entry[1], zero) for entry in outputs[0][len(fields):])
 
     def estimate(bench=True):
         if bench:
@@ -167,9 +173,14 @@ def main(argv=None):
                 out.write(f"{words[1]:012x}{words[0]:012x}\n")
     (folder / "h.hex").write_text("".join(f"{w:027x}\n" for w in h_words))
     with open(folder / "expected.hex", "w") as out:
-        for header, data in outputs[0]:
+        for (header, data), codes in zip(outputs[0], fields):
             out.write(f"{int(header) & 0xFFFFFFFF:012x}\n")
-            out.write("".join(f"{w:012x}\n" for w in link.symbol_words(data)))
+            words = link.symbol_words(data)
+            if not args.noise:
+                out.write("".join(f"{w:012x}\n" for w in words))
+                continue
+            for q, word in enumerate(noise_words(codes)):
+                out.write("".join(f"{w:012x}\n" for w in [word] + words[4 * q:4 * q + 4]))
     (folder / "schedule.txt").write_text("\n".join(schedule) + "\n")
     (folder / "bench.args").write_text(
         f"+bins={folder / 'bins.hex'} +h={folder / 'h.hex'} +expected={folder / 'expected.hex'} "

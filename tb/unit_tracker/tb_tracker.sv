@@ -1,11 +1,13 @@
 // Bench of one tracking unit against model/tracker.py: grant protocol, store overrun, back-pressure, pilot correction.
 `timescale 1ps / 1ps
-module tb_tracker;
+module tb_tracker #(
+  parameter bit NOISE = 1'b0
+);
   import darter_pkg::*;
 
   localparam int PERIOD     = 12800;         // symbol period at 112 MHz
   localparam int MAX_SYMBOL = 32;
-  localparam int NDATA_WORDS = 1345;
+  localparam int NDATA_WORDS = NOISE ? 1681 : 1345;  // header, then 336 quads of a noise word and four bins, or 1,344 bins
 
   logic clk = 0;
   logic rst = 1;
@@ -34,7 +36,7 @@ module tb_tracker;
   logic [15:0]  overrun_count;
   logic         sector_rst = 0;
 
-  tracker dut (.*);
+  tracker #(.NOISE(NOISE)) dut (.*);
 
   // FILES
   logic [95:0]  bin_words [MAX_SYMBOL * 2048];     // {antenna 1, antenna 0} per engine output position
@@ -299,7 +301,7 @@ module tb_tracker;
     repeat (2000) @(negedge clk);
     check(!timed_out && symbols_out == expected_symbols && out_symbol == expected_symbols - 1,
           $sformatf("%0d of %0d symbols out", symbols_out, expected_symbols));
-    check(out_errors == 0, $sformatf("output bit for bit against model/tracker.py with random eq_ready (%0d errors)",
+    check(out_errors == 0, $sformatf("output bit for bit against model/tracker.py (noise words against tb/tracker/noise.py when NOISE is 1), with random eq_ready (%0d errors)",
                                      out_errors));
     check(hold_errors == 0, $sformatf("words held until taken (%0d changed)", hold_errors));
     check(reads > 0 && read_errors == 0, $sformatf("H store reads under grant, %0d of %0d wrong", read_errors, reads));

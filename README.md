@@ -46,7 +46,17 @@ release repeated at 8ec4740 passed (`RELEASE: PASS`, seeds 1 to 3 meet
 every clock, seed 4 misses, `runs/release-0911476.md`). CI passed from fresh clones at 8ec4740 (827 s)
 and at 595b2a4 (752 s), which adds the unit-reset stimulus to the tracking
 unit bench and its gate-level run and leaves every synthesis and
-place-and-route key as it was. The per-bin noise-variance field is not built.
+place-and-route key as it was. The per-bin noise-variance field is built in
+the RTL as the option `NOISE` of `darter_top` (0 unless set), which gives each
+tracking unit its noise store and one more multiplier and makes the link send
+format 1 cells. The image is built with `NOISE` = 0, because the field needs 9
+more block RAMs than the device has free and LUT slots that the image does not
+have. With `NOISE` = 0 synthesis gives the gates of de5d8a1 before LUT mapping,
+which ABC then maps to 31 fewer LUT4 in the whole image, so the placement
+results above do not carry over unchanged (`runs/noise-option.md`). The
+top-level list runs two cases on the `NOISE` = 1 image, which compare every
+noise word with a tracker model of the fold rule and fail with one that lacks
+it.
 
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz |
 |---|---|---|
