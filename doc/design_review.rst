@@ -459,7 +459,9 @@ consistent.
        (fold codes 46, 39, 33, 27) is sent as 62, the code of a bin to
        trust least, and the limit is stated in the interface note.
      - the model and its tests (fold cases), and the evaluation rerun in
-       ``runs/noise-variance.md`` with the share of flagged values
+       ``runs/noise-variance.md``: with 256-QAM at 30 dB 72% of the values
+       are flagged and 9.9% of the others still read up to 3 dB low, so the
+       fix only bounds the harm (KI-NOISE-FIELD)
    * - N2
      - Block RAM does not close: the field needs 9 blocks on top of 208.
        The prototyped savings give 212 and the unbuilt two-block store 209.
@@ -532,8 +534,12 @@ consistent.
        MULT18X18D per unit (156 of 156) or the rotation unit's idle
        products, which put multiplexers in front of its operand registers.
      - medium
-     - Decided with the field's RTL (specification, tracking unit).
-     - the tracking unit bench with the field
+     - One new MULT18X18D per unit (156 of 156 with the field), because the
+       idle-product form puts multiplexers on the unit's worst paths and is
+       not built.
+     - ``tb/tracker/run.sh`` with ``NOISE = 1`` (every noise word equal to
+       the model); the idle-product form stays a candidate of
+       ``runs/room-2.0.md``
    * - N11
      - The shared sign table was built before the bin register stage, so
        its signs would arrive a cycle early after the merge, and it brings
@@ -571,7 +577,8 @@ consistent.
      - low
      - The framer sends a cell's 12 noise words right after its header
        word, as part of the cell's header, and the cell format is 1.
-     - the model's cell tests and the link bench with the field
+     - the model's cell tests, ``tb/link/run.sh`` in both formats and the
+       top-level cases with ``+noise_field``
    * - N16
      - The specification said p is below 2^31, but p reaches 2^31.
      - low

@@ -339,8 +339,11 @@ KI-NOISE-FIELD
 The noise-variance field is specified, modelled bit for bit and evaluated
 (``runs/noise-variance.md``), but the image does not carry it: the RTL of
 the field needs 9 more block RAMs and about 1,700 LUT slots that the image
-does not have (KI-EBR, KI-FILL). The image therefore still sends format 0
-cells, and release 2.0 has not been made. For 256-QAM the decision errors
+does not have (KI-EBR, KI-FILL). The RTL is the build option ``NOISE = 1``
+(``runs/noise-option.md``), and the image still sends format 0 cells, so
+release 2.0 has not been made. Its checks are those of the benches that
+were written with the RTL; independent tests written from the
+specification alone are not yet in the repository. For 256-QAM the decision errors
 fold the measured error (review row N1). The fold code flags the affected
 bins as ones to trust least, which at 30 dB is 72% of the values and at
 20 dB almost all of them, so for 256-QAM the field is mostly that flag, and
