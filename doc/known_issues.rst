@@ -341,9 +341,12 @@ The noise-variance field is specified, modelled bit for bit and evaluated
 the field needs 9 more block RAMs and about 1,700 LUT slots that the image
 does not have (KI-EBR, KI-FILL). The RTL is the build option ``NOISE = 1``
 (``runs/noise-option.md``), and the image still sends format 0 cells, so
-release 2.0 has not been made. Its checks are those of the benches that
-were written with the RTL; independent tests written from the
-specification alone are not yet in the repository. For 256-QAM the decision errors
+release 2.0 has not been made. The model is checked against an independent
+reference written from the specification alone
+(``tests/model/test_noise_field.py``), and the RTL against the model in
+the benches written with it; planted faults in the field's RTL logic and
+the noise words of every top-level case at ``NOISE = 1`` are not yet in
+place. For 256-QAM the decision errors
 fold the measured error (review row N1). The fold code flags the affected
 bins as ones to trust least, which at 30 dB is 72% of the values and at
 20 dB almost all of them, so for 256-QAM the field is mostly that flag, and

@@ -408,6 +408,46 @@ that ``run_baseband`` on the decimator output gives exactly the symbols of
 ``run()`` on the converter samples, and that one LSB changed in its input
 changes them. The file takes about 5 s.
 
+Noise-variance field, independent checks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``tests/model/noise_reference.py`` is a second implementation of the field
+written from the specification (Tracking, inversion and equalizer, Noise
+variance) and the interface note (Tracking unit to link, Cells). It shares no
+code with ``model/``: it has its own slicer, error, logarithm, average, code
+and fold rule, noise word and format 1 cell with its own CRC-32/MPEG-2.
+``tests/model/test_noise_field.py`` holds it to hand-worked values (table,
+s16 saturation, l from p = 0 to 2^31, the k schedule, codes, the fold codes
+F of the four modulations, eleven symbols of the fast start) and to stated
+properties: l within 6/256 octave of 256 log2 p, the interval of code F
+holding 1 / (2 (M - 1)), an unbiased steady state for complex Gaussian
+errors at -40, -30 and -20 dB, code 63 and state 8,191 in a zeroed bin in
+every symbol, and a restart of c on a change of modulation and on a reset.
+
+We then run ``TrackerModel`` with ``noise=True`` on 36 data symbols and
+compare every code with the reference, which takes s and the header from the
+model and the zeroed bins from the plan of the run. The run has 15 QPSK
+symbols over three estimates (data bin 100 singular and bin 300 forced by
+``forced_clamp`` in the first, bin 700 forced in the second, so both forced
+bins leave the clamp at 62 at c >= 9), 12 symbols of 256-QAM after the
+change of modulation with bin 100 singular, then a reset and 9 more symbols
+of 256-QAM, so the reset alone restarts c. The test also requires a 256-QAM
+bin whose code crosses F = 27 between two symbols at c >= 9. The format 1
+cells that ``link.build_cells`` makes of two of these symbols (codes 63, 62
+and below in each) must equal the reference's packing word for word, all
+65 words of the 28 cells. The file takes about 3 s.
+
+Each test failed at least once on a planted fault in a scratch copy of the
+tree: in the reference T[0] = 7, sat16 to +2^15, k = 4 from c = 8, offset
+7,168, F = 28 for 256-QAM, code 63 only at c = 1, no restart on a change of
+modulation, the state kept in a zeroed bin, a reset that keeps c, the two
+layers swapped in a noise word, CRC initial value 0, noise words after the
+bins, and a decision value one LSB high; in the model F = 28, code 63 only
+at c = 1, the state kept in a zeroed bin, no 63 in a zeroed bin, no restart
+on a change of modulation, and in ``model/link.py`` noise words after the
+bins. The model has no reset method, so the test takes a new unit as a
+reset and no fault in the model's reset is covered.
+
 Cases
 ^^^^^
 
