@@ -344,9 +344,9 @@ does not have (KI-EBR, KI-FILL). The RTL is the build option ``NOISE = 1``
 release 2.0 has not been made. The model is checked against an independent
 reference written from the specification alone
 (``tests/model/test_noise_field.py``), and the RTL against the model in
-the benches written with it; planted faults in the field's RTL logic and
-the noise words of every top-level case at ``NOISE = 1`` are not yet in
-place. For 256-QAM the decision errors
+the benches written with it; two planted faults cover the field's RTL
+(M007 and M008 of ``tests/cases/mutants.csv``), and only two top-level cases
+run at ``NOISE = 1``. For 256-QAM the decision errors
 fold the measured error (review row N1). The fold code flags the affected
 bins as ones to trust least, which at 30 dB is 72% of the values and at
 20 dB almost all of them, so for 256-QAM the field is mostly that flag, and
