@@ -31,7 +31,7 @@ changed since 8ec4740 without a new place and route.
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz | Run |
 |---|---|---|---|
 | Every clock met, hold too | met at 8ec4740: 117.72, 113.07, 118.02, 115.96 MHz against 112.01; open against 114.57 MHz (a8cf2a4 placed, not routed, `runs/pnr-a8cf2a4.md`) | met at 8ec4740 on seeds 1 to 3 (99.10, 99.68, 101.03 MHz against 98.56); open against 100.54 MHz (the same runs, KI-G7-MARGIN) | releases at 0911476 and 8ec4740 |
-| RTL bit-exact with the model, short frames | CI at fe653e8 (fresh clone, empty HOME, 1,192 s): every case of the default list passes, 28 cases with resets, clock loss, lane faults, stalls and two with the noise field, and the negative run fails on its one check | grade 7 list passes at e83e341 | `make ci`, `GRADE=7 bash tb/top/run.sh` |
+| RTL bit-exact with the model, short frames | CI at d1b4d49 (fresh clone, empty HOME, 1,128 s): every case of the default list passes, 28 cases with resets, clock loss, lane faults, stalls and two with the noise field, and the negative run fails on its one check | grade 7 list passes at e83e341 | `make ci`, `GRADE=7 bash tb/top/run.sh` |
 | 256-QAM EVM at 30 dB, fixed against float (0.5 dB) | -0.063 dB Ped B, -0.074 dB Veh A, 200 seeds | same model | `runs/evm.md`, repeated at c9e29ee |
 | Symbol latency (457 us) | 146.1 us at 0911476 | 177.4 us at 8ec4740 | `make full-length` |
 | Estimate in use after T2 (228.6 us) | 195.6 us (timing peak 128 samples late, worst engine wait) | 222.2 us (same case) | `late_peak_ac`, e83e341 |
