@@ -17,13 +17,14 @@ LUTs differently, so these runs do not carry over to later commits exactly.
 | HeAP placement, seeds 1 and 2 | 1,085 s, 874 s | 1,411 s, 1,407 s |
 | Placer's `proc_clk` estimate, seeds 1 and 2 | 66.11, 87.23 MHz against 114.57 | 69.68, 69.29 MHz against 100.54 |
 | Router1 after about 75 minutes, overused arcs | 120,888 and 102,546 | 96,864 and 136,810 |
+| Router1 after about 3 h 10 min, overused arcs, when the runs were stopped | 69,754 and 50,561 | 34,659 and 87,798 |
 
 nextpnr warns that it overrides a derived constraint of 114.6 MHz (100.5 MHz)
 with the PLL's 112.0 MHz (98.6 MHz), but its timing report checks
 `proc_clk` at 114.57 MHz (100.54 MHz), the figure of the constraints file,
 which a one-PLL test design showed as well.
 
-No run had finished routing when this record was written, so no Fmax after
+The four runs were stopped at 12:44 UTC, unfinished, at the end of the working session, so no Fmax after
 routing, hold check or pack result exists for these netlists. The placer's
 estimate decides nothing by itself: HeAP's estimates of an earlier round
 were 62.8 to 65.9 MHz on netlists that routed to 113 MHz and more
