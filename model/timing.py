@@ -13,7 +13,10 @@ Rules shared with rtl/timing.sv, in samples of the sector's input:
 * Acquisition searches 2,560 consecutive P(n) (n = 2559 to 5118 after reset,
   or the 2,560 samples after a loss of lock) for the first maximum of the
   metric max(|Re|,|Im|) + min(|Re|,|Im|)/2, where |x| of a negative x is
-  its ones' complement. The peak is placed at position
+  its ones' complement. While the maximum lies within the last ACQ_FALL
+  samples of the search, the search is extended by ACQ_FALL samples, so a
+  metric still rising at the end is followed to its peak. The peak is placed
+  at position
   BACKOFF - 1 of a 2,560-sample period, so the window (positions 512 to 2559)
   starts BACKOFF samples inside the prefix. The first symbol is emitted from
   the first full period after lock.
@@ -55,6 +58,7 @@ NOSYNC_LIMIT = 256
 SYNC_DELAY = 4
 FREQ_SHIFT = 4
 ACQ_END = 2 * NSYM - 2      # last searched sample after reset
+ACQ_FALL = 128              # samples after the peak before acquisition ends
 
 ACQ, WAIT, TRACK = 0, 1, 2
 
@@ -124,6 +128,7 @@ class TimingModel:
         self.n = 0                                  # next sample for the control
         self.mode = ACQ
         self.acq_end = ACQ_END
+        self.acq_start = ACQ_END - NSYM + 1
         self.p = 0
         self.seq = 0
         self.phase = 0 if self.fixed else 0.0
@@ -186,6 +191,8 @@ class TimingModel:
     def _trim(self):
         """Drop history that no search or delay line can reach."""
         keep = self.n - 3 * NSYM - self.base
+        if self.mode == ACQ:
+            keep = min(keep, self.acq_start - self.base)
         if keep > 4 * NSYM:
             self.x, self.r, self.q = self.x[keep:], self.r[keep:], self.q[keep:]
             self.P, self.metric = self.P[keep:], self.metric[keep:]
@@ -232,11 +239,13 @@ class TimingModel:
             self.increment = value / NFFT
 
     # DECISIONS
-    def _lock(self, end):
-        search = self.metric[end - NSYM + 1 - self.base:end + 1 - self.base]
-        index = int(np.argmax(search))
-        theta = self._angle(end - NSYM + 1 + index)
-        self.p = (BACKOFF + NSYM - 1 - index) % NSYM
+    def _acq_peak(self):
+        search = self.metric[self.acq_start - self.base:self.acq_end + 1 - self.base]
+        return self.acq_start + int(np.argmax(search))
+
+    def _lock(self, end, peak):
+        theta = self._angle(peak)
+        self.p = (BACKOFF + end - peak) % NSYM
         self.mode = WAIT
         self.f_track = theta
         self._set_frequency(theta)
@@ -248,6 +257,7 @@ class TimingModel:
 
     def _unlock(self, end, reason):
         self.mode = ACQ
+        self.acq_start = end + 1
         self.acq_end = end + NSYM
         self.synced = False
         self.pending = None
@@ -335,7 +345,12 @@ class TimingModel:
                 count = min(self.acq_end + 1, total) - self.n
                 self._advance(count, False)
                 if self.n == self.acq_end + 1:
-                    self._lock(self.acq_end)
+                    peak = self._acq_peak()
+                    if self.acq_end - peak < ACQ_FALL:
+                        self.acq_end += ACQ_FALL
+                        self.events.append((self.n - 1, "extend", peak))
+                    else:
+                        self._lock(self.acq_end, peak)
                 continue
             if self.p < NCP:
                 target = NCP - 1

@@ -33,6 +33,7 @@ module timing
 );
 
   localparam int BACKOFF      = 128;
+  localparam int ACQ_FALL     = 128;      // samples after the peak before acquisition ends
   localparam int SEARCH_END   = 1406;
   localparam int EXPECTED     = BACKOFF - 1;
   localparam int LOSS_ERROR   = 96;
@@ -161,6 +162,7 @@ module timing
   logic signed [12:0] peak_position, peak_error;
   logic [2:0]         bad_next;
   logic               lost;
+  logic               acq_extend;           // acquisition peak in the last ACQ_FALL samples
   logic [4:1]         finish;
 
   always_ff @(posedge clk) begin
@@ -294,7 +296,9 @@ module timing
       // search end, after the angle of the peak is known
       if (finish[4]) begin
         hold <= 1'b0;
-        if (mode == ACQ) begin
+        if (mode == ACQ && acq_extend) begin
+          count      <= 13'(ACQ_FALL - 1);
+        end else if (mode == ACQ) begin
           mode       <= WAIT;
           count      <= 13'(lock_position);
           f_track    <= theta_held;
@@ -543,8 +547,18 @@ module timing
     else       searching <= v[13] && ctl3.search;
   end
 
+  // A peak of acquisition in the last ACQ_FALL samples may lie on a metric
+  // that is still rising, so the search goes on for ACQ_FALL more samples
+  // with the best kept and its position moved back by as many.
   always_ff @(posedge clk) begin
-    if (clear || cordic_done) begin
+    if (clear)
+      acq_extend <= 1'b0;
+    else if (v[15] && ctl4.search_end)
+      acq_extend <= mode == ACQ && !at_least(16'(best_position), 16'(ACQ_FALL));
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear || cordic_done && !acq_extend) begin
       best_valid <= 1'b0;
     end else if (better) begin
       best_valid <= 1'b1;
@@ -552,6 +566,8 @@ module timing
   end
 
   always_ff @(posedge clk) begin
+    if (finish[4] && acq_extend)
+      best_position <= best_position + 12'(ACQ_FALL);
     if (better) begin
       best_metric   <= metric;
       best_position <= ctl4.position;

@@ -139,7 +139,12 @@ Acquisition
 -----------
 
 After reset the unit searches the 2,560 values P(2559) to P(5118), counted in
-samples since reset, for the peak. The peak marks the last sample of a
+samples since reset, for the peak. A peak within the last 128 samples of the
+search (ACQ_FALL) may sit on a metric that is still rising into the next
+symbol's prefix, so the search is then extended by 128 samples, with the peak
+found so far kept, and again until the peak lies at least 128 samples before
+the end. Acquisition therefore ends only on a maximum that the metric has
+fallen from. The peak marks the last sample of a
 symbol, so the unit starts a period of 2,560 samples there, with the peak at
 position 127 (BACKOFF - 1 with BACKOFF = 128). Positions 512 to 2559 of every
 period are the FFT window, so the window starts 128 samples before the
@@ -148,9 +153,15 @@ gives the carrier offset, which is loaded into the oscillator at once.
 
 The unit then waits for the end of the current period and emits every
 following period's window. The first symbol is therefore out at most
-5,119 + 2,560 + 512 samples after reset, 3.2 symbol periods (366 us). After a
-loss of lock the search starts on the next sample, because the correlation
-keeps running, and the first symbol follows within 2.2 periods.
+2,560 + 513 samples after the search ends, which is 3.2 symbol periods
+(366 us) after reset when the search is not extended. An extension follows a
+prefix correlation that is still rising at the end of the search, which lasts
+at most 512 samples plus the channel's spread, so it adds five steps of 128
+samples (0.25 periods) on the channels of this note. The extension does not
+change which symbol is emitted first, because the peak's own period is
+reached either way. After a loss of lock the search starts on the next
+sample, because the correlation keeps running, and follows the same rule,
+and the first symbol follows within 2.2 periods plus any extension.
 
 Window and channel position
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -238,7 +249,7 @@ The symbol count keeps counting emitted symbols and is cleared only by a
 reset.
 
 After a converter outage the sector is held in reset, and the unit starts from
-acquisition when the reset is released. It emits symbols within 3.2 periods,
+acquisition when the reset is released. It emits symbols within 3.45 periods,
 the next complete training pair follows within one frame (48 periods), and
 the estimator reports it within two more, so the sector resumes within about
 53 periods (6.1 ms) of the release, inside the two-frame limit of 10.97 ms.
