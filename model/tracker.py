@@ -358,7 +358,6 @@ class TrackerModel:
             self._invert_float()
         self.have_h = True
         self.new_h = True
-        self.clip = False
         self.phase = 0
         self.slope = 0
 

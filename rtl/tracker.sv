@@ -760,7 +760,6 @@ module tracker
         INV_DRAIN:
           if (adv && !busy) begin
             clamp_flag <= clamp_acc;
-            clip_flag  <= 1'b0;
             new_h      <= 1'b1;
             w_valid    <= 1'b1;
             w_epoch    <= cur_epoch;

@@ -782,7 +782,8 @@ pipeline. The header is
      - the W in use has at least one zeroed bin
    * - 2
      - clipped
-     - a value of the previous data symbol was saturated to s12
+     - a value of the previous data symbol was saturated to s12 (for the
+       first data symbol of a frame, the last data symbol of the frame before)
    * - 3
      - new estimate
      - first data symbol after an inversion pass
