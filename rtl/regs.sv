@@ -139,15 +139,15 @@ module regs
         if (bus_write && sector_block && sector == 2'(k) && offset == 4'h1)
           soft_reset_bit[k] <= bus_wdata[0];
 
-  // A sector is also held from a reset or clock loss of its converter until
-  // the converter is trained again, so that its timing unit never searches
-  // on the test pattern that the converter sends while it retrains. The
-  // first training after power-on is left as it was, with the sector running.
+  // A sector is also held from power-on and from a reset or clock loss of
+  // its converter until the converter is trained, so that its timing unit
+  // never searches on the test pattern that the converter sends while it
+  // trains.
   logic [NSECTOR-1:0] converter_restarting, converter_was_in_reset;
 
   always_ff @(posedge clk or posedge por_rst)
     if (por_rst) begin
-      converter_restarting   <= '0;
+      converter_restarting   <= '1;
       converter_was_in_reset <= '1;
     end else begin
       converter_was_in_reset <= converter_in_reset;
