@@ -37,7 +37,9 @@ that ends the second dummy cycle until ``qspi_cs_n`` rises. A word of a write
 takes effect on the rising edge of its last nibble. A burst may be cut at any
 nibble, and only complete words are written. An unknown command is ignored to
 the end of its transaction, as is a transaction that was already open when a
-ctrl reset ended.
+ctrl reset ended. After a write that sets ``DOMAIN_RESET`` bit 0, the host
+keeps ``qspi_cs_n`` high for at least 0.6 us; a transaction opened earlier is
+ignored.
 
 Status byte
 ^^^^^^^^^^^
@@ -158,7 +160,8 @@ value through a ctrl reset.
    * - base + 0
      - ``SECTOR_CONTROL``
      - RW
-     - 0 enable (default 1), 5:4 modulation (default 0, QPSK),
+     - 0 enable (default 1), 5:4 modulation: 0 QPSK (default), 1 16-QAM,
+       2 64-QAM, 3 256-QAM,
        13:8 data symbols per frame N (default 46)
      - power-on
    * - base + 1
@@ -169,7 +172,8 @@ value through a ctrl reset.
    * - base + 2
      - ``SAMPLE_DROPS``
      - R
-     - 15:0 samples dropped at the sector's sample FIFO, free-running
+     - 15:0 every pair that the sector's sample FIFO does not take, including
+       pairs that arrive while the sector is held in reset, free-running
      - converter k
    * - base + 3
      - ``SECTOR_STATUS``

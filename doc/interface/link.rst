@@ -198,7 +198,9 @@ Every group is one of three kinds.
 As words, an alignment group is BBBBB3333388, 888FFFFF0000, 0EEEEE55555A,
 AAAACCCCC666 and 66DDDDD01234. A cell always starts on a group boundary and
 takes exactly 13 groups. After a link gear reset the framer sends 8
-alignment groups before anything else. From then on it sends a burst of 2
+alignment groups before anything else. At every start of the forwarded clock
+up to 12 bits of no meaning (four zeros and two nibbles B) precede them on
+each lane, and the decoder finds the group boundaries from the groups. From then on it sends a burst of 2
 alignment groups whenever 1,024 groups or more have passed since the start of
 the previous burst, at the next group boundary outside a cell. A burst never
 splits a cell.
@@ -233,7 +235,8 @@ to 48c + 47 of the symbol and their noise fields.
      - start code D3 (hexadecimal)
    * -
      - 39:8
-     - ``sym_header_t`` of the symbol: 39:38 sector, 37:36 modulation,
+     - ``sym_header_t`` of the symbol: 39:38 sector, 37:36 modulation (coded
+       as in ``SECTOR_CONTROL``),
        35:30 symbol index, 29:16 frame, 15:8 status
    * -
      - 7:3

@@ -60,7 +60,7 @@ of every port is given in the pin and bank plan.
    * - ``link_clk``
      - out
      - LVDS
-     - forwarded link clock, 268.8 MHz, a quarter bit after the data edges
+     - forwarded link clock, 268.8 MHz, half a bit (930 ps) after the data edges
 
 The LVDS inputs use the on-chip 100 ohm termination. The link clock is
 centered in the data eye, so the decoder board samples the lanes on both
