@@ -1012,6 +1012,15 @@ one access in one cycle and checks that the level read as planned around it.
        restart raises neither bit, and neither do converter 2 held stopped
        from power-on and converter 1 stopped for 60 us after a loss.
        ``INT_STATUS`` bit 4 must rise one cycle after ``CLOCK_STATUS`` bit 3
+   * - power-on hold
+     - from the first cycle after power-on until converter k is first trained,
+       the soft reset of sector k is asserted, and it is released from the
+       second cycle after. ``CAPTURE_STATUS``, ``SECTOR_STATUS`` and
+       ``STORE_OVERRUNS`` of every sector are read in turn from the first
+       cycle that the port answers. Both copies must be ``BUSY`` in every
+       read before ``CAPTURE_STATUS`` bit 29 is seen, answer within 90 cycles
+       (2 us) after it, and stay answered. Reads with the converter clock
+       good but the converter not yet trained must have been made
 
 The bench cuts the 100 us wait to 1,000 ctrl cycles and stretches every
 restart step to 128 cycles. A word clock stopped 1.5 us into the steps is

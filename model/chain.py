@@ -289,18 +289,20 @@ class SectorChain:
             return standin
         return unit
 
-    def run(self, samples, uplink=None, chunk=air.NSYM):
+    def run(self, samples, uplink=None, chunk=air.NSYM, skip=0):
         """Equalize converter samples (n, 2) int; returns [(header, values)].
 
         The decimator output goes to the timing unit chunk samples at a time,
-        and each sync message reaches it before the next chunk.
+        and each sync message reaches it before the next chunk. The first
+        skip outputs are dropped, as the sample FIFO drops them while the
+        sector is held.
         """
         ddc = self._pick("ddc", "ddc", standin_ddc)
         if ddc is standin_ddc:
             baseband = ddc(samples, self.fixed)
         else:
             baseband = np.stack([ddc(samples[:, a], self.fixed) for a in range(samples.shape[1])], axis=-1)
-        return self._equalize(baseband, uplink, ddc is not standin_ddc, chunk)
+        return self._equalize(baseband[skip:], uplink, ddc is not standin_ddc, chunk)
 
     def run_baseband(self, pairs, chunk=air.NSYM):
         """Equalize decimator output (n, 2) complex, s12 parts, as run() does.

@@ -188,11 +188,13 @@ module darter_top
     );
 
     // Both decimators run in step from one valid, so antenna 1's valid is
-    // the same cycle as antenna 0's.
+    // the same cycle as antenna 0's. The FIFO is held clear while the sector
+    // is held, so that no pair from before or during the hold reaches the
+    // timing unit after it.
     cdc_fifo #(.WIDTH(48), .DEPTH_LOG2(6)) sample_fifo (
       .wr_clk(word_clk[k]), .wr_rst(word_rst[k]),
       .wr_valid(ddc_valid0), .wr_ready(fifo_ready), .wr_data({ddc_i0, ddc_q0, ddc_i1, ddc_q1}),
-      .rd_clk(proc_clk), .rd_rst(timing_rst),
+      .rd_clk(proc_clk), .rd_rst(timing_sector_rst),
       .rd_valid(fifo_valid), .rd_ready(timing_ready), .rd_data(fifo_data)
     );
 

@@ -311,6 +311,12 @@ dropped 345 to 405 pairs per sector in the top-level testbench. The timing
 unit can stop reading for up to 62 write intervals (2.76 us) without a drop.
 A full FIFO drops the pair and the top level counts it.
 
+While its sector is held (power-on, a converter restart, a proc reset, the
+sector's soft reset or disable), the FIFO's read side is held in reset, so
+the FIFO stays clear and refuses every pair, and each refused pair is counted
+in ``SAMPLE_DROPS``. After the release the timing unit starts on the first
+pair written after the clear, never on one from before or during the hold.
+
 The FIFO keeps 36 bits of each entry in one EBR (512 x 36, of which 64
 entries are used) and the other 12 bits in distributed RAM. All 48 bits in
 distributed RAM took 519 LUT slots after packing (48 DPR16X4 at six slots

@@ -418,13 +418,27 @@ Verification
   acquisition on Pedestrian B with the first path 1,337 samples late and
   carrier offsets of +-0.45 bin, the carrier residue, +-5 ppm drift with
   every step on a T1 boundary, loss of lock and reacquisition, the sync
-  timeout, and the float reference.
+  timeout, and the float reference. On a flat static 2x2 channel it also
+  checks acquisition after silence, with the first symbol ending 96, 127,
+  250, 380 and 511 samples after P(5118), with a second symbol twice as
+  strong as the first ending 300 samples after it, and after a loss of lock
+  with the new subscriber's first symbol ending 300 samples after that
+  search. The lock must place the peak within 4 samples of the symbol's last
+  sample, 128 to 255 samples before the search end, every tracked peak error
+  must stay within 12 samples without a loss of lock, and every window from
+  the first must start 128 +-4 samples ahead of its useful part, the first
+  on the second symbol after the peak's own.
 - ``tb/timing/run.sh`` runs the RTL in Verilator against the model, bit for
-  bit, on four cases with valid gaps (60%, 100%, 35% and 80% offered). They
-  cover sync messages at random times up to the last allowed sample, late
-  messages that are dropped, window steps both ways, a loss of lock on a
+  bit, on five cases with valid gaps (60%, 100%, 35%, 80% and 70% offered).
+  They cover sync messages at random times up to the last allowed sample,
+  late messages that are dropped, window steps both ways, a loss of lock on a
   timing jump and one on the sync timeout, and a soft reset and a proc reset
-  in mid-symbol, each with a sample offered in the first cycle after it. With
+  in mid-symbol, each with a sample offered in the first cycle after it. The
+  fifth case starts after silence with the first symbol ending 200 samples
+  after P(5118), and after the loss of lock that follows the end of that
+  burst a second subscriber's first symbol ends 450 samples after the new
+  search. Its stimulus is refused unless both searches were extended and
+  locked within 4 samples of those last samples. With
   samples always offered the bench also fails if a symbol period takes more
   than 8,192 cycles (7,854 were measured).
 - ``tb/timing/synth.sh`` gives the figures above.

@@ -897,7 +897,9 @@ Verification
   inverse, the EVM gap, the pilot correction of a carrier residue and a
   5 ppm sample-clock offset (and that the same case fails without it), the
   decision-directed tracking, a near-singular and a singular bin, the store
-  overrun, and that ``rtl/trk_tables.sv`` matches the model. For the noise
+  overrun, the clipped bit of every header across new estimates (QPSK on a
+  flat channel, two frames of data three times stronger than the training,
+  then two at its level), and that ``rtl/trk_tables.sv`` matches the model. For the noise
   field it checks the table, the logarithm, the code and the fast start
   against hand-computed values, the code 63 rules, and 12 symbols with a
   singular bin and a new estimate after the seventh bit for bit against a
@@ -926,7 +928,15 @@ Verification
   written twice and a bound of 1,000 cycles must each fail this check.
   A third stimulus has H with exactly one clamped bin, odd in some frames and
   even in others, and none in one frame, and the W-clamped bit of every header
-  is compared with the model's. A fourth resets the sector in the inversion
+  is compared with the model's. In every run the clipped bit of each header
+  is also judged on its own: it must be set exactly when a value of the data
+  symbol output before it sits at the s12 limits (the first header after a
+  reset is not judged). A clipped-bit stimulus sends QPSK on a flat channel
+  with the data of frames 0 and 1 three times stronger than the training,
+  so it saturates, and the data of frames 2 and 3 at the training level. Of
+  its seven judged headers four must have the bit set, two of them the first
+  after a new estimate, and three clear. The flag cleared by an inversion
+  pass is planted and must fail. A fourth resets the sector in the inversion
   pass before the first W write, in mid-issue and twice in the drain: words
   written before the reset must be the model's, no W write and no symbol may
   follow until the next ``est_done``, and the next pass and the data after it

@@ -762,6 +762,70 @@ module tb_regs;
     add(kind, k, write, address, FALL, 0, first_after);
   endfunction
 
+  // SECTORS HELD FROM POWER-ON
+  // Power-on begins a restart of every converter, so each sector must be
+  // held, and its copies read BUSY, until its converter is first trained.
+  localparam int ANSWER_CYCLES = 90;       // 2 us for sector_hold to fall and a status word to land
+
+  bit power_on_phase  = 1'b1;
+  int held_from [3]   = '{-1, -1, -1};
+  int trained_at [3]  = '{-1, -1, -1};
+  int held_errors [3] = '{0, 0, 0};
+
+  always @(negedge ctrl_clk)
+    if (!por_rst && power_on_phase)
+      for (int k = 0; k < 3; k++) begin
+        if (held_from[k] < 0) held_from[k] = cycle;
+        // the cycle after the one that sees trained may still hold the sector
+        if (trained_at[k] < 0 ? !soft_reset[k] : cycle > trained_at[k] + 1 && soft_reset[k]) begin
+          if (held_errors[k] < 3)
+            $display("FAIL at %0.1f us: sector %0d soft reset %0d in cycle %0d, converter trained in cycle %0d",
+                     $realtime / 1000.0, k, soft_reset[k], cycle, trained_at[k]);
+          held_errors[k]++;
+        end
+        if (trained_at[k] < 0 && trained[k]) trained_at[k] = cycle;
+      end
+
+  int bit29_at [3]         = '{-1, -1, -1};
+  int answered_at [3][2]   = '{'{-1, -1}, '{-1, -1}, '{-1, -1}};
+  int busy_errors [3]      = '{0, 0, 0};
+  int clock_good_reads [3] = '{0, 0, 0};    // BUSY with the converter clock good, before bit 29
+
+  task automatic poll_sectors();
+    logic [31:0] value;
+    logic        value_busy;
+    int          offsets [2] = '{SECTOR_STATUS, STORE_OVERRUNS};
+    for (int k = 0; k < 3; k++) begin
+      bus_read_word(sector_reg(k, CAPTURE_STATUS), value, value_busy);
+      if (bit29_at[k] < 0 && !value_busy && value[29]) bit29_at[k] = cycle - 1;
+      for (int r = 0; r < 2; r++) begin
+        bus_read_word(sector_reg(k, offsets[r]), value, value_busy);
+        if (bit29_at[k] < 0) begin
+          if (!value_busy) begin
+            if (busy_errors[k] < 3)
+              $display("FAIL at %0.1f us: %s answered %08h before CAPTURE_STATUS bit 29", $realtime / 1000.0,
+                       name_of(sector_reg(k, offsets[r])), value);
+            busy_errors[k]++;
+          end else if (clock_good[k]) begin
+            clock_good_reads[k]++;
+          end
+        end else if (!value_busy && answered_at[k][r] < 0) begin
+          answered_at[k][r] = cycle - 1;
+        end else if (value_busy && answered_at[k][r] >= 0) begin
+          if (busy_errors[k] < 3)
+            $display("FAIL at %0.1f us: %s busy again after the converter was trained", $realtime / 1000.0,
+                     name_of(sector_reg(k, offsets[r])));
+          busy_errors[k]++;
+        end
+      end
+    end
+  endtask
+
+  task automatic poll_for(input int cycles);
+    int stop = cycle + cycles;
+    while (cycle < stop) poll_sectors();
+  endtask
+
   // SEQUENCE
   logic [7:0]  status;
   logic [31:0] data;
@@ -769,25 +833,46 @@ module tb_regs;
   logic [79:0] words;
 
   initial begin
+    int first_read;
     #1000;
     word_clock_run = 3'b011;
     bit_clock_run  = 3'b011;
     reset_n = 1;
-    #1000;
-    proc_lock = 1;
-    link_lock = 1;
-    next_cycle();
+    fork
+      begin
+        #1000;
+        proc_lock = 1;
+        link_lock = 1;
+      end
+    join_none
+    do next_cycle(); while (ctrl_rst);
+    first_read = cycle;
 
     // no event from a clock never seen present
-    for (int n = 0; n < 20000 && clock_good[1:0] != 2'b11; n++) next_cycle();
-    wait_us(40.0);
+    for (int start = cycle; cycle < start + 20000 && clock_good[1:0] != 2'b11; ) poll_sectors();
+    poll_for(int'(40.0 * 1000.0 / 22.32));
     bus_read_word(INT_STATUS, data, busy);
     check(!busy && data[2] == 0 && data[5] == 0, $sformatf("converter 2 never present raises nothing (%08h)", data));
     word_clock_run[2] = 1;
     bit_clock_run[2]  = 1;
-    for (int n = 0; n < 20000 && trained != 3'b111; n++) next_cycle();
+    for (int start = cycle; cycle < start + 20000 && trained != 3'b111; ) poll_sectors();
     check(trained == 3'b111, "every converter trained after power-on");
-    wait_us(2.0);
+    poll_for(int'(2.0 * 1000.0 / 22.32) + ANSWER_CYCLES);
+    power_on_phase = 1'b0;
+
+    for (int k = 0; k < 3; k++) begin
+      check(held_errors[k] == 0 && held_from[k] >= 0 && held_from[k] < first_read && trained_at[k] > 0,
+            $sformatf("sector %0d soft reset from the first cycle after power-on (%0d) until converter %0d was trained (cycle %0d), then released",
+                      k, held_from[k], k, trained_at[k]));
+      check(busy_errors[k] == 0 && bit29_at[k] > 0 && clock_good_reads[k] > 0,
+            $sformatf("sector %0d: SECTOR_STATUS and STORE_OVERRUNS busy from cycle %0d until CAPTURE_STATUS bit 29 in cycle %0d (%0d reads with the clock good), not busy once answered",
+                      k, first_read, bit29_at[k], clock_good_reads[k]));
+      for (int r = 0; r < 2; r++)
+        check(answered_at[k][r] > 0 && answered_at[k][r] - bit29_at[k] <= ANSWER_CYCLES,
+              $sformatf("sector %0d: %s answered %0d cycles after bit 29", k,
+                        name_of(sector_reg(k, r == 0 ? SECTOR_STATUS : STORE_OVERRUNS)),
+                        answered_at[k][r] - bit29_at[k]));
+    end
     bus_write_word(INT_STATUS, 32'h7F);
 
     // FIRST AND LAST CYCLES OF EACH RESET

@@ -58,7 +58,7 @@ def prepare(case_path, folder):
     return 0
 
 
-def expect(folder, prefixes, noise=False):
+def expect(folder, prefixes, skips, noise=False):
     case = json.loads((folder / "case.json").read_text())
     points = json.loads((folder / "points.json").read_text())
     arguments = []
@@ -74,7 +74,7 @@ def expect(folder, prefixes, noise=False):
         samples = np.load(folder / f"conv{k}.npy")
         lead = np.full((prefixes[k], 2), PATTERN, dtype=np.int64)
         receiver = chain.SectorChain(k, settings["n"], settings["modulation"], fixed=True, **options)
-        receiver.run(np.concatenate([lead, samples]))
+        receiver.run(np.concatenate([lead, samples]), skip=skips[k])
         if receiver.standins:
             print(f"sector {k}: no bit-exact model of {', '.join(receiver.standins)}", file=sys.stderr)
             return 1
@@ -103,7 +103,8 @@ def expect(folder, prefixes, noise=False):
             arguments.append(f"+noise{k}={folder / f'noise{k}.hex'}")
         (folder / f"lat{k}.hex").write_text("".join(f"{v:08x}\n" for v in latency_points))
         arguments += [f"+exp{k}={folder / f'exp{k}.hex'}", f"+nsym{k}={len(codes)}",
-                      f"+lat{k}={folder / f'lat{k}.hex'}", f"+prefix{k}={prefixes[k]}"]
+                      f"+lat{k}={folder / f'lat{k}.hex'}", f"+prefix{k}={prefixes[k]}",
+                      f"+skip{k}={skips[k]}"]
     (folder / "expect.args").write_text("\n".join(arguments) + "\n")
     return 0
 
@@ -114,13 +115,16 @@ def main(argv=None):
     parser.add_argument("folder")
     parser.add_argument("--case")
     parser.add_argument("--prefix", type=int, nargs=3)
+    parser.add_argument("--skip", type=int, nargs=3)
     parser.add_argument("--noise", action="store_true", help="the noise words of an image built with NOISE = 1")
     args = parser.parse_args(argv)
     folder = Path(args.folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     if args.step == "prepare":
         return prepare(args.case, folder)
-    return expect(folder, args.prefix, args.noise)
+    if args.prefix is None or args.skip is None:
+        parser.error("expect needs --prefix and --skip")
+    return expect(folder, args.prefix, args.skip, args.noise)
 
 
 if __name__ == "__main__":

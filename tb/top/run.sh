@@ -33,7 +33,12 @@ run_case() {
   if [ ${#prefix[@]} -ne 3 ]; then
     tail -20 "$dir/align.log"; echo "FAIL: $entry: converters did not align"; return 1
   fi
-  (cd "$root" && python3 tb/top/case.py expect "$dir" --prefix "${prefix[@]}" "${noise[@]}") \
+  local skip
+  mapfile -t skip < <(awk '$1 == "SKIP" { print $3 }' "$dir/align.log")
+  if [ ${#skip[@]} -ne 3 ]; then
+    tail -20 "$dir/align.log"; echo "FAIL: $entry: sectors not released after power-up"; return 1
+  fi
+  (cd "$root" && python3 tb/top/case.py expect "$dir" --prefix "${prefix[@]}" --skip "${skip[@]}" "${noise[@]}") \
     || { echo "FAIL: $entry: expected output"; return 1; }
 
   local code=0

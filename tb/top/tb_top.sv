@@ -200,6 +200,9 @@ module tb_top #(
   // the capture was down never reach it.
   int     prefix [3] = '{-1, -1, -1};
   int     prefix_given [3] = '{-1, -1, -1};
+  int     skip [3] = '{-1, -1, -1};               // decimator outputs ahead of the first take
+  int     refused [3] = '{0, 0, 0};               // decimator outputs the sample FIFO did not take
+  int     skip_given [3] = '{-1, -1, -1};
   int     capture_words [3] = '{0, 0, 0};
   int     capture_errors [3] = '{0, 0, 0};
   int     capture_excused [3] = '{0, 0, 0};       // wrong pairs inside a fault window
@@ -222,6 +225,28 @@ module tb_top #(
     bit          resync = 0;
 
     assign valid = dut.g_front[k].capture_valid;
+
+    // The sector is held from power-on until its converter is trained, and
+    // the sample FIFO is cleared on the way, so the timing unit's first take
+    // is the first decimator output written after the FIFO's last clear.
+    int ddc_outputs = 0;
+    int run_start = -1;
+    bit fifo_cleared = 1;
+
+    always @(posedge dut.word_clk[k]) begin
+      if (dut.g_front[k].sample_fifo.wr_clear) fifo_cleared = 1;
+      if (dut.g_front[k].ddc_valid0) begin
+        if (!dut.g_front[k].fifo_ready) refused[k]++;
+        else if (fifo_cleared) begin
+          run_start = ddc_outputs;
+          fifo_cleared = 0;
+        end
+        ddc_outputs++;
+      end
+    end
+
+    always @(posedge dut.proc_clk)
+      if (skip[k] < 0 && dut.g_front[k].fifo_valid && dut.g_front[k].timing_ready) skip[k] = run_start;
     assign pair  = {dut.g_front[k].capture_sample0, dut.g_front[k].capture_sample1};
 
     always @(posedge dut.word_clk[k])
@@ -520,7 +545,8 @@ module tb_top #(
   // first pattern pair, and T2's last sample in the file lies 3 converter
   // samples after the baseband sample that it closes (case.py). That sample
   // is therefore in output ceil((prefix + index + 21) / 4), the take with
-  // that number when no pair has been dropped.
+  // that number less the outputs dropped while the sector was held at
+  // power-up, when no pair has been dropped since.
   for (genvar k = 0; k < 3; k++) begin : g_front_end
     localparam int E0 = (2 * k) / 3;
     localparam int S0 = (2 * k) % 3;
@@ -537,8 +563,8 @@ module tb_top #(
       bit take;
       take = dut.g_front[k].fifo_valid && dut.g_front[k].timing_ready;
 
-      if (take && prefix[k] >= 0 && frame < t2_count[k]
-          && takes == (longint'(prefix[k]) + t2_index[k][frame] + 24) / 4) begin
+      if (take && prefix[k] >= 0 && skip[k] >= 0 && frame < t2_count[k]
+          && takes == (longint'(prefix[k]) + t2_index[k][frame] + 24) / 4 - skip[k]) begin
         t2_take_ps[k][frame] = longint'($realtime);
         t2_take_cycle[k][frame] = proc_cycle;
         t2_take_number[k][frame] = takes;
@@ -644,6 +670,7 @@ module tb_top #(
       end
       if ($value$plusargs($sformatf("lat%0d=%%s", k), path)) $readmemh(path, latency_index[k]);
       void'($value$plusargs($sformatf("prefix%0d=%%d", k), prefix_given[k]));
+      void'($value$plusargs($sformatf("skip%0d=%%d", k), skip_given[k]));
     end
     align_only = $test$plusargs("align_only");
   end
@@ -717,6 +744,12 @@ module tb_top #(
                prefix[0], prefix[1], prefix[2]);
       if (align_only) begin
         for (int k = 0; k < 3; k++) $display("PREFIX %0d %0d", k, prefix[k]);
+        fork
+          wait (skip[0] >= 0 && skip[1] >= 0 && skip[2] >= 0);
+          #(2.0e9);
+        join_any
+        disable fork;
+        for (int k = 0; k < 3; k++) if (skip[k] >= 0) $display("SKIP %0d %0d", k, skip[k]);
         $finish;
       end else begin
         run_traffic();
@@ -729,6 +762,15 @@ module tb_top #(
       check(prefix[k] == prefix_given[k],
             $sformatf("converter %0d: %0d pattern pairs ahead of the file, model run with %0d", k, prefix[k],
                       prefix_given[k]));
+    fork
+      wait (skip[0] >= 0 && skip[1] >= 0 && skip[2] >= 0);
+      #(2.0e9);
+    join_any
+    disable fork;
+    for (int k = 0; k < 3; k++)
+      check(skip[k] == skip_given[k],
+            $sformatf("sector %0d: first take at decimator output %0d after the power-up hold, model run from %0d",
+                      k, skip[k], skip_given[k]));
 
     // offsets trained at power-up
     for (int k = 0; k < 3; k++) begin
@@ -1432,8 +1474,9 @@ module tb_top #(
       check(status == 8'h00 && (restarted[k] || data[15:0] == 16'h0),
             $sformatf("R9 sector %0d: SECTOR_STATUS %08h, status %02h%s", k, data, status, note));
       host_read(16'(16 * (k + 1) + 2), status, data);
-      check(status == 8'h00 && (restarted[k] || data[15:0] == 16'h0),
-            $sformatf("sector %0d: SAMPLE_DROPS %08h, status %02h%s", k, data, status, note));
+      check(status == 8'h00 && (restarted[k] || data[15:0] == 16'(refused[k])),
+            $sformatf("sector %0d: SAMPLE_DROPS %08h (%0d decimator outputs refused in the run), status %02h%s",
+                      k, data, refused[k], status, note));
     end
 
     // CELLS_SENT against the cells the decoder took, since the proc reset if

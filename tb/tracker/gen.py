@@ -55,7 +55,8 @@ def clamp_plan(text):
     return plans
 
 
-def frame_case(rng, profile, modulation, n_data, seed, cfo_bins, sco_ppm, clamped):
+def frame_case(rng, profile, modulation, n_data, seed, cfo_bins, sco_ppm, clamped, data_gain=1.0,
+               near_singular=True):
     link = channel.Channel(profile, 30.0, seed)
     gain = 7400.0 / np.sqrt(2.0)
     k = air.BIN_OF_USED
@@ -71,7 +72,8 @@ def frame_case(rng, profile, modulation, n_data, seed, cfo_bins, sco_ppm, clampe
     mantissa, exponent = tracker.quantize_h(h_est)
 
     # a near-singular bin that does not clamp, then the singular or ill-conditioned bins that do
-    mantissa[201, :, 1] = mantissa[201, :, 0] + 1
+    if near_singular:
+        mantissa[201, :, 1] = mantissa[201, :, 0] + 1
     for u, kind in clamped:
         mantissa[u] = 0 if kind == "zero" else ILL_CONDITIONED
 
@@ -85,6 +87,7 @@ def frame_case(rng, profile, modulation, n_data, seed, cfo_bins, sco_ppm, clampe
             h = gain * link.frequency_response(n * seconds) * drift(n)[:, None, None]
             y = np.einsum("kba,ka->kb", h, used[n - 2])
             y = y + noise * (rng.standard_normal(y.shape) + 1j * rng.standard_normal(y.shape)) / np.sqrt(2)
+            y = y * data_gain
         bins = np.zeros((2, air.NFFT), dtype=complex)
         bins[:, air.FFT_INDEX_OF_USED] = y.T
         bins[:, 0] = 55 + 13j                   # DC and guard content is never stored
@@ -126,6 +129,11 @@ def main():
     parser.add_argument("--late", action="store_true",
                         help="a last frame whose two data symbols arrive while the estimate is granted")
     parser.add_argument("--clamps", default="both", help="clamped bins of each frame in turn (clamp_plan)")
+    parser.add_argument("--profile", default="", help="channel profile of every frame, in place of the cases' own")
+    parser.add_argument("--data-gains", default="",
+                        help="gain of the data symbols against the training, per frame in turn, the last repeated")
+    parser.add_argument("--no-near-singular", action="store_true",
+                        help="leave out the near-singular bin, whose values saturate in every data symbol")
     parser.add_argument("--inversion-resets", default="",
                         help="cycles after est_done of a sector reset in the inversion pass of frames 0, 2, 4 and so on")
     parser.add_argument("--unit-reset", action="store_true",
@@ -143,10 +151,11 @@ def main():
     cases = [("pedb", "qam256", 0.003, 3.0), ("veha", "qam16", -0.002, -4.0), ("pedb", "qpsk", 0.0, 0.0),
              ("veha", "qam64", 0.001, 5.0)]
     chosen = [m for m in args.modulations.split(",") if m]
+    gains = [float(g) for g in args.data_gains.split(",") if g] or [1.0]
 
     def case_of(frame):
         profile, modulation, cfo, sco = cases[frame % len(cases)]
-        return profile, chosen[min(frame, len(chosen) - 1)] if chosen else modulation, cfo, sco
+        return args.profile or profile, chosen[min(frame, len(chosen) - 1)] if chosen else modulation, cfo, sco
 
     expected = []
     inverses = []
@@ -158,7 +167,8 @@ def main():
             plan = plans[frame % len(plans)]
             cut = cuts[frame // 2] if frame % 2 == 0 and frame // 2 < len(cuts) else None
             h, symbols, code = frame_case(rng, profile, modulation, 1 if cut is not None else args.data,
-                                          args.seed * 10 + frame, cfo, sco, plan)
+                                          args.seed * 10 + frame, cfo, sco, plan, gains[min(frame, len(gains) - 1)],
+                                          not args.no_near_singular)
             for n, bins in enumerate(symbols):
                 out.write(f"S {seq}\n")
                 for index in range(air.NFFT):

@@ -39,6 +39,16 @@ run _reset +ready=50 +overruns=1 | tee "$out/run_reset.log"
 # W-clamped header bit: one clamped bin, odd or even, in turn, then none
 run _clamp +ready=50 | tee "$out/run_clamp.log"
 
+# Clipped bit after saturated data symbols, the last of a frame included, then
+# clear after a symbol at the training level. Frames 1 and 2 each begin with
+# a new estimate whose first header must still report the symbol before it.
+run _clip +ready=50 | tee "$out/run_clip.log"
+if ! grep -qE "clipped bit judged in 7 headers, expected set in 4 \(2 of them first after an estimate\) and clear in 3, errors 0" \
+     "$out/run_clip.log"; then
+  echo "FAIL: clipped bit not judged as planned (set 4 times, twice after an estimate, clear 3 times)"
+  exit 1
+fi
+
 # NOISE = 1: quads of a noise word and four bin words, every noise word
 # against tb/tracker/noise.py (and the model, when it has the fold rule)
 run_noise() {  # stimulus set, expected stream, then bench options
@@ -168,7 +178,8 @@ echo "slicer copy assertion caught the modulation change"
 # planted store collisions on words that a bin or the estimator takes, and an
 # estimator read without the grant, each of which must trip its own assertion,
 # then a wrong W word and a W address written twice for the W check, the clamp
-# of one lane kept from the header bit, and after a reset in an inversion pass
+# of one lane kept from the header bit, the clipped flag cleared by an
+# inversion pass, and after a reset in an inversion pass
 # W left valid, a W write and the X35 counter kept, after either reset, then
 # rst left out of the unit's reset and the grant raised while rst is high
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
@@ -195,6 +206,10 @@ EOF
 hazards _clamp <<'EOF'
 clamp_odd|header [0-9]* W-clamped bit 0, expected 1
 clamp_even|header [0-9]* W-clamped bit 0, expected 1
+EOF
+
+hazards _clip <<'EOF'
+clip_cleared|header [0-9]* clipped bit 0, expected 1
 EOF
 
 hazards _inversion_reset <<'EOF'

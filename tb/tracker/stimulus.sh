@@ -23,3 +23,9 @@ PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_unit_reset.txt"
 PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_noise.txt" --expected "$out/expected_plain_noise.txt" \
   --expected-noise "$out/expected_noise_noise.txt" --inverse "$out/inverse_noise.txt" --seed 7 --frames 6 --data 4 \
   --modulations qam16,qam16,qam16,qpsk --clamps both,both,none,both,none,none
+
+# clipped bit: QPSK on a flat channel, data three times stronger than the
+# training in frames 0 and 1 so that it saturates, then at the training level
+PYTHONPATH=. python3 tb/tracker/gen.py --stimulus "$out/stimulus_clip.txt" --expected "$out/expected_clip.txt" \
+  --inverse "$out/inverse_clip.txt" --seed 8 --frames 4 --data 2 --modulations qpsk --profile flat --clamps none \
+  --data-gains 3,3,1 --no-near-singular

@@ -95,16 +95,63 @@ module tb_tracker #(
   int headers = 0;
   int clamp_headers [2] = '{0, 0};
 
+  // CLIPPED BIT
+  // Bit 2 of a header must be set exactly when a value of the data symbol
+  // before it, across an estimate too, was saturated to s12. A saturated
+  // value is taken to be one at the s12 limits. The first header after a
+  // reset has no data symbol before it and is not judged.
+  bit clip_known = 1'b0, clip_last = 1'b0, clip_seen = 1'b0;
+  int output_headers = 0;
+  int clip_headers [2] = '{0, 0};
+  int clip_after_estimate = 0;
+  int clip_errors = 0;
+
+  always @(posedge clk)
+    if (rst || sector_rst) begin
+      clip_known = 1'b0;
+      clip_seen  = 1'b0;
+    end
+
+  function automatic bit at_limit(input logic [47:0] word);
+    for (int p = 0; p < 4; p++)
+      if (word[12 * p +: 12] == 12'h7FF || word[12 * p +: 12] == 12'h800) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void judge_clip(input bit noise_word);
+    if (eq_first) begin
+      if (clip_known) begin
+        clip_headers[clip_last]++;
+        if (clip_last && eq_header[3]) clip_after_estimate++;
+        if (eq_header[2] !== clip_last) begin
+          $display("ERROR: header %0d clipped bit %0d, expected %0d", output_headers, eq_header[2], clip_last);
+          clip_errors++;
+        end
+      end
+      output_headers++;
+      clip_seen = 1'b0;
+    end else if (!noise_word) begin
+      clip_seen |= at_limit(eq_data);
+      if (eq_last) begin
+        clip_last  = clip_seen;
+        clip_known = 1'b1;
+      end
+    end
+  endfunction
+
   always @(posedge clk)
     if (eq_valid && eq_ready) begin
       logic [49:0] got, want;
+      bit          noise_word;
       got = {eq_first, eq_last, eq_first ? {16'd0, eq_header} : eq_data};
+      noise_word = 1'b0;
       if (expected_words.size() == 0) begin
         $display("ERROR: unexpected word %h", got);
         errors++;
       end else begin
         want = expected_words.pop_front();
-        if (expected_noise.pop_front()) begin
+        noise_word = expected_noise.pop_front();
+        if (noise_word) begin
           noise_words++;
           if (got !== want) begin
             if (noise_errors < 10) $display("ERROR: noise word %0d got %h expected %h", words, got, want);
@@ -125,6 +172,7 @@ module tb_tracker #(
           headers++;
         end
       end
+      judge_clip(noise_word);
       words++;
     end
 
@@ -525,6 +573,8 @@ module tb_tracker #(
     $display("noise words compared %0d, errors %0d (NOISE %0d)", noise_words, noise_errors, NOISE);
     $display("headers %0d, W-clamped bit expected set in %0d and clear in %0d", headers, clamp_headers[1],
              clamp_headers[0]);
+    $display("clipped bit judged in %0d headers, expected set in %0d (%0d of them first after an estimate) and clear in %0d, errors %0d",
+             clip_headers[0] + clip_headers[1], clip_headers[1], clip_after_estimate, clip_headers[0], clip_errors);
 `ifndef GATE_LEVEL
     w_finish();
     $display("inversion passes with W checked %0d, %0d of them cut by a reset, %0d reset ends checked", w_passes,
@@ -532,7 +582,7 @@ module tb_tracker #(
 `endif
     if (errors != 0 || est_read_errors != 0 || (bad_grant == 0 && est_reads == 0)
         || words + dropped != expected_count || expected_words.size() != 0
-        || overrun_count != 16'(overruns) || w_failures != 0 || reset_output_errors != 0)
+        || overrun_count != 16'(overruns) || w_failures != 0 || reset_output_errors != 0 || clip_errors != 0)
       $fatal(1, "FAIL");
     $display("PASS");
     $finish;

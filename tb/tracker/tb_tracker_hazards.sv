@@ -112,6 +112,13 @@ module tb_tracker_hazards;
           end
         end
       end
+      // the clipped flag cleared by an inversion pass
+      "clip_cleared": begin
+        do @(negedge bench.clk);
+        while (!(bench.dut.pass.name() == "RESTART" && bench.dut.new_h && bench.dut.clip_flag));
+        $display("plant at %0t, clipped flag cleared by the inversion pass", $time);
+        bench.dut.clip_flag = 1'b0;
+      end
       // W left valid by the reset
       "cut_w_valid": begin
         after_cut();

@@ -268,3 +268,126 @@ def test_no_sync_times_out():
     unlock = [e for e in model.events if e[1] == "unlock"]
     assert unlock and unlock[0][2] == "nosync"
     assert "update" not in [e[1] for e in model.events]
+
+
+# LATE FIRST SYMBOL
+ACQ_FALL = 128
+
+# flat static 2x2 channel, magnitudes of a dominant diagonal with random phases
+STATIC_GAINS = np.array([[0.9, 0.2], [0.25, 0.85]])
+
+
+def static_channel(tx, start, seed, level=300.0, amplitude=None, cfo=0.0):
+    """Received s12 samples (n, 2) with start silent samples ahead of the first transmit sample.
+
+    amplitude scales each transmit sample, so the level can change between symbols.
+    """
+    rng = np.random.default_rng(seed)
+    h = STATIC_GAINS * np.exp(2j * np.pi * rng.random((2, 2)))
+    y = h @ tx
+    scale = level / np.sqrt(np.mean(np.abs(y) ** 2) / 2)
+    if amplitude is not None:
+        y = y * amplitude
+    y = np.concatenate([np.zeros((2, start)), y], axis=1) * scale
+    y = y * np.exp(2j * np.pi * cfo * np.arange(y.shape[1]) / air.NFFT)
+    y = np.clip(np.round(y.real), -2048, 2047) + 1j * np.clip(np.round(y.imag), -2048, 2047)
+    return y.T
+
+
+def found_peak(event):
+    """Sample of the peak that a lock event placed at position BACKOFF - 1."""
+    end, _, position = event
+    return end - (position - timing.BACKOFF)
+
+
+def check_acquisition(model, out, last_sample, start):
+    """Lock on the peak at last_sample, and windows of the right symbols from the first one."""
+    locks = [e for e in model.events if e[1] == "lock"]
+    assert len(locks) == 1 and "unlock" not in [e[1] for e in model.events]
+    end = locks[0][0]
+    peak = found_peak(locks[0])
+    assert abs(peak - last_sample) <= 4, (peak, last_sample)
+    # the search ends on the first extension that leaves ACQ_FALL samples after the peak
+    assert ACQ_FALL <= end - peak < 2 * ACQ_FALL
+    assert end <= timing.ACQ_END + 5 * ACQ_FALL
+
+    errors = [e[2] for e in model.events if e[1] == "peak"]
+    assert len(errors) >= 8 and max(abs(e) for e in errors) <= 12, errors
+
+    # the first window is that of the second symbol after the peak's own
+    symbol = (last_sample - start + 1) // air.NSYM - 1
+    assert out[0][0] == 0 and out[0][2] == symbol + 2
+    assert out[0][3] <= end + air.NSYM + air.NCP + 1
+    for seq, x, k, window in out:
+        assert abs(useful_start(k, start, 0.0) - window - timing.BACKOFF) <= 4, (seq, k)
+
+
+@pytest.mark.parametrize("late", [96, 127, 250, 380, 511])
+def test_acquisition_after_silence_ending_late(late):
+    # The first symbol ends late samples after the last sample of the search.
+    start = timing.ACQ_END - air.NSYM + 1 + late
+    tx, kinds, _ = transmit(4, 2, seed=31, lead=2)
+    rx = static_channel(tx, start, seed=late)
+    model = TimingModel(0)
+    out = run(model, rx, kinds, 2, 2, float(start), 0.0)
+    check_acquisition(model, out, start + air.NSYM - 1, start)
+    # the first training pair, emitted first, takes effect
+    assert [e[2] for e in model.events if e[1] == "sync"] == [0, 4, 8, 12]
+
+
+def test_acquisition_on_level_rising_between_symbols():
+    # The second symbol is twice as strong as the first and ends 300 samples
+    # after the search, so its partial correlation at the search end is above
+    # the full peak of the first.
+    late = 300
+    start = timing.ACQ_END - 2 * air.NSYM + 1 + late
+    tx, kinds, _ = transmit(4, 2, seed=32, lead=2)
+    amplitude = np.where(np.arange(tx.shape[1]) < air.NSYM, 1.0, 2.0)
+    rx = static_channel(tx, start, seed=7, level=150.0, amplitude=amplitude)
+    metric = TimingModel(0)
+    metric.feed(rx[:timing.ACQ_END + 1])
+    first_peak = start + air.NSYM - 1
+    assert metric.metric[timing.ACQ_END - metric.base] > 1.5 * metric.metric[first_peak - metric.base]
+
+    model = TimingModel(0)
+    out = run(model, rx, kinds, 2, 2, float(start), 0.0)
+    check_acquisition(model, out, start + 2 * air.NSYM - 1, start)
+
+
+def test_reacquisition_after_silence_ending_late():
+    # A subscriber stops, lock is lost, and another starts so that its first
+    # symbol ends 300 samples after the search that follows the loss.
+    late = 300
+    tx, kinds, _ = transmit(1, 2, seed=33, lead=2)
+    first = static_channel(tx, 100, seed=8)
+    silent = np.concatenate([first, np.zeros((12 * air.NSYM, 2), complex)])
+    model = TimingModel(0)
+    for begin in range(0, len(silent), air.NSYM):
+        model.feed(silent[begin:begin + air.NSYM])
+    unlock = [e for e in model.events if e[1] == "unlock"][0][0]
+    start = unlock + 1 + late
+    assert len(first) < unlock and start < len(silent)
+
+    tx, kinds, _ = transmit(4, 2, seed=34, lead=2)
+    rx = np.concatenate([silent[:start], static_channel(tx, 0, seed=9)])
+    model = TimingModel(0)
+    out = []
+    for begin in range(0, len(rx), air.NSYM):
+        out += model.feed(rx[begin:begin + air.NSYM])
+    names = [e[1] for e in model.events]
+    assert names.count("lock") == 2 and names.count("unlock") == 1
+    assert [e[0] for e in model.events if e[1] == "unlock"] == [unlock]
+
+    relock = [e for e in model.events if e[1] == "lock"][1]
+    end = relock[0]
+    peak = found_peak(relock)
+    assert abs(peak - (start + air.NSYM - 1)) <= 4, (peak, start + air.NSYM - 1)
+    assert ACQ_FALL <= end - peak < 2 * ACQ_FALL
+    errors = [e[2] for e in model.events if e[1] == "peak" and e[0] > end]
+    assert len(errors) >= 8 and max(abs(e) for e in errors) <= 12, errors
+
+    # windows after the relock, the first of them on the second symbol after the peak's own
+    after = [(seq, model.starts[seq]) for seq, x in out if model.starts[seq] > end]
+    assert after and after[0][1] <= end + air.NSYM + air.NCP + 1
+    for n, (seq, window) in enumerate(after):
+        assert abs(start + (n + 2) * air.NSYM + air.NCP - window - timing.BACKOFF) <= 4, (seq, n)

@@ -491,3 +491,38 @@ def test_chain_modulation_schedule():
     assert 10 * np.log10(np.mean(error)) < -12
     none = [bool(np.all(codes == 63)) for codes in receiver.noise]
     assert none == [True] * 8 + [False] * 2 + [True] * 8 + [False] * 2
+
+
+# CLIPPED BIT
+def saturated(data):
+    """Some value at the s12 limits, which only saturation gives on a flat channel at these levels."""
+    parts = np.concatenate([data.real.ravel(), data.imag.ravel()])
+    return bool(np.any((parts == 2047) | (parts == -2048)))
+
+
+def test_clipped_bit_follows_previous_data_symbol():
+    # Frames of two QPSK data symbols, each frame with a new estimate from a
+    # training pair at the normal level. The data of the first two frames is
+    # three times stronger than the training, so it saturates.
+    gains = [3.0, 3.0, 1.0, 1.0]
+    h, symbols, points, header = sector_symbols("flat", "qpsk", n_data=2 * len(gains), seed=81)
+    model = tracker.TrackerModel(0, fixed=True)
+    out = []
+    for frame, gain in enumerate(gains):
+        model.set_h(h)
+        for n in range(2):
+            seq = 2 * frame + n
+            bins = symbols[seq] * gain
+            bins = np.clip(np.rint(bins.real), -131072, 131071) + 1j * np.clip(np.rint(bins.imag), -131072, 131071)
+            model.push(seq, bins[0], bins[1])
+            out.extend(model.classify(seq, True, header | ((n + 2) << 22)))
+    assert len(out) == 2 * len(gains)
+
+    clipped = [saturated(data) for _, data in out]
+    assert clipped == [True] * 4 + [False] * 4
+    for _, data in out[4:]:
+        assert np.max(np.abs(np.concatenate([data.real.ravel(), data.imag.ravel()]))) < 1500
+
+    # bit 2 reports the data symbol before, across the new estimate of a frame (bit 3)
+    assert [bool(hdr >> 2 & 1) for hdr, _ in out] == [False] + clipped[:-1]
+    assert [bool(hdr >> 3 & 1) for hdr, _ in out] == [True, False] * len(gains)
