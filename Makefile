@@ -114,7 +114,8 @@ shared-logic: $(NETLIST)
 # Routed delay of every crossing group of the committed seed against its bound.
 crossing-delays: crossings $(PNR_DIR)/s$(SEED)/nextpnr.status
 	$(PYTHON) flow/crossing_delays.py $(SYNTH_DIR)/crossings.json $(PNR_DIR)/s$(SEED)/report.json \
-	  $(PNR_DIR)/s$(SEED)/pnr.log --sdf $(PNR_DIR)/s$(SEED)/routed.sdf | tee $(PNR_DIR)/s$(SEED)/crossing-delays.txt
+	  $(PNR_DIR)/s$(SEED)/pnr.log --sdf $(PNR_DIR)/s$(SEED)/routed.sdf $(if $(filter anchor,$(FLOORPLAN)),--anchor-plan) \
+	  | tee $(PNR_DIR)/s$(SEED)/crossing-delays.txt
 
 # Proof that the carry-chain rewrite kept the netlist's function, about an
 # hour and 8 GB for the whole image.

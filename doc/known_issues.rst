@@ -49,12 +49,33 @@ KI-DSP-CLOCK
 ------------
 
 Nextpnr 0.11.1 times a MULT18X18D on its CLK0 pin only. A DSP block of four
-multipliers shares its clock inputs, and the decimators' multipliers share
-blocks with the tracking units or with another converter's decimator, so some
-of their paths are timed on the wrong clock and reported as crossings (word
-clock to word clock, word clock to ``proc_clk``). Their delays (3.3 to 4.2 ns)
-are below the word clock period of 11.16 ns. The device's 39 blocks cannot
-give every domain blocks of its own (40 are needed).
+multipliers shares its clock inputs, and the anchor plan puts the last
+multiplier of each tracking unit in one block with its sector's three
+decimator 0 multipliers, and the decimator 1 multipliers of converters 0 and
+1, and of converters 1 and 2, in shared blocks. Some paths of these 20
+multipliers in five blocks are timed on the wrong clock and reported as
+crossings (word clock to word clock, word clock to ``proc_clk`` and back). The
+device's 39 blocks cannot give every domain blocks of its own (40 are
+needed).
+
+``make crossing-delays`` exempts only the multipliers of blocks with more
+than one clock, taking each block from the placed sites in the routed netlist
+and the clocks from the crossing list. It bounds every reported path through
+one of them by the shorter period of its two clocks, because the path belongs
+to one of them. A multiplier in a block of one clock is not exempt. Two gaps
+remain:
+
+- Hold of these paths is checked by nothing. nextpnr checks hold only between
+  registers of one clock or of clocks from one source, and its report gives
+  no hold time and no clock skew, so the check lists only the earliest
+  arrival at the end of each path.
+- nextpnr reports only the worst path of each clock pair, so a multiplier
+  path under a worse listed crossing of the same pair is bounded only by that
+  crossing's delay.
+
+In the release run (e5d6c7d) the reported multiplier paths took 3.3 to 4.5
+ns, within this bound, but the check with this rule has not been run on a
+routed image.
 
 KI-EBR
 ------

@@ -1010,9 +1010,12 @@ def run(args):
                 "launch": sorted(launch_name(netlist, launch) for launch in group["launches"]),
                 "capture": [{"cell": cell, "type": kind, "port": port, "input": input_kind, "inside": inside}
                             for cell, kind, port, input_kind, inside in sorted(set(group["capture"]))]})
+        multipliers = [c for c in netlist.cells if c.type == "MULT18X18D"]
+        multiplier_clocks = {c.name: sorted(set(pin_domain[(c.index, pin)].name for pin in c.clock_pins
+                                                if (c.index, pin) in pin_domain)) for c in multipliers}
         with open(args.json, "w") as handle:
-            multipliers = sorted(c.name for c in netlist.cells if c.type == "MULT18X18D")
-            json.dump({"netlist": args.netlist, "groups": listing, "multipliers": multipliers}, handle, indent=1)
+            json.dump({"netlist": args.netlist, "groups": listing, "multipliers": sorted(multiplier_clocks),
+                       "multiplier_clocks": multiplier_clocks}, handle, indent=1)
 
     if unaccounted or stale:
         print("crossings: %d unaccounted groups, %d stale allow entries" % (len(unaccounted), len(stale)),

@@ -390,14 +390,14 @@ listed from the synthesized netlist by ``make crossings``, which runs
 ``flow/crossings.py`` on the netlist with the allow list
 ``flow/crossings_allowed.txt`` and writes ``crossings.txt`` next to the
 netlist, with ``crossings.json`` (the groups with their launch cells and
-capture pins) for the routed check below. The script traces each clock pin
-back to its pad, PLL output, ECLKSYNCB or CLKDIVF, and follows every path
-from a register, RAM, PLL lock or input pad through the logic to a register
-input (data, enable, reset or address) or to the stop or reset pin of an edge
-clock. A path whose two ends
-are in different domains is a crossing. The crossings are grouped by launch
-domain, capture domain and the scope of the capture cell, and a group is
-accounted for in one of these ways:
+capture pins, and the clocks of every multiplier) for the routed check below.
+The script traces each clock pin back to its pad, PLL output, ECLKSYNCB or
+CLKDIVF, and follows every path from a register, RAM, PLL lock or input pad
+through the logic to a register input (data, enable, reset or address) or to
+the stop or reset pin of an edge clock. A path whose two ends are in different
+domains is a crossing. The crossings are grouped by launch domain, capture
+domain and the scope of the capture cell, and a group is accounted for in one
+of these ways:
 
 - it ends in the first stage of a ``cdc_sync``, or in the asynchronous set of
   a ``reset_sync``,
@@ -538,38 +538,67 @@ The check (``flow/crossing_delays.py``) takes the worst arrival over the
 capture pins of each group, and for a Gray pointer or a handshake word also
 the skew, the latest arrival less the earliest over the bits. nextpnr does not
 time the lock output of a PLL, so for a lock the check takes the wire from the
-PLL to its synchronizer out of the SDF file. The check writes
+PLL to its synchronizer out of the SDF file. The clock periods are the
+constraints in the ``fmax`` section of the report. The check writes
 ``crossing-delays.txt`` in the seed's folder and fails on a bound exceeded, on
-a capture pin missing from the report and on anything it cannot read. It also
-lists the clock pairs that nextpnr reports as cross-domain paths, each with
-the kind of its worst path, and fails on one that is not a listed crossing, a
-path to an output pad or a multiplier path of KI-DSP-CLOCK.
+a capture pin missing from the report, on a clock whose period a bound needs
+but the report does not give, and on anything it cannot read. It also lists
+the clock pairs that nextpnr reports as cross-domain paths, each with the kind
+of its worst path, and fails on one that is not a listed crossing, a path to
+an output pad or a path through a multiplier of a mixed DSP block (below).
 
 .. list-table::
    :header-rows: 1
 
    * - Mechanism
      - Bound on the worst arrival
-     - Skew checked
+     - Bound on the skew
    * - ``cdc_fifo`` pointer or clear flag
      - destination period
-     - yes
+     - the shorter of the source and destination periods
    * - ``cdc_handshake`` word
      - two destination periods
-     - yes
+     - two destination periods
    * - ``cdc_sync``, ``cdc_handshake`` request and acknowledge
      - destination period
-     - no
+     - none
    * - ``reset_sync`` asynchronous set
      - destination period
-     - no
+     - none
    * - ``cdc_fifo`` RAM read
      - destination period on the read path of a distributed RAM, none for a
        block RAM, whose read is inside the cell
-     - no
+     - none
    * - DDR input and gearing, allowed groups
      - none, the transfer is inside the I/O cell or reasoned in the allow list
-     - no
+     - none
+   * - reported path through a multiplier of a mixed DSP block
+     - the shorter of the two clock periods, on nextpnr's maximum delay of
+       the clock pair (setup time included)
+     - none
+
+A bound is met at equality. A group whose skew is bounded has a skew only
+when more than one of its capture pins is outside a cell. Every
+``cdc_fifo`` pointer group needs the period of its source clock as well as
+that of its destination, and it fails (``NO PERIOD``) when the report gives
+either one no constraint.
+
+A Gray pointer changes one bit per source edge, and the destination decodes a
+valid pointer only if at most one bit is in flight at its capture edge. The
+gearbox FIFO is written on the gear clock (7.44 ns) on two cycles in three and
+read on the word clock (11.16 ns), so its write pointer can change on
+consecutive gear edges, and the read pointer of the link FIFO changes on
+consecutive link gear edges and is read on ``proc_clk``. A skew longer than
+the source period leaves two bits in flight, and the reader can then decode a
+pointer one or more entries past the one written. The skew is therefore
+bounded by the shorter of the source and destination periods. The source
+period is the one that keeps a single bit in flight, and the destination
+period only repeats the arrival bound, because the skew never exceeds the
+worst arrival. We keep the arrival bound at one destination period. A late
+pointer reads as an older, valid value, so its arrival changes only the
+latency, and within one destination period it reaches the first synchronizer
+stage at most one destination edge after a pointer on a wire without delay
+would.
 
 A handshake word is held for the synchronizer latency. The source loads
 ``hold`` and sets ``request`` on the same edge, and changes neither until the
@@ -587,9 +616,144 @@ source edge, and an entry is read only after its pointer has passed the
 synchronizer, at least one destination period later. The arrivals do not
 include the setup time of the capture register.
 
+Multipliers in mixed DSP blocks
+"""""""""""""""""""""""""""""""
+
+nextpnr times a MULT18X18D on its CLK0 pin only (KI-DSP-CLOCK), so in a DSP
+block whose multipliers run on two clocks some paths of one clock are reported
+as crossings. The check exempts only the multipliers of such blocks, and it
+takes the blocks from the placement of the same run. The site of each
+MULT18X18D is its ``NEXTPNR_BEL`` attribute in the routed netlist
+(``routed.json`` next to the report, or ``--routed``). A missing routed
+netlist, a multiplier without a site and a multiplier of the crossing list
+that the routed netlist lacks are errors (exit 2).
+
+nextpnr gives one set of CLK, CE and RST inputs to the cells of a block
+(``remap_dsp_blocks`` in nextpnr-ecp5), which are MULT18_0, MULT18_1,
+MULT18_4 and MULT18_5 in columns X, X+1, X+4 and X+5 of one row, with the
+ALU54 sites at X+3 and X+7. The block of a site is therefore its column less
+the number of its MULT18 (X8/Y58/MULT18_4 is in block X4/Y58). These are
+the four sites of one group of ``mult_site`` in ``flow/anchor.py``.
+nextpnr logs the move of a second clock off CLK0 (``Connection to CLK0
+remapped to CLK2``). It does so in the ``mixed`` test case, with the second
+multiplier at X5/Y13 next to the first at X4/Y13, and in trial runs of that
+case with the second multiplier at X8 or X9, but not at X13. A routed netlist
+with an ALU54B is an error, because the crossing list gives no clocks for it.
+
+A block is mixed when its multipliers use more than one clock. The clocks of
+each multiplier are those of the registers it uses, which
+``flow/crossings.py`` writes into the crossing list (``multiplier_clocks``).
+A multiplier in a block of one clock is not exempt, and a reported path
+through it is classed like any other path.
+
+In the image the anchor step fixes the multiplier sites, so the blocks are
+those of the anchor plan. With the plan and the image's 153 multipliers the
+mixed blocks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Plan row, sites
+     - Multipliers
+     - Clocks
+   * - X22/Y58
+     - 58, 8 to 11
+     - last of ``g_sector[0].tracker_unit`` in name order, the three of
+       ``g_front[0].mixer0``
+     - proc, word 0
+   * - X49/Y58
+     - 58, 20 to 23
+     - last of ``g_sector[1].tracker_unit`` in name order, the three of
+       ``g_front[1].mixer0``
+     - proc, word 1
+   * - X114/Y58
+     - 58, 48 to 51
+     - last of ``g_sector[2].tracker_unit`` in name order, the three of
+       ``g_front[2].mixer0``
+     - proc, word 2
+   * - X69/Y34
+     - 34, 28 to 31
+     - the three of ``g_front[0].mixer1``, first of ``g_front[1].mixer1``
+     - word 0, word 1
+   * - X78/Y34
+     - 34, 32 to 35
+     - last two of ``g_front[1].mixer1``, first two of ``g_front[2].mixer1``
+     - word 1, word 2
+
+``make crossing-delays`` passes ``--anchor-plan`` when ``FLOORPLAN=anchor``.
+The check then fails (``OFF PLAN``) on a multiplier of a planned unit that is
+not on the site ``flow/anchor.py`` gives it (by unit, in name order, on the
+unit's strip), and stops (exit 2) when no multiplier is in a planned unit.
+A run with ``FLOORPLAN=none`` is classed on its own placement, and its sites
+are not compared with the plan.
+
+A reported cross-domain path whose cells include one of these multipliers is
+a path of one of its two clocks, timed on the other. Its delay is nextpnr's
+maximum delay of the clock pair, and it must not exceed the shorter period
+of the two clocks, because the path may belong to either. A path over that
+bound fails (``EXCEEDED``), and so does one whose clock pair has no period or
+no maximum delay in the log (``NO PERIOD``, ``NO DELAY``). nextpnr reports
+only the worst path of each clock pair, so a multiplier path under a worse
+listed crossing of the same pair is not seen, and it is then bounded only by
+that crossing's delay.
+
+The hold of these paths is not checked. nextpnr 0.11.1 checks hold only
+where launch and capture are on one clock or on clocks that it traces to one
+source, which a word clock and ``proc_clk`` are not. Its report gives the
+earliest arrival at each register input but neither the hold time nor the
+clock skew, so the check lists the earliest arrival at the end of each path
+and states in its report that hold is not checked.
+
+The report has these sections, in this order. Each failure adds a line
+before the summary that begins with its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Contents
+   * - ``ROUTED DELAYS OF THE CROSSINGS``
+     - one row per group: launch, capture, capture scope, mechanism, bits,
+       worst ns, skew ns, bound ns, skew bound ns and verdict (``met``,
+       ``in cell``, ``allowed``, ``EXCEEDED``, ``MISSING``, ``NO PERIOD`` or
+       ``UNKNOWN MECHANISM``)
+   * - ``LEAST MARGIN``, ``LEAST SKEW MARGIN``
+     - the ten groups nearest their arrival bound, and the ten nearest their
+       skew bound (``none`` when no group has a skew)
+   * - ``CROSS-DOMAIN PATHS REPORTED BY NEXTPNR``
+     - one row per clock pair with its maximum delay, the number of listed
+       groups between the two clocks, the kind of its worst path (``crossing``
+       with the group's mechanism and scope, ``path to an output pad``,
+       ``DSP block timing artefact (KI-DSP-CLOCK)`` or ``UNEXPLAINED``) and
+       the path's two ends
+   * - ``MIXED DSP BLOCKS``
+     - one row per exempt multiplier: block, placed site, clocks and name
+       (``none`` when no block is mixed)
+   * - ``MULTIPLIERS AGAINST THE ANCHOR PLAN``
+     - the multipliers off their planned site with both sites, the count of
+       those compared when all are on it, or ``not checked`` without
+       ``--anchor-plan``
+   * - ``PATHS IN MIXED DSP BLOCKS``
+     - one row per reported path through an exempt multiplier: launch,
+       capture, max ns, bound ns, earliest ns, verdict (``met``,
+       ``EXCEEDED``, ``NO PERIOD`` or ``NO DELAY``), the multiplier, its
+       placed site and the path's end, then the statement on hold
+   * - ``FROM THE SDF``
+     - the groups timed on the SDF wire, when there are any
+
+A failed group is reported as ``VERDICT: launch -> capture scope`` with the
+missing pins, the missing clock or the exceeded figure in parentheses, and a
+failed multiplier path as ``VERDICT: mixed DSP block path launch -> capture
+ending at pin`` with its figure, and a multiplier off the plan as ``OFF PLAN:
+multiplier name placed at site, planned at site``. The summary line counts the groups by
+verdict, the clock pairs, the unexplained pairs, and the paths in mixed DSP
+blocks with those that failed. The check exits 1 on a failure and 2 on input
+it cannot read.
+
 The release run of e5d6c7d, committed seed 1, bounds every group
-(``flow/crossing_delays.py`` on the routed seed). The worst arrival and skew
-of each mechanism over its groups are:
+(``flow/crossing_delays.py`` on the routed seed, with the rules of that
+commit). The worst arrival and skew of each mechanism over its groups are:
 
 .. list-table::
    :header-rows: 1
@@ -640,11 +804,16 @@ of each mechanism over its groups are:
      - -
      - -
 
+That run predates the skew bound of the shorter period and the bound of the
+paths in mixed DSP blocks. Its worst pointer skew (0.72 ns) and its
+multiplier paths (3.3 to 4.5 ns) lie within them by the figures above, but the
+check in its present form has not been run on a routed image.
+
 nextpnr reports 36 clock pairs with cross-domain paths in that run. In 25 of
 them the worst path is a listed crossing and in one a path to an output pad
 (``host_irq_n``). The other ten are multiplier paths of KI-DSP-CLOCK: the
 word clocks of converters 0 and 1 and of converters 1 and 2 in both
 directions (four pairs, with no real crossing between them), each word clock
-to ``proc_clk`` and ``proc_clk`` to each word clock (3.3 to 4.5 ns). The real crossings
-between a word clock and ``proc_clk`` are the sample FIFOs and their
+to ``proc_clk`` and ``proc_clk`` to each word clock (3.3 to 4.5 ns). The real
+crossings between a word clock and ``proc_clk`` are the sample FIFOs and their
 pointers, bounded in the table above.

@@ -7,7 +7,7 @@ import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CASES = os.path.join(ROOT, "tests/cases/crossings")
-LIBRARY = ["cdc_sync.v", "reset_sync.v", "cdc_handshake.v", "cdc_fifo.v"]
+LIBRARY = ["cdc_sync.v", "reset_sync.v", "cdc_handshake.v", "cdc_fifo.v", "product.v"]
 
 
 def run(args, **options):
@@ -18,8 +18,9 @@ def run(args, **options):
 def routed(tmp_path_factory):
     """A small case synthesized, listed by flow/crossings.py and routed on a 25k part.
 
-    Each run folder has the files of flow/pnr.sh. The frequency of clk_b in
-    the transfers case can be raised above what the part reaches.
+    Each run folder has the files of flow/pnr.sh. The frequencies of clk_a
+    and clk_b can be set for any case whose LPF constrains them, also above
+    what the part reaches.
     """
     for tool in ("yosys", "nextpnr-ecp5", "ecppack"):
         assert shutil.which(tool), tool + " not found"
@@ -41,15 +42,16 @@ def routed(tmp_path_factory):
 
     done = {}
 
-    def place_and_route(clk_b_mhz=90, top="transfers"):
-        if (top, clk_b_mhz) in done:
-            return done[top, clk_b_mhz]
+    def place_and_route(clk_b_mhz=90, top="transfers", clk_a_mhz=100):
+        if (top, clk_a_mhz, clk_b_mhz) in done:
+            return done[top, clk_a_mhz, clk_b_mhz]
         netlist, _ = case(top)
-        out = work / ("%s-%d" % (top, clk_b_mhz))
+        out = work / ("%s-%g-%g" % (top, clk_a_mhz, clk_b_mhz))
         out.mkdir()
         lpf = out / (top + ".lpf")
         constraints = open(os.path.join(CASES, top + ".lpf")).read()
-        lpf.write_text(constraints.replace('"clk_b" 90 MHZ', '"clk_b" %d MHZ' % clk_b_mhz))
+        constraints = constraints.replace('"clk_a" 100 MHZ', '"clk_a" %g MHZ' % clk_a_mhz)
+        lpf.write_text(constraints.replace('"clk_b" 90 MHZ', '"clk_b" %g MHZ' % clk_b_mhz))
         start = time.time()
         result = run(["nextpnr-ecp5", "--25k", "--package", "CABGA256", "--speed", "8", "--json", str(netlist),
                       "--lpf", str(lpf), "--seed", "1", "--report", str(out / "report.json"),
@@ -61,7 +63,7 @@ def routed(tmp_path_factory):
         if (out / "darter.config").exists():
             packed = run(["ecppack", "--compress", str(out / "darter.config"), str(out / "darter.bit")])
             (out / "ecppack.status").write_text("%d\n" % packed.returncode)
-        done[top, clk_b_mhz] = out
+        done[top, clk_a_mhz, clk_b_mhz] = out
         return out
 
     return {"groups": case("transfers")[1], "case": case, "run": place_and_route}

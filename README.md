@@ -78,7 +78,7 @@ One line each; the causes and figures are in `doc/known_issues.rst`.
 - **KI-UNIT-FMAX:** the tracking unit and estimator miss 150 MHz out of context.
 - **KI-LANE-SLIP:** a lane slip in normal output is found only at the next training; a converter reset recovers it.
 - **KI-FIRST-CYCLE:** the host port cannot reach the first cycle after a reset it requested; `tb/regs` covers that cycle at the register file.
-- **KI-DSP-CLOCK:** nextpnr times a MULT18X18D on one clock pin, so shared DSP blocks show false crossings.
+- **KI-DSP-CLOCK:** nextpnr times a MULT18X18D on one clock pin, so shared DSP blocks show false crossings; their paths are bounded by the faster clock, their hold is not checked.
 - **KI-NO-RW-CHECK:** read-write collisions of the `no_rw_check` memories are guarded in simulation only.
 - **KI-SCHEDULE:** three area changes rest on schedules that only simulation assertions check.
 - **KI-RESET-OR:** four reset synchronizers take a LUT OR of two ctrl registers, reasoned but not tested.
