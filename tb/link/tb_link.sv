@@ -46,7 +46,12 @@ module tb_link #(
   logic [4:0]       link_lane;
   logic             link_clk;
 
+  // The gate-level netlist is built with the default NOISE = 0 and has no parameters.
+`ifdef GATE_LEVEL
+  link dut (
+`else
   link #(.NOISE(NOISE)) dut (
+`endif
     .clk_proc, .rst_proc, .sector_rst, .link_enable,
     .eq_valid, .eq_ready, .eq_first, .eq_last, .eq_header, .eq_data,
     .cnt_sent, .cnt_drop_sector, .cnt_drop_format, .cnt_drop_link,

@@ -28,7 +28,12 @@ module tb_tracker #(
   logic [47:0]  eq_data;
   logic [15:0]  overrun_count;
 
+  // The gate-level netlist is built with the default NOISE = 0 and has no parameters.
+`ifdef GATE_LEVEL
+  tracker dut (
+`else
   tracker #(.NOISE(NOISE)) dut (
+`endif
     .clk, .rst, .sector_rst,
     .bin0_valid(bin_valid[0]), .bin0_first(bin_first[0]), .bin0_last(bin_last[0]), .bin0_index(bin_index[0]),
     .bin0_i(bin_i[0]), .bin0_q(bin_q[0]), .bin0_tag(bin_tag[0]),
