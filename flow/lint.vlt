@@ -79,3 +79,8 @@ lint_off -rule SYNCASYNCNET -file "*rtl/reset_sync.sv" -match "*'darter_top.rese
 
 // The processing PLL's frequency attribute reads PROC_MHZ, which Verilator does not count as a use
 lint_off -rule UNUSEDPARAM -file "*rtl/clocks.sv" -match "*'PROC_MHZ'"
+
+// The sector reset flop clears the timing unit on its synchronous soft reset
+// and holds the sample FIFO's read side on its asynchronous reset. It is one
+// proc_clk flop, so both see the same edge-aligned release.
+lint_off -rule SYNCASYNCNET -file "*rtl/darter_top.sv" -match "*'darter_top.g_front*.timing_sector_rst'"
