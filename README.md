@@ -24,22 +24,25 @@ Release 1.0 (grade 8) is e5d6c7d (`runs/release-1.0.md`). Both grades last
 closed at 8ec4740 with `make release` from fresh clones
 (`runs/release-0911476.md`). Release 2.0, with the per-bin noise-variance
 field, is not made: the field is built as the option `NOISE = 1` and passes
-its benches, but the image has no room for it (KI-NOISE-FIELD), and the RTL
-and the `proc_clk` constraint (now with 200 ps of assumed PLL jitter) have
-changed since 8ec4740 without a new place and route.
+its benches, but the image has no room for it (KI-NOISE-FIELD). The RTL of
+19b0770 (unchanged to the head) mends acquisition on a still-rising metric,
+the clipped bit across a new estimate and the sector hold at power-up, and
+holds the sample FIFO clear while its sector is held; its place and route
+of both grades under the `proc_clk` constraint with 200 ps of assumed PLL
+jitter is `runs/pnr-19b0770.md`.
 
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz | Run |
 |---|---|---|---|
 | Every clock met, hold too | met at 8ec4740: 117.72, 113.07, 118.02, 115.96 MHz against 112.01; open against 114.57 MHz (a8cf2a4 placed, not routed, `runs/pnr-a8cf2a4.md`) | met at 8ec4740 on seeds 1 to 3 (99.10, 99.68, 101.03 MHz against 98.56); open against 100.54 MHz (the same runs, KI-G7-MARGIN) | releases at 0911476 and 8ec4740 |
-| RTL bit-exact with the model, short frames | CI at d1b4d49 (fresh clone, empty HOME, 1,128 s): every case of the default list passes, 28 cases with resets, clock loss, lane faults, stalls and two with the noise field, and the negative run fails on its one check | grade 7 list passes at e83e341 | `make ci`, `GRADE=7 bash tb/top/run.sh` |
+| RTL bit-exact with the model, short frames | CI at b230045 (fresh clone, empty HOME, 1,319 s beside eight place-and-route runs): every case of the default list passes, 28 cases with resets, clock loss, lane faults, stalls and two with the noise field, and the negative run fails on its one check | grade 7 list passes at 19b0770 (release test step) | `make ci`, `GRADE=7 bash tb/top/run.sh` |
 | 256-QAM EVM at 30 dB, fixed against float (0.5 dB) | -0.063 dB Ped B, -0.074 dB Veh A, 200 seeds | same model | `runs/evm.md`, repeated at c9e29ee |
-| Symbol latency (457 us) | 146.1 us at 0911476 | 177.4 us at 8ec4740 | `make full-length` |
+| Symbol latency (457 us) | 146.1 us at 19b0770 | 177.4 us at 19b0770 | `make full-length` in the releases of 19b0770 |
 | Estimate in use after T2 (228.6 us) | 195.6 us (timing peak 128 samples late, worst engine wait) | 222.2 us (same case) | `late_peak_ac`, e83e341 |
 | Converter clock loss: other sectors keep going, resume within two frames | pass, resume 0.83 to 1.37 frames, lane-slip recovery 1.10 frames | pass at 8ec4740 (0.87 to 1.31 frames) | CI at 2d14c98 |
-| Line coverage (90%) | 93.8% at 0911476 | 93.8% at 8ec4740 | `make coverage` |
+| Line coverage (90%) | 93.4% at 19b0770 | 93.4% at 19b0770 | `make coverage` in the releases of 19b0770 |
 | Pins, I/O standards and buffer settings | every port, DRIVE, SLEWRATE and PULLMODE on every LVCMOS33 pin, checked against the bank plan and the Trellis database | same pins | `tests/model/test_pins.py` |
-| Crossings | every group listed and synchronized, 0 unaccounted | same | `make crossings` in CI |
-| Device | 82,439 of 83,640 LUT slots (98.6%), 205 of 208 DP16KD, 153 of 156 MULT18X18D at fe653e8 | the same cells but the PLL | CI pack check |
+| Crossings | every group listed and synchronized, 0 unaccounted; routed delays under the restored bounds (Gray pointer skew within the shorter period, mixed DSP block paths within the faster clock) in `runs/pnr-19b0770.md` | same | `make crossings` in CI, `make crossing-delays` |
+| Device | 82,496 of 83,640 LUT slots (98.6%), 63,029 FF, 205 of 208 DP16KD, 153 of 156 MULT18X18D at b230045 | the same cells but the PLL | CI pack check |
 | Noise-variance field | option `NOISE = 1`: bit-exact with the model in the unit benches and two top-level cases; not in the image | same | `runs/noise-variance.md`, `runs/noise-option.md` |
 
 
