@@ -31,12 +31,26 @@ Packed (CI at b230045): TRELLIS_COMB 82,496 of 83,640 (98.6%), TRELLIS_FF
 
 HeAP placer, router1, anchored floorplan, committed seed 1, `proc_clk`
 constrained at 114.57 MHz (grade 8) and 100.54 MHz (grade 7), 200 ps of PLL
-jitter assumed. Placement took about 45 minutes with the test steps sharing
-the machine. Router1 queue (arcs remaining of 388,908) at about 07:27 UTC:
+jitter assumed. The test steps shared the machine during placement.
 
-| Seed | Grade 8, after s of routing | Grade 7, after s of routing |
-|---|---|---|
-| 1 | 140,764 after 2,528 | 146,214 after 3,371 |
-| 2 | 107,737 after 3,395 | 119,699 after 3,707 |
-| 3 | 139,652 after 3,144 | 123,886 after 3,640 |
-| 4 | 119,464 after 3,177 | 131,636 after 3,243 |
+| Seed | HeAP time (s), grade 8 | Placer's `proc_clk` estimate, grade 8 (114.57) | HeAP time (s), grade 7 | Placer's estimate, grade 7 (100.54) |
+|---|---|---|---|---|
+| 1 | 2,481 | 65.23 MHz | 1,544 | 54.29 MHz |
+| 2 | 1,455 | 73.14 MHz | 1,336 | 70.33 MHz |
+| 3 | 1,911 | 81.68 MHz | 1,449 | 69.63 MHz |
+| 4 | 1,846 | 84.05 MHz | 1,709 | 71.04 MHz |
+
+The placer's estimate decides nothing by itself (HeAP estimated 62.8 to
+65.9 MHz for netlists that routed to 113 MHz and more, `runs/pnr-grade8.md`).
+Placements (used bels per tile, from `--placed-svg`):
+`pnr-19b0770-grade8-s1-placed.png`, `pnr-19b0770-grade7-s1-placed.png`.
+
+Router1 queue (arcs remaining of 388,908):
+
+
+| Seed | Grade 8 at 07:27 UTC | Grade 8 at 08:35 UTC | Grade 7 at 07:27 UTC | Grade 7 at 08:35 UTC |
+|---|---|---|---|---|
+| 1 | 140,764 after 2,528 s | 87,597 after 6,650 s | 146,214 after 3,371 s | 88,324 after 7,494 s |
+| 2 | 107,737 after 3,395 s | 61,200 after 7,525 s | 119,699 after 3,707 s | 75,234 after 7,834 s |
+| 3 | 139,652 after 3,144 s | 90,562 after 7,263 s | 123,886 after 3,640 s | 81,371 after 7,767 s |
+| 4 | 119,464 after 3,177 s | 75,928 after 7,307 s | 131,636 after 3,243 s | 85,756 after 7,373 s |
