@@ -198,6 +198,13 @@ flip-flops (75.4%, CI's pack check). The noise-variance field would add
 about 1,700 slots, so it does not fit until the area found in
 ``runs/room-2.0.md`` and more is taken (review row N5).
 
+At 98.6% (82,496 slots at b230045) router1 has not finished a seed. The
+runs of a8cf2a4 were stopped after 3 h 10 min of routing, and those of
+19b0770, both grades and seeds 1 to 4, still had 44,320 to 81,511 of
+388,908 arcs queued after about three hours, falling by 3 to 5 a second
+(``runs/pnr-19b0770.md``). No routed figure exists for the RTL since
+8ec4740.
+
 KI-TIMING-LOOP
 --------------
 

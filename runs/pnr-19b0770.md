@@ -47,10 +47,25 @@ Placements (used bels per tile, from `--placed-svg`):
 
 Router1 queue (arcs remaining of 388,908):
 
+| Seed | Grade 8 at 07:27 UTC | Grade 8 at 08:35 UTC | Grade 8 at 09:30 UTC | Grade 7 at 07:27 UTC | Grade 7 at 08:35 UTC | Grade 7 at 09:30 UTC |
+|---|---|---|---|---|---|---|
+| 1 | 140,764 after 2,528 s | 87,597 after 6,650 s | 75,744 after 9,945 s | 146,214 after 3,371 s | 88,324 after 7,494 s | 71,422 after 10,776 s |
+| 2 | 107,737 after 3,395 s | 61,200 after 7,525 s | 44,320 after 10,806 s | 119,699 after 3,707 s | 75,234 after 7,834 s | 60,524 after 11,129 s |
+| 3 | 139,652 after 3,144 s | 90,562 after 7,263 s | 81,511 after 10,550 s | 123,886 after 3,640 s | 81,371 after 7,767 s | 68,785 after 11,060 s |
+| 4 | 119,464 after 3,177 s | 75,928 after 7,307 s | 60,149 after 10,580 s | 131,636 after 3,243 s | 85,756 after 7,373 s | 72,110 after 10,670 s |
 
-| Seed | Grade 8 at 07:27 UTC | Grade 8 at 08:35 UTC | Grade 7 at 07:27 UTC | Grade 7 at 08:35 UTC |
-|---|---|---|---|---|
-| 1 | 140,764 after 2,528 s | 87,597 after 6,650 s | 146,214 after 3,371 s | 88,324 after 7,494 s |
-| 2 | 107,737 after 3,395 s | 61,200 after 7,525 s | 119,699 after 3,707 s | 75,234 after 7,834 s |
-| 3 | 139,652 after 3,144 s | 90,562 after 7,263 s | 123,886 after 3,640 s | 81,371 after 7,767 s |
-| 4 | 119,464 after 3,177 s | 75,928 after 7,307 s | 131,636 after 3,243 s | 85,756 after 7,373 s |
+Between 07:27 and 08:35 UTC the queues fell by 10 to 14 arcs a second, and
+between 08:35 and 09:30 UTC by 2.8 to 5.1, each batch of 1,000 arcs taking
+longer as the remaining congestion concentrates. At 09:30 UTC, after about
+three hours of routing, the shortest queue was 44,320 arcs (grade 8 seed 2),
+so no seed could finish before the runs had to be stopped. No routed Fmax, hold figure, crossing-delay check under the restored
+bounds, hold review of the mixed DSP block paths or bitstream exists for
+this netlist, and neither release summary was written. The runs of a8cf2a4
+(`runs/pnr-a8cf2a4.md`) had 35k to 88k overused arcs after 3 h 10 min of
+routing, so the fill of 98.6% (KI-FILL), not the changes of this round,
+sets the routing time. Routing at 97.1% took about two hours per seed.
+
+With the RTL now fixed, a place and route of both grades needs the releases
+started at the beginning of a session (about 45 minutes of synthesis and
+placement and, by the rates above, more than six hours of routing), or a
+netlist with fewer LUT slots in use (`runs/room-2.0.md`).
