@@ -205,6 +205,18 @@ runs of a8cf2a4 were stopped after 3 h 10 min of routing, and those of
 (``runs/pnr-19b0770.md``). No routed figure exists for the RTL since
 8ec4740.
 
+KI-ACQ-EXTEND
+-------------
+
+Acquisition extends its search by 128 samples as long as the best metric
+lies within the last 128 samples, and nothing limits the number of
+extensions. A prefix correlation rises for at most 512 samples plus the
+channel's spread, so on the channels of the specification the search ends
+within five extensions (0.25 symbol periods), and the model tests and the
+timing bench see three and five. An input whose metric keeps rising for
+longer would keep the unit in acquisition until it falls. This rests on
+reasoning and has not been probed with such an input.
+
 KI-TIMING-LOOP
 --------------
 

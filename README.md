@@ -88,6 +88,7 @@ One line each; the causes and figures are in `doc/known_issues.rst`.
 - **KI-NO-RW-CHECK:** read-write collisions of the `no_rw_check` memories are guarded in simulation only.
 - **KI-SCHEDULE:** three area changes rest on schedules that only simulation assertions check.
 - **KI-RESET-OR:** four reset synchronizers take a LUT OR of two ctrl registers, reasoned but not tested.
+- **KI-ACQ-EXTEND:** acquisition extends its search while the metric still rises, with no limit on the number of extensions (five seen).
 - **KI-TIMING-LOOP:** the timing unit can lag the drift by a few samples and has no signal-quality check.
 - **KI-4STATE:** the four-state run reaches no data symbol.
 - **KI-LINK-COUNT:** a cell sent just before a link gear reset can be counted as dropped.
