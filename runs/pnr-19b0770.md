@@ -61,9 +61,11 @@ three hours of routing, the shortest queue was 44,320 arcs (grade 8 seed 2),
 so no seed could finish before the runs had to be stopped. At 10:01 UTC the
 queues were 37,363 to 75,624 (grade 8) and 56,145 to 68,353 (grade 7); the
 shortest fell by 3.9 arcs a second over the last half hour, which leaves
-about 2.7 hours more at that rate, and the eight runs were stopped then. No routed Fmax, hold figure, crossing-delay check under the restored
-bounds, hold review of the mixed DSP block paths or bitstream exists for
-this netlist, and neither release summary was written. The runs of a8cf2a4
+about 2.7 hours more at that rate, and the eight runs were stopped then.
+
+No routed Fmax, hold figure, crossing-delay check under the restored bounds,
+hold review of the mixed DSP block paths or bitstream exists for this
+netlist, and neither release summary was written. The runs of a8cf2a4
 (`runs/pnr-a8cf2a4.md`) had 35k to 88k overused arcs after 3 h 10 min of
 routing, so the fill of 98.6% (KI-FILL), not the changes of this round,
 sets the routing time. Routing at 97.1% took about two hours per seed.
