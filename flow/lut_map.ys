@@ -6,5 +6,8 @@
 # path.
 check -latchonly -assert
 techmap -map +/lattice/latches_map.v
-abc9 -W 300 -lut 4:5
+# Two rounds of choice computation, mapping and don't-care optimization
+# (the first is abc9's default script) take about 600 LUT slots off the
+# image, which routing needs at this fill (runs/room-2.0.md, "ABC script").
+abc9 -W 300 -lut 4:5 -script +&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v;&mfs;&st;&dch,-f,-r;&if,-W,300,-v;&mfs
 clean
