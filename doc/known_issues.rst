@@ -201,9 +201,14 @@ about 1,700 slots, so it does not fit until the area found in
 At 98.6% (82,496 slots at b230045) router1 has not finished a seed. The
 runs of a8cf2a4 were stopped after 3 h 10 min of routing, and those of
 19b0770, both grades and seeds 1 to 4, still had 44,320 to 81,511 of
-388,908 arcs queued after about three hours, falling by 3 to 5 a second
-(``runs/pnr-19b0770.md``). No routed figure exists for the RTL since
-8ec4740.
+388,908 arcs queued after about three hours, falling by 2.8 to 5.1 a
+second (``runs/pnr-19b0770.md``). No routed figure exists for the RTL of
+19b0770.
+
+At 07c781a the tracking unit's five delay rings and the decimator's
+even-output line are flip-flops again and the LUT mapping runs a second
+ABC round, all three found in ``runs/room-2.0.md``, and the image packs to
+80,693 of 83,640 (96.5%) with 67,046 flip-flops (80.2%).
 
 KI-ACQ-EXTEND
 -------------
