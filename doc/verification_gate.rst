@@ -222,10 +222,8 @@ constructs (the first errors it reports, so the list may not be complete):
 We keep the configured RAM contents but not the configured flip-flop values
 for the following reason. A RAM word that is never written holds its
 ``INITVAL`` through every later domain reset, so logic may rely on it. The
-noise logic's state delay (``trk_delay`` with ``RAM = 1``, built only with
-the noise-variance field) reads ring word 15, which is never written, until
-DELAY words have arrived after reset; the tracking unit's other delays are
-cleared shift registers.
+tracking unit's RAM delays (``trk_delay`` with ``RAM = 1``) read ring word
+15, which is never written, until DELAY words have arrived after reset.
 A flip-flop without a reset holds whatever it had when a domain reset alone
 ends, so logic that relies on its configured value fails after such a reset,
 and the run must show it. The run cannot find a RAM word that was written

@@ -146,20 +146,27 @@ module ddc (
     end
 
   // The even outputs are read only six entries on, so they wait in a
-  // six-entry shift register that reset clears, which gives the centre
-  // register zero until six entries have been written after reset. In
-  // flip-flops it takes no LUTs (a distributed RAM ring takes one per bit).
-  logic [29:0] mid_line [6];
+  // distributed RAM ring whose pointer counts modulo 6. Until six entries
+  // have been written after reset the centre register takes zero, as from
+  // the cleared line, through its own reset, so no RAM word that reset did
+  // not clear is ever used.
+  logic [29:0] mid_ring [6];
+  logic [2:0]  mid_head;
+  logic        mid_full;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int k = 0; k < 6; k++) mid_line[k] <= '0;
+      mid_head <= '0;
+      mid_full <= 1'b0;
     end else if (u_valid && !u_odd) begin
-      mid_line[0] <= {u_i, u_q};
-      for (int k = 1; k < 6; k++) mid_line[k] <= mid_line[k-1];
+      mid_head <= mid_head == 3'd5 ? '0 : mid_head + 3'd1;
+      if (mid_head == 3'd5) mid_full <= 1'b1;
     end
 
-  assign {mid_i, mid_q} = mid_line[5];
+  always_ff @(posedge clk)
+    if (u_valid && !u_odd) mid_ring[mid_head] <= {u_i, u_q};
+
+  assign {mid_i, mid_q} = mid_ring[mid_head];
 
   // STAGE 2 SCHEDULE
   // Three multipliers over four cycles: I pairs 0-2, I pairs 3-5, Q pairs 0-2,
@@ -255,8 +262,8 @@ module ddc (
 
   always_ff @(posedge clk) begin
     if (u_valid && u_odd) begin
-      centre_i <= mid_i;
-      centre_q <= mid_q;
+      centre_i <= mid_full ? mid_i : '0;
+      centre_q <= mid_full ? mid_q : '0;
     end
     if (run_m && step_m == 2'd0) begin
       centre_s_i <= centre_i;

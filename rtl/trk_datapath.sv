@@ -440,7 +440,7 @@ module trk_datapath
     end
   end
 
-  trk_delay #(.WIDTH(72), .DELAY(6)) ym_delay (
+  trk_delay #(.WIDTH(72), .DELAY(6), .RAM(1'b1)) ym_delay (
     .clk, .rst, .enable(adv), .d({ymr[0], ymr[1], ymi[0], ymi[1]}),
     .q({ymr_10[0], ymr_10[1], ymi_10[0], ymi_10[1]})
   );

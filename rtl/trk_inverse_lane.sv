@@ -113,7 +113,7 @@ module trk_inverse_lane
       for (int i = 20; i <= 21; i++) shift[i] <= shift[i - 1];
     end
 
-  trk_delay #(.WIDTH(34), .DELAY(7)) determinant_delay (
+  trk_delay #(.WIDTH(34), .DELAY(7), .RAM(1'b1)) determinant_delay (
     .clk, .rst, .enable(adv), .d({dmr_19, dmi_19}), .q({dmr_26, dmi_26})
   );
 
@@ -164,7 +164,7 @@ module trk_inverse_lane
       base_22 <= 8'(qbits_21) + 8'(shift[21]);
     end
 
-  trk_delay #(.WIDTH(8), .DELAY(8)) base_delay (
+  trk_delay #(.WIDTH(8), .DELAY(8), .RAM(1'b1)) base_delay (
     .clk, .rst, .enable(adv), .d(base_22), .q(base_30)
   );
 

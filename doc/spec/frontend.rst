@@ -258,12 +258,10 @@ Output r of the decimator is produced after input sample 4r + 3, counting
 from the first valid sample after reset. The group delay is 27 input samples,
 so output r is the baseband at input sample 4r - 24. All delay lines are
 cleared by reset. The six-deep line of even stage-1 outputs, of which only the
-last entry is read, is a shift register in flip-flops, like the other lines.
-It was a ring in distributed RAM (seven DPR16X4) while flip-flops were short;
-LUT slots now bind, and in flip-flops the line saves about 47 LUT slots per
-decimator for 164 flip-flops (out-of-context figures in ``runs/room-2.0.md``,
-"Decimator line in flip-flops"). The synthesis rows below end before that
-change. The strobe ``out_valid`` comes every fourth word cycle in
+last entry is read, is a ring in distributed RAM whose pointer counts modulo 6.
+Until six entries have been written after reset, the register that takes the
+centre sample from it is cleared through its own reset instead, as if it read
+the cleared line. The strobe ``out_valid`` comes every fourth word cycle in
 steady state, and only valid inputs advance the mixer phase and the filters.
 
 Arithmetic and levels

@@ -293,16 +293,14 @@ there. ``busy``, which is read only at the end of a main or inversion pass,
 still sees every bin, because pilots leave the pipeline during the fit. The
 long delays of y in mantissa
 units to X10, of the 17-bit determinant to X26 and of the exponent base to X30
-are cleared shift registers in flip-flops (``trk_delay`` with ``RAM = 0``), as
-are the decisions to X12 and the singular flag. They were rings of distributed
-RAM while flip-flops were short; LUT slots now bind (a distributed RAM word
-costs a LUT per bit) and flip-flops do not, so the five rings went back to
-flip-flops, about 1,000 per unit for about 330 LUT slots. The ring form is
-kept in ``trk_delay`` (``RAM = 1``): its pointer counts modulo the delay and
-never writes word 15, which keeps its power-up zero, so until the delay has
-filled after reset it reads word 15 and its output is exactly that of the
-cleared shift register. The unscaled inverse from X29 to X34 stays in a
-32-word ring for its four pairs. The X27 read of H is loaded on phase 2 and still holds
+sit in distributed RAM (``trk_delay`` with a 16-word ring), and so does the
+unscaled inverse from X29 to X34 (a 32-word ring for its four pairs). A
+``trk_delay`` ring counts its pointer modulo the delay and never writes word
+15, which keeps its power-up zero. Until the delay has filled after reset the
+ring reads word 15, so its output is exactly that of a cleared shift register.
+The decisions to X12 and the singular flag stay in flip-flops, because a
+distributed RAM word costs a LUT per bit and these delays are too short or too
+narrow to pay for it. The X27 read of H is loaded on phase 2 and still holds
 the bin of X28 on phases 0 to 2, so only m00, which the adjugate unit takes on
 phase 3, is copied at the end of X27.
 
