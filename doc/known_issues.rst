@@ -206,9 +206,15 @@ second (``runs/pnr-19b0770.md``). No routed figure exists for the RTL of
 19b0770.
 
 At 07c781a the tracking unit's five delay rings and the decimator's
-even-output line are flip-flops again and the LUT mapping runs a second
-ABC round, all three found in ``runs/room-2.0.md``, and the image packs to
-80,693 of 83,640 (96.5%) with 67,046 flip-flops (80.2%).
+even-output line were flip-flops again and the LUT mapping ran a second ABC
+round, all three found in ``runs/room-2.0.md``, and the image packed to
+80,693 of 83,640 (96.5%) with 67,046 flip-flops (80.2%). With those
+flip-flops the HeAP placer's strict legalisation did not end its first
+iteration in 117 minutes on any of eight seeds, and the static placer's
+stayed in it for over 25 minutes, so the delays went back to distributed
+RAM at 27857ac. The second ABC round alone gives 81,838 slots (97.8%) with
+63,029 flip-flops, and HeAP places it at its usual pace
+(``runs/pnr-27857ac.md``).
 
 KI-ACQ-EXTEND
 -------------

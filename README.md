@@ -30,11 +30,11 @@ new estimate and the sector hold at power-up, and holds the sample FIFO
 clear while its sector is held; its place and route of both grades under
 the `proc_clk` constraint with 200 ps of assumed PLL jitter is
 `runs/pnr-19b0770.md`: placed, and after three hours of routing still
-unfinished when the runs were stopped. To route in less time, 07c781a puts
-the tracking unit's delay rings and the decimator's line back in
-flip-flops (same outputs) and maps LUTs with a second ABC round, which
-takes the image from 98.6% to 96.5% of the LUT slots. Neither grade is
-closed on the current RTL yet, and the crossing-delay check under its
+unfinished when the runs were stopped. To route in less time, 27857ac maps
+LUTs with a second ABC round (98.6% to 97.8% of the LUT slots, same RTL as
+19b0770); moving the delay rings to flip-flops as well (07c781a, 96.5%) left
+the placer's legalisation unfinished after two hours, so that was taken
+back (`runs/pnr-27857ac.md`). Neither grade is closed on the current RTL yet, and the crossing-delay check under its
 restored bounds has not yet run on a routed image.
 
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz | Run |
@@ -48,7 +48,7 @@ restored bounds has not yet run on a routed image.
 | Line coverage (90%) | 93.4% at 19b0770 | 93.4% at 19b0770 | `make coverage` in the releases of 19b0770 |
 | Pins, I/O standards and buffer settings | every port, DRIVE, SLEWRATE and PULLMODE on every LVCMOS33 pin, checked against the bank plan and the Trellis database | same pins | `tests/model/test_pins.py` |
 | Crossings | every group listed and synchronized, 0 unaccounted; the routed check under the restored bounds (Gray pointer skew within the shorter period, mixed DSP block paths within the faster clock) passes its tests on small routed designs but has not run on a routed image | same | `make crossings` in CI, `make crossing-delays`, `tests/flow/test_crossing_delays.py` |
-| Device | 80,693 of 83,640 LUT slots (96.5%), 67,046 FF, 205 of 208 DP16KD, 153 of 156 MULT18X18D at 07c781a (`make pnr-smoke`) | the same cells but the PLL | CI pack check |
+| Device | 81,838 of 83,640 LUT slots (97.8%), 63,029 FF, 205 of 208 DP16KD, 153 of 156 MULT18X18D at 27857ac (nextpnr pack of the grade 8 runs) | the same cells but the PLL | CI pack check |
 | Noise-variance field | option `NOISE = 1`: bit-exact with the model in the unit benches and two top-level cases; not in the image | same | `runs/noise-variance.md`, `runs/noise-option.md` |
 
 
@@ -76,7 +76,7 @@ folders named by a hash of their inputs.
 One line each; the causes and figures are in `doc/known_issues.rst`.
 
 - **KI-NOISE-FIELD:** the noise field is built as an option but not in the image, which lacks 6 block RAMs and about 1,700 LUT slots for it; for 256-QAM decision errors fold the estimate, so most bins carry only the "trust least" code.
-- **KI-FILL:** at 98.6% of the LUT slots (b230045) no seed finished routing (19b0770: 44k to 82k arcs queued after three hours); at 07c781a the image packs to 96.5%, and routing at 97% took two to seven hours per seed.
+- **KI-FILL:** at 98.6% of the LUT slots (b230045) no seed finished routing (19b0770: 44k to 82k arcs queued after three hours); the second ABC round takes it to 97.8% (27857ac); the delay rings in flip-flops (96.5%, 67,046 FF) stopped the placer's legalisation (07c781a, taken back).
 - **KI-EBR:** 205 block RAMs against the release ceiling of 180, which no listed change reaches.
 - **KI-G7-MARGIN:** grade 7 met 98.56 MHz by 55 ps at 8ec4740 and misses the new 100.54 MHz constraint on those placements; no lower PLL clock keeps the estimate deadline.
 - **KI-JITTER:** the 200 ps of PLL jitter in the constraint is assumed.
