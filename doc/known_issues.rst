@@ -213,8 +213,18 @@ flip-flops the HeAP placer's strict legalisation did not end its first
 iteration in 117 minutes on any of eight seeds, and the static placer's
 stayed in it for over 25 minutes, so the delays went back to distributed
 RAM at 27857ac. The second ABC round alone gives 81,838 slots (97.8%) with
-63,029 flip-flops, and HeAP places it at its usual pace
-(``runs/pnr-27857ac.md``).
+63,029 flip-flops, and HeAP placed seven of eight seeds in 24 to 43
+minutes (grade 7 seed 2 stalled in legalisation). Router1 on these
+placements cleared its queue about twice as fast as at 98.6%, but the
+leading seeds still had about 52,500 of 388,592 arcs after a little over
+two hours, falling by 6 to 11 a second, which puts a finished seed at about
+five hours of routing (``runs/pnr-27857ac.md``). Within a working session
+that leaves no time for the checks after routing. The next LUT savings that
+add no flip-flops are the estimator's edge RAM in block RAM (about 850
+slots for the last three DP16KD) and the second ABC round with area
+recovery (about 80); routing a stored placement in a later session would
+need the clock constraints carried over, which a small trial showed is not
+yet the same as a single run.
 
 KI-ACQ-EXTEND
 -------------

@@ -34,18 +34,22 @@ unfinished when the runs were stopped. To route in less time, 27857ac maps
 LUTs with a second ABC round (98.6% to 97.8% of the LUT slots, same RTL as
 19b0770); moving the delay rings to flip-flops as well (07c781a, 96.5%) left
 the placer's legalisation unfinished after two hours, so that was taken
-back (`runs/pnr-27857ac.md`). Neither grade is closed on the current RTL yet, and the crossing-delay check under its
-restored bounds has not yet run on a routed image.
+back. Both grades of 27857ac were placed (seven of eight seeds) and routed
+for up to 2 h 5 min, when the leading seeds still had 52k of 389k arcs
+queued, falling about twice as fast as at 98.6% but by the rates about
+three hours short (`runs/pnr-27857ac.md`). Neither grade is closed on the current
+RTL, and the crossing-delay check under its restored bounds has not run on
+a routed image.
 
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz | Run |
 |---|---|---|---|
-| Every clock met, hold too | met at 8ec4740: 117.72, 113.07, 118.02, 115.96 MHz against 112.01; open against 114.57 MHz on the current RTL (19b0770 placed, routing unfinished, `runs/pnr-19b0770.md`) | met at 8ec4740 on seeds 1 to 3 (99.10, 99.68, 101.03 MHz against 98.56); open against 100.54 MHz (KI-G7-MARGIN; 19b0770 placed, routing unfinished) | releases at 0911476 and 8ec4740 |
-| RTL bit-exact with the model, short frames | CI at b230045 (fresh clone, empty HOME, 1,319 s beside eight place-and-route runs): every case of the default list passes, 28 cases with resets, clock loss, lane faults, stalls and two with the noise field, and the negative run fails on its one check | grade 7 list passes at 19b0770 (release test step) | `make ci`, `GRADE=7 bash tb/top/run.sh` |
+| Every clock met, hold too | met at 8ec4740: 117.72, 113.07, 118.02, 115.96 MHz against 112.01; open against 114.57 MHz on the current RTL (27857ac placed, routing unfinished, `runs/pnr-27857ac.md`) | met at 8ec4740 on seeds 1 to 3 (99.10, 99.68, 101.03 MHz against 98.56); open against 100.54 MHz (KI-G7-MARGIN; 27857ac placed, routing unfinished) | releases at 0911476 and 8ec4740 |
+| RTL bit-exact with the model, short frames | CI at 1df5b36 (fresh clone, empty HOME, 1,288 s beside eight place-and-route runs): every case of the default list passes, 28 cases with resets, clock loss, lane faults, stalls and two with the noise field, and the negative run fails on its one check | grade 7 list passes at 27857ac (release test step) | `make ci`, `GRADE=7 bash tb/top/run.sh` |
 | 256-QAM EVM at 30 dB, fixed against float (0.5 dB) | -0.063 dB Ped B, -0.074 dB Veh A, 200 seeds | same model | `runs/evm.md`, repeated at c9e29ee |
-| Symbol latency (457 us) | 146.1 us at 19b0770 | 177.4 us at 19b0770 | `make full-length` in the releases of 19b0770 |
+| Symbol latency (457 us) | 146.1 us at 27857ac | 177.4 us at 27857ac | `make full-length` in the runs of 27857ac |
 | Estimate in use after T2 (228.6 us) | 195.6 us (timing peak 128 samples late, worst engine wait), CI at b230045 | 222.2 us (same case) at e83e341 | `late_peak_ac` |
 | Converter clock loss: other sectors keep going, resume within two frames | pass, clock stops resume in 0.84 to 1.28 frames, every restart case within 1.37, lane-slip recovery 1.10 frames | pass at 8ec4740 (0.87 to 1.31 frames) | CI at b230045 |
-| Line coverage (90%) | 93.4% at 19b0770 | 93.4% at 19b0770 | `make coverage` in the releases of 19b0770 |
+| Line coverage (90%) | 93.4% at 27857ac | 93.4% at 27857ac | `make coverage` in the runs of 27857ac |
 | Pins, I/O standards and buffer settings | every port, DRIVE, SLEWRATE and PULLMODE on every LVCMOS33 pin, checked against the bank plan and the Trellis database | same pins | `tests/model/test_pins.py` |
 | Crossings | every group listed and synchronized, 0 unaccounted; the routed check under the restored bounds (Gray pointer skew within the shorter period, mixed DSP block paths within the faster clock) passes its tests on small routed designs but has not run on a routed image | same | `make crossings` in CI, `make crossing-delays`, `tests/flow/test_crossing_delays.py` |
 | Device | 81,838 of 83,640 LUT slots (97.8%), 63,029 FF, 205 of 208 DP16KD, 153 of 156 MULT18X18D at 27857ac (nextpnr pack of the grade 8 runs) | the same cells but the PLL | CI pack check |
@@ -76,7 +80,7 @@ folders named by a hash of their inputs.
 One line each; the causes and figures are in `doc/known_issues.rst`.
 
 - **KI-NOISE-FIELD:** the noise field is built as an option but not in the image, which lacks 6 block RAMs and about 1,700 LUT slots for it; for 256-QAM decision errors fold the estimate, so most bins carry only the "trust least" code.
-- **KI-FILL:** at 98.6% of the LUT slots (b230045) no seed finished routing (19b0770: 44k to 82k arcs queued after three hours); the second ABC round takes it to 97.8% (27857ac); the delay rings in flip-flops (96.5%, 67,046 FF) stopped the placer's legalisation (07c781a, taken back).
+- **KI-FILL:** at 98.6% of the LUT slots (b230045) no seed finished routing (19b0770: 44k to 82k arcs queued after three hours); the second ABC round takes it to 97.8% (27857ac), where routing goes twice as fast but by its rates still needs about five hours per seed, more than a working session leaves after synthesis and placement; the delay rings in flip-flops (96.5%, 67,046 FF) stopped the placer's legalisation (07c781a, taken back), and one grade 7 seed of 27857ac stalled there too.
 - **KI-EBR:** 205 block RAMs against the release ceiling of 180, which no listed change reaches.
 - **KI-G7-MARGIN:** grade 7 met 98.56 MHz by 55 ps at 8ec4740 and misses the new 100.54 MHz constraint on those placements; no lower PLL clock keeps the estimate deadline.
 - **KI-JITTER:** the 200 ps of PLL jitter in the constraint is assumed.
