@@ -211,7 +211,7 @@ round, all three found in ``runs/room-2.0.md``, and the image packed to
 80,693 of 83,640 (96.5%) with 67,046 flip-flops (80.2%). With those
 flip-flops the HeAP placer's strict legalisation did not end its first
 iteration in 117 minutes on any of eight seeds, and the static placer's
-stayed in it for over 25 minutes, so the delays went back to distributed
+stayed in it for over 20 minutes, so the delays went back to distributed
 RAM at 27857ac. The second ABC round alone gives 81,838 slots (97.8%) with
 63,029 flip-flops, and HeAP placed seven of eight seeds in 24 to 43
 minutes (grade 7 seed 2 stalled in legalisation). Router1 on these

@@ -26,7 +26,7 @@ minutes later. The iteration line is written after the strict legalisation
 of each pass, so the time went into legalisation. Two seeds with the static
 placer (`make pnr PLACER=static SEED=1` and `2`, same netlist) reached
 "Strict legalising 81197 cells" after about 20 minutes and were still in it
-25 minutes later. The legaliser rips up and retries cells until each fits,
+over 20 minutes later. The legaliser rips up and retries cells until each fits,
 and gives up only after eight attempts per cell of the design in all, so it
 had not failed either.
 
