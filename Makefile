@@ -52,10 +52,14 @@ PNR_NETLIST := $(NETLIST)
 else
 $(error FLOORPLAN must be anchor or none)
 endif
-PNR_KEY := $(call hash,$(LPF_SOURCES) flow/pnr.sh $(if $(filter anchor,$(FLOORPLAN)),flow/anchor.py),echo $(SYNTH_KEY) $(SPEED) $(PLACER) $(ROUTER) $(FLOORPLAN) $(PNR_ARGS); nextpnr-ecp5 --version 2>&1)
+# Placement and routing are separate stages, so a placement is kept when a
+# routing run is cut short and the routing starts again from it.
+PLACE_KEY := $(call hash,$(LPF_SOURCES) flow/place.sh $(if $(filter anchor,$(FLOORPLAN)),flow/anchor.py),echo $(SYNTH_KEY) $(SPEED) $(PLACER) $(FLOORPLAN) $(PNR_ARGS); nextpnr-ecp5 --version 2>&1)
+PLACE_DIR := $(BUILD)/place/$(PLACE_KEY)
+PNR_KEY := $(call hash,flow/pnr.sh flow/route_clocks.py,echo $(PLACE_KEY) $(ROUTER))
 PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
 
-.PHONY: test test-model test-flow test-units test-top lint synth crossings shared-logic crossing-delays chain-equiv pnr pnr-smoke \
+.PHONY: test test-model test-flow test-units test-top lint synth crossings shared-logic crossing-delays chain-equiv place pnr pnr-smoke \
 	release release-steps full-length units clean ci mutants gate gate-top xcheck coverage
 
 # TESTS
@@ -140,8 +144,16 @@ $(LPF): $(LPF_SOURCES)
 	mkdir -p $(@D)
 	cat $(LPF_SOURCES) > $@
 
-$(PNR_DIR)/s%/nextpnr.status: $(PNR_NETLIST) | $(LPF)
-	bash flow/pnr.sh $(PNR_NETLIST) $(LPF) $(PNR_DIR)/s$* $* $(SPEED) $(PLACER) $(ROUTER) $(PNR_ARGS)
+# A placement outlives the make that needed it, as routing is the longer stage.
+.PRECIOUS: $(PLACE_DIR)/s%/place.status
+
+place: $(foreach s,$(RELEASE_SEEDS),$(PLACE_DIR)/s$(s)/place.status)
+
+$(PLACE_DIR)/s%/place.status: $(PNR_NETLIST) | $(LPF)
+	bash flow/place.sh $(PNR_NETLIST) $(LPF) $(PLACE_DIR)/s$* $* $(SPEED) $(PLACER) $(PNR_ARGS)
+
+$(PNR_DIR)/s%/nextpnr.status: $(PLACE_DIR)/s%/place.status
+	bash flow/pnr.sh $(PLACE_DIR)/s$* $(PNR_DIR)/s$* $* $(SPEED) $(ROUTER) $(PNR_ARGS)
 
 # Packing check for CI: synthesis packed for the device and checked against
 # its resources. Place and route take over an hour at this fill, so they run

@@ -1129,6 +1129,30 @@ LVCMOS33 pin has its base type and the ``DRIVE``, ``SLEWRATE`` and
 VCCIO of the bank table. A drive of 2 mA passes nextpnr and is refused by
 ecppack, which the test also runs.
 
+Place and route stages
+----------------------
+
+Placement and routing run as two make stages, each in a folder named by the
+content of its inputs. ``flow/place.sh`` packs and places one seed and writes
+the placed netlist into ``build/place``, and ``flow/pnr.sh`` routes that
+netlist at the same seed, writes the reports and packs the bitstream into
+``build/pnr``. A placement therefore survives a routing run that is cut short,
+and ``make place`` places the four release seeds ahead of a release.
+
+The placed netlist no longer holds the LPF's clock nets under their own names,
+nor the constraints that packing derives for the PLL and edge clock outputs.
+``flow/route_clocks.py`` reads them from the placement log and sets each
+again, on the net that packing made of it, before routing starts. A net that
+cannot be found stops the routing run. ``flow/pnr_report.py`` then fails a run
+whose routed clocks or targets differ from those of the placement timing
+report. ``tests/flow`` runs both stages on a small case and fails a run with a
+missing placement log, with a placement whose clocks differ from the routing's
+and with a failed placement. Note that a routing run from a stored placement
+is not the same as one that follows placement in one process. On a test
+design of two counters and a PLL (not kept in the tree), seed 1 placed the
+same cells in both, and its input clock routed to 149.9 MHz in one process
+and 147.1 MHz from the stored placement.
+
 Results
 -------
 

@@ -99,6 +99,20 @@ def read_run(run):
                              (name, achieved, constraint, clock["fmax"], clock["target"]))
         clock["margin"] = 100.0 * (achieved / constraint - 1.0)
         clock["met"] = achieved >= constraint and clock["log"] == "PASS"
+
+    # The routing run reloads the placed netlist, so its clock constraints
+    # are set again by flow/route_clocks.py and must be the placement's own.
+    try:
+        place_lines = (run / "place.log").read_text(errors="replace").splitlines()
+    except OSError:
+        raise Unreadable("%s is missing" % (run / "place.log"))
+    placed = {m.group(1): float(m.group(4)) for m in map(FMAX.search, place_lines) if m}
+    if not placed:
+        raise Unreadable("no Fmax lines in %s" % (run / "place.log"))
+    routed = {name: clock["target"] for name, clock in result["clocks"].items()}
+    if set(placed) != set(routed) or any(abs(placed[n] - routed[n]) > 0.01 for n in placed):
+        result["problems"].append("clock constraints of the routing %s differ from the placement's %s" %
+                                  (sorted(routed.items()), sorted(placed.items())))
     return result
 
 

@@ -1,7 +1,6 @@
 import os
 import shutil
 import subprocess
-import time
 
 import pytest
 
@@ -47,22 +46,17 @@ def routed(tmp_path_factory):
             return done[top, clk_a_mhz, clk_b_mhz]
         netlist, _ = case(top)
         out = work / ("%s-%g-%g" % (top, clk_a_mhz, clk_b_mhz))
-        out.mkdir()
-        lpf = out / (top + ".lpf")
+        lpf = work / ("%s-%g-%g.lpf" % (top, clk_a_mhz, clk_b_mhz))
         constraints = open(os.path.join(CASES, top + ".lpf")).read()
         constraints = constraints.replace('"clk_a" 100 MHZ', '"clk_a" %g MHZ' % clk_a_mhz)
         lpf.write_text(constraints.replace('"clk_b" 90 MHZ', '"clk_b" %g MHZ' % clk_b_mhz))
-        start = time.time()
-        result = run(["nextpnr-ecp5", "--25k", "--package", "CABGA256", "--speed", "8", "--json", str(netlist),
-                      "--lpf", str(lpf), "--seed", "1", "--report", str(out / "report.json"),
-                      "--detailed-timing-report", "--sdf", str(out / "routed.sdf"),
-                      "--textcfg", str(out / "darter.config"), "--write", str(out / "routed.json"),
-                      "-l", str(out / "pnr.log"), "-q"])
-        (out / "nextpnr.status").write_text("%d\n" % result.returncode)
-        (out / "seconds").write_text("%d\n" % round(time.time() - start))
-        if (out / "darter.config").exists():
-            packed = run(["ecppack", "--compress", str(out / "darter.config"), str(out / "darter.bit")])
-            (out / "ecppack.status").write_text("%d\n" % packed.returncode)
+        # the release's own scripts, on a smaller part
+        env = dict(os.environ, NEXTPNR_DEVICE="--25k --package CABGA256")
+        placed = work / ("%s-%g-%g-placed" % (top, clk_a_mhz, clk_b_mhz))
+        for script, options in (("flow/place.sh", [str(netlist), str(lpf), str(placed), "1", "8", "heap"]),
+                                ("flow/pnr.sh", [str(placed), str(out), "1", "8", "router1"])):
+            result = run(["bash", os.path.join(ROOT, script)] + options, env=env)
+            assert result.returncode == 0, result.stdout + result.stderr
         done[top, clk_a_mhz, clk_b_mhz] = out
         return out
 

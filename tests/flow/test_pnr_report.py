@@ -13,7 +13,7 @@ CLOCKS = {"$glbnet$proc_clk": (112.54, 112.01), "$glbnet$ref_clk$TRELLIS_IO_IN":
 
 
 def fabricate(folder, clocks=CLOCKS, status=0, hold=0, hold_paths=None, packed=True, routed=True, json_clocks=None,
-              utilization=True, seconds=3405):
+              utilization=True, seconds=3405, placed_clocks=None):
     """A run folder as flow/pnr.sh leaves it, with the log lines nextpnr 0.11.1 writes."""
     folder.mkdir(parents=True)
     log = ["Info: Max frequency for clock '%s': 10.00 MHz (FAIL at %.2f MHz)" % (n, t) for n, (_, t) in clocks.items()]
@@ -31,6 +31,10 @@ def fabricate(folder, clocks=CLOCKS, status=0, hold=0, hold_paths=None, packed=T
                                                                                     target))
         log.append("Info: Program finished normally.")
     (folder / "pnr.log").write_text("\n".join(log) + "\n")
+    if placed_clocks != {}:
+        (folder / "place.log").write_text("".join(
+            "Info: Max frequency for clock '%s': 80.00 MHz (FAIL at %.2f MHz)\n" % (n, t)
+            for n, (_, t) in (placed_clocks or clocks).items()))
     report = {"fmax": {n: {"achieved": f, "constraint": t} for n, (f, t) in (json_clocks or clocks).items()},
               "critical_paths": []}
     if utilization:
@@ -98,11 +102,23 @@ def test_error_exit_without_timing_failure_fails(tmp_path):
      "differs between report.json"),
     (dict(hold=3, hold_paths=2, status=1), "hold report after routing does not add up"),
     (dict(seconds=None), "seconds is missing"),
+    (dict(placed_clocks={}), "place.log is missing"),
 ])
 def test_unreadable_report_fails(tmp_path, damage, message):
     result = verdict(fabricate(tmp_path / "s1", **damage))
     assert result.returncode == 2
     assert message in result.stderr
+
+
+@pytest.mark.parametrize("placed", [
+    {"$glbnet$proc_clk": (0, 112.01)},
+    {"$glbnet$proc_clk": (0, 100.54), "$glbnet$ref_clk$TRELLIS_IO_IN": (0, 44.80)},
+])
+def test_routing_without_the_placements_clocks_fails(tmp_path, placed):
+    clocks = {"$glbnet$proc_clk": (112.54, 112.01), "$glbnet$ref_clk$TRELLIS_IO_IN": (157.11, 44.80)}
+    result = verdict(fabricate(tmp_path / "s1", clocks=clocks, placed_clocks=placed))
+    assert result.returncode == 1
+    assert "clock constraints of the routing" in result.stdout
 
 
 def test_small_routed_run_passes(routed):

@@ -62,7 +62,8 @@ a routed image.
 |---|---|
 | `make ci` | the CI test command, run by `.ci/run`: lint, model and flow tests, unit benches, the top-level list, planted faults, full synthesis, crossing check and pack check |
 | `make test` | lint, model tests, flow tests, unit benches and the top-level bench |
-| `make synth`, `make pnr SEED=n` | synthesis, then place, route and pack one seed with the timing verdict (options in `doc/verification.rst`) |
+| `make synth`, `make pnr SEED=n` | synthesis, then place, route and pack one seed with the timing verdict (stages in `doc/verification.rst`) |
+| `make place [GRADE=7]` | placement of the four release seeds alone, which a later release routes from |
 | `make release [GRADE=7]` | every release step from a clean checkout into an empty build folder, four seeds, summary in `build/grade<N>/release/summary.txt` |
 | `make full-length` | three sectors in step, N = 46, three frames: output rate, cells dropped, latency and estimate in use |
 | `make crossings`, `make crossing-delays`, `make shared-logic`, `make chain-equiv` | netlist checks |
