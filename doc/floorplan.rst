@@ -60,9 +60,9 @@ Units
 
 Each unit's cells are taken in name order and fill its sites in the order of
 the rows below, lowest site index first. The counts are those of the anchor
-report of the RTL of 598eb1c (``anchor-<key>.txt`` next to the synthesized
-netlist, synthesis key ``10f9b0ceeaad9233``), where every unit fills exactly
-the sites that it is given.
+report of the grade 8 image with the estimator's edge RAM in block RAM
+(``anchor-<key>.txt`` next to the synthesized netlist), where every unit
+fills exactly the sites that it is given.
 
 .. list-table::
    :header-rows: 1
@@ -75,15 +75,15 @@ the sites that it is given.
      - MULT18X18D
    * - A, B, C (one sector each)
      - estimator (``g_sector[k].estimator_unit``)
-     - 22: 12, 46: 4
+     - 22: 12, 46: 5
      - 10: 12, 34: 2
-     - 16
+     - 17
      - 14
    * -
      - tracking unit (``g_sector[k].tracker_unit``)
-     - 46: 8, 70: 12, 82: 12
+     - 46: 7, 70: 12, 82: 12
      - 34: 10, 58: 9
-     - 32
+     - 31
      - 19
    * -
      - decimator 0 (``g_front[k].mixer0``)

@@ -198,6 +198,30 @@ A sync message takes effect at the boundary into symbol ``sync_seq`` + 4 when
 it arrives before the last sample of symbol ``sync_seq`` + 3 is accepted. The
 timing unit also reports ``locked`` and ``synced`` as status levels.
 
+Timing unit to estimator
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The symbol count runs on through a loss of lock, so the timing unit tells its
+sector's estimator when it locks again and which count the new lock starts
+with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``relock``
+     - 1
+     - acquisition has ended, one cycle
+   * - ``relock_seq``
+     - 8
+     - symbol count of the first symbol emitted after this lock, valid with
+       ``relock``
+
+The pulse comes at every lock, the first after a reset included, and always
+before the first symbol of the lock reaches the engines.
+
 Estimator to tracking unit
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 

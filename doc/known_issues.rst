@@ -80,10 +80,11 @@ routed image.
 KI-EBR
 ------
 
-The image uses 205 of the device's 208 block RAMs (the tracking units' sine
-tables now take one block each), against the release ceiling of 180 (review
-row R8). With the noise field's store (9 blocks) it would need 214. The
-candidates of ``runs/room-2.0.md`` reach 181 at best, and only with two
+The image uses all 208 of the device's block RAMs, against the release
+ceiling of 180 (review row R8). The tracking units' sine tables take one
+block each, and the estimators' edge RAMs take the last three to free about
+1,000 LUT slots. With the noise field's store (9 blocks) it would need 217.
+The candidates of ``runs/room-2.0.md`` reach 184 at best, and only with two
 architecture changes that have not been reviewed (review row N2), so the
 ceiling of 180 is missed.
 
@@ -229,21 +230,26 @@ yet the same as a single run.
 KI-ACQ-EXTEND
 -------------
 
-Acquisition extends its search by 128 samples as long as the best metric
-lies within the last 128 samples, and nothing limits the number of
-extensions. A prefix correlation rises for at most 512 samples plus the
-channel's spread, so on the channels of the specification the search ends
-within five extensions (0.25 symbol periods), and the model tests and the
-timing bench see three and five. An input whose metric keeps rising for
-longer would keep the unit in acquisition until it falls. This rests on
-reasoning and has not been probed with such an input.
+Acquisition extends its search by 128 samples until a qualifying peak has
+fallen to half, so on silence it searches until a symbol arrives, as
+intended. Each extension end holds the input for 22 cycles, so a search on
+silence loads the unit at 79% of its 89.6 MHz schedule, one point under the
+80% rule. The figures of the Acquisition section of doc/spec/timing.rst
+(fall distance, noise levels, the sweep of symbol timing) come from model
+runs made for the rule and are not kept as tests.
 
 KI-TIMING-LOOP
 --------------
 
 The timing unit steps on the sign of each symbol's peak error, so on
-Pedestrian B the window can lag the drift by a few samples, and with no
-signal-quality check it locks on noise until its sync timeout.
+Pedestrian B the window can lag the drift by a few samples. Acquisition
+takes a peak only at or above ACQ_LEVEL and after the metric has doubled,
+but white noise alone reaches that level from about 3 dB below the nominal
+signal level, and in model runs at the nominal level noise alone gave 7
+locks in 40 periods, each held until four bad periods or the sync timeout.
+Between symbol peaks the metric of nominal data reaches about 0.3 million,
+which also qualifies, so a lock on a true symbol end rests on a larger peak
+lying in every 2,560 samples of a continuous signal.
 
 KI-4STATE
 ---------

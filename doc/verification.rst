@@ -368,13 +368,12 @@ matched segment by segment, and the script's help gives the exact rules.
 
 Note that a short case cannot meet the two-frame limit after a clock loss.
 After the clock returns, samples need up to 0.27 ms (2.4 periods). The
-timing unit emits within 3.45 periods of its release (an extended search
-included), the next T1 begins
+timing unit emits within 3.3 periods of its release, the next T1 begins
 within one frame, and T1, T2 and the first data symbol take three periods,
 followed by the latency (1.5 periods measured, 4 allowed). In the worst phase
-this is 2.4 + 3.45 + 3 + 1.5 = 10.35 periods beyond one frame, so N + 2 must be
-at least 10.35 (N >= 9) with the measured latency and 12.85 (N >= 11) with the
-limit. At N = 2 two frames are 8 periods (914 us) against up to 14.35, so
+this is 2.4 + 3.3 + 3 + 1.5 = 10.2 periods beyond one frame, so N + 2 must be
+at least 10.2 (N >= 9) with the measured latency and 12.7 (N >= 11) with the
+limit. At N = 2 two frames are 8 periods (914 us) against up to 14.2, so
 top-level restart cases need N >= 11.
 
 Noise field

@@ -37,9 +37,9 @@ def plan():
         est = f"g_sector[{sector}].estimator_unit"
         trk = f"g_sector[{sector}].tracker_unit"
         mix = f"g_front[{sector}].mixer0"
-        p[("EBR", est)] += [(22, base + i) for i in range(12)] + [(46, base + i) for i in range(4)]
+        p[("EBR", est)] += [(22, base + i) for i in range(12)] + [(46, base + i) for i in range(5)]
         p[("MULT", est)] += [(10, base + i) for i in range(12)] + [(34, base + i) for i in range(2)]
-        p[("EBR", trk)] += ([(46, base + i) for i in range(4, 12)] + [(70, base + i) for i in range(12)]
+        p[("EBR", trk)] += ([(46, base + i) for i in range(5, 12)] + [(70, base + i) for i in range(12)]
                             + [(82, base + i) for i in range(12)])
         p[("MULT", trk)] += [(34, base + i) for i in range(2, 12)] + [(58, base + i) for i in range(9)]
         p[("MULT", mix)] += [(58, base + i) for i in range(9, 12)]

@@ -113,6 +113,10 @@ class StandinEstimator:
         self.frame = -1
         self.t1 = None
         self.data = {}                      # seq -> symbol index
+        self.relock_seq = None
+
+    def relock(self, seq):
+        self.relock_seq = seq & 0xFF
 
     @staticmethod
     def training_metric(used):
@@ -124,6 +128,11 @@ class StandinEstimator:
         used = np.stack([y0, y1])[:, air.FFT_INDEX_OF_USED]
         events = []
         is_training = self.training_metric(used) > self.THRESHOLD
+
+        if self.relock_seq is not None and (seq - self.relock_seq) % 256 < 128:
+            self.relock_seq = None
+            self.t1 = None
+            self.data = {}
 
         if self.t1 is not None and is_training and seq == (self.t1[0] + 1) % 256:
             self.frame = (self.frame + 1) % (1 << 14)
@@ -235,6 +244,15 @@ class Uplink:
         starts = np.arange(self.sent.symbol_count) * air.NSYM + air.NCP
         self.positions = lead_samples + starts * ratio      # receive-clock index of each useful part
         self.cfo_bins = cfo_bins
+
+
+def pass_relocks(timing, estimator, seen):
+    """Pass the timing unit's locks from event index seen on to the estimator; returns the next index."""
+    events = getattr(timing, "events", [])
+    for _, name, value in events[seen:]:
+        if name == "relock":
+            estimator.relock(value)
+    return len(events)
 
 
 def ddc_delay(baseband, reference, search=64):
@@ -356,8 +374,13 @@ class SectorChain:
         self.noise = []
         ends = {}
         pairs = 0
+        seen = 0
         for begin in range(0, len(baseband), chunk):
-            for seq, x in timing.feed(baseband[begin:begin + chunk]):
+            # A lock comes before the first symbol it emits, and the symbols
+            # of the chunk from before it are below its count.
+            symbols = timing.feed(baseband[begin:begin + chunk])
+            seen = pass_relocks(timing, estimator, seen)
+            for seq, x in symbols:
                 starts = getattr(timing, "starts", {})
                 ends[seq] = starts[seq] + air.NFFT - 1 if seq in starts else None
                 bins = bins_of(x)

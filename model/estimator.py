@@ -318,6 +318,10 @@ class EstimatorModel:
     ('cls', seq, is_data, header) and ('h', h) with h (1536, rx, tx) the
     decoded H. In fixed mode self.words holds the last 108-bit H words by used
     index.
+
+    relock(seq) takes the timing unit's lock, seq being the count of its first
+    symbol after the lock. The first symbol pushed at that count or up to 127
+    later is classified with the frame state cleared, as after a loss of sync.
     """
 
     def __init__(self, sector, fixed=True, smoothing=True):
@@ -337,17 +341,27 @@ class EstimatorModel:
         self.cand_n = 0
         self.cand_mod = 0
         self.cand_z = None
+        self.relock_seq = None
         self.words = None
         self.metrics = None
 
     def header(self, index):
         return (self.sector << 30) | (self.modulation << 28) | ((index & 63) << 22) | (self.frame << 8)
 
+    def relock(self, seq):
+        self.relock_seq = seq & 0xFF
+
     def push(self, seq, y0, y1, cfg_n, cfg_mod):
         z = [ls_product(y0, self.fixed), ls_product(y1, self.fixed)]
         self.metrics = [training_metric(z[0]), training_metric(z[1])]
         training = self.metrics[0] >= THRESHOLD and self.metrics[1] >= THRESHOLD
         events = []
+
+        # first symbol after a new lock of the timing unit
+        if self.relock_seq is not None and (seq - self.relock_seq) & 0xFF < 128:
+            self.relock_seq = None
+            self.locked = False
+            self.cand_valid = False
 
         if self.locked:
             index = (seq - self.t1_seq) & 0xFF

@@ -11,12 +11,19 @@ Rules shared with rtl/timing.sv, in samples of the sector's input:
   9-bit copy of the input.
   q(m) is zero for the first 2,048 samples after reset.
 * Acquisition searches 2,560 consecutive P(n) (n = 2559 to 5118 after reset,
-  or the 2,560 samples after a loss of lock) for the first maximum of the
-  metric max(|Re|,|Im|) + min(|Re|,|Im|)/2, where |x| of a negative x is
-  its ones' complement. While the maximum lies within the last ACQ_FALL
-  samples of the search, the search is extended by ACQ_FALL samples, so a
-  metric still rising at the end is followed to its peak. The peak is placed
-  at position
+  or the 2,560 samples after a loss of lock) on the metric
+  max(|Re|,|Im|) + min(|Re|,|Im|)/2, where |x| of a negative x is its ones'
+  complement. The floor is the lowest metric of the search before the
+  current sample, all ones when the search starts. A sample qualifies when
+  its metric is at least ACQ_LEVEL and floor <= metric >> 1, and the best is
+  the first maximum of the qualifying samples. The best has fallen once a
+  later sample has metric <= best >> 1. At the search end acquisition ends
+  if the best has fallen and lies ACQ_FALL or more samples before the end.
+  Otherwise the search is extended by ACQ_FALL samples, floor and best kept,
+  and the same test is made at the end of each extension. A best that has
+  not fallen and lies ACQ_DROP or more samples before the end of the search
+  or of an extension is dropped, and the search goes on with the floor at
+  all ones. The peak is placed at position
   BACKOFF - 1 of a 2,560-sample period, so the window (positions 512 to 2559)
   starts BACKOFF samples inside the prefix. The first symbol is emitted from
   the first full period after lock.
@@ -59,6 +66,9 @@ SYNC_DELAY = 4
 FREQ_SHIFT = 4
 ACQ_END = 2 * NSYM - 2      # last searched sample after reset
 ACQ_FALL = 128              # samples after the peak before acquisition ends
+ACQ_LEVEL = 1 << 16         # lowest acquisition peak, 12 dB under the nominal one
+ACQ_DROP = 2048             # a best that has not fallen by then is dropped
+METRIC_ONES = (1 << 27) - 1
 
 ACQ, WAIT, TRACK = 0, 1, 2
 
@@ -128,7 +138,7 @@ class TimingModel:
         self.n = 0                                  # next sample for the control
         self.mode = ACQ
         self.acq_end = ACQ_END
-        self.acq_start = ACQ_END - NSYM + 1
+        self._acq_restart(ACQ_END - NSYM + 1)
         self.p = 0
         self.seq = 0
         self.phase = 0 if self.fixed else 0.0
@@ -192,7 +202,9 @@ class TimingModel:
         """Drop history that no search or delay line can reach."""
         keep = self.n - 3 * NSYM - self.base
         if self.mode == ACQ:
-            keep = min(keep, self.acq_start - self.base)
+            keep = min(keep, self.acq_next - self.base)
+            if self.acq_best is not None:
+                keep = min(keep, self.acq_best - self.base)
         if keep > 4 * NSYM:
             self.x, self.r, self.q = self.x[keep:], self.r[keep:], self.q[keep:]
             self.P, self.metric = self.P[keep:], self.metric[keep:]
@@ -239,9 +251,38 @@ class TimingModel:
             self.increment = value / NFFT
 
     # DECISIONS
-    def _acq_peak(self):
-        search = self.metric[self.acq_start - self.base:self.acq_end + 1 - self.base]
-        return self.acq_start + int(np.argmax(search))
+    def _acq_restart(self, start):
+        self.acq_next = start                       # next sample to scan
+        self.acq_floor = METRIC_ONES if self.fixed else np.inf
+        self.acq_best = None
+        self.acq_best_metric = 0
+        self.acq_fallen = False
+
+    def _acq_scan(self):
+        """Scan the search up to acq_end and return the sample to lock on, or None."""
+        # r is the input / 8 and q is divided by 4 in fixed point
+        level = ACQ_LEVEL if self.fixed else ACQ_LEVEL * 256.0
+        for n in range(self.acq_next, self.acq_end + 1):
+            metric = self.metric[n - self.base]
+            if self.fixed:
+                metric = int(metric)
+            half = metric >> 1 if self.fixed else metric / 2
+            if metric >= level and self.acq_floor <= half and \
+                    (self.acq_best is None or metric > self.acq_best_metric):
+                self.acq_best, self.acq_best_metric, self.acq_fallen = n, metric, False
+            elif self.acq_best is not None:
+                best_half = self.acq_best_metric >> 1 if self.fixed else self.acq_best_metric / 2
+                if metric <= best_half:
+                    self.acq_fallen = True
+            self.acq_floor = min(self.acq_floor, metric)
+        self.acq_next = self.acq_end + 1
+        best = self.acq_best
+        if best is not None and self.acq_fallen and self.acq_end - best >= ACQ_FALL:
+            return best
+        if best is not None and not self.acq_fallen and self.acq_end - best >= ACQ_DROP:
+            self.events.append((self.acq_end, "drop", best))
+            self._acq_restart(self.acq_next)
+        return None
 
     def _lock(self, end, peak):
         theta = self._angle(peak)
@@ -254,11 +295,12 @@ class TimingModel:
         self.pending = None
         self.region = []
         self.events.append((end, "lock", self.p))
+        self.events.append((end, "relock", self.seq))     # count of the first symbol after the lock
 
     def _unlock(self, end, reason):
         self.mode = ACQ
-        self.acq_start = end + 1
         self.acq_end = end + NSYM
+        self._acq_restart(end + 1)
         self.synced = False
         self.pending = None
         self.lost = None
@@ -345,10 +387,10 @@ class TimingModel:
                 count = min(self.acq_end + 1, total) - self.n
                 self._advance(count, False)
                 if self.n == self.acq_end + 1:
-                    peak = self._acq_peak()
-                    if self.acq_end - peak < ACQ_FALL:
+                    peak = self._acq_scan()
+                    if peak is None:
+                        self.events.append((self.acq_end, "extend", self.acq_best))
                         self.acq_end += ACQ_FALL
-                        self.events.append((self.n - 1, "extend", peak))
                     else:
                         self._lock(self.acq_end, peak)
                 continue

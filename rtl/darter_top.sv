@@ -143,6 +143,8 @@ module darter_top
   logic [NSECTOR-1:0]        sync_valid;
   logic [NSECTOR-1:0][7:0]   sync_seq;
   logic [NSECTOR-1:0][5:0]   sync_n;
+  logic [NSECTOR-1:0]        relock;
+  logic [NSECTOR-1:0][7:0]   relock_seq;
 
   for (genvar k = 0; k < NSECTOR; k++) begin : g_front
     logic                     capture_valid;
@@ -212,6 +214,7 @@ module darter_top
       .sync_valid(sync_valid[k]), .sync_seq(sync_seq[k]), .sync_n(sync_n[k]),
       .ts_valid(ts_valid[k]), .ts_first(ts_first[k]),
       .ts_i0(ts_i0[k]), .ts_q0(ts_q0[k]), .ts_i1(ts_i1[k]), .ts_q1(ts_q1[k]), .ts_tag(ts_tag[k]),
+      .relock(relock[k]), .relock_seq(relock_seq[k]),
       .locked(timing_locked[k]), .synced(timing_synced[k])
     );
   end
@@ -370,6 +373,7 @@ module darter_top
       .bin1_valid(estimator_bin_valid[1] && estimator_bin_stream[1] == 2'(S1)),
       .bin1_first(estimator_bin_first[1]), .bin1_last(estimator_bin_last[1]), .bin1_index(estimator_bin_index[1]),
       .bin1_i(estimator_bin_i[1]), .bin1_q(estimator_bin_q[1]), .bin1_tag('{sector: 2'(k), seq: estimator_bin_seq[1]}),
+      .relock(relock[k]), .relock_seq(relock_seq[k]),
       .sync_valid(sync_valid[k]), .sync_seq(sync_seq[k]), .sync_n(sync_n[k]),
       .cls_valid, .cls_seq, .cls_data, .cls_header,
       .est_req, .est_gnt, .est_addr, .est_we, .est_wdata, .est_re, .est_raddr, .est_rdata, .est_done

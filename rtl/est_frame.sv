@@ -17,6 +17,9 @@ module est_frame import darter_pkg::*; #(
   input  logic        done1_training,
   input  logic [2:0]  done1_shift,
 
+  input  logic        relock,               // the timing unit locked again
+  input  logic [7:0]  relock_seq,           // count of its first symbol after the lock
+
   output logic        sync_valid,
   output logic [7:0]  sync_seq,
   output logic [5:0]  sync_n,
@@ -114,12 +117,34 @@ module est_frame import darter_pkg::*; #(
   assign cur_training = pend0_training && pend1_training;
   assign cur_shift    = {pend1_shift, pend0_shift};
 
+  // RELOCK
+  // A lock of the timing unit is held until the first symbol at its count or
+  // up to 127 counts later is classified, so that a transform the engine
+  // dropped cannot leave it pending. Symbols from before the lock, still in
+  // the transforms, lie a few counts below and keep their frame. A later
+  // relock replaces a pending one.
+  logic       relock_pending;
+  logic [7:0] relock_at;
+  logic       fresh;                        // first symbol after the lock
+
+  assign fresh = relock_pending && 8'(cur_seq - relock_at) < 8'd128;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                     relock_pending <= 1'b0;
+    else if (relock)             relock_pending <= 1'b1;
+    else if (cur_valid && fresh) relock_pending <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (relock) relock_at <= relock_seq;
+
   // FRAME STATE
   // While locked, ref_seq holds T1's count and ref_end that count plus N, so
   // the symbol index and the index less N each take one subtraction. While
   // searching, ref_seq follows the candidate's count. A candidate seen while
   // locked is always the expected T1 at index N + 2, so a pair is found at
-  // index N + 3 when locked and at the next count when not.
+  // index N + 3 when locked and at the next count when not. The first symbol
+  // after a relock is tested as if searching with no candidate, so the frame
+  // state takes it as in any other loss of sync.
   logic        locked;
   logic [7:0]  ref_seq, ref_end;
   logic [1:0]  frame_mod;
@@ -136,10 +161,10 @@ module est_frame import darter_pkg::*; #(
 
   assign index     = cur_seq - ref_seq;
   assign past      = cur_seq - ref_end;
-  assign is_data   = locked && index[7:1] != '0 && (index[7:6] == '0 || index == 8'd64)
+  assign is_data   = locked && !fresh && index[7:1] != '0 && (index[7:6] == '0 || index == 8'd64)
                   && (past[7] || past[7:1] == '0);
-  assign keep_lock = past == 8'd2 && cur_training;
-  assign pair      = cand_valid && cur_training && (locked ? past == 8'd3 : index == 8'd1);
+  assign keep_lock = !fresh && past == 8'd2 && cur_training;
+  assign pair      = cand_valid && !fresh && cur_training && (locked ? past == 8'd3 : index == 8'd1);
 
   // CLASSIFICATION
   // The tests are registered before the frame state takes them. A pair comes

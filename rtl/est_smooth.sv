@@ -395,8 +395,10 @@ module est_smooth (
   // has written its last word, so the two symbols share the entries. The
   // inverse pass runs without gaps, so the bin at the fourth register is
   // pos - 4, and its used index modulo 16 is that of pos - 4 in the upper
-  // band and of pos - 5 in the lower.
-  (* ram_style = "distributed", no_rw_check *)
+  // band and of pos - 5 in the lower. The RAM is one DP16KD read through its
+  // own data register, so the read is addressed from the second register of
+  // the forward result and its word meets the third.
+  (* ram_style = "block", no_rw_check *)
   logic [35:0] edge_ram [64];
   logic        edge_we;
   logic [5:0]  edge_waddr, edge_raddr;
@@ -409,7 +411,8 @@ module est_smooth (
     if (edge_we)
       edge_ram[edge_waddr] <= {edge_i, edge_q};
 
-  assign edge_rdata = edge_ram[edge_raddr];
+  always_ff @(posedge clk)
+    edge_rdata <= edge_ram[edge_raddr];
 
 `ifndef SYNTHESIS
   // the write address is right only if pos has moved by exactly four since the bin left pos
@@ -583,7 +586,7 @@ module est_smooth (
     o1_shift      <= out_shift;
   end
 
-  // offset table from a registered address, edge RAM read as the result forms
+  // offset table and edge RAM read from registered addresses
   logic signed [6:0] bias_i, bias_q;
 
   est_bias_rom u_bias (
@@ -615,7 +618,7 @@ module est_smooth (
   logic [10:0] o5_used;
   s18_t        o5_i, o5_q;
 
-  assign edge_raddr = {o3_mode[0], o3_used[10], o3_used[3:0]};
+  assign edge_raddr = {o2_mode[0], est_raddr[10], est_raddr[3:0]};
   assign wide_i     = (20'(o2_i) <<< 1) - 20'(bias_i);
   assign wide_q     = (20'(o2_q) <<< 1) - 20'(bias_q);
 
@@ -692,7 +695,7 @@ module est_smooth (
 `ifndef SYNTHESIS
   // an edge word is used only for an edge bin of the forward result
   rw_check #(.NAME("est_smooth: edge RAM"), .WIDTH(6)) edge_check (
-    .clk, .read(o3_valid && o3_edge), .write(edge_we), .read_address(edge_raddr), .write_address(edge_waddr)
+    .clk, .read(o2_valid && o2_edge), .write(edge_we), .read_address(edge_raddr), .write_address(edge_waddr)
   );
 `endif
 

@@ -25,6 +25,9 @@ module estimator import darter_pkg::*; #(
   input  logic signed [17:0] bin1_q,
   input  sym_tag_t           bin1_tag,
 
+  input  logic               relock,        // lock event of the sector's timing unit
+  input  logic [7:0]         relock_seq,
+
   output logic               sync_valid,
   output logic [7:0]         sync_seq,
   output logic [5:0]         sync_n,
@@ -147,6 +150,8 @@ module estimator import darter_pkg::*; #(
     .done1_seq      (done_seq[1]),
     .done1_training (done_training[1]),
     .done1_shift    (done_shift[1]),
+    .relock         (relock),
+    .relock_seq     (relock_seq),
     .sync_valid     (sync_valid),
     .sync_seq       (sync_seq),
     .sync_n         (sync_n),

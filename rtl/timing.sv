@@ -27,6 +27,10 @@ module timing
   output logic [12:0] ts_q1,
   output sym_tag_t    ts_tag,
 
+  // lock event to the estimator
+  output logic        relock,
+  output logic [7:0]  relock_seq,
+
   // status
   output logic        locked,
   output logic        synced
@@ -34,6 +38,7 @@ module timing
 
   localparam int BACKOFF      = 128;
   localparam int ACQ_FALL     = 128;      // samples after the peak before acquisition ends
+  localparam int ACQ_LEVEL    = 1 << 16;  // lowest acquisition peak, 12 dB under the nominal one
   localparam int SEARCH_END   = 1406;
   localparam int EXPECTED     = BACKOFF - 1;
   localparam int LOSS_ERROR   = 96;
@@ -162,12 +167,22 @@ module timing
   logic signed [12:0] peak_position, peak_error;
   logic [2:0]         bad_next;
   logic               lost;
-  logic               acq_extend;           // acquisition peak in the last ACQ_FALL samples
+  logic               acq_extend;           // no lock at this acquisition end
+  logic               acq_drop;             // best not fallen after 2,048 samples
+  logic               acq_skip;             // acquisition end that extends
+  logic               search_done;          // cycle after the search end
+  logic               skipped;              // CORDIC of an extension still running
   logic [4:1]         finish;
 
   always_ff @(posedge clk) begin
-    if (clear) finish <= '0;
-    else       finish <= {finish[3:1], cordic_done};
+    if (clear) begin
+      finish  <= '0;
+      skipped <= 1'b0;
+    end else begin
+      finish  <= {finish[3:1], cordic_done && !skipped || acq_skip};
+      if (acq_skip)         skipped <= 1'b1;
+      else if (cordic_done) skipped <= 1'b0;
+    end
   end
 
   always_comb begin
@@ -228,7 +243,10 @@ module timing
       address    <= '0;
       hold       <= 1'b0;
       ctl0       <= '0;
+      relock     <= 1'b0;
     end else begin
+      relock <= 1'b0;
+
       // sync messages, recorded while tracking
       if (sync_accept) begin
         pend_valid <= 1'b1;
@@ -300,6 +318,7 @@ module timing
           count      <= 13'(ACQ_FALL - 1);
         end else if (mode == ACQ) begin
           mode       <= WAIT;
+          relock     <= 1'b1;
           count      <= 13'(lock_position);
           f_track    <= theta_held;
           increment  <= theta_held;
@@ -327,6 +346,10 @@ module timing
   // because the sample is then behind any message that arrives.
   assign locked      = mode == TRACK || (mode == WAIT && v[1] && boundary);
   assign sync_accept = sync_valid && locked;
+
+  // The count moves only at a boundary in TRACK, so at the lock it already
+  // holds the count of the first symbol emitted after it.
+  assign relock_seq  = seq;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -533,32 +556,77 @@ module timing
   // The search flag of cycle 14 is registered on its own, and the compare is
   // the borrow of one subtraction, which leaves it one LUT from the enables
   // of the peak registers. Written as a compare, it is mapped to LUTs.
+  // Acquisition adds one more borrow in parallel, metric / 2 against the
+  // registered floor, which is zero outside acquisition.
   logic        searching;                       // v[14] && ctl4.search
   logic        best_valid;
   logic [26:0] best_metric;
   logic [27:0] best_margin;                     // negative when metric is larger
   logic        better;
+  logic [25:0] floor;                           // max(lowest metric, ACQ_LEVEL / 2)
+  logic [26:0] floor_margin;                    // negative when metric / 2 is below the floor
+  logic [27:0] floor_change;                    // negative when metric is below the floor
+  logic [27:0] fall_margin;                     // negative when metric is above half the best
+  logic        fallen;
 
-  assign best_margin = {1'b0, best_metric} - {1'b0, metric};
-  assign better      = searching && (!best_valid || best_margin[27]);
+  assign best_margin  = {1'b0, best_metric} - {1'b0, metric};
+  assign floor_margin = {1'b0, metric[26:1]} - {1'b0, floor};
+  assign better       = searching && !floor_margin[26] && (!best_valid || best_margin[27]);
 
   always_ff @(posedge clk) begin
     if (clear) searching <= 1'b0;
     else       searching <= v[13] && ctl3.search;
   end
 
-  // A peak of acquisition in the last ACQ_FALL samples may lie on a metric
-  // that is still rising, so the search goes on for ACQ_FALL more samples
-  // with the best kept and its position moved back by as many.
+  // ACQUISITION RULE
+  // The floor saturates at ACQ_LEVEL / 2, so one compare against it also
+  // tests the level. It is all ones when a search starts, which no metric
+  // reaches, and it is zero while the unit is locked so that every tracked
+  // sample qualifies. No tracked sample is searched while lost_pending is
+  // set, which makes that the place to raise it again.
+  assign floor_change = {1'b0, metric} - {2'b0, floor};
+  assign fall_margin  = {2'b0, best_metric[26:1]} - {1'b0, metric};
+
   always_ff @(posedge clk) begin
-    if (clear)
-      acq_extend <= 1'b0;
-    else if (v[15] && ctl4.search_end)
-      acq_extend <= mode == ACQ && !at_least(16'(best_position), 16'(ACQ_FALL));
+    if (clear || lost_pending || finish[4] && acq_drop)
+      floor <= '1;
+    else if (mode != ACQ)
+      floor <= '0;
+    else if (searching && floor_change[27])
+      floor <= |metric[25:15] ? metric[25:0] : 26'(ACQ_LEVEL / 2);
   end
 
   always_ff @(posedge clk) begin
-    if (clear || cordic_done && !acq_extend) begin
+    if (clear || better)
+      fallen <= 1'b0;
+    else if (searching && best_valid && !fall_margin[27])
+      fallen <= 1'b1;
+  end
+
+  // ACQUISITION END
+  // Only a lock needs the angle, so an extension goes on without waiting for
+  // the CORDIC and its result is ignored. This keeps a search on silence,
+  // which extends without end, within the schedule. The CORDIC still starts
+  // at every end, because a gate on its widely used start became the
+  // critical path.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      acq_extend  <= 1'b0;
+      acq_drop    <= 1'b0;
+      search_done <= 1'b0;
+    end else begin
+      search_done <= v[15] && ctl4.search_end;
+      if (v[15] && ctl4.search_end) begin
+        acq_extend <= mode == ACQ && !(best_valid && fallen && at_least(16'(best_position), 16'(ACQ_FALL)));
+        acq_drop   <= mode == ACQ && best_valid && !fallen && best_position[11];
+      end
+    end
+  end
+
+  assign acq_skip = search_done && acq_extend;
+
+  always_ff @(posedge clk) begin
+    if (clear || cordic_done && !acq_extend || finish[4] && acq_drop) begin
       best_valid <= 1'b0;
     end else if (better) begin
       best_valid <= 1'b1;

@@ -13,8 +13,8 @@ its ``est_*`` sub-modules.
 Ports
 ^^^^^
 
-The bin, sync, classification and store ports follow the interface note. The
-unit adds the following.
+The bin, sync, relock, classification and store ports follow the interface
+note. The unit adds the following.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,9 @@ the later ``bin_last`` to ``cls_valid``, against the 64 allowed.
    * - locked
      - any other case
      - sync is lost, the symbol is handled as in searching
+   * - any
+     - first after a relock
+     - frame and candidate are dropped, the symbol is handled as in searching
 
 Every symbol is classified once, training and lost symbols with ``cls_data``
 low. A lost frame's data symbols are never marked as data because its training
@@ -142,6 +145,26 @@ sector's reset, from 0, modulo 2^14. The header of the first frame after
 (re)acquisition is complete and the frame is usable, because its H is
 estimated from its own pair. The symbol field is 6 bits, so N must not exceed
 62.
+
+A new lock of the timing unit ends the frame, because the symbol count does
+not show the periods that the acquisition skipped. No symbol emitted after a
+new lock may be classified by a frame found before it, and the sector resumes
+on the first complete training pair after the new lock. The estimator keeps
+the count of the last ``relock`` as pending. The first symbol classified at
+that count or up to 127 counts later is the first after the relock (last row
+of the table) and clears the pending count. It can itself become the T1
+candidate. The range covers a first transform that the engine dropped.
+Symbols emitted before the lock that are still in the transforms lie below
+the count and are classified by their frame as before. A later ``relock``
+replaces a pending one, and ``rst`` or ``soft_rst`` clears it.
+
+Dropping the frame sends no sync message and adds no classification, and the
+frame number runs on. A pair found from symbols before the lock still sends
+its sync message, and the timing unit ignores it because it is not locked
+before the acquisition ends. The acquisition takes at least 2,560 samples
+after the last symbol before the loss (10,240 cycles at 89.6 MHz), and the
+message follows that symbol's last sample by at most 8,563 cycles (Schedule
+and deadline).
 
 Delay-domain smoothing
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -397,10 +420,10 @@ The estimator's own logic is everything outside its ``fft_core`` instance. We
 count it by synthesizing the unit with a registered stand-in for the core
 (``tb/estimator/core_stub.sv``, 9 LUT4, 6 CCU2C and 67 flip-flops, which are
 subtracted below) and place and route it out of context on the LFE5U-85F,
-CABGA381, grade 8, at 150 MHz with seed 1. The tools are Yosys 0.69
-(``synth_ecp5``) and nextpnr-ecp5 0.11, and ``tb/estimator/synth.sh`` makes
-both runs. The previous revision, with the multiplier registers already in
-the MULT18X18D, was measured the same way.
+CABGA381, grade 8, at 150 MHz with seed 1 and the default placer. The tools
+are Yosys 0.69 (``synth_ecp5``) and nextpnr-ecp5 0.11.1, and
+``tb/estimator/synth.sh`` makes both runs. The previous revision, with the
+edge RAM in distributed RAM, was measured the same way.
 
 .. list-table::
    :header-rows: 1
@@ -410,52 +433,92 @@ the MULT18X18D, was measured the same way.
      - Now
      - Change
    * - LUT4
-     - 2,030
-     - 2,010
-     - -1%
+     - 1,967
+     - 1,865
+     - -5%
    * - CCU2C
      - 367
      - 367
      -
    * - LUT4 + 2 x CCU2C
-     - 2,764
-     - 2,744
-     - -1%
+     - 2,701
+     - 2,599
+     - -4%
    * - Flip-flops
-     - 2,428
-     - 1,799
-     - -26%
+     - 1,951
+     - 1,951
+     -
    * - MULT18X18D
      - 2
      - 2
      -
    * - EBR
      - 9
-     - 9
-     -
+     - 10
+     - +1
    * - Distributed RAM (16x4)
      - 36
-     - 36
+     - 0
      -
    * - LUT slots after packing (with the stand-in)
-     - 3,151
-     - 3,139
-     -
+     - 3,096
+     - 2,778
+     - -10%
    * - Fmax, own paths
-     - 164.6 MHz
-     - 165.4 MHz
+     - 169.9 MHz
+     - 163.3 MHz
      -
 
 The LUT slots are read from ``nextpnr-ecp5 --pack-only`` on the stand-in
-netlist. Every carry chain costs about four slots beyond its CCU2C. With
-``--placer static`` the stand-in build reached 168.3 MHz before and
-169.6 MHz now on seed 1. The worst own path on seed 1 now runs from an LS
-read register through the DC and d adder to the multiplier's second source
-(1.60 ns of logic and 4.08 ns of routing).
+netlist. Every carry chain costs about four slots beyond its CCU2C, and
+every TRELLIS_DPR16X4 four. The worst own path now runs from an LS bank's
+block RAM output through the bank OR to its register (4.44 ns of logic and
+1.68 ns of routing). Before, it ran from the training sequence table's
+output to the sign register (5.89 ns).
 
-Flip-flops limit the placement of the whole image more than LUTs, because
-all flip-flops of a logic tile share one clock and one set or reset net, and
-the two of a slice share one enable. The logic is kept small as follows:
+The unit holds these block RAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Words x bits
+     - DP16KD
+     - Read
+   * - LS buffers, both antennas
+     - 2 x 3 x 512 x 36
+     - 6
+     - address registered, unaddressed banks cleared by the RAM reset
+   * - Training sequence table
+     - 2,048 x 2
+     - 1
+     - registered twice
+   * - Window buffer
+     - 1,024 x 36
+     - 2
+     - address registered, cleared outside the window
+   * - Edge RAM
+     - 64 x 36
+     - 1
+     - addressed one cycle ahead of the result register that uses it
+   * - Core delay lines, spans 1,024 to 128
+     - 36 bits
+     - 2, 1, 1, 1
+     - every cycle
+   * - Core twiddle tables
+     - 36 bits
+     - 2
+     - every cycle
+
+The edge RAM is written by the inverse pass and read by the forward pass of
+the same antenna, which starts only when the inverse output is complete.
+The block RAM returns an undefined word when a read meets a write of its
+word on the other port, so the simulation assertion on it watches the cycle
+on which the read address is presented.
+
+Both LUT slots and flip-flops limit the placement of the whole image. All
+flip-flops of a logic tile share one clock and one set or reset net, and the
+two of a slice share one enable. The logic is kept small as follows:
 
 - The LS buffers, the training sequence table and the window buffer are
   addressed by bin. The used-index counter of the inverse pass, the
@@ -487,10 +550,11 @@ the two of a slice share one enable. The logic is kept small as follows:
   into a select of two or three inputs before a register and another after
   it, because Yosys maps a three-way select to two LUTs but a four-way one
   to four.
-- The edge RAM is addressed by antenna and used index and read without a
-  register. The store read address serves as its read address, and its
-  write address follows from ``pos``, because the inverse pass runs without
-  gaps.
+- The edge RAM is one DP16KD addressed by antenna and used index. The store
+  read address serves as its read address, and its write address follows
+  from ``pos``, because the inverse pass runs without gaps. In distributed
+  RAM it took 36 TRELLIS_DPR16X4 and a read multiplexer, about 330 LUT
+  slots.
 - The scratch words copy the bottom field to the top in every pass, which
   removes the field select of the store writer. The store read data is
   used without a register of its own, and the bits that set the exponent of
@@ -511,8 +575,8 @@ placer did not legalize the whole image with its banks cleared through the
 block RAM reset. The estimator's six LS banks and two window RAMs use that
 reset, and the whole image has not yet been placed with them.
 
-The whole unit with the core of the working tree, placed with
-``--placer static`` on seed 1:
+The whole unit, placed with ``--placer static`` on seed 1 as ``make units``
+does:
 
 .. list-table::
    :header-rows: 1
@@ -534,27 +598,30 @@ The whole unit with the core of the working tree, placed with
      -
      -
    * - Estimator in all, previous
-     - 4,150
+     - 4,184
      - 1,517
      - 16
      - 14
-     - 6,349
-     - 8,566
-     - 153.4 MHz
+     - 5,658
+     - 8,608
+     - 159.4 MHz
    * - Estimator in all, now
-     - 4,131
+     - 4,067
      - 1,517
-     - 16
+     - 17
      - 14
-     - 5,720
-     - 8,555
-     - 149.7 MHz
+     - 5,658
+     - 8,275
+     - 155.6 MHz
 
-The worst path of the whole unit lies inside the core (stage 9 delay-line
-write data, 2.14 ns logic and 4.17 ns routing). On seed 2 the whole unit
-reached 154.0 MHz before and 154.1 MHz now. The core still exceeds the
-unit's multiplier and LUT budget on its own, and holds 3,921 of the unit's
-flip-flops.
+On seeds 2 and 3 the unit reached 160.8 and 154.9 MHz now, against 160.9 and
+159.1 MHz before. The worst path of the whole unit lies inside the core, on
+every run above (stage 9 delay-line write data, about 2.4 ns of logic and
+4.0 ns of routing). With the image's LUT mapping (``flow/lut_map.ys`` and
+the carry-chain rewrite) the unit packs into 7,761 LUT slots against 8,098
+and reaches 167.2 and 169.6 MHz with the HeAP placer on seeds 1 and 2,
+against 162.9 and 167.4 MHz. The core still exceeds the unit's multiplier
+and LUT budget on its own.
 
 Verification
 ^^^^^^^^^^^^
@@ -571,7 +638,9 @@ Verification
   held back 3,000 cycles, two runs where a sector reset cuts a transform
   short (a data symbol of a lost frame, and a T2 while the T1 job runs), one
   at 60,000 LSB, where the LS products, the input shift and the H exponent
-  saturate, and one at 150 LSB. A store model checks that nothing is accessed
+  saturate, and one at 150 LSB. The stimulus can carry timing unit locks
+  (``gen.py --relock SYMBOL:AHEAD``, pulsed during that symbol's bins), and
+  the six runs carry none. A store model checks that nothing is accessed
   without the grant, the bench checks every classification against the
   64-cycle limit, and every sync, classification and H word is compared with
   the model bit for bit.

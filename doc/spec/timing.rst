@@ -32,6 +32,9 @@ Ports
    * - ``ts_*``
      - 66
      - stream to the engines (doc/interface.rst)
+   * - ``relock``, ``relock_seq``
+     - 1, 8
+     - lock event to the estimator (doc/interface.rst)
    * - ``locked``
      - 1
      - tracking, every period's window is emitted
@@ -72,6 +75,12 @@ cycles), so the load stays under the 80% that every schedule must meet at
 89.6 MHz. The output word of a sample appears 13 cycles after the sample is
 taken, with its tag and first flag.
 
+Acquisition holds the input at the end of its search and of every extension
+as well. Only the end that locks waits for the angle. At any other end the
+next sample is taken 22 cycles after the last one, and the CORDIC result is
+ignored. A search on silence, which extends until a symbol arrives, therefore
+uses 20 x (127 x 3 + 22) = 8,060 cycles per 2,560 samples, 79% at 89.6 MHz.
+
 Correlator
 ----------
 
@@ -97,8 +106,9 @@ The line holds two things in five EBR:
 q is forced to zero for the first 2,048 samples after reset and the
 subtraction is off for the first 2,560, because the lines hold stale data.
 The peak metric is max(|Re P|, |Im P|) + min(|Re P|, |Im P|) / 2, where the
-magnitude of a negative part is taken as its ones' complement (-x - 1). A peak
-is the first sample that holds the maximum of a search.
+magnitude of a negative part is taken as its ones' complement (-x - 1). The
+tracked peak is the first sample that holds the maximum of a search, and
+acquisition adds the conditions below.
 
 .. list-table::
    :header-rows: 1
@@ -139,29 +149,69 @@ Acquisition
 -----------
 
 After reset the unit searches the 2,560 values P(2559) to P(5118), counted in
-samples since reset, for the peak. A peak within the last 128 samples of the
-search (ACQ_FALL) may sit on a metric that is still rising into the next
-symbol's prefix, so the search is then extended by 128 samples, with the peak
-found so far kept, and again until the peak lies at least 128 samples before
-the end. Acquisition therefore ends only on a maximum that the metric has
-fallen from. The peak marks the last sample of a
-symbol, so the unit starts a period of 2,560 samples there, with the peak at
-position 127 (BACKOFF - 1 with BACKOFF = 128). Positions 512 to 2559 of every
-period are the FFT window, so the window starts 128 samples before the
-useful part as the peak places it. The angle of P at the peak
-gives the carrier offset, which is loaded into the oscillator at once.
+samples since reset, for the correlation peak that marks the end of a symbol.
+A searched sample qualifies as a peak when its metric is at least ACQ_LEVEL
+(65,536) and at least twice the floor (floor <= metric >> 1). The floor is the
+lowest metric of the search before that sample and is all ones when the
+search starts, so the first sample never qualifies. The best is the first
+maximum among the qualifying samples. It has fallen once a later sample's
+metric is at most half of it (metric <= best >> 1), and a new best must fall
+again.
 
-The unit then waits for the end of the current period and emits every
-following period's window. The first symbol is therefore out at most
-2,560 + 513 samples after the search ends, which is 3.2 symbol periods
-(366 us) after reset when the search is not extended. An extension follows a
-prefix correlation that is still rising at the end of the search, which lasts
-at most 512 samples plus the channel's spread, so it adds five steps of 128
-samples (0.25 periods) on the channels of this note. The extension does not
-change which symbol is emitted first, because the peak's own period is
-reached either way. After a loss of lock the search starts on the next
-sample, because the correlation keeps running, and follows the same rule,
-and the first symbol follows within 2.2 periods plus any extension.
+At the search end, acquisition ends when there is a best, it has fallen, and
+it lies at least 128 samples (ACQ_FALL) before the end. Otherwise the search
+is extended by 128 samples with the floor and the best kept, and the same
+test is made at the end of every extension. Acquisition therefore ends only
+on a maximum that the metric has risen to and fallen from, which is the end
+of a symbol:
+
+- On silence or noise no sample qualifies, and the search goes on until a
+  symbol arrives.
+- A search that opens on the falling side of an earlier peak, for example
+  that of a stronger symbol or of a training symbol just before a reset is
+  released, never qualifies its opening samples, because the metric has not
+  doubled since a lower sample. The next symbol's peak is taken instead.
+- A peak whose rise began before the search qualifies only if the metric at
+  the start of the search was at most half of it. In a sweep of the symbol
+  timing on the flat and Pedestrian B channels, every symbol that ended 340
+  samples or more into the search was taken.
+
+A best that has not fallen by the time it lies 2,048 samples or more before
+the end of the search or of an extension is dropped, and the search goes on
+with the floor at all ones. This keeps the 12-bit peak position from
+wrapping, and only an input without symbols (a constant, for example) gets
+there.
+
+The peak marks the last sample of a symbol, so the unit starts a period of
+2,560 samples there, with the peak at position 127 (BACKOFF - 1 with
+BACKOFF = 128). Positions 512 to 2559 of every period are the FFT window, so
+the window starts 128 samples before the useful part as the peak places it.
+The angle of P at the peak gives the carrier offset, which is loaded into the
+oscillator at once.
+
+On the channels of this note the metric falls to half of a peak 276 to 327
+samples after it, so a search whose peak lies late ends within 512 samples
+after the peak. The unit then waits for the end of the current period and
+emits every following period's window. The first window starts 2,945 samples
+after the peak, whatever the number of extensions:
+
+- With a subscriber on the air from reset, the peak lies at most about 2,900
+  samples after the search opens (2,889 was the latest over a sweep of the
+  symbol timing), and the first window starts within about 8,400 samples of
+  the reset, 3.3 symbol periods (375 us).
+- After silence the peak of the first symbol is taken, on its last sample.
+- After a loss of lock the search starts on the next sample, because the
+  correlation keeps running, with the floor at all ones. The first window
+  follows within about 2,900 + 2,945 samples (2.3 periods).
+
+ACQ_LEVEL is a sixteenth of the nominal peak, 12 dB below it, rounded to a
+power of two. At the nominal 400 LSB rms per part (doc/spec/frontend.rst),
+the peak metric of a data symbol is 1.19 to 1.36 million on the flat static
+channel of the model tests and about 1.35 million on Pedestrian B, and a
+sixteenth of 1.28 million is nearest 2^16. White noise alone stays far below
+it. Over 39 symbol periods the metric of noise peaked at 12,287 at 10 dB
+below the nominal level and at 21 at 40 dB below. Noise alone reaches
+ACQ_LEVEL from about 3 dB below the nominal level upwards.
 
 Window and channel position
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -246,10 +296,15 @@ taking effect. The decision is made at the search end and acted on at the next
 boundary, so the symbol in progress is completed. The unit then clears
 ``locked`` and ``synced``, drops any recorded message and starts acquisition.
 The symbol count keeps counting emitted symbols and is cleared only by a
-reset.
+reset, so the periods spent in acquisition leave no gap in it. When
+acquisition ends, ``relock`` is high for one cycle with ``relock_seq`` set to
+the count that the first symbol after the lock will carry. The estimator
+uses it to drop the frame it found before the lock (Training estimator,
+Frame authority). The model adds a ``relock`` event with that count after
+each ``lock`` event.
 
 After a converter outage the sector is held in reset, and the unit starts from
-acquisition when the reset is released. It emits symbols within 3.45 periods,
+acquisition when the reset is released. It emits symbols within 3.3 periods,
 the next complete training pair follows within one frame (48 periods), and
 the estimator reports it within two more, so the sector resumes within about
 53 periods (6.1 ms) of the release, inside the two-frame limit of 10.97 ms.
@@ -286,6 +341,7 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - Second pass
      - Multiplier registers in MULT18X18D
      - Flip-flop pass
+     - Acquisition rule
      - Budget
    * - LUT4 + 2 x CCU2C
      - 1,966 + 1,272 = 3,238
@@ -293,6 +349,7 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 1,151 + 780 = 1,931
      - 1,169 + 780 = 1,949
      - 1,118 + 790 = 1,908
+     - 1,182 + 874 = 2,056
      - 2,600
    * - TRELLIS_COMB after packing
      - 3,560
@@ -300,6 +357,7 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 2,117
      - 2,135
      - 2,094
+     - 2,254
      -
    * - Flip-flops
      - 2,365
@@ -307,8 +365,10 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 2,090
      - 1,911
      - 1,499
+     - 1,530
      -
    * - EBR
+     - 5
      - 5
      - 5
      - 5
@@ -321,6 +381,7 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 4
      - 4
      - 4
+     - 4
      - 4 (plan 6)
    * - Fmax
      - 167.6, 167.4 and 171.4 MHz (seeds 1 to 3)
@@ -328,9 +389,11 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 156.6 and 172.2 MHz (seeds 1 and 2)
      - 189.5 and 174.6 MHz (seeds 1 and 2)
      - 178.6 and 186.4 MHz (seeds 1 and 2)
+     - 188.6 and 165.8 MHz (seeds 1 and 2)
      - 150 MHz
    * - Cycles per symbol period
      - 7,838
+     - 7,854
      - 7,854
      - 7,854
      - 7,854
@@ -339,8 +402,16 @@ after it, the third after the second pass. TRELLIS_COMB is read from
 
 After the second pass, seed 1 was limited by a derotating multiplier, from its
 operand register to its product register with 2.9 ns of routing. Those
-registers are now inside the MULT18X18D (last column), and the limiting path
+registers are now inside the MULT18X18D (fourth column), and the limiting path
 of that build was not recorded.
+
+The acquisition rule adds three 27-bit subtractions beside the peak compare
+(the half metric against the floor, the metric against the floor and the
+metric against half the best), the 26-bit floor and four flags. The same
+commands on the unit without it gave 1,101 + 790 = 1,891, 2,077 cells,
+1,500 flip-flops and 181.1 and 183.1 MHz. With it both seeds are limited by
+a block RAM output into its register, the sample line on seed 1 (1.04 ns of
+routing) and the product line on seed 2 (1.77 ns).
 
 The changes of the first pass were these:
 
@@ -417,14 +488,15 @@ Verification
 - ``python3 -m pytest tests/model/test_timing.py`` checks the model:
   acquisition on Pedestrian B with the first path 1,337 samples late and
   carrier offsets of +-0.45 bin, the carrier residue, +-5 ppm drift with
-  every step on a T1 boundary, loss of lock and reacquisition, the sync
-  timeout, and the float reference. On a flat static 2x2 channel it also
-  checks acquisition after silence, with the first symbol ending 96, 127,
+  every step on a T1 boundary, loss of lock and reacquisition with the count
+  reported at each lock, the sync timeout, and the float reference. On a
+  flat static 2x2 channel it also checks acquisition after silence, with the
+  first symbol ending 96, 127,
   250, 380 and 511 samples after P(5118), with a second symbol twice as
   strong as the first ending 300 samples after it, and after a loss of lock
   with the new subscriber's first symbol ending 300 samples after that
   search. The lock must place the peak within 4 samples of the symbol's last
-  sample, 128 to 255 samples before the search end, every tracked peak error
+  sample, 128 to 511 samples before the search end, every tracked peak error
   must stay within 12 samples without a loss of lock, and every window from
   the first must start 128 +-4 samples ahead of its useful part, the first
   on the second symbol after the peak's own.
@@ -433,9 +505,10 @@ Verification
   They cover sync messages at random times up to the last allowed sample,
   late messages that are dropped, window steps both ways, a loss of lock on a
   timing jump and one on the sync timeout, and a soft reset and a proc reset
-  in mid-symbol, each with a sample offered in the first cycle after it. The
-  fifth case starts after silence with the first symbol ending 200 samples
-  after P(5118), and after the loss of lock that follows the end of that
+  in mid-symbol, each with a sample offered in the first cycle after it.
+  Every ``relock`` pulse and its count must match the model's ``relock``
+  events. The fifth case starts after silence with the first symbol ending
+  200 samples after P(5118), and after the loss of lock that follows the end of that
   burst a second subscriber's first symbol ends 450 samples after the new
   search. Its stimulus is refused unless both searches were extended and
   locked within 4 samples of those last samples. With

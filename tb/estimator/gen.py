@@ -51,7 +51,15 @@ def main():
     parser.add_argument("--level", type=float, default=3000.0)
     parser.add_argument("--reset-at", type=int, default=-1,
                         help="symbol cut short by a sector reset halfway through antenna 0")
+    parser.add_argument("--relock", action="append", default=[], metavar="SYMBOL:AHEAD",
+                        help="timing unit lock during the bins of symbol SYMBOL, for the count AHEAD "
+                             "symbols later (0 for that symbol); may be repeated")
     args = parser.parse_args()
+
+    relocks = {}
+    for entry in args.relock:
+        symbol_index, ahead = (int(v) for v in entry.split(":"))
+        relocks[symbol_index] = ahead
 
     rng = np.random.default_rng(args.seed)
     # lead-in data, frames, one frame with T1 missing, then frames again
@@ -73,11 +81,14 @@ def main():
             seq = (seq0 + i) & 0xFF
             y = symbol(rng, h, kind, 30.0)
             cut = i == args.reset_at
-            stim.write("%d %d %d %d\n" % (seq, args.n, modulation, int(cut)))
+            lock = (seq + relocks[i]) & 0xFF if i in relocks else -1
+            stim.write("%d %d %d %d %d\n" % (seq, args.n, modulation, int(cut), lock))
             order = estimator.fft.output_index()
             for n in order:
                 stim.write("%05x %05x %05x %05x\n" % tuple(int(v) & 0x3FFFF for v in
                            (y[0, n].real, y[0, n].imag, y[1, n].real, y[1, n].imag)))
+            if lock >= 0:
+                model.relock(lock)
             if cut:
                 model.reset()
                 continue

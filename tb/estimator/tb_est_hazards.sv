@@ -127,12 +127,12 @@ module tb_est_hazards;
       "edge": begin
         wait (smooth.f4_valid && smooth.f4_edge);
         @(negedge clk);
-        force smooth.o3_valid = 1'b1;
-        force smooth.o3_edge = 1'b1;
+        force smooth.o2_valid = 1'b1;
+        force smooth.o2_edge = 1'b1;
         force smooth.edge_raddr = smooth.edge_waddr;
         @(negedge clk);
-        release smooth.o3_valid;
-        release smooth.o3_edge;
+        release smooth.o2_valid;
+        release smooth.o2_edge;
         release smooth.edge_raddr;
       end
       // a forward window read lands on the tap that the inverse output writes

@@ -11,6 +11,8 @@ module tb_estimator;
   int simultaneous;
   int grant_delay;
   logic soft_rst = 1'b0;
+  logic relock = 1'b0;
+  logic [7:0] relock_seq = '0;
   string dir;
 
   logic               bin0_valid, bin0_first, bin0_last, bin1_valid, bin1_first, bin1_last;
@@ -32,7 +34,7 @@ module tb_estimator;
     .clk, .rst, .soft_rst, .cfg_n, .cfg_mod,
     .bin0_valid, .bin0_first, .bin0_last, .bin0_index, .bin0_i, .bin0_q, .bin0_tag,
     .bin1_valid, .bin1_first, .bin1_last, .bin1_index, .bin1_i, .bin1_q, .bin1_tag,
-    .sync_valid, .sync_seq, .sync_n, .cls_valid, .cls_seq, .cls_data, .cls_header,
+    .relock, .relock_seq, .sync_valid, .sync_seq, .sync_n, .cls_valid, .cls_seq, .cls_data, .cls_header,
     .est_req, .est_gnt, .est_addr, .est_we, .est_wdata, .est_re, .est_raddr, .est_rdata, .est_done
   );
 
@@ -87,11 +89,13 @@ module tb_estimator;
   end
 
   // STIMULUS
-  int          stim, count, seq, n, modulation, cut, got;
+  int          stim, count, seq, n, modulation, cut, lock_count, got;
   logic [17:0] words [2048][4];
 
   // a cut transform stops at bin 1000 under a sector reset, as the engine does
-  task automatic send(input int antenna_mask, input int cut);
+  // A timing unit lock for lock_count (-1 for none) is pulsed at bin 500, so
+  // the symbol in flight is classified after it.
+  task automatic send(input int antenna_mask, input int cut, input int lock_count);
     for (int p = 0; p < 2048; p++) begin
       if (cut != 0 && p == 1000) begin
         @(negedge clk);
@@ -103,6 +107,8 @@ module tb_estimator;
         return;
       end
       @(negedge clk);
+      relock     = p == 500 && lock_count >= 0;
+      relock_seq = 8'(lock_count);
       bin0_valid = antenna_mask[0];
       bin1_valid = antenna_mask[1];
       bin0_first = p == 0;
@@ -141,7 +147,11 @@ module tb_estimator;
     got = $fscanf(stim, "%d\n", count);
     for (int s = 0; s < count; s++) begin
       int start;
-      got = $fscanf(stim, "%d %d %d %d\n", seq, n, modulation, cut);
+      got = $fscanf(stim, "%d %d %d %d %d\n", seq, n, modulation, cut, lock_count);
+      if (got != 5) begin
+        $display("ERROR short symbol line at symbol %0d", s);
+        errors++;
+      end
       for (int p = 0; p < 2048; p++)
         got = $fscanf(stim, "%h %h %h %h\n", words[p][0], words[p][1], words[p][2], words[p][3]);
       if (got != 4) begin
@@ -154,13 +164,13 @@ module tb_estimator;
       bin0_tag = '{sector: 2'd1, seq: 8'(seq)};
       bin1_tag = '{sector: 2'd1, seq: 8'(seq)};
       if (simultaneous != 0)
-        send(3, cut);
+        send(3, cut, lock_count);
       else if (cut != 0)
-        send(1, cut);
+        send(1, cut, lock_count);
       else begin
-        send(1, 0);
+        send(1, 0, lock_count);
         repeat (37) @(negedge clk);
-        send(2, 0);
+        send(2, 0, -1);
       end
       while (cycle - start < PERIOD) @(negedge clk);
     end

@@ -16,6 +16,7 @@ module tb_frame_pairs;
     .clk, .rst, .cfg_n(6'd4), .cfg_mod(2'd0),
     .done0, .done0_seq(seq), .done0_training(1'b1), .done0_shift(3'd0),
     .done1, .done1_seq(seq), .done1_training(1'b1), .done1_shift(3'd0),
+    .relock(1'b0), .relock_seq(8'd0),
     .sync_valid, .sync_seq, .sync_n, .cls_valid, .cls_seq, .cls_data, .cls_header,
     .start_t1, .start_t2, .start_shift
   );

@@ -8,8 +8,9 @@ sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(ROOT / "tests" / "model"))
 
 from model import air                                   # noqa: E402
-from model.timing import ACQ_END, BACKOFF, TimingModel  # noqa: E402
-from test_timing import channel, static_channel, transmit, useful_start  # noqa: E402
+from model.timing import ACQ_END, ACQ_FALL, BACKOFF, TimingModel  # noqa: E402
+from test_timing import (LEVEL, STRONG_TRAINING, awgn, channel, lock_peak, quantize,  # noqa: E402
+                         static_channel, transmit, useful_start)
 
 SECTOR = 1
 N_DATA = 6
@@ -77,11 +78,86 @@ def check_late(log, peaks):
     return None
 
 
+# Searches that hold no rising peak, on a flat static channel with N = 2. In
+# the silence cases the first symbol starts count samples after the release,
+# in one of them under noise 40 dB below the signal in the used band. In the
+# other two the search opens count samples after the peak of a stronger
+# symbol, sent at 700 LSB rms before the level drops to 400, or of a strong
+# T2. Each case ends seven periods after the first symbol end it may lock on.
+
+# kind, count, noise
+SEARCH_CASES = {
+    6: ("silence", 4930, False),
+    7: ("silence", 7050, True),
+    8: ("drop", 285, False),
+    9: ("t2", 115, False),
+}
+SEARCH_N_DATA = 2
+
+
+def search_start(seed):
+    """Received samples, symbol kinds, useful starts, first transmit sample and first allowed peak."""
+    kind, count, noise = SEARCH_CASES[seed]
+    search = ACQ_END - air.NSYM + 1
+    if kind == "silence":
+        tx, kinds, _ = transmit(3, SEARCH_N_DATA, seed=41, lead=2)
+        start = count
+        rx = static_channel(tx, start, seed=seed, level=LEVEL)
+        first_end = start + air.NSYM - 1
+    elif kind == "drop":
+        tx, kinds, _ = transmit(3, SEARCH_N_DATA, seed=45, lead=3)
+        drop = 2 * air.NSYM
+        amplitude = np.where(np.arange(tx.shape[1]) < drop, 700.0 / LEVEL, 1.0)
+        offset = drop - 1 - search + count
+        rx = static_channel(tx, 0, seed=7, level=LEVEL, amplitude=amplitude)[offset:]
+        start = -offset
+        first_end = drop + air.NSYM - 1 - offset
+    else:
+        tx, kinds, _ = transmit(3, SEARCH_N_DATA, seed=44, lead=2)
+        symbol = kinds.index(kind)
+        offset = (symbol + 1) * air.NSYM - 1 - search + count
+        rx = static_channel(tx, 0, seed=STRONG_TRAINING[kind], level=LEVEL)[offset:]
+        start = -offset
+        first_end = (symbol + 2) * air.NSYM - 1 - offset
+    if noise:
+        power_db = 20 * np.log10(LEVEL) - 40 + 10 * np.log10(air.NFFT / air.NUSED)
+        rx = quantize(rx + awgn(len(rx), power_db, seed=seed))
+    rx = rx[:first_end + 7 * air.NSYM]
+    useful = [start + k * air.NSYM + air.NCP for k in range(len(kinds))]
+    return rx, kinds, useful, start, first_end
+
+
+def check_search(log, start, first_end):
+    """One lock on a symbol end no earlier than first_end, and tracked peaks close to it."""
+    locks = [e for e in log if e[1] == "lock"]
+    unlocks = [e for e in log if e[1] == "unlock"]
+    if len(locks) != 1 or unlocks:
+        return "FAIL: %d locks and %d losses of lock, expected 1 and 0" % (len(locks), len(unlocks))
+    end = locks[0][0]
+    peak = lock_peak(locks[0])
+    symbol = int(round((peak - start + 1) / air.NSYM)) - 1
+    last_sample = start + (symbol + 1) * air.NSYM - 1
+    errors = [e[2] for e in log if e[1] == "peak"]
+    print("lock at %d on a peak at %d, nearest symbol end %d, first allowed %d, tracked errors %s"
+          % (end, peak, last_sample, first_end, errors))
+    if abs(peak - last_sample) > 4 or peak < first_end - 4:
+        return "FAIL: lock not on a symbol end"
+    if end - peak < ACQ_FALL or end > first_end + 2 * air.NSYM:
+        return "FAIL: lock %d samples after its peak and %d after the first allowed one" % (end - peak, end - first_end)
+    if len(errors) < 3 or max(abs(e) for e in errors) > 12:
+        return "FAIL: fewer than 3 tracked periods or a peak error above 12"
+    return None
+
+
 def generate(folder, seed):
     """Stimulus, events and expected ts words from the model."""
     rng = np.random.default_rng(seed)
+    n_data = SEARCH_N_DATA if seed in SEARCH_CASES else N_DATA
     if seed in LATE_CASES:
         rx, kinds, useful, peaks = late_start(seed)
+        reset_kind, late = None, 0.0
+    elif seed in SEARCH_CASES:
+        rx, kinds, useful, first_sample, first_end = search_start(seed)
         reset_kind, late = None, 0.0
     else:
         delay, ppm, cfo, jump, frames, reset_kind, late = CASES[seed]
@@ -125,8 +201,8 @@ def generate(folder, seed):
             tx_of_seq = {}
             sync_at = None
         if sync_at is not None and index == sync_at[0]:
-            events.append(("sync", index, sync_at[1], N_DATA))
-            model.sync(sync_at[1], N_DATA)
+            events.append(("sync", index, sync_at[1], n_data))
+            model.sync(sync_at[1], n_data)
             sync_at = None
         stop = min(index + int(rng.integers(200, 3000)), rx.shape[0])
         for limit in (reset_at, sync_at[0] if sync_at else None):
@@ -162,6 +238,10 @@ def generate(folder, seed):
         for word in expected:
             f.write("%d %d %d %d %d %d\n" % word)
     log += model.events
+    with open(folder / "relock_expected.txt", "w") as f:
+        for e in log:
+            if e[1] == "relock":
+                f.write("%d\n" % e[2])
     names = [e[1] for e in log]
     steps = [e[2][1] for e in log if e[1] == "update"]
     print("samples %d, words %d, syncs %d, dropped %d, locks %d, unlocks %s, resets %d, updates %d, "
@@ -169,10 +249,13 @@ def generate(folder, seed):
               rx.shape[0], len(expected), names.count("sync"), names.count("sync_dropped"),
               names.count("lock"), [e[2] for e in log if e[1] == "unlock"],
               sum(e[0] == "reset" for e in events), len(steps), steps.count(1), steps.count(-1)))
+    failure = None
     if seed in LATE_CASES:
         failure = check_late(log, peaks)
-        if failure:
-            sys.exit(failure)
+    elif seed in SEARCH_CASES:
+        failure = check_search(log, first_sample, first_end)
+    if failure:
+        sys.exit(failure)
 
 
 def check(folder):
@@ -187,7 +270,13 @@ def check(folder):
     if len(expected) != len(actual) or not expected:
         print("FAIL %d words expected, %d received" % (len(expected), len(actual)))
         return 1
-    print("PASS %d words match" % len(expected))
+    # every lock with the count of its first symbol
+    locks_expected = (folder / "relock_expected.txt").read_text().split()
+    locks_actual = (folder / "relock_actual.txt").read_text().split()
+    if locks_expected != locks_actual or not locks_expected:
+        print("FAIL relock counts: expected %s, got %s" % (locks_expected, locks_actual))
+        return 1
+    print("PASS %d words and %d locks match" % (len(expected), len(locks_expected)))
     return 0
 
 

@@ -13,11 +13,11 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-modul
   tb/timing/tb_timing.sv > "$OUT/build.log" 2>&1 || { cat "$OUT/build.log"; exit 1; }
 
 status=0
-for run in "1 60" "2 100" "3 35" "4 80" "5 70"; do
+for run in "1 60" "2 100" "3 35" "4 80" "5 70" "6 100" "7 45" "8 65" "9 90"; do
   set -- $run
   CASE=$OUT/seed$1
   mkdir -p "$CASE"
-  rm -f "$CASE/actual.txt"
+  rm -f "$CASE/actual.txt" "$CASE/relock_actual.txt"
   python3 tb/timing/bench.py gen "$CASE" "$1" || { echo "FAIL seed $1: stimulus"; status=1; continue; }
   timeout 600 "$OUT/obj/tb_timing" +dir="$CASE" +rate="$2" +verilator+seed+"$1" || { echo "FAIL seed $1: simulation"; status=1; continue; }
   python3 tb/timing/bench.py check "$CASE" || status=1

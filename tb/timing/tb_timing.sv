@@ -14,6 +14,8 @@ module tb_timing;
   logic        ts_valid, ts_first;
   logic [12:0] ts_i0, ts_q0, ts_i1, ts_q1;
   sym_tag_t    ts_tag;
+  logic        relock;
+  logic [7:0]  relock_seq;
   logic        locked, synced;
 
   always #5 clk = !clk;
@@ -94,9 +96,10 @@ module tb_timing;
   end
 
   // MONITOR
-  int out;
+  int out, locks;
   initial begin
-    out = $fopen({folder, "/actual.txt"}, "w");
+    out   = $fopen({folder, "/actual.txt"}, "w");
+    locks = $fopen({folder, "/relock_actual.txt"}, "w");
   end
 
   // With samples always offered, a symbol period must fit 80% of a period at
@@ -112,6 +115,8 @@ module tb_timing;
       last_first = cycle;
       last_seq   = ts_tag.seq;
     end
+    if (relock)
+      $fdisplay(locks, "%0d", relock_seq);
     if (ts_valid)
       $fdisplay(out, "%0d %0d %0d %0d %0d %0d", ts_first, ts_tag,
                 $signed(ts_i0), $signed(ts_q0), $signed(ts_i1), $signed(ts_q1));
@@ -120,6 +125,7 @@ module tb_timing;
       timeout++;
       if (timeout == 200) begin
         $fclose(out);
+        $fclose(locks);
         $display("done at %0t, %0d samples taken, longest symbol period %0d cycles", $time, index, longest);
         if (rate == 100 && (longest == 0 || longest > 8192)) $fatal(1, "symbol period over 8,192 cycles");
         $finish;

@@ -7,7 +7,8 @@ module tb_timing_hazards;
 
   always #5 clk = !clk;
 
-  logic        rd_ready, ts_valid, ts_first, locked, synced;
+  logic        rd_ready, ts_valid, ts_first, relock, locked, synced;
+  logic [7:0]  relock_seq;
   logic [47:0] rd_data = '0;
   logic [12:0] ts_i0, ts_q0, ts_i1, ts_q1;
   sym_tag_t    ts_tag;
@@ -16,7 +17,7 @@ module tb_timing_hazards;
     .clk, .rst, .soft_rst(1'b0),
     .rd_valid(1'b1), .rd_ready, .rd_data,
     .sync_valid(1'b0), .sync_seq(8'd0), .sync_n(6'd0),
-    .ts_valid, .ts_first, .ts_i0, .ts_q0, .ts_i1, .ts_q1, .ts_tag, .locked, .synced
+    .ts_valid, .ts_first, .ts_i0, .ts_q0, .ts_i1, .ts_q1, .ts_tag, .relock, .relock_seq, .locked, .synced
   );
 
   always @(posedge clk)

@@ -31,8 +31,11 @@ def main(case_folder, dump_folder, prefix):
     unit = timing.TimingModel(0, True)
     estimator = estimator_model.EstimatorModel(0, True)
     symbols = []
+    seen = 0
     for begin in range(0, len(baseband), air.NSYM):
-        for seq, x in unit.feed(baseband[begin:begin + air.NSYM]):
+        emitted = unit.feed(baseband[begin:begin + air.NSYM])
+        seen = chain.pass_relocks(unit, estimator, seen)
+        for seq, x in emitted:
             symbols.append((seq, x))
             bins = np.empty((2, air.NFFT), dtype=complex)
             for antenna in range(2):

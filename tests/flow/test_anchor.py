@@ -36,8 +36,8 @@ MIDDLE_STRIP = range(24, 40)
 # sites per unit and kind
 PLAN = {}
 for s in range(3):
-    PLAN[f"g_sector[{s}].estimator_unit"] = {"DP16KD": 16, "MULT18X18D": 14}
-    PLAN[f"g_sector[{s}].tracker_unit"] = {"DP16KD": 32, "MULT18X18D": 19}
+    PLAN[f"g_sector[{s}].estimator_unit"] = {"DP16KD": 17, "MULT18X18D": 14}
+    PLAN[f"g_sector[{s}].tracker_unit"] = {"DP16KD": 31, "MULT18X18D": 19}
     PLAN[f"g_front[{s}].timing_unit"] = {"DP16KD": 5, "MULT18X18D": 4}
     PLAN[f"g_front[{s}].mixer0"] = {"MULT18X18D": 3}
     PLAN[f"g_front[{s}].mixer1"] = {"MULT18X18D": 3}

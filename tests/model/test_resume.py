@@ -6,7 +6,7 @@ import sys
 import numpy as np
 import pytest
 
-from model import air, chain, ddc, stimulus
+from model import air, chain, ddc, estimator, stimulus, timing, tx
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CASE = os.path.join(ROOT, "tests/cases/restart_short.json")
@@ -276,3 +276,118 @@ def test_unparsable_file_fails(scenario, tmp_path, capsys, name, line, text):
     code, lines = check(folder, capsys)
     assert code != 0
     assert lines[-1].endswith(" 1 failed") and lines[0].startswith("FAIL:")
+
+
+# RELOCK ON A PATH MOVE
+# The only path moves 200 samples later at a frame boundary. The windows then
+# start 184 samples inside the new prefix, so every frame stays usable, but
+# the timing unit sees its peak 200 samples late, drops lock after four
+# periods and reacquires on the new path. Symbols are counted on, so after the
+# gap the old frame no longer matches the symbol counts.
+STATIC_GAINS = np.array([[0.9, 0.2], [0.25, 0.85]])
+MOVE = 200
+LEAD_IN = (timing.BACKOFF, timing.BACKOFF + MOVE)
+
+
+@pytest.fixture
+def recorded(monkeypatch):
+    """The chain's timing and estimator models, with every estimator event kept."""
+    units = {}
+
+    class Timing(timing.TimingModel):
+        def __init__(self, *args, **kwargs):
+            super().__init__(*args, **kwargs)
+            units["timing"] = self
+
+    class Estimator(estimator.EstimatorModel):
+        def __init__(self, *args, **kwargs):
+            super().__init__(*args, **kwargs)
+            self.log = []
+            units["estimator"] = self
+
+        def push(self, *args):
+            events = super().push(*args)
+            self.log.extend(event for event in events if event[0] != "h")
+            return events
+
+    monkeypatch.setattr(timing, "TimingModel", Timing)
+    monkeypatch.setattr(estimator, "EstimatorModel", Estimator)
+    return units
+
+
+def moved_path(modulation, frames_before, frames_after, delay, seed):
+    """Decimator output (n, 2) and the useful start of each symbol on air."""
+    sent = tx.transmit(modulation, 1, frames_before + frames_after, seed, lead_symbols=2)
+    rng = np.random.default_rng(seed + 1)
+    h = STATIC_GAINS * np.exp(2j * np.pi * rng.random((2, 2)))
+    y = sent.samples @ h.T
+    y = np.concatenate([np.zeros((delay, 2)), y * 400.0 / np.sqrt(np.mean(np.abs(y) ** 2) / 2)])
+
+    boundary = delay + sent.frame_starts[frames_before]
+    rx = np.concatenate([y[:boundary], y[boundary - MOVE:]])
+    rx = np.clip(np.round(rx.real), -2048, 2047) + 1j * np.clip(np.round(rx.imag), -2048, 2047)
+    useful = delay + np.arange(sent.symbol_count) * air.NSYM + air.NCP
+    useful[sent.frame_starts[frames_before] // air.NSYM:] += MOVE
+    return rx, sent, useful
+
+
+# A few 256-QAM decisions go wrong in the frame that is received 184 samples
+# inside the prefix, so that modulation is allowed 0.5% of its points. A
+# symbol taken from the wrong frame gets most of them wrong.
+@pytest.mark.parametrize("modulation, allowed", [("qpsk", 0), ("qam256", 13)])
+def test_no_data_from_a_frame_found_before_relock(recorded, modulation, allowed):
+    rx, sent, useful = moved_path(modulation, 3, 6, 300, seed=61)
+    receiver = chain.SectorChain(0, 1, modulation, fixed=True)
+    out = receiver.run_baseband(rx)
+    unit, frames = recorded["timing"], recorded["estimator"]
+
+    locks = [e[0] for e in unit.events if e[1] == "lock"]
+    unlocks = [e for e in unit.events if e[1] == "unlock"]
+    assert len(locks) == 2 and len(unlocks) == 1 and unlocks[0][2] == "error", unit.events
+    relock = locks[1]
+
+    # air symbol of every window, at either lead-in
+    symbol_of = {}
+    for seq, start in unit.starts.items():
+        match = [k for k, u in enumerate(useful) if any(abs(u - start - lead) <= 4 for lead in LEAD_IN)]
+        assert len(match) == 1, (seq, start, match)
+        symbol_of[seq] = match[0]
+    kinds = sent.kinds
+
+    # every symbol classified as data is one, under the frame of its own pair
+    found = [e[1] for e in frames.log if e[0] == "sync"]
+    assert any(abs(useful[symbol_of[seq]] - unit.starts[seq] - LEAD_IN[1]) <= 4 for seq in found)
+    data = {}
+    pair = None
+    for event in frames.log:
+        if event[0] == "sync":
+            pair = event[1]
+        if event[0] != "cls" or not event[2]:
+            continue
+        seq, header = event[1], event[3]
+        assert pair is not None, seq
+        k = symbol_of[seq]
+        index = (header >> 22) & 63
+        assert kinds[k] == "data", "symbol %d (%s on air, window %d samples after the relock) classified " \
+            "as data, header %08x, pair found at symbol %d" % (seq, kinds[k], unit.starts[seq] - relock, header, pair)
+        assert symbol_of[pair] == k - index and kinds[k - index] == "T1", (seq, k, index, pair)
+        assert unit.starts[pair] > relock or unit.starts[seq] < relock, (seq, pair)
+        data[seq] = k
+
+    # the first complete pair after the relock is found, and its data symbol follows
+    after = sorted(seq for seq in unit.starts if unit.starts[seq] > relock)
+    pairs = [seq for seq in after if kinds[symbol_of[seq]] == "T1"
+             and (seq + 1) in symbol_of and symbol_of[seq + 1] == symbol_of[seq] + 1]
+    assert pairs and pairs[0] in found and (pairs[0] + 2) in data, (pairs, found)
+    assert not [seq for seq in data if unit.starts[seq] > relock and seq < pairs[0]]
+
+    # decisions of every output symbol
+    assert len(out) == len(data) == len(receiver.ends)
+    seq_of_end = {unit.starts[seq] + air.NFFT - 1: seq for seq in data}
+    data_index = np.cumsum([kind == "data" for kind in kinds]) - 1
+    code = tx.modulation_code(modulation)
+    for (header, values), end in zip(out, receiver.ends):
+        k = data[seq_of_end[end]]
+        decided = chain.slice_points(values, code)
+        errors = int(np.sum(~np.isclose(decided, sent.points[data_index[k]], atol=1e-6)))
+        assert errors <= allowed, (seq_of_end[end], k, header, errors)

@@ -251,12 +251,19 @@ def test_loss_of_lock_and_reacquire():
     cut = 12 * air.NSYM
     rx = np.concatenate([rx[:cut], rx[cut + 1000:]])
     model = TimingModel(0)
+    out = []
     for begin in range(0, len(rx), air.NSYM):
-        model.feed(rx[begin:begin + air.NSYM])
+        out += model.feed(rx[begin:begin + air.NSYM])
     names = [e[1] for e in model.events]
     assert names.count("lock") == 2 and names.count("unlock") == 1
     unlock = [e for e in model.events if e[1] == "unlock"][0]
     assert unlock[2] == "error" and unlock[0] < cut + 6 * air.NSYM
+
+    # each lock reports the count of the first symbol emitted after it
+    relocks = [e for e in model.events if e[1] == "relock"]
+    firsts = [min((model.starts[seq], seq) for seq, x in out if model.starts[seq] > e[0])[1] for e in relocks]
+    assert len(relocks) == 2 and [e[2] for e in relocks] == firsts
+    assert firsts[1] == (max(seq for seq, x in out if model.starts[seq] < unlock[0]) + 1) & 255
 
 
 def test_no_sync_times_out():
@@ -307,9 +314,10 @@ def check_acquisition(model, out, last_sample, start):
     end = locks[0][0]
     peak = found_peak(locks[0])
     assert abs(peak - last_sample) <= 4, (peak, last_sample)
-    # the search ends on the first extension that leaves ACQ_FALL samples after the peak
-    assert ACQ_FALL <= end - peak < 2 * ACQ_FALL
-    assert end <= timing.ACQ_END + 5 * ACQ_FALL
+    # the search ends on the first extension end after the metric has fallen
+    # to half the peak, which is within 512 samples of it on this channel
+    assert ACQ_FALL <= end - peak < 4 * ACQ_FALL
+    assert end <= timing.ACQ_END + 8 * ACQ_FALL
 
     errors = [e[2] for e in model.events if e[1] == "peak"]
     assert len(errors) >= 8 and max(abs(e) for e in errors) <= 12, errors
@@ -382,7 +390,7 @@ def test_reacquisition_after_silence_ending_late():
     end = relock[0]
     peak = found_peak(relock)
     assert abs(peak - (start + air.NSYM - 1)) <= 4, (peak, start + air.NSYM - 1)
-    assert ACQ_FALL <= end - peak < 2 * ACQ_FALL
+    assert ACQ_FALL <= end - peak < 4 * ACQ_FALL
     errors = [e[2] for e in model.events if e[1] == "peak" and e[0] > end]
     assert len(errors) >= 8 and max(abs(e) for e in errors) <= 12, errors
 
@@ -391,3 +399,118 @@ def test_reacquisition_after_silence_ending_late():
     assert after and after[0][1] <= end + air.NSYM + air.NCP + 1
     for n, (seq, window) in enumerate(after):
         assert abs(start + (n + 2) * air.NSYM + air.NCP - window - timing.BACKOFF) <= 4, (seq, n)
+
+
+# SEARCH WITHOUT A RISING PEAK
+# A search that holds no prefix correlation peak (silence, noise alone, or
+# the falling side of a peak from before the search) has its maximum on a
+# sample on which no symbol ends.
+LEVEL = 400.0
+
+
+def lock_peak(event):
+    """found_peak, taken within one period before the search end."""
+    end = event[0]
+    return end - (end - found_peak(event)) % air.NSYM
+
+
+def check_symbol_lock(model, out, kinds, start, first_end):
+    """One lock on the end of a symbol that ends no earlier than first_end, then right windows.
+
+    start is the receive index of the first transmit sample, which is negative
+    when the subscriber was sending before the release.
+    """
+    names = [e[1] for e in model.events]
+    locks = [e for e in model.events if e[1] == "lock"]
+    assert locks, "no lock"
+    end = locks[0][0]
+    peak = lock_peak(locks[0])
+    symbol = int(round((peak - start + 1) / air.NSYM)) - 1
+    last_sample = start + (symbol + 1) * air.NSYM - 1
+    assert abs(peak - last_sample) <= 4 and peak >= first_end - 4, \
+        "lock at %d on a peak at %d, nearest symbol end %d, first allowed %d" % (end, peak, last_sample, first_end)
+    assert end - peak >= ACQ_FALL and end <= first_end + 2 * air.NSYM, (end, peak, first_end)
+    assert names.count("lock") == 1 and "unlock" not in names, \
+        [e for e in model.events if e[1] in ("lock", "unlock")]
+
+    errors = [e[2] for e in model.events if e[1] == "peak"]
+    assert len(errors) >= 8 and max(abs(e) for e in errors) <= 12, errors
+
+    assert out[0][0] == 0 and out[0][2] == symbol + 2
+    for seq, x, k, window in out:
+        assert abs(useful_start(k, start, 0.0) - window - timing.BACKOFF) <= 4, (seq, k)
+
+    # every emitted training pair takes effect, from the first one on
+    pairs = [seq for seq, x, k, window in out
+             if kinds[k] == "t1" and any(s == seq + 1 and kinds[j] == "t2" for s, _, j, _ in out)]
+    due = [seq for seq in pairs if seq + 3 <= out[-1][0]]
+    assert due and [e[2] for e in model.events if e[1] == "sync"] == due, pairs
+
+
+def awgn(count, power_db, seed):
+    """White complex noise (count, 2) of the given power per part, in dB re 1 LSB^2."""
+    rng = np.random.default_rng(seed)
+    sigma = 10 ** (power_db / 20)
+    return sigma * (rng.normal(size=(count, 2)) + 1j * rng.normal(size=(count, 2)))
+
+
+def quantize(y):
+    return np.clip(np.round(y.real), -2048, 2047) + 1j * np.clip(np.round(y.imag), -2048, 2047)
+
+
+@pytest.mark.parametrize("silence", [3100, 4000, 4930, 6000, 7050])
+def test_no_lock_on_silent_search(silence):
+    # The first symbol starts silence samples after the release, so no prefix
+    # correlation builds up before the search would end.
+    tx, kinds, _ = transmit(4, 2, seed=41, lead=2)
+    rx = static_channel(tx, silence, seed=silence, level=LEVEL)
+    model = TimingModel(0)
+    out = run(model, rx, kinds, 2, 2, float(silence), 0.0)
+    check_symbol_lock(model, out, kinds, silence, silence + air.NSYM - 1)
+
+
+@pytest.mark.parametrize("silence", [3400, 4930, 6500])
+def test_no_lock_on_noise_only_search(silence):
+    # White noise 40 dB below the signal in the used band, also while the
+    # subscriber is silent. Over all 2,048 bins it is 1.25 dB stronger.
+    tx, kinds, _ = transmit(4, 2, seed=42, lead=2)
+    clean = static_channel(tx, silence, seed=silence + 1, level=LEVEL)
+    power_db = 20 * np.log10(LEVEL) - 40 + 10 * np.log10(air.NFFT / air.NUSED)
+    rx = quantize(clean + awgn(len(clean), power_db, seed=silence))
+    model = TimingModel(0)
+    out = run(model, rx, kinds, 2, 2, float(silence), 0.0)
+    check_symbol_lock(model, out, kinds, silence, silence + air.NSYM - 1)
+
+
+@pytest.mark.parametrize("before", [240, 285, 330])
+def test_no_lock_on_falling_side_after_level_drop(before):
+    # The subscriber sends at 700 LSB rms before the release and drops to 400
+    # after the symbol that ends before samples ahead of P(2559). The falling
+    # side of that symbol's peak then tops the search.
+    tx, kinds, _ = transmit(4, 2, seed=45, lead=3)
+    drop = 2 * air.NSYM
+    amplitude = np.where(np.arange(tx.shape[1]) < drop, 700.0 / LEVEL, 1.0)
+    offset = drop - 1 - (timing.ACQ_END - air.NSYM + 1) + before
+    rx = static_channel(tx, 0, seed=7, level=LEVEL, amplitude=amplitude)[offset:]
+
+    model = TimingModel(0)
+    out = run(model, rx, kinds, 2, 3, float(-offset), 0.0)
+    check_symbol_lock(model, out, kinds, -offset, drop + air.NSYM - 1 - offset)
+
+
+# channel seed that makes T1 or T2 1.48 times as strong as a data symbol
+STRONG_TRAINING = {"t1": 2652, "t2": 1200}
+
+
+@pytest.mark.parametrize("kind, before", [("t1", 100), ("t2", 115), ("t2", 130)])
+def test_no_lock_on_falling_side_of_training(kind, before):
+    # The search opens before samples after the peak of a strong training
+    # symbol, whose falling side tops the next data symbol's peak.
+    tx, kinds, _ = transmit(4, 2, seed=44, lead=2)
+    symbol = kinds.index(kind)
+    offset = (symbol + 1) * air.NSYM - 1 - (timing.ACQ_END - air.NSYM + 1) + before
+    rx = static_channel(tx, 0, seed=STRONG_TRAINING[kind], level=LEVEL)[offset:]
+
+    model = TimingModel(0)
+    out = run(model, rx, kinds, 2, 2, float(-offset), 0.0)
+    check_symbol_lock(model, out, kinds, -offset, (symbol + 2) * air.NSYM - 1 - offset)

@@ -82,7 +82,7 @@ One line each; the causes and figures are in `doc/known_issues.rst`.
 
 - **KI-NOISE-FIELD:** the noise field is built as an option but not in the image, which lacks 6 block RAMs and about 1,700 LUT slots for it; for 256-QAM decision errors fold the estimate, so most bins carry only the "trust least" code.
 - **KI-FILL:** at 98.6% of the LUT slots (b230045) no seed finished routing (19b0770: 44k to 82k arcs queued after three hours); the second ABC round takes it to 97.8% (27857ac), where routing goes twice as fast but by its rates still needs about five hours per seed, more than a working session leaves after synthesis and placement; the delay rings in flip-flops (96.5%, 67,046 FF) stopped the placer's legalisation (07c781a, taken back), and one grade 7 seed of 27857ac stalled there too.
-- **KI-EBR:** 205 block RAMs against the release ceiling of 180, which no listed change reaches.
+- **KI-EBR:** 208 block RAMs against the release ceiling of 180, which no listed change reaches.
 - **KI-G7-MARGIN:** grade 7 met 98.56 MHz by 55 ps at 8ec4740 and misses the new 100.54 MHz constraint on those placements; no lower PLL clock keeps the estimate deadline.
 - **KI-JITTER:** the 200 ps of PLL jitter in the constraint is assumed.
 - **KI-PACED-80:** with the field the link-paced tracking unit takes 93.8% of its period, over the 80% design rule.
@@ -96,8 +96,8 @@ One line each; the causes and figures are in `doc/known_issues.rst`.
 - **KI-NO-RW-CHECK:** read-write collisions of the `no_rw_check` memories are guarded in simulation only.
 - **KI-SCHEDULE:** three area changes rest on schedules that only simulation assertions check.
 - **KI-RESET-OR:** four reset synchronizers take a LUT OR of two ctrl registers, reasoned but not tested.
-- **KI-ACQ-EXTEND:** acquisition extends its search while the metric still rises, with no limit on the number of extensions (five seen).
-- **KI-TIMING-LOOP:** the timing unit can lag the drift by a few samples and has no signal-quality check.
+- **KI-ACQ-EXTEND:** acquisition searches on silence without end, at 79% of the 89.6 MHz schedule, and the figures that set its level come from model runs not kept as tests.
+- **KI-TIMING-LOOP:** the timing unit can lag the drift by a few samples, and noise from 3 dB under the nominal level can still reach the acquisition level.
 - **KI-4STATE:** the four-state run reaches no data symbol.
 - **KI-LINK-COUNT:** a cell sent just before a link gear reset can be counted as dropped.
 - **KI-EST-FRAMES:** the frame number counts training pairs found since reset.
