@@ -633,17 +633,55 @@ Verification
   fixed point, fixed against float on Pedestrian B and on a flat channel at
   3,000 and 20,000 LSB, the offset model against the core, and that
   ``rtl/est_bias_rom.sv`` matches the model.
-- ``tb/estimator/run.sh`` drives model bins into the RTL on Verilator in six
-  runs: antennas one after the other, both on the same cycles with the grant
-  held back 3,000 cycles, two runs where a sector reset cuts a transform
-  short (a data symbol of a lost frame, and a T2 while the T1 job runs), one
-  at 60,000 LSB, where the LS products, the input shift and the H exponent
-  saturate, and one at 150 LSB. The stimulus can carry timing unit locks
-  (``gen.py --relock SYMBOL:AHEAD``, pulsed during that symbol's bins), and
-  the six runs carry none. A store model checks that nothing is accessed
-  without the grant, the bench checks every classification against the
-  64-cycle limit, and every sync, classification and H word is compared with
-  the model bit for bit.
+- ``tb/estimator/run.sh`` drives model bins into the RTL on Verilator in ten
+  runs. Six carry no relock: antennas one after the other, both on the same
+  cycles with the grant held back 3,000 cycles, two runs where a sector reset
+  cuts a transform short (a data symbol of a lost frame, and a T2 while the
+  T1 job runs), one at 60,000 LSB, where the LS products, the input shift and
+  the H exponent saturate, and one at 150 LSB. A store model checks that
+  nothing is accessed without the grant, the bench checks every
+  classification against the 64-cycle limit, and every sync, classification
+  and H word is compared with the model bit for bit.
+- Four more runs pulse ``relock`` during a symbol's bins (``gen.py --relock
+  SYMBOL:AHEAD``, for the count AHEAD symbols on). ``gen.py --skip`` leaves
+  symbols on air out while the count runs on, as an acquisition does.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Run
+       - Stimulus
+       - Expected
+     * - ``mid_frame``
+       - relock during the symbol at index 2 of a frame, for the next count
+       - that symbol keeps its frame, the two after it are not data, and the
+         next pair is found
+     * - ``first_t1``
+       - as ``mid_frame`` with two symbols skipped, so T1 and T2 follow at
+         counts where the old frame expects data
+       - the pair is found at once and its data follow
+     * - ``pending``
+       - a relock replaces a pending one with an earlier count, and later
+         another with a later count
+       - the replacing count takes effect, and the symbols below it keep
+         their frame
+     * - ``reset``
+       - relock for two counts on, 500 cycles before a sector reset cuts the
+         transform
+       - the reset clears it, and the pair right after the reset is found
+
+- ``tb/estimator/frame_check.py`` holds all ten runs to the frame rule
+  without the model. It reads the symbol kinds on air that ``gen.py`` writes
+  to ``air.txt`` and checks that data come only from a pair found since the
+  last relock or reset, at their distance from its T1, that the first
+  complete pair after every relock and reset is found, and that every data
+  symbol of a found frame is classified as data until a relock or reset ends
+  the frame. ``run.sh`` shows each of the three checks failing on a
+  fabricated output of ``mid_frame``. Scratch builds of the RTL with
+  ``relock`` tied low, with the pending count never cleared, with a pending
+  count that a later relock does not replace and with one that ``soft_rst``
+  does not clear each failed the rule check in at least one of the four
+  runs.
 - Simulation assertions check that no LS, window or edge RAM read in use
   meets a write of its word, and that the inverse pass runs without gaps
   while it writes the edge RAM, because the edge RAM's write address is
@@ -653,7 +691,8 @@ Verification
   stand-in, and places and routes both out of context at 150 MHz.
 
 The bench does not yet exercise a grant held past the T1 job, one antenna's
-transform lost alone, or the 89.6 MHz symbol period, and no stimulus puts the
+transform lost alone, a relock whose first symbol the engine drops (the
+127-count range), or the 89.6 MHz symbol period, and no stimulus puts the
 training metric near its threshold. The stand-in build was placed and routed
 on seed 1 with the default and the static placer, and the whole unit on
 seeds 1 and 2 with the static placer.

@@ -54,6 +54,9 @@ def main():
     parser.add_argument("--relock", action="append", default=[], metavar="SYMBOL:AHEAD",
                         help="timing unit lock during the bins of symbol SYMBOL, for the count AHEAD "
                              "symbols later (0 for that symbol); may be repeated")
+    parser.add_argument("--skip", action="append", default=[], metavar="SYMBOL:COUNT",
+                        help="COUNT symbols on air left out after symbol SYMBOL, as an acquisition "
+                             "skips them, while the count runs on; may be repeated")
     args = parser.parse_args()
 
     relocks = {}
@@ -69,12 +72,16 @@ def main():
             kinds += ["data", "t2"] + ["data"] * args.n
         else:
             kinds += ["t1", "t2"] + ["data"] * args.n
+    for symbol_index, count in sorted(tuple(int(v) for v in entry.split(":")) for entry in args.skip):
+        del kinds[symbol_index + 1:symbol_index + 1 + count]
+
     model = estimator.EstimatorModel(args.sector, fixed=True)
     h = channel(rng, args.level)
     seq0 = 250                                      # wraps the 8-bit count early
     modulation = 1
 
     with open(os.path.join(args.out, "stim.txt"), "w") as stim, \
+            open(os.path.join(args.out, "air.txt"), "w") as air_kinds, \
             open(os.path.join(args.out, "expected.txt"), "w") as expected:
         stim.write("%d\n" % len(kinds))
         for i, kind in enumerate(kinds):
@@ -83,6 +90,7 @@ def main():
             cut = i == args.reset_at
             lock = (seq + relocks[i]) & 0xFF if i in relocks else -1
             stim.write("%d %d %d %d %d\n" % (seq, args.n, modulation, int(cut), lock))
+            air_kinds.write("%d %d %s %d %d\n" % (seq, args.n, kind, int(cut), lock))
             order = estimator.fft.output_index()
             for n in order:
                 stim.write("%05x %05x %05x %05x\n" % tuple(int(v) & 0x3FFFF for v in
