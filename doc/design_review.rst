@@ -336,7 +336,7 @@ ranges sound at 98.56 MHz.
        converter at +5 and -5 ppm and in the full-length run the estimate is
        in use at most 207.8 us after T2 at the pins (228.6 us), without the
        engines' worst-case wait. At 98.56 MHz the worst-wait cases measure
-       216.7 us (row G18, KI-R1-GRADE7).
+       216.6 us (row G18, KI-R1-GRADE7).
    * - G14
      - The claim that no operand select changes does not hold for timing:
        new multiplexers sit behind block RAM outputs (H word into the
@@ -393,9 +393,9 @@ ranges sound at 98.56 MHz.
      - Add a directed top-level case in which a sector's T2 stream is read
        third by its engine, and measure from the pins.
      - ``tb/top/run.sh``, ``worst_wait_bc`` and ``worst_wait_ac`` at both
-       grades (grade 7 at +5 and -5 ppm): the wait reaches 8,250 cycles, W
-       is ready at most 21,837 cycles after the take of T2's window end, and
-       the estimate is in use 216.7 us after T2 at the pins at 98.56 MHz. A
+       grades (grade 7 at +5 and -5 ppm): the wait reaches 8,248 cycles, W
+       is ready at most 21,835 cycles after the take of T2's window end, and
+       the estimate is in use 216.6 us after T2 at the pins at 98.56 MHz. A
        case that drifts out of alignment fails its worst-wait check.
        ``late_peak_ac`` adds a timing peak 128 samples behind the first path
        on sectors A and C, so the window ends at T2's last sample: 222.2 us

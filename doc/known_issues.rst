@@ -142,7 +142,7 @@ slot). That is 379 cycles (3.85 us, 1.7%) within two symbol periods. When
 the timing peak lags the first path by the full 128 samples, the window ends at T2's last
 sample and the front end (bounded at 2,533 ns with the sample FIFO hold,
 737 ns without) comes on top, so the count and bound leave 1.3 us. The
-cases aligned for the engines' worst wait measure 216.7 us against
+cases aligned for the engines' worst wait measure 216.6 us against
 228.6 us at the pins, on Pedestrian B where the window ends about 5 us
 before T2's last sample (``doc/verification.rst``, Engine worst-case
 wait). ``late_peak_ac`` joins that wait to a timing peak 128 samples

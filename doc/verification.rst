@@ -575,12 +575,22 @@ cases. Both keep the sectors of ``in_step_pedb_qam256`` and move them with
 ``lead_samples``, where one sample is 44.6 ns (4.4 cycles at 98.56 MHz). In
 ``in_step_pedb_qam256`` at +5 ppm the timing units take the last sample of
 T2's window at 855.35, 859.72 and 864.01 us, because the converters leave
-training at different times. From these times we chose:
+training at different times. From these times we chose the first lead
+samples, and the runs of the cases set the last sample of each:
 
-- ``worst_wait_bc`` (lead samples 192, 95 and 0), in which B completes 3 to
-  12 cycles after A and C 4 to 12 cycles after B, over both offsets.
-- ``worst_wait_ac`` (lead samples 195, 95 and 0), in which A completes 1 to
-  11 cycles after B and C 4 to 12 cycles after B.
+- ``worst_wait_bc`` (lead samples 196, 95 and 0), in which B completes 4 to
+  11 cycles after A and C 4 to 9 cycles after B, over both grades and
+  offsets.
+- ``worst_wait_ac`` (lead samples 199, 95 and 0), in which A completes 2 to
+  11 cycles after B and C 4 to 9 cycles after B.
+
+Sector A's acquisition search starts inside a symbol whose peak does not
+qualify, because the metric has not fallen to half since the search began,
+so A locks on the next symbol's peak. On Pedestrian B that peak lies 4 to 5
+samples earlier in its symbol (c of -1 to 0), which the lead of A allows
+for. With A four samples earlier than in both lists above, A is read second
+in ``worst_wait_ac`` (6,202 cycles at grade 8, +5 ppm) and B waits only
+8,221 to 8,226 cycles in ``worst_wait_bc``.
 
 The gaps must stay positive in every frame. The timing loop moves a
 Pedestrian B window by one sample now and then, which changed a gap by up to
@@ -589,8 +599,8 @@ one fixed offset, because the default converter clocks drift apart by up to
 75 ppm plus their wander, so both cases are listed with ``+converter_ppm``.
 
 The table gives the sectors at the worst wait in runs of ``tb/top/run.sh``
-on the RTL of 27d4b8a. Cycles are counted from the take of the last sample
-of T2's window.
+on the RTL of 4ae8c0c with the lead samples above. Cycles are counted from
+the take of the last sample of T2's window.
 
 .. list-table::
    :header-rows: 1
@@ -604,60 +614,60 @@ of T2's window.
    * - ``worst_wait_bc``, grade 7, +5 ppm
      - B, C
      - 8,246, 8,246
-     - 21,831, 21,832
+     - 21,834, 21,832
      - 216.6
-     - 671
+     - 687
    * - ``worst_wait_bc``, grade 7, -5 ppm
      - B, C
-     - 8,247, 8,241
-     - 21,832, 21,828
+     - 8,243, 8,246
+     - 21,830, 21,832
      - 216.6
-     - 654
+     - 676
    * - ``worst_wait_ac``, grade 7, +5 ppm
      - A, C
-     - 8,249, 8,246
-     - 21,836, 21,832
-     - 216.7
-     - 671
+     - 8,245, 8,246
+     - 21,831, 21,832
+     - 216.4
+     - 687
    * - ``worst_wait_ac``, grade 7, -5 ppm
      - A, C
-     - 8,245, 8,241
-     - 21,832, 21,828
-     - 216.6
-     - 654
+     - 8,248, 8,246
+     - 21,835, 21,832
+     - 216.5
+     - 676
    * - ``worst_wait_bc``, grade 8, +5 ppm
      - B, C
-     - 8,246, 8,246
-     - 21,832, 21,834
+     - 8,246, 8,245
+     - 21,835, 21,831
      - 190.0
-     - 669
+     - 683
    * - ``worst_wait_ac``, grade 8, +5 ppm
      - A, C
-     - 8,250, 8,246
-     - 21,837, 21,834
-     - 190.1
-     - 669
+     - 8,244, 8,245
+     - 21,831, 21,831
+     - 189.8
+     - 683
 
 Every check of these runs passed. We read the figures as follows:
 
-- The wait reaches 8,250 cycles, against the 8,251 that the transform and
+- The wait reaches 8,248 cycles, against the 8,251 that the transform and
   timing sections derive and the 8,550 that the count of the estimate uses.
   A sector read second takes 6,202 cycles and one read first 4,154.
-- W ready comes at most 21,837 cycles after the take, 311 cycles below the
+- W ready comes at most 21,835 cycles after the take, 313 cycles below the
   count's 22,148, which is about the 299 cycles by which the count's wait
   exceeds the derived one.
-- The front end took at most 676 ns over the grade 7 list and 669 ns over
-  the grade 8 runs, against 2,533 and 2,309 ns. The FIFO hold of the
+- The front end took at most 687 ns in the grade 7 runs and 683 ns in the
+  grade 8 runs, against 2,533 and 2,309 ns. The FIFO hold of the
   bound's largest row did not meet T2's last sample in any run.
-- R1 at the pins reached 216.7 us at 98.56 MHz, 11.9 us within the 228.6 us
+- R1 at the pins reached 216.6 us at 98.56 MHz, 12.0 us within the 228.6 us
   deadline, where the count and the front end bound leave 1.3 us. Most of
   the difference comes from the window. The timing unit takes the last
-  sample of T2's window 537 to 564 cycles before it takes T2's last sample,
+  sample of T2's window 545 to 568 cycles before it takes T2's last sample,
   because the window starts 128 - c samples into the prefix (Timing,
   frequency and prefix removal, Window and channel position). The count
   starts at the window's end, about 5 us before T2's last sample reaches the
-  pins, and the bench measures R1 from the pins. The bench counts c of 0
-  to 5 in both cases at 98.56 MHz and +5 and -5 ppm.
+  pins, and the bench measures R1 from the pins. The bench counts c of -1
+  to 4 in both cases at 98.56 MHz and +5 and -5 ppm.
 
 Timing peak at the window limit
 """""""""""""""""""""""""""""""
@@ -675,17 +685,24 @@ sectors A and C.
   through the channel. The last symbol's window ends on that symbol's own
   last sample, which the decimator's group delay holds back, and without
   the tail the model equalized only five of the six data symbols.
-- The lead samples are 198, 98 and 0. A's window ends 1 to 6 cycles after
-  B's and C's 8 to 10 cycles after B's, over both grades and both offsets,
-  so A is read third on engine 0 and C third on engine 1.
+- The lead samples are 198, 96 and 0. A's window ends 1 to 11 cycles after
+  B's and C's 9 to 15 cycles after B's, over both grades and both offsets,
+  so A is read third on engine 0 and C third on engine 1. Since 2d600fd
+  B's window ends one or two samples later than before (c of 129 to 130 in
+  the first frame), and B's lead went from 98 to 96 so that A stays behind
+  it in every frame.
 
 The bench counts c as 128 less the takes from the end of T2's window to the
 take of T2's last sample. Whether the peak falls on the take that carries
 the main path's last sample or on the one before depends on the decimator's
 phase, which is set by the number of pattern pairs. We chose the seeds with
-the model at the counts that the converters deliver (A 2,371 and 2,359, C
-2,359 and 2,366 at +5 and -5 ppm). Sector B gets 127 at +5 ppm (2,361
-pairs) and 128 at -5 ppm, and is not held to the lag. On other seeds of the
+the model at the counts that the converters deliver (A 2,372 and 2,360, C
+2,360 and 2,367 at +5 and -5 ppm, the same at both grades). With the
+acquisition of 2d600fd, C's former seed 521 gave c = 127 in the first frame
+at -5 ppm. Seed 505 gives 128 in every frame at both counts, and over the
+counts 2,357 to 2,370 the model misses 128 only at counts of 4m + 1. Sector
+B gets 129 and then 128 at +5 ppm (2,362 pairs) and 130 and then 129 at -5
+ppm (2,368 pairs), and is not held to the lag. On other seeds of the
 profile the model placed the acquisition peak 119 to 136 samples behind the
 first path, and beyond 128 the vote loop moved the window back one sample
 per frame, so the seeds must not change without a new look at c.
@@ -701,41 +718,43 @@ per frame, so the seeds must not change without a new look at c.
      - Front end worst (ns)
    * - grade 7, +5 ppm
      - 128, 128
-     - 8,245, 8,242
-     - 21,833, 21,829
+     - 8,245, 8,241
+     - 21,832, 21,828
      - 222.2
      - 675
    * - grade 7, -5 ppm
      - 128, 128
-     - 8,249, 8,242
-     - 21,837, 21,829
+     - 8,248, 8,241
+     - 21,836, 21,829
      - 222.2
      - 663
    * - grade 8, +5 ppm
      - 128, 128
-     - 8,245, 8,241
-     - 21,830, 21,827
+     - 8,244, 8,240
+     - 21,832, 21,827
      - 195.6
      - 669
    * - grade 8, -5 ppm
      - 128, 128
      - 8,249, 8,241
-     - 21,834, 21,827
+     - 21,837, 21,828
      - 195.6
      - 659
 
-Every check of these runs passed, bit for bit in every sector. In both
-named sectors T2's last sample was taken on the cycle of the window end's
-take, where Pedestrian B at 98.56 MHz took it 537 to 564 cycles later. The
-wait and W ready match the Pedestrian B cases, so the window alone moves R1,
-from 216.7 to 222.2 us at 98.56 MHz. That leaves 6.4 us, where the count
-and the front end bound leave 1.3 us. Of the difference, 3.1 us is the
-count's pessimism (311 cycles) and 1.9 us the bound's (2,533 ns against at
-most 675 ns). The grade 8 list runs the case at +5 ppm only.
+The table comes from runs of ``tb/top/run.sh`` on the RTL of 4ae8c0c with
+the lead samples and seeds above. Every check of these runs passed, bit for
+bit in every sector. In both named sectors T2's last sample was taken on the
+cycle of the window end's take, where Pedestrian B at 98.56 MHz took it 545
+to 568 cycles later. The wait and W ready match the Pedestrian B cases, so
+the window alone moves R1, from 216.6 to 222.2 us at 98.56 MHz. That leaves
+6.4 us, where the count and the front end bound leave 1.3 us. Of the
+difference, 3.2 us is the count's pessimism (312 cycles) and 1.9 us the
+bound's (2,533 ns against at most 675 ns). The grade 8 list runs the case
+at +5 ppm only.
 
 ``worst_wait_ac+converter_ppm=5+wait_sectors=5+peak_lag=128+lag_sectors=5``
-at grade 8 fails the lag check on A (c of 4 to 5) and C (0 to 1) and passes
-every other check.
+at grade 8 fails the lag check on A (c of -1 to 0) and C (-1 to 0) and
+passes every other check (run on 4ae8c0c with the lead samples above).
 
 Converter faults
 ^^^^^^^^^^^^^^^^

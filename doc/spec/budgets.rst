@@ -876,9 +876,9 @@ T2's bins to the job start are also inside the job's 10,364.
 
 The top-level cases aligned for the engines' worst wait (``worst_wait_bc``
 and ``worst_wait_ac``, Verification, Engine worst-case wait) reach a wait
-of 8,250 cycles and have W ready at most 21,837 cycles after the take of
-T2's window end. At the pins they measure 216.7 us against 228.6 us, with
-the front end at most 676 ns and c of 0 to 5 on Pedestrian B. The case
+of 8,248 cycles and have W ready at most 21,835 cycles after the take of
+T2's window end. At the pins they measure 216.6 us against 228.6 us, with
+the front end at most 687 ns and c of -1 to 4 on Pedestrian B. The case
 ``late_peak_ac`` (Verification, Timing peak at the window limit) adds
 c = 128 on the sectors read third, so that the count starts at T2's last
 sample, and measures 222.2 us, with the same wait and W ready
