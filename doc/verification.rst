@@ -588,7 +588,7 @@ Sector A's acquisition search starts inside a symbol whose peak does not
 qualify, because the metric has not fallen to half since the search began,
 so A locks on the next symbol's peak. On Pedestrian B that peak lies 4 to 5
 samples earlier in its symbol (c of -1 to 0), which the lead of A allows
-for. With A four samples earlier than in both lists above, A is read second
+for. With A's lead four samples shorter in either case, A is read second
 in ``worst_wait_ac`` (6,202 cycles at grade 8, +5 ppm) and B waits only
 8,221 to 8,226 cycles in ``worst_wait_bc``.
 
