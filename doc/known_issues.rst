@@ -184,6 +184,11 @@ stages on the routes between units are built and take one cycle of the 380
 so the margin they give is not known. The other candidate is the
 bit-reversed inverse pass of the estimator (about 2,100 cycles).
 
+At 2d600fd no grade 7 seed meets 100.54 MHz: 80.65, 81.18, 84.54 and 70.53
+MHz (``runs/pnr-2d600fd.md``). The worst path of each failing seed ends on a
+flip-flop of the timing unit's acquisition rule placed far from its logic
+(KI-CTRL-SET), not on the paths between units.
+
 KI-FILL
 -------
 
@@ -214,18 +219,44 @@ flip-flops the HeAP placer's strict legalisation did not end its first
 iteration in 117 minutes on any of eight seeds, and the static placer's
 stayed in it for over 20 minutes, so the delays went back to distributed
 RAM at 27857ac. The second ABC round alone gives 81,838 slots (97.8%) with
-63,029 flip-flops, and HeAP placed seven of eight seeds in 24 to 43
-minutes (grade 7 seed 2 stalled in legalisation). Router1 on these
-placements cleared its queue about twice as fast as at 98.6%, but the
-leading seeds still had about 52,500 of 388,592 arcs after a little over
-two hours, falling by 6 to 11 a second, which puts a finished seed at about
-five hours of routing (``runs/pnr-27857ac.md``). Within a working session
-that leaves no time for the checks after routing. The next LUT savings that
-add no flip-flops are the estimator's edge RAM in block RAM (about 850
-slots for the last three DP16KD) and the second ABC round with area
-recovery (about 80); routing a stored placement in a later session would
-need the clock constraints carried over, which a small trial showed is not
-yet the same as a single run.
+63,029 flip-flops, and router1 would have needed about five hours per seed
+(``runs/pnr-27857ac.md``). At 2d600fd the estimator's edge RAM is in block
+RAM and the image packs to 81,217 slots (97.1%) with 63,149 flip-flops.
+Every seed of both grades placed in 39 to 47 minutes and routed in 1 h 49 min
+to 2 h 41 min (``runs/pnr-2d600fd.md``), and placement and routing are now
+separate stages, so a routing run cut short restarts from its placement.
+At this fill the failing seeds lose ``proc_clk`` on flip-flops with a
+control net of their own, placed far from their logic (KI-CTRL-SET).
+
+KI-CTRL-SET
+-----------
+
+A slice has one clock enable and one local set/reset for its two
+flip-flops, so a flip-flop whose enable or set/reset net drives no other
+flip-flop needs a slice of its own. At 97% of the LUT slots and 75% of the
+flip-flops the placer's legaliser puts such flip-flops 40 to 80 tiles from
+their logic, and the worst ``proc_clk`` path of six of the seven failing
+seeds of 2d600fd ends on one (the timing unit's ``fallen``, ``best_valid``
+and ``hold``, and a tracking unit's ``cqi_7``). Grade 8 meets ``proc_clk``
+on seed 1 alone (115.02 MHz), against 95.68, 106.00 and 106.72 MHz on the
+others, so the release rule of one more seed is missed. Only the worst path of each run
+is reported, so the number of displaced flip-flops is not known. Two
+remedies were not tried: writing those flip-flops with their enable or
+reset in the data logic, which costs a LUT each, or a pass after synthesis
+that does so for every control net of one flip-flop.
+
+KI-SYNC-GEAR
+------------
+
+On grade 8 seed 1 of 2d600fd, the committed seed and the one that meets
+every clock, the asynchronous set of converter 1's gear-clock reset
+synchronizer (``reset_control.g_converter[1].sync_gear``) arrives 7.47 ns
+after its ``ref_clk`` edge, 30 ps over its bound of one gear period
+(7.44 ns), so ``make crossing-delays`` fails. The other 180 groups of that
+run are within their bounds. By reasoning, not by a test, the late arrival
+delays the reset's assertion in the gear domain by one gear cycle at most,
+and its release is synchronized in that domain, but the bound of the clock
+plan is not met on this placement.
 
 KI-ACQ-EXTEND
 -------------

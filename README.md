@@ -24,35 +24,37 @@ Release 1.0 (grade 8) is e5d6c7d (`runs/release-1.0.md`). Both grades last
 closed at 8ec4740 with `make release` from fresh clones
 (`runs/release-0911476.md`). Release 2.0, with the per-bin noise-variance
 field, is not made: the field is built as the option `NOISE = 1` and passes
-its benches, but the image has no room for it (KI-NOISE-FIELD). The RTL of
-19b0770 mends acquisition on a still-rising metric, the clipped bit across a
-new estimate and the sector hold at power-up, and holds the sample FIFO
-clear while its sector is held; its place and route of both grades under
-the `proc_clk` constraint with 200 ps of assumed PLL jitter is
-`runs/pnr-19b0770.md`: placed, and after three hours of routing still
-unfinished when the runs were stopped. To route in less time, 27857ac maps
-LUTs with a second ABC round (98.6% to 97.8% of the LUT slots, same RTL as
-19b0770); moving the delay rings to flip-flops as well (07c781a, 96.5%) left
-the placer's legalisation unfinished after two hours, so that was taken
-back. Both grades of 27857ac were placed (seven of eight seeds) and routed
-for up to 2 h 5 min, when the leading seeds still had 52k of 389k arcs
-queued, falling about twice as fast as at 98.6% but by the rates about
-three hours short (`runs/pnr-27857ac.md`). Neither grade is closed on the current
-RTL, and the crossing-delay check under its restored bounds has not run on
-a routed image.
+its benches, but the image has no room for it (KI-NOISE-FIELD).
+
+The RTL of 2d600fd, unchanged at the head of the tree, mends acquisition on
+a still-rising metric, the clipped bit across a new estimate and the sector
+hold at power-up (19b0770), and adds that acquisition locks only on a peak
+that the metric rose to and fell from, that the estimator drops its frame
+at a new lock of the timing unit, and the estimator edge RAM in block RAM
+(97.1% of the LUT slots). Placement and routing are now separate make
+stages, so a routing run cut short keeps its placement. Both grades of
+2d600fd were placed and routed on all four seeds (`runs/pnr-2d600fd.md`).
+Grade 8 meets every clock, hold too, on the committed seed 1 (`proc_clk`
+115.02 MHz against 114.57) but on none of the other three (95.68 to 106.72
+MHz), and grade 7 on no seed (70.53 to 84.54 MHz against 100.54). Six of
+the seven failing seeds lose on a flip-flop with a control net of its own
+that the placer put far from its logic (KI-CTRL-SET). The crossing-delay
+check under the restored bounds passes on grade 7 seed 1 and fails on
+grade 8 seed 1, where one reset synchronizer input is 30 ps over its bound
+(KI-SYNC-GEAR). Neither grade is closed on the current RTL.
 
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz | Run |
 |---|---|---|---|
-| Every clock met, hold too | met at 8ec4740: 117.72, 113.07, 118.02, 115.96 MHz against 112.01; open against 114.57 MHz on the current RTL (27857ac placed, routing unfinished, `runs/pnr-27857ac.md`) | met at 8ec4740 on seeds 1 to 3 (99.10, 99.68, 101.03 MHz against 98.56); open against 100.54 MHz (KI-G7-MARGIN; 27857ac placed, routing unfinished) | releases at 0911476 and 8ec4740 |
-| RTL bit-exact with the model, short frames | CI at 1df5b36 (fresh clone, empty HOME, 1,288 s beside eight place-and-route runs): every case of the default list passes, 28 cases with resets, clock loss, lane faults, stalls and two with the noise field, and the negative run fails on its one check | grade 7 list passes at 27857ac (release test step) | `make ci`, `GRADE=7 bash tb/top/run.sh` |
+| Every clock met, hold too | not met at 2d600fd: seed 1 115.02 MHz against 114.57, no hold violation, bitstream packed; seeds 2 to 4 95.68, 106.00, 106.72 MHz (release rule needs one of them); met at 8ec4740 against 112.01 | not met at 2d600fd: 80.65, 81.18, 84.54, 70.53 MHz against 100.54 (KI-G7-MARGIN, KI-CTRL-SET) | `runs/pnr-2d600fd.md` |
+| RTL bit-exact with the model, short frames | CI at 774b011 (fresh clone, empty HOME, 1,067 s beside two releases): every case of the default list passes, with resets, clock loss, lane faults, stalls and two with the noise field, and the negative run fails on its one check | grade 7 list passes at 774b011 (release test step) | `make ci`, `GRADE=7 bash tb/top/run.sh` |
 | 256-QAM EVM at 30 dB, fixed against float (0.5 dB) | -0.063 dB Ped B, -0.074 dB Veh A, 200 seeds | same model | `runs/evm.md`, repeated at c9e29ee |
-| Symbol latency (457 us) | 146.1 us at 27857ac | 177.4 us at 27857ac | `make full-length` in the runs of 27857ac |
-| Estimate in use after T2 (228.6 us) | 195.6 us (timing peak 128 samples late, worst engine wait), CI at b230045 | 222.2 us (same case) at e83e341 | `late_peak_ac` |
+| Symbol latency (457 us) | 146.3 us at 774b011 | 177.4 us at 774b011 | `make full-length` in the releases of 774b011 |
+| Estimate in use after T2 (228.6 us) | 195.6 us (timing peak 128 samples late, worst engine wait) at 4ae8c0c; 186.2 us in the full-length run | 222.2 us (same case) at 4ae8c0c; 212.7 us in the full-length run | `late_peak_ac`, `make full-length` |
 | Converter clock loss: other sectors keep going, resume within two frames | pass, clock stops resume in 0.84 to 1.28 frames, every restart case within 1.37, lane-slip recovery 1.10 frames | pass at 8ec4740 (0.87 to 1.31 frames) | CI at b230045 |
-| Line coverage (90%) | 93.4% at 27857ac | 93.4% at 27857ac | `make coverage` in the runs of 27857ac |
+| Line coverage (90%) | 93.5% at 774b011 | 93.5% at 774b011 | `make coverage` in the releases of 774b011 |
 | Pins, I/O standards and buffer settings | every port, DRIVE, SLEWRATE and PULLMODE on every LVCMOS33 pin, checked against the bank plan and the Trellis database | same pins | `tests/model/test_pins.py` |
-| Crossings | every group listed and synchronized, 0 unaccounted; the routed check under the restored bounds (Gray pointer skew within the shorter period, mixed DSP block paths within the faster clock) passes its tests on small routed designs but has not run on a routed image | same | `make crossings` in CI, `make crossing-delays`, `tests/flow/test_crossing_delays.py` |
-| Device | 81,838 of 83,640 LUT slots (97.8%), 63,029 FF, 205 of 208 DP16KD, 153 of 156 MULT18X18D at 27857ac (nextpnr pack of the grade 8 runs) | the same cells but the PLL | CI pack check |
+| Crossings | every group listed and synchronized, 0 unaccounted; routed check under the restored bounds (Gray pointer skew within the shorter period, mixed DSP block paths within the faster clock) on seed 1 of 2d600fd: 180 of 181 groups within bound, one reset synchronizer 7.47 ns against 7.44 (KI-SYNC-GEAR); mixed block paths met, earliest arrival 1.48 ns against a largest multiplier hold of 0.147 ns | seed 1 of 2d600fd: every group within its bound, mixed block paths met, earliest 1.64 ns against 0.158 ns | `make crossings` in CI, `make crossing-delays`, `runs/pnr-2d600fd.md` |
+| Device | 81,217 of 83,640 LUT slots (97.1%), 63,149 FF, 208 of 208 DP16KD, 153 of 156 MULT18X18D at 2d600fd (nextpnr pack of the grade 8 runs) | the same cells but the PLL | CI pack check |
 | Noise-variance field | option `NOISE = 1`: bit-exact with the model in the unit benches and two top-level cases; not in the image | same | `runs/noise-variance.md`, `runs/noise-option.md` |
 
 
@@ -81,9 +83,11 @@ folders named by a hash of their inputs.
 One line each; the causes and figures are in `doc/known_issues.rst`.
 
 - **KI-NOISE-FIELD:** the noise field is built as an option but not in the image, which lacks 6 block RAMs and about 1,700 LUT slots for it; for 256-QAM decision errors fold the estimate, so most bins carry only the "trust least" code.
-- **KI-FILL:** at 98.6% of the LUT slots (b230045) no seed finished routing (19b0770: 44k to 82k arcs queued after three hours); the second ABC round takes it to 97.8% (27857ac), where routing goes twice as fast but by its rates still needs about five hours per seed, more than a working session leaves after synthesis and placement; the delay rings in flip-flops (96.5%, 67,046 FF) stopped the placer's legalisation (07c781a, taken back), and one grade 7 seed of 27857ac stalled there too.
+- **KI-FILL:** at 97.1% of the LUT slots (2d600fd) every seed places in under 47 minutes and routes in under 2 h 41 min, but flip-flops with control nets of their own land far from their logic (KI-CTRL-SET); the delay rings in flip-flops stopped the placer's legalisation (07c781a, taken back).
+- **KI-CTRL-SET:** six of the seven failing seeds of 2d600fd lose `proc_clk` on a flip-flop with its own enable or set/reset net, placed 40 to 90 tiles from its logic; grade 8 meets the clock on seed 1 only.
+- **KI-SYNC-GEAR:** on grade 8 seed 1 of 2d600fd one reset synchronizer input arrives 30 ps after its bound of one gear period, so `make crossing-delays` fails.
 - **KI-EBR:** 208 block RAMs against the release ceiling of 180, which no listed change reaches.
-- **KI-G7-MARGIN:** grade 7 met 98.56 MHz by 55 ps at 8ec4740 and misses the new 100.54 MHz constraint on those placements; no lower PLL clock keeps the estimate deadline.
+- **KI-G7-MARGIN:** grade 7 met 98.56 MHz by 55 ps at 8ec4740; at 2d600fd no seed meets 100.54 MHz (70.53 to 84.54 MHz); no lower PLL clock keeps the estimate deadline.
 - **KI-JITTER:** the 200 ps of PLL jitter in the constraint is assumed.
 - **KI-PACED-80:** with the field the link-paced tracking unit takes 93.8% of its period, over the 80% design rule.
 - **KI-PROC-FMAX:** the worst `proc_clk` paths are routes between units; register stages are built but not yet placed.
