@@ -240,7 +240,11 @@ seeds of 2d600fd ends on one (the timing unit's ``fallen``, ``best_valid``
 and ``hold``, and a tracking unit's ``cqi_7``). Grade 8 meets ``proc_clk``
 on seed 1 alone (115.02 MHz), against 95.68, 106.00 and 106.72 MHz on the
 others, so the release rule of one more seed is missed. Only the worst path of each run
-is reported, so the number of displaced flip-flops is not known. Two
+is reported, so the number of displaced flip-flops is not known. The
+synthesized grade 8 netlist of 2d600fd has 1,515 control sets (clock,
+enable and set/reset nets of a flip-flop), of which 321 hold a single
+flip-flop and 761 an odd number of them (count over the ``TRELLIS_FF``
+cells of ``darter_top.json``). Two
 remedies were not tried: writing those flip-flops with their enable or
 reset in the data logic, which costs a LUT each, or a pass after synthesis
 that does so for every control net of one flip-flop.

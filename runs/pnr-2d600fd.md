@@ -87,6 +87,10 @@ runs lose to it, but `hold` and `cqi_7` are older. Only the worst path of
 each run is reported, so how many endpoints are displaced in this way is
 not known.
 
+The synthesized grade 8 netlist has 63,149 flip-flops in 1,515 control sets
+(clock, enable and set/reset nets); 321 sets hold a single flip-flop and 761
+an odd number, counted over the `TRELLIS_FF` cells of `darter_top.json`.
+
 ## Crossings of seed 1
 
 Grade 7 seed 1: 181 groups, 130 within their bound, 29 inside a cell, 22
