@@ -41,7 +41,7 @@ UNIT_BENCHES := $(filter-out tb/top/run.sh tb/xcheck/run.sh,$(sort $(wildcard tb
 # Stage folders are named by the content of their inputs and the tool
 # versions, so a fresh checkout reuses a result only when nothing changed.
 hash = $(shell (cat $(1); $(2)) | sha256sum | cut -c1-16)
-SYNTH_KEY := $(call hash,$(RTL) $(PRIMS) flow/synth.sh flow/lut_map.ys flow/chain_ends.py flow/unit_utilization.py,yosys -V; echo grade $(GRADE))
+SYNTH_KEY := $(call hash,$(RTL) $(PRIMS) flow/synth.sh flow/ff_map.ys flow/lut_map.ys flow/chain_ends.py flow/unit_utilization.py,yosys -V; echo grade $(GRADE))
 SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST := $(SYNTH_DIR)/$(TOP).json
 ANCHOR_KEY := $(call hash,flow/anchor.py,echo $(SYNTH_KEY))

@@ -110,12 +110,12 @@ done
 # A netlist is used again only when the content of every input and the
 # Yosys version are unchanged, whatever the file dates.
 netlist=$out/${top}_gate.v
-key=$( (cat $rtl $prim_files "$bench" flow/gate_sim.sh flow/chain_ends.py tb/xcheck/nets.txt; yosys -V; echo "$parameters") \
+key=$( (cat $rtl $prim_files "$bench" flow/gate_sim.sh flow/ff_map.ys flow/lut_map.ys flow/chain_ends.py tb/xcheck/nets.txt; yosys -V; echo "$parameters") \
   | sha256sum | cut -c1-16)
 if [ -f "$netlist" ] && [ "$(cat "$out/netlist.key" 2>/dev/null)" = "$key" ]; then
   echo "== netlist of $top is up to date"
 else
-  # LUTs are mapped as in flow/synth.sh
+  # flip-flops and LUTs are mapped as in flow/synth.sh
   echo "== synthesis of $top"
   start=$SECONDS
   yosys -q -l "$out/synth.log" -p "
@@ -123,7 +123,8 @@ else
     hierarchy -top $top
     flatten
     $keep_commands
-    synth_ecp5 -top $top -run :map_luts
+    synth_ecp5 -top $top -run :map_ffs
+    script flow/ff_map.ys
     script flow/lut_map.ys
     synth_ecp5 -top $top -run map_cells: -json $out/${top}_raw.json
     tee -q -o $out/stat.txt stat

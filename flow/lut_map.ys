@@ -1,5 +1,5 @@
-# LUT mapping shared by flow/synth.sh and flow/gate_sim.sh, run between
-# "synth_ecp5 -run :map_luts" and "synth_ecp5 -run map_cells:".
+# LUT mapping shared by flow/synth.sh and flow/gate_sim.sh, run after
+# flow/ff_map.ys and before "synth_ecp5 -run map_cells:".
 # LUTs are mapped up to five inputs (LUT4 pairs with a PFUMX). A six- or
 # seven-input LUT takes the L6MUX21 of a whole logic tile, and at this fill
 # the placer's legalizer finds such a tile only far from the rest of the

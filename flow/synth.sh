@@ -10,12 +10,13 @@ shift 3
 prims=$(ls sim/prims/*.v | tr "\n" " ")
 blackboxes=$(for f in $prims; do printf -- "--blackboxed-module %s " "$(basename "$f" .v)"; done)
 
-# The map_luts step of synth_ecp5 is replaced by flow/lut_map.ys, which maps
-# LUTs up to five inputs.
+# The map_ffs and map_luts steps of synth_ecp5 are replaced by
+# flow/ff_map.ys and flow/lut_map.ys, which maps LUTs up to five inputs.
 mkdir -p "$out"
 yosys -q -l "$out/synth.log" -p "
 read_slang $prims $* --top $top -G GRADE=$grade $blackboxes
-synth_ecp5 -top $top -run :map_luts
+synth_ecp5 -top $top -run :map_ffs
+script flow/ff_map.ys
 script flow/lut_map.ys
 synth_ecp5 -top $top -run map_cells: -json $out/$top.raw.json
 tee -q -o $out/stat.txt stat
