@@ -222,8 +222,8 @@ RAM at 27857ac. The second ABC round alone gives 81,838 slots (97.8%) with
 63,029 flip-flops, and router1 would have needed about five hours per seed
 (``runs/pnr-27857ac.md``). At 2d600fd the estimator's edge RAM is in block
 RAM and the image packs to 81,217 slots (97.1%) with 63,149 flip-flops.
-Every seed of both grades placed in 39 to 47 minutes and routed in 1 h 49 min
-to 2 h 41 min (``runs/pnr-2d600fd.md``), and placement and routing are now
+Every seed of both grades placed in 39 to 47 minutes and routed in 1 h 50 min
+to 2 h 57 min (``runs/pnr-2d600fd.md``), and placement and routing are now
 separate stages, so a routing run cut short restarts from its placement.
 At this fill the failing seeds lose ``proc_clk`` on flip-flops with a
 control net of their own, placed far from their logic (KI-CTRL-SET).
@@ -244,10 +244,12 @@ is reported, so the number of displaced flip-flops is not known. The
 synthesized grade 8 netlist of 2d600fd has 1,515 control sets (clock,
 enable and set/reset nets of a flip-flop), of which 321 hold a single
 flip-flop and 761 an odd number of them (count over the ``TRELLIS_FF``
-cells of ``darter_top.json``). Two
-remedies were not tried: writing those flip-flops with their enable or
-reset in the data logic, which costs a LUT each, or a pass after synthesis
-that does so for every control net of one flip-flop.
+cells of ``darter_top.json``). Since f576273 the flip-flop mapping
+(``flow/ff_map.ys``) puts an enable or synchronous set/reset that drives a
+single flip-flop into the data logic, which leaves 3 single-flip-flop
+control sets and 437 of odd size at 58 fewer LUT slots (81,159 at pack).
+That netlist has not been placed and routed yet, so whether it moves the
+failing seeds is not known.
 
 KI-SYNC-GEAR
 ------------

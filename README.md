@@ -41,7 +41,11 @@ the seven failing seeds lose on a flip-flop with a control net of its own
 that the placer put far from its logic (KI-CTRL-SET). The crossing-delay
 check under the restored bounds passes on grade 7 seed 1 and fails on
 grade 8 seed 1, where one reset synchronizer input is 30 ps over its bound
-(KI-SYNC-GEAR). Neither grade is closed on the current RTL.
+(KI-SYNC-GEAR). Neither grade is closed on the current RTL. Since f576273
+synthesis puts an enable or synchronous set/reset of a single flip-flop
+into logic (321 such control sets to 3, 58 LUT slots fewer), so the netlist
+of the head differs from the one laid out and has not been placed and
+routed.
 
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz | Run |
 |---|---|---|---|
@@ -83,8 +87,8 @@ folders named by a hash of their inputs.
 One line each; the causes and figures are in `doc/known_issues.rst`.
 
 - **KI-NOISE-FIELD:** the noise field is built as an option but not in the image, which lacks 6 block RAMs and about 1,700 LUT slots for it; for 256-QAM decision errors fold the estimate, so most bins carry only the "trust least" code.
-- **KI-FILL:** at 97.1% of the LUT slots (2d600fd) every seed places in under 47 minutes and routes in under 2 h 41 min, but flip-flops with control nets of their own land far from their logic (KI-CTRL-SET); the delay rings in flip-flops stopped the placer's legalisation (07c781a, taken back).
-- **KI-CTRL-SET:** six of the seven failing seeds of 2d600fd lose `proc_clk` on a flip-flop with its own enable or set/reset net, placed 40 to 90 tiles from its logic; grade 8 meets the clock on seed 1 only.
+- **KI-FILL:** at 97.1% of the LUT slots (2d600fd) every seed places in under 47 minutes and routes in under 3 h, but flip-flops with control nets of their own land far from their logic (KI-CTRL-SET); the delay rings in flip-flops stopped the placer's legalisation (07c781a, taken back).
+- **KI-CTRL-SET:** six of the seven failing seeds of 2d600fd lose `proc_clk` on a flip-flop with its own enable or set/reset net, placed 40 to 90 tiles from its logic; grade 8 meets the clock on seed 1 only; the mapping change of f576273 that removes such control sets is not yet laid out.
 - **KI-SYNC-GEAR:** on grade 8 seed 1 of 2d600fd one reset synchronizer input arrives 30 ps after its bound of one gear period, so `make crossing-delays` fails.
 - **KI-EBR:** 208 block RAMs against the release ceiling of 180, which no listed change reaches.
 - **KI-G7-MARGIN:** grade 7 met 98.56 MHz by 55 ps at 8ec4740; at 2d600fd no seed meets 100.54 MHz (70.53 to 84.54 MHz); no lower PLL clock keeps the estimate deadline.

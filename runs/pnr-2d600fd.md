@@ -43,7 +43,8 @@ targets equal to those of the placement timing report on every run.
 Router1 had 384,594 to 384,624 arcs to route, and cleared them about twice as
 fast as at 27857ac (grade 7 seed 1: 103,564 arcs left after 1,581 s, against
 162,330 after 1,500 s at 27857ac). Seed 1 of grade 8 finished after 6,535 s of
-routing, 9,030 s from the start of its placement.
+routing, 9,030 s from the start of its placement. Routing alone took 6,575
+to 10,639 s (1 h 50 min to 2 h 57 min) over the eight runs.
 
 | Grade, seed | place + route (s) | proc_clk (MHz) | Other clocks | Hold | Verdict |
 |---|---|---|---|---|---|
