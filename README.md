@@ -45,12 +45,12 @@ grade 8 seed 1, where one reset synchronizer input is 30 ps over its bound
 synthesis puts an enable or synchronous set/reset of a single flip-flop
 into logic (321 such control sets to 3, 58 LUT slots fewer), so the netlist
 of the head differs from the one laid out and has not been placed and
-routed.
+routed; CI and the grade 8 gate-level top run (`make gate-top`) pass on it.
 
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz | Run |
 |---|---|---|---|
 | Every clock met, hold too | not met at 2d600fd: seed 1 115.02 MHz against 114.57, no hold violation, bitstream packed; seeds 2 to 4 95.68, 106.00, 106.72 MHz (release rule needs one of them); met at 8ec4740 against 112.01 | not met at 2d600fd: 80.65, 81.18, 84.54, 70.53 MHz against 100.54 (KI-G7-MARGIN, KI-CTRL-SET) | `runs/pnr-2d600fd.md` |
-| RTL bit-exact with the model, short frames | CI at 774b011 (fresh clone, empty HOME, 1,067 s beside two releases): every case of the default list passes, with resets, clock loss, lane faults, stalls and two with the noise field, and the negative run fails on its one check | grade 7 list passes at 774b011 (release test step) | `make ci`, `GRADE=7 bash tb/top/run.sh` |
+| RTL bit-exact with the model, short frames | CI at f576273 (fresh clone, empty HOME, 1,365 s beside the release steps and placements; 774b011 passed too, 1,067 s): every case of the default list passes, with resets, clock loss, lane faults, stalls and two with the noise field, and the negative run fails on its one check | grade 7 list passes at 774b011 (release test step) | `make ci`, `GRADE=7 bash tb/top/run.sh` |
 | 256-QAM EVM at 30 dB, fixed against float (0.5 dB) | -0.063 dB Ped B, -0.074 dB Veh A, 200 seeds | same model | `runs/evm.md`, repeated at c9e29ee |
 | Symbol latency (457 us) | 146.3 us at 774b011 | 177.4 us at 774b011 | `make full-length` in the releases of 774b011 |
 | Estimate in use after T2 (228.6 us) | 195.6 us (timing peak 128 samples late, worst engine wait) at 4ae8c0c; 186.2 us in the full-length run | 222.2 us (same case) at 4ae8c0c; 212.7 us in the full-length run | `late_peak_ac`, `make full-length` |
