@@ -133,10 +133,33 @@ The release makes were stopped at 22:53 UTC with seed 3 of both grades still
 routing (their routing runs were left to finish), and `make release` was
 started again at 774b011 from fresh clones into the same build folders with
 `RELEASE_SEEDS="1 2 4"`, which finds synthesis, placement and routing by
-their unchanged content keys and runs every other step again. SECOND
+their unchanged content keys and runs every other step again. Both ended
+at 00:05 UTC. The four-seed summary was then written with the same
+`flow/release_summary.py` command over seeds 1 to 4:
+
+| Step | Grade 8 | Grade 7 |
+|---|---|---|
+| `test`, `gate`, `gate-top`, `xcheck`, `chain-equiv`, `crossings`, `full-length`, `coverage` | pass | pass |
+| `crossing-delays` (seed 1) | fail, one group (above) | pass |
+| Seeds meeting every clock | 1 | none |
+
+```
+GRADE 8: RELEASE TIMING: FAIL (none of the other seeds passes)
+         RELEASE: FAIL (steps not passed: crossing-delays)
+GRADE 7: RELEASE TIMING: FAIL (committed seed 1 fails; none of the other seeds passes)
+         RELEASE: FAIL
+```
+
+Full-length runs at 774b011: worst latency 146.3 us (grade 8) and 177.4 us
+(grade 7) against 457 us, estimate in use at most 186.2 and 212.7 us after
+T2 against 228.6 us. Line coverage 93.5% at both grades.
 
 ## Not done
 
-- No seed of grade 7 meets `proc_clk` (KI-G7-MARGIN).
+- No seed of grade 7 meets `proc_clk` (KI-G7-MARGIN), and no grade 8 seed
+  but the committed one.
+- The flip-flop mapping of f576273, which removes 318 of the 321
+  single-flip-flop control sets, was placed at the end of the session but
+  not routed; its figures are not in this record.
 - The displaced flip-flops above were not counted beyond each run's worst
   path, and no change for them was tried.
