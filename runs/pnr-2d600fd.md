@@ -159,7 +159,7 @@ T2 against 228.6 us. Line coverage 93.5% at both grades.
 - No seed of grade 7 meets `proc_clk` (KI-G7-MARGIN), and no grade 8 seed
   but the committed one.
 - The flip-flop mapping of f576273, which removes 318 of the 321
-  single-flip-flop control sets, was placed at the end of the session but
+  single-flip-flop control sets, was being placed when this record was written, but
   not routed; its figures are not in this record.
 - The displaced flip-flops above were not counted beyond each run's worst
   path, and no change for them was tried.
