@@ -66,7 +66,7 @@ SYNC_DELAY = 4
 FREQ_SHIFT = 4
 ACQ_END = 2 * NSYM - 2      # last searched sample after reset
 ACQ_FALL = 128              # samples after the peak before acquisition ends
-ACQ_LEVEL = 1 << 16         # lowest acquisition peak, 12 dB under the nominal one
+ACQ_LEVEL = 1 << 12         # lowest acquisition peak, 25 dB under the nominal one
 ACQ_DROP = 2048             # a best that has not fallen by then is dropped
 METRIC_ONES = (1 << 27) - 1
 

@@ -318,8 +318,11 @@ module reset_ctrl
         sector_hold    <= proc_hold || soft_reset[k] || converter_down[k];
       end
 
-    reset_sync sync_word   (.clk(word_clk[k]), .rst_in(por_rst || converter_hold), .rst_out(word_rst[k]));
-    reset_sync sync_gear   (.clk(gear_clk[k]), .rst_in(por_rst || converter_hold), .rst_out(gear_rst[k]));
+    // converter_hold is set by por_rst, so it alone drives the set inputs of
+    // the two synchronizers, on a net of a few loads rather than the net of
+    // por_rst, which spans the device.
+    reset_sync sync_word   (.clk(word_clk[k]), .rst_in(converter_hold), .rst_out(word_rst[k]));
+    reset_sync sync_gear   (.clk(gear_clk[k]), .rst_in(converter_hold), .rst_out(gear_rst[k]));
 
     // The sector reset is a synchronous level in proc, because the units
     // take it as a synchronous clear next to their own proc reset. It crosses

@@ -38,7 +38,7 @@ module timing
 
   localparam int BACKOFF      = 128;
   localparam int ACQ_FALL     = 128;      // samples after the peak before acquisition ends
-  localparam int ACQ_LEVEL    = 1 << 16;  // lowest acquisition peak, 12 dB under the nominal one
+  localparam int ACQ_LEVEL    = 1 << 12;  // lowest acquisition peak, 25 dB under the nominal one
   localparam int SEARCH_END   = 1406;
   localparam int EXPECTED     = BACKOFF - 1;
   localparam int LOSS_ERROR   = 96;
@@ -593,7 +593,7 @@ module timing
     else if (mode != ACQ)
       floor <= '0;
     else if (searching && floor_change[27])
-      floor <= |metric[25:15] ? metric[25:0] : 26'(ACQ_LEVEL / 2);
+      floor <= |metric[25:$clog2(ACQ_LEVEL / 2)] ? metric[25:0] : 26'(ACQ_LEVEL / 2);
   end
 
   always_ff @(posedge clk) begin
