@@ -54,7 +54,10 @@ Nominal levels
 ^^^^^^^^^^^^^^
 
 The levels below are the design point from which the widths were sized. Signals
-vary around them because the image has no gain control.
+vary around them because the image has no gain control. A subscriber is
+acquired and decoded from 50 LSB rms per part at the converter, 18 dB under
+the nominal level. The acquisition level of the timing unit sets that limit
+(doc/spec/timing.rst, Acquisition).
 
 .. list-table::
    :header-rows: 1

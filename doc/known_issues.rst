@@ -123,13 +123,14 @@ and the gate-level runs carry no assertions.
 KI-RESET-OR
 -----------
 
-The reset synchronizers of proc, link gear, word k and gear k take their
-asynchronous set through one LUT, the OR of the power-on reset and the
-domain's hold register (``make crossings``). A LUT can glitch when two inputs
-change at once. Both inputs are ctrl registers, and ``rtl/reset_ctrl.sv``
-keeps their changes apart (a hold register is set with the power-on reset and
-can fall only on a later clock edge), so the OR is kept. Found by reading the
-crossing list and the RTL, not by a test.
+The reset synchronizers of proc and link gear take their asynchronous set
+through one LUT, the OR of the power-on reset and the domain's hold register
+(``make crossings``). A LUT can glitch when two inputs change at once. Both
+inputs are ctrl registers, and ``rtl/reset_ctrl.sv`` keeps their changes
+apart (a hold register is set with the power-on reset and can fall only on a
+later clock edge), so the OR is kept. Found by reading the crossing list and
+the RTL, not by a test. The word and gear synchronizers of each converter
+take ``converter_hold`` alone since a248264 (KI-SYNC-GEAR).
 
 KI-R1-GRADE7
 ------------
@@ -258,11 +259,14 @@ On grade 8 seed 1 of 2d600fd, the committed seed and the one that meets
 every clock, the asynchronous set of converter 1's gear-clock reset
 synchronizer (``reset_control.g_converter[1].sync_gear``) arrives 7.47 ns
 after its ``ref_clk`` edge, 30 ps over its bound of one gear period
-(7.44 ns), so ``make crossing-delays`` fails. The other 180 groups of that
-run are within their bounds. By reasoning, not by a test, the late arrival
-delays the reset's assertion in the gear domain by one gear cycle at most,
-and its release is synchronized in that domain, but the bound of the clock
-plan is not met on this placement.
+(7.44 ns), so ``make crossing-delays`` fails. The path starts at
+``por_rst``, whose net spans the device, and passes the OR with
+``converter_hold``. Since a248264 the word and gear synchronizers of each
+converter take ``converter_hold`` alone, which ``por_rst`` sets, so the
+path is one flip-flop's net of a few loads. This stays open until a
+routed run shows every group within its bound. The monitor synchronizers
+(``sync_monitor``, ``sync_gear_monitor``) still take ``por_rst``
+directly, at 2.89 to 5.30 ns on that run.
 
 KI-ACQ-EXTEND
 -------------
@@ -281,9 +285,10 @@ KI-TIMING-LOOP
 The timing unit steps on the sign of each symbol's peak error, so on
 Pedestrian B the window can lag the drift by a few samples. Acquisition
 takes a peak only at or above ACQ_LEVEL and after the metric has doubled,
-but white noise alone reaches that level from about 3 dB below the nominal
-signal level, and in model runs at the nominal level noise alone gave 7
-locks in 40 periods, each held until four bad periods or the sync timeout.
+but white noise alone reaches that level from about 70 LSB rms per part
+(15 dB under the nominal signal level). In model runs of 40 periods noise
+alone gave 1 lock at 70 LSB rms and 7 at 100 LSB rms, each held until four
+bad periods or the sync timeout.
 Between symbol peaks the metric of nominal data reaches about 0.3 million,
 which also qualifies, so a lock on a true symbol end rests on a larger peak
 lying in every 2,560 samples of a continuous signal.

@@ -151,7 +151,7 @@ Acquisition
 After reset the unit searches the 2,560 values P(2559) to P(5118), counted in
 samples since reset, for the correlation peak that marks the end of a symbol.
 A searched sample qualifies as a peak when its metric is at least ACQ_LEVEL
-(65,536) and at least twice the floor (floor <= metric >> 1). The floor is the
+(4,096) and at least twice the floor (floor <= metric >> 1). The floor is the
 lowest metric of the search before that sample and is all ones when the
 search starts, so the first sample never qualifies. The best is the first
 maximum among the qualifying samples. It has fallen once a later sample's
@@ -165,8 +165,8 @@ test is made at the end of every extension. Acquisition therefore ends only
 on a maximum that the metric has risen to and fallen from, which is the end
 of a symbol:
 
-- On silence or noise no sample qualifies, and the search goes on until a
-  symbol arrives.
+- On silence, or on white noise alone up to about 60 LSB rms per part, no
+  sample qualifies, and the search goes on until a symbol arrives.
 - A search that opens on the falling side of an earlier peak, for example
   that of a stronger symbol or of a training symbol just before a reset is
   released, never qualifies its opening samples, because the metric has not
@@ -204,14 +204,23 @@ after the peak, whatever the number of extensions:
   correlation keeps running, with the floor at all ones. The first window
   follows within about 2,900 + 2,945 samples (2.3 periods).
 
-ACQ_LEVEL is a sixteenth of the nominal peak, 12 dB below it, rounded to a
-power of two. At the nominal 400 LSB rms per part (doc/spec/frontend.rst),
-the peak metric of a data symbol is 1.19 to 1.36 million on the flat static
-channel of the model tests and about 1.35 million on Pedestrian B, and a
-sixteenth of 1.28 million is nearest 2^16. White noise alone stays far below
-it. Over 39 symbol periods the metric of noise peaked at 12,287 at 10 dB
-below the nominal level and at 21 at 40 dB below. Noise alone reaches
-ACQ_LEVEL from about 3 dB below the nominal level upwards.
+ACQ_LEVEL sets the weakest subscriber that is acquired. At the nominal
+400 LSB rms per part (doc/spec/frontend.rst), the peak metric of a data
+symbol is 1.19 to 1.36 million on the flat static channel of the model
+tests and about 1.35 million on Pedestrian B. The metric scales with the
+square of the level, so ACQ_LEVEL lies 25 dB under the nominal peak. The
+truncation of r to s9 and the doubling against the floor take some of that,
+and in model runs a subscriber was acquired in the first search from
+28 LSB rms per part on the flat static channel and from 35 LSB rms on
+Pedestrian B at 30 dB SNR. The lowest level the design is held to is
+50 LSB rms per part, 18 dB under nominal.
+
+Noise alone sets the limit from the other side. In model runs over 40
+symbol periods, white noise alone gave no lock at 50 and 60 LSB rms per part
+and locks from 70 LSB rms (15 dB under nominal) upwards. At 40 dB under
+nominal its metric peaked at 21. No training pair is found in the windows
+of a lock on noise alone, so no data symbol is marked from it, and the lock
+is dropped as Loss of lock describes.
 
 Window and channel position
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

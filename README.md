@@ -89,7 +89,7 @@ One line each; the causes and figures are in `doc/known_issues.rst`.
 - **KI-NOISE-FIELD:** the noise field is built as an option but not in the image, which lacks 6 block RAMs and about 1,700 LUT slots for it; for 256-QAM decision errors fold the estimate, so most bins carry only the "trust least" code.
 - **KI-FILL:** at 97.1% of the LUT slots (2d600fd) every seed places in under 47 minutes and routes in under 3 h, but flip-flops with control nets of their own land far from their logic (KI-CTRL-SET); the delay rings in flip-flops stopped the placer's legalisation (07c781a, taken back).
 - **KI-CTRL-SET:** six of the seven failing seeds of 2d600fd lose `proc_clk` on a flip-flop with its own enable or set/reset net, placed 40 to 90 tiles from its logic; grade 8 meets the clock on seed 1 only; the mapping change of f576273 that removes such control sets is not yet laid out.
-- **KI-SYNC-GEAR:** on grade 8 seed 1 of 2d600fd one reset synchronizer input arrives 30 ps after its bound of one gear period, so `make crossing-delays` fails.
+- **KI-SYNC-GEAR:** on grade 8 seed 1 of 2d600fd one reset synchronizer input arrives 30 ps after its bound of one gear period, so `make crossing-delays` fails; its path through `por_rst` is removed at a248264, not yet laid out.
 - **KI-EBR:** 208 block RAMs against the release ceiling of 180, which no listed change reaches.
 - **KI-G7-MARGIN:** grade 7 met 98.56 MHz by 55 ps at 8ec4740; at 2d600fd no seed meets 100.54 MHz (70.53 to 84.54 MHz); no lower PLL clock keeps the estimate deadline.
 - **KI-JITTER:** the 200 ps of PLL jitter in the constraint is assumed.
@@ -103,9 +103,9 @@ One line each; the causes and figures are in `doc/known_issues.rst`.
 - **KI-DSP-CLOCK:** nextpnr times a MULT18X18D on one clock pin, so shared DSP blocks show false crossings; their paths are bounded by the faster clock, their hold is not checked.
 - **KI-NO-RW-CHECK:** read-write collisions of the `no_rw_check` memories are guarded in simulation only.
 - **KI-SCHEDULE:** three area changes rest on schedules that only simulation assertions check.
-- **KI-RESET-OR:** four reset synchronizers take a LUT OR of two ctrl registers, reasoned but not tested.
+- **KI-RESET-OR:** the proc and link gear reset synchronizers take a LUT OR of two ctrl registers, reasoned but not tested.
 - **KI-ACQ-EXTEND:** acquisition searches on silence without end, at 79% of the 89.6 MHz schedule, and the figures that set its level come from model runs not kept as tests.
-- **KI-TIMING-LOOP:** the timing unit can lag the drift by a few samples, and noise from 3 dB under the nominal level can still reach the acquisition level.
+- **KI-TIMING-LOOP:** the timing unit can lag the drift by a few samples, and white noise alone from about 70 LSB rms per part (15 dB under the nominal level) can reach the acquisition level.
 - **KI-4STATE:** the four-state run reaches no data symbol.
 - **KI-LINK-COUNT:** a cell sent just before a link gear reset can be counted as dropped.
 - **KI-EST-FRAMES:** the frame number counts training pairs found since reset.
