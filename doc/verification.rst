@@ -147,6 +147,9 @@ Checks
    * - latency
      - each symbol's last sample at the pins to the last bit of its last cell
        at the link pins, at most four symbol periods (457.1 us)
+   * - first data (option ``+first_data_us<k>=limit``)
+     - sector k's first file sample at the pins to the last bit of its first
+       data symbol on the link, at most the limit in us
    * - R9
      - ``LINK_STATUS`` zero and the drop field of every ``SECTOR_STATUS``
        zero at the end, read over the host port, except for a sector that
@@ -523,9 +526,43 @@ Cases
      - ``events+sector_reset2=1900:20`` on the image built with ``NOISE`` =
        1, the noise words of sectors 0 and 1 compared with ``case.py``'s
        model and those of sector 2 with ``resume.py``'s
+   * - ``weak_acquisition+first_data_us0=886.9+first_data_us2=886.9``
+     - sector A at 50 LSB rms per converter channel, 18 dB under the
+       nominal level, on a clean static 2x2 channel with 16-QAM, sector B
+       with QPSK on Pedestrian B at the nominal level, and sector C with
+       QPSK on a static channel at 80 LSB rms, all with N = 2 and on the
+       air from power-up. Sectors A and C must be acquired by their first
+       search (see below)
    * - ``in_step``, ``product_n46``
      - mixed profiles and modulations in step, and N = 46 in step (not in the
        default list)
+
+A sector of a case file may carry three keys that only ``tb/top/case.py``
+reads. ``level_lsb`` sets the converter level in LSB rms per channel (400
+when absent). ``static_gains`` gives the magnitudes [rx][tx] of a static 2x2
+channel that replaces the profile, with phases drawn from the seed and no
+sample clock offset. With ``decisions`` set, every decision of the model's
+output for the sector must be the point sent. A case without these keys is
+generated exactly as before.
+
+The ``weak_acquisition`` case has three lead symbols, so T1 is the fourth
+symbol of the file. The timing units are released at about the first file
+sample, and a lock by the first search starts the first window on T1 (the
+model places it 8,069 samples after the release). A lock one period later
+misses the first training pair, and the first data symbol found is then that
+of the second frame. The limit of 886.9 us is derived as follows:
+
+- The first data symbol of the first frame ends six periods (685.7 us) after
+  the first file sample.
+- Its latency is at most 201.2 us at 112 MHz (specification, budgets,
+  Latency), and the bench measured about 134 us.
+- The first data symbol of the second frame ends ten periods (1,142.9 us)
+  after the first file sample, above the limit whatever its latency.
+
+The limit holds at grade 8 only, and the case is in the grade 8 list. The
+expected output fails in ``case.py`` as well if the model of sector A
+acquires late, because the model then equalizes fewer data symbols than
+were sent.
 
 The ``events`` case has N = 8 in every sector, five frames of 1,143 us, and
 its sectors are offset by up to 1,811 samples. We size N from the worst case

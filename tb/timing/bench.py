@@ -149,15 +149,59 @@ def check_search(log, start, first_end):
     return None
 
 
+# A weak subscriber at 50 LSB rms per part on a flat static channel, sending
+# before the release. Its first symbol end in the search lies into samples
+# after the search opens. Lock must come from the first search or its
+# extensions, and the first window must start within 8,400 samples of the
+# release.
+
+# level, into, channel seed
+WEAK_CASES = {
+    10: (50.0, 0, 0),
+}
+WEAK_LOCK_LIMIT = ACQ_END + 6 * ACQ_FALL
+WEAK_WINDOW_LIMIT = 8400
+
+
+def weak_start(seed):
+    """Received samples, symbol kinds, useful starts, first transmit sample and first symbol end in the search."""
+    level, into, channel_seed = WEAK_CASES[seed]
+    search = ACQ_END - air.NSYM + 1
+    tx, kinds, _ = transmit(3, SEARCH_N_DATA, seed=51, lead=2)
+    offset = 2 * air.NSYM - into
+    rx = static_channel(tx, 0, seed=channel_seed, level=level, cfo=0.15)[offset:]
+    start = -offset
+    first_end = search + into
+    rx = rx[:first_end + 7 * air.NSYM]
+    useful = [start + k * air.NSYM + air.NCP for k in range(len(kinds))]
+    return rx, kinds, useful, start, first_end
+
+
+def check_weak(log, start, first_end, first_window):
+    """check_search, with the lock from the first search and an early first window."""
+    failure = check_search(log, start, first_end)
+    if failure:
+        return failure
+    end = [e[0] for e in log if e[1] == "lock"][0]
+    print("first window at %s" % first_window)
+    if end > WEAK_LOCK_LIMIT or first_window is None or first_window > WEAK_WINDOW_LIMIT:
+        return "FAIL: lock at %d (limit %d), first window at %s (limit %d)" % (
+            end, WEAK_LOCK_LIMIT, first_window, WEAK_WINDOW_LIMIT)
+    return None
+
+
 def generate(folder, seed):
     """Stimulus, events and expected ts words from the model."""
     rng = np.random.default_rng(seed)
-    n_data = SEARCH_N_DATA if seed in SEARCH_CASES else N_DATA
+    n_data = SEARCH_N_DATA if seed in SEARCH_CASES or seed in WEAK_CASES else N_DATA
     if seed in LATE_CASES:
         rx, kinds, useful, peaks = late_start(seed)
         reset_kind, late = None, 0.0
     elif seed in SEARCH_CASES:
         rx, kinds, useful, first_sample, first_end = search_start(seed)
+        reset_kind, late = None, 0.0
+    elif seed in WEAK_CASES:
+        rx, kinds, useful, first_sample, first_end = weak_start(seed)
         reset_kind, late = None, 0.0
     else:
         delay, ppm, cfo, jump, frames, reset_kind, late = CASES[seed]
@@ -254,6 +298,8 @@ def generate(folder, seed):
         failure = check_late(log, peaks)
     elif seed in SEARCH_CASES:
         failure = check_search(log, first_sample, first_end)
+    elif seed in WEAK_CASES:
+        failure = check_weak(log, first_sample, first_end, model.starts.get(0))
     if failure:
         sys.exit(failure)
 

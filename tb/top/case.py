@@ -13,11 +13,17 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
-from model import air, chain, converter, link, stimulus, tracker  # noqa: E402
+from model import adc, air, chain, converter, link, stimulus, tracker, tx  # noqa: E402
 from tb.link.cells import pack_noise  # noqa: E402
 
 MODULATION = {"qpsk": 0, "qam16": 1, "qam64": 2, "qam256": 3}
 PATTERN = int(converter.to_signed12(np.array([converter.TRAIN_PATTERN]))[0])
+
+# Sector keys that only the bench reads, with their defaults:
+#   level_lsb      converter level in LSB rms per channel, nominal when null
+#   static_gains   magnitudes [rx][tx] of a static 2x2 channel in place of the profile, phases from the seed
+#   decisions      every decision of the sector's output must be the point sent
+BENCH_KEYS = {"level_lsb": None, "static_gains": None, "decisions": False}
 
 
 def last_sample(uplink, symbol, sco_ppm):
@@ -26,13 +32,60 @@ def last_sample(uplink, symbol, sco_ppm):
     return min(int(np.ceil(4 * end)) + 3, len(uplink.converter) - 1)
 
 
+def load(case_path, folder):
+    """The case completed by stimulus.load_case, with the bench keys put back into each sector."""
+    raw = json.loads(Path(case_path).read_text())
+    extras = [{key: entry.pop(key, default) for key, default in BENCH_KEYS.items()} for entry in raw["sectors"]]
+    stripped = folder / "source.json"
+    stripped.write_text(json.dumps(raw) + "\n")
+    case = stimulus.load_case(stripped)
+    case["sectors"] = [{**settings, **extra} for settings, extra in zip(case["sectors"], extras)]
+    return case
+
+
+def static_baseband(uplink, settings):
+    """Receive samples of a static 2x2 channel with random phases, in place of the profile's channel."""
+    if settings["sco_ppm"]:
+        raise ValueError("a static channel takes no sample clock offset")
+    rng = np.random.default_rng(settings["seed"] + 2000003)
+    gains = np.asarray(settings["static_gains"], dtype=float) * np.exp(2j * np.pi * rng.random((2, 2)))
+    sent = uplink.sent.samples
+    if settings["tail_samples"]:
+        sent = np.concatenate([sent, np.zeros((settings["tail_samples"], 2), complex)])
+    signal = sent @ gains.T * np.exp(2j * np.pi * settings["cfo_bins"] * np.arange(len(sent)) / air.NFFT)[:, None]
+    y = np.concatenate([np.zeros((settings["lead_samples"], 2), complex), signal])
+    if settings["snr_db"] is not None:
+        variance = np.mean(np.abs(signal) ** 2, axis=0) * air.NFFT / air.NUSED / 10.0 ** (settings["snr_db"] / 10.0)
+        y = y + (rng.standard_normal(y.shape) + 1j * rng.standard_normal(y.shape)) * np.sqrt(variance / 2.0)
+    return y
+
+
+def converter_samples(uplink, settings):
+    """The converter file of a sector, at the nominal level unless level_lsb is given."""
+    if settings["static_gains"] is not None:
+        uplink.baseband = static_baseband(uplink, settings)
+        uplink.converter, uplink.gains = adc.convert(uplink.baseband)
+    if settings["level_lsb"] is None:
+        return uplink.converter
+    channels = []
+    for antenna, gain in enumerate(uplink.gains):
+        scaled, _ = adc.convert(uplink.baseband[:, [antenna]], gain * settings["level_lsb"] / adc.NOMINAL_RMS)
+        channels.append(scaled[:, 0])
+    return np.stack(channels, axis=-1)
+
+
 def prepare(case_path, folder):
-    case = stimulus.load_case(case_path)
+    case = load(case_path, folder)
     links = stimulus.uplinks(case)
     arguments = []
     points = {}
     for k, (uplink, settings) in enumerate(zip(links, case["sectors"])):
-        samples = uplink.converter
+        samples = converter_samples(uplink, settings)
+        if settings["level_lsb"] is not None or settings["static_gains"] is not None:
+            level = np.sqrt(np.mean(samples.astype(float) ** 2, axis=0))
+            print(f"converter {k}: {level[0]:.1f} and {level[1]:.1f} LSB rms")
+        if settings["decisions"]:
+            np.save(folder / f"sent{k}.npy", np.asarray(uplink.sent.points))
         if tuple(samples[0]) == (PATTERN, PATTERN):
             print(f"converter {k}: first sample equals the training pattern", file=sys.stderr)
             return 1
@@ -83,6 +136,20 @@ def expect(folder, prefixes, skips, noise=False):
         if len(codes) != sent:
             print(f"sector {k}: the model equalized {len(codes)} of {sent} data symbols", file=sys.stderr)
             return 1
+
+        if settings.get("decisions"):
+            sent_points = np.load(folder / f"sent{k}.npy")
+            code = tx.modulation_code(settings["modulation"])
+            wrong = 0
+            for header, values in codes:
+                fields = link.header_fields(int(header))
+                decided = chain.slice_points(values / chain.OUTPUT_UNIT, code)
+                reference = sent_points[fields["frame"] * settings["n"] + fields["symbol"] - 2]
+                wrong += int(np.sum(~np.isclose(decided, reference, atol=1e-6)))
+            print(f"sector {k}: {wrong} wrong decisions in {len(codes)} data symbols")
+            if wrong:
+                print(f"sector {k}: the model's output has {wrong} wrong decisions", file=sys.stderr)
+                return 1
 
         words = []
         latency_points = []

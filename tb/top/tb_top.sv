@@ -1429,6 +1429,16 @@ module tb_top #(
                         worst, worst_sector, worst_symbol, received, missing, LATENCY_US));
     end
 
+    // first data symbol of a sector named by +first_data_us<k>
+    for (int k = 0; k < 3; k++) begin
+      real limit_us;
+      if (disturbed[k] || !$value$plusargs($sformatf("first_data_us%0d=%%f", k), limit_us)) continue;
+      value = decoder.symbol_done_ps[k][0] > 0 ? (decoder.symbol_done_ps[k][0] - sent_ps(k, 0)) / 1.0e6 : -1.0;
+      check(value >= 0.0 && value <= limit_us,
+            $sformatf("first data sector %0d: first file sample at the pins to the last bin of the first data symbol on the link, %.1f us (limit %.1f us)",
+                      k, value, limit_us));
+    end
+
     // H store port of the interface
     for (int k = 0; k < 3; k++)
       check(h_reads[k] > 0 && h_read_errors[k] == 0,

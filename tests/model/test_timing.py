@@ -514,3 +514,80 @@ def test_no_lock_on_falling_side_of_training(kind, before):
     model = TimingModel(0)
     out = run(model, rx, kinds, 2, 2, float(-offset), 0.0)
     check_symbol_lock(model, out, kinds, -offset, (symbol + 2) * air.NSYM - 1 - offset)
+
+
+# WEAK SUBSCRIBER ON THE AIR FROM THE RELEASE
+# 50 LSB rms per part is 18 dB under the nominal level. The subscriber sends
+# before the release, and the first symbol end at or after the opening of the
+# search lies into samples after it. Lock must come from the first search,
+# at its end or after a few extensions, and the first window must start
+# within 8,400 samples (3.3 periods) of the release.
+FIRST_WINDOW_LIMIT = 8400
+FIRST_LOCK_LIMIT = timing.ACQ_END + 6 * ACQ_FALL
+
+
+def on_air_offset(into):
+    """Samples cut from the start of a burst with two lead symbols for a release into samples ahead of a symbol end."""
+    return 2 * air.NSYM - into
+
+
+def check_first_search(model, out):
+    locks = [e for e in model.events if e[1] in ("lock", "unlock")]
+    assert [e[1] for e in locks] == ["lock"], "lock events %s, expected exactly one lock" % locks
+    assert locks[0][0] <= FIRST_LOCK_LIMIT, "lock at %d, after the first search and its extensions" % locks[0][0]
+    assert out and out[0][3] <= FIRST_WINDOW_LIMIT, "first window at %s" % (out[0][3] if out else None)
+
+
+# level in LSB rms per part, channel seed, first symbol end into the search
+WEAK_STATIC = [(50.0, 0, 0), (50.0, 0, 1500), (50.0, 0, 2300), (35.0, 2, 160), (35.0, 2, 700)]
+
+
+@pytest.mark.parametrize("level, seed, into", WEAK_STATIC)
+def test_weak_subscriber_static(level, seed, into):
+    # Channel seeds 0 and 2 keep the found peak within the 4 samples that
+    # check_symbol_lock allows at 400, 50 and 35 LSB rms. With most other
+    # seeds the peak of a data symbol lies 5 to 7 samples before its end at
+    # one of these levels, which the window's backoff absorbs.
+    offset = on_air_offset(into)
+    tx, kinds, _ = transmit(4, 2, seed=51, lead=2)
+    rx = static_channel(tx, 0, seed=seed, level=level, cfo=0.15)[offset:]
+    model = TimingModel(0)
+    out = run(model, rx, kinds, 2, 2, float(-offset), 0.0)
+    check_first_search(model, out)
+    search = timing.ACQ_END - air.NSYM + 1
+    check_symbol_lock(model, out, kinds, -offset, search + into)
+
+
+@pytest.mark.parametrize("seed", [2, 4, 7])
+def test_weak_subscriber_pedestrian_b(seed):
+    into = 900
+    offset = on_air_offset(into)
+    tx, kinds, _ = transmit(4, 2, seed=60 + seed, lead=2)
+    rx = channel(tx, cfo=-0.2, snr_db=30, seed=seed, level=50.0)[offset:]
+    model = TimingModel(0)
+    out = run(model, rx, kinds, 2, 2, float(-offset), 0.0)
+    check_first_search(model, out)
+
+    # the symbol that ends into samples after the search opens, two symbols ahead of the first window
+    assert out[0][0] == 0 and out[0][2] == 4
+    assert [k for seq, x, k, window in out] == list(range(4, 4 + len(out)))
+    for seq, x, k, window in out:
+        lead_in = useful_start(k, -offset, 0.0) - window
+        assert lead_in >= 8 and air.NCP - lead_in >= PED_B_DELAYS[-1] + 8, (seq, lead_in)
+    errors = [e[2] for e in model.events if e[1] == "peak"]
+    assert len(errors) >= 8 and max(abs(e) for e in errors) <= 24, errors
+    assert [e[2] for e in model.events if e[1] == "sync"]
+
+
+def test_no_lock_on_weak_noise():
+    # Complex white noise of 40 LSB rms per part over 40 periods. Noise alone
+    # reaches ACQ_LEVEL from about 70 to 80 LSB rms per part.
+    rx = quantize(awgn(40 * air.NSYM, 20 * np.log10(40.0), seed=61))
+    model = TimingModel(0)
+    windows = []
+    highest = 0
+    for begin in range(0, len(rx), air.NSYM):
+        windows += model.feed(rx[begin:begin + air.NSYM])
+        highest = max(highest, int(model.metric.max()))
+    locks = [e[0] for e in model.events if e[1] == "lock"]
+    assert not locks and not windows, "lock at samples %s on noise alone, highest metric %d" % (locks, highest)

@@ -104,7 +104,7 @@ One line each; the causes and figures are in `doc/known_issues.rst`.
 - **KI-NO-RW-CHECK:** read-write collisions of the `no_rw_check` memories are guarded in simulation only.
 - **KI-SCHEDULE:** three area changes rest on schedules that only simulation assertions check.
 - **KI-RESET-OR:** the proc and link gear reset synchronizers take a LUT OR of two ctrl registers, reasoned but not tested.
-- **KI-ACQ-EXTEND:** acquisition searches on silence without end, at 79% of the 89.6 MHz schedule, and the figures that set its level come from model runs not kept as tests.
+- **KI-ACQ-EXTEND:** acquisition searches on silence without end, at 79% of the 89.6 MHz schedule, and some figures behind its level (lowest acquired level, noise level that locks) come from model runs not kept as tests.
 - **KI-TIMING-LOOP:** the timing unit can lag the drift by a few samples, and white noise alone from about 70 LSB rms per part (15 dB under the nominal level) can reach the acquisition level.
 - **KI-4STATE:** the four-state run reaches no data symbol.
 - **KI-LINK-COUNT:** a cell sent just before a link gear reset can be counted as dropped.
