@@ -3,7 +3,7 @@
 a248264 carries the acquisition level of 2^12 and the converter reset
 synchronizers set from `converter_hold` alone, on top of the RTL of 2d600fd
 and the flip-flop mapping of f576273. `make release GRADE=8` and
-`make release GRADE=7` were started at 04:39 UTC from one fresh clone of
+`make release GRADE=7` were started at 04:33 UTC from one fresh clone of
 a248264, into the build folders of the earlier runs, where synthesis and
 placement found new content keys (grade 8 synthesis 6094df334d6dbd58,
 placement 3b46484c206cf298).
@@ -22,7 +22,7 @@ Pack at grade 8: TRELLIS_COMB 81,168 of 83,640 (97.0%). Placement PNGs are
 
 ## Routing
 
-Started at about 05:30 UTC on all eight placements.
+Started between 05:10 and 05:32 UTC on all eight placements.
 
 ## Release steps at a248264
 
