@@ -22,7 +22,7 @@ Pack at grade 8: TRELLIS_COMB 81,168 of 83,640 (97.0%). Placement PNGs are
 
 ## Routing
 
-Started between 05:10 and 05:32 UTC on all eight placements.
+Started between 05:24 and 05:34 UTC on all eight placements.
 
 ## Release steps at a248264
 
