@@ -54,7 +54,8 @@ def yosys(script, log):
     result = subprocess.run(["yosys", "-q", "-l", log, "-p", script], capture_output=True, text=True)
     if result.returncode != 0:
         tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
-        print("chain_equiv: FAIL: " + " | ".join(tail))
+        print("chain_equiv: FAIL: yosys exit status %d (negative: killed by that signal, as by the kernel's "
+              "out-of-memory killer): %s" % (result.returncode, " | ".join(tail) or "no output"))
         sys.exit(1)
 
 

@@ -24,6 +24,10 @@ BOUNDED = {
 }
 BUSES = ("cdc_fifo pointer", "cdc_handshake word")
 UNBOUNDED = ("DDR input", "DDR gearing", "allowed")
+
+# Deepest logic followed in the SDF from a capture pin back to its launch
+# flip-flop, above the two LUTs of the deepest crossing of the image
+SDF_LEVELS = 4
 DSP_ARTEFACT = "DSP block timing artefact (KI-DSP-CLOCK)"
 HOLD_NOTE = ("Hold of these paths is not checked. nextpnr 0.11.1 checks hold only where launch and capture are on one "
              "clock or on clocks of one source, and neither its report nor its log gives the hold time or clock skew "
@@ -91,21 +95,61 @@ def arrivals(report):
 
 
 def sdf_routes(path):
-    """Routing delay of every connection in an SDF file, by source pin and sink pin."""
-    found = {}
-    pattern = re.compile(r"\(INTERCONNECT (\S+) (\S+) \(([\d.]+):([\d.]+):([\d.]+)\)")
+    """Connections and cell delays of an SDF file.
+
+    Returns the routing of every connection by sink pin, as (source cell,
+    source pin, earliest, latest), and each cell's delays by (input, output)
+    pin, as (earliest, latest), all in ns.
+    """
+    routes, cells = {}, {}
+    wire = re.compile(r"\(INTERCONNECT (\S+) (\S+) \(([\d.]+):([\d.]+):([\d.]+)\)")
+    arc = re.compile(r"\(IOPATH (\S+) (\S+) \(([\d.]+):([\d.]+):([\d.]+)\)")
+    instance = None
     try:
         with open(path) as handle:
             for line in handle:
-                if "INTERCONNECT" not in line:
-                    continue
-                match = pattern.search(line)
-                if not match:
-                    raise CheckError("cannot read SDF line: %s" % line.strip())
-                source, sink = (re.sub(r"\\(.)", r"\1", name).rsplit("/", 1) for name in match.group(1, 2))
-                found[tuple(sink)] = (source[0], float(match.group(5)) / 1000.0)
+                if "INTERCONNECT" in line:
+                    match = wire.search(line)
+                    if not match:
+                        raise CheckError("cannot read SDF line: %s" % line.strip())
+                    source, sink = (re.sub(r"\\(.)", r"\1", name).rsplit("/", 1) for name in match.group(1, 2))
+                    routes[tuple(sink)] = (source[0], source[1], float(match.group(3)) / 1000.0,
+                                           float(match.group(5)) / 1000.0)
+                elif "(INSTANCE " in line:
+                    instance = re.sub(r"\\(.)", r"\1", line.split("(INSTANCE ", 1)[1].rsplit(")", 1)[0].strip())
+                elif "IOPATH" in line:
+                    match = arc.search(line)
+                    if not match or instance is None:
+                        raise CheckError("cannot read SDF line: %s" % line.strip())
+                    cells.setdefault(instance, {})[match.group(1, 2)] = (float(match.group(3)) / 1000.0,
+                                                                         float(match.group(5)) / 1000.0)
     except OSError as error:
         raise CheckError("cannot read SDF %s: %s" % (path, error))
+    return routes, cells
+
+
+def sdf_paths(cell, port, launch, sdf, levels):
+    """Earliest and latest arrival at a pin from the clock of any launch cell, through at most levels cells.
+
+    Only paths that end in a launch cell's clock-to-output arc count, so a
+    path that cannot be followed gives nothing rather than a shorter delay.
+    """
+    routes, cells = sdf
+    route = routes.get((cell, port))
+    if route is None:
+        return []
+    source, pin, low, high = route
+    if source in launch:
+        clock = cells.get(source, {}).get(("CLK", pin))
+        return [(clock[0] + low, clock[1] + high)] if clock else []
+    if levels == 0:
+        return []
+    found = []
+    for (into, out), (cell_low, cell_high) in cells.get(source, {}).items():
+        if out != pin or into == "CLK":
+            continue
+        for before_low, before_high in sdf_paths(source, into, launch, sdf, levels - 1):
+            found.append((before_low + cell_low + low, before_high + cell_high + high))
     return found
 
 
@@ -127,7 +171,8 @@ def measure(group, timing, clock_periods, routes):
     mechanism = group["mechanism"]
     row = {"from": group["from"], "to": group["to"], "scope": group["scope"], "mechanism": mechanism,
            "bits": sum(1 for pin in group["capture"] if not pin["inside"]), "worst": None, "skew": None,
-           "bound": None, "skew_bound": None, "verdict": None, "missing": [], "from_sdf": 0, "detail": None}
+           "bound": None, "skew_bound": None, "verdict": None, "missing": [], "from_sdf": 0, "through_sdf": 0,
+           "detail": None}
     if mechanism in UNBOUNDED:
         row["verdict"] = "in cell" if mechanism.startswith("DDR") else "allowed"
         return row
@@ -152,10 +197,20 @@ def measure(group, timing, clock_periods, routes):
             # untimed into its synchronizer. Its wire straight from the PLL
             # is the whole path, and the SDF gives that wire's delay.
             for port in aliases(pin["type"], pin["port"]):
-                route = routes.get((pin["cell"], port))
+                route = routes[0].get((pin["cell"], port))
                 if route and route[0] in group["launch"]:
-                    entries = [(launch, group["to"], 0.0, route[1])]
+                    entries = [(launch, group["to"], 0.0, route[3])]
                     row["from_sdf"] += 1
+        elif not entries and routes is not None:
+            # nextpnr gives a LUT's output one launch clock, so a LUT between
+            # the crossing and its capture pin that also takes a signal of the
+            # capture domain hides the crossing's arrival. The SDF path from
+            # the launch flip-flop through the LUTs gives it.
+            paths = [p for port in aliases(pin["type"], pin["port"])
+                     for p in sdf_paths(pin["cell"], port, set(group["launch"]), routes, SDF_LEVELS)]
+            if paths:
+                entries = [(launch, group["to"], min(p[0] for p in paths), max(p[1] for p in paths))]
+                row["through_sdf"] += 1
         if not entries:
             row["missing"].append("%s.%s" % (pin["cell"], pin["port"]))
             continue
@@ -459,6 +514,13 @@ def run(args):
         out.append("FROM THE SDF")
         out += ["%s -> %s %s: %d of %d pins, routing from the source pin only" %
                 (r["from"], r["to"], r["scope"], r["from_sdf"], r["bits"]) for r in wires]
+        out.append("")
+
+    paths = [r for r in rows if r["through_sdf"]]
+    if paths:
+        out.append("THROUGH LOGIC, FROM THE SDF")
+        out += ["%s -> %s %s: %d of %d pins, clock to output, cells and routing from the launch flip-flop" %
+                (r["from"], r["to"], r["scope"], r["through_sdf"], r["bits"]) for r in paths]
         out.append("")
 
     failed = [r for r in rows if r["verdict"] not in ("met", "in cell", "allowed")]

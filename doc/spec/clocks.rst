@@ -538,7 +538,12 @@ The check (``flow/crossing_delays.py``) takes the worst arrival over the
 capture pins of each group, and for a Gray pointer or a handshake word also
 the skew, the latest arrival less the earliest over the bits. nextpnr does not
 time the lock output of a PLL, so for a lock the check takes the wire from the
-PLL to its synchronizer out of the SDF file. The clock periods are the
+PLL to its synchronizer out of the SDF file. nextpnr also gives the output of
+a LUT one launch clock, so a crossing whose LUT takes a signal of the capture
+domain too (the word of a handshake whose load enable synthesis put into a
+LUT, for example) can be missing from the report. The check then sums the
+SDF path from the launch flip-flop, its clock-to-out, the LUTs and the wires,
+up to four cells deep. The clock periods are the
 constraints in the ``fmax`` section of the report. The check writes
 ``crossing-delays.txt`` in the seed's folder and fails on a bound exceeded, on
 a capture pin missing from the report, on a clock whose period a bound needs
@@ -741,6 +746,8 @@ before the summary that begins with its verdict.
        placed site and the path's end, then the statement on hold
    * - ``FROM THE SDF``
      - the groups timed on the SDF wire, when there are any
+   * - ``THROUGH LOGIC, FROM THE SDF``
+     - the groups timed on an SDF path through logic, when there are any
 
 A failed group is reported as ``VERDICT: launch -> capture scope`` with the
 missing pins, the missing clock or the exceeded figure in parentheses, and a

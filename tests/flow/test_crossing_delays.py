@@ -103,6 +103,47 @@ def test_group_missing_from_the_routed_report_fails(routed, tmp_path):
     assert "MISSING: clk_b -> clk_a fifo.u_rd_ptr_sync" in result.stdout
 
 
+# CROSSING THROUGH A LUT OF BOTH DOMAINS
+# nextpnr gives a LUT's output net one launch clock. The OR in front of
+# sync_b takes a flip-flop of each clock, and the report carries clk_b only,
+# so the crossing's own arrival is not in it.
+@pytest.fixture
+def or_reset(routed):
+    return routed["case"]("or_reset")[1], routed["run"](top="or_reset")
+
+
+def test_crossing_through_a_lut_hidden_from_the_report_is_missing(or_reset):
+    groups, run_dir = or_reset
+    result = check(groups, run_dir)
+    assert result.returncode == 1
+    assert "MISSING: clk_a -> clk_b sync_b" in result.stdout
+
+
+def test_crossing_through_a_lut_is_taken_from_the_sdf(or_reset):
+    groups, run_dir = or_reset
+    result = check(groups, run_dir, "--sdf", str(run_dir / "routed.sdf"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    row = rows(result.stdout)[("clk_a", "clk_b", "sync_b")]
+    assert (row["mechanism"], row["verdict"]) == ("reset_sync", "met")
+    assert 0.5 < float(row["worst ns"]) < 5
+    assert "clk_a -> clk_b sync_b: 2 of 2 pins, clock to output, cells and routing from the launch flip-flop" \
+        in result.stdout
+
+
+def test_crossing_through_a_lut_needs_the_launch_clock_arc(or_reset, tmp_path):
+    # Without the launch flip-flop's clock-to-output arc the path is not
+    # followed, and the group stays missing.
+    groups, run_dir = or_reset
+    sdf = tmp_path / "routed.sdf"
+    text = (run_dir / "routed.sdf").read_text()
+    start = text.index("(INSTANCE hold_a_TRELLIS_FF_Q)")
+    end = text.index("(CELL", start)
+    sdf.write_text(text[:start] + text[start:end].replace("(IOPATH CLK Q", "(IOPATH CLK X") + text[end:])
+    result = check(groups, run_dir, "--sdf", str(sdf))
+    assert result.returncode == 1
+    assert "MISSING: clk_a -> clk_b sync_b" in result.stdout
+
+
 def test_report_without_net_timings_fails(routed, tmp_path):
     run_dir = copy_run(routed["run"](), tmp_path)
     edit_report(run_dir, lambda report: report.pop("detailed_net_timings"))
