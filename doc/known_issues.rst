@@ -130,7 +130,11 @@ inputs are ctrl registers, and ``rtl/reset_ctrl.sv`` keeps their changes
 apart (a hold register is set with the power-on reset and can fall only on a
 later clock edge), so the OR is kept. Found by reading the crossing list and
 the RTL, not by a test. The word and gear synchronizers of each converter
-take ``converter_hold`` alone since a248264 (KI-SYNC-GEAR).
+take ``converter_hold`` alone, which ``por_rst`` sets, so their set input
+is one flip-flop's net rather than the device-wide net of ``por_rst``. The
+monitor synchronizers of each converter (``sync_monitor``,
+``sync_gear_monitor``) still take ``por_rst`` itself, at 2.89 to 5.30 ns
+against 7.44 ns on grade 8 seed 1 of 2d600fd.
 
 KI-R1-GRADE7
 ------------
@@ -188,7 +192,17 @@ bit-reversed inverse pass of the estimator (about 2,100 cycles).
 At 2d600fd no grade 7 seed meets 100.54 MHz: 80.65, 81.18, 84.54 and 70.53
 MHz (``runs/pnr-2d600fd.md``). The worst path of each failing seed ends on a
 flip-flop of the timing unit's acquisition rule placed far from its logic
-(KI-CTRL-SET), not on the paths between units.
+(KI-CTRL-SET), not on the paths between units. With the flip-flop mapping of
+f576273, seed 3 met every clock at 103.78 MHz (RTL of 2d600fd, three seeds
+cut off by a machine stop, ``runs/place-f576273.md``). At a248264 no seed
+meets it: 100.21, 90.69, 100.10 and 91.58 MHz (``runs/pnr-a248264.md``).
+The committed seed misses by 33 ps on one net of 3.98 ns between the
+tracking unit's determinant register and its odd lane, seed 3 by 44 ps on
+two long nets of the tracking unit's rotator, seed 2 on a block RAM output
+routed across the device (as seed 2 of f576273), and seed 4 on a
+flip-flop's own enable. Those are three placements of the same netlist,
+not three changes. The best figure is 100.21 MHz against 100.54 MHz, and
+what limits it is the placement of single paths at 97% of the LUT slots.
 
 KI-FILL
 -------
@@ -227,7 +241,11 @@ Every seed of both grades placed in 39 to 47 minutes and routed in 1 h 50 min
 to 2 h 57 min (``runs/pnr-2d600fd.md``), and placement and routing are now
 separate stages, so a routing run cut short restarts from its placement.
 At this fill the failing seeds lose ``proc_clk`` on flip-flops with a
-control net of their own, placed far from their logic (KI-CTRL-SET).
+control net of their own, placed far from their logic (KI-CTRL-SET). At
+a248264 (81,168 slots, 97.0%) seven of the eight seeds routed in 1 h 40 min
+to 3 h 3 min after 37 to 51 minutes of placement. The router was slow to
+finish grade 8 seed 3: its queue held 27,000 to 33,000 arcs from 2 h 15 min
+to 3 h of routing.
 
 KI-CTRL-SET
 -----------
@@ -249,24 +267,10 @@ cells of ``darter_top.json``). Since f576273 the flip-flop mapping
 (``flow/ff_map.ys``) puts an enable or synchronous set/reset that drives a
 single flip-flop into the data logic, which leaves 3 single-flip-flop
 control sets and 437 of odd size at 58 fewer LUT slots (81,159 at pack).
-That netlist has not been placed and routed yet, so whether it moves the
-failing seeds is not known.
-
-KI-SYNC-GEAR
-------------
-
-On grade 8 seed 1 of 2d600fd, the committed seed and the one that meets
-every clock, the asynchronous set of converter 1's gear-clock reset
-synchronizer (``reset_control.g_converter[1].sync_gear``) arrives 7.47 ns
-after its ``ref_clk`` edge, 30 ps over its bound of one gear period
-(7.44 ns), so ``make crossing-delays`` fails. The path starts at
-``por_rst``, whose net spans the device, and passes the OR with
-``converter_hold``. Since a248264 the word and gear synchronizers of each
-converter take ``converter_hold`` alone, which ``por_rst`` sets, so the
-path is one flip-flop's net of a few loads. This stays open until a
-routed run shows every group within its bound. The monitor synchronizers
-(``sync_monitor``, ``sync_gear_monitor``) still take ``por_rst``
-directly, at 2.89 to 5.30 ns on that run.
+At a248264, which carries that mapping, grade 8 meets ``proc_clk`` on seeds
+1 and 2 (120.66 and 123.62 MHz) and misses on seed 4 (107.60 MHz) on a
+path between two FFT stages. Grade 7 seed 4 still loses on a flip-flop
+whose enable is routed 8.86 ns from its logic (``runs/pnr-a248264.md``).
 
 KI-ACQ-EXTEND
 -------------

@@ -40,14 +40,14 @@ left after 10,038 s, and about as many an hour earlier.
 |---|---|---|---|---|
 | 1 | 11,483 | 100.21 | 100.54 | tracker `det_imag` (tile 23,18) to the odd lane's shifter (45,63), 3.98 ns of its 8.25 ns routing on that one net |
 | 2 | 12,311 | 90.69 | 100.54 | FFT engine 1 stage 0 line, unregistered block RAM output (5.05 ns at grade 7) routed 5.98 ns from tile (93,82) to (14,40) |
-| 3 | see below | | 100.54 | |
+| 3 | 13,842 | 100.10 | 100.54 | tracker rotation phase through the rotator's operand sum to a multiplier, 2.39 and 3.39 ns on two nets of 7.81 ns routing |
 | 4 | 11,822 | 91.58 | 100.54 | a tracker flip-flop's own output to its clock enable, 8.86 ns routing |
 
-Grade 7 misses on the three seeds that finished. Seed 1 misses by 33 ps.
+Grade 7 misses on every seed. Seed 1 misses by 33 ps and seed 3 by 44 ps.
 Seed 2 loses on the same block RAM output as seed 2 of f576273 (6.48 ns
 there), which the placer puts at the far corner of the EBR rows from the
-stage's read logic. Seed 3 was still routing at 08:19 UTC with about 13,000
-arcs left after 10,083 s.
+stage's read logic. Three of the four worst paths are in sector 1's
+tracking unit, each on one or two long nets.
 
 Crossing delays on grade 8 seed 1 (`crossing-delays.txt`, checker of 70a3b9f): all
 181 groups within their bounds. The reset synchronizers of the three gear
@@ -57,10 +57,63 @@ clocks take 1.09 to 2.05 ns against 7.44 ns (converter 1 was 7.47 ns at
 front of its capture flip-flop the proc_clk launch only. From the SDF it is
 2.00 ns against 17.46 ns.
 
-## Release steps at a248264
+## Release steps
 
-Both releases ran in the same clone, so their `test` steps shared the
-clone's `build/` folder for the unit benches and collided (a precompiled
-header of `tb/host` rebuilt under the other run, and `tb/timing`'s hazard
-binary busy). Those failures say nothing of the design. The steps are
-repeated at the head of the tree, one clone per grade.
+The first releases, at a248264, ran in one clone for both grades, so their
+`test` steps shared the clone's `build/` folder for the unit benches and
+collided (a precompiled header of `tb/host` rebuilt under the other run,
+and `tb/timing`'s hazard binary busy). The grade 8 chain proof was killed
+by the kernel's out-of-memory killer while both releases and all eight
+placements ran, and grade 8 crossing-delays reported the handshake word of
+`host.registers.link_transfer` as MISSING (mended in the checker at
+70a3b9f). None of these says anything of the design.
+
+The makes of a248264 were then stopped (their routing went on), and
+`make release GRADE=8` and `GRADE=7` ran again from one fresh clone of
+70a3b9f per grade, at 07:50 and 08:20 UTC, with RELEASE_SEEDS="1 2 4"
+because seed 3 of each grade was still routing. The routes were taken over
+by their unchanged keys. Every step passes at both grades:
+
+```
+RELEASE STEPS
+  xcheck           PASS
+  gate-top         PASS
+  chain-equiv      PASS
+  crossing-delays  PASS
+  crossings        PASS
+  full-length      PASS
+  coverage         PASS
+  gate             PASS
+  test             PASS
+```
+
+| Step figure | Grade 8 | Grade 7 |
+|---|---|---|
+| full length, worst latency (457 us) | 146.3 us | 177.4 us |
+| full length, estimate in use after T2 (228.6 us) | 186.2 us | 212.7 us |
+| line coverage (90%) | 93.5% | 93.5% |
+| crossing delays, seed 1 | 181 groups, 0 failed | 181 groups, 0 failed |
+| mixed DSP paths, earliest arrival | 1.23 ns (largest MULT18X18D hold 0.147 ns) | 1.51 ns (0.158 ns) |
+
+Seed 3 of grade 7 finished after its make was stopped. Its nextpnr ran on,
+and `nextpnr.status` (1, the log's failed proc_clk), `seconds` and the
+`ecppack` of `flow/pnr.sh` were then written by hand. The summary over the
+four seeds is the same `flow/release_summary.py` command as the release's:
+
+```
+GRADE 7, proc_clk 100.54 MHz
+seed verdicts: 1 FAIL, 2 FAIL, 3 FAIL, 4 FAIL
+RELEASE TIMING: FAIL (committed seed 1 fails; none of the other seeds passes)
+RELEASE: FAIL
+```
+
+Grade 8, summary of the release over seeds 1, 2 and 4:
+
+```
+seed verdicts: 1 PASS, 2 PASS, 4 FAIL
+RELEASE TIMING: FAIL (need the committed seed and three others, got ['1', '2', '4'])
+RELEASE: FAIL
+```
+
+Seed 3 of grade 8 was still routing (about 10,800 arcs left after
+14,670 s, at 09:35 UTC).
