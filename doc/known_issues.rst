@@ -243,8 +243,8 @@ separate stages, so a routing run cut short restarts from its placement.
 At this fill the failing seeds lose ``proc_clk`` on flip-flops with a
 control net of their own, placed far from their logic (KI-CTRL-SET). At
 a248264 (81,168 slots, 97.0%) seven of the eight seeds routed in 1 h 40 min
-to 3 h 3 min after 37 to 51 minutes of placement. The router was slow to
-finish grade 8 seed 3: its queue held 27,000 to 33,000 arcs from 2 h 15 min
+to 3 h 3 min after 37 to 51 minutes of placement. The router took 4 h 24 min
+on grade 8 seed 3, whose queue held 27,000 to 33,000 arcs from 2 h 15 min
 to 3 h of routing.
 
 KI-CTRL-SET

@@ -22,7 +22,8 @@ the design review (`doc/design_review.rst`), the test plan
 
 Release 1.0 (grade 8) is e5d6c7d (`runs/release-1.0.md`). Both grades last
 closed at 8ec4740 with `make release` from fresh clones
-(`runs/release-0911476.md`). Release 2.0, with the per-bin noise-variance
+(`runs/release-0911476.md`). Grade 8 closed again at 70a3b9f on the routes
+of a248264 (`runs/pnr-a248264.md`); grade 7 did not. Release 2.0, with the per-bin noise-variance
 field, is not made: the field is built as the option `NOISE = 1` and passes
 its benches, but the image has no room for it (KI-NOISE-FIELD).
 
@@ -38,10 +39,9 @@ their steps from fresh clones of 70a3b9f on those routes.
 
 - Grade 8 meets every clock, hold too, on the committed seed 1 (`proc_clk`
   120.66 MHz against 114.57) and on seed 2 (123.62 MHz). Seed 4 misses
-  (107.60 MHz) and the router had not finished seed 3 when this was
-  written. Every release step passes, and the rule of the committed seed
-  and one other is met, but the release summary needs all four seeds
-  reported, so it reads FAIL until seed 3 is in.
+  (107.60 MHz) and seed 3 by 97 ps (113.31 MHz). Every release step
+  passes, and the four-seed summary reads RELEASE: PASS. Grade 8 is closed
+  on the current RTL.
 - Grade 7 meets `proc_clk` on no seed: 100.21, 90.69, 100.10 and 91.58 MHz
   against 100.54, the committed seed 33 ps short (KI-G7-MARGIN). Every
   release step passes, so grade 7 fails the release on `proc_clk` alone
@@ -54,7 +54,7 @@ place and route of the committed netlist.
 
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz | Run |
 |---|---|---|---|
-| Every clock met, hold too | met at a248264: seed 1 120.66 MHz and seed 2 123.62 MHz against 114.57, no hold violation, bitstreams packed; seed 4 107.60 MHz, seed 3 still routing | not met at a248264: 100.21, 90.69, 100.10, 91.58 MHz against 100.54 (KI-G7-MARGIN) | `runs/pnr-a248264.md` |
+| Every clock met, hold too | met at a248264: seed 1 120.66 MHz and seed 2 123.62 MHz against 114.57, no hold violation, bitstreams packed; seeds 3 and 4 113.31 and 107.60 MHz; four-seed release summary PASS | not met at a248264: 100.21, 90.69, 100.10, 91.58 MHz against 100.54 (KI-G7-MARGIN) | `runs/pnr-a248264.md` |
 | RTL bit-exact with the model, short frames | CI at 426ca34 (fresh clone, empty HOME, 1,423 s beside two place-and-route releases): every case of the default list passes, with resets, clock loss, lane faults, stalls, a weak subscriber and two with the noise field, and the negative run fails on its one check; release test step at 70a3b9f | grade 7 list passes at 70a3b9f (release test step) | `make ci`, `GRADE=7 bash tb/top/run.sh` |
 | 256-QAM EVM at 30 dB, fixed against float (0.5 dB) | -0.063 dB Ped B, -0.074 dB Veh A, 200 seeds | same model | `runs/evm.md`, repeated at c9e29ee |
 | Symbol latency (457 us) | 146.3 us at 70a3b9f | 177.4 us at 70a3b9f | `make full-length` in the releases of 70a3b9f |

@@ -28,13 +28,13 @@ Started between 05:24 and 05:34 UTC on all eight placements.
 |---|---|---|---|---|
 | 1 | 10,225 | 120.66 | 114.57 | link unit `inflight_rd` to `cnt_sent`, 3.42 ns logic, 4.86 ns routing |
 | 2 | 8,693 | 123.62 | 114.57 | tracker determinant delay ring to the determinant multiplier, 2.40 ns logic, 5.69 ns routing |
-| 3 | see below | | 114.57 | |
+| 3 | 18,658 | 113.31 | 114.57 | engine 0 input buffer `wr_first` to sector 1's timing unit output, 2.02 ns logic, 6.80 ns routing |
 | 4 | 9,757 | 107.60 | 114.57 | FFT stage 7 twiddle ROM register to stage 8 adder input, 2.66 ns logic, 6.64 ns routing |
 
 Seeds 1 and 2 meet every clock with no hold violation and packed
 bitstreams, so grade 8 meets the release rule (the committed seed and one of
-three others). Seed 3 was still routing at 08:19 UTC with about 33,000 arcs
-left after 10,038 s, and about as many an hour earlier.
+three others). Seed 3 routed in 4 h 24 min (its queue held 27,000 to
+33,000 arcs from 2 h 15 min to 3 h of routing) and misses by 97 ps.
 
 | Grade 7 seed | Place and route (s) | proc_clk (MHz) | Target (MHz) | Worst proc_clk path |
 |---|---|---|---|---|
@@ -115,5 +115,16 @@ RELEASE TIMING: FAIL (need the committed seed and three others, got ['1', '2', '
 RELEASE: FAIL
 ```
 
-Seed 3 of grade 8 was still routing (about 10,800 arcs left after
-14,670 s, at 09:35 UTC).
+Seed 3 of grade 8 finished at 09:55 UTC, after its make was stopped, and
+its status, seconds and `ecppack` were written by hand as for grade 7. The
+summary over the four seeds, with the release's command:
+
+```
+GRADE 8, proc_clk 114.57 MHz
+seed verdicts: 1 PASS, 2 PASS, 3 FAIL, 4 FAIL
+RELEASE TIMING: PASS
+RELEASE: PASS
+```
+
+Grade 8 passes its release at 70a3b9f on the routes of a248264. Grade 7
+fails on `proc_clk` alone.
