@@ -55,7 +55,7 @@ place and route of the committed netlist.
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz | Run |
 |---|---|---|---|
 | Every clock met, hold too | met at a248264: seed 1 120.66 MHz and seed 2 123.62 MHz against 114.57, no hold violation, bitstreams packed; seeds 3 and 4 113.31 and 107.60 MHz; four-seed release summary PASS | not met at a248264: 100.21, 90.69, 100.10, 91.58 MHz against 100.54 (KI-G7-MARGIN) | `runs/pnr-a248264.md` |
-| RTL bit-exact with the model, short frames | CI at 426ca34 (fresh clone, empty HOME, 1,423 s beside two place-and-route releases): every case of the default list passes, with resets, clock loss, lane faults, stalls, a weak subscriber and two with the noise field, and the negative run fails on its one check; release test step at 70a3b9f | grade 7 list passes at 70a3b9f (release test step) | `make ci`, `GRADE=7 bash tb/top/run.sh` |
+| RTL bit-exact with the model, short frames | CI at 2145eca (fresh clone, empty HOME, 1,203 s; 426ca34 passed too, 1,423 s beside two place-and-route releases): every case of the default list passes, with resets, clock loss, lane faults, stalls, a weak subscriber and two with the noise field, and the negative run fails on its one check; release test step at 70a3b9f | grade 7 list passes at 70a3b9f (release test step) | `make ci`, `GRADE=7 bash tb/top/run.sh` |
 | 256-QAM EVM at 30 dB, fixed against float (0.5 dB) | -0.063 dB Ped B, -0.074 dB Veh A, 200 seeds | same model | `runs/evm.md`, repeated at c9e29ee |
 | Symbol latency (457 us) | 146.3 us at 70a3b9f | 177.4 us at 70a3b9f | `make full-length` in the releases of 70a3b9f |
 | Estimate in use after T2 (228.6 us) | 195.6 us (timing peak 128 samples late, worst engine wait) at 4ae8c0c; 186.2 us in the full-length run at 70a3b9f | 222.2 us (same case) at 4ae8c0c; 212.7 us in the full-length run at 70a3b9f | `late_peak_ac`, `make full-length` |
