@@ -94,7 +94,7 @@ def arrivals(report):
     return found
 
 
-def sdf_routes(path):
+def read_sdf(path):
     """Connections and cell delays of an SDF file.
 
     Returns the routing of every connection by sink pin, as (source cell,
@@ -167,7 +167,7 @@ def periods(report):
 
 
 # GROUPS
-def measure(group, timing, clock_periods, routes):
+def measure(group, timing, clock_periods, sdf):
     mechanism = group["mechanism"]
     row = {"from": group["from"], "to": group["to"], "scope": group["scope"], "mechanism": mechanism,
            "bits": sum(1 for pin in group["capture"] if not pin["inside"]), "worst": None, "skew": None,
@@ -192,22 +192,22 @@ def measure(group, timing, clock_periods, routes):
             continue
         entries = [e for port in aliases(pin["type"], pin["port"]) for e in timing.get((pin["cell"], port), ())
                    if e[0] == launch and e[1] == group["to"]]
-        if not entries and group["from"].startswith("async:") and routes is not None:
+        if not entries and group["from"].startswith("async:") and sdf is not None:
             # nextpnr does not time a PLL's LOCK output, so a lock goes
             # untimed into its synchronizer. Its wire straight from the PLL
             # is the whole path, and the SDF gives that wire's delay.
             for port in aliases(pin["type"], pin["port"]):
-                route = routes[0].get((pin["cell"], port))
+                route = sdf[0].get((pin["cell"], port))
                 if route and route[0] in group["launch"]:
                     entries = [(launch, group["to"], 0.0, route[3])]
                     row["from_sdf"] += 1
-        elif not entries and routes is not None:
+        elif not entries and sdf is not None:
             # nextpnr gives a LUT's output one launch clock, so a LUT between
             # the crossing and its capture pin that also takes a signal of the
             # capture domain hides the crossing's arrival. The SDF path from
             # the launch flip-flop through the LUTs gives it.
             paths = [p for port in aliases(pin["type"], pin["port"])
-                     for p in sdf_paths(pin["cell"], port, set(group["launch"]), routes, SDF_LEVELS)]
+                     for p in sdf_paths(pin["cell"], port, set(group["launch"]), sdf, SDF_LEVELS)]
             if paths:
                 entries = [(launch, group["to"], min(p[0] for p in paths), max(p[1] for p in paths))]
                 row["through_sdf"] += 1
@@ -456,9 +456,9 @@ def run(args):
         print("\n".join(pair_table))
         raise
     clock_periods = periods(report)
-    routes = sdf_routes(args.sdf) if args.sdf else None
+    sdf = read_sdf(args.sdf) if args.sdf else None
     try:
-        rows = [measure(group, timing, clock_periods, routes) for group in groups]
+        rows = [measure(group, timing, clock_periods, sdf) for group in groups]
     except (KeyError, TypeError) as error:
         raise CheckError("cannot read crossing group: %s" % error)
     artefacts = bound_artefacts(pairs, timing, clock_periods)
@@ -509,19 +509,15 @@ def run(args):
     out.append(HOLD_NOTE)
     out.append("")
 
-    wires = [r for r in rows if r["from_sdf"]]
-    if wires:
-        out.append("FROM THE SDF")
-        out += ["%s -> %s %s: %d of %d pins, routing from the source pin only" %
-                (r["from"], r["to"], r["scope"], r["from_sdf"], r["bits"]) for r in wires]
-        out.append("")
-
-    paths = [r for r in rows if r["through_sdf"]]
-    if paths:
-        out.append("THROUGH LOGIC, FROM THE SDF")
-        out += ["%s -> %s %s: %d of %d pins, clock to output, cells and routing from the launch flip-flop" %
-                (r["from"], r["to"], r["scope"], r["through_sdf"], r["bits"]) for r in paths]
-        out.append("")
+    for key, title, taken in (("from_sdf", "FROM THE SDF", "routing from the source pin only"),
+                              ("through_sdf", "THROUGH LOGIC, FROM THE SDF",
+                               "clock to output, cells and routing from the launch flip-flop")):
+        listed = [r for r in rows if r[key]]
+        if listed:
+            out.append(title)
+            out += ["%s -> %s %s: %d of %d pins, %s" % (r["from"], r["to"], r["scope"], r[key], r["bits"], taken)
+                    for r in listed]
+            out.append("")
 
     failed = [r for r in rows if r["verdict"] not in ("met", "in cell", "allowed")]
     unexplained = [p for p in pairs if p["kind"] == "UNEXPLAINED"]
