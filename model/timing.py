@@ -18,8 +18,8 @@ Rules shared with rtl/timing.sv, in samples of the sector's input:
   its metric is at least ACQ_LEVEL and floor <= metric >> 1, and the best is
   the first maximum of the qualifying samples. The best has fallen once a
   later sample has metric <= best >> 1. At the search end acquisition ends
-  if the best has fallen and lies ACQ_FALL or more samples before the end.
-  Otherwise the search is extended by ACQ_FALL samples, floor and best kept,
+  if the best has fallen and lies ACQ_STAND or more samples before the end.
+  Otherwise the search is extended by ACQ_STEP samples, floor and best kept,
   and the same test is made at the end of each extension. A best that has
   not fallen and lies ACQ_DROP or more samples before the end of the search
   or of an extension is dropped, and the search goes on with the floor at
@@ -65,7 +65,8 @@ NOSYNC_LIMIT = 256
 SYNC_DELAY = 4
 FREQ_SHIFT = 4
 ACQ_END = 2 * NSYM - 2      # last searched sample after reset
-ACQ_FALL = 128              # samples after the peak before acquisition ends
+ACQ_STEP = 128              # length of a search extension
+ACQ_STAND = NFFT + ACQ_STEP # samples a best stands before acquisition ends on it
 ACQ_LEVEL = 1 << 12         # lowest acquisition peak, 25 dB under the nominal one
 ACQ_DROP = 2048             # a best that has not fallen by then is dropped
 METRIC_ONES = (1 << 27) - 1
@@ -277,7 +278,7 @@ class TimingModel:
             self.acq_floor = min(self.acq_floor, metric)
         self.acq_next = self.acq_end + 1
         best = self.acq_best
-        if best is not None and self.acq_fallen and self.acq_end - best >= ACQ_FALL:
+        if best is not None and self.acq_fallen and self.acq_end - best >= ACQ_STAND:
             return best
         if best is not None and not self.acq_fallen and self.acq_end - best >= ACQ_DROP:
             self.events.append((self.acq_end, "drop", best))
@@ -390,7 +391,7 @@ class TimingModel:
                     peak = self._acq_scan()
                     if peak is None:
                         self.events.append((self.acq_end, "extend", self.acq_best))
-                        self.acq_end += ACQ_FALL
+                        self.acq_end += ACQ_STEP
                     else:
                         self._lock(self.acq_end, peak)
                 continue

@@ -37,7 +37,8 @@ module timing
 );
 
   localparam int BACKOFF      = 128;
-  localparam int ACQ_FALL     = 128;      // samples after the peak before acquisition ends
+  localparam int ACQ_STEP     = 128;      // length of a search extension
+  localparam int ACQ_STAND    = 2048 + ACQ_STEP;  // samples a best stands before acquisition ends on it
   localparam int ACQ_LEVEL    = 1 << 12;  // lowest acquisition peak, 25 dB under the nominal one
   localparam int SEARCH_END   = 1406;
   localparam int EXPECTED     = BACKOFF - 1;
@@ -315,7 +316,7 @@ module timing
       if (finish[4]) begin
         hold <= 1'b0;
         if (mode == ACQ && acq_extend) begin
-          count      <= 13'(ACQ_FALL - 1);
+          count      <= 13'(ACQ_STEP - 1);
         end else if (mode == ACQ) begin
           mode       <= WAIT;
           relock     <= 1'b1;
@@ -617,7 +618,7 @@ module timing
     end else begin
       search_done <= v[15] && ctl4.search_end;
       if (v[15] && ctl4.search_end) begin
-        acq_extend <= mode == ACQ && !(best_valid && fallen && at_least(16'(best_position), 16'(ACQ_FALL)));
+        acq_extend <= mode == ACQ && !(best_valid && fallen && at_least(16'(best_position), 16'(ACQ_STAND)));
         acq_drop   <= mode == ACQ && best_valid && !fallen && best_position[11];
       end
     end
@@ -635,7 +636,7 @@ module timing
 
   always_ff @(posedge clk) begin
     if (finish[4] && acq_extend)
-      best_position <= best_position + 12'(ACQ_FALL);
+      best_position <= best_position + 12'(ACQ_STEP);
     if (better) begin
       best_metric   <= metric;
       best_position <= ctl4.position;

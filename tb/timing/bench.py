@@ -8,7 +8,7 @@ sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(ROOT / "tests" / "model"))
 
 from model import air                                   # noqa: E402
-from model.timing import ACQ_END, ACQ_FALL, BACKOFF, TimingModel  # noqa: E402
+from model.timing import ACQ_END, ACQ_STAND, ACQ_STEP, BACKOFF, TimingModel  # noqa: E402
 from test_timing import (LEVEL, STRONG_TRAINING, awgn, channel, lock_peak, quantize,  # noqa: E402
                          static_channel, transmit, useful_start)
 
@@ -142,7 +142,7 @@ def check_search(log, start, first_end):
           % (end, peak, last_sample, first_end, errors))
     if abs(peak - last_sample) > 4 or peak < first_end - 4:
         return "FAIL: lock not on a symbol end"
-    if end - peak < ACQ_FALL or end > first_end + 2 * air.NSYM:
+    if end - peak < ACQ_STAND or end > first_end + 2 * air.NSYM:
         return "FAIL: lock %d samples after its peak and %d after the first allowed one" % (end - peak, end - first_end)
     if len(errors) < 3 or max(abs(e) for e in errors) > 12:
         return "FAIL: fewer than 3 tracked periods or a peak error above 12"
@@ -159,7 +159,7 @@ def check_search(log, start, first_end):
 WEAK_CASES = {
     10: (50.0, 0, 0),
 }
-WEAK_LOCK_LIMIT = ACQ_END + 6 * ACQ_FALL
+WEAK_LOCK_LIMIT = ACQ_END + ACQ_STAND + ACQ_STEP
 WEAK_WINDOW_LIMIT = 8400
 
 
