@@ -159,14 +159,24 @@ metric is at most half of it (metric <= best >> 1), and a new best must fall
 again.
 
 At the search end, acquisition ends when there is a best, it has fallen, and
-it lies at least 128 samples (ACQ_FALL) before the end. Otherwise the search
-is extended by 128 samples with the floor and the best kept, and the same
-test is made at the end of every extension. Acquisition therefore ends only
-on a maximum that the metric has risen to and fallen from, which is the end
-of a symbol:
+it lies at least 2,176 samples (ACQ_STAND, a useful part and one extension)
+before the end. Otherwise the search is extended by 128 samples (ACQ_STEP)
+with the floor and the best kept, and the same test is made at the end of
+every extension. Acquisition therefore ends only on a maximum that the
+metric has risen to and fallen from and that no larger one follows within
+a useful part, which is the end of a symbol:
 
 - On silence, or on white noise alone up to about 60 LSB rms per part, no
   sample qualifies, and the search goes on until a symbol arrives.
+- When noise precedes a subscriber's first symbol, P sums the symbol against
+  that noise over the symbol's first 2,048 samples. The sum rises and falls
+  within a few hundred samples and can qualify, but the symbol's own peak
+  tops it within 2,048 samples and a few samples of its rise, so it never
+  stands long enough. The first symbol after silence is therefore taken on
+  its own peak with noise up to about 60 LSB rms per part ahead of it, the
+  level up to which noise alone gives no lock. In model runs of 20 seeds
+  each, at 400 LSB rms on the flat static and Pedestrian B channels with
+  41, 50 and 60 LSB rms of noise ahead, every first symbol was taken.
 - A search that opens on the falling side of an earlier peak, for example
   that of a stronger symbol or of a training symbol just before a reset is
   released, never qualifies its opening samples, because the metric has not
@@ -190,10 +200,12 @@ The angle of P at the peak gives the carrier offset, which is loaded into the
 oscillator at once.
 
 On the channels of this note the metric falls to half of a peak 276 to 327
-samples after it, so a search whose peak lies late ends within 512 samples
-after the peak. The unit then waits for the end of the current period and
-emits every following period's window. The first window starts 2,945 samples
-after the peak, whatever the number of extensions:
+samples after it. Acquisition ends 2,176 to 2,303 samples after a peak that
+lies beyond the first 384 samples of the search, so the lock comes by
+position 2,431 of the peak's period. The unit then waits for the end of that
+period and emits every following period's window.
+The first window starts 2,945 samples after the peak, whatever the number of
+extensions:
 
 - With a subscriber on the air from reset, the peak lies at most about 2,900
   samples after the search opens (2,889 was the latest over a sweep of the
@@ -240,7 +252,8 @@ Tracking
 While locked, the peak is searched over the 2,560 samples from position 1407
 of one period to position 1406 of the next, so the expected position 127 sits
 in the middle. Positions before the boundary count as p - 2560, and the error
-e = position - 127 runs from -1,280 to 1,279. At each search end:
+e = position - 127 runs from -1,280 to 1,279. The first search after a lock
+starts at the lock's position when that lies beyond 1407. At each search end:
 
 - The sign of e is added to a vote sum and a vote count.
 - ``f_track`` moves by round(d / 16), where d is the angle at the peak less
