@@ -533,6 +533,11 @@ Cases
        QPSK on a static channel at 80 LSB rms, all with N = 2 and on the
        air from power-up. Sectors A and C must be acquired by their first
        search (see below)
+   * - ``noise_first_symbol``
+     - three sectors on clean static 2x2 channels at 24 dB in-band SNR from
+       the first file sample, QPSK on sector A and 16-QAM on B and C, N = 2,
+       each silent until its first symbol starts 3,606 to 7,405 samples
+       after its release. Every decision must be the point sent (see below)
    * - ``in_step``, ``product_n46``
      - mixed profiles and modulations in step, and N = 46 in step (not in the
        default list)
@@ -563,6 +568,26 @@ The limit holds at grade 8 only, and the case is in the grade 8 list. The
 expected output fails in ``case.py`` as well if the model of sector A
 acquires late, because the model then equalizes fewer data symbols than
 were sent.
+
+In the ``noise_first_symbol`` case the sectors are silent after their
+release until their first symbol, and receiver noise is present from the
+first file sample. With ``snr_db`` set, ``case.py`` adds the noise of a
+static channel over the lead samples as well. The channels have the gains
+0.9 and 0.85 on the diagonal and 0.2 and 0.25 across, the carrier offsets
+are 0.1, -0.2 and 0 bin, and the case has three lead symbols and two frames.
+At grade 8 the first take of each timing unit is decimator output 591 or
+592, with 2,360 to 2,368 pattern pairs ahead of the file, so the release
+lies about six baseband samples ahead of the first file sample. The lead
+samples of 3,600, 5,500 and 7,400 therefore start the first symbols 3,606,
+5,506 and 7,405 samples after the release, and the model locks each sector
+on the last sample of its first symbol.
+
+The case needs no option to require frame 0. ``case.py`` fails when the
+model of a sector equalizes fewer data symbols than were sent, and with
+``decisions`` set it fails on any wrong decision, so a frame 0 that the
+model loses or decides wrongly fails the expected output before the RTL
+runs. A frame 0 that the RTL alone loses fails the symbol and latency
+checks. The case simulates about 2.0 ms.
 
 The ``events`` case has N = 8 in every sector, five frames of 1,143 us, and
 its sectors are offset by up to 1,811 samples. We size N from the worst case
@@ -891,6 +916,60 @@ late in the run has been changed, and the model must refuse lane 4.
 
 Unit benches
 ------------
+
+Timing unit
+^^^^^^^^^^^
+
+The model tests of ``tests/model/test_timing.py`` and the RTL bench
+``tb/timing/run.sh`` are described in the specification (Timing, frequency
+and prefix removal, Verification). The tests below add acquisition when
+receiver noise is present before a subscriber's first symbol. In each, the
+subscriber is silent ahead of its first symbol while independent white noise
+is on both channels, and it sends at 400 LSB rms per part. The first symbol,
+a data symbol, is followed by two data symbols and frames of T1, T2 and two
+data symbols. The static channel has the gains 0.9 and 0.85 on the diagonal
+and 0.2 and 0.25 across, with random phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Input
+   * - ``test_first_symbol_after_noise_static``
+     - static channel, noise of 41.2 LSB rms per part with the first symbol
+       starting 3,203 to 7,874 samples after the release (six cases), and of
+       29.2 LSB rms (three cases)
+   * - ``test_first_symbol_after_noise_carrier_offset``
+     - static channel, 41.2 LSB rms, carrier offset of 0.2 bin
+   * - ``test_first_symbol_after_noise_pedestrian_b``
+     - Pedestrian B, 41.2 LSB rms, three seeds
+   * - ``test_reacquisition_after_noise``
+     - static channel, 41.2 LSB rms throughout. A first subscriber stops and
+       lock is lost on the noise, and a second one starts 4,000 samples after
+       the search that follows the loss opens
+
+Each test requires exactly one lock and no loss of lock (in the last test
+one loss and one lock after it), and the lock must be taken on the first
+symbol's last sample:
+
+- The peak must lie within 4 samples of that sample on the static channel,
+  and within 47 samples of the first path's last sample on Pedestrian B.
+- The carrier estimate loaded at the lock must be within 0.005 bin (328
+  units of 2^-16 bin) of the offset. Its rms error is about 0.0005 bin at
+  41.2 LSB rms.
+- The first window must start 2,945 samples after the peak, on the second
+  symbol after the first, and every later window on the next symbol, 128
+  +-4 samples ahead of its useful part. On Pedestrian B it must be within 47
+  samples of 128 and at least 8 samples clear of the neighbouring symbols.
+- Every emitted training pair must take effect, except in the last test.
+
+Case 11 of ``tb/timing/run.sh`` runs such an input through the RTL at 55%
+offered: the static channel, 41.2 LSB rms of noise per part, the first
+symbol starting 6,097 samples after the release and three frames with
+N = 2. Its stimulus is refused unless the model locks once and keeps the
+lock, on a peak within 4 samples of the first symbol's last sample, with at
+least three tracked peak errors of at most 12 samples. The RTL must then
+match the model word for word, with the same ``relock`` counts.
 
 Transform engine
 ^^^^^^^^^^^^^^^^

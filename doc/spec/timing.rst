@@ -518,15 +518,17 @@ Verification
   strong as the first ending 300 samples after it, and after a loss of lock
   with the new subscriber's first symbol ending 300 samples after that
   search. The lock must place the peak within 4 samples of the symbol's last
-  sample, 128 to 511 samples before the search end, every tracked peak error
+  sample, 2,176 to 2,303 samples before the search end, every tracked peak error
   must stay within 12 samples without a loss of lock, and every window from
   the first must start 128 +-4 samples ahead of its useful part, the first
   on the second symbol after the peak's own. A weak subscriber that sends
   before the release, at 50 and 35 LSB rms per part on the flat channel and
   at 50 LSB rms on Pedestrian B at 30 dB, must be acquired by the first
-  search: one lock by sample 5,886 (six extensions) and the first window
-  within 8,400 samples of the release. Noise alone at 40 LSB rms per part
-  must give no lock in 40 periods.
+  search: one lock by sample 7,758 and the first window within 8,400
+  samples of the release. Noise alone at 40 LSB rms per part must give no
+  lock in 40 periods. A subscriber whose first symbol follows noise at 41.2
+  or 29.2 LSB rms per part must be locked on that symbol's last sample
+  (doc/verification.rst, Unit benches).
 - ``tb/timing/run.sh`` runs the RTL in Verilator against the model, bit for
   bit, on five cases with valid gaps (60%, 100%, 35%, 80% and 70% offered).
   They cover sync messages at random times up to the last allowed sample,
@@ -543,6 +545,6 @@ Verification
   than 8,192 cycles (7,854 were measured). Case 10 is the weak flat
   subscriber at 50 LSB rms per part with a symbol ending on P(2559), so the
   search is extended to the next symbol. Its stimulus is refused unless the
-  model locks by sample 5,886 and starts the first window within 8,400
-  samples of the release.
+  model locks by sample 7,422 and starts the first window within 8,400
+  samples of the release. Case 11 has noise ahead of the first symbol.
 - ``tb/timing/synth.sh`` gives the figures above.

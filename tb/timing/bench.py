@@ -8,9 +8,9 @@ sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(ROOT / "tests" / "model"))
 
 from model import air                                   # noqa: E402
-from model.timing import ACQ_END, ACQ_STAND, ACQ_STEP, BACKOFF, TimingModel  # noqa: E402
-from test_timing import (LEVEL, STRONG_TRAINING, awgn, channel, lock_peak, quantize,  # noqa: E402
-                         static_channel, transmit, useful_start)
+from model.timing import ACQ_END, BACKOFF, TimingModel  # noqa: E402
+from test_timing import (ACQ_STAND, ACQ_STEP, LEVEL, STRONG_TRAINING, after_noise, awgn, channel,  # noqa: E402
+                         lock_peak, quantize, static_channel, transmit, useful_start)
 
 SECTOR = 1
 N_DATA = 6
@@ -190,10 +190,43 @@ def check_weak(log, start, first_end, first_window):
     return None
 
 
+# A subscriber on a flat static channel is silent from the release, with
+# noise of 41.2 LSB rms per part on both channels from the release on. Its
+# first symbol starts count samples after the release, and lock must come on
+# that symbol's last sample and hold.
+
+# count, seed of the burst, channel and noise
+NOISE_CASES = {
+    11: (6097, 13),
+}
+NOISE_RMS = 41.2
+
+
+def noise_start(seed):
+    """Received samples, symbol kinds, useful starts and first transmit sample."""
+    count, channel_seed = NOISE_CASES[seed]
+    tx, kinds, _ = transmit(3, SEARCH_N_DATA, seed=channel_seed, lead=3)
+    rx = after_noise(tx, count, channel_seed, NOISE_RMS)
+    useful = [count + k * air.NSYM + air.NCP for k in range(len(kinds))]
+    return rx, kinds, useful, count
+
+
+def check_noise(log, start):
+    """check_search, with the lock on the first symbol's last sample."""
+    first_end = start + air.NSYM - 1
+    failure = check_search(log, start, first_end)
+    if failure:
+        return failure
+    peak = lock_peak([e for e in log if e[1] == "lock"][0])
+    if abs(peak - first_end) > 4:
+        return "FAIL: lock on a peak at %d, the first symbol ends at %d" % (peak, first_end)
+    return None
+
+
 def generate(folder, seed):
     """Stimulus, events and expected ts words from the model."""
     rng = np.random.default_rng(seed)
-    n_data = SEARCH_N_DATA if seed in SEARCH_CASES or seed in WEAK_CASES else N_DATA
+    n_data = SEARCH_N_DATA if seed in SEARCH_CASES or seed in WEAK_CASES or seed in NOISE_CASES else N_DATA
     if seed in LATE_CASES:
         rx, kinds, useful, peaks = late_start(seed)
         reset_kind, late = None, 0.0
@@ -202,6 +235,9 @@ def generate(folder, seed):
         reset_kind, late = None, 0.0
     elif seed in WEAK_CASES:
         rx, kinds, useful, first_sample, first_end = weak_start(seed)
+        reset_kind, late = None, 0.0
+    elif seed in NOISE_CASES:
+        rx, kinds, useful, first_sample = noise_start(seed)
         reset_kind, late = None, 0.0
     else:
         delay, ppm, cfo, jump, frames, reset_kind, late = CASES[seed]
@@ -300,6 +336,8 @@ def generate(folder, seed):
         failure = check_search(log, first_sample, first_end)
     elif seed in WEAK_CASES:
         failure = check_weak(log, first_sample, first_end, model.starts.get(0))
+    elif seed in NOISE_CASES:
+        failure = check_noise(log, first_sample)
     if failure:
         sys.exit(failure)
 

@@ -13,7 +13,7 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-modul
   tb/timing/tb_timing.sv > "$OUT/build.log" 2>&1 || { cat "$OUT/build.log"; exit 1; }
 
 status=0
-for run in "1 60" "2 100" "3 35" "4 80" "5 70" "6 100" "7 45" "8 65" "9 90" "10 75"; do
+for run in "1 60" "2 100" "3 35" "4 80" "5 70" "6 100" "7 45" "8 65" "9 90" "10 75" "11 55"; do
   set -- $run
   CASE=$OUT/seed$1
   mkdir -p "$CASE"

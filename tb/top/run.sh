@@ -136,7 +136,7 @@ main() {
     short_qpsk+ctrl_reset_us=900 short_veha_qam256
     worst_wait_bc+converter_ppm=5+wait_sectors=6 worst_wait_ac+converter_ppm=5+wait_sectors=5
     late_peak_ac+converter_ppm=5+wait_sectors=5+peak_lag=128+lag_sectors=5
-    weak_acquisition+first_data_us0=886.9+first_data_us2=886.9
+    weak_acquisition+first_data_us0=886.9+first_data_us2=886.9 noise_first_symbol
     short_qpsk+front_end_limit_ns=300
     short_qpsk+noise_field events+sector_reset2=1900:20+noise_field)
   obj="$out/${TOP_OBJ:-obj}_grade$grade"

@@ -278,7 +278,9 @@ def test_no_sync_times_out():
 
 
 # LATE FIRST SYMBOL
-ACQ_FALL = 128
+ACQ_STEP = 128              # length of a search extension
+ACQ_STAND = 2176            # samples a best stands before acquisition ends on it
+FIRST_WINDOW = 2945         # first window start after the peak
 
 # flat static 2x2 channel, magnitudes of a dominant diagonal with random phases
 STATIC_GAINS = np.array([[0.9, 0.2], [0.25, 0.85]])
@@ -314,10 +316,9 @@ def check_acquisition(model, out, last_sample, start):
     end = locks[0][0]
     peak = found_peak(locks[0])
     assert abs(peak - last_sample) <= 4, (peak, last_sample)
-    # the search ends on the first extension end after the metric has fallen
-    # to half the peak, which is within 512 samples of it on this channel
-    assert ACQ_FALL <= end - peak < 4 * ACQ_FALL
-    assert end <= timing.ACQ_END + 8 * ACQ_FALL
+    # acquisition ends on the first extension end that lies ACQ_STAND or more after the peak
+    assert ACQ_STAND <= end - peak < ACQ_STAND + ACQ_STEP
+    assert end <= timing.ACQ_END + air.NCP + ACQ_STAND + ACQ_STEP
 
     errors = [e[2] for e in model.events if e[1] == "peak"]
     assert len(errors) >= 8 and max(abs(e) for e in errors) <= 12, errors
@@ -325,7 +326,7 @@ def check_acquisition(model, out, last_sample, start):
     # the first window is that of the second symbol after the peak's own
     symbol = (last_sample - start + 1) // air.NSYM - 1
     assert out[0][0] == 0 and out[0][2] == symbol + 2
-    assert out[0][3] <= end + air.NSYM + air.NCP + 1
+    assert out[0][3] == peak + FIRST_WINDOW
     for seq, x, k, window in out:
         assert abs(useful_start(k, start, 0.0) - window - timing.BACKOFF) <= 4, (seq, k)
 
@@ -390,13 +391,13 @@ def test_reacquisition_after_silence_ending_late():
     end = relock[0]
     peak = found_peak(relock)
     assert abs(peak - (start + air.NSYM - 1)) <= 4, (peak, start + air.NSYM - 1)
-    assert ACQ_FALL <= end - peak < 4 * ACQ_FALL
+    assert ACQ_STAND <= end - peak < ACQ_STAND + ACQ_STEP
     errors = [e[2] for e in model.events if e[1] == "peak" and e[0] > end]
     assert len(errors) >= 8 and max(abs(e) for e in errors) <= 12, errors
 
     # windows after the relock, the first of them on the second symbol after the peak's own
     after = [(seq, model.starts[seq]) for seq, x in out if model.starts[seq] > end]
-    assert after and after[0][1] <= end + air.NSYM + air.NCP + 1
+    assert after and after[0][1] == peak + FIRST_WINDOW
     for n, (seq, window) in enumerate(after):
         assert abs(start + (n + 2) * air.NSYM + air.NCP - window - timing.BACKOFF) <= 4, (seq, n)
 
@@ -429,7 +430,7 @@ def check_symbol_lock(model, out, kinds, start, first_end):
     last_sample = start + (symbol + 1) * air.NSYM - 1
     assert abs(peak - last_sample) <= 4 and peak >= first_end - 4, \
         "lock at %d on a peak at %d, nearest symbol end %d, first allowed %d" % (end, peak, last_sample, first_end)
-    assert end - peak >= ACQ_FALL and end <= first_end + 2 * air.NSYM, (end, peak, first_end)
+    assert end - peak >= ACQ_STAND and end <= first_end + 2 * air.NSYM, (end, peak, first_end)
     assert names.count("lock") == 1 and "unlock" not in names, \
         [e for e in model.events if e[1] in ("lock", "unlock")]
 
@@ -519,11 +520,11 @@ def test_no_lock_on_falling_side_of_training(kind, before):
 # WEAK SUBSCRIBER ON THE AIR FROM THE RELEASE
 # 50 LSB rms per part is 18 dB under the nominal level. The subscriber sends
 # before the release, and the first symbol end at or after the opening of the
-# search lies into samples after it. Lock must come from the first search,
-# at its end or after a few extensions, and the first window must start
-# within 8,400 samples (3.3 periods) of the release.
+# search lies into samples after it. Lock must come from the first search
+# or its extensions, and the first window must start within 8,400 samples
+# (3.3 periods) of the release.
 FIRST_WINDOW_LIMIT = 8400
-FIRST_LOCK_LIMIT = timing.ACQ_END + 6 * ACQ_FALL
+FIRST_LOCK_LIMIT = FIRST_WINDOW_LIMIT - FIRST_WINDOW + ACQ_STAND + ACQ_STEP - 1
 
 
 def on_air_offset(into):
@@ -591,3 +592,139 @@ def test_no_lock_on_weak_noise():
         highest = max(highest, int(model.metric.max()))
     locks = [e[0] for e in model.events if e[1] == "lock"]
     assert not locks and not windows, "lock at samples %s on noise alone, highest metric %d" % (locks, highest)
+
+
+# FIRST SYMBOL AFTER NOISE
+# Receiver noise is on both channels from the release on, and the subscriber
+# is silent until its first symbol, which starts start samples after the
+# release. Over that symbol's first 2,048 samples P sums it against the
+# noise ahead of it, and the sum rises and falls like a peak.
+
+# The angle of P at a peak sums 1,024 products, so with 41.2 LSB rms of noise
+# per part its rms error is about 34 units of 2^-16 bin (0.0005 bin). A lock
+# taken off the symbol's end has a random angle. The limit is 0.005 bin.
+CARRIER_LIMIT = 328
+
+
+def after_noise(tx, start, seed, noise_rms, cfo=0.0, pedestrian_b=False):
+    """Received samples with start samples of noise alone ahead of the burst and noise on all of it."""
+    if pedestrian_b:
+        # the channel's own noise would start with the burst, so it is kept negligible
+        burst = channel(tx, cfo=cfo, snr_db=100.0, seed=seed + 100, level=LEVEL)
+        clean = np.concatenate([np.zeros((start, 2), complex), burst])
+    else:
+        clean = static_channel(tx, start, seed=seed + 100, level=LEVEL, cfo=cfo)
+    return quantize(clean + awgn(len(clean), 20 * np.log10(noise_rms), seed=seed + 200))
+
+
+def lock_estimate(rx, end):
+    """f_track loaded at the lock at sample end, from a second model fed up to it."""
+    model = TimingModel(0)
+    model.feed(rx[:end + 1])
+    assert model.events[-1][:2] == (end, "relock"), model.events[-2:]
+    return model.f_track
+
+
+def check_windows(out, start, first, tolerance):
+    """Consecutive windows from symbol first on, each BACKOFF +-tolerance ahead of its useful part and clear."""
+    assert [k for seq, x, k, window in out] == list(range(first, first + len(out)))
+    for seq, x, k, window in out:
+        lead_in = useful_start(k, start, 0.0) - window
+        assert abs(lead_in - timing.BACKOFF) <= tolerance, (seq, k, lead_in)
+        assert lead_in >= 8 and air.NCP - lead_in >= PED_B_DELAYS[-1] + 8, (seq, k, lead_in)
+
+
+def check_first_symbol(model, out, rx, kinds, start, cfo=0.0, tolerance=4):
+    """One lock on the first symbol's last sample with the carrier found, then every window right."""
+    locks = [e for e in model.events if e[1] in ("lock", "unlock")]
+    assert [e[1] for e in locks] == ["lock"], "lock events %s, expected exactly one lock" % locks
+    end = locks[0][0]
+    peak = found_peak(locks[0])
+    last_sample = start + air.NSYM - 1
+    assert abs(peak - last_sample) <= tolerance, "lock at %d on a peak at %d, first symbol ends at %d" % (
+        end, peak, last_sample)
+    estimate = lock_estimate(rx, end)
+    assert abs(estimate - cfo * 65536) <= CARRIER_LIMIT, "carrier estimate %d, offset %.0f" % (estimate, cfo * 65536)
+
+    assert out and out[0][0] == 0 and out[0][3] == peak + FIRST_WINDOW, out[0][::2] if out else None
+    assert [seq for seq, *_ in out] == list(range(len(out)))
+    check_windows(out, start, 2, tolerance)
+
+    # every emitted training pair takes effect, from the first one on
+    pairs = [seq for seq, x, k, window in out
+             if kinds[k] == "t1" and any(s == seq + 1 and kinds[j] == "t2" for s, _, j, _ in out)]
+    due = [seq for seq in pairs if seq + 3 <= out[-1][0]]
+    assert len(due) >= 3 and [e[2] for e in model.events if e[1] == "sync"] == due, pairs
+
+
+# noise in LSB rms per part, start, seed
+NOISE_STATIC = [(41.2, 3203, 17), (41.2, 4320, 12), (41.2, 5107, 4), (41.2, 6097, 13), (41.2, 7087, 22),
+                (41.2, 7874, 14), (29.2, 3660, 6), (29.2, 4777, 1), (29.2, 7544, 11)]
+
+
+@pytest.mark.parametrize("noise, start, seed", NOISE_STATIC)
+def test_first_symbol_after_noise_static(noise, start, seed):
+    tx, kinds, _ = transmit(4, 2, seed=seed, lead=3)
+    rx = after_noise(tx, start, seed, noise)
+    model = TimingModel(0)
+    out = run(model, rx, kinds, 2, 3, float(start), 0.0)
+    check_first_symbol(model, out, rx, kinds, start)
+
+
+def test_first_symbol_after_noise_carrier_offset():
+    start, seed, cfo = 5437, 7, 0.2
+    tx, kinds, _ = transmit(4, 2, seed=seed, lead=3)
+    rx = after_noise(tx, start, seed, 41.2, cfo=cfo)
+    model = TimingModel(0)
+    out = run(model, rx, kinds, 2, 3, float(start), 0.0)
+    check_first_symbol(model, out, rx, kinds, start, cfo=cfo)
+
+
+@pytest.mark.parametrize("start, seed", [(3330, 3), (4777, 1), (7544, 11)])
+def test_first_symbol_after_noise_pedestrian_b(start, seed):
+    # The peak may lie up to 47 samples from the first path's last sample,
+    # as on the other Pedestrian B channels.
+    tx, kinds, _ = transmit(4, 2, seed=seed, lead=3)
+    rx = after_noise(tx, start, seed, 41.2, pedestrian_b=True)
+    model = TimingModel(0)
+    out = run(model, rx, kinds, 2, 3, float(start), 0.0)
+    check_first_symbol(model, out, rx, kinds, start, tolerance=47)
+
+
+def test_reacquisition_after_noise():
+    # A subscriber stops and lock is lost on the noise. Another one then
+    # starts 4,000 samples after the search that follows the loss opens.
+    gap = 4000
+    tx, _, _ = transmit(1, 2, seed=37, lead=2)
+    first = static_channel(tx, 100, seed=12, level=LEVEL)
+    silent = np.concatenate([first, np.zeros((12 * air.NSYM, 2), complex)])
+    noise = awgn(len(silent) + 20 * air.NSYM, 20 * np.log10(41.2), seed=38)
+    model = TimingModel(0)
+    probe = quantize(silent + noise[:len(silent)])
+    for begin in range(0, len(probe), air.NSYM):
+        model.feed(probe[begin:begin + air.NSYM])
+    unlock = [e for e in model.events if e[1] == "unlock"][0][0]
+    start = unlock + 1 + gap
+    assert len(first) < unlock and start < len(silent)
+
+    tx, kinds, _ = transmit(4, 2, seed=39, lead=3)
+    clean = np.concatenate([silent[:start], static_channel(tx, 0, seed=13, level=LEVEL)])
+    rx = quantize(clean + noise[:len(clean)])
+    model = TimingModel(0)
+    out = []
+    for begin in range(0, len(rx), air.NSYM):
+        out += model.feed(rx[begin:begin + air.NSYM])
+    locks = [e for e in model.events if e[1] in ("lock", "unlock")]
+    assert [e[1] for e in locks] == ["lock", "unlock", "lock"] and locks[1][0] == unlock, locks
+
+    end = locks[2][0]
+    peak = found_peak(locks[2])
+    assert abs(peak - (start + air.NSYM - 1)) <= 4, (peak, start + air.NSYM - 1)
+    estimate = lock_estimate(rx, end)
+    assert abs(estimate) <= CARRIER_LIMIT, estimate
+
+    # windows after the relock, the first of them on the second symbol after the peak's own
+    after = [(seq, model.starts[seq]) for seq, x in out if model.starts[seq] > end]
+    assert len(after) >= 8 and after[0][1] == peak + FIRST_WINDOW
+    for n, (seq, window) in enumerate(after):
+        assert abs(start + (n + 2) * air.NSYM + air.NCP - window - timing.BACKOFF) <= 4, (seq, n)
