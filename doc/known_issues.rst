@@ -276,15 +276,17 @@ KI-ACQ-EXTEND
 -------------
 
 Acquisition extends its search by 128 samples until a qualifying peak has
-fallen to half, so on silence it searches until a symbol arrives, as
-intended. Each extension end holds the input for 22 cycles, so a search on
-silence loads the unit at 79% of its 89.6 MHz schedule, one point under the
-80% rule. Some figures of the Acquisition section of doc/spec/timing.rst
-(fall distance, the sweep of symbol timing, the lowest acquired levels of
-28 and 35 LSB rms and the noise level of 70 LSB rms from which noise alone
-locks) come from model runs made for the rule and are not kept as tests.
-The tests keep subscribers at 35 and 50 LSB rms and noise alone at
-40 LSB rms.
+fallen to half and stood 2,176 samples, so on silence it searches until a
+symbol arrives, as intended. Each extension end holds the input for 22
+cycles, so a search on silence loads the unit at 79% of its 89.6 MHz
+schedule, one point under the 80% rule. Some figures of the Acquisition
+section of doc/spec/timing.rst (fall distance, the sweep of symbol timing,
+the lowest acquired levels of 28 and 35 LSB rms, the noise level of
+70 LSB rms from which noise alone locks, and the sweep of 20 seeds with 41
+to 80 LSB rms of noise ahead of the first symbol) come from model runs made
+for the rule and are not kept as tests. The tests keep subscribers at 35
+and 50 LSB rms, noise alone at 40 LSB rms, and noise of 29.2 and 41.2 LSB
+rms ahead of the first symbol.
 
 KI-TIMING-LOOP
 --------------
