@@ -351,8 +351,9 @@ Out-of-context results of one unit, Yosys ``synth_ecp5`` and
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context``, 150 MHz
 target. The first column is the unit before the first area pass, the second
 after it, the third after the second pass. TRELLIS_COMB is read from
-``nextpnr-ecp5 --pack-only``. The Fmax of the second pass and later is from
-``--placer static`` with seeds 1 and 2.
+``nextpnr-ecp5 --pack-only``. The Fmax of the second pass up to the
+acquisition rule is from ``--placer static`` with seeds 1 and 2. The last
+column is ``tb/timing/synth.sh`` as it stands, with the default HeAP placer.
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +365,7 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - Multiplier registers in MULT18X18D
      - Flip-flop pass
      - Acquisition rule
+     - Acquisition stand
      - Budget
    * - LUT4 + 2 x CCU2C
      - 1,966 + 1,272 = 3,238
@@ -372,6 +374,7 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 1,169 + 780 = 1,949
      - 1,118 + 790 = 1,908
      - 1,182 + 874 = 2,056
+     - 1,137 + 874 = 2,011
      - 2,600
    * - TRELLIS_COMB after packing
      - 3,560
@@ -380,6 +383,7 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 2,135
      - 2,094
      - 2,254
+     - 2,209
      -
    * - Flip-flops
      - 2,365
@@ -388,8 +392,10 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 1,911
      - 1,499
      - 1,530
+     - 1,531
      -
    * - EBR
+     - 5
      - 5
      - 5
      - 5
@@ -404,6 +410,7 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 4
      - 4
      - 4
+     - 4
      - 4 (plan 6)
    * - Fmax
      - 167.6, 167.4 and 171.4 MHz (seeds 1 to 3)
@@ -412,9 +419,11 @@ after it, the third after the second pass. TRELLIS_COMB is read from
      - 189.5 and 174.6 MHz (seeds 1 and 2)
      - 178.6 and 186.4 MHz (seeds 1 and 2)
      - 188.6 and 165.8 MHz (seeds 1 and 2)
+     - 173.5 and 173.8 MHz (seeds 1 and 2)
      - 150 MHz
    * - Cycles per symbol period
      - 7,838
+     - 7,854
      - 7,854
      - 7,854
      - 7,854
