@@ -920,11 +920,16 @@ module trk_datapath
   // X18 PART SELECT
   // Each lane's determinant shifter takes the real part on phase 1 and the
   // imaginary part at the end of the slot. The select is a register of its
-  // own, which follows phase[1] without the phase register's fanout.
-  logic det_imag;
+  // own, which follows phase[1] without the phase register's fanout. Each
+  // lane has its own copy, placed with the lane, because one register
+  // feeding both lanes was routed across the device. keep stops Yosys
+  // merging the copies.
+  logic det_imag_even, det_imag_odd;
 
-  always_ff @(posedge clk)
-    det_imag <= adv ? 1'b0 : determinant_phase == 2'd1 ? 1'b1 : det_imag;
+  (* keep *) always_ff @(posedge clk) begin
+    det_imag_even <= adv ? 1'b0 : determinant_phase == 2'd1 ? 1'b1 : det_imag_even;
+    det_imag_odd  <= adv ? 1'b0 : determinant_phase == 2'd1 ? 1'b1 : det_imag_odd;
+  end
 
   // X28 ROUNDED RECIPROCAL OF THE DETERMINANT
   s18_t gqr_28, gqi_28;
@@ -986,7 +991,7 @@ module trk_datapath
     .product_phase     (determinant_phase),
     .determinant_phase (determinant_phase),
     .inverse_phase     (inverse_phase),
-    .det_imag          (det_imag),
+    .det_imag          (det_imag_even),
     .inverse_head      (inverse_head),
     .inverse_tail      (inverse_tail),
     .product_re        (det_pr),
@@ -1015,7 +1020,7 @@ module trk_datapath
     .product_phase     (error_phase),
     .determinant_phase (determinant_phase),
     .inverse_phase     (inverse_phase),
-    .det_imag          (det_imag),
+    .det_imag          (det_imag_odd),
     .inverse_head      (inverse_head),
     .inverse_tail      (inverse_tail),
     .product_re        (err_pr),
