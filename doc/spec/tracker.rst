@@ -1269,6 +1269,9 @@ state decode into its register enables. The b operand of the zero-forcing
 unit is therefore registered a cycle ahead, the determinant shifter has its
 own part select, the CORDIC start values are loaded on every scaling cycle,
 and the slot offset of a symbol store address changes only the bank bits.
+The part select is a flip-flop per inversion lane, because in the full
+image one flip-flop for both lanes was routed across the device (3.9 to
+4.0 ns, the worst path of two grade 8 seeds of bae61fb).
 
 The LUT4 count is still well above its budget. Most of it is normalization and
 rounding (variable shifts of W, y and the determinant, leading-one detectors,
