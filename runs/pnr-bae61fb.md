@@ -22,3 +22,29 @@ Pack at grade 8: TRELLIS_COMB 81,148 of 83,640 (97.0%), 63,149 TRELLIS_FF,
 a248264). Placement PNGs are `place-bae61fb-grade<g>-s<n>.png` (one colour
 per top-level unit). Routing started on each seed as its placement ended,
 between 15:25 and 15:38 UTC.
+
+## Routing
+
+| Grade 8 seed | Place and route (s) | proc_clk (MHz) | Target (MHz) | Worst proc_clk path |
+|---|---|---|---|---|
+| 1 | 12,456 | 111.11 | 114.57 | sector 1 tracker `det_imag` (25,89) to the even lane's determinant shifter (49,31), 4.02 ns of 7.51 ns routing on that one net |
+| 2 | 10,088 | 111.33 | 114.57 | FFT engine 1 stage 0 line, unregistered block RAM output (4.26 ns) routed 4.72 ns from (93,82) to its read register at (75,3) |
+| 3 | 9,999 | 111.87 | 114.57 | sector 1 tracker `det_imag` (48,4) to the odd lane's shifter (44,67), 3.91 ns of 7.45 ns routing |
+| 4 | 11,917 | 116.59 | 114.57 | FFT engine 1 stage 1 line, block RAM output (4.10 ns) routed 4.48 ns from (62,70) to (14,21) |
+
+Grade 8 meets every clock on seed 4 alone, with no hold violation and a
+packed bitstream. The committed seed 1 misses by 0.28 ns, so grade 8 fails
+the release rule on this layout, where a248264 met it on seeds 1 and 2
+(120.66 and 123.62 MHz). The acquisition change itself adds no logic on
+these paths (20 LUT slots fewer in the pack). Two of the three misses are
+the same single net as grade 7 seed 1 of a248264: one flip-flop selecting
+the determinant part feeds both inversion lanes of sector 1's tracking unit,
+which the placer puts about 60 rows apart. efed963 gives each lane its own
+copy of that flip-flop (not yet placed and routed). The other miss is the
+FFT line block RAM whose unregistered output is read far from the RAM, as on
+seed 2 of a248264 and f576273.
+
+| Grade 7 seed | Place and route (s) | proc_clk (MHz) | Target (MHz) | Worst proc_clk path |
+|---|---|---|---|---|
+| 2 | 11,072 | 104.82 | 100.54 | FFT engine 0 input buffer `wr_first` (93,39) to sector 1's timing unit output logic (65,83), 4.20 ns on that net, 6.96 ns routing in all |
+| 4 | 10,845 | 90.63 | 100.54 | sector 2 tracker `qh_22` (72,3) to the rotator's operand select (104,64), 4.86 ns on that net |
