@@ -204,6 +204,29 @@ flip-flop's own enable. Those are three placements of the same netlist,
 not three changes. The best figure is 100.21 MHz against 100.54 MHz, and
 what limits it is the placement of single paths at 97% of the LUT slots.
 
+At bae61fb (a248264 with the acquisition stand, 20 LUT slots fewer) grade 7
+meets every clock on seeds 1, 2 and 3 (102.45, 104.82 and 101.39 MHz) and
+misses on seed 4 (90.63 MHz, a tracking unit's operand routed 4.86 ns), so
+it meets the release rule (``runs/pnr-bae61fb.md``). The margin of the
+committed seed is 1.9%, and it comes from a new placement of a netlist that
+is nearly unchanged, not from a change that shortens the worst paths.
+
+KI-G8-LAYOUT
+------------
+
+At bae61fb grade 8 meets ``proc_clk`` on seed 4 alone (116.59 MHz against
+114.57) and misses on the committed seed 1 (111.11 MHz), on seed 2
+(111.33 MHz) and on seed 3 (111.87 MHz), so its release fails on
+``proc_clk``. a248264, which differs only in the acquisition end, met it on
+seeds 1 and 2. Seeds 1 and 3 lose on one net: the flip-flop that selects the
+determinant part in sector 1's tracking unit feeds the shifters of both
+inversion lanes, which lie about 60 rows apart, and is routed 3.9 to
+4.0 ns. It was also the worst path of grade 7 seed 1 at a248264. efed963
+gives each lane its own copy of that flip-flop, which has not been placed
+and routed. Seed 2 loses on an FFT line block RAM whose unregistered output
+(4.26 ns) is read 4.72 ns away, as on seed 2 of a248264 and f576273, for
+which no change is made.
+
 KI-FILL
 -------
 
@@ -245,7 +268,9 @@ control net of their own, placed far from their logic (KI-CTRL-SET). At
 a248264 (81,168 slots, 97.0%) seven of the eight seeds routed in 1 h 40 min
 to 3 h 3 min after 37 to 51 minutes of placement. The router took 4 h 24 min
 on grade 8 seed 3, whose queue held 27,000 to 33,000 arcs from 2 h 15 min
-to 3 h of routing.
+to 3 h of routing. At bae61fb (81,148 slots) the eight seeds placed in 29 to
+42 minutes and took 2 h 47 min to 4 h 5 min to place and route, with a CI
+run and the two releases sharing the machine for part of that time.
 
 KI-CTRL-SET
 -----------
@@ -271,6 +296,8 @@ At a248264, which carries that mapping, grade 8 meets ``proc_clk`` on seeds
 1 and 2 (120.66 and 123.62 MHz) and misses on seed 4 (107.60 MHz) on a
 path between two FFT stages. Grade 7 seed 4 still loses on a flip-flop
 whose enable is routed 8.86 ns from its logic (``runs/pnr-a248264.md``).
+At bae61fb the worst ``proc_clk`` path of every seed of both grades ends on
+a data input (``runs/pnr-bae61fb.md``).
 
 KI-ACQ-EXTEND
 -------------
