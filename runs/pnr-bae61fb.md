@@ -46,5 +46,22 @@ seed 2 of a248264 and f576273.
 
 | Grade 7 seed | Place and route (s) | proc_clk (MHz) | Target (MHz) | Worst proc_clk path |
 |---|---|---|---|---|
+| 1 | 14,700 | 102.45 | 100.54 | sector 1 tracker determinant delay ring head to the determinant multiplier, 2.46 ns logic, 7.30 ns routing |
 | 2 | 11,072 | 104.82 | 100.54 | FFT engine 0 input buffer `wr_first` (93,39) to sector 1's timing unit output logic (65,83), 4.20 ns on that net, 6.96 ns routing in all |
+| 3 | 13,706 | 101.39 | 100.54 | the same `wr_first` net, (68,23) to (66,81), 4.15 ns, 7.53 ns routing in all |
 | 4 | 10,845 | 90.63 | 100.54 | sector 2 tracker `qh_22` (72,3) to the rotator's operand select (104,64), 4.86 ns on that net |
+
+Grade 7 meets every clock on seeds 1, 2 and 3 with no hold violation and
+packed bitstreams, so it meets the release timing rule for the first time
+since 8ec4740 (at a248264 its best was 100.21 MHz). The netlist differs from
+a248264 only in the acquisition end, so this is a placement result, with
+1.9% of margin on the committed seed. Grade 7 seed 1 took 4 h 5 min, routed
+while the two releases ran. The worst path of every seed of both grades
+ends on a data input, none on a flip-flop's own enable or set/reset.
+
+Crossing delays on seed 1 (`crossing-delays.txt`): all 181 groups within
+their bounds at both grades (130 within bound, 29 inside a cell, 22
+allowed). Gear and word reset synchronizers 1.18 to 2.28 ns (grade 8) and
+1.01 to 2.09 ns (grade 7); the converter monitor synchronizers, which still
+take `por_rst`, 4.06 to 4.91 ns and 4.42 to 6.35 ns. The earliest arrival
+on a mixed DSP block path is 1.47 ns (grade 8) and 1.29 ns (grade 7).
