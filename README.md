@@ -49,9 +49,10 @@ those routes.
 - Grade 7 meets every clock, hold too, on the committed seed 1 (`proc_clk`
   102.45 MHz against 100.54) and on seeds 2 and 3 (104.82 and 101.39 MHz);
   seed 4 misses (90.63 MHz), so grade 7 meets the release timing rule.
-- The release steps test, gate, gate-top, crossings, crossing-delays,
-  full-length and coverage pass at both grades; chain-equiv and xcheck were
-  still running when this was written (`runs/pnr-bae61fb.md`).
+- The release steps test, gate, gate-top, chain-equiv, crossings,
+  crossing-delays, full-length and coverage pass at both grades; the
+  four-state run (xcheck) was still running when this was written
+  (`runs/pnr-bae61fb.md`).
 - The crossing-delay check passes on seed 1 of both grades, every one of
   the 181 groups within its bound.
 - The head of the tree (efed963 and later) gives each inversion lane of the
