@@ -65,3 +65,38 @@ allowed). Gear and word reset synchronizers 1.18 to 2.28 ns (grade 8) and
 1.01 to 2.09 ns (grade 7); the converter monitor synchronizers, which still
 take `por_rst`, 4.06 to 4.91 ns and 4.42 to 6.35 ns. The earliest arrival
 on a mixed DSP block path is 1.47 ns (grade 8) and 1.29 ns (grade 7).
+
+## Release steps
+
+`make release` (grade 8) and `make release GRADE=7` ran from one fresh
+clone of 9de86d0 per grade, whose `build/` links to the grade's folder of
+the layout above, so the routes were taken over by their unchanged content
+keys (9de86d0 adds tests and documents to bae61fb, no RTL or flow file).
+Grade 8 started at 18:24 UTC with all four seeds routed. Grade 7 started at
+18:27 with seeds 1 and 3 still routing, as `make release GRADE=7
+RELEASE_SEEDS="2 4"` with `crossing-delays` left out of RELEASE_STEPS,
+because that step needs seed 1. When seed 1 had finished, the step ran in
+the same clone through the release's own rule
+(`make GRADE=7 build/grade7/release/crossing-delays.pass`, 181 groups, 0
+failed).
+
+| Step | Grade 8 | Grade 7 |
+|---|---|---|
+| test | PASS | PASS |
+| gate | PASS | PASS |
+| gate-top | PASS | PASS |
+| chain-equiv | PASS | PASS |
+| crossings | PASS | PASS |
+| crossing-delays | PASS | PASS |
+| full-length | PASS | PASS |
+| coverage | PASS (93.5%) | PASS (93.5%) |
+| xcheck | running | running |
+
+| Step figure | Grade 8 | Grade 7 |
+|---|---|---|
+| full length, worst latency (457 us) | 146.3 us | 177.4 us |
+| full length, estimate in use after T2 (228.6 us) | 186.2 us | 212.7 us |
+| full length, output rate | 1.656 Gb/s, no cell dropped | 1.657 Gb/s, no cell dropped |
+| line coverage (90%) | 93.5% | 93.5% |
+
+The four-state run's Icarus build took 1,763 s at grade 8.
