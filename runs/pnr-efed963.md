@@ -7,7 +7,7 @@ Both grades were synthesized and placed on the four release seeds from
 fresh clones of d93c71e (RTL of efed963), into the build folders of
 bae61fb, where synthesis and placement found new content keys (grade 8
 synthesis 37a6afbaa48bbc1d, placement 83a5a5a0a5820273; grade 7 synthesis
-ad9c7eff78b57f2d, placement 8ccd0a8894573dc3). The runs started at 19:03
+ad9c7eff78b57f2d, placement 8ccd0a8894573dc3). Synthesis started at 19:03
 UTC, beside the releases of 9de86d0.
 
 ## Placement
@@ -26,7 +26,7 @@ the routed result on these netlists (bae61fb grade 8: 91.25 MHz estimated,
 
 ## Routing
 
-Routing of all eight placements started between 19:38 and 19:50 UTC. At the
+Routing of all eight placements started between 19:47 and 19:58 UTC. At the
 time of this record no seed had finished; routes take 2 to 4 hours here, so
 they may be cut off by the end of the session, and a later routing starts
 again from these placements.
