@@ -57,9 +57,10 @@ those routes.
   the 181 groups within its bound.
 - The head of the tree (efed963 and later) gives each inversion lane of the
   tracking unit its own copy of the determinant part select. That RTL has
-  passed lint and the tracking unit's bench only (CI last ran at 661dfed),
-  and it has not been placed and routed, so no figure of this README is of
-  it.
+  passed lint and the tracking unit's bench only (CI last ran at 661dfed).
+  It is placed on the four seeds of both grades, and no route of it has
+  finished (`runs/pnr-efed963.md`), so no timing figure of this README is
+  of it.
 
 No ECO or metal-change script exists in the tree. Every layout is a full
 place and route of the committed netlist.
