@@ -49,9 +49,11 @@ those routes.
 - Grade 7 meets every clock, hold too, on the committed seed 1 (`proc_clk`
   102.45 MHz against 100.54) and on seeds 2 and 3 (104.82 and 101.39 MHz);
   seed 4 misses (90.63 MHz), so grade 7 meets the release timing rule.
-- The release steps test, gate, gate-top, chain-equiv, crossings,
-  crossing-delays, full-length and coverage pass at both grades; the
-  four-state run (xcheck) was still running when this was written
+- Every release step passes at both grades (test, gate, gate-top, xcheck,
+  chain-equiv, crossings, crossing-delays, full-length, coverage). The
+  summary reads RELEASE: FAIL at grade 8 (committed seed) and RELEASE: PASS
+  at grade 7 over the four seeds, the latter run by hand with the release's
+  command because seeds 1 and 3 were still routing when the release started
   (`runs/pnr-bae61fb.md`).
 - The crossing-delay check passes on seed 1 of both grades, every one of
   the 181 groups within its bound.

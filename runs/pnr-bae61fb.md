@@ -90,7 +90,7 @@ failed).
 | crossing-delays | PASS | PASS |
 | full-length | PASS | PASS |
 | coverage | PASS (93.5%) | PASS (93.5%) |
-| xcheck | running | running |
+| xcheck | PASS | PASS |
 
 | Step figure | Grade 8 | Grade 7 |
 |---|---|---|
@@ -99,4 +99,24 @@ failed).
 | full length, output rate | 1.656 Gb/s, no cell dropped | 1.657 Gb/s, no cell dropped |
 | line coverage (90%) | 93.5% | 93.5% |
 
-The four-state run's Icarus build took 1,763 s at grade 8.
+The four-state run's Icarus build took 1,763 s and its run 3,742 s at
+grade 8 (150 us, 0 of 165 control signals unknown).
+
+Grade 8 summary of the release:
+
+```
+seed verdicts: 1 FAIL, 2 FAIL, 3 FAIL, 4 PASS
+RELEASE TIMING: FAIL (committed seed 1 fails)
+RELEASE: FAIL
+```
+
+Grade 7: the release's own summary over seeds 2 and 4 reads RELEASE: FAIL
+(three other seeds needed). The summary over all four seeds and all nine
+steps is the release's `flow/release_summary.py` command, run by hand in the
+same clone after the make ended:
+
+```
+seed verdicts: 1 PASS, 2 PASS, 3 PASS, 4 FAIL
+RELEASE TIMING: PASS
+RELEASE: PASS
+```
