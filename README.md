@@ -59,8 +59,7 @@ those routes.
   the 181 groups within its bound.
 - The head of the tree (efed963 and later) gives each inversion lane of the
   tracking unit its own copy of the determinant part select. That RTL has
-  passed lint and the tracking unit's bench only (CI last ran at 661dfed).
-  It is placed on the four seeds of both grades, and no route of it has
+  passes CI (50650e7). It is placed on the four seeds of both grades, and no route of it has
   finished (`runs/pnr-efed963.md`), so no timing figure of this README is
   of it.
 
@@ -70,7 +69,7 @@ place and route of the committed netlist.
 | Target | Grade 8, 112 MHz | Grade 7, 98.56 MHz | Run |
 |---|---|---|---|
 | Every clock met, hold too | not met at bae61fb: seed 4 116.59 MHz against 114.57, committed seed 1 111.11 MHz, seeds 2 and 3 111.33 and 111.87 MHz, no hold violation (KI-G8-LAYOUT); met at a248264 on seeds 1 and 2 (120.66, 123.62 MHz) | met at bae61fb: seeds 1, 2 and 3 102.45, 104.82 and 101.39 MHz against 100.54, no hold violation, bitstreams packed; seed 4 90.63 MHz | `runs/pnr-bae61fb.md` |
-| RTL bit-exact with the model, short frames | CI at 661dfed (fresh clone, empty HOME, 1,488 s beside eight place-and-route runs): every case of the default list passes, with resets, clock loss, lane faults, stalls, a weak subscriber, receiver noise ahead of every sector's first symbol and two with the noise field, and the negative run fails on its one check; release test step at 9de86d0 | grade 7 list passes at 9de86d0 (release test step) | `make ci`, `GRADE=7 bash tb/top/run.sh` |
+| RTL bit-exact with the model, short frames | CI at 50650e7, with the tracker change of efed963 (fresh clone, empty HOME, 1,490 s beside eight place-and-route runs; 661dfed passed too, 1,488 s): every case of the default list passes, with resets, clock loss, lane faults, stalls, a weak subscriber, receiver noise ahead of every sector's first symbol and two with the noise field, and the negative run fails on its one check; release test step at 9de86d0 | grade 7 list passes at 9de86d0 (release test step) | `make ci`, `GRADE=7 bash tb/top/run.sh` |
 | 256-QAM EVM at 30 dB, fixed against float (0.5 dB) | -0.063 dB Ped B, -0.074 dB Veh A, 200 seeds | same model | `runs/evm.md`, repeated at c9e29ee |
 | Symbol latency (457 us) | 146.3 us at 9de86d0 | 177.4 us at 9de86d0 | `make full-length` in the releases of 9de86d0 |
 | Estimate in use after T2 (228.6 us) | 195.6 us (timing peak 128 samples late, worst engine wait) at 4ae8c0c; 186.2 us in the full-length run at 9de86d0 | 222.2 us (same case) at 4ae8c0c; 212.7 us in the full-length run at 9de86d0 | `late_peak_ac`, `make full-length` |
