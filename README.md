@@ -58,10 +58,10 @@ those routes.
 - The crossing-delay check passes on seed 1 of both grades, every one of
   the 181 groups within its bound.
 - The head of the tree (efed963 and later) gives each inversion lane of the
-  tracking unit its own copy of the determinant part select. That RTL has
-  passes CI (50650e7). It is placed on the four seeds of both grades, and no route of it has
-  finished (`runs/pnr-efed963.md`), so no timing figure of this README is
-  of it.
+  tracking unit its own copy of the determinant part select. That RTL
+  passes CI (50650e7). It is placed on the four seeds of both grades, and
+  no route of it has finished (`runs/pnr-efed963.md`), so no timing figure
+  of this README is of it.
 
 No ECO or metal-change script exists in the tree. Every layout is a full
 place and route of the committed netlist.
